@@ -1,0 +1,356 @@
+Kumamoto-DBF interface
+======================
+
+This document gives everything that is seen at the ports and programmable
+registers of ``dbf_slice`` and ``dbf_top``. A testbench can be written from it
+and from the filter clauses of the standards that it cites. Sizes are in luma
+samples unless a plane is named, and bit ranges are inclusive.
+
+Transfers and reset
+-------------------
+
+Every channel is valid/ready. A word moves on a rising edge of ``clk`` where
+valid and ready are both high. Valid never waits for ready, and data holds
+while valid is high and ready is low. Every input is captured in a register of
+the level that receives it, and every output leaves from a register.
+
+``rst_n`` at the top pin is asynchronous and active low. The top synchronises
+it with two flops and hands each slice a registered synchronous reset on the
+slice port ``rst_n``, so all eight slices leave reset on the same cycle, three
+cycles after the top pin rises. There is one clock domain and one reset
+domain. While a level is in reset every valid and ready output of that level is
+low, so no port accepts or offers a transfer. State after reset:
+
+=================================  ==========================================
+item                               after reset
+=================================  ==========================================
+configuration sets                 both free, nothing committed
+decision program                   unloaded (all rules zero, so every edge
+                                   gets bS 0 until a program is written)
+``blk_ready``, ``side_ready``      low until the first commit
+``cfg_ready`` at a slice           high after the first cycle out of reset
+``cmd_ready`` at the top           high after the first cycle out of reset
+block and side channels            words dropped until a word with its own
+                                   unit-start mark (see below)
+command channel                    words dropped until a header word
+tile store, held bands             empty
+=================================  ==========================================
+
+A packet or a unit that a reset cuts is lost. The pipe restarts with a unit
+that carries a stream start, and the host resends every register that the
+stream needs.
+
+Block format
+------------
+
+A block is a 4x4 array of 10-bit samples of one plane. Sample (row ``i``,
+column ``j``) sits in bits ``[40*i + 10*j + 9 : 40*i + 10*j]`` of a 160-bit
+word, so row 0 is in the low 40 bits.
+
+``dbf_slice`` ports
+-------------------
+
+==================  =====  =====  ==========================================
+port                dir    width  meaning
+==================  =====  =====  ==========================================
+``clk``             in     1      clock, 1.188 GHz
+``rst_n``           in     1      synchronous reset, active low
+``blk_valid``       in     1      block channel from the pipe
+``blk_ready``       out    1
+``blk_start``       in     1      set on the first block of a unit
+``blk_data``        in     160    one block
+``side_valid``      in     1      side-information channel from the pipe
+``side_ready``      out    1
+``side_data``       in     64     one side word
+``line_valid``      out    1      unfinished bottom band to the line store
+``line_ready``      in     1
+``line_data``       out    160    one block
+``out_valid``       out    1      finished blocks to the top
+``out_ready``       in     1
+``out_data``        out    160    one block
+``out_addr``        out    36     byte address of the block in the frame
+                                  buffer
+``cfg_valid``       in     1      command words for this slice
+``cfg_ready``       out    1
+``cfg_data``        in     64     one command word
+``scan_en``         in     1      scan shift enable
+``test_mode``       in     1      test mode (clock gates open)
+``scan_in``         in     4      scan chain inputs
+``scan_out``        out    4      scan chain outputs, tied low in the RTL
+==================  =====  =====  ==========================================
+
+``dbf_top`` ports
+-----------------
+
+Each pipe ``p`` (0 to 7) has the slice's pipe-side ports under the prefix
+``pipe{p}_`` (``pipe3_blk_valid``, ``pipe3_line_data`` and so on). Pipe ``p``
+feeds slice ``u_slice{p}``.
+
+=========================  =====  =====  ===================================
+port                       dir    width  meaning
+=========================  =====  =====  ===================================
+``clk``, ``rst_n``         in     1      clock, asynchronous reset
+``pipe{p}_blk_*``          as slice      block channel of pipe ``p``
+``pipe{p}_side_*``         as slice      side channel of pipe ``p``
+``pipe{p}_line_*``         as slice      line-store channel of pipe ``p``
+``cmd_valid``              in     1      command channel
+``cmd_ready``              out    1
+``cmd_data``               in     64
+``fbw{k}_valid``           out    1      frame-buffer write channel ``k``
+``fbw{k}_ready``           in     1
+``fbw{k}_addr``            out    36     byte address of a 32-byte word
+``fbw{k}_data``            out    256    one block in 16-bit containers
+``scan_en``, ``test_mode`` in     1
+``scan_in``                in     34     chains 0 and 1 are the top's own,
+                                         chain ``2 + 4s + c`` is chain ``c``
+                                         of slice ``s``
+``scan_out``               out    34     as ``scan_in``
+=========================  =====  =====  ===================================
+
+Write channel 0 carries the blocks of slices 0 to 3, and channel 1 those of
+slices 4 to 7. A beat holds one block: sample ``n = 4*i + j`` is in bits
+``[16*n + 15 : 16*n]`` as ``{sample, 6'b0}``. ``fbw{k}_addr`` is the slice's
+``out_addr`` unchanged. The order of beats on a channel is free, and so is the
+order of blocks from one slice, since every beat carries its address and each
+block is written once.
+
+Pictures and units
+------------------
+
+A picture is split into units of 64x64 luma samples with their 32x32 chroma
+samples of each plane, in the unit order that the configuration selects:
+
+==========  ===============================================================
+order code  order of units
+==========  ===============================================================
+0           raster
+1           128x128 blocks in raster, each as top left, top right, bottom
+            left, bottom right (VVC CTUs, AV1 superblocks)
+2           128x128 blocks in raster, each as top left, bottom left, top
+            right, bottom right
+==========  ===============================================================
+
+Picture width and height are multiples of 8. A unit at the right or bottom
+edge of the picture holds only the blocks inside the picture (a 1,080-wide
+picture ends with a unit 56 samples wide).
+
+Within a unit, blocks are numbered per plane in raster order: luma block
+(``r``, ``c``) with ``r``, ``c`` in 0 to 15, and chroma blocks in 0 to 7.
+Rows -2 and -1 are the top band (the bottom eight luma rows and eight chroma
+rows of the unit above). The last two block columns of each plane inside the
+picture are the right band, and its last two block rows are the bottom band.
+The corner is the part of the top band in the right band's columns.
+
+Side information
+----------------
+
+Each unit's side words come in this order, with no gaps:
+
+1. one header word;
+2. if the unit has a unit above: the side words of the blocks in row -1, luma
+   (16, left to right), then Cb (8), then Cr (8);
+3. if the unit has a unit to its left: the side words of the blocks in column
+   -1, luma (16, top to bottom), then Cb (8), then Cr (8);
+4. the side words of the unit's own blocks, in the block order below.
+
+The neighbour words let the slice decide the unit's top and left edges without
+keeping side information from earlier units, whatever the unit order. A
+partial neighbour row or column sends only the blocks inside the picture.
+
+Header word:
+
+=========  ================================================================
+bits       field
+=========  ================================================================
+63         1: header
+62         stream start: the first unit of a stream
+61:58      picture tag
+57:46      unit column (in units of 64 luma samples)
+45:34      unit row
+33:0       zero
+=========  ================================================================
+
+Block side word:
+
+=========  ================================================================
+bits       field
+=========  ================================================================
+63         0: block word
+62         intra: the block is intra coded
+61         coded: the block's transform block has nonzero coefficients
+           (for chroma, of that plane)
+60         the block's left edge is a transform edge
+59         the block's top edge is a transform edge
+58         the block's left edge is a prediction edge
+57         the block's top edge is a prediction edge
+56:54      transform width, log2 minus 2 (0 is 4 samples, 4 is 64)
+53:51      transform height, log2 minus 2
+50:45      qp: QpY of the block's coding unit (H.264, HEVC, VVC; chroma
+           blocks carry the luma QpY of their coding unit), or the filter
+           level for vertical edges (VP9, AV1)
+44:41      reference picture index
+40:27      horizontal motion vector, quarter samples, two's complement
+26:13      vertical motion vector
+12:7       filter level for horizontal edges (AV1; VP9 repeats bits 50:45)
+6:0        zero
+=========  ================================================================
+
+Block order
+-----------
+
+Blocks come on the block channel in this order, and the side words of step 4
+above follow the body part of it:
+
+1. body: luma rows 0 to 15 in raster order, then Cb rows 0 to 7, then Cr rows
+   0 to 7;
+2. if the unit has a unit above: the top band, luma rows -2 and -1 in raster
+   order, then Cb, then Cr. The pipe leaves out the corner blocks when the
+   unit above has a right neighbour that has not been sent yet (this happens
+   only in unit orders 1 and 2). The slice then supplies those blocks itself
+   from the right band that it holds.
+
+``blk_start`` is set on the first body block. After a reset, or when a block
+arrives with ``blk_start`` where the slice expects another block of the unit,
+the slice drops blocks up to the next ``blk_start``. The side channel is
+resynchronised in the same way on header words. Each channel is dropped
+separately, so a pipe that is not reset with the cluster loses exactly the
+units that were cut.
+
+Line store
+----------
+
+A unit with a unit below it sends its unfinished bottom band on the line
+channel in two parts. With ``C`` block columns in the plane:
+
+1. the main part, when the unit's own filtering ends: luma row 14 columns 0
+   to ``C-3``, luma row 15 alike, then Cb rows 6 and 7 alike, then Cr;
+2. the corner, when the right neighbour's left edge has been filtered (at once
+   for the last unit of a unit row): luma (14, ``C-2``), (14, ``C-1``),
+   (15, ``C-2``), (15, ``C-1``), then Cb and Cr alike. The pipe returns
+the band unchanged as the top band of the unit below, in the order of the
+block order above.
+
+Output addresses
+----------------
+
+A finished block of plane ``k`` at block position (``by``, ``bx``) in the
+picture (in 4x4 blocks of that plane) is written to::
+
+    out_addr = base[k] + ((by * pitch[k] + bx) << 5)
+
+with ``base`` and ``pitch`` from the configuration set of the block's unit.
+Every block of the picture is written exactly once. Blocks of the top band are
+written by the unit below, blocks of the right band by the unit that held
+them, and the bottom band of the last unit row by its own unit.
+
+Command packets
+---------------
+
+The command channel carries packets of 64-bit words. A header word has bit 63
+set:
+
+=========  ================================================================
+bits       field
+=========  ================================================================
+63         1: header
+62:55      slice mask, bit ``s`` for slice ``s``
+54:47      register address of the first payload word
+46:43      picture tag
+42:35      payload length in words, 1 to 255
+34:0       zero
+=========  ================================================================
+
+Payload word ``i`` (bit 63 clear) writes bits 62:0 into register ``address +
+i``. ``top_cmd`` forwards a packet unchanged and in order to each slice in its
+mask. It rejects a header with a zero mask, a zero length or nonzero bits
+34:0, and drops words from then, and after reset, until the next header. A
+header that arrives before the payload is complete ends the old packet, whose
+delivered words stay in effect. A payload word that arrives with no packet
+open is dropped.
+
+Each slice has its own tap FIFO of four words at the spine. The channel
+accepts a word only when every slice in the open packet's mask can take it,
+so a slice that holds ``cfg_ready`` low stalls the command channel for all
+slices.
+
+Registers
+---------
+
+Set registers are kept in two configuration sets, each with its picture tag.
+A header's tag selects the set that already holds that tag, else a free set,
+which then takes the tag. A set is free after reset and after the last block
+and band of the last unit that uses it have left the slice. While no set
+matches and none is free, ``cfg_ready`` stays low.
+
+=========  ===========  ==================================================
+address    name         fields
+=========  ===========  ==================================================
+0x00       STD          2:0 standard (0 H.264, 1 HEVC, 2 VVC, 3 VP9,
+                        4 AV1); 4:3 unit order
+0x01       SIZE         15:0 picture width; 31:16 picture height
+0x02       Y_BASE       35:0 luma base address (bits 4:0 zero)
+0x03       CB_BASE      35:0
+0x04       CR_BASE      35:0
+0x05       PITCH        15:0 luma pitch in blocks; 31:16 chroma pitch
+0x06       OFFSETS      3:0 beta offset div 2; 7:4 tC offset div 2 (both
+                        two's complement); 12:8 Cb qp offset; 17:13 Cr qp
+                        offset (two's complement); 20:18 VP9 and AV1
+                        sharpness
+0x0F       COMMIT       any write: the set is valid for units with its tag
+0x40-0x7F  PROGRAM      decision program word ``address - 0x40``, 27:0
+=========  ===========  ==================================================
+
+A unit starts filling only when a committed set carries its picture tag, and
+it keeps that set until its last block and band have left. Writes to a set
+that is in use by a unit take effect for units that start after the write.
+The host must send the set of a picture only after the picture that last used
+that set has finished, and must not write a committed set that a unit still
+uses; ``cfg_ready`` otherwise stalls the channel until the set frees.
+
+Program writes are taken while the decision stage holds no unit: it has
+decided every unit that it has received and has taken no side word of the next
+unit beyond its header. At other times ``cfg_ready`` stays low until this
+holds. The host sends a program only after the pipe has sent the last unit of
+the previous stream, and before the configuration set of the new stream's first
+picture. A unit is decided only with a committed set, so the first unit of a
+stream always uses the new program, while units of the old stream may still be
+in the filter.
+
+A set is in use from the first unit with its tag until the last unit of its
+picture (the bottom-right unit, in every unit order) has left the slice.
+
+Decision program
+----------------
+
+Program word ``n`` (0 to 63) has two fields:
+
+=========  ================================================================
+bits       field
+=========  ================================================================
+11:0       chroma mapping for qPi = ``n``: 5:0 QpC for Cb, 11:6 for Cr
+27:12      rule ``n`` (only words 0 to 15 hold rules)
+=========  ================================================================
+
+A rule is:
+
+=========  ================================================================
+bits       field (within the rule)
+=========  ================================================================
+15         last rule
+14:12      bS (or, for VP9 and AV1, 1 to filter)
+11:0       conditions, all of which must hold:
+           0 luma edge; 1 chroma edge; 2 edge on the 16-sample grid of its
+           plane; 3 edge on the 8-sample grid of its plane; 4 transform
+           edge; 5 prediction edge; 6 P or Q intra; 7 P or Q coded;
+           8 motion differs (see below); 9 filter level nonzero; 10 the
+           unit's left or top edge; 11 zero
+=========  ================================================================
+
+For each segment the rules are tried in order from rule 0 up to the one
+marked last, and the first whose conditions all hold gives the bS. If none
+holds the bS is 0, and so it is on an edge that is not a transform or
+prediction edge of either side (its flags in the side word of the Q block).
+"Motion differs" holds when the reference indices differ or either motion
+vector component differs by 4 or more quarter samples.
+
+The programs for the five standards are given in the specification.
