@@ -1,0 +1,276 @@
+Kumamoto-DBF decision programs and reference model
+==================================================
+
+The decision stage turns the side words of the two blocks at each segment
+into an entry (bS, filter lengths and qP, see the specification), and
+``slice_thresh`` turns the entry into three thresholds. The bS comes from the
+decision program that the host loads at each stream start. The lengths and
+qP follow fixed rules per standard, given below. The reference model in
+``model/`` applies exactly these rules and then filters the picture in the
+standard's own order, so its output is what each standard gives for pictures
+that stay within the side word's reach. ``python3 -m model.cases --out
+tests/cases`` writes every case, and ``python3 -m model.selftest`` checks the
+model against figures worked by hand from the standards' tables.
+
+Conditions
+----------
+
+A rule holds when all of its condition bits hold. The bits are evaluated for
+one segment as follows.
+
+=====  ==============  =======================================================
+bit    name            holds when
+=====  ==============  =======================================================
+0      luma            the edge is in the luma plane
+1      chroma          the edge is in a chroma plane
+2      grid 16         the edge lies on a multiple of 16 samples of its plane
+3      grid 8          the edge lies on a multiple of 8 samples of its plane
+4      transform       Q's left (vertical edge) or top (horizontal edge)
+                       transform flag is set
+5      prediction      Q's left or top prediction flag is set
+6      intra           P or Q is intra
+7      coded           P or Q is coded
+8      motion          reference indices differ, or a motion vector component
+                       differs by 4 quarter samples or more
+9      level           the edge's filter level (below) is nonzero
+10     unit edge       the edge is the unit's left or top edge
+=====  ==============  =======================================================
+
+An edge on which Q has neither the transform nor the prediction flag gets bS
+0 whatever the rules say.
+
+Programs
+--------
+
+Each table lists the rules in order, the first rule that holds gives the bS,
+and the last one carries the last-rule bit. Program word ``n`` also holds the
+chroma mapping for qPi = ``n`` in both the Cb and Cr fields.
+
+H.264 (ITU-T H.264, clause 8.7.2.1):
+
+====  ===================================  ====
+rule  conditions                           bS
+====  ===================================  ====
+0     luma, grid 16, intra                 4
+1     chroma, grid 8, intra                4
+2     intra                                3
+3     transform, coded                     2
+4     motion                               1
+====  ===================================  ====
+
+The chroma mapping is Table 8-15 (QPc equal to qPI below 30), with every
+index above 51 mapped like 51.
+
+HEVC (ITU-T H.265, clause 8.7.2.4):
+
+====  ===================================  ====
+rule  conditions                           bS
+====  ===================================  ====
+0     luma, grid 8, intra                  2
+1     luma, grid 8, transform, coded       1
+2     luma, grid 8, motion                 1
+3     chroma, grid 8, intra                2
+====  ===================================  ====
+
+The chroma mapping is Table 8-10 for 4:2:0 (qPi below 30 unchanged, above 43
+minus 6).
+
+VVC (ITU-T H.266, clause 8.8.3.5):
+
+====  ===================================  ====
+rule  conditions                           bS
+====  ===================================  ====
+0     luma, intra                          2
+1     luma, transform, coded               1
+2     luma, grid 8, motion                 1
+3     chroma, grid 8, intra                2
+4     chroma, grid 8, transform, coded     1
+====  ===================================  ====
+
+H.266 carries the chroma QP table in the sequence parameter set. The program
+holds a piecewise-linear table through the points 17-17, 22-23, 34-35 and
+42-39 (rounded to the nearest integer between points), the identity below 17
+and a slope of one above 42, saturating at 63.
+
+VP9 (VP9 Bitstream and Decoding Process Specification, section 8.8) and AV1
+(AV1 Bitstream and Decoding Process Specification, section 7.14) share one
+program. Rule 0 filters every block edge, and rules 1 and 2 filter the inner
+transform edges of a block unless it is an inter block without coefficients.
+Their chroma mapping is unused and zero.
+
+====  ===================================  ====
+rule  conditions                           bS
+====  ===================================  ====
+0     prediction, level                    1
+1     transform, intra, level              1
+2     transform, coded, level              1
+====  ===================================  ====
+
+Entry fields
+------------
+
+Sizes below are the transform sizes across the edge: the transform width for
+a vertical edge and its height for a horizontal one, in samples of the plane.
+A chroma block's side word carries its chroma transform size.
+
+========  ====================================  ================================
+standard  qp of the entry                       len_p, len_q
+========  ====================================  ================================
+H.264     luma: (QpP + QpQ + 1) >> 1; chroma:   0, 0
+          the mean, rounded the same way, of
+          map(QpP + offset) and
+          map(QpQ + offset)
+HEVC      luma: (QpP + QpQ + 1) >> 1; chroma:   0, 0
+          map(((QpP + QpQ + 1) >> 1) + offset)
+VVC       as HEVC                               luma: 1, 1 when either size is 4,
+                                                else 7 for a size of 32 or more
+                                                and 3 below, per side; chroma:
+                                                3, 3 when both sizes are 8 or
+                                                more, else 1, 1
+VP9       the level                             Q's size 4, 8, 16 or more: 1, 2,
+                                                3 on both sides
+AV1       the level                             smaller size 4, 8, 16 or more:
+                                                luma 1, 3, 4; chroma 1, 2, 2
+========  ====================================  ================================
+
+``map`` is the program's Cb or Cr mapping, ``offset`` is the plane's qp offset
+from OFFSETS, and the index is clipped to 0 to 63 before the lookup. The level
+of an edge is Q's level for the edge direction (bits 50:45 for a vertical
+edge, 12:7 for a horizontal one). In AV1 it is P's level when Q's is zero, as
+in its section 7.14. In VP9 only Q's level counts, so a block with level zero
+leaves its own left and top edges unfiltered.
+
+Thresholds
+----------
+
+``beta_offset`` and ``tc_offset`` are the OFFSETS fields (div 2), and tables
+are indexed after the clip shown. Every threshold is in 10-bit units.
+
+==========  =========================  ===========================  ==========
+standard    t0                         t1                           t2
+==========  =========================  ===========================  ==========
+H.264       alpha'(A) * 4,             beta'(B) * 4,                tC0'(A,
+            A = clip(0, 51, qp +       B = clip(0, 51, qp +         bS) * 4,
+            2 * tc_offset)             2 * beta_offset)             0 for bS 4
+HEVC        beta'(clip(0, 51, qp +     tC'(clip(0, 53, qp + 2 *     0
+            2 * beta_offset)) * 4      (bS - 1) + 2 * tc_offset))
+                                       * 4
+VVC         beta'(clip(0, 63, qp +     tC'(clip(0, 65, qp + 2 *     0
+            2 * beta_offset)) * 4      (bS - 1) + 2 * tc_offset))
+VP9, AV1    blimit * 4                 limit * 4                    thresh * 4
+==========  =========================  ===========================  ==========
+
+For VP9 and AV1, with level ``L`` and sharpness ``S``, shift is 2 for ``S``
+above 4, 1 for ``S`` from 1 to 4 and 0 otherwise, limit is ``L >> shift``,
+cut to ``9 - S`` when ``S`` is nonzero and raised to at least 1, blimit is
+``2 * (L + 2) + limit``, and thresh is ``L >> 4``. The thresholds of a bS 0
+segment are never used. ``tests/cases/filter/thresholds.txt`` lists t0 to t2
+for every standard, plane, bS and qP with three offset settings each.
+
+Filters
+-------
+
+The filters follow the cited clauses at 10 bits. A few points are readings
+of the standards that the filter must share with the model:
+
+* H.264 adds the unscaled 1 (or the two flags) to the scaled tC0, and its
+  bS 4 test is ``|p0 - q0| < (alpha >> 2) + 2`` with the scaled alpha.
+* HEVC filters chroma only at bS 2, so a chroma entry of bS 1 leaves the
+  samples unchanged.
+* VVC takes the long decision first when either length is above 3 and falls
+  back to the short decision when it fails. The short strong filter clips
+  p0, p1 and p2 to 3, 2 and 1 times tC and needs both lengths of 3 or more.
+  A side of length 1 never changes its second sample.
+* VVC chroma decides on each pair of lines of a segment (lines 0 and 1, then
+  2 and 3), because in 4:2:0 one luma segment of four lines covers two chroma
+  lines. The strong chroma filter needs lengths of 3; otherwise the one-sample
+  chroma filter applies whenever the bS is nonzero.
+* VP9 and AV1 compare with the 10-bit limits and use a flatness limit of 4.
+  The AV1 6-tap filter serves chroma only.
+
+Each line's outcome falls in one of four kinds, counted by the case
+generator:
+
+=========  ===================================================================
+kind       filters
+=========  ===================================================================
+none       the line is left as it was
+normal     H.264 bS 1 to 3 and its bS 4 one-sample filter; HEVC and VVC weak
+           and chroma filters; VP9 and AV1 4-tap
+strong     H.264 bS 4 three-sample filter; HEVC and VVC strong; VVC strong
+           chroma; VP9 and AV1 8-tap; AV1 6-tap
+long       VVC long filter; VP9 16-wide; AV1 14-tap
+=========  ===================================================================
+
+Deviations from the standards
+-----------------------------
+
+The side word carries less than each standard looks at, so the model and the
+slice choose the nearest rule that the side word supports.
+
+=========  ===================================================================
+standard   deviation
+=========  ===================================================================
+all        A chroma segment takes its bS from the chroma blocks' own side
+           words, once for four chroma lines. H.264, HEVC and VVC derive it
+           from the luma edge for every two chroma lines.
+H.264      QPY below 0 (possible at 10 bits) is sent as 0. bS 2 on a chroma
+           edge looks at the chroma block's own coded flag, not at the luma
+           coefficients. No MBAFF, field coding, SP or SI slices.
+HEVC       The PCM and transquant bypass exceptions are left out.
+VVC        The motion test uses one luma sample (4 quarter samples) instead of
+           half a sample. No luma-adaptive deblocking, LMCS, subblock and
+           affine edges (so length 5 arises only in the filter's own
+           vectors), ISP, palette, BDPCM, IBC, CIIP or dual tree. The
+           restriction of the P side at horizontal CTB boundaries is left
+           out, because the top band holds eight rows. One beta and tC offset
+           serve all planes.
+VP9        A 4x4 transform on a 32-sample boundary keeps the 4-wide filter,
+           where the reference decoder widens it to the 8-wide one.
+AV1        The chroma level is the one in the chroma block's side word. No
+           loop filter deltas beyond what the side word's levels carry.
+=========  ===================================================================
+
+Test cases
+----------
+
+Each case draws a picture from square and rectangular transform blocks. Every
+transform block gets a flat or gently sloped area with its own offset and
+noise, so steps across block edges fall on both sides of the thresholds.
+Cases that must show a filter kind on unit edges are drawn with large blocks
+there. The generator tries seeds upward from a fixed one until a case shows
+every kind asked of it, so a change of the drawing code cannot lose one
+unnoticed. The counts below are lines (four to a segment) written in each
+case's ``counts.hex`` as a comment.
+
+==============  =====  =======  =======  ======  ==========================
+case            none   normal   strong   long    strong, long on unit edges
+==============  =====  =======  =======  ======  ==========================
+workload         9425    14383        0       0  0, 0
+h264             4018     8614      976       0  162, 0
+hevc               12     1968      916       0  204, 0
+vvc                40      702      382      60  162, 8
+vp9               978      462      548     252  263, 70
+av1               693      742      697     276  284, 153
+vvc_zrow          188     1596     1340     588  996, 448
+av1_zcol         2445     1500     1738     653  883, 437
+partial           642    14646     8484       0  1460, 0
+pictures          112     1166     1090     288  570, 124
+switch           4001     8080     1097     146  201, 107
+stalls             89      535      784     192  460, 76
+reset            2441     6326      525       0  114, 0
+top_workload     3091     6737     1757     443  321, 118
+top_broadcast     897     1554     1491     182  281, 31
+top_malformed    3236     7063     2053     312  230, 54
+top_stalls       2959     7125     1335     345  243, 99
+top_reset        3077     6565      953     169  153, 78
+==============  =====  =======  =======  ======  ==========================
+
+The workload is AV1 with 8x8 blocks, 4x4 transforms, every block coded and
+every level nonzero, so all 5,952 segments of its picture get bS 1 and take
+the 4-tap filter or none.
+
+``tests/cases/filter/vectors.txt`` holds 2,848 segments for the filter's own
+testbench: every standard, plane, bS and length pair that the decision stage
+can give, and VVC length 5 as well, each with thresholds from random qP,
+offsets and sharpness and with steps near the thresholds.

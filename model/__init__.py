@@ -1,0 +1,1 @@
+"""Reference model of the Kumamoto-DBF deblocking cluster."""

@@ -1,0 +1,72 @@
+"""Top routing: command broadcast by slice mask, write-channel widening, and
+the registers that a slice ends up with."""
+
+from model.picture import Config
+
+SLICES = 8
+
+
+def header_fields(word):
+    return {"mask": word >> 55 & 0xFF, "address": word >> 47 & 0xFF,
+            "tag": word >> 43 & 0xF, "length": word >> 35 & 0xFF,
+            "reserved": word & ((1 << 35) - 1)}
+
+
+def route(words):
+    """Words that reach each slice's cfg_data, in order."""
+    delivered = [[] for _ in range(SLICES)]
+    mask = 0
+    remaining = 0
+    for word in words:
+        if word >> 63:
+            fields = header_fields(word)
+            if fields["mask"] == 0 or fields["length"] == 0 or fields["reserved"]:
+                remaining = 0
+                continue
+            mask = fields["mask"]
+            remaining = fields["length"]
+        elif remaining:
+            remaining -= 1
+        else:
+            continue
+        for s in range(SLICES):
+            if mask >> s & 1:
+                delivered[s].append(word)
+    return delivered
+
+
+def slice_commits(words):
+    """Configurations that a slice commits, in order: (tag, Config) at each
+    COMMIT write, with the program loaded at that time."""
+    program = [0] * 64
+    sets = {}
+    commits = []
+    address = tag = remaining = 0
+    for word in words:
+        if word >> 63:
+            fields = header_fields(word)
+            address, tag, remaining = (fields["address"], fields["tag"],
+                                       fields["length"])
+            continue
+        if not remaining:
+            continue
+        remaining -= 1
+        value = word & ((1 << 63) - 1)
+        if 0x40 <= address <= 0x7F:
+            program[address - 0x40] = value & ((1 << 28) - 1)
+        elif address == 0x0F:
+            commits.append((tag, Config.from_registers(sets[tag], program)))
+        elif address <= 0x06:
+            sets.setdefault(tag, {})[address] = value
+        address += 1
+    return commits
+
+
+def widen(block):
+    """A 160-bit block as a 256-bit write beat, samples in 16-bit
+    containers."""
+    beat = 0
+    for n in range(16):
+        sample = block >> (10 * n) & 0x3FF
+        beat |= (sample << 6) << (16 * n)
+    return beat
