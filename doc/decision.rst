@@ -214,19 +214,26 @@ standard   deviation
 all        A chroma segment takes its bS from the chroma blocks' own side
            words, once for four chroma lines. H.264, HEVC and VVC derive it
            from the luma edge for every two chroma lines.
-H.264      QPY below 0 (possible at 10 bits) is sent as 0. bS 2 on a chroma
-           edge looks at the chroma block's own coded flag, not at the luma
-           coefficients. No MBAFF, field coding, SP or SI slices.
+all        The qp field holds 0 to 63, so a QpY below 0 (possible at 10 bits
+           in H.264, HEVC and VVC) is sent as 0, and a chroma qPI below 0 is
+           taken as 0 before the mapping. Edges with such QPs can filter
+           where the standard does not.
+H.264      bS 2 on a chroma edge looks at the chroma block's own coded flag,
+           not at the luma coefficients. No MBAFF, field coding, SP or SI
+           slices.
 HEVC       The PCM and transquant bypass exceptions are left out.
 VVC        The motion test uses one luma sample (4 quarter samples) instead of
            half a sample. No luma-adaptive deblocking, LMCS, subblock and
            affine edges (so length 5 arises only in the filter's own
            vectors), ISP, palette, BDPCM, IBC, CIIP or dual tree. The
-           restriction of the P side at horizontal CTB boundaries is left
-           out, because the top band holds eight rows. One beta and tC offset
-           serve all planes.
-VP9        A 4x4 transform on a 32-sample boundary keeps the 4-wide filter,
-           where the reference decoder widens it to the 8-wide one.
+           restriction at horizontal CTB boundaries (luma P side at most 3,
+           chroma P side 1) is left out, since the slice has no CTB size
+           setting, so such edges differ from the standard. One beta and tC
+           offset serve all planes.
+VP9        A 4x4 transform edge on a 32-sample boundary keeps the 4-wide
+           filter. The decoding process widens it to the 8-wide one, so such
+           edges differ from the standard. The decision stage has the
+           position, so this can be added.
 AV1        The chroma level is the one in the chroma block's side word. No
            loop filter deltas beyond what the side word's levels carry.
 =========  ===================================================================

@@ -219,8 +219,9 @@ def long_filter(line, tc, length_p, length_q):
             middle = (2 * (p[0] + q[0] + p[1] + q[1])
                       + sum(p[i] + q[i] for i in range(2, 6)) + 8) >> 4
         elif lengths == (7, 3):
-            middle = (2 * (p[0] + q[0]) + sum(p[i] + q[i] for i in range(1, 4))
-                      + big[4] + big[5] + 8) >> 4
+            middle = (2 * (small[2] + small[1] + small[0] + big[0])
+                      + small[0] + small[1]
+                      + sum(big[i] for i in range(1, 7)) + 8) >> 4
         else:
             middle = (sum(p[i] + q[i] for i in range(4)) + 4) >> 3
     ref_p = (p[length_p - 1] + p[length_p] + 1) >> 1

@@ -7,7 +7,7 @@ import sys
 
 from model import tables
 from model.decision import Program, Side, decide, program_words
-from model.filters import AV1, H264, HEVC, VP9, VVC, filter_segment
+from model.filters import AV1, H264, HEVC, VP9, VVC, Line, filter_segment, long_filter
 from model.picture import Offsets
 from model.thresholds import thresholds
 
@@ -79,6 +79,14 @@ def checks():
     check("H.266 8.8.3.6 long 7/7 (p6, p0, q0, q6)",
           ([501, 509, 511, 519], "long"),
           ([line[1], line[7], line[8], line[14]], kind))
+    # Every refMiddle weight set sums to its divisor, so a flat line stays
+    flat = [(length_p, length_q) for length_p in (3, 5, 7)
+            for length_q in (3, 5, 7) if max(length_p, length_q) > 3]
+    lines = [Line([512] * 16) for _ in flat]
+    for line, (length_p, length_q) in zip(lines, flat):
+        long_filter(line, 21, length_p, length_q)
+    check("H.266 8.8.3.6 long filter keeps a flat line, every length pair",
+          [[512] * 16] * len(flat), [line.samples for line in lines])
     line, kind = filtered(VP9, 0, 1, 2, 2, 400, 128, 8, step_line(500, 503))
     check("VP9 8.8 filter8", ([500, 501, 501, 502, 502, 503], "strong"),
           (around_edge(line, 3), kind))
