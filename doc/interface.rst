@@ -226,7 +226,10 @@ channel in two parts. With ``C`` block columns in the plane:
    to ``C-3``, luma row 15 alike, then Cb rows 6 and 7 alike, then Cr;
 2. the corner, when the right neighbour's left edge has been filtered (at once
    for the last unit of a unit row): luma (14, ``C-2``), (14, ``C-1``),
-   (15, ``C-2``), (15, ``C-1``), then Cb and Cr alike. The pipe returns
+   (15, ``C-2``), (15, ``C-1``), then Cb and Cr alike.
+
+The corner of a unit therefore leaves during its right neighbour's walk, and
+always before that neighbour's own main part. The pipe returns
 the band unchanged as the top band of the unit below, in the order of the
 block order above.
 

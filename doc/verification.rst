@@ -42,6 +42,11 @@ file             digits a line   content
                                  block
 ===============  ==============  ============================================
 
+The reset cases hold a second stream in ``before/``, in the same formats. The
+bench sends part of it (half of the last unit's blocks and side words, and
+half of a register packet), asserts reset in mid-traffic, and then runs the
+case's own files from a stream start. Only the case's own blocks are expected.
+
 At the top level a case has the same files in ``pipe0/`` to ``pipe7/`` (no
 ``cmd.hex`` there), and ``cmd.hex`` and ``counts.hex`` in the case folder.
 ``expect.hex`` of the case folder then lists every block of every pipe.

@@ -211,6 +211,21 @@ class TopCase:
 
 
 def top_workload(seed=400):
+    """Every pipe at once with the slice workload's stream (every 4x4 edge
+    filtered, 256x128, eight units), so that each slice's interval between
+    units can be measured after its first two."""
+    case = TopCase()
+    draw = Style(AV1, fixed_block=8, fixed_tx=4, intra=0.2, coded=1.0,
+                 zero_level=0.0, level=30, step=150)
+    for pipe in range(top.SLICES):
+        settings = stream(case.pipes[pipe], AV1, 256, 128, seed + pipe,
+                          pipe=pipe, commands=False, draw=draw)
+        case.cmd += config_packets(1 << pipe, 1, settings)
+        case.intended[pipe].append((1, settings))
+    return case
+
+
+def top_mixed(seed=480):
     case = TopCase()
     for pipe, std in enumerate(PIPE_STANDARDS):
         case.pipe_stream(pipe, std, seed + pipe)
@@ -277,7 +292,7 @@ TOP_CASES = {
     "top_workload": top_workload,
     "top_broadcast": top_broadcast,
     "top_malformed": top_malformed,
-    "top_stalls": lambda: top_workload(seed=480),
+    "top_stalls": top_mixed,
 }
 
 

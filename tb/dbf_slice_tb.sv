@@ -1,0 +1,367 @@
+// Self-checking testbench of dbf_slice
+
+`include "dbf_bench.svh"
+
+module dbf_slice_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import dbf_bench_pkg::*;
+
+  // The array width is not seen at the ports, so it stands here as a
+  // constant and must follow LINES of the slice
+  localparam int ARRAY_LINES = 2;
+
+  localparam longint IDLE_LIMIT = 40000;
+  localparam int DRAIN_CYCLES = 400;
+  localparam int SHOWN_MISMATCHES = 6;
+
+  logic         clk;
+  logic         rst_n;
+
+  logic         blk_valid;
+  logic         blk_ready;
+  logic         blk_start;
+  logic [159:0] blk_data;
+  logic         side_valid;
+  logic         side_ready;
+  logic [63:0]  side_data;
+  logic         line_valid;
+  logic         line_ready;
+  logic [159:0] line_data;
+  logic         out_valid;
+  logic         out_ready;
+  logic [159:0] out_data;
+  logic [35:0]  out_addr;
+  logic         cfg_valid;
+  logic         cfg_ready;
+  logic [63:0]  cfg_data;
+  logic [3:0]   scan_out;
+
+  dbf_slice dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .blk_valid  (blk_valid),
+    .blk_ready  (blk_ready),
+    .blk_start  (blk_start),
+    .blk_data   (blk_data),
+    .side_valid (side_valid),
+    .side_ready (side_ready),
+    .side_data  (side_data),
+    .line_valid (line_valid),
+    .line_ready (line_ready),
+    .line_data  (line_data),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .out_data   (out_data),
+    .out_addr   (out_addr),
+    .cfg_valid  (cfg_valid),
+    .cfg_ready  (cfg_ready),
+    .cfg_data   (cfg_data),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (4'b0),
+    .scan_out   (scan_out)
+  );
+
+  // Run options
+  string       test;
+  int unsigned seed;
+  bit          stall;
+  real         period_ns;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    stall = $test$plusargs("stall=1");
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8417;
+  end
+
+  // Clock
+  initial begin
+    clk = 1'b0;
+    #(period_ns / 2.0);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Pipe, line store and host
+  int          phase;
+  logic        enable;
+  logic        pipe_all_sent;
+  logic        pipe_lines_done;
+  logic [15:0] pipe_released;
+  int          unit_cycles;
+  logic        pipe_progress;
+  logic        host_all_sent;
+  logic [7:0]  committed;
+  logic        host_progress;
+
+  dbf_bench_pipe #(.INDEX(0), .IN_TOP(1'b0)) u_pipe (
+    .clk         (clk),
+    .phase       (phase),
+    .enable      (enable),
+    .stall       (stall),
+    .seed        (seed),
+    .blk_valid   (blk_valid),
+    .blk_ready   (blk_ready),
+    .blk_start   (blk_start),
+    .blk_data    (blk_data),
+    .side_valid  (side_valid),
+    .side_ready  (side_ready),
+    .side_data   (side_data),
+    .line_valid  (line_valid),
+    .line_ready  (line_ready),
+    .line_data   (line_data),
+    .all_sent    (pipe_all_sent),
+    .lines_done  (pipe_lines_done),
+    .released    (pipe_released),
+    .unit_cycles (unit_cycles),
+    .progress    (pipe_progress)
+  );
+
+  dbf_bench_host #(.IN_TOP(1'b0)) u_host (
+    .clk       (clk),
+    .phase     (phase),
+    .enable    (enable),
+    .stall     (stall),
+    .seed      (seed),
+    .released  ({{7{16'hffff}}, pipe_released}),
+    .valid     (cfg_valid),
+    .ready     (cfg_ready),
+    .data      (cfg_data),
+    .all_sent  (host_all_sent),
+    .committed (committed),
+    .progress  (host_progress)
+  );
+
+  dbf_bench_expect #(.MAX(1 << 15)) u_expect ();
+
+  // Reset history, sampled at each rising edge
+  logic       rst_last;
+  logic       rst_before_last;
+  logic       armed;
+  logic       exempt;
+  longint     cycle;
+
+  initial begin
+    rst_last = 1'b0;
+    rst_before_last = 1'b0;
+    armed = 1'b0;
+    cycle = 0;
+  end
+
+  assign exempt = !rst_n || !rst_last;
+
+  // Protocol at every port
+  dbf_bench_port_check #(.NAME("blk"), .WIDTH(161)) u_check_blk (
+    .clk (clk), .armed (armed), .exempt (exempt),
+    .valid (blk_valid), .ready (blk_ready), .data ({blk_start, blk_data}));
+  dbf_bench_port_check #(.NAME("side"), .WIDTH(64)) u_check_side (
+    .clk (clk), .armed (armed), .exempt (exempt),
+    .valid (side_valid), .ready (side_ready), .data (side_data));
+  dbf_bench_port_check #(.NAME("cfg"), .WIDTH(64)) u_check_cfg (
+    .clk (clk), .armed (armed), .exempt (exempt),
+    .valid (cfg_valid), .ready (cfg_ready), .data (cfg_data));
+  dbf_bench_port_check #(.NAME("line"), .WIDTH(160)) u_check_line (
+    .clk (clk), .armed (armed), .exempt (exempt),
+    .valid (line_valid), .ready (line_ready), .data (line_data));
+  dbf_bench_port_check #(.NAME("out"), .WIDTH(196)) u_check_out (
+    .clk (clk), .armed (armed), .exempt (exempt),
+    .valid (out_valid), .ready (out_ready), .data ({out_addr, out_data}));
+
+  // Outputs in and around reset
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n)
+      armed <= 1'b1;
+    rst_last <= rst_n;
+    rst_before_last <= rst_last;
+
+    if (armed && !rst_last) begin
+      assert (!blk_ready && !side_ready && !cfg_ready && !line_valid && !out_valid)
+      else
+        fail_now("a valid or ready output is high in reset or in the first cycle out of reset");
+    end
+    if (armed && rst_last && !rst_before_last) begin
+      assert (cfg_ready)
+      else
+        fail_now("cfg_ready is not high in the second cycle out of reset");
+    end
+    if (armed && rst_last) begin
+      assert (!$isunknown({blk_ready, side_ready, cfg_ready, line_valid, out_valid}))
+      else
+        fail_now("a valid or ready output is unknown after reset");
+      assert (committed[0] || (!blk_ready && !side_ready))
+      else
+        fail_now("blk_ready or side_ready rose before the first commit");
+    end
+  end
+
+  // Output blocks against the expected picture
+  string  mismatches [$];
+  longint fail_at;
+  bit     finished;
+
+  initial begin
+    fail_at = 0;
+    finished = 1'b0;
+  end
+
+  function automatic void fail_now(string reason);
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("BENCH FAIL: test %s: %s", test, reason);
+    foreach (mismatches[i])
+      $display("  %s", mismatches[i]);
+    $finish;
+  endfunction
+
+  function automatic void mismatch(string text);
+    if (mismatches.size() < SHOWN_MISMATCHES)
+      mismatches.push_back(text);
+    if (fail_at == 0)
+      fail_at = cycle + 2000;
+  endfunction
+
+  always @(posedge clk) begin
+    int i;
+    if (phase == 2 && out_valid && out_ready) begin
+      i = u_expect.find(out_addr);
+      if (i < 0)
+        mismatch($sformatf("address %h: no block expected, got %h", out_addr, out_data));
+      else if (u_expect.seen[i])
+        mismatch($sformatf("address %h: written a second time, got %h", out_addr, out_data));
+      else if (u_expect.blocks[i][159:0] != out_data)
+        mismatch($sformatf("address %h: expected %h, got %h", out_addr, u_expect.blocks[i][159:0], out_data));
+      if (i >= 0)
+        u_expect.mark(i);
+    end
+    if (fail_at != 0 && (cycle >= fail_at || mismatches.size() >= SHOWN_MISMATCHES))
+      fail_now("output blocks differ from the expected picture");
+  end
+
+  logic [31:0] random_out;
+
+  initial
+    random_out = 32'h1;
+
+  always @(posedge clk) begin
+    if (phase == 0)
+      random_out <= seed_random(seed, 200);
+    else
+      random_out <= next_random(random_out);
+    out_ready <= (phase != 0) && (!stall || random_out % 100 < READY_PERCENT);
+  end
+
+  // Watchdog
+  longint idle;
+  longint cycle_limit;
+
+  initial begin
+    idle = 0;
+    cycle_limit = 200000;
+  end
+
+  always @(posedge clk) begin
+    if (pipe_progress || host_progress || (out_valid && out_ready))
+      idle <= 0;
+    else
+      idle <= idle + 1;
+    if (idle > IDLE_LIMIT)
+      fail_now($sformatf("no transfer for %0d cycles; %s; %s; %0d of %0d blocks out%s", IDLE_LIMIT,
+                         u_pipe.status(), u_host.status(), u_expect.seen_total, u_expect.total,
+                         u_expect.missing(4)));
+    if (cycle > cycle_limit)
+      fail_now($sformatf("past the cycle limit of %0d; %s; %s; %0d of %0d blocks out", cycle_limit,
+                         u_pipe.status(), u_host.status(), u_expect.seen_total, u_expect.total));
+  end
+
+  // Sequence of a run. Reset moves on falling edges, away from the edges
+  // where the slice samples it.
+  task automatic enter_reset();
+    @(negedge clk);
+    enable = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+  endtask
+
+  // The pipe and host offer their first words on the last edge in reset, so
+  // they wait at the ports through the first cycle after reset ends
+  task automatic leave_reset(int next_phase);
+    @(negedge clk);
+    phase = next_phase;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    enable = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  initial begin
+    string  reason;
+    bit     has_before;
+    longint settle;
+    logic [31:0] counts [0:15];
+
+    rst_n = 1'b0;
+    phase = 0;
+    enable = 1'b0;
+    repeat (4) @(posedge clk);
+
+    for (int i = 0; i < 16; i++)
+      counts[i] = '0;
+    if (!file_exists({case_folder(2), "counts.hex"}))
+      fail_now($sformatf("missing case file %scounts.hex", case_folder(2)));
+    $readmemh({case_folder(2), "counts.hex"}, counts);
+    if (counts[7] != 1)
+      fail_now($sformatf("counts.hex gives %0d pipes, a slice case has one", counts[7]));
+    reason = u_expect.load({case_folder(2), "expect.hex"}, int'(counts[5]));
+    if (reason != "")
+      fail_now(reason);
+    cycle_limit = 100000 + 12000 * longint'(counts[3]);
+
+    // Cut stream, then a reset in mid-unit and mid-packet
+    has_before = file_exists({case_folder(1), "counts.hex"});
+    if (has_before) begin
+      leave_reset(1);
+      settle = 0;
+      while (!(pipe_all_sent && host_all_sent) && settle < 6000) begin
+        @(posedge clk);
+        settle = (pipe_progress || host_progress) ? 0 : settle + 1;
+      end
+      repeat (3) @(posedge clk);
+      $display("reset at cycle %0d: %s; %s", cycle, u_pipe.status(), u_host.status());
+      enter_reset();
+      repeat (4) @(posedge clk);
+    end
+
+    leave_reset(2);
+    forever begin
+      @(posedge clk);
+      if (pipe_all_sent && host_all_sent && pipe_lines_done && u_expect.seen_total == u_expect.total)
+        break;
+    end
+
+    // No extra beat may follow
+    repeat (DRAIN_CYCLES) @(posedge clk);
+    @(negedge clk);
+    if (fail_at != 0)
+      fail_now("output blocks differ from the expected picture");
+    if (test == "workload" && counts[3] < 4)
+      fail_now("the workload has fewer than four units, so there is no unit interval to measure");
+    if (!finished) begin
+      if (test == "workload") begin
+        $display("FIGURE unit_cycles %0d", unit_cycles);
+        $display("FIGURE array_lines %0d", ARRAY_LINES);
+      end
+      $display("%0d blocks checked, %0d units, %0d cycles", u_expect.total, counts[3], cycle);
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
