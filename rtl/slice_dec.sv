@@ -1,0 +1,1041 @@
+// Decision stage: turns each unit's side words into the edge entries of
+// u_vedge (left edges) and u_hedge (top edges), about one block a cycle.
+// The unit's left column and the row above are kept in gated shift chains,
+// so a block meets both of its neighbours as it comes in. Each block then
+// passes the conditions, the rule match with the chroma mapping reads, and
+// the entry writes, which wait until the loop has read the same rows of the
+// unit before.
+module slice_dec
+  import dbf_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
+
+  input  logic        side_valid,
+  output logic        side_ready,
+  input  logic [63:7] side_data,
+  // Tag and stream start are not needed here
+  // verilator lint_off UNUSEDSIGNAL
+  input  unit_info_t  side_info,
+  // verilator lint_on UNUSEDSIGNAL
+
+  input  logic [2:0]  cfg_std    [2],
+  input  logic [4:0]  cfg_cb_off [2],
+  input  logic [4:0]  cfg_cr_off [2],
+
+  input  logic        prog_wr_valid,
+  output logic        prog_wr_ready,
+  input  logic [5:0]  prog_wr_addr,
+  input  logic [27:0] prog_wr_data,
+
+  input  logic        vedge_rd_en,
+  input  logic [6:0]  vedge_rd_addr,
+  output logic [63:0] vedge_rd_data,
+  input  logic        hedge_rd_en,
+  input  logic [6:0]  hedge_rd_addr,
+  output logic [63:0] hedge_rd_data,
+
+  output logic        dec_done,
+  input  logic [5:0]  rows_read
+);
+
+  // Neighbour record: what a block lends to the edge on its far side
+  typedef struct packed {
+    logic        intra;
+    logic        coded;
+    logic [2:0]  size;
+    logic [5:0]  qp;
+    logic [3:0]  ref_index;
+    logic [13:0] mv_x;
+    logic [13:0] mv_y;
+  } side_rec_t;
+
+  localparam int REC_BITS = $bits(side_rec_t);
+
+  // Chroma mapping of an edge's qP
+  localparam logic [1:0] MODE_NONE = 2'd0;
+  localparam logic [1:0] MODE_MEAN = 2'd2;
+  localparam logic [1:0] MODE_EACH = 2'd3;
+
+  // ---------------------------------------------------------------------
+  // Unit framing
+  // ---------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    DEC_IDLE,
+    DEC_ABOVE,
+    DEC_LEFT,
+    DEC_BODY,
+    DEC_DRAIN
+  } dec_state_t;
+
+  dec_state_t  state;
+  logic        unit_set;
+  logic        unit_x_odd;
+  logic        unit_has_above;
+  logic        unit_has_left;
+  logic        unit_has_right;
+  logic [3:0]  luma_col_last;
+  logic [3:0]  luma_row_last;
+  logic [3:0]  chroma_col_last;
+  logic [3:0]  chroma_row_last;
+  logic [4:0]  left_last;
+  logic [2:0]  unit_std;
+  logic        unit_vpx;
+  logic [1:0]  plane;
+  logic [3:0]  row;
+  logic [3:0]  col;
+  logic        col_zero;
+  logic [4:0]  left_count;
+  logic        chroma_plane;
+  logic [3:0]  col_last;
+  logic [3:0]  row_last;
+  logic        last_col;
+  logic        last_row;
+  logic        last_plane;
+  logic        row_full;
+  logic        pad;
+  logic        left_real;
+  logic        row_end;
+  logic [4:0]  row_index;
+  logic        ahead;
+  logic        rows_full;
+  logic        walk_start;
+  logic        advance;
+  logic        filler;
+  logic        step;
+  logic        word_take;
+  logic        body_take;
+  logic        header_take;
+  logic        body_open;
+  logic [62:7] word;
+
+  // Last column and row of each plane are kept from the header, so that
+  // the position logic starts from flops
+  assign col_last = chroma_plane ? chroma_col_last : luma_col_last;
+  assign row_last = chroma_plane ? chroma_row_last : luma_row_last;
+  assign last_col = col == col_last;
+  assign last_row = row == row_last;
+  assign last_plane = plane == PLANE_CR;
+  assign row_full = chroma_plane ? col == 4'd7 : col == 4'd15;
+  assign pad = col > col_last;
+  assign left_real = left_count <= left_last;
+
+  always_comb begin
+    case (plane)
+      PLANE_Y:  row_index = {1'b0, row};
+      PLANE_CB: row_index = {2'b10, row[2:0]};
+      default:  row_index = {2'b11, row[2:0]};
+    endcase
+  end
+
+  // The row above is kept in one shift chain for each plane, which moves
+  // once a block. A row narrower than the chain is padded with idle steps,
+  // so the block above always leaves the chain as its neighbour below comes
+  // in. The last row of a plane needs no padding, and neither does any row
+  // of a full-width unit.
+  assign row_end = state == DEC_BODY && last_row ? last_col : row_full;
+
+  // The loop reports the rows of the unit it walks, and 32 between walks.
+  // A row of the next unit may be written once the walk of the unit before
+  // has started and passed it. While a decided unit waits for its walk,
+  // nothing of the following unit is written.
+  assign walk_start = rows_full & !rows_read[5];
+  assign body_open = !ahead && {1'b0, row_index} < rows_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_full <= 1'b1;
+      ahead <= 1'b0;
+    end
+    else begin
+      rows_full <= rows_read[5];
+      ahead <= dec_done | (ahead & !walk_start);
+    end
+  end
+
+  // A header met inside a unit cuts it. The rest of the unit is decided
+  // from zero words, so every header still yields one dec_done.
+  assign filler = side_data[63];
+  assign word = filler ? '0 : side_data[62:7];
+
+  always_comb begin
+    header_take = 1'b0;
+    step = 1'b0;
+    word_take = 1'b0;
+    side_ready = 1'b0;
+    case (state)
+      DEC_IDLE: begin
+        header_take = side_valid & side_data[63] & !prog_wr_valid;
+        side_ready = !side_data[63] | !prog_wr_valid;
+      end
+      DEC_ABOVE: begin
+        step = pad | (side_valid & advance);
+        word_take = step & !pad;
+        side_ready = !pad & advance & !filler;
+      end
+      DEC_LEFT: begin
+        step = !left_real | (side_valid & advance);
+        word_take = step & left_real;
+        side_ready = left_real & advance & !filler;
+      end
+      DEC_BODY: begin
+        step = pad | (side_valid & advance & body_open);
+        word_take = step & !pad;
+        side_ready = !pad & advance & body_open & !filler;
+      end
+      default: begin
+        side_ready = 1'b0;
+      end
+    endcase
+  end
+
+  assign body_take = word_take & state == DEC_BODY;
+  assign prog_wr_ready = state == DEC_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= DEC_IDLE;
+    end
+    else begin
+      case (state)
+        DEC_IDLE: begin
+          if (header_take) begin
+            if (side_info.has_above) begin
+              state <= DEC_ABOVE;
+            end
+            else if (side_info.has_left) begin
+              state <= DEC_LEFT;
+            end
+            else begin
+              state <= DEC_BODY;
+            end
+          end
+        end
+        DEC_ABOVE: begin
+          if (step && row_end && last_plane && unit_has_left) begin
+            state <= DEC_LEFT;
+          end
+          else if (step && row_end && last_plane) begin
+            state <= DEC_BODY;
+          end
+        end
+        DEC_LEFT: begin
+          if (step && left_count == 5'd31) begin
+            state <= DEC_BODY;
+          end
+        end
+        DEC_BODY: begin
+          if (step && row_end && last_row && last_plane) begin
+            state <= DEC_DRAIN;
+          end
+        end
+        default: begin
+          if (dec_done) begin
+            state <= DEC_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  logic unit_clock;
+
+  clock_gate u_unit_gate (
+    .clk     (clk),
+    .en      (header_take),
+    .test_en (test_en),
+    .gclk    (unit_clock)
+  );
+
+  always_ff @(posedge unit_clock) begin
+    unit_set <= side_info.set;
+    unit_x_odd <= side_info.unit_x[0];
+    unit_has_above <= side_info.has_above;
+    unit_has_left <= side_info.has_left;
+    unit_has_right <= side_info.has_right;
+    luma_col_last <= 4'(side_info.cols_y - 5'd1);
+    luma_row_last <= 4'(side_info.rows_y - 5'd1);
+    chroma_col_last <= side_info.cols_y[4:1] - 4'd1;
+    chroma_row_last <= side_info.rows_y[4:1] - 4'd1;
+    left_last <= {side_info.rows_y[3:0], 1'b0} - 5'd1;
+    unit_std <= cfg_std[side_info.set];
+    unit_vpx <= cfg_std[side_info.set] == STD_VP9 || cfg_std[side_info.set] == STD_AV1;
+  end
+
+  // Position in the unit's word order
+  always_ff @(posedge clk) begin
+    if (header_take) begin
+      plane <= PLANE_Y;
+      chroma_plane <= 1'b0;
+      row <= 4'd0;
+      col <= 4'd0;
+      col_zero <= 1'b1;
+      left_count <= 5'd0;
+    end
+    else if (step) begin
+      if (state == DEC_LEFT) begin
+        left_count <= left_count + 5'd1;
+      end
+      else if (!row_end) begin
+        col <= col + 4'd1;
+        col_zero <= 1'b0;
+      end
+      else begin
+        col <= 4'd0;
+        col_zero <= 1'b1;
+        if (state == DEC_BODY && !last_row) begin
+          row <= row + 4'd1;
+        end
+        else begin
+          row <= 4'd0;
+          plane <= last_plane ? PLANE_Y : plane + 2'd1;
+          chroma_plane <= !last_plane;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Neighbour records
+  // ---------------------------------------------------------------------
+
+  side_rec_t rec_left;
+  side_rec_t rec_top;
+  wire [2:0][REC_BITS-1:0] above_out;
+  side_rec_t above_rd;
+  side_rec_t left_rd;
+  side_rec_t prev;
+  logic      left_shift;
+
+  // Left edges use the transform width and the vertical level, top edges
+  // the transform height and, for VP9 and AV1, the horizontal level.
+  assign rec_left.intra = word[62];
+  assign rec_left.coded = word[61];
+  assign rec_left.size = word[56:54];
+  assign rec_left.qp = word[50:45];
+  assign rec_left.ref_index = word[44:41];
+  assign rec_left.mv_x = word[40:27];
+  assign rec_left.mv_y = word[26:13];
+
+  assign rec_top.intra = word[62];
+  assign rec_top.coded = word[61];
+  assign rec_top.size = word[53:51];
+  assign rec_top.qp = unit_vpx ? word[12:7] : word[50:45];
+  assign rec_top.ref_index = word[44:41];
+  assign rec_top.mv_x = word[40:27];
+  assign rec_top.mv_y = word[26:13];
+
+  // Row above: luma, Cb and Cr chains
+  for (genvar k = 0; k < 3; k++) begin : g_above
+    logic chain_shift;
+
+    assign chain_shift = step && (state == DEC_ABOVE || state == DEC_BODY) && plane == k;
+
+    slice_dec_chain #(
+      .WIDTH (REC_BITS),
+      .DEPTH (k == 0 ? 16 : 8)
+    ) u_chain (
+      .clk       (clk),
+      .test_en   (test_en),
+      .shift     (chain_shift),
+      .shift_in  (rec_top),
+      .shift_out (above_out[k])
+    );
+  end
+
+  assign above_rd = side_rec_t'(above_out[plane]);
+
+  // Left column: loaded in its word order and padded to the chain length,
+  // then moved on at the start of each body row
+  assign left_shift = (step && state == DEC_LEFT) || (body_take && col_zero && unit_has_left);
+
+  slice_dec_chain #(
+    .WIDTH (REC_BITS),
+    .DEPTH (32)
+  ) u_left (
+    .clk       (clk),
+    .test_en   (test_en),
+    .shift     (left_shift),
+    .shift_in  (rec_left),
+    .shift_out (left_rd)
+  );
+
+  // ---------------------------------------------------------------------
+  // Step 1: block and its neighbours
+  // ---------------------------------------------------------------------
+
+  logic        s1_valid;
+  logic [62:7] s1_word;
+  side_rec_t   s1_left;
+  side_rec_t   s1_top;
+  logic [1:0]  s1_plane;
+  logic [3:0]  s1_row;
+  logic [3:0]  s1_col;
+  logic        s1_last;
+
+  logic prev_clock;
+
+  clock_gate u_prev_gate (
+    .clk     (clk),
+    .en      (body_take),
+    .test_en (test_en),
+    .gclk    (prev_clock)
+  );
+
+  always_ff @(posedge prev_clock) begin
+    prev <= rec_left;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end
+    else if (advance) begin
+      s1_valid <= body_take;
+    end
+  end
+
+  logic s1_clock;
+
+  clock_gate u_s1_gate (
+    .clk     (clk),
+    .en      (advance && body_take),
+    .test_en (test_en),
+    .gclk    (s1_clock)
+  );
+
+  always_ff @(posedge s1_clock) begin
+    s1_word <= word[62:7];
+    s1_left <= col_zero ? left_rd : prev;
+    s1_top <= above_rd;
+    s1_plane <= plane;
+    s1_row <= row;
+    s1_col <= col;
+    s1_last <= last_col && last_row && last_plane;
+  end
+
+  // ---------------------------------------------------------------------
+  // Step 2: conditions, filter lengths, qP and mapping indices
+  // ---------------------------------------------------------------------
+
+  side_rec_t q_left;
+  side_rec_t q_top;
+
+  assign q_left.intra = s1_word[62];
+  assign q_left.coded = s1_word[61];
+  assign q_left.size = s1_word[56:54];
+  assign q_left.qp = s1_word[50:45];
+  assign q_left.ref_index = s1_word[44:41];
+  assign q_left.mv_x = s1_word[40:27];
+  assign q_left.mv_y = s1_word[26:13];
+
+  assign q_top.intra = s1_word[62];
+  assign q_top.coded = s1_word[61];
+  assign q_top.size = s1_word[53:51];
+  assign q_top.qp = unit_vpx ? s1_word[12:7] : s1_word[50:45];
+  assign q_top.ref_index = s1_word[44:41];
+  assign q_top.mv_x = s1_word[40:27];
+  assign q_top.mv_y = s1_word[26:13];
+
+  function automatic logic motion_differs(logic [3:0] ref_q, logic [13:0] x_q, logic [13:0] y_q,
+                                          logic [3:0] ref_p, logic [13:0] x_p, logic [13:0] y_p);
+    logic signed [14:0] dx;
+    logic signed [14:0] dy;
+    dx = $signed({x_q[13], x_q}) - $signed({x_p[13], x_p});
+    dy = $signed({y_q[13], y_q}) - $signed({y_p[13], y_p});
+    return (ref_q != ref_p) || dx >= 15'sd4 || dx <= -15'sd4 || dy >= 15'sd4 || dy <= -15'sd4;
+  endfunction
+
+  function automatic logic [11:0] conditions(logic chroma, logic [3:0] pos, logic tedge, logic pedge,
+                                             logic intra, logic coded, logic motion, logic level_nonzero);
+    logic [11:0] c;
+    c[0] = !chroma;
+    c[1] = chroma;
+    c[2] = pos[1:0] == 2'd0;
+    c[3] = !pos[0];
+    c[4] = tedge;
+    c[5] = pedge;
+    c[6] = intra;
+    c[7] = coded;
+    c[8] = motion;
+    c[9] = level_nonzero;
+    c[10] = pos == 4'd0;
+    c[11] = 1'b0;
+    return c;
+  endfunction
+
+  // Filter lengths: {len_p, len_q}
+  function automatic logic [5:0] lengths(logic [2:0] standard, logic chroma,
+                                         logic [2:0] size_q, logic [2:0] size_p);
+    logic [2:0] len_p;
+    logic [2:0] len_q;
+    logic [2:0] size_min;
+    len_p = 3'd0;
+    len_q = 3'd0;
+    size_min = size_q < size_p ? size_q : size_p;
+    case (standard)
+      STD_VVC: begin
+        if (chroma) begin
+          len_p = size_min != 3'd0 ? 3'd3 : 3'd1;
+          len_q = len_p;
+        end
+        else if (size_min == 3'd0) begin
+          len_p = 3'd1;
+          len_q = 3'd1;
+        end
+        else begin
+          len_p = size_p >= 3'd3 ? 3'd7 : 3'd3;
+          len_q = size_q >= 3'd3 ? 3'd7 : 3'd3;
+        end
+      end
+      STD_VP9: begin
+        len_q = size_q >= 3'd2 ? 3'd3 : size_q + 3'd1;
+        len_p = len_q;
+      end
+      STD_AV1: begin
+        if (size_min == 3'd0) begin
+          len_q = 3'd1;
+        end
+        else if (chroma) begin
+          len_q = 3'd2;
+        end
+        else if (size_min == 3'd1) begin
+          len_q = 3'd3;
+        end
+        else begin
+          len_q = 3'd4;
+        end
+        len_p = len_q;
+      end
+      default: begin
+        len_p = 3'd0;
+        len_q = 3'd0;
+      end
+    endcase
+    return {len_p, len_q};
+  endfunction
+
+  function automatic logic [5:0] mean(logic [5:0] a, logic [5:0] b);
+    return 6'(({1'b0, a} + {1'b0, b} + 7'd1) >> 1);
+  endfunction
+
+  // Filter level of an edge: Q's, or P's where AV1 finds Q's zero
+  function automatic logic [5:0] level(logic from_p, logic [5:0] level_q, logic [5:0] level_p);
+    return (from_p && level_q == 6'd0) ? level_p : level_q;
+  endfunction
+
+  // Mapping index: qP plus the plane's offset, clipped to the table
+  function automatic logic [5:0] map_index(logic [5:0] qp, logic [4:0] offset);
+    logic signed [7:0] sum;
+    sum = $signed({2'b00, qp}) + $signed({{3{offset[4]}}, offset});
+    if (sum < 8'sd0) begin
+      return 6'd0;
+    end
+    if (sum > 8'sd63) begin
+      return 6'd63;
+    end
+    return sum[5:0];
+  endfunction
+
+  logic        s2_valid;
+  logic [11:0] s2_cond_v;
+  logic [11:0] s2_cond_h;
+  logic        s2_edge_v;
+  logic        s2_edge_h;
+  logic [5:0]  s2_len_v;
+  logic [5:0]  s2_len_h;
+  logic [5:0]  s2_qp_v;
+  logic [5:0]  s2_qp_h;
+  logic [2:0][5:0] s2_index;
+  logic [1:0]  s2_mode;
+  logic        s2_cr;
+  logic        s2_absent_v;
+  logic        s2_absent_h;
+  logic [8:0]  s2_addr_v;
+  logic [8:0]  s2_addr_h;
+  logic        s2_last;
+
+  logic        s1_chroma;
+  logic        level_from_p;
+  logic [5:0]  level_v;
+  logic [5:0]  level_h;
+  logic        mapped;
+  logic [4:0]  chroma_offset;
+  logic [5:0]  mean_v;
+  logic [5:0]  mean_h;
+  logic        motion_v;
+  logic        motion_h;
+  logic        deferred;
+  logic [8:0]  main_addr;
+  logic [8:0]  held_addr;
+
+  assign s1_chroma = s1_plane != PLANE_Y;
+  assign level_from_p = unit_std == STD_AV1;
+
+  // The level condition reads the horizontal level in every standard
+  assign level_v = level(level_from_p, q_left.qp, s1_left.qp);
+  assign level_h = level(level_from_p, s1_word[12:7], s1_top.qp);
+  assign mapped = s1_chroma && !unit_vpx;
+  assign chroma_offset = s1_plane == PLANE_CB ? cfg_cb_off[unit_set] : cfg_cr_off[unit_set];
+  assign mean_v = mean(q_left.qp, s1_left.qp);
+  assign motion_v = motion_differs(q_left.ref_index, q_left.mv_x, q_left.mv_y,
+                                   s1_left.ref_index, s1_left.mv_x, s1_left.mv_y);
+  assign motion_h = motion_differs(q_top.ref_index, q_top.mv_x, q_top.mv_y,
+                                   s1_top.ref_index, s1_top.mv_x, s1_top.mv_y);
+  assign mean_h = mean(q_top.qp, s1_top.qp);
+
+  // Entry addresses, main area and held slot
+  always_comb begin
+    case (s1_plane)
+      PLANE_Y: begin
+        main_addr = {1'b0, s1_row, s1_col};
+        held_addr = {2'b11, unit_x_odd, 1'b0, s1_row, s1_col[0]};
+      end
+      PLANE_CB: begin
+        main_addr = {3'b100, s1_row[2:0], s1_col[2:0]};
+        held_addr = {2'b11, unit_x_odd, 2'b10, s1_row[2:0], s1_col[0]};
+      end
+      default: begin
+        main_addr = {3'b101, s1_row[2:0], s1_col[2:0]};
+        held_addr = {2'b11, unit_x_odd, 2'b11, s1_row[2:0], s1_col[0]};
+      end
+    endcase
+  end
+
+  // Right-band top edges wait for the next unit's left edge, except in VP9.
+  // H.264 takes the top macroblock row of the band with the unit itself.
+  always_comb begin
+    deferred = 1'b0;
+    if (unit_has_right && unit_std != STD_VP9) begin
+      if (s1_chroma) begin
+        deferred = s1_col >= 4'd6 && (unit_std != STD_H264 || s1_row >= 4'd2);
+      end
+      else begin
+        deferred = s1_col >= 4'd14 && (unit_std != STD_H264 || s1_row >= 4'd4);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end
+    else if (advance) begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  logic s2_clock;
+
+  clock_gate u_s2_gate (
+    .clk     (clk),
+    .en      (advance && s1_valid),
+    .test_en (test_en),
+    .gclk    (s2_clock)
+  );
+
+  always_ff @(posedge s2_clock) begin
+    s2_cond_v <= conditions(s1_chroma, s1_col, s1_word[60], s1_word[58],
+                            q_left.intra | s1_left.intra, q_left.coded | s1_left.coded, motion_v,
+                            level_v != 6'd0);
+    s2_cond_h <= conditions(s1_chroma, s1_row, s1_word[59], s1_word[57],
+                            q_top.intra | s1_top.intra, q_top.coded | s1_top.coded, motion_h,
+                            level_h != 6'd0);
+    s2_edge_v <= s1_word[60] | s1_word[58];
+    s2_edge_h <= s1_word[59] | s1_word[57];
+    s2_len_v <= lengths(unit_std, s1_chroma, q_left.size, s1_left.size);
+    s2_len_h <= lengths(unit_std, s1_chroma, q_top.size, s1_top.size);
+    s2_qp_v <= unit_vpx ? level_v : mean_v;
+    s2_qp_h <= unit_vpx ? level_h : mean_h;
+    s2_cr <= s1_plane == PLANE_CR;
+    s2_absent_v <= s1_col == 4'd0 && !unit_has_left;
+    s2_absent_h <= s1_row == 4'd0 && !unit_has_above;
+    s2_addr_v <= main_addr;
+    s2_addr_h <= deferred ? held_addr : main_addr;
+    s2_last <= s1_last;
+    // H.264 maps each side's QpY and then takes the mean
+    if (!mapped) begin
+      s2_mode <= MODE_NONE;
+    end
+    else if (unit_std == STD_H264) begin
+      s2_mode <= MODE_EACH;
+    end
+    else begin
+      s2_mode <= MODE_MEAN;
+    end
+    if (unit_std == STD_H264) begin
+      s2_index[0] <= map_index(q_left.qp, chroma_offset);
+      s2_index[1] <= map_index(s1_left.qp, chroma_offset);
+    end
+    else begin
+      s2_index[0] <= map_index(mean_v, chroma_offset);
+      s2_index[1] <= map_index(mean_h, chroma_offset);
+    end
+    s2_index[2] <= map_index(s1_top.qp, chroma_offset);
+  end
+
+  // ---------------------------------------------------------------------
+  // Step 3: rules and mapping reads
+  // ---------------------------------------------------------------------
+
+  wire [255:0] rules;
+
+  function automatic logic [2:0] strength(logic [11:0] cond, logic edge_flag, logic [255:0] rule_set);
+    logic [2:0] bs;
+    logic       done;
+    bs = 3'd0;
+    done = 1'b0;
+    for (int n = 0; n < 16; n++) begin
+      if (!done && (cond & rule_set[16*n +: 12]) == rule_set[16*n +: 12]) begin
+        bs = rule_set[16*n+12 +: 3];
+        done = 1'b1;
+      end
+      if (rule_set[16*n+15]) begin
+        done = 1'b1;
+      end
+    end
+    return edge_flag ? bs : 3'd0;
+  endfunction
+
+  logic        s3_valid;
+  logic [2:0]  s3_bs_v;
+  logic [2:0]  s3_bs_h;
+  logic [5:0]  s3_len_v;
+  logic [5:0]  s3_len_h;
+  logic [5:0]  s3_qp_v;
+  logic [5:0]  s3_qp_h;
+  logic [2:0][5:0] s3_index;
+  logic [1:0]  s3_mode;
+  logic        s3_cr;
+  logic        s3_absent_v;
+  logic        s3_absent_h;
+  logic [8:0]  s3_addr_v;
+  logic [8:0]  s3_addr_h;
+  logic        s3_last;
+  logic        s3_need_v;
+  logic        s3_need_h;
+  logic [2:0]  s3_need;
+  logic [2:0]  s3_taken;
+  logic [2:0]  s3_left;
+  logic [2:0]  s3_next;
+  logic [1:0]  s3_slot;
+  logic [2:0][5:0] s3_map;
+  logic        s3_pending;
+  logic [1:0]  s3_pending_slot;
+  logic        s3_done;
+  logic        s3_read;
+
+  // Rules are served from the cache, so only the mapping bits are read
+  // verilator lint_off UNUSEDSIGNAL
+  logic [27:0] ucode_rdata;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [5:0]  mapped_qp;
+
+  assign mapped_qp = s3_cr ? ucode_rdata[11:6] : ucode_rdata[5:0];
+
+  // Mapping reads are made only for edges that filter, since the filter
+  // ignores the qP of a bS 0 edge. Slots hold the indices of the mean
+  // (vertical, horizontal) or, for H.264, of Q, left P and upper P.
+  assign s3_need_v = s3_bs_v != 3'd0 && !s3_absent_v;
+  assign s3_need_h = s3_bs_h != 3'd0 && !s3_absent_h;
+
+  always_comb begin
+    case (s3_mode)
+      MODE_MEAN: s3_need = {1'b0, s3_need_h, s3_need_v};
+      MODE_EACH: s3_need = {s3_need_h, s3_need_v, s3_need_v | s3_need_h};
+      default:   s3_need = 3'b000;
+    endcase
+  end
+
+  // A block stays here one cycle for each read. The data of a read is
+  // taken in the cycle after it, that of the last read by step 4.
+  assign s3_left = s3_need & ~s3_taken;
+  assign s3_next = s3_left & (~s3_left + 3'd1);
+  assign s3_slot = s3_next[0] ? 2'd0 : (s3_next[1] ? 2'd1 : 2'd2);
+  assign s3_read = s3_valid && s3_left != 3'b000;
+  assign s3_done = s3_valid && (s3_left & ~s3_next) == 3'b000;
+  assign advance = !s3_valid || s3_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_pending <= 1'b0;
+    end
+    else begin
+      if (advance) begin
+        s3_valid <= s2_valid;
+      end
+      s3_pending <= s3_read && !s3_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s3_taken <= 3'b000;
+    end
+    else begin
+      s3_taken <= s3_taken | s3_next;
+    end
+    s3_pending_slot <= s3_slot;
+    if (s3_pending) begin
+      s3_map[s3_pending_slot] <= mapped_qp;
+    end
+  end
+
+  logic s3_clock;
+
+  clock_gate u_s3_gate (
+    .clk     (clk),
+    .en      (advance && s2_valid),
+    .test_en (test_en),
+    .gclk    (s3_clock)
+  );
+
+  always_ff @(posedge s3_clock) begin
+    s3_bs_v <= strength(s2_cond_v, s2_edge_v, rules);
+    s3_bs_h <= strength(s2_cond_h, s2_edge_h, rules);
+    s3_len_v <= s2_len_v;
+    s3_len_h <= s2_len_h;
+    s3_qp_v <= s2_qp_v;
+    s3_qp_h <= s2_qp_h;
+    s3_index <= s2_index;
+    s3_mode <= s2_mode;
+    s3_cr <= s2_cr;
+    s3_absent_v <= s2_absent_v;
+    s3_absent_h <= s2_absent_h;
+    s3_addr_v <= s2_addr_v;
+    s3_addr_h <= s2_addr_h;
+    s3_last <= s2_last;
+  end
+
+  // ---------------------------------------------------------------------
+  // Step 4: final qP and entries
+  // ---------------------------------------------------------------------
+
+  logic        s4_valid;
+  logic [2:0]  s4_bs_v;
+  logic [2:0]  s4_bs_h;
+  logic [5:0]  s4_len_v;
+  logic [5:0]  s4_len_h;
+  logic [5:0]  s4_qp_v;
+  logic [5:0]  s4_qp_h;
+  logic [1:0]  s4_mode;
+  logic        s4_need_v;
+  logic        s4_need_h;
+  logic [2:0][5:0] s4_map;
+  logic        s4_live;
+  logic [1:0]  s4_live_slot;
+  logic        s4_cr;
+  logic        s4_absent_v;
+  logic        s4_absent_h;
+  logic [8:0]  s4_addr_v;
+  logic [8:0]  s4_addr_h;
+  logic        s4_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end
+    else begin
+      s4_valid <= s3_done;
+    end
+  end
+
+  logic s4_clock;
+
+  clock_gate u_s4_gate (
+    .clk     (clk),
+    .en      (s3_done),
+    .test_en (test_en),
+    .gclk    (s4_clock)
+  );
+
+  always_ff @(posedge s4_clock) begin
+    s4_bs_v <= s3_bs_v;
+    s4_bs_h <= s3_bs_h;
+    s4_len_v <= s3_len_v;
+    s4_len_h <= s3_len_h;
+    s4_qp_v <= s3_qp_v;
+    s4_qp_h <= s3_qp_h;
+    s4_mode <= s3_mode;
+    s4_need_v <= s3_need_v;
+    s4_need_h <= s3_need_h;
+    for (int k = 0; k < 3; k++) begin
+      s4_map[k] <= (s3_pending && s3_pending_slot == k[1:0]) ? mapped_qp : s3_map[k];
+    end
+    s4_live <= s3_read;
+    s4_live_slot <= s3_slot;
+    s4_cr <= s3_cr;
+    s4_absent_v <= s3_absent_v;
+    s4_absent_h <= s3_absent_h;
+    s4_addr_v <= s3_addr_v;
+    s4_addr_h <= s3_addr_h;
+    s4_last <= s3_last;
+  end
+
+  logic [2:0][5:0] final_map;
+  logic [5:0]  final_qp_v;
+  logic [5:0]  final_qp_h;
+  logic [5:0]  last_mapped;
+  edge_entry_t entry_v;
+  edge_entry_t entry_h;
+
+  assign last_mapped = s4_cr ? ucode_rdata[11:6] : ucode_rdata[5:0];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      final_map[k] = (s4_live && s4_live_slot == k[1:0]) ? last_mapped : s4_map[k];
+    end
+    case (s4_mode)
+      MODE_MEAN: begin
+        final_qp_v = s4_need_v ? final_map[0] : 6'd0;
+        final_qp_h = s4_need_h ? final_map[1] : 6'd0;
+      end
+      MODE_EACH: begin
+        final_qp_v = s4_need_v ? mean(final_map[0], final_map[1]) : 6'd0;
+        final_qp_h = s4_need_h ? mean(final_map[0], final_map[2]) : 6'd0;
+      end
+      default: begin
+        final_qp_v = s4_qp_v;
+        final_qp_h = s4_qp_h;
+      end
+    endcase
+  end
+
+  always_comb begin
+    entry_v.spare = 1'b0;
+    entry_v.qp = final_qp_v;
+    entry_v.len_p = s4_len_v[5:3];
+    entry_v.len_q = s4_len_v[2:0];
+    entry_v.bs = s4_bs_v;
+    if (s4_absent_v) begin
+      entry_v = '0;
+    end
+    entry_h.spare = 1'b0;
+    entry_h.qp = final_qp_h;
+    entry_h.len_p = s4_len_h[5:3];
+    entry_h.len_q = s4_len_h[2:0];
+    entry_h.bs = s4_bs_h;
+    if (s4_absent_h) begin
+      entry_h = '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Entry writes
+  // ---------------------------------------------------------------------
+
+  logic        write_valid;
+  logic [6:0]  write_addr_v;
+  logic [6:0]  write_addr_h;
+  logic [63:0] write_data_v;
+  logic [63:0] write_data_h;
+  logic [63:0] write_mask_v;
+  logic [63:0] write_mask_h;
+  logic        write_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_last <= 1'b0;
+      dec_done <= 1'b0;
+    end
+    else begin
+      write_valid <= s4_valid;
+      write_last <= s4_valid & s4_last;
+      dec_done <= write_last;
+    end
+  end
+
+  logic write_clock;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (s4_valid),
+    .test_en (test_en),
+    .gclk    (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_addr_v <= s4_addr_v[8:2];
+    write_addr_h <= s4_addr_h[8:2];
+    write_data_v <= {4{entry_v}};
+    write_data_h <= {4{entry_h}};
+    write_mask_v <= {48'd0, 16'hFFFF} << {s4_addr_v[1:0], 4'd0};
+    write_mask_h <= {48'd0, 16'hFFFF} << {s4_addr_h[1:0], 4'd0};
+  end
+
+  mem_tp_128x64 u_vedge (
+    .clk     (clk),
+    .rd_en   (vedge_rd_en),
+    .rd_addr (vedge_rd_addr),
+    .rd_data (vedge_rd_data),
+    .wr_en   (write_valid),
+    .wr_addr (write_addr_v),
+    .wr_data (write_data_v),
+    .wr_mask (write_mask_v)
+  );
+
+  mem_tp_128x64 u_hedge (
+    .clk     (clk),
+    .rd_en   (hedge_rd_en),
+    .rd_addr (hedge_rd_addr),
+    .rd_data (hedge_rd_data),
+    .wr_en   (write_valid),
+    .wr_addr (write_addr_h),
+    .wr_data (write_data_h),
+    .wr_mask (write_mask_h)
+  );
+
+  // ---------------------------------------------------------------------
+  // Program
+  // ---------------------------------------------------------------------
+
+  logic        prog_take;
+  logic        ucode_ce;
+  logic [5:0]  ucode_addr;
+
+  assign prog_take = prog_wr_valid & prog_wr_ready;
+  assign ucode_ce = prog_take | s3_read;
+  assign ucode_addr = prog_take ? prog_wr_addr : s3_index[s3_slot];
+
+  mem_sp_64x28 u_ucode (
+    .clk   (clk),
+    .ce    (ucode_ce),
+    .we    (prog_take),
+    .addr  (ucode_addr),
+    .wdata (prog_wr_data),
+    .rdata (ucode_rdata)
+  );
+
+  // Rule cache. After reset every rule is zero, so rule 0 gives bS 0 to
+  // every edge until a program is loaded.
+  for (genvar i = 0; i < 16; i++) begin : g_rule
+    logic rule_write;
+    logic rule_clock;
+    logic [15:0] rule_q;
+
+    assign rule_write = !rst_n || (prog_take && prog_wr_addr == i);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (rule_write),
+      .test_en (test_en),
+      .gclk    (rule_clock)
+    );
+
+    always_ff @(posedge rule_clock) begin
+      if (!rst_n) begin
+        rule_q <= 16'd0;
+      end
+      else begin
+        rule_q <= prog_wr_data[27:12];
+      end
+    end
+
+    assign rules[16*i +: 16] = rule_q;
+  end
+
+endmodule

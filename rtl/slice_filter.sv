@@ -1,0 +1,332 @@
+// Tap-and-clip array of the slice. A segment of four lines arrives from the
+// array registers (edge 1) and leaves filtered at edge 6, so out_valid is
+// high in the cycle after edge 6, five cycles after in_valid. Each lane runs
+// one line through sums (edge 2), decisions (edge 3), tap sums (edge 4) and
+// clip (edge 5). Lines 0 and 1 enter the lanes at once, lines 2 and 3 one
+// cycle later from a copy taken at edge 2. With LINES = 2 the same two lanes
+// take both pairs, so a segment may issue every second cycle; with LINES = 4
+// each pair has its own lanes and a segment may issue every cycle. The HEVC
+// and VVC segment decision comes from lines 0 and 3 (gradients at edge 2,
+// decision at edge 3). VVC 4:2:0 chroma decides on each pair of lines, so
+// lines 1 and 2 get gradients too.
+module slice_filter #(
+  parameter int LINES = 2
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       in_valid,
+  input  logic [2:0] std,
+  input  logic       chroma,
+  input  logic [2:0] bs,
+  input  logic [2:0] len_p,
+  input  logic [2:0] len_q,
+  input  logic [9:0] t0,
+  input  logic [9:0] t1,
+  input  logic [9:0] t2,
+  input  logic [9:0] line [4][16],
+  output logic       out_valid,
+  output logic [9:0] out_line [4][16]
+);
+
+  if (LINES != 2 && LINES != 4) begin : lines_check
+    $fatal(1, "slice_filter supports LINES = 2 or 4");
+  end
+
+  logic [159:0] in_row [4];
+
+  for (genvar i = 0; i < 4; i++) begin : pack
+    for (genvar k = 0; k < 16; k++) begin : sample
+      assign in_row[i][10*k +: 10] = line[i][k];
+    end
+  end
+
+  // Valid pipeline, edges 2 to 6
+  logic [6:2] valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[5:2], in_valid};
+    end
+  end
+
+  assign out_valid = valid[6];
+
+  if (LINES == 2) begin : issue_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(in_valid && valid[2]));
+      end
+    end
+  end
+
+  // Copies for the second line pair, edge 2
+  logic [2:0]   std_2;
+  logic         chroma_2;
+  logic [2:0]   bs_2;
+  logic [2:0]   len_p_2;
+  logic [2:0]   len_q_2;
+  logic [159:0] row_2 [2];
+
+  always_ff @(posedge clk) begin
+    std_2 <= std;
+    chroma_2 <= chroma;
+    bs_2 <= bs;
+    len_p_2 <= len_p;
+    len_q_2 <= len_q;
+    row_2[0] <= in_row[2];
+    row_2[1] <= in_row[3];
+  end
+
+  // Gradients of all four lines, edge 2. Lines 1 and 2 serve chroma only
+  // and have no large-block terms.
+  logic vvc_luma;
+  logic boundary;
+  logic large_p;
+  logic large_q;
+
+  assign vvc_luma = std == dbf_pkg::STD_VVC && !chroma;
+  assign boundary = std == dbf_pkg::STD_VVC && chroma && len_p < 3'd3 && len_q >= 3'd3;
+  assign large_p = vvc_luma && len_p > 3'd3;
+  assign large_q = vvc_luma && len_q > 3'd3;
+
+  logic [10:0] dp [4];
+  logic [10:0] dq [4];
+  logic [10:0] dp_long [4];
+  logic [10:0] dq_long [4];
+  logic [10:0] flat [4];
+  logic [10:0] flat_long_p [4];
+  logic [10:0] flat_long_q [4];
+  logic [9:0]  step [4];
+
+  for (genvar k = 0; k < 4; k++) begin : gradient
+    localparam bit OUTER = k == 0 || k == 3;
+
+    logic [10:0] dp_next;
+    logic [10:0] dq_next;
+    logic [10:0] dp_long_next;
+    logic [10:0] dq_long_next;
+    logic [10:0] flat_next;
+    logic [10:0] flat_long_p_next;
+    logic [10:0] flat_long_q_next;
+    logic [9:0]  step_next;
+
+    slice_filter_gradient u_gradient (
+      .line      (in_row[k]),
+      .large_p   (OUTER && large_p),
+      .large_q   (OUTER && large_q),
+      .seven_p   (OUTER && len_p == 3'd7),
+      .seven_q   (OUTER && len_q == 3'd7),
+      .boundary  (boundary),
+      .dp        (dp_next),
+      .dq        (dq_next),
+      .dp_long   (dp_long_next),
+      .dq_long   (dq_long_next),
+      .flat      (flat_next),
+      .flat_long_p (flat_long_p_next),
+      .flat_long_q (flat_long_q_next),
+      .step      (step_next)
+    );
+
+    always_ff @(posedge clk) begin
+      dp[k] <= dp_next;
+      dq[k] <= dq_next;
+      dp_long[k] <= dp_long_next;
+      dq_long[k] <= dq_long_next;
+      flat[k] <= flat_next;
+      flat_long_p[k] <= flat_long_p_next;
+      flat_long_q[k] <= flat_long_q_next;
+      step[k] <= step_next;
+    end
+  end
+
+  // Segment decision of HEVC and VVC, edge 3 (t0 beta, t1 tC). Every
+  // compare is the sign of one sum, to keep it one adder deep.
+  logic signed [15:0] beta;
+  logic signed [15:0] tc;
+  logic               short_on;
+  logic               long_on;
+  logic               side_p;
+  logic               side_q;
+  logic [3:0]         sample_on;
+  logic [1:0]         sample_long_on;
+  logic [1:0]         pair_on;
+
+  assign beta = $signed({6'd0, t0});
+  assign tc = $signed({6'd0, t1});
+
+  assign short_on = $signed(16'(dp[0]) + 16'(dq[0]) + 16'(dp[3]) + 16'(dq[3])) - beta < 0;
+  assign long_on = $signed(16'(dp_long[0]) + 16'(dq_long[0]) + 16'(dp_long[3]) + 16'(dq_long[3])) - beta < 0;
+  assign pair_on[0] = $signed(16'(dp[0]) + 16'(dq[0]) + 16'(dp[1]) + 16'(dq[1])) - beta < 0;
+  assign pair_on[1] = $signed(16'(dp[2]) + 16'(dq[2]) + 16'(dp[3]) + 16'(dq[3])) - beta < 0;
+
+  // dp < ((beta + (beta >> 1)) >> 3) as 8 * dp + 7 < beta + (beta >> 1)
+  assign side_p = $signed({4'b0000, dp[0], 3'b111}) + $signed({4'b0000, dp[3], 3'b000}) - 18'(beta) - 18'(beta >>> 1) < 0;
+  assign side_q = $signed({4'b0000, dq[0], 3'b111}) + $signed({4'b0000, dq[3], 3'b000}) - 18'(beta) - 18'(beta >>> 1) < 0;
+
+  // dSam of each line, ITU-T H.266 clause 8.8.3.6.6
+  for (genvar k = 0; k < 4; k++) begin : sample_decision
+    logic step_on;
+
+    assign step_on = $signed({5'd0, step[k], 1'b0}) - tc - (tc <<< 2) < 0;
+    assign sample_on[k] = step_on
+      && $signed({4'd0, dp[k], 1'b0}) + $signed({4'd0, dq[k], 1'b0}) - (beta >>> 2) < 0
+      && $signed({5'd0, flat[k]}) - (beta >>> 3) < 0;
+
+    // Large blocks bound the flatness by (3 * beta) >> 5, as 32 * flat + 31 < 3 * beta
+    if (k == 0 || k == 3) begin : outer_line
+      assign sample_long_on[k / 3] = step_on
+        && $signed({4'd0, dp_long[k], 1'b0}) + $signed({4'd0, dq_long[k], 1'b0}) - (beta >>> 4) < 0
+        && $signed({7'd0, flat_long_p[k], 5'b11111}) + $signed({7'd0, flat_long_q[k], 5'b00000}) - 23'(beta) - 23'(beta <<< 1) < 0;
+    end
+  end
+
+  logic       normal_next;
+  logic       strong_next;
+  logic       long_next;
+  logic [1:0] chroma_long_next;
+  logic [1:0] chroma_style_next;
+  logic       second_p_next;
+  logic       second_q_next;
+
+  always_comb begin
+    normal_next = 1'b0;
+    strong_next = 1'b0;
+    long_next = 1'b0;
+    chroma_long_next = 2'b00;
+    chroma_style_next = 2'b00;
+    second_p_next = 1'b0;
+    second_q_next = 1'b0;
+
+    if (std_2 == dbf_pkg::STD_HEVC && !chroma_2) begin
+      strong_next = bs_2 != 3'd0 && short_on && sample_on[0] && sample_on[3];
+      normal_next = bs_2 != 3'd0 && short_on && !(sample_on[0] && sample_on[3]);
+      second_p_next = side_p;
+      second_q_next = side_q;
+    end
+
+    if (std_2 == dbf_pkg::STD_HEVC && chroma_2) begin
+      chroma_style_next = {2{bs_2 == 3'd2}};
+    end
+
+    if (std_2 == dbf_pkg::STD_VVC && !chroma_2) begin
+      long_next = bs_2 != 3'd0 && (len_p_2 > 3'd3 || len_q_2 > 3'd3) && long_on && sample_long_on[0] && sample_long_on[1];
+      strong_next = bs_2 != 3'd0 && !long_next && short_on && sample_on[0] && sample_on[3] && len_p_2 >= 3'd3 && len_q_2 >= 3'd3;
+      normal_next = bs_2 != 3'd0 && !long_next && short_on && !strong_next;
+      second_p_next = side_p && len_p_2 > 3'd1 && len_q_2 > 3'd1;
+      second_q_next = side_q && len_p_2 > 3'd1 && len_q_2 > 3'd1;
+    end
+
+    if (std_2 == dbf_pkg::STD_VVC && chroma_2) begin
+      chroma_long_next[0] = bs_2 != 3'd0 && len_q_2 >= 3'd3 && pair_on[0] && sample_on[0] && sample_on[1];
+      chroma_long_next[1] = bs_2 != 3'd0 && len_q_2 >= 3'd3 && pair_on[1] && sample_on[2] && sample_on[3];
+      chroma_style_next[0] = bs_2 != 3'd0 && !chroma_long_next[0];
+      chroma_style_next[1] = bs_2 != 3'd0 && !chroma_long_next[1];
+    end
+  end
+
+  // Segment decision for lines 0 and 1 (edge 3) and for lines 2 and 3
+  // (edge 4). Chroma keeps one decision per line pair.
+  logic [8:0] segment_3;
+  logic [8:0] segment_4;
+
+  always_ff @(posedge clk) begin
+    segment_3 <= {normal_next, strong_next, long_next, chroma_long_next, chroma_style_next, second_p_next, second_q_next};
+    segment_4 <= segment_3;
+  end
+
+  // Thresholds for lines 2 and 3, edge 3
+  logic [9:0] t0_3;
+  logic [9:0] t1_3;
+  logic [9:0] t2_3;
+
+  always_ff @(posedge clk) begin
+    t0_3 <= t0;
+    t1_3 <= t1;
+    t2_3 <= t2;
+  end
+
+  // Lanes
+  localparam int LANES = LINES == 4 ? 4 : 2;
+
+  logic [159:0] filtered [LANES];
+
+  for (genvar k = 0; k < LANES; k++) begin : lane
+    logic [159:0] lane_line;
+    logic         slot;
+
+    if (LINES == 4) begin : fixed
+      assign slot = k >= 2;
+      assign lane_line = k >= 2 ? row_2[k-2] : in_row[k];
+    end else begin : shared
+      assign slot = valid[2];
+      assign lane_line = valid[2] ? row_2[k] : in_row[k];
+    end
+
+    slice_filter_lane u_lane (
+      .clk                (clk),
+      .line               (lane_line),
+      .slot               (slot),
+      .std                (slot ? std_2 : std),
+      .chroma             (slot ? chroma_2 : chroma),
+      .bs                 (slot ? bs_2 : bs),
+      .len_p              (slot ? len_p_2 : len_p),
+      .len_q              (slot ? len_q_2 : len_q),
+      .t0_early           (t0),
+      .t1_early           (t1),
+      .t2_early           (t2),
+      .t0_late            (t0_3),
+      .t1_late            (t1_3),
+      .t2_late            (t2_3),
+      .normal_early       (segment_3[8]),
+      .strong_early       (segment_3[7]),
+      .long_early         (segment_3[6]),
+      .chroma_long_early  (segment_3[4]),
+      .chroma_style_early (segment_3[2]),
+      .second_p_early     (segment_3[1]),
+      .second_q_early     (segment_3[0]),
+      .normal_late        (segment_4[8]),
+      .strong_late        (segment_4[7]),
+      .long_late          (segment_4[6]),
+      .chroma_long_late   (segment_4[5]),
+      .chroma_style_late  (segment_4[3]),
+      .second_p_late      (segment_4[1]),
+      .second_q_late      (segment_4[0]),
+      .filtered           (filtered[k])
+    );
+  end
+
+  // Output, edge 6. With two lanes lines 0 and 1 are held from edge 5 while
+  // the lanes clip lines 2 and 3; with four lanes they wait one register.
+  logic [159:0] out_row [4];
+
+  if (LINES == 4) begin : output_four
+    logic [159:0] row_5 [2];
+
+    always_ff @(posedge clk) begin
+      row_5[0] <= filtered[0];
+      row_5[1] <= filtered[1];
+      out_row[0] <= row_5[0];
+      out_row[1] <= row_5[1];
+      out_row[2] <= filtered[2];
+      out_row[3] <= filtered[3];
+    end
+  end else begin : output_two
+    always_ff @(posedge clk) begin
+      if (valid[4]) begin
+        out_row[0] <= filtered[0];
+        out_row[1] <= filtered[1];
+      end
+      out_row[2] <= filtered[0];
+      out_row[3] <= filtered[1];
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : unpack
+    for (genvar k = 0; k < 16; k++) begin : sample
+      assign out_line[i][k] = out_row[i][10*k +: 10];
+    end
+  end
+
+endmodule

@@ -1,0 +1,470 @@
+// One line of an edge through four register stages: threshold-free sums,
+// decisions, tap sums and clip. The line enters with its slot (0 for lines
+// 0 and 1, 1 for lines 2 and 3), which picks the thresholds and the segment
+// decision that belong to it, because slot 1 runs one cycle behind slot 0.
+module slice_filter_lane (
+  input  logic         clk,
+  input  logic [159:0] line,
+  input  logic         slot,
+  input  logic [2:0]   std,
+  input  logic         chroma,
+  input  logic [2:0]   bs,
+  input  logic [2:0]   len_p,
+  input  logic [2:0]   len_q,
+  input  logic [9:0]   t0_early,
+  input  logic [9:0]   t1_early,
+  input  logic [9:0]   t2_early,
+  input  logic [9:0]   t0_late,
+  input  logic [9:0]   t1_late,
+  input  logic [9:0]   t2_late,
+  input  logic         normal_early,
+  input  logic         strong_early,
+  input  logic         long_early,
+  input  logic         chroma_long_early,
+  input  logic         chroma_style_early,
+  input  logic         second_p_early,
+  input  logic         second_q_early,
+  input  logic         normal_late,
+  input  logic         strong_late,
+  input  logic         long_late,
+  input  logic         chroma_long_late,
+  input  logic         chroma_style_late,
+  input  logic         second_p_late,
+  input  logic         second_q_late,
+  output logic [159:0] filtered
+);
+
+  // Stage 1: sums and differences
+  logic                boundary;
+  logic [12:0]         sum_p [2:7];
+  logic [12:0]         sum_q [2:7];
+  logic [9:0]          diff_p10;
+  logic [9:0]          diff_q10;
+  logic [9:0]          diff_p21;
+  logic [9:0]          diff_q21;
+  logic [9:0]          diff_p32;
+  logic [9:0]          diff_q32;
+  logic [9:0]          diff_p20;
+  logic [9:0]          diff_q20;
+  logic [9:0]          step0;
+  logic [8:0]          step1_half;
+  logic                flat6;
+  logic                flat8;
+  logic                flat14;
+  logic                flat16;
+  logic signed [14:0]  normal_p;
+  logic signed [14:0]  normal_q;
+  logic signed [12:0]  narrow_step;
+  logic signed [9:0]   narrow_outer;
+
+  assign boundary = std == dbf_pkg::STD_VVC && chroma && len_p < 3'd3 && len_q >= 3'd3;
+
+  slice_filter_sums u_sums (
+    .line         (line),
+    .boundary     (boundary),
+    .sum_p        (sum_p),
+    .sum_q        (sum_q),
+    .diff_p10     (diff_p10),
+    .diff_q10     (diff_q10),
+    .diff_p21     (diff_p21),
+    .diff_q21     (diff_q21),
+    .diff_p32     (diff_p32),
+    .diff_q32     (diff_q32),
+    .diff_p20     (diff_p20),
+    .diff_q20     (diff_q20),
+    .step0        (step0),
+    .step1_half   (step1_half),
+    .flat6        (flat6),
+    .flat8        (flat8),
+    .flat14       (flat14),
+    .flat16       (flat16),
+    .normal_p     (normal_p),
+    .normal_q     (normal_q),
+    .narrow_step  (narrow_step),
+    .narrow_outer (narrow_outer)
+  );
+
+  logic [159:0]        line_2;
+  logic                slot_2;
+  logic [2:0]          std_2;
+  logic                chroma_2;
+  logic [2:0]          bs_2;
+  logic [2:0]          len_p_2;
+  logic [2:0]          len_q_2;
+  logic                boundary_2;
+  logic [12:0]         sum_p_2 [2:7];
+  logic [12:0]         sum_q_2 [2:7];
+  logic [9:0]          diff_p10_2;
+  logic [9:0]          diff_q10_2;
+  logic [9:0]          diff_p21_2;
+  logic [9:0]          diff_q21_2;
+  logic [9:0]          diff_p32_2;
+  logic [9:0]          diff_q32_2;
+  logic [9:0]          diff_p20_2;
+  logic [9:0]          diff_q20_2;
+  logic [9:0]          step0_2;
+  logic [8:0]          step1_half_2;
+  logic                flat6_2;
+  logic                flat8_2;
+  logic                flat14_2;
+  logic                flat16_2;
+  logic signed [14:0]  normal_p_2;
+  logic signed [14:0]  normal_q_2;
+  logic signed [12:0]  narrow_step_2;
+  logic signed [9:0]   narrow_outer_2;
+
+  always_ff @(posedge clk) begin
+    line_2 <= line;
+    slot_2 <= slot;
+    std_2 <= std;
+    chroma_2 <= chroma;
+    bs_2 <= bs;
+    len_p_2 <= len_p;
+    len_q_2 <= len_q;
+    boundary_2 <= boundary;
+    sum_p_2 <= sum_p;
+    sum_q_2 <= sum_q;
+    diff_p10_2 <= diff_p10;
+    diff_q10_2 <= diff_q10;
+    diff_p21_2 <= diff_p21;
+    diff_q21_2 <= diff_q21;
+    diff_p32_2 <= diff_p32;
+    diff_q32_2 <= diff_q32;
+    diff_p20_2 <= diff_p20;
+    diff_q20_2 <= diff_q20;
+    step0_2 <= step0;
+    step1_half_2 <= step1_half;
+    flat6_2 <= flat6;
+    flat8_2 <= flat8;
+    flat14_2 <= flat14;
+    flat16_2 <= flat16;
+    normal_p_2 <= normal_p;
+    normal_q_2 <= normal_q;
+    narrow_step_2 <= narrow_step;
+    narrow_outer_2 <= narrow_outer;
+  end
+
+  // Stage 2: decisions
+  logic [9:0]          t0;
+  logic [9:0]          t1;
+  logic [9:0]          t2;
+
+  assign t0 = slot_2 ? t0_late : t0_early;
+  assign t1 = slot_2 ? t1_late : t1_early;
+  assign t2 = slot_2 ? t2_late : t2_early;
+
+  logic                segment;
+  logic                wide16;
+  logic                wide14;
+  logic                wide8;
+  logic                wide6;
+  logic                chroma_style;
+  logic                h264_normal;
+  logic                narrow;
+  logic                strong_p;
+  logic                strong_q;
+  logic                weak_p;
+  logic                weak_q;
+  logic                second_p;
+  logic                second_q;
+  logic [8:0]          tc_line;
+  logic                above;
+  logic                below;
+  logic                normal_on;
+  logic signed [11:0]  mid_p;
+  logic signed [11:0]  mid_q;
+  logic [9:0]          ref_p;
+  logic [9:0]          ref_q;
+
+  slice_filter_decide u_decide (
+    .std          (std_2),
+    .chroma       (chroma_2),
+    .bs           (bs_2),
+    .len_p        (len_p_2),
+    .len_q        (len_q_2),
+    .t0           (t0),
+    .t1           (t1),
+    .t2           (t2),
+    .line         (line_2),
+    .sum_p        (sum_p_2),
+    .sum_q        (sum_q_2),
+    .diff_p10     (diff_p10_2),
+    .diff_q10     (diff_q10_2),
+    .diff_p21     (diff_p21_2),
+    .diff_q21     (diff_q21_2),
+    .diff_p32     (diff_p32_2),
+    .diff_q32     (diff_q32_2),
+    .diff_p20     (diff_p20_2),
+    .diff_q20     (diff_q20_2),
+    .step0        (step0_2),
+    .step1_half   (step1_half_2),
+    .flat6        (flat6_2),
+    .flat8        (flat8_2),
+    .flat14       (flat14_2),
+    .flat16       (flat16_2),
+    .normal_p     (normal_p_2),
+    .segment      (segment),
+    .wide16       (wide16),
+    .wide14       (wide14),
+    .wide8        (wide8),
+    .wide6        (wide6),
+    .chroma_style (chroma_style),
+    .h264_normal  (h264_normal),
+    .narrow       (narrow),
+    .strong_p     (strong_p),
+    .strong_q     (strong_q),
+    .weak_p       (weak_p),
+    .weak_q       (weak_q),
+    .second_p     (second_p),
+    .second_q     (second_q),
+    .tc_line      (tc_line),
+    .above        (above),
+    .below        (below),
+    .normal_on    (normal_on),
+    .mid_p        (mid_p),
+    .mid_q        (mid_q),
+    .ref_p        (ref_p),
+    .ref_q        (ref_q)
+  );
+
+  logic [159:0]        line_3;
+  logic                slot_3;
+  logic [2:0]          std_3;
+  logic [2:0]          len_p_3;
+  logic [2:0]          len_q_3;
+  logic                boundary_3;
+  logic [12:0]         sum_p_3 [2:7];
+  logic [12:0]         sum_q_3 [2:7];
+  logic signed [14:0]  normal_p_3;
+  logic signed [14:0]  normal_q_3;
+  logic signed [12:0]  narrow_step_3;
+  logic signed [9:0]   narrow_outer_3;
+  logic                segment_3;
+  logic                wide16_3;
+  logic                wide14_3;
+  logic                wide8_3;
+  logic                wide6_3;
+  logic                chroma_style_3;
+  logic                h264_normal_3;
+  logic                narrow_3;
+  logic                strong_p_3;
+  logic                strong_q_3;
+  logic                weak_p_3;
+  logic                weak_q_3;
+  logic                second_p_3;
+  logic                second_q_3;
+  logic [8:0]          tc_line_3;
+  logic [8:0]          tc_3;
+  logic [8:0]          tc0_3;
+  logic                above_3;
+  logic                below_3;
+  logic                normal_on_3;
+  logic signed [11:0]  mid_p_3;
+  logic signed [11:0]  mid_q_3;
+  logic [9:0]          ref_p_3;
+  logic [9:0]          ref_q_3;
+
+  always_ff @(posedge clk) begin
+    line_3 <= line_2;
+    slot_3 <= slot_2;
+    std_3 <= std_2;
+    len_p_3 <= len_p_2;
+    len_q_3 <= len_q_2;
+    boundary_3 <= boundary_2;
+    sum_p_3 <= sum_p_2;
+    sum_q_3 <= sum_q_2;
+    normal_p_3 <= normal_p_2;
+    normal_q_3 <= normal_q_2;
+    narrow_step_3 <= narrow_step_2;
+    narrow_outer_3 <= narrow_outer_2;
+    segment_3 <= segment;
+    wide16_3 <= wide16;
+    wide14_3 <= wide14;
+    wide8_3 <= wide8;
+    wide6_3 <= wide6;
+    chroma_style_3 <= chroma_style;
+    h264_normal_3 <= h264_normal;
+    narrow_3 <= narrow;
+    strong_p_3 <= strong_p;
+    strong_q_3 <= strong_q;
+    weak_p_3 <= weak_p;
+    weak_q_3 <= weak_q;
+    second_p_3 <= second_p;
+    second_q_3 <= second_q;
+    tc_line_3 <= tc_line;
+    tc_3 <= t1[8:0];
+    tc0_3 <= t2[8:0];
+    above_3 <= above;
+    below_3 <= below;
+    normal_on_3 <= normal_on;
+    mid_p_3 <= mid_p;
+    mid_q_3 <= mid_q;
+    ref_p_3 <= ref_p;
+    ref_q_3 <= ref_q;
+  end
+
+  // Stage 3: HEVC and VVC lines take the segment decision, then tap sums
+  logic                seg_normal;
+  logic                seg_strong;
+  logic                seg_long;
+  logic                seg_chroma_long;
+  logic                seg_chroma_style;
+  logic                seg_second_p;
+  logic                seg_second_q;
+
+  assign seg_normal = slot_3 ? normal_late : normal_early;
+  assign seg_strong = slot_3 ? strong_late : strong_early;
+  assign seg_long = slot_3 ? long_late : long_early;
+  assign seg_chroma_long = slot_3 ? chroma_long_late : chroma_long_early;
+  assign seg_chroma_style = slot_3 ? chroma_style_late : chroma_style_early;
+  assign seg_second_p = slot_3 ? second_p_late : second_p_early;
+  assign seg_second_q = slot_3 ? second_q_late : second_q_early;
+
+  logic                use_wide16;
+  logic                use_wide14;
+  logic                use_wide8;
+  logic                use_wide6;
+  logic                use_strong_p;
+  logic                use_strong_q;
+  logic                use_long;
+  logic                use_chroma_long;
+  logic                use_chroma_style;
+  logic                use_h264_normal;
+  logic                use_luma_normal;
+  logic                use_weak_p;
+  logic                use_weak_q;
+  logic                use_narrow;
+  logic                use_second_p;
+  logic                use_second_q;
+
+  assign use_wide16 = wide16_3;
+  assign use_wide14 = wide14_3;
+  assign use_wide8 = wide8_3;
+  assign use_wide6 = wide6_3;
+  assign use_strong_p = segment_3 ? seg_strong : strong_p_3;
+  assign use_strong_q = segment_3 ? seg_strong : strong_q_3;
+  assign use_long = segment_3 && seg_long;
+  assign use_chroma_long = segment_3 && seg_chroma_long;
+  assign use_chroma_style = segment_3 ? seg_chroma_style : chroma_style_3;
+  assign use_h264_normal = h264_normal_3;
+  assign use_luma_normal = segment_3 && seg_normal && normal_on_3;
+  assign use_weak_p = weak_p_3;
+  assign use_weak_q = weak_q_3;
+  assign use_narrow = narrow_3;
+  assign use_second_p = segment_3 ? seg_second_p : second_p_3;
+  assign use_second_q = segment_3 ? seg_second_q : second_q_3;
+
+  logic [9:0]          p [8];
+  logic [9:0]          q [8];
+  logic [2:0]          long_p;
+  logic [2:0]          long_q;
+
+  for (genvar k = 0; k < 8; k++) begin : split
+    assign p[k] = line_3[10*(7-k) +: 10];
+    assign q[k] = line_3[10*(8+k) +: 10];
+  end
+
+  assign long_p = len_p_3 > 3'd3 ? len_p_3 : 3'd3;
+  assign long_q = len_q_3 > 3'd3 ? len_q_3 : 3'd3;
+
+  logic signed [11:0]  delta_p [7];
+  logic signed [11:0]  delta_q [7];
+  logic [10:0]         bound_p [7];
+  logic [10:0]         bound_q [7];
+
+  slice_filter_taps #(.QSIDE(1'b0)) u_taps_p (
+    .std           (std_3),
+    .own           (p),
+    .other         (q),
+    .sum_own       (sum_p_3),
+    .sum_other     (sum_q_3),
+    .wide16        (use_wide16),
+    .wide14        (use_wide14),
+    .wide8         (use_wide8),
+    .wide6         (use_wide6),
+    .strong_filter        (use_strong_p),
+    .long_filter   (use_long),
+    .chroma_long   (use_chroma_long),
+    .boundary      (boundary_3),
+    .chroma_style  (use_chroma_style),
+    .h264_normal   (use_h264_normal),
+    .luma_normal   (use_luma_normal),
+    .weak_filter          (use_weak_p),
+    .narrow        (use_narrow),
+    .second        (use_second_p),
+    .long_length   (long_p),
+    .mid           (mid_p_3),
+    .ref_sample    (ref_p_3),
+    .normal        (normal_p_3),
+    .above         (above_3),
+    .below         (below_3),
+    .narrow_step   (narrow_step_3),
+    .narrow_outer  (narrow_outer_3),
+    .tc            (tc_3),
+    .tc_line       (tc_line_3),
+    .tc0           (tc0_3),
+    .delta         (delta_p),
+    .bound         (bound_p)
+  );
+
+  // The Q side sees the delta of the P side negated, so above and below swap
+  slice_filter_taps #(.QSIDE(1'b1)) u_taps_q (
+    .std           (std_3),
+    .own           (q),
+    .other         (p),
+    .sum_own       (sum_q_3),
+    .sum_other     (sum_p_3),
+    .wide16        (use_wide16),
+    .wide14        (use_wide14),
+    .wide8         (use_wide8),
+    .wide6         (use_wide6),
+    .strong_filter        (use_strong_q),
+    .long_filter   (use_long),
+    .chroma_long   (use_chroma_long),
+    .boundary      (boundary_3),
+    .chroma_style  (use_chroma_style),
+    .h264_normal   (use_h264_normal),
+    .luma_normal   (use_luma_normal),
+    .weak_filter          (use_weak_q),
+    .narrow        (use_narrow),
+    .second        (use_second_q),
+    .long_length   (long_q),
+    .mid           (mid_q_3),
+    .ref_sample    (ref_q_3),
+    .normal        (normal_q_3),
+    .above         (below_3),
+    .below         (above_3),
+    .narrow_step   (narrow_step_3),
+    .narrow_outer  (narrow_outer_3),
+    .tc            (tc_3),
+    .tc_line       (tc_line_3),
+    .tc0           (tc0_3),
+    .delta         (delta_q),
+    .bound         (bound_q)
+  );
+
+  logic [159:0]        line_4;
+  logic signed [11:0]  delta_p_4 [7];
+  logic signed [11:0]  delta_q_4 [7];
+  logic [10:0]         bound_p_4 [7];
+  logic [10:0]         bound_q_4 [7];
+
+  always_ff @(posedge clk) begin
+    line_4 <= line_3;
+    delta_p_4 <= delta_p;
+    delta_q_4 <= delta_q;
+    bound_p_4 <= bound_p;
+    bound_q_4 <= bound_q;
+  end
+
+  // Stage 4: clip
+  slice_filter_clip u_clip (
+    .line     (line_4),
+    .delta_p  (delta_p_4),
+    .bound_p  (bound_p_4),
+    .delta_q  (delta_q_4),
+    .bound_q  (bound_q_4),
+    .filtered (filtered)
+  );
+
+endmodule

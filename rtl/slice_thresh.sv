@@ -1,0 +1,361 @@
+// Edge thresholds from qP or filter level, scaled to 10-bit samples
+module slice_thresh (
+  input  logic                 clk,
+  input  logic [2:0]           std,
+  input  logic                 chroma,
+  input  dbf_pkg::edge_entry_t entry,
+  input  logic [3:0]           beta_off,
+  input  logic [3:0]           tc_off,
+  input  logic [2:0]           sharp,
+  output logic [9:0]           t0,
+  output logic [9:0]           t1,
+  output logic [9:0]           t2
+);
+
+  // H.264 alpha', ITU-T H.264 table 8-16
+  function automatic logic [7:0] h264_alpha(input logic [6:0] index);
+    case (index)
+      7'd16, 7'd17: return 8'd4;
+      7'd18:        return 8'd5;
+      7'd19:        return 8'd6;
+      7'd20:        return 8'd7;
+      7'd21:        return 8'd8;
+      7'd22:        return 8'd9;
+      7'd23:        return 8'd10;
+      7'd24:        return 8'd12;
+      7'd25:        return 8'd13;
+      7'd26:        return 8'd15;
+      7'd27:        return 8'd17;
+      7'd28:        return 8'd20;
+      7'd29:        return 8'd22;
+      7'd30:        return 8'd25;
+      7'd31:        return 8'd28;
+      7'd32:        return 8'd32;
+      7'd33:        return 8'd36;
+      7'd34:        return 8'd40;
+      7'd35:        return 8'd45;
+      7'd36:        return 8'd50;
+      7'd37:        return 8'd56;
+      7'd38:        return 8'd63;
+      7'd39:        return 8'd71;
+      7'd40:        return 8'd80;
+      7'd41:        return 8'd90;
+      7'd42:        return 8'd101;
+      7'd43:        return 8'd113;
+      7'd44:        return 8'd127;
+      7'd45:        return 8'd144;
+      7'd46:        return 8'd162;
+      7'd47:        return 8'd182;
+      7'd48:        return 8'd203;
+      7'd49:        return 8'd226;
+      7'd50, 7'd51: return 8'd255;
+      default:      return 8'd0;
+    endcase
+  endfunction
+
+  // H.264 beta', ITU-T H.264 table 8-16
+  function automatic logic [4:0] h264_beta(input logic [6:0] index);
+    case (index)
+      7'd16, 7'd17, 7'd18:        return 5'd2;
+      7'd19, 7'd20, 7'd21, 7'd22: return 5'd3;
+      7'd23, 7'd24, 7'd25:        return 5'd4;
+      7'd26, 7'd27:               return 5'd6;
+      7'd28, 7'd29:               return 5'd7;
+      7'd30, 7'd31:               return 5'd8;
+      7'd32, 7'd33:               return 5'd9;
+      7'd34, 7'd35:               return 5'd10;
+      7'd36, 7'd37:               return 5'd11;
+      7'd38, 7'd39:               return 5'd12;
+      7'd40, 7'd41:               return 5'd13;
+      7'd42, 7'd43:               return 5'd14;
+      7'd44, 7'd45:               return 5'd15;
+      7'd46, 7'd47:               return 5'd16;
+      7'd48, 7'd49:               return 5'd17;
+      7'd50, 7'd51:               return 5'd18;
+      default:                    return 5'd0;
+    endcase
+  endfunction
+
+  // H.264 tC0' for bS 1, 2 and 3, ITU-T H.264 table 8-17
+  function automatic logic [14:0] h264_tc0(input logic [6:0] index);
+    case (index)
+      7'd17, 7'd18, 7'd19, 7'd20:        return {5'd1, 5'd0, 5'd0};
+      7'd21, 7'd22:                      return {5'd1, 5'd1, 5'd0};
+      7'd23, 7'd24, 7'd25, 7'd26:        return {5'd1, 5'd1, 5'd1};
+      7'd27, 7'd28, 7'd29, 7'd30:        return {5'd2, 5'd1, 5'd1};
+      7'd31, 7'd32:                      return {5'd3, 5'd2, 5'd1};
+      7'd33:                             return {5'd3, 5'd2, 5'd2};
+      7'd34:                             return {5'd4, 5'd2, 5'd2};
+      7'd35, 7'd36:                      return {5'd4, 5'd3, 5'd2};
+      7'd37:                             return {5'd5, 5'd3, 5'd3};
+      7'd38, 7'd39:                      return {5'd6, 5'd4, 5'd3};
+      7'd40:                             return {5'd7, 5'd5, 5'd4};
+      7'd41:                             return {5'd8, 5'd5, 5'd4};
+      7'd42:                             return {5'd9, 5'd6, 5'd4};
+      7'd43:                             return {5'd10, 5'd7, 5'd5};
+      7'd44:                             return {5'd11, 5'd8, 5'd6};
+      7'd45:                             return {5'd13, 5'd8, 5'd6};
+      7'd46:                             return {5'd14, 5'd10, 5'd7};
+      7'd47:                             return {5'd16, 5'd11, 5'd8};
+      7'd48:                             return {5'd18, 5'd12, 5'd9};
+      7'd49:                             return {5'd20, 5'd13, 5'd10};
+      7'd50:                             return {5'd23, 5'd15, 5'd11};
+      7'd51:                             return {5'd25, 5'd17, 5'd13};
+      default:                           return 15'd0;
+    endcase
+  endfunction
+
+  // HEVC and VVC beta', ITU-T H.265 table 8-12 and ITU-T H.266 table 43
+  // (HEVC indices stop at 51)
+  function automatic logic [6:0] beta_prime(input logic [6:0] index);
+    case (index)
+      7'd16: return 7'd6;
+      7'd17: return 7'd7;
+      7'd18: return 7'd8;
+      7'd19: return 7'd9;
+      7'd20: return 7'd10;
+      7'd21: return 7'd11;
+      7'd22: return 7'd12;
+      7'd23: return 7'd13;
+      7'd24: return 7'd14;
+      7'd25: return 7'd15;
+      7'd26: return 7'd16;
+      7'd27: return 7'd17;
+      7'd28: return 7'd18;
+      7'd29: return 7'd20;
+      7'd30: return 7'd22;
+      7'd31: return 7'd24;
+      7'd32: return 7'd26;
+      7'd33: return 7'd28;
+      7'd34: return 7'd30;
+      7'd35: return 7'd32;
+      7'd36: return 7'd34;
+      7'd37: return 7'd36;
+      7'd38: return 7'd38;
+      7'd39: return 7'd40;
+      7'd40: return 7'd42;
+      7'd41: return 7'd44;
+      7'd42: return 7'd46;
+      7'd43: return 7'd48;
+      7'd44: return 7'd50;
+      7'd45: return 7'd52;
+      7'd46: return 7'd54;
+      7'd47: return 7'd56;
+      7'd48: return 7'd58;
+      7'd49: return 7'd60;
+      7'd50: return 7'd62;
+      7'd51: return 7'd64;
+      7'd52: return 7'd66;
+      7'd53: return 7'd68;
+      7'd54: return 7'd70;
+      7'd55: return 7'd72;
+      7'd56: return 7'd74;
+      7'd57: return 7'd76;
+      7'd58: return 7'd78;
+      7'd59: return 7'd80;
+      7'd60: return 7'd82;
+      7'd61: return 7'd84;
+      7'd62: return 7'd86;
+      7'd63: return 7'd88;
+      default: return 7'd0;
+    endcase
+  endfunction
+
+  // HEVC tC', ITU-T H.265 table 8-12
+  function automatic logic [4:0] hevc_tc(input logic [6:0] index);
+    case (index)
+      7'd18, 7'd19, 7'd20, 7'd21, 7'd22, 7'd23, 7'd24, 7'd25, 7'd26: return 5'd1;
+      7'd27, 7'd28, 7'd29, 7'd30: return 5'd2;
+      7'd31, 7'd32, 7'd33, 7'd34: return 5'd3;
+      7'd35, 7'd36, 7'd37:        return 5'd4;
+      7'd38, 7'd39:               return 5'd5;
+      7'd40, 7'd41:               return 5'd6;
+      7'd42:                      return 5'd7;
+      7'd43:                      return 5'd8;
+      7'd44:                      return 5'd9;
+      7'd45:                      return 5'd10;
+      7'd46:                      return 5'd11;
+      7'd47:                      return 5'd13;
+      7'd48:                      return 5'd14;
+      7'd49:                      return 5'd16;
+      7'd50:                      return 5'd18;
+      7'd51:                      return 5'd20;
+      7'd52:                      return 5'd22;
+      7'd53:                      return 5'd24;
+      default:                    return 5'd0;
+    endcase
+  endfunction
+
+  // VVC tC' for 10-bit samples, ITU-T H.266 table 43
+  function automatic logic [8:0] vvc_tc(input logic [6:0] index);
+    case (index)
+      7'd18:                      return 9'd3;
+      7'd19, 7'd20, 7'd21, 7'd22: return 9'd4;
+      7'd23, 7'd24, 7'd25, 7'd26: return 9'd5;
+      7'd27, 7'd28:               return 9'd7;
+      7'd29:                      return 9'd8;
+      7'd30:                      return 9'd9;
+      7'd31, 7'd32:               return 9'd10;
+      7'd33:                      return 9'd11;
+      7'd34:                      return 9'd13;
+      7'd35:                      return 9'd14;
+      7'd36:                      return 9'd15;
+      7'd37:                      return 9'd17;
+      7'd38:                      return 9'd19;
+      7'd39:                      return 9'd21;
+      7'd40:                      return 9'd24;
+      7'd41:                      return 9'd25;
+      7'd42:                      return 9'd29;
+      7'd43:                      return 9'd33;
+      7'd44:                      return 9'd36;
+      7'd45:                      return 9'd41;
+      7'd46:                      return 9'd45;
+      7'd47:                      return 9'd51;
+      7'd48:                      return 9'd57;
+      7'd49:                      return 9'd64;
+      7'd50:                      return 9'd71;
+      7'd51:                      return 9'd80;
+      7'd52:                      return 9'd89;
+      7'd53:                      return 9'd100;
+      7'd54:                      return 9'd112;
+      7'd55:                      return 9'd125;
+      7'd56:                      return 9'd141;
+      7'd57:                      return 9'd157;
+      7'd58:                      return 9'd177;
+      7'd59:                      return 9'd198;
+      7'd60:                      return 9'd222;
+      7'd61:                      return 9'd250;
+      7'd62:                      return 9'd280;
+      7'd63:                      return 9'd314;
+      7'd64:                      return 9'd352;
+      7'd65:                      return 9'd395;
+      default:                    return 9'd0;
+    endcase
+  endfunction
+
+  // Clip a signed index into 0 .. top
+  function automatic logic [6:0] clip_index(input logic signed [7:0] value, input logic [6:0] top);
+    if (value < 0) begin
+      return 7'd0;
+    end
+    if (value > $signed({1'b0, top})) begin
+      return top;
+    end
+    return value[6:0];
+  endfunction
+
+  logic signed [7:0] qp;
+  logic signed [7:0] beta_step;
+  logic signed [7:0] tc_step;
+  logic signed [7:0] bs_step;
+
+  assign qp = $signed({2'b00, entry.qp});
+  assign beta_step = $signed({{3{beta_off[3]}}, beta_off, 1'b0});
+  assign tc_step = $signed({{3{tc_off[3]}}, tc_off, 1'b0});
+  assign bs_step = $signed({4'b0000, entry.bs, 1'b0}) - 8'sd2;
+
+  // Table indices
+  logic [6:0] index_a;
+  logic [6:0] index_b;
+  logic [6:0] hevc_beta_index;
+  logic [6:0] hevc_tc_index;
+  logic [6:0] vvc_beta_index;
+  logic [6:0] vvc_tc_index;
+
+  assign index_a = clip_index(qp + tc_step, 7'd51);
+  assign index_b = clip_index(qp + beta_step, 7'd51);
+  assign hevc_beta_index = index_b;
+  assign hevc_tc_index = clip_index(qp + bs_step + tc_step, 7'd53);
+  assign vvc_beta_index = clip_index(qp + beta_step, 7'd63);
+  assign vvc_tc_index = clip_index(qp + bs_step + tc_step, 7'd65);
+
+  // H.264
+  logic [14:0] tc0_row;
+  logic [4:0]  tc0;
+
+  assign tc0_row = h264_tc0(index_a);
+
+  always_comb begin
+    case (entry.bs)
+      3'd1:    tc0 = tc0_row[4:0];
+      3'd2:    tc0 = tc0_row[9:5];
+      3'd3:    tc0 = tc0_row[14:10];
+      default: tc0 = 5'd0;
+    endcase
+  end
+
+  // VP9 and AV1 limits from level and sharpness
+  logic [5:0] level;
+  logic [5:0] shifted_level;
+  logic [5:0] limit;
+  logic [7:0] blimit;
+  logic [1:0] thresh;
+
+  assign level = entry.qp;
+
+  always_comb begin
+    if (sharp > 3'd4) begin
+      shifted_level = level >> 2;
+    end else if (sharp != 3'd0) begin
+      shifted_level = level >> 1;
+    end else begin
+      shifted_level = level;
+    end
+
+    if (sharp != 3'd0 && shifted_level > 6'd9 - {3'b000, sharp}) begin
+      limit = 6'd9 - {3'b000, sharp};
+    end else if (shifted_level == 6'd0) begin
+      limit = 6'd1;
+    end else begin
+      limit = shifted_level;
+    end
+  end
+
+  assign blimit = {1'b0, level, 1'b0} + 8'd4 + {2'b00, limit};
+  assign thresh = level[5:4];
+
+  // Selection by standard, scaled from 8-bit to 10-bit samples
+  logic [9:0] next_t0;
+  logic [9:0] next_t1;
+  logic [9:0] next_t2;
+
+  always_comb begin
+    case (std)
+      dbf_pkg::STD_H264: begin
+        next_t0 = {h264_alpha(index_a), 2'b00};
+        next_t1 = {3'b000, h264_beta(index_b), 2'b00};
+        next_t2 = {3'b000, tc0, 2'b00};
+      end
+      dbf_pkg::STD_HEVC: begin
+        next_t0 = {1'b0, beta_prime(hevc_beta_index), 2'b00};
+        next_t1 = {3'b000, hevc_tc(hevc_tc_index), 2'b00};
+        next_t2 = 10'd0;
+      end
+      dbf_pkg::STD_VVC: begin
+        next_t0 = {1'b0, beta_prime(vvc_beta_index), 2'b00};
+        next_t1 = {1'b0, vvc_tc(vvc_tc_index)};
+        next_t2 = 10'd0;
+      end
+      dbf_pkg::STD_VP9, dbf_pkg::STD_AV1: begin
+        next_t0 = {blimit, 2'b00};
+        next_t1 = {2'b00, limit, 2'b00};
+        next_t2 = {6'd0, thresh, 2'b00};
+      end
+      default: begin
+        next_t0 = 10'd0;
+        next_t1 = 10'd0;
+        next_t2 = 10'd0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    t0 <= next_t0;
+    t1 <= next_t1;
+    t2 <= next_t2;
+  end
+
+  logic unused;
+  assign unused = chroma ^ entry.spare ^ (^entry.len_p) ^ (^entry.len_q);
+
+endmodule

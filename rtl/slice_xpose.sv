@@ -1,0 +1,664 @@
+// Register array between the tile banks and the filter. A segment's words
+// come from the banks through a one-hot bank select into eight word slots
+// (two a block), and the four lines are cut from them by block shift and edge
+// direction. The banks have no write mask, so the write-back rebuilds whole
+// words: each block's own bits come from the filter, the bits of blocks
+// outside the segment come from the segment's own read, or from the write of
+// the segment just before it, which is kept for a cycle. The sequencer holds
+// every segment whose saved words another write would change. P and Q are
+// written seven edges after their read; P2 and Q2 of a long horizontal
+// segment are written the edge after.
+module slice_xpose #(
+  parameter int LINES = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_en,
+
+  // Segment from slice_seq, two cycles before the edge of its P and Q read.
+  // Blocks are P2, P, Q, Q2; each is given by its first word and its place
+  // in the word (shift 0 to 3).
+  input  logic         seg_go,
+  input  logic         seg_dir,        // 0 vertical edge, 1 horizontal edge
+  input  logic         seg_hlong,      // P2 and Q2 read a cycle early, written a cycle late
+  input  logic [3:0]   seg_blk_valid,
+  input  logic [2:0]   seg_blk_bank  [4],
+  input  logic [7:0]   seg_blk_addr  [4],
+  input  logic [1:0]   seg_blk_shift [4],
+
+  // Bank read data
+  input  logic [127:0] bank_rdata [6],
+
+  // Lines to slice_filter and back
+  output logic [9:0]   array_line [4][16],
+  input  logic         filter_out_valid,
+  input  logic [9:0]   filter_out_line [4][16],
+
+  // Loop writes to slice_tile
+  output logic [5:0]   loop_wr_en,
+  output logic [7:0]   loop_wr_addr [6],
+  output logic [127:0] loop_wr_data [6]
+);
+
+  // ---------------------------------------------------------------------
+  // Word helpers
+  // ---------------------------------------------------------------------
+
+  // A block with shift k takes bits 32k and up of its first word and bits
+  // below 32k + 32 of its second word; the rest (96 bits) is other blocks'.
+  function automatic logic [159:0] block_of(input logic [127:0] w0, input logic [127:0] w1,
+                                            input logic [1:0] shift);
+    case (shift)
+      2'd0:    block_of = {w1[31:0], w0};
+      2'd1:    block_of = {w1[63:0], w0[127:32]};
+      2'd2:    block_of = {w1[95:0], w0[127:64]};
+      default: block_of = {w1, w0[127:96]};
+    endcase
+  endfunction
+
+  function automatic logic [95:0] other_of(input logic [127:0] w0, input logic [127:0] w1,
+                                           input logic [1:0] shift);
+    case (shift)
+      2'd0:    other_of = w1[127:32];
+      2'd1:    other_of = {w1[127:64], w0[31:0]};
+      2'd2:    other_of = {w1[127:96], w0[63:0]};
+      default: other_of = w0[95:0];
+    endcase
+  endfunction
+
+  // Own bits in the first and second word, zero elsewhere
+  function automatic logic [127:0] own_first(input logic [159:0] data, input logic [1:0] shift);
+    case (shift)
+      2'd0:    own_first = data[127:0];
+      2'd1:    own_first = {data[95:0], 32'd0};
+      2'd2:    own_first = {data[63:0], 64'd0};
+      default: own_first = {data[31:0], 96'd0};
+    endcase
+  endfunction
+
+  function automatic logic [127:0] own_second(input logic [159:0] data, input logic [1:0] shift);
+    case (shift)
+      2'd0:    own_second = {96'd0, data[159:128]};
+      2'd1:    own_second = {64'd0, data[159:96]};
+      2'd2:    own_second = {32'd0, data[159:64]};
+      default: own_second = data[159:32];
+    endcase
+  endfunction
+
+  // Other bits in the first and second word, zero elsewhere
+  function automatic logic [127:0] other_first(input logic [95:0] other, input logic [1:0] shift);
+    case (shift)
+      2'd0:    other_first = 128'd0;
+      2'd1:    other_first = {96'd0, other[31:0]};
+      2'd2:    other_first = {64'd0, other[63:0]};
+      default: other_first = {32'd0, other[95:0]};
+    endcase
+  endfunction
+
+  function automatic logic [127:0] other_second(input logic [95:0] other, input logic [1:0] shift);
+    case (shift)
+      2'd0:    other_second = {other[95:0], 32'd0};
+      2'd1:    other_second = {other[95:32], 64'd0};
+      2'd2:    other_second = {other[95:64], 96'd0};
+      default: other_second = 128'd0;
+    endcase
+  endfunction
+
+  // Own quarters (32 bits each) of the first and second word
+  function automatic logic [3:0] quarters_first(input logic [1:0] shift);
+    case (shift)
+      2'd0:    quarters_first = 4'b1111;
+      2'd1:    quarters_first = 4'b1110;
+      2'd2:    quarters_first = 4'b1100;
+      default: quarters_first = 4'b1000;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] quarters_second(input logic [1:0] shift);
+    case (shift)
+      2'd0:    quarters_second = 4'b0001;
+      2'd1:    quarters_second = 4'b0011;
+      2'd2:    quarters_second = 4'b0111;
+      default: quarters_second = 4'b1111;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] bank_hot(input logic [2:0] bank);
+    bank_hot = 6'd1 << bank;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Segment descriptor, one cycle before the first capture
+  // ---------------------------------------------------------------------
+
+  // Word slot s is word s[0] of block s[2:1]
+  typedef struct packed {
+    logic            dir;
+    logic            hlong;
+    logic [3:0]      valid;
+    logic [3:0][1:0] shift;
+    logic [7:0][5:0] hot;
+    logic [7:0][7:0] addr;
+  } desc_t;
+
+  desc_t go_desc;
+
+  always_comb begin
+    go_desc.dir = seg_dir;
+    go_desc.hlong = seg_hlong;
+    go_desc.valid = seg_blk_valid;
+    for (int i = 0; i < 4; i++) begin
+      go_desc.shift[i] = seg_blk_shift[i];
+      go_desc.hot[2 * i] = bank_hot(seg_blk_bank[i]);
+      go_desc.addr[2 * i] = seg_blk_addr[i];
+      go_desc.hot[2 * i + 1] = seg_blk_bank[i] == 3'd5 ? 6'd1 : bank_hot(seg_blk_bank[i] + 3'd1);
+      go_desc.addr[2 * i + 1] = seg_blk_bank[i] == 3'd5 ? seg_blk_addr[i] + 8'd1 : seg_blk_addr[i];
+    end
+  end
+
+  logic  d0_valid;
+  desc_t d0;
+  logic  d0_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d0_valid <= 1'b0;
+    end
+    else begin
+      d0_valid <= seg_go;
+    end
+  end
+
+  clock_gate u_d0_gate (
+    .clk     (clk),
+    .en      (seg_go),
+    .test_en (test_en),
+    .gclk    (d0_clk)
+  );
+
+  always_ff @(posedge d0_clk) begin
+    d0 <= go_desc;
+  end
+
+  // ---------------------------------------------------------------------
+  // Capture selects and word slots
+  // ---------------------------------------------------------------------
+
+  function automatic logic outer_slot(input int s);
+    outer_slot = s < 2 || s > 5;
+  endfunction
+
+  // Select for the capture at the next edge: the early P2 and Q2 words of a
+  // long horizontal segment one cycle after seg_go, every other word the
+  // cycle after that
+  logic [7:0]      cap_en;
+  logic [7:0][5:0] cap_sel;
+  logic [7:0]      cap_en_next;
+  logic [7:0][5:0] cap_sel_next;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      cap_en_next[s] = 1'b0;
+      cap_sel_next[s] = go_desc.hot[s];
+      if (seg_go && seg_hlong && seg_blk_valid[s / 2] && outer_slot(s)) begin
+        cap_en_next[s] = 1'b1;
+      end
+      if (d0_valid && d0.valid[s / 2] && !(d0.hlong && outer_slot(s))) begin
+        cap_en_next[s] = 1'b1;
+        cap_sel_next[s] = d0.hot[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cap_en <= '0;
+    end
+    else begin
+      cap_en <= cap_en_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cap_sel <= cap_sel_next;
+  end
+
+  // Bank-to-array select, one-hot AND-OR from the bank outputs
+  logic [7:0][127:0] slot_word;
+  logic [7:0][127:0] slot_in;
+  logic [7:0]        slot_clk;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slot_in[s] = '0;
+      for (int b = 0; b < 6; b++) begin
+        slot_in[s] = slot_in[s] | ({128{cap_sel[s][b]}} & bank_rdata[b]);
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    clock_gate u_slot_gate (
+      .clk     (clk),
+      .en      (cap_en[s]),
+      .test_en (test_en),
+      .gclk    (slot_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s]) begin
+      slot_word[s] <= slot_in[s];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Segment in the array
+  // ---------------------------------------------------------------------
+
+  // The descriptor moves on with the P and Q capture, one edge after the
+  // capture selects
+  logic  d0_valid_1;
+  logic  d1_valid;
+  desc_t d1;
+  logic  d1_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d0_valid_1 <= 1'b0;
+      d1_valid <= 1'b0;
+    end
+    else begin
+      d0_valid_1 <= d0_valid;
+      d1_valid <= d0_valid_1;
+    end
+  end
+
+  clock_gate u_d1_gate (
+    .clk     (clk),
+    .en      (d0_valid_1),
+    .test_en (test_en),
+    .gclk    (d1_clk)
+  );
+
+  always_ff @(posedge d1_clk) begin
+    d1 <= d0;
+  end
+
+  logic [3:0][159:0] array_block;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      array_block[i] = block_of(slot_word[2 * i], slot_word[2 * i + 1], d1.shift[i]);
+    end
+  end
+
+  // Line l of a vertical edge is row l of the four blocks, of a horizontal
+  // edge column l
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (d1.dir) begin
+            array_line[l][4 * i + j] = array_block[i][40 * j + 10 * l +: 10];
+          end
+          else begin
+            array_line[l][4 * i + j] = array_block[i][40 * l + 10 * j +: 10];
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Saved bits of other blocks
+  // ---------------------------------------------------------------------
+
+  // Only the two ends of a segment can share a word with a block outside
+  // it: the first and last block of a vertical run, P and Q of a horizontal
+  // edge. Their other bits are kept from the read, in a ring of three
+  // entries; P2 and Q2 of a long horizontal segment have an entry of their
+  // own, since at most one such segment is between read and write-back.
+  logic [1:0] first_block;
+  logic [1:0] last_block;
+
+  assign first_block = d1.dir ? 2'd1 : (d1.valid[0] ? 2'd0 : 2'd1);
+  assign last_block = d1.dir ? 2'd2 : (d1.valid[3] ? 2'd3 : 2'd2);
+
+  logic [2:0]       ring_load;
+  logic [1:0]       ring_index;
+  desc_t            ring_desc  [3];
+  logic [1:0]       ring_first [3];
+  logic [1:0]       ring_last  [3];
+  logic [1:0][95:0] ring_other [3];
+  logic [2:0]       ring_clk;
+  logic [1:0][95:0] outer_other;
+  logic             outer_load;
+  logic             outer_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_index <= 2'd0;
+    end
+    else if (d1_valid) begin
+      ring_index <= ring_index == 2'd2 ? 2'd0 : ring_index + 2'd1;
+    end
+  end
+
+  for (genvar e = 0; e < 3; e++) begin : g_ring
+    assign ring_load[e] = d1_valid && ring_index == e;
+
+    clock_gate u_ring_gate (
+      .clk     (clk),
+      .en      (ring_load[e]),
+      .test_en (test_en),
+      .gclk    (ring_clk[e])
+    );
+
+    always_ff @(posedge ring_clk[e]) begin
+      ring_desc[e] <= d1;
+      ring_first[e] <= first_block;
+      ring_last[e] <= last_block;
+      ring_other[e][0] <= other_of(slot_word[2 * first_block], slot_word[2 * first_block + 1],
+                                   d1.shift[first_block]);
+      ring_other[e][1] <= other_of(slot_word[2 * last_block], slot_word[2 * last_block + 1],
+                                   d1.shift[last_block]);
+    end
+  end
+
+  assign outer_load = d1_valid & d1.hlong;
+
+  clock_gate u_outer_gate (
+    .clk     (clk),
+    .en      (outer_load),
+    .test_en (test_en),
+    .gclk    (outer_clk)
+  );
+
+  always_ff @(posedge outer_clk) begin
+    outer_other[0] <= other_of(slot_word[0], slot_word[1], d1.shift[0]);
+    outer_other[1] <= other_of(slot_word[6], slot_word[7], d1.shift[3]);
+  end
+
+  // ---------------------------------------------------------------------
+  // Write-back
+  // ---------------------------------------------------------------------
+
+  // Segment timing after its P and Q read edge e: array from e + 1, ring
+  // entry from e + 2, write enables in cycle e + 5, P and Q data in cycle
+  // e + 6 for the edge e + 7; for a long horizontal segment P2 and Q2
+  // enables in cycle e + 6 and data in cycle e + 7 for the edge e + 8.
+  logic [4:0]      stage_valid;
+  logic [4:0][1:0] stage_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end
+    else begin
+      stage_valid <= {stage_valid[3:0], d1_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_index <= {stage_index[3:0], ring_index};
+  end
+
+  logic       main_addr_valid;
+  desc_t      main_addr_desc;
+  logic       outer_addr_valid;
+  desc_t      outer_addr_desc;
+  logic       main_data_valid;
+  logic [1:0] main_data_index;
+  logic       outer_data_valid;
+
+  assign main_addr_valid = stage_valid[3];
+  assign main_addr_desc = ring_desc[stage_index[3]];
+  assign outer_addr_valid = stage_valid[4] & ring_desc[stage_index[4]].hlong;
+  assign outer_addr_desc = ring_desc[stage_index[4]];
+  assign main_data_valid = stage_valid[4];
+  assign main_data_index = stage_index[4];
+
+  // Blocks written at e + 7 (all but the early pair of a long horizontal
+  // segment) and at e + 8
+  function automatic logic [3:0] main_set(input desc_t d);
+    main_set = d.hlong ? (d.valid & 4'b0110) : d.valid;
+  endfunction
+
+  function automatic logic [3:0] outer_set(input desc_t d);
+    outer_set = d.hlong ? (d.valid & 4'b1001) : 4'b0000;
+  endfunction
+
+  // Enables and addresses, two cycles before the bank edge
+  always_comb begin
+    loop_wr_en = '0;
+    loop_wr_addr = '{default: '0};
+    for (int s = 0; s < 8; s++) begin
+      if (main_addr_valid && main_set(main_addr_desc)[s / 2]) begin
+        loop_wr_en = loop_wr_en | main_addr_desc.hot[s];
+        for (int b = 0; b < 6; b++) begin
+          if (main_addr_desc.hot[s][b]) begin
+            loop_wr_addr[b] = main_addr_desc.addr[s];
+          end
+        end
+      end
+      if (outer_addr_valid && outer_set(outer_addr_desc)[s / 2]) begin
+        loop_wr_en = loop_wr_en | outer_addr_desc.hot[s];
+        for (int b = 0; b < 6; b++) begin
+          if (outer_addr_desc.hot[s][b]) begin
+            loop_wr_addr[b] = outer_addr_desc.addr[s];
+          end
+        end
+      end
+    end
+  end
+
+  // The same enables and addresses in the cycle of their data
+  logic [5:0] wr_en_1;
+  logic [7:0] wr_addr_1 [6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_en_1 <= '0;
+    end
+    else begin
+      wr_en_1 <= loop_wr_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_addr_1 <= loop_wr_addr;
+  end
+
+  // New blocks: from the filter for P and Q, from the late register for P2
+  // and Q2 of a long horizontal segment
+  logic [3:0][159:0] filter_block;
+  logic [1:0][159:0] outer_block;
+  logic              outer_block_clk;
+  logic              outer_take;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      filter_block[i] = '0;
+      for (int l = 0; l < 4; l++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (ring_desc[main_data_index].dir) begin
+            filter_block[i][40 * j + 10 * l +: 10] = filter_out_line[l][4 * i + j];
+          end
+          else begin
+            filter_block[i][40 * l + 10 * j +: 10] = filter_out_line[l][4 * i + j];
+          end
+        end
+      end
+    end
+  end
+
+  assign outer_take = main_data_valid & ring_desc[main_data_index].hlong;
+
+  clock_gate u_outer_block_gate (
+    .clk     (clk),
+    .en      (outer_take),
+    .test_en (test_en),
+    .gclk    (outer_block_clk)
+  );
+
+  always_ff @(posedge outer_block_clk) begin
+    outer_block[0] <= filter_block[0];
+    outer_block[1] <= filter_block[3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outer_data_valid <= 1'b0;
+    end
+    else begin
+      outer_data_valid <= outer_take;
+    end
+  end
+
+  // Write of the segment before, kept for a cycle: it is the one write
+  // between a segment's read and write-back that may change the segment's
+  // saved words
+  logic [5:0]   last_en;
+  logic [7:0]   last_addr [6];
+  logic [127:0] last_data [6];
+  logic [5:0]   last_clk;
+  logic         last_load;
+
+  assign last_load = main_data_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_en <= '0;
+    end
+    else if (last_load) begin
+      last_en <= wr_en_1;
+    end
+  end
+
+  for (genvar b = 0; b < 6; b++) begin : g_last
+    clock_gate u_last_gate (
+      .clk     (clk),
+      .en      (last_load & wr_en_1[b]),
+      .test_en (test_en),
+      .gclk    (last_clk[b])
+    );
+
+    always_ff @(posedge last_clk[b]) begin
+      last_addr[b] <= wr_addr_1[b];
+      last_data[b] <= loop_wr_data[b];
+    end
+  end
+
+  // Words of the write: per bank, own bits of the blocks in that bank, and
+  // the other bits from the saved parts or from the write before
+  desc_t            wr_desc;
+  logic [3:0]       wr_set;
+  logic [3:0][159:0] wr_block;
+  logic [1:0]       wr_first;
+  logic [1:0]       wr_last;
+  logic [1:0][95:0] wr_other;
+  logic             wr_outer;
+
+  always_comb begin
+    wr_outer = outer_data_valid;
+    wr_desc = ring_desc[main_data_index];
+    wr_set = main_set(wr_desc);
+    wr_block = filter_block;
+    wr_first = ring_first[main_data_index];
+    wr_last = ring_last[main_data_index];
+    wr_other = ring_other[main_data_index];
+    if (wr_outer) begin
+      // The segment's entry is the one of the cycle before
+      wr_desc = outer_addr_desc;
+      wr_set = outer_set(wr_desc);
+      wr_block[0] = outer_block[0];
+      wr_block[3] = outer_block[1];
+      wr_first = 2'd0;
+      wr_last = 2'd3;
+      wr_other = outer_other;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 6; b++) begin
+      logic [127:0] own;
+      logic [127:0] other;
+      logic [3:0]   quarters;
+      logic [127:0] mask;
+      logic         last_hit;
+      own = '0;
+      other = '0;
+      quarters = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (wr_set[i] && wr_desc.hot[2 * i][b]) begin
+          own = own | own_first(wr_block[i], wr_desc.shift[i]);
+          quarters = quarters | quarters_first(wr_desc.shift[i]);
+        end
+        if (wr_set[i] && wr_desc.hot[2 * i + 1][b]) begin
+          own = own | own_second(wr_block[i], wr_desc.shift[i]);
+          quarters = quarters | quarters_second(wr_desc.shift[i]);
+        end
+      end
+      if (wr_desc.hot[2 * wr_first][b]) begin
+        other = other | other_first(wr_other[0], wr_desc.shift[wr_first]);
+      end
+      if (wr_desc.hot[2 * wr_first + 1][b]) begin
+        other = other | other_second(wr_other[0], wr_desc.shift[wr_first]);
+      end
+      if (wr_desc.hot[2 * wr_last][b]) begin
+        other = other | other_first(wr_other[1], wr_desc.shift[wr_last]);
+      end
+      if (wr_desc.hot[2 * wr_last + 1][b]) begin
+        other = other | other_second(wr_other[1], wr_desc.shift[wr_last]);
+      end
+      last_hit = !wr_outer && last_en[b] && last_addr[b] == wr_addr_1[b];
+      if (last_hit) begin
+        other = last_data[b];
+      end
+      mask = {{32{quarters[3]}}, {32{quarters[2]}}, {32{quarters[1]}}, {32{quarters[0]}}};
+      loop_wr_data[b] = own | (other & ~mask);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Loop bound
+  // ---------------------------------------------------------------------
+
+  // Edge count at each P and Q read, carried with the segment. The write
+  // must be presented seven edges after the read, and the filtered segment
+  // must be there in the cycle before.
+  logic [7:0] edge_count;
+  logic [7:0] read_edge [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_count <= '0;
+    end
+    else begin
+      edge_count <= edge_count + 8'd1;
+    end
+  end
+
+  // d1_valid is high in the cycle after the read edge
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      if (ring_load[e]) begin
+        read_edge[e] <= edge_count - 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (LINES == 2)
+        else $error("slice_xpose: LINES = %0d is not supported, only 2", LINES);
+      if (main_data_valid) begin
+        assert (filter_out_valid)
+          else $error("slice_xpose: filtered segment missing at its write-back");
+        assert (8'(edge_count + 8'd1 - read_edge[main_data_index]) == 8'd7)
+          else $error("slice_xpose: loop bound missed, write %0d edges after the read",
+                      8'(edge_count + 8'd1 - read_edge[main_data_index]));
+      end
+    end
+  end
+
+endmodule
