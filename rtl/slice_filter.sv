@@ -1,14 +1,12 @@
-// Tap-and-clip array of the slice. A segment of four lines arrives from the
-// array registers (edge 1) and leaves filtered at edge 6, so out_valid is
-// high in the cycle after edge 6, five cycles after in_valid. Each lane runs
-// one line through sums (edge 2), decisions (edge 3), tap sums (edge 4) and
-// clip (edge 5). Lines 0 and 1 enter the lanes at once, lines 2 and 3 one
-// cycle later from a copy taken at edge 2. With LINES = 2 the same two lanes
-// take both pairs, so a segment may issue every second cycle; with LINES = 4
-// each pair has its own lanes and a segment may issue every cycle. The HEVC
-// and VVC segment decision comes from lines 0 and 3 (gradients at edge 2,
-// decision at edge 3). VVC 4:2:0 chroma decides on each pair of lines, so
-// lines 1 and 2 get gradients too.
+// Tap-and-clip array of the slice, with every decision of the five standards'
+// filters made inside it. A segment presented with in_valid at edge 1 leaves
+// at edge 6 (out_valid high in the cycle after edge 6), five cycles later, and
+// each lane takes one line through sums, decisions, tap sums and clip at
+// edges 2 to 5, lines 2 and 3 one cycle behind lines 0 and 1. With LINES = 2
+// two lanes serve both line pairs, so a segment may issue only every second
+// cycle, while LINES = 4 takes a segment every cycle. HEVC and VVC decide once
+// a segment from lines 0 and 3 at edges 2 and 3 (VVC 4:2:0 chroma once a line
+// pair).
 module slice_filter #(
   parameter int LINES = 2
 ) (
@@ -31,6 +29,8 @@ module slice_filter #(
   if (LINES != 2 && LINES != 4) begin : lines_check
     $fatal(1, "slice_filter supports LINES = 2 or 4");
   end
+
+  localparam int LANES = LINES == 4 ? 4 : 2;
 
   logic [159:0] in_row [4];
 
@@ -226,14 +226,32 @@ module slice_filter #(
     end
   end
 
-  // Segment decision for lines 0 and 1 (edge 3) and for lines 2 and 3
-  // (edge 4). Chroma keeps one decision per line pair.
-  logic [8:0] segment_3;
-  logic [8:0] segment_4;
+  // Segment decision, edge 3, and the decision each lane sees in its tap
+  // stage: lines 0 and 1 at edge 3, lines 2 and 3 at edge 4 (their chroma
+  // pair has its own decision)
+  logic [6:0] first_pair;
+  logic [6:0] second_pair;
+
+  assign first_pair = {normal_next, strong_next, long_next, chroma_long_next[0], chroma_style_next[0], second_p_next, second_q_next};
 
   always_ff @(posedge clk) begin
-    segment_3 <= {normal_next, strong_next, long_next, chroma_long_next, chroma_style_next, second_p_next, second_q_next};
-    segment_4 <= segment_3;
+    second_pair <= {normal_next, strong_next, long_next, chroma_long_next[1], chroma_style_next[1], second_p_next, second_q_next};
+  end
+
+  logic [6:0] tap_decision [LANES];
+
+  if (LINES == 4) begin : decision_four
+    always_ff @(posedge clk) begin
+      tap_decision[0] <= first_pair;
+      tap_decision[1] <= first_pair;
+      tap_decision[2] <= second_pair;
+      tap_decision[3] <= second_pair;
+    end
+  end else begin : decision_two
+    always_ff @(posedge clk) begin
+      tap_decision[0] <= valid[2] ? first_pair : second_pair;
+      tap_decision[1] <= valid[2] ? first_pair : second_pair;
+    end
   end
 
   // Thresholds for lines 2 and 3, edge 3
@@ -248,8 +266,6 @@ module slice_filter #(
   end
 
   // Lanes
-  localparam int LANES = LINES == 4 ? 4 : 2;
-
   logic [159:0] filtered [LANES];
 
   for (genvar k = 0; k < LANES; k++) begin : lane
@@ -279,20 +295,13 @@ module slice_filter #(
       .t0_late            (t0_3),
       .t1_late            (t1_3),
       .t2_late            (t2_3),
-      .normal_early       (segment_3[8]),
-      .strong_early       (segment_3[7]),
-      .long_early         (segment_3[6]),
-      .chroma_long_early  (segment_3[4]),
-      .chroma_style_early (segment_3[2]),
-      .second_p_early     (segment_3[1]),
-      .second_q_early     (segment_3[0]),
-      .normal_late        (segment_4[8]),
-      .strong_late        (segment_4[7]),
-      .long_late          (segment_4[6]),
-      .chroma_long_late   (segment_4[5]),
-      .chroma_style_late  (segment_4[3]),
-      .second_p_late      (segment_4[1]),
-      .second_q_late      (segment_4[0]),
+      .seg_normal         (tap_decision[k][6]),
+      .seg_strong         (tap_decision[k][5]),
+      .seg_long           (tap_decision[k][4]),
+      .seg_chroma_long    (tap_decision[k][3]),
+      .seg_chroma_style   (tap_decision[k][2]),
+      .seg_second_p       (tap_decision[k][1]),
+      .seg_second_q       (tap_decision[k][0]),
       .filtered           (filtered[k])
     );
   end

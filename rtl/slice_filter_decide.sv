@@ -5,7 +5,6 @@ module slice_filter_decide (
   input  logic                chroma,
   input  logic [2:0]          bs,
   input  logic [2:0]          len_p,
-  input  logic [2:0]          len_q,
   input  logic [9:0]          t0,
   input  logic [9:0]          t1,
   input  logic [9:0]          t2,
@@ -27,7 +26,10 @@ module slice_filter_decide (
   input  logic                flat14,
   input  logic                flat16,
   input  logic signed [14:0]  normal_p,
-  output logic                segment,
+  input  logic [4:0]          form_p,
+  input  logic [4:0]          form_q,
+  input  logic [2:0]          length_p,
+  input  logic [2:0]          length_q,
   output logic                wide16,
   output logic                wide14,
   output logic                wide8,
@@ -85,7 +87,6 @@ module slice_filter_decide (
 
   // Filter kind of the line
   always_comb begin
-    segment = 1'b0;
     wide16 = 1'b0;
     wide14 = 1'b0;
     wide8 = 1'b0;
@@ -120,10 +121,6 @@ module slice_filter_decide (
         end else begin
           tc_line = 9'(t2) + 9'(h264_ap) + 9'(h264_aq);
         end
-      end
-
-      dbf_pkg::STD_HEVC, dbf_pkg::STD_VVC: begin
-        segment = 1'b1;
       end
 
       dbf_pkg::STD_VP9: begin
@@ -177,85 +174,50 @@ module slice_filter_decide (
   assign below = normal + (tc <<< 4) < 0;
   assign normal_on = normal - (tc <<< 7) - (tc <<< 5) < 0 && normal + (tc <<< 7) + (tc <<< 5) - 19'sd16 >= 0;
 
-  // VVC long filter, ITU-T H.266 clause 8.8.3.6.8: refMiddle less refP and
-  // refQ, with the shorter side taken as three samples long
-  logic [2:0] long_p;
-  logic [2:0] long_q;
-
-  assign long_p = len_p > 3'd3 ? len_p : 3'd3;
-  assign long_q = len_q > 3'd3 ? len_q : 3'd3;
-
-  // 16 * refMiddle as two rows a side: S7 + p0, S6 + S2, S5 + S3, 2 * S4 or
-  // 2 * S3 + S2, where Sk is the sum of the first k samples
-  function automatic logic [13:0] middle_first(input logic [2:0] near_length, input logic [2:0] far_length, input logic [12:0] sums [2:7]);
-    if (near_length == 3'd7 && far_length != 3'd5) begin
-      return 14'(sums[7]);
-    end
-    if (near_length == 3'd3 && far_length == 3'd7) begin
-      return {sums[3], 1'b0};
-    end
-    if (near_length == 3'd3 || far_length == 3'd3) begin
-      return {sums[4], 1'b0};
-    end
-    if (near_length == 3'd5 && far_length == 3'd5) begin
-      return 14'(sums[5]);
-    end
-    return 14'(sums[6]);
+  // VVC long filter, ITU-T H.266 clause 8.8.3.6.8, refMiddle less refP and
+  // refQ. The one-hot form_p and form_q pick two rows a side of 16 * refMiddle
+  // in the order S7 + p0, S6 + S2, S5 + S3, 2 * S4, 2 * S3 + S2, where Sk is
+  // the sum of the first k samples. length_p and length_q are one-hot 7, 5, 3.
+  function automatic logic signed [16:0] pick(input logic enable, input logic signed [16:0] value);
+    return enable ? value : 17'sd0;
   endfunction
 
-  function automatic logic [12:0] middle_second(input logic [2:0] near_length, input logic [2:0] far_length, input logic [9:0] edge_sample, input logic [12:0] sums [2:7]);
-    if (near_length == 3'd7 && far_length != 3'd5) begin
-      return 13'(edge_sample);
-    end
-    if (near_length == 3'd3 && far_length == 3'd7) begin
-      return sums[2];
-    end
-    if (near_length == 3'd3 || far_length == 3'd3) begin
-      return 13'd0;
-    end
-    if (near_length == 3'd5 && far_length == 3'd5) begin
-      return sums[3];
-    end
-    return sums[2];
+  function automatic logic signed [16:0] middle_first(input logic [4:0] form, input logic [12:0] sums [2:7]);
+    return pick(form[4], $signed({4'd0, sums[7]})) | pick(form[3], $signed({4'd0, sums[6]}))
+      | pick(form[2], $signed({4'd0, sums[5]})) | pick(form[1], $signed({3'd0, sums[4], 1'b0}))
+      | pick(form[0], $signed({3'd0, sums[3], 1'b0}));
   endfunction
 
-  function automatic logic [9:0] outer_sample(input logic [2:0] length, input logic [9:0] side [8], input int offset);
-    case (length)
-      3'd7:    return side[7 - offset];
-      3'd5:    return side[5 - offset];
-      default: return side[3 - offset];
-    endcase
+  function automatic logic signed [16:0] middle_second(input logic [4:0] form, input logic [9:0] edge_sample, input logic [12:0] sums [2:7]);
+    return pick(form[4], $signed({7'd0, edge_sample})) | pick(form[3] || form[0], $signed({4'd0, sums[2]}))
+      | pick(form[2], $signed({4'd0, sums[3]}));
   endfunction
 
-  logic signed [16:0] first_p;
-  logic signed [16:0] first_q;
-  logic signed [16:0] rest_p;
-  logic signed [16:0] rest_q;
-  logic [9:0]         outer_p;
-  logic [9:0]         inner_p;
-  logic [9:0]         outer_q;
-  logic [9:0]         inner_q;
+  function automatic logic signed [16:0] outer_sample(input logic [2:0] length, input logic [9:0] side [8], input int offset);
+    return pick(length[2], $signed({7'd0, side[7 - offset]})) | pick(length[1], $signed({7'd0, side[5 - offset]}))
+      | pick(length[0], $signed({7'd0, side[3 - offset]}));
+  endfunction
 
-  assign first_p = $signed({3'b000, middle_first(long_p, long_q, sum_p)});
-  assign first_q = $signed({3'b000, middle_first(long_q, long_p, sum_q)});
-  assign rest_p = $signed({4'b0000, middle_second(long_p, long_q, p[0], sum_p)});
-  assign rest_q = $signed({4'b0000, middle_second(long_q, long_p, q[0], sum_q)});
-  assign outer_p = outer_sample(long_p, p, 0);
-  assign inner_p = outer_sample(long_p, p, 1);
-  assign outer_q = outer_sample(long_q, q, 0);
-  assign inner_q = outer_sample(long_q, q, 1);
-  assign ref_p = 10'((11'(outer_p) + 11'(inner_p) + 11'd1) >> 1);
-  assign ref_q = 10'((11'(outer_q) + 11'(inner_q) + 11'd1) >> 1);
-
-  // 16 * ref = 8 * (outer + inner) + 8 * ((outer + inner) & 1), so
-  // refMiddle - ref needs one adder
+  logic signed [16:0] outer_p;
+  logic signed [16:0] inner_p;
+  logic signed [16:0] outer_q;
+  logic signed [16:0] inner_q;
   logic signed [16:0] middle_p;
   logic signed [16:0] middle_q;
 
-  assign middle_p = first_p + rest_p + first_q + rest_q + 17'sd8
-    - $signed({4'b0000, outer_p, 3'b000}) - $signed({4'b0000, inner_p, 3'b000}) - $signed({13'd0, outer_p[0] ^ inner_p[0], 3'b000});
-  assign middle_q = first_p + rest_p + first_q + rest_q + 17'sd8
-    - $signed({4'b0000, outer_q, 3'b000}) - $signed({4'b0000, inner_q, 3'b000}) - $signed({13'd0, outer_q[0] ^ inner_q[0], 3'b000});
+  assign outer_p = outer_sample(length_p, p, 0);
+  assign inner_p = outer_sample(length_p, p, 1);
+  assign outer_q = outer_sample(length_q, q, 0);
+  assign inner_q = outer_sample(length_q, q, 1);
+  assign ref_p = 10'((outer_p + inner_p + 17'sd1) >>> 1);
+  assign ref_q = 10'((outer_q + inner_q + 17'sd1) >>> 1);
+
+  // 16 * ref = 8 * (outer + inner) + 8 * ((outer + inner) & 1), so
+  // refMiddle - ref needs one adder
+  assign middle_p = middle_first(form_p, sum_p) + middle_second(form_p, p[0], sum_p) + middle_first(form_q, sum_q)
+    + middle_second(form_q, q[0], sum_q) + 17'sd8 - (outer_p <<< 3) - (inner_p <<< 3) - $signed({13'd0, outer_p[0] ^ inner_p[0], 3'b000});
+  assign middle_q = middle_first(form_p, sum_p) + middle_second(form_p, p[0], sum_p) + middle_first(form_q, sum_q)
+    + middle_second(form_q, q[0], sum_q) + 17'sd8 - (outer_q <<< 3) - (inner_q <<< 3) - $signed({13'd0, outer_q[0] ^ inner_q[0], 3'b000});
   assign mid_p = 12'(middle_p >>> 4);
   assign mid_q = 12'(middle_q >>> 4);
 

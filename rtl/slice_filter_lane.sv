@@ -1,7 +1,8 @@
 // One line of an edge through four register stages: threshold-free sums,
 // decisions, tap sums and clip. The line enters with its slot (0 for lines
-// 0 and 1, 1 for lines 2 and 3), which picks the thresholds and the segment
-// decision that belong to it, because slot 1 runs one cycle behind slot 0.
+// 0 and 1, 1 for lines 2 and 3), which picks the thresholds that belong to
+// it, because slot 1 runs one cycle behind slot 0. The segment decision of
+// HEVC and VVC arrives already aligned with the tap stage.
 module slice_filter_lane (
   input  logic         clk,
   input  logic [159:0] line,
@@ -17,20 +18,13 @@ module slice_filter_lane (
   input  logic [9:0]   t0_late,
   input  logic [9:0]   t1_late,
   input  logic [9:0]   t2_late,
-  input  logic         normal_early,
-  input  logic         strong_early,
-  input  logic         long_early,
-  input  logic         chroma_long_early,
-  input  logic         chroma_style_early,
-  input  logic         second_p_early,
-  input  logic         second_q_early,
-  input  logic         normal_late,
-  input  logic         strong_late,
-  input  logic         long_late,
-  input  logic         chroma_long_late,
-  input  logic         chroma_style_late,
-  input  logic         second_p_late,
-  input  logic         second_q_late,
+  input  logic         seg_normal,
+  input  logic         seg_strong,
+  input  logic         seg_long,
+  input  logic         seg_chroma_long,
+  input  logic         seg_chroma_style,
+  input  logic         seg_second_p,
+  input  logic         seg_second_q,
   output logic [159:0] filtered
 );
 
@@ -58,6 +52,32 @@ module slice_filter_lane (
   logic signed [9:0]   narrow_outer;
 
   assign boundary = std == dbf_pkg::STD_VVC && chroma && len_p < 3'd3 && len_q >= 3'd3;
+
+  // VVC long filter lengths, the shorter side taken as three, one-hot 7, 5, 3,
+  // and the refMiddle form of each side
+  function automatic logic [2:0] long_length(input logic [2:0] length);
+    return {length == 3'd7, length == 3'd5, length != 3'd7 && length != 3'd5};
+  endfunction
+
+  function automatic logic [4:0] middle_form(input logic [2:0] near, input logic [2:0] far);
+    logic seven;
+    logic three;
+    logic mixed;
+    seven = near[2] && !far[1];
+    three = near[0] && far[2];
+    mixed = (near[0] || far[0]) && !seven && !three;
+    return {seven, !seven && !three && !mixed && !(near[1] && far[1]), near[1] && far[1], mixed, three};
+  endfunction
+
+  logic [2:0] length_p;
+  logic [2:0] length_q;
+  logic [4:0] form_p;
+  logic [4:0] form_q;
+
+  assign length_p = long_length(len_p);
+  assign length_q = long_length(len_q);
+  assign form_p = middle_form(length_p, length_q);
+  assign form_q = middle_form(length_q, length_p);
 
   slice_filter_sums u_sums (
     .line         (line),
@@ -90,8 +110,11 @@ module slice_filter_lane (
   logic                chroma_2;
   logic [2:0]          bs_2;
   logic [2:0]          len_p_2;
-  logic [2:0]          len_q_2;
   logic                boundary_2;
+  logic [2:0]          length_p_2;
+  logic [2:0]          length_q_2;
+  logic [4:0]          form_p_2;
+  logic [4:0]          form_q_2;
   logic [12:0]         sum_p_2 [2:7];
   logic [12:0]         sum_q_2 [2:7];
   logic [9:0]          diff_p10_2;
@@ -120,8 +143,11 @@ module slice_filter_lane (
     chroma_2 <= chroma;
     bs_2 <= bs;
     len_p_2 <= len_p;
-    len_q_2 <= len_q;
     boundary_2 <= boundary;
+    length_p_2 <= length_p;
+    length_q_2 <= length_q;
+    form_p_2 <= form_p;
+    form_q_2 <= form_q;
     sum_p_2 <= sum_p;
     sum_q_2 <= sum_q;
     diff_p10_2 <= diff_p10;
@@ -153,7 +179,6 @@ module slice_filter_lane (
   assign t1 = slot_2 ? t1_late : t1_early;
   assign t2 = slot_2 ? t2_late : t2_early;
 
-  logic                segment;
   logic                wide16;
   logic                wide14;
   logic                wide8;
@@ -181,7 +206,6 @@ module slice_filter_lane (
     .chroma       (chroma_2),
     .bs           (bs_2),
     .len_p        (len_p_2),
-    .len_q        (len_q_2),
     .t0           (t0),
     .t1           (t1),
     .t2           (t2),
@@ -203,7 +227,10 @@ module slice_filter_lane (
     .flat14       (flat14_2),
     .flat16       (flat16_2),
     .normal_p     (normal_p_2),
-    .segment      (segment),
+    .form_p       (form_p_2),
+    .form_q       (form_q_2),
+    .length_p     (length_p_2),
+    .length_q     (length_q_2),
     .wide16       (wide16),
     .wide14       (wide14),
     .wide8        (wide8),
@@ -228,10 +255,9 @@ module slice_filter_lane (
   );
 
   logic [159:0]        line_3;
-  logic                slot_3;
   logic [2:0]          std_3;
-  logic [2:0]          len_p_3;
-  logic [2:0]          len_q_3;
+  logic [2:0]          length_p_3;
+  logic [2:0]          length_q_3;
   logic                boundary_3;
   logic [12:0]         sum_p_3 [2:7];
   logic [12:0]         sum_q_3 [2:7];
@@ -239,7 +265,6 @@ module slice_filter_lane (
   logic signed [14:0]  normal_q_3;
   logic signed [12:0]  narrow_step_3;
   logic signed [9:0]   narrow_outer_3;
-  logic                segment_3;
   logic                wide16_3;
   logic                wide14_3;
   logic                wide8_3;
@@ -266,10 +291,9 @@ module slice_filter_lane (
 
   always_ff @(posedge clk) begin
     line_3 <= line_2;
-    slot_3 <= slot_2;
     std_3 <= std_2;
-    len_p_3 <= len_p_2;
-    len_q_3 <= len_q_2;
+    length_p_3 <= length_p_2;
+    length_q_3 <= length_q_2;
     boundary_3 <= boundary_2;
     sum_p_3 <= sum_p_2;
     sum_q_3 <= sum_q_2;
@@ -277,7 +301,6 @@ module slice_filter_lane (
     normal_q_3 <= normal_q_2;
     narrow_step_3 <= narrow_step_2;
     narrow_outer_3 <= narrow_outer_2;
-    segment_3 <= segment;
     wide16_3 <= wide16;
     wide14_3 <= wide14;
     wide8_3 <= wide8;
@@ -303,23 +326,8 @@ module slice_filter_lane (
     ref_q_3 <= ref_q;
   end
 
-  // Stage 3: HEVC and VVC lines take the segment decision, then tap sums
-  logic                seg_normal;
-  logic                seg_strong;
-  logic                seg_long;
-  logic                seg_chroma_long;
-  logic                seg_chroma_style;
-  logic                seg_second_p;
-  logic                seg_second_q;
-
-  assign seg_normal = slot_3 ? normal_late : normal_early;
-  assign seg_strong = slot_3 ? strong_late : strong_early;
-  assign seg_long = slot_3 ? long_late : long_early;
-  assign seg_chroma_long = slot_3 ? chroma_long_late : chroma_long_early;
-  assign seg_chroma_style = slot_3 ? chroma_style_late : chroma_style_early;
-  assign seg_second_p = slot_3 ? second_p_late : second_p_early;
-  assign seg_second_q = slot_3 ? second_q_late : second_q_early;
-
+  // Stage 3: tap sums. HEVC and VVC lines take the segment decision. Each
+  // standard leaves the other set of decisions at zero, so an OR merges them.
   logic                use_wide16;
   logic                use_wide14;
   logic                use_wide8;
@@ -341,31 +349,26 @@ module slice_filter_lane (
   assign use_wide14 = wide14_3;
   assign use_wide8 = wide8_3;
   assign use_wide6 = wide6_3;
-  assign use_strong_p = segment_3 ? seg_strong : strong_p_3;
-  assign use_strong_q = segment_3 ? seg_strong : strong_q_3;
-  assign use_long = segment_3 && seg_long;
-  assign use_chroma_long = segment_3 && seg_chroma_long;
-  assign use_chroma_style = segment_3 ? seg_chroma_style : chroma_style_3;
+  assign use_strong_p = strong_p_3 || seg_strong;
+  assign use_strong_q = strong_q_3 || seg_strong;
+  assign use_long = seg_long;
+  assign use_chroma_long = seg_chroma_long;
+  assign use_chroma_style = chroma_style_3 || seg_chroma_style;
   assign use_h264_normal = h264_normal_3;
-  assign use_luma_normal = segment_3 && seg_normal && normal_on_3;
+  assign use_luma_normal = seg_normal && normal_on_3;
   assign use_weak_p = weak_p_3;
   assign use_weak_q = weak_q_3;
   assign use_narrow = narrow_3;
-  assign use_second_p = segment_3 ? seg_second_p : second_p_3;
-  assign use_second_q = segment_3 ? seg_second_q : second_q_3;
+  assign use_second_p = second_p_3 || seg_second_p;
+  assign use_second_q = second_q_3 || seg_second_q;
 
   logic [9:0]          p [8];
   logic [9:0]          q [8];
-  logic [2:0]          long_p;
-  logic [2:0]          long_q;
 
   for (genvar k = 0; k < 8; k++) begin : split
     assign p[k] = line_3[10*(7-k) +: 10];
     assign q[k] = line_3[10*(8+k) +: 10];
   end
-
-  assign long_p = len_p_3 > 3'd3 ? len_p_3 : 3'd3;
-  assign long_q = len_q_3 > 3'd3 ? len_q_3 : 3'd3;
 
   logic signed [11:0]  delta_p [7];
   logic signed [11:0]  delta_q [7];
@@ -392,7 +395,7 @@ module slice_filter_lane (
     .weak_filter          (use_weak_p),
     .narrow        (use_narrow),
     .second        (use_second_p),
-    .long_length   (long_p),
+    .long_length   (length_p_3),
     .mid           (mid_p_3),
     .ref_sample    (ref_p_3),
     .normal        (normal_p_3),
@@ -428,7 +431,7 @@ module slice_filter_lane (
     .weak_filter          (use_weak_q),
     .narrow        (use_narrow),
     .second        (use_second_q),
-    .long_length   (long_q),
+    .long_length   (length_q_3),
     .mid           (mid_q_3),
     .ref_sample    (ref_q_3),
     .normal        (normal_q_3),

@@ -1,7 +1,7 @@
 // Tap sums of one side of an edge. Every kind of filter becomes, for each
 // of the seven samples next to the edge, a delta from the old sample and a
 // clip bound. The averaging filters of all standards and the VVC long filter
-// share one adder per sample; the small delta filters have their own.
+// share one adder per sample, and the small delta filters have their own.
 module slice_filter_taps #(
   parameter bit QSIDE = 1'b0
 ) (
@@ -24,7 +24,7 @@ module slice_filter_taps #(
   input  logic                weak_filter,
   input  logic                narrow,
   input  logic                second,
-  input  logic [2:0]          long_length,
+  input  logic [2:0]          long_length,  // one-hot 7, 5, 3
   input  logic signed [11:0]  mid,
   input  logic [9:0]          ref_sample,
   input  logic signed [14:0]  normal,
@@ -62,109 +62,54 @@ module slice_filter_taps #(
     assign sb[k] = $signed({5'd0, sum_other[k]});
   end
 
-  // A chroma edge on a CTB row boundary changes p0 only
-  logic               boundary_side;
+  // Kind of averaging filter, one-hot on this side
+  logic boundary_side;
+  logic short8;
+  logic short6;
+  logic prefix;
+  logic shift4;
+  logic length7;
+  logic length5;
+  logic length3;
+
+  assign boundary_side = boundary && !QSIDE;
+  assign short8 = wide8 || chroma_long;
+  assign short6 = wide6 || strong_filter;
+  assign prefix = wide16 || wide14 || short8 || wide6;
+  assign shift4 = wide16 || wide14;
+  assign length7 = long_filter && long_length[2];
+  assign length5 = long_filter && long_length[1];
+  assign length3 = long_filter && long_length[0];
+
+  function automatic logic signed [17:0] pick(input logic enable, input logic signed [17:0] value);
+    return enable ? value : 18'sd0;
+  endfunction
+
+  // Far sample and own running sum of the averaging filters
   logic signed [17:0] far_sample;
   logic signed [17:0] near_sum;
 
-  assign boundary_side = boundary && !QSIDE;
-
-  always_comb begin
-    if (wide16) begin
-      far_sample = a[7];
-      near_sum = sa[7];
-    end else if (wide14) begin
-      far_sample = a[6];
-      near_sum = sa[6];
-    end else if (wide8 || chroma_long) begin
-      far_sample = boundary_side ? a[1] : a[3];
-      near_sum = sa[3];
-    end else begin
-      far_sample = a[2];
-      near_sum = sa[2];
-    end
-  end
+  assign far_sample = pick(wide16, a[7]) | pick(wide14, a[6]) | pick(short8 && !boundary_side, a[3])
+    | pick(short8 && boundary_side, a[1]) | pick(short6, a[2]);
+  assign near_sum = pick(wide16, sa[7]) | pick(wide14, sa[6]) | pick(short8, sa[3]) | pick(short6, sa[2]);
 
   // VVC long filter weights f(i) = 59 50 41 32 23 14 5, 58 45 32 19 6 and
   // 53 32 11 for lengths 7, 5 and 3, each a sum of up to five powers of two
-  function automatic logic signed [17:0] weight_term(input int position, input int term, input logic [2:0] length, input logic signed [17:0] d);
-    int seven;
-    int five;
-    int three;
-    int shift;
-    seven = -1;
-    five = -1;
-    three = -1;
-    case (position)
-      0: begin
-        case (term)
-          0: begin seven = 5; five = 5; three = 5; end
-          1: begin seven = 4; five = 4; three = 4; end
-          2: begin seven = 3; five = 3; three = 2; end
-          3: begin seven = 1; five = 1; three = 0; end
-          default: begin seven = 0; end
-        endcase
-      end
-      1: begin
-        case (term)
-          0: begin seven = 5; five = 5; three = 5; end
-          1: begin seven = 4; five = 3; end
-          2: begin seven = 1; five = 2; end
-          3: begin five = 0; end
-          default: begin end
-        endcase
-      end
-      2: begin
-        case (term)
-          0: begin seven = 5; five = 5; end
-          1: begin seven = 3; three = 3; end
-          2: begin seven = 0; three = 0; end
-          3: begin three = 1; end
-          default: begin end
-        endcase
-      end
-      3: begin
-        case (term)
-          0: begin seven = 5; five = 4; end
-          1: begin five = 1; end
-          2: begin five = 0; end
-          default: begin end
-        endcase
-      end
-      4: begin
-        case (term)
-          0: begin seven = 4; five = 2; end
-          1: begin seven = 2; five = 1; end
-          2: begin seven = 1; end
-          3: begin seven = 0; end
-          default: begin end
-        endcase
-      end
-      5: begin
-        case (term)
-          0: begin seven = 3; end
-          1: begin seven = 2; end
-          2: begin seven = 1; end
-          default: begin end
-        endcase
-      end
-      default: begin
-        case (term)
-          0: begin seven = 2; end
-          1: begin seven = 0; end
-          default: begin end
-        endcase
-      end
-    endcase
-    case (length)
-      3'd7:    shift = seven;
-      3'd5:    shift = five;
-      default: shift = three;
-    endcase
-    if (shift < 0) begin
-      return 18'sd0;
-    end
-    return d <<< shift;
+  // (shift of each term, -1 for none)
+  localparam int WEIGHT_SEVEN [7][5] = '{
+    '{5, 4, 3, 1, 0}, '{5, 4, 1, -1, -1}, '{5, 3, 0, -1, -1}, '{5, -1, -1, -1, -1},
+    '{4, 2, 1, 0, -1}, '{3, 2, 1, -1, -1}, '{2, 0, -1, -1, -1}};
+  localparam int WEIGHT_FIVE [7][5] = '{
+    '{5, 4, 3, 1, -1}, '{5, 3, 2, 0, -1}, '{5, -1, -1, -1, -1}, '{4, 1, 0, -1, -1},
+    '{2, 1, -1, -1, -1}, '{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1}};
+  localparam int WEIGHT_THREE [7][5] = '{
+    '{5, 4, 2, 0, -1}, '{5, -1, -1, -1, -1}, '{3, 0, 1, -1, -1}, '{-1, -1, -1, -1, -1},
+    '{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1}};
+
+  function automatic logic signed [17:0] weight(input logic seven, input logic five, input logic three, input int shift_seven, input int shift_five, input int shift_three, input logic signed [17:0] d);
+    return pick(seven && shift_seven >= 0, d <<< (shift_seven < 0 ? 0 : shift_seven))
+      | pick(five && shift_five >= 0, d <<< (shift_five < 0 ? 0 : shift_five))
+      | pick(three && shift_three >= 0, d <<< (shift_three < 0 ? 0 : shift_three));
   endfunction
 
   logic signed [17:0] mid_wide;
@@ -173,7 +118,7 @@ module slice_filter_taps #(
   assign mid_wide = 18'(mid);
   assign ref_wide = $signed({8'd0, ref_sample});
 
-  // Shared adder, one per sample
+  // Shared adder, one per sample. Each row is an AND-OR of one-hot choices.
   logic signed [11:0] averaged [7];
   logic               reach [7];
 
@@ -183,101 +128,62 @@ module slice_filter_taps #(
     localparam int OTHER8 = i < 3 ? 3 - i : 0;
     localparam int OTHER6 = i < 2 ? 2 - i : 0;
     localparam int INNER = i > 0 ? i - 1 : 0;
+    localparam int FAR_MAIN = i == 6 ? 3 : (i == 1 || i == 5 ? 1 : (i == 3 ? 2 : 0));
+    localparam int FAR_EXTRA = i == 2 ? 1 : (i == 4 || i == 5 ? 2 : -1);
 
+    logic strong_middle;
+    logic strong_outer;
+    logic plain;
     logic signed [17:0] row_far;
+    logic signed [17:0] row_far_extra;
     logic signed [17:0] row_near;
     logic signed [17:0] row_other;
     logic signed [17:0] row_center;
     logic signed [17:0] row_inner;
     logic signed [17:0] row_outer;
     logic signed [17:0] row_old;
-    logic signed [17:0] row_round;
     logic signed [17:0] total;
 
-    always_comb begin
-      row_far = 18'sd0;
-      row_near = 18'sd0;
-      row_other = 18'sd0;
-      row_center = 18'sd0;
-      row_inner = 18'sd0;
-      row_outer = 18'sd0;
+    // Strong filter: sample 0 is the 6-wide sum, samples 1 and 2 their own
+    assign strong_middle = strong_filter && i == 1;
+    assign strong_outer = strong_filter && i == 2;
+    assign plain = prefix || (strong_filter && i == 0);
 
-      if (long_filter) begin
-        row_far = weight_term(i, 0, long_length, mid_wide);
-        row_near = weight_term(i, 1, long_length, mid_wide);
-        row_other = weight_term(i, 2, long_length, mid_wide);
-        row_center = weight_term(i, 3, long_length, mid_wide);
-        row_outer = weight_term(i, 4, long_length, mid_wide);
-        row_inner = ref_wide <<< 6;
-      end else if (strong_filter && i == 1) begin
-        row_near = sa[3] <<< 1;
-        row_other = b[0] <<< 1;
-      end else if (strong_filter && i == 2) begin
-        row_far = a[3] <<< 1;
-        row_near = sa[3];
-        row_other = b[0];
-        row_center = a[2];
-        row_inner = a[2];
-      end else begin
-        row_far = far_sample * (i + 1);
-        row_near = near_sum;
-        if (wide16) begin
-          row_other = sb[OTHER16];
-        end else if (wide14) begin
-          row_other = sb[OTHER14];
-        end else if (wide8 || chroma_long) begin
-          row_other = sb[OTHER8];
-        end else begin
-          row_other = sb[OTHER6];
-        end
-        row_center = a[i];
-        if (wide14 || wide6 || strong_filter) begin
-          row_inner = i == 0 ? b[0] : a[INNER];
-          row_outer = a[i + 1];
-        end
-      end
+    // (i + 1) * far sample as at most two rows (7 * far is 8 * far - far)
+    assign row_far = pick(plain, far_sample <<< FAR_MAIN) | pick(strong_outer, a[3] <<< 1)
+      | weight(length7, length5, length3, WEIGHT_SEVEN[i][0], WEIGHT_FIVE[i][0], WEIGHT_THREE[i][0], mid_wide);
+    assign row_far_extra = pick(plain && FAR_EXTRA >= 0, far_sample <<< (FAR_EXTRA < 0 ? 0 : FAR_EXTRA))
+      | weight(length7, length5, length3, WEIGHT_SEVEN[i][4], WEIGHT_FIVE[i][4], WEIGHT_THREE[i][4], mid_wide);
+    assign row_near = pick(plain, near_sum) | pick(strong_middle, sa[3] <<< 1) | pick(strong_outer, sa[3])
+      | weight(length7, length5, length3, WEIGHT_SEVEN[i][1], WEIGHT_FIVE[i][1], WEIGHT_THREE[i][1], mid_wide);
+    assign row_other = pick(wide16, sb[OTHER16]) | pick(wide14, sb[OTHER14]) | pick(short8, sb[OTHER8])
+      | pick(short6 && !strong_middle && !strong_outer, sb[OTHER6])
+      | pick(strong_middle, b[0] <<< 1) | pick(strong_outer, b[0])
+      | weight(length7, length5, length3, WEIGHT_SEVEN[i][2], WEIGHT_FIVE[i][2], WEIGHT_THREE[i][2], mid_wide);
+    assign row_center = pick(plain || strong_outer, a[i])
+      | weight(length7, length5, length3, WEIGHT_SEVEN[i][3], WEIGHT_FIVE[i][3], WEIGHT_THREE[i][3], mid_wide);
+    assign row_inner = pick((wide14 || short6) && !strong_middle && !strong_outer, i == 0 ? b[0] : a[INNER])
+      | pick(strong_outer, a[2]) | pick(long_filter, ref_wide <<< 6);
+    assign row_outer = pick((wide14 || short6) && !strong_middle && !strong_outer, a[i + 1]);
 
-      // Tap shift: 6 for the long filter, 4 for the 16- and 14-wide filters, 3 otherwise
-      if (long_filter) begin
-        row_old = a[i] <<< 6;
-        row_round = 18'sd32;
-      end else if (wide16 || wide14) begin
-        row_old = a[i] <<< 4;
-        row_round = 18'sd8;
-      end else begin
-        row_old = a[i] <<< 3;
-        row_round = 18'sd4;
-      end
+    // Old sample times the tap scale, with the rounding constant folded in:
+    // 64 * a - 32, 16 * a - 8 or 8 * a - 4
+    assign row_old = pick(long_filter, (a[i] <<< 6) - 18'sd32) | pick(shift4, (a[i] <<< 4) - 18'sd8)
+      | pick(!long_filter && !shift4, (a[i] <<< 3) - 18'sd4);
 
-      total = row_far + row_near + row_other + row_center + row_inner + row_outer + row_round - row_old;
+    // 7 * far is 8 * far - far at the last sample
+    assign total = row_far + row_far_extra + row_near + row_other + row_center + row_inner + row_outer - row_old
+      - pick(plain && i == 6, far_sample);
 
-      if (long_filter) begin
-        averaged[i] = 12'(total >>> 6);
-      end else if (wide16 || wide14) begin
-        averaged[i] = 12'(total >>> 4);
-      end else begin
-        averaged[i] = 12'(total >>> 3);
-      end
-    end
+    logic signed [17:0] scaled;
+
+    assign scaled = pick(long_filter, total >>> 6) | pick(shift4, total >>> 4) | pick(!long_filter && !shift4, total >>> 3);
+    assign averaged[i] = scaled[11:0];
 
     // Samples that the filter reaches on this side
-    always_comb begin
-      if (long_filter) begin
-        reach[i] = i < int'(long_length);
-      end else if (wide16) begin
-        reach[i] = 1'b1;
-      end else if (wide14) begin
-        reach[i] = i <= 5;
-      end else if (chroma_long) begin
-        reach[i] = boundary_side ? i == 0 : i <= 2;
-      end else if (wide8 || strong_filter) begin
-        reach[i] = i <= 2;
-      end else if (wide6) begin
-        reach[i] = i <= 1;
-      end else begin
-        reach[i] = 1'b0;
-      end
-    end
+    assign reach[i] = (length7 || (length5 && i < 5) || (length3 && i < 3)) || wide16 || (wide14 && i <= 5)
+      || (chroma_long && (boundary_side ? i == 0 : i <= 2)) || ((wide8 || strong_filter) && i <= 2)
+      || (wide6 && i <= 1);
   end
 
   // Small delta filters next to the edge
@@ -374,67 +280,55 @@ module slice_filter_taps #(
   assign tc_five_half = 11'(tc5 >> 1);
   assign tc_three_half = tc3 >> 1;
 
-  // Delta and clip bound of each sample
+  // Delta and clip bound of each sample, as one-hot AND-OR selects
+  function automatic logic [11:0] take(input logic enable, input logic signed [11:0] value);
+    return enable ? value : 12'd0;
+  endfunction
+
+  function automatic logic [10:0] limit(input logic enable, input logic [10:0] value);
+    return enable ? value : 11'd0;
+  endfunction
+
+  logic style_first;
+  logic h264_first;
+  logic luma_first;
+  logic strong_hevc;
+  logic strong_vvc;
+  logic clipped [7];
+
+  assign style_first = chroma_style || h264_normal;
+  assign h264_first = h264_normal && second;
+  assign luma_first = luma_normal && second;
+  assign strong_hevc = strong_filter && std == dbf_pkg::STD_HEVC;
+  assign strong_vvc = strong_filter && std == dbf_pkg::STD_VVC;
+
   always_comb begin
     for (int i = 0; i < 7; i++) begin
-      delta[i] = 12'sd0;
-      bound[i] = NO_CLIP;
-      if (reach[i]) begin
-        delta[i] = averaged[i];
-      end
+      delta[i] = take(reach[i], averaged[i]);
+    end
+    delta[0] = delta[0] | take(style_first, style_delta) | take(weak_filter, weak_delta)
+      | take(luma_normal, 12'(normal >>> 4)) | take(narrow, narrow_first);
+    delta[1] = delta[1] | take(h264_first, h264_second) | take(luma_first, luma_second)
+      | take(narrow && second, narrow_second);
+
+    // Every sample that no filter clips gets the all-ones bound
+    clipped[0] = style_first || luma_normal || strong_hevc || strong_vvc || chroma_long || long_filter;
+    clipped[1] = h264_first || luma_first || strong_hevc || strong_vvc || chroma_long || long_filter;
+    clipped[2] = strong_hevc || strong_vvc || chroma_long || long_filter;
+    for (int i = 3; i < 7; i++) begin
+      clipped[i] = long_filter;
     end
 
-    if (chroma_style || h264_normal) begin
-      delta[0] = style_delta;
-      bound[0] = 11'(tc_line);
-    end
-    if (weak_filter) begin
-      delta[0] = weak_delta;
-    end
-    if (luma_normal) begin
-      delta[0] = 12'(normal >>> 4);
-      bound[0] = tc1;
-    end
-    if (narrow) begin
-      delta[0] = narrow_first;
-    end
-
-    if (h264_normal && second) begin
-      delta[1] = h264_second;
-      bound[1] = 11'(tc0);
-    end
-    if (luma_normal && second) begin
-      delta[1] = luma_second;
-      bound[1] = tc_half;
-    end
-    if (narrow && second) begin
-      delta[1] = narrow_second;
-    end
-
-    if (strong_filter && std == dbf_pkg::STD_HEVC) begin
-      bound[0] = tc2;
-      bound[1] = tc2;
-      bound[2] = tc2;
-    end
-    if (strong_filter && std == dbf_pkg::STD_VVC) begin
-      bound[0] = tc3;
-      bound[1] = tc2;
-      bound[2] = tc1;
-    end
-    if (chroma_long) begin
-      bound[0] = tc1;
-      bound[1] = tc1;
-      bound[2] = tc1;
-    end
-    if (long_filter) begin
-      bound[0] = tc3;
-      bound[1] = long_length == 3'd3 ? tc2 : tc_five_half;
-      bound[2] = long_length == 3'd3 ? tc1 : tc2;
-      bound[3] = tc_three_half;
-      bound[4] = tc1;
-      bound[5] = tc_half;
-      bound[6] = tc_half;
-    end
+    bound[0] = limit(!clipped[0], NO_CLIP) | limit(style_first, 11'(tc_line)) | limit(luma_normal || chroma_long, tc1)
+      | limit(strong_hevc, tc2) | limit(strong_vvc || long_filter, tc3);
+    bound[1] = limit(!clipped[1], NO_CLIP) | limit(h264_first, 11'(tc0)) | limit(luma_first, tc_half)
+      | limit(strong_hevc || strong_vvc || length3, tc2) | limit(chroma_long, tc1) | limit(length7 || length5, tc_five_half);
+    bound[2] = limit(!clipped[2], NO_CLIP) | limit(strong_hevc || length7 || length5, tc2)
+      | limit(strong_vvc || chroma_long || length3, tc1);
+    bound[3] = limit(!clipped[3], NO_CLIP) | limit(long_filter, tc_three_half);
+    bound[4] = limit(!clipped[4], NO_CLIP) | limit(long_filter, tc1);
+    bound[5] = limit(!clipped[5], NO_CLIP) | limit(long_filter, tc_half);
+    bound[6] = limit(!clipped[6], NO_CLIP) | limit(long_filter, tc_half);
   end
 
 endmodule
