@@ -93,51 +93,91 @@ module slice_filter #(
 
   logic [10:0] dp [4];
   logic [10:0] dq [4];
-  logic [10:0] dp_long [4];
-  logic [10:0] dq_long [4];
   logic [10:0] flat [4];
-  logic [10:0] flat_long_p [4];
-  logic [10:0] flat_long_q [4];
   logic [9:0]  step [4];
+  logic [11:0] dp_long_base [4];
+  logic [10:0] dp_long_ones [4];
+  logic [1:0]  dp_long_bits [4];
+  logic [11:0] dq_long_base [4];
+  logic [10:0] dq_long_ones [4];
+  logic [1:0]  dq_long_bits [4];
+  logic [11:0] flat_long_p_base [4];
+  logic [10:0] flat_long_p_far [4];
+  logic [10:0] flat_long_p_end [4];
+  logic [3:0]  flat_long_p_bits [4];
+  logic [11:0] flat_long_q_base [4];
+  logic [10:0] flat_long_q_far [4];
+  logic [10:0] flat_long_q_end [4];
+  logic [3:0]  flat_long_q_bits [4];
 
   for (genvar k = 0; k < 4; k++) begin : gradient
     localparam bit OUTER = k == 0 || k == 3;
 
-    logic [10:0] dp_next;
-    logic [10:0] dq_next;
-    logic [10:0] dp_long_next;
-    logic [10:0] dq_long_next;
-    logic [10:0] flat_next;
-    logic [10:0] flat_long_p_next;
-    logic [10:0] flat_long_q_next;
-    logic [9:0]  step_next;
+    logic [10:0]  dp_next;
+    logic [10:0]  dq_next;
+    logic [10:0]  flat_next;
+    logic [9:0]   step_next;
+    logic [11:0]  dp_long_base_next;
+    logic [10:0]  dp_long_ones_next;
+    logic [1:0]   dp_long_bits_next;
+    logic [11:0]  dq_long_base_next;
+    logic [10:0]  dq_long_ones_next;
+    logic [1:0]   dq_long_bits_next;
+    logic [11:0]  flat_long_p_base_next;
+    logic [10:0]  flat_long_p_far_next;
+    logic [10:0]  flat_long_p_end_next;
+    logic [3:0]   flat_long_p_bits_next;
+    logic [11:0]  flat_long_q_base_next;
+    logic [10:0]  flat_long_q_far_next;
+    logic [10:0]  flat_long_q_end_next;
+    logic [3:0]   flat_long_q_bits_next;
 
     slice_filter_gradient u_gradient (
-      .line      (in_row[k]),
-      .large_p   (OUTER && large_p),
-      .large_q   (OUTER && large_q),
-      .seven_p   (OUTER && len_p == 3'd7),
-      .seven_q   (OUTER && len_q == 3'd7),
-      .boundary  (boundary),
-      .dp        (dp_next),
-      .dq        (dq_next),
-      .dp_long   (dp_long_next),
-      .dq_long   (dq_long_next),
-      .flat      (flat_next),
-      .flat_long_p (flat_long_p_next),
-      .flat_long_q (flat_long_q_next),
-      .step      (step_next)
+      .line             (in_row[k]),
+      .large_p          (OUTER && large_p),
+      .large_q          (OUTER && large_q),
+      .seven_p          (OUTER && len_p == 3'd7),
+      .seven_q          (OUTER && len_q == 3'd7),
+      .boundary         (boundary),
+      .dp               (dp_next),
+      .dq               (dq_next),
+      .flat             (flat_next),
+      .step             (step_next),
+      .dp_long_base     (dp_long_base_next),
+      .dp_long_ones     (dp_long_ones_next),
+      .dp_long_bits     (dp_long_bits_next),
+      .dq_long_base     (dq_long_base_next),
+      .dq_long_ones     (dq_long_ones_next),
+      .dq_long_bits     (dq_long_bits_next),
+      .flat_long_p_base (flat_long_p_base_next),
+      .flat_long_p_far  (flat_long_p_far_next),
+      .flat_long_p_end  (flat_long_p_end_next),
+      .flat_long_p_bits (flat_long_p_bits_next),
+      .flat_long_q_base (flat_long_q_base_next),
+      .flat_long_q_far  (flat_long_q_far_next),
+      .flat_long_q_end  (flat_long_q_end_next),
+      .flat_long_q_bits (flat_long_q_bits_next)
     );
 
     always_ff @(posedge clk) begin
       dp[k] <= dp_next;
       dq[k] <= dq_next;
-      dp_long[k] <= dp_long_next;
-      dq_long[k] <= dq_long_next;
       flat[k] <= flat_next;
-      flat_long_p[k] <= flat_long_p_next;
-      flat_long_q[k] <= flat_long_q_next;
       step[k] <= step_next;
+      dp_long_base[k] <= dp_long_base_next;
+      dp_long_ones[k] <= dp_long_ones_next;
+      dp_long_bits[k] <= dp_long_bits_next;
+      dq_long_base[k] <= dq_long_base_next;
+      dq_long_ones[k] <= dq_long_ones_next;
+      dq_long_bits[k] <= dq_long_bits_next;
+      flat_long_p_base[k] <= flat_long_p_base_next;
+      flat_long_p_far[k] <= flat_long_p_far_next;
+      flat_long_p_end[k] <= flat_long_p_end_next;
+      flat_long_p_bits[k] <= flat_long_p_bits_next;
+      flat_long_q_base[k] <= flat_long_q_base_next;
+      flat_long_q_far[k] <= flat_long_q_far_next;
+      flat_long_q_end[k] <= flat_long_q_end_next;
+      flat_long_q_bits[k] <= flat_long_q_bits_next;
     end
   end
 
@@ -157,7 +197,21 @@ module slice_filter #(
   assign tc = $signed({6'd0, t1});
 
   assign short_on = $signed(16'(dp[0]) + 16'(dq[0]) + 16'(dp[3]) + 16'(dq[3])) - beta < 0;
-  assign long_on = $signed(16'(dp_long[0]) + 16'(dq_long[0]) + 16'(dp_long[3]) + 16'(dq_long[3])) - beta < 0;
+  // Twice each large-block term
+  logic [12:0] dp_long_twice [4];
+  logic [12:0] dq_long_twice [4];
+  logic [13:0] flat_long_twice [4];
+
+  for (genvar k = 0; k < 4; k += 3) begin : long_terms
+    assign dp_long_twice[k] = 13'(dp_long_base[k]) + 13'(dp_long_ones[k]) + 13'(dp_long_bits[k][0]) + 13'(dp_long_bits[k][1]);
+    assign dq_long_twice[k] = 13'(dq_long_base[k]) + 13'(dq_long_ones[k]) + 13'(dq_long_bits[k][0]) + 13'(dq_long_bits[k][1]);
+    assign flat_long_twice[k] = 14'(flat_long_p_base[k]) + 14'(flat_long_p_far[k]) + 14'(flat_long_p_end[k])
+      + 14'(flat_long_p_bits[k][0]) + 14'(flat_long_p_bits[k][1]) + 14'(flat_long_p_bits[k][2]) + 14'(flat_long_p_bits[k][3])
+      + 14'(flat_long_q_base[k]) + 14'(flat_long_q_far[k]) + 14'(flat_long_q_end[k])
+      + 14'(flat_long_q_bits[k][0]) + 14'(flat_long_q_bits[k][1]) + 14'(flat_long_q_bits[k][2]) + 14'(flat_long_q_bits[k][3]);
+  end
+
+  assign long_on = $signed(17'(dp_long_twice[0]) + 17'(dq_long_twice[0]) + 17'(dp_long_twice[3]) + 17'(dq_long_twice[3])) - 17'(beta <<< 1) < 0;
   assign pair_on[0] = $signed(16'(dp[0]) + 16'(dq[0]) + 16'(dp[1]) + 16'(dq[1])) - beta < 0;
   assign pair_on[1] = $signed(16'(dp[2]) + 16'(dq[2]) + 16'(dp[3]) + 16'(dq[3])) - beta < 0;
 
@@ -175,10 +229,11 @@ module slice_filter #(
       && $signed({5'd0, flat[k]}) - (beta >>> 3) < 0;
 
     // Large blocks bound the flatness by (3 * beta) >> 5, as 32 * flat + 31 < 3 * beta
+    // with the doubled flatness sums
     if (k == 0 || k == 3) begin : outer_line
       assign sample_long_on[k / 3] = step_on
-        && $signed({4'd0, dp_long[k], 1'b0}) + $signed({4'd0, dq_long[k], 1'b0}) - (beta >>> 4) < 0
-        && $signed({7'd0, flat_long_p[k], 5'b11111}) + $signed({7'd0, flat_long_q[k], 5'b00000}) - 23'(beta) - 23'(beta <<< 1) < 0;
+        && $signed({3'd0, dp_long_twice[k]}) + $signed({3'd0, dq_long_twice[k]}) - (beta >>> 4) < 0
+        && $signed({5'd0, flat_long_twice[k], 4'b0000}) + 23'sd31 - 23'(beta) - 23'(beta <<< 1) < 0;
     end
   end
 

@@ -1,5 +1,5 @@
 // Per-line filter decisions of H.264, VP9 and AV1, the threshold compares
-// of the HEVC and VVC normal filter, and the VVC long-filter references
+// of the HEVC and VVC normal filter, and the VVC long-filter middle reference
 module slice_filter_decide (
   input  logic [2:0]          std,
   input  logic                chroma,
@@ -47,10 +47,10 @@ module slice_filter_decide (
   output logic                above,
   output logic                below,
   output logic                normal_on,
+  input  logic [9:0]          ref_p,
+  input  logic [9:0]          ref_q,
   output logic signed [11:0]  mid_p,
-  output logic signed [11:0]  mid_q,
-  output logic [9:0]          ref_p,
-  output logic [9:0]          ref_q
+  output logic signed [11:0]  mid_q
 );
 
   logic [9:0] p [8];
@@ -177,7 +177,7 @@ module slice_filter_decide (
   // VVC long filter, ITU-T H.266 clause 8.8.3.6.8, refMiddle less refP and
   // refQ. The one-hot form_p and form_q pick two rows a side of 16 * refMiddle
   // in the order S7 + p0, S6 + S2, S5 + S3, 2 * S4, 2 * S3 + S2, where Sk is
-  // the sum of the first k samples. length_p and length_q are one-hot 7, 5, 3.
+  // the sum of the first k samples. refP and refQ come from the sums stage.
   function automatic logic signed [16:0] pick(input logic enable, input logic signed [16:0] value);
     return enable ? value : 17'sd0;
   endfunction
@@ -193,31 +193,14 @@ module slice_filter_decide (
       | pick(form[2], $signed({4'd0, sums[3]}));
   endfunction
 
-  function automatic logic signed [16:0] outer_sample(input logic [2:0] length, input logic [9:0] side [8], input int offset);
-    return pick(length[2], $signed({7'd0, side[7 - offset]})) | pick(length[1], $signed({7'd0, side[5 - offset]}))
-      | pick(length[0], $signed({7'd0, side[3 - offset]}));
-  endfunction
-
-  logic signed [16:0] outer_p;
-  logic signed [16:0] inner_p;
-  logic signed [16:0] outer_q;
-  logic signed [16:0] inner_q;
+  logic signed [16:0] middle;
   logic signed [16:0] middle_p;
   logic signed [16:0] middle_q;
 
-  assign outer_p = outer_sample(length_p, p, 0);
-  assign inner_p = outer_sample(length_p, p, 1);
-  assign outer_q = outer_sample(length_q, q, 0);
-  assign inner_q = outer_sample(length_q, q, 1);
-  assign ref_p = 10'((outer_p + inner_p + 17'sd1) >>> 1);
-  assign ref_q = 10'((outer_q + inner_q + 17'sd1) >>> 1);
-
-  // 16 * ref = 8 * (outer + inner) + 8 * ((outer + inner) & 1), so
-  // refMiddle - ref needs one adder
-  assign middle_p = middle_first(form_p, sum_p) + middle_second(form_p, p[0], sum_p) + middle_first(form_q, sum_q)
-    + middle_second(form_q, q[0], sum_q) + 17'sd8 - (outer_p <<< 3) - (inner_p <<< 3) - $signed({13'd0, outer_p[0] ^ inner_p[0], 3'b000});
-  assign middle_q = middle_first(form_p, sum_p) + middle_second(form_p, p[0], sum_p) + middle_first(form_q, sum_q)
-    + middle_second(form_q, q[0], sum_q) + 17'sd8 - (outer_q <<< 3) - (inner_q <<< 3) - $signed({13'd0, outer_q[0] ^ inner_q[0], 3'b000});
+  assign middle = middle_first(form_p, sum_p) + middle_second(form_p, p[0], sum_p) + middle_first(form_q, sum_q)
+    + middle_second(form_q, q[0], sum_q) + 17'sd8;
+  assign middle_p = middle - $signed({3'd0, ref_p, 4'd0});
+  assign middle_q = middle - $signed({3'd0, ref_q, 4'd0});
   assign mid_p = 12'(middle_p >>> 4);
   assign mid_q = 12'(middle_q >>> 4);
 

@@ -1,5 +1,7 @@
 // Second differences and flatness sums of one line for the HEVC and VVC
-// segment decisions (ITU-T H.265 clause 8.7.2.5.3, ITU-T H.266 clause 8.8.3.6.2)
+// segment decisions (ITU-T H.265 clause 8.7.2.5.3, ITU-T H.266 clause 8.8.3.6.2).
+// The large-block sums are left as operands, so the decision stage adds them
+// in its own compare tree and this stage stays one adder and one increment deep.
 module slice_filter_gradient (
   input  logic [159:0] line,
   input  logic         large_p,
@@ -9,16 +11,26 @@ module slice_filter_gradient (
   input  logic         boundary,
   output logic [10:0]  dp,
   output logic [10:0]  dq,
-  output logic [10:0]  dp_long,
-  output logic [10:0]  dq_long,
   output logic [10:0]  flat,
-  output logic [10:0]  flat_long_p,
-  output logic [10:0]  flat_long_q,
-  output logic [9:0]   step
+  output logic [9:0]   step,
+  output logic [11:0]  dp_long_base,
+  output logic [10:0]  dp_long_ones,
+  output logic [1:0]   dp_long_bits,
+  output logic [11:0]  dq_long_base,
+  output logic [10:0]  dq_long_ones,
+  output logic [1:0]   dq_long_bits,
+  output logic [11:0]  flat_long_p_base,
+  output logic [10:0]  flat_long_p_far,
+  output logic [10:0]  flat_long_p_end,
+  output logic [3:0]   flat_long_p_bits,
+  output logic [11:0]  flat_long_q_base,
+  output logic [10:0]  flat_long_q_far,
+  output logic [10:0]  flat_long_q_end,
+  output logic [3:0]   flat_long_q_bits
 );
 
-  // |x| as (x ^ s) + s. Sums of magnitudes take the ones' complement here
-  // and add the signs as carries, so each sum stays one adder deep.
+  // |x| as (x ^ s) + s, the ones' complement and the sign kept apart where a
+  // later adder can take the sign as a carry
   function automatic logic signed [13:0] ones(input logic signed [13:0] value);
     return value < 0 ? ~value : value;
   endfunction
@@ -35,13 +47,6 @@ module slice_filter_gradient (
     assign q[k] = $signed({4'b0000, line[10*(8+k) +: 10]});
   end
 
-  // A chroma edge on a CTB row boundary reads p1 in place of p2 and p3
-  logic signed [13:0] p2;
-  logic signed [13:0] p3;
-
-  assign p2 = boundary ? p[1] : p[2];
-  assign p3 = boundary ? p[1] : p[3];
-
   // Raw differences
   logic signed [13:0] raw_dp;
   logic signed [13:0] raw_dq;
@@ -55,11 +60,13 @@ module slice_filter_gradient (
   logic signed [13:0] raw_sq_end;
   logic signed [13:0] raw_step;
 
-  assign raw_dp = p2 - (p[1] <<< 1) + p[0];
+  // A chroma edge on a CTB row boundary reads p1 in place of p2 and p3. We
+  // pick between both differences, because the boundary flag comes late.
+  assign raw_dp = boundary ? p[0] - p[1] : p[2] - (p[1] <<< 1) + p[0];
   assign raw_dq = q[2] - (q[1] <<< 1) + q[0];
   assign raw_dp_outer = p[5] - (p[4] <<< 1) + p[3];
   assign raw_dq_outer = q[5] - (q[4] <<< 1) + q[3];
-  assign raw_sp = p3 - p[0];
+  assign raw_sp = boundary ? p[1] - p[0] : p[3] - p[0];
   assign raw_sq = q[0] - q[3];
   assign raw_sp_far = seven_p ? p[4] - p[5] - p[6] + p[7] : 14'sd0;
   assign raw_sq_far = seven_q ? q[4] - q[5] - q[6] + q[7] : 14'sd0;
@@ -67,30 +74,38 @@ module slice_filter_gradient (
   assign raw_sq_end = seven_q ? q[3] - q[7] : q[3] - q[5];
   assign raw_step = p[0] - q[0];
 
-  // Magnitudes and their sums
-  logic signed [13:0] sum_dp_long;
-  logic signed [13:0] sum_dq_long;
-  logic signed [13:0] sum_sp_long;
-  logic signed [13:0] sum_sq_long;
+  // Short magnitudes
   logic signed [13:0] sum_flat;
 
   assign dp = 11'(ones(raw_dp) + sign(raw_dp));
   assign dq = 11'(ones(raw_dq) + sign(raw_dq));
   assign step = 10'(ones(raw_step) + sign(raw_step));
 
-  assign sum_dp_long = ones(raw_dp) + sign(raw_dp) + ones(raw_dp_outer) + sign(raw_dp_outer) + 14'sd1;
-  assign sum_dq_long = ones(raw_dq) + sign(raw_dq) + ones(raw_dq_outer) + sign(raw_dq_outer) + 14'sd1;
-  assign dp_long = large_p ? 11'(sum_dp_long >>> 1) : dp;
-  assign dq_long = large_q ? 11'(sum_dq_long >>> 1) : dq;
-
   assign sum_flat = ones(raw_sp) + sign(raw_sp) + ones(raw_sq) + sign(raw_sq);
   assign flat = 11'(sum_flat);
 
-  assign sum_sp_long = ones(raw_sp) + sign(raw_sp) + ones(raw_sp_far) + sign(raw_sp_far) + ones(raw_sp_end) + sign(raw_sp_end) + 14'sd1;
-  assign sum_sq_long = ones(raw_sq) + sign(raw_sq) + ones(raw_sq_far) + sign(raw_sq_far) + ones(raw_sq_end) + sign(raw_sq_end) + 14'sd1;
+  // Twice the large-block terms, (a + b + 1) >> 1 doubled being a + b plus
+  // the low bit of a ^ b (the low bit of |x| is the low bit of x). A side that
+  // is not large takes twice its short term.
+  assign dp_long_base = large_p ? 12'(dp) : {dp, 1'b0};
+  assign dq_long_base = large_q ? 12'(dq) : {dq, 1'b0};
+  assign dp_long_ones = large_p ? 11'(ones(raw_dp_outer)) : 11'd0;
+  assign dq_long_ones = large_q ? 11'(ones(raw_dq_outer)) : 11'd0;
+  assign dp_long_bits = large_p ? {raw_dp_outer < 0, raw_dp[0] ^ raw_dp_outer[0]} : 2'b00;
+  assign dq_long_bits = large_q ? {raw_dq_outer < 0, raw_dq[0] ^ raw_dq_outer[0]} : 2'b00;
 
-  // The short flatness of a side that is not large
-  assign flat_long_p = large_p ? 11'(sum_sp_long >>> 1) : 11'(ones(raw_sp) + sign(raw_sp));
-  assign flat_long_q = large_q ? 11'(sum_sq_long >>> 1) : 11'(ones(raw_sq) + sign(raw_sq));
+  // Every bit of the bits outputs has weight one
+  assign flat_long_p_base = large_p ? 12'(ones(raw_sp)) : {11'(ones(raw_sp)), 1'b0};
+  assign flat_long_q_base = large_q ? 12'(ones(raw_sq)) : {11'(ones(raw_sq)), 1'b0};
+  assign flat_long_p_far = large_p ? 11'(ones(raw_sp_far)) : 11'd0;
+  assign flat_long_q_far = large_q ? 11'(ones(raw_sq_far)) : 11'd0;
+  assign flat_long_p_end = large_p ? 11'(ones(raw_sp_end)) : 11'd0;
+  assign flat_long_q_end = large_q ? 11'(ones(raw_sq_end)) : 11'd0;
+  assign flat_long_p_bits = large_p
+    ? {raw_sp_far < 0, raw_sp_end < 0, raw_sp[0] ^ raw_sp_far[0] ^ raw_sp_end[0], raw_sp < 0}
+    : {2'b00, raw_sp < 0, raw_sp < 0};
+  assign flat_long_q_bits = large_q
+    ? {raw_sq_far < 0, raw_sq_end < 0, raw_sq[0] ^ raw_sq_far[0] ^ raw_sq_end[0], raw_sq < 0}
+    : {2'b00, raw_sq < 0, raw_sq < 0};
 
 endmodule

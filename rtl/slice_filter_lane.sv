@@ -79,6 +79,26 @@ module slice_filter_lane (
   assign form_p = middle_form(length_p, length_q);
   assign form_q = middle_form(length_q, length_p);
 
+  // refP and refQ, (outer + inner + 1) >> 1 over the last two samples of
+  // each side's long filter
+  function automatic logic [9:0] reference(input logic [2:0] length, input logic [159:0] samples, input bit qside);
+    logic [10:0] outer;
+    logic [10:0] inner;
+    logic [11:0] total;
+    outer = 11'(length[2] ? samples[qside ? 150 : 0 +: 10] : 10'd0) | 11'(length[1] ? samples[qside ? 130 : 20 +: 10] : 10'd0)
+      | 11'(length[0] ? samples[qside ? 110 : 40 +: 10] : 10'd0);
+    inner = 11'(length[2] ? samples[qside ? 140 : 10 +: 10] : 10'd0) | 11'(length[1] ? samples[qside ? 120 : 30 +: 10] : 10'd0)
+      | 11'(length[0] ? samples[qside ? 100 : 50 +: 10] : 10'd0);
+    total = 12'(outer) + 12'(inner) + 12'd1;
+    return total[10:1];
+  endfunction
+
+  logic [9:0] ref_p;
+  logic [9:0] ref_q;
+
+  assign ref_p = reference(length_p, line, 1'b0);
+  assign ref_q = reference(length_q, line, 1'b1);
+
   slice_filter_sums u_sums (
     .line         (line),
     .boundary     (boundary),
@@ -115,6 +135,8 @@ module slice_filter_lane (
   logic [2:0]          length_q_2;
   logic [4:0]          form_p_2;
   logic [4:0]          form_q_2;
+  logic [9:0]          ref_p_2;
+  logic [9:0]          ref_q_2;
   logic [12:0]         sum_p_2 [2:7];
   logic [12:0]         sum_q_2 [2:7];
   logic [9:0]          diff_p10_2;
@@ -148,6 +170,8 @@ module slice_filter_lane (
     length_q_2 <= length_q;
     form_p_2 <= form_p;
     form_q_2 <= form_q;
+    ref_p_2 <= ref_p;
+    ref_q_2 <= ref_q;
     sum_p_2 <= sum_p;
     sum_q_2 <= sum_q;
     diff_p10_2 <= diff_p10;
@@ -198,8 +222,6 @@ module slice_filter_lane (
   logic                normal_on;
   logic signed [11:0]  mid_p;
   logic signed [11:0]  mid_q;
-  logic [9:0]          ref_p;
-  logic [9:0]          ref_q;
 
   slice_filter_decide u_decide (
     .std          (std_2),
@@ -249,9 +271,9 @@ module slice_filter_lane (
     .below        (below),
     .normal_on    (normal_on),
     .mid_p        (mid_p),
-    .mid_q        (mid_q),
-    .ref_p        (ref_p),
-    .ref_q        (ref_q)
+    .ref_p        (ref_p_2),
+    .ref_q        (ref_q_2),
+    .mid_q        (mid_q)
   );
 
   logic [159:0]        line_3;
@@ -322,8 +344,8 @@ module slice_filter_lane (
     normal_on_3 <= normal_on;
     mid_p_3 <= mid_p;
     mid_q_3 <= mid_q;
-    ref_p_3 <= ref_p;
-    ref_q_3 <= ref_q;
+    ref_p_3 <= ref_p_2;
+    ref_q_3 <= ref_q_2;
   end
 
   // Stage 3: tap sums. HEVC and VVC lines take the segment decision. Each

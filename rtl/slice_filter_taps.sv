@@ -64,19 +64,11 @@ module slice_filter_taps #(
 
   // Kind of averaging filter, one-hot on this side
   logic boundary_side;
-  logic short8;
-  logic short6;
-  logic prefix;
-  logic shift4;
   logic length7;
   logic length5;
   logic length3;
 
   assign boundary_side = boundary && !QSIDE;
-  assign short8 = wide8 || chroma_long;
-  assign short6 = wide6 || strong_filter;
-  assign prefix = wide16 || wide14 || short8 || wide6;
-  assign shift4 = wide16 || wide14;
   assign length7 = long_filter && long_length[2];
   assign length5 = long_filter && long_length[1];
   assign length3 = long_filter && long_length[0];
@@ -84,14 +76,6 @@ module slice_filter_taps #(
   function automatic logic signed [17:0] pick(input logic enable, input logic signed [17:0] value);
     return enable ? value : 18'sd0;
   endfunction
-
-  // Far sample and own running sum of the averaging filters
-  logic signed [17:0] far_sample;
-  logic signed [17:0] near_sum;
-
-  assign far_sample = pick(wide16, a[7]) | pick(wide14, a[6]) | pick(short8 && !boundary_side, a[3])
-    | pick(short8 && boundary_side, a[1]) | pick(short6, a[2]);
-  assign near_sum = pick(wide16, sa[7]) | pick(wide14, sa[6]) | pick(short8, sa[3]) | pick(short6, sa[2]);
 
   // VVC long filter weights f(i) = 59 50 41 32 23 14 5, 58 45 32 19 6 and
   // 53 32 11 for lengths 7, 5 and 3, each a sum of up to five powers of two
@@ -118,9 +102,11 @@ module slice_filter_taps #(
   assign mid_wide = 18'(mid);
   assign ref_wide = $signed({8'd0, ref_sample});
 
-  // Shared adder, one per sample. Each row is an AND-OR of one-hot choices.
+  // Shared adder, one per sample, every filter scaled to 64 so that one
+  // fixed shift ends them all. Each row is an AND-OR of one-hot choices
+  // whose enables already hold the reach of the filter, so a sample that no
+  // averaging filter reaches adds up to zero.
   logic signed [11:0] averaged [7];
-  logic               reach [7];
 
   for (genvar i = 0; i < 7; i++) begin : sample
     localparam int OTHER16 = 7 - i;
@@ -131,9 +117,39 @@ module slice_filter_taps #(
     localparam int FAR_MAIN = i == 6 ? 3 : (i == 1 || i == 5 ? 1 : (i == 3 ? 2 : 0));
     localparam int FAR_EXTRA = i == 2 ? 1 : (i == 4 || i == 5 ? 2 : -1);
 
+    // Filters that reach this sample
+    logic reach16;
+    logic reach14;
+    logic reach8;
+    logic reach6;
+    logic reach_strong;
+    logic reach7;
+    logic reach5;
+    logic reach3;
+    logic reach_long;
     logic strong_middle;
     logic strong_outer;
     logic plain;
+    logic reach_any;
+
+    assign reach16 = wide16;
+    assign reach14 = wide14 && i <= 5;
+    assign reach8 = (wide8 && i <= 2) || (chroma_long && (boundary_side ? i == 0 : i <= 2));
+    assign reach6 = (wide6 && i <= 1) || (strong_filter && i == 0);
+    assign reach_strong = strong_filter && i <= 2;
+    assign reach7 = length7;
+    assign reach5 = length5 && i < 5;
+    assign reach3 = length3 && i < 3;
+    assign reach_long = reach7 || reach5 || reach3;
+
+    // Strong filter: sample 0 is the 6-wide sum, samples 1 and 2 their own
+    assign strong_middle = strong_filter && i == 1;
+    assign strong_outer = strong_filter && i == 2;
+    assign plain = reach16 || reach14 || reach8 || reach6;
+    assign reach_any = plain || reach_strong || reach_long;
+
+    logic signed [17:0] far_sample;
+    logic signed [17:0] near_sum;
     logic signed [17:0] row_far;
     logic signed [17:0] row_far_extra;
     logic signed [17:0] row_near;
@@ -144,46 +160,35 @@ module slice_filter_taps #(
     logic signed [17:0] row_old;
     logic signed [17:0] total;
 
-    // Strong filter: sample 0 is the 6-wide sum, samples 1 and 2 their own
-    assign strong_middle = strong_filter && i == 1;
-    assign strong_outer = strong_filter && i == 2;
-    assign plain = prefix || (strong_filter && i == 0);
+    // Far sample and own running sum, times 4 for the 16 and 14 wide filters
+    // and 8 for the rest
+    assign far_sample = pick(reach16, a[7] <<< 2) | pick(reach14, a[6] <<< 2) | pick(reach8 && !boundary_side, a[3] <<< 3)
+      | pick(reach8 && boundary_side, a[1] <<< 3) | pick(reach6, a[2] <<< 3);
+    assign near_sum = pick(reach16, sa[7] <<< 2) | pick(reach14, sa[6] <<< 2) | pick(reach8, sa[3] <<< 3) | pick(reach6, sa[2] <<< 3);
 
     // (i + 1) * far sample as at most two rows (7 * far is 8 * far - far)
-    assign row_far = pick(plain, far_sample <<< FAR_MAIN) | pick(strong_outer, a[3] <<< 1)
-      | weight(length7, length5, length3, WEIGHT_SEVEN[i][0], WEIGHT_FIVE[i][0], WEIGHT_THREE[i][0], mid_wide);
+    assign row_far = pick(plain, far_sample <<< FAR_MAIN) | pick(strong_outer, a[3] <<< 4)
+      | weight(reach7, reach5, reach3, WEIGHT_SEVEN[i][0], WEIGHT_FIVE[i][0], WEIGHT_THREE[i][0], mid_wide);
     assign row_far_extra = pick(plain && FAR_EXTRA >= 0, far_sample <<< (FAR_EXTRA < 0 ? 0 : FAR_EXTRA))
-      | weight(length7, length5, length3, WEIGHT_SEVEN[i][4], WEIGHT_FIVE[i][4], WEIGHT_THREE[i][4], mid_wide);
-    assign row_near = pick(plain, near_sum) | pick(strong_middle, sa[3] <<< 1) | pick(strong_outer, sa[3])
-      | weight(length7, length5, length3, WEIGHT_SEVEN[i][1], WEIGHT_FIVE[i][1], WEIGHT_THREE[i][1], mid_wide);
-    assign row_other = pick(wide16, sb[OTHER16]) | pick(wide14, sb[OTHER14]) | pick(short8, sb[OTHER8])
-      | pick(short6 && !strong_middle && !strong_outer, sb[OTHER6])
-      | pick(strong_middle, b[0] <<< 1) | pick(strong_outer, b[0])
-      | weight(length7, length5, length3, WEIGHT_SEVEN[i][2], WEIGHT_FIVE[i][2], WEIGHT_THREE[i][2], mid_wide);
-    assign row_center = pick(plain || strong_outer, a[i])
-      | weight(length7, length5, length3, WEIGHT_SEVEN[i][3], WEIGHT_FIVE[i][3], WEIGHT_THREE[i][3], mid_wide);
-    assign row_inner = pick((wide14 || short6) && !strong_middle && !strong_outer, i == 0 ? b[0] : a[INNER])
-      | pick(strong_outer, a[2]) | pick(long_filter, ref_wide <<< 6);
-    assign row_outer = pick((wide14 || short6) && !strong_middle && !strong_outer, a[i + 1]);
+      | weight(reach7, reach5, reach3, WEIGHT_SEVEN[i][4], WEIGHT_FIVE[i][4], WEIGHT_THREE[i][4], mid_wide);
+    assign row_near = pick(plain, near_sum) | pick(strong_middle, sa[3] <<< 4) | pick(strong_outer, sa[3] <<< 3)
+      | weight(reach7, reach5, reach3, WEIGHT_SEVEN[i][1], WEIGHT_FIVE[i][1], WEIGHT_THREE[i][1], mid_wide);
+    assign row_other = pick(reach16, sb[OTHER16] <<< 2) | pick(reach14, sb[OTHER14] <<< 2) | pick(reach8, sb[OTHER8] <<< 3)
+      | pick(reach6, sb[OTHER6] <<< 3) | pick(strong_middle, b[0] <<< 4) | pick(strong_outer, b[0] <<< 3)
+      | weight(reach7, reach5, reach3, WEIGHT_SEVEN[i][2], WEIGHT_FIVE[i][2], WEIGHT_THREE[i][2], mid_wide);
+    assign row_center = pick(reach16 || reach14, a[i] <<< 2) | pick(reach8 || reach6 || strong_outer, a[i] <<< 3)
+      | weight(reach7, reach5, reach3, WEIGHT_SEVEN[i][3], WEIGHT_FIVE[i][3], WEIGHT_THREE[i][3], mid_wide);
+    assign row_inner = pick(reach14, (i == 0 ? b[0] : a[INNER]) <<< 2) | pick(reach6, (i == 0 ? b[0] : a[INNER]) <<< 3)
+      | pick(strong_outer, a[2] <<< 3) | pick(reach_long, ref_wide <<< 6);
+    assign row_outer = pick(reach14, a[i + 1] <<< 2) | pick(reach6, a[i + 1] <<< 3);
 
-    // Old sample times the tap scale, with the rounding constant folded in:
-    // 64 * a - 32, 16 * a - 8 or 8 * a - 4
-    assign row_old = pick(long_filter, (a[i] <<< 6) - 18'sd32) | pick(shift4, (a[i] <<< 4) - 18'sd8)
-      | pick(!long_filter && !shift4, (a[i] <<< 3) - 18'sd4);
+    // Old sample times 64 with the rounding constant folded in
+    assign row_old = pick(reach_any, (a[i] <<< 6) - 18'sd32);
 
-    // 7 * far is 8 * far - far at the last sample
     assign total = row_far + row_far_extra + row_near + row_other + row_center + row_inner + row_outer - row_old
       - pick(plain && i == 6, far_sample);
 
-    logic signed [17:0] scaled;
-
-    assign scaled = pick(long_filter, total >>> 6) | pick(shift4, total >>> 4) | pick(!long_filter && !shift4, total >>> 3);
-    assign averaged[i] = scaled[11:0];
-
-    // Samples that the filter reaches on this side
-    assign reach[i] = (length7 || (length5 && i < 5) || (length3 && i < 3)) || wide16 || (wide14 && i <= 5)
-      || (chroma_long && (boundary_side ? i == 0 : i <= 2)) || ((wide8 || strong_filter) && i <= 2)
-      || (wide6 && i <= 1);
+    assign averaged[i] = 12'(total >>> 6);
   end
 
   // Small delta filters next to the edge
@@ -304,7 +309,7 @@ module slice_filter_taps #(
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
-      delta[i] = take(reach[i], averaged[i]);
+      delta[i] = averaged[i];
     end
     delta[0] = delta[0] | take(style_first, style_delta) | take(weak_filter, weak_delta)
       | take(luma_normal, 12'(normal >>> 4)) | take(narrow, narrow_first);
