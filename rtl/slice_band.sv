@@ -1,9 +1,10 @@
 // Held right band. After the walk of a unit with a right neighbour, its right
 // band (columns 14 and 15, chroma 6 and 7, rows -2 to 15) becomes the next
-// unit's left band. The luma pairs go through u_rband; the chroma pairs are
-// copied from tile to tile once the next unit's region is known. Each band
-// row is a pair of blocks in three bank words, the same layout in the right
-// band and in the left band area, so a pair moves as whole words.
+// unit's left band. A band row is a pair of blocks in three bank words, laid
+// out alike in the right band and the left band area, so it moves as whole
+// words: luma pairs through u_rband (five words a pair) into the next unit's
+// region, chroma pairs straight from region to region. Three engines stream
+// the pairs, each word moving on as soon as it is in.
 module slice_band
   import dbf_pkg::*;
 (
@@ -26,7 +27,7 @@ module slice_band
   output logic         band_out_done,
   output logic         band_out_region,
 
-  // Band port of slice_tile
+  // Band port of slice_tile; write data in the cycle after the grant
   output logic [5:0]   band_req,
   output logic [5:0]   band_we,
   output logic [7:0]   band_addr  [6],
@@ -43,28 +44,28 @@ module slice_band
   // Band state
   // ---------------------------------------------------------------------
 
-  logic       held;          // a right band waits for the next unit
+  // The pairs leave when the walk ends; the luma pairs come back as soon as
+  // the unit that waits for its walk is known, the chroma pairs go straight
+  // across.
+  logic       band_on;       // a right band is being moved
   logic       src_region;
   logic       dst_region;
-  logic       copy_in;       // copying into the next unit's region
-  logic       dropping;      // the next unit has no left band
-  logic       walk_pending;
+  logic       dst_known;
+  logic       walk_pending;  // the waiting unit's predecessor is walking
   logic       ready;
-  logic       out_done;      // every read of the source region issued and back
-  logic       in_done;
+  logic       start_out;
   logic       start_in;
-  logic       start_drop;
+  logic       start_chroma;
+  logic       drop;
+  logic       all_done;
   logic       next_valid_1;
   logic       walk_begins;
-
   logic       lo_active;
-  logic [4:0] lo_pair;       // luma pairs moved into u_rband
   logic       li_active;
-  logic [4:0] li_pair;
   logic       ch_active;
-
-  assign start_in = held && !copy_in && !dropping && next_valid && !walk_pending && next_info.has_left;
-  assign start_drop = held && !copy_in && !dropping && next_valid && !walk_pending && !next_info.has_left;
+  logic       lo_idle;
+  logic       ch_idle;
+  logic       ch_started;
 
   // The waiting unit leaves the descriptor buffer when its walk starts
   always_ff @(posedge clk) begin
@@ -78,13 +79,19 @@ module slice_band
 
   assign walk_begins = next_valid_1 & !next_valid;
 
+  assign start_out = !band_on && walk_info.has_right && walk_done;
+  assign start_in = band_on && !dst_known && next_valid && next_info.has_left;
+  assign drop = band_on && !dst_known && next_valid && !next_info.has_left;
+  assign start_chroma = band_on && dst_known && !ch_started;
+  assign all_done = band_on && lo_idle && !li_active && ch_started && ch_idle;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held <= 1'b0;
-      copy_in <= 1'b0;
-      dropping <= 1'b0;
+      band_on <= 1'b0;
+      dst_known <= 1'b0;
       walk_pending <= 1'b0;
       ready <= 1'b0;
+      ch_started <= 1'b0;
       band_out_done <= 1'b0;
     end
     else begin
@@ -97,31 +104,38 @@ module slice_band
       end
       if (walk_done) begin
         walk_pending <= 1'b0;
-        held <= walk_info.has_right;
+      end
+      if (start_out) begin
+        band_on <= 1'b1;
+        dst_known <= 1'b0;
+        ch_started <= 1'b0;
       end
       if (start_in) begin
-        copy_in <= 1'b1;
+        dst_known <= 1'b1;
       end
-      if (start_drop) begin
-        dropping <= 1'b1;
+      if (start_chroma) begin
+        ch_started <= 1'b1;
       end
-      if ((copy_in || dropping) && out_done && (in_done || dropping)) begin
-        held <= 1'b0;
-        copy_in <= 1'b0;
-        dropping <= 1'b0;
+      // Nothing to copy into: finish reading out, then free the region
+      if (drop) begin
+        ch_started <= 1'b1;
+      end
+      if (all_done) begin
+        band_on <= 1'b0;
+        dst_known <= 1'b0;
         band_out_done <= 1'b1;
-        ready <= copy_in;
+        ready <= dst_known;
       end
       // A unit with a left band but no band held (after a cut stream) walks
       // with what the left band area holds rather than waiting for ever.
-      if (!held && !walk_pending && !walk_begins && next_valid && !ready) begin
+      if (!band_on && !start_out && !walk_pending && !walk_begins && next_valid && !ready) begin
         ready <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_done && walk_info.has_right) begin
+    if (start_out) begin
       src_region <= walk_region;
     end
     if (start_in) begin
@@ -133,198 +147,261 @@ module slice_band
   assign band_out_region = src_region;
 
   // ---------------------------------------------------------------------
-  // Bank word addresses of the pairs
+  // Pair addresses, registered
   // ---------------------------------------------------------------------
 
-  logic [2:0] lo_bank;
-  logic [7:0] lo_addr;
-  logic [2:0] li_bank;
-  logic [7:0] li_addr;
-  logic [2:0] ch_src_bank;
-  logic [7:0] ch_src_addr;
-  logic [2:0] ch_dst_bank;
-  logic [7:0] ch_dst_addr;
-  logic [4:0] ch_pair;
-  logic [1:0] ch_plane;
-  logic [5:0] ch_row;
-  logic [1:0] unused_shift [4];
+  // Each engine reads pair n while it may still write pair n - 1, so the
+  // read side and the write side have their own pair numbers
+  logic [4:0] lo_rd_pair;    // luma pair read from the tile
+  logic [4:0] lo_wr_pair;    // luma pair written to u_rband
+  logic [4:0] li_rd_pair;    // luma pair read from u_rband
+  logic [4:0] li_wr_pair;    // luma pair written to the tile
+  logic [4:0] ch_rd_pair;
+  logic [4:0] ch_wr_pair;
+  logic [2:0] map_bank  [4];
+  logic [7:0] map_addr  [4];
+  // The pairs' shifts are fixed (2 and 3)
+  // verilator lint_off UNUSEDSIGNAL
+  logic [1:0] map_shift [4];
+  // verilator lint_on UNUSEDSIGNAL
 
-  assign ch_plane = ch_pair < 5'd10 ? 2'd1 : 2'd2;
-  assign ch_row = ch_pair < 5'd10 ? 6'(ch_pair) - 6'sd2 : 6'(ch_pair - 5'd10) - 6'sd2;
+  function automatic logic [1:0] chroma_plane(input logic [4:0] pair);
+    chroma_plane = pair < 5'd10 ? 2'd1 : 2'd2;
+  endfunction
+
+  function automatic logic [5:0] chroma_row(input logic [4:0] pair);
+    chroma_row = pair < 5'd10 ? 6'(pair) - 6'sd2 : 6'(pair - 5'd10) - 6'sd2;
+  endfunction
 
   slice_tile_map u_lo_map (
     .region (src_region),
     .plane  (2'd0),
-    .row    (6'(lo_pair) - 6'sd2),
+    .row    (6'(lo_rd_pair) - 6'sd2),
     .band   (1'b0),
     .col    (4'd14),
-    .bank   (lo_bank),
-    .addr   (lo_addr),
-    .shift  (unused_shift[0])
+    .bank   (map_bank[0]),
+    .addr   (map_addr[0]),
+    .shift  (map_shift[0])
   );
 
   slice_tile_map u_li_map (
     .region (dst_region),
     .plane  (2'd0),
-    .row    (6'(li_pair) - 6'sd2),
+    .row    (6'(li_wr_pair) - 6'sd2),
     .band   (1'b1),
     .col    (4'd0),
-    .bank   (li_bank),
-    .addr   (li_addr),
-    .shift  (unused_shift[1])
+    .bank   (map_bank[1]),
+    .addr   (map_addr[1]),
+    .shift  (map_shift[1])
   );
 
   slice_tile_map u_ch_src_map (
     .region (src_region),
-    .plane  (ch_plane),
-    .row    (ch_row),
+    .plane  (chroma_plane(ch_rd_pair)),
+    .row    (chroma_row(ch_rd_pair)),
     .band   (1'b0),
     .col    (4'd6),
-    .bank   (ch_src_bank),
-    .addr   (ch_src_addr),
-    .shift  (unused_shift[2])
+    .bank   (map_bank[2]),
+    .addr   (map_addr[2]),
+    .shift  (map_shift[2])
   );
 
   slice_tile_map u_ch_dst_map (
     .region (dst_region),
-    .plane  (ch_plane),
-    .row    (ch_row),
+    .plane  (chroma_plane(ch_wr_pair)),
+    .row    (chroma_row(ch_wr_pair)),
     .band   (1'b1),
     .col    (4'd0),
-    .bank   (ch_dst_bank),
-    .addr   (ch_dst_addr),
-    .shift  (unused_shift[3])
+    .bank   (map_bank[3]),
+    .addr   (map_addr[3]),
+    .shift  (map_shift[3])
   );
 
-  // Word j of a pair starting at (bank, addr)
-  function automatic logic [2:0] word_bank(input logic [2:0] bank, input int j);
-    logic [3:0] sum;
-    sum = {1'b0, bank} + 4'(j);
-    word_bank = sum >= 4'd6 ? 3'(sum - 4'd6) : sum[2:0];
-  endfunction
+  // Word j of a pair is in bank (bank + j) mod 6, the address one higher
+  // once it wraps past bank 5. A pair number waits a cycle after it changes,
+  // so that these registers hold the new pair.
+  logic [3:0][2:0][5:0] word_hot;
+  logic [3:0][2:0][7:0] word_addr;
 
-  function automatic logic [7:0] word_addr(input logic [2:0] bank, input logic [7:0] addr, input int j);
-    word_addr = ({1'b0, bank} + 4'(j) >= 4'd6) ? addr + 8'd1 : addr;
-  endfunction
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      for (int j = 0; j < 3; j++) begin
+        logic [3:0] sum;
+        sum = {1'b0, map_bank[m]} + 4'(j);
+        word_hot[m][j] <= 6'd1 << (sum >= 4'd6 ? sum - 4'd6 : sum);
+        word_addr[m][j] <= sum >= 4'd6 ? map_addr[m] + 8'd1 : map_addr[m];
+      end
+    end
+  end
+
+  localparam int LO = 0;
+  localparam int LI = 1;
+  localparam int CH_SRC = 2;
+  localparam int CH_DST = 3;
 
   // ---------------------------------------------------------------------
   // Tile port: luma out reads, chroma reads and writes, luma in writes
   // ---------------------------------------------------------------------
 
-  logic [2:0] lo_want;      // words of the luma pair still to request
-  logic [2:0] lo_have;      // words back
-  logic [2:0] ch_want;
-  logic [2:0] ch_have;
-  logic       ch_writing;
-  logic [2:0] li_want;      // tile writes still to request
+  logic [2:0] lo_want;       // tile reads to ask for
+  logic [2:0] lo_ask;        // of those, the ones whose buffer word is free
+  logic [2:0] ch_rd_want;
+  logic [2:0] ch_rd_ask;     // registered: the reads that may go this cycle
+  logic [2:0] ch_wr_want;    // tile writes to ask for
+  logic [2:0] li_ask;        // registered: the writes that may go this cycle
+  logic [2:0][127:0] ch_buf;
+  logic [2:0][127:0] li_buf;
 
   logic [5:0] lo_req;
-  logic [5:0] ch_req;
+  logic [5:0] chr_req;
+  logic [5:0] chw_req;
   logic [5:0] li_req;
-  logic [1:0] lo_word_of [6];
-  logic [1:0] ch_word_of [6];
-  logic [1:0] li_word_of [6];
-  logic [127:0] ch_buf [3];
-  logic [127:0] li_buf [3];
+  logic [5:0] lo_pick;
+  logic [5:0] chr_pick;
+  logic [5:0] chw_pick;
+  logic [5:0] li_pick;
+  logic [2:0] lo_granted;
+  logic [2:0] chr_granted;
+  logic [2:0] chw_granted;
+  logic [2:0] li_granted;
 
   always_comb begin
     lo_req = '0;
-    ch_req = '0;
+    chr_req = '0;
+    chw_req = '0;
     li_req = '0;
-    for (int b = 0; b < 6; b++) begin
-      lo_word_of[b] = 2'd0;
-      ch_word_of[b] = 2'd0;
-      li_word_of[b] = 2'd0;
-    end
     for (int j = 0; j < 3; j++) begin
-      if (lo_active && lo_want[j]) begin
-        lo_req[word_bank(lo_bank, j)] = 1'b1;
-        lo_word_of[word_bank(lo_bank, j)] = 2'(j);
+      if (lo_ask[j]) begin
+        lo_req = lo_req | word_hot[LO][j];
       end
-      if (ch_active && ch_want[j]) begin
-        if (ch_writing) begin
-          ch_req[word_bank(ch_dst_bank, j)] = 1'b1;
-          ch_word_of[word_bank(ch_dst_bank, j)] = 2'(j);
-        end
-        else begin
-          ch_req[word_bank(ch_src_bank, j)] = 1'b1;
-          ch_word_of[word_bank(ch_src_bank, j)] = 2'(j);
-        end
+      if (ch_rd_ask[j]) begin
+        chr_req = chr_req | word_hot[CH_SRC][j];
       end
-      if (li_active && li_want[j]) begin
-        li_req[word_bank(li_bank, j)] = 1'b1;
-        li_word_of[word_bank(li_bank, j)] = 2'(j);
+      if (ch_wr_want[j]) begin
+        chw_req = chw_req | word_hot[CH_DST][j];
+      end
+      if (li_ask[j]) begin
+        li_req = li_req | word_hot[LI][j];
       end
     end
   end
 
-  logic [5:0] lo_pick;
-  logic [5:0] ch_pick;
-  logic [5:0] li_pick;
-
+  // One request a bank: luma out, chroma write, chroma read, luma in
   assign lo_pick = lo_req;
-  assign ch_pick = ch_req & ~lo_req;
-  assign li_pick = li_req & ~lo_req & ~ch_req;
+  assign chw_pick = chw_req & ~lo_req;
+  assign chr_pick = chr_req & ~lo_req & ~chw_req;
+  assign li_pick = li_req & ~lo_req & ~chw_req & ~chr_req;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      lo_granted[j] = lo_ask[j] && |(word_hot[LO][j] & lo_pick & band_gnt);
+      chr_granted[j] = ch_rd_ask[j] && |(word_hot[CH_SRC][j] & chr_pick & band_gnt);
+      chw_granted[j] = ch_wr_want[j] && |(word_hot[CH_DST][j] & chw_pick & band_gnt);
+      li_granted[j] = li_ask[j] && |(word_hot[LI][j] & li_pick & band_gnt);
+    end
+  end
+
+  // Buffer word of each granted write, one-hot over the chroma and luma in
+  // buffers, for the data in the next cycle
+  logic [5:0][5:0] wr_source;
+  logic [5:0][5:0] wr_source_q;
 
   always_comb begin
     for (int b = 0; b < 6; b++) begin
-      band_req[b] = lo_pick[b] | ch_pick[b] | li_pick[b];
-      band_we[b] = (ch_pick[b] & ch_writing) | li_pick[b];
+      band_req[b] = lo_pick[b] | chr_pick[b] | chw_pick[b] | li_pick[b];
+      band_we[b] = chw_pick[b] | li_pick[b];
       band_addr[b] = '0;
-      band_wdata[b] = '0;
-      if (lo_pick[b]) begin
-        band_addr[b] = word_addr(lo_bank, lo_addr, int'(lo_word_of[b]));
-      end
-      else if (ch_pick[b]) begin
-        band_addr[b] = ch_writing ? word_addr(ch_dst_bank, ch_dst_addr, int'(ch_word_of[b]))
-                                  : word_addr(ch_src_bank, ch_src_addr, int'(ch_word_of[b]));
-        band_wdata[b] = ch_buf[ch_word_of[b]];
-      end
-      else if (li_pick[b]) begin
-        band_addr[b] = word_addr(li_bank, li_addr, int'(li_word_of[b]));
-        band_wdata[b] = li_buf[li_word_of[b]];
+      wr_source[b] = '0;
+      for (int j = 0; j < 3; j++) begin
+        if (lo_pick[b] && lo_ask[j] && word_hot[LO][j][b]) begin
+          band_addr[b] = word_addr[LO][j];
+        end
+        if (chr_pick[b] && ch_rd_ask[j] && word_hot[CH_SRC][j][b]) begin
+          band_addr[b] = word_addr[CH_SRC][j];
+        end
+        if (chw_pick[b] && ch_wr_want[j] && word_hot[CH_DST][j][b]) begin
+          band_addr[b] = word_addr[CH_DST][j];
+          wr_source[b][j] = 1'b1;
+        end
+        if (li_pick[b] && li_ask[j] && word_hot[LI][j][b]) begin
+          band_addr[b] = word_addr[LI][j];
+          wr_source[b][3 + j] = 1'b1;
+        end
       end
     end
   end
 
-  // Reads in flight: who asked and for which word
-  logic [5:0] rd_lo_1;
-  logic [5:0] rd_lo_2;
-  logic [1:0] rd_word_1 [6];
-  logic [1:0] rd_word_2 [6];
+  always_ff @(posedge clk) begin
+    wr_source_q <= wr_source;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 6; b++) begin
+      band_wdata[b] = '0;
+      for (int j = 0; j < 3; j++) begin
+        band_wdata[b] = band_wdata[b] | ({128{wr_source_q[b][j]}} & ch_buf[j])
+                        | ({128{wr_source_q[b][3 + j]}} & li_buf[j]);
+      end
+    end
+  end
+
+  // Reads in flight, by bank: which engine and which word of its pair
+  logic [5:0]      rd_lo_1;
+  logic [5:0]      rd_lo_2;
+  logic [5:0]      rd_ch_1;
+  logic [5:0]      rd_ch_2;
+  logic [5:0][1:0] rd_word_1;
+  logic [5:0][1:0] rd_word_2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_lo_1 <= '0;
       rd_lo_2 <= '0;
+      rd_ch_1 <= '0;
+      rd_ch_2 <= '0;
     end
     else begin
       rd_lo_1 <= lo_pick & band_gnt;
       rd_lo_2 <= rd_lo_1;
+      rd_ch_1 <= chr_pick & band_gnt;
+      rd_ch_2 <= rd_ch_1;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 6; b++) begin
-      rd_word_1[b] <= lo_pick[b] ? lo_word_of[b] : ch_word_of[b];
-      rd_word_2[b] <= rd_word_1[b];
+      rd_word_1[b] <= 2'd0;
+      for (int j = 0; j < 3; j++) begin
+        if ((lo_pick[b] && lo_ask[j] && word_hot[LO][j][b])
+            || (chr_pick[b] && ch_rd_ask[j] && word_hot[CH_SRC][j][b])) begin
+          rd_word_1[b] <= 2'(j);
+        end
+      end
     end
+    rd_word_2 <= rd_word_1;
   end
 
   // ---------------------------------------------------------------------
   // Luma out: three tile words a pair into five u_rband words
   // ---------------------------------------------------------------------
 
-  logic [127:0] lo_buf [3];
-  logic [3:0]   lo_buf_clk;
-  logic [2:0]   lo_load;
-  logic [2:0]   lo_next_have;
-  logic [2:0]   lo_write;    // u_rband words 5n + k written, one a cycle
-  logic         lo_writing;
-  logic         rb_wr_en;
-  logic [6:0]   rb_wr_addr;
-  logic [63:0]  rb_wr_data;
-  logic [6:0]   lo_base;
+  // u_rband word k of a pair is the upper half of tile word 0 (k = 0) or a
+  // half of word 1 or 2 (k = 1 to 4); the lower half of word 0 belongs to
+  // column 13. A buffer word is read again for the next pair once its last
+  // half has been written.
+  logic              lo_rd_active;
+  logic              lo_rd_wait;
+  logic [2:0]        lo_have;
+  logic [2:0]        lo_flight;
+  logic [2:0]        lo_load;
+  logic [2:0]        lo_free;
+  logic [2:0]        lo_write;
+  logic [2:0][127:0] lo_buf;
+  logic [2:0]        lo_buf_clk;
+  logic              rb_wr_en;
+  logic [6:0]        rb_wr_addr;
+  logic [63:0]       rb_wr_data;
+  logic [1:0]        lo_source;
 
   always_comb begin
     lo_load = '0;
@@ -333,12 +410,14 @@ module slice_band
         lo_load[rd_word_2[b]] = 1'b1;
       end
     end
-    lo_next_have = lo_have | lo_load;
   end
 
-  assign lo_base = 7'(lo_pair) * 7'd5;
-  assign rb_wr_en = lo_writing;
-  assign rb_wr_addr = lo_base + {4'd0, lo_write};
+  assign lo_source = lo_write == 3'd0 ? 2'd0 : (lo_write <= 3'd2 ? 2'd1 : 2'd2);
+  assign rb_wr_en = lo_active && lo_have[lo_source];
+  assign rb_wr_addr = 7'(lo_wr_pair) * 7'd5 + {4'd0, lo_write};
+  assign lo_free[0] = rb_wr_en && lo_write == 3'd0;
+  assign lo_free[1] = rb_wr_en && lo_write == 3'd2;
+  assign lo_free[2] = rb_wr_en && lo_write == 3'd4;
 
   always_comb begin
     case (lo_write)
@@ -350,55 +429,97 @@ module slice_band
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lo_active <= 1'b0;
-      lo_writing <= 1'b0;
-      lo_pair <= 5'd0;
-      lo_want <= 3'b000;
-      lo_have <= 3'b000;
-      lo_write <= 3'd0;
-    end
-    else if (walk_done && walk_info.has_right) begin
-      lo_active <= 1'b1;
-      lo_writing <= 1'b0;
-      lo_pair <= 5'd0;
-      lo_want <= 3'b111;
-      lo_have <= 3'b000;
-      lo_write <= 3'd0;
+  logic       lo_active_n;
+  logic       lo_rd_active_n;
+  logic       lo_rd_wait_n;
+  logic [4:0] lo_rd_pair_n;
+  logic [4:0] lo_wr_pair_n;
+  logic [2:0] lo_want_n;
+  logic [2:0] lo_have_n;
+  logic [2:0] lo_flight_n;
+  logic [2:0] lo_write_n;
+
+  always_comb begin
+    lo_active_n = lo_active;
+    lo_rd_active_n = lo_rd_active;
+    lo_rd_wait_n = lo_rd_wait;
+    lo_rd_pair_n = lo_rd_pair;
+    lo_wr_pair_n = lo_wr_pair;
+    lo_want_n = lo_want;
+    lo_have_n = lo_have;
+    lo_flight_n = lo_flight;
+    lo_write_n = lo_write;
+    if (start_out) begin
+      lo_active_n = 1'b1;
+      lo_rd_active_n = 1'b1;
+      lo_rd_wait_n = 1'b1;
+      lo_rd_pair_n = 5'd0;
+      lo_wr_pair_n = 5'd0;
+      lo_want_n = 3'b000;
+      lo_have_n = 3'b000;
+      lo_flight_n = 3'b000;
+      lo_write_n = 3'd0;
     end
     else if (lo_active) begin
-      if (!lo_writing) begin
-        lo_want <= lo_want & ~lo_granted(lo_pick & band_gnt);
-        lo_have <= lo_next_have;
-        if (lo_next_have == 3'b111) begin
-          lo_writing <= 1'b1;
-          lo_write <= 3'd0;
+      lo_rd_wait_n = 1'b0;
+      lo_have_n = (lo_have | lo_load) & ~lo_free;
+      lo_flight_n = (lo_flight | lo_granted) & ~lo_load;
+      lo_want_n = lo_rd_wait ? 3'b111 : lo_want & ~lo_granted;
+      if (lo_rd_active && !lo_rd_wait && lo_want == 3'b000) begin
+        lo_want_n = 3'b000;
+      end
+      // pair numbers move on from registered state, a cycle after the last
+      // grant, to keep the grant out of the counter's path
+      if (lo_rd_active && !lo_rd_wait && lo_want == 3'b000) begin
+        lo_rd_pair_n = lo_rd_pair + 5'd1;
+        lo_rd_wait_n = 1'b1;
+        if (lo_rd_pair == LUMA_PAIRS - 5'd1) begin
+          lo_rd_active_n = 1'b0;
+          lo_rd_wait_n = 1'b0;
         end
       end
-      else begin
-        lo_write <= lo_write + 3'd1;
+      if (rb_wr_en) begin
+        lo_write_n = lo_write + 3'd1;
         if (lo_write == 3'd4) begin
-          lo_writing <= 1'b0;
-          lo_have <= 3'b000;
-          lo_want <= 3'b111;
-          lo_pair <= lo_pair + 5'd1;
-          if (lo_pair == LUMA_PAIRS - 5'd1) begin
-            lo_active <= 1'b0;
+          lo_write_n = 3'd0;
+          lo_wr_pair_n = lo_wr_pair + 5'd1;
+          if (lo_wr_pair == LUMA_PAIRS - 5'd1) begin
+            lo_active_n = 1'b0;
           end
         end
       end
     end
   end
 
-  function automatic logic [2:0] lo_granted(input logic [5:0] gnt);
-    lo_granted = '0;
-    for (int b = 0; b < 6; b++) begin
-      if (gnt[b]) begin
-        lo_granted[lo_word_of[b]] = 1'b1;
-      end
+  // A word of the next pair is asked for once its buffer word is free and
+  // nothing is in flight into it. The ask is registered, so that the
+  // request to the tile starts from a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lo_active <= 1'b0;
+      lo_rd_active <= 1'b0;
+      lo_rd_wait <= 1'b0;
+      lo_rd_pair <= 5'd0;
+      lo_wr_pair <= 5'd0;
+      lo_want <= 3'b000;
+      lo_have <= 3'b000;
+      lo_flight <= 3'b000;
+      lo_write <= 3'd0;
+      lo_ask <= 3'b000;
     end
-  endfunction
+    else begin
+      lo_active <= lo_active_n;
+      lo_rd_active <= lo_rd_active_n;
+      lo_rd_wait <= lo_rd_wait_n;
+      lo_rd_pair <= lo_rd_pair_n;
+      lo_wr_pair <= lo_wr_pair_n;
+      lo_want <= lo_want_n;
+      lo_have <= lo_have_n;
+      lo_flight <= lo_flight_n;
+      lo_write <= lo_write_n;
+      lo_ask <= lo_rd_wait_n ? 3'b000 : lo_want_n & ~lo_have_n & ~lo_flight_n;
+    end
+  end
 
   for (genvar j = 0; j < 3; j++) begin : g_lo_buf
     clock_gate u_lo_gate (
@@ -416,8 +537,6 @@ module slice_band
       end
     end
   end
-
-  assign lo_buf_clk[3] = 1'b0;
 
   // ---------------------------------------------------------------------
   // u_rband: the luma part of the held band, five words a pair
@@ -442,76 +561,110 @@ module slice_band
   // Luma in: five u_rband words into three tile words of the left band
   // ---------------------------------------------------------------------
 
-  logic [2:0]  li_read;      // u_rband word being read
-  logic        li_reading;
-  logic        li_rd_1;
-  logic [2:0]  li_read_1;
-  logic [1:0]  li_buf_load;
-  logic [2:0]  li_buf_clk;
+  logic       li_rd_active;
+  logic [2:0] li_read;       // next u_rband word of the read pair
+  logic       li_rd_1;
+  logic [2:0] li_read_1;
+  logic [1:0] li_buf_load;
+  logic [1:0] li_buf_clk;
+  logic       li_pair_out;   // the read pair has been written to u_rband
+  logic [2:0] li_target;     // tile word that the next read fills
+  logic [2:0] li_full;       // tile words complete, their writes not granted
+  logic [2:0] li_ahead;      // complete words that belong to the next pair
+  logic [2:0] li_done;       // tile words of the write pair granted
+  logic [4:0] li_rd_pair_1;
 
-  // A pair may come back once it has been written and read out of the
-  // two-port memory's write port.
-  assign rb_rd_en = li_active & li_reading & (li_pair < lo_pair || !lo_active);
-  assign rb_rd_addr = 7'(li_pair) * 7'd5 + {4'd0, li_read};
+  // A pair comes back once the luma out engine has written it, and a read
+  // goes only into a buffer word whose write has been granted
+  assign li_pair_out = li_rd_pair < lo_wr_pair || !lo_active;
+  assign li_target = li_read == 3'd0 ? 3'b001 : (li_read <= 3'd2 ? 3'b010 : 3'b100);
+  assign rb_rd_en = li_rd_active && li_pair_out && !(|(li_target & li_full))
+                    && (li_rd_pair == li_wr_pair || li_rd_pair == li_wr_pair + 5'd1);
+  assign rb_rd_addr = 7'(li_rd_pair) * 7'd5 + {4'd0, li_read};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       li_active <= 1'b0;
-      li_reading <= 1'b0;
-      li_pair <= 5'd0;
+      li_rd_active <= 1'b0;
+      li_rd_pair <= 5'd0;
+      li_wr_pair <= 5'd0;
       li_read <= 3'd0;
-      li_want <= 3'b000;
+      li_ask <= 3'b000;
+      li_full <= 3'b000;
+      li_ahead <= 3'b000;
+      li_done <= 3'b000;
       li_rd_1 <= 1'b0;
     end
     else begin
       li_rd_1 <= rb_rd_en;
       if (start_in) begin
         li_active <= 1'b1;
-        li_reading <= 1'b1;
-        li_pair <= 5'd0;
+        li_rd_active <= 1'b1;
+        li_rd_pair <= 5'd0;
+        li_wr_pair <= 5'd0;
         li_read <= 3'd0;
-        li_want <= 3'b000;
+        li_ask <= 3'b000;
+        li_full <= 3'b000;
+        li_ahead <= 3'b000;
+        li_done <= 3'b000;
       end
       else if (li_active) begin
-        if (li_reading) begin
-          if (rb_rd_en) begin
-            li_read <= li_read + 3'd1;
-          end
-          if (li_rd_1 && li_read_1 == 3'd4) begin
-            li_reading <= 1'b0;
-            li_want <= 3'b111;
-          end
+        logic [2:0] full;
+        logic [2:0] ahead;
+        logic [2:0] done;
+        logic [2:0] complete;
+        logic       advance;
+        done = li_done | li_granted;
+        advance = li_done == 3'b111;
+        // a tile word is complete after u_rband words 0, 2 and 4
+        complete = 3'b000;
+        if (li_rd_1) begin
+          case (li_read_1)
+            3'd0:    complete[0] = 1'b1;
+            3'd2:    complete[1] = 1'b1;
+            3'd4:    complete[2] = 1'b1;
+            default: complete = 3'b000;
+          endcase
         end
-        else begin
-          li_want <= li_want & ~li_granted(li_pick & band_gnt);
-          if ((li_want & ~li_granted(li_pick & band_gnt)) == 3'b000) begin
-            li_reading <= 1'b1;
-            li_read <= 3'd0;
-            li_pair <= li_pair + 5'd1;
-            if (li_pair == LUMA_PAIRS - 5'd1) begin
-              li_active <= 1'b0;
+        full = (li_full | complete) & ~li_granted;
+        // a word read for the pair after the write pair waits for it
+        ahead = advance ? 3'b000 : li_ahead;
+        if (li_rd_pair_1 != (advance ? li_wr_pair + 5'd1 : li_wr_pair)) begin
+          ahead = ahead | complete;
+        end
+        li_full <= full;
+        li_ahead <= ahead;
+        // the write pair's addresses are registered a cycle after it moves on
+        li_ask <= advance ? 3'b000 : full & ~ahead & ~done;
+        li_done <= done;
+        if (rb_rd_en) begin
+          li_read <= li_read == 3'd4 ? 3'd0 : li_read + 3'd1;
+          if (li_read == 3'd4) begin
+            li_rd_pair <= li_rd_pair + 5'd1;
+            if (li_rd_pair == LUMA_PAIRS - 5'd1) begin
+              li_rd_active <= 1'b0;
             end
           end
         end
+        // the write pair moves on once its three words are granted
+        if (advance) begin
+          li_done <= 3'b000;
+          li_wr_pair <= li_wr_pair + 5'd1;
+          if (li_wr_pair == LUMA_PAIRS - 5'd1) begin
+            li_active <= 1'b0;
+          end
+        end
       end
     end
   end
-
-  function automatic logic [2:0] li_granted(input logic [5:0] gnt);
-    li_granted = '0;
-    for (int b = 0; b < 6; b++) begin
-      if (gnt[b]) begin
-        li_granted[li_word_of[b]] = 1'b1;
-      end
-    end
-  endfunction
 
   always_ff @(posedge clk) begin
     li_read_1 <= li_read;
+    li_rd_pair_1 <= li_rd_pair;
   end
 
-  assign li_buf_load[0] = li_rd_1 && (li_read_1 == 3'd0 || li_read_1 == 3'd1 || li_read_1 == 3'd2);
-  assign li_buf_load[1] = li_rd_1 && (li_read_1 == 3'd3 || li_read_1 == 3'd4);
+  assign li_buf_load[0] = li_rd_1 && li_read_1 <= 3'd2;
+  assign li_buf_load[1] = li_rd_1 && li_read_1 >= 3'd3;
 
   clock_gate u_li_gate0 (
     .clk     (clk),
@@ -526,8 +679,6 @@ module slice_band
     .test_en (test_en),
     .gclk    (li_buf_clk[1])
   );
-
-  assign li_buf_clk[2] = 1'b0;
 
   // Word 0 keeps only its upper half, the lower half of the left band's
   // first word belongs to no block
@@ -553,22 +704,15 @@ module slice_band
   // written to the left band area of the next unit's region
   // ---------------------------------------------------------------------
 
+  logic       ch_rd_active;
+  logic       ch_rd_wait;
+  logic       ch_wr_wait;
+  logic [2:0] ch_have;       // buffer words read, not yet asked to be written
+  logic [2:0] ch_flight;
+  logic [2:0] ch_done;       // words of the write pair granted
   logic [2:0] ch_load;
-  logic [2:0] ch_next_have;
   logic [2:0] ch_buf_clk;
-  logic [5:0] rd_ch_1;
-  logic [5:0] rd_ch_2;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rd_ch_1 <= '0;
-      rd_ch_2 <= '0;
-    end
-    else begin
-      rd_ch_1 <= ch_pick & band_gnt & ~band_we;
-      rd_ch_2 <= rd_ch_1;
-    end
-  end
 
   always_comb begin
     ch_load = '0;
@@ -577,54 +721,73 @@ module slice_band
         ch_load[rd_word_2[b]] = 1'b1;
       end
     end
-    ch_next_have = ch_have | ch_load;
   end
-
-  function automatic logic [2:0] ch_granted(input logic [5:0] gnt);
-    ch_granted = '0;
-    for (int b = 0; b < 6; b++) begin
-      if (gnt[b]) begin
-        ch_granted[ch_word_of[b]] = 1'b1;
-      end
-    end
-  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ch_active <= 1'b0;
-      ch_writing <= 1'b0;
-      ch_pair <= 5'd0;
-      ch_want <= 3'b000;
+      ch_rd_active <= 1'b0;
+      ch_rd_wait <= 1'b0;
+      ch_wr_wait <= 1'b0;
+      ch_rd_pair <= 5'd0;
+      ch_wr_pair <= 5'd0;
+      ch_rd_want <= 3'b000;
+      ch_rd_ask <= 3'b000;
+      ch_wr_want <= 3'b000;
       ch_have <= 3'b000;
+      ch_flight <= 3'b000;
+      ch_done <= 3'b000;
     end
-    else if (start_in) begin
+    else if (start_chroma) begin
       ch_active <= 1'b1;
-      ch_writing <= 1'b0;
-      ch_pair <= 5'd0;
-      ch_want <= 3'b111;
+      ch_rd_active <= 1'b1;
+      ch_rd_wait <= 1'b1;
+      ch_wr_wait <= 1'b1;
+      ch_rd_pair <= 5'd0;
+      ch_wr_pair <= 5'd0;
+      ch_rd_want <= 3'b000;
+      ch_rd_ask <= 3'b000;
+      ch_wr_want <= 3'b000;
       ch_have <= 3'b000;
+      ch_flight <= 3'b000;
+      ch_done <= 3'b000;
     end
     else if (ch_active) begin
-      if (!ch_writing) begin
-        ch_want <= ch_want & ~ch_granted(ch_pick & band_gnt);
-        ch_have <= ch_next_have;
-        if (ch_next_have == 3'b111) begin
-          ch_writing <= 1'b1;
-          ch_want <= 3'b111;
+      logic [2:0] rd_want;
+      logic [2:0] done;
+      logic [2:0] have;
+      logic [2:0] flight;
+      logic       rd_wait;
+      ch_wr_wait <= 1'b0;
+      flight = (ch_flight | chr_granted) & ~ch_load;
+      ch_flight <= flight;
+      // a word is written once it is in and the write pair has caught up
+      have = (ch_have | ch_load) & ~chw_granted;
+      ch_have <= have;
+      ch_wr_want <= ch_wr_wait ? 3'b000 : have & ~(ch_done | chw_granted);
+      done = ch_done | chw_granted;
+      ch_done <= done;
+      if (ch_done == 3'b111) begin
+        ch_done <= 3'b000;
+        ch_wr_pair <= ch_wr_pair + 5'd1;
+        ch_wr_wait <= 1'b1;
+        if (ch_wr_pair == CHROMA_PAIRS - 5'd1) begin
+          ch_active <= 1'b0;
         end
       end
-      else begin
-        ch_want <= ch_want & ~ch_granted(ch_pick & band_gnt);
-        if ((ch_want & ~ch_granted(ch_pick & band_gnt)) == 3'b000) begin
-          ch_writing <= 1'b0;
-          ch_want <= 3'b111;
-          ch_have <= 3'b000;
-          ch_pair <= ch_pair + 5'd1;
-          if (ch_pair == CHROMA_PAIRS - 5'd1) begin
-            ch_active <= 1'b0;
-          end
+      // the next read pair starts once the last one is all asked for
+      rd_want = ch_rd_wait ? 3'b111 : ch_rd_want & ~chr_granted;
+      rd_wait = 1'b0;
+      if (ch_rd_active && !ch_rd_wait && ch_rd_want == 3'b000) begin
+        ch_rd_pair <= ch_rd_pair + 5'd1;
+        rd_wait = ch_rd_pair != CHROMA_PAIRS - 5'd1;
+        if (ch_rd_pair == CHROMA_PAIRS - 5'd1) begin
+          ch_rd_active <= 1'b0;
         end
       end
+      ch_rd_want <= rd_want;
+      ch_rd_wait <= rd_wait;
+      ch_rd_ask <= rd_wait ? 3'b000 : rd_want & ~have & ~flight;
     end
   end
 
@@ -651,14 +814,7 @@ module slice_band
 
   // Writes granted now reach the banks two edges later, before any read of
   // the walk that waits for band_ready.
-  logic lo_idle;
-  logic li_idle;
-  logic ch_idle;
-
   assign lo_idle = !lo_active && rd_lo_1 == '0 && rd_lo_2 == '0;
   assign ch_idle = !ch_active && rd_ch_1 == '0 && rd_ch_2 == '0;
-  assign li_idle = !li_active;
-  assign out_done = lo_idle & (ch_idle | dropping);
-  assign in_done = li_idle & ch_idle;
 
 endmodule

@@ -227,21 +227,54 @@ module slice_out
     endcase
   end
 
-  // Next list position
+  // Next list position, with the row term (row in the picture times the
+  // pitch) kept as a running sum. The corner rows are 14 and 15 (chroma 6
+  // and 7) whenever the corner is drained, since a unit with a unit below
+  // has all its rows.
+  logic [31:0] list_term;
+  logic        list_term_valid;
+  logic [31:0] pitch_y_32;
+  logic [31:0] pitch_c_32;
+  logic [31:0] pitch_y_14;     // 14 * pitch_y, the luma corner rows
+  logic [31:0] pitch_c_6;      // 6 * pitch_c, the chroma corner rows
+
+  assign pitch_y_32 = {16'd0, pitch_y};
+  assign pitch_c_32 = {16'd0, pitch_c};
+
+  always_ff @(posedge clk) begin
+    if (job_state == JOB_MULTIPLY) begin
+      pitch_y_14 <= (pitch_y_32 << 4) - (pitch_y_32 << 1);
+      pitch_c_6 <= (pitch_c_32 << 3) - (pitch_c_32 << 1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (job_start) begin
       list_phase <= LIST_BAND;
       list_plane <= 2'd0;
       list_row <= job_info[job_rd].has_above ? -6'sd2 : 6'sd0;
+      list_term_valid <= 1'b0;
+    end
+    else if (job_state == JOB_RUNS && !list_term_valid) begin
+      list_term_valid <= 1'b1;
+      list_term <= cur_info.has_above ? row0_y - (pitch_y_32 << 1) : row0_y;
     end
     else if (list_take) begin
       if (list_row < l_last_row) begin
         list_row <= list_row + 6'sd1;
+        list_term <= list_term + (list_plane == 2'd0 ? pitch_y_32 : pitch_c_32);
       end
       else if (list_plane != 2'd2) begin
         list_plane <= list_plane + 2'd1;
         // chroma planes follow: their corner rows are rows_c - 2 and rows_c - 1
-        list_row <= list_phase == LIST_CORNER ? $signed({2'b00, cur_info.rows_y[4:1]}) - 6'sd2 : l_first_row;
+        if (list_phase == LIST_CORNER) begin
+          list_row <= $signed({2'b00, cur_info.rows_y[4:1]}) - 6'sd2;
+          list_term <= row0_c + pitch_c_6;
+        end
+        else begin
+          list_row <= l_first_row;
+          list_term <= cur_info.has_above ? row0_c - (pitch_c_32 << 1) : row0_c;
+        end
       end
       else begin
         list_plane <= 2'd0;
@@ -249,10 +282,12 @@ module slice_out
           LIST_BAND: begin
             list_phase <= LIST_ROWS;
             list_row <= l_first_row;
+            list_term <= cur_info.has_above ? row0_y - (pitch_y_32 << 1) : row0_y;
           end
           LIST_ROWS: begin
             list_phase <= LIST_CORNER;
             list_row <= $signed({1'b0, cur_info.rows_y}) - 6'sd2;
+            list_term <= row0_y + pitch_y_14;
           end
           default: begin
             list_phase <= LIST_END;
@@ -263,7 +298,7 @@ module slice_out
   end
 
   // ---------------------------------------------------------------------
-  // Pending run: map of its first block and its row term
+  // Pending run: map of its first block, window start and row term
   // ---------------------------------------------------------------------
 
   logic [2:0]  l_bank;
@@ -294,31 +329,40 @@ module slice_out
     end
   endfunction
 
-  logic        pr_valid;
-  logic        pr_line;
-  logic [1:0]  pr_plane;
+  logic            pr_valid;
+  logic            pr_line;
+  logic [1:0]      pr_plane;
   logic signed [5:0] pr_lo;
   logic signed [5:0] pr_hi;
-  logic [4:0]  pr_first_word;
-  logic [4:0]  pr_words;
-  logic [2:0]  pr_bank;
-  logic [7:0]  pr_addr;
-  logic [31:0] pr_row_term;
-  logic        run_free;
-  logic        pr_take;
+  logic [4:0]      pr_words;
+  logic [5:0]      pr_head_hot;
+  logic [5:0][4:0] pr_target;
+  logic [5:0][7:0] pr_taddr;
+  logic [5:0]      pr_need;      // the bank holds a word of the run
+  logic [31:0]     pr_row_term;
+  logic            run_free;
+  logic            pr_take;
 
-  logic [15:0] l_pitch;
-  logic [31:0] l_row_term;
+  logic [5:0][4:0] l_target;
+  logic [5:0][7:0] l_taddr;
 
-  assign l_pitch = list_plane == 2'd0 ? pitch_y : pitch_c;
 
+  // Bank b first holds word (b - bank of word 0) mod 6 of the run
   always_comb begin
-    logic signed [31:0] offset;
-    offset = 32'(signed'(list_row)) * $signed({16'd0, l_pitch});
-    l_row_term = (list_plane == 2'd0 ? row0_y : row0_c) + 32'(offset);
+    for (int b = 0; b < 6; b++) begin
+      if (b[2:0] >= l_bank) begin
+        l_target[b] = 5'(b) - {2'b00, l_bank};
+        l_taddr[b] = l_addr;
+      end
+      else begin
+        l_target[b] = 5'(b) + 5'd6 - {2'b00, l_bank};
+        l_taddr[b] = l_addr + 8'd1;
+      end
+    end
   end
 
-  assign list_take = job_state == JOB_RUNS && list_phase != LIST_END && (!pr_valid || pr_take);
+  assign list_take = job_state == JOB_RUNS && list_term_valid && list_phase != LIST_END
+                     && (!pr_valid || pr_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,11 +385,14 @@ module slice_out
       pr_plane <= list_plane;
       pr_lo <= l_lo;
       pr_hi <= l_hi;
-      pr_first_word <= col_word(l_lo);
       pr_words <= col_word(l_hi) - col_word(l_lo) + 5'd2;
-      pr_bank <= l_bank;
-      pr_addr <= l_addr;
-      pr_row_term <= l_row_term;
+      pr_head_hot <= 6'd1 << l_bank;
+      pr_target <= l_target;
+      pr_taddr <= l_taddr;
+      for (int b = 0; b < 6; b++) begin
+        pr_need[b] <= l_target[b] < col_word(l_hi) - col_word(l_lo) + 5'd2;
+      end
+      pr_row_term <= list_term;
     end
   end
 
@@ -353,21 +400,20 @@ module slice_out
   // Current run and its word window
   // ---------------------------------------------------------------------
 
-  logic        run_valid;
-  logic        run_line;
+  logic            run_valid;
+  logic            run_line;
   logic signed [5:0] run_col;
   logic signed [5:0] run_hi;
-  logic [4:0]  run_first_word;
-  logic [4:0]  run_words;
-  logic [2:0]  run_bank;
-  logic [7:0]  run_addr;
-  logic [35:0] run_frame;     // frame address of column 0 of the row
-  logic        emit;
+  logic [4:0]      run_words;
+  logic [4:0]      head;        // first word of the block at the head
+  logic [5:0]      head_hot;    // its bank
+  logic [35:0]     run_frame;   // frame address of column 0 of the row
+  logic            run_last;
+  logic            emit;
 
-  logic [35:0] pr_base;
-  logic [11:0] pr_unit_col;
-  logic [35:0] pr_frame;
-  logic [31:0] pr_block;
+  logic [35:0]     pr_base;
+  logic [35:0]     pr_frame;
+  logic [31:0]     pr_block;
 
   always_comb begin
     case (pr_plane)
@@ -375,18 +421,28 @@ module slice_out
       2'd1:    pr_base = cfg_cb_base[cur_info.set];
       default: pr_base = cfg_cr_base[cur_info.set];
     endcase
-    pr_unit_col = cur_info.unit_x;
     if (pr_plane == 2'd0) begin
-      pr_block = pr_row_term + {16'd0, pr_unit_col, 4'd0};
+      pr_block = pr_row_term + {16'd0, cur_info.unit_x, 4'd0};
     end
     else begin
-      pr_block = pr_row_term + {17'd0, pr_unit_col, 3'd0};
+      pr_block = pr_row_term + {17'd0, cur_info.unit_x, 3'd0};
     end
     pr_frame = pr_base + {pr_block[30:0], 5'd0};
   end
 
-  assign run_free = !run_valid || (emit && run_col == run_hi);
+  assign run_last = run_col == run_hi;
+  assign run_free = !run_valid || (emit && run_last);
   assign pr_take = pr_valid && run_free;
+
+  // From one block to the next the first word moves on by one, or by two
+  // after the last block of a word group
+  logic       step_two;
+  logic [5:0] hot_one;
+  logic [5:0] hot_two;
+
+  assign step_two = run_col >= 6'sd0 && run_col[1:0] == 2'd3;
+  assign hot_one = {head_hot[4:0], head_hot[5]};
+  assign hot_two = {head_hot[3:0], head_hot[5:4]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -395,7 +451,7 @@ module slice_out
     else if (pr_take) begin
       run_valid <= 1'b1;
     end
-    else if (emit && run_col == run_hi) begin
+    else if (emit && run_last) begin
       run_valid <= 1'b0;
     end
   end
@@ -405,115 +461,153 @@ module slice_out
       run_line <= pr_line;
       run_col <= pr_lo;
       run_hi <= pr_hi;
-      run_first_word <= pr_first_word;
       run_words <= pr_words;
-      run_bank <= pr_bank;
-      run_addr <= pr_addr;
+      head <= 5'd0;
+      head_hot <= pr_head_hot;
       run_frame <= pr_frame;
     end
     else if (emit) begin
       run_col <= run_col + 6'sd1;
+      head <= head + (step_two ? 5'd2 : 5'd1);
+      head_hot <= step_two ? hot_two : hot_one;
     end
   end
 
-  // Window: slot b holds the first word at or after the head that lies in
-  // bank b. Words are numbered from the run's first word.
-  logic [4:0]   head;
-  logic [4:0]   next_head;
-  logic [1:0]   slot_state [6];   // 0 empty, 1 in flight, 2 full
-  logic [4:0]   slot_word  [6];
-  logic [127:0] slot_data  [6];
-  logic [4:0]   target     [6];
-  logic [5:0]   slot_clk;
-
+  // Window slots, one a bank: the word that the slot fetches next, its
+  // address, and its state. A slot that the current run needs no more may
+  // fetch the first word of the pending run in its bank (tagged next), so
+  // that runs follow each other without a gap.
   localparam logic [1:0] SLOT_EMPTY = 2'd0;
   localparam logic [1:0] SLOT_FLIGHT = 2'd1;
   localparam logic [1:0] SLOT_FULL = 2'd2;
 
-  assign head = col_word(run_col) - run_first_word;
-  assign next_head = col_word(run_col + 6'sd1) - run_first_word;
-
-  // Bank and address of word i of the run
-  function automatic logic [2:0] bank_of(input logic [2:0] bank, input logic [4:0] i);
-    logic [5:0] sum;
-    sum = {3'd0, bank} + {1'b0, i};
-    bank_of = 3'(sum % 6'd6);
-  endfunction
-
-  function automatic logic [7:0] addr_of(input logic [2:0] bank, input logic [7:0] addr, input logic [4:0] i);
-    logic [5:0] sum;
-    sum = {3'd0, bank} + {1'b0, i};
-    addr_of = addr + 8'(sum / 6'd6);
-  endfunction
+  logic [5:0][1:0]   slot_state;
+  logic [5:0][4:0]   slot_target;
+  logic [5:0][7:0]   slot_taddr;
+  logic [5:0]        slot_need;    // the slot's next word is in the run
+  logic [5:0][127:0] slot_data;
+  logic [5:0]        slot_clk;
+  logic [5:0]        slot_full;
+  logic [5:0]        slot_used;
+  logic [5:0]        slot_next;
+  logic [5:0]        cur_req;
+  logic [5:0]        next_req;
 
   always_comb begin
-    logic [2:0] head_bank;
-    head_bank = bank_of(run_bank, head);
     for (int b = 0; b < 6; b++) begin
-      logic [2:0] distance;
-      distance = b[2:0] >= head_bank ? b[2:0] - head_bank : b[2:0] + 3'd6 - head_bank;
-      target[b] = head + {2'b00, distance};
-      drain_req[b] = run_valid && slot_state[b] == SLOT_EMPTY && target[b] < run_words;
-      drain_addr[b] = addr_of(run_bank, run_addr, target[b]);
+      cur_req[b] = run_valid && slot_state[b] == SLOT_EMPTY && !slot_next[b] && slot_need[b];
+      next_req[b] = pr_valid && slot_state[b] == SLOT_EMPTY && !slot_next[b]
+                    && (!run_valid || !slot_need[b]) && pr_need[b];
+      drain_req[b] = cur_req[b] | next_req[b];
+      drain_addr[b] = cur_req[b] ? slot_taddr[b] : pr_taddr[b];
+      slot_full[b] = slot_state[b] == SLOT_FULL && !slot_next[b];
     end
   end
 
-  // Block at the head
-  logic [2:0]   word0_bank;
-  logic [2:0]   word1_bank;
+  // Block at the head: its words are in the head bank and the next one
   logic         block_ready;
+  logic [127:0] word0;
+  logic [127:0] word1;
   logic [159:0] block_data;
   logic [1:0]   block_shift;
 
-  assign word0_bank = bank_of(run_bank, head);
-  assign word1_bank = bank_of(run_bank, head + 5'd1);
-  assign block_ready = run_valid
-                       && slot_state[word0_bank] == SLOT_FULL && slot_word[word0_bank] == head
-                       && slot_state[word1_bank] == SLOT_FULL && slot_word[word1_bank] == head + 5'd1;
+  always_comb begin
+    logic ready0;
+    logic ready1;
+    ready0 = 1'b0;
+    ready1 = 1'b0;
+    word0 = '0;
+    word1 = '0;
+    for (int b = 0; b < 6; b++) begin
+      if (head_hot[b]) begin
+        ready0 = slot_full[b] && slot_target[b] == head;
+        word0 = slot_data[b];
+      end
+      if (hot_one[b]) begin
+        ready1 = slot_full[b] && slot_target[b] == head + 5'd1;
+        word1 = slot_data[b];
+      end
+    end
+    block_ready = run_valid && ready0 && ready1;
+  end
+
   assign block_shift = run_col < 6'sd0 ? {1'b1, run_col[0]} : run_col[1:0];
 
   always_comb begin
-    logic [127:0] w0;
-    logic [127:0] w1;
-    w0 = slot_data[word0_bank];
-    w1 = slot_data[word1_bank];
     case (block_shift)
-      2'd0:    block_data = {w1[31:0], w0};
-      2'd1:    block_data = {w1[63:0], w0[127:32]};
-      2'd2:    block_data = {w1[95:0], w0[127:64]};
-      default: block_data = {w1, w0[127:96]};
+      2'd0:    block_data = {word1[31:0], word0};
+      2'd1:    block_data = {word1[63:0], word0[127:32]};
+      2'd2:    block_data = {word1[95:0], word0[127:64]};
+      default: block_data = {word1, word0[127:96]};
     endcase
   end
 
-  // Output registers
-  logic out_free;
-  logic line_free;
-
-  assign out_free = !out_valid || out_ready;
-  assign line_free = !line_valid || line_ready;
-  assign emit = block_ready && (run_line ? line_free : out_free);
+  // Words used up by the emitted block: its first word, and its second one
+  // unless the next block starts there
+  assign slot_used = emit ? (head_hot | (step_two ? hot_one : 6'd0)) : 6'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int b = 0; b < 6; b++) begin
-        slot_state[b] <= SLOT_EMPTY;
-      end
+      slot_state <= '0;
+      slot_next <= '0;
     end
     else begin
       for (int b = 0; b < 6; b++) begin
-        if (drain_gnt[b]) begin
+        logic keep;
+        // a slot fetching for the pending run keeps its word when that run
+        // becomes the current one
+        keep = slot_next[b] || (next_req[b] && drain_gnt[b]);
+        if (pr_take) begin
+          slot_next[b] <= 1'b0;
+          if (!keep) begin
+            slot_state[b] <= SLOT_EMPTY;
+          end
+          else if (drain_gnt[b]) begin
+            slot_state[b] <= SLOT_FLIGHT;
+          end
+          else if (drain_rvalid[b]) begin
+            slot_state[b] <= SLOT_FULL;
+          end
+        end
+        else if (drain_gnt[b]) begin
           slot_state[b] <= SLOT_FLIGHT;
+          slot_next[b] <= next_req[b];
         end
         else if (drain_rvalid[b]) begin
           slot_state[b] <= SLOT_FULL;
         end
-        else if (pr_take && !run_valid) begin
+        else if (slot_used[b]) begin
           slot_state[b] <= SLOT_EMPTY;
         end
-        else if (emit && slot_state[b] == SLOT_FULL
-                 && (run_col == run_hi || slot_word[b] < next_head)) begin
-          slot_state[b] <= SLOT_EMPTY;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_need <= '0;
+    end
+    else begin
+      for (int b = 0; b < 6; b++) begin
+        if (pr_take || (next_req[b] && drain_gnt[b])) begin
+          slot_need[b] <= pr_need[b];
         end
+        else if (slot_used[b]) begin
+          slot_need[b] <= slot_target[b] + 5'd6 < run_words;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 6; b++) begin
+      if (pr_take || (next_req[b] && drain_gnt[b])) begin
+        slot_target[b] <= pr_target[b];
+        slot_taddr[b] <= pr_taddr[b];
+      end
+      else if (slot_used[b]) begin
+        slot_target[b] <= slot_target[b] + 5'd6;
+        slot_taddr[b] <= slot_taddr[b] + 8'd1;
       end
     end
   end
@@ -529,64 +623,104 @@ module slice_out
     always_ff @(posedge slot_clk[b]) begin
       slot_data[b] <= bank_rdata[b];
     end
-
-    always_ff @(posedge clk) begin
-      if (drain_gnt[b]) begin
-        slot_word[b] <= target[b];
-      end
-    end
   end
 
-  logic         out_load;
-  logic         line_load;
-  logic         out_clk;
-  logic         line_clk;
+  // ---------------------------------------------------------------------
+  // Output buffers
+  // ---------------------------------------------------------------------
 
-  assign out_load = emit & !run_line;
-  assign line_load = emit & run_line;
+  // Two entries a channel, the first being the port register. Emission
+  // looks only at registered state; the ready inputs just move the entries.
+  logic         out_skid_valid;
+  logic [159:0] out_skid_data;
+  logic [35:0]  out_skid_addr;
+  logic         line_skid_valid;
+  logic [159:0] line_skid_data;
+  logic [35:0]  block_addr;
+  logic         out_push;
+  logic         line_push;
+  logic         out_pop;
+  logic         line_pop;
+  logic         out_head_load;
+  logic         line_head_load;
+  logic         out_skid_load;
+  logic         line_skid_load;
+  logic         out_head_clk;
+  logic         out_skid_clk;
+  logic         line_head_clk;
+  logic         line_skid_clk;
+
+  assign block_addr = run_frame + {{25{run_col[5]}}, run_col, 5'd0};
+  assign emit = block_ready && (run_line ? !line_skid_valid : !out_skid_valid);
+  assign out_push = emit & !run_line;
+  assign line_push = emit & run_line;
+  assign out_pop = out_valid & out_ready;
+  assign line_pop = line_valid & line_ready;
+
+  assign out_head_load = out_pop ? (out_skid_valid | out_push) : (out_push & !out_valid);
+  assign out_skid_load = out_push & out_valid & (!out_pop | out_skid_valid);
+  assign line_head_load = line_pop ? (line_skid_valid | line_push) : (line_push & !line_valid);
+  assign line_skid_load = line_push & line_valid & (!line_pop | line_skid_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_skid_valid <= 1'b0;
       line_valid <= 1'b0;
+      line_skid_valid <= 1'b0;
     end
     else begin
-      if (out_load) begin
-        out_valid <= 1'b1;
-      end
-      else if (out_ready) begin
-        out_valid <= 1'b0;
-      end
-      if (line_load) begin
-        line_valid <= 1'b1;
-      end
-      else if (line_ready) begin
-        line_valid <= 1'b0;
-      end
+      out_valid <= out_head_load | (out_valid & !out_pop);
+      out_skid_valid <= out_skid_load | (out_skid_valid & !out_pop);
+      line_valid <= line_head_load | (line_valid & !line_pop);
+      line_skid_valid <= line_skid_load | (line_skid_valid & !line_pop);
     end
   end
 
-  clock_gate u_out_gate (
+  clock_gate u_out_head_gate (
     .clk     (clk),
-    .en      (out_load),
+    .en      (out_head_load),
     .test_en (test_en),
-    .gclk    (out_clk)
+    .gclk    (out_head_clk)
   );
 
-  clock_gate u_line_gate (
+  clock_gate u_out_skid_gate (
     .clk     (clk),
-    .en      (line_load),
+    .en      (out_skid_load),
     .test_en (test_en),
-    .gclk    (line_clk)
+    .gclk    (out_skid_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    out_data <= block_data;
-    out_addr <= run_frame + {{25{run_col[5]}}, run_col, 5'd0};
+  clock_gate u_line_head_gate (
+    .clk     (clk),
+    .en      (line_head_load),
+    .test_en (test_en),
+    .gclk    (line_head_clk)
+  );
+
+  clock_gate u_line_skid_gate (
+    .clk     (clk),
+    .en      (line_skid_load),
+    .test_en (test_en),
+    .gclk    (line_skid_clk)
+  );
+
+  always_ff @(posedge out_head_clk) begin
+    out_data <= out_skid_valid ? out_skid_data : block_data;
+    out_addr <= out_skid_valid ? out_skid_addr : block_addr;
   end
 
-  always_ff @(posedge line_clk) begin
-    line_data <= block_data;
+  always_ff @(posedge out_skid_clk) begin
+    out_skid_data <= block_data;
+    out_skid_addr <= block_addr;
+  end
+
+  always_ff @(posedge line_head_clk) begin
+    line_data <= line_skid_valid ? line_skid_data : block_data;
+  end
+
+  always_ff @(posedge line_skid_clk) begin
+    line_skid_data <= block_data;
   end
 
   // ---------------------------------------------------------------------
@@ -596,7 +730,7 @@ module slice_out
   logic list_done;
 
   assign list_done = list_phase == LIST_END && !pr_valid && !run_valid;
-  assign job_end = job_state == JOB_FLUSH && (!out_valid || out_ready) && (!line_valid || line_ready);
+  assign job_end = job_state == JOB_FLUSH && !out_valid && !line_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

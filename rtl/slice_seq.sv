@@ -1,11 +1,11 @@
 // Segment sequencer. It takes a unit once its fill and decisions are done and
 // walks its segments in the standard's order: a generator steps through the
 // walk and reads each segment's entry, the blocks are mapped to bank words,
-// and every other cycle the head segment issues unless the interlock holds it.
-// The interlock compares the segment with the four issue slots before it:
+// and every other cycle the head segment starts unless the interlock holds it.
+// The interlock compares the segment with the four start slots before it:
 // blocks still in flight, bank clashes of long horizontal segments (read a
-// cycle early, written a cycle late), and words that a write would change
-// before the segment's shared words are saved.
+// cycle early, written a cycle late), and words of the segment that another
+// write would change before its own write-back.
 module slice_seq
   import dbf_pkg::*;
 #(
@@ -72,7 +72,8 @@ module slice_seq
   output unit_info_t   next_info,
   input  logic         band_ready,
 
-  // Walk started and walk finished with every write done (slice_band, slice_out)
+  // Walk started and walk finished with every write done (slice_band,
+  // slice_out)
   output logic         walk_start,
   output logic         walk_done,
   output logic         walk_region,
@@ -163,14 +164,16 @@ module slice_seq
   // Walk generator
   // ---------------------------------------------------------------------
 
-  // Steps of the walk. Frame order (HEVC, VVC, AV1, and VP9 without the
-  // band step): vertical pass, left band's deferred horizontal edges,
-  // horizontal pass. H.264 by macroblocks: deferred band edges of the
+  // Steps of the walk. Frame order (HEVC, VVC, AV1, VP9): vertical pass,
+  // then horizontal pass. The left band's deferred horizontal edges are
+  // taken as columns -2 and -1 of each row of the horizontal pass: they
+  // touch only the band, so this keeps the order of step 2 before step 3
+  // for every sample, and the two band columns of a row share words only
+  // with each other. H.264 by macroblocks: deferred band edges of the
   // macroblock row, then each macroblock's vertical and horizontal edges.
   typedef enum logic [2:0] {
     GEN_IDLE,
     GEN_VERT,
-    GEN_BAND,
     GEN_HORZ,
     GEN_MB_BAND,
     GEN_MB_VERT,
@@ -180,8 +183,10 @@ module slice_seq
 
   gen_step_t   gen_step;
   logic [1:0]  gen_plane;     // plane, or for H.264 0 luma and 1 chroma
-  logic [3:0]  gen_a;         // group, round, row or macroblock row
+  logic [3:0]  gen_a;         // group, row or macroblock row
   logic [3:0]  gen_b;         // column or macroblock column
+  logic        gen_b_top;     // fifth bit of the column in the horizontal pass
+  logic [4:0]  gen_b_wide;
   logic [1:0]  gen_x;
   logic [1:0]  gen_y;
   logic        gen_z;         // Cb or Cr in H.264 chroma
@@ -202,6 +207,7 @@ module slice_seq
   logic [4:0]  mb_rows;
   logic [4:0]  mb_cols;
   logic        deferred_cols;
+  logic        deferred_band;
 
   always_comb begin
     plane_rows = gen_plane == 2'd0 ? rows_l : rows_c;
@@ -209,6 +215,8 @@ module slice_seq
     mb_rows = 5'((rows_l + 5'd3) >> 2);
     mb_cols = 5'((cols_l + 5'd3) >> 2);
     deferred_cols = ctx_info.has_right && !ctx_vp9;
+    deferred_band = ctx_info.has_left && !ctx_vp9;
+    gen_b_wide = {gen_b_top, gen_b};
   end
 
   function automatic logic [5:0] plane_base(input logic [1:0] plane);
@@ -233,28 +241,16 @@ module slice_seq
         cur_col = $signed({2'b00, gen_b});
         cur_emit = cur_row < plane_rows && (gen_b != 4'd0 || ctx_info.has_left);
       end
-      GEN_BAND: begin
-        cur_dir = 1'b1;
-        cur_held = 1'b1;
-        cur_col = gen_x[1] ? -6'sd1 : -6'sd2;
-        if (!gen_x[0]) begin
-          cur_plane = 2'd0;
-          cur_row = {1'b0, gen_a};
-        end
-        else begin
-          cur_plane = gen_a[3] ? 2'd2 : 2'd1;
-          cur_row = {2'b00, gen_a[2:0]};
-        end
-        cur_emit = cur_row < (cur_plane == 2'd0 ? rows_l : rows_c)
-                   && (cur_row != 5'd0 || ctx_info.has_above);
-      end
       GEN_HORZ: begin
+        // gen_b runs from 0 for column -2
         cur_dir = 1'b1;
         cur_row = {1'b0, gen_a};
-        cur_col = $signed({2'b00, gen_b});
+        cur_col = $signed({1'b0, gen_b_wide}) - 6'sd2;
+        cur_held = cur_col < 6'sd0;
         cur_mark = plane_base(gen_plane) + {2'b00, gen_a};
         cur_emit = (gen_a != 4'd0 || ctx_info.has_above)
-                   && {1'b0, gen_b} < plane_cols - (deferred_cols ? 5'd2 : 5'd0);
+                   && (cur_held ? deferred_band
+                                : cur_col < $signed({1'b0, plane_cols - (deferred_cols ? 5'd2 : 5'd0)}));
       end
       GEN_MB_BAND: begin
         cur_dir = 1'b1;
@@ -310,6 +306,7 @@ module slice_seq
   logic [1:0]  next_plane;
   logic [3:0]  next_a;
   logic [3:0]  next_b;
+  logic        next_b_top;
   logic [1:0]  next_x;
   logic [1:0]  next_y;
   logic        next_z;
@@ -325,6 +322,7 @@ module slice_seq
     next_plane = gen_plane;
     next_a = gen_a;
     next_b = gen_b;
+    next_b_top = 1'b0;
     next_x = gen_x;
     next_y = gen_y;
     next_z = gen_z;
@@ -351,30 +349,18 @@ module slice_seq
               end
               else begin
                 next_plane = 2'd0;
-                next_step = (ctx_info.has_left && !ctx_vp9) ? GEN_BAND : GEN_HORZ;
+                next_step = GEN_HORZ;
               end
             end
           end
         end
       end
-      GEN_BAND: begin
-        // column -2 of luma row a and of a chroma row (Cb, then Cr), then
-        // column -1 of both, so that the two columns of a plane are four
-        // segments apart
-        next_x = gen_x + 2'd1;
-        if (gen_x == 2'd3) begin
-          next_a = gen_a + 4'd1;
-          if (gen_a == 4'd15) begin
-            next_step = GEN_HORZ;
-          end
-        end
-      end
       GEN_HORZ: begin
-        if ({1'b0, gen_b} + 5'd1 < plane_cols) begin
-          next_b = gen_b + 4'd1;
+        if (gen_b_wide + 5'd1 < plane_cols + 5'd2) begin
+          {next_b_top, next_b} = gen_b_wide + 5'd1;
         end
         else begin
-          next_b = 4'd0;
+          {next_b_top, next_b} = 5'd0;
           if ({1'b0, gen_a} + 5'd1 < plane_rows) begin
             next_a = gen_a + 4'd1;
           end
@@ -495,6 +481,7 @@ module slice_seq
       gen_plane <= 2'd0;
       gen_a <= 4'd0;
       gen_b <= 4'd0;
+      gen_b_top <= 1'b0;
       gen_x <= 2'd0;
       gen_y <= 2'd0;
       gen_z <= 1'b0;
@@ -503,6 +490,7 @@ module slice_seq
       gen_plane <= next_plane;
       gen_a <= next_a;
       gen_b <= next_b;
+      gen_b_top <= next_b_top;
       gen_x <= next_x;
       gen_y <= next_y;
       gen_z <= next_z;
@@ -788,17 +776,24 @@ module slice_seq
     end
   end
 
+  seg_t end_marker;
+
+  always_comb begin
+    end_marker = '0;
+    end_marker.last = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue[queue_wr] <= f_valid ? f_seg : '{last: 1'b1, default: '0};
+      queue[queue_wr] <= f_valid ? f_seg : end_marker;
     end
   end
 
   // ---------------------------------------------------------------------
-  // Issue slots and interlock
+  // Start slots and interlock
   // ---------------------------------------------------------------------
 
-  // An issue slot is two cycles. history[k] is the slot k + 1 before.
+  // A start slot is two cycles. history[k] is the slot k + 1 before.
   typedef struct packed {
     logic        valid;
     logic        long_any;
@@ -898,8 +893,44 @@ module slice_seq
     if (h4.valid && head_slot.hlong && |(head_slot.outer_mask & h4.main_mask)) begin
       hold = 1'b1;
     end
-    // early words written at the P and Q read edge, before the array can
-    // see the write
+    // Saved words of S that another write would change before S's own
+    // write-back. Only the P and Q write of slot 1 is taken from the write
+    // kept in the array.
+    if (h2.valid && words_meet(head_slot.main_mask, head_slot.main_addr,
+                               h2.main_mask, h2.main_addr)) begin
+      hold = 1'b1;
+    end
+    if (h3.valid && words_meet(head_slot.main_mask, head_slot.main_addr,
+                               h3.main_mask, h3.main_addr)) begin
+      hold = 1'b1;
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (history[k].valid && history[k].hlong
+          && words_meet(head_slot.main_mask, head_slot.main_addr,
+                        history[k].outer_mask, history[k].outer_addr)) begin
+        hold = 1'b1;
+      end
+    end
+    if (head_slot.hlong) begin
+      for (int k = 0; k < 3; k++) begin
+        if (history[k].valid
+            && words_meet(head_slot.outer_mask, head_slot.outer_addr,
+                          history[k].main_mask, history[k].main_addr)) begin
+          hold = 1'b1;
+        end
+        if (history[k].valid && history[k].hlong
+            && words_meet(head_slot.outer_mask, head_slot.outer_addr,
+                          history[k].outer_mask, history[k].outer_addr)) begin
+          hold = 1'b1;
+        end
+      end
+    end
+    // one long horizontal segment at a time between read and write-back
+    if (head_slot.hlong && ((h1.valid && h1.hlong) || (h2.valid && h2.hlong))) begin
+      hold = 1'b1;
+    end
+    // early words written by the late write of slot 4, at the P and Q read
+    // edge
     if (h4.valid && h4.hlong && head_slot.hlong
         && words_meet(head_slot.outer_mask, head_slot.outer_addr, h4.outer_mask, h4.outer_addr)) begin
       hold = 1'b1;
@@ -929,18 +960,18 @@ module slice_seq
   end
 
   // ---------------------------------------------------------------------
-  // Issue pipeline
+  // Start pipeline
   // ---------------------------------------------------------------------
 
   // Decision in cycle d; the early read edge is d + 3, the P and Q read
   // edge d + 4, the array edge d + 5
-  logic  issue;
+  logic  launch;
   seg_t  i1;
   logic  i1_valid;
   seg_t  i2;
   logic  i2_valid;
 
-  assign issue = queue_pop & head_is_seg;
+  assign launch = queue_pop & head_is_seg;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -948,13 +979,13 @@ module slice_seq
       i2_valid <= 1'b0;
     end
     else begin
-      i1_valid <= issue;
+      i1_valid <= launch;
       i2_valid <= i1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (launch) begin
       i1 <= head;
     end
     if (i1_valid) begin
@@ -964,8 +995,8 @@ module slice_seq
 
   always_comb begin
     loop_rd_en = '0;
-    loop_rd_addr = '{default: '0};
     for (int b = 0; b < 6; b++) begin
+      loop_rd_addr[b] = '0;
       if (i1_valid && i1.hlong && i1.outer_mask[b]) begin
         loop_rd_en[b] = 1'b1;
         loop_rd_addr[b] = i1.outer_addr[b];
@@ -1059,7 +1090,7 @@ module slice_seq
         end_wait <= 1'b1;
         end_count <= 4'd13;
       end
-      else if (issue) begin
+      else if (launch) begin
         rows_read <= head.mark;
       end
       if (end_wait) begin
@@ -1080,7 +1111,7 @@ module slice_seq
     end
   end
 
-  // LINES other than 2 would need another issue rhythm and array
+  // LINES other than 2 would need another start rhythm and array
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (LINES == 2)

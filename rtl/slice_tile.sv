@@ -1,4 +1,4 @@
-// Tile store: six single-port banks of 256 words, shared by the loop, the band
+// Tile store: six single-port banks of 256 words, used by the loop, the band
 // copies, the drain and the fill. The sequencer and the array fix the loop's
 // reads and writes two cycles ahead, so every other user sees which banks are
 // free and takes them in the order band, drain, fill. Fill blocks arrive in
@@ -30,7 +30,8 @@ module slice_tile
   input  logic [7:0]   loop_wr_addr [6],
   input  logic [127:0] loop_wr_data [6],
 
-  // Band copies (slice_band), one word a bank; a grant takes the access
+  // Band copies (slice_band), one word a bank; a grant takes the access,
+  // and write data follows in the cycle after the grant
   input  logic [5:0]   band_req,
   input  logic [5:0]   band_we,
   input  logic [7:0]   band_addr  [6],
@@ -157,10 +158,10 @@ module slice_tile
   end
 
   // Pending words, one a bank
-  logic [5:0]   pend_valid;
-  logic [5:0]   pend_region;
-  logic [7:0]   pend_addr [6];
-  logic [127:0] pend_data [6];
+  logic [5:0]        pend_valid;
+  logic [5:0]        pend_region;
+  logic [5:0][7:0]   pend_addr;
+  logic [5:0][127:0] pend_data;
   logic [5:0]   pend_load;
   logic [5:0]   pend_clk;
   logic [127:0] pend_next [6];
@@ -302,25 +303,24 @@ module slice_tile
   assign drain_gnt = drain_req & ~loop_use & ~band_req;
   assign fill_gnt = pend_valid & ~loop_use & ~band_req & ~drain_req;
 
-  // Bank inputs
+  // Bank inputs. Write data is not registered here: the array's comes from
+  // its merge in the cycle before the edge, the band's from its buffers and
+  // the fill's from its pending word, both of which hold until the edge.
   logic [5:0]   bank_ce;
   logic [5:0]   bank_we;
   logic [7:0]   bank_addr  [6];
   logic [5:0]   wdata_loop;
-  logic [127:0] wdata_other [6];
+  logic [5:0]   wdata_band;
   logic [127:0] bank_wdata [6];
-  logic [5:0]   other_load;
-  logic [5:0]   other_clk;
   logic [5:0]   band_rd_1;
   logic [5:0]   drain_rd_1;
-
-  assign other_load = band_wr_gnt | fill_gnt;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_ce <= '0;
       bank_we <= '0;
       wdata_loop <= '0;
+      wdata_band <= '0;
       band_rd_1 <= '0;
       drain_rd_1 <= '0;
       band_rvalid <= '0;
@@ -330,6 +330,7 @@ module slice_tile
       bank_ce <= loop_use | band_gnt | drain_gnt | fill_gnt;
       bank_we <= loop_wr_en | band_wr_gnt | fill_gnt;
       wdata_loop <= loop_wr_en;
+      wdata_band <= band_wr_gnt;
       band_rd_1 <= band_rd_gnt;
       drain_rd_1 <= drain_gnt;
       band_rvalid <= band_rd_1;
@@ -356,18 +357,17 @@ module slice_tile
       end
     end
 
-    clock_gate u_other_gate (
-      .clk     (clk),
-      .en      (other_load[b]),
-      .test_en (test_en),
-      .gclk    (other_clk[b])
-    );
-
-    always_ff @(posedge other_clk[b]) begin
-      wdata_other[b] <= band_wr_gnt[b] ? band_wdata[b] : pend_data[b];
+    always_comb begin
+      if (wdata_loop[b]) begin
+        bank_wdata[b] = loop_wr_data[b];
+      end
+      else if (wdata_band[b]) begin
+        bank_wdata[b] = band_wdata[b];
+      end
+      else begin
+        bank_wdata[b] = pend_data[b];
+      end
     end
-
-    assign bank_wdata[b] = wdata_loop[b] ? loop_wr_data[b] : wdata_other[b];
   end
 
   mem_sp_256x128 u_bank0 (

@@ -1,13 +1,11 @@
 // Register array between the tile banks and the filter. A segment's words
-// come from the banks through a one-hot bank select into eight word slots
-// (two a block), and the four lines are cut from them by block shift and edge
-// direction. The banks have no write mask, so the write-back rebuilds whole
-// words: each block's own bits come from the filter, the bits of blocks
-// outside the segment come from the segment's own read, or from the write of
-// the segment just before it, which is kept for a cycle. The sequencer holds
-// every segment whose saved words another write would change. P and Q are
-// written seven edges after their read; P2 and Q2 of a long horizontal
-// segment are written the edge after.
+// come from the banks through a one-hot bank select into eight word slots,
+// and the four lines are cut from them by block shift and edge direction.
+// The banks have no write mask, so the write-back rebuilds whole words from
+// the filtered blocks and the other blocks' bits, kept from the segment's own
+// read or taken from the write of the segment just before. P and Q are
+// written seven edges after their read, P2 and Q2 of a long horizontal
+// segment one edge later.
 module slice_xpose #(
   parameter int LINES = 2
 ) (
@@ -46,16 +44,6 @@ module slice_xpose #(
 
   // A block with shift k takes bits 32k and up of its first word and bits
   // below 32k + 32 of its second word; the rest (96 bits) is other blocks'.
-  function automatic logic [159:0] block_of(input logic [127:0] w0, input logic [127:0] w1,
-                                            input logic [1:0] shift);
-    case (shift)
-      2'd0:    block_of = {w1[31:0], w0};
-      2'd1:    block_of = {w1[63:0], w0[127:32]};
-      2'd2:    block_of = {w1[95:0], w0[127:64]};
-      default: block_of = {w1, w0[127:96]};
-    endcase
-  endfunction
-
   function automatic logic [95:0] other_of(input logic [127:0] w0, input logic [127:0] w1,
                                            input logic [1:0] shift);
     case (shift)
@@ -283,26 +271,40 @@ module slice_xpose #(
     d1 <= d0;
   end
 
-  logic [3:0][159:0] array_block;
+  // Line l of a vertical edge is row l of the four blocks, of a horizontal
+  // edge column l. Each sample bit is a one-hot choice of eight bank-word
+  // bits (edge direction by block shift); the select is registered with the
+  // array, one copy for every block and line to keep its load small, since
+  // these lines start the filter's first stage.
+  logic [3:0][3:0][7:0] line_sel;
+  logic [3:0][7:0]      line_sel_next;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      array_block[i] = block_of(slot_word[2 * i], slot_word[2 * i + 1], d1.shift[i]);
+      line_sel_next[i] = 8'd1 << {d0.dir, d0.shift[i]};
     end
   end
 
-  // Line l of a vertical edge is row l of the four blocks, of a horizontal
-  // edge column l
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      for (int i = 0; i < 4; i++) begin
-        for (int j = 0; j < 4; j++) begin
-          if (d1.dir) begin
-            array_line[l][4 * i + j] = array_block[i][40 * j + 10 * l +: 10];
+  always_ff @(posedge d1_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      for (int l = 0; l < 4; l++) begin
+        line_sel[i][l] <= line_sel_next[i];
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_line
+    for (genvar i = 0; i < 4; i++) begin : g_block
+      for (genvar j = 0; j < 4; j++) begin : g_sample
+        for (genvar t = 0; t < 10; t++) begin : g_bit
+          logic [7:0] source;
+          for (genvar c = 0; c < 8; c++) begin : g_choice
+            // c[2] is the direction, c[1:0] the shift
+            localparam int BLOCK_BIT = c[2] ? 40 * j + 10 * l + t : 40 * l + 10 * j + t;
+            localparam int PAIR_BIT = BLOCK_BIT + 32 * c[1:0];
+            assign source[c] = slot_word[2 * i + PAIR_BIT / 128][PAIR_BIT % 128];
           end
-          else begin
-            array_line[l][4 * i + j] = array_block[i][40 * l + 10 * j +: 10];
-          end
+          assign array_line[l][4 * i + j][t] = |(source & line_sel[i][l]);
         end
       end
     end
@@ -323,12 +325,12 @@ module slice_xpose #(
   assign first_block = d1.dir ? 2'd1 : (d1.valid[0] ? 2'd0 : 2'd1);
   assign last_block = d1.dir ? 2'd2 : (d1.valid[3] ? 2'd3 : 2'd2);
 
-  logic [2:0]       ring_load;
-  logic [1:0]       ring_index;
-  desc_t            ring_desc  [3];
-  logic [1:0]       ring_first [3];
-  logic [1:0]       ring_last  [3];
-  logic [1:0][95:0] ring_other [3];
+  logic [2:0]            ring_load;
+  logic [1:0]            ring_index;
+  desc_t [2:0]           ring_desc;
+  logic [2:0][1:0]       ring_first;
+  logic [2:0][1:0]       ring_last;
+  logic [2:0][1:0][95:0] ring_other;
   logic [2:0]       ring_clk;
   logic [1:0][95:0] outer_other;
   logic             outer_load;
@@ -383,9 +385,10 @@ module slice_xpose #(
   // ---------------------------------------------------------------------
 
   // Segment timing after its P and Q read edge e: array from e + 1, ring
-  // entry from e + 2, write enables in cycle e + 5, P and Q data in cycle
-  // e + 6 for the edge e + 7; for a long horizontal segment P2 and Q2
-  // enables in cycle e + 6 and data in cycle e + 7 for the edge e + 8.
+  // entry from e + 2, write enables formed in cycle e + 4 and presented in
+  // e + 5, P and Q data in cycle e + 6 for the edge e + 7; for a long
+  // horizontal segment P2 and Q2 enables presented in cycle e + 6 and data
+  // in cycle e + 7 for the edge e + 8.
   logic [4:0]      stage_valid;
   logic [4:0][1:0] stage_index;
 
@@ -410,10 +413,10 @@ module slice_xpose #(
   logic [1:0] main_data_index;
   logic       outer_data_valid;
 
-  assign main_addr_valid = stage_valid[3];
-  assign main_addr_desc = ring_desc[stage_index[3]];
-  assign outer_addr_valid = stage_valid[4] & ring_desc[stage_index[4]].hlong;
-  assign outer_addr_desc = ring_desc[stage_index[4]];
+  assign main_addr_valid = stage_valid[2];
+  assign main_addr_desc = ring_desc[stage_index[2]];
+  assign outer_addr_valid = stage_valid[3] & ring_desc[stage_index[3]].hlong;
+  assign outer_addr_desc = ring_desc[stage_index[3]];
   assign main_data_valid = stage_valid[4];
   assign main_data_index = stage_index[4];
 
@@ -427,33 +430,64 @@ module slice_xpose #(
     outer_set = d.hlong ? (d.valid & 4'b1001) : 4'b0000;
   endfunction
 
-  // Enables and addresses, two cycles before the bank edge
+  // Enables and addresses, two cycles before the bank edge. They are
+  // formed a cycle earlier and leave from registers, because the tile's
+  // arbitration and the other users' grants follow them in the same cycle.
+  logic [5:0]      wr_en_next;
+  logic [5:0][7:0] wr_addr_next;
+  logic [5:0][7:0] wr_addr_reg;
+
+  logic [3:0] main_addr_set;
+  logic [3:0] outer_addr_set;
+
+  assign main_addr_set = main_set(main_addr_desc);
+  assign outer_addr_set = outer_set(outer_addr_desc);
+
   always_comb begin
-    loop_wr_en = '0;
-    loop_wr_addr = '{default: '0};
+    wr_en_next = '0;
+    wr_addr_next = '0;
     for (int s = 0; s < 8; s++) begin
-      if (main_addr_valid && main_set(main_addr_desc)[s / 2]) begin
-        loop_wr_en = loop_wr_en | main_addr_desc.hot[s];
+      if (main_addr_valid && main_addr_set[s / 2]) begin
+        wr_en_next = wr_en_next | main_addr_desc.hot[s];
         for (int b = 0; b < 6; b++) begin
           if (main_addr_desc.hot[s][b]) begin
-            loop_wr_addr[b] = main_addr_desc.addr[s];
+            wr_addr_next[b] = main_addr_desc.addr[s];
           end
         end
       end
-      if (outer_addr_valid && outer_set(outer_addr_desc)[s / 2]) begin
-        loop_wr_en = loop_wr_en | outer_addr_desc.hot[s];
+      if (outer_addr_valid && outer_addr_set[s / 2]) begin
+        wr_en_next = wr_en_next | outer_addr_desc.hot[s];
         for (int b = 0; b < 6; b++) begin
           if (outer_addr_desc.hot[s][b]) begin
-            loop_wr_addr[b] = outer_addr_desc.addr[s];
+            wr_addr_next[b] = outer_addr_desc.addr[s];
           end
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_wr_en <= '0;
+    end
+    else begin
+      loop_wr_en <= wr_en_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_addr_reg <= wr_addr_next;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 6; b++) begin
+      loop_wr_addr[b] = wr_addr_reg[b];
+    end
+  end
+
   // The same enables and addresses in the cycle of their data
-  logic [5:0] wr_en_1;
-  logic [7:0] wr_addr_1 [6];
+  logic [5:0]      wr_en_1;
+  logic [5:0][7:0] wr_addr_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -465,8 +499,20 @@ module slice_xpose #(
   end
 
   always_ff @(posedge clk) begin
-    wr_addr_1 <= loop_wr_addr;
+    for (int b = 0; b < 6; b++) begin
+      wr_addr_1[b] <= loop_wr_addr[b];
+    end
   end
+
+  desc_t             wr_desc;
+  logic [3:0]        wr_set;
+  logic [1:0]        wr_first;
+  logic [1:0]        wr_last;
+  logic [1:0][95:0]  wr_other;
+  logic              wr_load;
+  logic              wr_clk;
+  logic [3:0][159:0] wr_block;
+  logic              wr_outer;
 
   // New blocks: from the filter for P and Q, from the late register for P2
   // and Q2 of a long horizontal segment
@@ -480,7 +526,7 @@ module slice_xpose #(
       filter_block[i] = '0;
       for (int l = 0; l < 4; l++) begin
         for (int j = 0; j < 4; j++) begin
-          if (ring_desc[main_data_index].dir) begin
+          if (wr_desc.dir) begin
             filter_block[i][40 * j + 10 * l +: 10] = filter_out_line[l][4 * i + j];
           end
           else begin
@@ -491,7 +537,7 @@ module slice_xpose #(
     end
   end
 
-  assign outer_take = main_data_valid & ring_desc[main_data_index].hlong;
+  assign outer_take = main_data_valid & wr_desc.hlong;
 
   clock_gate u_outer_block_gate (
     .clk     (clk),
@@ -514,23 +560,28 @@ module slice_xpose #(
     end
   end
 
-  // Write of the segment before, kept for a cycle: it is the one write
+  // Write of the segment before, kept for two cycles: it is the one write
   // between a segment's read and write-back that may change the segment's
   // saved words
-  logic [5:0]   last_en;
-  logic [7:0]   last_addr [6];
-  logic [127:0] last_data [6];
-  logic [5:0]   last_clk;
-  logic         last_load;
+  logic [5:0]        last_en;
+  logic [5:0][7:0]   last_addr;
+  logic [5:0][127:0] last_data;
+  logic [5:0]        last_clk;
+  logic              last_load;
+  logic [1:0]        last_age;
 
   assign last_load = main_data_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_en <= '0;
+      last_age <= 2'b00;
     end
-    else if (last_load) begin
-      last_en <= wr_en_1;
+    else begin
+      last_age <= {last_age[0], last_load};
+      if (last_load) begin
+        last_en <= wr_en_1;
+      end
     end
   end
 
@@ -548,33 +599,43 @@ module slice_xpose #(
     end
   end
 
+  // The write's descriptor and saved bits are taken from the ring a cycle
+  // ahead, so that the merge into the bank data starts from registers
+
+  assign wr_load = stage_valid[3] | (stage_valid[4] & ring_desc[stage_index[4]].hlong);
+
+  clock_gate u_wr_gate (
+    .clk     (clk),
+    .en      (wr_load),
+    .test_en (test_en),
+    .gclk    (wr_clk)
+  );
+
+  always_ff @(posedge wr_clk) begin
+    if (stage_valid[3]) begin
+      wr_desc <= ring_desc[stage_index[3]];
+      wr_set <= main_set(ring_desc[stage_index[3]]);
+      wr_first <= ring_first[stage_index[3]];
+      wr_last <= ring_last[stage_index[3]];
+      wr_other <= ring_other[stage_index[3]];
+    end
+    else begin
+      wr_desc <= ring_desc[stage_index[4]];
+      wr_set <= outer_set(ring_desc[stage_index[4]]);
+      wr_first <= 2'd0;
+      wr_last <= 2'd3;
+      wr_other <= outer_other;
+    end
+  end
+
   // Words of the write: per bank, own bits of the blocks in that bank, and
   // the other bits from the saved parts or from the write before
-  desc_t            wr_desc;
-  logic [3:0]       wr_set;
-  logic [3:0][159:0] wr_block;
-  logic [1:0]       wr_first;
-  logic [1:0]       wr_last;
-  logic [1:0][95:0] wr_other;
-  logic             wr_outer;
-
   always_comb begin
     wr_outer = outer_data_valid;
-    wr_desc = ring_desc[main_data_index];
-    wr_set = main_set(wr_desc);
     wr_block = filter_block;
-    wr_first = ring_first[main_data_index];
-    wr_last = ring_last[main_data_index];
-    wr_other = ring_other[main_data_index];
     if (wr_outer) begin
-      // The segment's entry is the one of the cycle before
-      wr_desc = outer_addr_desc;
-      wr_set = outer_set(wr_desc);
       wr_block[0] = outer_block[0];
       wr_block[3] = outer_block[1];
-      wr_first = 2'd0;
-      wr_last = 2'd3;
-      wr_other = outer_other;
     end
   end
 
@@ -610,7 +671,7 @@ module slice_xpose #(
       if (wr_desc.hot[2 * wr_last + 1][b]) begin
         other = other | other_second(wr_other[1], wr_desc.shift[wr_last]);
       end
-      last_hit = !wr_outer && last_en[b] && last_addr[b] == wr_addr_1[b];
+      last_hit = !wr_outer && |last_age && last_en[b] && last_addr[b] == wr_addr_1[b];
       if (last_hit) begin
         other = last_data[b];
       end

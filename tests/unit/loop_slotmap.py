@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Checks the tile slot map of doc/loop.rst: no two blocks overlap, every
-region fits, and every pair of blocks that one segment reads in one cycle is
-bank-disjoint except for a word that the two blocks share.
-
-Run with --bad to check a wrong map (chroma row pitch 14), which must fail."""
+"""Checks the tile slot map of doc/loop.rst; --bad checks a wrong map and must fail."""
 import sys
 
 BAD = "--bad" in sys.argv
@@ -52,10 +48,10 @@ def blocks():
 
 def pair_ok(a, b):
     wa, wb = words(*a), words(*b)
-    shared = set(wa) & set(wb)
-    banks_a = {w % 6 for w in wa if w not in shared}
-    banks_b = {w % 6 for w in wb if w not in shared}
-    banks_s = {w % 6 for w in shared}
+    common = set(wa) & set(wb)
+    banks_a = {w % 6 for w in wa if w not in common}
+    banks_b = {w % 6 for w in wb if w not in common}
+    banks_s = {w % 6 for w in common}
     return not (banks_a & banks_b) and not (banks_s & (banks_a | banks_b))
 
 
