@@ -97,13 +97,16 @@ The array takes the segment at edge 1 and the filter takes all four lines in
 the cycle after it, so the array can be loaded again at edge 2 by the early
 read of a long horizontal segment.
 
-The array holds the segment's eight bank words as they were read, so the
-bank-to-array select is a one-hot choice of six banks. The lines are cut from
-the words after the array registers, each sample bit a one-hot choice of
-eight (edge direction by block shift) whose select is registered with the
-array, one copy for every block and line. The write-back takes its
-descriptor and saved bits from registers loaded a cycle ahead, so the merge
-into the bank data starts from registers too.
+The lines are cut from the bank words before the array registers, in the
+read cycle, which has slack to spare. Each block's two words are a one-hot
+choice of six banks, and each sample bit of a line is then a one-hot choice
+of eight bits of those words (edge direction by block shift). The selects
+are registered a cycle ahead, the line select once for every block and line
+to keep its load small. The array holds the four lines (640 bits) and, for
+the write-back, the other 96 bits of each block's two words, so the filter
+starts from registers. The write-back takes its descriptor and saved bits
+from registers loaded a cycle ahead, so the merge into the bank data starts
+from registers too.
 
 Interlock
 ~~~~~~~~~
@@ -231,12 +234,13 @@ unit               cells   worst slack of paths ending in the unit (ps)
 ``slice_tile``     8,714   +52
 =================  ======  ===================================================
 
-The bank read into the array and the band and drain registers has at least
-+283 ps, and the merged write into the bank data pins +151 ps. The line view
-takes 200 to 270 ps of the filter's first cycle (two one-hot levels and the
-select fanout). The array is the largest part: 1,024 bits of bank words,
-three ring entries of 320 bits, the kept write of 768 bits and the merge
-into six 128-bit bank words.
+The bank read into the band and drain registers has at least +283 ps, and
+the merged write into the bank data pins +151 ps. The line cut (two one-hot
+levels and the select fanout) now sits in the bank read into the array,
+which keeps +278 ps in a quick flat synthesis of the slice, and the filter's
+first stage starts from the array registers. The array is the largest part:
+1,024 bits of lines and other bits, three ring entries of 320 bits, the kept
+write of 768 bits and the merge into six 128-bit bank words.
 
 Limits
 ------

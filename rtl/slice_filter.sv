@@ -7,6 +7,11 @@
 // cycle, while LINES = 4 takes a segment every cycle. HEVC and VVC decide once
 // a segment from lines 0 and 3 at edges 2 and 3 (VVC 4:2:0 chroma once a line
 // pair).
+//
+// The segment flags that the first stage needs (CTB boundary, VVC large
+// block, long filter lengths) are decoded from the next_* ports, which carry
+// std, chroma, len_p and len_q one cycle ahead of in_valid, and registered,
+// so that the first stage starts from registers.
 module slice_filter #(
   parameter int LINES = 2
 ) (
@@ -18,6 +23,10 @@ module slice_filter #(
   input  logic [2:0] bs,
   input  logic [2:0] len_p,
   input  logic [2:0] len_q,
+  input  logic [2:0] next_std,
+  input  logic       next_chroma,
+  input  logic [2:0] next_len_p,
+  input  logic [2:0] next_len_q,
   input  logic [9:0] t0,
   input  logic [9:0] t1,
   input  logic [9:0] t2,
@@ -79,18 +88,63 @@ module slice_filter #(
     row_2[1] <= in_row[3];
   end
 
+  // Segment flags
+  typedef struct packed {
+    logic       boundary;
+    logic       large_p;
+    logic       large_q;
+    logic       seven_p;
+    logic       seven_q;
+    logic [2:0] length_p;
+    logic [2:0] length_q;
+    logic [4:0] form_p;
+    logic [4:0] form_q;
+  } flags_t;
+
+  // VVC long filter lengths, the shorter side taken as three, one-hot 7, 5, 3,
+  // and the refMiddle form of each side
+  function automatic logic [2:0] long_length(input logic [2:0] length);
+    return {length == 3'd7, length == 3'd5, length != 3'd7 && length != 3'd5};
+  endfunction
+
+  function automatic logic [4:0] middle_form(input logic [2:0] near, input logic [2:0] far);
+    logic seven;
+    logic three;
+    logic mixed;
+    seven = near[2] && !far[1];
+    three = near[0] && far[2];
+    mixed = (near[0] || far[0]) && !seven && !three;
+    return {seven, !seven && !three && !mixed && !(near[1] && far[1]), near[1] && far[1], mixed, three};
+  endfunction
+
+  function automatic flags_t decode(input logic [2:0] std_in, input logic chroma_in,
+                                    input logic [2:0] len_p_in, input logic [2:0] len_q_in);
+    logic vvc_luma;
+    vvc_luma = std_in == dbf_pkg::STD_VVC && !chroma_in;
+    decode.boundary = std_in == dbf_pkg::STD_VVC && chroma_in && len_p_in < 3'd3 && len_q_in >= 3'd3;
+    decode.large_p = vvc_luma && len_p_in > 3'd3;
+    decode.large_q = vvc_luma && len_q_in > 3'd3;
+    decode.seven_p = len_p_in == 3'd7;
+    decode.seven_q = len_q_in == 3'd7;
+    decode.length_p = long_length(len_p_in);
+    decode.length_q = long_length(len_q_in);
+    decode.form_p = middle_form(decode.length_p, decode.length_q);
+    decode.form_q = middle_form(decode.length_q, decode.length_p);
+  endfunction
+
+  flags_t flags;
+  flags_t flags_2;
+
+  always_ff @(posedge clk) begin
+    flags <= decode(next_std, next_chroma, next_len_p, next_len_q);
+  end
+
+  always_ff @(posedge clk) begin
+    flags_2 <= flags;
+  end
+
   // Gradients of all four lines, edge 2. Lines 1 and 2 serve chroma only
   // and have no large-block terms.
-  logic vvc_luma;
-  logic boundary;
-  logic large_p;
-  logic large_q;
-
-  assign vvc_luma = std == dbf_pkg::STD_VVC && !chroma;
-  assign boundary = std == dbf_pkg::STD_VVC && chroma && len_p < 3'd3 && len_q >= 3'd3;
-  assign large_p = vvc_luma && len_p > 3'd3;
-  assign large_q = vvc_luma && len_q > 3'd3;
-
   logic [10:0] dp [4];
   logic [10:0] dq [4];
   logic [10:0] flat [4];
@@ -134,11 +188,11 @@ module slice_filter #(
 
     slice_filter_gradient u_gradient (
       .line             (in_row[k]),
-      .large_p          (OUTER && large_p),
-      .large_q          (OUTER && large_q),
-      .seven_p          (OUTER && len_p == 3'd7),
-      .seven_q          (OUTER && len_q == 3'd7),
-      .boundary         (boundary),
+      .large_p          (OUTER && flags.large_p),
+      .large_q          (OUTER && flags.large_q),
+      .seven_p          (OUTER && flags.seven_p),
+      .seven_q          (OUTER && flags.seven_q),
+      .boundary         (flags.boundary),
       .dp               (dp_next),
       .dq               (dq_next),
       .flat             (flat_next),
@@ -293,7 +347,10 @@ module slice_filter #(
     second_pair <= {normal_next, strong_next, long_next, chroma_long_next[1], chroma_style_next[1], second_p_next, second_q_next};
   end
 
+  // The long filter bit steers most taps of both sides, so each side of a
+  // lane has its own copy of it to keep the load small
   logic [6:0] tap_decision [LANES];
+  logic [1:0] tap_long [LANES];
 
   if (LINES == 4) begin : decision_four
     always_ff @(posedge clk) begin
@@ -301,11 +358,17 @@ module slice_filter #(
       tap_decision[1] <= first_pair;
       tap_decision[2] <= second_pair;
       tap_decision[3] <= second_pair;
+      tap_long[0] <= {2{first_pair[4]}};
+      tap_long[1] <= {2{first_pair[4]}};
+      tap_long[2] <= {2{second_pair[4]}};
+      tap_long[3] <= {2{second_pair[4]}};
     end
   end else begin : decision_two
     always_ff @(posedge clk) begin
       tap_decision[0] <= valid[2] ? first_pair : second_pair;
       tap_decision[1] <= valid[2] ? first_pair : second_pair;
+      tap_long[0] <= {2{valid[2] ? first_pair[4] : second_pair[4]}};
+      tap_long[1] <= {2{valid[2] ? first_pair[4] : second_pair[4]}};
     end
   end
 
@@ -326,13 +389,16 @@ module slice_filter #(
   for (genvar k = 0; k < LANES; k++) begin : lane
     logic [159:0] lane_line;
     logic         slot;
+    flags_t       lane_flags;
 
     if (LINES == 4) begin : fixed
       assign slot = k >= 2;
       assign lane_line = k >= 2 ? row_2[k-2] : in_row[k];
+      assign lane_flags = k >= 2 ? flags_2 : flags;
     end else begin : shared
       assign slot = valid[2];
       assign lane_line = valid[2] ? row_2[k] : in_row[k];
+      assign lane_flags = valid[2] ? flags_2 : flags;
     end
 
     slice_filter_lane u_lane (
@@ -343,7 +409,11 @@ module slice_filter #(
       .chroma             (slot ? chroma_2 : chroma),
       .bs                 (slot ? bs_2 : bs),
       .len_p              (slot ? len_p_2 : len_p),
-      .len_q              (slot ? len_q_2 : len_q),
+      .boundary           (lane_flags.boundary),
+      .length_p           (lane_flags.length_p),
+      .length_q           (lane_flags.length_q),
+      .form_p             (lane_flags.form_p),
+      .form_q             (lane_flags.form_q),
       .t0_early           (t0),
       .t1_early           (t1),
       .t2_early           (t2),
@@ -352,7 +422,8 @@ module slice_filter #(
       .t2_late            (t2_3),
       .seg_normal         (tap_decision[k][6]),
       .seg_strong         (tap_decision[k][5]),
-      .seg_long           (tap_decision[k][4]),
+      .seg_long_p         (tap_long[k][0]),
+      .seg_long_q         (tap_long[k][1]),
       .seg_chroma_long    (tap_decision[k][3]),
       .seg_chroma_style   (tap_decision[k][2]),
       .seg_second_p       (tap_decision[k][1]),

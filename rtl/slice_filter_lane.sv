@@ -2,7 +2,8 @@
 // decisions, tap sums and clip. The line enters with its slot (0 for lines
 // 0 and 1, 1 for lines 2 and 3), which picks the thresholds that belong to
 // it, because slot 1 runs one cycle behind slot 0. The segment decision of
-// HEVC and VVC arrives already aligned with the tap stage.
+// HEVC and VVC arrives already aligned with the tap stage, and the segment
+// flags (CTB boundary, long lengths and their forms) arrive decoded.
 module slice_filter_lane (
   input  logic         clk,
   input  logic [159:0] line,
@@ -11,7 +12,11 @@ module slice_filter_lane (
   input  logic         chroma,
   input  logic [2:0]   bs,
   input  logic [2:0]   len_p,
-  input  logic [2:0]   len_q,
+  input  logic         boundary,
+  input  logic [2:0]   length_p,
+  input  logic [2:0]   length_q,
+  input  logic [4:0]   form_p,
+  input  logic [4:0]   form_q,
   input  logic [9:0]   t0_early,
   input  logic [9:0]   t1_early,
   input  logic [9:0]   t2_early,
@@ -20,7 +25,8 @@ module slice_filter_lane (
   input  logic [9:0]   t2_late,
   input  logic         seg_normal,
   input  logic         seg_strong,
-  input  logic         seg_long,
+  input  logic         seg_long_p,
+  input  logic         seg_long_q,
   input  logic         seg_chroma_long,
   input  logic         seg_chroma_style,
   input  logic         seg_second_p,
@@ -29,7 +35,6 @@ module slice_filter_lane (
 );
 
   // Stage 1: sums and differences
-  logic                boundary;
   logic [12:0]         sum_p [2:7];
   logic [12:0]         sum_q [2:7];
   logic [9:0]          diff_p10;
@@ -50,34 +55,6 @@ module slice_filter_lane (
   logic signed [14:0]  normal_q;
   logic signed [12:0]  narrow_step;
   logic signed [9:0]   narrow_outer;
-
-  assign boundary = std == dbf_pkg::STD_VVC && chroma && len_p < 3'd3 && len_q >= 3'd3;
-
-  // VVC long filter lengths, the shorter side taken as three, one-hot 7, 5, 3,
-  // and the refMiddle form of each side
-  function automatic logic [2:0] long_length(input logic [2:0] length);
-    return {length == 3'd7, length == 3'd5, length != 3'd7 && length != 3'd5};
-  endfunction
-
-  function automatic logic [4:0] middle_form(input logic [2:0] near, input logic [2:0] far);
-    logic seven;
-    logic three;
-    logic mixed;
-    seven = near[2] && !far[1];
-    three = near[0] && far[2];
-    mixed = (near[0] || far[0]) && !seven && !three;
-    return {seven, !seven && !three && !mixed && !(near[1] && far[1]), near[1] && far[1], mixed, three};
-  endfunction
-
-  logic [2:0] length_p;
-  logic [2:0] length_q;
-  logic [4:0] form_p;
-  logic [4:0] form_q;
-
-  assign length_p = long_length(len_p);
-  assign length_q = long_length(len_q);
-  assign form_p = middle_form(length_p, length_q);
-  assign form_q = middle_form(length_q, length_p);
 
   // refP and refQ, (outer + inner + 1) >> 1 over the last two samples of
   // each side's long filter
@@ -356,7 +333,8 @@ module slice_filter_lane (
   logic                use_wide6;
   logic                use_strong_p;
   logic                use_strong_q;
-  logic                use_long;
+  logic                use_long_p;
+  logic                use_long_q;
   logic                use_chroma_long;
   logic                use_chroma_style;
   logic                use_h264_normal;
@@ -373,7 +351,8 @@ module slice_filter_lane (
   assign use_wide6 = wide6_3;
   assign use_strong_p = strong_p_3 || seg_strong;
   assign use_strong_q = strong_q_3 || seg_strong;
-  assign use_long = seg_long;
+  assign use_long_p = seg_long_p;
+  assign use_long_q = seg_long_q;
   assign use_chroma_long = seg_chroma_long;
   assign use_chroma_style = chroma_style_3 || seg_chroma_style;
   assign use_h264_normal = h264_normal_3;
@@ -408,7 +387,7 @@ module slice_filter_lane (
     .wide8         (use_wide8),
     .wide6         (use_wide6),
     .strong_filter        (use_strong_p),
-    .long_filter   (use_long),
+    .long_filter   (use_long_p),
     .chroma_long   (use_chroma_long),
     .boundary      (boundary_3),
     .chroma_style  (use_chroma_style),
@@ -444,7 +423,7 @@ module slice_filter_lane (
     .wide8         (use_wide8),
     .wide6         (use_wide6),
     .strong_filter        (use_strong_q),
-    .long_filter   (use_long),
+    .long_filter   (use_long_q),
     .chroma_long   (use_chroma_long),
     .boundary      (boundary_3),
     .chroma_style  (use_chroma_style),

@@ -40,7 +40,9 @@ module slice_seq
   input  logic [2:0]   cfg_sharp    [2],
 
   // Segment in the array (edge 1): slice_thresh inputs and slice_filter
-  // controls (in_valid = loop_valid, bs/len_p/len_q from loop_entry)
+  // controls (in_valid = loop_valid, bs/len_p/len_q from loop_entry), and
+  // the plane and entry of that segment a cycle earlier for the filter's
+  // flags
   output logic         loop_valid,
   output logic [2:0]   loop_std,
   output logic         loop_chroma,
@@ -48,6 +50,8 @@ module slice_seq
   output logic [3:0]   loop_beta_off,
   output logic [3:0]   loop_tc_off,
   output logic [2:0]   loop_sharp,
+  output logic         loop_next_chroma,
+  output edge_entry_t  loop_next_entry,
 
   // Loop reads to slice_tile, for the bank edge two cycles ahead
   output logic [5:0]   loop_rd_en,
@@ -1052,6 +1056,8 @@ module slice_seq
   assign loop_valid = t_valid[2];
   assign loop_chroma = t_chroma[2];
   assign loop_entry = t_entry[2];
+  assign loop_next_chroma = t_chroma[1];
+  assign loop_next_entry = t_entry[1];
   assign loop_std = ctx_std;
   assign loop_beta_off = ctx_beta_off;
   assign loop_tc_off = ctx_tc_off;

@@ -1,6 +1,8 @@
 // Register array between the tile banks and the filter. A segment's words
-// come from the banks through a one-hot bank select into eight word slots,
-// and the four lines are cut from them by block shift and edge direction.
+// come from the banks through a one-hot bank select, and its four lines are
+// cut from them by block shift and edge direction before the array
+// registers, so the filter starts from registered lines. Each block also
+// keeps its other 96 bits of the two words for the write-back.
 // The banks have no write mask, so the write-back rebuilds whole words from
 // the filtered blocks and the other blocks' bits, kept from the segment's own
 // read or taken from the write of the segment just before. P and Q are
@@ -169,31 +171,42 @@ module slice_xpose #(
   end
 
   // ---------------------------------------------------------------------
-  // Capture selects and word slots
+  // Capture selects
   // ---------------------------------------------------------------------
 
-  function automatic logic outer_slot(input int s);
-    outer_slot = s < 2 || s > 5;
+  function automatic logic outer_pair(input int i);
+    outer_pair = i == 0 || i == 3;
   endfunction
 
-  // Select for the capture at the next edge: the early P2 and Q2 words of a
-  // long horizontal segment one cycle after seg_go, every other word the
-  // cycle after that
-  logic [7:0]      cap_en;
-  logic [7:0][5:0] cap_sel;
-  logic [7:0]      cap_en_next;
-  logic [7:0][5:0] cap_sel_next;
+  // Selects for the capture at the next edge: the early P2 and Q2 of a long
+  // horizontal segment one cycle after seg_go, every other block the cycle
+  // after that. Each block takes a bank for each of its two words, a line
+  // cut (edge direction by shift) and its shift for the other bits.
+  logic [3:0]            cap_en;
+  logic [7:0][5:0]       cap_sel;
+  logic [3:0][3:0][7:0]  cap_line;
+  logic [3:0][3:0]       cap_other;
+  logic [3:0]            cap_en_next;
+  logic [7:0][5:0]       cap_sel_next;
+  logic [3:0][7:0]       cap_line_next;
+  logic [3:0][3:0]       cap_other_next;
 
   always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      cap_en_next[s] = 1'b0;
-      cap_sel_next[s] = go_desc.hot[s];
-      if (seg_go && seg_hlong && seg_blk_valid[s / 2] && outer_slot(s)) begin
-        cap_en_next[s] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      cap_en_next[i] = 1'b0;
+      cap_sel_next[2 * i] = go_desc.hot[2 * i];
+      cap_sel_next[2 * i + 1] = go_desc.hot[2 * i + 1];
+      cap_line_next[i] = 8'd1 << {go_desc.dir, go_desc.shift[i]};
+      cap_other_next[i] = 4'd1 << go_desc.shift[i];
+      if (seg_go && seg_hlong && seg_blk_valid[i] && outer_pair(i)) begin
+        cap_en_next[i] = 1'b1;
       end
-      if (d0_valid && d0.valid[s / 2] && !(d0.hlong && outer_slot(s))) begin
-        cap_en_next[s] = 1'b1;
-        cap_sel_next[s] = d0.hot[s];
+      if (d0_valid && d0.valid[i] && !(d0.hlong && outer_pair(i))) begin
+        cap_en_next[i] = 1'b1;
+        cap_sel_next[2 * i] = d0.hot[2 * i];
+        cap_sel_next[2 * i + 1] = d0.hot[2 * i + 1];
+        cap_line_next[i] = 8'd1 << {d0.dir, d0.shift[i]};
+        cap_other_next[i] = 4'd1 << d0.shift[i];
       end
     end
   end
@@ -207,14 +220,24 @@ module slice_xpose #(
     end
   end
 
+  // One copy of the line cut for every line of a block, to keep its load
+  // small on the bank-to-array path
   always_ff @(posedge clk) begin
     cap_sel <= cap_sel_next;
+    cap_other <= cap_other_next;
+    for (int i = 0; i < 4; i++) begin
+      for (int l = 0; l < 4; l++) begin
+        cap_line[i][l] <= cap_line_next[i];
+      end
+    end
   end
 
-  // Bank-to-array select, one-hot AND-OR from the bank outputs
-  logic [7:0][127:0] slot_word;
+  // ---------------------------------------------------------------------
+  // Bank-to-array select and line cut
+  // ---------------------------------------------------------------------
+
+  // One-hot AND-OR of the bank outputs into the two words of each block
   logic [7:0][127:0] slot_in;
-  logic [7:0]        slot_clk;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
@@ -225,16 +248,55 @@ module slice_xpose #(
     end
   end
 
-  for (genvar s = 0; s < 8; s++) begin : g_slot
-    clock_gate u_slot_gate (
+  // Line l of a vertical edge is row l of the four blocks, of a horizontal
+  // edge column l. Each sample bit is a one-hot choice of eight bits of the
+  // block's two words (edge direction by block shift). The array holds the
+  // lines and, for the write-back, the block's other 96 bits.
+  logic [3:0][3:0][3:0][9:0] line_in;
+  logic [3:0][95:0]          other_in;
+  logic [3:0][3:0][3:0][9:0] block_line;
+  logic [3:0][95:0]          block_other;
+  logic [3:0]                block_clk;
+
+  for (genvar i = 0; i < 4; i++) begin : g_block
+    for (genvar l = 0; l < 4; l++) begin : g_line
+      for (genvar j = 0; j < 4; j++) begin : g_sample
+        for (genvar t = 0; t < 10; t++) begin : g_bit
+          logic [7:0] source;
+          for (genvar c = 0; c < 8; c++) begin : g_choice
+            // c[2] is the direction, c[1:0] the shift
+            localparam int BLOCK_BIT = c[2] ? 40 * j + 10 * l + t : 40 * l + 10 * j + t;
+            localparam int PAIR_BIT = BLOCK_BIT + 32 * c[1:0];
+            assign source[c] = slot_in[2 * i + PAIR_BIT / 128][PAIR_BIT % 128];
+          end
+          assign line_in[i][l][j][t] = |(source & cap_line[i][l]);
+        end
+      end
+    end
+
+    always_comb begin
+      other_in[i] = '0;
+      for (int k = 0; k < 4; k++) begin
+        other_in[i] = other_in[i] | ({96{cap_other[i][k]}} & other_of(slot_in[2 * i], slot_in[2 * i + 1], 2'(k)));
+      end
+    end
+
+    clock_gate u_block_gate (
       .clk     (clk),
-      .en      (cap_en[s]),
+      .en      (cap_en[i]),
       .test_en (test_en),
-      .gclk    (slot_clk[s])
+      .gclk    (block_clk[i])
     );
 
-    always_ff @(posedge slot_clk[s]) begin
-      slot_word[s] <= slot_in[s];
+    always_ff @(posedge block_clk[i]) begin
+      block_line[i] <= line_in[i];
+      block_other[i] <= other_in[i];
+    end
+
+    for (genvar l = 0; l < 4; l++) begin : g_out_line
+      for (genvar j = 0; j < 4; j++) begin : g_out_sample
+        assign array_line[l][4 * i + j] = block_line[i][l][j];
+      end
     end
   end
 
@@ -269,45 +331,6 @@ module slice_xpose #(
 
   always_ff @(posedge d1_clk) begin
     d1 <= d0;
-  end
-
-  // Line l of a vertical edge is row l of the four blocks, of a horizontal
-  // edge column l. Each sample bit is a one-hot choice of eight bank-word
-  // bits (edge direction by block shift); the select is registered with the
-  // array, one copy for every block and line to keep its load small, since
-  // these lines start the filter's first stage.
-  logic [3:0][3:0][7:0] line_sel;
-  logic [3:0][7:0]      line_sel_next;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      line_sel_next[i] = 8'd1 << {d0.dir, d0.shift[i]};
-    end
-  end
-
-  always_ff @(posedge d1_clk) begin
-    for (int i = 0; i < 4; i++) begin
-      for (int l = 0; l < 4; l++) begin
-        line_sel[i][l] <= line_sel_next[i];
-      end
-    end
-  end
-
-  for (genvar l = 0; l < 4; l++) begin : g_line
-    for (genvar i = 0; i < 4; i++) begin : g_block
-      for (genvar j = 0; j < 4; j++) begin : g_sample
-        for (genvar t = 0; t < 10; t++) begin : g_bit
-          logic [7:0] source;
-          for (genvar c = 0; c < 8; c++) begin : g_choice
-            // c[2] is the direction, c[1:0] the shift
-            localparam int BLOCK_BIT = c[2] ? 40 * j + 10 * l + t : 40 * l + 10 * j + t;
-            localparam int PAIR_BIT = BLOCK_BIT + 32 * c[1:0];
-            assign source[c] = slot_word[2 * i + PAIR_BIT / 128][PAIR_BIT % 128];
-          end
-          assign array_line[l][4 * i + j][t] = |(source & line_sel[i][l]);
-        end
-      end
-    end
   end
 
   // ---------------------------------------------------------------------
@@ -359,10 +382,8 @@ module slice_xpose #(
       ring_desc[e] <= d1;
       ring_first[e] <= first_block;
       ring_last[e] <= last_block;
-      ring_other[e][0] <= other_of(slot_word[2 * first_block], slot_word[2 * first_block + 1],
-                                   d1.shift[first_block]);
-      ring_other[e][1] <= other_of(slot_word[2 * last_block], slot_word[2 * last_block + 1],
-                                   d1.shift[last_block]);
+      ring_other[e][0] <= block_other[first_block];
+      ring_other[e][1] <= block_other[last_block];
     end
   end
 
@@ -376,8 +397,8 @@ module slice_xpose #(
   );
 
   always_ff @(posedge outer_clk) begin
-    outer_other[0] <= other_of(slot_word[0], slot_word[1], d1.shift[0]);
-    outer_other[1] <= other_of(slot_word[6], slot_word[7], d1.shift[3]);
+    outer_other[0] <= block_other[0];
+    outer_other[1] <= block_other[3];
   end
 
   // ---------------------------------------------------------------------

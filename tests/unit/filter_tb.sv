@@ -22,19 +22,46 @@ module filter_tb;
 
   always #5 clk = ~clk;
 
+  // Segment fields one cycle after the next_* ports, as the loop gives them
+  logic       in_valid_d = 1'b0;
+  logic [2:0] std_d;
+  logic       chroma_d;
+  logic [2:0] bs_d;
+  logic [2:0] len_p_d;
+  logic [2:0] len_q_d;
+  logic [9:0] t0_d;
+  logic [9:0] t1_d;
+  logic [9:0] t2_d;
+  logic [9:0] line_d [4][16];
+  always @(posedge clk) begin
+    in_valid_d <= in_valid;
+    std_d <= std;
+    chroma_d <= chroma;
+    bs_d <= bs;
+    len_p_d <= len_p;
+    len_q_d <= len_q;
+    t0_d <= t0;
+    t1_d <= t1;
+    t2_d <= t2;
+    line_d <= line;
+  end
   slice_filter #(.LINES(LINES)) dut (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .std       (std),
-    .chroma    (chroma),
-    .bs        (bs),
-    .len_p     (len_p),
-    .len_q     (len_q),
-    .t0        (t0),
-    .t1        (t1),
-    .t2        (t2),
-    .line      (line),
+    .in_valid  (in_valid_d),
+    .std       (std_d),
+    .chroma    (chroma_d),
+    .bs        (bs_d),
+    .len_p     (len_p_d),
+    .len_q     (len_q_d),
+    .next_std    (std),
+    .next_chroma (chroma),
+    .next_len_p  (len_p),
+    .next_len_q  (len_q),
+    .t0        (t0_d),
+    .t1        (t1_d),
+    .t2        (t2_d),
+    .line      (line_d),
     .out_valid (out_valid),
     .out_line  (out_line)
   );
