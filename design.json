@@ -90,13 +90,16 @@
       "model": [
         "models/fakeram7_64x28.v"
       ]
+    },
+    {
+      "name": "dbf_slice"
     }
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
-      "flow/dbf_top.sdc"
+      "flow/dbf_top.func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,61 @@
+# dbf_top settings for the stage rules of the Makefile, and the slice views
+
+# RTL in read order from the design file. The slices stay in the RTL for
+# simulation, and synthesis takes dbf_slice as a black box.
+dbf_top_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+dbf_top_UNITS     := top_*
+dbf_top_PARAMS    := --blackboxed-module dbf_slice
+dbf_top_FLOORPLAN := flow/top_floorplan.tcl
+dbf_top_PDN       := flow/top_pdn.tcl
+dbf_top_PLACE     := flow/top_place.tcl
+dbf_top_REPORT    := flow/top_report.tcl
+dbf_top_SDC       := flow/dbf_top.func.sdc
+
+# Slice views read by every dbf_top stage from the floorplan on: those of the
+# placed slice once they exist, else the provisional stub
+SLICE_VIEWS := build/dbf_slice/views
+ifneq ($(wildcard $(SLICE_VIEWS)/dbf_slice.lef),)
+SLICE_LEF := $(SLICE_VIEWS)/dbf_slice.lef
+SLICE_LIB := $(SLICE_VIEWS)/dbf_slice_ss.lib
+else
+SLICE_LEF := build/dbf_top/stub/dbf_slice.lef
+SLICE_LIB := build/dbf_top/stub/dbf_slice.lib
+endif
+export SLICE_LEF SLICE_LIB
+
+# Files that every dbf_top stage reads besides its own script and input
+dbf_top_INPUTS := flow/platform.tcl flow/scan.tcl flow/top_setup.tcl $(SLICE_LEF) $(SLICE_LIB)
+
+ifeq ($(LEVEL),dbf_top)
+floorplan: $(SLICE_LEF)
+endif
+
+.PHONY: slice-stub slice-views
+
+# Provisional slice abstract of the first floorplan estimate (150 x 172 um)
+slice-stub: build/dbf_top/stub/dbf_slice.lef
+
+build/dbf_top/stub/dbf_slice.lef build/dbf_top/stub/dbf_slice.lib: scripts/slice_stub.tcl
+	tclsh scripts/slice_stub.tcl build/dbf_top/stub
+
+# Abstract and timing views of the placed slice, one session a corner. Run
+# after the slice's place stage: make LEVEL=dbf_slice place && make slice-views
+SLICE_VIEW_SDC ?= $(dbf_slice_SDC)
+SLICE_VIEW_ODB ?= build/dbf_slice/4_place.odb
+
+slice-views:
+	@test -f $(SLICE_VIEW_ODB) || { echo "error: no placed slice; run make LEVEL=dbf_slice place"; exit 1; }
+	@mkdir -p $(SLICE_VIEWS) build/dbf_slice/logs
+	@for corner in ss tt ff; do \
+	  out=$(SLICE_VIEWS)/dbf_slice_$$corner.lib; \
+	  hash=$$( { sha1sum $(SLICE_VIEW_ODB) flow/slice_views.tcl $(SLICE_VIEW_SDC); echo $$corner; } | sha1sum | cut -c1-40 ); \
+	  if [ -f $$out ] && [ "$$hash" = "$$(cat $$out.sha1 2>/dev/null)" ]; then \
+	    echo "$$out is up to date"; continue; \
+	  fi; \
+	  echo "making $$out"; \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(SLICE_VIEWS) SLICE_ODB=$(SLICE_VIEW_ODB) SLICE_SDC=$(SLICE_VIEW_SDC) \
+	    THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit \
+	    flow/slice_views.tcl > build/dbf_slice/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 build/dbf_slice/logs/views_$$corner.log; exit 1; }; \
+	  echo $$hash > $$out.sha1; \
+	done
