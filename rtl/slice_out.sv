@@ -144,10 +144,13 @@ module slice_out
   logic [31:0] row0_c;        // unit_y * 8 * pitch_c
   logic [15:0] pitch_y;
   logic [15:0] pitch_c;
+  logic [11:0] mul_bits;      // unit_y, shifted down a step at a time
+  logic [31:0] mul_y;         // pitch_y * 16, shifted up a step at a time
+  logic [31:0] mul_c;
+  logic        start_set;
 
   assign job_start = job_state == JOB_IDLE && job_valid[job_rd];
-  assign pitch_y = cfg_pitch_y[cur_info.set];
-  assign pitch_c = cfg_pitch_c[cur_info.set];
+  assign start_set = job_info[job_rd].set;
 
   always_ff @(posedge clk) begin
     if (job_start) begin
@@ -156,12 +159,20 @@ module slice_out
       row0_y <= '0;
       row0_c <= '0;
       mul_step <= 4'd0;
+      pitch_y <= cfg_pitch_y[start_set];
+      pitch_c <= cfg_pitch_c[start_set];
+      mul_bits <= job_info[job_rd].unit_y;
+      mul_y <= {12'd0, cfg_pitch_y[start_set], 4'd0};
+      mul_c <= {13'd0, cfg_pitch_c[start_set], 3'd0};
     end
     else if (job_state == JOB_MULTIPLY) begin
       mul_step <= mul_step + 4'd1;
-      if (cur_info.unit_y[mul_step]) begin
-        row0_y <= row0_y + ({16'd0, pitch_y} << (mul_step + 4'd4));
-        row0_c <= row0_c + ({16'd0, pitch_c} << (mul_step + 4'd3));
+      mul_bits <= mul_bits >> 1;
+      mul_y <= mul_y << 1;
+      mul_c <= mul_c << 1;
+      if (mul_bits[0]) begin
+        row0_y <= row0_y + mul_y;
+        row0_c <= row0_c + mul_c;
       end
     end
   end
@@ -183,8 +194,6 @@ module slice_out
   logic signed [5:0] list_row;
   logic        list_take;
 
-  logic [4:0]  l_rows;
-  logic [4:0]  l_cols;
   logic signed [5:0] l_first_row;
   logic signed [5:0] l_last_row;
   logic        l_emit;
@@ -192,33 +201,58 @@ module slice_out
   logic signed [5:0] l_hi;
   logic        l_line;
   logic        l_band;
+  logic [4:0]  l_words;
+  logic        l_chroma;
+
+  // Run bounds of each plane kind (luma, chroma), set while the row terms
+  // are formed, so that the list step reads them from registers
+  logic signed [5:0] kind_last_row [2];
+  logic signed [5:0] kind_line_row [2];
+  logic signed [5:0] kind_full_hi [2];
+  logic signed [5:0] kind_cut_hi [2];
+  logic signed [5:0] kind_corner_lo [2];
+  logic [4:0]        kind_full_words [2];
+  logic [4:0]        kind_cut_words [2];
+  logic [4:0]        kind_corner_words [2];
+  logic [31:0]       kind_unit_col [2];     // unit_x in blocks of the plane
+  logic [31:0]       kind_band_col [2];
+  logic [31:0]       kind_corner_col [2];
+  logic [31:0]       l_start;
+  logic [31:0]       row_pitch;             // pitch of the list's plane
+
+  assign l_chroma = list_plane != 2'd0;
 
   always_comb begin
-    l_rows = list_plane == 2'd0 ? cur_info.rows_y : {1'b0, cur_info.rows_y[4:1]};
-    l_cols = list_plane == 2'd0 ? cur_info.cols_y : {1'b0, cur_info.cols_y[4:1]};
     l_first_row = cur_info.has_above ? -6'sd2 : 6'sd0;
-    l_last_row = $signed({1'b0, l_rows}) - 6'sd1;
-    l_line = cur_info.has_below && list_row >= $signed({1'b0, l_rows}) - 6'sd2;
+    l_last_row = kind_last_row[l_chroma];
+    l_line = cur_info.has_below && list_row >= kind_line_row[l_chroma];
     l_band = 1'b0;
     l_lo = 6'sd0;
-    l_hi = $signed({1'b0, l_cols}) - 6'sd1;
+    l_hi = kind_full_hi[l_chroma];
+    l_words = kind_full_words[l_chroma];
+    l_start = kind_unit_col[l_chroma];
     l_emit = 1'b0;
     case (list_phase)
       LIST_BAND: begin
         l_band = 1'b1;
         l_lo = -6'sd2;
         l_hi = -6'sd1;
+        l_words = 5'd3;
+        l_start = kind_band_col[l_chroma];
         l_emit = cur_info.has_left;
       end
       LIST_ROWS: begin
         if (cur_info.has_right || l_line) begin
-          l_hi = $signed({1'b0, l_cols}) - 6'sd3;
+          l_hi = kind_cut_hi[l_chroma];
+          l_words = kind_cut_words[l_chroma];
         end
         l_emit = l_hi >= 6'sd0;
       end
       LIST_CORNER: begin
         l_line = 1'b1;
-        l_lo = l_cols >= 5'd2 ? $signed({1'b0, l_cols}) - 6'sd2 : 6'sd0;
+        l_lo = kind_corner_lo[l_chroma];
+        l_words = kind_corner_words[l_chroma];
+        l_start = kind_corner_col[l_chroma];
         l_emit = !cur_info.has_right && cur_info.has_below;
       end
       default: begin
@@ -237,6 +271,11 @@ module slice_out
   logic [31:0] pitch_c_32;
   logic [31:0] pitch_y_14;     // 14 * pitch_y, the luma corner rows
   logic [31:0] pitch_c_6;      // 6 * pitch_c, the chroma corner rows
+  logic [31:0] top_y;          // row term of the first luma row
+  logic [31:0] top_c;
+  logic [31:0] corner_y;       // row term of luma row 14
+  logic [31:0] corner_c;
+  logic [31:0] first_y;
 
   assign pitch_y_32 = {16'd0, pitch_y};
   assign pitch_c_32 = {16'd0, pitch_c};
@@ -248,46 +287,60 @@ module slice_out
     end
   end
 
+  assign first_y = cur_info.has_above ? row0_y - (pitch_y_32 << 1) : row0_y;
+
+  always_ff @(posedge clk) begin
+    if (job_state == JOB_RUNS && !list_term_valid) begin
+      top_y <= first_y;
+      top_c <= cur_info.has_above ? row0_c - (pitch_c_32 << 1) : row0_c;
+      corner_y <= row0_y + pitch_y_14;
+      corner_c <= row0_c + pitch_c_6;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (job_start) begin
       list_phase <= LIST_BAND;
       list_plane <= 2'd0;
+      row_pitch <= {16'd0, cfg_pitch_y[start_set]};
       list_row <= job_info[job_rd].has_above ? -6'sd2 : 6'sd0;
       list_term_valid <= 1'b0;
     end
     else if (job_state == JOB_RUNS && !list_term_valid) begin
       list_term_valid <= 1'b1;
-      list_term <= cur_info.has_above ? row0_y - (pitch_y_32 << 1) : row0_y;
+      list_term <= first_y;
     end
     else if (list_take) begin
       if (list_row < l_last_row) begin
         list_row <= list_row + 6'sd1;
-        list_term <= list_term + (list_plane == 2'd0 ? pitch_y_32 : pitch_c_32);
+        list_term <= list_term + row_pitch;
       end
       else if (list_plane != 2'd2) begin
         list_plane <= list_plane + 2'd1;
+        row_pitch <= pitch_c_32;
         // chroma planes follow: their corner rows are rows_c - 2 and rows_c - 1
         if (list_phase == LIST_CORNER) begin
           list_row <= $signed({2'b00, cur_info.rows_y[4:1]}) - 6'sd2;
-          list_term <= row0_c + pitch_c_6;
+          list_term <= corner_c;
         end
         else begin
           list_row <= l_first_row;
-          list_term <= cur_info.has_above ? row0_c - (pitch_c_32 << 1) : row0_c;
+          list_term <= top_c;
         end
       end
       else begin
         list_plane <= 2'd0;
+        row_pitch <= pitch_y_32;
         case (list_phase)
           LIST_BAND: begin
             list_phase <= LIST_ROWS;
             list_row <= l_first_row;
-            list_term <= cur_info.has_above ? row0_y - (pitch_y_32 << 1) : row0_y;
+            list_term <= top_y;
           end
           LIST_ROWS: begin
             list_phase <= LIST_CORNER;
             list_row <= $signed({1'b0, cur_info.rows_y}) - 6'sd2;
-            list_term <= row0_y + pitch_y_14;
+            list_term <= corner_y;
           end
           default: begin
             list_phase <= LIST_END;
@@ -329,23 +382,47 @@ module slice_out
     end
   endfunction
 
+  always_ff @(posedge clk) begin
+    if (job_state == JOB_MULTIPLY) begin
+      for (int k = 0; k < 2; k++) begin
+        logic [4:0] rows;
+        logic [4:0] cols;
+        rows = k == 0 ? cur_info.rows_y : {1'b0, cur_info.rows_y[4:1]};
+        cols = k == 0 ? cur_info.cols_y : {1'b0, cur_info.cols_y[4:1]};
+        kind_last_row[k] <= $signed({1'b0, rows}) - 6'sd1;
+        kind_line_row[k] <= $signed({1'b0, rows}) - 6'sd2;
+        kind_full_hi[k] <= $signed({1'b0, cols}) - 6'sd1;
+        kind_cut_hi[k] <= $signed({1'b0, cols}) - 6'sd3;
+        kind_corner_lo[k] <= cols >= 5'd2 ? $signed({1'b0, cols}) - 6'sd2 : 6'sd0;
+        kind_full_words[k] <= col_word($signed({1'b0, cols}) - 6'sd1) + 5'd2;
+        kind_cut_words[k] <= col_word($signed({1'b0, cols}) - 6'sd3) + 5'd2;
+        kind_corner_words[k] <= col_word($signed({1'b0, cols}) - 6'sd1)
+                                - col_word(cols >= 5'd2 ? $signed({1'b0, cols}) - 6'sd2 : 6'sd0) + 5'd2;
+        kind_unit_col[k] <= k == 0 ? {16'd0, cur_info.unit_x, 4'd0} : {17'd0, cur_info.unit_x, 3'd0};
+        kind_band_col[k] <= (k == 0 ? {16'd0, cur_info.unit_x, 4'd0} : {17'd0, cur_info.unit_x, 3'd0}) - 32'd2;
+        kind_corner_col[k] <= (k == 0 ? {16'd0, cur_info.unit_x, 4'd0} : {17'd0, cur_info.unit_x, 3'd0})
+                              + (cols >= 5'd2 ? {27'd0, cols} - 32'd2 : 32'd0);
+      end
+    end
+  end
+
   logic            pr_valid;
   logic            pr_line;
-  logic [1:0]      pr_plane;
   logic signed [5:0] pr_lo;
   logic signed [5:0] pr_hi;
   logic [4:0]      pr_words;
   logic [5:0]      pr_head_hot;
+  logic [3:0]      pr_shift_hot;
   logic [5:0][4:0] pr_target;
   logic [5:0][7:0] pr_taddr;
   logic [5:0]      pr_need;      // the bank holds a word of the run
-  logic [31:0]     pr_row_term;
+  logic [31:0]     pr_block;    // the run's first block from the plane base
+  logic [35:0]     pr_base;
   logic            run_free;
   logic            pr_take;
 
   logic [5:0][4:0] l_target;
   logic [5:0][7:0] l_taddr;
-
 
   // Bank b first holds word (b - bank of word 0) mod 6 of the run
   always_comb begin
@@ -382,17 +459,22 @@ module slice_out
   always_ff @(posedge clk) begin
     if (list_take) begin
       pr_line <= l_line;
-      pr_plane <= list_plane;
       pr_lo <= l_lo;
       pr_hi <= l_hi;
-      pr_words <= col_word(l_hi) - col_word(l_lo) + 5'd2;
+      pr_words <= l_words;
       pr_head_hot <= 6'd1 << l_bank;
+      pr_shift_hot <= 4'd1 << (l_lo < 6'sd0 ? {1'b1, l_lo[0]} : l_lo[1:0]);
       pr_target <= l_target;
       pr_taddr <= l_taddr;
       for (int b = 0; b < 6; b++) begin
-        pr_need[b] <= l_target[b] < col_word(l_hi) - col_word(l_lo) + 5'd2;
+        pr_need[b] <= l_target[b] < l_words;
       end
-      pr_row_term <= list_term;
+      pr_block <= list_term + l_start;
+      case (list_plane)
+        2'd0:    pr_base <= cfg_y_base[cur_info.set];
+        2'd1:    pr_base <= cfg_cb_base[cur_info.set];
+        default: pr_base <= cfg_cr_base[cur_info.set];
+      endcase
     end
   end
 
@@ -407,28 +489,13 @@ module slice_out
   logic [4:0]      run_words;
   logic [4:0]      head;        // first word of the block at the head
   logic [5:0]      head_hot;    // its bank
-  logic [35:0]     run_frame;   // frame address of column 0 of the row
+  logic [35:0]     run_addr;    // frame address of the block at the head
   logic            run_last;
   logic            emit;
 
-  logic [35:0]     pr_base;
   logic [35:0]     pr_frame;
-  logic [31:0]     pr_block;
 
-  always_comb begin
-    case (pr_plane)
-      2'd0:    pr_base = cfg_y_base[cur_info.set];
-      2'd1:    pr_base = cfg_cb_base[cur_info.set];
-      default: pr_base = cfg_cr_base[cur_info.set];
-    endcase
-    if (pr_plane == 2'd0) begin
-      pr_block = pr_row_term + {16'd0, cur_info.unit_x, 4'd0};
-    end
-    else begin
-      pr_block = pr_row_term + {17'd0, cur_info.unit_x, 3'd0};
-    end
-    pr_frame = pr_base + {pr_block[30:0], 5'd0};
-  end
+  assign pr_frame = pr_base + {pr_block[30:0], 5'd0};
 
   assign run_last = run_col == run_hi;
   assign run_free = !run_valid || (emit && run_last);
@@ -464,10 +531,11 @@ module slice_out
       run_words <= pr_words;
       head <= 5'd0;
       head_hot <= pr_head_hot;
-      run_frame <= pr_frame;
+      run_addr <= pr_frame;
     end
     else if (emit) begin
       run_col <= run_col + 6'sd1;
+      run_addr <= run_addr + 36'd32;
       head <= head + (step_two ? 5'd2 : 5'd1);
       head_hot <= step_two ? hot_two : hot_one;
     end
@@ -506,40 +574,66 @@ module slice_out
 
   // Block at the head: its words are in the head bank and the next one
   logic         block_ready;
-  logic [127:0] word0;
-  logic [127:0] word1;
-  logic [159:0] block_data;
-  logic [1:0]   block_shift;
 
   always_comb begin
     logic ready0;
     logic ready1;
     ready0 = 1'b0;
     ready1 = 1'b0;
-    word0 = '0;
-    word1 = '0;
     for (int b = 0; b < 6; b++) begin
       if (head_hot[b]) begin
         ready0 = slot_full[b] && slot_target[b] == head;
-        word0 = slot_data[b];
       end
       if (hot_one[b]) begin
         ready1 = slot_full[b] && slot_target[b] == head + 5'd1;
-        word1 = slot_data[b];
       end
     end
     block_ready = run_valid && ready0 && ready1;
   end
 
-  assign block_shift = run_col < 6'sd0 ? {1'b1, run_col[0]} : run_col[1:0];
+  // Word selects by bank and shift, registered from the next head so that
+  // the 160-bit select starts at flops. The shift moves on by one from
+  // block to block, also from the band pair (2 and 3) to column 0.
+  logic [5:0]      head_hot_next;
+  logic [5:0]      hot_one_next;
+  logic [3:0]      shift_hot;
+  logic [3:0]      shift_hot_next;
+  logic [5:0][3:0] sel_first;
+  logic [5:0][3:0] sel_second;
+  logic [159:0]    block_data;
 
   always_comb begin
-    case (block_shift)
-      2'd0:    block_data = {word1[31:0], word0};
-      2'd1:    block_data = {word1[63:0], word0[127:32]};
-      2'd2:    block_data = {word1[95:0], word0[127:64]};
-      default: block_data = {word1, word0[127:96]};
-    endcase
+    head_hot_next = head_hot;
+    shift_hot_next = shift_hot;
+    if (pr_take) begin
+      head_hot_next = pr_head_hot;
+      shift_hot_next = pr_shift_hot;
+    end
+    else if (emit) begin
+      head_hot_next = step_two ? hot_two : hot_one;
+      shift_hot_next = {shift_hot[2:0], shift_hot[3]};
+    end
+    hot_one_next = {head_hot_next[4:0], head_hot_next[5]};
+  end
+
+  always_ff @(posedge clk) begin
+    shift_hot <= shift_hot_next;
+    for (int b = 0; b < 6; b++) begin
+      sel_first[b] <= {4{head_hot_next[b]}} & shift_hot_next;
+      sel_second[b] <= {4{hot_one_next[b]}} & shift_hot_next;
+    end
+  end
+
+  // Shift s takes the block from bit 32s of its two words
+  always_comb begin
+    block_data = '0;
+    for (int b = 0; b < 6; b++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [255:0] pair;
+        pair = {{128{sel_second[b][s]}} & slot_data[b], {128{sel_first[b][s]}} & slot_data[b]};
+        block_data = block_data | 160'(pair >> (32 * s));
+      end
+    end
   end
 
   // Words used up by the emitted block: its first word, and its second one
@@ -650,7 +744,7 @@ module slice_out
   logic         line_head_clk;
   logic         line_skid_clk;
 
-  assign block_addr = run_frame + {{25{run_col[5]}}, run_col, 5'd0};
+  assign block_addr = run_addr;
   assign emit = block_ready && (run_line ? !line_skid_valid : !out_skid_valid);
   assign out_push = emit & !run_line;
   assign line_push = emit & run_line;

@@ -50,7 +50,7 @@ module slice_tile
 );
 
   // ---------------------------------------------------------------------
-  // Fill input register
+  // Fill input register, with the block's words already mapped
   // ---------------------------------------------------------------------
 
   logic         in_valid;
@@ -60,6 +60,27 @@ module slice_tile
   logic         in_take;
   logic         in_accept;
   logic         in_clk;
+  logic [2:0]   fill_bank;
+  logic [7:0]   fill_addr;
+  logic [1:0]   fill_shift;
+  logic [2:0]   fill_bank2;
+  logic [5:0]   fill_first_hot;
+  logic [5:0]   fill_second_hot;
+
+  slice_tile_map u_fill_map (
+    .region (fill_region),
+    .plane  (fill_pos.plane),
+    .row    (fill_pos.row),
+    .band   (1'b0),
+    .col    (fill_pos.col),
+    .bank   (fill_bank),
+    .addr   (fill_addr),
+    .shift  (fill_shift)
+  );
+
+  assign fill_bank2 = fill_bank == 3'd5 ? 3'd0 : fill_bank + 3'd1;
+  assign fill_first_hot = 6'd1 << fill_bank;
+  assign fill_second_hot = 6'd1 << fill_bank2;
 
   assign fill_ready = !in_valid | in_accept;
   assign in_take = fill_valid & fill_ready;
@@ -83,35 +104,30 @@ module slice_tile
     .gclk    (in_clk)
   );
 
+  // Bank masks of the block's words: the first word's bank, and the second
+  // word's bank when the block ends a word (shift 3)
+  logic [7:0]   in_addr;
+  logic [7:0]   in_addr2;
+  logic [1:0]   in_shift;
+  logic [5:0]   in_first_hot;
+  logic [5:0]   in_second_hot;
+  logic [5:0]   in_bank2_hot;
+
   always_ff @(posedge in_clk) begin
     in_region <= fill_region;
     in_pos <= fill_pos;
     in_data <= fill_data;
+    in_addr <= fill_addr;
+    in_addr2 <= fill_bank == 3'd5 ? fill_addr + 8'd1 : fill_addr;
+    in_shift <= fill_shift;
+    in_first_hot <= fill_first_hot;
+    in_second_hot <= fill_shift == 2'd3 ? fill_second_hot : 6'd0;
+    in_bank2_hot <= fill_second_hot;
   end
 
   // ---------------------------------------------------------------------
   // Fill words
   // ---------------------------------------------------------------------
-
-  logic [2:0]   in_bank;
-  logic [7:0]   in_addr;
-  logic [1:0]   in_shift;
-  logic [2:0]   in_bank2;
-  logic [7:0]   in_addr2;
-
-  slice_tile_map u_fill_map (
-    .region (in_region),
-    .plane  (in_pos.plane),
-    .row    (in_pos.row),
-    .band   (1'b0),
-    .col    (in_pos.col),
-    .bank   (in_bank),
-    .addr   (in_addr),
-    .shift  (in_shift)
-  );
-
-  assign in_bank2 = in_bank == 3'd5 ? 3'd0 : in_bank + 3'd1;
-  assign in_addr2 = in_bank == 3'd5 ? in_addr + 8'd1 : in_addr;
 
   // Tail: the second word of the last block, whose upper part belongs to
   // the next block of the row. Dirty until it has been written.
@@ -121,7 +137,7 @@ module slice_tile
   logic [1:0]   tail_plane;
   logic [5:0]   tail_row;
   logic [3:0]   tail_col;
-  logic [2:0]   tail_bank;
+  logic [5:0]   tail_hot;
   logic [7:0]   tail_addr;
   logic [127:0] tail_data;
   logic         tail_clk;
@@ -174,22 +190,22 @@ module slice_tile
   logic         second_free;
 
   assign need_flush = tail_valid & tail_dirty & !in_cont;
-  assign first_free = !pend_valid[in_bank];
-  assign second_free = !pend_valid[in_bank2];
+  assign first_free = !(|(pend_valid & in_first_hot));
+  assign second_free = !(|(pend_valid & in_second_hot));
 
   always_comb begin
     in_accept = 1'b0;
     tail_flush = 1'b0;
     if (in_valid) begin
       if (need_flush) begin
-        tail_flush = !pend_valid[tail_bank];
+        tail_flush = !(|(pend_valid & tail_hot));
       end
       else begin
-        in_accept = first_free & (in_shift != 2'd3 || second_free);
+        in_accept = first_free & second_free;
       end
     end
     else if (tail_valid && tail_dirty) begin
-      tail_flush = !pend_valid[tail_bank];
+      tail_flush = !(|(pend_valid & tail_hot));
     end
   end
 
@@ -201,16 +217,16 @@ module slice_tile
       pend_next[b] = first_word;
       pend_addr_next[b] = in_addr;
       pend_region_next[b] = in_region;
-      if (tail_flush && tail_bank == b[2:0]) begin
+      if (tail_flush && tail_hot[b]) begin
         pend_load[b] = 1'b1;
         pend_next[b] = tail_data;
         pend_addr_next[b] = tail_addr;
         pend_region_next[b] = tail_region;
       end
-      if (in_accept && in_bank == b[2:0]) begin
+      if (in_accept && in_first_hot[b]) begin
         pend_load[b] = 1'b1;
       end
-      if (in_accept && in_shift == 2'd3 && in_bank2 == b[2:0]) begin
+      if (in_accept && in_second_hot[b]) begin
         pend_load[b] = 1'b1;
         pend_next[b] = second_word;
         pend_addr_next[b] = in_addr2;
@@ -268,7 +284,7 @@ module slice_tile
     tail_plane <= in_pos.plane;
     tail_row <= in_pos.row;
     tail_col <= in_pos.col;
-    tail_bank <= in_bank2;
+    tail_hot <= in_bank2_hot;
     tail_addr <= in_addr2;
     tail_data <= second_word;
   end
