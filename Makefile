@@ -1,0 +1,99 @@
+# Kumamoto-DBF physical flow: Yosys and OpenROAD, one script a stage
+#
+#   make LEVEL=dbf_slice synth       netlist build/LEVEL/1_synth.v and the cell count per unit
+#   make LEVEL=dbf_slice floorplan   outline, rows, tracks, macros, pins, taps, scan flops (2_floorplan.odb)
+#   make LEVEL=dbf_slice pdn         supply grid (3_pdn.odb)
+#   make LEVEL=dbf_slice place       global placement, scan chains, repair, detailed placement (4_place.odb)
+#   make LEVEL=dbf_slice report      timing at SS in mode func, utilization, layout picture
+#   make LEVEL=dbf_slice check-m6    fails if a slice M6 shape lies on a top-owned M6 track
+#   make LEVEL=dbf_slice clean       removes build/LEVEL
+#
+# Each stage reads the previous stage's file and writes its own under
+# build/LEVEL. A stage runs again only when the sha1 of its inputs (scripts,
+# previous file, settings, tool versions) differs from its stamp file, so
+# build/ can come back with new file dates without a rebuild.
+#
+# A level's own settings live in flow/LEVEL.mk-style files included below:
+# flow/slice.mk for dbf_slice, flow/top.mk for dbf_top when present. Each sets,
+# for its LEVEL, the per-level variables that the stage rules read:
+#   $(LEVEL)_RTL        RTL files in read order
+#   $(LEVEL)_UNITS      modules kept as hierarchy for the cell count (may be empty)
+#   $(LEVEL)_FLOORPLAN  $(LEVEL)_PDN  $(LEVEL)_PLACE  $(LEVEL)_REPORT   stage scripts
+#   $(LEVEL)_INPUTS     files that every OpenROAD stage reads besides its script
+#   $(LEVEL)_SDC        the flow's SDC, read with sdc_mode flow (test pins free)
+#   $(LEVEL)_PARAMS     -G NAME=VALUE parameters for synthesis (may be empty)
+# Later stages (cts, route, finish, views) will follow the same pattern.
+
+LEVEL       ?= dbf_slice
+THREADS     ?= 8
+TIMEOUT     ?= 7200
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+YOSYS        ?= yosys
+OPENROAD     ?= openroad
+
+BUILD := build/$(LEVEL)
+LOGS  := $(BUILD)/logs
+
+include flow/slice.mk
+-include flow/top.mk
+
+export LEVEL THREADS PLATFORM_DIR
+export BUILD_DIR := $(BUILD)
+
+TOOLS := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null)
+
+SETTINGS = LEVEL=$(LEVEL) THREADS=$(THREADS) PARAMS=$($(LEVEL)_PARAMS) TOOLS=$(TOOLS)
+
+# $(call run_stage,OUTPUT,INPUT FILES,COMMAND): runs COMMAND unless OUTPUT and
+# its stamp exist and the stamp holds the sha1 of the inputs and settings.
+define run_stage
+	@mkdir -p $(BUILD) $(LOGS)
+	@hash=$$( { sha1sum $(2); echo '$(SETTINGS)'; } | sha1sum | cut -c1-40 ); \
+	if [ -f $(1) ] && [ -f $(1).sha1 ] && [ "$$hash" = "$$(cat $(1).sha1)" ]; then \
+	  echo "$(1) is up to date"; \
+	else \
+	  rm -f $(1).sha1; \
+	  echo "making $(1)"; \
+	  $(3) || exit 1; \
+	  [ -f $(1) ] || { echo "error: $(1) was not written"; exit 1; }; \
+	  echo $$hash > $(1).sha1; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn place report check-m6 clean
+
+synth:
+	$(call run_stage,$(BUILD)/1_synth.v,$($(LEVEL)_RTL) flow/synth.tcl $(wildcard flow/cells/*.v),\
+	  DESIGN=$(LEVEL) RTL_FILES="$($(LEVEL)_RTL)" UNITS="$($(LEVEL)_UNITS)" PARAMS="$($(LEVEL)_PARAMS)" \
+	  timeout $(TIMEOUT) $(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/synth.tcl)
+
+floorplan: synth
+	$(call run_stage,$(BUILD)/2_floorplan.odb,$(BUILD)/1_synth.v $($(LEVEL)_INPUTS) $($(LEVEL)_FLOORPLAN),\
+	  timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_FLOORPLAN) > $(LOGS)/2_floorplan.log 2>&1 \
+	  || { tail -20 $(LOGS)/2_floorplan.log; exit 1; })
+
+pdn: floorplan
+	$(call run_stage,$(BUILD)/3_pdn.odb,$(BUILD)/2_floorplan.odb $($(LEVEL)_INPUTS) $($(LEVEL)_PDN),\
+	  timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_PDN) > $(LOGS)/3_pdn.log 2>&1 \
+	  || { tail -20 $(LOGS)/3_pdn.log; exit 1; })
+
+place: pdn
+	$(call run_stage,$(BUILD)/4_place.odb,$(BUILD)/3_pdn.odb $($(LEVEL)_INPUTS) $($(LEVEL)_PLACE) $($(LEVEL)_SDC),\
+	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_PLACE) > $(LOGS)/4_place.log 2>&1 \
+	  || { tail -20 $(LOGS)/4_place.log; exit 1; })
+
+report: place
+	$(call run_stage,$(BUILD)/reports/timing_func_ss.rpt,$(BUILD)/4_place.odb $($(LEVEL)_INPUTS) $($(LEVEL)_REPORT) flow/picture.tcl $($(LEVEL)_SDC),\
+	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_REPORT) > $(LOGS)/5_report.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_report.log; exit 1; }; \
+	  QT_QPA_PLATFORM=offscreen timeout 300 $(OPENROAD) -gui -no_init -no_splash flow/picture.tcl > $(LOGS)/5_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_picture.log; exit 1; })
+
+# The newest database of the level: routed once routing exists, else placed
+check-m6: place
+	CHECK_ODB=$(lastword $(sort $(wildcard $(BUILD)/[4-9]_*.odb))) timeout 600 $(OPENROAD) -no_init -no_splash -exit flow/check_m6.tcl
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,34 @@
+# Placement: timing-driven global placement, scan chains, repair, detailed placement
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+read_db $build/3_pdn.odb
+platform_setup
+set sdc_mode flow
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Chains follow the placement, then every port gets its own buffer
+set lengths [stitch_scan_chains 4]
+file mkdir $build/reports
+set handle [open $build/reports/scan_chains.rpt w]
+for {set chain 0} {$chain < 4} {incr chain} {
+  puts $handle "chain $chain scan_in\[$chain\] -> scan_out\[$chain\] [lindex $lengths $chain] flops"
+}
+close $handle
+write_db $build/4_1_global.odb
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+detailed_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+write_db $build/4_place.odb

@@ -1,0 +1,19 @@
+# dbf_slice settings for the stage rules of the Makefile
+
+# RTL in read order from the design file, else the package first and then rtl/
+dbf_slice_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dbf_slice.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(dbf_slice_RTL)),)
+dbf_slice_RTL := rtl/dbf_pkg.sv $(filter-out rtl/dbf_pkg.sv rtl/dbf_top.sv rtl/top_%.sv,$(wildcard rtl/*.sv))
+endif
+
+dbf_slice_UNITS     := slice_*
+dbf_slice_FLOORPLAN := flow/slice_floorplan.tcl
+dbf_slice_PDN       := flow/slice_pdn.tcl
+dbf_slice_PLACE     := flow/place.tcl
+dbf_slice_REPORT    := flow/report.tcl
+dbf_slice_INPUTS    := flow/platform.tcl flow/scan.tcl
+dbf_slice_SDC       := flow/dbf_slice.sdc
+
+# Array lines a cycle (1 to 4), set from the first synthesis
+LINES ?= 2
+dbf_slice_PARAMS := -G LINES=$(LINES)

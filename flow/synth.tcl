@@ -1,0 +1,126 @@
+# Synthesis of one level at the slow corner
+yosys -import
+
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)/lib/NLDM
+set reports $build/reports
+file mkdir $reports
+
+# Slow-corner libraries, LVT first
+set cell_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {SIMPLE AO OA INVBUF SEQ} {
+    lappend cell_libs {*}[glob $platform/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+set flop_lib [glob $platform/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib]
+set macros {fakeram_256x128 fakeregfile_128x64 fakeram7_64x28}
+
+# Cells and macros as black boxes
+foreach lib [concat $cell_libs [lmap macro $macros {file join $platform $macro.lib}]] {
+  read_liberty -lib $lib
+}
+read_verilog -sv flow/cells/clock_gate.v
+
+# The mapped clock gate replaces the RTL latch model
+set rtl {}
+foreach file $::env(RTL_FILES) {
+  if {[file tail $file] ne "clock_gate.sv"} {
+    lappend rtl $file
+  }
+}
+read_slang --top $design --keep-hierarchy --no-implicit-memories --ignore-assertions {*}$::env(PARAMS) {*}$rtl
+hierarchy -check -top $design
+
+# Units, the top's own instances of the UNITS modules, stay apart for the
+# count. Everything below them is flattened into them.
+foreach pattern $::env(UNITS) {
+  foreach module [tee -q -s result.string select -list-mod $pattern] {
+    if {[regexp "^\\w+\\\$$design\\.\\w+\$" $module]} {
+      setattr -mod -set keep_hierarchy 1 $module
+    }
+  }
+}
+flatten
+hierarchy -top $design
+
+synth -top $design -noabc -extra-map +/choices/kogge-stone.v
+opt -purge
+
+# Registers named after their outputs, for equivalence
+splitnets
+yosys rename -wire t:*DFF*
+
+# Flops: DFFHQN only, since the scan swap needs a twin (SDFH) for each
+set no_flop {DFFHQx4* DFFHQNx2* DFFHQNx3* DFFASRHQNx1* DFFLQ* DHL* DLL* SDF* ICG*}
+set dont_use {}
+foreach cell $no_flop {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty $flop_lib {*}$dont_use
+opt
+
+# Logic for a delay target from the 841.7 ps clock: the period less 25 ps of
+# uncertainty and about 90 ps of flop clock-to-output and setup, less 5% OCV
+set abc_target [expr {round((841.7 - 25.0 - 90.0) * 0.95)}]
+set constraints $build/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $handle "set_load 3.898"
+close $handle
+
+set abc_libs {}
+foreach lib $cell_libs {
+  lappend abc_libs -liberty $lib
+}
+set abc_dont_use {}
+foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*} {
+  lappend abc_dont_use -dont_use $cell
+}
+setundef -zero
+abc -D $abc_target -constr $constraints {*}$abc_libs {*}$abc_dont_use
+opt_clean -purge
+
+# Ties and pass-through wires as cells
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+
+# Cells per unit, before the units are flattened
+set area_libs {}
+foreach lib $cell_libs {
+  lappend area_libs -liberty $lib
+}
+tee -q -o $reports/synth_stat.rpt stat {*}$area_libs -top $design
+
+set handle [open $reports/synth_cells.rpt w]
+puts $handle [format "%-12s %-14s %8s %8s %10s" instance module cells buffers area_um2]
+set modules [tee -q -s result.string select -list-mod A:keep_hierarchy]
+lappend modules $design
+set total_cells 0
+set total_buffers 0
+set total_area 0.0
+foreach module [lsort [string trim $modules]] {
+  set instance top
+  set unit $module
+  regexp {^(\w+)\$\S+\.(\w+)$} $module -> unit instance
+  set cells [lindex [tee -q -s result.string select -count $module/t:*_ASAP7_75t_*] 0]
+  set buffers [lindex [tee -q -s result.string select -count $module/t:BUF*_ASAP7_75t_* $module/t:TIE*_ASAP7_75t_*] 0]
+  set text [tee -q -s result.string stat {*}$area_libs $module]
+  regexp {Chip area for module[^:]*:\s+([0-9.]+)} $text -> area
+  puts $handle [format "%-12s %-14s %8d %8d %10.1f" $instance $unit $cells $buffers $area]
+  incr total_cells $cells
+  incr total_buffers $buffers
+  set total_area [expr {$total_area + $area}]
+}
+puts $handle [format "%-12s %-14s %8d %8d %10.1f" total "" $total_cells $total_buffers $total_area]
+close $handle
+
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+check -assert -mapped -noinit
+tee -q -o $reports/synth_check.rpt check
+
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v

@@ -1,0 +1,7 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
+dbf_top_place_stub,2026-12-20,uncommitted,dbf_top,place,10.5,0.0,,,,3743.2,83.5
+dbf_top_place_merged_reset,2026-12-20,uncommitted,dbf_top,place,-371.7,-2396.9,,,,3739.7,83.1
+dbf_top_place_reset_split,2026-12-20,uncommitted,dbf_top,place,-11.0,-11.0,,,,3767.7,83.1
+dbf_top_place_func,2026-12-20,uncommitted,dbf_top,place,15.6,0.0,,,,3610.2,83.1
+dbf_top_place_outline,2026-12-20,uncommitted,dbf_top,place,-266.8,-3040.0,,,,3810.7,87.7
+dbf_top_place_outline_scan_in,2026-12-20,uncommitted,dbf_top,place,-266.8,-2134.1,,,,3772.3,87.7
