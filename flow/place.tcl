@@ -17,11 +17,19 @@ for {set chain 0} {$chain < 4} {incr chain} {
   puts $handle "chain $chain scan_in\[$chain\] -> scan_out\[$chain\] [lindex $lengths $chain] flops"
 }
 close $handle
+
+# Buffers that timing-driven placement added need their supply pins
+global_connect
 write_db $build/4_1_global.odb
 
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Setup repair on the worst fifth of the failing endpoints, a few passes, to
+# keep the stage's run time bounded on a slice of this size
+repair_timing -setup -repair_tns 20 -max_passes 4
+global_connect
 
 detailed_placement
 optimize_mirroring
