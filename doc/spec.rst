@@ -1,8 +1,73 @@
 Kumamoto-DBF specification
 ==========================
 
-.. This file is built up section by section. The sections below fix the slice
-   microarchitecture that the RTL follows.
+Kumamoto-DBF is the deblocking cluster of the transcode accelerator. The chip
+decodes eight streams at once, one per reconstruction pipe, each in H.264,
+HEVC, VVC, VP9 or AV1 at 4:2:0 and 10 bits. Each pipe feeds one filter slice
+(``dbf_slice``), which filters 64x64 units, returns the unfinished bottom band
+of each unit to the pipe's line store, and sends finished 4x4 blocks to the
+top. The top (``dbf_top``) routes configuration packets from one command
+channel to the slices and merges the slice outputs into two frame-buffer
+write channels. The process is ASAP7 and the clock is 1.188 GHz.
+
+Everything seen at the ports and registers is in doc/interface.rst, the
+decision programs of the five standards in doc/decision.rst, the tile store
+and loop in doc/loop.rst, and the findings of the plan's review with their
+tests in doc/design_review.rst.
+
+Levels, clock and modes
+-----------------------
+
+================================  =============================================
+item                              value
+================================  =============================================
+top level                         ``dbf_top``
+hardened partition                ``dbf_slice``, instances ``u_slice0`` to
+                                  ``u_slice7``
+clock                             ``clk``, 841.7 ps (1.188 GHz, half the 8K60
+                                  pixel clock)
+reset                             ``rst_n``, active low, asynchronous at the top
+                                  pin, synchronous everywhere else
+modes                             ``func`` (``scan_en`` = 0, ``test_mode`` = 0)
+                                  and ``shift`` (both 1, ``clk`` 10 ns)
+corners                           SS 0.63 V 100 C for setup and hold, FF for
+                                  hold, TT for power and IR drop
+uncertainty                       25 ps setup, 8 ps hold
+derates                           5% early and late on cells and nets, 10% on
+                                  the SRAM macros, whose views are typical only
+================================  =============================================
+
+There is one clock domain. The top passes ``rst_n`` through a two-flop
+synchroniser and hands each slice a registered synchronous reset, so every
+flop has a synchronous reset or none. This suits ASAP7, whose scan flops have
+no asynchronous reset. All eight slices leave reset on the same cycle.
+
+Full scan uses mux-D scan flops that the flow swaps in and stitches by
+location. Each slice has four chains and the top two of its own, and the top
+brings every slice chain to its own port pair, so ``dbf_top`` has 34 chains.
+Clock gates are explicit in the RTL, one for each register group that shares
+an enable, through the ``clock_gate`` wrapper around the kit's ICG cell. Its
+test enable is ``test_mode`` or ``scan_en``, so every gate is open in shift.
+
+Function
+--------
+
+A slice takes a unit's body blocks and side words from its pipe, with the
+unit's top band after the body, and fills the unit into one of two regions of
+its tile store while the other region's unit is filtered. The decision stage
+decides every segment of the unit as the side words arrive and writes the
+entries into the two edge memories. The sequencer then walks the unit's
+segments in the standard's order. Each segment is read from the tile banks,
+transposed into lines in the register array, filtered by the tap-and-clip
+array two lines a cycle, and written back, seven cycles after its read.
+Finished blocks leave for the top with their frame-buffer address, the bottom
+band leaves for the line store, and the right band is held for the next
+unit's left edge.
+
+The top decodes nothing of a packet beyond its header. It forwards header and
+payload to every slice in the mask, so new slice registers need no change at
+the top. It registers each slice's output at a tap on the spine and merges
+each row of four slices into one write channel with a weighted round-robin.
 
 Slice microarchitecture
 -----------------------
@@ -179,3 +244,161 @@ right band and corner        to the held store when the walk ends; they come
 
 A unit with no right neighbour in the picture keeps nothing: its right band
 leaves with the rest.
+
+Throughput
+----------
+
+A unit has 256 luma and 128 chroma blocks, so with every 4x4 edge filtered it
+has 384 segments in each direction, 768 in all. At two lines a cycle a segment
+takes two array cycles, 1,536 cycles a unit. The bound is 2,400 cycles a unit
+(1.5625 times the ideal), which carries one 8K60 stream: 120 by 68 units a
+frame at 60 frames a second is 489,600 units a second, and 1.188 GHz gives
+2,426 cycles for each. The remaining 864 cycles cover long segments, the
+interlock and the unit swap. With one line the bound is 4,800 cycles and with
+four lines 1,200, so the figure held is cycles times lines, at most 4,800.
+
+The banks are single-port. Each segment reads and writes two blocks of two
+bank words each, 6,144 word accesses a unit, and fill and drain add about
+1,800 more, against 14,400 bank cycles in 2,400 cycles over six banks.
+
+The figure is measured by the workload run of the testbench, as
+doc/verification.rst says.
+
+Port budgets
+------------
+
+The top's budgets are the specification's: 340 ps on the pipe ports, since
+the pipes abut the cluster, 420 ps on the command channel and 460 ps on the
+write channels, since the fabric is across the die, and 30% of the cycle on
+the test pins. Each applies to both directions of its channel, since the ready
+travels as far as the data. Every input is captured in a register of the level
+that receives it and every output leaves a register, so each side of a
+boundary keeps most of the cycle.
+
+A slice's budgets follow from the top's:
+
+==============================  ==========  =================================
+slice ports                     budget      reason
+==============================  ==========  =================================
+``blk_*``, ``side_*``,          370 ps in   the top's 340 ps plus 30 ps for
+``line_*``                      and out     its port buffer and about 6 um of
+                                            wire from the die edge
+``cfg_*``, ``out_*``,           40% of the  the top keeps 337 ps for its
+``rst_n``                       cycle in    spine register, its buffers and
+                                and out     up to 100 um of wire to its tap
+``scan_*``, ``test_mode``       30%         as at the top's test pins
+==============================  ==========  =================================
+
+In the shift mode every port has 30% of the 10 ns cycle.
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit of 3% of the supply is shared between the levels,
+because their drops add: 1% inside a slice, from its M5 supply pins, and 2% at
+the top, from the bumps to the slice pins. At the typical corner (0.7 V) that
+is 7 mV and 14 mV. SRAM power is taken at full rate, as the specification
+gives it: 4 mW for each 256x128 bank, 2 mW for each 128x64 two-port register
+file and 0.5 mW for the 64x28 program memory, 30.5 mW a slice and 244 mW for
+the cluster.
+
+Power enters through flip-chip bumps, modelled as source points on M9 under
+each bump, with VDD and VSS interleaved at about 40 um a rail. The top's grid
+is M8 and M9 over the whole die and M7 straps over each slice's M5 straps; the
+slice's grid is M1 and M2 followpins with M5 straps, and macro grids on M5
+over the SRAMs. The slice draws no M6 supply shape, because the top owns one
+M6 track in three over every partition for the accelerator's cross-cluster
+fabric.
+
+Floorplan
+---------
+
+The die is a rectangle with the slices in two rows of four about a central
+spine of top logic that runs east-west, and a strip of top logic along the
+east edge. Pipes 0 to 3 enter on the south edge under slices 0 to 3, west to
+east, and pipes 4 to 7 on the north edge over slices 4 to 7. The north row is
+the same slice placed mirrored about the x axis, so its pipe edge faces north.
+Clock, reset, command and test pins are on the east edge at the spine, and
+each write channel's pins run along the east edge beside its row, next to
+``top_fbw``'s output registers, because its 294 pins would not fit in the
+spine's 24 um of edge. East-edge pins use M4 and M6.
+
+Inside a slice, data enters at the pipe edge and leaves at the spine edge.
+The SRAM pins are all on one long edge, so each bank stands with that edge
+towards the array: two banks stacked at the west edge facing east, two at the
+east edge facing west, and two back to back in the middle of the pipe half.
+The transpose array, thresholds and filter sit in the middle of the spine
+half, since the 320-bit read through the bank-to-array select is the slice's
+widest path. The decision stage and the edge memories sit near the
+side-information pins. SRAMs stand flush with the core edge or leave channels
+of at least 14 um, because shorter rows get no tap cell.
+
+The outline follows from the first synthesis at the specification's starting
+utilization of 54% (cells and macros over the core, before the clock tree):
+
+==============================  ======================  =====================
+item                            plan's first estimate   from the first
+                                                        synthesis
+==============================  ======================  =====================
+SRAM area a slice               9,357 um2               9,357 um2
+cell area a slice               about 4,500 um2         about 18,100 um2
+slice outline                   150 x 172 um            213.0 x 243.9 um
+channels, spine, east strip     12, 24, 20 um           11.7, 24.0, 20 um
+die                             668 x 380 um            919.3 x 523.7 um
+aspect ratio                    1.76                    1.76
+==============================  ======================  =====================
+
+The cell area is four times the plan's, because the slice has about five
+times the planned cells (the first synthesis record in runs/ has the figures
+per unit). The outline grew with it, and the die keeps the planned shape.
+
+Routing layers: a slice routes on M1 to M6 and the top on M1 to M7, with M8
+and M9 for power only. The top owns one M6 track in three over every slice,
+so the slice leaves those tracks free of every M6 shape, supply included. The
+north row's mirrored slices are placed so that their M6 tracks fall on the
+top's. The floorplan check script counts every slice M6 shape on a top-owned
+track and fails on one.
+
+Scan and clock tree
+-------------------
+
+The flow swaps every flop for its mux-D scan twin and stitches the chains by
+location after global placement. Each slice has four chains from
+``scan_in[3:0]`` to ``scan_out[3:0]``, of about 4,700 flops each in the first
+placements, so a load shifts in about 47 us at 100 MHz. The top has two chains
+of its own, about 3,050 flops each, and routes the 32 slice chains to its own
+pins. ASAP7's scan flop has only an inverted output, so chains invert from
+stage to stage, and no scan flop has an asynchronous reset, which is why the
+design resets synchronously.
+
+The clock enters at the east edge at the spine, runs along the spine to its
+middle, and an H-tree reaches the eight slice clock pins at equal length. The
+top's own registers hang on spine branches. Each slice builds its own tree
+from its clock pin, and the top's tree is balanced against the slices'
+insertion delay from their timing views. Clock trees are built in the next
+stage of the work; the placements so far are timed with ideal clocks.
+
+Timing exceptions
+-----------------
+
+==================================  ========  ==================================
+exception                           where     reason
+==================================  ========  ==================================
+``scan_en``, ``test_mode`` held 0   ``func``  mode definition (case analysis)
+``scan_en``, ``test_mode`` held 1   ``shift`` mode definition (case analysis)
+false path from ``scan_in*``        top       with ``scan_en`` held 0 the scan
+                                    ``func``  input reaches only the unselected
+                                              SI input of a chain's first flop
+maximum delay of one period and     top, both ``rst_n`` is asynchronous at the pin
+no hold from ``rst_n``              modes     and reaches only the two-flop
+                                              synchroniser
+multicycle 4 (hold 3) from          slice     the flow's own mode only, where
+``scan_en`` and ``test_mode``       flow      both pins are left free so that
+                                    mode      shift paths get hold repair; the
+                                              tester changes them with idle
+                                              cycles around the change
+==================================  ========  ==================================
+
+The last exception is not in a signed-off mode. The tester protocol it relies
+on is not yet asserted by a simulation; the scan-shift simulation will carry
+that assertion.
