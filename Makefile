@@ -3,6 +3,7 @@
 #   make LEVEL=dbf_slice synth       netlist build/LEVEL/1_synth.v and the cell count per unit
 #   make LEVEL=dbf_slice floorplan   outline, rows, tracks, macros, pins, taps, scan flops (2_floorplan.odb)
 #   make LEVEL=dbf_slice pdn         supply grid (3_pdn.odb)
+#   make LEVEL=dbf_slice global      global placement and scan chains only (4_1_global.odb, for CI)
 #   make LEVEL=dbf_slice place       global placement, scan chains, repair, detailed placement (4_place.odb)
 #   make LEVEL=dbf_slice report      timing at SS in mode func, utilization, layout picture
 #   make LEVEL=dbf_slice check-m6    fails if a slice M6 shape lies on a top-owned M6 track
@@ -62,7 +63,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place report check-m6 clean
+.PHONY: synth floorplan pdn global place report check-m6 clean
 
 synth:
 	$(call run_stage,$(BUILD)/1_synth.v,$($(LEVEL)_RTL) flow/synth.tcl $(wildcard flow/cells/*.v),\
@@ -83,6 +84,12 @@ place: pdn
 	$(call run_stage,$(BUILD)/4_place.odb,$(BUILD)/3_pdn.odb $($(LEVEL)_INPUTS) $($(LEVEL)_PLACE) $($(LEVEL)_SDC),\
 	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_PLACE) > $(LOGS)/4_place.log 2>&1 \
 	  || { tail -20 $(LOGS)/4_place.log; exit 1; })
+
+# Global placement alone, for CI: the place script stops after writing it
+global: pdn
+	$(call run_stage,$(BUILD)/4_1_global.odb,$(BUILD)/3_pdn.odb $($(LEVEL)_INPUTS) $($(LEVEL)_PLACE) $($(LEVEL)_SDC),\
+	  STOP_AFTER_GLOBAL=1 SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_PLACE) > $(LOGS)/4_1_global.log 2>&1 \
+	  || { tail -20 $(LOGS)/4_1_global.log; exit 1; })
 
 report: place
 	$(call run_stage,$(BUILD)/reports/timing_func_ss.rpt,$(BUILD)/4_place.odb $($(LEVEL)_INPUTS) $($(LEVEL)_REPORT) flow/picture.tcl $($(LEVEL)_SDC),\

@@ -21,6 +21,9 @@ close $handle
 # Buffers that timing-driven placement added need their supply pins
 global_connect
 write_db $build/4_1_global.odb
+if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
+  exit
+}
 
 estimate_parasitics -placement
 buffer_ports
