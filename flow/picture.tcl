@@ -1,4 +1,4 @@
-# Layout picture of a placed level, for the run records
+# Placement density picture of a placed level, for the run records
 if {[catch {
   read_db $::env(BUILD_DIR)/4_place.odb
   set die [[ord::get_db_block] getDieArea]
@@ -7,7 +7,8 @@ if {[catch {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
-  save_image -resolution 0.25 -area $area [file normalize $::env(BUILD_DIR)/reports/$::env(LEVEL)_place.png]
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  save_image -resolution 0.5 -area $area [file normalize $::env(BUILD_DIR)/reports/$::env(LEVEL)_place.png]
 } message]} {
   puts "Error: $message"
   exit 1

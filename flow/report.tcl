@@ -14,9 +14,27 @@ set fields {input_pin slew cap fanout}
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields $fields -digits 1 \
   > $reports/timing_func_ss.rpt
 report_checks -path_delay min -group_path_count 5 -fields $fields -digits 1 > $reports/hold_func_ss.rpt
+report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format end -slack_max 0 \
+  > $reports/endpoints_func_ss.rpt
 set handle [open $reports/summary.rpt w]
 puts $handle [format "setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $handle [format "hold WNS %.1f ps (placement parasitics, before repair)" [sta::worst_slack -min]]
+
+# Failing endpoints by unit, for the RTL owners
+set failing [dict create]
+set endpoints [open $reports/endpoints_func_ss.rpt]
+while {[gets $endpoints line] >= 0} {
+  if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+    regsub {[.\[/].*} $pin {} unit
+    dict lappend failing $unit $slack
+  }
+}
+close $endpoints
+foreach unit [lsort [dict keys $failing]] {
+  set slacks [dict get $failing $unit]
+  puts $handle [format "  %-12s %6d failing endpoints, worst %7.1f ps, TNS %10.1f ps" $unit [llength $slacks] \
+    [tcl::mathfunc::min {*}$slacks] [tcl::mathop::+ {*}$slacks]]
+}
 
 # Utilization as the die plan counts it: cells, taps and SRAMs over the core
 set core [$block getCoreArea]
