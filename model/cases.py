@@ -9,7 +9,9 @@ from pathlib import Path
 
 from model import top, vectors
 from model.content import Style, make_picture
-from model.decision import program_words
+from model.decision import (CHROMA, CODED, GRID8, GRID16, INTRA, LEVEL, LUMA,
+                            MOTION, PREDICTION, TRANSFORM, UNIT_EDGE,
+                            program_words, rule)
 from model.filters import AV1, H264, HEVC, VP9, VVC
 from model.picture import Config, Offsets
 from model.stream import Case, config_packets, packet, write_expect, write_hex
@@ -49,19 +51,21 @@ def style(std, edges=True, **changes):
 
 
 def config(std, width, height, order=0, pipe=0, picture=0, offsets=None,
-           pad=8):
-    base = 0x100000000 + pipe * 0x4000000 + picture * 0x400000
+           pad=8, base=None, program=None):
+    if base is None:
+        base = 0x100000000 + pipe * 0x4000000 + picture * 0x400000
     return Config(std, order, width, height,
                   (base, base + 0x100000, base + 0x180000),
                   (width // 4 + pad, width // 8 + pad // 2),
-                  offsets or OFFSETS[std], program_words(std))
+                  offsets or OFFSETS[std], program or program_words(std))
 
 
 def stream(case, std, width, height, seed, tag=1, order=0, pipe=0, picture=0,
            start=True, mask=1, with_program=True, draw=None, expect=True,
-           offsets=None, pad=8, commands=True):
+           offsets=None, pad=8, commands=True, base=None, program=None):
     """One picture: its configuration packets and its units."""
-    settings = config(std, width, height, order, pipe, picture, offsets, pad)
+    settings = config(std, width, height, order, pipe, picture, offsets, pad,
+                      base, program)
     if commands:
         case.cmd += config_packets(mask, tag, settings, with_program)
     image = make_picture(draw or style(std), width, height, seed)
@@ -107,30 +111,86 @@ def workload():
     return case
 
 
-def single(std, seed, width=192, height=128, order=0, **changes):
+def single(std, seed, width=192, height=128, order=0, offsets=None,
+           base=None, second=None, **changes):
+    """One picture, and with second (a dict of style changes) a smooth
+    128x128 picture after it in the same stream, under the other set."""
     def build(attempt):
         case = Case()
         stream(case, std, width, height, seed=attempt, order=order,
-               draw=style(std, **changes))
+               draw=style(std, **changes), offsets=offsets, base=base)
+        if second is not None:
+            stream(case, std, 128, 128, seed=attempt + 16, tag=2, picture=1,
+                   order=order, start=False, with_program=False,
+                   draw=style(std, **second), offsets=offsets)
         return case
     return lambda: search(build, seed, **NEEDS[std])
 
 
+# Bases with mixed bits up to bit 35, so that the upper bits of the address
+# adder see ones as well as zeros
+MIXED_BASES = (0xA5C3E0000, 0x35A1C0000, 0xF0F080000)
+
+
 def pictures():
+    """Three VVC pictures with their own tags, pitches, bases and offsets.
+    The program maps Cr away from Cb."""
+    program = program_words(VVC)
+    for n, word in enumerate(program):
+        cr = max(0, (word & 63) - 5 + n % 3)
+        program[n] = word & ~(63 << 6) | cr << 6
+    offsets = (Offsets(beta=-3, tc=2, cb=5, cr=-7),
+               Offsets(beta=4, tc=-2, cb=-12, cr=11),
+               Offsets(beta=-1, tc=-1, cb=15, cr=-16))
+
     def build(seed):
         case = Case()
-        for n, pad in enumerate((8, 20, 4)):
-            stream(case, VVC, 128, 128, seed=seed + 16 * n, tag=n + 1,
-                   picture=n, start=n == 0, with_program=n == 0, pad=pad)
+        for n, (pad, tag) in enumerate(((8, 9), (20, 6), (4, 15))):
+            stream(case, VVC, 128, 128, seed=seed + 16 * n, tag=tag,
+                   picture=n, start=n == 0, with_program=n == 0, pad=pad,
+                   offsets=offsets[n], base=MIXED_BASES[n], program=program)
         return case
     return search(build, 310, **NEEDS[VVC])
 
 
+def busy_program():
+    """An H.264 program that fills all sixteen rule slots, tests every
+    condition and gives Cr its own mapping, so that each rule and mapping
+    field is read by some edge."""
+    rules = [
+        rule(LUMA | GRID16 | INTRA | UNIT_EDGE, 4),
+        rule(CHROMA | GRID16 | INTRA | UNIT_EDGE, 4),
+        rule(LUMA | GRID16 | INTRA, 4),
+        rule(CHROMA | GRID8 | INTRA, 4),
+        rule(LUMA | INTRA | LEVEL, 3),
+        rule(INTRA, 2),
+        rule(LUMA | TRANSFORM | CODED | UNIT_EDGE, 3),
+        rule(TRANSFORM | CODED | GRID16, 2),
+        rule(CHROMA | CODED | PREDICTION, 1),
+        rule(TRANSFORM | CODED, 2),
+        rule(PREDICTION | MOTION | UNIT_EDGE, 1),
+        rule(MOTION | GRID16, 2),
+        rule(LUMA | MOTION | LEVEL, 1),
+        rule(CHROMA | MOTION, 3),
+        rule(PREDICTION | GRID8 | LEVEL, 0),
+        rule(PREDICTION, 1, last=True)]
+    words = program_words(H264)
+    for n, word in enumerate(words):
+        cb = word & 63
+        cr = max(0, cb - 4)
+        words[n] = cb | cr << 6 | (rules[n] << 12 if n < len(rules) else 0)
+    return words
+
+
 def switch():
+    """An H.264 stream under a program of sixteen rules, then a VP9 stream
+    whose three-rule program replaces it."""
     def build(seed):
         case = Case()
-        stream(case, H264, 128, 128, seed=seed, tag=1)
-        stream(case, VP9, 128, 128, seed=seed + 16, tag=2, picture=1)
+        stream(case, H264, 128, 128, seed=seed, tag=1, program=busy_program(),
+               offsets=Offsets(beta=-2, tc=3, cb=-5, cr=6))
+        stream(case, VP9, 128, 128, seed=seed + 16, tag=2, picture=1,
+               offsets=Offsets(sharpness=6))
         return case
     return search(build, 320, kinds=SHORT + ("long",), unit=("strong",))
 
@@ -143,11 +203,13 @@ def reset():
 
 SLICE_CASES = {
     "workload": workload,
-    "h264": single(H264, 201),
-    "hevc": single(HEVC, 202),
-    "vvc": single(VVC, 203),
-    "vp9": single(VP9, 204),
-    "av1": single(AV1, 205),
+    "h264": single(H264, 201, 184, 120),
+    "hevc": single(HEVC, 202, offsets=Offsets(beta=-4, tc=-3, cb=9, cr=-9),
+                   base=MIXED_BASES[1]),
+    "vvc": single(VVC, 203, second=dict(qp=44, step=30)),
+    "vp9": single(VP9, 204, 184, 128, offsets=Offsets(sharpness=4)),
+    "av1": single(AV1, 205, 192, 120, offsets=Offsets(sharpness=7),
+                  base=MIXED_BASES[2]),
     "vvc_zrow": single(VVC, 301, 256, 256, order=1),
     "av1_zcol": single(AV1, 302, 256, 256, order=2),
     "partial": single(HEVC, 303, 1080, 120, edge_min=8, whole_unit=0.15),
@@ -162,6 +224,17 @@ SLICE_CASES = {
 PIPE_STANDARDS = (H264, HEVC, VVC, VP9, AV1, H264, VVC, AV1)
 
 
+def pipe_standard(pipe, turn):
+    """Standard of a pipe's stream in the mixed top cases, so that every
+    slice meets all five. The workload gives every slice AV1 and the
+    broadcast HEVC (slices 0 to 3) or VP9 (4 to 7). Turn 2, the largest
+    picture, is VVC everywhere, and turns 0, 1 and 3 rotate the other three."""
+    if turn == 2:
+        return VVC
+    rest = (H264, VP9, AV1) if pipe < 4 else (H264, HEVC, AV1)
+    return rest[(pipe + (2 if turn == 3 else turn)) % 3]
+
+
 class TopCase:
     def __init__(self):
         self.cmd = []
@@ -169,12 +242,16 @@ class TopCase:
         self.intended = [[] for _ in range(top.SLICES)]
 
     def pipe_stream(self, pipe, std, seed, tag=1, commands=True, expect=True,
-                    size=None):
+                    size=None, picture=0, start=True, **changes):
         width, height = size or ((128, 64) if pipe % 2 == 0 else (64, 128))
+        # H.264 takes the sixteen-rule program, so that its words cross the spine
+        program = busy_program() if std == H264 else None
         settings = stream(self.pipes[pipe], std, width, height, seed, tag=tag,
-                          pipe=pipe, expect=expect, commands=False)
+                          pipe=pipe, picture=picture, start=start,
+                          expect=expect, commands=False, program=program,
+                          draw=style(std, **changes))
         if commands:
-            self.cmd += config_packets(1 << pipe, tag, settings)
+            self.cmd += config_packets(1 << pipe, tag, settings, start)
         self.intended[pipe].append((tag, settings))
         return settings
 
@@ -225,16 +302,37 @@ def top_workload(seed=400):
     return case
 
 
+def shape(pipe, turn):
+    """Two units side by side or stacked, so that every slice meets a left
+    and a top neighbour over the cases."""
+    return (128, 64) if (pipe + turn) % 2 == 0 else (64, 128)
+
+
 def top_mixed(seed=480):
+    """Two streams a pipe. The first has a 128x128 picture and two 64x64
+    ones, all configured at once, so that the third picture's set waits in
+    the slice until the first picture has left. The slice then holds
+    cfg_ready low, its tap FIFO fills and the command channel stalls for
+    every slice. The second stream loads another program."""
     case = TopCase()
-    for pipe, std in enumerate(PIPE_STANDARDS):
-        case.pipe_stream(pipe, std, seed + pipe)
+    first = (((128, 128), 1), ((64, 64), 3), ((64, 64), 4))
+    # Small blocks in the 64x64 pictures, so that a set written wrongly
+    # while the slice stalls shows in their edges
+    small = dict(whole_unit=0.0, edge_min=8, split=0.8)
+    for n, (size, tag) in enumerate(first):
+        for pipe in range(top.SLICES):
+            case.pipe_stream(pipe, pipe_standard(pipe, 2), seed + 16 * n + pipe,
+                             tag=tag, size=size, picture=n, start=n == 0,
+                             **(small if n else {}))
+    for pipe in range(top.SLICES):
+        case.pipe_stream(pipe, pipe_standard(pipe, 3), seed + 64 + pipe,
+                         tag=2, size=shape(pipe, 0), picture=3)
     return case
 
 
 def top_broadcast():
     case = TopCase()
-    groups = ((0x0F, HEVC), (0xF0, AV1))
+    groups = ((0x0F, HEVC), (0xF0, VP9))
     for mask, std in groups:
         common = config(std, 128, 64)
         case.cmd += packet(mask, 0x40, 1, common.program)
@@ -253,8 +351,9 @@ def top_broadcast():
 def top_malformed():
     case = TopCase()
     bogus = [0x7FFFFFFE0, 0x7FFFFFFC0, 0x7FFFFFFA0]
-    for pipe, std in enumerate(PIPE_STANDARDS):
-        settings = case.pipe_stream(pipe, std, 440 + pipe, commands=False)
+    for pipe in range(top.SLICES):
+        settings = case.pipe_stream(pipe, pipe_standard(pipe, 0), 440 + pipe,
+                                    commands=False, size=shape(pipe, 0))
         registers = settings.registers()
         mask = 1 << pipe
         case.cmd += packet(mask, 0x40, 1, settings.program)
@@ -283,8 +382,9 @@ def top_reset():
     for pipe, std in enumerate(PIPE_STANDARDS):
         before.pipe_stream(pipe, std, 460 + pipe, expect=False)
     case = TopCase()
-    for pipe, std in enumerate(reversed(PIPE_STANDARDS)):
-        case.pipe_stream(pipe, std, 470 + pipe)
+    for pipe in range(top.SLICES):
+        case.pipe_stream(pipe, pipe_standard(pipe, 1), 470 + pipe,
+                         size=shape(pipe, 1))
     return case, before
 
 

@@ -15,6 +15,17 @@ package dbf_bench_pkg;
   localparam int OFFER_PERCENT = 70;
   localparam int READY_PERCENT = 75;
 
+  // A stalled channel moves its duty through phases of 512 cycles: the plain
+  // duty, no stall, a quarter of the duty and the plain duty again. Queues
+  // then both run dry and fill up, which a steady duty seldom does.
+  function automatic int stall_duty(longint cycle, int percent);
+    case (int'((cycle >> 9) & 3))
+      1: return 100;
+      2: return percent / 4;
+      default: return percent;
+    endcase
+  endfunction
+
   // Main part of a full-width bottom band: luma 2 x 14 blocks, chroma 2 x 6 a plane
   localparam int MAIN_LINE_WORDS = 52;
 
@@ -488,7 +499,7 @@ module dbf_bench_pipe #(
         line_ready <= 1'b0;
       end else begin
         if (!(blk_valid && !blk_ready)) begin
-          if (next_block(data, start) && (!stall || random_block % 100 < OFFER_PERCENT)) begin
+          if (next_block(data, start) && (!stall || random_block % 100 < stall_duty(cycle, OFFER_PERCENT))) begin
             blk_valid <= 1'b1;
             blk_data <= data;
             blk_start <= start;
@@ -497,14 +508,14 @@ module dbf_bench_pipe #(
           end
         end
         if (!(side_valid && !side_ready)) begin
-          if (side_next < side_total && (!stall || random_side % 100 < OFFER_PERCENT)) begin
+          if (side_next < side_total && (!stall || random_side % 100 < stall_duty(cycle + 300, OFFER_PERCENT))) begin
             side_valid <= 1'b1;
             side_data <= side_words[side_next];
           end else begin
             side_valid <= 1'b0;
           end
         end
-        line_ready <= !stall || (random_line % 100 < READY_PERCENT);
+        line_ready <= !stall || (random_line % 100 < stall_duty(cycle + 700, READY_PERCENT));
       end
     end
     progress <= moved;

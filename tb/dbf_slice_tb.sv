@@ -171,6 +171,14 @@ module dbf_slice_tb;
     .clk (clk), .armed (armed), .exempt (exempt),
     .valid (out_valid), .ready (out_ready), .data ({out_addr, out_data}));
 
+  // The flow stitches the scan chains, so the RTL ties their outputs low
+  always @(posedge clk)
+    if (armed) begin
+      assert (scan_out == '0)
+      else
+        fail_now($sformatf("scan_out is %h, the RTL ties it low", scan_out));
+    end
+
   // Outputs in and around reset
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -253,7 +261,7 @@ module dbf_slice_tb;
       random_out <= seed_random(seed, 200);
     else
       random_out <= next_random(random_out);
-    out_ready <= (phase != 0) && (!stall || random_out % 100 < READY_PERCENT);
+    out_ready <= (phase != 0) && (!stall || random_out % 100 < stall_duty(cycle + 1100, READY_PERCENT));
   end
 
   // Watchdog
@@ -350,6 +358,8 @@ module dbf_slice_tb;
     @(negedge clk);
     if (fail_at != 0)
       fail_now("output blocks differ from the expected picture");
+    if (!cfg_ready)
+      fail_now("cfg_ready is low with every unit out and no command pending");
     if (test == "workload" && counts[3] < 4)
       fail_now("the workload has fewer than four units, so there is no unit interval to measure");
     if (!finished) begin

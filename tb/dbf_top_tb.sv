@@ -255,6 +255,14 @@ module dbf_top_tb;
     .clk (clk), .armed (armed), .exempt (exempt),
     .valid (cmd_valid), .ready (cmd_ready), .data (cmd_data));
 
+  // The flow stitches the scan chains, so the RTL ties their outputs low
+  always @(posedge clk)
+    if (armed) begin
+      assert (scan_out == '0)
+      else
+        fail_now($sformatf("scan_out is %h, the RTL ties it low", scan_out));
+    end
+
   // Outputs in and around reset
   always @(posedge clk) begin
     logic [7:0] readies;
@@ -387,7 +395,7 @@ module dbf_top_tb;
         random_fbw[k] <= seed_random(seed, 300 + k);
       else
         random_fbw[k] <= next_random(random_fbw[k]);
-      fbw_ready[k] <= (phase != 0) && (!stall || random_fbw[k] % 100 < READY_PERCENT);
+      fbw_ready[k] <= (phase != 0) && (!stall || random_fbw[k] % 100 < stall_duty(cycle + 1100 + 400 * k, READY_PERCENT));
     end
 
   // Watchdog
@@ -504,6 +512,8 @@ module dbf_top_tb;
     @(negedge clk);
     if (fail_at != 0)
       fail_now("write beats differ from the expected picture");
+    if (!cmd_ready)
+      fail_now("cmd_ready is low with every unit out and no command pending");
     worst = 0;
     for (int p = 0; p < 8; p++)
       if (unit_cycles[p] > worst)
