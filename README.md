@@ -11,7 +11,7 @@ sends finished blocks to the top (`dbf_top`), which routes configuration
 packets from one command channel and merges the slices into two 256-bit
 frame-buffer write channels.
 
-![dbf_top placed, slices in two rows about the spine](runs/dbf_top.png)
+![dbf_top floorplan, slices in two rows about the spine (run dbf_top_place_outline)](runs/dbf_top.png)
 
 This is the trial netlist: specification, reference model, full RTL and
 testbenches, constraints, and both levels placed at full size. The design is
@@ -28,18 +28,18 @@ ideal clocks, 5% OCV and 25 ps setup uncertainty.
 | target | specification | measured | state |
 |---|---|---|---|
 | clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -172.4 ps, TNS -132 ns (`dbf_slice_place_3`); run 2 on `e68495e` read -279.0 ps | open |
-| clock, top | as above | -266.8 ps, all of it inside the slice view's `line_ready` path; the top's own paths +9.9 ps (`dbf_top_place_outline`, on slice views before the slice's repair) | open |
+| clock, top | as above | +10.1 ps, on the views of slice run 3 (`dbf_top_place_4`); paths inside the slices are timed only by their views, flat timing not run | met at placement |
 | unit time x array lines | at most 4,800 | slice 1,992 x 2 = 3,984; top with eight slices busy 2,538 x 2 = 5,076 | slice met, top open |
 | seven-cycle loop | at most 7 cycles | assertion on every segment in every bench run, never fired | met |
 | slice bench | every run passes | 13 of 15 (the two 128x128 unit orders fail) | open |
 | top bench | every run passes | 8 of 8, but 127 s against the 40 s budget | runs pass, time open |
 | mutants | 26 of 30 and 14 of 20 | slice 25 of 30 and 17 of 20, measured without the two failing runs; top 27 of 30 and 17 of 20 | slice open |
 | cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 131,501 after synthesis, 150,990 after placement | open |
-| cells at the top | 15,000 planned, 30,000 in the limits | 14,526 after synthesis, 21,487 after placement | met |
+| cells at the top | 15,000 planned, 30,000 in the limits | 14,526 after synthesis, 21,494 after placement | met |
 | starting utilization | 54% | 54.0% at the start of slice placement, 58.4% after | met |
 | die | about 1.7:1 | 919.3 x 523.7 um (1.76:1), slice 213.0 x 243.9 um | met |
 | channels | at most 12 um | 11.66 um | met |
-| SLVT share | at most 35% | slice 11.6%, top 2.7% | met |
+| SLVT share | at most 35% | slice 11.6%, top 3.2% | met |
 | M6 ownership | no slice M6 shape on a top-owned track | none on the placed slice (no routing yet) | met so far |
 | stage 2 slack for the late change | at least 150 ps at SS | -79 ps into `slice_thresh` (run 2) | open |
 | IR drop, hold at FF, power, routing, DRC, LVS | see the specification | not run yet | open |
@@ -57,7 +57,7 @@ testbenches, which pass every raster-order case; the constraints of both modes
 at both levels; the flow through detailed placement of both levels on
 designed floorplans; the floorplan check and the flow gates, each seen to fail
 once; and `signoff run --early` on both levels (PARTIAL, every early item
-passing).
+passing, on slice run 2 and on the top's placement).
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
