@@ -41,7 +41,7 @@ module slice_xpose #(
 );
 
   // ---------------------------------------------------------------------
-  // Word helpers
+  // Word access functions
   // ---------------------------------------------------------------------
 
   // A block with shift k takes bits 32k and up of its first word and bits
