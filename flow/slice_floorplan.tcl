@@ -92,13 +92,17 @@ proc put_sram {inst x y orientation} {
 }
 
 # Banks. The pins of every SRAM are on its west edge in R0, so R0 faces west
-# and MY faces east. Two banks stand at each side edge facing the middle, and
-# two back to back in the middle column on the pipe (south) side, so every
-# bank's pins face a channel of logic that runs north to the array.
+# and MY faces east. Two banks stand stacked at each side edge facing the
+# middle, and two back to back in the middle column on the pipe (south) side,
+# so every bank's pins face a channel of logic that runs north to the array.
+# The side stacks sit at the spine end, beside the array, because the array's
+# reads from these banks and its write-backs to them are among the slice's
+# longest wires.
 set x_mid [snap [expr {($x0 + $x1) / 2}] $site_w]
-put_sram [find_sram *u_bank0*] $x0 $y0 MY
+set stack_y [expr {$y1 - 2 * $bank_h}]
+put_sram [find_sram *u_bank0*] $x0 $stack_y MY
 put_sram [find_sram *u_bank1*] $x0 [expr {$y1 - $bank_h}] MY
-put_sram [find_sram *u_bank2*] [expr {$x1 - $bank_w}] $y0 R0
+put_sram [find_sram *u_bank2*] [expr {$x1 - $bank_w}] $stack_y R0
 put_sram [find_sram *u_bank3*] [expr {$x1 - $bank_w}] [expr {$y1 - $bank_h}] R0
 
 # Middle column from the pipe edge: the program memory, then the two edge
@@ -134,8 +138,8 @@ proc block_gap {x_low y_low x_high y_high} {
     odb::dbBlockage_create [ord::get_db_block] $x_low $y_low $x_high $y_high
   }
 }
-block_gap $x0 [expr {$y0 + $bank_h}] [expr {$x0 + $bank_w}] [expr {$y1 - $bank_h}]
-block_gap [expr {$x1 - $bank_w}] [expr {$y0 + $bank_h}] $x1 [expr {$y1 - $bank_h}]
+block_gap $x0 $y0 [expr {$x0 + $bank_w}] $stack_y
+block_gap [expr {$x1 - $bank_w}] $y0 $x1 $stack_y
 block_gap [expr {$x_mid - $edge_w}] [expr {$y0 + $ucode_h}] [expr {$x_mid + $edge_w}] $edge_y
 block_gap [expr {$x_mid - $bank_w}] [expr {$edge_y + $edge_h}] [expr {$x_mid + $bank_w}] $pair_y
 

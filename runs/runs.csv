@@ -9,3 +9,4 @@ dbf_slice_place_1,2026-12-20,uncommitted,dbf_slice,place,-444.7,-1218250.7,13.7,
 dbf_slice_place_2,2026-12-20,e68495e,dbf_slice,place,-279.0,-368416.8,13.9,,,20828,58.5
 dbf_slice_place_3,2026-12-20,c2465eb,dbf_slice,place,-172.4,-132006.3,13.8,,,21222,58.4
 dbf_top_place_4,2026-12-20,c2465eb,dbf_top,place,10.1,0.0,,,,3795.4,87.8
+dbf_slice_place_4,2026-12-20,this commit,dbf_slice,place,-185.4,-99987.5,13.3,,,21296,58.5

@@ -27,7 +27,7 @@ ideal clocks, 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -172.4 ps, TNS -132 ns (`dbf_slice_place_3`); run 2 on `e68495e` read -279.0 ps | open |
+| clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -172.4 ps, TNS -132 ns (`dbf_slice_place_3`); with the side banks moved beside the array, -185.4 ps, TNS -100 ns (`dbf_slice_place_4`, the floorplan now committed); run 2 on `e68495e` read -279.0 ps | open |
 | clock, top | as above | +10.1 ps, on the views of slice run 3 (`dbf_top_place_4`); paths inside the slices are timed only by their views, flat timing not run | met at placement |
 | unit time x array lines | at most 4,800 | slice 1,992 x 2 = 3,984; top with eight slices busy 2,538 x 2 = 5,076 | slice met, top open |
 | seven-cycle loop | at most 7 cycles | assertion on every segment in every bench run, never fired | met |
@@ -41,7 +41,7 @@ ideal clocks, 5% OCV and 25 ps setup uncertainty.
 | channels | at most 12 um | 11.66 um | met |
 | SLVT share | at most 35% | slice 11.6%, top 3.2% | met |
 | M6 ownership | no slice M6 shape on a top-owned track | none on the placed slice (no routing yet) | met so far |
-| stage 2 slack for the late change | at least 150 ps at SS | -79 ps into `slice_thresh` (run 2) | open |
+| stage 2 slack for the late change | at least 150 ps at SS | -7.6 ps into `slice_thresh` (`dbf_slice_place_4`) | open |
 | IR drop, hold at FF, power, routing, DRC, LVS | see the specification | not run yet | open |
 
 Open items are listed in `signoff/pending` with their figures and causes.
