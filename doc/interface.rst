@@ -16,10 +16,16 @@ the level that receives it, and every output leaves from a register.
 
 ``rst_n`` at the top pin is asynchronous and active low. The top synchronises
 it with two flops and hands each slice a registered synchronous reset on the
-slice port ``rst_n``, so all eight slices leave reset on the same cycle, three
-cycles after the top pin rises. There is one clock domain and one reset
-domain. While a level is in reset every valid and ready output of that level is
-low, so no port accepts or offers a transfer. State after reset:
+slice port ``rst_n``. Like every other input, the slice captures ``rst_n`` in
+a register at its port and resets its units from that register, so a slice
+enters and leaves reset one edge after its port shows it. All eight slices
+leave reset on the same cycle, four cycles after the top pin rises. There is
+one clock domain and one reset domain. While a level is in reset every valid
+and ready output of that level is low, so no port accepts or offers a
+transfer. At a slice port that holds from the second edge at which ``rst_n``
+is sampled low through the second edge at which it is sampled high. In the
+cycle after the first low edge a slice can still complete a transfer, which
+the reset then cuts like any other. State after reset:
 
 =================================  ==========================================
 item                               after reset
@@ -28,7 +34,7 @@ configuration sets                 both free, nothing committed
 decision program                   unloaded (all rules zero, so every edge
                                    gets bS 0 until a program is written)
 ``blk_ready``, ``side_ready``      low until the first commit
-``cfg_ready`` at a slice           high after the first cycle out of reset
+``cfg_ready`` at a slice           high after the second cycle out of reset
 ``cmd_ready`` at the top           high after the first cycle out of reset
 block and side channels            words dropped until a word with its own
                                    unit-start mark (see below)

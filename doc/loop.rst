@@ -75,11 +75,17 @@ Loop schedule
 -------------
 
 A segment starts every second cycle (a start slot). Edge 0 is the edge at
-which the banks take the P and Q read. The sequencer decides at cycle -4, the
-read enables leave ``slice_seq`` two cycles before each bank edge, and
-``slice_tile`` registers them with the other users' requests one cycle
-before it. The write data is merged in the cycle before the write edge, from
-the filter's output registers straight to the banks.
+which the banks take the P and Q read. The sequencer evaluates the interlock
+at cycle -5 and starts the segment at cycle -4, so a segment that reaches the
+head of its queue at cycle -4 waits one slot. Walk positions that give no
+segment need no queue room. The read enables leave ``slice_seq`` two cycles
+before each bank edge, and ``slice_tile`` registers them with the other users'
+requests one cycle before it. The write data is merged in the cycle before
+the write edge, from the filter's output registers to the banks. Its selects
+are decoded a cycle earlier into one-hot registers for each bank and each
+quarter of the bank word, so the data meets one AND-OR level before the bank
+pins. The line selects of the read are kept once for each line, each copy
+behind its own clock gate so that synthesis does not merge them.
 
 =====================  ==========  ===========  ============  =============
 segment                P, Q read   P2, Q2 read  P, Q write    P2, Q2 write

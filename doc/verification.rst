@@ -66,3 +66,86 @@ between two consecutive units' ``blk_start`` transfers after the first two
 units. In such a stream a unit's fill can start only when the store has freed
 a region, so this interval is the time that the slice takes for a unit. It
 also prints ``FIGURE array_lines N`` with the number of array lines.
+
+Scan chains and reset in gates
+------------------------------
+
+The bench runs on the RTL, and sign-off traces no scan chain, so two scripts
+run on the gate netlist of a placed or routed level. Each writes the netlist
+from the level's database with OpenROAD, models the cells from the kit's
+Liberty with Yosys ``read_liberty`` (the ICG latch is written by hand, since
+``read_liberty`` leaves it out) and the SRAMs by their models in ``models/``.
+Both exit nonzero on any failure, and on a missing file, tool or summary line.
+
+``scripts/scan_shift.py --level LEVEL`` first traces every chain from
+``scan_out`` back to ``scan_in`` through buffers and inverters. It then builds
+the netlist in Verilator, holds ``scan_en`` and ``test_mode`` at 1 and shifts
+an independent random stream into each chain, with every flop starting at a
+random value. A chain passes when its output repeats its input after exactly
+as many cycles as it has flops, with the polarity that its flops and inverters
+give, and when that length equals the one in the flow's chain report. Since
+ASAP7's scan flop has only an inverted output, a chain of odd length inverts.
+A chain fails that ends on a tie, starts at another chain's input, passes
+through any other cell, or shares a flop with another chain, and the run
+fails if a scan flop is on no chain. At the top each slice instance shifts as
+its four chains traced in the slice netlist (a shift register of each chain's
+length and polarity), because one slice in gates already takes nine minutes
+to build. The slice's own run covers its gates.
+
+``scripts/four_state.py --level LEVEL`` runs the netlist in Icarus with every
+flop, SRAM word and SRAM output unknown at the start and every data input
+unknown. Valid inputs are held low. Reset is held for two edges at a slice
+(its port register, then its synchronous reset) and for five at the top
+(three more through the synchroniser and the registered branch), since the
+specification gives no minimum. Eight idle cycles follow with every sink
+stalled and eight with every sink ready. From the first edge after reset, an
+unknown valid or ready output fails the run. Then ``scan_en`` and
+``test_mode`` go high and every chain is flushed with known bits, and an
+unknown ``scan_out`` after the chain's length has passed fails the run. The
+flop models load an unknown value on a clock edge from or to X unless their
+next state equals their state, as vendor gate models do, so that a register
+behind an unknown clock gate cannot appear reset. At the top each slice is
+its traced chains, with its valid and ready outputs unknown until it has
+sampled reset, low after that, and ``cfg_ready`` high from the second cycle
+out of reset. Eight slices in gates did not finish compiling in Icarus within 18
+minutes at 13 GB.
+
+Note that the SRAM models ignore an unknown enable (no write and no read
+happen), so an unknown SRAM enable would hide an unknown read. The
+four-state run counts the cycles in which any SRAM enable is unknown after
+reset and prints that count, but does not fail on it.
+
+Each script has a ``--mutate`` option that breaks the netlist by a recipe,
+and the run must then fail:
+
+==============  ===============  ============================================
+script          recipe           change
+==============  ===============  ============================================
+``scan_shift``  ``cut``          scan input of the middle flop of chain 1
+                                 tied low
+``scan_shift``  ``swap``         a flop of chain 0 and one of chain 1
+                                 exchange scan inputs
+``scan_shift``  ``cross``        scan inputs 0 and 1 of the first slice
+                                 instance exchanged (at a slice, those of the
+                                 first flops of chains 0 and 1)
+``four_state``  ``valid_reset``  reset input of the first gate in the
+                                 next-state logic of the first valid output's
+                                 register tied to its inactive level
+==============  ===============  ============================================
+
+The figures below are from the placed netlists of slice run
+``dbf_slice_place_4`` (chains of 4,995, 4,994, 4,995 and 4,994 flops) and top
+run ``dbf_top_place_4``, whose RTL came before the slice's reset register, so
+those runs held reset for one edge at the slice and four at the top. Three
+cores were used.
+
+=========  ===================================  ===========================
+level      scan shift                           four state
+=========  ===================================  ===========================
+slice      4 chains, 19,978 flops, 5,507        17 reset and idle cycles,
+           cycles, pass in 587 s (Verilator     5,003 shift edges, pass in
+           build 543 s, shift 16 s)             940 s (Icarus)
+top        34 chains, 6,109 flops of its own,   20 reset and idle cycles,
+           5,507 cycles, pass in 102 s          5,003 shift edges, pass in
+                                                256 s
+=========  ===================================  ===========================

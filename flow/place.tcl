@@ -29,9 +29,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
-# Setup repair on the worst fifth of the failing endpoints, a few passes, to
-# keep the stage's run time bounded on a slice of this size
-repair_timing -setup -repair_tns 20 -max_passes 4
+# Setup repair on the worst half of the failing endpoints. Run 4 stopped at
+# four passes on a fifth of them with the worst slack still improving and
+# 2,339 endpoints failing; the tree stage repairs again with clocks built.
+repair_timing -setup -repair_tns 50 -max_passes 8
 global_connect
 
 detailed_placement

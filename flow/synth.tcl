@@ -62,8 +62,10 @@ dfflibmap -liberty $flop_lib {*}$dont_use
 opt
 
 # Logic for a delay target from the 841.7 ps clock: the period less 25 ps of
-# uncertainty and about 90 ps of flop clock-to-output and setup, less 5% OCV
-set abc_target [expr {round((841.7 - 25.0 - 90.0) * 0.95)}]
+# uncertainty, about 90 ps of flop clock-to-output and setup, and 100 ps of
+# wire and buffering, less 5% OCV. Placement run 4 lost 131 ps against the
+# netlist without wires, and ABC makes a path only as fast as its target.
+set abc_target [expr {round((841.7 - 25.0 - 90.0 - 100.0) * 0.95)}]
 set constraints $build/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"

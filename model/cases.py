@@ -8,13 +8,15 @@ import shutil
 from pathlib import Path
 
 from model import top, vectors
-from model.content import Style, make_picture
+from model.content import Style, make_picture, make_profile_picture
 from model.decision import (CHROMA, CODED, GRID8, GRID16, INTRA, LEVEL, LUMA,
                             MOTION, PREDICTION, TRANSFORM, UNIT_EDGE,
                             program_words, rule)
-from model.filters import AV1, H264, HEVC, VP9, VVC
+from model.filters import (AV1, H264, HEVC, VP9, VVC, Line, long_filter,
+                           vvc_luma)
 from model.picture import Config, Offsets
 from model.stream import Case, config_packets, packet, write_expect, write_hex
+from model.thresholds import thresholds
 
 SIZE_STYLES = {
     H264: dict(fixed_block=16, qp=34, step=120),
@@ -62,13 +64,15 @@ def config(std, width, height, order=0, pipe=0, picture=0, offsets=None,
 
 def stream(case, std, width, height, seed, tag=1, order=0, pipe=0, picture=0,
            start=True, mask=1, with_program=True, draw=None, expect=True,
-           offsets=None, pad=8, commands=True, base=None, program=None):
+           offsets=None, pad=8, commands=True, base=None, program=None,
+           image=None):
     """One picture: its configuration packets and its units."""
     settings = config(std, width, height, order, pipe, picture, offsets, pad,
                       base, program)
     if commands:
         case.cmd += config_packets(mask, tag, settings, with_program)
-    image = make_picture(draw or style(std), width, height, seed)
+    if image is None:
+        image = make_picture(draw or style(std), width, height, seed)
     case.add_picture(image, settings, tag, start, expect)
     return settings
 
@@ -125,6 +129,106 @@ def single(std, seed, width=192, height=128, order=0, offsets=None,
                    draw=style(std, **second), offsets=offsets)
         return case
     return lambda: search(build, seed, **NEEDS[std])
+
+
+# Luma profiles across VVC edges of coded inter blocks (bS 1) at qp 34, with
+# the largest beta offset and the smallest tC offset (beta 232, tC 3), by
+# maximum filter lengths (P, Q). Each gives its kind exactly at a threshold
+# or one step inside it: the long flatness sum sp + sq against 3 * beta >> 5
+# (21, which 3 * beta reaches with a remainder of 24 of 32), the short one
+# against beta >> 3 (the long decision failing on p7 or q7), and the step
+# |p0 - q0| against (5 * tC + 1) >> 1. One pair sits at the long threshold
+# with p3 - p0 or q0 - q3 at -1 on the side of length 3. The profiles marked
+# clip drive p0 (q0 in the mirrored ones) further than the long filter's
+# 3 tC clip.
+EDGE_OFFSETS = Offsets(beta=7, tc=-8)
+EDGE_QP = 34
+RAMP_Q = [0] * 8 + [2, 7, 12, 17, 22, 27, 32, 39]
+RAMP_P = RAMP_Q[::-1]
+
+
+def lines(samples, odd=None, at=0):
+    """Four lines of a segment: samples on each, or odd on line at."""
+    result = [list(samples) for _ in range(4)]
+    if odd is not None:
+        result[at] = list(odd)
+    return result
+
+
+EDGE_SHORT_LONG = (
+    (lines(RAMP_Q), "long"),
+    (lines([0] * 8 + [2, 7, 12, 17, 22, 27, 32, 40]), "strong"),
+    (lines([0] * 8 + [3, 13, 23, 32, 32, 32, 32, 72]), "normal"),
+    (lines([0] * 8 + [3, 13, 23, 31, 31, 31, 31, 71]), "strong"),
+    (lines([-13, -9, -4, -3, 18, -24, -1, 24, 17, -1, -20, -5, -7, -8, -7, -5]), "clip"),
+)
+EDGE_PROFILES = {
+    (7, 7): (
+        (lines([0] * 8 + [2, 7, 12, 17, 22, 27, 32, 40]), "strong"),
+        (lines(RAMP_Q), "long"),
+        (lines([40, 32, 27, 22, 17, 12, 7, 2] + [0] * 8), "strong"),
+        (lines(RAMP_P), "long"),
+        (lines([40] + [0] * 7 + [3, 13, 23, 32, 32, 32, 32, 32]), "normal"),
+        (lines([40] + [0] * 7 + [3, 13, 23, 31, 31, 31, 31, 31]), "strong"),
+        (lines([0] * 8 + [8] * 8), "normal"),
+        (lines([0] * 8 + [7] * 8), "long"),
+        (lines([19, 17, 24, 21, 17, 33, 17, 0, 7, 21, 33, 23, 27, 23, 27, 23]), "clip"),
+        (lines([23, 27, 23, 27, 23, 33, 21, 7, 0, 17, 33, 17, 21, 24, 17, 19]), "clip"),
+    ),
+    (3, 7): EDGE_SHORT_LONG + (
+        (lines(RAMP_Q, [0] * 7 + [1] + RAMP_Q[8:], 0), "strong"),
+        (lines(RAMP_Q, [0] * 7 + [1] + RAMP_Q[8:], 3), "strong"),
+    ),
+    (7, 3): tuple(([line[::-1] for line in four], kind) for four, kind in EDGE_SHORT_LONG) + (
+        (lines(RAMP_P, RAMP_P[:8] + [0, 0, 1, 1, 1, 1, 1, 1], 0), "strong"),
+        (lines(RAMP_P, RAMP_P[:8] + [0, 0, 1, 1, 1, 1, 1, 1], 3), "strong"),
+    ),
+    (3, 3): (
+        (lines([0] * 8 + [3, 13, 23, 32, 32, 32, 32, 32]), "normal"),
+        (lines([0] * 8 + [3, 13, 23, 31, 31, 31, 31, 31]), "strong"),
+        (lines([0] * 8 + [8] * 8), "normal"),
+        (lines([0] * 8 + [7] * 8), "strong"),
+    ),
+}
+
+# Luma strips of each 64x64 region, alternating, so that the edges at x
+# modulo 128 of 16, 32, 64, 96 and 112 have the lengths below
+EDGE_STRIPS = ((16, 16, 32), (32, 16, 16))
+EDGE_LENGTHS = {16: (3, 3), 32: (3, 7), 64: (7, 7), 96: (7, 3), 112: (3, 3)}
+
+
+def edge_picture(seed):
+    """128x128 VVC picture of the profiles above. Each profile must give its
+    kind on its own, and the clip profiles must reach past the clip."""
+    beta, tc, _ = thresholds(VVC, False, 1, EDGE_QP, EDGE_OFFSETS.beta,
+                             EDGE_OFFSETS.tc, 0)
+    for (len_p, len_q), profiles in EDGE_PROFILES.items():
+        for four, kind in profiles:
+            segment = [Line([500 + value for value in line]) for line in four]
+            kinds = vvc_luma(segment, 1, len_p, len_q, beta, tc)
+            assert kinds == ["long" if kind == "clip" else kind] * 4
+            if kind == "clip":
+                line = Line([500 + value for value in four[0]])
+                long_filter(line, 1000, len_p, len_q)
+                moved = max(abs(line.samples[7] - 500 - four[0][7]),
+                            abs(line.samples[8] - 500 - four[0][8]))
+                assert moved > 3 * tc
+
+    def choose(x, group):
+        profiles = EDGE_PROFILES[EDGE_LENGTHS[x % 128]]
+        return profiles[(group + x // 16) % len(profiles)][0]
+
+    draw = Style(VVC, qp=EDGE_QP, intra=0.0, coded=1.0, tx_split=0.0, step=40)
+    return make_profile_picture(draw, 128, 128, seed, EDGE_STRIPS, choose)
+
+
+def vvc():
+    """A mixed picture, a smooth one under the other set, then the edge
+    profiles under a third tag that waits for the first set to free."""
+    case = single(VVC, 203, second=dict(qp=44, step=30))()
+    stream(case, VVC, 128, 128, seed=350, tag=3, picture=2, start=False,
+           with_program=False, offsets=EDGE_OFFSETS, image=edge_picture(350))
+    return case
 
 
 # Bases with mixed bits up to bit 35, so that the upper bits of the address
@@ -206,7 +310,7 @@ SLICE_CASES = {
     "h264": single(H264, 201, 184, 120),
     "hevc": single(HEVC, 202, offsets=Offsets(beta=-4, tc=-3, cb=9, cr=-9),
                    base=MIXED_BASES[1]),
-    "vvc": single(VVC, 203, second=dict(qp=44, step=30)),
+    "vvc": vvc,
     "vp9": single(VP9, 204, 184, 128, offsets=Offsets(sharpness=4)),
     "av1": single(AV1, 205, 192, 120, offsets=Offsets(sharpness=7),
                   base=MIXED_BASES[2]),
@@ -288,14 +392,16 @@ class TopCase:
 
 
 def top_workload(seed=400):
-    """Every pipe at once with the slice workload's stream (every 4x4 edge
-    filtered, 256x128, eight units), so that each slice's interval between
-    units can be measured after its first two."""
+    """Every pipe at once with the slice workload's drawing (every 4x4 edge
+    filtered) on 192x128, six units a pipe, so that each slice's interval
+    between units is measured three times after its first two, each into a
+    unit of the second row with its top band. Eight units a pipe gave the
+    same figure in a quarter more run time."""
     case = TopCase()
     draw = Style(AV1, fixed_block=8, fixed_tx=4, intra=0.2, coded=1.0,
                  zero_level=0.0, level=30, step=150)
     for pipe in range(top.SLICES):
-        settings = stream(case.pipes[pipe], AV1, 256, 128, seed + pipe,
+        settings = stream(case.pipes[pipe], AV1, 192, 128, seed + pipe,
                           pipe=pipe, commands=False, draw=draw)
         case.cmd += config_packets(1 << pipe, 1, settings)
         case.intended[pipe].append((1, settings))

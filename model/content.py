@@ -337,3 +337,58 @@ class Generator:
 
 def make_picture(style, width, height, seed):
     return Generator(style, width, height, seed).picture()
+
+
+class ProfileGenerator(Generator):
+    """Blocks of one qp as full-height strips of the given widths, one list a
+    64x64 region in turn. choose(x, group) gives the four lines across the
+    vertical luma edge at x in rows 4 * group to 4 * group + 3, each sixteen
+    samples (p7 to p0, then q0 to q7) relative to a level. Samples between
+    two edges are interpolated."""
+
+    def __init__(self, style, width, height, seed, strips, choose):
+        super().__init__(style, width, height, seed)
+        self.strips = strips
+        self.choose = choose
+
+    def partition(self, x, y, w, h):
+        region = (y // 64) * ((self.width + 63) // 64) + x // 64
+        left = x
+        for strip in self.strips[region % len(self.strips)]:
+            if left < min(x + w, self.width):
+                self.blocks.append(self.make_block(left, y, strip, h))
+            left += strip
+
+    def make_block(self, x, y, w, h):
+        block = super().make_block(x, y, w, h)
+        block.qp = self.style.qp
+        return block
+
+    def picture(self):
+        picture = super().picture()
+        edges = sorted({block.x for block in self.blocks if block.x > 0})
+        for y in range(self.height):
+            group = y // 4
+            row = [None] * self.width
+            for n, x in enumerate(edges):
+                level = 200 + 37 * ((group + 3 * n) % 13)
+                for k, value in enumerate(self.choose(x, group)[y % 4]):
+                    row[x - 8 + k] = clip3(0, 1023, level + value)
+            known = [x for x in range(self.width) if row[x] is not None]
+            for x in range(self.width):
+                if row[x] is not None:
+                    continue
+                left = max((k for k in known if k < x), default=None)
+                right = min((k for k in known if k > x), default=None)
+                if left is None:
+                    row[x] = row[right]
+                elif right is None:
+                    row[x] = row[left]
+                else:
+                    row[x] = (row[left] * (right - x) + row[right] * (x - left)) // (right - left)
+            picture.samples[0][y] = row
+        return picture
+
+
+def make_profile_picture(style, width, height, seed, strips, choose):
+    return ProfileGenerator(style, width, height, seed, strips, choose).picture()

@@ -44,6 +44,15 @@ module dbf_slice
   assign test_en = test_mode | scan_en;
   assign scan_out = 4'b0000;
 
+  // Reset is registered at the port, since rst_n arrives with 40% of the
+  // cycle spent and fans out to every unit. The slice therefore enters and
+  // leaves reset one cycle after the port does.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Configuration sets
   logic [2:0]   cfg_std      [2];
   // Units in the 128x128 orders are taken as raster, so the order has no
@@ -167,7 +176,7 @@ module dbf_slice
 
   slice_cfg u_cfg (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .test_en        (test_en),
     .cfg_valid      (cfg_valid),
     .cfg_ready      (cfg_ready),
@@ -199,7 +208,7 @@ module dbf_slice
 
   slice_in u_in (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .test_en     (test_en),
     .blk_valid   (blk_valid),
     .blk_ready   (blk_ready),
@@ -231,7 +240,7 @@ module dbf_slice
 
   slice_dec u_dec (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .test_en       (test_en),
     .side_valid    (dec_valid),
     .side_ready    (dec_ready),
@@ -258,7 +267,7 @@ module dbf_slice
     .LINES (LINES)
   ) u_seq (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .unit_valid       (unit_valid),
     .unit_ready       (unit_ready),
     .unit_region      (unit_region),
@@ -308,7 +317,7 @@ module dbf_slice
 
   slice_tile u_tile (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .test_en      (test_en),
     .fill_valid   (fill_valid),
     .fill_ready   (fill_ready),
@@ -336,7 +345,7 @@ module dbf_slice
 
   slice_band u_band (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .test_en         (test_en),
     .walk_done       (walk_done),
     .walk_region     (walk_region),
@@ -352,6 +361,7 @@ module dbf_slice
     .band_addr       (band_addr),
     .band_wdata      (band_wdata),
     .band_gnt        (band_gnt),
+    .bank_busy       (loop_rd_en | loop_wr_en),
     .band_rvalid     (band_rvalid),
     .bank_rdata      (bank_rdata)
   );
@@ -360,7 +370,7 @@ module dbf_slice
     .LINES (LINES)
   ) u_xpose (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .test_en          (test_en),
     .seg_go           (seg_go),
     .seg_dir          (seg_dir),
@@ -395,7 +405,7 @@ module dbf_slice
     .LINES (LINES)
   ) u_filter (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .in_valid    (loop_valid),
     .std         (loop_std),
     .chroma      (loop_chroma),
@@ -416,7 +426,7 @@ module dbf_slice
 
   slice_out u_out (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .test_en         (test_en),
     .cfg_y_base      (cfg_y_base),
     .cfg_cb_base     (cfg_cb_base),

@@ -33,12 +33,12 @@ module slice_band
   output logic [7:0]   band_addr  [6],
   output logic [127:0] band_wdata [6],
   input  logic [5:0]   band_gnt,
+  input  logic [5:0]   bank_busy,
   input  logic [5:0]   band_rvalid,
   input  logic [127:0] bank_rdata [6]
 );
 
   localparam logic [4:0] LUMA_PAIRS = 5'd18;
-  localparam logic [4:0] CHROMA_PAIRS = 5'd20;
 
   // ---------------------------------------------------------------------
   // Band state
@@ -156,22 +156,17 @@ module slice_band
   logic [4:0] lo_wr_pair;    // luma pair written to u_rband
   logic [4:0] li_rd_pair;    // luma pair read from u_rband
   logic [4:0] li_wr_pair;    // luma pair written to the tile
-  logic [4:0] ch_rd_pair;
-  logic [4:0] ch_wr_pair;
+  // Chroma pairs are counted as plane (Cb, Cr) and row (-2 to 7)
+  logic       ch_rd_cr;
+  logic signed [5:0] ch_rd_row;
+  logic       ch_wr_cr;
+  logic signed [5:0] ch_wr_row;
   logic [2:0] map_bank  [4];
   logic [7:0] map_addr  [4];
   // The pairs' shifts are fixed (2 and 3)
   // verilator lint_off UNUSEDSIGNAL
   logic [1:0] map_shift [4];
   // verilator lint_on UNUSEDSIGNAL
-
-  function automatic logic [1:0] chroma_plane(input logic [4:0] pair);
-    chroma_plane = pair < 5'd10 ? 2'd1 : 2'd2;
-  endfunction
-
-  function automatic logic [5:0] chroma_row(input logic [4:0] pair);
-    chroma_row = pair < 5'd10 ? 6'(pair) - 6'sd2 : 6'(pair - 5'd10) - 6'sd2;
-  endfunction
 
   slice_tile_map u_lo_map (
     .region (src_region),
@@ -197,8 +192,8 @@ module slice_band
 
   slice_tile_map u_ch_src_map (
     .region (src_region),
-    .plane  (chroma_plane(ch_rd_pair)),
-    .row    (chroma_row(ch_rd_pair)),
+    .plane  ({ch_rd_cr, !ch_rd_cr}),
+    .row    (ch_rd_row),
     .band   (1'b0),
     .col    (4'd6),
     .bank   (map_bank[2]),
@@ -208,8 +203,8 @@ module slice_band
 
   slice_tile_map u_ch_dst_map (
     .region (dst_region),
-    .plane  (chroma_plane(ch_wr_pair)),
-    .row    (chroma_row(ch_wr_pair)),
+    .plane  ({ch_wr_cr, !ch_wr_cr}),
+    .row    (ch_wr_row),
     .band   (1'b1),
     .col    (4'd0),
     .bank   (map_bank[3]),
@@ -292,12 +287,31 @@ module slice_band
   assign chr_pick = chr_req & ~lo_req & ~chw_req;
   assign li_pick = li_req & ~lo_req & ~chw_req & ~chr_req;
 
+  // The tile grants a band request wherever the loop leaves the bank free.
+  // A word's own request is set in its bank, so its grant needs only the
+  // loop's banks and the requests of the users ahead of it, not the round
+  // trip through the tile.
+  logic [5:0] chw_blocked;
+  logic [5:0] chr_blocked;
+  logic [5:0] li_blocked;
+
+  assign chw_blocked = bank_busy | lo_req;
+  assign chr_blocked = bank_busy | lo_req | chw_req;
+  assign li_blocked = bank_busy | lo_req | chw_req | chr_req;
+
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      lo_granted[j] = lo_ask[j] && |(word_hot[LO][j] & lo_pick & band_gnt);
-      chr_granted[j] = ch_rd_ask[j] && |(word_hot[CH_SRC][j] & chr_pick & band_gnt);
-      chw_granted[j] = ch_wr_want[j] && |(word_hot[CH_DST][j] & chw_pick & band_gnt);
-      li_granted[j] = li_ask[j] && |(word_hot[LI][j] & li_pick & band_gnt);
+      lo_granted[j] = lo_ask[j] && !(|(word_hot[LO][j] & bank_busy));
+      chr_granted[j] = ch_rd_ask[j] && !(|(word_hot[CH_SRC][j] & chr_blocked));
+      chw_granted[j] = ch_wr_want[j] && !(|(word_hot[CH_DST][j] & chw_blocked));
+      li_granted[j] = li_ask[j] && !(|(word_hot[LI][j] & li_blocked));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (band_gnt == (band_req & ~bank_busy))
+        else $error("slice_band: tile grant differs from the loop's free banks");
     end
   end
 
@@ -308,7 +322,7 @@ module slice_band
 
   always_comb begin
     for (int b = 0; b < 6; b++) begin
-      band_req[b] = lo_pick[b] | chr_pick[b] | chw_pick[b] | li_pick[b];
+      band_req[b] = lo_req[b] | chr_req[b] | chw_req[b] | li_req[b];
       band_we[b] = chw_pick[b] | li_pick[b];
       band_addr[b] = '0;
       wr_source[b] = '0;
@@ -361,9 +375,9 @@ module slice_band
       rd_ch_2 <= '0;
     end
     else begin
-      rd_lo_1 <= lo_pick & band_gnt;
+      rd_lo_1 <= lo_pick & ~bank_busy;
       rd_lo_2 <= rd_lo_1;
-      rd_ch_1 <= chr_pick & band_gnt;
+      rd_ch_1 <= chr_pick & ~bank_busy;
       rd_ch_2 <= rd_ch_1;
     end
   end
@@ -729,8 +743,10 @@ module slice_band
       ch_rd_active <= 1'b0;
       ch_rd_wait <= 1'b0;
       ch_wr_wait <= 1'b0;
-      ch_rd_pair <= 5'd0;
-      ch_wr_pair <= 5'd0;
+      ch_rd_cr <= 1'b0;
+      ch_rd_row <= -6'sd2;
+      ch_wr_cr <= 1'b0;
+      ch_wr_row <= -6'sd2;
       ch_rd_want <= 3'b000;
       ch_rd_ask <= 3'b000;
       ch_wr_want <= 3'b000;
@@ -743,8 +759,10 @@ module slice_band
       ch_rd_active <= 1'b1;
       ch_rd_wait <= 1'b1;
       ch_wr_wait <= 1'b1;
-      ch_rd_pair <= 5'd0;
-      ch_wr_pair <= 5'd0;
+      ch_rd_cr <= 1'b0;
+      ch_rd_row <= -6'sd2;
+      ch_wr_cr <= 1'b0;
+      ch_wr_row <= -6'sd2;
       ch_rd_want <= 3'b000;
       ch_rd_ask <= 3'b000;
       ch_wr_want <= 3'b000;
@@ -769,9 +787,10 @@ module slice_band
       ch_done <= done;
       if (ch_done == 3'b111) begin
         ch_done <= 3'b000;
-        ch_wr_pair <= ch_wr_pair + 5'd1;
+        ch_wr_cr <= ch_wr_cr | ch_wr_row == 6'sd7;
+        ch_wr_row <= ch_wr_row == 6'sd7 ? -6'sd2 : ch_wr_row + 6'sd1;
         ch_wr_wait <= 1'b1;
-        if (ch_wr_pair == CHROMA_PAIRS - 5'd1) begin
+        if (ch_wr_cr && ch_wr_row == 6'sd7) begin
           ch_active <= 1'b0;
         end
       end
@@ -779,9 +798,10 @@ module slice_band
       rd_want = ch_rd_wait ? 3'b111 : ch_rd_want & ~chr_granted;
       rd_wait = 1'b0;
       if (ch_rd_active && !ch_rd_wait && ch_rd_want == 3'b000) begin
-        ch_rd_pair <= ch_rd_pair + 5'd1;
-        rd_wait = ch_rd_pair != CHROMA_PAIRS - 5'd1;
-        if (ch_rd_pair == CHROMA_PAIRS - 5'd1) begin
+        ch_rd_cr <= ch_rd_cr | ch_rd_row == 6'sd7;
+        ch_rd_row <= ch_rd_row == 6'sd7 ? -6'sd2 : ch_rd_row + 6'sd1;
+        rd_wait = !(ch_rd_cr && ch_rd_row == 6'sd7);
+        if (ch_rd_cr && ch_rd_row == 6'sd7) begin
           ch_rd_active <= 1'b0;
         end
       end

@@ -63,17 +63,15 @@ module slice_in
 
   assign side_take = side_valid & side_ready;
 
-  always_comb begin
-    side_skid_next = side_skid_valid;
-    if (side_skid_valid) begin
-      if (side_pop) begin
-        side_skid_next = 1'b0;
-      end
-    end
-    else if (side_take && side_head_valid && !side_pop) begin
-      side_skid_next = 1'b1;
-    end
-  end
+  // The decision stage's ready comes late in the cycle, so the skid state is
+  // formed for both outcomes of the pop and picked last
+  logic side_pop_busy;
+  logic side_pop_free;
+  logic side_held;
+  logic out_free;
+
+  assign side_held = side_skid_valid | (side_take & side_head_valid);
+  assign side_skid_next = out_free ? side_held & !side_pop_free : side_held & !side_pop_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,7 +145,6 @@ module slice_in
   unit_info_t    header_info;
   logic          queue_full;
   logic          queue_push;
-  logic          out_free;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -190,19 +187,15 @@ module slice_in
 
   assign out_free = !dec_valid | dec_ready;
 
-  always_comb begin
-    side_pop = 1'b0;
-    queue_push = 1'b0;
-    if (side_head_valid) begin
-      if (!head_is_header) begin
-        side_pop = !side_synced | out_free;
-      end
-      else if (header_state == HEADER_SEND && !queue_full && out_free) begin
-        side_pop = 1'b1;
-        queue_push = 1'b1;
-      end
-    end
-  end
+  // Pops with the decision stage busy and free: words are dropped until the
+  // first header, and a header waits for its set and a queue entry
+  logic header_go;
+
+  assign header_go = side_head_valid && head_is_header && header_state == HEADER_SEND && !queue_full;
+  assign side_pop_busy = side_head_valid && !head_is_header && !side_synced;
+  assign side_pop_free = (side_head_valid && !head_is_header) || header_go;
+  assign side_pop = out_free ? side_pop_free : side_pop_busy;
+  assign queue_push = out_free & header_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,18 +289,19 @@ module slice_in
 
   // Unit information queue, two entries
   unit_info_t queue_info [2];
-  logic [1:0] queue_count;
+  logic       queue_any;
   logic       queue_read;
   logic       queue_write;
   logic       queue_pop;
   unit_info_t queue_head;
 
-  assign queue_full = queue_count == 2'd2;
   assign queue_head = queue_info[queue_read];
 
+  // Fill level as two flags (one or more entries, two entries)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= 2'd0;
+      queue_any <= 1'b0;
+      queue_full <= 1'b0;
       queue_read <= 1'b0;
       queue_write <= 1'b0;
     end
@@ -319,10 +313,12 @@ module slice_in
         queue_read <= !queue_read;
       end
       if (queue_push && !queue_pop) begin
-        queue_count <= queue_count + 2'd1;
+        queue_any <= 1'b1;
+        queue_full <= queue_any;
       end
       else if (queue_pop && !queue_push) begin
-        queue_count <= queue_count - 2'd1;
+        queue_any <= queue_full;
+        queue_full <= 1'b0;
       end
     end
   end
@@ -453,7 +449,7 @@ module slice_in
   // free bit, because the loop may lower it a few cycles after the take.
   assign region_open = region_free & ~region_blocked;
   assign start_region = !region_open[0];
-  assign start_unit = fill_state == FILL_IDLE && blk_head_valid && blk_head_start && queue_count != 2'd0 && |region_open;
+  assign start_unit = fill_state == FILL_IDLE && blk_head_valid && blk_head_start && queue_any && |region_open;
   assign queue_pop = start_unit;
 
   assign unexpected_start = blk_head_start & !fill_first;

@@ -146,6 +146,8 @@ module slice_seq
   logic [4:0]  cols_l;
   logic [4:0]  rows_c;
   logic [4:0]  cols_c;
+  logic [4:0]  horz_end_l;    // first generator column past the horizontal pass
+  logic [4:0]  horz_end_c;
 
   always_ff @(posedge clk) begin
     if (walk_start) begin
@@ -155,6 +157,16 @@ module slice_seq
       ctx_beta_off <= cfg_beta_off[desc_info.set];
       ctx_tc_off <= cfg_tc_off[desc_info.set];
       ctx_sharp <= cfg_sharp[desc_info.set];
+      // columns run from -2, so the pass ends at column C, or C - 2 when
+      // the right band's top edges are deferred
+      if (desc_info.has_right && cfg_std[desc_info.set] != STD_VP9) begin
+        horz_end_l <= desc_info.cols_y;
+        horz_end_c <= {1'b0, desc_info.cols_y[4:1]};
+      end
+      else begin
+        horz_end_l <= desc_info.cols_y + 5'd2;
+        horz_end_c <= {1'b0, desc_info.cols_y[4:1]} + 5'd2;
+      end
     end
   end
 
@@ -532,12 +544,48 @@ module slice_seq
   logic       e_last;
   logic       f_last;
 
-  assign room_used = queue_count + {2'b00, e_valid | e_last} + {2'b00, f_valid | f_last};
-  assign gen_advance = gen_step != GEN_IDLE && room_used < 3'd3;
+  // Band columns and edges that the unit does not take emit nothing and
+  // need no room, so the generator passes them at once. This keeps the
+  // queue from running dry, which matters because a head that arrives in
+  // its start slot waits a slot. The test uses registered limits only, and
+  // every position it passes is one that cur_emit leaves out.
+  logic gen_room;
+  logic gen_skip;
+  logic [4:0] horz_end;
 
-  assign vedge_rd_en = gen_advance & cur_emit & !cur_dir;
+  // Limit of the plane walked, a cycle late. A new plane starts at column
+  // -2, which the limit does not decide, so the late copy is always in time.
+  always_ff @(posedge clk) begin
+    horz_end <= gen_plane == 2'd0 ? horz_end_l : horz_end_c;
+  end
+
+  assign room_used = queue_count + {2'b00, e_valid | e_last} + {2'b00, f_valid | f_last};
+  assign gen_room = gen_step != GEN_IDLE && room_used < 3'd3;
+
+  always_comb begin
+    gen_skip = 1'b0;
+    if (gen_step == GEN_VERT) begin
+      gen_skip = gen_b == 4'd0 && !ctx_info.has_left;
+    end
+    if (gen_step == GEN_HORZ) begin
+      gen_skip = (gen_a == 4'd0 && !ctx_info.has_above)
+                 || (gen_b_wide < 5'd2 ? !deferred_band
+                                        : gen_b_wide >= horz_end);
+    end
+  end
+
+  assign gen_advance = gen_room || gen_skip;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(gen_skip && (cur_emit || cur_last)))
+        else $error("slice_seq: generator passed a segment without room");
+    end
+  end
+
+  assign vedge_rd_en = gen_room & cur_emit & !cur_dir;
   assign vedge_rd_addr = cur_entry[8:2];
-  assign hedge_rd_en = gen_advance & cur_emit & cur_dir;
+  assign hedge_rd_en = gen_room & cur_emit & cur_dir;
   assign hedge_rd_addr = cur_entry[8:2];
 
   // ---------------------------------------------------------------------
@@ -546,10 +594,37 @@ module slice_seq
 
   logic [1:0]  e_plane;
   logic        e_dir;
-  logic [4:0]  e_row;
-  logic signed [5:0] e_col;
   logic [1:0]  e_lane;
   logic [5:0]  e_mark;
+
+  // Blocks P2, P, Q, Q2 of the segment and the bank map's inputs, formed
+  // from the generator so that the map starts from registers
+  logic signed [5:0] cur_blk_row [4];
+  logic signed [5:0] cur_blk_col [4];
+  logic              cur_outer_p;   // P2 lies in the unit or its bands
+  logic              cur_outer_q;   // Q2 lies inside the picture
+  logic signed [5:0] map_row  [4];
+  logic              map_band [4];
+  logic [3:0]        map_col  [4];
+  logic              e_outer_p;
+  logic              e_outer_q;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (cur_dir) begin
+        cur_blk_row[i] = $signed({1'b0, cur_row}) + 6'(i - 2);
+        cur_blk_col[i] = cur_col;
+      end
+      else begin
+        cur_blk_row[i] = $signed({1'b0, cur_row});
+        cur_blk_col[i] = cur_col + 6'(i - 2);
+      end
+    end
+    cur_outer_p = cur_dir ? (cur_blk_row[0] >= 6'sd0 || ctx_info.has_above)
+                          : (cur_blk_col[0] >= 6'sd0 || ctx_info.has_left);
+    cur_outer_q = cur_dir ? cur_blk_row[3] < $signed({1'b0, cur_plane == 2'd0 ? rows_l : rows_c})
+                          : cur_blk_col[3] < $signed({1'b0, cur_plane == 2'd0 ? cols_l : cols_c});
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -557,8 +632,8 @@ module slice_seq
       e_last <= 1'b0;
     end
     else begin
-      e_valid <= gen_advance & cur_emit;
-      e_last <= gen_advance & cur_last;
+      e_valid <= gen_room & cur_emit;
+      e_last <= gen_room & cur_last;
     end
   end
 
@@ -566,8 +641,13 @@ module slice_seq
     if (gen_advance) begin
       e_plane <= cur_plane;
       e_dir <= cur_dir;
-      e_row <= cur_row;
-      e_col <= cur_col;
+      e_outer_p <= cur_outer_p;
+      e_outer_q <= cur_outer_q;
+      for (int i = 0; i < 4; i++) begin
+        map_row[i] <= cur_blk_row[i];
+        map_band[i] <= cur_blk_col[i] < 6'sd0;
+        map_col[i] <= cur_blk_col[i] < 6'sd0 ? {3'b000, cur_blk_col[i] == -6'sd1} : cur_blk_col[i][3:0];
+      end
       e_lane <= cur_entry[1:0];
       e_mark <= cur_mark;
     end
@@ -609,39 +689,20 @@ module slice_seq
   end
 
   // Blocks P2, P, Q, Q2
-  logic signed [5:0] blk_row [4];
-  logic signed [5:0] blk_col [4];
   logic [3:0]        blk_valid;
   logic [2:0]        blk_bank [4];
   logic [7:0]        blk_addr [4];
   logic [1:0]        blk_shift [4];
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (e_dir) begin
-        blk_row[i] = $signed({1'b0, e_row}) + 6'(i - 2);
-        blk_col[i] = e_col;
-      end
-      else begin
-        blk_row[i] = $signed({1'b0, e_row});
-        blk_col[i] = e_col + 6'(i - 2);
-      end
-    end
-    blk_valid[1] = 1'b1;
-    blk_valid[2] = 1'b1;
-    blk_valid[0] = e_long_p && (e_dir ? (blk_row[0] >= 6'sd0 || ctx_info.has_above)
-                                      : (blk_col[0] >= 6'sd0 || ctx_info.has_left));
-    blk_valid[3] = e_long_q && (e_dir ? blk_row[3] < $signed({1'b0, e_plane == 2'd0 ? rows_l : rows_c})
-                                      : blk_col[3] < $signed({1'b0, e_plane == 2'd0 ? cols_l : cols_c}));
-  end
+  assign blk_valid = {e_long_q & e_outer_q, 2'b11, e_long_p & e_outer_p};
 
   for (genvar i = 0; i < 4; i++) begin : g_map
     slice_tile_map u_map (
       .region (ctx_region),
       .plane  (e_plane),
-      .row    (blk_row[i]),
-      .band   (blk_col[i] < 6'sd0),
-      .col    (blk_col[i] < 6'sd0 ? {3'b000, blk_col[i] == -6'sd1} : blk_col[i][3:0]),
+      .row    (map_row[i]),
+      .band   (map_band[i]),
+      .col    (map_col[i]),
       .bank   (blk_bank[i]),
       .addr   (blk_addr[i]),
       .shift  (blk_shift[i])
@@ -662,6 +723,11 @@ module slice_seq
   logic [2:0]  f_blk_bank  [4];
   logic [7:0]  f_blk_addr  [4];
   logic [1:0]  f_blk_shift [4];
+  logic [5:0]  f_first_hot  [4];  // bank of a block's first word, one-hot
+  logic [5:0]  f_second_hot [4];  // bank of its second word
+  logic [3:0]  f_wrap;            // second word one address higher
+  logic [3:0]  f_main_use;        // block read at the P and Q edge
+  logic [3:0]  f_outer_use;       // block read at the early edge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -686,6 +752,15 @@ module slice_seq
       f_blk_bank <= blk_bank;
       f_blk_addr <= blk_addr;
       f_blk_shift <= blk_shift;
+      for (int i = 0; i < 4; i++) begin
+        logic outer;
+        outer = e_dir && (blk_valid[0] || blk_valid[3]) && (i == 0 || i == 3);
+        f_first_hot[i] <= 6'd1 << blk_bank[i];
+        f_second_hot[i] <= blk_bank[i] == 3'd5 ? 6'd1 : 6'd1 << (blk_bank[i] + 3'd1);
+        f_wrap[i] <= blk_bank[i] == 3'd5;
+        f_main_use[i] <= blk_valid[i] && !outer;
+        f_outer_use[i] <= blk_valid[i] && outer;
+      end
     end
   end
 
@@ -722,27 +797,51 @@ module slice_seq
     f_seg.mark = f_mark;
     f_seg.blk_valid = f_blk_valid;
     for (int i = 0; i < 4; i++) begin
-      logic [2:0] bank2;
       logic [7:0] addr2;
-      logic       outer;
       f_seg.blk_bank[i] = f_blk_bank[i];
       f_seg.blk_addr[i] = f_blk_addr[i];
       f_seg.blk_shift[i] = f_blk_shift[i];
-      bank2 = f_blk_bank[i] == 3'd5 ? 3'd0 : f_blk_bank[i] + 3'd1;
-      addr2 = f_blk_bank[i] == 3'd5 ? f_blk_addr[i] + 8'd1 : f_blk_addr[i];
-      outer = f_hlong && (i == 0 || i == 3);
-      if (f_blk_valid[i]) begin
-        if (outer) begin
-          f_seg.outer_mask[f_blk_bank[i]] = 1'b1;
-          f_seg.outer_addr[f_blk_bank[i]] = f_blk_addr[i];
-          f_seg.outer_mask[bank2] = 1'b1;
-          f_seg.outer_addr[bank2] = addr2;
+      addr2 = f_wrap[i] ? f_blk_addr[i] + 8'd1 : f_blk_addr[i];
+      // Two blocks of a read meet in a bank only in a word that they share,
+      // so the words are merged by OR
+      for (int b = 0; b < 6; b++) begin
+        if (f_main_use[i] && f_first_hot[i][b]) begin
+          f_seg.main_mask[b] = 1'b1;
+          f_seg.main_addr[b] = f_seg.main_addr[b] | f_blk_addr[i];
         end
-        else begin
-          f_seg.main_mask[f_blk_bank[i]] = 1'b1;
-          f_seg.main_addr[f_blk_bank[i]] = f_blk_addr[i];
-          f_seg.main_mask[bank2] = 1'b1;
-          f_seg.main_addr[bank2] = addr2;
+        if (f_main_use[i] && f_second_hot[i][b]) begin
+          f_seg.main_mask[b] = 1'b1;
+          f_seg.main_addr[b] = f_seg.main_addr[b] | addr2;
+        end
+        if (f_outer_use[i] && f_first_hot[i][b]) begin
+          f_seg.outer_mask[b] = 1'b1;
+          f_seg.outer_addr[b] = f_seg.outer_addr[b] | f_blk_addr[i];
+        end
+        if (f_outer_use[i] && f_second_hot[i][b]) begin
+          f_seg.outer_mask[b] = 1'b1;
+          f_seg.outer_addr[b] = f_seg.outer_addr[b] | addr2;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && f_valid) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          for (int b = 0; b < 6; b++) begin
+            logic [7:0] word_i;
+            logic [7:0] word_j;
+            word_i = f_first_hot[i][b] ? f_blk_addr[i] : f_blk_addr[i] + 8'(f_wrap[i]);
+            word_j = f_first_hot[j][b] ? f_blk_addr[j] : f_blk_addr[j] + 8'(f_wrap[j]);
+            if (i < j && f_blk_valid[i] && f_blk_valid[j]
+                && (f_main_use[i] == f_main_use[j])
+                && (f_first_hot[i][b] || f_second_hot[i][b])
+                && (f_first_hot[j][b] || f_second_hot[j][b])) begin
+              assert (word_i == word_j)
+                else $error("slice_seq: two blocks of a read meet in bank %0d at different words", b);
+            end
+          end
         end
       end
     end
@@ -752,44 +851,45 @@ module slice_seq
   // Queue of mapped segments
   // ---------------------------------------------------------------------
 
+  // The head is always entry 0 and the queue shifts on a pop, so the
+  // interlock and the start registers see the head without a read select
   seg_t       queue [3];
-  logic [1:0] queue_rd;
-  logic [1:0] queue_wr;
   logic       queue_push;
   logic       queue_pop;
+  logic [2:0] queue_fill;    // entry that a push writes
   seg_t       head;
+  seg_t       end_marker;
+  seg_t       queue_in;
 
   // End-of-walk markers travel as segments with no block
   assign queue_push = f_valid | f_last;
-  assign head = queue[queue_rd];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_rd <= 2'd0;
-      queue_wr <= 2'd0;
-      queue_count <= 3'd0;
-    end
-    else begin
-      if (queue_push) begin
-        queue_wr <= queue_wr == 2'd2 ? 2'd0 : queue_wr + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_rd <= queue_rd == 2'd2 ? 2'd0 : queue_rd + 2'd1;
-      end
-      queue_count <= queue_count + {2'b00, queue_push} - {2'b00, queue_pop};
-    end
-  end
-
-  seg_t end_marker;
+  assign queue_fill = queue_count - {2'b00, queue_pop};
+  assign head = queue[0];
 
   always_comb begin
     end_marker = '0;
     end_marker.last = 1'b1;
   end
 
+  assign queue_in = f_valid ? f_seg : end_marker;
+
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_wr] <= f_valid ? f_seg : end_marker;
+    if (!rst_n) begin
+      queue_count <= 3'd0;
+    end
+    else begin
+      queue_count <= queue_count + {2'b00, queue_push} - {2'b00, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (queue_push && queue_fill == 3'(k)) begin
+        queue[k] <= queue_in;
+      end
+      else if (queue_pop && k < 2) begin
+        queue[k] <= queue[k < 2 ? k + 1 : k];
+      end
     end
   end
 
@@ -941,8 +1041,31 @@ module slice_seq
     end
   end
 
-  assign head_is_seg = queue_count != 3'd0 && !head.last;
-  assign queue_pop = slot_phase && queue_count != 3'd0 && (head.last || !hold);
+  // The interlock is decided in the cycle before the start slot. Neither
+  // the head nor the history changes in between, so the slot starts from
+  // registers. A head that arrives in the slot cycle itself waits a slot.
+  logic head_known;
+  logic head_last;
+  logic head_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_known <= 1'b0;
+    end
+    else begin
+      head_known <= !slot_phase && queue_count != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!slot_phase) begin
+      head_last <= head.last;
+      head_hold <= hold;
+    end
+  end
+
+  assign head_is_seg = head_known && !head_last;
+  assign queue_pop = slot_phase && head_known && (head_last || !head_hold);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -955,7 +1078,7 @@ module slice_seq
       slot_phase <= !slot_phase;
       if (slot_phase) begin
         history[0] <= head_slot;
-        history[0].valid <= head_is_seg & !hold;
+        history[0].valid <= head_is_seg & !head_hold;
         for (int k = 1; k < 4; k++) begin
           history[k] <= history[k - 1];
         end
@@ -1073,7 +1196,7 @@ module slice_seq
   logic [3:0] end_count;
   logic       end_wait;
 
-  assign walk_ends = queue_pop & head.last;
+  assign walk_ends = queue_pop & head_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -319,24 +319,29 @@ module slice_tile
   assign drain_gnt = drain_req & ~loop_use & ~band_req;
   assign fill_gnt = pend_valid & ~loop_use & ~band_req & ~drain_req;
 
-  // Bank inputs. Write data is not registered here: the array's comes from
-  // its merge in the cycle before the edge, the band's from its buffers and
-  // the fill's from its pending word, both of which hold until the edge.
+  // Bank inputs, each a one-hot AND-OR. The array's write data is zero in a
+  // bank that the loop does not write. Write data is not registered here:
+  // the array's comes from its merge in the cycle before the edge, the
+  // band's from its buffers and the fill's from its pending word, both of
+  // which hold until the edge.
   logic [5:0]   bank_ce;
   logic [5:0]   bank_we;
   logic [7:0]   bank_addr  [6];
-  logic [5:0]   wdata_loop;
+  logic [5:0]   loop_wr_only;
   logic [5:0]   wdata_band;
+  logic [5:0]   wdata_fill;
   logic [127:0] bank_wdata [6];
   logic [5:0]   band_rd_1;
   logic [5:0]   drain_rd_1;
+
+  assign loop_wr_only = loop_wr_en & ~loop_rd_en;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_ce <= '0;
       bank_we <= '0;
-      wdata_loop <= '0;
       wdata_band <= '0;
+      wdata_fill <= '0;
       band_rd_1 <= '0;
       drain_rd_1 <= '0;
       band_rvalid <= '0;
@@ -345,8 +350,8 @@ module slice_tile
     else begin
       bank_ce <= loop_use | band_gnt | drain_gnt | fill_gnt;
       bank_we <= loop_wr_en | band_wr_gnt | fill_gnt;
-      wdata_loop <= loop_wr_en;
       wdata_band <= band_wr_gnt;
+      wdata_fill <= fill_gnt;
       band_rd_1 <= band_rd_gnt;
       drain_rd_1 <= drain_gnt;
       band_rvalid <= band_rd_1;
@@ -356,34 +361,16 @@ module slice_tile
 
   for (genvar b = 0; b < 6; b++) begin : g_bank
     always_ff @(posedge clk) begin
-      if (loop_rd_en[b]) begin
-        bank_addr[b] <= loop_rd_addr[b];
-      end
-      else if (loop_wr_en[b]) begin
-        bank_addr[b] <= loop_wr_addr[b];
-      end
-      else if (band_gnt[b]) begin
-        bank_addr[b] <= band_addr[b];
-      end
-      else if (drain_gnt[b]) begin
-        bank_addr[b] <= drain_addr[b];
-      end
-      else if (fill_gnt[b]) begin
-        bank_addr[b] <= pend_addr[b];
-      end
+      bank_addr[b] <= ({8{loop_rd_en[b]}} & loop_rd_addr[b])
+                      | ({8{loop_wr_only[b]}} & loop_wr_addr[b])
+                      | ({8{band_gnt[b]}} & band_addr[b])
+                      | ({8{drain_gnt[b]}} & drain_addr[b])
+                      | ({8{fill_gnt[b]}} & pend_addr[b]);
     end
 
-    always_comb begin
-      if (wdata_loop[b]) begin
-        bank_wdata[b] = loop_wr_data[b];
-      end
-      else if (wdata_band[b]) begin
-        bank_wdata[b] = band_wdata[b];
-      end
-      else begin
-        bank_wdata[b] = pend_data[b];
-      end
-    end
+    assign bank_wdata[b] = loop_wr_data[b]
+                           | ({128{wdata_band[b]}} & band_wdata[b])
+                           | ({128{wdata_fill[b]}} & pend_data[b]);
   end
 
   mem_sp_256x128 u_bank0 (

@@ -7,7 +7,8 @@
 // the filtered blocks and the other blocks' bits, kept from the segment's own
 // read or taken from the write of the segment just before. P and Q are
 // written seven edges after their read, P2 and Q2 of a long horizontal
-// segment one edge later.
+// segment one edge later. The selects of both directions are decoded a
+// cycle ahead into one-hot registers, so bank data meets only AND-OR logic.
 module slice_xpose #(
   parameter int LINES = 2
 ) (
@@ -53,63 +54,6 @@ module slice_xpose #(
       2'd1:    other_of = {w1[127:64], w0[31:0]};
       2'd2:    other_of = {w1[127:96], w0[63:0]};
       default: other_of = w0[95:0];
-    endcase
-  endfunction
-
-  // Own bits in the first and second word, zero elsewhere
-  function automatic logic [127:0] own_first(input logic [159:0] data, input logic [1:0] shift);
-    case (shift)
-      2'd0:    own_first = data[127:0];
-      2'd1:    own_first = {data[95:0], 32'd0};
-      2'd2:    own_first = {data[63:0], 64'd0};
-      default: own_first = {data[31:0], 96'd0};
-    endcase
-  endfunction
-
-  function automatic logic [127:0] own_second(input logic [159:0] data, input logic [1:0] shift);
-    case (shift)
-      2'd0:    own_second = {96'd0, data[159:128]};
-      2'd1:    own_second = {64'd0, data[159:96]};
-      2'd2:    own_second = {32'd0, data[159:64]};
-      default: own_second = data[159:32];
-    endcase
-  endfunction
-
-  // Other bits in the first and second word, zero elsewhere
-  function automatic logic [127:0] other_first(input logic [95:0] other, input logic [1:0] shift);
-    case (shift)
-      2'd0:    other_first = 128'd0;
-      2'd1:    other_first = {96'd0, other[31:0]};
-      2'd2:    other_first = {64'd0, other[63:0]};
-      default: other_first = {32'd0, other[95:0]};
-    endcase
-  endfunction
-
-  function automatic logic [127:0] other_second(input logic [95:0] other, input logic [1:0] shift);
-    case (shift)
-      2'd0:    other_second = {other[95:0], 32'd0};
-      2'd1:    other_second = {other[95:32], 64'd0};
-      2'd2:    other_second = {other[95:64], 96'd0};
-      default: other_second = 128'd0;
-    endcase
-  endfunction
-
-  // Own quarters (32 bits each) of the first and second word
-  function automatic logic [3:0] quarters_first(input logic [1:0] shift);
-    case (shift)
-      2'd0:    quarters_first = 4'b1111;
-      2'd1:    quarters_first = 4'b1110;
-      2'd2:    quarters_first = 4'b1100;
-      default: quarters_first = 4'b1000;
-    endcase
-  endfunction
-
-  function automatic logic [3:0] quarters_second(input logic [1:0] shift);
-    case (shift)
-      2'd0:    quarters_second = 4'b0001;
-      2'd1:    quarters_second = 4'b0011;
-      2'd2:    quarters_second = 4'b0111;
-      default: quarters_second = 4'b1111;
     endcase
   endfunction
 
@@ -183,7 +127,7 @@ module slice_xpose #(
   // after that. Each block takes a bank for each of its two words, a line
   // cut (edge direction by shift) and its shift for the other bits.
   logic [3:0]            cap_en;
-  logic [7:0][5:0]       cap_sel;
+  logic [3:0][7:0][5:0]  cap_sel;
   logic [3:0][3:0][7:0]  cap_line;
   logic [3:0][3:0]       cap_other;
   logic [3:0]            cap_en_next;
@@ -220,14 +164,28 @@ module slice_xpose #(
     end
   end
 
-  // One copy of the line cut for every line of a block, to keep its load
-  // small on the bank-to-array path
   always_ff @(posedge clk) begin
-    cap_sel <= cap_sel_next;
     cap_other <= cap_other_next;
-    for (int i = 0; i < 4; i++) begin
-      for (int l = 0; l < 4; l++) begin
-        cap_line[i][l] <= cap_line_next[i];
+  end
+
+  // Four copies of the bank selects and line cuts, copy g for quarter g of
+  // each slot word and for line g of each block, so that no select drives
+  // more than 40 loads on the bank-to-array path. Each copy has a clock gate
+  // of its own because synthesis merges flops with equal inputs and clocks.
+  logic [3:0] select_clk;
+
+  for (genvar g = 0; g < 4; g++) begin : g_select
+    clock_gate u_select_gate (
+      .clk     (clk),
+      .en      (|cap_en_next),
+      .test_en (test_en),
+      .gclk    (select_clk[g])
+    );
+
+    always_ff @(posedge select_clk[g]) begin
+      cap_sel[g] <= cap_sel_next;
+      for (int i = 0; i < 4; i++) begin
+        cap_line[i][g] <= cap_line_next[i];
       end
     end
   end
@@ -243,7 +201,9 @@ module slice_xpose #(
     for (int s = 0; s < 8; s++) begin
       slot_in[s] = '0;
       for (int b = 0; b < 6; b++) begin
-        slot_in[s] = slot_in[s] | ({128{cap_sel[s][b]}} & bank_rdata[b]);
+        for (int g = 0; g < 4; g++) begin
+          slot_in[s][32 * g +: 32] = slot_in[s][32 * g +: 32] | ({32{cap_sel[g][s][b]}} & bank_rdata[b][32 * g +: 32]);
+        end
       end
     end
   end
@@ -432,7 +392,6 @@ module slice_xpose #(
   desc_t      outer_addr_desc;
   logic       main_data_valid;
   logic [1:0] main_data_index;
-  logic       outer_data_valid;
 
   assign main_addr_valid = stage_valid[2];
   assign main_addr_desc = ring_desc[stage_index[2]];
@@ -525,15 +484,11 @@ module slice_xpose #(
     end
   end
 
-  desc_t             wr_desc;
-  logic [3:0]        wr_set;
-  logic [1:0]        wr_first;
-  logic [1:0]        wr_last;
+  logic              wr_hlong;
   logic [1:0][95:0]  wr_other;
   logic              wr_load;
   logic              wr_clk;
   logic [3:0][159:0] wr_block;
-  logic              wr_outer;
 
   // New blocks: from the filter for P and Q, from the late register for P2
   // and Q2 of a long horizontal segment
@@ -542,23 +497,32 @@ module slice_xpose #(
   logic              outer_block_clk;
   logic              outer_take;
 
+  // Block selects of the write, one-hot per block: the filter's lines as
+  // rows (vertical edge) or as columns (horizontal edge), or the late
+  // register. Registered a cycle ahead with the merge selects, in four
+  // copies, copy l for line l of the filter and row l of the late register.
+  logic [3:0][3:0] wr_rows;
+  logic [3:0][3:0] wr_columns;
+  logic [3:0][1:0] wr_late;
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       filter_block[i] = '0;
       for (int l = 0; l < 4; l++) begin
         for (int j = 0; j < 4; j++) begin
-          if (wr_desc.dir) begin
-            filter_block[i][40 * j + 10 * l +: 10] = filter_out_line[l][4 * i + j];
-          end
-          else begin
-            filter_block[i][40 * l + 10 * j +: 10] = filter_out_line[l][4 * i + j];
-          end
+          filter_block[i][40 * l + 10 * j +: 10] = {10{wr_rows[l][i]}} & filter_out_line[l][4 * i + j];
+        end
+      end
+      for (int l = 0; l < 4; l++) begin
+        for (int j = 0; j < 4; j++) begin
+          filter_block[i][40 * j + 10 * l +: 10] = filter_block[i][40 * j + 10 * l +: 10]
+                                                   | ({10{wr_columns[l][i]}} & filter_out_line[l][4 * i + j]);
         end
       end
     end
   end
 
-  assign outer_take = main_data_valid & wr_desc.hlong;
+  assign outer_take = main_data_valid & wr_hlong;
 
   clock_gate u_outer_block_gate (
     .clk     (clk),
@@ -572,12 +536,11 @@ module slice_xpose #(
     outer_block[1] <= filter_block[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      outer_data_valid <= 1'b0;
-    end
-    else begin
-      outer_data_valid <= outer_take;
+  always_comb begin
+    wr_block = filter_block;
+    for (int l = 0; l < 4; l++) begin
+      wr_block[0][40 * l +: 40] = wr_block[0][40 * l +: 40] | ({40{wr_late[l][0]}} & outer_block[0][40 * l +: 40]);
+      wr_block[3][40 * l +: 40] = wr_block[3][40 * l +: 40] | ({40{wr_late[l][1]}} & outer_block[1][40 * l +: 40]);
     end
   end
 
@@ -589,17 +552,17 @@ module slice_xpose #(
   logic [5:0][127:0] last_data;
   logic [5:0]        last_clk;
   logic              last_load;
-  logic [1:0]        last_age;
+  logic              last_age;
 
   assign last_load = main_data_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_en <= '0;
-      last_age <= 2'b00;
+      last_age <= 1'b0;
     end
     else begin
-      last_age <= {last_age[0], last_load};
+      last_age <= last_load;
       if (last_load) begin
         last_en <= wr_en_1;
       end
@@ -620,9 +583,7 @@ module slice_xpose #(
     end
   end
 
-  // The write's descriptor and saved bits are taken from the ring a cycle
-  // ahead, so that the merge into the bank data starts from registers
-
+  // Saved bits of the write, from the ring a cycle ahead
   assign wr_load = stage_valid[3] | (stage_valid[4] & ring_desc[stage_index[4]].hlong);
 
   clock_gate u_wr_gate (
@@ -634,70 +595,179 @@ module slice_xpose #(
 
   always_ff @(posedge wr_clk) begin
     if (stage_valid[3]) begin
-      wr_desc <= ring_desc[stage_index[3]];
-      wr_set <= main_set(ring_desc[stage_index[3]]);
-      wr_first <= ring_first[stage_index[3]];
-      wr_last <= ring_last[stage_index[3]];
+      wr_hlong <= ring_desc[stage_index[3]].hlong;
       wr_other <= ring_other[stage_index[3]];
     end
     else begin
-      wr_desc <= ring_desc[stage_index[4]];
-      wr_set <= outer_set(ring_desc[stage_index[4]]);
-      wr_first <= 2'd0;
-      wr_last <= 2'd3;
+      wr_hlong <= ring_desc[stage_index[4]].hlong;
       wr_other <= outer_other;
     end
   end
 
-  // Words of the write: per bank, own bits of the blocks in that bank, and
-  // the other bits from the saved parts or from the write before
+  // Merge selects, decoded in the cycle before the data and registered per
+  // bank. Each 32-bit quarter of a bank word takes one quarter of a new
+  // block, one quarter of the saved bits, or the word of the write before.
+  logic            sel_main;
+  logic            sel_write;
+  desc_t           sel_desc;
+  logic [3:0]      sel_set;
+  logic [1:0]      sel_first;
+  logic [1:0]      sel_last;
+  logic [5:0]      keep_hit;
+
+  assign sel_main = stage_valid[3];
+  assign sel_write = stage_valid[3] | (stage_valid[4] & ring_desc[stage_index[4]].hlong);
+
   always_comb begin
-    wr_outer = outer_data_valid;
-    wr_block = filter_block;
-    if (wr_outer) begin
-      wr_block[0] = outer_block[0];
-      wr_block[3] = outer_block[1];
+    if (sel_main) begin
+      sel_desc = ring_desc[stage_index[3]];
+      sel_set = main_set(ring_desc[stage_index[3]]);
+      sel_first = ring_first[stage_index[3]];
+      sel_last = ring_last[stage_index[3]];
+    end
+    else begin
+      sel_desc = ring_desc[stage_index[4]];
+      sel_set = outer_set(ring_desc[stage_index[4]]);
+      sel_first = 2'd0;
+      sel_last = 2'd3;
     end
   end
 
+  // The write before hits when it wrote the same address of the bank; its
+  // registers are taken as they will be in the cycle of the data
   always_comb begin
     for (int b = 0; b < 6; b++) begin
-      logic [127:0] own;
-      logic [127:0] other;
-      logic [3:0]   quarters;
-      logic [127:0] mask;
-      logic         last_hit;
-      own = '0;
-      other = '0;
-      quarters = '0;
-      for (int i = 0; i < 4; i++) begin
-        if (wr_set[i] && wr_desc.hot[2 * i][b]) begin
-          own = own | own_first(wr_block[i], wr_desc.shift[i]);
-          quarters = quarters | quarters_first(wr_desc.shift[i]);
+      logic       hit_en;
+      logic [7:0] hit_addr;
+      hit_en = last_load ? wr_en_1[b] : last_en[b];
+      hit_addr = last_load && wr_en_1[b] ? wr_addr_1[b] : last_addr[b];
+      keep_hit[b] = sel_main && (last_age || last_load) && hit_en && hit_addr == loop_wr_addr[b];
+    end
+  end
+
+  // Select indices: bank, word quarter, then block and block quarter (own),
+  // first or last block and same or lower quarter (saved bits)
+  logic [5:0][3:0][3:0][4:0] own_sel_next;
+  logic [5:0][3:0][1:0][1:0] saved_sel_next;
+  logic [5:0][3:0]           keep_sel_next;
+  logic [5:0][3:0][3:0][4:0] own_sel;
+  logic [5:0][3:0][1:0][1:0] saved_sel;
+  logic [5:0][3:0]           keep_sel;
+
+  always_comb begin
+    own_sel_next = '0;
+    saved_sel_next = '0;
+    keep_sel_next = '0;
+    for (int b = 0; b < 6; b++) begin
+      for (int q = 0; q < 4; q++) begin
+        logic own;
+        own = 1'b0;
+
+        // Block quarter k lands in quarter k + shift of the first word, or in
+        // quarter k + shift - 4 of the second
+        for (int i = 0; i < 4; i++) begin
+          for (int k = 0; k < 5; k++) begin
+            if (sel_write && sel_set[i]) begin
+              if (k <= q && sel_desc.hot[2 * i][b] && int'(sel_desc.shift[i]) == q - k) begin
+                own_sel_next[b][q][i][k] = 1'b1;
+                own = 1'b1;
+              end
+              if (k > q && sel_desc.hot[2 * i + 1][b] && int'(sel_desc.shift[i]) == 4 + q - k) begin
+                own_sel_next[b][q][i][k] = 1'b1;
+                own = 1'b1;
+              end
+            end
+          end
         end
-        if (wr_set[i] && wr_desc.hot[2 * i + 1][b]) begin
-          own = own | own_second(wr_block[i], wr_desc.shift[i]);
-          quarters = quarters | quarters_second(wr_desc.shift[i]);
+
+        // Saved bits below the block in its first word, above it in its second
+        if (sel_write && loop_wr_en[b] && !own) begin
+          if (keep_hit[b]) begin
+            keep_sel_next[b][q] = 1'b1;
+          end
+          else begin
+            for (int p = 0; p < 2; p++) begin
+              for (int i = 0; i < 4; i++) begin
+                if ((p == 0 ? sel_first : sel_last) == 2'(i)) begin
+                  if (sel_desc.hot[2 * i][b] && q < int'(sel_desc.shift[i])) begin
+                    saved_sel_next[b][q][p][0] = 1'b1;
+                  end
+                  if (sel_desc.hot[2 * i + 1][b] && q > int'(sel_desc.shift[i])) begin
+                    saved_sel_next[b][q][p][1] = 1'b1;
+                  end
+                end
+              end
+            end
+          end
         end
       end
-      if (wr_desc.hot[2 * wr_first][b]) begin
-        other = other | other_first(wr_other[0], wr_desc.shift[wr_first]);
+    end
+  end
+
+  // Every block of a P and Q write is taken from the filter, the outer pair
+  // of a long horizontal segment too, for the late register. Outside a
+  // write the block selects may hold, because the merge selects are zero.
+  // Each copy has a clock gate of its own because synthesis merges flops
+  // with equal inputs and clocks.
+  logic [3:0] rows_next;
+  logic [3:0] columns_next;
+  logic [1:0] late_next;
+  logic [3:0] block_select_clk;
+
+  assign rows_next = {4{sel_main & !sel_desc.dir}} & sel_desc.valid;
+  assign columns_next = {4{sel_main & sel_desc.dir}} & sel_desc.valid;
+  assign late_next = {2{!sel_main}} & {sel_set[3], sel_set[0]};
+
+  for (genvar g = 0; g < 4; g++) begin : g_block_select
+    clock_gate u_block_select_gate (
+      .clk     (clk),
+      .en      (sel_write),
+      .test_en (test_en),
+      .gclk    (block_select_clk[g])
+    );
+
+    always_ff @(posedge block_select_clk[g]) begin
+      wr_rows[g] <= rows_next;
+      wr_columns[g] <= columns_next;
+      wr_late[g] <= late_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_sel <= '0;
+      saved_sel <= '0;
+      keep_sel <= '0;
+    end
+    else begin
+      own_sel <= own_sel_next;
+      saved_sel <= saved_sel_next;
+      keep_sel <= keep_sel_next;
+    end
+  end
+
+  // Bank words: a one-hot AND-OR per quarter, zero in a bank that the loop
+  // does not write, so that the tile can OR it with the other users' data
+  always_comb begin
+    for (int b = 0; b < 6; b++) begin
+      for (int q = 0; q < 4; q++) begin
+        logic [31:0] word;
+        word = {32{keep_sel[b][q]}} & last_data[b][32 * q +: 32];
+        for (int i = 0; i < 4; i++) begin
+          for (int k = 0; k < 5; k++) begin
+            word = word | ({32{own_sel[b][q][i][k]}} & wr_block[i][32 * k +: 32]);
+          end
+        end
+        for (int p = 0; p < 2; p++) begin
+          if (q < 3) begin
+            word = word | ({32{saved_sel[b][q][p][0]}} & wr_other[p][32 * q +: 32]);
+          end
+          if (q > 0) begin
+            word = word | ({32{saved_sel[b][q][p][1]}} & wr_other[p][32 * (q - 1) +: 32]);
+          end
+        end
+        loop_wr_data[b][32 * q +: 32] = word;
       end
-      if (wr_desc.hot[2 * wr_first + 1][b]) begin
-        other = other | other_second(wr_other[0], wr_desc.shift[wr_first]);
-      end
-      if (wr_desc.hot[2 * wr_last][b]) begin
-        other = other | other_first(wr_other[1], wr_desc.shift[wr_last]);
-      end
-      if (wr_desc.hot[2 * wr_last + 1][b]) begin
-        other = other | other_second(wr_other[1], wr_desc.shift[wr_last]);
-      end
-      last_hit = !wr_outer && |last_age && last_en[b] && last_addr[b] == wr_addr_1[b];
-      if (last_hit) begin
-        other = last_data[b];
-      end
-      mask = {{32{quarters[3]}}, {32{quarters[2]}}, {32{quarters[1]}}, {32{quarters[0]}}};
-      loop_wr_data[b] = own | (other & ~mask);
     end
   end
 

@@ -138,21 +138,19 @@ module dbf_slice_tb;
 
   dbf_bench_expect #(.MAX(1 << 15)) u_expect ();
 
-  // Reset history, sampled at each rising edge
-  logic       rst_last;
-  logic       rst_before_last;
+  // Pin history, sampled at each rising edge: bit i is rst_n i+1 edges ago
+  logic [2:0] rst_history;
   logic       armed;
   logic       exempt;
   longint     cycle;
 
   initial begin
-    rst_last = 1'b0;
-    rst_before_last = 1'b0;
+    rst_history = '1;
     armed = 1'b0;
     cycle = 0;
   end
 
-  assign exempt = !rst_n || !rst_last;
+  assign exempt = !rst_n || !rst_history[0];
 
   // Protocol at every port
   dbf_bench_port_check #(.NAME("blk"), .WIDTH(161)) u_check_blk (
@@ -179,25 +177,26 @@ module dbf_slice_tb;
         fail_now($sformatf("scan_out is %h, the RTL ties it low", scan_out));
     end
 
-  // Outputs in and around reset
+  // Outputs in and around reset. The slice registers rst_n before its first
+  // use, so its outputs are low after every edge that follows an edge with
+  // rst_n low, and cfg_ready rises at the second edge with rst_n high.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n)
       armed <= 1'b1;
-    rst_last <= rst_n;
-    rst_before_last <= rst_last;
+    rst_history <= {rst_history[1:0], rst_n};
 
-    if (armed && !rst_last) begin
+    if (armed && !rst_history[1]) begin
       assert (!blk_ready && !side_ready && !cfg_ready && !line_valid && !out_valid)
       else
-        fail_now("a valid or ready output is high in reset or in the first cycle out of reset");
+        fail_now("a valid or ready output is high after the second edge in reset or the first edge out of it");
     end
-    if (armed && rst_last && !rst_before_last) begin
+    if (armed && rst_history == 3'b011) begin
       assert (cfg_ready)
       else
-        fail_now("cfg_ready is not high in the second cycle out of reset");
+        fail_now("cfg_ready is not high after the second edge out of reset");
     end
-    if (armed && rst_last) begin
+    if (armed && rst_history[0]) begin
       assert (!$isunknown({blk_ready, side_ready, cfg_ready, line_valid, out_valid}))
       else
         fail_now("a valid or ready output is unknown after reset");

@@ -227,10 +227,11 @@ module dbf_top_tb;
     cycle = 0;
   end
 
-  // The pin is asynchronous and the slices leave reset three cycles after it
-  // rises, so the outputs are held to be low only once the pin has been low
-  // for four edges, and up to three edges after it rises
-  assign held_in_reset = rst_history[3:0] == 4'b0 || rst_history[4:1] == 4'b0 || rst_history[5:2] == 4'b0;
+  // The pin is asynchronous, and the top registers it three times before a
+  // slice port, where the slice registers it once more. The outputs are
+  // therefore held low from the fifth edge that samples the pin low through
+  // the second edge that samples it high.
+  assign held_in_reset = rst_history[4:0] == 5'b0 || rst_history[5:1] == 5'b0 || rst_history[6:2] == 5'b0;
   assign exempt = !rst_n || rst_history[6:0] != 7'h7f;
 
   // Protocol at every port
