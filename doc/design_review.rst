@@ -57,8 +57,15 @@ top testbench. A run that does not pass yet is listed in ``tb/pending`` or
      - 128x128 unit orders hold two right bands at once, and the single band
        store overflowed.
      - Unit position from the side header; both 128x128 orders specified; up
-       to two held bands.
-     - ``test=vvc_zrow``, ``test=av1_zcol``.
+       to two held bands. Open: the RTL walks these orders as raster. Working
+       the orders through the RTL showed that two held slots do not suffice,
+       because the decision stage runs one unit ahead and three units'
+       deferred entries are then live at once, and the top right unit's band
+       must stay outside both tile regions for two walks (190 words of 64
+       bits against the 128 of ``u_rband``). That is an architecture change,
+       not made yet.
+     - ``test=vvc_zrow``, ``test=av1_zcol`` (both fail, listed in
+       ``signoff/pending``).
    * - R5
      - high
      - VP9 32x32 chroma transform edges filter eight chroma samples a side,
@@ -131,8 +138,12 @@ top testbench. A run that does not pass yet is listed in ``tb/pending`` or
        corner as top band while the slice still holds it for a later left
        edge, so the pipe cannot send it and the slice hangs.
      - The pipe leaves the held corner out of the top band, and the slice
-       joins it from the held band (doc/interface.rst, Block order).
-     - ``test=vvc_zrow``, ``test=av1_zcol``.
+       joins it from the held band (doc/interface.rst, Block order). Open:
+       the corner is final only in rows 14 and 15 of the right neighbour's
+       left band after that neighbour's walk, and the RTL does not copy it
+       into the lower unit's held band yet.
+     - ``test=vvc_zrow``, ``test=av1_zcol`` (both fail, listed in
+       ``signoff/pending``).
    * - S3
      - high
      - After a reset of the cluster alone, the block channel still carried

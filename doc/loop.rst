@@ -254,4 +254,10 @@ Limits
 Only ``LINES`` = 2 is supported: the start slot, the array and the ring
 assume a segment every second cycle, and ``slice_seq`` and ``slice_xpose``
 assert it. The 128x128 unit orders are walked as raster, with one held band;
-their cases fail.
+their cases fail. Building them needs three slots of deferred decision
+entries, not two, since the decision stage runs one unit ahead. A slot of
+``{unit_y[0], unit_x[0]}`` is free of conflicts in all three orders, and
+entries 384 to 511 of ``u_vedge`` are free for slots 2 and 3. Held bands must
+go to the unit at (x+1, y), not to the next waiting unit. In TL, TR, BL, BR
+order the top right unit's band must stay outside both regions for two walks,
+which is 190 words of 64 bits against the 128 of ``u_rband``.
