@@ -132,29 +132,42 @@ module slice_filter #(
     decode.form_q = middle_form(decode.length_q, decode.length_p);
   endfunction
 
+  flags_t next_flags;
   flags_t flags;
   flags_t flags_2;
+  flags_t line_flags [4];
+
+  assign next_flags = decode(next_std, next_chroma, next_len_p, next_len_q);
 
   always_ff @(posedge clk) begin
-    flags <= decode(next_std, next_chroma, next_len_p, next_len_q);
+    flags <= next_flags;
+    flags_2 <= flags;
   end
 
+  // Yosys merges registers that load the same value, and keep is the only
+  // way to hold the copies apart. Each copy below drives a small share of a
+  // large load, so it must stay a register of its own.
+  (* keep *)
   always_ff @(posedge clk) begin
-    flags_2 <= flags;
+    for (int k = 0; k < 4; k++) begin
+      line_flags[k] <= next_flags;
+    end
   end
 
   // Gradients of all four lines, edge 2. Lines 1 and 2 serve chroma only
   // and have no large-block terms.
   logic [10:0] dp [4];
   logic [10:0] dq [4];
-  logic [10:0] flat [4];
+  logic [9:0]  flat_p [4];
+  logic [9:0]  flat_q [4];
   logic [9:0]  step [4];
+  logic [4:0]  signs [4];
   logic [11:0] dp_long_base [4];
   logic [10:0] dp_long_ones [4];
-  logic [1:0]  dp_long_bits [4];
+  logic [3:0]  dp_long_bits [4];
   logic [11:0] dq_long_base [4];
   logic [10:0] dq_long_ones [4];
-  logic [1:0]  dq_long_bits [4];
+  logic [3:0]  dq_long_bits [4];
   logic [11:0] flat_long_p_base [4];
   logic [10:0] flat_long_p_far [4];
   logic [10:0] flat_long_p_end [4];
@@ -169,14 +182,16 @@ module slice_filter #(
 
     logic [10:0]  dp_next;
     logic [10:0]  dq_next;
-    logic [10:0]  flat_next;
+    logic [9:0]   flat_p_next;
+    logic [9:0]   flat_q_next;
     logic [9:0]   step_next;
+    logic [4:0]   signs_next;
     logic [11:0]  dp_long_base_next;
     logic [10:0]  dp_long_ones_next;
-    logic [1:0]   dp_long_bits_next;
+    logic [3:0]   dp_long_bits_next;
     logic [11:0]  dq_long_base_next;
     logic [10:0]  dq_long_ones_next;
-    logic [1:0]   dq_long_bits_next;
+    logic [3:0]   dq_long_bits_next;
     logic [11:0]  flat_long_p_base_next;
     logic [10:0]  flat_long_p_far_next;
     logic [10:0]  flat_long_p_end_next;
@@ -188,15 +203,17 @@ module slice_filter #(
 
     slice_filter_gradient u_gradient (
       .line             (in_row[k]),
-      .large_p          (OUTER && flags.large_p),
-      .large_q          (OUTER && flags.large_q),
-      .seven_p          (OUTER && flags.seven_p),
-      .seven_q          (OUTER && flags.seven_q),
-      .boundary         (flags.boundary),
+      .large_p          (OUTER && line_flags[k].large_p),
+      .large_q          (OUTER && line_flags[k].large_q),
+      .seven_p          (OUTER && line_flags[k].seven_p),
+      .seven_q          (OUTER && line_flags[k].seven_q),
+      .boundary         (line_flags[k].boundary),
       .dp               (dp_next),
       .dq               (dq_next),
-      .flat             (flat_next),
+      .flat_p           (flat_p_next),
+      .flat_q           (flat_q_next),
       .step             (step_next),
+      .signs            (signs_next),
       .dp_long_base     (dp_long_base_next),
       .dp_long_ones     (dp_long_ones_next),
       .dp_long_bits     (dp_long_bits_next),
@@ -216,8 +233,10 @@ module slice_filter #(
     always_ff @(posedge clk) begin
       dp[k] <= dp_next;
       dq[k] <= dq_next;
-      flat[k] <= flat_next;
+      flat_p[k] <= flat_p_next;
+      flat_q[k] <= flat_q_next;
       step[k] <= step_next;
+      signs[k] <= signs_next;
       dp_long_base[k] <= dp_long_base_next;
       dp_long_ones[k] <= dp_long_ones_next;
       dp_long_bits[k] <= dp_long_bits_next;
@@ -235,10 +254,83 @@ module slice_filter #(
     end
   end
 
+  // Decision qualifiers, edge 2: standard, plane, bS and lengths decoded a
+  // cycle early and gated with the segment's valid, so that the decision
+  // stage meets them as one AND term
+  logic qualify_hevc_luma;
+  logic qualify_hevc_second;
+  logic qualify_hevc_style;
+  logic qualify_vvc_luma;
+  logic qualify_vvc_strong;
+  logic qualify_vvc_second;
+  logic qualify_vvc_chroma;
+  logic qualify_vvc_chroma_long;
+  logic length_three;
+  logic qualify_long;
+  logic [2:0] qualify_long_p;
+  logic [2:0] qualify_long_q;
+
+  always_ff @(posedge clk) begin
+    logic hevc;
+    logic vvc;
+    logic filtered_edge;
+    logic long_edge;
+    hevc = in_valid && std == dbf_pkg::STD_HEVC;
+    vvc = in_valid && std == dbf_pkg::STD_VVC;
+    filtered_edge = bs != 3'd0;
+    long_edge = len_p > 3'd3 || len_q > 3'd3;
+    qualify_hevc_luma <= hevc && !chroma && filtered_edge;
+    qualify_hevc_second <= hevc && !chroma;
+    qualify_hevc_style <= hevc && chroma && bs == 3'd2;
+    qualify_vvc_luma <= vvc && !chroma && filtered_edge;
+    qualify_vvc_strong <= vvc && !chroma && filtered_edge && len_p >= 3'd3 && len_q >= 3'd3;
+    qualify_vvc_second <= vvc && !chroma && len_p > 3'd1 && len_q > 3'd1;
+    qualify_vvc_chroma <= vvc && chroma && filtered_edge;
+    qualify_vvc_chroma_long <= vvc && chroma && filtered_edge && len_q >= 3'd3;
+    length_three <= len_p >= 3'd3 && len_q >= 3'd3;
+    qualify_long <= vvc && !chroma && filtered_edge && long_edge;
+    qualify_long_p <= {3{vvc && !chroma && filtered_edge && long_edge}} & flags.length_p;
+    qualify_long_q <= {3{vvc && !chroma && filtered_edge && long_edge}} & flags.length_q;
+  end
+
   // Segment decision of HEVC and VVC, edge 3 (t0 beta, t1 tC). Every
-  // compare is the sign of one sum, to keep it one adder deep.
-  logic signed [15:0] beta;
-  logic signed [15:0] tc;
+  // compare is the sign of one sum of register terms, with the gradient
+  // signs as carries, so that each is one carry-save tree and one adder.
+  // Each operand is shifted on its own, since a shifted sum would be a
+  // second adder in front of the compare
+  function automatic logic signed [19:0] term(input logic [11:0] value, input int shift);
+    return $signed({8'd0, value}) <<< shift;
+  endfunction
+
+  function automatic logic signed [19:0] bits(input logic [3:0] value, input int shift);
+    return term(12'(value[0]), shift) + term(12'(value[1]), shift) + term(12'(value[2]), shift) + term(12'(value[3]), shift);
+  endfunction
+
+  // dp + dq of a line
+  function automatic logic signed [19:0] activity(input int k, input int shift);
+    return term(12'(dp[k]), shift) + term(12'(signs[k][0]), shift) + term(12'(dq[k]), shift) + term(12'(signs[k][1]), shift);
+  endfunction
+
+  // Twice dpq of a large-block line
+  function automatic logic signed [19:0] long_activity(input int k);
+    return term(dp_long_base[k], 0) + term(12'(dp_long_ones[k]), 0) + bits(dp_long_bits[k], 0)
+      + term(dq_long_base[k], 0) + term(12'(dq_long_ones[k]), 0) + bits(dq_long_bits[k], 0);
+  endfunction
+
+  // Twice the large-block flatness of a line
+  function automatic logic signed [19:0] long_flatness(input int k, input int shift);
+    return term(flat_long_p_base[k], shift) + term(12'(flat_long_p_far[k]), shift) + term(12'(flat_long_p_end[k]), shift)
+      + bits(flat_long_p_bits[k], shift) + term(flat_long_q_base[k], shift) + term(12'(flat_long_q_far[k]), shift)
+      + term(12'(flat_long_q_end[k]), shift) + bits(flat_long_q_bits[k], shift);
+  endfunction
+
+  logic signed [19:0] beta;
+  logic signed [19:0] tc;
+  logic signed [19:0] short_sum;
+  logic signed [19:0] long_sum;
+  logic signed [19:0] side_p_sum;
+  logic signed [19:0] side_q_sum;
+  logic signed [19:0] pair_sum [2];
   logic               short_on;
   logic               long_on;
   logic               side_p;
@@ -247,128 +339,146 @@ module slice_filter #(
   logic [1:0]         sample_long_on;
   logic [1:0]         pair_on;
 
-  assign beta = $signed({6'd0, t0});
-  assign tc = $signed({6'd0, t1});
+  assign beta = term(12'(t0), 0);
+  assign tc = term(12'(t1), 0);
 
-  assign short_on = $signed(16'(dp[0]) + 16'(dq[0]) + 16'(dp[3]) + 16'(dq[3])) - beta < 0;
-  // Twice each large-block term
-  logic [12:0] dp_long_twice [4];
-  logic [12:0] dq_long_twice [4];
-  logic [13:0] flat_long_twice [4];
-
-  for (genvar k = 0; k < 4; k += 3) begin : long_terms
-    assign dp_long_twice[k] = 13'(dp_long_base[k]) + 13'(dp_long_ones[k]) + 13'(dp_long_bits[k][0]) + 13'(dp_long_bits[k][1]);
-    assign dq_long_twice[k] = 13'(dq_long_base[k]) + 13'(dq_long_ones[k]) + 13'(dq_long_bits[k][0]) + 13'(dq_long_bits[k][1]);
-    assign flat_long_twice[k] = 14'(flat_long_p_base[k]) + 14'(flat_long_p_far[k]) + 14'(flat_long_p_end[k])
-      + 14'(flat_long_p_bits[k][0]) + 14'(flat_long_p_bits[k][1]) + 14'(flat_long_p_bits[k][2]) + 14'(flat_long_p_bits[k][3])
-      + 14'(flat_long_q_base[k]) + 14'(flat_long_q_far[k]) + 14'(flat_long_q_end[k])
-      + 14'(flat_long_q_bits[k][0]) + 14'(flat_long_q_bits[k][1]) + 14'(flat_long_q_bits[k][2]) + 14'(flat_long_q_bits[k][3]);
-  end
-
-  assign long_on = $signed(17'(dp_long_twice[0]) + 17'(dq_long_twice[0]) + 17'(dp_long_twice[3]) + 17'(dq_long_twice[3])) - 17'(beta <<< 1) < 0;
-  assign pair_on[0] = $signed(16'(dp[0]) + 16'(dq[0]) + 16'(dp[1]) + 16'(dq[1])) - beta < 0;
-  assign pair_on[1] = $signed(16'(dp[2]) + 16'(dq[2]) + 16'(dp[3]) + 16'(dq[3])) - beta < 0;
+  assign short_sum = activity(0, 0) + activity(3, 0) - beta;
+  assign long_sum = long_activity(0) + long_activity(3) - (beta <<< 1);
+  assign pair_sum[0] = activity(0, 0) + activity(1, 0) - beta;
+  assign pair_sum[1] = activity(2, 0) + activity(3, 0) - beta;
+  assign short_on = short_sum[19];
+  assign long_on = long_sum[19];
+  assign pair_on[0] = pair_sum[0][19];
+  assign pair_on[1] = pair_sum[1][19];
 
   // dp < ((beta + (beta >> 1)) >> 3) as 8 * dp + 7 < beta + (beta >> 1)
-  assign side_p = $signed({4'b0000, dp[0], 3'b111}) + $signed({4'b0000, dp[3], 3'b000}) - 18'(beta) - 18'(beta >>> 1) < 0;
-  assign side_q = $signed({4'b0000, dq[0], 3'b111}) + $signed({4'b0000, dq[3], 3'b000}) - 18'(beta) - 18'(beta >>> 1) < 0;
+  assign side_p_sum = term(12'(dp[0]), 3) + term(12'(signs[0][0]), 3) + term(12'(dp[3]), 3) + term(12'(signs[3][0]), 3)
+    + 20'sd7 - beta - (beta >>> 1);
+  assign side_q_sum = term(12'(dq[0]), 3) + term(12'(signs[0][1]), 3) + term(12'(dq[3]), 3) + term(12'(signs[3][1]), 3)
+    + 20'sd7 - beta - (beta >>> 1);
+  assign side_p = side_p_sum[19];
+  assign side_q = side_q_sum[19];
 
   // dSam of each line, ITU-T H.266 clause 8.8.3.6.6
   for (genvar k = 0; k < 4; k++) begin : sample_decision
-    logic step_on;
+    logic signed [19:0] step_sum;
+    logic signed [19:0] activity_sum;
+    logic signed [19:0] flat_sum;
+    logic               step_on;
 
-    assign step_on = $signed({5'd0, step[k], 1'b0}) - tc - (tc <<< 2) < 0;
-    assign sample_on[k] = step_on
-      && $signed({4'd0, dp[k], 1'b0}) + $signed({4'd0, dq[k], 1'b0}) - (beta >>> 2) < 0
-      && $signed({5'd0, flat[k]}) - (beta >>> 3) < 0;
+    assign step_sum = term(12'(step[k]), 1) + term(12'(signs[k][4]), 1) - tc - (tc <<< 2);
+    assign activity_sum = activity(k, 1) - (beta >>> 2);
+    assign flat_sum = term(12'(flat_p[k]), 0) + term(12'(signs[k][2]), 0) + term(12'(flat_q[k]), 0) + term(12'(signs[k][3]), 0)
+      - (beta >>> 3);
+    assign step_on = step_sum[19];
+    assign sample_on[k] = step_on && activity_sum[19] && flat_sum[19];
 
     // Large blocks bound the flatness by (3 * beta) >> 5, as 32 * flat + 31 < 3 * beta
     // with the doubled flatness sums
     if (k == 0 || k == 3) begin : outer_line
-      assign sample_long_on[k / 3] = step_on
-        && $signed({3'd0, dp_long_twice[k]}) + $signed({3'd0, dq_long_twice[k]}) - (beta >>> 4) < 0
-        && $signed({5'd0, flat_long_twice[k], 4'b0000}) + 23'sd31 - 23'(beta) - 23'(beta <<< 1) < 0;
+      logic signed [19:0] long_activity_sum;
+      logic signed [19:0] long_flat_sum;
+
+      assign long_activity_sum = long_activity(k) - (beta >>> 4);
+      assign long_flat_sum = long_flatness(k, 4) + 20'sd31 - beta - (beta <<< 1);
+      assign sample_long_on[k / 3] = step_on && long_activity_sum[19] && long_flat_sum[19];
     end
   end
 
-  logic       normal_next;
+  // Decisions of both line pairs. Each qualifier holds the segment's valid,
+  // so every bit is low outside a segment.
+  logic       long_hit;
   logic       strong_next;
-  logic       long_next;
-  logic [1:0] chroma_long_next;
-  logic [1:0] chroma_style_next;
+  logic       normal_next;
   logic       second_p_next;
   logic       second_q_next;
+  logic [1:0] chroma_long_next;
+  logic [1:0] chroma_style_next;
+  logic       outer_on;
 
-  always_comb begin
-    normal_next = 1'b0;
-    strong_next = 1'b0;
-    long_next = 1'b0;
-    chroma_long_next = 2'b00;
-    chroma_style_next = 2'b00;
-    second_p_next = 1'b0;
-    second_q_next = 1'b0;
+  assign outer_on = sample_on[0] && sample_on[3];
+  assign long_hit = qualify_long && long_on && sample_long_on[0] && sample_long_on[1];
+  assign strong_next = short_on && outer_on && (qualify_hevc_luma || (qualify_vvc_strong && !long_hit));
+  assign normal_next = short_on && ((qualify_hevc_luma && !outer_on)
+    || (qualify_vvc_luma && !long_hit && !(outer_on && length_three)));
+  assign second_p_next = side_p && (qualify_hevc_second || qualify_vvc_second);
+  assign second_q_next = side_q && (qualify_hevc_second || qualify_vvc_second);
 
-    if (std_2 == dbf_pkg::STD_HEVC && !chroma_2) begin
-      strong_next = bs_2 != 3'd0 && short_on && sample_on[0] && sample_on[3];
-      normal_next = bs_2 != 3'd0 && short_on && !(sample_on[0] && sample_on[3]);
-      second_p_next = side_p;
-      second_q_next = side_q;
-    end
-
-    if (std_2 == dbf_pkg::STD_HEVC && chroma_2) begin
-      chroma_style_next = {2{bs_2 == 3'd2}};
-    end
-
-    if (std_2 == dbf_pkg::STD_VVC && !chroma_2) begin
-      long_next = bs_2 != 3'd0 && (len_p_2 > 3'd3 || len_q_2 > 3'd3) && long_on && sample_long_on[0] && sample_long_on[1];
-      strong_next = bs_2 != 3'd0 && !long_next && short_on && sample_on[0] && sample_on[3] && len_p_2 >= 3'd3 && len_q_2 >= 3'd3;
-      normal_next = bs_2 != 3'd0 && !long_next && short_on && !strong_next;
-      second_p_next = side_p && len_p_2 > 3'd1 && len_q_2 > 3'd1;
-      second_q_next = side_q && len_p_2 > 3'd1 && len_q_2 > 3'd1;
-    end
-
-    if (std_2 == dbf_pkg::STD_VVC && chroma_2) begin
-      chroma_long_next[0] = bs_2 != 3'd0 && len_q_2 >= 3'd3 && pair_on[0] && sample_on[0] && sample_on[1];
-      chroma_long_next[1] = bs_2 != 3'd0 && len_q_2 >= 3'd3 && pair_on[1] && sample_on[2] && sample_on[3];
-      chroma_style_next[0] = bs_2 != 3'd0 && !chroma_long_next[0];
-      chroma_style_next[1] = bs_2 != 3'd0 && !chroma_long_next[1];
-    end
+  for (genvar j = 0; j < 2; j++) begin : chroma_pair
+    assign chroma_long_next[j] = qualify_vvc_chroma_long && pair_on[j] && sample_on[2*j] && sample_on[2*j+1];
+    assign chroma_style_next[j] = qualify_hevc_style || (qualify_vvc_chroma && !chroma_long_next[j]);
   end
 
-  // Segment decision, edge 3, and the decision each lane sees in its tap
-  // stage: lines 0 and 1 at edge 3, lines 2 and 3 at edge 4 (their chroma
-  // pair has its own decision)
-  logic [6:0] first_pair;
-  logic [6:0] second_pair;
+  // Decision of the tap stage, one entry a line pair: lines 0 and 1 take it
+  // at edge 3, lines 2 and 3 (their chroma pair has its own decision) at edge 4.
+  // The long filter comes as its lengths, known from the segment flags, and
+  // one bit that allows it, so that only the allow bit waits for the compares.
+  typedef struct packed {
+    logic       normal;
+    logic       strong_filter;
+    logic       long_allowed;
+    logic [2:0] long_p;
+    logic [2:0] long_q;
+    logic       chroma_long;
+    logic       chroma_style;
+    logic       second_p;
+    logic       second_q;
+  } decision_t;
 
-  assign first_pair = {normal_next, strong_next, long_next, chroma_long_next[0], chroma_style_next[0], second_p_next, second_q_next};
+  decision_t first_pair;
+  decision_t second_pair;
+
+  assign first_pair = '{normal_next, strong_next, long_hit, qualify_long_p, qualify_long_q, chroma_long_next[0],
+                        chroma_style_next[0], second_p_next, second_q_next};
 
   always_ff @(posedge clk) begin
-    second_pair <= {normal_next, strong_next, long_next, chroma_long_next[1], chroma_style_next[1], second_p_next, second_q_next};
+    second_pair <= '{normal_next, strong_next, long_hit, qualify_long_p, qualify_long_q, chroma_long_next[1],
+                     chroma_style_next[1], second_p_next, second_q_next};
   end
 
-  // The long filter bit steers most taps of both sides, so each side of a
-  // lane has its own copy of it to keep the load small
-  logic [6:0] tap_decision [LANES];
-  logic [1:0] tap_long [LANES];
+  // The strong, chroma long and long decisions steer many rows of the tap
+  // sums, so each lane gets one copy of them a side and sample. The bit that
+  // allows the long filter has two copies a side (samples 0 to 3 and 4 to 6),
+  // so that the compares behind it drive few loads. With two lanes the second
+  // pair follows the first one cycle later, and since both are zero outside
+  // their segment an OR picks the pair.
+  decision_t lane_decision [LANES];
+  decision_t tap_decision [LANES];
+  logic      tap_strong_p [LANES][7];
+  logic      tap_strong_q [LANES][7];
+  logic      tap_chroma_long_p [LANES][7];
+  logic      tap_chroma_long_q [LANES][7];
+  logic      tap_long_p [LANES][3][7];
+  logic      tap_long_q [LANES][3][7];
+  logic      tap_long_allowed_p [LANES][2];
+  logic      tap_long_allowed_q [LANES][2];
 
-  if (LINES == 4) begin : decision_four
-    always_ff @(posedge clk) begin
-      tap_decision[0] <= first_pair;
-      tap_decision[1] <= first_pair;
-      tap_decision[2] <= second_pair;
-      tap_decision[3] <= second_pair;
-      tap_long[0] <= {2{first_pair[4]}};
-      tap_long[1] <= {2{first_pair[4]}};
-      tap_long[2] <= {2{second_pair[4]}};
-      tap_long[3] <= {2{second_pair[4]}};
+  for (genvar k = 0; k < LANES; k++) begin : decision
+    if (LINES == 4) begin : fixed
+      assign lane_decision[k] = k >= 2 ? second_pair : first_pair;
+    end else begin : shared
+      assign lane_decision[k] = first_pair | second_pair;
     end
-  end else begin : decision_two
-    always_ff @(posedge clk) begin
-      tap_decision[0] <= valid[2] ? first_pair : second_pair;
-      tap_decision[1] <= valid[2] ? first_pair : second_pair;
-      tap_long[0] <= {2{valid[2] ? first_pair[4] : second_pair[4]}};
-      tap_long[1] <= {2{valid[2] ? first_pair[4] : second_pair[4]}};
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      tap_decision[k] <= lane_decision[k];
+      for (int i = 0; i < 7; i++) begin
+        tap_strong_p[k][i] <= lane_decision[k].strong_filter;
+        tap_strong_q[k][i] <= lane_decision[k].strong_filter;
+        tap_chroma_long_p[k][i] <= lane_decision[k].chroma_long;
+        tap_chroma_long_q[k][i] <= lane_decision[k].chroma_long;
+        if (i < 2) begin
+          tap_long_allowed_p[k][i] <= lane_decision[k].long_allowed;
+          tap_long_allowed_q[k][i] <= lane_decision[k].long_allowed;
+        end
+        for (int j = 0; j < 3; j++) begin
+          tap_long_p[k][j][i] <= lane_decision[k].long_p[j];
+          tap_long_q[k][j][i] <= lane_decision[k].long_q[j];
+        end
+      end
     end
   end
 
@@ -381,6 +491,19 @@ module slice_filter #(
     t0_3 <= t0;
     t1_3 <= t1;
     t2_3 <= t2;
+  end
+
+  // Line pair select of each lane with two lanes, one copy for every two
+  // samples and one for the segment fields
+  logic lane_slot [LANES][9];
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int i = 0; i < 9; i++) begin
+        lane_slot[k][i] <= in_valid;
+      end
+    end
   end
 
   // Lanes
@@ -396,9 +519,12 @@ module slice_filter #(
       assign lane_line = k >= 2 ? row_2[k-2] : in_row[k];
       assign lane_flags = k >= 2 ? flags_2 : flags;
     end else begin : shared
-      assign slot = valid[2];
-      assign lane_line = valid[2] ? row_2[k] : in_row[k];
-      assign lane_flags = valid[2] ? flags_2 : flags;
+      assign slot = lane_slot[k][8];
+      assign lane_flags = slot ? flags_2 : flags;
+
+      for (genvar i = 0; i < 8; i++) begin : pick
+        assign lane_line[20*i +: 20] = lane_slot[k][i] ? row_2[k][20*i +: 20] : in_row[k][20*i +: 20];
+      end
     end
 
     slice_filter_lane u_lane (
@@ -420,14 +546,18 @@ module slice_filter #(
       .t0_late            (t0_3),
       .t1_late            (t1_3),
       .t2_late            (t2_3),
-      .seg_normal         (tap_decision[k][6]),
-      .seg_strong         (tap_decision[k][5]),
-      .seg_long_p         (tap_long[k][0]),
-      .seg_long_q         (tap_long[k][1]),
-      .seg_chroma_long    (tap_decision[k][3]),
-      .seg_chroma_style   (tap_decision[k][2]),
-      .seg_second_p       (tap_decision[k][1]),
-      .seg_second_q       (tap_decision[k][0]),
+      .seg_normal         (tap_decision[k].normal),
+      .seg_strong_p       (tap_strong_p[k]),
+      .seg_strong_q       (tap_strong_q[k]),
+      .seg_long_p         (tap_long_p[k]),
+      .seg_long_q         (tap_long_q[k]),
+      .seg_long_allowed_p (tap_long_allowed_p[k]),
+      .seg_long_allowed_q (tap_long_allowed_q[k]),
+      .seg_chroma_long_p  (tap_chroma_long_p[k]),
+      .seg_chroma_long_q  (tap_chroma_long_q[k]),
+      .seg_chroma_style   (tap_decision[k].chroma_style),
+      .seg_second_p       (tap_decision[k].second_p),
+      .seg_second_q       (tap_decision[k].second_q),
       .filtered           (filtered[k])
     );
   end
@@ -448,11 +578,29 @@ module slice_filter #(
       out_row[3] <= filtered[3];
     end
   end else begin : output_two
+    logic load [2][4];
+
+    // Copies of valid[4], one for every four samples of a line
+    (* keep *)
     always_ff @(posedge clk) begin
-      if (valid[4]) begin
-        out_row[0] <= filtered[0];
-        out_row[1] <= filtered[1];
+      for (int k = 0; k < 2; k++) begin
+        for (int i = 0; i < 4; i++) begin
+          load[k][i] <= valid[3];
+        end
       end
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : hold
+      for (genvar i = 0; i < 4; i++) begin : part
+        always_ff @(posedge clk) begin
+          if (load[k][i]) begin
+            out_row[k][40*i +: 40] <= filtered[k][40*i +: 40];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
       out_row[2] <= filtered[0];
       out_row[3] <= filtered[1];
     end

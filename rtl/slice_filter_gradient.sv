@@ -1,7 +1,8 @@
-// Second differences and flatness sums of one line for the HEVC and VVC
+// Second differences and flatness terms of one line for the HEVC and VVC
 // segment decisions (ITU-T H.265 clause 8.7.2.5.3, ITU-T H.266 clause 8.8.3.6.2).
-// The large-block sums are left as operands, so the decision stage adds them
-// in its own compare tree and this stage stays one adder and one increment deep.
+// Every magnitude leaves as its ones' complement and its sign, and no sums
+// are formed here, so this stage is one adder deep. The decision stage adds
+// the signs as carries in its own compare trees.
 module slice_filter_gradient (
   input  logic [159:0] line,
   input  logic         large_p,
@@ -11,14 +12,16 @@ module slice_filter_gradient (
   input  logic         boundary,
   output logic [10:0]  dp,
   output logic [10:0]  dq,
-  output logic [10:0]  flat,
+  output logic [9:0]   flat_p,
+  output logic [9:0]   flat_q,
   output logic [9:0]   step,
+  output logic [4:0]   signs,
   output logic [11:0]  dp_long_base,
   output logic [10:0]  dp_long_ones,
-  output logic [1:0]   dp_long_bits,
+  output logic [3:0]   dp_long_bits,
   output logic [11:0]  dq_long_base,
   output logic [10:0]  dq_long_ones,
-  output logic [1:0]   dq_long_bits,
+  output logic [3:0]   dq_long_bits,
   output logic [11:0]  flat_long_p_base,
   output logic [10:0]  flat_long_p_far,
   output logic [10:0]  flat_long_p_end,
@@ -29,14 +32,9 @@ module slice_filter_gradient (
   output logic [3:0]   flat_long_q_bits
 );
 
-  // |x| as (x ^ s) + s, the ones' complement and the sign kept apart where a
-  // later adder can take the sign as a carry
+  // |x| less its sign, the sign going to a later adder as a carry
   function automatic logic signed [13:0] ones(input logic signed [13:0] value);
     return value < 0 ? ~value : value;
-  endfunction
-
-  function automatic logic signed [13:0] sign(input logic signed [13:0] value);
-    return value < 0 ? 14'sd1 : 14'sd0;
   endfunction
 
   logic signed [13:0] p [8];
@@ -74,27 +72,29 @@ module slice_filter_gradient (
   assign raw_sq_end = seven_q ? q[3] - q[7] : q[3] - q[5];
   assign raw_step = p[0] - q[0];
 
-  // Short magnitudes
-  logic signed [13:0] sum_flat;
-
-  assign dp = 11'(ones(raw_dp) + sign(raw_dp));
-  assign dq = 11'(ones(raw_dq) + sign(raw_dq));
-  assign step = 10'(ones(raw_step) + sign(raw_step));
-
-  assign sum_flat = ones(raw_sp) + sign(raw_sp) + ones(raw_sq) + sign(raw_sq);
-  assign flat = 11'(sum_flat);
+  // Short magnitudes, signs in the order dp, dq, sp, sq, step
+  assign dp = 11'(ones(raw_dp));
+  assign dq = 11'(ones(raw_dq));
+  assign flat_p = 10'(ones(raw_sp));
+  assign flat_q = 10'(ones(raw_sq));
+  assign step = 10'(ones(raw_step));
+  assign signs = {raw_step < 0, raw_sq < 0, raw_sp < 0, raw_dq < 0, raw_dp < 0};
 
   // Twice the large-block terms, (a + b + 1) >> 1 doubled being a + b plus
   // the low bit of a ^ b (the low bit of |x| is the low bit of x). A side that
-  // is not large takes twice its short term.
-  assign dp_long_base = large_p ? 12'(dp) : {dp, 1'b0};
-  assign dq_long_base = large_q ? 12'(dq) : {dq, 1'b0};
+  // is not large takes twice its short term. Every bit of the bits outputs
+  // has weight one.
+  assign dp_long_base = large_p ? 12'(ones(raw_dp)) : {11'(ones(raw_dp)), 1'b0};
+  assign dq_long_base = large_q ? 12'(ones(raw_dq)) : {11'(ones(raw_dq)), 1'b0};
   assign dp_long_ones = large_p ? 11'(ones(raw_dp_outer)) : 11'd0;
   assign dq_long_ones = large_q ? 11'(ones(raw_dq_outer)) : 11'd0;
-  assign dp_long_bits = large_p ? {raw_dp_outer < 0, raw_dp[0] ^ raw_dp_outer[0]} : 2'b00;
-  assign dq_long_bits = large_q ? {raw_dq_outer < 0, raw_dq[0] ^ raw_dq_outer[0]} : 2'b00;
+  assign dp_long_bits = large_p
+    ? {raw_dp_outer < 0, raw_dp[0] ^ raw_dp_outer[0], raw_dp < 0, 1'b0}
+    : {2'b00, raw_dp < 0, raw_dp < 0};
+  assign dq_long_bits = large_q
+    ? {raw_dq_outer < 0, raw_dq[0] ^ raw_dq_outer[0], raw_dq < 0, 1'b0}
+    : {2'b00, raw_dq < 0, raw_dq < 0};
 
-  // Every bit of the bits outputs has weight one
   assign flat_long_p_base = large_p ? 12'(ones(raw_sp)) : {11'(ones(raw_sp)), 1'b0};
   assign flat_long_q_base = large_q ? 12'(ones(raw_sq)) : {11'(ones(raw_sq)), 1'b0};
   assign flat_long_p_far = large_p ? 11'(ones(raw_sp_far)) : 11'd0;

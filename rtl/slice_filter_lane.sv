@@ -24,10 +24,14 @@ module slice_filter_lane (
   input  logic [9:0]   t1_late,
   input  logic [9:0]   t2_late,
   input  logic         seg_normal,
-  input  logic         seg_strong,
-  input  logic         seg_long_p,
-  input  logic         seg_long_q,
-  input  logic         seg_chroma_long,
+  input  logic         seg_strong_p [7],
+  input  logic         seg_strong_q [7],
+  input  logic         seg_long_p [3][7],
+  input  logic         seg_long_q [3][7],
+  input  logic         seg_long_allowed_p [2],
+  input  logic         seg_long_allowed_q [2],
+  input  logic         seg_chroma_long_p [7],
+  input  logic         seg_chroma_long_q [7],
   input  logic         seg_chroma_style,
   input  logic         seg_second_p,
   input  logic         seg_second_q,
@@ -102,7 +106,6 @@ module slice_filter_lane (
   );
 
   logic [159:0]        line_2;
-  logic                slot_2;
   logic [2:0]          std_2;
   logic                chroma_2;
   logic [2:0]          bs_2;
@@ -135,9 +138,21 @@ module slice_filter_lane (
   logic signed [12:0]  narrow_step_2;
   logic signed [9:0]   narrow_outer_2;
 
+  // With two lanes both lanes load the same segment fields, and keep holds
+  // each lane's copy apart so that the fields drive one lane only
+  logic                slot_copy_2 [3];
+  logic                wide_std_2 [2][2];
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    line_2 <= line;
-    slot_2 <= slot;
+    for (int i = 0; i < 3; i++) begin
+      slot_copy_2[i] <= slot;
+    end
+    for (int j = 0; j < 2; j++) begin
+      for (int g = 0; g < 2; g++) begin
+        wide_std_2[j][g] <= std == dbf_pkg::STD_VP9 || std == dbf_pkg::STD_AV1;
+      end
+    end
     std_2 <= std;
     chroma_2 <= chroma;
     bs_2 <= bs;
@@ -147,6 +162,10 @@ module slice_filter_lane (
     length_q_2 <= length_q;
     form_p_2 <= form_p;
     form_q_2 <= form_q;
+  end
+
+  always_ff @(posedge clk) begin
+    line_2 <= line;
     ref_p_2 <= ref_p;
     ref_q_2 <= ref_q;
     sum_p_2 <= sum_p;
@@ -176,9 +195,9 @@ module slice_filter_lane (
   logic [9:0]          t1;
   logic [9:0]          t2;
 
-  assign t0 = slot_2 ? t0_late : t0_early;
-  assign t1 = slot_2 ? t1_late : t1_early;
-  assign t2 = slot_2 ? t2_late : t2_early;
+  assign t0 = slot_copy_2[0] ? t0_late : t0_early;
+  assign t1 = slot_copy_2[1] ? t1_late : t1_early;
+  assign t2 = slot_copy_2[2] ? t2_late : t2_early;
 
   logic                wide16;
   logic                wide14;
@@ -255,8 +274,6 @@ module slice_filter_lane (
 
   logic [159:0]        line_3;
   logic [2:0]          std_3;
-  logic [2:0]          length_p_3;
-  logic [2:0]          length_q_3;
   logic                boundary_3;
   logic [12:0]         sum_p_3 [2:7];
   logic [12:0]         sum_q_3 [2:7];
@@ -264,15 +281,15 @@ module slice_filter_lane (
   logic signed [14:0]  normal_q_3;
   logic signed [12:0]  narrow_step_3;
   logic signed [9:0]   narrow_outer_3;
-  logic                wide16_3;
-  logic                wide14_3;
-  logic                wide8_3;
-  logic                wide6_3;
+  logic                wide16_3 [2][7];
+  logic                wide14_3 [2][7];
+  logic                wide8_3 [2][7];
+  logic                wide6_3 [2][7];
   logic                chroma_style_3;
   logic                h264_normal_3;
   logic                narrow_3;
-  logic                strong_p_3;
-  logic                strong_q_3;
+  logic                strong_p_3 [7];
+  logic                strong_q_3 [7];
   logic                weak_p_3;
   logic                weak_q_3;
   logic                second_p_3;
@@ -288,27 +305,37 @@ module slice_filter_lane (
   logic [9:0]          ref_p_3;
   logic [9:0]          ref_q_3;
 
+  // Filter kinds, one copy a side and sample. The wide kinds exist only in
+  // VP9 and AV1, and each side and sample group (samples 0 to 3, 4 to 6)
+  // ANDs them with a VP9 or AV1 flag of its own. The AND changes nothing but
+  // gives every group its own gate, so that none drives more than four copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    std_3 <= std_2;
+    boundary_3 <= boundary_2;
+    for (int i = 0; i < 7; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        wide16_3[j][i] <= wide16 && wide_std_2[j][i / 4];
+        wide14_3[j][i] <= wide14 && wide_std_2[j][i / 4];
+        wide8_3[j][i] <= wide8 && wide_std_2[j][i / 4];
+        wide6_3[j][i] <= wide6 && wide_std_2[j][i / 4];
+      end
+      strong_p_3[i] <= strong_p;
+      strong_q_3[i] <= strong_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     line_3 <= line_2;
-    std_3 <= std_2;
-    length_p_3 <= length_p_2;
-    length_q_3 <= length_q_2;
-    boundary_3 <= boundary_2;
     sum_p_3 <= sum_p_2;
     sum_q_3 <= sum_q_2;
     normal_p_3 <= normal_p_2;
     normal_q_3 <= normal_q_2;
     narrow_step_3 <= narrow_step_2;
     narrow_outer_3 <= narrow_outer_2;
-    wide16_3 <= wide16;
-    wide14_3 <= wide14;
-    wide8_3 <= wide8;
-    wide6_3 <= wide6;
     chroma_style_3 <= chroma_style;
     h264_normal_3 <= h264_normal;
     narrow_3 <= narrow;
-    strong_p_3 <= strong_p;
-    strong_q_3 <= strong_q;
     weak_p_3 <= weak_p;
     weak_q_3 <= weak_q;
     second_p_3 <= second_p;
@@ -327,15 +354,8 @@ module slice_filter_lane (
 
   // Stage 3: tap sums. HEVC and VVC lines take the segment decision. Each
   // standard leaves the other set of decisions at zero, so an OR merges them.
-  logic                use_wide16;
-  logic                use_wide14;
-  logic                use_wide8;
-  logic                use_wide6;
-  logic                use_strong_p;
-  logic                use_strong_q;
-  logic                use_long_p;
-  logic                use_long_q;
-  logic                use_chroma_long;
+  logic                use_strong_p [7];
+  logic                use_strong_q [7];
   logic                use_chroma_style;
   logic                use_h264_normal;
   logic                use_luma_normal;
@@ -345,15 +365,11 @@ module slice_filter_lane (
   logic                use_second_p;
   logic                use_second_q;
 
-  assign use_wide16 = wide16_3;
-  assign use_wide14 = wide14_3;
-  assign use_wide8 = wide8_3;
-  assign use_wide6 = wide6_3;
-  assign use_strong_p = strong_p_3 || seg_strong;
-  assign use_strong_q = strong_q_3 || seg_strong;
-  assign use_long_p = seg_long_p;
-  assign use_long_q = seg_long_q;
-  assign use_chroma_long = seg_chroma_long;
+  for (genvar i = 0; i < 7; i++) begin : strong_side
+    assign use_strong_p[i] = strong_p_3[i] || seg_strong_p[i];
+    assign use_strong_q[i] = strong_q_3[i] || seg_strong_q[i];
+  end
+
   assign use_chroma_style = chroma_style_3 || seg_chroma_style;
   assign use_h264_normal = h264_normal_3;
   assign use_luma_normal = seg_normal && normal_on_3;
@@ -382,21 +398,21 @@ module slice_filter_lane (
     .other         (q),
     .sum_own       (sum_p_3),
     .sum_other     (sum_q_3),
-    .wide16        (use_wide16),
-    .wide14        (use_wide14),
-    .wide8         (use_wide8),
-    .wide6         (use_wide6),
-    .strong_filter        (use_strong_p),
-    .long_filter   (use_long_p),
-    .chroma_long   (use_chroma_long),
+    .wide16        (wide16_3[0]),
+    .wide14        (wide14_3[0]),
+    .wide8         (wide8_3[0]),
+    .wide6         (wide6_3[0]),
+    .strong_filter (use_strong_p),
+    .long_filter   (seg_long_p),
+    .long_allowed  (seg_long_allowed_p),
+    .chroma_long   (seg_chroma_long_p),
     .boundary      (boundary_3),
     .chroma_style  (use_chroma_style),
     .h264_normal   (use_h264_normal),
     .luma_normal   (use_luma_normal),
-    .weak_filter          (use_weak_p),
+    .weak_filter   (use_weak_p),
     .narrow        (use_narrow),
     .second        (use_second_p),
-    .long_length   (length_p_3),
     .mid           (mid_p_3),
     .ref_sample    (ref_p_3),
     .normal        (normal_p_3),
@@ -418,21 +434,21 @@ module slice_filter_lane (
     .other         (p),
     .sum_own       (sum_q_3),
     .sum_other     (sum_p_3),
-    .wide16        (use_wide16),
-    .wide14        (use_wide14),
-    .wide8         (use_wide8),
-    .wide6         (use_wide6),
-    .strong_filter        (use_strong_q),
-    .long_filter   (use_long_q),
-    .chroma_long   (use_chroma_long),
+    .wide16        (wide16_3[1]),
+    .wide14        (wide14_3[1]),
+    .wide8         (wide8_3[1]),
+    .wide6         (wide6_3[1]),
+    .strong_filter (use_strong_q),
+    .long_filter   (seg_long_q),
+    .long_allowed  (seg_long_allowed_q),
+    .chroma_long   (seg_chroma_long_q),
     .boundary      (boundary_3),
     .chroma_style  (use_chroma_style),
     .h264_normal   (use_h264_normal),
     .luma_normal   (use_luma_normal),
-    .weak_filter          (use_weak_q),
+    .weak_filter   (use_weak_q),
     .narrow        (use_narrow),
     .second        (use_second_q),
-    .long_length   (length_q_3),
     .mid           (mid_q_3),
     .ref_sample    (ref_q_3),
     .normal        (normal_q_3),

@@ -10,13 +10,14 @@ module slice_filter_taps #(
   input  logic [9:0]          other [8],
   input  logic [12:0]         sum_own [2:7],
   input  logic [12:0]         sum_other [2:7],
-  input  logic                wide16,
-  input  logic                wide14,
-  input  logic                wide8,
-  input  logic                wide6,
-  input  logic                strong_filter,
-  input  logic                long_filter,
-  input  logic                chroma_long,
+  input  logic                wide16 [7],
+  input  logic                wide14 [7],
+  input  logic                wide8 [7],
+  input  logic                wide6 [7],
+  input  logic                strong_filter [7],
+  input  logic                long_filter [3][7],  // one-hot 7, 5, 3
+  input  logic                long_allowed [2],
+  input  logic                chroma_long [7],
   input  logic                boundary,
   input  logic                chroma_style,
   input  logic                h264_normal,
@@ -24,7 +25,6 @@ module slice_filter_taps #(
   input  logic                weak_filter,
   input  logic                narrow,
   input  logic                second,
-  input  logic [2:0]          long_length,  // one-hot 7, 5, 3
   input  logic signed [11:0]  mid,
   input  logic [9:0]          ref_sample,
   input  logic signed [14:0]  normal,
@@ -62,16 +62,27 @@ module slice_filter_taps #(
     assign sb[k] = $signed({5'd0, sum_other[k]});
   end
 
-  // Kind of averaging filter, one-hot on this side
+  // Kind of averaging filter, one-hot on this side. Every enable comes as
+  // one copy a sample, so that none of them drives more than that sample's
+  // rows and bound.
   logic boundary_side;
-  logic length7;
-  logic length5;
-  logic length3;
+  logic length7 [7];
+  logic length5 [7];
+  logic length3 [7];
+  logic long_any [7];
+  logic strong_hevc [7];
+  logic strong_vvc [7];
 
   assign boundary_side = boundary && !QSIDE;
-  assign length7 = long_filter && long_length[2];
-  assign length5 = long_filter && long_length[1];
-  assign length3 = long_filter && long_length[0];
+
+  for (genvar i = 0; i < 7; i++) begin : kind
+    assign length7[i] = long_filter[2][i] && long_allowed[i / 4];
+    assign length5[i] = long_filter[1][i] && long_allowed[i / 4];
+    assign length3[i] = long_filter[0][i] && long_allowed[i / 4];
+    assign long_any[i] = length7[i] || length5[i] || length3[i];
+    assign strong_hevc[i] = strong_filter[i] && std == dbf_pkg::STD_HEVC;
+    assign strong_vvc[i] = strong_filter[i] && std == dbf_pkg::STD_VVC;
+  end
 
   function automatic logic signed [17:0] pick(input logic enable, input logic signed [17:0] value);
     return enable ? value : 18'sd0;
@@ -132,19 +143,19 @@ module slice_filter_taps #(
     logic plain;
     logic reach_any;
 
-    assign reach16 = wide16;
-    assign reach14 = wide14 && i <= 5;
-    assign reach8 = (wide8 && i <= 2) || (chroma_long && (boundary_side ? i == 0 : i <= 2));
-    assign reach6 = (wide6 && i <= 1) || (strong_filter && i == 0);
-    assign reach_strong = strong_filter && i <= 2;
-    assign reach7 = length7;
-    assign reach5 = length5 && i < 5;
-    assign reach3 = length3 && i < 3;
+    assign reach16 = wide16[i];
+    assign reach14 = wide14[i] && i <= 5;
+    assign reach8 = (wide8[i] && i <= 2) || (chroma_long[i] && (boundary_side ? i == 0 : i <= 2));
+    assign reach6 = (wide6[i] && i <= 1) || (strong_filter[i] && i == 0);
+    assign reach_strong = strong_filter[i] && i <= 2;
+    assign reach7 = length7[i];
+    assign reach5 = length5[i] && i < 5;
+    assign reach3 = length3[i] && i < 3;
     assign reach_long = reach7 || reach5 || reach3;
 
     // Strong filter: sample 0 is the 6-wide sum, samples 1 and 2 their own
-    assign strong_middle = strong_filter && i == 1;
-    assign strong_outer = strong_filter && i == 2;
+    assign strong_middle = strong_filter[i] && i == 1;
+    assign strong_outer = strong_filter[i] && i == 2;
     assign plain = reach16 || reach14 || reach8 || reach6;
     assign reach_any = plain || reach_strong || reach_long;
 
@@ -297,15 +308,11 @@ module slice_filter_taps #(
   logic style_first;
   logic h264_first;
   logic luma_first;
-  logic strong_hevc;
-  logic strong_vvc;
   logic clipped [7];
 
   assign style_first = chroma_style || h264_normal;
   assign h264_first = h264_normal && second;
   assign luma_first = luma_normal && second;
-  assign strong_hevc = strong_filter && std == dbf_pkg::STD_HEVC;
-  assign strong_vvc = strong_filter && std == dbf_pkg::STD_VVC;
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
@@ -317,23 +324,24 @@ module slice_filter_taps #(
       | take(narrow && second, narrow_second);
 
     // Every sample that no filter clips gets the all-ones bound
-    clipped[0] = style_first || luma_normal || strong_hevc || strong_vvc || chroma_long || long_filter;
-    clipped[1] = h264_first || luma_first || strong_hevc || strong_vvc || chroma_long || long_filter;
-    clipped[2] = strong_hevc || strong_vvc || chroma_long || long_filter;
+    clipped[0] = style_first || luma_normal || strong_hevc[0] || strong_vvc[0] || chroma_long[0] || long_any[0];
+    clipped[1] = h264_first || luma_first || strong_hevc[1] || strong_vvc[1] || chroma_long[1] || long_any[1];
+    clipped[2] = strong_hevc[2] || strong_vvc[2] || chroma_long[2] || long_any[2];
     for (int i = 3; i < 7; i++) begin
-      clipped[i] = long_filter;
+      clipped[i] = long_any[i];
     end
 
-    bound[0] = limit(!clipped[0], NO_CLIP) | limit(style_first, 11'(tc_line)) | limit(luma_normal || chroma_long, tc1)
-      | limit(strong_hevc, tc2) | limit(strong_vvc || long_filter, tc3);
+    bound[0] = limit(!clipped[0], NO_CLIP) | limit(style_first, 11'(tc_line)) | limit(luma_normal || chroma_long[0], tc1)
+      | limit(strong_hevc[0], tc2) | limit(strong_vvc[0] || long_any[0], tc3);
     bound[1] = limit(!clipped[1], NO_CLIP) | limit(h264_first, 11'(tc0)) | limit(luma_first, tc_half)
-      | limit(strong_hevc || strong_vvc || length3, tc2) | limit(chroma_long, tc1) | limit(length7 || length5, tc_five_half);
-    bound[2] = limit(!clipped[2], NO_CLIP) | limit(strong_hevc || length7 || length5, tc2)
-      | limit(strong_vvc || chroma_long || length3, tc1);
-    bound[3] = limit(!clipped[3], NO_CLIP) | limit(long_filter, tc_three_half);
-    bound[4] = limit(!clipped[4], NO_CLIP) | limit(long_filter, tc1);
-    bound[5] = limit(!clipped[5], NO_CLIP) | limit(long_filter, tc_half);
-    bound[6] = limit(!clipped[6], NO_CLIP) | limit(long_filter, tc_half);
+      | limit(strong_hevc[1] || strong_vvc[1] || length3[1], tc2) | limit(chroma_long[1], tc1)
+      | limit(length7[1] || length5[1], tc_five_half);
+    bound[2] = limit(!clipped[2], NO_CLIP) | limit(strong_hevc[2] || length7[2] || length5[2], tc2)
+      | limit(strong_vvc[2] || chroma_long[2] || length3[2], tc1);
+    bound[3] = limit(!clipped[3], NO_CLIP) | limit(long_any[3], tc_three_half);
+    bound[4] = limit(!clipped[4], NO_CLIP) | limit(long_any[4], tc1);
+    bound[5] = limit(!clipped[5], NO_CLIP) | limit(long_any[5], tc_half);
+    bound[6] = limit(!clipped[6], NO_CLIP) | limit(long_any[6], tc_half);
   end
 
 endmodule

@@ -13,7 +13,10 @@ module slice_thresh (
 );
 
   // H.264 alpha', ITU-T H.264 table 8-16
-  function automatic logic [7:0] h264_alpha(input logic [6:0] index);
+  function automatic logic [7:0] h264_alpha(input logic [7:0] index);
+    if (!index[7] && index > 8'd51) begin
+      return 8'd255;
+    end
     case (index)
       7'd16, 7'd17: return 8'd4;
       7'd18:        return 8'd5;
@@ -54,7 +57,10 @@ module slice_thresh (
   endfunction
 
   // H.264 beta', ITU-T H.264 table 8-16
-  function automatic logic [4:0] h264_beta(input logic [6:0] index);
+  function automatic logic [4:0] h264_beta(input logic [7:0] index);
+    if (!index[7] && index > 8'd51) begin
+      return 5'd18;
+    end
     case (index)
       7'd16, 7'd17, 7'd18:        return 5'd2;
       7'd19, 7'd20, 7'd21, 7'd22: return 5'd3;
@@ -77,7 +83,10 @@ module slice_thresh (
   endfunction
 
   // H.264 tC0' for bS 1, 2 and 3, ITU-T H.264 table 8-17
-  function automatic logic [14:0] h264_tc0(input logic [6:0] index);
+  function automatic logic [14:0] h264_tc0(input logic [7:0] index);
+    if (!index[7] && index > 8'd51) begin
+      return {5'd25, 5'd17, 5'd13};
+    end
     case (index)
       7'd17, 7'd18, 7'd19, 7'd20:        return {5'd1, 5'd0, 5'd0};
       7'd21, 7'd22:                      return {5'd1, 5'd1, 5'd0};
@@ -107,7 +116,10 @@ module slice_thresh (
 
   // HEVC and VVC beta', ITU-T H.265 table 8-12 and ITU-T H.266 table 43
   // (HEVC indices stop at 51)
-  function automatic logic [6:0] beta_prime(input logic [6:0] index);
+  function automatic logic [6:0] beta_prime(input logic [7:0] index, input logic [7:0] top);
+    if (!index[7] && index > top) begin
+      return top == 8'd51 ? 7'd64 : 7'd88;
+    end
     case (index)
       7'd16: return 7'd6;
       7'd17: return 7'd7;
@@ -162,7 +174,10 @@ module slice_thresh (
   endfunction
 
   // HEVC tC', ITU-T H.265 table 8-12
-  function automatic logic [4:0] hevc_tc(input logic [6:0] index);
+  function automatic logic [4:0] hevc_tc(input logic [7:0] index);
+    if (!index[7] && index > 8'd53) begin
+      return 5'd24;
+    end
     case (index)
       7'd18, 7'd19, 7'd20, 7'd21, 7'd22, 7'd23, 7'd24, 7'd25, 7'd26: return 5'd1;
       7'd27, 7'd28, 7'd29, 7'd30: return 5'd2;
@@ -187,7 +202,10 @@ module slice_thresh (
   endfunction
 
   // VVC tC' for 10-bit samples, ITU-T H.266 table 43
-  function automatic logic [8:0] vvc_tc(input logic [6:0] index);
+  function automatic logic [8:0] vvc_tc(input logic [7:0] index);
+    if (!index[7] && index > 8'd65) begin
+      return 9'd395;
+    end
     case (index)
       7'd18:                      return 9'd3;
       7'd19, 7'd20, 7'd21, 7'd22: return 9'd4;
@@ -233,17 +251,6 @@ module slice_thresh (
     endcase
   endfunction
 
-  // Clip a signed index into 0 .. top
-  function automatic logic [6:0] clip_index(input logic signed [7:0] value, input logic [6:0] top);
-    if (value < 0) begin
-      return 7'd0;
-    end
-    if (value > $signed({1'b0, top})) begin
-      return top;
-    end
-    return value[6:0];
-  endfunction
-
   logic signed [7:0] qp;
   logic signed [7:0] beta_step;
   logic signed [7:0] tc_step;
@@ -254,20 +261,15 @@ module slice_thresh (
   assign tc_step = $signed({{3{tc_off[3]}}, tc_off, 1'b0});
   assign bs_step = $signed({4'b0000, entry.bs, 1'b0}) - 8'sd2;
 
-  // Table indices
-  logic [6:0] index_a;
-  logic [6:0] index_b;
-  logic [6:0] hevc_beta_index;
-  logic [6:0] hevc_tc_index;
-  logic [6:0] vvc_beta_index;
-  logic [6:0] vvc_tc_index;
+  // Table indices before clipping. Each table saturates its own index, so
+  // that the clip compares run beside the table rather than ahead of it.
+  logic [7:0] index_a;
+  logic [7:0] index_b;
+  logic [7:0] index_tc;
 
-  assign index_a = clip_index(qp + tc_step, 7'd51);
-  assign index_b = clip_index(qp + beta_step, 7'd51);
-  assign hevc_beta_index = index_b;
-  assign hevc_tc_index = clip_index(qp + bs_step + tc_step, 7'd53);
-  assign vvc_beta_index = clip_index(qp + beta_step, 7'd63);
-  assign vvc_tc_index = clip_index(qp + bs_step + tc_step, 7'd65);
+  assign index_a = qp + tc_step;
+  assign index_b = qp + beta_step;
+  assign index_tc = qp + bs_step + tc_step;
 
   // H.264
   logic [14:0] tc0_row;
@@ -284,34 +286,59 @@ module slice_thresh (
     endcase
   end
 
-  // VP9 and AV1 limits from level and sharpness
+  // VP9 and AV1 limits from level and sharpness. Every candidate of blimit
+  // is summed beside the limit compares and picked at the end.
   logic [5:0] level;
-  logic [5:0] shifted_level;
+  logic [5:0] half_level;
+  logic [5:0] quarter_level;
+  logic [5:0] sharp_limit;
+  logic       sharp_half;
+  logic       sharp_quarter;
+  logic       limit_clipped;
+  logic       limit_one;
   logic [5:0] limit;
+  logic [7:0] blimit_plain;
+  logic [7:0] blimit_half;
+  logic [7:0] blimit_quarter;
+  logic [7:0] blimit_clipped;
+  logic [7:0] blimit_one;
   logic [7:0] blimit;
   logic [1:0] thresh;
 
   assign level = entry.qp;
+  assign half_level = level >> 1;
+  assign quarter_level = level >> 2;
+  assign sharp_limit = 6'd9 - {3'b000, sharp};
+  assign sharp_quarter = sharp > 3'd4;
+  assign sharp_half = sharp != 3'd0 && !sharp_quarter;
 
-  always_comb begin
-    if (sharp > 3'd4) begin
-      shifted_level = level >> 2;
-    end else if (sharp != 3'd0) begin
-      shifted_level = level >> 1;
-    end else begin
-      shifted_level = level;
-    end
+  assign limit_clipped = (sharp_half && half_level > sharp_limit) || (sharp_quarter && quarter_level > sharp_limit);
+  assign limit_one = sharp_quarter ? level < 6'd4 : (sharp_half ? level < 6'd2 : level == 6'd0);
 
-    if (sharp != 3'd0 && shifted_level > 6'd9 - {3'b000, sharp}) begin
-      limit = 6'd9 - {3'b000, sharp};
-    end else if (shifted_level == 6'd0) begin
-      limit = 6'd1;
-    end else begin
-      limit = shifted_level;
-    end
-  end
+  assign blimit_plain = {1'b0, level, 1'b0} + 8'd4 + {2'b00, level};
+  assign blimit_half = {1'b0, level, 1'b0} + 8'd4 + {2'b00, half_level};
+  assign blimit_quarter = {1'b0, level, 1'b0} + 8'd4 + {2'b00, quarter_level};
+  assign blimit_clipped = {1'b0, level, 1'b0} + 8'd4 + {2'b00, sharp_limit};
+  assign blimit_one = {1'b0, level, 1'b0} + 8'd5;
 
-  assign blimit = {1'b0, level, 1'b0} + 8'd4 + {2'b00, limit};
+  // One-hot pick of the limit and its blimit
+  logic pick_clipped;
+  logic pick_one;
+  logic pick_quarter;
+  logic pick_half;
+  logic pick_plain;
+
+  assign pick_clipped = limit_clipped;
+  assign pick_one = !limit_clipped && limit_one;
+  assign pick_quarter = !limit_clipped && !limit_one && sharp_quarter;
+  assign pick_half = !limit_clipped && !limit_one && sharp_half;
+  assign pick_plain = !limit_one && sharp == 3'd0;
+
+  assign limit = ({6{pick_clipped}} & sharp_limit) | {5'd0, pick_one} | ({6{pick_quarter}} & quarter_level)
+    | ({6{pick_half}} & half_level) | ({6{pick_plain}} & level);
+  assign blimit = ({8{pick_clipped}} & blimit_clipped) | ({8{pick_one}} & blimit_one) | ({8{pick_quarter}} & blimit_quarter)
+    | ({8{pick_half}} & blimit_half) | ({8{pick_plain}} & blimit_plain);
+
   assign thresh = level[5:4];
 
   // Selection by standard, scaled from 8-bit to 10-bit samples
@@ -327,13 +354,13 @@ module slice_thresh (
         next_t2 = {3'b000, tc0, 2'b00};
       end
       dbf_pkg::STD_HEVC: begin
-        next_t0 = {1'b0, beta_prime(hevc_beta_index), 2'b00};
-        next_t1 = {3'b000, hevc_tc(hevc_tc_index), 2'b00};
+        next_t0 = {1'b0, beta_prime(index_b, 8'd51), 2'b00};
+        next_t1 = {3'b000, hevc_tc(index_tc), 2'b00};
         next_t2 = 10'd0;
       end
       dbf_pkg::STD_VVC: begin
-        next_t0 = {1'b0, beta_prime(vvc_beta_index), 2'b00};
-        next_t1 = {1'b0, vvc_tc(vvc_tc_index)};
+        next_t0 = {1'b0, beta_prime(index_b, 8'd63), 2'b00};
+        next_t1 = {1'b0, vvc_tc(index_tc)};
         next_t2 = 10'd0;
       end
       dbf_pkg::STD_VP9, dbf_pkg::STD_AV1: begin
