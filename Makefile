@@ -6,6 +6,10 @@
 #   make LEVEL=dbf_slice global      global placement and scan chains only (4_1_global.odb, for CI)
 #   make LEVEL=dbf_slice place       global placement, scan chains, repair, detailed placement (4_place.odb)
 #   make LEVEL=dbf_slice report      timing at SS in mode func, utilization, layout picture
+#   make LEVEL=dbf_slice cts         clock tree, SRAM clocks on register leaves, hold repair (5_cts.odb)
+#   make LEVEL=dbf_slice route       global route, antenna repair, detailed route (6_route.odb)
+#   make LEVEL=dbf_slice finish      filler, final database and netlist, GDS (7_final.odb, LEVEL.gds)
+#   make LEVEL=dbf_slice views       abstract LEF, Liberty at SS, TT and FF, GDS and netlist for the top
 #   make LEVEL=dbf_slice check-m6    fails if a slice M6 shape lies on a top-owned M6 track
 #   make LEVEL=dbf_slice clean       removes build/LEVEL
 #
@@ -23,7 +27,11 @@
 #   $(LEVEL)_INPUTS     files that every OpenROAD stage reads besides its script
 #   $(LEVEL)_SDC        the flow's SDC, read with sdc_mode flow (test pins free)
 #   $(LEVEL)_PARAMS     -G NAME=VALUE parameters for synthesis (may be empty)
-# Later stages (cts, route, finish, views) will follow the same pattern.
+#   $(LEVEL)_CTS  $(LEVEL)_ROUTE  $(LEVEL)_FINISH   back-end stage scripts
+#   $(LEVEL)_FINISH_INPUTS  further files of the finish stage; the GDS and LEF
+#                       files among them go into the level's GDS (macros' layouts)
+#   $(LEVEL)_VIEWS      script that writes the level's views, one corner a session
+#                       (VIEW_CORNER, VIEWS_DIR, SLICE_ODB and SLICE_SDC in the environment)
 
 LEVEL       ?= dbf_slice
 THREADS     ?= 8
@@ -63,7 +71,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn global place report check-m6 clean
+.PHONY: synth floorplan pdn global place report cts route finish views check-m6 clean
 
 synth:
 	$(call run_stage,$(BUILD)/1_synth.v,$($(LEVEL)_RTL) flow/synth.tcl $(wildcard flow/cells/*.v),\
@@ -97,6 +105,51 @@ report: place
 	  || { tail -20 $(LOGS)/5_report.log; exit 1; }; \
 	  QT_QPA_PLATFORM=offscreen timeout 300 $(OPENROAD) -gui -no_init -no_splash flow/picture.tcl > $(LOGS)/5_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_picture.log; exit 1; })
+
+cts: place
+	$(call run_stage,$(BUILD)/5_cts.odb,$(BUILD)/4_place.odb $($(LEVEL)_INPUTS) $($(LEVEL)_CTS) $($(LEVEL)_SDC),\
+	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_CTS) > $(LOGS)/5_cts.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_cts.log; exit 1; })
+
+route: cts
+	$(call run_stage,$(BUILD)/6_route.odb,$(BUILD)/5_cts.odb $($(LEVEL)_INPUTS) $($(LEVEL)_ROUTE) $($(LEVEL)_SDC),\
+	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ROUTE) > $(LOGS)/6_route.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_route.log; exit 1; })
+
+# The final database, DEF and netlist, then the GDS streamed from that DEF by
+# KLayout with the kit's layer map, each under its own stamp
+GDS_MERGE := $(filter %.gds %.gds.gz,$($(LEVEL)_FINISH_INPUTS))
+GDS_LEFS  := $(filter %.lef,$($(LEVEL)_FINISH_INPUTS))
+PYTHON_EXE ?= python3
+
+finish: route
+	$(call run_stage,$(BUILD)/7_final.odb,$(BUILD)/6_route.odb $($(LEVEL)_INPUTS) $($(LEVEL)_FINISH) $($(LEVEL)_FINISH_INPUTS) $($(LEVEL)_SDC),\
+	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_FINISH) > $(LOGS)/7_finish.log 2>&1 \
+	  || { tail -20 $(LOGS)/7_finish.log; exit 1; })
+	$(call run_stage,$(BUILD)/$(LEVEL).gds,$(BUILD)/7_final.odb flow/gds.py $(GDS_MERGE) $(GDS_LEFS),\
+	  GDS_MERGE="$(GDS_MERGE)" GDS_LEFS="$(GDS_LEFS)" timeout $(TIMEOUT) $(PYTHON_EXE) flow/gds.py $(BUILD)/7_final.def $(BUILD)/$(LEVEL).gds \
+	  > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; })
+	$(call run_stage,$(BUILD)/reports/$(LEVEL)_route.png,$(BUILD)/7_final.odb flow/route_picture.tcl,\
+	  QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init -no_splash flow/route_picture.tcl > $(LOGS)/7_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/7_picture.log; exit 1; })
+
+# Views of the finished level, one OpenROAD session a corner, since with
+# several corners loaded every model takes the slow corner's clock-to-output.
+# The SS session also writes the abstract LEF.
+VIEWS := $(BUILD)/views
+
+views: finish
+	@for corner in ss tt ff; do \
+	  $(MAKE) --no-print-directory view-$$corner || exit 1; \
+	done
+	cp $(BUILD)/$(LEVEL).gds $(VIEWS)/$(LEVEL).gds
+	cp $(BUILD)/7_final.v $(VIEWS)/$(LEVEL).v
+
+view-%:
+	$(call run_stage,$(VIEWS)/$(LEVEL)_$*.lib,$(BUILD)/7_final.odb $($(LEVEL)_VIEWS) $($(LEVEL)_SDC),\
+	  mkdir -p $(VIEWS) && VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) SLICE_ODB=$(BUILD)/7_final.odb SLICE_SDC=$($(LEVEL)_SDC) \
+	  timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_VIEWS) > $(LOGS)/views_$*.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_$*.log; exit 1; })
 
 # The newest database of the level: routed once routing exists, else placed
 check-m6: place

@@ -1,17 +1,35 @@
-# ASAP7 views at the slow corner, shared by the OpenROAD stages
+# ASAP7 views, the slow corner unless a stage asks for more, shared by the OpenROAD stages
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 set sram_masters {fakeram_256x128 fakeregfile_128x64 fakeram7_64x28}
 
 source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
+
+# SS alone by default. A stage that repairs hold sets corners {ss ff} before
+# sourcing this file. FF has a second, later SIMPLE library, so the first
+# file of each group is taken.
+if {![info exists corners]} {
+  set corners ss
 }
-foreach macro $sram_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  set kit_corner [string toupper $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$corner_option \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach macro $sram_masters {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
 }
 
 proc um {dbu} { ord::dbu_to_microns $dbu }

@@ -11,9 +11,16 @@ dbf_slice_FLOORPLAN := flow/slice_floorplan.tcl
 dbf_slice_PDN       := flow/slice_pdn.tcl
 dbf_slice_PLACE     := flow/place.tcl
 dbf_slice_REPORT    := flow/report.tcl
+dbf_slice_CTS       := flow/cts.tcl
+dbf_slice_ROUTE     := flow/route.tcl
+dbf_slice_FINISH    := flow/finish.tcl
+dbf_slice_VIEWS     := flow/slice_views.tcl
 dbf_slice_INPUTS    := flow/platform.tcl flow/scan.tcl
 dbf_slice_SDC       := flow/dbf_slice.sdc
 
 # Array lines a cycle (1 to 4), set from the first synthesis
 LINES ?= 2
 dbf_slice_PARAMS := -G LINES=$(LINES)
+
+# The kit's fakerams have no layout, so the slice's GDS merges nothing
+dbf_slice_FINISH_INPUTS :=

@@ -105,19 +105,27 @@ put_sram [find_sram *u_bank1*] $x0 [expr {$y1 - $bank_h}] MY
 put_sram [find_sram *u_bank2*] [expr {$x1 - $bank_w}] $stack_y R0
 put_sram [find_sram *u_bank3*] [expr {$x1 - $bank_w}] [expr {$y1 - $bank_h}] R0
 
-# Middle column from the pipe edge: the program memory, then the two edge
-# memories back to back, then the last two banks. The decision stage that
-# uses the three small ones sits beside them at the side-information pins.
-set ucode [find_sram *u_ucode*]
-set ucode_w [[$ucode getMaster] getWidth]
-set ucode_h [[$ucode getMaster] getHeight]
-put_sram $ucode [snap [expr {$x_mid - $ucode_w / 2}] $site_w] $y0 R0
+# Decision memories: the two edge memories and the program memory stand
+# stacked at the west edge below the bank stack, facing east into the
+# decision stage at the side-information pins. In the middle column the
+# decision stage sat west of them while u_hedge faced east, so all its nets
+# crossed the column on M6, and global routing of run 4's placement
+# overflowed there (11,867 overflows at x 90 to 120 um, y 0 to 50 um).
 set edge_w [dbu 8.360]
 set edge_h [dbu 33.600]
-set edge_y [expr {$y0 + ((($ucode_h + $row_h - 1) / $row_h) * $row_h)}]
-put_sram [find_sram *u_vedge*] [expr {$x_mid - $edge_w}] $edge_y R0
-put_sram [find_sram *u_hedge*] $x_mid $edge_y MY
-set pair_y [expr {$edge_y + ((($edge_h + $row_h - 1) / $row_h) * $row_h)}]
+set edge_rows [expr {(($edge_h + $row_h - 1) / $row_h) * $row_h}]
+put_sram [find_sram *u_vedge*] $x0 $y0 MY
+put_sram [find_sram *u_hedge*] $x0 [expr {$y0 + $edge_rows}] MY
+set ucode [find_sram *u_ucode*]
+set ucode_h [[$ucode getMaster] getHeight]
+set ucode_y [expr {$y0 + 2 * $edge_rows}]
+put_sram $ucode $x0 $ucode_y MY
+set ucode_top [expr {$ucode_y + $ucode_h}]
+
+# Middle column: the last two banks back to back, at the height they had
+# above the decision memories, so that they stay near the array and logic
+# runs under them between the two groups of pipe pins
+set pair_y [expr {$y0 + (($ucode_h + $row_h - 1) / $row_h) * $row_h + $edge_rows}]
 put_sram [find_sram *u_bank4*] [expr {$x_mid - $bank_w}] $pair_y R0
 put_sram [find_sram *u_bank5*] $x_mid $pair_y MY
 
@@ -140,8 +148,7 @@ proc block_gap {x_low y_low x_high y_high} {
 }
 block_gap $x0 $y0 [expr {$x0 + $bank_w}] $stack_y
 block_gap [expr {$x1 - $bank_w}] $y0 $x1 $stack_y
-block_gap [expr {$x_mid - $edge_w}] [expr {$y0 + $ucode_h}] [expr {$x_mid + $edge_w}] $edge_y
-block_gap [expr {$x_mid - $bank_w}] [expr {$edge_y + $edge_h}] [expr {$x_mid + $bank_w}] $pair_y
+block_gap $x0 $ucode_top [expr {$x0 + $bank_w}] $stack_y
 
 # Pins on M3 over the logic channels, where M3 is free of SRAMs. Pipe ports
 # on the south edge: side information and blocks west of the middle column

@@ -23,6 +23,16 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeram7_64x28} {
 read_db $::env(SLICE_ODB)
 source $platform/setRC.tcl
 
+# A finished slice is timed on its built tree and the finish stage's
+# extracted parasitics, so the model carries the tree's insertion delay. The
+# SPEF goes in ahead of the SDC, whose port budgets measure the tree.
+set spef [file rootname $::env(SLICE_ODB)].spef
+set routed [file exists $spef]
+if {$routed} {
+    set ::clock_tree_built 1
+    read_spef $spef
+}
+
 # The slice's SDC as the flow reads it, test pins free, so that the model
 # carries the arcs of both modes. Its input drivers are left out, because
 # write_timing_model would count the driving cell into every arc.
@@ -33,7 +43,11 @@ read_sdc $::env(SLICE_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name dbf_slice_$corner -cell_name dbf_slice $views/dbf_slice_$corner.lib
 

@@ -2,9 +2,13 @@
 include = "signoff/dbf_slice.limits.toml"
 design = "designs/dbf_slice.json"
 
+# At about 150,000 cells every tool takes longer than at the kit's usual sizes
+patience = 3
+
 [files]
 synth = "build/dbf_slice/1_synth.v"
-odb = "build/dbf_slice/4_place.odb"
+odb = "build/dbf_slice/7_final.odb"
+gds = "build/dbf_slice/dbf_slice.gds"
 
 [[mode]]
 name = "func"
