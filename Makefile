@@ -12,6 +12,7 @@
 #   make LEVEL=dbf_slice views       abstract LEF, Liberty at SS, TT and FF, GDS and netlist for the top
 #   make LEVEL=dbf_slice check-m6    fails if a slice M6 shape lies on a top-owned M6 track
 #   make LEVEL=dbf_slice clean       removes build/LEVEL
+#   make signoff                     both levels from RTL to GDS, the sign-off runs and the project's own checks
 #
 # Each stage reads the previous stage's file and writes its own under
 # build/LEVEL. A stage runs again only when the sha1 of its inputs (scripts,
@@ -71,7 +72,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn global place report cts route finish views check-m6 clean
+.PHONY: synth floorplan pdn global place report cts route finish views check-m6 clean signoff
 
 synth:
 	$(call run_stage,$(BUILD)/1_synth.v,$($(LEVEL)_RTL) flow/synth.tcl $(wildcard flow/cells/*.v),\
@@ -157,3 +158,29 @@ check-m6: place
 
 clean:
 	rm -rf $(BUILD)
+
+# Every level from the RTL to GDS, then the sign-off command on each level and
+# the project's own checks. Hours long, so it is not part of CI. A failing
+# step does not stop the others; the target fails at the end if any failed,
+# and build/signoff_time.txt keeps the run time.
+SIGNOFF_STEPS = \
+  "$(MAKE) LEVEL=dbf_slice synth floorplan pdn place report cts route finish views" \
+  "$(MAKE) LEVEL=dbf_slice check-m6" \
+  "signoff run signoff/dbf_slice.toml --out build/signoff/dbf_slice" \
+  "python3 scripts/scan_shift.py --level dbf_slice --odb build/dbf_slice/7_final.odb" \
+  "python3 scripts/four_state.py --level dbf_slice --odb build/dbf_slice/7_final.odb" \
+  "$(MAKE) LEVEL=dbf_top synth floorplan pdn place report cts route finish" \
+  "signoff run signoff/dbf_top.toml --out build/signoff/dbf_top" \
+  "python3 scripts/scan_shift.py --level dbf_top --odb build/dbf_top/7_final.odb --slice-odb build/dbf_slice/7_final.odb" \
+  "python3 scripts/four_state.py --level dbf_top --odb build/dbf_top/7_final.odb --slice-odb build/dbf_slice/7_final.odb" \
+  "$(MAKE) flat-timing"
+
+signoff:
+	@mkdir -p build
+	@start=$$(date +%s); failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  sh -c "$$step" || { echo "signoff step failed: $$step"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, $$failed steps failed" | tee build/signoff_time.txt; \
+	[ $$failed -eq 0 ]

@@ -9,6 +9,9 @@ dbf_top_FLOORPLAN := flow/top_floorplan.tcl
 dbf_top_PDN       := flow/top_pdn.tcl
 dbf_top_PLACE     := flow/top_place.tcl
 dbf_top_REPORT    := flow/top_report.tcl
+dbf_top_CTS       := flow/top_cts.tcl
+dbf_top_ROUTE     := flow/top_route.tcl
+dbf_top_FINISH    := flow/top_finish.tcl
 dbf_top_SDC       := flow/dbf_top.func.sdc
 
 # Slice views read by every dbf_top stage from the floorplan on: those of the
@@ -24,13 +27,18 @@ endif
 export SLICE_LEF SLICE_LIB
 
 # Files that every dbf_top stage reads besides its own script and input
-dbf_top_INPUTS := flow/platform.tcl flow/scan.tcl flow/top_setup.tcl $(SLICE_LEF) $(SLICE_LIB)
+dbf_top_INPUTS := flow/platform.tcl flow/scan.tcl flow/top_setup.tcl flow/top_clock.tcl $(SLICE_LEF) $(SLICE_LIB)
+
+# The final stage merges the slice's own GDS, so it waits for the routed slice
+SLICE_GDS := build/dbf_slice/dbf_slice.gds
+export SLICE_GDS
+dbf_top_FINISH_INPUTS := $(SLICE_GDS) $(SLICE_LEF)
 
 ifeq ($(LEVEL),dbf_top)
 floorplan: $(SLICE_LEF)
 endif
 
-.PHONY: slice-stub slice-views
+.PHONY: slice-stub slice-views check-clock check-tracks bumps
 
 # Provisional slice abstract of the first floorplan estimate (150 x 172 um)
 slice-stub: build/dbf_top/stub/dbf_slice.lef
@@ -58,4 +66,31 @@ slice-views:
 	    flow/slice_views.tcl > build/dbf_slice/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 build/dbf_slice/logs/views_$$corner.log; exit 1; }; \
 	  echo $$hash > $$out.sha1; \
+	done
+
+# Skew at the eight slice clock pins and the balance of the top's registers
+# against the slices', on the newest database from the tree on
+check-clock:
+	CHECK_ODB=$(lastword $(sort $(wildcard build/dbf_top/[5-9]_*.odb))) SDC_FILE=$(dbf_top_SDC) BUILD_DIR=build/dbf_top \
+	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) timeout 900 $(OPENROAD) -no_init -no_splash -exit flow/top_clock_check.tcl
+
+# No top routing on a slice's M5 or on its M6 tracks, on the newest routed database
+check-tracks:
+	CHECK_ODB=$(lastword $(sort $(wildcard build/dbf_top/[6-9]_*.odb))) BUILD_DIR=build/dbf_top \
+	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) timeout 900 $(OPENROAD) -no_init -no_splash -exit flow/top_check_tracks.tcl
+
+# Bump source points for the IR check, from the supply grid
+bumps: signoff/dbf_top.bumps.toml
+
+signoff/dbf_top.bumps.toml: build/dbf_top/3_pdn.odb scripts/top_bumps.tcl
+	BUMPS_ODB=$< BUMPS_OUT=$@ timeout 600 $(OPENROAD) -no_init -no_splash -exit scripts/top_bumps.tcl
+
+
+# Flat timing of the top with its eight slices from both levels' sign-off
+# results: setup at SS and hold at FF, one corner a session
+.PHONY: flat-timing
+flat-timing:
+	@for corner in SS FF; do \
+	  TOP_OUT=build/signoff/dbf_top SLICE_OUT=build/signoff/dbf_slice CORNER=$$corner THREADS=$(THREADS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) timeout 1800 sta -no_splash -exit scripts/flat_timing.tcl || exit 1; \
 	done

@@ -1,13 +1,16 @@
-include = "signoff/dbf_top.limits.toml"
+# The bump source points are generated from the supply grid (make bumps)
+include = ["signoff/dbf_top.limits.toml", "signoff/dbf_top.bumps.toml"]
 design = "design.json"
 
-# Views of the placed slice; -D slice_views=... points elsewhere
+# Views and GDS of the slice; -D slice_views=... points elsewhere
 [vars]
 slice_views = "build/dbf_slice/views"
+slice_gds = "build/dbf_slice/dbf_slice.gds"
 
 [files]
 synth = "build/dbf_top/1_synth.v"
-odb = "build/dbf_top/4_place.odb"
+odb = "build/dbf_top/7_final.odb"
+gds = "build/dbf_top/dbf_top.gds"
 
 [[mode]]
 name = "func"
@@ -20,6 +23,7 @@ sdc = ["flow/dbf_top.shift.sdc"]
 [[macro]]
 name = "dbf_slice"
 lef = "$slice_views/dbf_slice.lef"
+gds = "$slice_gds"
 lib = { slow = "$slice_views/dbf_slice_ss.lib", typical = "$slice_views/dbf_slice_tt.lib", fast = "$slice_views/dbf_slice_ff.lib" }
 
 [[macro]]

@@ -1,0 +1,39 @@
+# dbf_top final: filler, final database, DEF and netlist, then timing at SS on extracted parasitics
+source [file join [file dirname [info script]] top_setup.tcl]
+read_db $build/6_route.odb
+platform_setup
+set reports $build/reports
+file mkdir $reports
+
+# Plain filler only, because decap cells placed after routing can break
+# spacing to wires. The placer wants a filler of each Vt's implant.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# The router's patches are lost once parasitics are extracted, so the
+# database and DEF are written first. The GDS is streamed from this DEF.
+write_db $build/7_final.odb
+write_def $build/7_final.def
+write_verilog $build/7_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_final.spef
+read_spef $build/7_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/final_setup_ss.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/final_hold_ss.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/final_electrical_ss.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+source [file join [file dirname [info script]] top_clock.tcl]
+report_clock_balance $reports/clock_final.rpt
