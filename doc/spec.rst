@@ -375,8 +375,14 @@ The clock enters at the east edge at the spine, runs along the spine to its
 middle, and an H-tree reaches the eight slice clock pins at equal length. The
 top's own registers hang on spine branches. Each slice builds its own tree
 from its clock pin, and the top's tree is balanced against the slices'
-insertion delay from their timing views. Clock trees are built in the next
-stage of the work; the placements so far are timed with ideal clocks.
+insertion delay from their timing views. The eight slice clock pins are
+held within 10 ps of each other, and the mean arrival at the top's own
+registers within 30 ps of the slices' registers (clock pin arrival plus the
+slice's insertion delay), so that the spine ports keep the budgets derived
+above. ``make check-clock`` holds the built tree to both figures. Inside a
+slice the SRAM clock pins leave the tree builder and hang on the nearest
+register leaf, so that the SRAMs are clocked with the registers around them
+and not on a macro tree of their own.
 
 Timing exceptions
 -----------------
