@@ -10,3 +10,8 @@ dbf_slice_place_2,2026-12-20,e68495e,dbf_slice,place,-279.0,-368416.8,13.9,,,208
 dbf_slice_place_3,2026-12-20,c2465eb,dbf_slice,place,-172.4,-132006.3,13.8,,,21222,58.4
 dbf_top_place_4,2026-12-20,c2465eb,dbf_top,place,10.1,0.0,,,,3795.4,87.8
 dbf_slice_place_4,2026-12-20,this commit,dbf_slice,place,-185.4,-99987.5,13.3,,,21296,58.5
+dbf_slice_place_5,2026-12-21,9f721eb,dbf_slice,place,-139.3,-7647.0,13.4,,,21873,57.2
+dbf_slice_route_1,2026-12-20,bfe4e6f,dbf_slice,cts,-226.7,-268391.0,-49.0,,,22898,
+dbf_slice_route_1,2026-12-20,bfe4e6f,dbf_slice,global_route,,,,11867,,,
+dbf_top_route_1,2026-12-21,8fd7a93,dbf_top,cts,-224.8,-2774.0,-2.9,,,,
+dbf_top_route_1,2026-12-21,8fd7a93,dbf_top,global_route,-265.4,-15841.0,-75.3,10732,,,
