@@ -13,73 +13,87 @@ frame-buffer write channels.
 
 ![dbf_top floorplan, slices in two rows about the spine (run dbf_top_place_outline)](runs/dbf_top.png)
 
-This is the trial netlist: specification, reference model, full RTL and
-testbenches, constraints, and both levels placed at full size. The design is
-not signed off. Clock tree, routing and GDS come next.
+The design is not signed off. Both levels are placed at full size on
+designed floorplans, and clock trees and global routing have been run on
+both; detailed routing, GDS and the full sign-off runs are not done yet.
 
 Targets and results
 -------------------
 
-Figures are from commit `c2465eb` (RTL as of `a750857`) unless a row names
-another run; runs are listed in `runs/runs.csv` with their records. Placement
-figures are at the slow corner (SS, 0.63 V, 100 C) with placement parasitics,
-ideal clocks, 5% OCV and 25 ps setup uncertainty.
+Slice figures are from placement run `dbf_slice_place_5` (RTL of commit
+`9f721eb`), top figures from `dbf_top_route_1` (commit `8fd7a93`, on the
+views of slice run 3), unless a row names another run. Runs are listed in
+`runs/runs.csv` with their records. Placement figures are at the slow corner
+(SS, 0.63 V, 100 C) with placement parasitics, ideal clocks, 5% OCV and
+25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -172.4 ps, TNS -132 ns (`dbf_slice_place_3`); with the side banks moved beside the array, -185.4 ps, TNS -100 ns (`dbf_slice_place_4`, the floorplan now committed); run 2 on `e68495e` read -279.0 ps | open |
-| clock, top | as above | +10.1 ps, on the views of slice run 3 (`dbf_top_place_4`); paths inside the slices are timed only by their views, flat timing not run | met at placement |
-| unit time x array lines | at most 4,800 | slice 1,992 x 2 = 3,984; top with eight slices busy 2,538 x 2 = 5,076 | slice met, top open |
+| clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -139.3 ps, TNS -7.6 ns, all but 31 failing endpoints in the filter's decision stage (`dbf_slice_place_5`); run 4 read -185.4 ps, TNS -100 ns | open |
+| clock, top | as above | after the top's clock tree -224.8 ps (`dbf_top_route_1`), led by `cmd_valid` into a clock-gate enable; the +10.1 ps of `dbf_top_place_4` did not hold, since the slice views of run 3 carry clock arcs that ideal clocks subtract from every slice output | open |
+| unit time x array lines | at most 4,800 | slice 1,992 x 2 = 3,984; top with eight slices busy 2,546 x 2 = 5,092 | slice met, top open |
 | seven-cycle loop | at most 7 cycles | assertion on every segment in every bench run, never fired | met |
-| slice bench | every run passes | 13 of 15 (the two 128x128 unit orders fail) | open |
-| top bench | every run passes | 8 of 8, but 127 s against the 40 s budget | runs pass, time open |
-| mutants | 26 of 30 and 14 of 20 | slice 25 of 30 and 17 of 20, measured without the two failing runs; top 27 of 30 and 17 of 20 | slice open |
-| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 131,501 after synthesis, 150,990 after placement | open |
+| slice bench | every run passes | 13 of 15 (the two 128x128 unit orders fail); runs take 6.4 s | open |
+| top bench | every run passes, under 40 s | 8 of 8; runs take 18.5 s (the Verilator build adds about 2 minutes) | met |
+| mutants | 26 of 30 and 14 of 20 | slice 28 of 30 and 17 of 20 with the two failing runs left out (the check itself stops on them); top 27 of 30 and 17 of 20 | slice open |
+| coverage | 90% of lines and branches | top passes; slice 99.1% of lines and 98.5% of branches with the two failing runs left out (the check stops on them) | slice open |
+| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 139,050 after synthesis, 151,338 after placement | open |
 | cells at the top | 15,000 planned, 30,000 in the limits | 14,526 after synthesis, 21,494 after placement | met |
-| starting utilization | 54% | 54.0% at the start of slice placement, 58.4% after | met |
-| die | about 1.7:1 | 919.3 x 523.7 um (1.76:1), slice 213.0 x 243.9 um | met |
+| starting utilization | 54% | 54.0% at the start of slice placement, 57.2% after | met |
+| die | about 1.7:1 | 919.3 x 523.7 um (1.76:1, `dbf_top_place_4`, on run 3's slice outline), slice 220.8 x 252.5 um (run 5) | met |
 | channels | at most 12 um | 11.66 um | met |
-| SLVT share | at most 35% | slice 11.6%, top 3.2% | met |
-| M6 ownership | no slice M6 shape on a top-owned track | none on the placed slice (no routing yet) | met so far |
-| stage 2 slack for the late change | at least 150 ps at SS | -7.6 ps into `slice_thresh` (`dbf_slice_place_4`) | open |
-| IR drop, hold at FF, power, routing, DRC, LVS | see the specification | not run yet | open |
+| SLVT share | at most 35% | slice 12.0%, top 3.2% | met |
+| M6 ownership | no slice M6 shape on a top-owned track | none on the placed slice; routed slice not yet | met so far |
+| stage 2 slack for the late change | at least 150 ps at SS | +4.3 ps into `slice_thresh`, gradients -24.0 ps (`dbf_slice_place_5`) | open |
+| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | 10.1 ps at the eight slice pins, top registers 0.4 ps from the slices' (`dbf_top_route_1`, slice insertion taken as zero on these views); slice tree 210.6 ps of skew at SS (`dbf_slice_route_1`) | open |
+| routing | no overflow, no DRC | global route overflows: slice 11,867 on run 4's floorplan (since changed), top 10,732 on M4 and M6 in the spine | open |
+| hold at FF, IR drop, power, DRC, LVS | see the specification | not run yet | open |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 
 What is closed and what is open
 -------------------------------
 
-Closed in this trial: the specification, interface and review table; the
-reference model of the five standards (its filter equations read against
-the standards in an independent reading, which found one VVC error, now fixed); the
-full RTL of both levels at full size (eight slices, 80 SRAMs); the
-testbenches, which pass every raster-order case; the constraints of both modes
-at both levels; the flow through detailed placement of both levels on
-designed floorplans; the floorplan check and the flow gates, each seen to fail
-once; and `signoff run --early` on both levels (PARTIAL, every early item
-passing, on slice run 2 and on the top's placement).
+Closed: the specification, interface and review table; the reference model
+of the five standards; the full RTL of both levels at full size (eight
+slices, 80 SRAMs); the testbenches, which pass every raster-order case; the
+constraints of both modes at both levels; the flow through detailed
+placement of both levels on designed floorplans, and its clock tree, routing,
+finish, GDS and view stages as scripts (`make cts route finish views`); the
+floorplan check, the flow gates, the M6 ownership check, the top's clock and
+track checks, the scan-shift simulation and the four-state simulation, each
+seen to fail once on a bad input; coverage and mutants in CI; and
+`signoff run --early` on both levels (PARTIAL, every early item passing).
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
-- Slice timing at placement misses by 172 ps. The loop-timing changes after
-  run 2 removed the filter-entry paths; what leads now is logic depth inside
-  the filter's decision stages, and before repair the write-back merge into
-  the tile banks (`runs/slice_place_3.rst`).
-- The slice is five times its planned size (`runs/slice_synth_1.rst`). The
-  filter lanes alone are 39,000 cells against 9,000 planned, and the
-  transpose array 28,000 against 4,500. The plan's estimates do not hold for
-  this structure, and the RTL must shrink before freeze.
-- The 128x128 unit orders (VVC CTUs, AV1 superblocks) are specified but not
-  built: the held-band slots and the corner join are missing.
-- With all eight slices busy the top takes 2,538 cycles a unit, because the
-  slices drain each unit in step and four share one write channel. The fix is
-  a fill that follows the drain within a region.
-- Mutants of the slice: 25 of 30 caught, one short of the bar.
-- The top bench takes 127 s against 40 s, and CI takes well over its 20
-  minutes, mostly in the slice's global placement at this size.
+- Slice timing at placement misses by 139 ps, all of it in the filter's
+  decision stage: the long flatness sum and the strong decision's fanout
+  into its register copies (`runs/slice_place_5.rst`). Stage 2 keeps only
+  4 ps of the 150 ps that the late change needs.
+- The slice's first clock tree had 211 ps of skew between gated branches and
+  the register tree; levels are now balanced across the clock gates, not yet
+  measured. Its global route did not converge, with the overflow where the
+  decision memories faced away from their logic; they now stand at the west
+  edge (`runs/slice_route_1.rst`). Run 6 places the RTL of run 5 on that
+  floorplan.
+- The top's spine overflows on M4 and M6 in global routing, and detailed
+  routing was stopped (`runs/dbf_top_route_1.rst`). Its worst setup path
+  after the tree runs from `cmd_valid` into a clock-gate enable. Chain ends
+  to `scan_out` miss by 485 ps in mode func; no exception is taken.
+- No GDS, no full sign-off run, no flat timing on routed results yet
+  (`scripts/flat_timing.tcl` and `make signoff` are in place but not run).
+- The slice is over five times its planned size (`runs/slice_synth_1.rst`,
+  139,050 cells now); the plan's estimates do not hold for this structure.
+- The 128x128 unit orders (VVC CTUs, AV1 superblocks) are not built. Working
+  them through the RTL showed that they need three slots of deferred
+  decisions and band storage outside both tile regions, an architecture
+  change (`doc/design_review.rst`, R4 and S2).
+- With all eight slices busy the top takes 2,546 cycles a unit, because the
+  slices drain each unit in step and four share one write channel.
 - The decision stage's deviations from the standards are listed in
-  doc/decision.rst (QP floor at 0, the VVC CTB-boundary rule, the VP9 4x4
-  widening, chroma bS from the chroma blocks' own side words).
+  doc/decision.rst.
+- RTL freeze is not declared.
 
 Layout
 ------
@@ -113,11 +127,16 @@ Test command
 
     .ci/run
 
-It runs the lock, design and bench checks of both levels, the slice's flow
-through global placement with its flow gates, the floorplan check, and the
-early sign-off of both levels. The flow stages run one at a time with
+It runs the lock, design, bench, mutant and coverage checks of both levels,
+the slice's flow through global placement with its flow gates, the
+floorplan check, and the early sign-off of both levels. The flow stages run
+one at a time with
 
-    make LEVEL=dbf_slice synth floorplan pdn place report
-    make LEVEL=dbf_top synth floorplan pdn place report
+    make LEVEL=dbf_slice synth floorplan pdn place report cts route finish views
+    make LEVEL=dbf_top synth floorplan pdn place report cts route finish
 
-and `python3 -m model.cases --out tests/cases` regenerates every test case.
+and `make signoff` rebuilds both levels to GDS and runs the sign-off command
+and the project's own checks (hours; not part of CI). The gate-level checks
+run on their own as `python3 scripts/scan_shift.py --level LEVEL` and
+`python3 scripts/four_state.py --level LEVEL`, and
+`python3 -m model.cases --out tests/cases` regenerates every test case.
