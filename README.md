@@ -118,9 +118,10 @@ Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also needs Yosys (with `read_slang`),
-OpenROAD, Verilator 5, Python 3.11 and the ASAP7 platform files of
-OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`. `build/` is a
-working folder and is not committed.
+OpenROAD and OpenSTA, Verilator 5, Icarus Verilog (four-state run), KLayout's
+Python module (`$PYTHON_EXE`, for the GDS), Python 3.11 and the ASAP7
+platform files of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
+`build/` is a working folder and is not committed.
 
 Test command
 ------------
