@@ -329,9 +329,14 @@ towards the array: two banks stacked at the west edge facing east, two at the
 east edge facing west, and two back to back in the middle of the pipe half.
 The transpose array, thresholds and filter sit in the middle of the spine
 half, since the 320-bit read through the bank-to-array select is the slice's
-widest path. The decision stage and the edge memories sit near the
-side-information pins. SRAMs stand flush with the core edge or leave channels
-of at least 14 um, because shorter rows get no tap cell.
+widest path. The decision stage sits at the side-information pins, and its
+two edge memories and the program memory stand stacked at the west edge below
+the bank stack, facing east into it. (They first stood in the middle column
+below banks 4 and 5, where ``u_hedge`` faced away from the decision stage and
+global routing overflowed across the column.) Logic fills the space under
+banks 4 and 5, so routes between the two groups of pipe pins pass below
+them. SRAMs stand flush with the core edge or leave channels of at least
+14 um, because shorter rows get no tap cell.
 
 The outline follows from the first synthesis at the specification's starting
 utilization of 54% (cells and macros over the core, before the clock tree):
