@@ -140,15 +140,16 @@ put_sram [find_sram *u_rband*] $rband_x [expr {$y1 - $edge_h}] R0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2.0 -halo_width_y 0.27 -row_min_width 14.0
 
-# Gaps under 14 um between stacked SRAMs get no tap, so they stay empty
+# Gaps under 14 um between stacked SRAMs get no tap, so they stay empty. The
+# gap between the program memory and bank 0 is left open: its rows run on
+# east from the core edge with their end caps and taps, and a blockage there
+# took the end caps out of their rows (DPL-0033 in run 6).
 proc block_gap {x_low y_low x_high y_high} {
   if {$y_high > $y_low && $y_high - $y_low < [dbu 14.0]} {
     odb::dbBlockage_create [ord::get_db_block] $x_low $y_low $x_high $y_high
   }
 }
-block_gap $x0 $y0 [expr {$x0 + $bank_w}] $stack_y
 block_gap [expr {$x1 - $bank_w}] $y0 $x1 $stack_y
-block_gap $x0 $ucode_top [expr {$x0 + $bank_w}] $stack_y
 
 # Pins on M3 over the logic channels, where M3 is free of SRAMs. Pipe ports
 # on the south edge: side information and blocks west of the middle column
