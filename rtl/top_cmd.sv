@@ -27,13 +27,9 @@ module top_cmd (
   logic        accept;
   logic        head_take;
   logic        head_free;
-  logic        head_load;
-  logic        spare_load;
 
   assign accept = cmd_valid & cmd_ready;
   assign head_free = ~head_valid | head_take;
-  assign head_load = head_free & (spare_valid | accept);
-  assign spare_load = ~head_free & accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,16 +47,21 @@ module top_cmd (
   logic head_clk;
   logic spare_clk;
 
+  // The word registers load whenever a word could arrive, not only when one
+  // does, so no gate enable sees cmd_valid. The tree clocks the gates about
+  // 200 ps ahead of the registers, too early for the port's 420 ps budget. A
+  // word loaded without valid is never read, since head_valid and spare_valid
+  // still follow accept, and cmd_ready is low while the spare is full.
   clock_gate u_head_gate (
     .clk     (clk),
-    .en      (head_load),
+    .en      (head_free),
     .test_en (test_en),
     .gclk    (head_clk)
   );
 
   clock_gate u_spare_gate (
     .clk     (clk),
-    .en      (spare_load),
+    .en      (cmd_ready),
     .test_en (test_en),
     .gclk    (spare_clk)
   );
