@@ -257,16 +257,12 @@ module slice_filter #(
   // Decision qualifiers, edge 2: standard, plane, bS and lengths decoded a
   // cycle early and gated with the segment's valid, so that the decision
   // stage meets them as one AND term
-  logic qualify_hevc_luma;
-  logic qualify_hevc_second;
+  logic qualify_normal_flat;
+  logic qualify_normal_busy;
+  logic qualify_second;
   logic qualify_hevc_style;
-  logic qualify_vvc_luma;
-  logic qualify_vvc_strong;
-  logic qualify_vvc_second;
   logic qualify_vvc_chroma;
   logic qualify_vvc_chroma_long;
-  logic length_three;
-  logic qualify_long;
   logic [2:0] qualify_long_p;
   logic [2:0] qualify_long_q;
 
@@ -279,18 +275,39 @@ module slice_filter #(
     vvc = in_valid && std == dbf_pkg::STD_VVC;
     filtered_edge = bs != 3'd0;
     long_edge = len_p > 3'd3 || len_q > 3'd3;
-    qualify_hevc_luma <= hevc && !chroma && filtered_edge;
-    qualify_hevc_second <= hevc && !chroma;
+    // Normal filter qualifiers for segments whose outer lines pass the
+    // sample decision (flat) and for the rest (busy)
+    qualify_normal_flat <= vvc && !chroma && filtered_edge && !(len_p >= 3'd3 && len_q >= 3'd3);
+    qualify_normal_busy <= (hevc || vvc) && !chroma && filtered_edge;
+    qualify_second <= (hevc && !chroma) || (vvc && !chroma && len_p > 3'd1 && len_q > 3'd1);
     qualify_hevc_style <= hevc && chroma && bs == 3'd2;
-    qualify_vvc_luma <= vvc && !chroma && filtered_edge;
-    qualify_vvc_strong <= vvc && !chroma && filtered_edge && len_p >= 3'd3 && len_q >= 3'd3;
-    qualify_vvc_second <= vvc && !chroma && len_p > 3'd1 && len_q > 3'd1;
     qualify_vvc_chroma <= vvc && chroma && filtered_edge;
     qualify_vvc_chroma_long <= vvc && chroma && filtered_edge && len_q >= 3'd3;
-    length_three <= len_p >= 3'd3 && len_q >= 3'd3;
-    qualify_long <= vvc && !chroma && filtered_edge && long_edge;
     qualify_long_p <= {3{vvc && !chroma && filtered_edge && long_edge}} & flags.length_p;
     qualify_long_q <= {3{vvc && !chroma && filtered_edge && long_edge}} & flags.length_q;
+  end
+
+  // The strong and long qualifiers have one copy for each place that takes
+  // the decision (every lane's first pair and the second pair register), so
+  // that the last gate of each decision is a gate of its own and drives only
+  // that copy's registers.
+  localparam int TAKERS = LANES + 1;
+
+  logic qualify_strong [TAKERS];
+  logic qualify_long [TAKERS];
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    logic hevc_luma;
+    logic vvc_strong;
+    logic vvc_long;
+    hevc_luma = in_valid && std == dbf_pkg::STD_HEVC && !chroma && bs != 3'd0;
+    vvc_strong = in_valid && std == dbf_pkg::STD_VVC && !chroma && bs != 3'd0 && len_p >= 3'd3 && len_q >= 3'd3;
+    vvc_long = in_valid && std == dbf_pkg::STD_VVC && !chroma && bs != 3'd0 && (len_p > 3'd3 || len_q > 3'd3);
+    for (int j = 0; j < TAKERS; j++) begin
+      qualify_strong[j] <= hevc_luma || vvc_strong;
+      qualify_long[j] <= vvc_long;
+    end
   end
 
   // Segment decision of HEVC and VVC, edge 3 (t0 beta, t1 tC). Every
@@ -311,26 +328,51 @@ module slice_filter #(
     return term(12'(dp[k]), shift) + term(12'(signs[k][0]), shift) + term(12'(dq[k]), shift) + term(12'(signs[k][1]), shift);
   endfunction
 
+  // Large-block terms are cut to the bits that can still pass a compare. A
+  // term at or above the cut exceeds the largest threshold by itself (beta is
+  // at most 1023), so its high bits only clear the decision, and the final
+  // adder of each compare is a few bits shorter.
+  function automatic logic [11:0] low(input logic [11:0] value, input int width);
+    return value & 12'((1 << width) - 1);
+  endfunction
+
+  function automatic logic high(input logic [11:0] value, input int width);
+    return |(value >> width);
+  endfunction
+
   // Twice dpq of a large-block line
-  function automatic logic signed [19:0] long_activity(input int k);
-    return term(dp_long_base[k], 0) + term(12'(dp_long_ones[k]), 0) + bits(dp_long_bits[k], 0)
-      + term(dq_long_base[k], 0) + term(12'(dq_long_ones[k]), 0) + bits(dq_long_bits[k], 0);
+  function automatic logic signed [19:0] long_activity_low(input int k, input int width);
+    return term(low(dp_long_base[k], width), 0) + term(low(12'(dp_long_ones[k]), width), 0) + bits(dp_long_bits[k], 0)
+      + term(low(dq_long_base[k], width), 0) + term(low(12'(dq_long_ones[k]), width), 0) + bits(dq_long_bits[k], 0);
+  endfunction
+
+  function automatic logic long_activity_high(input int k, input int width);
+    return high(dp_long_base[k], width) || high(12'(dp_long_ones[k]), width) || high(dq_long_base[k], width)
+      || high(12'(dq_long_ones[k]), width);
   endfunction
 
   // Twice the large-block flatness of a line
-  function automatic logic signed [19:0] long_flatness(input int k, input int shift);
-    return term(flat_long_p_base[k], shift) + term(12'(flat_long_p_far[k]), shift) + term(12'(flat_long_p_end[k]), shift)
-      + bits(flat_long_p_bits[k], shift) + term(flat_long_q_base[k], shift) + term(12'(flat_long_q_far[k]), shift)
-      + term(12'(flat_long_q_end[k]), shift) + bits(flat_long_q_bits[k], shift);
+  function automatic logic signed [19:0] long_flatness_low(input int k, input int width);
+    return term(low(flat_long_p_base[k], width), 4) + term(low(12'(flat_long_p_far[k]), width), 4)
+      + term(low(12'(flat_long_p_end[k]), width), 4) + bits(flat_long_p_bits[k], 4) + term(low(flat_long_q_base[k], width), 4)
+      + term(low(12'(flat_long_q_far[k]), width), 4) + term(low(12'(flat_long_q_end[k]), width), 4)
+      + bits(flat_long_q_bits[k], 4);
   endfunction
 
+  function automatic logic long_flatness_high(input int k, input int width);
+    return high(flat_long_p_base[k], width) || high(12'(flat_long_p_far[k]), width) || high(12'(flat_long_p_end[k]), width)
+      || high(flat_long_q_base[k], width) || high(12'(flat_long_q_far[k]), width) || high(12'(flat_long_q_end[k]), width);
+  endfunction
+
+  // Each sum is only as wide as its range, so that the sign is the top bit
+  // of a short adder
   logic signed [19:0] beta;
-  logic signed [19:0] tc;
-  logic signed [19:0] short_sum;
-  logic signed [19:0] long_sum;
-  logic signed [19:0] side_p_sum;
-  logic signed [19:0] side_q_sum;
-  logic signed [19:0] pair_sum [2];
+  logic signed [14:0] short_sum;
+  logic signed [15:0] long_sum;
+  logic               long_high;
+  logic signed [16:0] side_p_sum;
+  logic signed [16:0] side_q_sum;
+  logic signed [14:0] pair_sum [2];
   logic               short_on;
   logic               long_on;
   logic               side_p;
@@ -340,55 +382,89 @@ module slice_filter #(
   logic [1:0]         pair_on;
 
   assign beta = term(12'(t0), 0);
-  assign tc = term(12'(t1), 0);
 
   assign short_sum = activity(0, 0) + activity(3, 0) - beta;
-  assign long_sum = long_activity(0) + long_activity(3) - (beta <<< 1);
+  assign long_sum = long_activity_low(0, 11) + long_activity_low(3, 11) - (beta <<< 1);
+  assign long_high = long_activity_high(0, 11) || long_activity_high(3, 11);
   assign pair_sum[0] = activity(0, 0) + activity(1, 0) - beta;
   assign pair_sum[1] = activity(2, 0) + activity(3, 0) - beta;
-  assign short_on = short_sum[19];
-  assign long_on = long_sum[19];
-  assign pair_on[0] = pair_sum[0][19];
-  assign pair_on[1] = pair_sum[1][19];
+  assign short_on = short_sum[14];
+  assign long_on = long_sum[15] && !long_high;
+  assign pair_on[0] = pair_sum[0][14];
+  assign pair_on[1] = pair_sum[1][14];
 
   // dp < ((beta + (beta >> 1)) >> 3) as 8 * dp + 7 < beta + (beta >> 1)
   assign side_p_sum = term(12'(dp[0]), 3) + term(12'(signs[0][0]), 3) + term(12'(dp[3]), 3) + term(12'(signs[3][0]), 3)
     + 20'sd7 - beta - (beta >>> 1);
   assign side_q_sum = term(12'(dq[0]), 3) + term(12'(signs[0][1]), 3) + term(12'(dq[3]), 3) + term(12'(signs[3][1]), 3)
     + 20'sd7 - beta - (beta >>> 1);
-  assign side_p = side_p_sum[19];
-  assign side_q = side_q_sum[19];
+  assign side_p = side_p_sum[16];
+  assign side_q = side_q_sum[16];
+
+  // Step compare rows. Yosys builds 5 * tC as an adder of its own ahead of
+  // the compare, so the rows go through two carry-save levels by hand and
+  // only the last adder is left to synthesis.
+  function automatic logic [13:0] carry_sum(input logic [13:0] x, input logic [13:0] y, input logic [13:0] z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [13:0] carry_out(input logic [13:0] x, input logic [13:0] y, input logic [13:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  logic [13:0] tc_row;
+  logic [13:0] tc_four_row;
+
+  assign tc_row = ~14'(t1);
+  assign tc_four_row = ~(14'(t1) << 2);
 
   // dSam of each line, ITU-T H.266 clause 8.8.3.6.6
   for (genvar k = 0; k < 4; k++) begin : sample_decision
-    logic signed [19:0] step_sum;
-    logic signed [19:0] activity_sum;
-    logic signed [19:0] flat_sum;
+    logic [13:0]        step_row;
+    logic [13:0]        sign_row;
+    logic [13:0]        first_sum;
+    logic [13:0]        first_carry;
+    logic [13:0]        second_sum;
+    logic [13:0]        second_carry;
+    logic signed [13:0] step_sum;
+    logic signed [14:0] activity_sum;
+    logic signed [12:0] flat_sum;
     logic               step_on;
 
-    assign step_sum = term(12'(step[k]), 1) + term(12'(signs[k][4]), 1) - tc - (tc <<< 2);
+    // 2 * |p0 - q0| - 5 * tC, the two +1 of the negated tC rows folded into
+    // the sign row as 2 * sign + 2
+    assign step_row = 14'({step[k], 1'b0});
+    assign sign_row = 14'({signs[k][4], !signs[k][4], 1'b0});
+    assign first_sum = carry_sum(step_row, sign_row, tc_row);
+    assign first_carry = carry_out(step_row, sign_row, tc_row);
+    assign second_sum = carry_sum(first_sum, first_carry, tc_four_row);
+    assign second_carry = carry_out(first_sum, first_carry, tc_four_row);
+    assign step_sum = $signed(second_sum + second_carry);
     assign activity_sum = activity(k, 1) - (beta >>> 2);
     assign flat_sum = term(12'(flat_p[k]), 0) + term(12'(signs[k][2]), 0) + term(12'(flat_q[k]), 0) + term(12'(signs[k][3]), 0)
       - (beta >>> 3);
-    assign step_on = step_sum[19];
-    assign sample_on[k] = step_on && activity_sum[19] && flat_sum[19];
+    assign step_on = step_sum[13];
+    assign sample_on[k] = step_on && activity_sum[14] && flat_sum[12];
 
     // Large blocks bound the flatness by (3 * beta) >> 5, as 32 * flat + 31 < 3 * beta
     // with the doubled flatness sums
     if (k == 0 || k == 3) begin : outer_line
-      logic signed [19:0] long_activity_sum;
-      logic signed [19:0] long_flat_sum;
+      logic signed [9:0]  long_activity_sum;
+      logic signed [15:0] long_flat_sum;
+      logic               long_flat_high;
 
-      assign long_activity_sum = long_activity(k) - (beta >>> 4);
-      assign long_flat_sum = long_flatness(k, 4) + 20'sd31 - beta - (beta <<< 1);
-      assign sample_long_on[k / 3] = step_on && long_activity_sum[19] && long_flat_sum[19];
+      assign long_activity_sum = long_activity_low(k, 6) - (beta >>> 4);
+      assign long_flat_sum = long_flatness_low(k, 8) + 20'sd31 - beta - (beta <<< 1);
+      assign long_flat_high = long_flatness_high(k, 8) || long_activity_high(k, 6);
+      assign sample_long_on[k / 3] = step_on && long_activity_sum[9] && long_flat_sum[15] && !long_flat_high;
     end
   end
 
   // Decisions of both line pairs. Each qualifier holds the segment's valid,
   // so every bit is low outside a segment.
-  logic       long_hit;
-  logic       strong_next;
+  logic       long_core;
+  logic       long_hit [TAKERS];
+  logic       strong_next [TAKERS];
   logic       normal_next;
   logic       second_p_next;
   logic       second_q_next;
@@ -397,12 +473,16 @@ module slice_filter #(
   logic       outer_on;
 
   assign outer_on = sample_on[0] && sample_on[3];
-  assign long_hit = qualify_long && long_on && sample_long_on[0] && sample_long_on[1];
-  assign strong_next = short_on && outer_on && (qualify_hevc_luma || (qualify_vvc_strong && !long_hit));
-  assign normal_next = short_on && ((qualify_hevc_luma && !outer_on)
-    || (qualify_vvc_luma && !long_hit && !(outer_on && length_three)));
-  assign second_p_next = side_p && (qualify_hevc_second || qualify_vvc_second);
-  assign second_q_next = side_q && (qualify_hevc_second || qualify_vvc_second);
+  assign long_core = long_on && sample_long_on[0] && sample_long_on[1];
+
+  for (genvar j = 0; j < TAKERS; j++) begin : taker
+    assign long_hit[j] = qualify_long[j] && long_core;
+    assign strong_next[j] = qualify_strong[j] && short_on && outer_on;
+  end
+
+  assign normal_next = short_on && (outer_on ? qualify_normal_flat : qualify_normal_busy);
+  assign second_p_next = side_p && qualify_second;
+  assign second_q_next = side_q && qualify_second;
 
   for (genvar j = 0; j < 2; j++) begin : chroma_pair
     assign chroma_long_next[j] = qualify_vvc_chroma_long && pair_on[j] && sample_on[2*j] && sample_on[2*j+1];
@@ -413,6 +493,9 @@ module slice_filter #(
   // at edge 3, lines 2 and 3 (their chroma pair has its own decision) at edge 4.
   // The long filter comes as its lengths, known from the segment flags, and
   // one bit that allows it, so that only the allow bit waits for the compares.
+  // The strong and normal bits leave the long filter out, and the lanes clear
+  // them with the allow bit, so that the long compares drive the allow bits
+  // alone.
   typedef struct packed {
     logic       normal;
     logic       strong_filter;
@@ -425,14 +508,16 @@ module slice_filter #(
     logic       second_q;
   } decision_t;
 
-  decision_t first_pair;
+  decision_t first_pair [LANES];
   decision_t second_pair;
 
-  assign first_pair = '{normal_next, strong_next, long_hit, qualify_long_p, qualify_long_q, chroma_long_next[0],
-                        chroma_style_next[0], second_p_next, second_q_next};
+  for (genvar k = 0; k < LANES; k++) begin : first
+    assign first_pair[k] = '{normal_next, strong_next[k], long_hit[k], qualify_long_p, qualify_long_q, chroma_long_next[0],
+                             chroma_style_next[0], second_p_next, second_q_next};
+  end
 
   always_ff @(posedge clk) begin
-    second_pair <= '{normal_next, strong_next, long_hit, qualify_long_p, qualify_long_q, chroma_long_next[1],
+    second_pair <= '{normal_next, strong_next[LANES], long_hit[LANES], qualify_long_p, qualify_long_q, chroma_long_next[1],
                      chroma_style_next[1], second_p_next, second_q_next};
   end
 
@@ -455,9 +540,9 @@ module slice_filter #(
 
   for (genvar k = 0; k < LANES; k++) begin : decision
     if (LINES == 4) begin : fixed
-      assign lane_decision[k] = k >= 2 ? second_pair : first_pair;
+      assign lane_decision[k] = k >= 2 ? second_pair : first_pair[k];
     end else begin : shared
-      assign lane_decision[k] = first_pair | second_pair;
+      assign lane_decision[k] = first_pair[k] | second_pair;
     end
   end
 

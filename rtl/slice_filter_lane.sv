@@ -354,6 +354,8 @@ module slice_filter_lane (
 
   // Stage 3: tap sums. HEVC and VVC lines take the segment decision. Each
   // standard leaves the other set of decisions at zero, so an OR merges them.
+  // The segment's strong and normal bits hold only when the long filter is
+  // not allowed, which is cleared here to keep the long compares off them.
   logic                use_strong_p [7];
   logic                use_strong_q [7];
   logic                use_chroma_style;
@@ -366,13 +368,13 @@ module slice_filter_lane (
   logic                use_second_q;
 
   for (genvar i = 0; i < 7; i++) begin : strong_side
-    assign use_strong_p[i] = strong_p_3[i] || seg_strong_p[i];
-    assign use_strong_q[i] = strong_q_3[i] || seg_strong_q[i];
+    assign use_strong_p[i] = strong_p_3[i] || (seg_strong_p[i] && !seg_long_allowed_p[i / 4]);
+    assign use_strong_q[i] = strong_q_3[i] || (seg_strong_q[i] && !seg_long_allowed_q[i / 4]);
   end
 
   assign use_chroma_style = chroma_style_3 || seg_chroma_style;
   assign use_h264_normal = h264_normal_3;
-  assign use_luma_normal = seg_normal && normal_on_3;
+  assign use_luma_normal = seg_normal && normal_on_3 && !seg_long_allowed_p[1];
   assign use_weak_p = weak_p_3;
   assign use_weak_q = weak_q_3;
   assign use_narrow = narrow_3;
