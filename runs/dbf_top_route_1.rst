@@ -123,8 +123,12 @@ The worst setup path runs from an input into a clock gate, whose clock the
 tree makes early. ``cmd_valid`` arrives 420 ps after the mean clock edge,
 and two gates (AO21, OA21) take it across the spine to the enable of
 ``u_cmd.u_head_gate``, whose clock pin is about 200 ps ahead of its
-registers, which leaves about 135 ps for the path. The RTL must register
-that enable, or the gate's enable must leave the command channel's budget.
+registers, which leaves about 135 ps for the path. After this run
+``top_cmd`` was changed so that its clock-gate enables come from registers
+only (commit after ``8fd7a93``); a synthesis probe with the gates clocked
+200 ps early gives the head gate's enable +114.8 ps, but no tree has been
+built on it yet. The same probe found ``fbw0_ready`` and ``fbw1_ready``
+reaching the write channels' clock-gate enables with +8.1 ps.
 
 Not done or not met
 -------------------
