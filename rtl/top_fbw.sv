@@ -23,7 +23,8 @@ module top_fbw (
 
   top_merge_stage #(
     .THROUGH_WEIGHT (3),
-    .SPARE          (1'b1)
+    .SPARE          (1'b1),
+    .LATE_READY     (1'b1)
   ) u_stage3 (
     .clk           (clk),
     .rst_n         (rst_n),

@@ -3,10 +3,13 @@
 // then to the local tap once, so with every input busy each slice behind the
 // stage gets an equal share. The through ready never depends on the through
 // valid. With SPARE set the stage is a skid buffer whose ready to both inputs
-// comes from its own flops, which ends the ready path at this stage.
+// comes from its own flops, which ends the ready path at this stage. LATE_READY
+// is set on a skid stage whose out_ready comes from a port, and then no
+// clock-gate enable depends on out_ready.
 module top_merge_stage #(
   parameter int THROUGH_WEIGHT = 1,
-  parameter bit SPARE = 1'b1
+  parameter bit SPARE = 1'b1,
+  parameter bit LATE_READY = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -77,10 +80,10 @@ module top_merge_stage #(
     logic [195:0] spare_word;
     logic         spare_load;
     logic         spare_clk;
+    logic [195:0] out_next;
 
     assign room = ~spare_valid;
-    assign out_load = out_free & (spare_valid | in_valid);
-    assign spare_load = ~out_free & in_valid;
+    assign out_next = spare_valid ? spare_word : in_word;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -100,12 +103,32 @@ module top_merge_stage #(
       .gclk    (spare_clk)
     );
 
-    always_ff @(posedge out_clk) begin
-      out_word <= spare_valid ? spare_word : in_word;
-    end
-
     always_ff @(posedge spare_clk) begin
       spare_word <= in_word;
+    end
+
+    if (LATE_READY) begin : g_late
+      // Both gates open on the stage's own flops, and a multiplexer on out_free
+      // holds the output word through a stall. The tree clocks the gates about
+      // 200 ps ahead of their registers, too early for a ready from a port. The
+      // spare also loads when the port takes the output word, but it is read
+      // only while spare_valid is set.
+      assign out_load = spare_valid | in_valid;
+      assign spare_load = out_valid & in_valid;
+
+      always_ff @(posedge out_clk) begin
+        if (out_free) begin
+          out_word <= out_next;
+        end
+      end
+    end
+    else begin : g_early
+      assign out_load = out_free & (spare_valid | in_valid);
+      assign spare_load = ~out_free & in_valid;
+
+      always_ff @(posedge out_clk) begin
+        out_word <= out_next;
+      end
     end
   end
   else begin : g_single
