@@ -15,3 +15,6 @@ dbf_slice_route_1,2026-12-20,bfe4e6f,dbf_slice,cts,-226.7,-268391.0,-49.0,,,2289
 dbf_slice_route_1,2026-12-20,bfe4e6f,dbf_slice,global_route,,,,11867,,,
 dbf_top_route_1,2026-12-21,8fd7a93,dbf_top,cts,-224.8,-2774.0,-2.9,,,,
 dbf_top_route_1,2026-12-21,8fd7a93,dbf_top,global_route,-265.4,-15841.0,-75.3,10732,,,
+dbf_slice_place_6,2026-12-21,bfe4e6f,dbf_slice,place,-172.8,-7121.4,,,,,
+dbf_slice_place_6,2026-12-21,bfe4e6f,dbf_slice,cts,-207.7,-114101.3,-36.3,,,,
+dbf_slice_place_6,2026-12-21,bfe4e6f,dbf_slice,global_route,,,,1934,,,
