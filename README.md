@@ -22,7 +22,9 @@ Targets and results
 
 Slice figures are from placement run `dbf_slice_place_5` (RTL of commit
 `9f721eb`), top figures from `dbf_top_route_1` (commit `8fd7a93`, on the
-views of slice run 3), unless a row names another run. Runs are listed in
+views of slice run 3), unless a row names another run. The RTL has moved on
+since (filter decision, the top's command and write-channel clock gates), and
+no placement of it had finished when this README was written. Runs are listed in
 `runs/runs.csv` with their records. Placement figures are at the slow corner
 (SS, 0.63 V, 100 C) with placement parasitics, ideal clocks, 5% OCV and
 25 ps setup uncertainty.
@@ -45,8 +47,8 @@ views of slice run 3), unless a row names another run. Runs are listed in
 | SLVT share | at most 35% | slice 12.0%, top 3.2% | met |
 | M6 ownership | no slice M6 shape on a top-owned track | none on the placed slice; routed slice not yet | met so far |
 | stage 2 slack for the late change | at least 150 ps at SS | +4.3 ps into `slice_thresh`, gradients -24.0 ps (`dbf_slice_place_5`) | open |
-| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | 10.1 ps at the eight slice pins, top registers 0.4 ps from the slices' (`dbf_top_route_1`, slice insertion taken as zero on these views); slice tree 210.6 ps of skew at SS (`dbf_slice_route_1`) | open |
-| routing | no overflow, no DRC | global route overflows: slice 11,867 on run 4's floorplan (since changed), top 10,732 on M4 and M6 in the spine | open |
+| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | 10.1 ps at the eight slice pins, top registers 0.4 ps from the slices' (`dbf_top_route_1`, slice insertion taken as zero on these views); inside the slice 237.1 ps of skew at SS between gated branches and the register tree (`dbf_slice_place_6`) | open |
+| routing | no overflow, no DRC | global route before its overflow rounds: slice 1,934, all vertical on M3 and M5 (`dbf_slice_place_6`; 11,867 on run 4's floorplan), top 10,732 on M4 and M6 in the spine (`dbf_top_route_1`); no detailed route finished | open |
 | hold at FF, IR drop, power, DRC, LVS | see the specification | not run yet | open |
 
 Open items are listed in `signoff/pending` with their figures and causes.
@@ -71,12 +73,17 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   decision stage: the long flatness sum and the strong decision's fanout
   into its register copies (`runs/slice_place_5.rst`). Stage 2 keeps only
   4 ps of the 150 ps that the late change needs.
-- The slice's first clock tree had 211 ps of skew between gated branches and
-  the register tree; levels are now balanced across the clock gates, not yet
-  measured. Its global route did not converge, with the overflow where the
-  decision memories faced away from their logic; they now stand at the west
-  edge (`runs/slice_route_1.rst`). Run 6 places the RTL of run 5 on that
-  floorplan.
+- The slice's clock tree has 211 to 237 ps of skew between gated branches
+  and the register tree, with or without balanced levels, and hold repair
+  then needs 14,000 buffers; it needs a structure of its own, as the top's
+  has (`runs/slice_place_6.rst`). Its first global route did not converge,
+  with the overflow where the decision memories faced away from their logic
+  (`runs/slice_route_1.rst`). With those memories at the west edge the
+  horizontal overflow is gone and 1,934 vertical overflows remain on the bank
+  read data, before any rounds to remove them.
+- Run 8 places the newest RTL (filter decision split from the long filter,
+  `3a5fa5d`, slice met without wires in quick timing) on the corrected
+  floorplan; it was still placing when these figures were written.
 - The top's spine overflows on M4 and M6 in global routing, and detailed
   routing was stopped (`runs/dbf_top_route_1.rst`). Its worst setup path
   after the tree runs from `cmd_valid` into a clock-gate enable. Chain ends
