@@ -62,9 +62,10 @@ slices, 80 SRAMs); the testbenches, which pass every raster-order case; the
 constraints of both modes at both levels; the flow through detailed
 placement of both levels on designed floorplans, and its clock tree, routing,
 finish, GDS and view stages as scripts (`make cts route finish views`); the
-floorplan check, the flow gates, the M6 ownership check, the top's clock and
-track checks, the scan-shift simulation and the four-state simulation, each
-seen to fail once on a bad input; coverage and mutants in CI; and
+floorplan check, the flow gates, the M6 ownership check, the top's clock
+check, the scan-shift simulation and the four-state simulation, each seen to
+fail once on a bad input (the top's track check is written but has only
+failed on a database without wires, so it is not yet proven); coverage and mutants in CI; and
 `signoff run --early` on both levels (PARTIAL, every early item passing).
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
