@@ -1,4 +1,4 @@
-# Clock latency helpers for the top's tree stage and its clock check
+# Clock latency procedures for the top's tree stage and its clock check
 
 proc mean {values} {
   if {![llength $values]} {
