@@ -11,6 +11,7 @@
 #   make LEVEL=dbf_slice finish      filler, final database and netlist, GDS (7_final.odb, LEVEL.gds)
 #   make LEVEL=dbf_slice views       abstract LEF, Liberty at SS, TT and FF, GDS and netlist for the top
 #   make LEVEL=dbf_slice check-m6    fails if a slice M6 shape lies on a top-owned M6 track
+#   make LEVEL=dbf_slice check-stage2 fails if stage 2's threshold paths keep under 150 ps at SS
 #   make LEVEL=dbf_slice clean       removes build/LEVEL
 #   make signoff                     both levels from RTL to GDS, the sign-off runs and the project's own checks
 #
@@ -29,6 +30,7 @@
 #   $(LEVEL)_SDC        the flow's SDC, read with sdc_mode flow (test pins free)
 #   $(LEVEL)_PARAMS     -G NAME=VALUE parameters for synthesis (may be empty)
 #   $(LEVEL)_CTS  $(LEVEL)_ROUTE  $(LEVEL)_FINISH   back-end stage scripts
+#   $(LEVEL)_CTS_INPUTS further files of the tree stage (may be empty)
 #   $(LEVEL)_FINISH_INPUTS  further files of the finish stage; the GDS and LEF
 #                       files among them go into the level's GDS (macros' layouts)
 #   $(LEVEL)_VIEWS      script that writes the level's views, one corner a session
@@ -72,7 +74,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn global place report cts route finish views check-m6 clean signoff
+.PHONY: synth floorplan pdn global place report cts route finish views check-m6 check-stage2 clean signoff
 
 synth:
 	$(call run_stage,$(BUILD)/1_synth.v,$($(LEVEL)_RTL) flow/synth.tcl $(wildcard flow/cells/*.v),\
@@ -108,7 +110,7 @@ report: place
 	  || { tail -20 $(LOGS)/5_picture.log; exit 1; })
 
 cts: place
-	$(call run_stage,$(BUILD)/5_cts.odb,$(BUILD)/4_place.odb $($(LEVEL)_INPUTS) $($(LEVEL)_CTS) $($(LEVEL)_SDC),\
+	$(call run_stage,$(BUILD)/5_cts.odb,$(BUILD)/4_place.odb $($(LEVEL)_INPUTS) $($(LEVEL)_CTS) $($(LEVEL)_CTS_INPUTS) $($(LEVEL)_SDC),\
 	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_CTS) > $(LOGS)/5_cts.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_cts.log; exit 1; })
 
@@ -156,6 +158,11 @@ view-%:
 check-m6: place
 	CHECK_ODB=$(lastword $(sort $(wildcard $(BUILD)/[4-9]_*.odb))) timeout 600 $(OPENROAD) -no_init -no_splash -exit flow/check_m6.tcl
 
+# Stage 2 slack at SS for the late change, on the newest slice database
+check-stage2: place
+	CHECK_ODB=$(lastword $(sort $(wildcard $(BUILD)/[4-9]_*.odb))) SDC_FILE=$($(LEVEL)_SDC) \
+	  timeout 900 $(OPENROAD) -no_init -no_splash -exit flow/check_stage2.tcl
+
 clean:
 	rm -rf $(BUILD)
 
@@ -166,6 +173,7 @@ clean:
 SIGNOFF_STEPS = \
   "$(MAKE) LEVEL=dbf_slice synth floorplan pdn place report cts route finish views" \
   "$(MAKE) LEVEL=dbf_slice check-m6" \
+  "$(MAKE) LEVEL=dbf_slice check-stage2" \
   "signoff run signoff/dbf_slice.toml --out build/signoff/dbf_slice" \
   "python3 scripts/scan_shift.py --level dbf_slice --odb build/dbf_slice/7_final.odb" \
   "python3 scripts/four_state.py --level dbf_slice --odb build/dbf_slice/7_final.odb" \

@@ -24,10 +24,12 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
-# Hold only. With both corners loaded, setup repair after the tree made no
-# progress in 17 minutes on this slice, so it waits for a placement that is
-# near timing.
+# Slew and load on the routed estimates first, since the tree stage's setup
+# repair can leave a driver with its whole fanout, then hold only. With both
+# corners loaded, setup repair here made no progress in 17 minutes on this
+# slice, so it waits for a placement that is near timing.
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
@@ -42,6 +44,6 @@ report_worst_slack -min -digits 1
 repair_antennas
 check_antennas -report_file $reports/antennas_global.rpt
 
-detailed_route -top_routing_layer M6 -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $reports/antennas.rpt
 write_db $build/6_route.odb

@@ -28,8 +28,11 @@ source $platform/setRC.tcl
 # SPEF goes in ahead of the SDC, whose port budgets measure the tree.
 set spef [file rootname $::env(SLICE_ODB)].spef
 set routed [file exists $spef]
-if {$routed} {
+set tree_built [expr {$routed || [string match {[5-7]_*} [file tail $::env(SLICE_ODB)]]}]
+if {$tree_built} {
     set ::clock_tree_built 1
+}
+if {$routed} {
     read_spef $spef
 }
 
@@ -43,10 +46,11 @@ read_sdc $::env(SLICE_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-if {$routed} {
-    set_propagated_clock [all_clocks]
-} else {
+if {!$routed} {
     estimate_parasitics -placement
+}
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name dbf_slice_$corner -cell_name dbf_slice $views/dbf_slice_$corner.lib
