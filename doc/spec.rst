@@ -321,7 +321,7 @@ the same slice placed mirrored about the x axis, so its pipe edge faces north.
 Clock, reset, command and test pins are on the east edge at the spine, and
 each write channel's pins run along the east edge beside its row, next to
 ``top_fbw``'s output registers, because its 294 pins would not fit in the
-spine's 24 um of edge. East-edge pins use M4 and M6.
+spine's 40 um of edge. East-edge pins use M4 and M6.
 
 Inside a slice, data enters at the pipe edge and leaves at the spine edge.
 The SRAM pins are all on one long edge, so each bank stands with that edge
@@ -356,6 +356,11 @@ aspect ratio                    1.76                    1.76
 The cell area is four times the plan's, because the slice has about five
 times the planned cells (the first synthesis record in runs/ has the figures
 per unit). The outline grew with it, and the die keeps the planned shape.
+The spine was later raised from 24 to 40 um, because about 920 nets pass its
+east end side by side (both merge chains, the taps of slices 3 and 7, the
+command word and the scan lines) and 24 um gave about 1,100 horizontal
+tracks, part of them taken by cell pins and straps. With the placed slice of
+220.8 x 252.5 um the die is 951.6 x 557.0 um (run ``dbf_top_route_2``).
 
 Routing layers: a slice routes on M1 to M6 and the top on M1 to M7, with M8
 and M9 for power only. The top owns one M6 track in three over every slice,
@@ -372,7 +377,11 @@ location after global placement. Each slice has four chains from
 ``scan_in[3:0]`` to ``scan_out[3:0]``, of about 4,700 flops each in the first
 placements, so a load shifts in about 47 us at 100 MHz. The top has two chains
 of its own, about 3,050 flops each, and routes the 32 slice chains to its own
-pins. ASAP7's scan flop has only an inverted output, so chains invert from
+pins, each through an exit register beside the slice and an end register
+beside its ``scan_out`` pin, so a slice chain is two flops longer at the
+top's pins (5,268 against the slice's 5,266 in run ``dbf_top_route_2``). The
+900 um between the two would not fit in one cycle after the slice's own
+clock-to-output. ASAP7's scan flop has only an inverted output, so chains invert from
 stage to stage, and no scan flop has an asynchronous reset, which is why the
 design resets synchronously.
 
@@ -384,10 +393,16 @@ insertion delay from their timing views. The eight slice clock pins are
 held within 10 ps of each other, and the mean arrival at the top's own
 registers within 30 ps of the slices' registers (clock pin arrival plus the
 slice's insertion delay), so that the spine ports keep the budgets derived
-above. ``make check-clock`` holds the built tree to both figures. Inside a
-slice the SRAM clock pins leave the tree builder and hang on the nearest
-register leaf, so that the SRAMs are clocked with the registers around them
-and not on a macro tree of their own.
+above. ``make check-clock`` holds the built tree to both figures.
+
+Inside a slice the clock pin drives three root buffers, for the clock gates,
+the ungated registers and the SRAM clock pins, and the tree builder makes a
+tree below each and below each gate. A gate over 160 registers is copied and
+its registers split by location, so that no gated branch is deep. The groups
+are then brought to one mean arrival at SS by chains of BUFx2 ahead of each
+gate, each SRAM clock pin and the register roots, since the tree builder
+balances no net against another. The first stock tree left 211 to 237 ps
+between the gated branches and the register tree.
 
 Timing exceptions
 -----------------

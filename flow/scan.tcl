@@ -93,6 +93,11 @@ proc stitch_scan_chains {chains} {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
+    # A flop whose scan input the netlist already drives belongs to a chain
+    # of the design's own (the top's chain-end registers)
+    if {[[$inst findITerm SI] getNet] ne "NULL"} {
+      continue
+    }
     set name [$inst getName]
     if {[regexp {^(.*)\.second$} $name -> prefix]} {
       continue

@@ -201,7 +201,10 @@ puts [format "slice insertion from the view: %.1f ps" $insertion]
 # balances none of the listed nets against another. Buffers can only be
 # added, so each round pads the nearest whole number of stages and learns
 # the stage delay from the last round. That leaves each group within half a
-# stage.
+# stage. The columns take only whole stages of the latest group's lateness:
+# rounded there as well, a group left 10 ps late by its own rounding moved
+# every slice one stage later in each round, and the six rounds added about
+# 100 ps to the whole tree.
 set groups {}
 foreach tap $taps {
   if {[string match clk_tap_* [$tap getName]]} {
@@ -229,7 +232,7 @@ for {set round 1} {$round <= 6} {incr round} {
   puts [format "round %d: slice pins %.1f ps, target %.1f ps, stage %.1f ps, %d groups early by %.1f to %.1f ps" \
     $round $slice_mean $target $stage_delay [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   set late [expr {-[tcl::mathfunc::min {*}$values]}]
-  set padded_leaves [expr {max(0, int(round($late / $stage_delay)))}]
+  set padded_leaves [expr {max(0, int(floor($late / $stage_delay)))}]
   foreach column $column_buffers {
     if {$padded_leaves} {
       pad_input $column A $padded_leaves

@@ -80,6 +80,28 @@ dict for {shared users} $reset_flops {
 
 swap_scan_flops
 
+# The two registers that end each slice chain (top_scan) take their D net on
+# SI too, so that they shift as the last stages of the slice chain. Stitching
+# passes over a flop whose SI is already driven. An exit register's D comes
+# from its slice, the end register's from the exit register.
+set chain_exits {}
+set chain_ends {}
+foreach inst [$block getInsts] {
+    if {![string match u_scan.* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set data [[$inst findITerm D] getNet]
+    [$inst findITerm SI] connect $data
+    set source [[driver_of $data] getInst]
+    if {[[$source getMaster] isBlock]} {
+        dict lappend chain_exits [$source getName] $inst
+    } else {
+        lappend chain_ends $inst
+    }
+}
+set exit_count [tcl::mathop::+ {*}[lmap {name flops} $chain_exits {llength $flops}]]
+if {$exit_count != 32 || [llength $chain_ends] != 32} {
+    error "expected 32 exit and 32 end registers on the slice chains, found $exit_count and [llength $chain_ends]"
+}
+
 # Outline of one slice, from its view
 if {[llength $slices] != 8} { error "expected 8 slices, found [llength $slices]" }
 set master [[$block findInst [lindex $slices 0]] getMaster]
@@ -87,10 +109,15 @@ set slice_w [$master getWidth]
 set slice_h [$master getHeight]
 puts [format "slice outline %.3f x %.3f um" [um $slice_w] [um $slice_h]]
 
-# Die from the slice grid: margins, channels, spine and east strip
+# Die from the slice grid: margins, channels, spine and east strip. At its
+# east end the spine carries both merge chains and the taps of slices 3 and 7
+# into the strip (784 bits), the command word and the test lines, about 920
+# nets side by side, and over the slices the top has only a third of M6 for
+# them. At 24 um global routing overflowed there on M4 and M6, and 40 um
+# leaves those nets under two thirds of the spine's horizontal tracks.
 set margin [dbu 6.0]
 set channel [dbu 12.0]
-set spine [dbu 24.0]
+set spine [dbu 40.0]
 set strip [dbu 20.0]
 
 # Slice x on a common multiple of the M3, M5 and M7 pitches, so that pins and
@@ -187,24 +214,110 @@ for {set column 0} {$column < 4} {incr column} {
 
 # Each write channel's last merge stage and output registers are steered into
 # the east strip beside its row, next to the channel's pins, so that the
-# output budget covers only the short wire to the pin and the spine keeps its
-# room for the merge chains and the command broadcast. The taps and command
-# FIFOs need no region, since their nets pull them to their own slice's pins.
-# Only the registers keep their RTL names, and they are enough to hold the rest.
-set spine_middle [expr {($south_top + $y_north) / 2}]
-foreach channel {0 1} bottom [list $inset $spine_middle] top [list $spine_middle [expr {$die_h - $inset}]] {
-    set region [odb::dbRegion_create $block fbw$channel]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $strip_x $bottom [expr {$die_w - $inset}] $top
-    set group [odb::dbGroup_create $region fbw$channel]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[string match "u_fbw$channel.*" [$inst getName]]} {
-            $group addInst $inst
-            incr members
+# output budget covers only the short wire to the pin. The end registers of
+# the slice scan chains go to the part of the strip that faces the spine,
+# beside the test pins, and each slice's exit registers beside its scan pins.
+# The taps and command FIFOs need no region, since their nets pull them to
+# their own slice's pins.
+#
+# Only the registers keep their RTL names. A region of registers alone left
+# the merge stage's multiplexers in the spine, and every bit then crossed into
+# the strip two or three times, so each region also takes the gates that
+# serve its members alone: those whose every load is a member, and those
+# whose every input comes from one. The search repeats until nothing joins.
+proc private_logic {members} {
+    set inside [dict create]
+    foreach inst $members {
+        dict set inside $inst 1
+    }
+    set pending $members
+    while {[llength $pending]} {
+        set next {}
+        foreach inst $pending {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {[dict exists $inside $cell]} continue
+                    set master [$cell getMaster]
+                    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+                    if {[serves_only $cell $inside]} {
+                        dict set inside $cell 1
+                        lappend next $cell
+                    }
+                }
+            }
+        }
+        set pending $next
+    }
+    return [dict keys $inside]
+}
+
+proc serves_only {cell inside} {
+    set loads_inside 1
+    set drivers_inside 1
+    set inputs 0
+    foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getBTerms]]} {
+                set loads_inside 0
+            }
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![dict exists $inside [$load getInst]]} {
+                    set loads_inside 0
+                }
+            }
+        } elseif {[$iterm isInputSignal]} {
+            incr inputs
+            if {[llength [$net getBTerms]]} {
+                set drivers_inside 0
+            }
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && ![dict exists $inside [$driver getInst]]} {
+                    set drivers_inside 0
+                }
+            }
         }
     }
-    puts "region fbw$channel: $members cells"
+    expr {$inputs > 0 && ($loads_inside || $drivers_inside)}
+}
+
+proc steer {name box members} {
+    set members [private_logic $members]
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts "region $name: [llength $members] cells"
+}
+
+set strip_right [expr {$die_w - $inset}]
+foreach channel {0 1} bottom [list $inset $y_north] top [list $south_top [expr {$die_h - $inset}]] {
+    set members [lmap inst [$block getInsts] {
+        if {![string match "u_fbw$channel.*" [$inst getName]]} continue
+        set inst
+    }]
+    steer fbw$channel [list $strip_x $bottom $strip_right $top] $members
+}
+steer scan_end [list $strip_x $south_top $strip_right $y_north] $chain_ends
+
+set reach [dbu 8.0]
+dict for {name flops} $chain_exits {
+    set inst [$block findInst $name]
+    lassign [[$inst findITerm "scan_out\[0\]"] getAvgXY] found x y
+    if {[$inst getOrient] eq "MX"} {
+        set box [list [expr {$x - $reach}] [expr {$y_north - $halo - $reach}] [expr {$x + $reach}] [expr {$y_north - $halo}]]
+    } else {
+        set box [list [expr {$x - $reach}] [expr {$south_top + $halo}] [expr {$x + $reach}] [expr {$south_top + $halo + $reach}]]
+    }
+    regexp {u_slice(\d+)} $name -> index
+    steer scan_exit$index $box $flops
 }
 
 # Taps in the rows that are left
@@ -214,7 +327,7 @@ tapcell -distance 25 \
 
 # Pins. Each pipe enters under or over its own slice. Clock, reset, command and
 # test stay at the spine, and each write channel runs up the east edge beside
-# its row, because 726 pins do not fit in the spine's 24 um.
+# its row, because 726 pins do not fit on the spine's edge.
 proc edge_range {low high} { return "[format %.3f [um $low]]-[format %.3f [um $high]]" }
 for {set pipe 0} {$pipe < 8} {incr pipe} {
     set box [[$block findInst u_slice$pipe] getBBox]

@@ -85,6 +85,11 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 write_db $build/6_1_global.odb
 
+# STOP_AFTER_GLOBAL=1 ends the stage here, to judge a floorplan at global route
+if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
+  exit
+}
+
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 30}]
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
 

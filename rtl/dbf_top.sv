@@ -143,6 +143,7 @@ module dbf_top (
   logic [7:0][3:0] slice_scan_out;
 
   top_scan u_scan (
+    .clk            (clk),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
     .slice_scan_in  (slice_scan_in),

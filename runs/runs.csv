@@ -18,3 +18,9 @@ dbf_top_route_1,2026-12-21,8fd7a93,dbf_top,global_route,-265.4,-15841.0,-75.3,10
 dbf_slice_place_6,2026-12-21,bfe4e6f,dbf_slice,place,-172.8,-7121.4,,,,,
 dbf_slice_place_6,2026-12-21,bfe4e6f,dbf_slice,cts,-207.7,-114101.3,-36.3,,,,
 dbf_slice_place_6,2026-12-21,bfe4e6f,dbf_slice,global_route,,,,1934,,,
+dbf_top_route_2_spine24,2026-12-21,uncommitted,dbf_top,place,9.9,0.0,,,,3806.4,87.9
+dbf_top_route_2_spine24,2026-12-21,uncommitted,dbf_top,cts,-96.3,-14886.7,-60.6,,,,
+dbf_top_route_2_spine24,2026-12-21,uncommitted,dbf_top,global_route,-163.5,-52929.0,-156.7,18890,,,
+dbf_top_route_2,2026-12-21,this commit,dbf_top,place,7.0,0.0,,,,4091.7,85.5
+dbf_top_route_2,2026-12-21,this commit,dbf_top,cts,-57.9,-3259.6,-66.9,,,,
+dbf_top_route_2,2026-12-21,this commit,dbf_top,global_route,-214.8,-35388.2,-72.7,0,,,

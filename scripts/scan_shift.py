@@ -345,8 +345,9 @@ def main():
     failures += errors
 
     # Lengths against the flow's report
+    # Each slice chain leaves the top through its exit and end registers
     if level == "dbf_top":
-        expected.update({2 + 4 * s + c: slice_report[c] for s in range(8) for c in slice_report})
+        expected.update({2 + 4 * s + c: slice_report[c] + 2 for s in range(8) for c in slice_report})
     if args.no_report:
         log("report: none, lengths from the netlist only")
     else:
