@@ -180,6 +180,20 @@ and pass a word on as soon as it is in, so a pair takes five or six cycles and
 the whole band about 100. The next walk waits for ``band_ready``, and the
 source region is freed only when every read of it is back.
 
+In the 128x128 orders the right neighbour is not always the next unit
+walked. A band then waits in the park, 114 tile words that no block of
+either region uses (38 pairs of three words, the three words of a pair in
+different banks), and moves into the neighbour's region once that unit is
+filled. The band engines run one job at a time, in the order direct chroma,
+corner, unpark, park, and no walk starts while a band is waiting to enter the
+park. In order 1 the bottom right unit, and in order 2 both bottom units, get
+their top band without the corner. The corner is final only in rows 14 and
+15 of the left band of the unit right of the unit above, after that unit's
+walk, and ``slice_band`` then copies those rows into rows -2 and -1 of the
+parked band, which leaves the park only with its corner. At most one band
+waits for the park and one corner is in flight, which is all that the three
+orders need, and ``slice_band`` asserts both.
+
 ``slice_out`` drains a walked unit in runs, each a stretch of one block row,
 through a window of six slots, one a bank. A slot holds the next word of the
 run in its bank, with its address, and moves on by six words when its word
@@ -188,7 +202,9 @@ that the current run needs no more fetches the first word of the next run in
 its bank, so runs follow each other without a gap. The runs come in the line
 store order: the left band (its corner to the line store), then the rows -2
 to 15 of each plane (rows 14 and 15 to the line store, without the corner),
-then the unit's own corner if it has no right neighbour. Each channel has two
+then the unit's own corner if it has no right neighbour. In orders 1 and 2
+the bottom band and the unit's own corner go first, because the unit below
+may be the next one filled. Each channel has two
 output registers, and blocks are emitted only on registered state, so
 ``out_ready`` and ``line_ready`` steer nothing but those registers.
 
@@ -214,6 +230,10 @@ drain               547
 band copies         171
 total               6,614           46% of 14,400
 ==================  ==============  =====================================
+
+A parked band costs 456 more word accesses and its corner 36, so
+``test=av1_zcol``, where every band is parked, takes 7,176 a unit (50%), and
+``test=vvc_zrow`` 6,964 (48%).
 
 The workload run measures 1,992 cycles a unit. The walk takes about 1,530
 cycles (768 segments in 1,536 cycles less the missing edges, and a few held
@@ -253,11 +273,8 @@ Limits
 
 Only ``LINES`` = 2 is supported: the start slot, the array and the ring
 assume a segment every second cycle, and ``slice_seq`` and ``slice_xpose``
-assert it. The 128x128 unit orders are walked as raster, with one held band;
-their cases fail. Building them needs three slots of deferred decision
-entries, not two, since the decision stage runs one unit ahead. A slot of
-``{unit_y[0], unit_x[0]}`` is free of conflicts in all three orders, and
-entries 384 to 511 of ``u_vedge`` are free for slots 2 and 3. Held bands must
-go to the unit at (x+1, y), not to the next waiting unit. In TL, TR, BL, BR
-order the top right unit's band must stay outside both regions for two walks,
-which is 190 words of 64 bits against the 128 of ``u_rband``.
+assert it. In unit order 2 the unit below is the next one filled, so each
+lower unit is filled only after the drain of the unit just walked, and
+``test=av1_zcol`` takes about 1,880 cycles a unit against 1,710 in raster
+(``test=vvc_zrow`` 1,771 against 1,722 for ``test=vvc``). The 128x128 orders
+are not yet run with H.264 or VP9 content, nor with eight slices at the top.

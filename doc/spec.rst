@@ -134,10 +134,39 @@ AV1                     1 4-tap, 2 6-tap, 3 8-tap, 4 14-tap (both equal)
 ======================  =================================================
 
 Entry addresses are the Q block's index in the unit: luma ``16*r + c`` (0 to
-255), Cb ``256 + 8*r + c``, Cr ``320 + 8*r + c``. Entries 384 to 511 hold
-the horizontal entries of up to two held right bands, 64 each: luma ``2*r +
-(c - 14)``, Cb ``32 + 2*r + (c - 6)``, Cr ``48 + 2*r + (c - 6)``. A right band
-entry goes to the held area when its edge is deferred (see the walk below).
+255), Cb ``256 + 8*r + c``, Cr ``320 + 8*r + c``. Entries 384 to 511 of
+both memories hold the deferred horizontal entries of right bands, in four
+slots of 64 chosen by ``{unit_y[0], unit_x[0]}`` of the band's unit: slots 0
+and 1 in ``u_hedge``, slots 2 and 3 in ``u_vedge``, whose own entries end at
+383. Within a slot, luma is ``2*r + (c - 14)``, Cb ``32 + 2*r + (c - 6)`` and
+Cr ``48 + 2*r + (c - 6)``. A right band entry goes to its slot when its edge
+is deferred (see the walk below). In the 128x128 orders up to four units'
+entries are live at once, since the decision stage runs a unit ahead, and the
+slot rule keeps them apart in all three orders. A block whose entry goes to
+slot 2 or 3 writes ``u_vedge`` twice, so the decision stage holds the next
+block one cycle.
+
+Band storage
+~~~~~~~~~~~~
+
+==================  ===============  =============================================
+store               size             holds
+==================  ===============  =============================================
+``u_rband``         90 of 128 words  luma pairs of a right band going to the
+                                     next unit's region
+park                114 tile words   one right band waiting for its neighbour's
+                                     region, 38 pairs of three words, the
+                                     words of a pair in different banks
+``u_hedge`` 384+    two slots        deferred entries of even unit rows
+``u_vedge`` 384+    two slots        deferred entries of odd unit rows
+==================  ===============  =============================================
+
+With ``n`` = row + 2 of the band, a luma park pair takes word 20 of row ``n``
+in region 0, word 20 of row ``n`` xor 1 in region 1, and the spare word
+``1488 + 3*floor(n/2) + n mod 2``. A chroma pair takes words 10 and 11 of row
+``n`` in region 0 and word 10 of row ``n`` xor 1 in region 1. The park uses
+58 words of region 0, 38 of region 1 and 18 of the 48 spare words, none of
+them a word of a block.
 
 The decision stage may write the entries of block row ``k`` of a unit (rows in
 the order luma 0 to 15, Cb 0 to 7, Cr 0 to 7, so ``k`` is 0 to 31) only after

@@ -55,11 +55,7 @@ module dbf_slice
 
   // Configuration sets
   logic [2:0]   cfg_std      [2];
-  // Units in the 128x128 orders are taken as raster, so the order has no
-  // reader yet
-  // verilator lint_off UNUSEDSIGNAL
   logic [1:0]   cfg_order    [2];
-  // verilator lint_on UNUSEDSIGNAL
   logic [15:0]  cfg_width    [2];
   logic [15:0]  cfg_height   [2];
   logic [35:0]  cfg_y_base   [2];
@@ -164,15 +160,11 @@ module dbf_slice
   logic         next_region;
   unit_info_t   next_info;
   logic         band_ready;
-  // Neither band nor drain takes the walk start yet
-  // verilator lint_off UNUSEDSIGNAL
   logic         walk_start;
-  // verilator lint_on UNUSEDSIGNAL
   logic         walk_done;
   logic         walk_region;
   unit_info_t   walk_info;
-  logic         band_out_done;
-  logic         band_out_region;
+  logic [1:0]   band_busy;
 
   slice_cfg u_cfg (
     .clk            (clk),
@@ -220,6 +212,7 @@ module dbf_slice
     .set_valid   (set_valid),
     .set_tag     (set_tag),
     .any_commit  (any_commit),
+    .cfg_order   (cfg_order),
     .cfg_width   (cfg_width),
     .cfg_height  (cfg_height),
     .dec_valid   (dec_valid),
@@ -347,6 +340,8 @@ module dbf_slice
     .clk             (clk),
     .rst_n           (reset_n),
     .test_en         (test_en),
+    .cfg_order       (cfg_order),
+    .walk_start      (walk_start),
     .walk_done       (walk_done),
     .walk_region     (walk_region),
     .walk_info       (walk_info),
@@ -354,8 +349,7 @@ module dbf_slice
     .next_region     (next_region),
     .next_info       (next_info),
     .band_ready      (band_ready),
-    .band_out_done   (band_out_done),
-    .band_out_region (band_out_region),
+    .band_busy       (band_busy),
     .band_req        (band_req),
     .band_we         (band_we),
     .band_addr       (band_addr),
@@ -428,6 +422,7 @@ module dbf_slice
     .clk             (clk),
     .rst_n           (reset_n),
     .test_en         (test_en),
+    .cfg_order       (cfg_order),
     .cfg_y_base      (cfg_y_base),
     .cfg_cb_base     (cfg_cb_base),
     .cfg_cr_base     (cfg_cr_base),
@@ -439,8 +434,7 @@ module dbf_slice
     .walk_done       (walk_done),
     .walk_region     (walk_region),
     .walk_info       (walk_info),
-    .band_out_done   (band_out_done),
-    .band_out_region (band_out_region),
+    .band_busy       (band_busy),
     .drain_req       (drain_req),
     .drain_addr      (drain_addr),
     .drain_gnt       (drain_gnt),

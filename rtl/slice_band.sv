@@ -1,10 +1,10 @@
-// Held right band. After the walk of a unit with a right neighbour, its right
-// band (columns 14 and 15, chroma 6 and 7, rows -2 to 15) becomes the next
-// unit's left band. A band row is a pair of blocks in three bank words, laid
-// out alike in the right band and the left band area, so it moves as whole
-// words: luma pairs through u_rband (five words a pair) into the next unit's
-// region, chroma pairs straight from region to region. Three engines stream
-// the pairs, each word moving on as soon as it is in.
+// Held right band. After a walk, the unit's right band (columns 14 and 15,
+// chroma 6 and 7, rows -2 to 15) moves as pairs of blocks, three bank words a
+// pair, to the left band area of its right neighbour: luma through u_rband
+// and chroma from region to region when that neighbour is walked next, all of
+// it through the park (free tile words) when other units walk in between, as
+// in the 128x128 orders. The same pair engine hands a held corner on from a
+// walked left band to the parked band of the unit below left.
 module slice_band
   import dbf_pkg::*;
 (
@@ -12,7 +12,10 @@ module slice_band
   input  logic         rst_n,
   input  logic         test_en,
 
-  // Walk finished (slice_seq)
+  input  logic [1:0]   cfg_order [2],
+
+  // Walk started and finished (slice_seq)
+  input  logic         walk_start,
   input  logic         walk_done,
   input  logic         walk_region,
   input  unit_info_t   walk_info,
@@ -23,9 +26,8 @@ module slice_band
   input  unit_info_t   next_info,
   output logic         band_ready,
 
-  // Right band of a region copied out (to slice_out)
-  output logic         band_out_done,
-  output logic         band_out_region,
+  // Regions whose bands are still to be read (to slice_out)
+  output logic [1:0]   band_busy,
 
   // Band port of slice_tile; write data in the cycle after the grant
   output logic [5:0]   band_req,
@@ -41,98 +43,234 @@ module slice_band
   localparam logic [4:0] LUMA_PAIRS = 5'd18;
 
   // ---------------------------------------------------------------------
+  // Work left by a walk
+  // ---------------------------------------------------------------------
+
+  // In raster order the right neighbour is always walked next. In the
+  // 128x128 orders it is only for a left unit in order 1, and for any unit in
+  // a bottom row of 128x128 blocks that are only 64 high; otherwise the band
+  // is parked. In order 1 the top left unit of a block, in order 2 either top
+  // unit, hands on the corner of its left band when it has units to its left
+  // and below.
+  logic walk_next_right;
+  logic walk_top_unit;
+  logic walk_direct;
+  logic walk_park;
+  logic walk_corner;
+
+  always_comb begin
+    case (cfg_order[walk_info.set])
+      ORDER_ZROW: begin
+        walk_next_right = !walk_info.unit_x[0] || (!walk_info.unit_y[0] && !walk_info.has_below);
+        walk_top_unit = !walk_info.unit_x[0] && !walk_info.unit_y[0];
+      end
+      ORDER_ZCOL: begin
+        walk_next_right = !walk_info.unit_y[0] && !walk_info.has_below;
+        walk_top_unit = !walk_info.unit_y[0];
+      end
+      default: begin
+        walk_next_right = 1'b1;
+        walk_top_unit = 1'b0;
+      end
+    endcase
+  end
+
+  assign walk_direct = walk_info.has_right & walk_next_right;
+  assign walk_park = walk_info.has_right & !walk_next_right;
+  assign walk_corner = walk_top_unit & walk_info.has_left & walk_info.has_below;
+
+  // The waiting unit's left band is parked unless its left neighbour was
+  // walked just before it
+  logic next_parked;
+
+  always_comb begin
+    case (cfg_order[next_info.set])
+      ORDER_ZROW: next_parked = !next_info.unit_x[0] && (next_info.unit_y[0] || next_info.has_below);
+      ORDER_ZCOL: next_parked = next_info.unit_y[0] || next_info.has_below;
+      default:    next_parked = 1'b0;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------
   // Band state
   // ---------------------------------------------------------------------
 
-  // The pairs leave when the walk ends; the luma pairs come back as soon as
-  // the unit that waits for its walk is known, the chroma pairs go straight
-  // across.
-  logic       band_on;       // a right band is being moved
+  // Direct band: the luma pairs leave when the walk ends and come back as
+  // soon as the unit that waits for its walk is known; the chroma pairs go
+  // straight across on the pair engine.
+  logic       band_on;
   logic       src_region;
   logic       dst_region;
   logic       dst_known;
-  logic       walk_pending;  // the waiting unit's predecessor is walking
-  logic       ready;
+  logic       direct_taken;   // the chroma job has started, or is not needed
+  logic       direct_done;
   logic       start_out;
   logic       start_in;
-  logic       start_chroma;
   logic       drop;
   logic       all_done;
-  logic       next_valid_1;
-  logic       walk_begins;
   logic       lo_active;
   logic       li_active;
-  logic       ch_active;
   logic       lo_idle;
-  logic       ch_idle;
-  logic       ch_started;
 
-  // The waiting unit leaves the descriptor buffer when its walk starts
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_valid_1 <= 1'b0;
-    end
-    else begin
-      next_valid_1 <= next_valid;
-    end
-  end
+  // Park and corner
+  logic       park_todo;      // a right band waits for the park to empty
+  logic       park_todo_region;
+  logic       park_todo_corner;
+  logic       park_full;      // the park holds a band, or is taking one
+  logic       park_in;        // all of it
+  logic       park_corner;    // the parked band still lacks its corner
+  logic       corner_todo;    // a walked left band's corner is to be handed on
+  logic       corner_region;
+  logic       delivered;      // the waiting unit's left band is in its region
+  logic       walk_pending;
+  logic       ready;
 
-  assign walk_begins = next_valid_1 & !next_valid;
+  // Pair engine jobs, one at a time: the direct band's chroma first, since
+  // the next walk waits for it, then the corner, then bands into and out of
+  // the park. A corner always finds its band parked, because the unit that
+  // takes the band is below the unit that gives the corner and cannot be
+  // filled before that unit's walk has sent its bottom band. The band leaves
+  // the park only with its corner.
+  logic       eng_on;
+  logic       eng_end;
+  logic       job_direct;
+  logic       job_park;
+  logic       job_unpark;
+  logic       job_corner;
+  logic       job_to_park;
+  logic       job_src_region;
+  logic       job_dst_region;
+  logic       start_direct;
+  logic       start_corner;
+  logic       start_unpark;
+  logic       start_park;
+  logic       start_job;
 
-  assign start_out = !band_on && walk_info.has_right && walk_done;
+  assign start_out = !band_on && walk_direct && walk_done;
   assign start_in = band_on && !dst_known && next_valid && next_info.has_left;
   assign drop = band_on && !dst_known && next_valid && !next_info.has_left;
-  assign start_chroma = band_on && dst_known && !ch_started;
-  assign all_done = band_on && lo_idle && !li_active && ch_started && ch_idle;
+  assign all_done = band_on && lo_idle && !li_active && (direct_done || (eng_end && job_direct));
+
+  assign start_direct = !eng_on && band_on && dst_known && !direct_taken;
+  assign start_corner = !eng_on && !(band_on && !direct_taken) && corner_todo && park_in && park_corner;
+  assign start_unpark = !eng_on && !start_direct && !start_corner && park_in && !park_corner && !delivered
+                        && next_valid && next_info.has_left && next_parked;
+  assign start_park = !eng_on && !start_direct && !start_corner && !start_unpark && park_todo && !park_full;
+  assign start_job = start_direct | start_corner | start_unpark | start_park;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       band_on <= 1'b0;
       dst_known <= 1'b0;
+      direct_taken <= 1'b0;
+      direct_done <= 1'b0;
+      park_todo <= 1'b0;
+      park_full <= 1'b0;
+      park_in <= 1'b0;
+      park_corner <= 1'b0;
+      corner_todo <= 1'b0;
+      delivered <= 1'b0;
       walk_pending <= 1'b0;
       ready <= 1'b0;
-      ch_started <= 1'b0;
-      band_out_done <= 1'b0;
+      eng_on <= 1'b0;
+      job_direct <= 1'b0;
+      job_park <= 1'b0;
+      job_unpark <= 1'b0;
+      job_corner <= 1'b0;
+      job_to_park <= 1'b0;
     end
     else begin
-      band_out_done <= 1'b0;
-      if (walk_begins) begin
-        walk_pending <= 1'b1;
-      end
-      if (!next_valid) begin
-        ready <= 1'b0;
-      end
-      if (walk_done) begin
-        walk_pending <= 1'b0;
-      end
+      // Direct band
       if (start_out) begin
         band_on <= 1'b1;
         dst_known <= 1'b0;
-        ch_started <= 1'b0;
+        direct_taken <= 1'b0;
+        direct_done <= 1'b0;
       end
       if (start_in) begin
         dst_known <= 1'b1;
       end
-      if (start_chroma) begin
-        ch_started <= 1'b1;
-      end
       // Nothing to copy into: finish reading out, then free the region
       if (drop) begin
-        ch_started <= 1'b1;
+        direct_taken <= 1'b1;
+        direct_done <= 1'b1;
+      end
+      if (start_direct) begin
+        direct_taken <= 1'b1;
+      end
+      if (eng_end && job_direct) begin
+        direct_done <= 1'b1;
       end
       if (all_done) begin
         band_on <= 1'b0;
         dst_known <= 1'b0;
-        band_out_done <= 1'b1;
-        ready <= dst_known;
       end
-      // A unit with a left band but no band held (after a cut stream) walks
-      // with what the left band area holds rather than waiting for ever.
-      if (!band_on && !start_out && !walk_pending && !walk_begins && next_valid && !ready) begin
-        ready <= 1'b1;
+
+      // Work of the walk that ends
+      if (walk_done && walk_park) begin
+        park_todo <= 1'b1;
       end
+      if (walk_done && walk_corner) begin
+        corner_todo <= 1'b1;
+      end
+
+      // Jobs
+      if (start_job) begin
+        eng_on <= 1'b1;
+        job_direct <= start_direct;
+        job_corner <= start_corner;
+        job_unpark <= start_unpark;
+        job_park <= start_park;
+        job_to_park <= start_park | start_corner;
+      end
+      if (eng_end) begin
+        eng_on <= 1'b0;
+      end
+      if (start_park) begin
+        park_todo <= 1'b0;
+        park_full <= 1'b1;
+        park_in <= 1'b0;
+        park_corner <= park_todo_corner;
+      end
+      if (eng_end && job_park) begin
+        park_in <= 1'b1;
+      end
+      if (eng_end && job_unpark) begin
+        park_full <= 1'b0;
+        park_in <= 1'b0;
+      end
+      if (eng_end && job_corner) begin
+        corner_todo <= 1'b0;
+        park_corner <= 1'b0;
+      end
+
+      // A unit without a left band may start in the cycle that ends the walk
+      // before it
+      if (walk_done) begin
+        walk_pending <= 1'b0;
+      end
+      if (walk_start) begin
+        walk_pending <= 1'b1;
+      end
+
+      // The waiting unit: its left band is in place once a copy into its
+      // region has ended. A unit with a left band but none held or parked
+      // for it (after a cut stream) walks with what the left band area holds
+      // rather than waiting for ever. No walk starts while a band waits for
+      // the park, so that at most one does.
+      if ((all_done && dst_known) || (eng_end && job_unpark)) begin
+        delivered <= 1'b1;
+      end
+      if (walk_start) begin
+        delivered <= 1'b0;
+      end
+      ready <= next_valid && !walk_pending && !park_todo
+               && (delivered || (all_done && dst_known)
+                   || (!band_on && !(next_parked && (park_full || park_todo))));
     end
   end
+
+  assign band_ready = ready;
 
   always_ff @(posedge clk) begin
     if (start_out) begin
@@ -141,10 +279,60 @@ module slice_band
     if (start_in) begin
       dst_region <= next_region;
     end
+    if (walk_done && walk_park) begin
+      park_todo_region <= walk_region;
+      park_todo_corner <= walk_info.corner_held;
+    end
+    if (walk_done && walk_corner) begin
+      corner_region <= walk_region;
+    end
+    if (start_job) begin
+      job_src_region <= start_direct ? src_region : (start_corner ? corner_region : park_todo_region);
+      job_dst_region <= start_direct ? dst_region : next_region;
+    end
   end
 
-  assign band_ready = ready;
-  assign band_out_region = src_region;
+  // Regions still read: the right band until it has left, the left band's
+  // corner until it has been handed on
+  logic [1:0] keep_right;
+  logic [1:0] keep_corner;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keep_right <= 2'b00;
+      keep_corner <= 2'b00;
+      band_busy <= 2'b00;
+    end
+    else begin
+      for (int r = 0; r < 2; r++) begin
+        if (all_done && src_region == r[0]) begin
+          keep_right[r] <= 1'b0;
+        end
+        if (eng_end && job_park && job_src_region == r[0]) begin
+          keep_right[r] <= 1'b0;
+        end
+        if (eng_end && job_corner && job_src_region == r[0]) begin
+          keep_corner[r] <= 1'b0;
+        end
+        if (walk_done && walk_region == r[0]) begin
+          keep_right[r] <= walk_info.has_right;
+          keep_corner[r] <= walk_corner;
+        end
+      end
+      band_busy <= keep_right | keep_corner;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(walk_done && walk_park && park_todo))
+        else $error("slice_band: a second band waits for the park");
+      assert (!(walk_done && walk_corner && corner_todo))
+        else $error("slice_band: a second corner waits to be handed on");
+      assert (!(walk_done && walk_direct && band_on))
+        else $error("slice_band: a right band is still being moved at the end of the next walk");
+    end
+  end
 
   // ---------------------------------------------------------------------
   // Pair addresses, registered
@@ -156,10 +344,10 @@ module slice_band
   logic [4:0] lo_wr_pair;    // luma pair written to u_rband
   logic [4:0] li_rd_pair;    // luma pair read from u_rband
   logic [4:0] li_wr_pair;    // luma pair written to the tile
-  // Chroma pairs are counted as plane (Cb, Cr) and row (-2 to 7)
-  logic       ch_rd_cr;
+  // Pairs of the pair engine are counted as plane and row (-2 up)
+  logic [1:0] ch_rd_plane;
   logic signed [5:0] ch_rd_row;
-  logic       ch_wr_cr;
+  logic [1:0] ch_wr_plane;
   logic signed [5:0] ch_wr_row;
   logic [2:0] map_bank  [4];
   logic [7:0] map_addr  [4];
@@ -190,20 +378,26 @@ module slice_band
     .shift  (map_shift[1])
   );
 
+  // The engine reads a right band, or for a corner the left band's rows 14
+  // and 15 (chroma 6 and 7), and writes a left band area
+  logic [3:0] ch_src_col;
+
+  assign ch_src_col = job_corner ? 4'd0 : (ch_rd_plane == PLANE_Y ? 4'd14 : 4'd6);
+
   slice_tile_map u_ch_src_map (
-    .region (src_region),
-    .plane  ({ch_rd_cr, !ch_rd_cr}),
+    .region (job_src_region),
+    .plane  (ch_rd_plane),
     .row    (ch_rd_row),
-    .band   (1'b0),
-    .col    (4'd6),
+    .band   (job_corner),
+    .col    (ch_src_col),
     .bank   (map_bank[2]),
     .addr   (map_addr[2]),
     .shift  (map_shift[2])
   );
 
   slice_tile_map u_ch_dst_map (
-    .region (dst_region),
-    .plane  ({ch_wr_cr, !ch_wr_cr}),
+    .region (job_dst_region),
+    .plane  (ch_wr_plane),
     .row    (ch_wr_row),
     .band   (1'b1),
     .col    (4'd0),
@@ -211,6 +405,61 @@ module slice_band
     .addr   (map_addr[3]),
     .shift  (map_shift[3])
   );
+
+  // Park words of a pair. No block or band uses word 20 of a luma row,
+  // words 10 and 11 of a chroma row, or the 48 words past region 1 (from
+  // 1,488). With n = row + 2, a luma pair takes word 20 of row n in region 0
+  // and of row n xor 1 in region 1, banks 2 and 5, and spare word
+  // 3 * (n div 2) + n mod 2, bank 0, 1, 3 or 4. A chroma pair takes words 10
+  // and 11 of row n in region 0 and word 10 of row n xor 1 in region 1,
+  // banks 4, 5 and 1 for even n, 1, 2 and 4 for odd n. The three banks of a
+  // pair always differ, as for a band.
+  function automatic logic [13:0] park_word(input logic [1:0] plane, input logic signed [5:0] row,
+                                            input int j);
+    logic [4:0] n;
+    logic [4:0] m;
+    logic [7:0] base;
+    logic [2:0] bank;
+    logic [7:0] addr;
+    n = 5'(row + 6'sd2);
+    m = n ^ 5'd1;
+    if (plane == PLANE_Y) begin
+      case (j)
+        0: begin
+          bank = n[0] ? 3'd5 : 3'd2;
+          addr = 8'd3 * {3'd0, n} + 8'd3 + {4'd0, n[4:1]};
+        end
+        1: begin
+          bank = n[0] ? 3'd2 : 3'd5;
+          addr = 8'd124 + 8'd3 * {3'd0, m} + 8'd3 + {4'd0, n[4:1]};
+        end
+        default: begin
+          bank = n[1] ? (n[0] ? 3'd4 : 3'd3) : (n[0] ? 3'd1 : 3'd0);
+          addr = 8'd248 + {5'd0, n[4:2]};
+        end
+      endcase
+    end
+    else begin
+      // Word 15n + 10 of a plane is word 4 of group 5k + 1 past the plane's
+      // base for n = 2k, and word 1 of group 5k + 4 for n = 2k + 1
+      base = plane == PLANE_CB ? 8'd73 : 8'd99;
+      case (j)
+        0: begin
+          bank = n[0] ? 3'd1 : 3'd4;
+          addr = base + 8'd5 * {4'd0, n[4:1]} + (n[0] ? 8'd4 : 8'd1);
+        end
+        1: begin
+          bank = n[0] ? 3'd2 : 3'd5;
+          addr = base + 8'd5 * {4'd0, n[4:1]} + (n[0] ? 8'd4 : 8'd1);
+        end
+        default: begin
+          bank = n[0] ? 3'd4 : 3'd1;
+          addr = 8'd124 + base + 8'd5 * {4'd0, n[4:1]} + (n[0] ? 8'd1 : 8'd4);
+        end
+      endcase
+    end
+    return {6'd1 << bank, addr};
+  endfunction
 
   // Word j of a pair is in bank (bank + j) mod 6, the address one higher
   // once it wraps past bank 5. A pair number waits a cycle after it changes,
@@ -225,6 +474,12 @@ module slice_band
         sum = {1'b0, map_bank[m]} + 4'(j);
         word_hot[m][j] <= 6'd1 << (sum >= 4'd6 ? sum - 4'd6 : sum);
         word_addr[m][j] <= sum >= 4'd6 ? map_addr[m] + 8'd1 : map_addr[m];
+        if (m == 2 && job_unpark) begin
+          {word_hot[m][j], word_addr[m][j]} <= park_word(ch_rd_plane, ch_rd_row, j);
+        end
+        if (m == 3 && job_to_park) begin
+          {word_hot[m][j], word_addr[m][j]} <= park_word(ch_wr_plane, ch_wr_row, j);
+        end
       end
     end
   end
@@ -714,10 +969,12 @@ module slice_band
   end
 
   // ---------------------------------------------------------------------
-  // Chroma: three tile words a pair, read from the source region and
-  // written to the left band area of the next unit's region
+  // Pair engine: three tile words a pair, from a band of one region to the
+  // left band area of another, into the park or out of it
   // ---------------------------------------------------------------------
 
+  logic       ch_active;
+  logic       ch_idle;
   logic       ch_rd_active;
   logic       ch_rd_wait;
   logic       ch_wr_wait;
@@ -726,7 +983,8 @@ module slice_band
   logic [2:0] ch_done;       // words of the write pair granted
   logic [2:0] ch_load;
   logic [2:0] ch_buf_clk;
-
+  logic       ch_rd_row_last;
+  logic       ch_wr_row_last;
 
   always_comb begin
     ch_load = '0;
@@ -737,15 +995,21 @@ module slice_band
     end
   end
 
+  // A job runs over rows -2 to 15 (chroma 7) of each plane, the direct band
+  // from Cb and every other job from luma. A corner reads rows 14 and 15
+  // (chroma 6 and 7) and writes rows -2 and -1.
+  assign ch_rd_row_last = ch_rd_row == (ch_rd_plane == PLANE_Y ? 6'sd15 : 6'sd7);
+  assign ch_wr_row_last = ch_wr_row == (job_corner ? -6'sd1 : (ch_wr_plane == PLANE_Y ? 6'sd15 : 6'sd7));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ch_active <= 1'b0;
       ch_rd_active <= 1'b0;
       ch_rd_wait <= 1'b0;
       ch_wr_wait <= 1'b0;
-      ch_rd_cr <= 1'b0;
+      ch_rd_plane <= PLANE_CB;
       ch_rd_row <= -6'sd2;
-      ch_wr_cr <= 1'b0;
+      ch_wr_plane <= PLANE_CB;
       ch_wr_row <= -6'sd2;
       ch_rd_want <= 3'b000;
       ch_rd_ask <= 3'b000;
@@ -754,14 +1018,14 @@ module slice_band
       ch_flight <= 3'b000;
       ch_done <= 3'b000;
     end
-    else if (start_chroma) begin
+    else if (start_job) begin
       ch_active <= 1'b1;
       ch_rd_active <= 1'b1;
       ch_rd_wait <= 1'b1;
       ch_wr_wait <= 1'b1;
-      ch_rd_cr <= 1'b0;
-      ch_rd_row <= -6'sd2;
-      ch_wr_cr <= 1'b0;
+      ch_rd_plane <= start_direct ? PLANE_CB : PLANE_Y;
+      ch_rd_row <= start_corner ? 6'sd14 : -6'sd2;
+      ch_wr_plane <= start_direct ? PLANE_CB : PLANE_Y;
       ch_wr_row <= -6'sd2;
       ch_rd_want <= 3'b000;
       ch_rd_ask <= 3'b000;
@@ -787,10 +1051,10 @@ module slice_band
       ch_done <= done;
       if (ch_done == 3'b111) begin
         ch_done <= 3'b000;
-        ch_wr_cr <= ch_wr_cr | ch_wr_row == 6'sd7;
-        ch_wr_row <= ch_wr_row == 6'sd7 ? -6'sd2 : ch_wr_row + 6'sd1;
+        ch_wr_plane <= ch_wr_row_last ? ch_wr_plane + 2'd1 : ch_wr_plane;
+        ch_wr_row <= ch_wr_row_last ? -6'sd2 : ch_wr_row + 6'sd1;
         ch_wr_wait <= 1'b1;
-        if (ch_wr_cr && ch_wr_row == 6'sd7) begin
+        if (ch_wr_row_last && ch_wr_plane == PLANE_CR) begin
           ch_active <= 1'b0;
         end
       end
@@ -798,10 +1062,10 @@ module slice_band
       rd_want = ch_rd_wait ? 3'b111 : ch_rd_want & ~chr_granted;
       rd_wait = 1'b0;
       if (ch_rd_active && !ch_rd_wait && ch_rd_want == 3'b000) begin
-        ch_rd_cr <= ch_rd_cr | ch_rd_row == 6'sd7;
-        ch_rd_row <= ch_rd_row == 6'sd7 ? -6'sd2 : ch_rd_row + 6'sd1;
-        rd_wait = !(ch_rd_cr && ch_rd_row == 6'sd7);
-        if (ch_rd_cr && ch_rd_row == 6'sd7) begin
+        ch_rd_plane <= ch_rd_row_last ? ch_rd_plane + 2'd1 : ch_rd_plane;
+        ch_rd_row <= ch_rd_row_last ? (job_corner ? 6'sd6 : -6'sd2) : ch_rd_row + 6'sd1;
+        rd_wait = !(ch_rd_row_last && ch_rd_plane == PLANE_CR);
+        if (ch_rd_row_last && ch_rd_plane == PLANE_CR) begin
           ch_rd_active <= 1'b0;
         end
       end
@@ -833,8 +1097,9 @@ module slice_band
   // ---------------------------------------------------------------------
 
   // Writes granted now reach the banks two edges later, before any read of
-  // the walk that waits for band_ready.
+  // the walk that waits for band_ready, or of the next job.
   assign lo_idle = !lo_active && rd_lo_1 == '0 && rd_lo_2 == '0;
   assign ch_idle = !ch_active && rd_ch_1 == '0 && rd_ch_2 == '0;
+  assign eng_end = eng_on & ch_idle;
 
 endmodule

@@ -73,6 +73,7 @@ module slice_dec
   dec_state_t  state;
   logic        unit_set;
   logic        unit_x_odd;
+  logic        unit_y_odd;
   logic        unit_has_above;
   logic        unit_has_left;
   logic        unit_has_right;
@@ -252,6 +253,7 @@ module slice_dec
   always_ff @(posedge unit_clock) begin
     unit_set <= side_info.set;
     unit_x_odd <= side_info.unit_x[0];
+    unit_y_odd <= side_info.unit_y[0];
     unit_has_above <= side_info.has_above;
     unit_has_left <= side_info.has_left;
     unit_has_right <= side_info.has_right;
@@ -555,6 +557,7 @@ module slice_dec
   logic        s2_absent_h;
   logic [8:0]  s2_addr_v;
   logic [8:0]  s2_addr_h;
+  logic        s2_held_v;
   logic        s2_last;
 
   logic        s1_chroma;
@@ -586,7 +589,9 @@ module slice_dec
                                    s1_top.ref_index, s1_top.mv_x, s1_top.mv_y);
   assign mean_h = mean(q_top.qp, s1_top.qp);
 
-  // Entry addresses, main area and held slot
+  // Entry addresses, main area and held slot. The slot is {unit_y[0],
+  // unit_x[0]}: slots 0 and 1 are entries 384 to 511 of u_hedge, slots 2
+  // and 3 the same entries of u_vedge, which no vertical entry uses.
   always_comb begin
     case (s1_plane)
       PLANE_Y: begin
@@ -654,6 +659,7 @@ module slice_dec
     s2_absent_h <= s1_row == 4'd0 && !unit_has_above;
     s2_addr_v <= main_addr;
     s2_addr_h <= deferred ? held_addr : main_addr;
+    s2_held_v <= deferred & unit_y_odd;
     s2_last <= s1_last;
     // H.264 maps each side's QpY and then takes the mean
     if (!mapped) begin
@@ -713,6 +719,7 @@ module slice_dec
   logic        s3_absent_h;
   logic [8:0]  s3_addr_v;
   logic [8:0]  s3_addr_h;
+  logic        s3_held_v;
   logic        s3_last;
   logic        s3_need_v;
   logic        s3_need_h;
@@ -755,7 +762,11 @@ module slice_dec
   assign s3_next = s3_left & (~s3_left + 3'd1);
   assign s3_slot = s3_next[0] ? 2'd0 : (s3_next[1] ? 2'd1 : 2'd2);
   assign s3_read = s3_valid && s3_left != 3'b000;
-  assign s3_done = s3_valid && (s3_left & ~s3_next) == 3'b000;
+  // A block whose top edge goes to u_vedge writes that memory twice, so the
+  // block after it waits here a cycle
+  logic s3_hold;
+
+  assign s3_done = s3_valid && (s3_left & ~s3_next) == 3'b000 && !s3_hold;
   assign advance = !s3_valid || s3_done;
 
   always_ff @(posedge clk) begin
@@ -807,6 +818,7 @@ module slice_dec
     s3_absent_h <= s2_absent_h;
     s3_addr_v <= s2_addr_v;
     s3_addr_h <= s2_addr_h;
+    s3_held_v <= s2_held_v;
     s3_last <= s2_last;
   end
 
@@ -832,6 +844,7 @@ module slice_dec
   logic        s4_absent_h;
   logic [8:0]  s4_addr_v;
   logic [8:0]  s4_addr_h;
+  logic        s4_held_v;
   logic        s4_last;
 
   always_ff @(posedge clk) begin
@@ -842,6 +855,8 @@ module slice_dec
       s4_valid <= s3_done;
     end
   end
+
+  assign s3_hold = s4_valid & s4_held_v;
 
   logic s4_clock;
 
@@ -872,6 +887,7 @@ module slice_dec
     s4_absent_h <= s3_absent_h;
     s4_addr_v <= s3_addr_v;
     s4_addr_h <= s3_addr_h;
+    s4_held_v <= s3_held_v;
     s4_last <= s3_last;
   end
 
@@ -928,6 +944,9 @@ module slice_dec
   // ---------------------------------------------------------------------
 
   logic        write_valid;
+  logic        write_held_v;
+  logic        write_second;
+  logic        write_second_last;
   logic [6:0]  write_addr_v;
   logic [6:0]  write_addr_h;
   logic [63:0] write_data_v;
@@ -935,17 +954,22 @@ module slice_dec
   logic [63:0] write_mask_v;
   logic [63:0] write_mask_h;
   logic        write_last;
+  logic        second_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_last <= 1'b0;
+      write_second <= 1'b0;
+      write_second_last <= 1'b0;
       dec_done <= 1'b0;
     end
     else begin
       write_valid <= s4_valid;
       write_last <= s4_valid & s4_last;
-      dec_done <= write_last;
+      write_second <= second_load;
+      write_second_last <= write_last & write_held_v;
+      dec_done <= (write_last & !write_held_v) | write_second_last;
     end
   end
 
@@ -959,22 +983,46 @@ module slice_dec
   );
 
   always_ff @(posedge write_clock) begin
-    write_addr_v <= s4_addr_v[8:2];
     write_addr_h <= s4_addr_h[8:2];
     write_data_v <= {4{entry_v}};
     write_data_h <= {4{entry_h}};
-    write_mask_v <= {48'd0, 16'hFFFF} << {s4_addr_v[1:0], 4'd0};
     write_mask_h <= {48'd0, 16'hFFFF} << {s4_addr_h[1:0], 4'd0};
+    write_held_v <= s4_held_v;
   end
+
+  // Second write of u_vedge: the held top edge. Step 4 still holds the
+  // block, since the hold in step 3 kept the next one back, so the address
+  // and mask are loaded from it; the mask fans out to 16 pins a lane and so
+  // leaves a register. The data comes from the first write's registers.
+  logic        vedge_clock;
+  logic        vedge_wr_en;
+  logic [63:0] vedge_wr_data;
+
+  assign second_load = write_valid & write_held_v;
+
+  clock_gate u_vedge_gate (
+    .clk     (clk),
+    .en      (s4_valid | second_load),
+    .test_en (test_en),
+    .gclk    (vedge_clock)
+  );
+
+  always_ff @(posedge vedge_clock) begin
+    write_addr_v <= second_load ? s4_addr_h[8:2] : s4_addr_v[8:2];
+    write_mask_v <= {48'd0, 16'hFFFF} << {second_load ? s4_addr_h[1:0] : s4_addr_v[1:0], 4'd0};
+  end
+
+  assign vedge_wr_en = write_valid | write_second;
+  assign vedge_wr_data = write_second ? write_data_h : write_data_v;
 
   mem_tp_128x64 u_vedge (
     .clk     (clk),
     .rd_en   (vedge_rd_en),
     .rd_addr (vedge_rd_addr),
     .rd_data (vedge_rd_data),
-    .wr_en   (write_valid),
+    .wr_en   (vedge_wr_en),
     .wr_addr (write_addr_v),
-    .wr_data (write_data_v),
+    .wr_data (vedge_wr_data),
     .wr_mask (write_mask_v)
   );
 
@@ -983,7 +1031,7 @@ module slice_dec
     .rd_en   (hedge_rd_en),
     .rd_addr (hedge_rd_addr),
     .rd_data (hedge_rd_data),
-    .wr_en   (write_valid),
+    .wr_en   (write_valid & !write_held_v),
     .wr_addr (write_addr_h),
     .wr_data (write_data_h),
     .wr_mask (write_mask_h)

@@ -25,6 +25,7 @@ module slice_in
   input  logic [1:0]   set_valid,
   input  logic [3:0]   set_tag    [2],
   input  logic         any_commit,
+  input  logic [1:0]   cfg_order  [2],
   input  logic [15:0]  cfg_width  [2],
   input  logic [15:0]  cfg_height [2],
 
@@ -185,6 +186,23 @@ module slice_in
     end
   end
 
+  // In the 128x128 orders the unit above may still wait for its right
+  // neighbour, which then comes later: the bottom unit of a column in
+  // order 2, and the bottom right unit in order 1. The pipe leaves the corner
+  // out of the top band, and the band copy brings it later.
+  logic corner_held;
+
+  always_comb begin
+    corner_held = 1'b0;
+    if (head_unit_y[0] && !last_column) begin
+      case (cfg_order[header_set])
+        ORDER_ZROW: corner_held = head_unit_x[0];
+        ORDER_ZCOL: corner_held = 1'b1;
+        default:    corner_held = 1'b0;
+      endcase
+    end
+  end
+
   assign out_free = !dec_valid | dec_ready;
 
   // Pops with the decision stage busy and free: words are dropped until the
@@ -247,7 +265,7 @@ module slice_in
     header_info.has_left <= head_unit_x != 12'd0;
     header_info.has_right <= !last_column;
     header_info.has_below <= !last_row;
-    header_info.corner_held <= 1'b0;
+    header_info.corner_held <= corner_held;
     header_info.cols_y <= cols_y;
     header_info.rows_y <= rows_y;
   end
@@ -457,7 +475,15 @@ module slice_in
   assign fill_valid = fill_state == FILL_BLOCKS && blk_head_valid && !unexpected_start;
   assign fill_data = blk_head_data;
 
-  assign plane_cols = fill_pos.plane == PLANE_Y ? fill_info.cols_y : {1'b0, fill_info.cols_y[4:1]};
+  // A held corner leaves two blocks out of each top band row. Only a unit
+  // with a right neighbour holds it, so the unit is 16 blocks wide.
+  always_comb begin
+    plane_cols = fill_pos.plane == PLANE_Y ? fill_info.cols_y : {1'b0, fill_info.cols_y[4:1]};
+    if (fill_top && fill_info.corner_held) begin
+      plane_cols = fill_pos.plane == PLANE_Y ? 5'd14 : 5'd6;
+    end
+  end
+
   assign plane_rows = fill_pos.plane == PLANE_Y ? fill_info.rows_y : {1'b0, fill_info.rows_y[4:1]};
   assign last_col = {1'b0, fill_pos.col} == plane_cols - 5'd1;
   assign last_body_row = fill_pos.row == $signed({1'b0, plane_rows}) - 6'sd1;

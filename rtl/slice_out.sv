@@ -13,6 +13,7 @@ module slice_out
   input  logic         test_en,
 
   // Configuration sets
+  input  logic [1:0]   cfg_order   [2],
   input  logic [35:0]  cfg_y_base  [2],
   input  logic [35:0]  cfg_cb_base [2],
   input  logic [35:0]  cfg_cr_base [2],
@@ -29,9 +30,8 @@ module slice_out
   input  logic         walk_region,
   input  unit_info_t   walk_info,
 
-  // Right band of a region copied out (slice_band)
-  input  logic         band_out_done,
-  input  logic         band_out_region,
+  // Regions whose bands slice_band still reads
+  input  logic [1:0]   band_busy,
 
   // Drain port of slice_tile
   output logic [5:0]   drain_req,
@@ -94,33 +94,23 @@ module slice_out
     end
   end
 
-  // A region is free once drained and, with a right band, once the band
-  // has been copied out of it
+  // A region is free once drained and once slice_band has read its bands
   logic [1:0] drained;
-  logic [1:0] band_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drained <= 2'b11;
-      band_pending <= 2'b00;
       region_free <= 2'b11;
     end
     else begin
       for (int r = 0; r < 2; r++) begin
         if (region_take && region_take_id == r[0]) begin
           drained[r] <= 1'b0;
-          band_pending[r] <= 1'b0;
-        end
-        if (walk_done && walk_region == r[0] && walk_info.has_right) begin
-          band_pending[r] <= 1'b1;
-        end
-        if (band_out_done && band_out_region == r[0]) begin
-          band_pending[r] <= 1'b0;
         end
         if (job_end && job_region[job_rd] == r[0]) begin
           drained[r] <= 1'b1;
         end
-        region_free[r] <= drained[r] & !band_pending[r] & !(region_take && region_take_id == r[0]);
+        region_free[r] <= drained[r] & !band_busy[r] & !(region_take && region_take_id == r[0]);
       end
     end
   end
@@ -181,11 +171,15 @@ module slice_out
   // Run list
   // ---------------------------------------------------------------------
 
-  // Phases: left band pairs, unit rows, own corner
-  typedef enum logic [1:0] {
+  // Phases: left band pairs, unit rows, own corner. In the 128x128 orders the
+  // bottom band and the own corner come before the other rows instead (left
+  // band, bottom band, own corner, other rows), because in unit order 2 the
+  // unit below is the next one filled and waits for them.
+  typedef enum logic [2:0] {
     LIST_BAND,
-    LIST_ROWS,
+    LIST_LINE,
     LIST_CORNER,
+    LIST_ROWS,
     LIST_END
   } list_phase_t;
 
@@ -208,6 +202,8 @@ module slice_out
   // are formed, so that the list step reads them from registers
   logic signed [5:0] kind_last_row [2];
   logic signed [5:0] kind_line_row [2];
+  logic signed [5:0] kind_out_row [2];      // last row of the rows phase
+  logic              line_first;
   logic signed [5:0] kind_full_hi [2];
   logic signed [5:0] kind_cut_hi [2];
   logic signed [5:0] kind_corner_lo [2];
@@ -241,7 +237,14 @@ module slice_out
         l_start = kind_band_col[l_chroma];
         l_emit = cur_info.has_left;
       end
+      LIST_LINE: begin
+        l_line = 1'b1;
+        l_hi = kind_cut_hi[l_chroma];
+        l_words = kind_cut_words[l_chroma];
+        l_emit = cur_info.has_below && l_hi >= 6'sd0;
+      end
       LIST_ROWS: begin
+        l_last_row = kind_out_row[l_chroma];
         if (cur_info.has_right || l_line) begin
           l_hi = kind_cut_hi[l_chroma];
           l_words = kind_cut_words[l_chroma];
@@ -301,6 +304,7 @@ module slice_out
   always_ff @(posedge clk) begin
     if (job_start) begin
       list_phase <= LIST_BAND;
+      line_first <= cfg_order[start_set] != ORDER_RASTER;
       list_plane <= 2'd0;
       row_pitch <= {16'd0, cfg_pitch_y[start_set]};
       list_row <= job_info[job_rd].has_above ? -6'sd2 : 6'sd0;
@@ -319,7 +323,7 @@ module slice_out
         list_plane <= list_plane + 2'd1;
         row_pitch <= pitch_c_32;
         // chroma planes follow: their corner rows are rows_c - 2 and rows_c - 1
-        if (list_phase == LIST_CORNER) begin
+        if (list_phase == LIST_LINE || list_phase == LIST_CORNER) begin
           list_row <= $signed({2'b00, cur_info.rows_y[4:1]}) - 6'sd2;
           list_term <= corner_c;
         end
@@ -333,19 +337,30 @@ module slice_out
         row_pitch <= pitch_y_32;
         case (list_phase)
           LIST_BAND: begin
-            list_phase <= LIST_ROWS;
-            list_row <= l_first_row;
-            list_term <= top_y;
+            list_phase <= line_first ? LIST_LINE : LIST_ROWS;
+          end
+          LIST_LINE: begin
+            list_phase <= LIST_CORNER;
+          end
+          LIST_CORNER: begin
+            list_phase <= line_first ? LIST_ROWS : LIST_END;
           end
           LIST_ROWS: begin
-            list_phase <= LIST_CORNER;
-            list_row <= $signed({1'b0, cur_info.rows_y}) - 6'sd2;
-            list_term <= corner_y;
+            list_phase <= line_first ? LIST_END : LIST_CORNER;
           end
           default: begin
             list_phase <= LIST_END;
           end
         endcase
+        // Rows phase from the first row, the others from the bottom band
+        if (list_phase == LIST_CORNER || (list_phase == LIST_BAND && !line_first)) begin
+          list_row <= l_first_row;
+          list_term <= top_y;
+        end
+        else begin
+          list_row <= $signed({1'b0, cur_info.rows_y}) - 6'sd2;
+          list_term <= corner_y;
+        end
       end
     end
   end
@@ -391,6 +406,7 @@ module slice_out
         cols = k == 0 ? cur_info.cols_y : {1'b0, cur_info.cols_y[4:1]};
         kind_last_row[k] <= $signed({1'b0, rows}) - 6'sd1;
         kind_line_row[k] <= $signed({1'b0, rows}) - 6'sd2;
+        kind_out_row[k] <= $signed({1'b0, rows}) - (cur_info.has_below && line_first ? 6'sd3 : 6'sd1);
         kind_full_hi[k] <= $signed({1'b0, cols}) - 6'sd1;
         kind_cut_hi[k] <= $signed({1'b0, cols}) - 6'sd3;
         kind_corner_lo[k] <= cols >= 5'd2 ? $signed({1'b0, cols}) - 6'sd2 : 6'sd0;

@@ -583,9 +583,13 @@ module slice_seq
     end
   end
 
-  assign vedge_rd_en = gen_room & cur_emit & !cur_dir;
+  // Held entries of slots 2 and 3 (units in odd rows) are in u_vedge
+  logic cur_held_v;
+
+  assign cur_held_v = cur_held & ctx_info.unit_y[0];
+  assign vedge_rd_en = gen_room & cur_emit & (!cur_dir | cur_held_v);
   assign vedge_rd_addr = cur_entry[8:2];
-  assign hedge_rd_en = gen_room & cur_emit & cur_dir;
+  assign hedge_rd_en = gen_room & cur_emit & cur_dir & !cur_held_v;
   assign hedge_rd_addr = cur_entry[8:2];
 
   // ---------------------------------------------------------------------
@@ -594,6 +598,7 @@ module slice_seq
 
   logic [1:0]  e_plane;
   logic        e_dir;
+  logic        e_from_h;
   logic [1:0]  e_lane;
   logic [5:0]  e_mark;
 
@@ -641,6 +646,7 @@ module slice_seq
     if (gen_advance) begin
       e_plane <= cur_plane;
       e_dir <= cur_dir;
+      e_from_h <= cur_dir & !cur_held_v;
       e_outer_p <= cur_outer_p;
       e_outer_q <= cur_outer_q;
       for (int i = 0; i < 4; i++) begin
@@ -656,7 +662,7 @@ module slice_seq
   edge_entry_t e_entry;
   logic [63:0] e_word;
 
-  assign e_word = e_dir ? hedge_rd_data : vedge_rd_data;
+  assign e_word = e_from_h ? hedge_rd_data : vedge_rd_data;
   assign e_entry = e_word[16 * e_lane +: 16];
 
   // Long segments need P2 (and Q2) on the long side
