@@ -116,7 +116,9 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $copies copies made for gates over $max_gated registers"
 
-# Each enable now drives every copy of its gate
+# Each enable now drives every copy of its gate. Repair needs the wires'
+# estimate, which this session has not made yet.
+estimate_parasitics -placement
 repair_design
 
 # Sinks of the clock pin's net, by kind

@@ -86,7 +86,20 @@ proc snap {value grid} {
 }
 
 # Lower-left corner, orientation; firm so that placement leaves it
+#
+# Every SRAM pin is an M4 square whose centre lies 0.060 um plus whole
+# 0.048 um pitches above the macro's origin, and the kit's M4 tracks start at
+# 0.012 um, so the origin goes down to a multiple of 0.048 um (up at the core
+# edge). Stacked banks differ by a whole number of pitches and move alike. Off
+# by half a pitch, the detailed router found no path out of the decision
+# memories' pins (DRT-0255 in the first detailed route).
 proc put_sram {inst x y orientation} {
+  global y0
+  set pitch [dbu 0.048]
+  set y [expr {($y / $pitch) * $pitch}]
+  if {$y < $y0} {
+    incr y $pitch
+  }
   place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
