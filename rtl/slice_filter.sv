@@ -171,11 +171,13 @@ module slice_filter #(
   logic [11:0] flat_long_p_base [4];
   logic [10:0] flat_long_p_far [4];
   logic [10:0] flat_long_p_end [4];
-  logic [3:0]  flat_long_p_bits [4];
+  logic        flat_long_p_far_sign [4];
+  logic        flat_long_p_round [4];
   logic [11:0] flat_long_q_base [4];
   logic [10:0] flat_long_q_far [4];
   logic [10:0] flat_long_q_end [4];
-  logic [3:0]  flat_long_q_bits [4];
+  logic        flat_long_q_far_sign [4];
+  logic        flat_long_q_round [4];
 
   for (genvar k = 0; k < 4; k++) begin : gradient
     localparam bit OUTER = k == 0 || k == 3;
@@ -195,39 +197,43 @@ module slice_filter #(
     logic [11:0]  flat_long_p_base_next;
     logic [10:0]  flat_long_p_far_next;
     logic [10:0]  flat_long_p_end_next;
-    logic [3:0]   flat_long_p_bits_next;
+    logic         flat_long_p_far_sign_next;
+    logic         flat_long_p_round_next;
     logic [11:0]  flat_long_q_base_next;
     logic [10:0]  flat_long_q_far_next;
     logic [10:0]  flat_long_q_end_next;
-    logic [3:0]   flat_long_q_bits_next;
+    logic         flat_long_q_far_sign_next;
+    logic         flat_long_q_round_next;
 
     slice_filter_gradient u_gradient (
-      .line             (in_row[k]),
-      .large_p          (OUTER && line_flags[k].large_p),
-      .large_q          (OUTER && line_flags[k].large_q),
-      .seven_p          (OUTER && line_flags[k].seven_p),
-      .seven_q          (OUTER && line_flags[k].seven_q),
-      .boundary         (line_flags[k].boundary),
-      .dp               (dp_next),
-      .dq               (dq_next),
-      .flat_p           (flat_p_next),
-      .flat_q           (flat_q_next),
-      .step             (step_next),
-      .signs            (signs_next),
-      .dp_long_base     (dp_long_base_next),
-      .dp_long_ones     (dp_long_ones_next),
-      .dp_long_bits     (dp_long_bits_next),
-      .dq_long_base     (dq_long_base_next),
-      .dq_long_ones     (dq_long_ones_next),
-      .dq_long_bits     (dq_long_bits_next),
-      .flat_long_p_base (flat_long_p_base_next),
-      .flat_long_p_far  (flat_long_p_far_next),
-      .flat_long_p_end  (flat_long_p_end_next),
-      .flat_long_p_bits (flat_long_p_bits_next),
-      .flat_long_q_base (flat_long_q_base_next),
-      .flat_long_q_far  (flat_long_q_far_next),
-      .flat_long_q_end  (flat_long_q_end_next),
-      .flat_long_q_bits (flat_long_q_bits_next)
+      .line                 (in_row[k]),
+      .large_p              (OUTER && line_flags[k].large_p),
+      .large_q              (OUTER && line_flags[k].large_q),
+      .seven_p              (OUTER && line_flags[k].seven_p),
+      .seven_q              (OUTER && line_flags[k].seven_q),
+      .boundary             (line_flags[k].boundary),
+      .dp                   (dp_next),
+      .dq                   (dq_next),
+      .flat_p               (flat_p_next),
+      .flat_q               (flat_q_next),
+      .step                 (step_next),
+      .signs                (signs_next),
+      .dp_long_base         (dp_long_base_next),
+      .dp_long_ones         (dp_long_ones_next),
+      .dp_long_bits         (dp_long_bits_next),
+      .dq_long_base         (dq_long_base_next),
+      .dq_long_ones         (dq_long_ones_next),
+      .dq_long_bits         (dq_long_bits_next),
+      .flat_long_p_base     (flat_long_p_base_next),
+      .flat_long_p_far      (flat_long_p_far_next),
+      .flat_long_p_end      (flat_long_p_end_next),
+      .flat_long_p_far_sign (flat_long_p_far_sign_next),
+      .flat_long_p_round    (flat_long_p_round_next),
+      .flat_long_q_base     (flat_long_q_base_next),
+      .flat_long_q_far      (flat_long_q_far_next),
+      .flat_long_q_end      (flat_long_q_end_next),
+      .flat_long_q_far_sign (flat_long_q_far_sign_next),
+      .flat_long_q_round    (flat_long_q_round_next)
     );
 
     always_ff @(posedge clk) begin
@@ -246,11 +252,13 @@ module slice_filter #(
       flat_long_p_base[k] <= flat_long_p_base_next;
       flat_long_p_far[k] <= flat_long_p_far_next;
       flat_long_p_end[k] <= flat_long_p_end_next;
-      flat_long_p_bits[k] <= flat_long_p_bits_next;
+      flat_long_p_far_sign[k] <= flat_long_p_far_sign_next;
+      flat_long_p_round[k] <= flat_long_p_round_next;
       flat_long_q_base[k] <= flat_long_q_base_next;
       flat_long_q_far[k] <= flat_long_q_far_next;
       flat_long_q_end[k] <= flat_long_q_end_next;
-      flat_long_q_bits[k] <= flat_long_q_bits_next;
+      flat_long_q_far_sign[k] <= flat_long_q_far_sign_next;
+      flat_long_q_round[k] <= flat_long_q_round_next;
     end
   end
 
@@ -351,14 +359,6 @@ module slice_filter #(
       || high(12'(dq_long_ones[k]), width);
   endfunction
 
-  // Twice the large-block flatness of a line
-  function automatic logic signed [19:0] long_flatness_low(input int k, input int width);
-    return term(low(flat_long_p_base[k], width), 4) + term(low(12'(flat_long_p_far[k]), width), 4)
-      + term(low(12'(flat_long_p_end[k]), width), 4) + bits(flat_long_p_bits[k], 4) + term(low(flat_long_q_base[k], width), 4)
-      + term(low(12'(flat_long_q_far[k]), width), 4) + term(low(12'(flat_long_q_end[k]), width), 4)
-      + bits(flat_long_q_bits[k], 4);
-  endfunction
-
   function automatic logic long_flatness_high(input int k, input int width);
     return high(flat_long_p_base[k], width) || high(12'(flat_long_p_far[k]), width) || high(12'(flat_long_p_end[k]), width)
       || high(flat_long_q_base[k], width) || high(12'(flat_long_q_far[k]), width) || high(12'(flat_long_q_end[k]), width);
@@ -414,9 +414,23 @@ module slice_filter #(
 
   logic [13:0] tc_row;
   logic [13:0] tc_four_row;
+  logic [11:0] flat_bias;
 
   assign tc_row = ~14'(t1);
   assign tc_four_row = ~(14'(t1) << 2);
+
+  // 1 - ((3 * beta) >> 4), formed beside the flatness trees, which take it at
+  // their last level
+  assign flat_bias = ~12'($signed(13'(t0) + (13'(t0) << 1) - 13'd32) >>> 4);
+
+  function automatic logic [11:0] row_sum(input logic [11:0] x, input logic [11:0] y, input logic [11:0] z);
+    return x ^ y ^ z;
+  endfunction
+
+  // The low bit of a carry row is free and takes one single-bit term
+  function automatic logic [11:0] row_carry(input logic [11:0] x, input logic [11:0] y, input logic [11:0] z, input logic fill);
+    return {11'((x & y) | (x & z) | (y & z)), fill};
+  endfunction
 
   // dSam of each line, ITU-T H.266 clause 8.8.3.6.6
   for (genvar k = 0; k < 4; k++) begin : sample_decision
@@ -446,17 +460,48 @@ module slice_filter #(
     assign step_on = step_sum[13];
     assign sample_on[k] = step_on && activity_sum[14] && flat_sum[12];
 
-    // Large blocks bound the flatness by (3 * beta) >> 5, as 32 * flat + 31 < 3 * beta
-    // with the doubled flatness sums
+    // Large blocks bound the flatness by (3 * beta) >> 5. With the doubled
+    // flatness sum D that is 16 * D + 31 < 3 * beta, which holds exactly when
+    // D + flat_bias < 0. The sum is built by hand as a carry-save tree, with
+    // the sign and rounding bits in the free low bits of the carry rows and
+    // the carry input, and the bias, which comes from an adder, at the last
+    // level.
     if (k == 0 || k == 3) begin : outer_line
       logic signed [9:0]  long_activity_sum;
-      logic signed [15:0] long_flat_sum;
+      logic [11:0]        flat_row [6];
+      logic [11:0]        first_sum [2];
+      logic [11:0]        first_carry [2];
+      logic [11:0]        second_sum;
+      logic [11:0]        second_carry;
+      logic [11:0]        third_sum;
+      logic [11:0]        third_carry;
+      logic [11:0]        last_sum;
+      logic [11:0]        last_carry;
+      logic [11:0]        long_flat_sum;
       logic               long_flat_high;
 
+      assign flat_row[0] = low(flat_long_p_base[k], 8);
+      assign flat_row[1] = low(12'(flat_long_p_far[k]), 8);
+      assign flat_row[2] = low(12'(flat_long_p_end[k]), 8);
+      assign flat_row[3] = low(flat_long_q_base[k], 8);
+      assign flat_row[4] = low(12'(flat_long_q_far[k]), 8);
+      assign flat_row[5] = low(12'(flat_long_q_end[k]), 8);
+
+      assign first_sum[0] = row_sum(flat_row[0], flat_row[1], flat_row[2]);
+      assign first_carry[0] = row_carry(flat_row[0], flat_row[1], flat_row[2], flat_long_p_far_sign[k]);
+      assign first_sum[1] = row_sum(flat_row[3], flat_row[4], flat_row[5]);
+      assign first_carry[1] = row_carry(flat_row[3], flat_row[4], flat_row[5], flat_long_q_far_sign[k]);
+      assign second_sum = row_sum(first_sum[0], first_carry[0], first_sum[1]);
+      assign second_carry = row_carry(first_sum[0], first_carry[0], first_sum[1], flat_long_p_round[k]);
+      assign third_sum = row_sum(second_sum, second_carry, first_carry[1]);
+      assign third_carry = row_carry(second_sum, second_carry, first_carry[1], flat_long_q_round[k]);
+      assign last_sum = row_sum(third_sum, third_carry, flat_bias);
+      assign last_carry = row_carry(third_sum, third_carry, flat_bias, signs[k][2]);
+      assign long_flat_sum = last_sum + last_carry + 12'(signs[k][3]);
+
       assign long_activity_sum = long_activity_low(k, 6) - (beta >>> 4);
-      assign long_flat_sum = long_flatness_low(k, 8) + 20'sd31 - beta - (beta <<< 1);
       assign long_flat_high = long_flatness_high(k, 8) || long_activity_high(k, 6);
-      assign sample_long_on[k / 3] = step_on && long_activity_sum[9] && long_flat_sum[15] && !long_flat_high;
+      assign sample_long_on[k / 3] = step_on && long_activity_sum[9] && long_flat_sum[11] && !long_flat_high;
     end
   end
 

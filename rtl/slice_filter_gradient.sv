@@ -1,8 +1,10 @@
 // Second differences and flatness terms of one line for the HEVC and VVC
 // segment decisions (ITU-T H.265 clause 8.7.2.5.3, ITU-T H.266 clause 8.8.3.6.2).
-// Every magnitude leaves as its ones' complement and its sign, and no sums
-// are formed here, so this stage is one adder deep. The decision stage adds
-// the signs as carries in its own compare trees.
+// Magnitudes leave as their ones' complement and their sign, and no sums are
+// formed here, so this stage is one adder deep. The end flatness term of
+// large blocks leaves exact instead, picked from two differences formed side
+// by side, so that the long flatness compare of the next stage carries only
+// six single bits.
 module slice_filter_gradient (
   input  logic [159:0] line,
   input  logic         large_p,
@@ -25,16 +27,23 @@ module slice_filter_gradient (
   output logic [11:0]  flat_long_p_base,
   output logic [10:0]  flat_long_p_far,
   output logic [10:0]  flat_long_p_end,
-  output logic [3:0]   flat_long_p_bits,
+  output logic         flat_long_p_far_sign,
+  output logic         flat_long_p_round,
   output logic [11:0]  flat_long_q_base,
   output logic [10:0]  flat_long_q_far,
   output logic [10:0]  flat_long_q_end,
-  output logic [3:0]   flat_long_q_bits
+  output logic         flat_long_q_far_sign,
+  output logic         flat_long_q_round
 );
 
   // |x| less its sign, the sign going to a later adder as a carry
   function automatic logic signed [13:0] ones(input logic signed [13:0] value);
     return value < 0 ? ~value : value;
+  endfunction
+
+  // |x| from x and -x formed apart, the sign of x picking one
+  function automatic logic [11:0] magnitude(input logic signed [13:0] value, input logic signed [13:0] negated);
+    return value < 0 ? 12'(negated) : 12'(value);
   endfunction
 
   logic signed [13:0] p [8];
@@ -72,6 +81,13 @@ module slice_filter_gradient (
   assign raw_sq_end = seven_q ? q[3] - q[7] : q[3] - q[5];
   assign raw_step = p[0] - q[0];
 
+  // Negated end differences
+  logic signed [13:0] neg_sp_end;
+  logic signed [13:0] neg_sq_end;
+
+  assign neg_sp_end = seven_p ? p[7] - p[3] : p[5] - p[3];
+  assign neg_sq_end = seven_q ? q[7] - q[3] : q[5] - q[3];
+
   // Short magnitudes, signs in the order dp, dq, sp, sq, step
   assign dp = 11'(ones(raw_dp));
   assign dq = 11'(ones(raw_dq));
@@ -82,8 +98,11 @@ module slice_filter_gradient (
 
   // Twice the large-block terms, (a + b + 1) >> 1 doubled being a + b plus
   // the low bit of a ^ b (the low bit of |x| is the low bit of x). A side that
-  // is not large takes twice its short term. Every bit of the bits outputs
-  // has weight one.
+  // is not large takes twice its short term. The flatness terms other than
+  // the end term come with their signs (sp and sq in signs), which the
+  // compare adds back. A side that is not large carries its sign in the low
+  // bit of the doubled term as well, so that one sign bit completes twice the
+  // magnitude.
   assign dp_long_base = large_p ? 12'(ones(raw_dp)) : {11'(ones(raw_dp)), 1'b0};
   assign dq_long_base = large_q ? 12'(ones(raw_dq)) : {11'(ones(raw_dq)), 1'b0};
   assign dp_long_ones = large_p ? 11'(ones(raw_dp_outer)) : 11'd0;
@@ -95,17 +114,15 @@ module slice_filter_gradient (
     ? {raw_dq_outer < 0, raw_dq[0] ^ raw_dq_outer[0], raw_dq < 0, 1'b0}
     : {2'b00, raw_dq < 0, raw_dq < 0};
 
-  assign flat_long_p_base = large_p ? 12'(ones(raw_sp)) : {11'(ones(raw_sp)), 1'b0};
-  assign flat_long_q_base = large_q ? 12'(ones(raw_sq)) : {11'(ones(raw_sq)), 1'b0};
+  assign flat_long_p_base = large_p ? 12'(ones(raw_sp)) : {11'(ones(raw_sp)), raw_sp < 0};
+  assign flat_long_q_base = large_q ? 12'(ones(raw_sq)) : {11'(ones(raw_sq)), raw_sq < 0};
   assign flat_long_p_far = large_p ? 11'(ones(raw_sp_far)) : 11'd0;
   assign flat_long_q_far = large_q ? 11'(ones(raw_sq_far)) : 11'd0;
-  assign flat_long_p_end = large_p ? 11'(ones(raw_sp_end)) : 11'd0;
-  assign flat_long_q_end = large_q ? 11'(ones(raw_sq_end)) : 11'd0;
-  assign flat_long_p_bits = large_p
-    ? {raw_sp_far < 0, raw_sp_end < 0, raw_sp[0] ^ raw_sp_far[0] ^ raw_sp_end[0], raw_sp < 0}
-    : {2'b00, raw_sp < 0, raw_sp < 0};
-  assign flat_long_q_bits = large_q
-    ? {raw_sq_far < 0, raw_sq_end < 0, raw_sq[0] ^ raw_sq_far[0] ^ raw_sq_end[0], raw_sq < 0}
-    : {2'b00, raw_sq < 0, raw_sq < 0};
+  assign flat_long_p_end = large_p ? 11'(magnitude(raw_sp_end, neg_sp_end)) : 11'd0;
+  assign flat_long_q_end = large_q ? 11'(magnitude(raw_sq_end, neg_sq_end)) : 11'd0;
+  assign flat_long_p_far_sign = large_p && raw_sp_far < 0;
+  assign flat_long_q_far_sign = large_q && raw_sq_far < 0;
+  assign flat_long_p_round = large_p && (raw_sp[0] ^ raw_sp_far[0] ^ raw_sp_end[0]);
+  assign flat_long_q_round = large_q && (raw_sq[0] ^ raw_sq_far[0] ^ raw_sq_end[0]);
 
 endmodule
