@@ -5,7 +5,8 @@ The plan was read against the block implementation specification before any
 design work, by reviewers who had no part in it. Each finding below has its
 failing case, its severity, the fix that the plan and this specification took,
 and the test or run that covers it. A second reading of the plan found cases
-S1 to S5. Runs named ``test=NAME`` are runs of the slice testbench
+S1 to S5, and a reading of the 128x128 unit orders as documented found T1 to
+T5. Runs named ``test=NAME`` are runs of the slice testbench
 (``tb/dbf_slice_tb.sv``) unless they start with ``top_``, which are runs of the
 top testbench. A run that does not pass yet is listed in ``tb/pending`` or
 ``signoff/pending``.
@@ -56,16 +57,16 @@ top testbench. A run that does not pass yet is listed in ``tb/pending`` or
      - high
      - 128x128 unit orders hold two right bands at once, and the single band
        store overflowed.
-     - Unit position from the side header; both 128x128 orders specified; up
-       to two held bands. Open: the RTL walks these orders as raster. Working
-       the orders through the RTL showed that two held slots do not suffice,
-       because the decision stage runs one unit ahead and three units'
-       deferred entries are then live at once, and the top right unit's band
-       must stay outside both tile regions for two walks (190 words of 64
-       bits against the 128 of ``u_rband``). That is an architecture change,
-       not made yet.
-     - ``test=vvc_zrow``, ``test=av1_zcol`` (both fail, listed in
-       ``signoff/pending``).
+     - Unit position from the side header; both 128x128 orders specified.
+       Deferred decision entries go to four slots chosen by ``{unit_y[0],
+       unit_x[0]}`` (entries 384 to 511 of ``u_hedge`` and of ``u_vedge``),
+       since the decision stage runs a unit ahead and up to four units'
+       entries are then live. A right band goes straight into its right
+       neighbour's region when that neighbour is walked next, and otherwise
+       waits one or two walks in the park, 114 tile words that no block
+       uses. The change was reviewed again, as T1 to T5.
+     - ``test=vvc_zrow``, ``test=av1_zcol`` and the park assertions of
+       ``slice_band``.
    * - R5
      - high
      - VP9 32x32 chroma transform edges filter eight chroma samples a side,
@@ -137,13 +138,13 @@ top testbench. A run that does not pass yet is listed in ``tb/pending`` or
      - In 128x128 orders the bottom unit of a column needs the upper unit's
        corner as top band while the slice still holds it for a later left
        edge, so the pipe cannot send it and the slice hangs.
-     - The pipe leaves the held corner out of the top band, and the slice
-       joins it from the held band (doc/interface.rst, Block order). Open:
-       the corner is final only in rows 14 and 15 of the right neighbour's
-       left band after that neighbour's walk, and the RTL does not copy it
-       into the lower unit's held band yet.
-     - ``test=vvc_zrow``, ``test=av1_zcol`` (both fail, listed in
-       ``signoff/pending``).
+     - The pipe leaves the held corner out of the top band. The corner is
+       final only in rows 14 and 15 of the left band of the unit right of
+       the unit above, after that unit's walk, so the slice copies those rows
+       into rows -2 and -1 of the lower unit's parked band, which leaves the
+       park only with its corner.
+     - ``test=av1_zcol`` (both bottom units of each superblock) and
+       ``test=vvc_zrow`` (bottom right units).
    * - S3
      - high
      - After a reset of the cluster alone, the block channel still carried
@@ -169,3 +170,64 @@ top testbench. A run that does not pass yet is listed in ``tb/pending`` or
        that set has finished, and a program only between streams; the
        slice holds ``cfg_ready`` low otherwise.
      - ``test=pictures``, ``test=switch``, ``top_workload``.
+   * - T1
+     - high
+     - In the 128x128 orders the drain description put a unit's own band
+       ahead of its left neighbour's corner, so the line channel seemed to
+       carry that corner after the neighbour's main part. Some corners also
+       reach the line store after the unit below was sent without them, and
+       nothing told the pipe to drop them. Line words carry no address, so
+       a pipe built from the interface would misalign.
+     - Every drain sends the left neighbour's corner, then its own main
+       part, then its own corner when it has no right neighbour, in every
+       unit order, as the RTL and the model already did. The interface
+       states this sequence and lists the corners that the pipe drops: in
+       order 1 those of top right units with a right neighbour, in order 2
+       those of all top units with a right neighbour.
+     - ``test=vvc_zrow``, ``test=av1_zcol``: the testbench's line store
+       places each word by its place in the stated sequence and builds the
+       top bands from it, so a word out of place changes the output.
+   * - T2
+     - high
+     - ``rows_read`` is 32 between walks, so the decision of unit k+2
+       seemed free to overwrite entries that the walk of unit k+1 had not
+       read (order 2: the bottom left unit waits for its top band after the
+       top left unit's walk, and the top right unit's side words arrive in
+       that gap; order 1: reuse of deferred slot 1).
+     - The decision stage takes no body side word of a unit while the unit
+       decided before it waits for its walk, and the sequencer walks only
+       decided units, so decisions run at most one unit ahead. This was in
+       the RTL and is now stated, with an assertion at every entry write.
+     - Assertions in ``slice_dec`` in every slice run. With the wait removed
+       they fire in 10 of the 15 runs, ``test=vvc_zrow`` and
+       ``test=av1_zcol`` among them, and with the row compare removed in
+       every run.
+   * - T3
+     - medium
+     - H.264 and VP9 in orders 1 and 2 give wrong samples. Their right band
+       edges in the first macroblock row (H.264) or in every row (VP9) are
+       not deferred, so the bottom unit filters them against a corner that
+       is not yet final.
+     - Orders 1 and 2 are for HEVC, VVC and AV1 only, the orders of VVC
+       CTUs and AV1 superblocks. A set that pairs H.264 or VP9 with order 1
+       or 2 starts no unit until STD is rewritten.
+     - A check of ``slice_cfg`` alone, not committed; ``test=h264_zrow`` is
+       still to be added to the slice testbench (``signoff/pending``).
+   * - T4
+     - low
+     - In order 2 every lower unit's fill waits for a line-store round trip
+       through the pipe, so the cycle bound depends on the pipe's turnaround,
+       which the interface does not bound, and no run measures orders 1 and
+       2 with every edge filtered.
+     - None yet. ``test=av1_zcol`` takes about 1,880 cycles a unit against
+       1,710 in raster, which leaves about 240 cycles of the bound for the
+       pipe's turnaround at workload content.
+     - A workload run in order 2 is still to be added (``signoff/pending``).
+   * - T5
+     - low
+     - The park's extra accesses were given as 456 a band, which is the
+       park's total, and the band table sent a held band to the next unit
+       rather than to the right neighbour.
+     - Both texts corrected: a parked band costs 228 more accesses than a
+       direct copy.
+     - Document change only.

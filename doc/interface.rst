@@ -134,7 +134,12 @@ order code  order of units
             left, bottom right (VVC CTUs, AV1 superblocks)
 2           128x128 blocks in raster, each as top left, bottom left, top
             right, bottom right
+3           reserved
 ==========  ===============================================================
+
+Orders 1 and 2 are used only with HEVC, VVC and AV1. H.264 macroblocks and
+VP9 superblocks always come in raster order, and the slice refuses a set
+that pairs either standard with order 1 or 2 (see Registers).
 
 Picture width and height are multiples of 8. A unit at the right or bottom
 edge of the picture holds only the blocks inside the picture (a 1,080-wide
@@ -211,9 +216,11 @@ above follow the body part of it:
    0 to 7;
 2. if the unit has a unit above: the top band, luma rows -2 and -1 in raster
    order, then Cb, then Cr. The pipe leaves out the corner blocks when the
-   unit above has a right neighbour that has not been sent yet (this happens
-   only in unit orders 1 and 2). The slice then supplies those blocks itself
-   from the right band that it holds.
+   right neighbour of the unit above comes after this unit in the unit
+   order. This happens only in unit orders 1 and 2, to the bottom right unit
+   of a 128x128 block in order 1 and to both bottom units in order 2, unless
+   the unit above is the last of its unit row. The slice then supplies those
+   blocks itself from the right band that it holds.
 
 ``blk_start`` is set on the first body block. After a reset, or when a block
 arrives with ``blk_start`` where the slice expects another block of the unit,
@@ -228,16 +235,50 @@ Line store
 A unit with a unit below it sends its unfinished bottom band on the line
 channel in two parts. With ``C`` block columns in the plane:
 
-1. the main part, when the unit's own filtering ends: luma row 14 columns 0
-   to ``C-3``, luma row 15 alike, then Cb rows 6 and 7 alike, then Cr;
-2. the corner, when the right neighbour's left edge has been filtered (at once
-   for the last unit of a unit row): luma (14, ``C-2``), (14, ``C-1``),
-   (15, ``C-2``), (15, ``C-1``), then Cb and Cr alike.
+1. the main part: luma row 14 columns 0 to ``C-3``, luma row 15 alike, then
+   Cb rows 6 and 7 alike, then Cr;
+2. the corner: luma (14, ``C-2``), (14, ``C-1``), (15, ``C-2``),
+   (15, ``C-1``), then Cb and Cr alike.
 
-The corner of a unit therefore leaves during its right neighbour's walk, and
-always before that neighbour's own main part. The pipe returns
-the band unchanged as the top band of the unit below, in the order of the
-block order above.
+Line words carry no address, so the pipe tells them apart by their order.
+The slice drains its units one after another in the unit order, after each
+unit's walk. The drain of a unit sends these parts, in this order, in every
+unit order:
+
+1. the corner of its left neighbour, if that unit has a unit below (the
+   corner is final only once this unit's left edge has been filtered);
+2. its own main part, if it has a unit below;
+3. its own corner, if it has a unit below and no right neighbour in the
+   picture.
+
+A corner therefore leaves right after its right neighbour's walk, ahead of
+that neighbour's main part. For example, in order 1 with a picture of two by
+two units (52 main words and 12 corner words a unit), the channel carries
+the top left unit's main part, its corner at the start of the top right
+unit's drain, then the top right unit's main part and its corner. The bottom
+units send nothing.
+
+The pipe returns every part unchanged as the top band of the unit below, in
+the block order above, except a corner that it left out of that top band.
+Such a corner reaches the line store after the unit below has been sent, and
+the pipe drops it:
+
+=====  ==================================================================
+order  corners that the pipe drops
+=====  ==================================================================
+0      none
+1      that of every top right unit of a 128x128 block (odd unit column,
+       even unit row) that has a right neighbour and a unit below
+2      that of every top unit of a 128x128 block (even unit row) that has
+       a right neighbour and a unit below
+=====  ==================================================================
+
+For example, in order 2 with a picture four units wide and two high, the
+channel carries 52 words of the top left unit of the first block, 12 of its
+corner (dropped) and 52 of the top right unit, 12 of that unit's corner
+(dropped) and 52 of the top left unit of the second block, then 12 of its
+corner (dropped), 52 of the top right unit and the 12 of that unit's own
+corner, which goes back to the bottom right unit with its main part.
 
 Output addresses
 ----------------
@@ -295,7 +336,8 @@ matches and none is free, ``cfg_ready`` stays low.
 address    name         fields
 =========  ===========  ==================================================
 0x00       STD          2:0 standard (0 H.264, 1 HEVC, 2 VVC, 3 VP9,
-                        4 AV1); 4:3 unit order
+                        4 AV1); 4:3 unit order (1 and 2 with HEVC, VVC
+                        and AV1 only)
 0x01       SIZE         15:0 picture width; 31:16 picture height
 0x02       Y_BASE       35:0 luma base address (bits 4:0 zero)
 0x03       CB_BASE      35:0
@@ -310,7 +352,13 @@ address    name         fields
 =========  ===========  ==================================================
 
 A unit starts filling only when a committed set carries its picture tag, and
-it keeps that set until its last block and band have left. Writes to a set
+it keeps that set until its last block and band have left.
+
+A set whose STD register pairs H.264 or VP9 with unit order 1 or 2 is
+refused. The slice treats it as not committed, so no unit with its tag
+starts, and the pipe's block and side channels stall at that picture's first
+unit. Writing STD with an allowed pairing lifts the refusal at once, without
+another commit. A reset also clears it. Writes to a set
 that is in use by a unit take effect for units that start after the write.
 The host must send the set of a picture only after the picture that last used
 that set has finished, and must not write a committed set that a unit still

@@ -203,8 +203,9 @@ its bank, so runs follow each other without a gap. The runs come in the line
 store order: the left band (its corner to the line store), then the rows -2
 to 15 of each plane (rows 14 and 15 to the line store, without the corner),
 then the unit's own corner if it has no right neighbour. In orders 1 and 2
-the bottom band and the unit's own corner go first, because the unit below
-may be the next one filled. Each channel has two
+the bottom band and the own corner move ahead of the other rows, right after
+the left band, because the unit below may be the next one filled. The line
+channel sees the same sequence in all three orders. Each channel has two
 output registers, and blocks are emitted only on registered state, so
 ``out_ready`` and ``line_ready`` steer nothing but those registers.
 
@@ -231,7 +232,7 @@ band copies         171
 total               6,614           46% of 14,400
 ==================  ==============  =====================================
 
-A parked band costs 456 more word accesses and its corner 36, so
+A parked band costs 228 more word accesses than a direct copy and its corner 36, so
 ``test=av1_zcol``, where every band is parked, takes 7,176 a unit (50%), and
 ``test=vvc_zrow`` 6,964 (48%).
 
@@ -277,4 +278,8 @@ assert it. In unit order 2 the unit below is the next one filled, so each
 lower unit is filled only after the drain of the unit just walked, and
 ``test=av1_zcol`` takes about 1,880 cycles a unit against 1,710 in raster
 (``test=vvc_zrow`` 1,771 against 1,722 for ``test=vvc``). The 128x128 orders
-are not yet run with H.264 or VP9 content, nor with eight slices at the top.
+are refused with H.264 and VP9 (their right band edges of the first
+macroblock row, or of every row in VP9, are filtered with the unit itself,
+which is right only when the right neighbour is walked before the unit
+below), and are not yet run with HEVC content or with eight slices at the
+top.

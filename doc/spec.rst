@@ -140,9 +140,12 @@ slots of 64 chosen by ``{unit_y[0], unit_x[0]}`` of the band's unit: slots 0
 and 1 in ``u_hedge``, slots 2 and 3 in ``u_vedge``, whose own entries end at
 383. Within a slot, luma is ``2*r + (c - 14)``, Cb ``32 + 2*r + (c - 6)`` and
 Cr ``48 + 2*r + (c - 6)``. A right band entry goes to its slot when its edge
-is deferred (see the walk below). In the 128x128 orders up to four units'
-entries are live at once, since the decision stage runs a unit ahead, and the
-slot rule keeps them apart in all three orders. A block whose entry goes to
+is deferred (see the walk below). A slot is written by the decision of a
+unit and read by the walk of its right neighbour. In all three orders the
+next unit with the same slot comes after that right neighbour, so it is
+decided only once the neighbour's walk has started, and writes row ``k`` of
+the slot only after that walk has read row ``k``. Up to four units' deferred
+entries are live at once in the 128x128 orders. A block whose entry goes to
 slot 2 or 3 writes ``u_vedge`` twice, so the decision stage holds the next
 block one cycle.
 
@@ -168,11 +171,22 @@ in region 0, word 20 of row ``n`` xor 1 in region 1, and the spare word
 58 words of region 0, 38 of region 1 and 18 of the 48 spare words, none of
 them a word of a block.
 
-The decision stage may write the entries of block row ``k`` of a unit (rows in
-the order luma 0 to 15, Cb 0 to 7, Cr 0 to 7, so ``k`` is 0 to 31) only after
-the filter has read every entry of row ``k`` of the previous unit, in both
-directions. ``slice_seq`` reports this as ``rows_read`` (0 to 32) for the unit
-it is filtering, and holds it at 32 between units.
+The decision stage runs at most one unit ahead of the walk. It writes the
+entries of a unit only after the walk of the unit decided before it has
+started, and the entries of block row ``k`` (rows in the order luma 0 to 15,
+Cb 0 to 7, Cr 0 to 7, so ``k`` is 0 to 31) only after that walk has read
+every entry of row ``k`` in both directions, the deferred entries of its
+left band included. ``slice_seq`` reports the rows read as ``rows_read``
+(0 to 32) for the unit it walks, holds it at 32 between walks, and starts a
+walk only for a decided unit. Once a unit is decided, ``slice_dec`` takes no
+body side word of the next unit until ``rows_read`` falls from 32, which
+marks the start of the next walk. The header and neighbour words of the next
+unit are taken meanwhile, since they write no entry. ``slice_dec`` asserts
+both rules at every entry write. For example, in order 2 the bottom left
+unit of a block can be decided during the top left unit's walk and then wait
+for that unit's bottom band to come back through the pipe. ``rows_read`` is
+32 in that gap, but the top right unit's body words wait until the bottom
+left unit's walk starts.
 
 Thresholds and filter
 ~~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +279,7 @@ corner
 bottom band outside the      to the line store when the walk ends, or to the
 corner                       output if the unit has no unit below
 right band and corner        to the held store when the walk ends; they come
-                             back as the next unit's left band, and leave
+                             back as the right neighbour's left band, and leave
                              after its walk (rows -2 to ``R-3`` to the
                              output, the corner to the line store or the
                              output)

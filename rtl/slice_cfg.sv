@@ -3,7 +3,9 @@
 // A header whose first register is a set register picks the set that holds
 // its tag, or else a free set, and stalls while there is neither. Program
 // words go to slice_dec, which takes them only while it holds no unit.
-module slice_cfg (
+module slice_cfg
+  import dbf_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_en,
@@ -229,8 +231,10 @@ module slice_cfg (
   end
 
   // Set allocation, commit and release
-  logic set_write;
-  logic commit_write;
+  logic       set_write;
+  logic       commit_write;
+  logic [1:0] set_committed;
+  logic [1:0] set_refused;
 
   assign set_write = payload_take & !payload_is_program;
   assign commit_write = set_write & (packet_addr == ADDR_COMMIT);
@@ -238,20 +242,20 @@ module slice_cfg (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_taken <= 2'b00;
-      set_valid <= 2'b00;
+      set_committed <= 2'b00;
       any_commit <= 1'b0;
     end
     else begin
       for (int s = 0; s < 2; s++) begin
         if (set_done_valid && set_done_set == s[0]) begin
           set_taken[s] <= 1'b0;
-          set_valid[s] <= 1'b0;
+          set_committed[s] <= 1'b0;
         end
         else if (header_allocates && free_set == s[0]) begin
           set_taken[s] <= 1'b1;
         end
         else if (commit_write && packet_set == s[0]) begin
-          set_valid[s] <= 1'b1;
+          set_committed[s] <= 1'b1;
         end
       end
       if (commit_write) begin
@@ -267,6 +271,11 @@ module slice_cfg (
       end
     end
   end
+
+  // H.264 and VP9 are walked only in raster order, so a set that pairs them
+  // with a 128x128 order starts no unit until STD is rewritten. The pipe
+  // stalls at that picture rather than the slice writing wrong samples.
+  assign set_valid = set_committed & ~set_refused;
 
   // Set registers, one clock gate for each register of a set
   logic [REGS-1:0] reg_write [2];
@@ -342,6 +351,8 @@ module slice_cfg (
       cr_off_q <= head_data[17:13];
       sharp_q <= head_data[20:18];
     end
+
+    assign set_refused[s] = order_q != ORDER_RASTER && (std_q == STD_H264 || std_q == STD_VP9);
 
     assign cfg_std[s] = std_q;
     assign cfg_order[s] = order_q;

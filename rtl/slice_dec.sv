@@ -376,6 +376,7 @@ module slice_dec
   logic [3:0]  s1_row;
   logic [3:0]  s1_col;
   logic        s1_last;
+  logic [4:0]  s1_row_index;
 
   logic prev_clock;
 
@@ -416,6 +417,7 @@ module slice_dec
     s1_row <= row;
     s1_col <= col;
     s1_last <= last_col && last_row && last_plane;
+    s1_row_index <= row_index;
   end
 
   // ---------------------------------------------------------------------
@@ -559,6 +561,7 @@ module slice_dec
   logic [8:0]  s2_addr_h;
   logic        s2_held_v;
   logic        s2_last;
+  logic [4:0]  s2_row_index;
 
   logic        s1_chroma;
   logic        level_from_p;
@@ -661,6 +664,7 @@ module slice_dec
     s2_addr_h <= deferred ? held_addr : main_addr;
     s2_held_v <= deferred & unit_y_odd;
     s2_last <= s1_last;
+    s2_row_index <= s1_row_index;
     // H.264 maps each side's QpY and then takes the mean
     if (!mapped) begin
       s2_mode <= MODE_NONE;
@@ -721,6 +725,7 @@ module slice_dec
   logic [8:0]  s3_addr_h;
   logic        s3_held_v;
   logic        s3_last;
+  logic [4:0]  s3_row_index;
   logic        s3_need_v;
   logic        s3_need_h;
   logic [2:0]  s3_need;
@@ -820,6 +825,7 @@ module slice_dec
     s3_addr_h <= s2_addr_h;
     s3_held_v <= s2_held_v;
     s3_last <= s2_last;
+    s3_row_index <= s2_row_index;
   end
 
   // ---------------------------------------------------------------------
@@ -846,6 +852,7 @@ module slice_dec
   logic [8:0]  s4_addr_h;
   logic        s4_held_v;
   logic        s4_last;
+  logic [4:0]  s4_row_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -889,6 +896,7 @@ module slice_dec
     s4_addr_h <= s3_addr_h;
     s4_held_v <= s3_held_v;
     s4_last <= s3_last;
+    s4_row_index <= s3_row_index;
   end
 
   logic [2:0][5:0] final_map;
@@ -955,6 +963,7 @@ module slice_dec
   logic [63:0] write_mask_h;
   logic        write_last;
   logic        second_load;
+  logic [4:0]  write_row_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -988,6 +997,7 @@ module slice_dec
     write_data_h <= {4{entry_h}};
     write_mask_h <= {48'd0, 16'hFFFF} << {s4_addr_h[1:0], 4'd0};
     write_held_v <= s4_held_v;
+    write_row_index <= s4_row_index;
   end
 
   // Second write of u_vedge: the held top edge. Step 4 still holds the
@@ -1036,6 +1046,35 @@ module slice_dec
     .wr_data (write_data_h),
     .wr_mask (write_mask_h)
   );
+
+  // Entry write order, checked at the memories. Every entry of a unit,
+  // deferred slots included, is written after the walk of the unit decided
+  // before it has started, and an entry of row k after that walk has read
+  // row k. Units decided and walks started are counted here on their own,
+  // apart from the gate on the side words.
+  logic [1:0] units_decided;
+  logic [1:0] walks_started;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      units_decided <= 2'd0;
+      walks_started <= 2'd0;
+    end
+    else begin
+      units_decided <= units_decided + 2'(dec_done);
+      walks_started <= walks_started + 2'(walk_start);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (write_valid || write_second)) begin
+      assert (units_decided == walks_started)
+        else $error("slice_dec: entry written while a decided unit waits for its walk");
+      assert ({1'b0, write_row_index} < rows_read)
+        else $error("slice_dec: entry of row %0d written before the walk read that row (rows_read %0d)",
+                    write_row_index, rows_read);
+    end
+  end
 
   // ---------------------------------------------------------------------
   // Program
