@@ -89,10 +89,11 @@ NEEDS = {
 }
 
 
-def satisfied(case, kinds=(), unit=(), chroma_unit=()):
+def satisfied(case, kinds=(), unit=(), chroma_unit=(), limits=()):
     return (all(case.kinds[k] for k in kinds)
             and all(case.unit_kinds[k] for k in unit)
-            and all(case.chroma_unit_kinds[k] for k in chroma_unit))
+            and all(case.chroma_unit_kinds[k] for k in chroma_unit)
+            and all(case.limits[k] for k in limits))
 
 
 def search(build, seed, **needs):
@@ -231,6 +232,43 @@ def vvc():
     return case
 
 
+# Low-level pictures after the main one, each under its own sharpness, so
+# that every rule of the VP9 and AV1 limit (the level itself, halved,
+# quartered, cut to 9 - sharpness, raised to 1) sets the limit of some
+# edge with a nonzero bS. Levels are drawn 6 either side of the one given.
+LIMIT_PICTURES = {
+    VP9: ((Offsets(sharpness=0), 20), (Offsets(sharpness=2), 6)),
+    AV1: ((Offsets(sharpness=5), 8),),
+}
+LIMIT_RULES = {
+    VP9: ("level", "half", "one", "cut"),
+    AV1: ("quarter", "one", "cut"),
+}
+
+
+def with_limits(std, seed, width, height, offsets, base=None):
+    def build(attempt):
+        case = Case()
+        stream(case, std, width, height, seed=attempt, draw=style(std),
+               offsets=offsets, base=base)
+        for n, (extra, level) in enumerate(LIMIT_PICTURES[std]):
+            stream(case, std, 128, 64, seed=attempt + 16 * (n + 1), tag=n + 2,
+                   picture=n + 1, start=False, with_program=False,
+                   offsets=extra,
+                   draw=style(std, False, level=level, step=40))
+        return case
+    return search(build, seed, limits=LIMIT_RULES[std], **NEEDS[std])
+
+
+def vp9():
+    return with_limits(VP9, 204, 184, 128, Offsets(sharpness=4))
+
+
+def av1():
+    return with_limits(AV1, 205, 192, 120, Offsets(sharpness=7),
+                       base=MIXED_BASES[2])
+
+
 # Bases with mixed bits up to bit 35, so that the upper bits of the address
 # adder see ones as well as zeros
 MIXED_BASES = (0xA5C3E0000, 0x35A1C0000, 0xF0F080000)
@@ -311,9 +349,8 @@ SLICE_CASES = {
     "hevc": single(HEVC, 202, offsets=Offsets(beta=-4, tc=-3, cb=9, cr=-9),
                    base=MIXED_BASES[1]),
     "vvc": vvc,
-    "vp9": single(VP9, 204, 184, 128, offsets=Offsets(sharpness=4)),
-    "av1": single(AV1, 205, 192, 120, offsets=Offsets(sharpness=7),
-                  base=MIXED_BASES[2]),
+    "vp9": vp9,
+    "av1": av1,
     "vvc_zrow": single(VVC, 301, 256, 256, order=1),
     "av1_zcol": single(AV1, 302, 256, 256, order=2),
     "partial": single(HEVC, 303, 1080, 120, edge_min=8, whole_unit=0.15),

@@ -4,8 +4,8 @@ from collections import Counter
 from dataclasses import dataclass, field
 
 from model.decision import Program, decide
-from model.filters import H264, VP9, filter_segment
-from model.thresholds import thresholds
+from model.filters import AV1, H264, VP9, filter_segment
+from model.thresholds import limit_rule, thresholds
 
 
 def signed(value, bits):
@@ -99,6 +99,7 @@ class Deblocker:
         self.unit_kinds = Counter()
         self.chroma_unit_kinds = Counter()
         self.segments = Counter()
+        self.limits = Counter()
 
     def segment(self, plane, row, col, vertical):
         picture = self.picture
@@ -117,6 +118,8 @@ class Deblocker:
         offsets = config.offsets
         t0, t1, t2 = thresholds(config.std, plane > 0, entry.bs, entry.qp,
                                 offsets.beta, offsets.tc, offsets.sharpness)
+        if config.std in (VP9, AV1):
+            self.limits[limit_rule(entry.qp, offsets.sharpness)] += 1
 
         width, height = picture.plane_size(plane)
         samples = self.samples[plane]

@@ -96,6 +96,7 @@ class Case:
         self.unit_kinds = Counter()
         self.chroma_unit_kinds = Counter()
         self.segments = Counter()
+        self.limits = Counter()
         self.filtered = []
 
     def add_picture(self, picture, config, tag, stream_start, expect=True):
@@ -106,6 +107,7 @@ class Case:
         self.unit_kinds.update(deblocker.unit_kinds)
         self.chroma_unit_kinds.update(deblocker.chroma_unit_kinds)
         self.segments.update(deblocker.segments)
+        self.limits.update(deblocker.limits)
         units_x = (picture.width + 63) // 64
         units_y = (picture.height + 63) // 64
         order = unit_order(units_x, units_y, config.order)

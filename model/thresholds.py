@@ -14,6 +14,17 @@ def vpx_limits(level, sharpness):
     return 2 * (level + 2) + limit, limit, level >> 4
 
 
+def limit_rule(level, sharpness):
+    """Which step of vpx_limits gives the limit: the level as it is, halved
+    or quartered, cut to 9 - sharpness, or raised to 1."""
+    shift = 2 if sharpness > 4 else 1 if sharpness > 0 else 0
+    if sharpness > 0 and level >> shift > 9 - sharpness:
+        return "cut"
+    if level >> shift < 1:
+        return "one"
+    return ("level", "half", "quarter")[shift]
+
+
 def thresholds(std, chroma, bs, qp, beta_offset, tc_offset, sharpness):
     """Offsets are the OFFSETS register fields (div 2, signed)."""
     if std == H264:
