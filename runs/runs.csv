@@ -24,3 +24,8 @@ dbf_top_route_2_spine24,2026-12-21,uncommitted,dbf_top,global_route,-163.5,-5292
 dbf_top_route_2,2026-12-21,this commit,dbf_top,place,7.0,0.0,,,,4091.7,85.5
 dbf_top_route_2,2026-12-21,this commit,dbf_top,cts,-57.9,-3259.6,-66.9,,,,
 dbf_top_route_2,2026-12-21,this commit,dbf_top,global_route,-214.8,-35388.2,-72.7,0,,,
+dbf_slice_place_8,2026-12-21,3a5fa5d,dbf_slice,place,-90.6,-1214.7,12.3,,,21722,57.0
+dbf_slice_place_8,2026-12-21,uncommitted,dbf_slice,cts,-188.3,-114094.0,6.8,,,,
+dbf_slice_place_8_gates,2026-12-21,4298241,dbf_slice,cts,-183.6,-96809.0,9.2,,,,
+dbf_slice_route_2,2026-12-21,uncommitted,dbf_slice,cts,-193.7,-112348.0,-4.0,,,,
+dbf_slice_route_2,2026-12-21,uncommitted,dbf_slice,global_route,-565.0,-773405.4,5.0,0,,,
