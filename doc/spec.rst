@@ -202,6 +202,15 @@ HEVC, VVC     beta         tC           0
 VP9, AV1      blimit       limit        thresh
 ============  ===========  ===========  ===========
 
+The qP arithmetic (the table indices with their offsets and clips, and the
+VP9 and AV1 limit rules) runs a cycle early, from the next entry, into
+registers at edge 1, so that stage 2 holds only the table lookups and the
+pick by standard. The configuration cannot change between the two cycles,
+since a walk loads it only when the previous walk has ended, and
+``slice_thresh`` asserts it. Stage 2 keeps its slack for the late change,
+whose qP offset from the luma level of lines 0 and 3 then enters in front
+of the lookups.
+
 ``slice_filter`` takes a whole segment (four lines), its entry fields, the
 standard, the plane and the thresholds, and returns the four filtered lines
 with every decision of the standard made inside it.
@@ -216,7 +225,9 @@ the tile banks (edge 0).
 edge   stage
 =====  ===================================================================
 0-1    bank read, bank-to-array mux, whole segment captured in the array
-       registers (edge 1); entry and configuration into ``slice_thresh``
+       registers (edge 1); the threshold indices, VP9 and AV1 limits and
+       the decoded standard registered in ``slice_thresh`` from the next
+       entry and the configuration (edge 1)
 2      thresholds registered; gradients of lines 0 and 3 registered
 3      decisions, lines 0 and 1
 4      tap sums, lines 0 and 1; decisions, lines 2 and 3

@@ -383,16 +383,17 @@ module dbf_slice
   );
 
   slice_thresh u_thresh (
-    .clk      (clk),
-    .std      (loop_std),
-    .chroma   (loop_chroma),
-    .entry    (loop_entry),
-    .beta_off (loop_beta_off),
-    .tc_off   (loop_tc_off),
-    .sharp    (loop_sharp),
-    .t0       (t0),
-    .t1       (t1),
-    .t2       (t2)
+    .clk         (clk),
+    .valid       (loop_valid),
+    .std         (loop_std),
+    .next_chroma (loop_next_chroma),
+    .next_entry  (loop_next_entry),
+    .beta_off    (loop_beta_off),
+    .tc_off      (loop_tc_off),
+    .sharp       (loop_sharp),
+    .t0          (t0),
+    .t1          (t1),
+    .t2          (t2)
   );
 
   slice_filter #(

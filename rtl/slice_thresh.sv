@@ -1,9 +1,14 @@
-// Edge thresholds from qP or filter level, scaled to 10-bit samples
+// Edge thresholds from qP or filter level, scaled to 10-bit samples. The
+// index arithmetic and the VP9 and AV1 limits depend only on the entry and the
+// unit's configuration, so we compute them from the next entry a cycle ahead
+// and register them at edge 1. Stage 2 then holds only the table lookups and
+// the pick by standard.
 module slice_thresh (
   input  logic                 clk,
+  input  logic                 valid,
   input  logic [2:0]           std,
-  input  logic                 chroma,
-  input  dbf_pkg::edge_entry_t entry,
+  input  logic                 next_chroma,
+  input  dbf_pkg::edge_entry_t next_entry,
   input  logic [3:0]           beta_off,
   input  logic [3:0]           tc_off,
   input  logic [2:0]           sharp,
@@ -256,35 +261,20 @@ module slice_thresh (
   logic signed [7:0] tc_step;
   logic signed [7:0] bs_step;
 
-  assign qp = $signed({2'b00, entry.qp});
+  assign qp = $signed({2'b00, next_entry.qp});
   assign beta_step = $signed({{3{beta_off[3]}}, beta_off, 1'b0});
   assign tc_step = $signed({{3{tc_off[3]}}, tc_off, 1'b0});
-  assign bs_step = $signed({4'b0000, entry.bs, 1'b0}) - 8'sd2;
+  assign bs_step = $signed({4'b0000, next_entry.bs, 1'b0}) - 8'sd2;
 
   // Table indices before clipping. Each table saturates its own index, so
   // that the clip compares run beside the table rather than ahead of it.
-  logic [7:0] index_a;
-  logic [7:0] index_b;
-  logic [7:0] index_tc;
+  logic [7:0] next_index_a;
+  logic [7:0] next_index_b;
+  logic [7:0] next_index_tc;
 
-  assign index_a = qp + tc_step;
-  assign index_b = qp + beta_step;
-  assign index_tc = qp + bs_step + tc_step;
-
-  // H.264
-  logic [14:0] tc0_row;
-  logic [4:0]  tc0;
-
-  assign tc0_row = h264_tc0(index_a);
-
-  always_comb begin
-    case (entry.bs)
-      3'd1:    tc0 = tc0_row[4:0];
-      3'd2:    tc0 = tc0_row[9:5];
-      3'd3:    tc0 = tc0_row[14:10];
-      default: tc0 = 5'd0;
-    endcase
-  end
+  assign next_index_a = qp + tc_step;
+  assign next_index_b = qp + beta_step;
+  assign next_index_tc = qp + bs_step + tc_step;
 
   // VP9 and AV1 limits from level and sharpness. Every candidate of blimit
   // is summed beside the limit compares and picked at the end.
@@ -296,16 +286,15 @@ module slice_thresh (
   logic       sharp_quarter;
   logic       limit_clipped;
   logic       limit_one;
-  logic [5:0] limit;
+  logic [5:0] next_limit;
   logic [7:0] blimit_plain;
   logic [7:0] blimit_half;
   logic [7:0] blimit_quarter;
   logic [7:0] blimit_clipped;
   logic [7:0] blimit_one;
-  logic [7:0] blimit;
-  logic [1:0] thresh;
+  logic [7:0] next_blimit;
 
-  assign level = entry.qp;
+  assign level = next_entry.qp;
   assign half_level = level >> 1;
   assign quarter_level = level >> 2;
   assign sharp_limit = 6'd9 - {3'b000, sharp};
@@ -334,47 +323,69 @@ module slice_thresh (
   assign pick_half = !limit_clipped && !limit_one && sharp_half;
   assign pick_plain = !limit_one && sharp == 3'd0;
 
-  assign limit = ({6{pick_clipped}} & sharp_limit) | {5'd0, pick_one} | ({6{pick_quarter}} & quarter_level)
+  assign next_limit = ({6{pick_clipped}} & sharp_limit) | {5'd0, pick_one} | ({6{pick_quarter}} & quarter_level)
     | ({6{pick_half}} & half_level) | ({6{pick_plain}} & level);
-  assign blimit = ({8{pick_clipped}} & blimit_clipped) | ({8{pick_one}} & blimit_one) | ({8{pick_quarter}} & blimit_quarter)
-    | ({8{pick_half}} & blimit_half) | ({8{pick_plain}} & blimit_plain);
+  assign next_blimit = ({8{pick_clipped}} & blimit_clipped) | ({8{pick_one}} & blimit_one)
+    | ({8{pick_quarter}} & blimit_quarter) | ({8{pick_half}} & blimit_half) | ({8{pick_plain}} & blimit_plain);
 
-  assign thresh = level[5:4];
+  // Edge 1 registers, with the standard decoded so that stage 2 starts from
+  // local registers alone
+  logic       is_h264;
+  logic       is_hevc;
+  logic       is_vvc;
+  logic       is_vpx;
+  logic [7:0] index_a;
+  logic [7:0] index_b;
+  logic [7:0] index_tc;
+  logic [2:0] bs;
+  logic [7:0] blimit;
+  logic [5:0] limit;
+  logic [1:0] thresh;
+
+  always_ff @(posedge clk) begin
+    is_h264 <= std == dbf_pkg::STD_H264;
+    is_hevc <= std == dbf_pkg::STD_HEVC;
+    is_vvc <= std == dbf_pkg::STD_VVC;
+    is_vpx <= std == dbf_pkg::STD_VP9 || std == dbf_pkg::STD_AV1;
+    index_a <= next_index_a;
+    index_b <= next_index_b;
+    index_tc <= next_index_tc;
+    bs <= next_entry.bs;
+    blimit <= next_blimit;
+    limit <= next_limit;
+    thresh <= level[5:4];
+  end
+
+  // H.264 tC0 column by bS
+  logic [14:0] tc0_row;
+  logic [4:0]  tc0;
+
+  assign tc0_row = h264_tc0(index_a);
+
+  always_comb begin
+    case (bs)
+      3'd1:    tc0 = tc0_row[4:0];
+      3'd2:    tc0 = tc0_row[9:5];
+      3'd3:    tc0 = tc0_row[14:10];
+      default: tc0 = 5'd0;
+    endcase
+  end
 
   // Selection by standard, scaled from 8-bit to 10-bit samples
   logic [9:0] next_t0;
   logic [9:0] next_t1;
   logic [9:0] next_t2;
 
-  always_comb begin
-    case (std)
-      dbf_pkg::STD_H264: begin
-        next_t0 = {h264_alpha(index_a), 2'b00};
-        next_t1 = {3'b000, h264_beta(index_b), 2'b00};
-        next_t2 = {3'b000, tc0, 2'b00};
-      end
-      dbf_pkg::STD_HEVC: begin
-        next_t0 = {1'b0, beta_prime(index_b, 8'd51), 2'b00};
-        next_t1 = {3'b000, hevc_tc(index_tc), 2'b00};
-        next_t2 = 10'd0;
-      end
-      dbf_pkg::STD_VVC: begin
-        next_t0 = {1'b0, beta_prime(index_b, 8'd63), 2'b00};
-        next_t1 = {1'b0, vvc_tc(index_tc)};
-        next_t2 = 10'd0;
-      end
-      dbf_pkg::STD_VP9, dbf_pkg::STD_AV1: begin
-        next_t0 = {blimit, 2'b00};
-        next_t1 = {2'b00, limit, 2'b00};
-        next_t2 = {6'd0, thresh, 2'b00};
-      end
-      default: begin
-        next_t0 = 10'd0;
-        next_t1 = 10'd0;
-        next_t2 = 10'd0;
-      end
-    endcase
-  end
+  assign next_t0 = ({10{is_h264}} & {h264_alpha(index_a), 2'b00})
+    | ({10{is_hevc}} & {1'b0, beta_prime(index_b, 8'd51), 2'b00})
+    | ({10{is_vvc}} & {1'b0, beta_prime(index_b, 8'd63), 2'b00})
+    | ({10{is_vpx}} & {blimit, 2'b00});
+  assign next_t1 = ({10{is_h264}} & {3'b000, h264_beta(index_b), 2'b00})
+    | ({10{is_hevc}} & {3'b000, hevc_tc(index_tc), 2'b00})
+    | ({10{is_vvc}} & {1'b0, vvc_tc(index_tc)})
+    | ({10{is_vpx}} & {2'b00, limit, 2'b00});
+  assign next_t2 = ({10{is_h264}} & {3'b000, tc0, 2'b00})
+    | ({10{is_vpx}} & {6'd0, thresh, 2'b00});
 
   always_ff @(posedge clk) begin
     t0 <= next_t0;
@@ -382,7 +393,30 @@ module slice_thresh (
     t2 <= next_t2;
   end
 
+  // The edge 1 registers read the configuration a cycle before the entry
+  // reaches stage 2. The configuration is loaded only when a walk starts, and
+  // a walk starts only after the last segment of the previous walk has left
+  // the loop, so it must not change under a valid entry.
+  logic [2:0] entry_std;
+  logic [3:0] entry_beta_off;
+  logic [3:0] entry_tc_off;
+  logic [2:0] entry_sharp;
+
+  always_ff @(posedge clk) begin
+    entry_std <= std;
+    entry_beta_off <= beta_off;
+    entry_tc_off <= tc_off;
+    entry_sharp <= sharp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid) begin
+      assert (std == entry_std && beta_off == entry_beta_off && tc_off == entry_tc_off && sharp == entry_sharp)
+        else $error("slice_thresh: configuration changed under a valid entry");
+    end
+  end
+
   logic unused;
-  assign unused = chroma ^ entry.spare ^ (^entry.len_p) ^ (^entry.len_q);
+  assign unused = next_chroma ^ next_entry.spare ^ (^next_entry.len_p) ^ (^next_entry.len_q);
 
 endmodule
