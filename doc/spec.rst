@@ -178,7 +178,9 @@ Cb 0 to 7, Cr 0 to 7, so ``k`` is 0 to 31) only after that walk has read
 every entry of row ``k`` in both directions, the deferred entries of its
 left band included. ``slice_seq`` reports the rows read as ``rows_read``
 (0 to 32) for the unit it walks, holds it at 32 between walks, and starts a
-walk only for a decided unit. Once a unit is decided, ``slice_dec`` takes no
+walk only for a decided unit. It also gives ``slice_dec`` the next count and
+the walk start, so that the row compare is a register. Once a unit is
+decided, ``slice_dec`` takes no
 body side word of the next unit until ``rows_read`` falls from 32, which
 marks the start of the next walk. The header and neighbour words of the next
 unit are taken meanwhile, since they write no entry. ``slice_dec`` asserts
@@ -456,7 +458,9 @@ its registers split by location, so that no gated branch is deep. The groups
 are then brought to one mean arrival at SS by chains of BUFx2 ahead of each
 gate, each SRAM clock pin and the register roots, since the tree builder
 balances no net against another. The first stock tree left 211 to 237 ps
-between the gated branches and the register tree.
+between the gated branches and the register tree. Since a gate is clocked
+earlier than its registers by the depth of its branch, every gate enable
+comes from registers or from a pipe port through at most a few gates.
 
 Timing exceptions
 -----------------

@@ -102,6 +102,7 @@ module dbf_slice
   // Decision entries
   logic         dec_done;
   logic [5:0]   rows_read;
+  logic [5:0]   rows_read_next;
   logic         vedge_rd_en;
   logic [6:0]   vedge_rd_addr;
   logic [63:0]  vedge_rd_data;
@@ -253,7 +254,9 @@ module dbf_slice
     .hedge_rd_addr (hedge_rd_addr),
     .hedge_rd_data (hedge_rd_data),
     .dec_done      (dec_done),
-    .rows_read     (rows_read)
+    .rows_read     (rows_read),
+    .rows_read_next (rows_read_next),
+    .walk_begin    (walk_start)
   );
 
   slice_seq #(
@@ -268,6 +271,7 @@ module dbf_slice
     .fill_pending     (fill_pending),
     .dec_done         (dec_done),
     .rows_read        (rows_read),
+    .rows_read_next   (rows_read_next),
     .vedge_rd_en      (vedge_rd_en),
     .vedge_rd_addr    (vedge_rd_addr),
     .vedge_rd_data    (vedge_rd_data),

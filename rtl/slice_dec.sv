@@ -37,7 +37,9 @@ module slice_dec
   output logic [63:0] hedge_rd_data,
 
   output logic        dec_done,
-  input  logic [5:0]  rows_read
+  input  logic [5:0]  rows_read,
+  input  logic [5:0]  rows_read_next,
+  input  logic        walk_begin
 );
 
   // Neighbour record: what a block lends to the edge on its far side
@@ -100,13 +102,14 @@ module slice_dec
   logic        left_real;
   logic        row_end;
   logic [4:0]  row_index;
+  logic [4:0]  row_index_next;
+  logic        ahead_next;
   logic        ahead;
   logic        rows_full;
   logic        walk_start;
   logic        advance;
   logic        filler;
   logic        step;
-  logic        word_take;
   logic        body_take;
   logic        header_take;
   logic        body_open;
@@ -120,16 +123,14 @@ module slice_dec
   assign last_row = row == row_last;
   assign last_plane = plane == PLANE_CR;
   assign row_full = chroma_plane ? col == 4'd7 : col == 4'd15;
-  assign pad = col > col_last;
-  assign left_real = left_count <= left_last;
 
-  always_comb begin
-    case (plane)
-      PLANE_Y:  row_index = {1'b0, row};
-      PLANE_CB: row_index = {2'b10, row[2:0]};
-      default:  row_index = {2'b11, row[2:0]};
+  function automatic logic [4:0] row_number(logic [1:0] of_plane, logic [3:0] of_row);
+    case (of_plane)
+      PLANE_Y:  return {1'b0, of_row};
+      PLANE_CB: return {2'b10, of_row[2:0]};
+      default:  return {2'b11, of_row[2:0]};
     endcase
-  end
+  endfunction
 
   // The row above is kept in one shift chain for each plane, which moves
   // once a block. A row narrower than the chain is padded with idle steps,
@@ -141,18 +142,27 @@ module slice_dec
   // The loop reports the rows of the unit it walks, and 32 between walks.
   // A row of the next unit may be written once the walk of the unit before
   // has started and passed it. While a decided unit waits for its walk,
-  // nothing of the following unit is written.
+  // nothing of the following unit is written. The open flag is registered
+  // from the next row, ahead state and count, because the side handshake
+  // and the input gates of slice_in are formed from it.
   assign walk_start = rows_full & !rows_read[5];
-  assign body_open = !ahead && {1'b0, row_index} < rows_read;
+  assign ahead_next = rst_n && (dec_done || (ahead && !walk_start));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rows_full <= 1'b1;
-      ahead <= 1'b0;
     end
     else begin
       rows_full <= rows_read[5];
-      ahead <= dec_done | (ahead & !walk_start);
+    end
+    ahead <= ahead_next;
+    body_open <= !ahead_next && !(rst_n && walk_begin) && {1'b0, row_index_next} < rows_read_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (body_open == (!ahead && {1'b0, row_index} < rows_read))
+        else $error("slice_dec: body open flag %0d at row %0d of %0d read", body_open, row_index, rows_read);
     end
   end
 
@@ -161,38 +171,35 @@ module slice_dec
   assign filler = side_data[63];
   assign word = filler ? '0 : side_data[62:7];
 
-  always_comb begin
-    header_take = 1'b0;
-    step = 1'b0;
-    word_take = 1'b0;
-    side_ready = 1'b0;
-    case (state)
-      DEC_IDLE: begin
-        header_take = side_valid & side_data[63] & !prog_wr_valid;
-        side_ready = !side_data[63] | !prog_wr_valid;
-      end
-      DEC_ABOVE: begin
-        step = pad | (side_valid & advance);
-        word_take = step & !pad;
-        side_ready = !pad & advance & !filler;
-      end
-      DEC_LEFT: begin
-        step = !left_real | (side_valid & advance);
-        word_take = step & left_real;
-        side_ready = left_real & advance & !filler;
-      end
-      DEC_BODY: begin
-        step = pad | (side_valid & advance & body_open);
-        word_take = step & !pad;
-        side_ready = !pad & advance & body_open & !filler;
-      end
-      default: begin
-        side_ready = 1'b0;
-      end
-    endcase
-  end
+  // The row compare with rows_read is the last term of every step, take
+  // and ready below, since they drive clock gates here and in slice_in.
+  logic in_idle;
+  logic in_above;
+  logic in_left;
+  logic in_body;
+  logic ready_early;
+  logic ready_body;
+  logic step_early;
+  logic step_body;
+  logic take_body;
 
-  assign body_take = word_take & state == DEC_BODY;
+  assign in_idle = state == DEC_IDLE;
+  assign in_above = state == DEC_ABOVE;
+  assign in_left = state == DEC_LEFT;
+  assign in_body = state == DEC_BODY;
+
+  assign header_take = in_idle & side_valid & side_data[63] & !prog_wr_valid;
+  assign ready_early = (in_idle & (!side_data[63] | !prog_wr_valid))
+                       | (in_above & !pad & advance & !filler)
+                       | (in_left & left_real & advance & !filler);
+  assign ready_body = in_body & !pad & advance & !filler;
+  assign step_early = ((in_above | in_body) & pad) | (in_left & !left_real) | ((in_above | in_left) & side_valid & advance);
+  assign step_body = in_body & side_valid & advance;
+  assign take_body = in_body & !pad & side_valid & advance;
+
+  assign side_ready = ready_early | (ready_body & body_open);
+  assign step = step_early | (step_body & body_open);
+  assign body_take = take_body & body_open;
   assign prog_wr_ready = state == DEC_IDLE;
 
   always_ff @(posedge clk) begin
@@ -266,7 +273,29 @@ module slice_dec
     unit_vpx <= cfg_std[side_info.set] == STD_VP9 || cfg_std[side_info.set] == STD_AV1;
   end
 
-  // Position in the unit's word order
+  // Position in the unit's word order. The pad flag (column past the
+  // plane's last), the left flag (left word still to come) and the row
+  // number are kept as flops beside the position, because the handshake
+  // and the chain gates are formed from them.
+  always_comb begin
+    row_index_next = row_index;
+    if (header_take) begin
+      row_index_next = 5'd0;
+    end
+    else if (step && state != DEC_LEFT && row_end) begin
+      if (state == DEC_BODY && !last_row) begin
+        row_index_next = row_number(plane, row + 4'd1);
+      end
+      else begin
+        row_index_next = row_number(last_plane ? PLANE_Y : plane + 2'd1, 4'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_index <= row_index_next;
+  end
+
   always_ff @(posedge clk) begin
     if (header_take) begin
       plane <= PLANE_Y;
@@ -274,19 +303,24 @@ module slice_dec
       row <= 4'd0;
       col <= 4'd0;
       col_zero <= 1'b1;
+      pad <= 1'b0;
       left_count <= 5'd0;
+      left_real <= 1'b1;
     end
     else if (step) begin
       if (state == DEC_LEFT) begin
         left_count <= left_count + 5'd1;
+        left_real <= left_real && left_count != left_last;
       end
       else if (!row_end) begin
         col <= col + 4'd1;
         col_zero <= 1'b0;
+        pad <= pad || last_col;
       end
       else begin
         col <= 4'd0;
         col_zero <= 1'b1;
+        pad <= 1'b0;
         if (state == DEC_BODY && !last_row) begin
           row <= row + 4'd1;
         end
@@ -296,6 +330,17 @@ module slice_dec
           chroma_plane <= !last_plane;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && state != DEC_IDLE) begin
+      assert (pad == (col > col_last))
+        else $error("slice_dec: pad flag %0d at column %0d of %0d", pad, col, col_last);
+      assert (row_index == row_number(plane, row))
+        else $error("slice_dec: row number %0d for plane %0d row %0d", row_index, plane, row);
+      assert (state != DEC_LEFT || left_real == (left_count <= left_last))
+        else $error("slice_dec: left flag %0d at word %0d of %0d", left_real, left_count, left_last);
     end
   end
 
@@ -333,7 +378,8 @@ module slice_dec
   for (genvar k = 0; k < 3; k++) begin : g_above
     logic chain_shift;
 
-    assign chain_shift = step && (state == DEC_ABOVE || state == DEC_BODY) && plane == k;
+    assign chain_shift = plane == k && (((in_above | in_body) & pad) | (in_above & side_valid & advance)
+                                        | (step_body & body_open));
 
     slice_dec_chain #(
       .WIDTH (REC_BITS),
@@ -351,7 +397,7 @@ module slice_dec
 
   // Left column: loaded in its word order and padded to the chain length,
   // then moved on at the start of each body row
-  assign left_shift = (step && state == DEC_LEFT) || (body_take && col_zero && unit_has_left);
+  assign left_shift = (in_left & (!left_real | (side_valid & advance))) | (take_body & col_zero & unit_has_left & body_open);
 
   slice_dec_chain #(
     .WIDTH (REC_BITS),
@@ -750,16 +796,17 @@ module slice_dec
   // Mapping reads are made only for edges that filter, since the filter
   // ignores the qP of a bS 0 edge. Slots hold the indices of the mean
   // (vertical, horizontal) or, for H.264, of Q, left P and upper P.
+  function automatic logic [2:0] reads(logic [1:0] mode, logic need_v, logic need_h);
+    case (mode)
+      MODE_MEAN: return {1'b0, need_h, need_v};
+      MODE_EACH: return {need_h, need_v, need_v | need_h};
+      default:   return 3'b000;
+    endcase
+  endfunction
+
   assign s3_need_v = s3_bs_v != 3'd0 && !s3_absent_v;
   assign s3_need_h = s3_bs_h != 3'd0 && !s3_absent_h;
-
-  always_comb begin
-    case (s3_mode)
-      MODE_MEAN: s3_need = {1'b0, s3_need_h, s3_need_v};
-      MODE_EACH: s3_need = {s3_need_h, s3_need_v, s3_need_v | s3_need_h};
-      default:   s3_need = 3'b000;
-    endcase
-  end
+  assign s3_need = reads(s3_mode, s3_need_v, s3_need_h);
 
   // A block stays here one cycle for each read. The data of a read is
   // taken in the cycle after it, that of the last read by step 4.
@@ -772,7 +819,40 @@ module slice_dec
   logic s3_hold;
 
   assign s3_done = s3_valid && (s3_left & ~s3_next) == 3'b000 && !s3_hold;
-  assign advance = !s3_valid || s3_done;
+
+  // Strengths of the block that step 3 takes next
+  logic [2:0] enter_bs_v;
+  logic [2:0] enter_bs_h;
+  logic [2:0] enter_need;
+
+  assign enter_bs_v = strength(s2_cond_v, s2_edge_v, rules);
+  assign enter_bs_h = strength(s2_cond_h, s2_edge_h, rules);
+  assign enter_need = reads(s2_mode, enter_bs_v != 3'd0 && !s2_absent_v, enter_bs_h != 3'd0 && !s2_absent_h);
+
+  // Step 3 is empty or done (advance) is registered from the next state,
+  // since it gates the side handshake and every step's clock. A block
+  // that stays is done once at most one read is left after this one, and
+  // a block that enters is done at once with at most one read unless the
+  // block going to step 4 holds it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b1;
+    end
+    else if (advance) begin
+      advance <= !s2_valid || (!(enter_need[0] & enter_need[1]) && !(enter_need[0] & enter_need[2])
+                               && !(enter_need[1] & enter_need[2]) && !(s3_done & s3_held_v));
+    end
+    else begin
+      advance <= s3_left != 3'b111;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (advance == (!s3_valid || s3_done))
+        else $error("slice_dec: step 3 advance flag %0d against valid %0d done %0d", advance, s3_valid, s3_done);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -810,8 +890,8 @@ module slice_dec
   );
 
   always_ff @(posedge s3_clock) begin
-    s3_bs_v <= strength(s2_cond_v, s2_edge_v, rules);
-    s3_bs_h <= strength(s2_cond_h, s2_edge_h, rules);
+    s3_bs_v <= enter_bs_v;
+    s3_bs_h <= enter_bs_h;
     s3_len_v <= s2_len_v;
     s3_len_h <= s2_len_h;
     s3_qp_v <= s2_qp_v;

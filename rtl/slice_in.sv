@@ -94,8 +94,26 @@ module slice_in
   logic side_head_clock;
   logic side_skid_clock;
 
-  assign side_head_load = (!side_head_valid || side_pop) && (side_skid_valid || side_take);
-  assign side_skid_load = side_take && side_head_valid && !side_pop;
+  // The decision stage's ready and the port valid both come late, so the
+  // loads are and-or terms of the ready with flop-only conditions, and the
+  // port valid enters each term last
+  logic side_pop_wait;
+  logic side_room_ready;
+  logic side_room_wait;
+  logic side_head_ready;
+  logic side_head_wait;
+  logic side_skid_ready;
+  logic side_skid_wait;
+
+  assign side_pop_wait = dec_valid ? side_pop_busy : side_pop_free;
+  assign side_room_ready = !side_head_valid || side_pop_free;
+  assign side_room_wait = !side_head_valid || side_pop_wait;
+  assign side_head_ready = (side_room_ready & side_skid_valid) | (side_room_ready & side_ready & side_valid);
+  assign side_head_wait = (side_room_wait & side_skid_valid) | (side_room_wait & side_ready & side_valid);
+  assign side_skid_ready = (side_ready & side_head_valid & !side_pop_free) & side_valid;
+  assign side_skid_wait = (side_ready & side_head_valid & !side_pop_wait) & side_valid;
+  assign side_head_load = (dec_ready & side_head_ready) | (!dec_ready & side_head_wait);
+  assign side_skid_load = (dec_ready & side_skid_ready) | (!dec_ready & side_skid_wait);
 
   clock_gate u_side_head_gate (
     .clk     (clk),
@@ -285,7 +303,7 @@ module slice_in
 
   clock_gate u_dec_data_gate (
     .clk     (clk),
-    .en      (out_free && side_pop && (side_synced || head_is_header)),
+    .en      (out_free && side_pop_free && (side_synced || head_is_header)),
     .test_en (test_en),
     .gclk    (dec_data_clock)
   );
@@ -412,8 +430,12 @@ module slice_in
   logic blk_head_clock;
   logic blk_skid_clock;
 
-  assign blk_head_load = (!blk_head_valid || blk_pop) && (blk_skid_valid || blk_take);
-  assign blk_skid_load = blk_take && blk_head_valid && !blk_pop;
+  // The port valid comes late, so it is the last term of both loads
+  logic blk_head_room;
+
+  assign blk_head_room = !blk_head_valid || blk_pop;
+  assign blk_head_load = (blk_head_room & blk_skid_valid) | (blk_head_room & blk_ready & blk_valid);
+  assign blk_skid_load = (blk_ready & blk_head_valid & !blk_pop) & blk_valid;
 
   clock_gate u_blk_head_gate (
     .clk     (clk),

@@ -545,14 +545,12 @@ module slice_out
       run_col <= pr_lo;
       run_hi <= pr_hi;
       run_words <= pr_words;
-      head <= 5'd0;
       head_hot <= pr_head_hot;
       run_addr <= pr_frame;
     end
     else if (emit) begin
       run_col <= run_col + 6'sd1;
       run_addr <= run_addr + 36'd32;
-      head <= head + (step_two ? 5'd2 : 5'd1);
       head_hot <= step_two ? hot_two : hot_one;
     end
   end
@@ -588,23 +586,119 @@ module slice_out
     end
   end
 
-  // Block at the head: its words are in the head bank and the next one
-  logic         block_ready;
+  // Block at the head: its words are in the head bank and the next one.
+  // Whether each slot holds the head word or the one after it, full and
+  // not fetching ahead, is registered from the next slot state and head,
+  // because emission gates the output buffers.
+  logic            block_ready;
+  logic [4:0]      head_next;
+  logic [5:0][1:0] state_next;
+  logic [5:0]      fetch_next;
+  logic [5:0][4:0] target_next;
+  logic [5:0]      full_head;
+  logic [5:0]      full_after;
 
   always_comb begin
-    logic ready0;
-    logic ready1;
-    ready0 = 1'b0;
-    ready1 = 1'b0;
+    head_next = head;
+    if (pr_take) begin
+      head_next = 5'd0;
+    end
+    else if (emit) begin
+      head_next = head + (step_two ? 5'd2 : 5'd1);
+    end
     for (int b = 0; b < 6; b++) begin
-      if (head_hot[b]) begin
-        ready0 = slot_full[b] && slot_target[b] == head;
+      logic keep;
+      // a slot fetching for the pending run keeps its word when that run
+      // becomes the current one
+      keep = slot_next[b] || (next_req[b] && drain_gnt[b]);
+      state_next[b] = slot_state[b];
+      fetch_next[b] = slot_next[b];
+      if (pr_take) begin
+        fetch_next[b] = 1'b0;
+        if (!keep) begin
+          state_next[b] = SLOT_EMPTY;
+        end
+        else if (drain_gnt[b]) begin
+          state_next[b] = SLOT_FLIGHT;
+        end
+        else if (drain_rvalid[b]) begin
+          state_next[b] = SLOT_FULL;
+        end
       end
-      if (hot_one[b]) begin
-        ready1 = slot_full[b] && slot_target[b] == head + 5'd1;
+      else if (drain_gnt[b]) begin
+        state_next[b] = SLOT_FLIGHT;
+        fetch_next[b] = next_req[b];
+      end
+      else if (drain_rvalid[b]) begin
+        state_next[b] = SLOT_FULL;
+      end
+      else if (slot_used[b]) begin
+        state_next[b] = SLOT_EMPTY;
+      end
+      target_next[b] = slot_target[b];
+      if (pr_take || (next_req[b] && drain_gnt[b])) begin
+        target_next[b] = pr_target[b];
+      end
+      else if (slot_used[b]) begin
+        target_next[b] = slot_target[b] + 5'd6;
       end
     end
-    block_ready = run_valid && ready0 && ready1;
+  end
+
+  // The target compares are made for every outcome of the take, the
+  // emission and the grant from flops, and picked by those late controls
+  // last. Each target is compared through its distance from the head, so
+  // that one subtraction a slot serves every head step. They are written
+  // as and-or terms rather than selects, so that synthesis does not share
+  // one compare behind a select of its operands.
+  always_ff @(posedge clk) begin
+    head <= head_next;
+    for (int b = 0; b < 6; b++) begin
+      logic       fresh;
+      logic       used;
+      logic [4:0] gap_slot;
+      logic [4:0] gap_pend;
+      logic [1:0] hit;
+      logic [1:0] hit_take;
+      logic [1:0] hit_pend;
+      logic [1:0] hit_pend_emit;
+      logic [1:0] hit_stay;
+      logic [1:0] hit_emit;
+      logic [1:0] hit_used;
+      fresh = next_req[b] && drain_gnt[b];
+      used = head_hot[b] || (step_two && hot_one[b]);
+      gap_slot = slot_target[b] - head;
+      gap_pend = pr_target[b] - head;
+      for (int k = 0; k < 2; k++) begin
+        hit_take[k] = pr_target[b] == 5'(k);
+        hit_pend[k] = gap_pend == 5'(k);
+        hit_pend_emit[k] = (step_two & gap_pend == 5'(k + 2)) | (!step_two & gap_pend == 5'(k + 1));
+        hit_stay[k] = gap_slot == 5'(k);
+        hit_emit[k] = (step_two & gap_slot == 5'(k + 2)) | (!step_two & gap_slot == 5'(k + 1));
+        hit_used[k] = (step_two & gap_slot == 5'(k + 2 - 6)) | (!step_two & gap_slot == 5'(k + 1 - 6));
+        hit[k] = (pr_take & hit_take[k])
+                 | (!pr_take & fresh & ((emit & hit_pend_emit[k]) | (!emit & hit_pend[k])))
+                 | (!pr_take & !fresh & ((emit & used & hit_used[k]) | (emit & !used & hit_emit[k])
+                                         | (!emit & hit_stay[k])));
+      end
+      full_head[b] <= rst_n && state_next[b] == SLOT_FULL && !fetch_next[b] && hit[0];
+      full_after[b] <= rst_n && state_next[b] == SLOT_FULL && !fetch_next[b] && hit[1];
+    end
+  end
+
+  // Head banks are one-hot
+  assign block_ready = run_valid && |(head_hot & full_head) && |(hot_one & full_after);
+
+  always_ff @(posedge clk) begin
+    if (rst_n && run_valid) begin
+      for (int b = 0; b < 6; b++) begin
+        assert (full_head[b] == (slot_full[b] && slot_target[b] == head)
+                && full_after[b] == (slot_full[b] && slot_target[b] == head + 5'd1))
+          else $error("slice_out: readiness of bank %0d is stale", b);
+      end
+      assert ($onehot(head_hot))
+        else $error("slice_out: head bank %b is not one-hot", head_hot);
+    end
   end
 
   // Word selects by bank and shift, registered from the next head so that
@@ -662,34 +756,8 @@ module slice_out
       slot_next <= '0;
     end
     else begin
-      for (int b = 0; b < 6; b++) begin
-        logic keep;
-        // a slot fetching for the pending run keeps its word when that run
-        // becomes the current one
-        keep = slot_next[b] || (next_req[b] && drain_gnt[b]);
-        if (pr_take) begin
-          slot_next[b] <= 1'b0;
-          if (!keep) begin
-            slot_state[b] <= SLOT_EMPTY;
-          end
-          else if (drain_gnt[b]) begin
-            slot_state[b] <= SLOT_FLIGHT;
-          end
-          else if (drain_rvalid[b]) begin
-            slot_state[b] <= SLOT_FULL;
-          end
-        end
-        else if (drain_gnt[b]) begin
-          slot_state[b] <= SLOT_FLIGHT;
-          slot_next[b] <= next_req[b];
-        end
-        else if (drain_rvalid[b]) begin
-          slot_state[b] <= SLOT_FULL;
-        end
-        else if (slot_used[b]) begin
-          slot_state[b] <= SLOT_EMPTY;
-        end
-      end
+      slot_state <= state_next;
+      slot_next <= fetch_next;
     end
   end
 
@@ -711,12 +779,11 @@ module slice_out
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 6; b++) begin
+      slot_target[b] <= target_next[b];
       if (pr_take || (next_req[b] && drain_gnt[b])) begin
-        slot_target[b] <= pr_target[b];
         slot_taddr[b] <= pr_taddr[b];
       end
       else if (slot_used[b]) begin
-        slot_target[b] <= slot_target[b] + 5'd6;
         slot_taddr[b] <= slot_taddr[b] + 8'd1;
       end
     end

@@ -26,6 +26,7 @@ module slice_seq
   // Decision stage
   input  logic         dec_done,
   output logic [5:0]   rows_read,
+  output logic [5:0]   rows_read_next,
   output logic         vedge_rd_en,
   output logic [6:0]   vedge_rd_addr,
   input  logic [63:0]  vedge_rd_data,
@@ -39,10 +40,10 @@ module slice_seq
   input  logic [3:0]   cfg_tc_off   [2],
   input  logic [2:0]   cfg_sharp    [2],
 
-  // Segment in the array (edge 1): slice_thresh inputs and slice_filter
-  // controls (in_valid = loop_valid, bs/len_p/len_q from loop_entry), and
-  // the plane and entry of that segment a cycle earlier for the filter's
-  // flags
+  // Segment in the array (edge 1): slice_filter controls (in_valid =
+  // loop_valid, bs/len_p/len_q from loop_entry) and the configuration, and
+  // the plane and entry of that segment a cycle earlier, from which
+  // slice_thresh registers its indices and the filter its flags
   output logic         loop_valid,
   output logic [2:0]   loop_std,
   output logic         loop_chroma,
@@ -1204,13 +1205,29 @@ module slice_seq
 
   assign walk_ends = queue_pop & head_last;
 
+  // The next count for every case but a walk start goes to slice_dec as
+  // well, which registers its row compare from it. The walk start comes
+  // late and clears the count, so it is applied last.
+  always_comb begin
+    rows_read_next = rows_read;
+    if (!rst_n || walk_ends) begin
+      rows_read_next = 6'd32;
+    end
+    else if (launch) begin
+      rows_read_next = head.mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rows_read <= rst_n && walk_start ? 6'd0 : rows_read_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walking <= 1'b0;
       end_wait <= 1'b0;
       end_count <= 4'd0;
       walk_done <= 1'b0;
-      rows_read <= 6'd32;
       rows_idle <= 1'b1;
     end
     else begin
@@ -1218,15 +1235,10 @@ module slice_seq
       rows_idle <= rows_read == 6'd32;
       if (walk_start) begin
         walking <= 1'b1;
-        rows_read <= 6'd0;
       end
       else if (walk_ends) begin
-        rows_read <= 6'd32;
         end_wait <= 1'b1;
         end_count <= 4'd13;
-      end
-      else if (launch) begin
-        rows_read <= head.mark;
       end
       if (end_wait) begin
         end_count <= end_count - 4'd1;

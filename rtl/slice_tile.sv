@@ -145,8 +145,40 @@ module slice_tile
   logic         tail_flush;
   logic         in_cont;
 
-  assign in_cont = tail_valid && tail_region == in_region && tail_plane == in_pos.plane
-                   && tail_row == in_pos.row && tail_col + 4'd1 == in_pos.col && in_shift != 2'd0;
+  // The block continues the tail's word when it follows it in the same row.
+  // The flag is registered from the next tail and block, since the fill
+  // handshake and the input gates of slice_in are formed from it.
+  logic         next_tail_valid;
+  logic         next_tail_region;
+  logic [1:0]   next_tail_plane;
+  logic [5:0]   next_tail_row;
+  logic [3:0]   next_tail_col;
+  logic         next_in_region;
+  blk_pos_t     next_in_pos;
+  logic [1:0]   next_in_shift;
+
+  assign next_tail_valid = rst_n && (in_accept ? in_shift != 2'd3 : tail_valid);
+  assign next_tail_region = tail_load ? in_region : tail_region;
+  assign next_tail_plane = tail_load ? in_pos.plane : tail_plane;
+  assign next_tail_row = tail_load ? in_pos.row : tail_row;
+  assign next_tail_col = tail_load ? in_pos.col : tail_col;
+  assign next_in_region = in_take ? fill_region : in_region;
+  assign next_in_pos = in_take ? fill_pos : in_pos;
+  assign next_in_shift = in_take ? fill_shift : in_shift;
+
+  always_ff @(posedge clk) begin
+    in_cont <= next_tail_valid && next_tail_region == next_in_region && next_tail_plane == next_in_pos.plane
+               && next_tail_row == next_in_pos.row && next_tail_col + 4'd1 == next_in_pos.col
+               && next_in_shift != 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      assert (in_cont == (tail_valid && tail_region == in_region && tail_plane == in_pos.plane
+                          && tail_row == in_pos.row && tail_col + 4'd1 == in_pos.col && in_shift != 2'd0))
+        else $error("slice_tile: continuation flag %0d is stale", in_cont);
+    end
+  end
 
   // Words of the block: first word with the tail below it, second word
   logic [127:0] first_word;
