@@ -211,18 +211,23 @@ top testbench. A run that does not pass yet is listed in ``tb/pending`` or
      - Orders 1 and 2 are for HEVC, VVC and AV1 only, the orders of VVC
        CTUs and AV1 superblocks. A set that pairs H.264 or VP9 with order 1
        or 2 starts no unit until STD is rewritten.
-     - A check of ``slice_cfg`` alone, not committed; ``test=h264_zrow`` is
-       still to be added to the slice testbench (``signoff/pending``).
+     - ``test=switch``: the H.264 set is committed with order 1 and the VP9
+       set with order 2, the pipe must hold at the first unit of each until
+       STD alone is rewritten, and both streams then finish with no new
+       commit. The run fails, because the slice raises ``blk_ready`` and
+       ``side_ready`` under the refused first commit (``signoff/pending``).
    * - T4
      - low
      - In order 2 every lower unit's fill waits for a line-store round trip
        through the pipe, so the cycle bound depends on the pipe's turnaround,
        which the interface does not bound, and no run measures orders 1 and
        2 with every edge filtered.
-     - None yet. ``test=av1_zcol`` takes about 1,880 cycles a unit against
-       1,710 in raster, which leaves about 240 cycles of the bound for the
-       pipe's turnaround at workload content.
-     - A workload run in order 2 is still to be added (``signoff/pending``).
+     - None yet. With every edge filtered and no pipe turnaround, the longest
+       unit interval in order 2 is above the bound, while the mean stays
+       close to raster's, since the units fill in pairs.
+     - ``test=av1_zcol``: two pictures with every 4x4 edge filtered, in
+       orders 2 and 1, give ``FIGURE order2_unit_cycles`` and
+       ``FIGURE order1_unit_cycles`` (``signoff/pending``).
    * - T5
      - low
      - The park's extra accesses were given as 456 a band, which is the

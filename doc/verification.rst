@@ -40,6 +40,10 @@ file             digits a line   content
 ``expect.hex``   52              one word an expected output block: 207:196
                                  zero, 195:160 the byte address, 159:0 the
                                  block
+``measure.hex``  8               optional, one word a picture whose unit
+                                 intervals the bench prints: 31:24 the unit
+                                 order, 23:12 the picture's first unit (its
+                                 index in the case), 11:0 its number of units
 ===============  ==============  ============================================
 
 The reset cases hold a second stream in ``before/``, in the same formats. The
@@ -66,6 +70,41 @@ between two consecutive units' ``blk_start`` transfers after the first two
 units. In such a stream a unit's fill can start only when the store has freed
 a region, so this interval is the time that the slice takes for a unit. It
 also prints ``FIGURE array_lines N`` with the number of array lines.
+
+The 128x128 orders are measured by ``test=av1_zcol``. After its mixed
+256x256 picture in order 2 come two 256x128 pictures drawn like the
+workload, with every 4x4 edge filtered, first in order 2 and then in order 1.
+For each picture that ``measure.hex`` lists, the run prints ``FIGURE
+orderK_unit_cycles N`` (``order2_unit_cycles``, ``order1_unit_cycles``), with
+``N`` the longest interval between consecutive units of that picture, again
+leaving out the intervals into its first three units, and it logs every
+interval of the picture. The bench's line store hands each line word back as
+soon as it arrives, so these figures contain no pipe turnaround. Note that in
+order 2 the units fill in pairs, so a short interval alternates with a long
+one and the longest interval lies well above the mean.
+
+Refused configuration sets
+--------------------------
+
+``test=switch`` commits each of its two sets first with a 128x128 unit order,
+the H.264 set with order 1 and the VP9 set with order 2, and then writes STD
+alone with order 0, with no new commit. The host holds that write until no
+channel of the slice has moved for 3,000 cycles, which is longer than a
+unit's walk, so a slice that had taken the refused unit would have moved a
+block by then. From the refused commit until the write, the run fails as soon
+as the pipe has sent every block or every side word of the first unit with
+the refused tag. After that write the stream must finish with every block
+correct, which checks that the refusal lifts without a commit.
+
+The H.264 set is the first commit after reset. Because a refused set counts
+as not committed, ``blk_ready`` and ``side_ready`` must also stay low under it.
+A miss there is reported only at the end of the run, so that the lift and the
+VP9 refusal are still checked.
+
+The unit check was seen to fail on two changed copies of ``slice_cfg``, each
+built with the testbench outside the flow. With the refusal removed the run
+stops when unit 0 has been taken in full, and with H.264 refused but VP9
+accepted it stops at unit 4, the first VP9 unit.
 
 Scan chains and reset in gates
 ------------------------------

@@ -65,15 +65,21 @@ def config(std, width, height, order=0, pipe=0, picture=0, offsets=None,
 def stream(case, std, width, height, seed, tag=1, order=0, pipe=0, picture=0,
            start=True, mask=1, with_program=True, draw=None, expect=True,
            offsets=None, pad=8, commands=True, base=None, program=None,
-           image=None):
-    """One picture: its configuration packets and its units."""
+           image=None, refused_order=None, measure=False):
+    """One picture: its configuration packets and its units. With measure,
+    the bench prints the picture's longest unit interval."""
     settings = config(std, width, height, order, pipe, picture, offsets, pad,
                       base, program)
     if commands:
-        case.cmd += config_packets(mask, tag, settings, with_program)
+        case.cmd += config_packets(mask, tag, settings, with_program,
+                                   refused_order)
     if image is None:
         image = make_picture(draw or style(std), width, height, seed)
+    first = len(case.units)
     case.add_picture(image, settings, tag, start, expect)
+    if measure:
+        case.measured.append(order << 24 | first << 12
+                             | len(case.units) - first)
     return settings
 
 
@@ -106,13 +112,16 @@ def search(build, seed, **needs):
     raise RuntimeError("no seed from %d gives %s" % (seed, needs))
 
 
+# every 4x4 edge filtered, and every segment of a 256x128 picture
+EVERY_EDGE = Style(AV1, fixed_block=8, fixed_tx=4, intra=0.2, coded=1.0,
+                   zero_level=0.0, level=30, step=150)
+EVERY_EDGE_SEGMENTS = (2 * 64 * 32 - 64 - 32) + 2 * (2 * 32 * 16 - 32 - 16)
+
+
 def workload():
     case = Case()
-    draw = Style(AV1, fixed_block=8, fixed_tx=4, intra=0.2, coded=1.0,
-                 zero_level=0.0, level=30, step=150)
-    stream(case, AV1, 256, 128, seed=101, draw=draw)
-    every_edge = (2 * 64 * 32 - 64 - 32) + 2 * (2 * 32 * 16 - 32 - 16)
-    assert case.segments["bs"] == case.segments["all"] == every_edge
+    stream(case, AV1, 256, 128, seed=101, draw=EVERY_EDGE)
+    assert case.segments["bs"] == case.segments["all"] == EVERY_EDGE_SEGMENTS
     return case
 
 
@@ -326,15 +335,32 @@ def busy_program():
 
 def switch():
     """An H.264 stream under a program of sixteen rules, then a VP9 stream
-    whose three-rule program replaces it."""
+    whose three-rule program replaces it. Each set is first committed with a
+    128x128 unit order, which the slice must refuse until STD is rewritten."""
     def build(seed):
         case = Case()
         stream(case, H264, 128, 128, seed=seed, tag=1, program=busy_program(),
-               offsets=Offsets(beta=-2, tc=3, cb=-5, cr=6))
+               offsets=Offsets(beta=-2, tc=3, cb=-5, cr=6), refused_order=1)
         stream(case, VP9, 128, 128, seed=seed + 16, tag=2, picture=1,
-               offsets=Offsets(sharpness=6))
+               offsets=Offsets(sharpness=6), refused_order=2)
         return case
     return search(build, 320, kinds=SHORT + ("long",), unit=("strong",))
+
+
+def av1_zcol():
+    """Order 2 with strong and long filters on unit edges, then two pictures
+    with every 4x4 edge filtered, in orders 2 and 1, whose unit intervals
+    the bench measures. The third tag waits for the first set to free."""
+    case = single(AV1, 302, 256, 256, order=2)()
+    for n, order in enumerate((2, 1)):
+        filtered = case.segments["bs"]
+        total = case.segments["all"]
+        stream(case, AV1, 256, 128, seed=306 + n, tag=n + 2, picture=n + 1,
+               order=order, start=False, with_program=False, draw=EVERY_EDGE,
+               measure=True)
+        assert case.segments["bs"] - filtered == EVERY_EDGE_SEGMENTS
+        assert case.segments["all"] - total == EVERY_EDGE_SEGMENTS
+    return case
 
 
 def reset():
@@ -352,7 +378,7 @@ SLICE_CASES = {
     "vp9": vp9,
     "av1": av1,
     "vvc_zrow": single(VVC, 301, 256, 256, order=1),
-    "av1_zcol": single(AV1, 302, 256, 256, order=2),
+    "av1_zcol": av1_zcol,
     "partial": single(HEVC, 303, 1080, 120, edge_min=8, whole_unit=0.15),
     "pictures": pictures,
     "switch": switch,
@@ -435,11 +461,9 @@ def top_workload(seed=400):
     unit of the second row with its top band. Eight units a pipe gave the
     same figure in a quarter more run time."""
     case = TopCase()
-    draw = Style(AV1, fixed_block=8, fixed_tx=4, intra=0.2, coded=1.0,
-                 zero_level=0.0, level=30, step=150)
     for pipe in range(top.SLICES):
         settings = stream(case.pipes[pipe], AV1, 192, 128, seed + pipe,
-                          pipe=pipe, commands=False, draw=draw)
+                          pipe=pipe, commands=False, draw=EVERY_EDGE)
         case.cmd += config_packets(1 << pipe, 1, settings)
         case.intended[pipe].append((1, settings))
     return case

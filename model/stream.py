@@ -18,13 +18,21 @@ def packet(mask, address, tag, payload, length=None):
     return [header] + [word & ((1 << 63) - 1) for word in payload]
 
 
-def config_packets(mask, tag, config, with_program=True):
+def config_packets(mask, tag, config, with_program=True, refused_order=None):
+    """With refused_order, the set is first written and committed with that
+    unit order, which the slice must refuse, and then STD alone is written
+    again with the configuration's own order."""
     words = []
     if with_program:
         words += packet(mask, PROGRAM_ADDRESS, tag, config.program)
     registers = config.registers()
-    words += packet(mask, 0x00, tag, [registers[a] for a in range(7)])
+    written = dict(registers)
+    if refused_order is not None:
+        written[0] = config.std | refused_order << 3
+    words += packet(mask, 0x00, tag, [written[a] for a in range(7)])
     words += packet(mask, COMMIT_ADDRESS, tag, [0])
+    if refused_order is not None:
+        words += packet(mask, 0x00, tag, [registers[0]])
     return words
 
 
@@ -98,6 +106,7 @@ class Case:
         self.segments = Counter()
         self.limits = Counter()
         self.filtered = []
+        self.measured = []
 
     def add_picture(self, picture, config, tag, stream_start, expect=True):
         deblocker = deblock(picture, config)
@@ -196,6 +205,8 @@ class Case:
         write_hex(folder / "units.hex", self.units, 16)
         write_hex(folder / "top.hex", self.top, 8)
         write_expect(folder / "expect.hex", self.expect)
+        if self.measured:
+            write_hex(folder / "measure.hex", self.measured, 8)
 
 
 def write_hex(path, words, digits, comments=()):

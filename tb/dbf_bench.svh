@@ -524,6 +524,36 @@ module dbf_bench_pipe #(
     released <= (current_phase != 0) ? released_streams() : 16'd0;
   end
 
+  // First unit of a tag that the pipe has not sent in full
+  function automatic int first_unit_of_tag(int tag);
+    int from;
+    from = (block_unit < side_unit) ? block_unit : side_unit;
+    for (int u = from; u < unit_total; u++)
+      if (unit_tag[u] == tag)
+        return u;
+    return unit_total;
+  endfunction
+
+  // Longest interval between blk_start transfers of consecutive units of a
+  // picture, leaving out the intervals into its first three units as the
+  // workload run does
+  function automatic int longest_interval(int first, int count);
+    int longest;
+    longest = 0;
+    for (int u = first + 3; u < first + count && u < unit_total; u++)
+      if (int'(start_cycle[u] - start_cycle[u - 1]) > longest)
+        longest = int'(start_cycle[u] - start_cycle[u - 1]);
+    return longest;
+  endfunction
+
+  function automatic string intervals(int first, int count);
+    string text;
+    text = "";
+    for (int u = first + 1; u < first + count && u < unit_total; u++)
+      text = {text, $sformatf(" %0d", start_cycle[u] - start_cycle[u - 1])};
+    return text;
+  endfunction
+
   function automatic string status();
     int wait_slot;
     logic [31:0] entry;
@@ -544,7 +574,9 @@ endmodule
 
 // The host: command words from cmd.hex. A packet that loads a decision
 // program to a slice is held until that pipe has sent every unit before the
-// stream that the program belongs to.
+// stream that the program belongs to. A commit to a set whose STD pairs
+// H.264 or VP9 with order 1 or 2 raises refusing, and the STD write that
+// lifts the refusal waits while lift_hold is high.
 module dbf_bench_host #(
   parameter bit IN_TOP = 1'b0
 ) (
@@ -554,11 +586,14 @@ module dbf_bench_host #(
   input  logic             stall,
   input  int unsigned      seed,
   input  logic [7:0][15:0] released,
+  input  logic             lift_hold,
   output logic             valid,
   input  logic             ready,
   output logic [63:0]      data,
   output logic             all_sent,
   output logic [7:0]       committed,
+  output logic             refusing,
+  output logic [3:0]       refused_tag,
   output logic             progress
 );
   timeunit 1ns;
@@ -569,6 +604,9 @@ module dbf_bench_host #(
   logic [63:0]      words       [0:MAX_CMD-1];
   logic [7:0][15:0] need        [0:MAX_CMD-1];
   logic [7:0]       commit_mask [0:MAX_CMD-1];
+  bit               refuse_at   [0:MAX_CMD-1];
+  bit               lift_at     [0:MAX_CMD-1];
+  logic [3:0]       word_tag    [0:MAX_CMD-1];
   int word_total;
   int next_word;
   int current_phase;
@@ -581,6 +619,8 @@ module dbf_bench_host #(
     valid = 1'b0;
     data = '0;
     committed = '0;
+    refusing = 1'b0;
+    refused_tag = '0;
     progress = 1'b0;
     all_sent = 1'b0;
     random_valid = 32'h1;
@@ -598,9 +638,12 @@ module dbf_bench_host #(
     logic [7:0] open_mask;
     int open_address;
     int open_left;
+    logic [3:0] open_tag;
     bit loads_program;
     bit in_program [0:7];
     int program_runs [0:7];
+    bit std_refused [0:15];
+    bit held_refused [0:15];
 
     folder = case_folder(which);
     for (int i = 0; i < 16; i++)
@@ -620,14 +663,22 @@ module dbf_bench_host #(
     open_mask = '0;
     open_address = 0;
     open_left = 0;
+    open_tag = '0;
     for (int p = 0; p < 8; p++) begin
       in_program[p] = 1'b0;
       program_runs[p] = 0;
+    end
+    for (int t = 0; t < 16; t++) begin
+      std_refused[t] = 1'b0;
+      held_refused[t] = 1'b0;
     end
     for (int i = 0; i < word_total; i++) begin
       word = words[i];
       need[i] = '0;
       commit_mask[i] = '0;
+      refuse_at[i] = 1'b0;
+      lift_at[i] = 1'b0;
+      word_tag[i] = open_tag;
       if (word[63]) begin
         mask = IN_TOP ? word[62:55] : 8'h01;
         if (mask == 0 || word[42:35] == 0 || word[34:0] != 0) begin
@@ -636,6 +687,7 @@ module dbf_bench_host #(
           open_mask = mask;
           open_address = int'(word[54:47]);
           open_left = int'(word[42:35]);
+          open_tag = word[46:43];
           loads_program = open_address >= 'h40;
           for (int p = 0; p < 8; p++)
             if (mask[p]) begin
@@ -647,8 +699,25 @@ module dbf_bench_host #(
             end
         end
       end else if (open_left > 0) begin
-        if (open_address == 'h0f)
+        word_tag[i] = open_tag;
+        if (open_address == 'h00) begin
+          if (word[4:3] != 0 && word[4:3] != 3 && (word[2:0] == 0 || word[2:0] == 3)) begin
+            std_refused[open_tag] = 1'b1;
+          end else begin
+            std_refused[open_tag] = 1'b0;
+            if (held_refused[open_tag]) begin
+              lift_at[i] = 1'b1;
+              held_refused[open_tag] = 1'b0;
+            end
+          end
+        end
+        if (open_address == 'h0f) begin
           commit_mask[i] = open_mask;
+          if (std_refused[open_tag]) begin
+            refuse_at[i] = 1'b1;
+            held_refused[open_tag] = 1'b1;
+          end
+        end
         open_address++;
         open_left--;
       end
@@ -671,10 +740,14 @@ module dbf_bench_host #(
             words[word_total][62:55] = 8'hff;
           need[word_total] = '0;
           commit_mask[word_total] = '0;
+          refuse_at[word_total] = 1'b0;
+          lift_at[word_total] = 1'b0;
           for (int k = 1; k <= half; k++) begin
             words[word_total + k] = words[i + k];
             need[word_total + k] = '0;
             commit_mask[word_total + k] = '0;
+            refuse_at[word_total + k] = 1'b0;
+            lift_at[word_total + k] = 1'b0;
           end
           word_total += 1 + half;
           break;
@@ -684,6 +757,7 @@ module dbf_bench_host #(
 
     next_word = 0;
     committed <= '0;
+    refusing <= 1'b0;
     random_valid = seed_random(seed, 100);
     current_phase = which;
   endfunction
@@ -708,13 +782,20 @@ module dbf_bench_host #(
       if (valid && ready) begin
         moved = 1'b1;
         committed <= committed | commit_mask[next_word];
+        if (refuse_at[next_word]) begin
+          refusing <= 1'b1;
+          refused_tag <= word_tag[next_word];
+        end
+        if (lift_at[next_word])
+          refusing <= 1'b0;
         next_word++;
       end
       random_valid = next_random(random_valid);
       if (!enable) begin
         valid <= 1'b0;
       end else if (!(valid && !ready)) begin
-        if (next_word < word_total && word_free(next_word) && (!stall || random_valid % 100 < OFFER_PERCENT)) begin
+        if (next_word < word_total && word_free(next_word) && !(lift_at[next_word] && lift_hold)
+            && (!stall || random_valid % 100 < OFFER_PERCENT)) begin
           valid <= 1'b1;
           data <= words[next_word];
         end else begin
@@ -727,6 +808,8 @@ module dbf_bench_host #(
   end
 
   function automatic string status();
+    if (refusing)
+      return $sformatf("command word %0d of %0d, set of tag %0d refused", next_word, word_total, refused_tag);
     return $sformatf("command word %0d of %0d", next_word, word_total);
   endfunction
 

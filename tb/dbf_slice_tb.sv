@@ -15,6 +15,11 @@ module dbf_slice_tb;
   localparam int DRAIN_CYCLES = 400;
   localparam int SHOWN_MISMATCHES = 6;
 
+  // A refused set is lifted only after this many cycles without a transfer
+  // on any channel. It is longer than a unit's walk, so a slice that had
+  // taken the refused unit would have moved a block by then.
+  localparam longint REFUSAL_WAIT = 3000;
+
   logic         clk;
   logic         rst_n;
 
@@ -96,6 +101,9 @@ module dbf_slice_tb;
   logic        pipe_progress;
   logic        host_all_sent;
   logic [7:0]  committed;
+  logic        refusing;
+  logic [3:0]  refused_tag;
+  logic        lift_hold;
   logic        host_progress;
 
   dbf_bench_pipe #(.INDEX(0), .IN_TOP(1'b0)) u_pipe (
@@ -122,18 +130,21 @@ module dbf_slice_tb;
   );
 
   dbf_bench_host #(.IN_TOP(1'b0)) u_host (
-    .clk       (clk),
-    .phase     (phase),
-    .enable    (enable),
-    .stall     (stall),
-    .seed      (seed),
-    .released  ({{7{16'hffff}}, pipe_released}),
-    .valid     (cfg_valid),
-    .ready     (cfg_ready),
-    .data      (cfg_data),
-    .all_sent  (host_all_sent),
-    .committed (committed),
-    .progress  (host_progress)
+    .clk         (clk),
+    .phase       (phase),
+    .enable      (enable),
+    .stall       (stall),
+    .seed        (seed),
+    .released    ({{7{16'hffff}}, pipe_released}),
+    .lift_hold   (lift_hold),
+    .valid       (cfg_valid),
+    .ready       (cfg_ready),
+    .data        (cfg_data),
+    .all_sent    (host_all_sent),
+    .committed   (committed),
+    .refusing    (refusing),
+    .refused_tag (refused_tag),
+    .progress    (host_progress)
   );
 
   dbf_bench_expect #(.MAX(1 << 15)) u_expect ();
@@ -250,6 +261,56 @@ module dbf_slice_tb;
       fail_now("output blocks differ from the expected picture");
   end
 
+  // Refused sets. From the refused commit until STD is rewritten, the pipe
+  // must not get past the first unit of the refused tag, and the host holds
+  // the rewrite until every channel has been quiet for REFUSAL_WAIT cycles.
+  // A refused set counts as not committed, so if no other set has been
+  // committed since reset, blk_ready and side_ready must stay low as well.
+  // That miss is reported at the end, so that the lift and any later
+  // refusal are still checked.
+  int     refused_unit;
+  longint refusal_start;
+  longint quiet;
+  logic   any_transfer;
+  logic   granted;
+  string  ready_miss;
+
+  initial begin
+    refused_unit = -1;
+    refusal_start = 0;
+    quiet = 0;
+    granted = 1'b0;
+    ready_miss = "";
+  end
+
+  assign any_transfer = (blk_valid && blk_ready) || (side_valid && side_ready)
+                        || (line_valid && line_ready) || (out_valid && out_ready);
+  assign lift_hold = !(refusing && quiet >= REFUSAL_WAIT);
+
+  always @(posedge clk) begin
+    granted <= committed[0] && (granted || !refusing);
+    if (refusing && !granted && (blk_ready || side_ready) && ready_miss == "")
+      ready_miss = $sformatf("blk_ready %b and side_ready %b at cycle %0d under a refused set, with no other set committed since reset",
+                             blk_ready, side_ready, cycle);
+
+    if (!refusing) begin
+      if (refused_unit >= 0)
+        $display("set of tag %0d refused for %0d cycles, unit %0d held at %s", refused_tag,
+                 cycle - refusal_start, refused_unit, u_pipe.status());
+      refused_unit <= -1;
+      quiet <= 0;
+    end else begin
+      if (refused_unit < 0) begin
+        refused_unit <= u_pipe.first_unit_of_tag(int'(refused_tag));
+        refusal_start <= cycle;
+      end else if (u_pipe.block_unit > refused_unit || u_pipe.side_unit > refused_unit) begin
+        fail_now($sformatf("unit %0d of refused tag %0d was taken in full; %s", refused_unit, refused_tag,
+                           u_pipe.status()));
+      end
+      quiet <= any_transfer ? 0 : quiet + 1;
+    end
+  end
+
   logic [31:0] random_out;
 
   initial
@@ -312,6 +373,7 @@ module dbf_slice_tb;
     bit     has_before;
     longint settle;
     logic [31:0] counts [0:15];
+    logic [31:0] measured [0:15];
 
     rst_n = 1'b0;
     phase = 0;
@@ -323,6 +385,10 @@ module dbf_slice_tb;
     if (!file_exists({case_folder(2), "counts.hex"}))
       fail_now($sformatf("missing case file %scounts.hex", case_folder(2)));
     $readmemh({case_folder(2), "counts.hex"}, counts);
+    for (int i = 0; i < 16; i++)
+      measured[i] = '0;
+    if (file_exists({case_folder(2), "measure.hex"}))
+      $readmemh({case_folder(2), "measure.hex"}, measured);
     if (counts[7] != 1)
       fail_now($sformatf("counts.hex gives %0d pipes, a slice case has one", counts[7]));
     reason = u_expect.load({case_folder(2), "expect.hex"}, int'(counts[5]));
@@ -359,6 +425,8 @@ module dbf_slice_tb;
       fail_now("output blocks differ from the expected picture");
     if (!cfg_ready)
       fail_now("cfg_ready is low with every unit out and no command pending");
+    if (ready_miss != "")
+      fail_now(ready_miss);
     if (test == "workload" && counts[3] < 4)
       fail_now("the workload has fewer than four units, so there is no unit interval to measure");
     if (!finished) begin
@@ -366,6 +434,14 @@ module dbf_slice_tb;
         $display("FIGURE unit_cycles %0d", unit_cycles);
         $display("FIGURE array_lines %0d", ARRAY_LINES);
       end
+      for (int i = 0; i < 16; i++)
+        if (measured[i][11:0] != 0) begin
+          $display("order %0d picture, units %0d to %0d, intervals%s", measured[i][31:24], measured[i][23:12],
+                   measured[i][23:12] + measured[i][11:0] - 1,
+                   u_pipe.intervals(int'(measured[i][23:12]), int'(measured[i][11:0])));
+          $display("FIGURE order%0d_unit_cycles %0d", measured[i][31:24],
+                   u_pipe.longest_interval(int'(measured[i][23:12]), int'(measured[i][11:0])));
+        end
       $display("%0d blocks checked, %0d units, %0d cycles", u_expect.total, counts[3], cycle);
       finished = 1'b1;
       $display("BENCH PASS");

@@ -198,18 +198,21 @@ module dbf_top_tb;
   end
 
   dbf_bench_host #(.IN_TOP(1'b1)) u_host (
-    .clk       (clk),
-    .phase     (phase),
-    .enable    (enable),
-    .stall     (stall),
-    .seed      (seed),
-    .released  (pipe_released),
-    .valid     (cmd_valid),
-    .ready     (cmd_ready),
-    .data      (cmd_data),
-    .all_sent  (host_all_sent),
-    .committed (committed),
-    .progress  (host_progress)
+    .clk         (clk),
+    .phase       (phase),
+    .enable      (enable),
+    .stall       (stall),
+    .seed        (seed),
+    .released    (pipe_released),
+    .lift_hold   (1'b0),
+    .valid       (cmd_valid),
+    .ready       (cmd_ready),
+    .data        (cmd_data),
+    .all_sent    (host_all_sent),
+    .committed   (committed),
+    .refusing    (),
+    .refused_tag (),
+    .progress    (host_progress)
   );
 
   dbf_bench_expect #(.MAX(1 << 18)) u_expect ();
