@@ -7,7 +7,8 @@
 #   make LEVEL=dbf_slice place       global placement, scan chains, repair, detailed placement (4_place.odb)
 #   make LEVEL=dbf_slice report      timing at SS in mode func, utilization, layout picture
 #   make LEVEL=dbf_slice cts         clock tree, SRAM clocks on register leaves, hold repair (5_cts.odb)
-#   make LEVEL=dbf_slice route       global route, antenna repair, detailed route (6_route.odb)
+#   make LEVEL=dbf_slice groute      global route and repair on its parasitics (6_1_global.odb)
+#   make LEVEL=dbf_slice route       detailed route (6_route.odb)
 #   make LEVEL=dbf_slice finish      filler, final database and netlist, GDS (7_final.odb, LEVEL.gds)
 #   make LEVEL=dbf_slice views       abstract LEF, Liberty at SS, TT and FF, GDS and netlist for the top
 #   make LEVEL=dbf_slice check-m6    fails if a slice M6 shape lies on a top-owned M6 track
@@ -30,6 +31,8 @@
 #   $(LEVEL)_SDC        the flow's SDC, read with sdc_mode flow (test pins free)
 #   $(LEVEL)_PARAMS     -G NAME=VALUE parameters for synthesis (may be empty)
 #   $(LEVEL)_CTS  $(LEVEL)_ROUTE  $(LEVEL)_FINISH   back-end stage scripts
+#   $(LEVEL)_GROUTE     global-route stage script (may be empty: the route
+#                       script then routes both ways in one stage)
 #   $(LEVEL)_CTS_INPUTS further files of the tree stage (may be empty)
 #   $(LEVEL)_FINISH_INPUTS  further files of the finish stage; the GDS and LEF
 #                       files among them go into the level's GDS (macros' layouts)
@@ -74,7 +77,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn global place report cts route finish views check-m6 check-stage2 clean signoff
+.PHONY: synth floorplan pdn global place report cts groute route finish views check-m6 check-stage2 clean signoff
 
 synth:
 	$(call run_stage,$(BUILD)/1_synth.v,$($(LEVEL)_RTL) flow/synth.tcl $(wildcard flow/cells/*.v),\
@@ -114,10 +117,23 @@ cts: place
 	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_CTS) > $(LOGS)/5_cts.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_cts.log; exit 1; })
 
+# A level without a global-route script of its own routes in one stage
+ifneq ($($(LEVEL)_GROUTE),)
+groute: cts
+	$(call run_stage,$(BUILD)/6_1_global.odb,$(BUILD)/5_cts.odb $($(LEVEL)_INPUTS) $($(LEVEL)_GROUTE) $($(LEVEL)_SDC),\
+	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_GROUTE) > $(LOGS)/6_1_global.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_1_global.log; exit 1; })
+
+route: groute
+	$(call run_stage,$(BUILD)/6_route.odb,$(BUILD)/6_1_global.odb $($(LEVEL)_INPUTS) $($(LEVEL)_ROUTE),\
+	  timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ROUTE) > $(LOGS)/6_route.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_route.log; exit 1; })
+else
 route: cts
 	$(call run_stage,$(BUILD)/6_route.odb,$(BUILD)/5_cts.odb $($(LEVEL)_INPUTS) $($(LEVEL)_ROUTE) $($(LEVEL)_SDC),\
 	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ROUTE) > $(LOGS)/6_route.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_route.log; exit 1; })
+endif
 
 # The final database, DEF and netlist, then the GDS streamed from that DEF by
 # KLayout with the kit's layer map, each under its own stamp

@@ -13,6 +13,7 @@ dbf_slice_PLACE     := flow/place.tcl
 dbf_slice_REPORT    := flow/report.tcl
 dbf_slice_CTS       := flow/cts.tcl
 dbf_slice_CTS_INPUTS := flow/clock_balance.tcl
+dbf_slice_GROUTE    := flow/global_route.tcl
 dbf_slice_ROUTE     := flow/route.tcl
 dbf_slice_FINISH    := flow/finish.tcl
 dbf_slice_VIEWS     := flow/slice_views.tcl

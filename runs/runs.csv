@@ -29,3 +29,8 @@ dbf_slice_place_8,2026-12-21,uncommitted,dbf_slice,cts,-188.3,-114094.0,6.8,,,,
 dbf_slice_place_8_gates,2026-12-21,4298241,dbf_slice,cts,-183.6,-96809.0,9.2,,,,
 dbf_slice_route_2,2026-12-21,uncommitted,dbf_slice,cts,-193.7,-112348.0,-4.0,,,,
 dbf_slice_route_2,2026-12-21,uncommitted,dbf_slice,global_route,-565.0,-773405.4,5.0,0,,,
+dbf_slice_route_3,2026-12-21,341d524,dbf_slice,global_route,-318.9,,3.6,0,,,
+dbf_slice_place_9,2026-12-21,bbad87f,dbf_slice,place,-73.5,,,,,,
+dbf_top_route_3,2026-12-21,f0ecb16,dbf_top,place,-3.3,,,,,4124,85.5
+dbf_top_route_3,2026-12-21,f0ecb16,dbf_top,cts,-80.6,,-48.4,,,,
+dbf_top_route_3,2026-12-21,f0ecb16,dbf_top,global_route,-93.6,,-121.9,0,,,
