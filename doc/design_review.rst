@@ -214,8 +214,9 @@ top testbench. A run that does not pass yet is listed in ``tb/pending`` or
      - ``test=switch``: the H.264 set is committed with order 1 and the VP9
        set with order 2, the pipe must hold at the first unit of each until
        STD alone is rewritten, and both streams then finish with no new
-       commit. The run fails, because the slice raises ``blk_ready`` and
-       ``side_ready`` under the refused first commit (``signoff/pending``).
+       commit. The run first failed, because the slice raised ``blk_ready``
+       and ``side_ready`` under the refused first commit. Readiness now
+       waits for an accepted set, and the run passes.
    * - T4
      - low
      - In order 2 every lower unit's fill waits for a line-store round trip

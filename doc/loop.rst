@@ -236,7 +236,7 @@ A parked band costs 228 more word accesses than a direct copy and its corner 36,
 ``test=av1_zcol``, where every band is parked, takes 7,176 a unit (50%), and
 ``test=vvc_zrow`` 6,964 (48%).
 
-The workload run measures 1,992 cycles a unit. The walk takes about 1,530
+The workload run measures 2,000 cycles a unit. The walk takes about 1,530
 cycles (768 segments in 1,536 cycles less the missing edges, and a few held
 slots) and the band copy about 100 more. The drain runs beside the next walk
 and takes 560 to 740 cycles, because the walk leaves it about three banks a

@@ -99,12 +99,33 @@ correct, which checks that the refusal lifts without a commit.
 The H.264 set is the first commit after reset. Because a refused set counts
 as not committed, ``blk_ready`` and ``side_ready`` must also stay low under it.
 A miss there is reported only at the end of the run, so that the lift and the
-VP9 refusal are still checked.
+VP9 refusal are still checked. This check failed on the RTL of ``7e70000``,
+which raised both after any commit write, and passes since readiness waits
+for an accepted set.
 
 The unit check was seen to fail on two changed copies of ``slice_cfg``, each
 built with the testbench outside the flow. With the refusal removed the run
 stops when unit 0 has been taken in full, and with H.264 refused but VP9
 accepted it stops at unit 4, the first VP9 unit.
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules of the slice and
+20 in its control, and the bench must catch 26 and 14. On the RTL with the
+readiness fix it catches 26 and 19. The survivors that remain were read
+against the design:
+
+- ``length5`` stuck at 0 in the filter's taps. VVC's decision stage gives
+  only lengths 1, 3 and 7, so length 5 never reaches the taps.
+- Tile bank 2's chip enable stuck at 1. An idle read of a single-port bank
+  changes nothing that is used.
+- ``level < 2`` made ``level < 3`` in ``slice_thresh``. At level 2 both
+  branches give limit 1 and blimit 9.
+- ``slice_xpose``'s write-back select inverted. No run with stalls has
+  reached the state in which it matters.
+- ``slice_seq``'s ``rows_idle`` stuck at 1 after reset, which equals the
+  design's own value after every reset (control draw).
 
 Scan chains and reset in gates
 ------------------------------

@@ -258,7 +258,8 @@ module slice_cfg
           set_committed[s] <= 1'b1;
         end
       end
-      if (commit_write) begin
+      // A refused set is not a commit, so readiness waits for an accepted one
+      if (|set_valid) begin
         any_commit <= 1'b1;
       end
     end
