@@ -211,9 +211,37 @@ output registers, and blocks are emitted only on registered state, so
 
 Addresses come from the unit's configuration set: the row term ``unit_y * 16
 * pitch`` is formed by shift and add when the job starts, and the block term
-from the run's row and column. A region is free again when its drain and its
-band copy are both done; ``set_done`` follows the drain of a unit with
+from the run's row and column. ``set_done`` follows the drain of a unit with
 neither a right nor a lower neighbour.
+
+Fill behind the drain
+~~~~~~~~~~~~~~~~~~~~~
+
+A region takes the next unit's fill once its band copy is done and its drain
+has started, so that the fill runs beside the drain rather than after it.
+``slice_out`` counts the body rows that the drain has read, in the order of
+the fill (luma rows 0 to 15 as 0 to 15, Cb rows from 16, Cr rows from 24),
+and passes the count to ``slice_in`` as ``drain_rows``. A run counts when its
+last block is emitted, since every word of the run is then in the window.
+``slice_in`` takes a block of a body row only when the row is below the count
+or the region is drained, and otherwise holds the block channel. No bank word
+holds blocks of two rows, so a row that the drain has read can be written
+whole.
+
+Only runs of the rows phase count. The fill never writes the left band area,
+and it writes rows -2 and -1 last, after the drain. In raster order a unit
+with a unit below and no right neighbour drains its own corner at the end,
+which reads luma rows 14 and 15 (chroma 6 and 7) a second time, so its count
+stops after luma row 13. In orders 1 and 2 the bottom band and the corner
+are drained before the rows phase, so nothing stops the count, although luma
+rows 14 and 15 count only with the first Cb row.
+
+The top band and the hand-over of the unit to ``slice_seq`` wait for the end
+of the drain. A region that the loop took earlier would be marked drained
+again when the drain ends, with the new unit in it, and could be filled over,
+so ``slice_out`` asserts that every region the loop takes is drained. Band
+copies into the new unit's region follow the hand-over, so they too come
+after the drain.
 
 Bank accesses
 -------------
@@ -236,12 +264,16 @@ A parked band costs 228 more word accesses than a direct copy and its corner 36,
 ``test=av1_zcol``, where every band is parked, takes 7,176 a unit (50%), and
 ``test=vvc_zrow`` 6,964 (48%).
 
-The workload run measures 2,000 cycles a unit. The walk takes about 1,530
+The workload run measures 1,955 cycles a unit. The walk takes about 1,530
 cycles (768 segments in 1,536 cycles less the missing edges, and a few held
 slots) and the band copy about 100 more. The drain runs beside the next walk
 and takes 560 to 740 cycles, because the walk leaves it about three banks a
-cycle. The figure is the longest interval between unit starts, so the spread
-of drain times adds to the walk.
+cycle, and the next fill into the same region runs beside the drain. The
+figure is the longest interval between unit starts, so the spread of drain
+and fill times adds to the walk. The longest interval follows the drain of a
+unit at the right edge of the picture with a unit below, which frees only
+luma rows 0 to 13 before it ends, so that the fill behind it ends about 270
+cycles after the drain.
 
 Size and timing
 ---------------

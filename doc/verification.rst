@@ -67,9 +67,10 @@ The workload run sends a back-to-back stream of units with every 4x4 edge
 filtered, with the pipe always valid and every output always ready. It prints
 ``FIGURE unit_cycles N``, where ``N`` is the longest interval in cycles
 between two consecutive units' ``blk_start`` transfers after the first two
-units. In such a stream a unit's fill can start only when the store has freed
-a region, so this interval is the time that the slice takes for a unit. It
-also prints ``FIGURE array_lines N`` with the number of array lines.
+units. In such a stream the slice takes a unit's first block only as the fill
+of the unit before it ends, so this interval is the time that the slice takes
+for a unit. It also prints ``FIGURE array_lines N`` with the number of array
+lines.
 
 The 128x128 orders are measured by ``test=av1_zcol``. After its mixed
 256x256 picture in order 2 come two 256x128 pictures drawn like the

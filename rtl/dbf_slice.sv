@@ -97,6 +97,8 @@ module dbf_slice
   logic         unit_region;
   unit_info_t   unit_info;
   logic [1:0]   region_free;
+  logic [1:0]   region_drained;
+  logic [5:0]   drain_rows;
   logic [1:0]   fill_pending;
 
   // Decision entries
@@ -200,36 +202,38 @@ module dbf_slice
   );
 
   slice_in u_in (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .test_en     (test_en),
-    .blk_valid   (blk_valid),
-    .blk_ready   (blk_ready),
-    .blk_start   (blk_start),
-    .blk_data    (blk_data),
-    .side_valid  (side_valid),
-    .side_ready  (side_ready),
-    .side_data   (side_data),
-    .set_valid   (set_valid),
-    .set_tag     (set_tag),
-    .any_commit  (any_commit),
-    .cfg_order   (cfg_order),
-    .cfg_width   (cfg_width),
-    .cfg_height  (cfg_height),
-    .dec_valid   (dec_valid),
-    .dec_ready   (dec_ready),
-    .dec_data    (dec_data),
-    .dec_info    (dec_info),
-    .fill_valid  (fill_valid),
-    .fill_ready  (fill_ready),
-    .fill_region (fill_region),
-    .fill_pos    (fill_pos),
-    .fill_data   (fill_data),
-    .unit_valid  (unit_valid),
-    .unit_ready  (unit_ready),
-    .unit_region (unit_region),
-    .unit_info   (unit_info),
-    .region_free (region_free)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .test_en        (test_en),
+    .blk_valid      (blk_valid),
+    .blk_ready      (blk_ready),
+    .blk_start      (blk_start),
+    .blk_data       (blk_data),
+    .side_valid     (side_valid),
+    .side_ready     (side_ready),
+    .side_data      (side_data),
+    .set_valid      (set_valid),
+    .set_tag        (set_tag),
+    .any_commit     (any_commit),
+    .cfg_order      (cfg_order),
+    .cfg_width      (cfg_width),
+    .cfg_height     (cfg_height),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_data       (dec_data),
+    .dec_info       (dec_info),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_region    (fill_region),
+    .fill_pos       (fill_pos),
+    .fill_data      (fill_data),
+    .unit_valid     (unit_valid),
+    .unit_ready     (unit_ready),
+    .unit_region    (unit_region),
+    .unit_info      (unit_info),
+    .region_free    (region_free),
+    .region_drained (region_drained),
+    .drain_rows     (drain_rows)
   );
 
   slice_dec u_dec (
@@ -434,6 +438,8 @@ module dbf_slice
     .cfg_pitch_y     (cfg_pitch_y),
     .cfg_pitch_c     (cfg_pitch_c),
     .region_free     (region_free),
+    .region_drained  (region_drained),
+    .drain_rows      (drain_rows),
     .region_take     (region_take),
     .region_take_id  (region_take_id),
     .walk_done       (walk_done),

@@ -3,7 +3,9 @@
 // its own start mark. A header waits for a committed set with its tag, and
 // its unit information then goes to a small queue for the fill and, with the
 // header, on to slice_dec. The fill writes body and top band into a free
-// region and hands the descriptor to slice_seq once the unit is complete.
+// region, row by row behind the drain of the region's last unit, and hands
+// the descriptor to slice_seq once the unit is complete and the region is
+// drained.
 module slice_in
   import dbf_pkg::*;
 (
@@ -45,7 +47,9 @@ module slice_in
   output logic         unit_region,
   output unit_info_t   unit_info,
 
-  input  logic [1:0]   region_free
+  input  logic [1:0]   region_free,
+  input  logic [1:0]   region_drained,
+  input  logic [5:0]   drain_rows
 );
 
   // ---------------------------------------------------------------------
@@ -484,6 +488,9 @@ module slice_in
   logic        last_col;
   logic        last_body_row;
   logic        last_plane;
+  logic [5:0]  fill_row;
+  logic        row_free;
+  logic        hand_over;
 
   // A region stays blocked from its hand-over until the loop has lowered its
   // free bit, because the loop may lower it a few cycles after the take.
@@ -494,7 +501,22 @@ module slice_in
 
   assign unexpected_start = blk_head_start & !fill_first;
 
-  assign fill_valid = fill_state == FILL_BLOCKS && blk_head_valid && !unexpected_start;
+  // The region may still be draining. A body row waits until the drain has
+  // read it, and the top band until the drain has ended.
+  always_comb begin
+    case (fill_pos.plane)
+      PLANE_Y:  fill_row = {2'b00, fill_pos.row[3:0]};
+      PLANE_CB: fill_row = {3'b010, fill_pos.row[2:0]};
+      default:  fill_row = {3'b011, fill_pos.row[2:0]};
+    endcase
+    if (fill_top) begin
+      fill_row = 6'd32;
+    end
+  end
+
+  assign row_free = region_drained[fill_region] || fill_row < drain_rows;
+
+  assign fill_valid = fill_state == FILL_BLOCKS && blk_head_valid && !unexpected_start && row_free;
   assign fill_data = blk_head_data;
 
   // A held corner leaves two blocks out of each top band row. Only a unit
@@ -571,7 +593,7 @@ module slice_in
           end
         end
         default: begin
-          if (!unit_valid) begin
+          if (hand_over) begin
             fill_state <= FILL_IDLE;
           end
         end
@@ -633,12 +655,15 @@ module slice_in
     end
   end
 
-  // Descriptor to slice_seq
+  // Descriptor to slice_seq, once the previous one is taken and the region
+  // is drained
+  assign hand_over = fill_state == FILL_DONE && !unit_valid && region_drained[fill_region];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unit_valid <= 1'b0;
     end
-    else if (fill_state == FILL_DONE && !unit_valid) begin
+    else if (hand_over) begin
       unit_valid <= 1'b1;
     end
     else if (unit_ready) begin
@@ -650,7 +675,7 @@ module slice_in
 
   clock_gate u_unit_gate (
     .clk     (clk),
-    .en      (fill_state == FILL_DONE && !unit_valid),
+    .en      (hand_over),
     .test_en (test_en),
     .gclk    (unit_clock)
   );

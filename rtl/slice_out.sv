@@ -4,7 +4,8 @@
 // free banks of any cycle can serve it. Runs come in the line store order:
 // the left band with its corner, then the unit's rows, then its own corner
 // when it has no right neighbour; blocks of the bottom band go to the line
-// channel and every other block to the output with its frame address.
+// channel and every other block to the output with its frame address. The
+// next unit's fill follows the drain through the region, one body row behind.
 module slice_out
   import dbf_pkg::*;
 (
@@ -20,8 +21,11 @@ module slice_out
   input  logic [15:0]  cfg_pitch_y [2],
   input  logic [15:0]  cfg_pitch_c [2],
 
-  // Regions (slice_in fills a region while its bit is high)
+  // Regions (slice_in fills a region while its bit is high, and follows
+  // the drain through the body rows while the region is not yet drained)
   output logic [1:0]   region_free,
+  output logic [1:0]   region_drained,
+  output logic [5:0]   drain_rows,
   input  logic         region_take,
   input  logic         region_take_id,
 
@@ -94,27 +98,6 @@ module slice_out
     end
   end
 
-  // A region is free once drained and once slice_band has read its bands
-  logic [1:0] drained;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drained <= 2'b11;
-      region_free <= 2'b11;
-    end
-    else begin
-      for (int r = 0; r < 2; r++) begin
-        if (region_take && region_take_id == r[0]) begin
-          drained[r] <= 1'b0;
-        end
-        if (job_end && job_region[job_rd] == r[0]) begin
-          drained[r] <= 1'b1;
-        end
-        region_free[r] <= drained[r] & !band_busy[r] & !(region_take && region_take_id == r[0]);
-      end
-    end
-  end
-
   // ---------------------------------------------------------------------
   // Job set-up: row terms of the unit's first block row
   // ---------------------------------------------------------------------
@@ -164,6 +147,48 @@ module slice_out
         row0_y <= row0_y + mul_y;
         row0_c <= row0_c + mul_c;
       end
+    end
+  end
+
+  // A region is free for the next fill once slice_band has read its bands
+  // and its drain has started. The fill then writes a body row only after
+  // the drain has read it (drain_rows), and hands the unit over only once
+  // the region is drained.
+  logic [1:0] drained;
+  logic [1:0] draining;
+
+  assign region_drained = drained;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      draining[r] = job_state != JOB_IDLE && cur_region == r[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= 2'b11;
+      region_free <= 2'b11;
+    end
+    else begin
+      for (int r = 0; r < 2; r++) begin
+        if (region_take && region_take_id == r[0]) begin
+          drained[r] <= 1'b0;
+        end
+        if (job_end && job_region[job_rd] == r[0]) begin
+          drained[r] <= 1'b1;
+        end
+        region_free[r] <= (drained[r] | draining[r]) & !band_busy[r] & !(region_take && region_take_id == r[0]);
+      end
+    end
+  end
+
+  // A fill that ends ahead of the drain would make the region look drained
+  // again at the drain's end, with the new unit in it
+  always_ff @(posedge clk) begin
+    if (rst_n && region_take) begin
+      assert (drained[region_take_id])
+        else $error("slice_out: region %0d is taken before its drain has ended", region_take_id);
     end
   end
 
@@ -262,6 +287,27 @@ module slice_out
         l_emit = 1'b0;
       end
     endcase
+  end
+
+  // Body rows that the fill may overwrite once the run is read, counted in
+  // fill order (luma rows 0 to 15, Cb from 16, Cr from 24), or zero. Only
+  // runs of the rows phase free rows. A raster unit that drains its own
+  // corner last reads luma rows 14 and 15 twice, so its count stops ahead of
+  // them and the rest frees when the drain ends.
+  logic [5:0] l_rows;
+  logic       corner_last;
+
+  assign corner_last = !line_first && !cur_info.has_right && cur_info.has_below;
+
+  always_comb begin
+    case (list_plane)
+      2'd0:    l_rows = 6'd1 + {2'b00, list_row[3:0]};
+      2'd1:    l_rows = 6'd17 + {3'b000, list_row[2:0]};
+      default: l_rows = 6'd25 + {3'b000, list_row[2:0]};
+    endcase
+    if (list_phase != LIST_ROWS || list_row < 6'sd0 || (corner_last && (l_chroma || l_line))) begin
+      l_rows = 6'd0;
+    end
   end
 
   // Next list position, with the row term (row in the picture times the
@@ -433,6 +479,7 @@ module slice_out
   logic [5:0][7:0] pr_taddr;
   logic [5:0]      pr_need;      // the bank holds a word of the run
   logic [31:0]     pr_block;    // the run's first block from the plane base
+  logic [5:0]      pr_rows;
   logic [35:0]     pr_base;
   logic            run_free;
   logic            pr_take;
@@ -486,6 +533,7 @@ module slice_out
         pr_need[b] <= l_target[b] < l_words;
       end
       pr_block <= list_term + l_start;
+      pr_rows <= l_rows;
       case (list_plane)
         2'd0:    pr_base <= cfg_y_base[cur_info.set];
         2'd1:    pr_base <= cfg_cb_base[cur_info.set];
@@ -506,6 +554,7 @@ module slice_out
   logic [4:0]      head;        // first word of the block at the head
   logic [5:0]      head_hot;    // its bank
   logic [35:0]     run_addr;    // frame address of the block at the head
+  logic [5:0]      run_rows;
   logic            run_last;
   logic            emit;
 
@@ -539,6 +588,19 @@ module slice_out
     end
   end
 
+  // Every word of a run is in the slots once its last block is emitted
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_rows <= 6'd0;
+    end
+    else if (job_start) begin
+      drain_rows <= 6'd0;
+    end
+    else if (emit && run_last && run_rows != 6'd0) begin
+      drain_rows <= run_rows;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pr_take) begin
       run_line <= pr_line;
@@ -547,6 +609,7 @@ module slice_out
       run_words <= pr_words;
       head_hot <= pr_head_hot;
       run_addr <= pr_frame;
+      run_rows <= pr_rows;
     end
     else if (emit) begin
       run_col <= run_col + 6'sd1;
