@@ -196,12 +196,14 @@ report_tree $tree_report
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Setup, bounded, then hold with margin at both corners. Slew and load are
-# repaired around setup, whose buffer removal left an SRAM output's inverter
-# with its whole fanout (458 ps in run 8). Hold repair may use the HB delay
-# cells, which take about a third of the BUFx2 count.
+# Setup, bounded, then hold with margin at both corners. Setup repair keeps
+# every buffer: removing them left an SRAM output's inverter at the end of
+# 300 um of wire (458 ps in run 8, 497 ps in run 10, where the worst slack
+# went from -168 to -199 ps). Slew and load are repaired around it. Hold
+# repair may use the HB delay cells, which take about a third of the BUFx2
+# count.
 repair_design
-repair_timing -setup -repair_tns 20 -max_passes 4
+repair_timing -setup -repair_tns 20 -max_passes 4 -skip_buffer_removal
 repair_design
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10

@@ -28,10 +28,11 @@ report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_cou
 # Slew and load first, since the tree stage's setup repair can leave a
 # driver with its whole fanout. Setup repair is bounded as at the tree stage,
 # because unbounded it made no progress in 17 minutes with both corners
-# loaded. Hold last, with the delay cells free.
+# loaded, and keeps every buffer, as at the tree stage. Hold last, with the
+# delay cells free.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 20 -max_passes 4
+repair_timing -setup -repair_tns 20 -max_passes 4 -skip_buffer_removal
 repair_design
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5
