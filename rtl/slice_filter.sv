@@ -295,14 +295,17 @@ module slice_filter #(
     qualify_long_q <= {3{vvc && !chroma && filtered_edge && long_edge}} & flags.length_q;
   end
 
-  // The strong and long qualifiers have one copy for each place that takes
-  // the decision (every lane's first pair and the second pair register), so
-  // that the last gate of each decision is a gate of its own and drives only
-  // that copy's registers.
+  // The strong qualifier has one copy for each place that takes the
+  // decision (every lane's first pair and the second pair register), so that
+  // the last gate of each decision is a gate of its own and drives only that
+  // copy's registers. The long qualifier goes further and has one copy for
+  // every allow register, four in each lane and one for the second pair.
   localparam int TAKERS = LANES + 1;
 
   logic qualify_strong [TAKERS];
-  logic qualify_long [TAKERS];
+  logic qualify_allow_p [LANES][2];
+  logic qualify_allow_q [LANES][2];
+  logic qualify_allow_second;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -314,8 +317,14 @@ module slice_filter #(
     vvc_long = in_valid && std == dbf_pkg::STD_VVC && !chroma && bs != 3'd0 && (len_p > 3'd3 || len_q > 3'd3);
     for (int j = 0; j < TAKERS; j++) begin
       qualify_strong[j] <= hevc_luma || vvc_strong;
-      qualify_long[j] <= vvc_long;
     end
+    for (int k = 0; k < LANES; k++) begin
+      for (int i = 0; i < 2; i++) begin
+        qualify_allow_p[k][i] <= vvc_long;
+        qualify_allow_q[k][i] <= vvc_long;
+      end
+    end
+    qualify_allow_second <= vvc_long;
   end
 
   // Segment decision of HEVC and VVC, edge 3 (t0 beta, t1 tC). Every
@@ -374,7 +383,6 @@ module slice_filter #(
   logic signed [16:0] side_q_sum;
   logic signed [14:0] pair_sum [2];
   logic               short_on;
-  logic               long_on;
   logic               side_p;
   logic               side_q;
   logic [3:0]         sample_on;
@@ -389,7 +397,6 @@ module slice_filter #(
   assign pair_sum[0] = activity(0, 0) + activity(1, 0) - beta;
   assign pair_sum[1] = activity(2, 0) + activity(3, 0) - beta;
   assign short_on = short_sum[14];
-  assign long_on = long_sum[15] && !long_high;
   assign pair_on[0] = pair_sum[0][14];
   assign pair_on[1] = pair_sum[1][14];
 
@@ -507,8 +514,6 @@ module slice_filter #(
 
   // Decisions of both line pairs. Each qualifier holds the segment's valid,
   // so every bit is low outside a segment.
-  logic       long_core;
-  logic       long_hit [TAKERS];
   logic       strong_next [TAKERS];
   logic       normal_next;
   logic       second_p_next;
@@ -518,10 +523,8 @@ module slice_filter #(
   logic       outer_on;
 
   assign outer_on = sample_on[0] && sample_on[3];
-  assign long_core = long_on && sample_long_on[0] && sample_long_on[1];
 
   for (genvar j = 0; j < TAKERS; j++) begin : taker
-    assign long_hit[j] = qualify_long[j] && long_core;
     assign strong_next[j] = qualify_strong[j] && short_on && outer_on;
   end
 
@@ -537,14 +540,13 @@ module slice_filter #(
   // Decision of the tap stage, one entry a line pair: lines 0 and 1 take it
   // at edge 3, lines 2 and 3 (their chroma pair has its own decision) at edge 4.
   // The long filter comes as its lengths, known from the segment flags, and
-  // one bit that allows it, so that only the allow bit waits for the compares.
-  // The strong and normal bits leave the long filter out, and the lanes clear
-  // them with the allow bit, so that the long compares drive the allow bits
-  // alone.
+  // allow bits apart from the entry, so that only the allow bits wait for the
+  // compares. The strong and normal bits leave the long filter out, and the
+  // lanes clear them with the allow bit, so that the long compares drive the
+  // allow bits alone.
   typedef struct packed {
     logic       normal;
     logic       strong_filter;
-    logic       long_allowed;
     logic [2:0] long_p;
     logic [2:0] long_q;
     logic       chroma_long;
@@ -557,13 +559,37 @@ module slice_filter #(
   decision_t second_pair;
 
   for (genvar k = 0; k < LANES; k++) begin : first
-    assign first_pair[k] = '{normal_next, strong_next[k], long_hit[k], qualify_long_p, qualify_long_q, chroma_long_next[0],
+    assign first_pair[k] = '{normal_next, strong_next[k], qualify_long_p, qualify_long_q, chroma_long_next[0],
                              chroma_style_next[0], second_p_next, second_q_next};
   end
 
   always_ff @(posedge clk) begin
-    second_pair <= '{normal_next, strong_next[LANES], long_hit[LANES], qualify_long_p, qualify_long_q, chroma_long_next[1],
+    second_pair <= '{normal_next, strong_next[LANES], qualify_long_p, qualify_long_q, chroma_long_next[1],
                      chroma_style_next[1], second_p_next, second_q_next};
+  end
+
+  // Long filter allow bits. Each allow register has its own last gate, with
+  // its own qualifier copy, so that no gate after the compares drives a
+  // whole lane or both lanes, and the lane-wide driver and its buffer drop
+  // out of the path.
+  logic long_on;
+  logic long_core;
+  logic first_allowed_p [LANES][2];
+  logic first_allowed_q [LANES][2];
+  logic second_allowed;
+
+  assign long_on = long_sum[15] && !long_high;
+  assign long_core = long_on && sample_long_on[0] && sample_long_on[1];
+
+  for (genvar k = 0; k < LANES; k++) begin : allow
+    for (genvar i = 0; i < 2; i++) begin : copy
+      assign first_allowed_p[k][i] = qualify_allow_p[k][i] && long_core;
+      assign first_allowed_q[k][i] = qualify_allow_q[k][i] && long_core;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    second_allowed <= qualify_allow_second && long_core;
   end
 
   // The strong, chroma long and long decisions steer many rows of the tap
@@ -573,6 +599,8 @@ module slice_filter #(
   // pair follows the first one cycle later, and since both are zero outside
   // their segment an OR picks the pair.
   decision_t lane_decision [LANES];
+  logic      lane_allowed_p [LANES][2];
+  logic      lane_allowed_q [LANES][2];
   decision_t tap_decision [LANES];
   logic      tap_strong_p [LANES][7];
   logic      tap_strong_q [LANES][7];
@@ -586,8 +614,18 @@ module slice_filter #(
   for (genvar k = 0; k < LANES; k++) begin : decision
     if (LINES == 4) begin : fixed
       assign lane_decision[k] = k >= 2 ? second_pair : first_pair[k];
+
+      for (genvar i = 0; i < 2; i++) begin : copy
+        assign lane_allowed_p[k][i] = k >= 2 ? second_allowed : first_allowed_p[k][i];
+        assign lane_allowed_q[k][i] = k >= 2 ? second_allowed : first_allowed_q[k][i];
+      end
     end else begin : shared
       assign lane_decision[k] = first_pair[k] | second_pair;
+
+      for (genvar i = 0; i < 2; i++) begin : copy
+        assign lane_allowed_p[k][i] = first_allowed_p[k][i] || second_allowed;
+        assign lane_allowed_q[k][i] = first_allowed_q[k][i] || second_allowed;
+      end
     end
   end
 
@@ -601,8 +639,8 @@ module slice_filter #(
         tap_chroma_long_p[k][i] <= lane_decision[k].chroma_long;
         tap_chroma_long_q[k][i] <= lane_decision[k].chroma_long;
         if (i < 2) begin
-          tap_long_allowed_p[k][i] <= lane_decision[k].long_allowed;
-          tap_long_allowed_q[k][i] <= lane_decision[k].long_allowed;
+          tap_long_allowed_p[k][i] <= lane_allowed_p[k][i];
+          tap_long_allowed_q[k][i] <= lane_allowed_q[k][i];
         end
         for (int j = 0; j < 3; j++) begin
           tap_long_p[k][j][i] <= lane_decision[k].long_p[j];
