@@ -42,6 +42,7 @@
 LEVEL       ?= dbf_slice
 THREADS     ?= 8
 TIMEOUT     ?= 7200
+ROUTE_TIMEOUT ?= 28800
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -126,12 +127,12 @@ groute: cts
 
 route: groute
 	$(call run_stage,$(BUILD)/6_route.odb,$(BUILD)/6_1_global.odb $($(LEVEL)_INPUTS) $($(LEVEL)_ROUTE),\
-	  timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ROUTE) > $(LOGS)/6_route.log 2>&1 \
+	  timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ROUTE) > $(LOGS)/6_route.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_route.log; exit 1; })
 else
 route: cts
 	$(call run_stage,$(BUILD)/6_route.odb,$(BUILD)/5_cts.odb $($(LEVEL)_INPUTS) $($(LEVEL)_ROUTE) $($(LEVEL)_SDC),\
-	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ROUTE) > $(LOGS)/6_route.log 2>&1 \
+	  SDC_FILE=$($(LEVEL)_SDC) timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ROUTE) > $(LOGS)/6_route.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_route.log; exit 1; })
 endif
 

@@ -66,17 +66,20 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on global-route parasitics, with the delay cells free for hold as
-# at the tree stage. ROUTE_REPAIR=0 skips it: on the overflowing spine,
-# repair_design had not finished its first pass after 12 minutes.
+# at the tree stage, then a fresh global route of the repaired netlist.
+# Incremental routing inside repair_timing stopped in run 10 with GRT-0229
+# (an edge usage of 65535 on a spine edge), so the repair runs outside it
+# and changed nets fall back to placement estimates. ROUTE_REPAIR=0 skips
+# the repair.
 if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
-  global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 40
   detailed_placement
-  global_route -end_incremental
   global_connect
+  global_route -congestion_iterations 3 -allow_congestion \
+    -congestion_report_file $build/reports/congestion_repair.rpt -verbose
 }
 
 estimate_parasitics -global_routing
