@@ -64,7 +64,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=top_workload",
-      "+test=top_broadcast",
+      "+test=top_broadcast +hold=1",
       "+test=top_malformed",
       "+test=top_reset",
       "+test=top_stalls +stall=1"

@@ -80,7 +80,9 @@ top testbench. A run that does not pass yet is listed in ``tb/pending`` or
        change.
      - Two tagged configuration sets, a commit write, a unit starts only
        with a committed set of its tag and keeps it until it has left.
-     - ``test=pictures`` (three pictures, new bases at each).
+     - ``test=pictures`` (three pictures, new bases at each);
+       ``top_broadcast`` with ``+hold=1``, whose commits wait while units of
+       their tag are offered to every slice.
    * - R7
      - high
      - A program write waited for an idle slice that a continuous stream

@@ -109,6 +109,47 @@ built with the testbench outside the flow. With the refusal removed the run
 stops when unit 0 has been taken in full, and with H.264 refused but VP9
 accepted it stops at unit 4, the first VP9 unit.
 
+Sets written but not committed
+------------------------------
+
+A unit starts only under a committed set of its tag, and at the top this is
+checked by ``test=top_broadcast`` with ``+hold=1``. Every pipe of that case
+has three pictures, each configured by packets to groups of slices and to
+single slices and committed by one packet to all eight slices. The first is
+128x64 with tag 1, and the second and third are 64x64 with tags 2 and 3. The
+second picture therefore takes the other set, and the third reuses the first
+picture's set, which the slice gives up only after that picture has left.
+
+With ``+hold=1`` the host holds back a commit to slices that have taken a
+commit before, until nothing at the top has moved for 3,000 cycles. That is
+longer than a unit's walk, so a slice that starts units under a set that is
+only written would have taken one by then. While such a commit waits, the
+run fails as soon as a pipe in its mask has sent every block or every side
+word of its first unit with the commit's tag. A few words of that unit may
+sit in the slice's input buffers. After the commit the stream must finish
+with every block correct. The first commit after reset is not held, because
+until a commit reaches a slice its ``blk_ready`` and ``side_ready`` must stay
+low, which every top run checks. The holds and the two added pictures take
+the run from about 6,200 to 19,300 cycles.
+
+The check was seen to fail on a copy of the RTL in which slice 4 alone had a
+changed ``slice_cfg``, built with the testbench in Verilator outside the
+flow:
+
+=====================================  =====================================
+change in slice 4                      result of ``top_broadcast +hold=1``
+=====================================  =====================================
+a released set stays committed         fails at pipe 4's third picture (unit
+                                       3, tag 3 on the reused set)
+a commit write marks both sets         fails at pipe 4's second picture
+committed                              (unit 2, tag 2 on the other set)
+both sets committed from reset         fails on the readiness check, since
+                                       ``blk_ready`` rises before any commit
+=====================================  =====================================
+
+Without ``+hold=1`` the first change ends only at the watchdog with blocks of
+pipe 4 missing, and the second passes.
+
 Mutants
 -------
 
@@ -127,6 +168,20 @@ against the design:
   reached the state in which it matters.
 - ``slice_seq``'s ``rows_idle`` stuck at 1 after reset, which equals the
   design's own value after every reset (control draw).
+
+At the top the draw covers every module of the cluster, and the top runs
+catch 26 of 30 and 16 of 20. The commit flag of ``slice_cfg`` stuck at 1 in
+slice 4 is caught by the readiness check of ``top_malformed``, because
+``blk_ready`` then rises before any commit. Two of the four survivors in the
+default draw are constants that no output can see. One is ``run_col >= 0``
+made ``>= 1`` in the ``step_two`` term of ``slice_out``, which is also
+gated by ``run_col[1:0] == 3``, and the other is bit 9 of ``next_t1`` in
+``slice_thresh``, which is zero for every standard. The other two are the
+test pin of a block-select clock gate in ``slice_xpose`` held at 1 and the
+chip enable of tile bank 2 stuck at 1. Sign-off's proofs and its analysis of
+idle RAM pins, which could set these aside, do not finish at the top's size.
+The four control survivors (two in ``slice_band``, one each in ``slice_dec``
+and ``slice_out``) have not been analysed.
 
 Scan chains and reset in gates
 ------------------------------

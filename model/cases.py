@@ -498,20 +498,30 @@ def top_mixed(seed=480):
 
 
 def top_broadcast():
+    """Three pictures a pipe, each with one commit to all slices. The second
+    picture takes the other set and the third reuses the first picture's
+    set once it has left, so that with commits held back every slice is
+    offered a unit under a set written but not committed, both fresh and
+    reused."""
     case = TopCase()
     groups = ((0x0F, HEVC), (0xF0, VP9))
-    for mask, std in groups:
-        common = config(std, 128, 64)
-        case.cmd += packet(mask, 0x40, 1, common.program)
-        registers = common.registers()
-        case.cmd += packet(mask, 0x00, 1, [registers[0], registers[1]])
-    for pipe in range(top.SLICES):
-        std = groups[pipe // 4][1]
-        settings = case.pipe_stream(pipe, std, 420 + pipe, commands=False,
-                                    size=(128, 64))
-        registers = settings.registers()
-        case.cmd += packet(1 << pipe, 0x02, 1, [registers[a] for a in range(2, 7)])
-    case.cmd += packet(0xFF, 0x0F, 1, [0])
+    pictures = (((128, 64), 1), ((64, 64), 2), ((64, 64), 3))
+    for n, (size, tag) in enumerate(pictures):
+        for mask, std in groups:
+            common = config(std, *size)
+            if n == 0:
+                case.cmd += packet(mask, 0x40, tag, common.program)
+            registers = common.registers()
+            case.cmd += packet(mask, 0x00, tag, [registers[0], registers[1]])
+        for pipe in range(top.SLICES):
+            std = groups[pipe // 4][1]
+            settings = case.pipe_stream(pipe, std, 420 + 16 * n + pipe,
+                                        tag=tag, commands=False, size=size,
+                                        picture=n, start=n == 0)
+            registers = settings.registers()
+            case.cmd += packet(1 << pipe, 0x02, tag,
+                               [registers[a] for a in range(2, 7)])
+        case.cmd += packet(0xFF, 0x0F, tag, [0])
     return case
 
 

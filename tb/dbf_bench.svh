@@ -576,7 +576,9 @@ endmodule
 // program to a slice is held until that pipe has sent every unit before the
 // stream that the program belongs to. A commit to a set whose STD pairs
 // H.264 or VP9 with order 1 or 2 raises refusing, and the STD write that
-// lifts the refusal waits while lift_hold is high.
+// lifts the refusal waits while lift_hold is high. A commit to a slice that
+// has taken a commit before waits while commit_hold is high, and
+// pending_commit names the slices that it is for.
 module dbf_bench_host #(
   parameter bit IN_TOP = 1'b0
 ) (
@@ -587,6 +589,7 @@ module dbf_bench_host #(
   input  int unsigned      seed,
   input  logic [7:0][15:0] released,
   input  logic             lift_hold,
+  input  logic             commit_hold,
   output logic             valid,
   input  logic             ready,
   output logic [63:0]      data,
@@ -594,6 +597,8 @@ module dbf_bench_host #(
   output logic [7:0]       committed,
   output logic             refusing,
   output logic [3:0]       refused_tag,
+  output logic [7:0]       pending_commit,
+  output logic [3:0]       pending_tag,
   output logic             progress
 );
   timeunit 1ns;
@@ -621,6 +626,8 @@ module dbf_bench_host #(
     committed = '0;
     refusing = 1'b0;
     refused_tag = '0;
+    pending_commit = '0;
+    pending_tag = '0;
     progress = 1'b0;
     all_sent = 1'b0;
     random_valid = 32'h1;
@@ -771,17 +778,22 @@ module dbf_bench_host #(
 
   always @(posedge clk) begin
     bit moved;
+    bit recommit;
+    logic [7:0] ever_committed;
     moved = 1'b0;
+    ever_committed = committed;
     if (phase != current_phase) begin
       if (phase != 0)
         load(phase);
       else
         current_phase = 0;
       valid <= 1'b0;
+      pending_commit <= '0;
     end else if (current_phase != 0) begin
       if (valid && ready) begin
         moved = 1'b1;
-        committed <= committed | commit_mask[next_word];
+        ever_committed = committed | commit_mask[next_word];
+        committed <= ever_committed;
         if (refuse_at[next_word]) begin
           refusing <= 1'b1;
           refused_tag <= word_tag[next_word];
@@ -791,10 +803,15 @@ module dbf_bench_host #(
         next_word++;
       end
       random_valid = next_random(random_valid);
+      recommit = next_word < word_total && (commit_mask[next_word] & ever_committed) != 0;
+      pending_commit <= recommit ? commit_mask[next_word] : 8'h00;
+      if (recommit)
+        pending_tag <= word_tag[next_word];
       if (!enable) begin
         valid <= 1'b0;
       end else if (!(valid && !ready)) begin
         if (next_word < word_total && word_free(next_word) && !(lift_at[next_word] && lift_hold)
+            && !(recommit && commit_hold)
             && (!stall || random_valid % 100 < OFFER_PERCENT)) begin
           valid <= 1'b1;
           data <= words[next_word];

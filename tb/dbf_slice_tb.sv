@@ -130,21 +130,24 @@ module dbf_slice_tb;
   );
 
   dbf_bench_host #(.IN_TOP(1'b0)) u_host (
-    .clk         (clk),
-    .phase       (phase),
-    .enable      (enable),
-    .stall       (stall),
-    .seed        (seed),
-    .released    ({{7{16'hffff}}, pipe_released}),
-    .lift_hold   (lift_hold),
-    .valid       (cfg_valid),
-    .ready       (cfg_ready),
-    .data        (cfg_data),
-    .all_sent    (host_all_sent),
-    .committed   (committed),
-    .refusing    (refusing),
-    .refused_tag (refused_tag),
-    .progress    (host_progress)
+    .clk            (clk),
+    .phase          (phase),
+    .enable         (enable),
+    .stall          (stall),
+    .seed           (seed),
+    .released       ({{7{16'hffff}}, pipe_released}),
+    .lift_hold      (lift_hold),
+    .commit_hold    (1'b0),
+    .valid          (cfg_valid),
+    .ready          (cfg_ready),
+    .data           (cfg_data),
+    .all_sent       (host_all_sent),
+    .committed      (committed),
+    .refusing       (refusing),
+    .refused_tag    (refused_tag),
+    .pending_commit (),
+    .pending_tag    (),
+    .progress       (host_progress)
   );
 
   dbf_bench_expect #(.MAX(1 << 15)) u_expect ();

@@ -15,6 +15,11 @@ module dbf_top_tb;
   localparam int DRAIN_CYCLES = 400;
   localparam int SHOWN_MISMATCHES = 6;
 
+  // With +hold=1 a commit to slices that already hold a set waits for this
+  // many cycles without a transfer. That is longer than a unit's walk, so a
+  // slice that started a unit under the written set would have taken it.
+  localparam longint COMMIT_WAIT = 3000;
+
   logic         clk;
   logic         rst_n;
 
@@ -141,6 +146,7 @@ module dbf_top_tb;
   string       test;
   int unsigned seed;
   bit          stall;
+  bit          hold;
   real         period_ns;
 
   initial begin
@@ -149,6 +155,7 @@ module dbf_top_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     stall = $test$plusargs("stall=1");
+    hold = $test$plusargs("hold=1");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.8417;
   end
@@ -170,6 +177,9 @@ module dbf_top_tb;
   logic [7:0]       pipe_progress;
   logic             host_all_sent;
   logic [7:0]       committed;
+  logic [7:0]       pending_commit;
+  logic [3:0]       pending_tag;
+  logic             commit_hold;
   logic             host_progress;
 
   for (genvar p = 0; p < 8; p++) begin : gen_pipe
@@ -198,21 +208,24 @@ module dbf_top_tb;
   end
 
   dbf_bench_host #(.IN_TOP(1'b1)) u_host (
-    .clk         (clk),
-    .phase       (phase),
-    .enable      (enable),
-    .stall       (stall),
-    .seed        (seed),
-    .released    (pipe_released),
-    .lift_hold   (1'b0),
-    .valid       (cmd_valid),
-    .ready       (cmd_ready),
-    .data        (cmd_data),
-    .all_sent    (host_all_sent),
-    .committed   (committed),
-    .refusing    (),
-    .refused_tag (),
-    .progress    (host_progress)
+    .clk            (clk),
+    .phase          (phase),
+    .enable         (enable),
+    .stall          (stall),
+    .seed           (seed),
+    .released       (pipe_released),
+    .lift_hold      (1'b0),
+    .commit_hold    (commit_hold),
+    .valid          (cmd_valid),
+    .ready          (cmd_ready),
+    .data           (cmd_data),
+    .all_sent       (host_all_sent),
+    .committed      (committed),
+    .refusing       (),
+    .refused_tag    (),
+    .pending_commit (pending_commit),
+    .pending_tag    (pending_tag),
+    .progress       (host_progress)
   );
 
   dbf_bench_expect #(.MAX(1 << 18)) u_expect ();
@@ -436,6 +449,33 @@ module dbf_top_tb;
     if (cycle > cycle_limit)
       fail_now($sformatf("past the cycle limit of %0d; %s; %0d of %0d blocks out%s", cycle_limit,
                          u_host.status(), u_expect.seen_total, u_expect.total, pipe_status()));
+  end
+
+  // Sets written but not committed. While a commit is pending to slices that
+  // have taken one before, none of their pipes may send its first unit with
+  // the commit's tag in full, because a unit starts only under a committed
+  // set of its tag. The skid buffers may still take a few of its words.
+  assign commit_hold = hold && idle < COMMIT_WAIT;
+
+  for (genvar p = 0; p < 8; p++) begin : gen_commit
+    int     held_unit;
+    longint held_from;
+
+    initial held_unit = -1;
+
+    always @(posedge clk)
+      if (!pending_commit[p]) begin
+        if (held_unit >= 0 && hold)
+          $display("pipe %0d: commit of tag %0d pending for %0d cycles, unit %0d held at %s", p, pending_tag,
+                   cycle - held_from, held_unit, gen_pipe[p].u_pipe.status());
+        held_unit <= -1;
+      end else if (held_unit < 0) begin
+        held_unit <= gen_pipe[p].u_pipe.first_unit_of_tag(int'(pending_tag));
+        held_from <= cycle;
+      end else if (gen_pipe[p].u_pipe.block_unit > held_unit || gen_pipe[p].u_pipe.side_unit > held_unit) begin
+        fail_now($sformatf("pipe %0d sent unit %0d of tag %0d in full before the commit of that tag; %s", p,
+                           held_unit, pending_tag, gen_pipe[p].u_pipe.status()));
+      end
   end
 
   // Sequence of a run. The pin moves between clock edges.
