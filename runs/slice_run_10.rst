@@ -61,3 +61,18 @@ the worst path was ``scan_en`` into a scan-enable pin through a chain of
 about forty BUFx16f that the earlier load repair had strung along the net;
 repair sized and swapped it away, and 2,833 of its 2,876 resizes were Vt
 swaps. Detailed routing started from this database.
+
+Detailed route
+--------------
+
+The first pass ended after 45 minutes at eight threads with 100,767
+violations (route 3 had 105,291), with the router at 25 GB. The second pass
+was at 10% when the kernel's out-of-memory killer stopped the router: two
+Yosys processes of a mutant check run beside it had taken 24 GB between
+them. Nothing of the route was kept. The stage also had the flow's two-hour
+limit, which this route would have passed, so the route stages now run
+under an eight-hour limit, and a detailed route of the slice must run with
+no other job of more than a few GB beside it.
+
+Not run on this database: detailed routing to the end, the finish stage,
+GDS, views from a routed slice, extracted timing and sign-off.

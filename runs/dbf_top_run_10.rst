@@ -1,0 +1,50 @@
+dbf_top run 10: placement, tree and global route on the views of slice run 10
+==============================================================================
+
+The top ran on the RTL of ``df2b9be`` with the slice views written from slice
+run 10's tree (insertion 488 ps at SS), four threads, in the same checkout as
+slice run 10. The views come from the tree stage, not from a routed slice,
+so the figures below carry that approximation.
+
+======================  ============================================
+stage                   figures
+======================  ============================================
+placement               -16.1 ps, TNS -0.2 ns (ideal clocks), 23,487 cells, 4,073 um2, utilization 85.6%, SLVT 5.1%
+tree                    slice clock pins within 2.3 ps, top registers 0.8 ps from the slices' (``make check-clock`` figures); setup -85.1 ps, hold -86.0 ps
+global route            no overflow; setup -162.9 ps and hold -101.5 ps before repair, -132.4 ps and -77.3 ps after
+======================  ============================================
+
+Hold at the command and write-channel ports
+-------------------------------------------
+
+Hold repair at the tree stage found 3,349 endpoints (-118.7 ps) and could
+add only one buffer. The worst ones are input ports into the command
+decoder, such as ``cmd_data[48]`` into ``u_cmd.spare_word[48]``::
+
+    reference register clock, early     1116.2 ps
+    cmd_data[48] to the register          54.9 ps
+    capture register clock, late        1277.7 ps (behind u_cmd.u_spare_gate)
+    hold slack                          -116.1 ps
+    setup slack on the same path        +120.5 ps
+
+Port budgets count from the mean register arrival, and the top's registers
+sit 1.1 to 1.3 ns down the tree, because they are balanced to the slices'
+own registers. The 5% derates then open about 110 ps between the
+reference register's early arrival and the capture register's late one,
+and no reconvergence credit is given between a reference pin and a
+register. A delay cell that mends hold adds about 10% more to the setup
+side at the same corner, so with the command window of 0 to 420 ps the
+path cannot meet both at SS. The write-channel ports (0 to 460 ps) are
+tighter still. A fix needs less clock path between the port registers and
+the reference, for example port registers on a branch that leaves the
+tree beside the reference's own, and has not been made.
+
+Global-route repair
+-------------------
+
+Repair inside incremental routing stopped with
+``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed.
+(1200, 486) usage=65535 limit=3400``. The route stage now repairs on the
+global-route estimates outside incremental routing and routes the repaired
+netlist again (``flow/top_route.tcl``). Setup then came to -132.4 ps (TNS
+-5.9 ns), and hold repair added 152 cells and left -77.3 ps.

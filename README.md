@@ -15,42 +15,43 @@ frame-buffer write channels.
 
 The design is not signed off. Both levels are placed at full size on
 designed floorplans, and clock trees and global routing have been run on
-both, with no overflow at either level; the first detailed route of the
-slice is running, and no GDS or full sign-off run exists yet.
+both with no overflow. No detailed route of the slice has finished, so there
+is no GDS, no extracted timing of the slice and no full sign-off run yet.
 
 Targets and results
 -------------------
 
-Slice figures are from placement run `dbf_slice_place_8` (RTL of `3a5fa5d`)
-and its clock tree (flow of `4298241`), top figures from `dbf_top_route_2`
-(`6dc9774`, on the views of slice run 6), unless a row names another run.
-The slice RTL has moved on since run 8 (128x128 unit orders, the filter's
-long flatness tree, the refusal of H.264 and VP9 in those orders); run 9
-places it. Runs are listed in `runs/runs.csv` with their records. Placement
-figures are at the slow corner (SS, 0.63 V, 100 C) with placement
-parasitics, ideal clocks, 5% OCV and 25 ps setup uncertainty; tree figures
-with propagated clocks.
+Slice figures are from run `dbf_slice_run_10` (RTL of `7e70000`, flow of
+`df2b9be`) and run `dbf_slice_run_11` (RTL of `fef5986`), top figures from
+`dbf_top_run_10` (RTL of `df2b9be`, on the views of slice run 10's tree),
+bench figures from `8497e01`, unless a row names another run. The RTL has
+moved on since run 11 (`7d16c7d`: the long-filter decision in each lane),
+and run 12 places it. Runs are listed in `runs/runs.csv` with their records.
+Placement figures are at the slow corner (SS, 0.63 V, 100 C) with placement
+parasitics, ideal clocks, 5% OCV and 25 ps setup uncertainty; tree and
+global-route figures with propagated clocks.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -90.6 ps, TNS -1.2 ns at placement, 126 of 188 failing endpoints in the filter's long-filter decision (`dbf_slice_place_8`; run 5 read -139.3 ps); -183.6 ps after the tree, led by clock-gate enables | open |
-| clock, top | as above | +7.0 ps at placement with ideal clocks, -57.9 ps after the tree, -214.8 ps at global route before repair (`dbf_top_route_2`) | open |
-| unit time x array lines | at most 4,800 | slice 1,992 x 2 = 3,984; top with eight slices busy 2,546 x 2 = 5,092 | slice met, top open |
+| clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -62.0 ps, TNS -1.2 ns at placement (run 11; run 10 -60.6 ps), every endpoint below -36 ps a long-filter allow register; run 10 -198.6 ps after the tree, -71.6 ps after global-route repair | open |
+| clock, top | as above | -16.1 ps at placement, -85.1 ps after the tree, -132.4 ps after global-route repair (`dbf_top_run_10`) | open |
+| hold, top | no violation at SS or FF | -77.3 ps at SS after global-route repair: command and write-channel port paths whose window cannot hold both checks at SS (`runs/dbf_top_run_10.rst`) | open |
+| unit time x array lines | at most 4,800 | slice 1,955 x 2 = 3,910; top with eight slices busy 2,143 x 2 = 4,286 | met |
 | seven-cycle loop | at most 7 cycles | assertion on every segment in every bench run, never fired | met |
-| slice bench | every run passes | 15 of 15, including both 128x128 unit orders | met |
-| top bench | every run passes, under 40 s | 8 of 8; runs take 18.5 s on an idle machine (117 s with the flow's runs beside them) | met |
-| mutants | 26 of 30 and 14 of 20 | slice 25 of 30 and 19 of 20 (five of the six survivors reasoned equivalent or unreachable in `signoff/pending`); top 27 of 30 and 16 of 20 | slice open |
-| coverage | 90% of lines and branches | slice 99.05% and 98.42%; top passes | met |
-| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 139,050 after synthesis (run 5), 148,872 after placement (run 8) | open |
-| cells at the top | 15,000 planned, 30,000 in the limits | 23,707 after placement (`dbf_top_route_2`) | met |
-| starting utilization | 54% | 54.0% at the start of slice placement, 57.0% after (run 8) | met |
-| die | about 1.7:1 | 951.6 x 557.0 um (1.71:1, `dbf_top_route_2`, spine 40 um), slice 220.8 x 252.5 um | met |
+| slice bench | every run passes | 15 of 15 | met |
+| top bench | every run passes, both levels under 40 s | 8 of 8; about 34 s of simulation for both levels under load | met |
+| mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 19 of 20; top 26 of 30 and 16 of 20 | met |
+| coverage | 90% of lines and branches | slice 99.05% and 98.42% (before `0abc15e`); top passes | met |
+| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 139,988 after synthesis, 150,355 after placement (run 10) | open |
+| cells at the top | 15,000 planned, 30,000 in the limits | 23,487 after placement (`dbf_top_run_10`) | met |
+| starting utilization | 54% | 54.0% at the start of slice placement, 56.9% after (run 10) | met |
+| die | about 1.7:1 | 951.6 x 557.0 um (1.71:1), slice 220.8 x 252.5 um | met |
 | channels | at most 12 um | 11.66 um between slices | met |
-| SLVT share | at most 35% | slice 12.5% (run 8), top 5.2% | met |
+| SLVT share | at most 35% | slice 12.0% (run 10), top 5.1% | met |
 | M6 ownership | no slice M6 shape on a top-owned track | none on the placed slice; routed slice not yet | met so far |
-| stage 2 slack for the late change | at least 150 ps at SS | +6.7 ps into `u_thresh.t0` (`make check-stage2` on run 8, which fails) | open |
-| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top: 3.5 ps at the slice pins, top registers 2.1 ps from the slices' (`make check-clock` passes, `dbf_top_route_2`); slice: register arrivals 465 to 531 ps at SS after balancing (run 8; the stock tree left 211 to 237 ps of skew) | met so far |
-| routing | no overflow, no DRC | global route without overflow on both levels (slice route 2 and 3, top route 2); the first slice detailed route stopped on SRAM pins half an M4 pitch off the tracks, fixed in the floorplan (`runs/slice_cts_8.rst`) | open |
+| stage 2 slack for the late change | at least 150 ps at SS | +286.2 ps into the threshold registers (`make check-stage2` on run 10, which passes) | met |
+| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top: 2.3 ps at the slice pins, top registers 0.8 ps from the slices' (`dbf_top_run_10`); slice: group means within 13 ps of 502 ps at SS (run 10) | met so far |
+| routing | no overflow, no DRC | global route without overflow on both levels; the slice's detailed route (run 10) ended its first pass with 100,767 violations and was then stopped by the machine's memory limit | open |
 | hold at FF, IR drop, power, DRC, LVS | see the specification | not run yet | open |
 
 Open items are listed in `signoff/pending` with their figures and causes.
@@ -62,41 +63,46 @@ Closed: the specification, interface and review table (R1 to R12, S1 to S5,
 and T1 to T5 from the review of the 128x128 orders); the reference model
 of the five standards; the full RTL of both levels at full size (eight
 slices, 80 SRAMs), with all three unit orders; the testbenches, which pass
-every run; the constraints of both modes at both levels; the flow through
-detailed placement of both levels on designed floorplans, and its clock
-tree, routing, finish, GDS and view stages as scripts (`make cts route
-finish views`); the floorplan check, the flow gates, the M6 ownership check,
-the top's clock check, the stage-2 check, the scan-shift simulation and the
-four-state simulation, each seen to fail once on a bad input (the top's
-track check is written but has only failed on a database without wires, so
-it is not yet proven); coverage and mutants in CI; and `signoff run --early`
-on both levels (PARTIAL, every early item passing).
+every run and now cover the refusal of H.264 and VP9 in the 128x128 orders
+and sets written but not committed; the constraints of both modes at both
+levels; the flow through global routing of both levels on designed
+floorplans, and its detailed-route, finish, GDS and view stages as scripts
+(`make cts groute route finish views`); the floorplan check, the flow gates,
+the M6 ownership check, the top's clock check, the stage-2 check, the
+scan-shift simulation and the four-state simulation, each seen to fail once
+on a bad input (the top's track check is written but has only failed on a
+database without wires, so it is not yet proven); coverage and mutants in
+CI; `signoff run --early` on both levels (PARTIAL, every early item passing,
+last run before this session's RTL changes); and the throughput goal with
+all eight slices busy, since the fill follows the drain.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
-- Slice timing at placement misses by 90.6 ps in the filter's long-filter
-  decision (`runs/slice_cts_8.rst`). The long flatness tree was rebuilt
-  after run 8 (+29 ps without wires); run 9 places it.
-- After the slice's tree the worst paths are clock-gate enables computed
-  through deep logic, since a gate is clocked early by its own branch
-  (-197 ps into `u_dec.u_left`'s gate). The enables must come from
-  registers, as the top's do.
-- Stage 2 keeps 6.7 ps of the 150 ps that the late change needs.
-- No detailed route has finished at either level, so there is no GDS, no
-  extracted timing, no full sign-off run and no flat timing yet
-  (`scripts/flat_timing.tcl` and `make signoff` are in place but not run).
-- The top's setup after global routing misses by 214.8 ps before repair,
-  led by a merge stage's select with a fanout of 196
-  (`runs/dbf_top_route_2.rst`).
+- Slice timing at placement misses the trial goal by 20 ps in the
+  long-filter decision, whose result crossed to the far lane
+  (`runs/slice_run_11.rst`). The decision is now taken in each lane
+  (`7d16c7d`); run 12 places it.
+- After the slice's tree the worst paths were an SRAM output left driving
+  300 um of wire by setup repair's buffer removal, which the flow no longer
+  does (`runs/slice_run_10.rst`), and the tree stage adds about 8,700 hold
+  cells, most on scan-in pins.
+- The slice's detailed route needs about 26 GB and more than two hours at
+  eight threads; run 10's route was stopped by the memory limit in its
+  second pass. There is no GDS, no extracted timing, no full sign-off run
+  and no flat timing yet (`scripts/flat_timing.tcl` and `make signoff` are
+  in place but not run).
+- The top's hold at the command and write-channel ports cannot be met at SS
+  with the present tree, because the port registers and the reference
+  register of the budgets share little clock path under 5% derates
+  (`runs/dbf_top_run_10.rst`).
 - The slice is over five times its planned size (`runs/slice_synth_1.rst`).
-- With all eight slices busy the top takes 2,546 cycles a unit, because the
-  slices drain each unit in step and four share one write channel.
-- No testbench run covers the refusal of H.264 and VP9 in the 128x128
-  orders, and no run measures those orders with every edge filtered.
+- In unit orders 1 and 2 the longest unit interval is 2,513 and 2,589
+  cycles with every edge filtered, against 2,400 (`order2_workload`).
 - The decision stage's deviations from the standards are listed in
   doc/decision.rst.
 - RTL freeze is not declared. CI takes far over its 20 minutes, mostly in
-  the slice's global placement at full size.
+  the slice's global placement at full size (about 50 minutes at eight
+  threads).
 
 Layout
 ------
