@@ -32,4 +32,24 @@ be computed in each lane, from copies of its inputs, so that it never
 crosses to the other lane. That costs a copy of the long flatness trees, and
 it has not been made yet.
 
-Nothing after placement has been run on this netlist.
+The tree and global route of this placement follow.
+
+Tree
+----
+
+With setup repair keeping every buffer (``e81571b``), the tree stage ends at
+-63.7 ps (TNS -12.1 ns), against -198.6 ps in run 10. Before repair the
+worst path was a clock-gate enable of ``u_band`` (-96.6 ps); after it, the
+long-filter allow registers again. Hold repair at FF started from 9,225
+endpoints at -49.9 ps and ended at -2.1 ps on an address pin of
+``u_dec.u_ucode`` ("unable to repair all hold checks within margin"), with
+91 cells reported inserted and 2.7% more area, about as much area as run
+10's 8,685 cells, so the two counts are not comparable as printed.
+
+======================  ===========  ===========
+after the tree          run 10       run 11
+======================  ===========  ===========
+setup                   -198.6 ps    -63.7 ps
+setup TNS               -53.0 ns     -12.1 ns
+hold                    +4.4 ps      -2.1 ps
+======================  ===========  ===========

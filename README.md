@@ -41,7 +41,7 @@ global-route figures with propagated clocks.
 | slice bench | every run passes | 15 of 15 | met |
 | top bench | every run passes, both levels under 40 s | 8 of 8; about 34 s of simulation for both levels under load | met |
 | mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 19 of 20; top 26 of 30 and 16 of 20 | met |
-| coverage | 90% of lines and branches | slice 99.05% and 98.42% (before `0abc15e`); top passes | met |
+| coverage | 90% of lines and branches | slice 99.21% and 98.54%, top 96.49% and 93.86% (`7d16c7d`) | met |
 | cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 139,988 after synthesis, 150,355 after placement (run 10) | open |
 | cells at the top | 15,000 planned, 30,000 in the limits | 23,487 after placement (`dbf_top_run_10`) | met |
 | starting utilization | 54% | 54.0% at the start of slice placement, 56.9% after (run 10) | met |
