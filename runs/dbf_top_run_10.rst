@@ -48,3 +48,13 @@ Repair inside incremental routing stopped with
 global-route estimates outside incremental routing and routes the repaired
 netlist again (``flow/top_route.tcl``). Setup then came to -132.4 ps (TNS
 -5.9 ns), and hold repair added 152 cells and left -77.3 ps.
+
+Detailed route
+--------------
+
+The first pass took 38 minutes at four threads and ended with 12,321
+violations, most of them on M2 (end-of-line keep-out 2,412, shorts 1,600)
+and M3. The second pass was at half way with 6,797 after 30 minutes. It
+would not have ended within the session, so it was stopped there, and
+nothing of it was kept. The finish stage, GDS, extracted timing and
+sign-off of the top were not run.
