@@ -65,8 +65,17 @@ swaps. Detailed routing started from this database.
 Detailed route
 --------------
 
-The first pass ended after 45 minutes at eight threads with 100,767
-violations (route 3 had 105,291), with the router at 25 GB. The second pass
+The first pass ended after 47 minutes at eight threads with 100,767
+violations (route 3 had 105,291), with the router at 25 GB. Most of them are
+on M2, which global routing leaves 85% of its tracks::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+    EOL                  0      0   6441      0   2723      0    771
+    Metal Spacing     1184      0   3088      0   6812      0   1168
+    Short                0      1  11899    665   4993     80   1984
+    eolKeepOut           0      0  32088      0   8596      0   3955
+
+The second pass
 was at 10% when the kernel's out-of-memory killer stopped the router: two
 Yosys processes of a mutant check run beside it had taken 24 GB between
 them. Nothing of the route was kept. The stage also had the flow's two-hour
