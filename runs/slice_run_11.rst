@@ -53,3 +53,14 @@ setup                   -198.6 ps    -63.7 ps
 setup TNS               -53.0 ns     -12.1 ns
 hold                    +4.4 ps      -2.1 ps
 ======================  ===========  ===========
+
+Global route
+------------
+
+Global routing with the adjustments of run 10 (M2 at 85% of its tracks)
+finished without overflow. Before repair the worst path was again
+``scan_en`` into a scan-enable pin (-329.0 ps); after repair setup reads
+-93.8 ps (TNS -14.2 ns), led by the long-filter allow registers of both
+lanes, and hold +3.4 ps. The same tree routed with M2 at 55% and M3 at 70%
+in a separate global route also had no overflow, and the stage now uses
+those settings. No detailed route was started on this run.

@@ -33,7 +33,7 @@ global-route figures with propagated clocks.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -62.0 ps, TNS -1.2 ns at placement (run 11; run 10 -60.6 ps), every endpoint below -36 ps a long-filter allow register; run 10 -198.6 ps after the tree, -71.6 ps after global-route repair | open |
+| clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -62.0 ps, TNS -1.2 ns at placement (run 11; run 10 -60.6 ps), every endpoint below -36 ps a long-filter allow register; after the tree -63.7 ps (run 11; run 10 -198.6 ps), after global-route repair -93.8 ps (run 11; run 10 -71.6 ps) | open |
 | clock, top | as above | -16.1 ps at placement, -85.1 ps after the tree, -132.4 ps after global-route repair (`dbf_top_run_10`) | open |
 | hold, top | no violation at SS or FF | -77.3 ps at SS after global-route repair: command and write-channel port paths whose window cannot hold both checks at SS (`runs/dbf_top_run_10.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 1,955 x 2 = 3,910; top with eight slices busy 2,143 x 2 = 4,286 | met |
@@ -82,13 +82,18 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   long-filter decision, whose result crossed to the far lane
   (`runs/slice_run_11.rst`). The decision is now taken in each lane
   (`7d16c7d`); run 12 places it.
-- After the slice's tree the worst paths were an SRAM output left driving
-  300 um of wire by setup repair's buffer removal, which the flow no longer
-  does (`runs/slice_run_10.rst`), and the tree stage adds about 8,700 hold
-  cells, most on scan-in pins.
+- After the slice's tree and global route the worst paths are the same
+  long-filter allow registers (-63.7 and -93.8 ps in run 11). Run 10's tree
+  had lost 130 ps more to an SRAM output left driving 300 um of wire by
+  setup repair's buffer removal, which the flow no longer does
+  (`runs/slice_run_10.rst`). Hold repair at the tree adds about 2.7% of
+  area, most of it on scan-in pins.
 - The slice's detailed route needs about 26 GB and more than two hours at
   eight threads; run 10's route was stopped by the memory limit in its
-  second pass. There is no GDS, no extracted timing, no full sign-off run
+  second pass, with 60% of the first pass's 100,767 violations on M2. The
+  global route now leaves M2 at 55% of its tracks (no overflow on run 11's
+  tree), which no detailed route has tried yet. The top's route (run 10)
+  was stopped in its second pass at 6,797 violations. There is no GDS, no extracted timing, no full sign-off run
   and no flat timing yet (`scripts/flat_timing.tcl` and `make signoff` are
   in place but not run).
 - The top's hold at the command and write-channel ports cannot be met at SS
