@@ -24,9 +24,10 @@ Targets and results
 Slice figures are from run `dbf_slice_run_10` (RTL of `7e70000`, flow of
 `df2b9be`) and run `dbf_slice_run_11` (RTL of `fef5986`), top figures from
 `dbf_top_run_10` (RTL of `df2b9be`, on the views of slice run 10's tree),
-bench figures from `8497e01`, unless a row names another run. The RTL has
-moved on since run 11 (`7d16c7d`: the long-filter decision in each lane),
-and run 12 places it. Runs are listed in `runs/runs.csv` with their records.
+bench, mutant and coverage figures from the RTL of `7d16c7d`, unless a row
+names another run. The RTL has moved on since run 11 (`7d16c7d`: the
+long-filter decision in each lane), and run 12, which places it, had not
+finished when these figures were written. Runs are listed in `runs/runs.csv` with their records.
 Placement figures are at the slow corner (SS, 0.63 V, 100 C) with placement
 parasitics, ideal clocks, 5% OCV and 25 ps setup uncertainty; tree and
 global-route figures with propagated clocks.
@@ -40,7 +41,7 @@ global-route figures with propagated clocks.
 | seven-cycle loop | at most 7 cycles | assertion on every segment in every bench run, never fired | met |
 | slice bench | every run passes | 15 of 15 | met |
 | top bench | every run passes, both levels under 40 s | 8 of 8; about 34 s of simulation for both levels under load | met |
-| mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 19 of 20; top 26 of 30 and 16 of 20 | met |
+| mutants | 26 of 30 and 14 of 20 | slice 25 of 30 and 19 of 20 (a new survivor in the per-lane decision's draw, in `signoff/pending`); top 26 of 30 and 16 of 20 (RTL of `fef5986`) | slice open |
 | coverage | 90% of lines and branches | slice 99.21% and 98.54%, top 96.49% and 93.86% (`7d16c7d`) | met |
 | cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 139,988 after synthesis, 150,355 after placement (run 10) | open |
 | cells at the top | 15,000 planned, 30,000 in the limits | 23,487 after placement (`dbf_top_run_10`) | met |
