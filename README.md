@@ -94,9 +94,12 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   second pass, with 60% of the first pass's 100,767 violations on M2. The
   global route now leaves M2 at 55% of its tracks (no overflow on run 11's
   tree), which no detailed route has tried yet. The top's route (run 10)
-  was stopped in its second pass at 6,797 violations. There is no GDS, no extracted timing, no full sign-off run
-  and no flat timing yet (`scripts/flat_timing.tcl` and `make signoff` are
-  in place but not run).
+  was stopped in its second pass at 6,797 violations. There is no GDS, no
+  extracted timing, no full sign-off run and no flat timing yet
+  (`scripts/flat_timing.tcl` and `make signoff` are in place but not run).
+- Slice mutants catch 25 of 30 on the RTL of `7d16c7d` (bar 26). The new
+  survivor, a sign bit of the line-3 gradient at exactly zero, needs a
+  targeted case (`signoff/pending`).
 - The top's hold at the command and write-channel ports cannot be met at SS
   with the present tree, because the port registers and the reference
   register of the budgets share little clock path under 5% derates
