@@ -25,16 +25,15 @@ Slice figures are from run `dbf_slice_run_10` (RTL of `7e70000`, flow of
 `df2b9be`) and run `dbf_slice_run_11` (RTL of `fef5986`), top figures from
 `dbf_top_run_10` (RTL of `df2b9be`, on the views of slice run 10's tree),
 bench, mutant and coverage figures from the RTL of `7d16c7d`, unless a row
-names another run. The RTL has moved on since run 11 (`7d16c7d`: the
-long-filter decision in each lane), and run 12, which places it, had not
-finished when these figures were written. Runs are listed in `runs/runs.csv` with their records.
+names another run. Run 12 places the RTL of `7d16c7d` (the long-filter
+decision in each lane) at -63.6 ps (`runs/slice_run_12.rst`). Runs are listed in `runs/runs.csv` with their records.
 Placement figures are at the slow corner (SS, 0.63 V, 100 C) with placement
 parasitics, ideal clocks, 5% OCV and 25 ps setup uncertainty; tree and
 global-route figures with propagated clocks.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -62.0 ps, TNS -1.2 ns at placement (run 11; run 10 -60.6 ps), every endpoint below -36 ps a long-filter allow register; after the tree -63.7 ps (run 11; run 10 -198.6 ps), after global-route repair -93.8 ps (run 11; run 10 -71.6 ps) | open |
+| clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -62.0 ps, TNS -1.2 ns at placement (run 11; run 10 -60.6 ps, run 12 -63.6 ps), every endpoint below -36 ps a long-filter allow register; after the tree -63.7 ps (run 11; run 10 -198.6 ps), after global-route repair -93.8 ps (run 11; run 10 -71.6 ps) | open |
 | clock, top | as above | -16.1 ps at placement, -85.1 ps after the tree, -132.4 ps after global-route repair (`dbf_top_run_10`) | open |
 | hold, top | no violation at SS or FF | -77.3 ps at SS after global-route repair: command and write-channel port paths whose window cannot hold both checks at SS (`runs/dbf_top_run_10.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 1,955 x 2 = 3,910; top with eight slices busy 2,143 x 2 = 4,286 | met |
@@ -79,10 +78,11 @@ all eight slices busy, since the fill follows the drain.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
-- Slice timing at placement misses the trial goal by 20 ps in the
-  long-filter decision, whose result crossed to the far lane
-  (`runs/slice_run_11.rst`). The decision is now taken in each lane
-  (`7d16c7d`); run 12 places it.
+- Slice timing at placement misses the trial goal by about 20 ps in the
+  long-filter decision: -60.6, -62.0 and -63.6 ps in runs 10, 11 and 12.
+  Neither a last gate per allow register nor a decision in each lane moved
+  it, because the combine's fan-out to the lane's scattered allow registers
+  sets the path (`runs/slice_run_12.rst`).
 - After the slice's tree and global route the worst paths are the same
   long-filter allow registers (-63.7 and -93.8 ps in run 11). Run 10's tree
   had lost 130 ps more to an SRAM output left driving 300 um of wire by
