@@ -215,11 +215,7 @@ of the lookups.
 
 ``slice_filter`` takes a whole segment (four lines), its entry fields, the
 standard, the plane and the thresholds, and returns the four filtered lines
-with every decision of the standard made inside it. The VVC long filter
-decision is taken once in each lane, beside the registers that allow the long
-filter, from the lane's own copy of the large-block terms of lines 0 and 3.
-A single decision between the lanes lost its slack in the wire to the far
-lane, so we pay for a second set of compares instead.
+with every decision of the standard made inside it.
 
 Loop schedule
 ~~~~~~~~~~~~~
@@ -234,8 +230,7 @@ edge   stage
        registers (edge 1); the threshold indices, VP9 and AV1 limits and
        the decoded standard registered in ``slice_thresh`` from the next
        entry and the configuration (edge 1)
-2      thresholds registered; gradients of lines 0 and 3 registered, their
-       large-block terms once in each lane
+2      thresholds registered; gradients of lines 0 and 3 registered
 3      decisions, lines 0 and 1
 4      tap sums, lines 0 and 1; decisions, lines 2 and 3
 5      rounding and clip, lines 0 and 1; tap sums, lines 2 and 3

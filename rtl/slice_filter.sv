@@ -162,31 +162,22 @@ module slice_filter #(
   logic [9:0]  flat_q [4];
   logic [9:0]  step [4];
   logic [4:0]  signs [4];
-
-  // Large-block terms of lines 0 and 3 and the parts of their sample
-  // decision that the long filter needs
-  typedef struct packed {
-    logic [11:0] dp_base;
-    logic [10:0] dp_ones;
-    logic [3:0]  dp_bits;
-    logic [11:0] dq_base;
-    logic [10:0] dq_ones;
-    logic [3:0]  dq_bits;
-    logic [11:0] flat_p_base;
-    logic [10:0] flat_p_far;
-    logic [10:0] flat_p_end;
-    logic        flat_p_far_sign;
-    logic        flat_p_round;
-    logic [11:0] flat_q_base;
-    logic [10:0] flat_q_far;
-    logic [10:0] flat_q_end;
-    logic        flat_q_far_sign;
-    logic        flat_q_round;
-    logic [9:0]  step;
-    logic [4:2]  signs;
-  } long_terms_t;
-
-  long_terms_t long_next [2];
+  logic [11:0] dp_long_base [4];
+  logic [10:0] dp_long_ones [4];
+  logic [3:0]  dp_long_bits [4];
+  logic [11:0] dq_long_base [4];
+  logic [10:0] dq_long_ones [4];
+  logic [3:0]  dq_long_bits [4];
+  logic [11:0] flat_long_p_base [4];
+  logic [10:0] flat_long_p_far [4];
+  logic [10:0] flat_long_p_end [4];
+  logic        flat_long_p_far_sign [4];
+  logic        flat_long_p_round [4];
+  logic [11:0] flat_long_q_base [4];
+  logic [10:0] flat_long_q_far [4];
+  logic [10:0] flat_long_q_end [4];
+  logic        flat_long_q_far_sign [4];
+  logic        flat_long_q_round [4];
 
   for (genvar k = 0; k < 4; k++) begin : gradient
     localparam bit OUTER = k == 0 || k == 3;
@@ -252,30 +243,22 @@ module slice_filter #(
       flat_q[k] <= flat_q_next;
       step[k] <= step_next;
       signs[k] <= signs_next;
-    end
-
-    if (OUTER) begin : outer_line
-      assign long_next[k / 3] = '{dp_long_base_next, dp_long_ones_next, dp_long_bits_next,
-                                  dq_long_base_next, dq_long_ones_next, dq_long_bits_next,
-                                  flat_long_p_base_next, flat_long_p_far_next, flat_long_p_end_next,
-                                  flat_long_p_far_sign_next, flat_long_p_round_next,
-                                  flat_long_q_base_next, flat_long_q_far_next, flat_long_q_end_next,
-                                  flat_long_q_far_sign_next, flat_long_q_round_next,
-                                  step_next, signs_next[4:2]};
-    end
-  end
-
-  // Each lane takes the long filter decision by itself, next to its allow
-  // registers, so each lane registers its own copy of the outer lines'
-  // long terms. Only the copies' inputs cross the array from the gradients.
-  long_terms_t long_terms [LANES][2];
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      for (int m = 0; m < 2; m++) begin
-        long_terms[k][m] <= long_next[m];
-      end
+      dp_long_base[k] <= dp_long_base_next;
+      dp_long_ones[k] <= dp_long_ones_next;
+      dp_long_bits[k] <= dp_long_bits_next;
+      dq_long_base[k] <= dq_long_base_next;
+      dq_long_ones[k] <= dq_long_ones_next;
+      dq_long_bits[k] <= dq_long_bits_next;
+      flat_long_p_base[k] <= flat_long_p_base_next;
+      flat_long_p_far[k] <= flat_long_p_far_next;
+      flat_long_p_end[k] <= flat_long_p_end_next;
+      flat_long_p_far_sign[k] <= flat_long_p_far_sign_next;
+      flat_long_p_round[k] <= flat_long_p_round_next;
+      flat_long_q_base[k] <= flat_long_q_base_next;
+      flat_long_q_far[k] <= flat_long_q_far_next;
+      flat_long_q_end[k] <= flat_long_q_end_next;
+      flat_long_q_far_sign[k] <= flat_long_q_far_sign_next;
+      flat_long_q_round[k] <= flat_long_q_round_next;
     end
   end
 
@@ -316,14 +299,13 @@ module slice_filter #(
   // decision (every lane's first pair and the second pair register), so that
   // the last gate of each decision is a gate of its own and drives only that
   // copy's registers. The long qualifier goes further and has one copy for
-  // every allow register, four in each lane and one a lane for the second
-  // pair.
+  // every allow register, four in each lane and one for the second pair.
   localparam int TAKERS = LANES + 1;
 
   logic qualify_strong [TAKERS];
   logic qualify_allow_p [LANES][2];
   logic qualify_allow_q [LANES][2];
-  logic qualify_allow_second [LANES];
+  logic qualify_allow_second;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -341,8 +323,8 @@ module slice_filter #(
         qualify_allow_p[k][i] <= vvc_long;
         qualify_allow_q[k][i] <= vvc_long;
       end
-      qualify_allow_second[k] <= vvc_long;
     end
+    qualify_allow_second <= vvc_long;
   end
 
   // Segment decision of HEVC and VVC, edge 3 (t0 beta, t1 tC). Every
@@ -376,24 +358,27 @@ module slice_filter #(
   endfunction
 
   // Twice dpq of a large-block line
-  function automatic logic signed [19:0] long_activity_low(input long_terms_t x, input int width);
-    return term(low(x.dp_base, width), 0) + term(low(12'(x.dp_ones), width), 0) + bits(x.dp_bits, 0)
-      + term(low(x.dq_base, width), 0) + term(low(12'(x.dq_ones), width), 0) + bits(x.dq_bits, 0);
+  function automatic logic signed [19:0] long_activity_low(input int k, input int width);
+    return term(low(dp_long_base[k], width), 0) + term(low(12'(dp_long_ones[k]), width), 0) + bits(dp_long_bits[k], 0)
+      + term(low(dq_long_base[k], width), 0) + term(low(12'(dq_long_ones[k]), width), 0) + bits(dq_long_bits[k], 0);
   endfunction
 
-  function automatic logic long_activity_high(input long_terms_t x, input int width);
-    return high(x.dp_base, width) || high(12'(x.dp_ones), width) || high(x.dq_base, width) || high(12'(x.dq_ones), width);
+  function automatic logic long_activity_high(input int k, input int width);
+    return high(dp_long_base[k], width) || high(12'(dp_long_ones[k]), width) || high(dq_long_base[k], width)
+      || high(12'(dq_long_ones[k]), width);
   endfunction
 
-  function automatic logic long_flatness_high(input long_terms_t x, input int width);
-    return high(x.flat_p_base, width) || high(12'(x.flat_p_far), width) || high(12'(x.flat_p_end), width)
-      || high(x.flat_q_base, width) || high(12'(x.flat_q_far), width) || high(12'(x.flat_q_end), width);
+  function automatic logic long_flatness_high(input int k, input int width);
+    return high(flat_long_p_base[k], width) || high(12'(flat_long_p_far[k]), width) || high(12'(flat_long_p_end[k]), width)
+      || high(flat_long_q_base[k], width) || high(12'(flat_long_q_far[k]), width) || high(12'(flat_long_q_end[k]), width);
   endfunction
 
   // Each sum is only as wide as its range, so that the sign is the top bit
   // of a short adder
   logic signed [19:0] beta;
   logic signed [14:0] short_sum;
+  logic signed [15:0] long_sum;
+  logic               long_high;
   logic signed [16:0] side_p_sum;
   logic signed [16:0] side_q_sum;
   logic signed [14:0] pair_sum [2];
@@ -401,11 +386,14 @@ module slice_filter #(
   logic               side_p;
   logic               side_q;
   logic [3:0]         sample_on;
+  logic [1:0]         sample_long_on;
   logic [1:0]         pair_on;
 
   assign beta = term(12'(t0), 0);
 
   assign short_sum = activity(0, 0) + activity(3, 0) - beta;
+  assign long_sum = long_activity_low(0, 11) + long_activity_low(3, 11) - (beta <<< 1);
+  assign long_high = long_activity_high(0, 11) || long_activity_high(3, 11);
   assign pair_sum[0] = activity(0, 0) + activity(1, 0) - beta;
   assign pair_sum[1] = activity(2, 0) + activity(3, 0) - beta;
   assign short_on = short_sum[14];
@@ -451,9 +439,8 @@ module slice_filter #(
     return {11'((x & y) | (x & z) | (y & z)), fill};
   endfunction
 
-  // Sign of 2 * |p0 - q0| - 5 * tC, the two +1 of the negated tC rows
-  // folded into the sign row as 2 * sign + 2
-  function automatic logic step_small(input logic [9:0] value, input logic sign);
+  // dSam of each line, ITU-T H.266 clause 8.8.3.6.6
+  for (genvar k = 0; k < 4; k++) begin : sample_decision
     logic [13:0]        step_row;
     logic [13:0]        sign_row;
     logic [13:0]        first_sum;
@@ -461,25 +448,68 @@ module slice_filter #(
     logic [13:0]        second_sum;
     logic [13:0]        second_carry;
     logic signed [13:0] step_sum;
-    step_row = 14'({value, 1'b0});
-    sign_row = 14'({sign, !sign, 1'b0});
-    first_sum = carry_sum(step_row, sign_row, tc_row);
-    first_carry = carry_out(step_row, sign_row, tc_row);
-    second_sum = carry_sum(first_sum, first_carry, tc_four_row);
-    second_carry = carry_out(first_sum, first_carry, tc_four_row);
-    step_sum = $signed(second_sum + second_carry);
-    return step_sum[13];
-  endfunction
-
-  // dSam of each line, ITU-T H.266 clause 8.8.3.6.6
-  for (genvar k = 0; k < 4; k++) begin : sample_decision
     logic signed [14:0] activity_sum;
     logic signed [12:0] flat_sum;
+    logic               step_on;
 
+    // 2 * |p0 - q0| - 5 * tC, the two +1 of the negated tC rows folded into
+    // the sign row as 2 * sign + 2
+    assign step_row = 14'({step[k], 1'b0});
+    assign sign_row = 14'({signs[k][4], !signs[k][4], 1'b0});
+    assign first_sum = carry_sum(step_row, sign_row, tc_row);
+    assign first_carry = carry_out(step_row, sign_row, tc_row);
+    assign second_sum = carry_sum(first_sum, first_carry, tc_four_row);
+    assign second_carry = carry_out(first_sum, first_carry, tc_four_row);
+    assign step_sum = $signed(second_sum + second_carry);
     assign activity_sum = activity(k, 1) - (beta >>> 2);
     assign flat_sum = term(12'(flat_p[k]), 0) + term(12'(signs[k][2]), 0) + term(12'(flat_q[k]), 0) + term(12'(signs[k][3]), 0)
       - (beta >>> 3);
-    assign sample_on[k] = step_small(step[k], signs[k][4]) && activity_sum[14] && flat_sum[12];
+    assign step_on = step_sum[13];
+    assign sample_on[k] = step_on && activity_sum[14] && flat_sum[12];
+
+    // Large blocks bound the flatness by (3 * beta) >> 5. With the doubled
+    // flatness sum D that is 16 * D + 31 < 3 * beta, which holds exactly when
+    // D + flat_bias < 0. The sum is built by hand as a carry-save tree, with
+    // the sign and rounding bits in the free low bits of the carry rows and
+    // the carry input, and the bias, which comes from an adder, at the last
+    // level.
+    if (k == 0 || k == 3) begin : outer_line
+      logic signed [9:0]  long_activity_sum;
+      logic [11:0]        flat_row [6];
+      logic [11:0]        first_sum [2];
+      logic [11:0]        first_carry [2];
+      logic [11:0]        second_sum;
+      logic [11:0]        second_carry;
+      logic [11:0]        third_sum;
+      logic [11:0]        third_carry;
+      logic [11:0]        last_sum;
+      logic [11:0]        last_carry;
+      logic [11:0]        long_flat_sum;
+      logic               long_flat_high;
+
+      assign flat_row[0] = low(flat_long_p_base[k], 8);
+      assign flat_row[1] = low(12'(flat_long_p_far[k]), 8);
+      assign flat_row[2] = low(12'(flat_long_p_end[k]), 8);
+      assign flat_row[3] = low(flat_long_q_base[k], 8);
+      assign flat_row[4] = low(12'(flat_long_q_far[k]), 8);
+      assign flat_row[5] = low(12'(flat_long_q_end[k]), 8);
+
+      assign first_sum[0] = row_sum(flat_row[0], flat_row[1], flat_row[2]);
+      assign first_carry[0] = row_carry(flat_row[0], flat_row[1], flat_row[2], flat_long_p_far_sign[k]);
+      assign first_sum[1] = row_sum(flat_row[3], flat_row[4], flat_row[5]);
+      assign first_carry[1] = row_carry(flat_row[3], flat_row[4], flat_row[5], flat_long_q_far_sign[k]);
+      assign second_sum = row_sum(first_sum[0], first_carry[0], first_sum[1]);
+      assign second_carry = row_carry(first_sum[0], first_carry[0], first_sum[1], flat_long_p_round[k]);
+      assign third_sum = row_sum(second_sum, second_carry, first_carry[1]);
+      assign third_carry = row_carry(second_sum, second_carry, first_carry[1], flat_long_q_round[k]);
+      assign last_sum = row_sum(third_sum, third_carry, flat_bias);
+      assign last_carry = row_carry(third_sum, third_carry, flat_bias, signs[k][2]);
+      assign long_flat_sum = last_sum + last_carry + 12'(signs[k][3]);
+
+      assign long_activity_sum = long_activity_low(k, 6) - (beta >>> 4);
+      assign long_flat_high = long_flatness_high(k, 8) || long_activity_high(k, 6);
+      assign sample_long_on[k / 3] = step_on && long_activity_sum[9] && long_flat_sum[11] && !long_flat_high;
+    end
   end
 
   // Decisions of both line pairs. Each qualifier holds the segment's valid,
@@ -538,82 +568,28 @@ module slice_filter #(
                      chroma_style_next[1], second_p_next, second_q_next};
   end
 
-  // Long filter allow bits, edge 3, from the lane's own copies of the long
-  // terms. Each allow register has its own last gate and qualifier copy, so
-  // that no gate after the compares drives a whole lane.
+  // Long filter allow bits. Each allow register has its own last gate, with
+  // its own qualifier copy, so that no gate after the compares drives a
+  // whole lane or both lanes, and the lane-wide driver and its buffer drop
+  // out of the path.
+  logic long_on;
+  logic long_core;
   logic first_allowed_p [LANES][2];
   logic first_allowed_q [LANES][2];
-  logic second_allowed [LANES];
+  logic second_allowed;
+
+  assign long_on = long_sum[15] && !long_high;
+  assign long_core = long_on && sample_long_on[0] && sample_long_on[1];
 
   for (genvar k = 0; k < LANES; k++) begin : allow
-    logic signed [15:0] long_sum;
-    logic               long_high;
-    logic               long_on;
-    logic [1:0]         sample_long_on;
-    logic               long_core;
-
-    assign long_sum = long_activity_low(long_terms[k][0], 11) + long_activity_low(long_terms[k][1], 11) - (beta <<< 1);
-    assign long_high = long_activity_high(long_terms[k][0], 11) || long_activity_high(long_terms[k][1], 11);
-    assign long_on = long_sum[15] && !long_high;
-
-    // Large blocks bound the flatness by (3 * beta) >> 5. With the doubled
-    // flatness sum D that is 16 * D + 31 < 3 * beta, which holds exactly when
-    // D + flat_bias < 0. The sum is built by hand as a carry-save tree, with
-    // the sign and rounding bits in the free low bits of the carry rows and
-    // the carry input, and the bias, which comes from an adder, at the last
-    // level.
-    for (genvar m = 0; m < 2; m++) begin : outer_line
-      long_terms_t        terms;
-      logic signed [9:0]  long_activity_sum;
-      logic [11:0]        flat_row [6];
-      logic [11:0]        first_sum [2];
-      logic [11:0]        first_carry [2];
-      logic [11:0]        second_sum;
-      logic [11:0]        second_carry;
-      logic [11:0]        third_sum;
-      logic [11:0]        third_carry;
-      logic [11:0]        last_sum;
-      logic [11:0]        last_carry;
-      logic [11:0]        long_flat_sum;
-      logic               long_flat_high;
-
-      assign terms = long_terms[k][m];
-
-      assign flat_row[0] = low(terms.flat_p_base, 8);
-      assign flat_row[1] = low(12'(terms.flat_p_far), 8);
-      assign flat_row[2] = low(12'(terms.flat_p_end), 8);
-      assign flat_row[3] = low(terms.flat_q_base, 8);
-      assign flat_row[4] = low(12'(terms.flat_q_far), 8);
-      assign flat_row[5] = low(12'(terms.flat_q_end), 8);
-
-      assign first_sum[0] = row_sum(flat_row[0], flat_row[1], flat_row[2]);
-      assign first_carry[0] = row_carry(flat_row[0], flat_row[1], flat_row[2], terms.flat_p_far_sign);
-      assign first_sum[1] = row_sum(flat_row[3], flat_row[4], flat_row[5]);
-      assign first_carry[1] = row_carry(flat_row[3], flat_row[4], flat_row[5], terms.flat_q_far_sign);
-      assign second_sum = row_sum(first_sum[0], first_carry[0], first_sum[1]);
-      assign second_carry = row_carry(first_sum[0], first_carry[0], first_sum[1], terms.flat_p_round);
-      assign third_sum = row_sum(second_sum, second_carry, first_carry[1]);
-      assign third_carry = row_carry(second_sum, second_carry, first_carry[1], terms.flat_q_round);
-      assign last_sum = row_sum(third_sum, third_carry, flat_bias);
-      assign last_carry = row_carry(third_sum, third_carry, flat_bias, terms.signs[2]);
-      assign long_flat_sum = last_sum + last_carry + 12'(terms.signs[3]);
-
-      assign long_activity_sum = long_activity_low(terms, 6) - (beta >>> 4);
-      assign long_flat_high = long_flatness_high(terms, 8) || long_activity_high(terms, 6);
-      assign sample_long_on[m] = step_small(terms.step, terms.signs[4]) && long_activity_sum[9] && long_flat_sum[11]
-        && !long_flat_high;
-    end
-
-    assign long_core = long_on && sample_long_on[0] && sample_long_on[1];
-
     for (genvar i = 0; i < 2; i++) begin : copy
       assign first_allowed_p[k][i] = qualify_allow_p[k][i] && long_core;
       assign first_allowed_q[k][i] = qualify_allow_q[k][i] && long_core;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      second_allowed[k] <= qualify_allow_second[k] && long_core;
-    end
+  always_ff @(posedge clk) begin
+    second_allowed <= qualify_allow_second && long_core;
   end
 
   // The strong, chroma long and long decisions steer many rows of the tap
@@ -640,15 +616,15 @@ module slice_filter #(
       assign lane_decision[k] = k >= 2 ? second_pair : first_pair[k];
 
       for (genvar i = 0; i < 2; i++) begin : copy
-        assign lane_allowed_p[k][i] = k >= 2 ? second_allowed[k] : first_allowed_p[k][i];
-        assign lane_allowed_q[k][i] = k >= 2 ? second_allowed[k] : first_allowed_q[k][i];
+        assign lane_allowed_p[k][i] = k >= 2 ? second_allowed : first_allowed_p[k][i];
+        assign lane_allowed_q[k][i] = k >= 2 ? second_allowed : first_allowed_q[k][i];
       end
     end else begin : shared
       assign lane_decision[k] = first_pair[k] | second_pair;
 
       for (genvar i = 0; i < 2; i++) begin : copy
-        assign lane_allowed_p[k][i] = first_allowed_p[k][i] || second_allowed[k];
-        assign lane_allowed_q[k][i] = first_allowed_q[k][i] || second_allowed[k];
+        assign lane_allowed_p[k][i] = first_allowed_p[k][i] || second_allowed;
+        assign lane_allowed_q[k][i] = first_allowed_q[k][i] || second_allowed;
       end
     end
   end
