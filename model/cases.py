@@ -157,6 +157,14 @@ RAMP_Q = [0] * 8 + [2, 7, 12, 17, 22, 27, 32, 39]
 RAMP_P = RAMP_Q[::-1]
 
 
+# The long side of a (3, 7) or (7, 3) edge curved so that the long
+# gradient term 2 * (dp + dq) sits one step under beta >> 4 (12 against 14)
+# with the short side's second derivative exactly 0 on lines 0 and 3: one
+# step more on the short side's term, as a wrong sign bit at zero would give,
+# turns the long filter off.
+CURVED = [0, 3, 0, 0, 3, 0, 0, 0]
+
+
 def lines(samples, odd=None, at=0):
     """Four lines of a segment: samples on each, or odd on line at."""
     result = [list(samples) for _ in range(4)]
@@ -188,10 +196,12 @@ EDGE_PROFILES = {
     (3, 7): EDGE_SHORT_LONG + (
         (lines(RAMP_Q, [0] * 7 + [1] + RAMP_Q[8:], 0), "strong"),
         (lines(RAMP_Q, [0] * 7 + [1] + RAMP_Q[8:], 3), "strong"),
+        (lines([0] * 8 + CURVED), "long"),
     ),
     (7, 3): tuple(([line[::-1] for line in four], kind) for four, kind in EDGE_SHORT_LONG) + (
         (lines(RAMP_P, RAMP_P[:8] + [0, 0, 1, 1, 1, 1, 1, 1], 0), "strong"),
         (lines(RAMP_P, RAMP_P[:8] + [0, 0, 1, 1, 1, 1, 1, 1], 3), "strong"),
+        (lines(CURVED[::-1] + [0] * 8), "long"),
     ),
     (3, 3): (
         (lines([0] * 8 + [3, 13, 23, 32, 32, 32, 32, 32]), "normal"),
