@@ -250,7 +250,9 @@ every kind asked of it, so a change of the drawing code cannot lose one
 unnoticed. The counts below are lines (four to a segment) written in each
 case's ``counts.hex`` as a comment. The vp9 and av1 cases also carry small
 low-level pictures, at sharpness 0 and 2 (VP9) and 5 (AV1), so that every
-rule of the VP9 and AV1 limit sets the limit of some edge.
+rule of the VP9 and AV1 limit sets the limit of some edge. The vp9 case ends
+with three small pictures for the write-back merge, which the verification
+document describes under Mutants.
 
 ==============  =====  =======  =======  ======  ==========================
 case            none   normal   strong   long    strong, long on unit edges
@@ -259,7 +261,7 @@ workload         9425    14383        0       0  0, 0
 h264             4018     8614      976       0  162, 0
 hevc               12     1968      916       0  204, 0
 vvc                40      702      382      60  162, 8
-vp9              2621     4263      841     235  231, 170
+vp9              3081     4497      966     328  231, 170
 av1              1751      777      870      98  322, 31
 vvc_zrow          188     1596     1340     588  996, 448
 av1_zcol         2445     1500     1738     653  883, 437

@@ -279,8 +279,23 @@ def with_limits(std, seed, width, height, offsets, base=None):
     return search(build, seed, limits=LIMIT_RULES[std], **NEEDS[std])
 
 
+# Three small pictures after the limit pictures. The first holds a set, so
+# the narrow 32x40 picture waits for the last limit picture's set and is
+# walked alone while the 64x64 picture behind it fills at the pipe's pace.
+# Its rows 4 and 8 open with 16-wide edges after rows that end at column 7,
+# which leaves the write-back idle between long horizontal segments while
+# the fill writes the banks, and the array's bank data must then be zero.
+NARROW = Style(VP9, fixed_block=16, fixed_tx=16, level=34, step=150)
+IDLE_WRITE_PICTURES = ((32, 16, style(VP9)), (32, 40, NARROW),
+                       (64, 64, style(VP9)))
+
+
 def vp9():
-    return with_limits(VP9, 204, 184, 128, Offsets(sharpness=4))
+    case = with_limits(VP9, 204, 184, 128, Offsets(sharpness=4))
+    for n, (width, height, draw) in enumerate(IDLE_WRITE_PICTURES):
+        stream(case, VP9, width, height, seed=360 + n, tag=n + 4,
+               picture=n + 3, start=False, with_program=False, draw=draw)
+    return case
 
 
 def av1():
