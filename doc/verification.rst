@@ -154,34 +154,104 @@ Mutants
 -------
 
 Sign-off's mutant check draws 30 mutants over all modules of the slice and
-20 in its control, and the bench must catch 26 and 14. On the RTL with the
-readiness fix it catches 26 and 19. The survivors that remain were read
-against the design:
+20 in its control, and the bench must catch 26 and 14. At the top the draw
+covers every module of the cluster under the same bars. The commit flag of
+``slice_cfg`` stuck at 1 in slice 4 is caught there by the readiness check of
+``top_malformed``, because ``blk_ready`` then rises before any commit.
 
-- ``length5`` stuck at 0 in the filter's taps. VVC's decision stage gives
-  only lengths 1, 3 and 7, so length 5 never reaches the taps.
-- Tile bank 2's chip enable stuck at 1. An idle read of a single-port bank
-  changes nothing that is used.
-- ``level < 2`` made ``level < 3`` in ``slice_thresh``. At level 2 both
-  branches give limit 1 and blimit 9.
-- ``slice_xpose``'s write-back select inverted. No run with stalls has
-  reached the state in which it matters.
-- ``slice_seq``'s ``rows_idle`` stuck at 1 after reset, which equals the
-  design's own value after every reset (control draw).
+On the RTL of ``5d44f75`` the slice runs catch 26 and 19, and the top runs 26
+and 16. Every survivor was read against the RTL and then applied as a source
+edit to a copy of ``rtl/``, with the bench built in Verilator as sign-off
+builds it. The bench checks every block by its address and the line words
+by their order, not the cycle in which they leave, so a mutant that only
+moves work in time survives. Only the write-back select of ``slice_xpose``
+changes a checked output. The vp9 case ends with three small pictures that
+reach it, and its run fails on the edited copy and on sign-off's own
+mutated netlist (``+signoff_mutant=35``), so the slice now catches 27 of 30.
+Every other edited copy passes all runs of the slice bench, the top's
+survivors applied to the slice's only instance.
 
-At the top the draw covers every module of the cluster, and the top runs
-catch 26 of 30 and 16 of 20. The commit flag of ``slice_cfg`` stuck at 1 in
-slice 4 is caught by the readiness check of ``top_malformed``, because
-``blk_ready`` then rises before any commit. Two of the four survivors in the
-default draw are constants that no output can see. One is ``run_col >= 0``
-made ``>= 1`` in the ``step_two`` term of ``slice_out``, which is also
-gated by ``run_col[1:0] == 3``, and the other is bit 9 of ``next_t1`` in
-``slice_thresh``, which is zero for every standard. The other two are the
-test pin of a block-select clock gate in ``slice_xpose`` held at 1 and the
-chip enable of tile bank 2 stuck at 1. Sign-off's proofs and its analysis of
-idle RAM pins, which could set these aside, do not finish at the top's size.
-The four control survivors (two in ``slice_band``, one each in ``slice_dec``
-and ``slice_out``) have not been analysed.
+Survivors of the slice draw:
+
+- 4, ``length5[5]`` stuck at 0 in the Q-side taps of lane 1. The decision
+  stage gives VVC luma lengths 1, 3 and 7 and chroma lengths 1 and 3, and
+  the filter takes its entries only from the edge memories, so no length 5
+  reaches the taps.
+- 22, chip enable of tile bank 2 stuck at 1. Every write enable is also a
+  chip enable, so the writes are unchanged. The extra reads go to address 0
+  in idle cycles. The array, the band buffers and the drain slots take bank
+  data at the edge after their own read, which is the earliest edge at which
+  an idle read can change it.
+- 28, ``level < 2`` made ``level < 3`` for sharpness 1 to 4 in
+  ``slice_thresh``. At level 2 both branches give limit 1 and blimit 9.
+- 35, the write-back select of ``slice_xpose`` inverted for quarter 2 of
+  block Q2 into quarter 0 of bank 2. When no segment has reached the
+  write-back for two cycles, the mutant selects that quarter from the block
+  registers of the last write, which hold Q2 only after a long segment, and
+  the tile ORs it into any fill or band word written to bank 2 in the next
+  cycle. The ring entry read in such a cycle is the oldest of
+  the last three segments, and it must have Q2 at shift 2 with its second
+  word in bank 2 (column 6 of an odd row of horizontal edges, for example).
+  This happens in the gap that rule 6 leaves after a long horizontal
+  segment that follows such a segment and one more. Caught by
+  ``test=vp9``, as described below.
+- 104, ``rows_idle`` stuck at 1 after reset in ``slice_seq`` (control
+  draw). The reset value is already 1, so the mutant is the design.
+
+The three pictures at the end of the vp9 case are 32x16, 32x40 and 64x64.
+The 32x40 picture has 16x16 blocks, so its unit ends luma rows 3 and 7 at
+column 7 and starts rows 4 and 8 with 16-wide edges, which gives two such
+gaps. The 32x16 picture takes the set that the first limit picture frees,
+so the 32x40 picture waits for the set of the last limit picture and is
+walked with no other unit queued. The 64x64 picture then fills at the
+pipe's pace into the region of the 32x16 unit, and both gaps of the narrow
+walk fall inside that fill. Elsewhere in the VP9 runs such gaps come late
+in a walk, after the fill of the next unit has ended.
+
+Survivors of the top draw, with the slice instance in parentheses:
+
+- 9, ``run_col >= 0`` made ``run_col >= 1`` in ``step_two`` of
+  ``slice_out`` (slice 6). The compare differs only at column 0, where the
+  other term, ``run_col[1:0] == 3``, is false.
+- 12, bit 9 of ``next_t1`` stuck at 0 in ``slice_thresh`` (slice 3). Every
+  term of the pick pads bit 9 with zero, and the largest t1 is VVC's tC' of
+  395.
+- 19, test enable of block-select gate 1 in ``slice_xpose`` held at 1
+  (slice 0). The registers behind the gate reach the bank data only through
+  the own-block selects, which are nonzero only in the cycle after a write
+  decode, and the late register loads from them only in such a cycle. The
+  gate is open in every write decode, so the registers hold the same value
+  whenever they are used.
+- 26, chip enable of tile bank 2 stuck at 1 (slice 0), as 22 above.
+- 90, the guard of ``start_corner`` against a direct band not yet started
+  removed in ``slice_band`` (slice 6, control). A corner job can then run
+  ahead of the direct band's chroma job. The corner job reads the walked
+  unit's left band and writes the park. The direct job writes the next
+  unit's region, which is never the region the corner is read from, since
+  a region is not refilled while its corner is held. The next walk waits
+  for both jobs, so only their order changes. The state needs unit order 1
+  or 2, which no top case uses. On the slice, ``test=vvc_zrow`` takes
+  29,917 cycles instead of 29,881 with every block correct.
+- 91, ``s3_left != 0`` stuck at 1 in ``s3_read`` of ``slice_dec`` (slice 6,
+  control). The program memory is then also read while a block has no
+  mapping read left. That read takes the index of slot 2 of the same block,
+  and its data goes only into slot 2, which is then either unused or holds
+  the mapping of that index already. Program writes wait for an empty
+  decision stage, so no write meets the extra read.
+- 103, the luma-in engine of ``slice_band`` kept from reading ``u_rband``
+  one pair ahead of its write pair (slice 0, control). The engine then
+  waits for the three tile writes of each pair before it reads the next,
+  which only slows the band copy. The slice workload takes 1,983 cycles a
+  unit instead of 1,955, with the same blocks.
+- 106, enable of ``top_c`` inverted in ``slice_out`` (slice 7, control). The
+  register then loads in every cycle but the first of the runs, from
+  ``cur_info`` and ``row0_c``, which hold from the end of the multiply to
+  the next job. It is first read when the list leaves the luma plane of
+  its first phase, at least two list steps after that first cycle, and by
+  then it holds the right value.
+
+Sign-off's equivalence proofs do not finish at the top's size, so the top
+survivors stay in its count.
 
 Scan chains and reset in gates
 ------------------------------
