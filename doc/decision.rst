@@ -258,23 +258,23 @@ document describes under Mutants.
 case            none   normal   strong   long    strong, long on unit edges
 ==============  =====  =======  =======  ======  ==========================
 workload         9425    14383        0       0  0, 0
-h264             4018     8614      976       0  162, 0
-hevc               12     1968      916       0  204, 0
-vvc                40      702      382      60  162, 8
+h264             3441     8062      929       0  160, 0
+hevc              222     2182      492       0  92, 0
+vvc                40     1916     1400     388  526, 148
 vp9              3081     4497      966     328  231, 170
 av1              1751      777      870      98  322, 31
 vvc_zrow          188     1596     1340     588  996, 448
-av1_zcol         2445     1500     1738     653  883, 437
+av1_zcol        21780    29781     1738     653  883, 437
 partial           642    14646     8484       0  1460, 0
-pictures          112     1166     1090     288  570, 124
-switch           4001     8080     1097     146  201, 107
+pictures          188     1404     1024      40  524, 32
+switch           4055     7871     1302     148  211, 109
 stalls             89      535      784     192  460, 76
 reset            2441     6326      525       0  114, 0
-top_workload     3091     6737     1757     443  321, 118
-top_broadcast     897     1554     1491     182  281, 31
-top_malformed    3236     7063     2053     312  230, 54
-top_stalls       2959     7125     1335     345  243, 99
-top_reset        3077     6565      953     169  153, 78
+top_workload    55857    86479        0       0  0, 0
+top_broadcast    2436     5083     2755     490  253, 112
+top_malformed    4800     9984     2347     117  257, 14
+top_stalls       5910    24061     8377     944  1704, 438
+top_reset        4003     8271     1117     169  231, 66
 ==============  =====  =======  =======  ======  ==========================
 
 The workload is AV1 with 8x8 blocks, 4x4 transforms, every block coded and
