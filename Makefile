@@ -9,6 +9,7 @@
 #   make LEVEL=dbf_slice cts         clock tree, SRAM clocks on register leaves, hold repair (5_cts.odb)
 #   make LEVEL=dbf_slice groute      global route and repair on its parasitics (6_1_global.odb)
 #   make LEVEL=dbf_slice route       detailed route (6_route.odb)
+#   make LEVEL=dbf_slice eco         repair on extracted parasitics, incremental route (6_3_eco.odb)
 #   make LEVEL=dbf_slice finish      filler, final database and netlist, GDS (7_final.odb, LEVEL.gds)
 #   make LEVEL=dbf_slice views       abstract LEF, Liberty at SS, TT and FF, GDS and netlist for the top
 #   make LEVEL=dbf_slice check-m6    fails if a slice M6 shape lies on a top-owned M6 track
@@ -31,6 +32,8 @@
 #   $(LEVEL)_SDC        the flow's SDC, read with sdc_mode flow (test pins free)
 #   $(LEVEL)_PARAMS     -G NAME=VALUE parameters for synthesis (may be empty)
 #   $(LEVEL)_CTS  $(LEVEL)_ROUTE  $(LEVEL)_FINISH   back-end stage scripts
+#   $(LEVEL)_ECO        repair of the routed database (may be empty: finish
+#                       then reads 6_route.odb)
 #   $(LEVEL)_GROUTE     global-route stage script (may be empty: the route
 #                       script then routes both ways in one stage)
 #   $(LEVEL)_CTS_INPUTS further files of the tree stage (may be empty)
@@ -78,7 +81,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn global place report cts groute route finish views check-m6 check-stage2 clean signoff
+.PHONY: synth floorplan pdn global place report cts groute route eco finish views check-m6 check-stage2 clean signoff
 
 synth:
 	$(call run_stage,$(BUILD)/1_synth.v,$($(LEVEL)_RTL) flow/synth.tcl $(wildcard flow/cells/*.v),\
@@ -142,8 +145,22 @@ GDS_MERGE := $(filter %.gds %.gds.gz,$($(LEVEL)_FINISH_INPUTS))
 GDS_LEFS  := $(filter %.lef,$($(LEVEL)_FINISH_INPUTS))
 PYTHON_EXE ?= python3
 
+# A level with an ECO script repairs the routed database and routes the
+# touched nets again (6_3_eco.odb), and its finish stage reads that
+ifneq ($($(LEVEL)_ECO),)
+FINISH_FROM := $(BUILD)/6_3_eco.odb
+eco: route
+	$(call run_stage,$(BUILD)/6_3_eco.odb,$(BUILD)/6_route.odb $($(LEVEL)_INPUTS) $($(LEVEL)_ECO) $($(LEVEL)_SDC),\
+	  SDC_FILE=$($(LEVEL)_SDC) timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ECO) > $(LOGS)/6_3_eco.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_3_eco.log; exit 1; })
+finish: eco
+else
+FINISH_FROM := $(BUILD)/6_route.odb
 finish: route
-	$(call run_stage,$(BUILD)/7_final.odb,$(BUILD)/6_route.odb $($(LEVEL)_INPUTS) $($(LEVEL)_FINISH) $($(LEVEL)_FINISH_INPUTS) $($(LEVEL)_SDC),\
+endif
+
+finish:
+	$(call run_stage,$(BUILD)/7_final.odb,$(FINISH_FROM) $($(LEVEL)_INPUTS) $($(LEVEL)_FINISH) $($(LEVEL)_FINISH_INPUTS) $($(LEVEL)_SDC),\
 	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_FINISH) > $(LOGS)/7_finish.log 2>&1 \
 	  || { tail -20 $(LOGS)/7_finish.log; exit 1; })
 	$(call run_stage,$(BUILD)/$(LEVEL).gds,$(BUILD)/7_final.odb flow/gds.py $(GDS_MERGE) $(GDS_LEFS),\
@@ -188,7 +205,7 @@ clean:
 # step does not stop the others; the target fails at the end if any failed,
 # and build/signoff_time.txt keeps the run time.
 SIGNOFF_STEPS = \
-  "$(MAKE) LEVEL=dbf_slice synth floorplan pdn place report cts route finish views" \
+  "$(MAKE) LEVEL=dbf_slice synth floorplan pdn place report cts route eco finish views" \
   "$(MAKE) LEVEL=dbf_slice check-m6" \
   "$(MAKE) LEVEL=dbf_slice check-stage2" \
   "signoff run signoff/dbf_slice.toml --out build/signoff/dbf_slice" \

@@ -1,7 +1,8 @@
-# Finish: filler, final database, DEF and netlist, then timing on extracted parasitics
+# Finish of the repaired route: filler, final database, DEF and netlist, then
+# timing on extracted parasitics
 set corners {ss ff}
 source [file join [file dirname [info script]] platform.tcl]
-read_db $build/6_route.odb
+read_db $build/6_3_eco.odb
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports

@@ -1,0 +1,167 @@
+# ECO on the routed slice: repair on extracted parasitics, incremental route
+set corners {ss ff}
+source [file join [file dirname [info script]] platform.tcl]
+read_db $build/6_route.odb
+platform_setup
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# Extracted parasitics of the routed wires, read for each corner ahead of the
+# SDC, whose port budgets measure the tree
+proc extracted {name} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/$name.spef
+  }
+}
+
+proc timing_summary {tag} {
+  global reports
+  puts "eco $tag"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/eco_setup_$tag.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/eco_hold_$tag.rpt
+}
+
+# Keep a copy of each wire through the first extraction and put it back
+# afterwards. Extraction rewrites the wires without the router's patches,
+# and detailed_route then stops on open nets (DRT-0206).
+set saved {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend saved $net $copy
+  }
+}
+extracted 6_3_eco_before
+foreach {net copy} $saved {
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+}
+set ::clock_tree_built 1
+set sdc_mode flow
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+timing_summary before
+
+# What each instance is and where it stands, and which pins each net joins,
+# before repair
+proc inst_key {inst} {
+  set location [$inst getLocation]
+  return "[[$inst getMaster] getName] [lindex $location 0] [lindex $location 1] [$inst getOrient]"
+}
+proc net_key {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [inst_key $inst]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port [$bterm getName]"
+  }
+  return [lsort $pins]
+}
+array set inst_before {}
+array set status_before {}
+foreach inst [$block getInsts] {
+  set inst_before([$inst getName]) [[$inst getMaster] getName]
+  set status_before([$inst getName]) [$inst getPlacementStatus]
+}
+array set net_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net_before([$net getName]) [net_key $net]
+}
+
+# Setup repair keeps every buffer, as at the tree and global-route stages;
+# hold last, with the delay cells free. The router is asked for its routes
+# first, because read_db leaves the saved guides out of it and setup repair
+# then stops on a net without one (RSZ-0074).
+if {![grt::have_routes]} {
+  error "eco: 6_route.odb holds no global route guides"
+}
+global_route -start_incremental
+# repair_design would otherwise time its new buffers without wire RC
+# (EST-0027). Pin swaps on carry chains made setup worse on a test block.
+est::set_parasitics_src detailed_routing
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 5
+
+# Legalise only new and resized cells: the others are locked meanwhile
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists inst_before($name)] && $inst_before($name) eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+set placed [expr {![catch {detailed_placement}]}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [info exists status_before($name)]} {
+    $inst setPlacementStatus $status_before($name)
+  }
+}
+
+# A new or upsized cell can find no legal site among locked ones (DPL-0036).
+# All cells are then placed again unlocked, and the nets of the cells that
+# move are routed again below.
+if {!$placed} {
+  puts "eco: no legal site with unchanged cells locked, placing again with all cells free"
+  set locked 0
+  detailed_placement
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists inst_before($name)]} {
+    incr added
+  } elseif {$inst_before($name) ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "eco: $added cells added, $resized resized, $locked held in place"
+
+# Wires of every net whose pins changed, or whose cells moved or changed,
+# are taken off, so that the incremental routes join them anew
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {[info exists net_before($name)] && $net_before($name) eq [net_key $net]} {
+    continue
+  }
+  incr touched
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_connect
+
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $reports/antennas_eco.rpt
+write_db $build/6_3_eco.odb
+
+# Timing after the ECO on parasitics extracted again
+extracted 6_3_eco_after
+timing_summary after
