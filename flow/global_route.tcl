@@ -10,14 +10,11 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
-# M2 is the pin layer, and with 85% of it given to global routing the first
-# detailed pass left 60,000 of its 100,767 violations there (run 10). With
-# M2 at 55% and M3 at 70%, run 11's tree routed without overflow after extra
-# iterations (18 minutes), with 5% more wire, and the wires moved up to M4
-# to M6. M6, the only layer that crosses the middle column of memories
-# horizontally, keeps its full capacity.
+# The overflow lies over the middle column of memories, which only M6 crosses
+# horizontally, so M4 and M6 keep their full capacity. M2 keeps some room
+# for pin access.
 set_routing_layers -signal M2-M6 -clock M4-M6
-foreach {layer adjustment} {M2 0.45 M3 0.30 M4 0.10 M5 0.20 M6 0} {
+foreach {layer adjustment} {M2 0.15 M3 0.10 M4 0 M5 0.10 M6 0} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
