@@ -44,6 +44,11 @@
 
 LEVEL       ?= dbf_slice
 THREADS     ?= 8
+
+# Detailed routing, the longest stage, may take more threads than the rest.
+# The count is part of the routing stages' stamps, since their results
+# depend on it.
+ROUTE_THREADS ?= $(THREADS)
 TIMEOUT     ?= 7200
 ROUTE_TIMEOUT ?= 28800
 
@@ -65,11 +70,12 @@ TOOLS := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null)
 
 SETTINGS = LEVEL=$(LEVEL) THREADS=$(THREADS) PARAMS=$($(LEVEL)_PARAMS) TOOLS=$(TOOLS)
 
-# $(call run_stage,OUTPUT,INPUT FILES,COMMAND): runs COMMAND unless OUTPUT and
-# its stamp exist and the stamp holds the sha1 of the inputs and settings.
+# $(call run_stage,OUTPUT,INPUT FILES,COMMAND[,MORE SETTINGS]): runs COMMAND
+# unless OUTPUT and its stamp exist and the stamp holds the sha1 of the
+# inputs and settings.
 define run_stage
 	@mkdir -p $(BUILD) $(LOGS)
-	@hash=$$( { sha1sum $(2); echo '$(SETTINGS)'; } | sha1sum | cut -c1-40 ); \
+	@hash=$$( { sha1sum $(2); echo '$(SETTINGS)$(if $(4), $(4))'; } | sha1sum | cut -c1-40 ); \
 	if [ -f $(1) ] && [ -f $(1).sha1 ] && [ "$$hash" = "$$(cat $(1).sha1)" ]; then \
 	  echo "$(1) is up to date"; \
 	else \
@@ -130,8 +136,8 @@ groute: cts
 
 route: groute
 	$(call run_stage,$(BUILD)/6_route.odb,$(BUILD)/6_1_global.odb $($(LEVEL)_INPUTS) $($(LEVEL)_ROUTE),\
-	  timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ROUTE) > $(LOGS)/6_route.log 2>&1 \
-	  || { tail -20 $(LOGS)/6_route.log; exit 1; })
+	  THREADS=$(ROUTE_THREADS) timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ROUTE) > $(LOGS)/6_route.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_route.log; exit 1; },ROUTE_THREADS=$(ROUTE_THREADS))
 else
 route: cts
 	$(call run_stage,$(BUILD)/6_route.odb,$(BUILD)/5_cts.odb $($(LEVEL)_INPUTS) $($(LEVEL)_ROUTE) $($(LEVEL)_SDC),\
@@ -151,8 +157,8 @@ ifneq ($($(LEVEL)_ECO),)
 FINISH_FROM := $(BUILD)/6_3_eco.odb
 eco: route
 	$(call run_stage,$(BUILD)/6_3_eco.odb,$(BUILD)/6_route.odb $($(LEVEL)_INPUTS) $($(LEVEL)_ECO) $($(LEVEL)_SDC),\
-	  SDC_FILE=$($(LEVEL)_SDC) timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ECO) > $(LOGS)/6_3_eco.log 2>&1 \
-	  || { tail -20 $(LOGS)/6_3_eco.log; exit 1; })
+	  THREADS=$(ROUTE_THREADS) SDC_FILE=$($(LEVEL)_SDC) timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ECO) > $(LOGS)/6_3_eco.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_3_eco.log; exit 1; },ROUTE_THREADS=$(ROUTE_THREADS))
 finish: eco
 else
 FINISH_FROM := $(BUILD)/6_route.odb
