@@ -62,5 +62,36 @@ finished without overflow. Before repair the worst path was again
 ``scan_en`` into a scan-enable pin (-329.0 ps); after repair setup reads
 -93.8 ps (TNS -14.2 ns), led by the long-filter allow registers of both
 lanes, and hold +3.4 ps. The same tree routed with M2 at 55% and M3 at 70%
-in a separate global route also had no overflow, and the stage now uses
-those settings. No detailed route was started on this run.
+in a separate global route also had no overflow, and the stage took those
+settings (``d605203``).
+
+Global route with M2 at 55% and M3 at 70%
+------------------------------------------
+
+The global-route stage with those settings (``bd4324d``, same tree) had no
+overflow after extra iterations, but timing was far worse, and the
+settings were reverted (``bccbaca``)::
+
+    worst slack max -360.5    (before repair; -329.0 with M2 at 85%)
+    worst slack min -145.8    (before repair, 1,467 endpoints; -15.1)
+    worst slack max -612.9    (after repair and the incremental reroute)
+    worst slack min -179.8
+
+Hold repair took 50 minutes. After it the incremental reroute of the
+repaired nets detoured: a read net of ``u_tile.u_bank4`` took 735 ps in
+one OA222x2 stage into ``u_xpose.array_line[229]``. The detailed route
+that the stage chain started on this result was stopped at once. The
+database of the earlier global route (M2 at 85%, -93.8 and +3.4 ps) is
+the one routed in detail, since its stage inputs are identical to those
+of the reverted script (same stamp).
+
+======================  ==============  ==============
+global route, run 11    M2 85%, M3 90%  M2 55%, M3 70%
+======================  ==============  ==============
+setup after repair      -93.8 ps        -612.9 ps
+setup TNS               -14.2 ns        -267.7 ns
+hold after repair       +3.4 ps         -179.8 ps
+overflow                0               0
+wire length             1.94 m          2.03 m
+======================  ==============  ==============
+
