@@ -15,43 +15,46 @@ frame-buffer write channels.
 
 The design is not signed off. Both levels are placed at full size on
 designed floorplans, and clock trees and global routing have been run on
-both with no overflow. No detailed route of the slice has finished, so there
-is no GDS, no extracted timing of the slice and no full sign-off run yet.
+both with no overflow. No detailed route of either level has finished, so
+there is no GDS, no extracted timing and no full sign-off run yet. The
+slice's run 11 is being routed in detail (see `runs/slice_run_11.rst`).
 
 Targets and results
 -------------------
 
-Slice figures are from run `dbf_slice_run_10` (RTL of `7e70000`, flow of
-`df2b9be`) and run `dbf_slice_run_11` (RTL of `fef5986`), top figures from
-`dbf_top_run_10` (RTL of `df2b9be`, on the views of slice run 10's tree),
-bench, mutant and coverage figures from the RTL of `7d16c7d`, unless a row
-names another run. Run 12 places the RTL of `7d16c7d` (the long-filter
-decision in each lane) at -63.6 ps (`runs/slice_run_12.rst`). Runs are listed in `runs/runs.csv` with their records.
-Placement figures are at the slow corner (SS, 0.63 V, 100 C) with placement
-parasitics, ideal clocks, 5% OCV and 25 ps setup uncertainty; tree and
-global-route figures with propagated clocks.
+The RTL at the head of this branch is that of `fef5986` again: the
+per-lane long-filter decision of `7d16c7d` was reverted, because run 12
+placed it no better and 280 flops larger. Slice figures are from run
+`dbf_slice_run_11` (RTL of `fef5986`) and run `dbf_slice_run_10` (RTL of
+`7e70000`), top figures from `dbf_top_run_10` (RTL of `df2b9be`, on the
+views of slice run 10's tree), bench and mutant figures from the RTL and
+cases of `bccbaca`, unless a row names another run. Runs are listed in
+`runs/runs.csv` with their records. Placement figures are at the slow
+corner (SS, 0.63 V, 100 C) with placement parasitics, ideal clocks, 5% OCV
+and 25 ps setup uncertainty; tree and global-route figures with propagated
+clocks.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -62.0 ps, TNS -1.2 ns at placement (run 11; run 10 -60.6 ps, run 12 -63.6 ps), every endpoint below -36 ps a long-filter allow register; after the tree -63.7 ps (run 11; run 10 -198.6 ps), after global-route repair -93.8 ps (run 11; run 10 -71.6 ps) | open |
+| clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -62.0 ps, TNS -1.2 ns at placement (run 11; run 10 -60.6 ps, run 12 -63.6 ps), every endpoint below -36 ps a long-filter allow register; after the tree -63.7 ps, after global-route repair -93.8 ps (run 11) | open: trial goal missed by three attempts |
 | clock, top | as above | -16.1 ps at placement, -85.1 ps after the tree, -132.4 ps after global-route repair (`dbf_top_run_10`) | open |
 | hold, top | no violation at SS or FF | -77.3 ps at SS after global-route repair: command and write-channel port paths whose window cannot hold both checks at SS (`runs/dbf_top_run_10.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 1,955 x 2 = 3,910; top with eight slices busy 2,143 x 2 = 4,286 | met |
 | seven-cycle loop | at most 7 cycles | assertion on every segment in every bench run, never fired | met |
 | slice bench | every run passes | 15 of 15 | met |
-| top bench | every run passes, both levels under 40 s | 8 of 8; about 34 s of simulation for both levels under load | met |
-| mutants | 26 of 30 and 14 of 20 | slice 25 of 30 and 19 of 20 (a new survivor in the per-lane decision's draw, in `signoff/pending`); top 26 of 30 and 16 of 20 (RTL of `fef5986`) | slice open |
-| coverage | 90% of lines and branches | slice 99.21% and 98.54%, top 96.49% and 93.86% (`7d16c7d`) | met |
+| top bench | every run passes, both levels under 40 s | 8 of 8; about 36 s of simulation for both levels under load | met |
+| mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 19 of 20 before the vp9 case caught survivor 35 by hand; top 26 of 30 and 16 of 20; every other survivor has no legal stimulus that changes a checked output (`doc/verification.rst`, Mutants) | met |
+| coverage | 90% of lines and branches | slice 99.21% and 98.54%, top 96.49% and 93.86% (`7d16c7d`, before the revert) | met |
 | cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 139,988 after synthesis, 150,355 after placement (run 10) | open |
 | cells at the top | 15,000 planned, 30,000 in the limits | 23,487 after placement (`dbf_top_run_10`) | met |
-| starting utilization | 54% | 54.0% at the start of slice placement, 56.9% after (run 10) | met |
+| starting utilization | 54% | 54.0% at the start of slice placement, 56.8% after (run 11) | met |
 | die | about 1.7:1 | 951.6 x 557.0 um (1.71:1), slice 220.8 x 252.5 um | met |
 | channels | at most 12 um | 11.66 um between slices | met |
-| SLVT share | at most 35% | slice 12.0% (run 10), top 5.1% | met |
+| SLVT share | at most 35% | slice 13.1% (run 11), top 5.1% | met |
 | M6 ownership | no slice M6 shape on a top-owned track | none on the placed slice; routed slice not yet | met so far |
 | stage 2 slack for the late change | at least 150 ps at SS | +286.2 ps into the threshold registers (`make check-stage2` on run 10, which passes) | met |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top: 2.3 ps at the slice pins, top registers 0.8 ps from the slices' (`dbf_top_run_10`); slice: group means within 13 ps of 502 ps at SS (run 10) | met so far |
-| routing | no overflow, no DRC | global route without overflow on both levels; the slice's detailed route (run 10) ended its first pass with 100,767 violations and was then stopped by the machine's memory limit | open |
+| routing | no overflow, no DRC | global route without overflow on both levels; no detailed route has finished | open |
 | hold at FF, IR drop, power, DRC, LVS | see the specification | not run yet | open |
 
 Open items are listed in `signoff/pending` with their figures and causes.
@@ -63,55 +66,53 @@ Closed: the specification, interface and review table (R1 to R12, S1 to S5,
 and T1 to T5 from the review of the 128x128 orders); the reference model
 of the five standards; the full RTL of both levels at full size (eight
 slices, 80 SRAMs), with all three unit orders; the testbenches, which pass
-every run and now cover the refusal of H.264 and VP9 in the 128x128 orders
-and sets written but not committed; the constraints of both modes at both
-levels; the flow through global routing of both levels on designed
-floorplans, and its detailed-route, finish, GDS and view stages as scripts
-(`make cts groute route finish views`); the floorplan check, the flow gates,
-the M6 ownership check, the top's clock check, the stage-2 check, the
+every run; the constraints of both modes at both levels; the flow through
+global routing of both levels on designed floorplans, and its
+detailed-route, ECO, finish, GDS and view stages as scripts (`make cts
+groute route eco finish views`); the floorplan check, the flow gates, the
+M6 ownership check, the top's clock check, the stage-2 check, the
 scan-shift simulation and the four-state simulation, each seen to fail once
 on a bad input (the top's track check is written but has only failed on a
 database without wires, so it is not yet proven); coverage and mutants in
-CI; `signoff run --early` on both levels (PARTIAL, every early item passing,
-last run before this session's RTL changes); and the throughput goal with
-all eight slices busy, since the fill follows the drain.
+CI; `signoff run --early` on both levels (PARTIAL, every early item passing
+in the last CI run); and the throughput goal with all eight slices busy,
+since the fill follows the drain.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
-- Slice timing at placement misses the trial goal by about 20 ps in the
-  long-filter decision: -60.6, -62.0 and -63.6 ps in runs 10, 11 and 12.
-  Neither a last gate per allow register nor a decision in each lane moved
-  it, because the combine's fan-out to the lane's scattered allow registers
-  sets the path (`runs/slice_run_12.rst`).
+- Slice timing at placement misses the trial goal of -42 ps by about 20 ps
+  in the long-filter decision: -60.6, -62.0 and -63.6 ps in runs 10, 11
+  and 12, three RTL attempts on that path. Neither a last gate per allow
+  register nor a decision in each lane moved it, because the combine's
+  fan-out to the lane's scattered allow registers sets the path
+  (`runs/slice_run_12.rst`). Work goes on from run 11, the best on the
+  present RTL, and the ECO stage after detailed routing takes the last
+  violations.
 - After the slice's tree and global route the worst paths are the same
-  long-filter allow registers (-63.7 and -93.8 ps in run 11). Run 10's tree
-  had lost 130 ps more to an SRAM output left driving 300 um of wire by
-  setup repair's buffer removal, which the flow no longer does
-  (`runs/slice_run_10.rst`). Hold repair at the tree adds about 2.7% of
-  area, most of it on scan-in pins.
-- The slice's detailed route needs about 26 GB and more than two hours at
-  eight threads; run 10's route was stopped by the memory limit in its
-  second pass, with 60% of the first pass's 100,767 violations on M2. The
-  global route now leaves M2 at 55% of its tracks (no overflow on run 11's
-  tree), which no detailed route has tried yet. The top's route (run 10)
-  was stopped in its second pass at 6,797 violations. There is no GDS, no
-  extracted timing, no full sign-off run and no flat timing yet
-  (`scripts/flat_timing.tcl` and `make signoff` are in place but not run).
-- Slice mutants catch 25 of 30 on the RTL of `7d16c7d` (bar 26). The new
-  survivor, a sign bit of the line-3 gradient at exactly zero, needs a
-  targeted case (`signoff/pending`).
-- The top's hold at the command and write-channel ports cannot be met at SS
-  with the present tree, because the port registers and the reference
-  register of the budgets share little clock path under 5% derates
-  (`runs/dbf_top_run_10.rst`).
+  long-filter allow registers (-63.7 and -93.8 ps in run 11). A global
+  route that left more room on M2 and M3 made timing far worse and was
+  reverted (`runs/slice_run_11.rst`).
+- The slice's detailed route needs about 26 GB and more than two hours
+  at eight threads; run 10's route was stopped by the memory limit in its
+  second pass. The top's route (run 10) was stopped in its second pass at
+  6,797 violations. There is no GDS, no extracted timing, no full sign-off
+  run and no flat timing yet (`scripts/flat_timing.tcl` and `make signoff`
+  are in place but not run).
+- The top's hold at the command and write-channel ports cannot be met at
+  SS with the present tree. Port budgets count from the mean register
+  arrival, which is about 1.2 ns down the tree because the top's registers
+  are balanced to the slices' own, and the 5% derates open about 120 ps
+  between that reference's early arrival and a port register's late one
+  (`runs/dbf_top_run_10.rst`). Only a shorter tree at the top and in the
+  slice would widen the window; it has not been tried.
 - The slice is over five times its planned size (`runs/slice_synth_1.rst`).
 - In unit orders 1 and 2 the longest unit interval is 2,513 and 2,589
   cycles with every edge filtered, against 2,400 (`order2_workload`).
 - The decision stage's deviations from the standards are listed in
   doc/decision.rst.
-- RTL freeze is not declared. CI takes far over its 20 minutes, mostly in
-  the slice's global placement at full size (about 50 minutes at eight
-  threads).
+- RTL freeze is not declared. CI took 8,108 s in its last run, far over
+  its 20 minutes, mostly in the slice's global placement at full size and
+  the two levels' mutants; the function checks now run beside the flow.
 
 Layout
 ------
@@ -151,7 +152,7 @@ the slice's flow through global placement with its flow gates, the
 floorplan check, and the early sign-off of both levels. The flow stages run
 one at a time with
 
-    make LEVEL=dbf_slice synth floorplan pdn place report cts route finish views
+    make LEVEL=dbf_slice synth floorplan pdn place report cts groute route eco finish views
     make LEVEL=dbf_top synth floorplan pdn place report cts route finish
 
 and `make signoff` rebuilds both levels to GDS and runs the sign-off command
