@@ -58,3 +58,33 @@ and M3. The second pass was at half way with 6,797 after 30 minutes. It
 would not have ended within the session, so it was stopped there, and
 nothing of it was kept. The finish stage, GDS, extracted timing and
 sign-off of the top were not run.
+
+Setup after global route, read again
+------------------------------------
+
+The repaired global-route database was read again with placement
+parasitics (the global routes are not kept in memory between sessions),
+which gives -156.3 ps. Every failing endpoint is a port path. The
+command inputs into ``u_cmd`` fail setup behind the hold cells that repair
+put in (two HB4xp67 cells, 259 ps, on ``cmd_data[51]``), and the pipe
+ports that pass straight into the slices fail by 80 to 136 ps::
+
+    clock network delay (reference)     1296.3 ps   mean register arrival, late
+    input external delay                 340.0 ps
+    pipe7_line_ready to the slice pin     25.0 ps
+    clock network delay (u_slice7/clk)   685.2 ps   one cycle later, early
+    slack                               -136.4 ps
+
+Both failures have one cause. The top's registers sit about 1.3 ns down
+the tree at SS, because the trunk from the east-edge pin to the middle
+of the spine (five BUFx12f stages of 65 ps and the root) and the H-tree
+bring the slice pins to 574 ps, and the registers then wait the slices'
+own insertion of 488 ps behind chains of delay cells. Port budgets count
+from that mean arrival, and with no reconvergence credit between the
+reference and a register the 5% derates take about 10% of it, 130 ps, out
+of every port path. A trunk of BUFx24 cells every 160 um instead of
+BUFx12f every 110 um was tried on this placement (tree stage only, not
+kept) and brought the slice pins to 643 ps instead of 574, so stronger
+trunk cells alone do not shorten it. A shorter tree needs both levels:
+fewer stages in the slice's own tree and a faster trunk.
+
