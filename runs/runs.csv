@@ -45,3 +45,4 @@ dbf_top_run_10,2026-12-21,1fc431b,dbf_top,global_route,-132.4,-5902.3,-77.3,0,,,
 dbf_slice_run_11,2026-12-21,e81571b,dbf_slice,global_route,-93.8,-14248.7,3.4,0,,,
 dbf_slice_run_12,2026-12-21,7d16c7d,dbf_slice,place,-63.6,-4592.7,12.5,,,22073,56.8
 dbf_slice_run_11,2026-12-21,bd4324d,dbf_slice,global_route,-612.9,-267714.8,-179.8,0,,,
+dbf_slice_run_11,2026-12-21,ae8babb,dbf_slice,detailed_route (stopped after pass 15),,,,,175,,

@@ -95,3 +95,37 @@ overflow                0               0
 wire length             1.94 m          2.03 m
 ======================  ==============  ==============
 
+Detailed route
+--------------
+
+The detailed route started from the global route with M2 at 85% (stamp
+``11a25f1b``), at twelve threads (``ROUTE_THREADS``, ``ae8babb``), with
+nothing else large on the machine. Pin access took 24 minutes, and the
+passes went as follows::
+
+    pass      0      1      2     3     4     5     6    7    8    9   10   11   12   13   14   15
+    left 103171  38432  34755  6387  2971  1834  1231  945  811  630  410  327  222  215  179  175
+    min      34     33     28    14     7     4     3    3    4    5    6    8    9   12   17   16
+
+The first pass left about as many violations as run 10's at eight
+threads (100,767), again mostly end-of-line keep-out and shorts on M2 and
+M3, but the third pass cleared most of them. Peak memory was 27.2 GB.
+From pass 10 on each pass took longer and removed less, and pass 15 left
+175. After pass 13 the 215 left were 62 on M2, 82 on M3, 37 on M4, 14 on
+M5 and a few on the vias and M6, of every kind (keep-out, shorts,
+spacing, end of line), and three M1 spacing markers.
+
+The markers are in one place. Of the 410 in the report after pass 10,
+400 lie in a 40 x 20 um window at x 140 to 180 um, y 160 to 180 um,
+which holds 2,657 cells of ``u_xpose`` (106 scan flops and the transpose
+array's select logic, mostly OA22x2, OAI22x1 and OA222x2). Their area
+fills only 45% of the window, so it is the pin density of the select
+cells, not their area, that the router cannot resolve. The next
+placement needs padding or a density cap on those cells.
+
+The route was stopped after pass 15 (3 h 37 min), since a route that
+does not end within the session leaves no database. The route stage now
+stops after ten passes and saves its database, and the ECO stage's router
+works on the rest (``095dc47``). The same global route was started again
+with that stage and had not ended when this record was written, so there
+is no routed database, extracted timing or M6 check of run 11 yet.

@@ -17,7 +17,10 @@ The design is not signed off. Both levels are placed at full size on
 designed floorplans, and clock trees and global routing have been run on
 both with no overflow. No detailed route of either level has finished, so
 there is no GDS, no extracted timing and no full sign-off run yet. The
-slice's run 11 is being routed in detail (see `runs/slice_run_11.rst`).
+slice's run 11 was routed in detail down to 175 violations, most of them
+in one dense corner of the transpose array, and stopped there. It was
+being routed again with the bounded route stage at this commit
+(`runs/slice_run_11.rst`).
 
 Targets and results
 -------------------
@@ -54,7 +57,7 @@ clocks.
 | M6 ownership | no slice M6 shape on a top-owned track | none on the placed slice; routed slice not yet | met so far |
 | stage 2 slack for the late change | at least 150 ps at SS | +286.2 ps into the threshold registers (`make check-stage2` on run 10, which passes) | met |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top: 2.3 ps at the slice pins, top registers 0.8 ps from the slices' (`dbf_top_run_10`); slice: group means within 13 ps of 502 ps at SS (run 10) | met so far |
-| routing | no overflow, no DRC | global route without overflow on both levels; no detailed route has finished | open |
+| routing | no overflow, no DRC | global route without overflow on both levels; slice run 11's detailed route went from 103,171 violations after its first pass to 175 after pass 15 (3 h 37 min at twelve threads, 27.2 GB), 400 of 410 of them (pass 10) in a 40 x 20 um window of `u_xpose` select logic, and was stopped there | open |
 | hold at FF, IR drop, power, DRC, LVS | see the specification | not run yet | open |
 
 Open items are listed in `signoff/pending` with their figures and causes.
@@ -92,12 +95,18 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   long-filter allow registers (-63.7 and -93.8 ps in run 11). A global
   route that left more room on M2 and M3 made timing far worse and was
   reverted (`runs/slice_run_11.rst`).
-- The slice's detailed route needs about 26 GB and more than two hours
-  at eight threads; run 10's route was stopped by the memory limit in its
-  second pass. The top's route (run 10) was stopped in its second pass at
-  6,797 violations. There is no GDS, no extracted timing, no full sign-off
-  run and no flat timing yet (`scripts/flat_timing.tcl` and `make signoff`
-  are in place but not run).
+- The slice's detailed route (run 11) needs about 27 GB and more than
+  three hours at twelve threads. It cleared most violations in seven
+  passes, but the last 175 sit in one dense corner of the transpose
+  array's select logic (OA22, OAI22 and OA222 cells at 45% area but high
+  pin density), which the router could not resolve. The next placement
+  needs padding or a density cap there. The route stage now stops after
+  ten passes and saves its database, and the ECO stage's router takes the
+  rest (`flow/route.tcl`). The ECO stage was tried only on a small routed
+  block, not yet on the slice. The top's route (run 10) was stopped in its
+  second pass at 6,797 violations. There is no GDS, no extracted timing,
+  no full sign-off run and no flat timing yet (`scripts/flat_timing.tcl`
+  and `make signoff` are in place but not run).
 - The top's hold at the command and write-channel ports cannot be met at
   SS with the present tree. Port budgets count from the mean register
   arrival, which is about 1.2 ns down the tree because the top's registers
