@@ -30,8 +30,8 @@ per-lane long-filter decision of `7d16c7d` was reverted, because run 12
 placed it no better and 280 flops larger. Slice figures are from run
 `dbf_slice_run_11` (RTL of `fef5986`) and run `dbf_slice_run_10` (RTL of
 `7e70000`), top figures from `dbf_top_run_10` (RTL of `df2b9be`, on the
-views of slice run 10's tree), bench and mutant figures from the RTL and
-cases of `bccbaca`, unless a row names another run. Runs are listed in
+views of slice run 10's tree), bench, mutant and coverage figures from the RTL and
+cases of `7ade41e`, unless a row names another run. Runs are listed in
 `runs/runs.csv` with their records. Placement figures are at the slow
 corner (SS, 0.63 V, 100 C) with placement parasitics, ideal clocks, 5% OCV
 and 25 ps setup uncertainty; tree and global-route figures with propagated
