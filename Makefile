@@ -10,7 +10,8 @@
 #   make LEVEL=dbf_slice groute      global route and repair on its parasitics (6_1_global.odb)
 #   make LEVEL=dbf_slice route       detailed route (6_route.odb)
 #   make LEVEL=dbf_slice eco         repair on extracted parasitics, incremental route (6_3_eco.odb)
-#   make LEVEL=dbf_slice finish      filler, final database and netlist, GDS (7_final.odb, LEVEL.gds)
+#   make LEVEL=dbf_slice finish      filler, final database and netlist, GDS (7_final.odb, LEVEL.gds);
+#                                    with dbf_slice_ECO= on the command line it finishes 6_route.odb
 #   make LEVEL=dbf_slice views       abstract LEF, Liberty at SS, TT and FF, GDS and netlist for the top
 #   make LEVEL=dbf_slice check-m6    fails if a slice M6 shape lies on a top-owned M6 track
 #   make LEVEL=dbf_slice check-stage2 fails if stage 2's threshold paths keep under 150 ps at SS
@@ -167,7 +168,7 @@ endif
 
 finish:
 	$(call run_stage,$(BUILD)/7_final.odb,$(FINISH_FROM) $($(LEVEL)_INPUTS) $($(LEVEL)_FINISH) $($(LEVEL)_FINISH_INPUTS) $($(LEVEL)_SDC),\
-	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_FINISH) > $(LOGS)/7_finish.log 2>&1 \
+	  FINISH_ODB=$(FINISH_FROM) SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_FINISH) > $(LOGS)/7_finish.log 2>&1 \
 	  || { tail -20 $(LOGS)/7_finish.log; exit 1; })
 	$(call run_stage,$(BUILD)/$(LEVEL).gds,$(BUILD)/7_final.odb flow/gds.py $(GDS_MERGE) $(GDS_LEFS),\
 	  GDS_MERGE="$(GDS_MERGE)" GDS_LEFS="$(GDS_LEFS)" timeout $(TIMEOUT) $(PYTHON_EXE) flow/gds.py $(BUILD)/7_final.def $(BUILD)/$(LEVEL).gds \

@@ -158,7 +158,11 @@ puts "eco: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 global_connect
 
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The last markers of run 11's route sat in one dense corner, where each
+# pass took longer and removed less (passes 11 to 15 took 8 to 17 minutes
+# each on one worker). The router stops after eight passes so that the stage
+# ends with a database; what is left shows in the route report.
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter 8 -verbose 1
 check_antennas -report_file $reports/antennas_eco.rpt
 write_db $build/6_3_eco.odb
 

@@ -1,8 +1,13 @@
-# Finish of the repaired route: filler, final database, DEF and netlist, then
-# timing on extracted parasitics
+# Finish of the routed slice: filler, final database, DEF and netlist, then
+# timing on extracted parasitics. FINISH_ODB names the database that make
+# hands over: the ECO's 6_3_eco.odb, or 6_route.odb when the ECO stage is
+# left out (make dbf_slice_ECO= finish).
 set corners {ss ff}
 source [file join [file dirname [info script]] platform.tcl]
-read_db $build/6_3_eco.odb
+if {![info exists ::env(FINISH_ODB)]} {
+  error "finish: FINISH_ODB is not set"
+}
+read_db $::env(FINISH_ODB)
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports

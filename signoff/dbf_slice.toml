@@ -71,3 +71,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement; the RTL ties scan_out low"
+
+# SRAM power at full rate, as the specification gives it (Power and IR drop):
+# 4 mW a 256x128 bank, 2 mW a 128x64 two-port register file, 0.5 mW the
+# 64x28 program memory, 30.5 mW a slice
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeram7_64x28 = 0.5
