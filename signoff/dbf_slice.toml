@@ -79,3 +79,14 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains af
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeram7_64x28 = 0.5
+
+# Unread inputs of the final netlist, each named by bit
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[55]", "cfg_data[56]", "cfg_data[57]", "cfg_data[58]", "cfg_data[59]", "cfg_data[60]", "cfg_data[61]", "cfg_data[62]"]
+reason = "in a header word bits 62:55 are the slice mask, which only the top's command router reads, and no slice register has a field above bit 54 of a payload word (interface, Command packets and Registers), so the slice keeps bits 63 and 54:0"
+
+[[allow]]
+what = "unread_input"
+names = ["side_data[0]", "side_data[1]", "side_data[2]", "side_data[3]", "side_data[4]", "side_data[5]", "side_data[6]"]
+reason = "bits 6:0 of a block side word are zero (interface, Block side word), so the slice does not read them"

@@ -272,13 +272,10 @@ module dbf_top_tb;
     .clk (clk), .armed (armed), .exempt (exempt),
     .valid (cmd_valid), .ready (cmd_ready), .data (cmd_data));
 
-  // The flow stitches the scan chains, so the RTL ties their outputs low
-  always @(posedge clk)
-    if (armed) begin
-      assert (scan_out == '0)
-      else
-        fail_now($sformatf("scan_out is %h, the RTL ties it low", scan_out));
-    end
+  // scan_out is not judged here. The RTL ties it low, but the same bench runs
+  // on the final netlist, where the flow has stitched the chains and
+  // scan_out carries each chain's last flop in functional mode too. The
+  // chains are checked by the scan shift simulation of the netlists.
 
   // Outputs in and around reset
   always @(posedge clk) begin
