@@ -15,6 +15,20 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Verilog gives instances and wires of a module one name space, and
+# insert_buffer numbers a buffer and its output net alike, so the tree's
+# delay buffers (clk_delay_*) shared their names with their nets and the
+# netlist could not be read back (run 11). Such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # The router's patches are lost once parasitics are extracted, so the
 # database and DEF are written first. The GDS is streamed from this DEF.
 write_db $build/7_final.odb
