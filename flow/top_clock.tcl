@@ -109,7 +109,9 @@ proc group_latencies {inst pin} {
   return [lmap name [registers_below $inst $pin] {pin_latency [get_pins $name]}]
 }
 
-# Delay buffers, one after the other, ahead of an instance's clock input
+# Delay buffers, one after the other, ahead of an instance's clock input.
+# Buffer and net take different names, since Verilog gives instances and
+# wires one name space (run 11's netlist could not be read back).
 proc pad_input {inst pin count} {
   global delay_cell
   lassign [[$inst findITerm $pin] getAvgXY] found x y
@@ -121,7 +123,7 @@ proc pad_input {inst pin count} {
     }
     insert_buffer -buffer_cell $delay_cell -net [get_nets [$net getName]] \
       -load_pins [get_pins [$inst getName]/$pin] -location [list [um $x] [um $y]] \
-      -buffer_name clk_delay_$serial -net_name clk_delay_$serial
+      -buffer_name clk_delay_$serial -net_name clk_delay_net_$serial
   }
 }
 
