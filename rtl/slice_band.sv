@@ -323,8 +323,20 @@ module slice_band
     end
   end
 
+  // Assertions judge nothing until the module has seen reset, since a
+  // simulation may start from any state (the gate-level runs start from
+  // random states). Nothing but the assertions reads this flag, so synthesis
+  // drops it.
+  logic assert_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && assert_armed) begin
       assert (!(walk_done && walk_park && park_todo))
         else $error("slice_band: a second band waits for the park");
       assert (!(walk_done && walk_corner && corner_todo))
@@ -564,7 +576,7 @@ module slice_band
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && assert_armed) begin
       assert (band_gnt == (band_req & ~bank_busy))
         else $error("slice_band: tile grant differs from the loop's free banks");
     end

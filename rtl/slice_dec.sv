@@ -159,8 +159,20 @@ module slice_dec
     body_open <= !ahead_next && !(rst_n && walk_begin) && {1'b0, row_index_next} < rows_read_next;
   end
 
+  // Assertions judge nothing until the module has seen reset, since a
+  // simulation may start from any state (the gate-level runs start from
+  // random states). Nothing but the assertions reads this flag, so synthesis
+  // drops it.
+  logic assert_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && assert_armed) begin
       assert (body_open == (!ahead && {1'b0, row_index} < rows_read))
         else $error("slice_dec: body open flag %0d at row %0d of %0d read", body_open, row_index, rows_read);
     end
@@ -334,7 +346,7 @@ module slice_dec
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && state != DEC_IDLE) begin
+    if (rst_n && assert_armed && state != DEC_IDLE) begin
       assert (pad == (col > col_last))
         else $error("slice_dec: pad flag %0d at column %0d of %0d", pad, col, col_last);
       assert (row_index == row_number(plane, row))
@@ -848,7 +860,7 @@ module slice_dec
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && assert_armed) begin
       assert (advance == (!s3_valid || s3_done))
         else $error("slice_dec: step 3 advance flag %0d against valid %0d done %0d", advance, s3_valid, s3_done);
     end
@@ -1147,7 +1159,7 @@ module slice_dec
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && (write_valid || write_second)) begin
+    if (rst_n && assert_armed && (write_valid || write_second)) begin
       assert (units_decided == walks_started)
         else $error("slice_dec: entry written while a decided unit waits for its walk");
       assert ({1'b0, write_row_index} < rows_read)

@@ -62,9 +62,21 @@ module slice_filter #(
 
   assign out_valid = valid[6];
 
+  // Assertions judge nothing until the module has seen reset, since a
+  // simulation may start from any state (the gate-level runs start from
+  // random states). Nothing but the assertions reads this flag, so synthesis
+  // drops it.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   if (LINES == 2) begin : issue_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && assert_armed) begin
         assert (!(in_valid && valid[2]));
       end
     end

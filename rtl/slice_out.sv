@@ -185,8 +185,20 @@ module slice_out
 
   // A fill that ends ahead of the drain would make the region look drained
   // again at the drain's end, with the new unit in it
+  // Assertions judge nothing until the module has seen reset, since a
+  // simulation may start from any state (the gate-level runs start from
+  // random states). Nothing but the assertions reads this flag, so synthesis
+  // drops it.
+  logic assert_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && region_take) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && assert_armed && region_take) begin
       assert (drained[region_take_id])
         else $error("slice_out: region %0d is taken before its drain has ended", region_take_id);
     end
@@ -753,7 +765,7 @@ module slice_out
   assign block_ready = run_valid && |(head_hot & full_head) && |(hot_one & full_after);
 
   always_ff @(posedge clk) begin
-    if (rst_n && run_valid) begin
+    if (rst_n && assert_armed && run_valid) begin
       for (int b = 0; b < 6; b++) begin
         assert (full_head[b] == (slot_full[b] && slot_target[b] == head)
                 && full_after[b] == (slot_full[b] && slot_target[b] == head + 5'd1))

@@ -577,8 +577,20 @@ module slice_seq
 
   assign gen_advance = gen_room || gen_skip;
 
+  // Assertions judge nothing until the module has seen reset, since a
+  // simulation may start from any state (the gate-level runs start from
+  // random states). Nothing but the assertions reads this flag, so synthesis
+  // drops it.
+  logic assert_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && assert_armed) begin
       assert (!(gen_skip && (cur_emit || cur_last)))
         else $error("slice_seq: generator passed a segment without room");
     end
@@ -833,7 +845,7 @@ module slice_seq
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && f_valid) begin
+    if (rst_n && assert_armed && f_valid) begin
       for (int i = 0; i < 4; i++) begin
         for (int j = 0; j < 4; j++) begin
           for (int b = 0; b < 6; b++) begin
@@ -1260,7 +1272,7 @@ module slice_seq
 
   // LINES other than 2 would need another start rhythm and array
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && assert_armed) begin
       assert (LINES == 2)
         else $error("slice_seq: LINES = %0d is not supported, only 2", LINES);
     end

@@ -409,8 +409,20 @@ module slice_thresh (
     entry_sharp <= sharp;
   end
 
+  // The assertion judges nothing until valid has been low once (it is low
+  // through reset), since a simulation may start from any state (the
+  // gate-level runs start from random states). Nothing but the assertion
+  // reads this flag, so synthesis drops it.
+  logic assert_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (valid) begin
+    if (!valid) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (assert_armed && valid) begin
       assert (std == entry_std && beta_off == entry_beta_off && tc_off == entry_tc_off && sharp == entry_sharp)
         else $error("slice_thresh: configuration changed under a valid entry");
     end

@@ -172,8 +172,20 @@ module slice_tile
                && next_in_shift != 2'd0;
   end
 
+  // Assertions judge nothing until the module has seen reset, since a
+  // simulation may start from any state (the gate-level runs start from
+  // random states). Nothing but the assertions reads this flag, so synthesis
+  // drops it.
+  logic assert_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && assert_armed && in_valid) begin
       assert (in_cont == (tail_valid && tail_region == in_region && tail_plane == in_pos.plane
                           && tail_row == in_pos.row && tail_col + 4'd1 == in_pos.col && in_shift != 2'd0))
         else $error("slice_tile: continuation flag %0d is stale", in_cont);

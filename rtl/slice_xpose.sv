@@ -799,8 +799,20 @@ module slice_xpose #(
     end
   end
 
+  // Assertions judge nothing until the module has seen reset, since a
+  // simulation may start from any state (the gate-level runs start from
+  // random states). Nothing but the assertions reads this flag, so synthesis
+  // drops it.
+  logic assert_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && assert_armed) begin
       assert (LINES == 2)
         else $error("slice_xpose: LINES = %0d is not supported, only 2", LINES);
       if (main_data_valid) begin
