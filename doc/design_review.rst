@@ -111,7 +111,8 @@ top testbench. A run that does not pass yet is listed in ``tb/pending`` or
        signal-only check passed.
      - Slice supply pins on M5; no slice M6 shape on a top-owned track.
      - Floorplan check script (M6 ownership) in CI on the placed slice, and
-       at sign-off on the routed slice.
+       ``make check-m6`` on the routed slice (run 11: no slice M6 shape on a
+       top-owned track).
    * - R11
      - medium
      - 726 east pins did not fit the spine's 24 um of edge.

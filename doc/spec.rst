@@ -445,7 +445,9 @@ The spine was later raised from 24 to 40 um, because about 920 nets pass its
 east end side by side (both merge chains, the taps of slices 3 and 7, the
 command word and the scan lines) and 24 um gave about 1,100 horizontal
 tracks, part of them taken by cell pins and straps. With the placed slice of
-220.8 x 252.5 um the die is 951.6 x 557.0 um (run ``dbf_top_route_2``).
+220.8 x 252.5 um the die is 951.6 x 557.0 um (run ``dbf_top_route_2``);
+the routed slice of run 11 is 221.2 x 253.3 um and the die of top run 11
+952.1 x 558.5 um, 531,805 um2 (aspect ratio 1.70).
 
 Routing layers: a slice routes on M1 to M6 and the top on M1 to M7, with M8
 and M9 for power only. The top owns one M6 track in three over every slice,

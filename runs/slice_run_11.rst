@@ -126,6 +126,53 @@ placement needs padding or a density cap on those cells.
 The route was stopped after pass 15 (3 h 37 min), since a route that
 does not end within the session leaves no database. The route stage now
 stops after ten passes and saves its database, and the ECO stage's router
-works on the rest (``095dc47``). The same global route was started again
-with that stage and had not ended when this record was written, so there
-is no routed database, extracted timing or M6 check of run 11 yet.
+works on the rest (``095dc47``).
+
+Bounded route, finish and sign-off
+----------------------------------
+
+The same global route (stamp ``11a25f1b``) was routed again with the
+bounded route stage at eleven threads (``ROUTE_THREADS=11``), with the top's
+route beside it at four. The stage took 2 h 46 min, of which 2 h 33 min
+in the router (peak 27.4 GB), and its passes left exactly the counts of the
+unbounded run up to pass 10: 103,171, 38,432, 34,755, ..., 811, 630 and 410.
+Of the 410 markers, 399 lie in the same 40 x 20 um window of ``u_xpose``
+select logic (x 140 to 180 um, y 160 to 180 um): 181 end-of-line keep-out,
+102 shorts, 45 metal spacing, 43 end-of-line spacing, 32 cut spacing and 7
+cut shorts, on M3 (143), M2 (136), M4 (63) and the vias and upper layers.
+
+The M6 check on ``6_route.odb`` found no slice M6 shape on a top-owned
+track (review finding R10).
+
+The ECO stage (``flow/eco.tcl``) stopped in its first repair: after
+extraction (setup -105.4 ps, TNS -44.3 ns, hold -2.7 ps, the same as the
+finish stage's below), ``repair_design`` failed with ``RSZ-0074``, because
+the saved global route of ``net3565`` (driven by ``load_slew3565``, a buffer
+of the global-route repair) reaches 1 of its 21 pins. The ECO therefore did
+not run, and the slice was finished from ``6_route.odb`` with the ECO stage
+left out (``make LEVEL=dbf_slice dbf_slice_ECO= views``, ``07670a3``). A
+fix is to route the saved guides again (``global_route`` on the routed
+database, or guides of the changed nets only) before the repair; it has
+not been written.
+
+Finish, on extracted parasitics (``reports/final_*`` of the finish stage)::
+
+    setup at SS  -105.4 ps, TNS -43.9 ns   (global route: -93.8 ps, -14.2 ns)
+    hold at FF     -2.7 ps, TNS  -2.7 ps   (u_tile.bank_addr[32] into u_bank1)
+    cell area 23,499 um2 without filler and taps
+    insertion 388 to 505 ps at SS
+
+The worst setup paths are the long-filter allow registers of both lanes
+(``u_filter.dp_long_bits[13]`` to ``seg_long_allowed_p[1]``, -105.4 ps), then
+bank 3's read data into ``u_xpose.array_line`` (-96.9 ps) and
+``u_tile.pend_valid[1]`` into ``u_tile.pend_data`` (-95.9 ps). Extraction
+made TNS three times worse than at global route: more paths fail, mostly
+in ``u_tile`` and ``u_xpose``, whose wires run across the SRAM channel.
+
+.. image:: dbf_slice_route_11.png
+    :alt: dbf_slice run 11 after detailed routing and finish
+
+The picture (``runs/dbf_slice_route_11.png``, scaled down from the finish
+stage's) shows the banks on the west and east edges and banks 4 and 5 in
+the middle, with M4 and M5 wiring densest between the middle banks and the
+east column.
