@@ -10,7 +10,15 @@ def_file, gds_file = sys.argv[1:3]
 design = os.environ["LEVEL"]
 platform = os.environ["PLATFORM_DIR"]
 merged = os.environ.get("GDS_MERGE", "").split()
-macro_lefs = os.environ.get("GDS_LEFS", "").split()
+# KLayout resolves a relative LEF path from the DEF's folder, and a macro
+# whose LEF it cannot find becomes a dummy without a size, which places every
+# mirrored copy a cell height off (top run 11's north row). The paths are
+# made absolute here, and a missing one stops the stage.
+macro_lefs = [os.path.abspath(name) for name in os.environ.get("GDS_LEFS", "").split()]
+merged = [os.path.abspath(name) for name in merged]
+for name in macro_lefs + merged:
+    if not os.path.isfile(name):
+        sys.exit(f"error: no file {name}")
 
 # The fakerams ship no layout, so their cells stay empty and sign-off takes
 # them as black boxes. Any other empty cell is an error.
