@@ -44,11 +44,15 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and reaches only the two-flop synchroniser in top_reset"
 
+# Mode shift is not searched for crossings, so an entry for it matches
+# nothing; the synchroniser's two stages stay in order on the chains.
+
 [[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "the chains take the synchroniser's two stages one after the other, so in shift its first stage still feeds only the second"
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in func, so each slice chain's scan_in pin reaches only the unselected SI leg of the chain's first scan flop inside the slice; the func SDC takes it as a false path for the same reason"
 
 [[inserted]]
 hold = { scan_en = 0 }
