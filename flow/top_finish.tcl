@@ -12,7 +12,20 @@ foreach vt {L R SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fillers
+# global_connect skips cells marked do-not-touch, which the clock tree's
+# buffers are, and left 4,654 supply pins of top run 11 on no net. The mark
+# is lifted for the connection and put back.
+set untouchable {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouchable $inst
+  }
+}
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 # Verilog gives instances and wires of a module one name space, and
