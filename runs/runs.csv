@@ -46,3 +46,10 @@ dbf_slice_run_11,2026-12-21,e81571b,dbf_slice,global_route,-93.8,-14248.7,3.4,0,
 dbf_slice_run_12,2026-12-21,7d16c7d,dbf_slice,place,-63.6,-4592.7,12.5,,,22073,56.8
 dbf_slice_run_11,2026-12-21,bd4324d,dbf_slice,global_route,-612.9,-267714.8,-179.8,0,,,
 dbf_slice_run_11,2026-12-21,ae8babb,dbf_slice,detailed_route (stopped after pass 15),,,,,175,,
+dbf_slice_run_11,2026-12-22,07670a3,dbf_slice,detailed_route (bounded at ten passes),,,,,410,,
+dbf_slice_run_11,2026-12-22,07670a3,dbf_slice,finish (extracted; ECO stopped on RSZ-0074),-105.4,-43871.4,-2.7,,410,23499,
+dbf_top_run_11,2026-12-22,07670a3,dbf_top,place,-2.6,-10.3,,,,,
+dbf_top_run_11,2026-12-22,07670a3,dbf_top,cts,-60.4,-2557.5,-90.0,,,,
+dbf_top_run_11,2026-12-22,07670a3,dbf_top,global_route,-101.2,-3229.5,-85.5,0,,,
+dbf_top_run_11,2026-12-22,07670a3,dbf_top,detailed_route,,,,,0,,
+dbf_top_run_11,2026-12-22,97bdcc6,dbf_top,finish (extracted),-55.4,-6159.5,-61.1,,0,,

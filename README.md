@@ -11,54 +11,59 @@ sends finished blocks to the top (`dbf_top`), which routes configuration
 packets from one command channel and merges the slices into two 256-bit
 frame-buffer write channels.
 
-![dbf_top placement, slices in two rows about the spine (run dbf_top_route_2)](runs/dbf_top_route_2.png)
+![dbf_top routed, slices in two rows about the spine (run dbf_top_run_11)](runs/dbf_top_route_11.png)
 
-The design is not signed off. Both levels are placed at full size on
-designed floorplans, and clock trees and global routing have been run on
-both with no overflow. No detailed route of either level has finished, so
-there is no GDS, no extracted timing and no full sign-off run yet. The
-slice's run 11 was routed in detail down to 175 violations, most of them
-in one dense corner of the transpose array, and stopped there. It was
-being routed again with the bounded route stage at this commit
-(`runs/slice_run_11.rst`).
+The design is not signed off. Both levels are routed to GDS and the
+sign-off command has run whole on both, in both modes, with extracted
+parasitics; its verdict is FAIL at both levels, and each miss is listed
+below and in `signoff/pending`. The slice (run 11) was routed with the
+bounded route stage and finished without its ECO, which stopped on a
+broken global route of one net: it keeps 410 routing violations in one
+dense corner of the transpose array and misses setup by 105 ps. The top
+(run 11) routed clean but misses setup by 55 ps and hold by 61 ps at its
+command and write-channel ports. RTL freeze is declared below.
 
 Targets and results
 -------------------
 
-The RTL at the head of this branch is that of `fef5986` again: the
-per-lane long-filter decision of `7d16c7d` was reverted, because run 12
-placed it no better and 280 flops larger. Slice figures are from run
-`dbf_slice_run_11` (RTL of `fef5986`) and run `dbf_slice_run_10` (RTL of
-`7e70000`), top figures from `dbf_top_run_10` (RTL of `df2b9be`, on the
-views of slice run 10's tree), bench, mutant and coverage figures from the RTL and
-cases of `7ade41e`, unless a row names another run. Runs are listed in
-`runs/runs.csv` with their records. Placement figures are at the slow
-corner (SS, 0.63 V, 100 C) with placement parasitics, ideal clocks, 5% OCV
-and 25 ps setup uncertainty; tree and global-route figures with propagated
-clocks.
+The RTL is frozen at `dc7b603` (see RTL freeze below); its logic is that of
+`fef5986`, which both routed runs implement. Slice figures are from run
+`dbf_slice_run_11` (`runs/slice_run_11.rst`), top figures from
+`dbf_top_run_11` (`runs/dbf_top_run_11.rst`, placed and routed on the views
+of slice run 11's global route, signed off on those of the routed slice).
+Sign-off figures are from the whole runs of the sign-off command on those
+layouts at `07670a3` (slice) and `97bdcc6` (top), and from the reruns of
+single checks named in a row. Bench, mutant and coverage figures are those
+of the whole runs. Runs are listed in `runs/runs.csv` with their records.
+SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS (trial goal: worst slack no worse than -42 ps at placement) | -62.0 ps, TNS -1.2 ns at placement (run 11; run 10 -60.6 ps, run 12 -63.6 ps), every endpoint below -36 ps a long-filter allow register; after the tree -63.7 ps, after global-route repair -93.8 ps (run 11) | open: trial goal missed by three attempts |
-| clock, top | as above | -16.1 ps at placement, -85.1 ps after the tree, -132.4 ps after global-route repair (`dbf_top_run_10`) | open |
-| hold, top | no violation at SS or FF | -77.3 ps at SS after global-route repair: command and write-channel port paths whose window cannot hold both checks at SS (`runs/dbf_top_run_10.rst`) | open |
+| clock, slice | 841.7 ps at SS | sign-off: setup -105.4 ps in func at SS, 1,861 of 43,837 endpoints, TNS -43.9 ns; worst the long-filter allow registers (-62.0 ps at placement, -93.8 ps at global route) | open |
+| hold, slice | no violation at SS or FF | sign-off: -2.7 ps at FF, one endpoint (bank 1's address), both modes | open |
+| clock, top | as above | -55.4 ps at SS, TNS -6.2 ns on extracted parasitics after finish (command port `cmd_data[8]`, merge chains into the write channels) | open |
+| hold, top | no violation at SS or FF | -61.1 ps at SS after finish: command and write-channel port paths (`runs/dbf_top_run_10.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 1,955 x 2 = 3,910; top with eight slices busy 2,143 x 2 = 4,286 | met |
 | seven-cycle loop | at most 7 cycles | assertion on every segment in every bench run, never fired | met |
-| slice bench | every run passes | 15 of 15 | met |
-| top bench | every run passes, both levels under 40 s | 8 of 8; about 36 s of simulation for both levels under load | met |
-| mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 19 of 20, top 26 of 30 and 16 of 20 (sign-off command on `7ade41e`); no legal stimulus reaches any other survivor (`doc/verification.rst`, Mutants) | met |
-| coverage | 90% of lines and branches | slice 99.21% and 98.62%, top 96.48% and 93.86% (RTL and cases of `7ade41e`) | met |
-| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 139,988 after synthesis, 150,355 after placement (run 10) | open |
-| cells at the top | 15,000 planned, 30,000 in the limits | 23,487 after placement (`dbf_top_run_10`) | met |
+| slice bench | every run passes | 15 of 15; on both netlists from four starts each 24 of 24 (gatesim rerun at `91f4915`) | met |
+| top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (gatesim rerun at `dc7b603`) | met |
+| mutants | 26 of 30 and 14 of 20 | slice and top both pass (whole runs) | met |
+| coverage | 90% of lines and branches | both levels pass (whole runs; 99.2% and 98.6% at the slice, 96.5% and 93.9% at the top on `7ade41e`) | met |
+| netlist against RTL | proved or matched | top passes; slice fails: 4,412 of 21,691 registers and 794 of 1,309 SRAM inputs differ from the RTL, while the final netlist equals the synthesised one and both pass every bench run | open |
+| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 127,320 logic cells (sign-off size check) | open |
+| cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes | met |
 | starting utilization | 54% | 54.0% at the start of slice placement, 56.8% after (run 11) | met |
-| die | about 1.7:1 | 951.6 x 557.0 um (1.71:1), slice 220.8 x 252.5 um | met |
+| die | about 1.7:1 | 952.1 x 558.5 um, 531,805 um2 (1.70:1); slice 221.2 x 253.3 um (run 11) | met |
 | channels | at most 12 um | 11.66 um between slices | met |
 | SLVT share | at most 35% | slice 13.1% (run 11), top 5.1% | met |
-| M6 ownership | no slice M6 shape on a top-owned track | none on the placed slice; routed slice not yet | met so far |
-| stage 2 slack for the late change | at least 150 ps at SS | +286.2 ps into the threshold registers (`make check-stage2` on run 10, which passes) | met |
-| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top: 2.3 ps at the slice pins, top registers 0.8 ps from the slices' (`dbf_top_run_10`); slice: group means within 13 ps of 502 ps at SS (run 10) | met so far |
-| routing | no overflow, no DRC | global route without overflow on both levels; slice run 11's detailed route went from 103,171 violations after its first pass to 175 after pass 15 (3 h 37 min at twelve threads, 27.2 GB), 400 of 410 of them (pass 10) in a 40 x 20 um window of `u_xpose` select logic, and was stopped there | open |
-| hold at FF, IR drop, power, DRC, LVS | see the specification | not run yet | open |
+| M6 ownership | no slice M6 shape on a top-owned track | none on the routed slice (`make check-m6` on run 11's `6_route.odb`) | met |
+| top routing over slices | no top M5, and M6 only on owned tracks | 42 M5 shapes of 18 nets just inside the east edges of slices 3 and 7 (`make check-tracks` on run 11) | open |
+| stage 2 slack for the late change | at least 150 ps at SS | +286.2 ps into the threshold registers (`make check-stage2` on run 10) | met |
+| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices' | met |
+| routing | no DRC, no open or short | slice: 410 router markers left, 399 of them in a 40 x 20 um window of `u_xpose` select logic; sign-off drc 5 markers in its sampled windows and lvs 30 shorts there. Top: no router marker; lvs placed the north row a slice height off until the GDS stage was fixed (`d255b3d`) | open |
+| slew | Liberty's and the SDC's limits | slice: 253 pins over 0.32 ns at SS, worst the scan enable of `u_xpose.last_data` (0.432 ns) | open |
+| IR drop | 1% in the slice, 2% at the top | slice 2.21% (15.4 mV) on VDD at 140.6 mW, SRAMs at full rate (power and ir rerun at `91f4915`) | open |
+| supply connection | every supply pin on its net | top: 4,654 pins of do-not-touch tree buffers on no net; fixed in the finish stage (`5765b0c`), grid rerun on the refinished top | open |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 
@@ -68,60 +73,79 @@ What is closed and what is open
 Closed: the specification, interface and review table (R1 to R12, S1 to S5,
 and T1 to T5 from the review of the 128x128 orders); the reference model
 of the five standards; the full RTL of both levels at full size (eight
-slices, 80 SRAMs), with all three unit orders; the testbenches, which pass
-every run; the constraints of both modes at both levels; the flow through
-global routing of both levels on designed floorplans, and its
-detailed-route, ECO, finish, GDS and view stages as scripts (`make cts
-groute route eco finish views`); the floorplan check, the flow gates, the
-M6 ownership check, the top's clock check, the stage-2 check, the
-scan-shift simulation and the four-state simulation, each seen to fail once
-on a bad input (the top's track check is written but has only failed on a
-database without wires, so it is not yet proven); coverage and mutants in
-CI; `signoff run --early` on both levels (PARTIAL, every early item passing
-in the last CI run); and the throughput goal with all eight slices busy,
-since the fill follows the drain.
+slices, 80 SRAMs), with all three unit orders, now frozen; the testbenches,
+which pass every run on the RTL and on both netlists of both levels; the
+constraints of both modes at both levels; the whole flow of both levels
+on designed floorplans, from synthesis to GDS and the slice's views
+(`make ... route eco finish views`); the floorplan check, the flow gates,
+the M6 ownership check, the top's clock check, the stage-2 check, the
+top's track check, the scan-shift simulation and the four-state
+simulation, each seen to fail once on a bad input; coverage and mutants in
+CI; a whole sign-off run of each level in both modes at SS, TT and FF on
+extracted parasitics; and the throughput goal with all eight slices busy.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
-- Slice timing at placement misses the trial goal of -42 ps by about 20 ps
-  in the long-filter decision: -60.6, -62.0 and -63.6 ps in runs 10, 11
-  and 12, three RTL attempts on that path. Neither a last gate per allow
-  register nor a decision in each lane moved it, because the combine's
-  fan-out to the lane's scattered allow registers sets the path
-  (`runs/slice_run_12.rst`). Work goes on from run 11, the best on the
-  present RTL, and the ECO stage after detailed routing takes the last
-  violations.
-- After the slice's tree and global route the worst paths are the same
-  long-filter allow registers (-63.7 and -93.8 ps in run 11). A global
-  route that left more room on M2 and M3 made timing far worse and was
-  reverted (`runs/slice_run_11.rst`).
-- The slice's detailed route (run 11) needs about 27 GB and more than
-  three hours at twelve threads. It cleared most violations in seven
-  passes, but the last 175 sit in one dense corner of the transpose
-  array's select logic (OA22, OAI22 and OA222 cells at 45% area but high
-  pin density), which the router could not resolve. The next placement
-  needs padding or a density cap there. The route stage now stops after
-  ten passes and saves its database, and the ECO stage's router takes the
-  rest (`flow/route.tcl`). The ECO stage was tried only on a small routed
-  block, not yet on the slice. The top's route (run 10) was stopped in its
-  second pass at 6,797 violations. There is no GDS, no extracted timing,
-  no full sign-off run and no flat timing yet (`scripts/flat_timing.tcl`
-  and `make signoff` are in place but not run).
-- The top's hold at the command and write-channel ports cannot be met at
-  SS with the present tree. Port budgets count from the mean register
-  arrival, which is about 1.2 ns down the tree because the top's registers
+- Slice timing: setup -105.4 ps at SS on the routed slice, worst in the
+  long-filter decision, where three RTL attempts did not move the placed
+  slack below -60 ps (`runs/slice_run_12.rst`), and hold -2.7 ps at FF. The
+  ECO stage, which should repair both on the routed database, stopped in
+  its first repair with `RSZ-0074` (a saved global route that reaches 1 of
+  21 pins of one net); its fix, routing the guides again before the repair,
+  is not written (`runs/slice_run_11.rst`).
+- Slice routing: the bounded route leaves 410 violations, 399 of them in
+  one 40 x 20 um window of the transpose array's select logic (OA22, OAI22
+  and OA222 cells at 45% area but dense pins). The next placement needs
+  padding or a density cap there. The slice's sign-off drc and lvs fail on
+  those markers.
+- Slice netlist against RTL: the sign-off `rtl` check finds 4,412 of
+  21,691 registers and 794 of 1,309 SRAM inputs different from the RTL, and
+  3,672 registers unmatched. The final netlist equals the synthesised one
+  (`equiv` passes) and both pass every bench run from four starts, so the
+  cause lies in how the check pairs the slice's registers with the RTL; it
+  has not been analysed.
+- Slice slew and IR drop: the scan enable reaches 253 pins at up to
+  0.432 ns (limit 0.32 ns), and the static drop is 2.21% on VDD against the
+  slice's 1% share.
+- Top timing: -55.4 ps setup and -61.1 ps hold at SS after finish, at the
+  command and write-channel ports. Port budgets count from the mean
+  register arrival, about 1.1 ns down the tree because the top's registers
   are balanced to the slices' own, and the 5% derates open about 120 ps
-  between that reference's early arrival and a port register's late one
-  (`runs/dbf_top_run_10.rst`). Only a shorter tree at the top and in the
-  slice would widen the window; it has not been tried.
+  between that reference and a port register (`runs/dbf_top_run_10.rst`).
+  Only a shorter tree at the top and in the slice would widen the window.
+- Top routing uses M5 inside the east edges of slices 3 and 7 (42 shapes);
+  the route script needs an M5 obstruction over each slice.
+- Flat timing across the partition boundary (`make flat-timing`) was not
+  run: it needs both sign-off runs' parasitics and eight copies of the
+  slice's 393 MB SPEF in one session, which did not fit beside the sign-off
+  runs in this machine's 47 GB.
+- `make signoff`, the rebuild of both levels from a clean checkout, has
+  not been run end to end, so its run time is not known; the pieces took
+  about 2 h 46 min for the slice's detailed route, 2 h 23 min for the
+  top's, and about 1 h 40 min for a whole sign-off run of the slice.
 - The slice is over five times its planned size (`runs/slice_synth_1.rst`).
 - In unit orders 1 and 2 the longest unit interval is 2,513 and 2,589
   cycles with every edge filtered, against 2,400 (`order2_workload`).
 - The decision stage's deviations from the standards are listed in
   doc/decision.rst.
-- RTL freeze is not declared. CI took 8,108 s in its last run, far over
-  its 20 minutes, mostly in the slice's global placement at full size and
-  the two levels' mutants; the function checks now run beside the flow.
+- CI took 4,685 s in its last run (at `80c8366`), against its aim of 20
+  minutes, mostly in the slice's global placement at full size and the two
+  levels' mutants, which run beside it.
+
+RTL freeze
+----------
+
+The RTL is frozen at `dc7b603`. Its logic is that of `fef5986`, the RTL of
+slice run 11 and top run 11; `dc7b603` only arms each slice assertion once
+its module has seen reset, since the top's gate-level runs start the
+slices from random states. Any later RTL change names the report, review
+or failing test that calls for it.
+
+At the specification's starting utilization of 54% (cells and macros over
+the core, before the clock tree), the die of run 11 is 952.128 x 558.544
+um, 531,805 um2 (aspect ratio 1.70), with slices of 221.184 x 253.280 um,
+56,021 um2 each (`7_final.def` of both levels). This is the figure to add
+to the limits as a goal on die_area_um2.
 
 Layout
 ------
