@@ -54,3 +54,53 @@ the top's route script; it has not been made.
 The picture (``runs/dbf_top_route_11.png``, scaled down) shows the eight
 slices in two rows, the north row mirrored, and the spine between them with
 the east strip and its write-channel pins at the right.
+
+Sign-off
+--------
+
+The sign-off command ran whole on the top at ``97bdcc6``, reading the
+views and GDS of the routed slice (``-D slice_views=... -D slice_gds=...``)
+and the slice's own whole run. A first attempt was stopped by the
+machine's memory (both levels' runs side by side); the second one gave:
+
+==============  =======  ==================================================
+check           result   figure or cause
+==============  =======  ==================================================
+design, size,   pass
+structure,
+equiv, rtl,
+bench,
+coverage,
+placement,
+mutants, corners
+gatesim         fail     0 of 10: slice assertions fired at the first edge,
+                         because the slices run as RTL from random states
+                         before the top's reset reaches them. From
+                         ``dc7b603`` the assertions arm once their module has
+                         seen reset, and the rerun passes 10 of 10
+crossings       fail     32 unlisted crossings from ``scan_in`` into the
+                         slices' scan pins and an unused shift-mode reset
+                         entry; listed and removed at ``4ff61b2``, and the
+                         rerun passes 4 of 4
+lvs             fail     the north row's four mirrored slices were a slice
+                         height off in the GDS: the GDS stage had not found
+                         the slice LEF (relative path) and placed them
+                         without its size. Fixed at ``d255b3d``; the GDS
+                         written by that stage has every slice in place
+grid            fail     4,654 supply pins of do-not-touch tree cells on no
+                         net. Fixed in the finish stage at ``5765b0c``; the
+                         grid check passes on the refinished top
+power, ir       error    the parasitics name the eight
+                         ``u_reset.slice_rst_n[N]`` flops, which the power
+                         check's netlist reader did not find; not analysed
+slack           fail     setup -55.4 ps at SS (666 endpoints), hold -61.1 ps
+                         at SS and -58.9 ps at FF, at the command and
+                         write-channel ports
+==============  =======  ==================================================
+
+The refinished top (``5765b0c``: nets renamed apart from instances, supply
+pins connected) was written by running the finish and GDS stage scripts by
+hand on run 11's ``6_route.odb``, because the top's stage stamps had
+changed with ``4d9ba03`` and make would have rebuilt the top from its
+floorplan. The checks not listed had not reported when this record was
+written.

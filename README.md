@@ -41,8 +41,8 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 |---|---|---|---|
 | clock, slice | 841.7 ps at SS | sign-off: setup -105.4 ps in func at SS, 1,861 of 43,837 endpoints, TNS -43.9 ns; worst the long-filter allow registers (-62.0 ps at placement, -93.8 ps at global route) | open |
 | hold, slice | no violation at SS or FF | sign-off: -2.7 ps at FF, one endpoint (bank 1's address), both modes | open |
-| clock, top | as above | -55.4 ps at SS, TNS -6.2 ns on extracted parasitics after finish (command port `cmd_data[8]`, merge chains into the write channels) | open |
-| hold, top | no violation at SS or FF | -61.1 ps at SS after finish: command and write-channel port paths (`runs/dbf_top_run_10.rst`) | open |
+| clock, top | as above | sign-off: setup -55.4 ps in func at SS, 666 of 14,639 endpoints, TNS -11.0 ns (command port `cmd_data[8]`, merge chains into the write channels), on the views of the routed slice | open |
+| hold, top | no violation at SS or FF | sign-off: -61.1 ps at SS (755 endpoints), -58.9 ps at FF (1,462 endpoints), both modes: `fbw1_ready` and command port paths (`runs/dbf_top_run_10.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 1,955 x 2 = 3,910; top with eight slices busy 2,143 x 2 = 4,286 | met |
 | seven-cycle loop | at most 7 cycles | assertion on every segment in every bench run, never fired | met |
 | slice bench | every run passes | 15 of 15; on both netlists from four starts each 24 of 24 (gatesim rerun at `91f4915`) | met |
@@ -63,7 +63,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | routing | no DRC, no open or short | slice: 410 router markers left, 399 of them in a 40 x 20 um window of `u_xpose` select logic; sign-off drc 5 markers in its sampled windows and lvs 30 shorts there. Top: no router marker; lvs placed the north row a slice height off until the GDS stage was fixed (`d255b3d`) | open |
 | slew | Liberty's and the SDC's limits | slice: 253 pins over 0.32 ns at SS, worst the scan enable of `u_xpose.last_data` (0.432 ns) | open |
 | IR drop | 1% in the slice, 2% at the top | slice 2.21% (15.4 mV) on VDD at 140.6 mW, SRAMs at full rate (power and ir rerun at `91f4915`) | open |
-| supply connection | every supply pin on its net | top: 4,654 pins of do-not-touch tree buffers on no net; fixed in the finish stage (`5765b0c`), grid rerun on the refinished top | open |
+| supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 
