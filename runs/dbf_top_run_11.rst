@@ -60,8 +60,10 @@ Sign-off
 
 The sign-off command ran whole on the top at ``97bdcc6``, reading the
 views and GDS of the routed slice (``-D slice_views=... -D slice_gds=...``)
-and the slice's own whole run. A first attempt was stopped by the
-machine's memory (both levels' runs side by side); the second one gave:
+and the slice's own whole run. The first attempt stopped in every netlist
+check on the shared buffer and net names (see above), the second was killed
+by the machine's memory with both levels' runs side by side (a 16 GB swap
+file was added for the third); the third gave:
 
 ==============  =======  ==================================================
 check           result   figure or cause

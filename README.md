@@ -13,10 +13,15 @@ frame-buffer write channels.
 
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_11)](runs/dbf_top_route_11.png)
 
-The design is not signed off. Both levels are routed to GDS and the
-sign-off command has run whole on both, in both modes, with extracted
-parasitics; its verdict is FAIL at both levels, and each miss is listed
-below and in `signoff/pending`. The slice (run 11) was routed with the
+The design is not signed off. Both levels are routed to GDS, and a whole
+run of the sign-off command (both modes, SS, TT and FF, extracted
+parasitics) was started on each. Every check that has reported fails or
+passes as listed below and in `signoff/pending`, so the verdict will be
+FAIL at both levels. At this commit the slice's run had not yet reported
+macros, routing, levels, goals, faults and record, and the top's drc,
+routing, macros, electrical, parasitics, clocks, sdc, constrained,
+exceptions, levels, goals, faults and record; the rerun of the top's lvs
+and drc on the corrected GDS had not reported either. The slice (run 11) was routed with the
 bounded route stage and finished without its ECO, which stopped on a
 broken global route of one net: it keeps 410 routing violations in one
 dense corner of the transpose array and misses setup by 105 ps. The top
@@ -81,8 +86,7 @@ on designed floorplans, from synthesis to GDS and the slice's views
 the M6 ownership check, the top's clock check, the stage-2 check, the
 top's track check, the scan-shift simulation and the four-state
 simulation, each seen to fail once on a bad input; coverage and mutants in
-CI; a whole sign-off run of each level in both modes at SS, TT and FF on
-extracted parasitics; and the throughput goal with all eight slices busy.
+CI; and the throughput goal with all eight slices busy.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
@@ -119,10 +123,13 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   run: it needs both sign-off runs' parasitics and eight copies of the
   slice's 393 MB SPEF in one session, which did not fit beside the sign-off
   runs in this machine's 47 GB.
+- The whole sign-off runs of both levels had not ended at this commit
+  (see above); the checks still running are not claimed either way.
 - `make signoff`, the rebuild of both levels from a clean checkout, has
   not been run end to end, so its run time is not known; the pieces took
-  about 2 h 46 min for the slice's detailed route, 2 h 23 min for the
-  top's, and about 1 h 40 min for a whole sign-off run of the slice.
+  about 2 h 46 min for the slice's detailed route and 2 h 23 min for the
+  top's, and the slice's whole sign-off run had taken over 2 h 30 min
+  without ending, beside the top's.
 - The slice is over five times its planned size (`runs/slice_synth_1.rst`).
 - In unit orders 1 and 2 the longest unit interval is 2,513 and 2,589
   cycles with every edge filtered, against 2,400 (`order2_workload`).
