@@ -216,7 +216,8 @@ slack           fail     setup -105.4 ps in func at SS, hold -2.7 ps at FF
 corners         pass
 exceptions,     pass
 constrained,
-clocks, sdc
+clocks, sdc,
+grid, macros
 ==============  =======  ==================================================
 
 The flow's finish figures and the sign-off's slack agree to the tenth of a

@@ -18,7 +18,7 @@ run of the sign-off command (both modes, SS, TT and FF, extracted
 parasitics) was started on each. Every check that has reported fails or
 passes as listed below and in `signoff/pending`, so the verdict will be
 FAIL at both levels. At this commit the slice's run had not yet reported
-macros, routing, levels, goals, faults and record, and the top's drc,
+routing, levels, goals, faults and record (its macros check passes), and the top's drc,
 routing, macros, electrical, parasitics, clocks, sdc, constrained,
 exceptions, levels, goals, faults and record; the rerun of the top's lvs
 and drc on the corrected GDS had not reported either. The slice (run 11) was routed with the
