@@ -84,12 +84,17 @@ foreach net [$block getNets] {
 }
 
 # Setup repair keeps every buffer, as at the tree and global-route stages;
-# hold last, with the delay cells free. The router is asked for its routes
-# first, because read_db leaves the saved guides out of it and setup repair
-# then stops on a net without one (RSZ-0074).
-if {![grt::have_routes]} {
-  error "eco: 6_route.odb holds no global route guides"
+# hold last, with the delay cells free. In run 11 the guides saved with the
+# routed database did not fit its netlist: the guide of net3565 reached 1 of
+# its 21 pins, and repair_design stopped on it (RSZ-0074). The router
+# therefore routes every net globally again, with the global-route stage's
+# layers and adjustments, before the incremental repair; the detailed wires
+# stay as they are.
+set_routing_layers -signal M2-M6 -clock M4-M6
+foreach {layer adjustment} {M2 0.15 M3 0.10 M4 0 M5 0.10 M6 0} {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/congestion_eco_guides.rpt
 global_route -start_incremental
 # repair_design would otherwise time its new buffers without wire RC
 # (EST-0027). Pin swaps on carry chains made setup worse on a test block.

@@ -35,6 +35,82 @@ repair_design
 repair_timing -setup -repair_tns 50 -max_passes 8
 global_connect
 
+# Pin density. Run 11's detailed route left 399 of its 410 markers in one
+# 40 x 20 um window of u_xpose select logic (OA22x2, OAI22x1, OA222x2),
+# whose cells covered only 45% of the window: the router could not reach
+# their pins, so pin density, not area, is what binds there. Signal pins
+# are counted in 10 um bins clear of the memories; cells in bins above
+# 1.35 times the mean get two sites of padding on each side, which the
+# legaliser opens around them.
+proc pad_pin_dense_cells {bin_um ratio sites} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set step [expr {round($bin_um * $dbu)}]
+  set columns [expr {int(ceil(double([$core xMax] - $x0) / $step))}]
+  set rows [expr {int(ceil(double([$core yMax] - $y0) / $step))}]
+  set blocked {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+      # every bin that a memory touches is left out
+      for {set c [expr {([$box xMin] - $x0) / $step}]} {$c <= ([$box xMax] - $x0) / $step} {incr c} {
+        for {set r [expr {([$box yMin] - $y0) / $step}]} {$r <= ([$box yMax] - $y0) / $step} {incr r} {
+          dict set blocked "$c,$r" 1
+        }
+      }
+      continue
+    }
+    if {![$master isCore]} {
+      continue
+    }
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        incr pins
+      }
+    }
+    set c [expr {(([$box xMin] + [$box xMax]) / 2 - $x0) / $step}]
+    set r [expr {(([$box yMin] + [$box yMax]) / 2 - $y0) / $step}]
+    dict lappend cells "$c,$r" $inst
+    dict incr count "$c,$r" $pins
+  }
+  set total 0
+  set bins 0
+  dict for {key pins} $count {
+    if {![dict exists $blocked $key]} {
+      incr total $pins
+      incr bins
+    }
+  }
+  set mean [expr {double($total) / $bins}]
+  set limit [expr {$ratio * $mean}]
+  set dense {}
+  dict for {key pins} $count {
+    if {![dict exists $blocked $key] && $pins > $limit} {
+      lappend dense [list $key $pins]
+    }
+  }
+  set padded 0
+  foreach entry [lsort -integer -decreasing -index 1 $dense] {
+    lassign $entry key pins
+    lassign [split $key ,] c r
+    puts [format "pin-dense bin at (%.0f, %.0f) um: %d signal pins, %.2f times the mean" \
+      [expr {($x0 + $c * $step) / double($dbu)}] [expr {($y0 + $r * $step) / double($dbu)}] $pins [expr {$pins / $mean}]]
+    foreach inst [dict get $cells $key] {
+      dpl::set_padding_inst $inst $sites $sites
+      incr padded
+    }
+  }
+  puts [format "pin density: mean %.0f signal pins a %g um bin over %d bins, %d bins above %.2f times it, %d cells padded by %d sites" \
+    $mean $bin_um $bins [llength $dense] $ratio $padded $sites]
+}
+pad_pin_dense_cells 10 1.35 2
+
 detailed_placement
 optimize_mirroring
 detailed_placement

@@ -28,6 +28,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # routing gets no capacity there, and M6 keeps one track in three. Detailed
 # routing could still step onto a slice's M6 track inside a guide, so each
 # pair of slice tracks between two owned ones is obstructed.
+set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
 set m6_pitch [dbu 0.064]
 set m6_offset [dbu 0.016]
@@ -39,6 +40,12 @@ foreach cell [get_cells u_slice*] {
   set region [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   set_global_routing_region_adjustment $region -layer M5 -adjustment 1.0
   set_global_routing_region_adjustment $region -layer M6 -adjustment 0.67
+  # The global-route adjustment leaves the detailed router free to turn a
+  # wire on M5 just inside a slice's edge, which run 11 did with 42 shapes
+  # of 18 nets inside slices 3 and 7 (make check-tracks), so M5 is
+  # obstructed over the whole outline for the router too
+  odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr obstructions
   set mirrored [expr {[$inst getOrient] eq "MX"}]
   for {set track [expr {$m6_owned_phase + 1}]} {1} {incr track 3} {
     set low [expr {$m6_offset + $track * $m6_pitch - $m6_half}]
@@ -54,7 +61,7 @@ foreach cell [get_cells u_slice*] {
     incr obstructions
   }
 }
-puts "M6 obstructions over the slices: $obstructions"
+puts "M5 and M6 obstructions over the slices: $obstructions"
 
 # The spine overflows, and each pass to remove it takes two to five minutes
 # at this size, so global routing stops after three and leaves the rest to
@@ -98,7 +105,7 @@ detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $end_it
 
 # The obstructions were for the router alone
 foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+  if {[[[$obstruction getBBox] getTechLayer] getName] in {M5 M6}} {
     odb::dbObstruction_destroy $obstruction
   }
 }
