@@ -70,11 +70,14 @@ foreach slice $slices {
 }
 
 # Parasitics: the top's, then one copy of the slice's under each instance,
-# with the divider that each file declares
+# with the divider that each file declares. Each network is reduced to its
+# pi and Elmore model as it is read, which is what the default delay
+# calculator uses anyway; eight full copies of the slice's did not fit in
+# the machine's memory beside other runs.
 proc read_parasitics {file args} {
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
   sta::set_path_divider $divider
-  read_spef {*}$args $file
+  read_spef -reduce {*}$args $file
   sta::set_path_divider /
 }
 read_parasitics $top_spef
