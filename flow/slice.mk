@@ -27,3 +27,10 @@ dbf_slice_PARAMS := -G LINES=$(LINES)
 
 # The kit's fakerams have no layout, so the slice's GDS merges nothing
 dbf_slice_FINISH_INPUTS :=
+
+# Global-route congestion picture of the newest routed or globally routed slice
+.PHONY: congestion-picture
+congestion-picture:
+	CHECK_ODB=$(lastword $(sort $(wildcard build/dbf_slice/6_*.odb))) PICTURE=build/dbf_slice/reports/dbf_slice_congestion.png \
+	  BUILD_DIR=build/dbf_slice THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  timeout 1800 $(OPENROAD) -gui -no_init -no_splash flow/congestion_picture.tcl

@@ -53,3 +53,6 @@ dbf_top_run_11,2026-12-22,07670a3,dbf_top,cts,-60.4,-2557.5,-90.0,,,,
 dbf_top_run_11,2026-12-22,07670a3,dbf_top,global_route,-101.2,-3229.5,-85.5,0,,,
 dbf_top_run_11,2026-12-22,07670a3,dbf_top,detailed_route,,,,,0,,
 dbf_top_run_11,2026-12-22,97bdcc6,dbf_top,finish (extracted),-55.4,-6159.5,-61.1,,0,,
+dbf_slice_run_13,2026-12-22,b85c2fe,dbf_slice,place,-47.0,-1276.7,12.5,,,21831,56.8
+dbf_slice_run_13,2026-12-22,b85c2fe,dbf_slice,cts,-148.3,-19285.4,8.5,,,,
+dbf_slice_run_13,2026-12-22,b85c2fe,dbf_slice,global_route,-96.8,-24863.7,-6.8,0,,,

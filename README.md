@@ -72,6 +72,17 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 Open items are listed in `signoff/pending` with their figures and causes.
 
+The build folder with both runs 11 did not survive a change of machine, so
+their databases are gone and the figures above stand only in their
+records. Slice run 13 (`runs/slice_run_13.rst`, flow of `b85c2fe`)
+rebuilds the slice from the frozen RTL with M5 straps every 2.7 um. It
+reached global route (setup -96.8 ps, hold -6.8 ps, no overflow) and was
+still in detailed routing at this commit. Its congestion map shows the
+whole east half of the slice congested and the west half free, which
+explains run 11's routing hotspot, and the project's own grid analysis
+puts the new straps' drop at 1.11% against 2.54% for the old pitch on the
+same placement (estimates, not the sign-off ir check).
+
 What is closed and what is open
 -------------------------------
 
@@ -98,16 +109,21 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   21 pins of one net); its fix, routing the guides again before the repair,
   is not written (`runs/slice_run_11.rst`).
 - Slice routing: the bounded route leaves 410 violations, 399 of them in
-  one 40 x 20 um window of the transpose array's select logic (OA22, OAI22
-  and OA222 cells at 45% area but dense pins). The next placement needs
-  padding or a density cap there. The slice's sign-off drc and lvs fail on
-  those markers.
+  one 40 x 20 um window of the transpose array's select logic. Run 13's
+  congestion map shows this window as the densest band of an east half
+  that is congested as a whole, while pin density is even at 10 um (no bin
+  above 1.27 times the mean). Demand must move west, and a routability-driven
+  placement is being tried. The slice's sign-off drc and lvs fail on those
+  markers.
 - Slice netlist against RTL: the sign-off `rtl` check finds 4,412 of
   21,691 registers and 794 of 1,309 SRAM inputs different from the RTL, and
   3,672 registers unmatched. The final netlist equals the synthesised one
   (`equiv` passes) and both pass every bench run from four starts, so the
-  cause lies in how the check pairs the slice's registers with the RTL; it
-  has not been analysed.
+  cause lies in synthesis as the check sees it: the check alone on run 13's
+  synthesised netlist gives the same counts. One cause is found (the check
+  reads unpacked arrays as memories, while synthesis flattens them, so
+  1-bit arrays pair in reverse order); `u_out` alone reproduces the rest,
+  which is not yet explained (`signoff/pending`).
 - Slice slew and IR drop: the scan enable reaches 253 pins at up to
   0.432 ns (limit 0.32 ns), and the static drop is 2.21% on VDD against the
   slice's 1% share.
@@ -117,12 +133,13 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   are balanced to the slices' own, and the 5% derates open about 120 ps
   between that reference and a port register (`runs/dbf_top_run_10.rst`).
   Only a shorter tree at the top and in the slice would widen the window.
-- Top routing uses M5 inside the east edges of slices 3 and 7 (42 shapes);
-  the route script needs an M5 obstruction over each slice.
+- Top routing uses M5 inside the east edges of slices 3 and 7 (42 shapes
+  in run 11); the route script obstructs M5 over each slice from `b85c2fe`,
+  which no detailed route has yet run with.
 - Flat timing across the partition boundary (`make flat-timing`) was not
-  run: it needs both sign-off runs' parasitics and eight copies of the
-  slice's 393 MB SPEF in one session, which did not fit beside the sign-off
-  runs in this machine's 47 GB.
+  run: it needs both sign-off runs' parasitics, which went with the old
+  machine's build folder. The script now reduces each parasitic network as
+  it reads it, so that eight copies of the slice's SPEF fit in memory.
 - The whole sign-off runs of both levels had not ended at this commit
   (see above); the checks still running are not claimed either way.
 - `make signoff`, the rebuild of both levels from a clean checkout, has
