@@ -53,21 +53,21 @@ dict for {shared users} $reset_flops {
     foreach user $users {
         lassign $user name pin inverted
         regexp {u_slice(\d+)} $name -> index
-        set flop [odb::dbInst_create $block [$driver getMaster] "u_reset.slice_rst_n\[$index\]\$_DFF_P_"]
+        set flop [odb::dbInst_create $block [$driver getMaster] "u_reset.slice_rst_n\\\[$index\\\]\$_DFF_P_"]
         [$flop findITerm D] connect [[$driver findITerm D] getNet]
         [$flop findITerm CLK] connect [[$driver findITerm CLK] getNet]
         set net [$pin getNet]
         $pin disconnect
         remove_dead_driver $net
-        set out_name "slice_rst_n\[$index\]"
+        set out_name "slice_rst_n\\\[$index\\\]"
         if {[$block findNet $out_name] ne "NULL"} {
-            set out_name "u_reset.slice_rst_n\[$index\]"
+            set out_name "u_reset.slice_rst_n\\\[$index\\\]"
         }
         set out [odb::dbNet_create $block $out_name]
         if {$inverted % 2} {
-            set state [odb::dbNet_create $block "u_reset.slice_rst_n_n\[$index\]"]
+            set state [odb::dbNet_create $block "u_reset.slice_rst_n_n\\\[$index\\\]"]
             [$flop findITerm QN] connect $state
-            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] "u_reset.slice_rst_n_inv\[$index\]"]
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] "u_reset.slice_rst_n_inv\\\[$index\\\]"]
             [$inverter findITerm A] connect $state
             [$inverter findITerm Y] connect $out
         } else {
