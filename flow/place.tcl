@@ -7,12 +7,7 @@ set sdc_mode flow
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M6 -clock M2-M6
 
-# Routability mode: run 13's global-route congestion map showed the whole
-# east half of the slice (transpose array and filter lanes) congested and the
-# west half free, at an even cell density, and run 11's detailed route stuck
-# in its densest band. The placer's routability mode inflates cells where its
-# congestion estimate is high, so that the east's cells spread west.
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # Chains follow the placement, then every port gets its own buffer
 set lengths [stitch_scan_chains 4]
