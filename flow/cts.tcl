@@ -47,12 +47,9 @@ set root_y [expr {[$clk_rect yMin] - [dbu 4.0]}]
 # 1,376 registers, in the first balanced tree of run 8). Each gate with more
 # than max_gated registers is copied, its registers split by location
 # between the copies, so that every branch stays shallow. Gates become the
-# stronger SLVT cell as well. At 160 registers a gate the branch was still
-# three or four buffers deep, and the line skid's gate in u_out was clocked
-# 160 ps ahead of the registers (run 13, worst path after global route), so
-# a gate now keeps at most two of the builder's 20-sink clusters.
+# stronger SLVT cell as well.
 set gate_cell ICGx2_ASAP7_75t_SL
-set max_gated 40
+set max_gated 160
 
 # Recursive halving of a list of iterms at the median of its wider side
 proc split_by_location {iterms limit} {
