@@ -30,8 +30,15 @@ foreach file $::env(RTL_FILES) {
     lappend rtl $file
   }
 }
-read_slang --top $design --keep-hierarchy --no-implicit-memories --ignore-assertions {*}$::env(PARAMS) {*}$rtl
+read_slang --top $design --keep-hierarchy --ignore-assertions {*}$::env(PARAMS) {*}$rtl
 hierarchy -check -top $design
+
+# Unpacked arrays are read as memories and mapped to registers at once, so
+# that every element is named as the sign-off rtl check names it
+# (u_out.job_region[0], u_out.kind_unit_col[1][4]). The memory passes of
+# synth would first drop constant bits and number the rest afresh.
+memory_collect
+memory_map
 
 # Units, the top's own instances of the UNITS modules, stay apart for the
 # count. Everything below them is flattened into them.
@@ -45,8 +52,36 @@ foreach pattern $::env(UNITS) {
 flatten
 hierarchy -top $design
 
-synth -top $design -noabc -extra-map +/choices/kogge-stone.v
-opt -purge
+# The steps of synth, with -keepdc on every optimisation and no FSM
+# recoding. A flop without reset that only loads a constant, or copies another
+# flop, then stays a flop of its own, since its start value is unknown. The
+# rtl check pairs registers by name and cannot follow such a flop once it is
+# tied off or merged, nor a recoded machine without reset (list_phase in
+# slice_out). The load-splitting copies in slice_filter depend on this too,
+# because read as memories they lose their keep attribute.
+synth -top $design -run begin:coarse
+yosys proc
+check
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -keepdc
+synth -top $design -run check:
+opt -purge -keepdc
 
 # Registers named after their outputs, for equivalence
 splitnets

@@ -16,10 +16,12 @@ read_verilog $build/1_synth.flat.v
 link_design dbf_top
 set block [ord::get_db_block]
 
-# Synthesis merges the equal branch flops of top_reset into one, which then
-# drives all eight slices and the top's own logic across the die, and the
-# slice's reset reaches its ready outputs within the cycle. Each slice gets its
-# own flop again, named as in the RTL, so that it can sit at the slice's pins.
+# Where synthesis has merged the equal branch flops of top_reset into one,
+# that flop drives all eight slices and the top's own logic across the die,
+# and the slice's reset reaches its ready outputs within the cycle. Each slice
+# then gets its own flop again, named as in the RTL, so that it can sit at the
+# slice's pins. Synthesis now keeps equal flops apart (opt -keepdc), so the
+# split normally finds nothing to do.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
