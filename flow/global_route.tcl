@@ -17,14 +17,6 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 foreach {layer adjustment} {M2 0.15 M3 0.10 M4 0 M5 0.10 M6 0} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# East half, between the middle banks and the east column: the global route
-# of run 13 used its M2 and M3 to the adjusted capacity, and 399 of run 11's
-# 410 detailed-route markers were in it. Less room there on M2 and M3 sends
-# wires up or west while they are still guides.
-foreach {layer adjustment} {M2 0.35 M3 0.30} {
-  set_global_routing_region_adjustment {100 40 221 235} -layer $layer -adjustment $adjustment
-}
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
