@@ -24,9 +24,12 @@ proc place_buffer {name x y input output} {
   return $inst
 }
 
+# Each net takes its buffer's name with a suffix. With one name for both,
+# the SPEF's node names (clk_trunk_5:20) read as pins of the buffer, and the
+# route stage of run 14 timed these nets without parasitics (STA-1652).
 proc new_net {name} {
   global block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   return $net
 }

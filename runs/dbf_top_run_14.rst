@@ -1,0 +1,69 @@
+dbf_top run 14: routed with M5 kept off the slices
+====================================================
+
+The top ran on the frozen RTL with the flow of ``3f48b22`` for its own
+stages (synthesised at ``9f794c0``, before the synthesis change of
+``6471783``), four threads, beside slice run 14. Its slice views (abstract
+LEF and Liberty at SS, TT and FF, one session a corner) were written from
+the slice's tree database, ``5_cts.odb``, since the routed slice did not
+exist yet. Against run 11 the route script obstructs M5 over every slice
+outline (``b85c2fe``), and the floorplan names the per-slice reset flops
+with escaped brackets (``6d30b6a``).
+
+======================  ==============================================================
+stage                   figures
+======================  ==============================================================
+placement               -47.7 ps, TNS -4,923.3 ps (ideal clocks), 11 minutes
+tree                    setup -125.2 ps, hold -84.7 ps, TNS -3.4 ns, 7 minutes
+global route            setup -140.7 ps and hold -154.9 ps before repair, -137.7 ps and
+                        -122.3 ps after (RSZ-0064, hold not repaired everywhere), no overflow
+detailed route          11,012 violations after the first pass, then 1,348, 850, 91, 4,
+                        3, 3 and 0; 57 minutes at four threads, peak 11.3 GB
+route, extracted        setup -136.5 ps, TNS -35.6 ns, hold -46.1 ps (see below)
+======================  ==============================================================
+
+Track ownership
+---------------
+
+``make check-tracks`` on the routed database passes::
+
+    routed nets: 33958
+    top M5 and M6 shapes over the slices: 0, off the owned tracks: 0
+    PASS
+
+Run 11 had 42 M5 shapes of 18 nets inside the east edges of ``u_slice3``
+and ``u_slice7``. The obstruction removes them without new routing
+violations.
+
+Clock
+-----
+
+``make check-clock`` on the routed database passes with 6.6 ps of skew at
+the eight slice clock pins (limit 10 ps) and the top's registers 2.7 ps
+from the slices' (limit 30 ps), against a slice insertion of 476.6 ps in
+the views of the slice's tree.
+
+Timing
+------
+
+The placement is 45 ps worse than run 11's (-2.6 ps), which was placed on
+views of the slice's global route. The worst placed path runs from
+``u_merge0.stage1_valid`` through two long-wire buffers and a 32-load
+buffer into the 256 ``chain_word`` registers, where a NAND2x1 drives
+15.3 fF with a 252 ps slew. After the route, the worst paths are the merge
+skid's ``spare_valid`` into ``u_merge1.stage1_word`` (-136.5 ps), then
+``fbw1_ready`` and ``cmd_data`` into their registers (about -100 ps).
+
+The route stage's own figure is not final. Its SPEF names the internal
+nodes of the top's trunk and H-tree nets (``clk_trunk_5:20``,
+``clk_h1_w:20``) after instances of the same name, so the reader dropped
+more than 1,000 of them (STA-1652), and those clock nets were timed
+without their parasitics. The finish stage renames nets that share an
+instance's name before it extracts and times the layout.
+
+Not run
+-------
+
+At this record's commit the finish stage (fill, GDS with the slice's
+layout merged, final netlist and timing) had not run, since it needs the
+routed slice's GDS, and neither had the top's sign-off run or flat timing.

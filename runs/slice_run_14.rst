@@ -1,0 +1,79 @@
+dbf_slice run 14: three flow changes judged, and the route of run 13's layout
+==============================================================================
+
+The machine was replaced again, so run 14 rebuilds the slice from the
+frozen RTL with an empty build folder. It tried three changes, each aimed
+at a finding of run 13, and kept none of them. Beside them, a reference
+checkout of ``9f794c0`` (run 13's flow) ran at seven threads. Its
+placement, tree and global route gave exactly run 13's figures, so the
+flow repeats across thread counts, and its global route is the one that
+run 14 routes in detail.
+
+Changes tried
+-------------
+
+==========================================  ================================  ================================
+change and aim                              without (run 13's flow)           with
+==========================================  ================================  ================================
+placer's routability mode, to spread the    placement -47.0 ps,               placement -69.4 ps,
+congested east half west                    TNS -1,276.7 ps                   TNS -4,608.4 ps
+at most 40 registers a clock-gate copy      tree -148.3 ps, TNS -19.3 ns,     tree -166.9 ps, TNS -42.0 ns,
+(160 before), so that gate enables lose     hold +8.5 ps, 151 gates           hold -2.2 ps, 444 gates
+less to the gated branch
+less M2 and M3 room in the east half         global route: no overflow after   overflow still left after 20
+(adjustment 0.35 and 0.30 there), so that   8 extra iterations, 17 minutes    extra iterations, 26 minutes,
+guides leave the dense band                                                   stopped
+==========================================  ================================  ================================
+
+The routability mode found little to inflate. Its estimate put the worst
+0.5% of tiles at 1.09 times capacity, and each round inflated 0.1% of the
+cell area while raising the target density to 0.65, so the placement moved
+without relief and lost 22 ps (``u_band.ch_buf`` became the worst
+endpoint).
+
+With 40 registers a copy, the line skid's gate in ``u_out`` was clocked
+119 ps ahead of the register mean instead of 143 ps, but each enable now
+drives up to 20 gate copies spread over the slice, and the enable paths
+got longer by more than the branch gave back::
+
+    line_ready to u_out.u_line_skid_gate.u_icg_copy195/ENA   -166.9 ps
+    gate clock 385.6 ps, register mean 504.7 ps
+
+The east-half adjustment shows that the band cannot give up a third of
+its M2 and M3 to the upper layers. The global route of run 13's flow puts
+47% of M2 and 61% of M3 in use against 31% of M4 and 12% of M6, so the
+demand there is pin access on the lower layers rather than through wires,
+and only a lower cell density in the east half can relieve it.
+
+Figures of the routed layout
+----------------------------
+
+=======================  ==============  ==============
+figure                   run 13          run 14
+=======================  ==============  ==============
+placement setup          -47.0 ps        -47.0 ps
+placement TNS            -1,276.7 ps     -1,276.7 ps
+tree setup               -148.3 ps       -148.3 ps
+tree hold                +8.5 ps         +8.5 ps
+global route setup       -96.8 ps        -96.8 ps
+global route TNS         -24.9 ns        -24.9 ns
+global route hold        -6.8 ps         -6.8 ps
+overflow                 0               0
+=======================  ==============  ==============
+
+The detailed route started at 17:50 on ten threads.
+
+Scan enable
+-----------
+
+The scan enable reaches its 21,000 loads through a chain of about 50
+BUFx16f that ``repair_design`` builds along the net's Steiner tree, so its
+last loads see it about 2.9 ns after the port (the flow gives it four
+cycles, and it meets them by 23 ps after global route). That chain is the
+cause of the slew misses at the scan enable pins in run 11's sign-off run
+(``dbf_slice:electrical``). With a fanout limit of 24 in the flow's SDC,
+``repair_design`` made it far worse (-2,673 ps against -234 ps on the same
+globally placed database). A placement that keeps the scan enable and test
+mode nets untouched through global placement and then buffers them with
+gain-based buffering (``repair_design -buffer_gain 4``) was started beside
+the route.
