@@ -1,9 +1,9 @@
 dbf_top run 14: routed with M5 kept off the slices
 ====================================================
 
-The top ran on the frozen RTL with the flow of ``3f48b22`` for its own
-stages (synthesised at ``9f794c0``, before the synthesis change of
-``6471783``), four threads, beside slice run 14. Its slice views (abstract
+The top ran on the frozen RTL with the flow of ``f97f5a5``, four threads,
+beside slice run 14, so it was synthesised before the synthesis change of
+``6471783``. Its slice views (abstract
 LEF and Liberty at SS, TT and FF, one session a corner) were written from
 the slice's tree database, ``5_cts.odb``, since the routed slice did not
 exist yet. Against run 11 the route script obstructs M5 over every slice

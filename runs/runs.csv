@@ -56,3 +56,13 @@ dbf_top_run_11,2026-12-22,97bdcc6,dbf_top,finish (extracted),-55.4,-6159.5,-61.1
 dbf_slice_run_13,2026-12-22,b85c2fe,dbf_slice,place,-47.0,-1276.7,12.5,,,21831,56.8
 dbf_slice_run_13,2026-12-22,b85c2fe,dbf_slice,cts,-148.3,-19285.4,8.5,,,,
 dbf_slice_run_13,2026-12-22,b85c2fe,dbf_slice,global_route,-96.8,-24863.7,-6.8,0,,,
+dbf_slice_run_14,2026-12-22,9f794c0,dbf_slice,place,-47.0,-1276.7,12.5,,,21831,56.8
+dbf_slice_run_14 (routability mode),2026-12-22,a108671,dbf_slice,place,-69.4,-4608.4,,,,,
+dbf_slice_run_14 (40 registers a gate),2026-12-22,a5ad2a8,dbf_slice,cts,-166.9,-41993.0,-2.2,,,,
+dbf_slice_run_14,2026-12-22,9f794c0,dbf_slice,cts,-148.3,-19285.4,8.5,,,,
+dbf_slice_run_14 (east M2 and M3 adjustment; stopped),2026-12-22,87cd707,dbf_slice,global_route,,,,overflow left after 20 extra iterations,,,
+dbf_slice_run_14,2026-12-22,9f794c0,dbf_slice,global_route,-96.8,-24863.7,-6.8,0,,,
+dbf_top_run_14,2026-12-22,f97f5a5,dbf_top,place,-47.7,-4923.3,,,,,
+dbf_top_run_14,2026-12-22,f97f5a5,dbf_top,cts,-125.2,-3389.3,-84.7,,,,
+dbf_top_run_14,2026-12-22,f97f5a5,dbf_top,global_route,-137.7,-13844.9,-122.3,0,,,
+dbf_top_run_14,2026-12-22,f97f5a5,dbf_top,detailed_route (extracted; clock nodes dropped),-136.5,-35581.6,-46.1,,0,,
