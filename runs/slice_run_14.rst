@@ -75,5 +75,9 @@ cause of the slew misses at the scan enable pins in run 11's sign-off run
 ``repair_design`` made it far worse (-2,673 ps against -234 ps on the same
 globally placed database). A placement that keeps the scan enable and test
 mode nets untouched through global placement and then buffers them with
-gain-based buffering (``repair_design -buffer_gain 4``) was started beside
-the route.
+gain-based buffering (``repair_design -buffer_gain 4``) was tried beside
+the route, at three threads. Its global placement inserted 827 fewer
+buffers than the flow's (2,623 against 3,450), but ``repair_design``, which
+warns that ``-buffer_gain`` is deprecated, had not ended after 45 minutes
+and was stopped, so the chain is still there. A tree for the scan enable
+built the way the clock's is built remains to be tried.
