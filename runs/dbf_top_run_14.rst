@@ -61,9 +61,23 @@ more than 1,000 of them (STA-1652), and those clock nets were timed
 without their parasitics. The finish stage renames nets that share an
 instance's name before it extracts and times the layout.
 
+Finish
+------
+
+The finish stage ran once slice run 14 had its GDS. It renamed 31 nets
+that shared an instance's name and timed the extracted layout at
+-181.3 ps setup (TNS -38.5 ns) and -39.2 ps hold. Every one of the worst
+setup paths now starts at a port (``fbw1_ready`` into ``u_fbw1.fbw_data``,
+-181.3 ps, and ``cmd_data`` into ``u_cmd.spare_word``, -174.9 ps), which is
+the port-budget problem of run 10's record made worse by a tree that is
+now about 1.08 ns deep at the registers. Its timing uses the views of the
+slice's tree, while the sign-off run reads those of the routed slice.
+
+.. image:: dbf_top_route_14.png
+    :alt: dbf_top run 14 after finish
+
 Not run
 -------
 
-At this record's commit the finish stage (fill, GDS with the slice's
-layout merged, final netlist and timing) had not run, since it needs the
-routed slice's GDS, and neither had the top's sign-off run or flat timing.
+At this record's commit the top's sign-off run had started on the views
+of routed slice run 14, and flat timing had not run.

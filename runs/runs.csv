@@ -66,3 +66,6 @@ dbf_top_run_14,2026-12-22,f97f5a5,dbf_top,place,-47.7,-4923.3,,,,,
 dbf_top_run_14,2026-12-22,f97f5a5,dbf_top,cts,-125.2,-3389.3,-84.7,,,,
 dbf_top_run_14,2026-12-22,f97f5a5,dbf_top,global_route,-137.7,-13844.9,-122.3,0,,,
 dbf_top_run_14,2026-12-22,f97f5a5,dbf_top,detailed_route (extracted; clock nodes dropped),-136.5,-35581.6,-46.1,,0,,
+dbf_slice_run_14,2026-12-22,9f794c0,dbf_slice,detailed_route (bounded at ten passes),,,,,1132,,
+dbf_slice_run_14,2026-12-22,9f794c0,dbf_slice,finish (extracted; ECO stopped on RSZ-0074),-131.6,-69522.3,-27.9,,1132,,
+dbf_top_run_14,2026-12-22,f97f5a5,dbf_top,finish (extracted),-181.3,-38492.9,-39.2,,0,,

@@ -61,7 +61,48 @@ global route hold        -6.8 ps         -6.8 ps
 overflow                 0               0
 =======================  ==============  ==============
 
-The detailed route started at 17:50 on ten threads.
+=======================  ==============  ==============
+after the route          run 11          run 14
+=======================  ==============  ==============
+route markers, 10 passes 410             1,132
+finish setup (SS)        -105.4 ps       -131.6 ps
+finish TNS               -43.9 ns        -69.5 ns
+finish hold (FF)         -2.7 ps         -27.9 ps
+=======================  ==============  ==============
+
+Run 11's finish figures are from its sign-off run, run 14's from the
+finish stage's own extraction. The detailed route took 1 h 29 min on ten
+threads (peak 27.9 GB), against 2 h 46 min on eleven in run 11, which had
+other sessions beside it. It left 1,132 markers (457 end-of-line
+keep-outs, 265 metal spacings, 231 shorts, 113 end-of-line spacings, 56
+cut spacings). The likely cause is the M5 straps at 2.7 um, twice as many
+as run 11's, which take M5 tracks from the signals in the half of the slice
+that was already congested. No run has yet separated this from other
+causes. The worst setup paths now
+run from ``u_xpose.wr_other`` and ``wr_rows`` into the write data of banks
+0 and 1 (-131.6 ps), and the worst hold paths from ``u_in.fill_data`` into
+``u_tile.in_data`` (-27.9 ps at FF).
+
+.. image:: dbf_slice_route_14.png
+    :alt: dbf_slice run 14 after detailed routing
+
+ECO
+---
+
+The ECO stage of ``9f794c0``, which routes every net globally again before
+its repair, stopped as in run 11, in ``repair_design``::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'load_slew2756/Y' and net 'net2756' at grid (27075, 12255): found route
+    to 1 pins, expected 18
+
+So routing the guides again is not the fix. The slice was finished from
+the routed database without the ECO, and its sign-off run reads that
+layout. A copy of the ECO stage that takes placement estimates for the
+nets it changes (``est::set_parasitics_src placement`` in place of
+``detailed_routing``) was started beside the sign-off run on the same
+routed database, and it passed ``repair_design`` and went on into
+``repair_timing``.
 
 Scan enable
 -----------
