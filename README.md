@@ -11,22 +11,19 @@ sends finished blocks to the top (`dbf_top`), which routes configuration
 packets from one command channel and merges the slices into two 256-bit
 frame-buffer write channels.
 
-![dbf_top routed, slices in two rows about the spine (run dbf_top_run_11)](runs/dbf_top_route_11.png)
+![dbf_top routed, slices in two rows about the spine (run dbf_top_run_14)](runs/dbf_top_route_14.png)
 
-The design is not signed off. Both levels are routed to GDS, and a whole
-run of the sign-off command (both modes, SS, TT and FF, extracted
-parasitics) was started on each. Every check that has reported fails or
-passes as listed below and in `signoff/pending`, so the verdict will be
-FAIL at both levels. At this commit the slice's run had not yet reported
-routing, levels, goals, faults and record (its macros check passes), and the top's drc,
-routing, macros, electrical, parasitics, clocks, sdc, constrained,
-exceptions, levels, goals, faults and record; the rerun of the top's lvs
-and drc on the corrected GDS had not reported either. The slice (run 11) was routed with the
-bounded route stage and finished without its ECO, which stopped on a
-broken global route of one net: it keeps 410 routing violations in one
-dense corner of the transpose array and misses setup by 105 ps. The top
-(run 11) routed clean but misses setup by 55 ps and hold by 61 ps at its
-command and write-channel ports. RTL freeze is declared below.
+The design is not signed off. Both levels were routed to GDS again on a
+new machine in this session (slice run 14, top run 14), and a whole run of
+the sign-off command was started on each; at this commit neither had
+ended, so the sign-off figures below are still those of runs 11. Slice
+run 14 routes run 13's layout: the bounded route leaves 1,132 markers and
+the slice misses setup by 131.6 ps and hold by 27.9 ps at its finish stage,
+worse than run 11, while its ECO stage stopped again on a broken global
+route. The top (run 14) routed clean with no M5 over the slices, but
+misses setup by 181.3 ps at its command and write-channel ports. The rtl
+check's failure was traced to synthesis and fixed there (`6471783`), which
+no layout has used yet. RTL freeze is declared below.
 
 Targets and results
 -------------------
@@ -38,7 +35,9 @@ The RTL is frozen at `dc7b603` (see RTL freeze below); its logic is that of
 of slice run 11's global route, signed off on those of the routed slice).
 Sign-off figures are from the whole runs of the sign-off command on those
 layouts at `07670a3` (slice) and `97bdcc6` (top), and from the reruns of
-single checks named in a row. Bench, mutant and coverage figures are those
+single checks named in a row. Figures named run 14 come from this
+session's runs of the flows of `9f794c0` (slice) and `f97f5a5` (top), and
+are given at `ca7099e`. Bench, mutant and coverage figures are those
 of the whole runs. Runs are listed in `runs/runs.csv` with their records.
 SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
@@ -62,9 +61,9 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | channels | at most 12 um | 11.66 um between slices | met |
 | SLVT share | at most 35% | slice 13.1% (run 11), top 5.1% | met |
 | M6 ownership | no slice M6 shape on a top-owned track | none on the routed slice (`make check-m6` on run 11's `6_route.odb`) | met |
-| top routing over slices | no top M5, and M6 only on owned tracks | 42 M5 shapes of 18 nets just inside the east edges of slices 3 and 7 (`make check-tracks` on run 11) | open |
+| top routing over slices | no top M5, and M6 only on owned tracks | none (`make check-tracks` on top run 14's routed database; run 11 had 42 M5 shapes) | met |
 | stage 2 slack for the late change | at least 150 ps at SS | +286.2 ps into the threshold registers (`make check-stage2` on run 10) | met |
-| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices' | met |
+| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps | met |
 | routing | no DRC, no open or short | slice: 410 router markers left, 399 of them in a 40 x 20 um window of `u_xpose` select logic; sign-off drc 5 markers in its sampled windows and lvs 30 shorts there. Top: no router marker; lvs placed the north row a slice height off until the GDS stage was fixed (`d255b3d`) | open |
 | slew | Liberty's and the SDC's limits | slice: 253 pins over 0.32 ns at SS, worst the scan enable of `u_xpose.last_data` (0.432 ns) | open |
 | IR drop | 1% in the slice, 2% at the top | slice 2.21% (15.4 mV) on VDD at 140.6 mW, SRAMs at full rate (power and ir rerun at `91f4915`) | open |
@@ -72,16 +71,26 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 Open items are listed in `signoff/pending` with their figures and causes.
 
-The build folder with both runs 11 did not survive a change of machine, so
-their databases are gone and the figures above stand only in their
-records. Slice run 13 (`runs/slice_run_13.rst`, flow of `b85c2fe`)
-rebuilds the slice from the frozen RTL with M5 straps every 2.7 um. It
-reached global route (setup -96.8 ps, hold -6.8 ps, no overflow) and was
-still in detailed routing at this commit. Its congestion map shows the
-whole east half of the slice congested and the west half free, which
-explains run 11's routing hotspot, and the project's own grid analysis
-puts the new straps' drop at 1.11% against 2.54% for the old pitch on the
-same placement (estimates, not the sign-off ir check).
+The build folder with runs 11 and 13 did not survive a change of machine,
+so their databases are gone and the figures above stand only in their
+records. Run 14 of each level rebuilt them from the frozen RTL in one
+session (`runs/slice_run_14.rst`, `runs/dbf_top_run_14.rst`).
+
+| figure | slice run 11 | slice run 14 | top run 11 | top run 14 |
+|---|---|---|---|---|
+| placement setup | -62.0 ps | -47.0 ps | -2.6 ps | -47.7 ps |
+| global route setup, hold | -93.8 ps, +3.4 ps | -96.8 ps, -6.8 ps | -101.2 ps, -85.5 ps | -137.7 ps, -122.3 ps |
+| route markers | 410 | 1,132 | 0 | 0 |
+| finish setup, hold (extracted) | -105.4 ps, -2.7 ps (sign-off) | -131.6 ps, -27.9 ps | -55.4 ps, -61.1 ps | -181.3 ps, -39.2 ps |
+
+Slice run 14 tried three changes aimed at run 13's findings (the placer's
+routability mode, shallower clock-gate branches, less M2 and M3 room in
+the congested east half) and kept none, since each made its stage worse.
+It routes the layout of run 13's flow, with M5 straps every 2.7 um, which
+the project's own grid analysis puts at 1.11% of drop against 2.54% for
+the old pitch (estimates, not the sign-off ir check) and which leave more
+route markers than run 11. The top of run 14 was placed and routed on the
+views of the slice's tree, as the routed slice came only later.
 
 What is closed and what is open
 -------------------------------
@@ -101,52 +110,60 @@ CI; and the throughput goal with all eight slices busy.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
-- Slice timing: setup -105.4 ps at SS on the routed slice, worst in the
-  long-filter decision, where three RTL attempts did not move the placed
-  slack below -60 ps (`runs/slice_run_12.rst`), and hold -2.7 ps at FF. The
-  ECO stage, which should repair both on the routed database, stopped in
-  its first repair with `RSZ-0074` (a saved global route that reaches 1 of
-  21 pins of one net); its fix, routing the guides again before the repair,
-  is not written (`runs/slice_run_11.rst`).
-- Slice routing: the bounded route leaves 410 violations, 399 of them in
-  one 40 x 20 um window of the transpose array's select logic. Run 13's
-  congestion map shows this window as the densest band of an east half
-  that is congested as a whole, while pin density is even at 10 um (no bin
-  above 1.27 times the mean). Demand must move west, and a routability-driven
-  placement is being tried. The slice's sign-off drc and lvs fail on those
-  markers.
-- Slice netlist against RTL: the sign-off `rtl` check finds 4,412 of
-  21,691 registers and 794 of 1,309 SRAM inputs different from the RTL, and
-  3,672 registers unmatched. The final netlist equals the synthesised one
-  (`equiv` passes) and both pass every bench run from four starts, so the
-  cause lies in synthesis as the check sees it: the check alone on run 13's
-  synthesised netlist gives the same counts. One cause is found (the check
-  reads unpacked arrays as memories, while synthesis flattens them, so
-  1-bit arrays pair in reverse order); `u_out` alone reproduces the rest,
-  which is not yet explained (`signoff/pending`).
-- Slice slew and IR drop: the scan enable reaches 253 pins at up to
-  0.432 ns (limit 0.32 ns), and the static drop is 2.21% on VDD against the
-  slice's 1% share.
-- Top timing: -55.4 ps setup and -61.1 ps hold at SS after finish, at the
-  command and write-channel ports. Port budgets count from the mean
-  register arrival, about 1.1 ns down the tree because the top's registers
-  are balanced to the slices' own, and the 5% derates open about 120 ps
-  between that reference and a port register (`runs/dbf_top_run_10.rst`).
-  Only a shorter tree at the top and in the slice would widen the window.
-- Top routing uses M5 inside the east edges of slices 3 and 7 (42 shapes
-  in run 11); the route script obstructs M5 over each slice from `b85c2fe`,
-  which no detailed route has yet run with.
+- Slice timing: setup -105.4 ps at SS on run 11's sign-off run and
+  -131.6 ps at run 14's finish, worst in the long-filter decision at
+  placement (-47.0 ps, `u_thresh.t1` 130 um from the lanes' allow
+  registers) and in the transpose array's writes into banks 0 and 1 after
+  the route; hold -2.7 ps at FF in run 11 and -27.9 ps at run 14's finish.
+  Both levels' placed slack thus stays outside the 5% bound (-42 ps) of
+  the trial netlist. The ECO stage stopped on `RSZ-0074` in runs 11 and 14,
+  even with every net routed globally again first; taking placement
+  estimates for the changed nets got a copy of it past `repair_design`
+  (`runs/slice_run_14.rst`), which the flow does not do yet.
+- Slice routing: run 11's bounded route left 410 markers, run 14's 1,132,
+  in the east half, which run 13's congestion map shows congested as a
+  whole while the west half is free. Neither the placer's routability mode
+  nor less M2 and M3 room there helped (run 14), since the demand is pin
+  access on M2 and M3. A lower cell density in the east half, and the M5
+  strap pitch against routing, remain to be tried. The slice's sign-off
+  drc and lvs fail on those markers.
+- Slice netlist against RTL: the sign-off `rtl` check failed on 4,412 of
+  21,691 registers. The causes lay in synthesis (unpacked arrays flattened
+  in reverse order or under other names, FSM recoding of a machine without
+  reset, unreset constant and merged flops), and the synthesis of
+  `6471783` passes the check on the synthesised slice and top, for 859
+  more slice flops (`runs/slice_rtl_check.rst`). Runs 14 were synthesised
+  before it, so no layout of the new synthesis has been checked.
+- Slice slew and IR drop: the scan enable reaches its 21,000 loads through
+  a chain of about 50 buffers that `repair_design` builds (2.9 ns), whose
+  far end broke the 0.32 ns slew limit at 253 pins in run 11; a fanout limit
+  made it worse and gain-based buffering did not end (run 14). The static
+  drop was 2.21% on VDD in run 11, against the slice's 1% share.
+- Top timing: -55.4 ps setup and -61.1 ps hold at SS after run 11's finish,
+  -181.3 ps and -39.2 ps after run 14's, at the command and write-channel
+  ports. Port budgets count from the mean register arrival, about 1.08 ns
+  down the tree because the top's registers are balanced to the slices'
+  own, and the 5% derates open about 120 ps between that reference and a
+  port register (`runs/dbf_top_run_10.rst`). Only a shorter tree at the top
+  and in the slice would widen the window.
+- Top power: the power check of run 11 could not match the eight reset
+  flops that the floorplan splits per slice, because they were named with
+  unescaped brackets. They are named like every synthesised name from
+  `6d30b6a`, and the new synthesis keeps the flops apart anyway; no power
+  check has run on either.
 - Flat timing across the partition boundary (`make flat-timing`) was not
-  run: it needs both sign-off runs' parasitics, which went with the old
-  machine's build folder. The script now reduces each parasitic network as
-  it reads it, so that eight copies of the slice's SPEF fit in memory.
-- The whole sign-off runs of both levels had not ended at this commit
-  (see above); the checks still running are not claimed either way.
+  run: it needs both sign-off runs' parasitics, and neither run had ended
+  at this commit.
+- The whole sign-off runs of both levels on runs 14 had not ended at this
+  commit; the checks still running are not claimed either way.
 - `make signoff`, the rebuild of both levels from a clean checkout, has
-  not been run end to end, so its run time is not known; the pieces took
-  about 2 h 46 min for the slice's detailed route and 2 h 23 min for the
-  top's, and the slice's whole sign-off run had taken over 2 h 30 min
-  without ending, beside the top's.
+  not been run end to end, so its run time is not known. In this session
+  the pieces took 6 min to synthesise the slice, 2 to floorplan, 43 to
+  place, 18 for the tree, 17 for global route, 1 h 29 min for the detailed
+  route and 6 to finish, and the top 26 min from floorplan to global
+  route, 57 for its detailed route and about 18 to finish; with the two
+  sign-off runs of over two hours each the whole target exceeds a working
+  session.
 - The slice is over five times its planned size (`runs/slice_synth_1.rst`).
 - In unit orders 1 and 2 the longest unit interval is 2,513 and 2,589
   cycles with every edge filtered, against 2,400 (`order2_workload`).
