@@ -84,21 +84,20 @@ foreach net [$block getNets] {
 }
 
 # Setup repair keeps every buffer, as at the tree and global-route stages;
-# hold last, with the delay cells free. In run 11 the guides saved with the
-# routed database did not fit its netlist: the guide of net3565 reached 1 of
-# its 21 pins, and repair_design stopped on it (RSZ-0074). The router
-# therefore routes every net globally again, with the global-route stage's
-# layers and adjustments, before the incremental repair; the detailed wires
-# stay as they are.
+# hold last, with the delay cells free. The saved guides did not fit the
+# routed netlist in run 11, so every net is routed globally again, with the
+# global-route stage's layers and adjustments. The changed nets are then
+# estimated from placement, since trees built from the global route stopped
+# repair_design on a route that reached 1 of a net's 18 pins (RSZ-0074,
+# runs 11 and 14).
 set_routing_layers -signal M2-M6 -clock M4-M6
 foreach {layer adjustment} {M2 0.15 M3 0.10 M4 0 M5 0.10 M6 0} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/congestion_eco_guides.rpt
 global_route -start_incremental
-# repair_design would otherwise time its new buffers without wire RC
-# (EST-0027). Pin swaps on carry chains made setup worse on a test block.
-est::set_parasitics_src detailed_routing
+# Pin swaps on carry chains made setup worse on a test block.
+est::set_parasitics_src placement
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]

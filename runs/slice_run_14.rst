@@ -101,8 +101,13 @@ the routed database without the ECO, and its sign-off run reads that
 layout. A copy of the ECO stage that takes placement estimates for the
 nets it changes (``est::set_parasitics_src placement`` in place of
 ``detailed_routing``) was started beside the sign-off run on the same
-routed database, and it passed ``repair_design`` and went on into
-``repair_timing``.
+routed database. It passed ``repair_design``, and its repairs took the
+estimated setup from -131.6 ps to -92.6 ps (TNS from -69.5 ns to -14.6 ns,
+146 buffers, 4,244 cells resized, 3,601 of them to a faster Vt) and met
+hold with a 5 ps margin (497 hold buffers). It was stopped while routing
+11,235 nets again, when the two sign-off runs beside it had filled the
+memory and 11.6 GB of swap, so there are no routed figures after it. The
+ECO stage takes these estimates from ``1e0f5c4`` on.
 
 Scan enable
 -----------
