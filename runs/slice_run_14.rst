@@ -107,7 +107,7 @@ estimated setup from -131.6 ps to -92.6 ps (TNS from -69.5 ns to -14.6 ns,
 hold with a 5 ps margin (497 hold buffers). It was stopped while routing
 11,235 nets again, when the two sign-off runs beside it had filled the
 memory and 11.6 GB of swap, so there are no routed figures after it. The
-ECO stage takes these estimates from ``1e0f5c4`` on.
+ECO stage takes these estimates from ``a8f0fc6`` on.
 
 Scan enable
 -----------

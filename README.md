@@ -117,9 +117,11 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   the route; hold -2.7 ps at FF in run 11 and -27.9 ps at run 14's finish.
   Both levels' placed slack thus stays outside the 5% bound (-42 ps) of
   the trial netlist. The ECO stage stopped on `RSZ-0074` in runs 11 and 14,
-  even with every net routed globally again first; taking placement
-  estimates for the changed nets got a copy of it past `repair_design`
-  (`runs/slice_run_14.rst`), which the flow does not do yet.
+  even with every net routed globally again first. With placement
+  estimates for the changed nets (`a8f0fc6`), a copy of it on run 14's
+  routed slice passed its repairs (estimated setup -92.6 ps, hold met) but
+  was stopped for memory before its incremental route
+  (`runs/slice_run_14.rst`).
 - Slice routing: run 11's bounded route left 410 markers, run 14's 1,132,
   in the east half, which run 13's congestion map shows congested as a
   whole while the west half is free. Neither the placer's routability mode
