@@ -85,15 +85,33 @@ foreach slice $slices {
   read_parasitics $slice_spef -path $slice
 }
 
+# A driver without parasitics fails the run unless its pin drives nothing:
+# the tree's dummy loads (clkload*) and unused SRAM outputs have no net
+# to extract.
 set annotation $report.annotation
-report_parasitic_annotation > $annotation
+report_parasitic_annotation -report_unannotated > $annotation
 set handle [open $annotation]
-set text [read $handle]
+set lines [split [read $handle] "\n"]
 close $handle
-puts $text
-if {![regexp {Found (\d+) unannotated drivers} $text -> missing]} {
+if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0] -> listed]} {
   fail "unread parasitic annotation report $annotation"
 }
+set missing 0
+set unloaded 0
+foreach line [lrange $lines 1 $listed] {
+  set pin [get_pins -quiet [string trim $line]]
+  if {$pin eq ""} {
+    fail "unannotated driver '[string trim $line]' not found in the netlist"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+    incr missing
+  } else {
+    incr unloaded
+  }
+}
+puts "parasitics: $listed drivers unannotated, $unloaded of them drive no load"
 if {$missing > 0} {
   fail "$missing drivers without parasitics"
 }
