@@ -15,15 +15,17 @@ frame-buffer write channels.
 
 The design is not signed off. Both levels were routed to GDS again on a
 new machine in this session (slice run 14, top run 14), and a whole run of
-the sign-off command was started on each; at this commit neither had
-ended, so the sign-off figures below are still those of runs 11. Slice
-run 14 routes run 13's layout: the bounded route leaves 1,132 markers and
-the slice misses setup by 131.6 ps and hold by 27.9 ps at its finish stage,
-worse than run 11, while its ECO stage stopped again on a broken global
-route. The top (run 14) routed clean with no M5 over the slices, but
-misses setup by 181.3 ps at its command and write-channel ports. The rtl
-check's failure was traced to synthesis and fixed there (`6471783`), which
-no layout has used yet. RTL freeze is declared below.
+the sign-off command was made on each. The slice's ended with SIGNOFF FAIL:
+routing and clocks fail, and size, rtl, ir, drc, lvs, slack and electrical
+are open in `signoff/pending`; the top's had not ended at this commit.
+Slice run 14 routes run 13's layout: the bounded route leaves 1,132
+markers, the slice misses setup by 131.6 ps and hold by 27.9 ps, and its
+ECO stage stopped again on a broken global route, while its static drop
+came down to 1.043% against 2.21% in run 11. The top (run 14) routed clean
+with no M5 over the slices, but misses setup by 181.3 ps at its command
+and write-channel ports. The rtl check's failure was traced to synthesis
+and fixed there (`6471783`), which no layout has used yet. RTL freeze is
+declared below.
 
 Targets and results
 -------------------
@@ -66,7 +68,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps | met |
 | routing | no DRC, no open or short | slice: 410 router markers left, 399 of them in a 40 x 20 um window of `u_xpose` select logic; sign-off drc 5 markers in its sampled windows and lvs 30 shorts there. Top: no router marker; lvs placed the north row a slice height off until the GDS stage was fixed (`d255b3d`) | open |
 | slew | Liberty's and the SDC's limits | slice: 253 pins over 0.32 ns at SS, worst the scan enable of `u_xpose.last_data` (0.432 ns) | open |
-| IR drop | 1% in the slice, 2% at the top | slice 2.21% (15.4 mV) on VDD at 140.6 mW, SRAMs at full rate (power and ir rerun at `91f4915`) | open |
+| IR drop | 1% in the slice, 2% at the top | slice 1.043% (7.3 mV) on VDD at 141.1 mW, SRAMs at full rate (whole run of slice run 14, M5 straps every 2.7 um; 2.21% in run 11) | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
 
 Open items are listed in `signoff/pending` with their figures and causes.
@@ -156,8 +158,12 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
 - Flat timing across the partition boundary (`make flat-timing`) was not
   run: it needs both sign-off runs' parasitics, and neither run had ended
   at this commit.
-- The whole sign-off runs of both levels on runs 14 had not ended at this
-  commit; the checks still running are not claimed either way.
+- The whole sign-off run of slice run 14 ended with SIGNOFF FAIL. Besides
+  the open items above it fails routing (26 of 30 rule items, on the
+  route markers) and clocks (port registers up to 47.3 ps from the mean
+  arrival against 42.1 ps, and clock slew up to 119.7 ps at TT against
+  60 ps), both now in `signoff/pending`. The top's whole run had not ended
+  at this commit; its checks still running are not claimed either way.
 - `make signoff`, the rebuild of both levels from a clean checkout, has
   not been run end to end, so its run time is not known. In this session
   the pieces took 6 min to synthesise the slice, 2 to floorplan, 43 to
@@ -206,7 +212,7 @@ Layout
 | `tb/`, `tests/` | the slice and top testbenches, unit tests, generated cases (`tests/cases/`) |
 | `flow/`, `Makefile` | Yosys and OpenROAD scripts, one per stage, and the SDC files |
 | `signoff/` | sign-off configurations, the locked limits and the list of open items |
-| `runs/` | run table (`runs/runs.csv`), run records and layout pictures |
+| `runs/` | run table (`runs/runs.csv`), run records and layout pictures; `runs/signoff.csv` is written by `signoff run --record` |
 
 Tools
 -----
