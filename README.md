@@ -45,8 +45,8 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS | sign-off: setup -105.4 ps in func at SS, 1,861 of 43,837 endpoints, TNS -43.9 ns; worst the long-filter allow registers (-62.0 ps at placement, -93.8 ps at global route) | open |
-| hold, slice | no violation at SS or FF | sign-off: -2.7 ps at FF, one endpoint (bank 1's address), both modes | open |
+| clock, slice | 841.7 ps at SS | sign-off, run 14: setup -131.6 ps in func at SS, 2,405 of 43,835 endpoints, TNS -69.5 ns, worst the transpose array's writes into bank 1 (run 11: -105.4 ps, the long-filter allow registers) | open |
+| hold, slice | no violation at SS or FF | sign-off, run 14: -27.9 ps at FF (245 endpoints, `u_in.fill_data` into `u_tile.in_data`), -1.4 ps at SS (run 11: -2.7 ps at FF) | open |
 | clock, top | as above | sign-off: setup -55.4 ps in func at SS, 666 of 14,639 endpoints, TNS -11.0 ns (command port `cmd_data[8]`, merge chains into the write channels), on the views of the routed slice | open |
 | hold, top | no violation at SS or FF | sign-off: -61.1 ps at SS (755 endpoints), -58.9 ps at FF (1,462 endpoints), both modes: `fbw1_ready` and command port paths (`runs/dbf_top_run_10.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 1,955 x 2 = 3,910; top with eight slices busy 2,143 x 2 = 4,286 | met |
@@ -55,7 +55,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (gatesim rerun at `dc7b603`) | met |
 | mutants | 26 of 30 and 14 of 20 | slice and top both pass (whole runs) | met |
 | coverage | 90% of lines and branches | both levels pass (whole runs; 99.2% and 98.6% at the slice, 96.5% and 93.9% at the top on `7ade41e`) | met |
-| netlist against RTL | proved or matched | top passes; slice fails: 4,412 of 21,691 registers and 794 of 1,309 SRAM inputs differ from the RTL, while the final netlist equals the synthesised one and both pass every bench run | open |
+| netlist against RTL | proved or matched | top passes; slice fails in run 14's whole run (4,407 of 21,687 registers, 794 of 1,309 SRAM inputs), synthesised before the fix of `6471783`, with which the check passes on the synthesised slice (`runs/slice_rtl_check.rst`) | open |
 | cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 127,320 logic cells (sign-off size check) | open |
 | cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes | met |
 | starting utilization | 54% | 54.0% at the start of slice placement, 56.8% after (run 11) | met |
@@ -66,8 +66,8 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | top routing over slices | no top M5, and M6 only on owned tracks | none (`make check-tracks` on top run 14's routed database; run 11 had 42 M5 shapes) | met |
 | stage 2 slack for the late change | at least 150 ps at SS | +286.2 ps into the threshold registers (`make check-stage2` on run 10) | met |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps | met |
-| routing | no DRC, no open or short | slice: 410 router markers left, 399 of them in a 40 x 20 um window of `u_xpose` select logic; sign-off drc 5 markers in its sampled windows and lvs 30 shorts there. Top: no router marker; lvs placed the north row a slice height off until the GDS stage was fixed (`d255b3d`) | open |
-| slew | Liberty's and the SDC's limits | slice: 253 pins over 0.32 ns at SS, worst the scan enable of `u_xpose.last_data` (0.432 ns) | open |
+| routing | no DRC, no open or short | slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker | open |
+| slew | Liberty's and the SDC's limits | slice run 14: 400 pins over 0.32 ns at SS, worst a clock gate's scan enable (0.407 ns), and clock slew up to 119.7 ps at TT against 60 ps (run 11: 253 pins) | open |
 | IR drop | 1% in the slice, 2% at the top | slice 1.043% (7.3 mV) on VDD at 141.1 mW, SRAMs at full rate (whole run of slice run 14, M5 straps every 2.7 um; 2.21% in run 11) | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
 
