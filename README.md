@@ -38,8 +38,9 @@ of slice run 11's global route, signed off on those of the routed slice).
 Sign-off figures are from the whole runs of the sign-off command on those
 layouts at `07670a3` (slice) and `97bdcc6` (top), and from the reruns of
 single checks named in a row. Figures named run 14 come from this
-session's runs of the flows of `9f794c0` (slice) and `f97f5a5` (top), and
-are given at `ca7099e`. Bench, mutant and coverage figures are those
+session's runs of the flows of `9f794c0` (slice) and `f97f5a5` (top); the
+slice's sign-off figures of run 14 are from its whole run, recorded at
+`42e1baa`. Bench, mutant and coverage figures are those
 of the whole runs. Runs are listed in `runs/runs.csv` with their records.
 SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
