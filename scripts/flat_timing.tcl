@@ -139,7 +139,9 @@ proc worst {args} {
   if {![llength $ends]} {
     return "none"
   }
-  return [format %.1f [get_property [lindex $ends 0] slack]]
+  # One path a group comes back, the groups in no order of slack
+  set slacks [lmap end $ends {get_property $end slack}]
+  return [format %.1f [tcl::mathfunc::min {*}$slacks]]
 }
 
 set handle [open $report w]
