@@ -156,9 +156,10 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   unescaped brackets. They are named like every synthesised name from
   `6d30b6a`, and the new synthesis keeps the flops apart anyway; no power
   check has run on either.
-- Flat timing across the partition boundary (`make flat-timing`) was not
-  run: it needs both sign-off runs' parasitics, and neither run had ended
-  at this commit.
+- Flat timing across the partition boundary (`make flat-timing`, on the
+  sign-off results of runs 14) misses setup by 136.4 ps at SS from the pipe
+  ports into each slice's line clock gates, and hold by 40.9 ps at FF into
+  the slices' input skids and 45.0 ps over all (`runs/flat_timing_14.rst`).
 - The whole sign-off run of slice run 14 ended with SIGNOFF FAIL. Besides
   the open items above it fails routing (26 of 30 rule items, on the
   route markers) and clocks (port registers up to 47.3 ps from the mean
