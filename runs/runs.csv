@@ -69,3 +69,4 @@ dbf_top_run_14,2026-12-22,f97f5a5,dbf_top,detailed_route (extracted; clock nodes
 dbf_slice_run_14,2026-12-22,9f794c0,dbf_slice,detailed_route (bounded at ten passes),,,,,1132,,
 dbf_slice_run_14,2026-12-22,9f794c0,dbf_slice,finish (extracted; ECO stopped on RSZ-0074),-131.6,-69522.3,-27.9,,1132,,
 dbf_top_run_14,2026-12-22,f97f5a5,dbf_top,finish (extracted),-181.3,-38492.9,-39.2,,0,,
+flat_timing_14,2026-12-22,42e1baa,dbf_top+dbf_slice,flat timing (SS setup; FF hold),-136.4,-600182.2,-45.0,,,,
