@@ -17,7 +17,10 @@ The design is not signed off. Both levels were routed to GDS again on a
 new machine in this session (slice run 14, top run 14), and a whole run of
 the sign-off command was made on each. The slice's ended with SIGNOFF FAIL:
 routing and clocks fail, and size, rtl, ir, drc, lvs, slack and electrical
-are open in `signoff/pending`; the top's had not ended at this commit.
+are open in `signoff/pending`. The top's first whole run was killed by
+the kernel for memory at 20:12, beside the slice's run and an ECO trial,
+after its first ten checks had passed; a second one had not ended at this
+commit.
 Slice run 14 routes run 13's layout: the bounded route leaves 1,132
 markers, the slice misses setup by 131.6 ps and hold by 27.9 ps, and its
 ECO stage stopped again on a broken global route, while its static drop
@@ -164,8 +167,10 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   the open items above it fails routing (26 of 30 rule items, on the
   route markers) and clocks (port registers up to 47.3 ps from the mean
   arrival against 42.1 ps, and clock slew up to 119.7 ps at TT against
-  60 ps), both now in `signoff/pending`. The top's whole run had not ended
-  at this commit; its checks still running are not claimed either way.
+  60 ps), both now in `signoff/pending`. The top's first whole run was
+  killed for memory after lock, design, size, structure, rtl, bench,
+  placement and equiv had passed; the second had not ended at this commit,
+  and its checks still running are not claimed either way.
 - `make signoff`, the rebuild of both levels from a clean checkout, has
   not been run end to end, so its run time is not known. In this session
   the pieces took 6 min to synthesise the slice, 2 to floorplan, 43 to
