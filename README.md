@@ -70,7 +70,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | top routing over slices | no top M5, and M6 only on owned tracks | none (`make check-tracks` on top run 14's routed database; run 11 had 42 M5 shapes) | met |
 | stage 2 slack for the late change | at least 150 ps at SS | +286.2 ps into the threshold registers (`make check-stage2` on run 10) | met |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps | met |
-| routing | no DRC, no open or short | slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker | open |
+| routing | no DRC, no open or short | slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
 | slew | Liberty's and the SDC's limits | slice run 14: 400 pins over 0.32 ns at SS, worst a clock gate's scan enable (0.407 ns), and clock slew up to 119.7 ps at TT against 60 ps (run 11: 253 pins) | open |
 | IR drop | 1% in the slice, 2% at the top | slice 1.043% (7.3 mV) on VDD at 141.1 mW, SRAMs at full rate (whole run of slice run 14, M5 straps every 2.7 um; 2.21% in run 11) | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
