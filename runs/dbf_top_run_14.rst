@@ -79,5 +79,33 @@ slice's tree, while the sign-off run reads those of the routed slice.
 Not run
 -------
 
-At this record's commit the top's sign-off run had started on the views
-of routed slice run 14, and flat timing had not run.
+Sign-off
+--------
+
+The first whole run of the sign-off command, on the views and GDS of
+routed slice run 14, was killed by the kernel for memory at 20:12 (a
+15.7 GB process), while the slice's run and an ECO trial shared the
+machine. Its first ten checks had passed. The second run, started at
+22:09 with eight cores, had reported these by this record's commit:
+
+=============  ======  ============================================================
+check          result  figure
+=============  ======  ============================================================
+lock, design,  PASS
+size,
+structure,
+rtl, bench,
+equiv,
+coverage,
+gatesim,
+placement,
+mutants,
+grid,
+crossings
+lvs            OPEN    one short of VDD, VSS and the nets into ``blk_data[29]`` of
+                       ``u_slice0`` and ``u_slice4``; the mirrored slices sit in place
+macros         FAIL    the routed slice's LEF differs in 12 obstruction layers from
+                       the tree's abstract that the top was routed with
+=============  ======  ============================================================
+
+Flat timing of both levels is in ``runs/flat_timing_14.rst``.
