@@ -106,6 +106,12 @@ lvs            OPEN    one short of VDD, VSS and the nets into ``blk_data[29]`` 
                        ``u_slice0`` and ``u_slice4``; the mirrored slices sit in place
 macros         FAIL    the routed slice's LEF differs in 12 obstruction layers from
                        the tree's abstract that the top was routed with
+parasitics,    PASS
+corners
+slack          OPEN    setup -181.3 ps at SS (``fbw1_ready``), hold -53.8 ps at FF
+                       (``fbw0_ready``), both modes
+electrical     FAIL    6,139 pins over the slew limit at SS, worst the scan-enable
+                       branch buffers' inputs at 2.753 ns
 =============  ======  ============================================================
 
 Flat timing of both levels is in ``runs/flat_timing_14.rst``.

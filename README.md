@@ -169,8 +169,13 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   arrival against 42.1 ps, and clock slew up to 119.7 ps at TT against
   60 ps), both now in `signoff/pending`. The top's first whole run was
   killed for memory after lock, design, size, structure, rtl, bench,
-  placement and equiv had passed; the second had not ended at this commit,
-  and its checks still running are not claimed either way.
+  placement and equiv had passed. The second had not ended at this commit.
+  It had found lvs open (one supply short), slack open (-181.3 ps setup,
+  -53.8 ps hold), macros failing (the top was routed on the abstract of the
+  slice's tree, which differs from the routed slice's) and electrical
+  failing (the top's scan-enable branch buffers see up to 2.75 ns of slew),
+  and passed thirteen other checks; the checks still running are not
+  claimed either way.
 - `make signoff`, the rebuild of both levels from a clean checkout, has
   not been run end to end, so its run time is not known. In this session
   the pieces took 6 min to synthesise the slice, 2 to floorplan, 43 to
