@@ -112,6 +112,8 @@ slack          OPEN    setup -181.3 ps at SS (``fbw1_ready``), hold -53.8 ps at 
                        (``fbw0_ready``), both modes
 electrical     FAIL    6,139 pins over the slew limit at SS, worst the scan-enable
                        branch buffers' inputs at 2.753 ns
+power          PASS    the reset flops now match (fails only on its pending row,
+                       which is removed)
 =============  ======  ============================================================
 
 Flat timing of both levels is in ``runs/flat_timing_14.rst``.

@@ -155,10 +155,9 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   port register (`runs/dbf_top_run_10.rst`). Only a shorter tree at the top
   and in the slice would widen the window.
 - Top power: the power check of run 11 could not match the eight reset
-  flops that the floorplan splits per slice, because they were named with
-  unescaped brackets. They are named like every synthesised name from
-  `6d30b6a`, and the new synthesis keeps the flops apart anyway; no power
-  check has run on either.
+  flops that the floorplan splits per slice, since they were named with
+  unescaped brackets. With the names of `6d30b6a` the power check of top
+  run 14 passes; its ir check had not reported at this commit.
 - Flat timing across the partition boundary (`make flat-timing`, on the
   sign-off results of runs 14) misses setup by 136.4 ps at SS from the pipe
   ports into each slice's line clock gates, and hold by 40.9 ps at FF into
@@ -174,7 +173,7 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   -53.8 ps hold), macros failing (the top was routed on the abstract of the
   slice's tree, which differs from the routed slice's) and electrical
   failing (the top's scan-enable branch buffers see up to 2.75 ns of slew),
-  and passed thirteen other checks; the checks still running are not
+  passed power, which failed in run 11, and passed thirteen other checks; the checks still running are not
   claimed either way.
 - `make signoff`, the rebuild of both levels from a clean checkout, has
   not been run end to end, so its run time is not known. In this session
