@@ -9,7 +9,7 @@
 #   make LEVEL=dbf_slice cts         clock tree, SRAM clocks on register leaves, hold repair (5_cts.odb)
 #   make LEVEL=dbf_slice groute      global route and repair on its parasitics (6_1_global.odb)
 #   make LEVEL=dbf_slice route       detailed route (6_route.odb)
-#   make LEVEL=dbf_slice eco         repair on extracted parasitics, incremental route (6_3_eco.odb)
+#   make LEVEL=dbf_slice eco         repair on extracted parasitics, incremental route (6_3_eco.odb), both levels
 #   make LEVEL=dbf_slice finish      filler, final database and netlist, GDS (7_final.odb, LEVEL.gds);
 #                                    with dbf_slice_ECO= on the command line it finishes 6_route.odb
 #   make LEVEL=dbf_slice views       abstract LEF, Liberty at SS, TT and FF, GDS and netlist for the top
@@ -218,7 +218,7 @@ SIGNOFF_STEPS = \
   "signoff run signoff/dbf_slice.toml --out build/signoff/dbf_slice" \
   "python3 scripts/scan_shift.py --level dbf_slice --odb build/dbf_slice/7_final.odb" \
   "python3 scripts/four_state.py --level dbf_slice --odb build/dbf_slice/7_final.odb" \
-  "$(MAKE) LEVEL=dbf_top synth floorplan pdn place report cts route finish" \
+  "$(MAKE) LEVEL=dbf_top synth floorplan pdn place report cts route eco finish" \
   "signoff run signoff/dbf_top.toml --out build/signoff/dbf_top" \
   "python3 scripts/scan_shift.py --level dbf_top --odb build/dbf_top/7_final.odb --slice-odb build/dbf_slice/7_final.odb" \
   "python3 scripts/four_state.py --level dbf_top --odb build/dbf_top/7_final.odb --slice-odb build/dbf_slice/7_final.odb" \

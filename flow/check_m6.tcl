@@ -1,20 +1,34 @@
-# M6 ownership: no slice shape on the top's M6 tracks (every third, from y = 0.016 um)
+# M6 ownership: no slice shape on the top's M6 tracks (every third, from
+# y = 0.016 um), and every slice M6 shape inside the bands that the slice's
+# abstract obstructs (flow/slice_views.tcl): one over each pair of slice
+# tracks, from half a wire below the first to half a wire above the second.
+# The abstract is drawn from the floorplan, so a shape outside a band would
+# be a slice shape that the top's router cannot see.
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set m6 [[[ord::get_db] getTech] findLayer M6]
 set half [expr {[$m6 getWidth] / 2}]
 set first [ord::microns_to_dbu 0.016]
+set pitch [ord::microns_to_dbu 0.064]
 set period [ord::microns_to_dbu 0.192]
+set band_first [expr {$first + $pitch - $half}]
+set band_width [expr {$pitch + 2 * $half}]
 set found {}
+set outside {}
 
 # A shape from y_low to y_high covers an owned track if the track's wire
-# would overlap it
+# would overlap it, and leaves its band if it reaches past the band's top
 proc check {what y_low y_high} {
-  global half first period found
+  global half first period found outside band_first band_width
   set track [expr {int(floor(double($y_low - $half - $first) / $period)) + 1}]
   set centre [expr {$first + $track * $period}]
   if {$centre - $half < $y_high} {
     lappend found [format "%s at y %.3f-%.3f um" $what [ord::dbu_to_microns $y_low] [ord::dbu_to_microns $y_high]]
+  }
+  set band [expr {int(floor(double($y_low - $band_first) / $period))}]
+  set band_low [expr {$band_first + $band * $period}]
+  if {$y_low < $band_low || $y_high > $band_low + $band_width} {
+    lappend outside [format "%s at y %.3f-%.3f um" $what [ord::dbu_to_microns $y_low] [ord::dbu_to_microns $y_high]]
   }
 }
 
@@ -94,7 +108,11 @@ foreach obstruction [$block getObstructions] {
 foreach line [lrange $found 0 19] {
   puts "M6 on a top track: $line"
 }
+foreach line [lrange $outside 0 19] {
+  puts "M6 outside the abstract's bands: $line"
+}
+puts "M6 shapes outside the abstract's bands: [llength $outside]"
 puts "M6 shapes on top-owned tracks: [llength $found]"
-if {[llength $found] > 0} {
+if {[llength $found] > 0 || [llength $outside] > 0} {
   exit 1
 }

@@ -1,6 +1,26 @@
-# ECO on the routed slice: repair on extracted parasitics, incremental route
+# ECO on a routed level: repair on extracted parasitics, incremental route
+#
+# Both levels use it. Each gives its routing layers and capacity, and the
+# global router's congestion passes: the slice's route removes its overflow
+# in passes, while each pass over the top's crowded spine takes minutes and
+# the detailed router clears what three leave.
 set corners {ss ff}
-source [file join [file dirname [info script]] platform.tcl]
+if {$::env(LEVEL) eq "dbf_top"} {
+  source [file join [file dirname [info script]] top_setup.tcl]
+  proc routing_settings {} {
+    top_routing_settings
+  }
+  set congestion_iterations 3
+} else {
+  source [file join [file dirname [info script]] platform.tcl]
+  proc routing_settings {} {
+    set_routing_layers -signal M2-M6 -clock M4-M6
+    foreach {layer adjustment} {M2 0.15 M3 0.10 M4 0 M5 0.10 M6 0} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  set congestion_iterations 50
+}
 read_db $build/6_route.odb
 platform_setup
 set block [ord::get_db_block]
@@ -90,11 +110,8 @@ foreach net [$block getNets] {
 # estimated from placement, since trees built from the global route stopped
 # repair_design on a route that reached 1 of a net's 18 pins (RSZ-0074,
 # runs 11 and 14).
-set_routing_layers -signal M2-M6 -clock M4-M6
-foreach {layer adjustment} {M2 0.15 M3 0.10 M4 0 M5 0.10 M6 0} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/congestion_eco_guides.rpt
+routing_settings
+global_route -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $reports/congestion_eco_guides.rpt
 global_route -start_incremental
 # Pin swaps on carry chains made setup worse on a test block.
 est::set_parasitics_src placement

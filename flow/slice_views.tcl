@@ -55,42 +55,57 @@ if {$tree_built} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name dbf_slice_$corner -cell_name dbf_slice $views/dbf_slice_$corner.lib
 
-# One abstract serves every corner. M1 to M4 are the slice's alone, so they
-# are obstructed whole. M5 and M6 keep the slice's own shapes only: the top
-# lands its vias on the M5 supply pins and its pads on the top-owned M6 tracks.
-proc obstructions {file} {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    regexp -indices {\n  OBS\n.*?\n  END\n} $text section
-    set layers {}
-    set layer ""
-    foreach line [split [string range $text {*}$section] "\n"] {
-        if {[regexp {^    LAYER (\S+) ;} $line -> layer]} {
-            dict set layers $layer ""
-        } elseif {[regexp {^\s+RECT} $line]} {
-            dict append layers $layer "$line\n"
-        }
+# One abstract serves every corner, and it is drawn from the floorplan alone,
+# so that routing the slice again leaves it unchanged and a top placed and
+# routed on it stays valid (the top's macros check compares the abstract that
+# its layout was made with). Pins come from write_abstract_lef. The
+# obstructions follow the slice's ownership of the layers:
+#   implants, M1 to M5  the whole outline: M1 to M4 and M5 are the slice's
+#                       alone; the top lands its supply vias on the M5 pins
+#   M6                  one band over each pair of slice tracks between two
+#                       top-owned ones (top tracks every third from
+#                       y = 0.016 um), a wire's half width beyond their
+#                       centres, so a top wire on an owned track keeps the
+#                       layer's spacing; make check-m6 fails on any slice M6
+#                       shape outside these bands
+proc abstract_obstructions {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set width [ord::dbu_to_microns [$die dx]]
+    set height [ord::dbu_to_microns [$die dy]]
+    set text "\n  OBS\n"
+    foreach layer {LVTN LVTP M1 M2 M3 M4 M5 RVTN RVTP SLVTN SLVTP} {
+        append text "    LAYER $layer ;\n"
+        append text [format "      RECT  0 0 %.4f %.4f ;\n" $width $height]
     }
-    return [list $text $section $layers]
+    append text "    LAYER M6 ;\n"
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    # in database units, so that the bands fall exactly on the track grid
+    set pitch [expr {64 * $dbu / 1000}]
+    set first [expr {16 * $dbu / 1000}]
+    set half [expr {[[[ord::get_db_tech] findLayer M6] getWidth] / 2}]
+    for {set owned 0} {1} {incr owned} {
+        set low [expr {$first + (3 * $owned + 1) * $pitch - $half}]
+        set high [expr {$first + (3 * $owned + 2) * $pitch + $half}]
+        if {$low >= [$die dy]} break
+        set high [expr {min($high, [$die dy])}]
+        append text [format "      RECT  0 %.4f %.4f %.4f ;\n" \
+            [expr {double($low) / $dbu}] $width [expr {double($high) / $dbu}]]
+    }
+    append text "  END\n"
+    return $text
 }
 
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $views/dbf_slice.whole.lef
-    write_abstract_lef $views/dbf_slice.shapes.lef
-    lassign [obstructions $views/dbf_slice.whole.lef] text section whole
-    lassign [obstructions $views/dbf_slice.shapes.lef] - - shapes
-    set merged "\n  OBS\n"
-    foreach layer [lsort -unique [concat [dict keys $whole] [dict keys $shapes]]] {
-        set source [expr {$layer in {M5 M6 M7 M8 M9} ? $shapes : $whole}]
-        set rects [expr {[dict exists $source $layer] ? [dict get $source $layer] : ""}]
-        if {$rects ne ""} {
-            append merged "    LAYER $layer ;\n$rects"
-        }
-    }
-    append merged "  END\n"
-    set handle [open $views/dbf_slice.lef w]
-    puts -nonewline $handle [string replace $text {*}$section $merged]
+    write_abstract_lef $views/dbf_slice.pins.lef
+    set handle [open $views/dbf_slice.pins.lef]
+    set text [read $handle]
     close $handle
-    file delete $views/dbf_slice.whole.lef $views/dbf_slice.shapes.lef
+    if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text section]} {
+        error "no OBS section in the abstract that write_abstract_lef wrote"
+    }
+    set handle [open $views/dbf_slice.lef w]
+    puts -nonewline $handle [string replace $text {*}$section [abstract_obstructions]]
+    close $handle
+    file delete $views/dbf_slice.pins.lef
 }

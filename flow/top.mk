@@ -11,6 +11,7 @@ dbf_top_PLACE     := flow/top_place.tcl
 dbf_top_REPORT    := flow/top_report.tcl
 dbf_top_CTS       := flow/top_cts.tcl
 dbf_top_ROUTE     := flow/top_route.tcl
+dbf_top_ECO       := flow/eco.tcl
 dbf_top_FINISH    := flow/top_finish.tcl
 dbf_top_SDC       := flow/dbf_top.func.sdc
 
@@ -20,14 +21,17 @@ SLICE_VIEWS := build/dbf_slice/views
 ifneq ($(wildcard $(SLICE_VIEWS)/dbf_slice.lef),)
 SLICE_LEF := $(SLICE_VIEWS)/dbf_slice.lef
 SLICE_LIB := $(SLICE_VIEWS)/dbf_slice_ss.lib
+SLICE_LIB_FF := $(SLICE_VIEWS)/dbf_slice_ff.lib
 else
 SLICE_LEF := build/dbf_top/stub/dbf_slice.lef
 SLICE_LIB := build/dbf_top/stub/dbf_slice.lib
+SLICE_LIB_FF :=
 endif
 export SLICE_LEF SLICE_LIB
 
-# Files that every dbf_top stage reads besides its own script and input
-dbf_top_INPUTS := flow/platform.tcl flow/scan.tcl flow/top_setup.tcl flow/top_clock.tcl $(SLICE_LEF) $(SLICE_LIB)
+# Files that every dbf_top stage reads besides its own script and input; the
+# stages that repair hold read the FF view beside the SS one
+dbf_top_INPUTS := flow/platform.tcl flow/scan.tcl flow/top_setup.tcl flow/top_clock.tcl $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FF)
 
 # The final stage merges the slice's own GDS, so it waits for the routed slice
 SLICE_GDS := build/dbf_slice/dbf_slice.gds

@@ -1,4 +1,8 @@
 # dbf_top clock tree: spine trunk, H-tree to the slice clock pins, tap trees for the top's registers
+#
+# Hold is repaired at SS and FF: top run 14, repaired at SS alone, missed
+# hold at FF by 53.8 ps on 1,230 endpoints in its sign-off run.
+set corners {ss ff}
 source [file join [file dirname [info script]] top_setup.tcl]
 read_db $build/4_place.odb
 platform_setup
@@ -320,7 +324,15 @@ foreach port {scan_en test_mode} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# repair_design sees no slew on a net held by case analysis, so in top run
+# 14 the root net of each of these trees ran unbuffered from its pin to the
+# branch buffers across the die (2.75 ns at their inputs in the sign-off
+# run). The case analysis is lifted while repair_design buffers them, and
+# set again as the SDC has it.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Hold repair mostly pads the pipe inputs into the slices, about 1,800 of
 # them, by up to 90 ps at SS, because 5% derates on 500 ps of clock path

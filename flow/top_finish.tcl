@@ -1,6 +1,9 @@
 # dbf_top final: filler, final database, DEF and netlist, then timing at SS on extracted parasitics
 source [file join [file dirname [info script]] top_setup.tcl]
-read_db $build/6_route.odb
+if {![info exists ::env(FINISH_ODB)]} {
+  error "top finish: FINISH_ODB is not set"
+}
+read_db $::env(FINISH_ODB)
 platform_setup
 set reports $build/reports
 file mkdir $reports
