@@ -159,7 +159,7 @@ foreach name [lsort [dict keys $tap_sinks]] {
     $iterm disconnect
     $iterm connect $net
   }
-  lappend tap_nets $name
+  lappend tap_nets [$net getName]
   puts [format "%s: %d sinks around x %.1f y %.1f um" $name $count [um $x] [um $y]]
 }
 puts "spine and H-tree: $buffers buffers"
