@@ -127,3 +127,13 @@ buffers than the flow's (2,623 against 3,450), but ``repair_design``, which
 warns that ``-buffer_gain`` is deprecated, had not ended after 45 minutes
 and was stopped, so the chain is still there. A tree for the scan enable
 built the way the clock's is built remains to be tried.
+
+Second whole sign-off run
+-------------------------
+
+With ``dbf_slice:routing`` and ``dbf_slice:clocks`` added to
+``signoff/pending``, the whole sign-off run was made again on the same
+layout (2026-12-23, six jobs, about 1 h 15 min). It ended with SIGNOFF
+OPEN: 20 checks passed; size, rtl, routing, ir, drc, lvs, slack, clocks and
+electrical open, each under its pending row; frozen, antenna, rebuilt,
+levels and faults not applicable. Its figures equal the first run's.

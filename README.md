@@ -15,9 +15,10 @@ frame-buffer write channels.
 
 The design is not signed off. Both levels were routed to GDS again on a
 new machine in this session (slice run 14, top run 14), and a whole run of
-the sign-off command was made on each. The slice's ended with SIGNOFF FAIL:
-routing and clocks fail, and size, rtl, ir, drc, lvs, slack and electrical
-are open in `signoff/pending`. The top's first whole run was killed by
+the sign-off command was made on each. The slice's first ended with
+SIGNOFF FAIL on routing and clocks; with both listed in `signoff/pending`,
+its second whole run (2026-12-23) ended with SIGNOFF OPEN: size, rtl,
+routing, ir, drc, lvs, slack, clocks and electrical open. The top's first whole run was killed by
 the kernel for memory at 20:12, beside the slice's run and an ECO trial,
 after its first ten checks had passed; a second one had not ended at this
 commit.
@@ -162,7 +163,8 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   sign-off results of runs 14) misses setup by 136.4 ps at SS from the pipe
   ports into each slice's line clock gates, and hold by 40.9 ps at FF into
   the slices' input skids and 45.0 ps over all (`runs/flat_timing_14.rst`).
-- The whole sign-off run of slice run 14 ended with SIGNOFF FAIL. Besides
+- The first whole sign-off run of slice run 14 ended with SIGNOFF FAIL (the
+  second, on the same layout, with SIGNOFF OPEN). Besides
   the open items above it fails routing (26 of 30 rule items, on the
   route markers) and clocks (port registers up to 47.3 ps from the mean
   arrival against 42.1 ps, and clock slew up to 119.7 ps at TT against
