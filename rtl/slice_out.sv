@@ -899,8 +899,6 @@ module slice_out
   logic         line_skid_load;
   logic         out_head_clk;
   logic         out_skid_clk;
-  logic         line_head_clk;
-  logic         line_skid_clk;
 
   assign block_addr = run_addr;
   assign emit = block_ready && (run_line ? !line_skid_valid : !out_skid_valid);
@@ -943,20 +941,6 @@ module slice_out
     .gclk    (out_skid_clk)
   );
 
-  clock_gate u_line_head_gate (
-    .clk     (clk),
-    .en      (line_head_load),
-    .test_en (test_en),
-    .gclk    (line_head_clk)
-  );
-
-  clock_gate u_line_skid_gate (
-    .clk     (clk),
-    .en      (line_skid_load),
-    .test_en (test_en),
-    .gclk    (line_skid_clk)
-  );
-
   always_ff @(posedge out_head_clk) begin
     out_data <= out_skid_valid ? out_skid_data : block_data;
     out_addr <= out_skid_valid ? out_skid_addr : block_addr;
@@ -967,12 +951,20 @@ module slice_out
     out_skid_addr <= block_addr;
   end
 
-  always_ff @(posedge line_head_clk) begin
-    line_data <= line_skid_valid ? line_skid_data : block_data;
+  // The line entries load by enable, not through a clock gate. Their loads
+  // follow line_ready, which arrives late from the pipe, and a gate's enable
+  // is due before its early-clocked CLK pin: the gates' enables missed setup
+  // by 148 to 155 ps at the tree and global route (slice runs 14 and 15).
+  always_ff @(posedge clk) begin
+    if (line_head_load) begin
+      line_data <= line_skid_valid ? line_skid_data : block_data;
+    end
   end
 
-  always_ff @(posedge line_skid_clk) begin
-    line_skid_data <= block_data;
+  always_ff @(posedge clk) begin
+    if (line_skid_load) begin
+      line_skid_data <= block_data;
+    end
   end
 
   // ---------------------------------------------------------------------
