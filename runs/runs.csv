@@ -70,3 +70,6 @@ dbf_slice_run_14,2026-12-22,9f794c0,dbf_slice,detailed_route (bounded at ten pas
 dbf_slice_run_14,2026-12-22,9f794c0,dbf_slice,finish (extracted; ECO stopped on RSZ-0074),-131.6,-69522.3,-27.9,,1132,,
 dbf_top_run_14,2026-12-22,f97f5a5,dbf_top,finish (extracted),-181.3,-38492.9,-39.2,,0,,
 flat_timing_14,2026-12-22,42e1baa,dbf_top+dbf_slice,flat timing (SS setup; FF hold),-136.4,-600182.2,-45.0,,,,
+dbf_slice_place_15,2026-12-23,d20eae6,dbf_slice,place,-120.2,-4121.3,,,,22474,57.1
+dbf_slice_cts_15,2026-12-23,d20eae6,dbf_slice,cts,-110.3,-22073.4,6.9,,,,
+dbf_slice_groute_15,2026-12-23,d20eae6,dbf_slice,groute,-155.1,-30682.5,3.2,0,,,
