@@ -65,4 +65,5 @@ The line gates' enables are taken out of the clock gates in the RTL at
 ``7306168`` (run 16), since they are the worst paths at the tree and
 global route of both runs and of flat timing. The allow-register paths
 remain; run 15 shows that the synthesis that the rtl check needs costs
-about 21 ps of logic depth there and 70 ps after placement.
+21 ps of worst slack without wires (there the worst paths run from the
+allow registers into the lanes' deltas) and 73 ps after placement.
