@@ -91,9 +91,11 @@ proc net_key {net} {
 }
 array set inst_before {}
 array set status_before {}
+array set place_before {}
 foreach inst [$block getInsts] {
   set inst_before([$inst getName]) [[$inst getMaster] getName]
   set status_before([$inst getName]) [$inst getPlacementStatus]
+  set place_before([$inst getName]) [inst_key $inst]
 }
 array set net_before {}
 foreach net [$block getNets] {
@@ -175,7 +177,56 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $touched nets to route again"
+
+# A cell that is new, resized or moved can take the access points of the
+# pins beside it. Top run 15's ECO route stopped on DRT-1231 (a flop's D
+# pin without access point) on a net that it had not touched. The nets of
+# every cell within a micron of a changed cell are routed again as well.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists place_before($name)] || $place_before($name) ne [inst_key $inst]} {
+    lappend changed $inst
+  }
+}
+set bin [dbu 10.0]
+set margin [dbu 1.0]
+array set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      lappend bins($bx,$by) $inst
+    }
+  }
+}
+set neighbour_nets 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![info exists bins($bx,$by)]} continue
+      foreach other $bins($bx,$by) {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr neighbour_nets
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco: $touched nets to route again, and $neighbour_nets nets beside [llength $changed] changed cells"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 global_connect
 
