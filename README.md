@@ -13,29 +13,34 @@ frame-buffer write channels.
 
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_14)](runs/dbf_top_route_14.png)
 
-The design is not signed off. Both levels were routed to GDS again on a
-new machine in this session (slice run 14, top run 14), and a whole run of
-the sign-off command was made on each. The slice's first ended with
-SIGNOFF FAIL on routing and clocks; with both listed in `signoff/pending`,
-its second whole run (2026-12-23) ended with SIGNOFF OPEN: size, rtl,
-routing, ir, drc, lvs, slack, clocks and electrical open. The top's first whole run was killed by
-the kernel for memory at 20:12, beside the slice's run and an ECO trial,
-after its first ten checks had passed; a second one had not ended at this
-commit.
-Slice run 14 routes run 13's layout: the bounded route leaves 1,132
-markers, the slice misses setup by 131.6 ps and hold by 27.9 ps, and its
-ECO stage stopped again on a broken global route, while its static drop
-came down to 1.043% against 2.21% in run 11. The top (run 14) routed clean
-with no M5 over the slices, but misses setup by 181.3 ps at its command
-and write-channel ports. The rtl check's failure was traced to synthesis
-and fixed there (`6471783`), which no layout has used yet. RTL freeze is
-declared below.
+The design is not signed off. In the session of 2026-12-23 the top was
+placed and routed again (top run 15) on an abstract of the slice that is
+drawn from the slice's floorplan and so no longer changes when the slice
+is routed again (`3f834d2`), with hold repaired at FF as well and the scan
+enable trees repaired for slew. Its whole sign-off run, on slice run 14's
+GDS and timing views, passed design, size, structure, rtl,
+bench, equiv, coverage, gatesim, crossings, mutants, placement, power,
+grid, parasitics, corners and macros (whose pending row it asks to remove,
+done here); lvs (one VDD-to-VSS short), slack (-111.6 ps setup, -68.5 ps
+hold), electrical (511 pins over slew, from 6,139) and ir (7.71% against
+2%) are open. The rest of that run had not reported at this commit (see
+`runs/dbf_top_run_15.rst`). A second whole run of slice run 14 ended with
+SIGNOFF OPEN, every miss under a pending row.
+Slice run 15 placed the synthesis that the rtl check passes (`6471783`)
+for the first time: -120.2 ps placed and -155.1 ps at global route, where
+it stopped (`runs/slice_run_15.rst`). Its worst route paths, the pipe's
+`line_ready` into `u_out`'s line clock gates, led to the RTL change of
+`7306168` (after freeze, with that report as its reason): slice run 16 has
+no such path left, and its global route reads -127.3 ps, worst in the
+filter's long-filter allow paths, which placement puts anywhere between
+-47 and -154 ps.
 
 Targets and results
 -------------------
 
 The RTL is frozen at `dc7b603` (see RTL freeze below); its logic is that of
-`fef5986`, which both routed runs implement. Slice figures are from run
+`fef5986`, which both routed runs implement; one change after freeze
+(`7306168`) has only been placed and globally routed (slice run 16). Slice figures are from run
 `dbf_slice_run_11` (`runs/slice_run_11.rst`), top figures from
 `dbf_top_run_11` (`runs/dbf_top_run_11.rst`, placed and routed on the views
 of slice run 11's global route, signed off on those of the routed slice).
@@ -44,7 +49,11 @@ layouts at `07670a3` (slice) and `97bdcc6` (top), and from the reruns of
 single checks named in a row. Figures named run 14 come from this
 session's runs of the flows of `9f794c0` (slice) and `f97f5a5` (top); the
 slice's sign-off figures of run 14 are from its whole run, recorded at
-`42e1baa`. Bench, mutant and coverage figures are those
+`42e1baa`. Figures named run 15 come from the 2026-12-23 runs of the
+flows of `d20eae6` (slice, through global route) and `ff2db6d` (top, to
+GDS, and its whole sign-off run, `runs/dbf_top_run_15.rst`); the
+checkout that ran the top's sign-off had no lock to compare, so its lock
+check was not applicable. Bench, mutant and coverage figures are those
 of the whole runs. Runs are listed in `runs/runs.csv` with their records.
 SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
@@ -52,8 +61,8 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 |---|---|---|---|
 | clock, slice | 841.7 ps at SS | sign-off, run 14: setup -131.6 ps in func at SS, 2,405 of 43,835 endpoints, TNS -69.5 ns, worst the transpose array's writes into bank 1 (run 11: -105.4 ps, the long-filter allow registers) | open |
 | hold, slice | no violation at SS or FF | sign-off, run 14: -27.9 ps at FF (245 endpoints, `u_in.fill_data` into `u_tile.in_data`), -1.4 ps at SS (run 11: -2.7 ps at FF) | open |
-| clock, top | as above | sign-off: setup -55.4 ps in func at SS, 666 of 14,639 endpoints, TNS -11.0 ns (command port `cmd_data[8]`, merge chains into the write channels), on the views of the routed slice | open |
-| hold, top | no violation at SS or FF | sign-off: -61.1 ps at SS (755 endpoints), -58.9 ps at FF (1,462 endpoints), both modes: `fbw1_ready` and command port paths (`runs/dbf_top_run_10.rst`) | open |
+| clock, top | as above | sign-off, run 15: setup -111.6 ps in func at SS, 293 of 14,639 endpoints, TNS -6.6 ns, in `u_merge0`'s chain, on the views of routed slice run 14 (run 11: -55.4 ps; run 14: -181.3 ps) | open |
+| hold, top | no violation at SS or FF | sign-off, run 15: -68.5 ps at SS (437 endpoints), -67.9 ps at FF (1,855 endpoints), both modes, from `cmd_data` and `fbw1_ready`: the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 1,955 x 2 = 3,910; top with eight slices busy 2,143 x 2 = 4,286 | met |
 | seven-cycle loop | at most 7 cycles | assertion on every segment in every bench run, never fired | met |
 | slice bench | every run passes | 15 of 15; on both netlists from four starts each 24 of 24 (gatesim rerun at `91f4915`) | met |
@@ -68,9 +77,9 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | channels | at most 12 um | 11.66 um between slices | met |
 | SLVT share | at most 35% | slice 13.1% (run 11), top 5.1% | met |
 | M6 ownership | no slice M6 shape on a top-owned track | none on the routed slice (`make check-m6` on run 11's `6_route.odb`) | met |
-| top routing over slices | no top M5, and M6 only on owned tracks | none (`make check-tracks` on top run 14's routed database; run 11 had 42 M5 shapes) | met |
+| top routing over slices | no top M5, and M6 only on owned tracks | none (`make check-tracks` on top run 14's and top run 15's routed databases; run 11 had 42 M5 shapes) | met |
 | stage 2 slack for the late change | at least 150 ps at SS | +286.2 ps into the threshold registers (`make check-stage2` on run 10) | met |
-| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps | met |
+| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps; top run 15 after finish: 3.2 ps and 1.0 ps | met |
 | routing | no DRC, no open or short | slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
 | slew | Liberty's and the SDC's limits | slice run 14: 400 pins over 0.32 ns at SS, worst a clock gate's scan enable (0.407 ns), and clock slew up to 119.7 ps at TT against 60 ps (run 11: 253 pins) | open |
 | IR drop | 1% in the slice, 2% at the top | slice 1.043% (7.3 mV) on VDD at 141.1 mW, SRAMs at full rate (whole run of slice run 14, M5 straps every 2.7 um; 2.21% in run 11) | open |
@@ -202,6 +211,17 @@ slice run 11 and top run 11; `dc7b603` only arms each slice assertion once
 its module has seen reset, since the top's gate-level runs start the
 slices from random states. Any later RTL change names the report, review
 or failing test that calls for it.
+
+Changes after freeze:
+
+- `7306168`, `slice_out`: the line head and skid entries load by enable
+  instead of through clock gates. Reason: the enables of
+  `u_out.u_line_skid_gate` and `u_line_head_gate` follow the pipe's
+  `line_ready` and missed setup by 148.3 ps at slice run 14's tree and
+  155.1 ps at slice run 15's global route, and the same path is flat
+  timing's worst (-136.4 ps). The slice bench (15 of 15), coverage, equiv
+  and mutants and the top bench (8 of 8) and coverage pass on it
+  (`signoff run --only`); slice run 16 is its first layout.
 
 At the specification's starting utilization of 54% (cells and macros over
 the core, before the clock tree), the die of run 11 is 952.128 x 558.544
