@@ -67,3 +67,30 @@ global route of both runs and of flat timing. The allow-register paths
 remain; run 15 shows that the synthesis that the rtl check needs costs
 21 ps of worst slack without wires (there the worst paths run from the
 allow registers into the lanes' deltas) and 73 ps after placement.
+
+Run 16: the line entries without clock gates
+---------------------------------------------
+
+Run 16 places the RTL of ``7306168``, in which ``u_out``'s line head and
+skid entries load by enable, with run 15's flow and synthesis at six
+threads, through global route.
+
+=========================  ==================  ==================
+figure                     run 15              run 16
+=========================  ==================  ==================
+placement setup            -120.2 ps           -153.9 ps
+placement TNS              -4,121.3 ps         -5,474.4 ps
+worst ``u_out`` endpoint   -17.4 ps            -4.8 ps
+tree setup / hold          -110.3 / +6.9 ps    -150.8 / +3.4 ps
+global route setup / hold  -155.1 / +3.2 ps    -127.3 / +1.3 ps
+global route overflow      0                   0
+=========================  ==================  ==================
+
+The ``line_ready`` paths are gone from the worst paths at every stage.
+Every worst path of run 16 now runs from the threshold registers
+(``u_thresh.t0``) or the sample decisions into the lanes' long-filter
+allow registers, and placement alone moves that path by tens of
+picoseconds between runs of the same RTL and flow (-47.0, -120.2 and
+-153.9 ps in runs 14, 15 and 16), so it needs a change of its own: a
+register stage or a copy of the decision beside the lanes. The placed
+layout is ``runs/dbf_slice_place_16.png``.

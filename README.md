@@ -11,7 +11,7 @@ sends finished blocks to the top (`dbf_top`), which routes configuration
 packets from one command channel and merges the slices into two 256-bit
 frame-buffer write channels.
 
-![dbf_top routed, slices in two rows about the spine (run dbf_top_run_14)](runs/dbf_top_route_14.png)
+![dbf_top routed, slices in two rows about the spine (run dbf_top_run_15)](runs/dbf_top_route_15.png)
 
 The design is not signed off. In the session of 2026-12-23 the top was
 placed and routed again (top run 15) on an abstract of the slice that is
