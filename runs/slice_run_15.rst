@@ -89,8 +89,9 @@ global route overflow      0                   0
 The ``line_ready`` paths are gone from the worst paths at every stage.
 Every worst path of run 16 now runs from the threshold registers
 (``u_thresh.t0``) or the sample decisions into the lanes' long-filter
-allow registers, and placement alone moves that path by tens of
-picoseconds between runs of the same RTL and flow (-47.0, -120.2 and
--153.9 ps in runs 14, 15 and 16), so it needs a change of its own: a
+allow registers. That path reads -47.0, -120.2 and -153.9 ps after
+placement in runs 14, 15 and 16, although only run 15's synthesis, not
+run 16's RTL change, touches its logic, so placement moves it by tens of
+picoseconds; it needs a change of its own: a
 register stage or a copy of the decision beside the lanes. The placed
 layout is ``runs/dbf_slice_place_16.png``.
