@@ -44,9 +44,15 @@ foreach cover $covers {
     odb::dbObstruction_destroy $cover
 }
 
-# Over each slice: an M7 strap above each of its M5 supply straps, joined by
-# stacked V5 and V6 cuts through M6 pads. A pad is one track wide and sits on
-# a top-owned track, every 28th of them, so the slice's own tracks stay free.
+# Over each slice: M7 straps above its M5 supply straps, joined by stacked
+# V5 and V6 cuts through M6 pads. A pad is one track wide and sits on a
+# top-owned track, every 28th of them, so the slice's own tracks stay free.
+# The slice's VDD and VSS straps come in pairs 0.192 um apart, so an M7
+# strap 0.544 um wide over each of them overlapped its partner's: top run
+# 15's routing check found VDD shorted to VSS on M7 at 7.812, 132.511 um,
+# over the first pair of u_slice0. Each net now takes every other pair:
+# VDD the even pairs and VSS the odd ones, counted from the slice's west
+# edge, so two M7 straps stand 2.7 um apart less or more the pair's 0.192.
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set via56 [$tech findVia VIA56]
@@ -63,35 +69,44 @@ foreach name $slices {
     set mirrored [expr {[$inst getOrient] eq "MX"}]
     foreach net {VDD VSS} {
         set swire [lindex [[$block findNet $net] getSWires] 0]
+        set shapes {}
         foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
             foreach shape [$mpin getGeometry] {
-                if {[[$shape getTechLayer] getName] ne "M5"} continue
-                set left [expr {[$box xMin] + [$shape xMin]}]
-                set right [expr {[$box xMin] + [$shape xMax]}]
-                if {$mirrored} {
-                    set bottom [expr {[$box yMax] - [$shape yMax]}]
-                    set top [expr {[$box yMax] - [$shape yMin]}]
-                } else {
-                    set bottom [expr {[$box yMin] + [$shape yMin]}]
-                    set top [expr {[$box yMin] + [$shape yMax]}]
+                if {[[$shape getTechLayer] getName] eq "M5"} {
+                    lappend shapes [list [$shape xMin] $shape]
                 }
-                set center [expr {($left + $right) / 2}]
-                odb::dbSBox_create $swire $m7 [expr {$center - $strap_half}] $bottom \
-                    [expr {$center + $strap_half}] $top STRIPE
-                for {set track $m6_owned_phase} {1} {incr track $pad_step} {
-                    set local [expr {$m6_offset + $track * $m6_pitch}]
-                    if {$local >= [$box getDY]} break
-                    set y [expr {$mirrored ? [$box yMax] - $local : [$box yMin] + $local}]
-                    if {$y - 100 < $bottom || $y + 100 > $top} continue
-                    odb::dbSBox_create $swire $m6 [expr {$left - 20}] [expr {$y - $m6_offset}] \
-                        [expr {$right + 20}] [expr {$y + $m6_offset}] STRIPE
-                    foreach side {-1 1} {
-                        set x [expr {$center + $side * $cut_offset}]
-                        odb::dbSBox_create $swire $via56 $x $y STRIPE
-                        odb::dbSBox_create $swire $via67 $x $y STRIPE
-                    }
-                    incr pads
+            }
+        }
+        set parity [expr {$net eq "VDD" ? 0 : 1}]
+        set index 0
+        foreach entry [lsort -integer -index 0 $shapes] {
+            set shape [lindex $entry 1]
+            if {[incr index] % 2 != [expr {1 - $parity}]} continue
+            set left [expr {[$box xMin] + [$shape xMin]}]
+            set right [expr {[$box xMin] + [$shape xMax]}]
+            if {$mirrored} {
+                set bottom [expr {[$box yMax] - [$shape yMax]}]
+                set top [expr {[$box yMax] - [$shape yMin]}]
+            } else {
+                set bottom [expr {[$box yMin] + [$shape yMin]}]
+                set top [expr {[$box yMin] + [$shape yMax]}]
+            }
+            set center [expr {($left + $right) / 2}]
+            odb::dbSBox_create $swire $m7 [expr {$center - $strap_half}] $bottom \
+                [expr {$center + $strap_half}] $top STRIPE
+            for {set track $m6_owned_phase} {1} {incr track $pad_step} {
+                set local [expr {$m6_offset + $track * $m6_pitch}]
+                if {$local >= [$box getDY]} break
+                set y [expr {$mirrored ? [$box yMax] - $local : [$box yMin] + $local}]
+                if {$y - 100 < $bottom || $y + 100 > $top} continue
+                odb::dbSBox_create $swire $m6 [expr {$left - 20}] [expr {$y - $m6_offset}] \
+                    [expr {$right + 20}] [expr {$y + $m6_offset}] STRIPE
+                foreach side {-1 1} {
+                    set x [expr {$center + $side * $cut_offset}]
+                    odb::dbSBox_create $swire $via56 $x $y STRIPE
+                    odb::dbSBox_create $swire $via67 $x $y STRIPE
                 }
+                incr pads
             }
         }
     }
