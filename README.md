@@ -21,10 +21,15 @@ enable trees repaired for slew. Its whole sign-off run, on slice run 14's
 GDS and timing views, passed design, size, structure, rtl,
 bench, equiv, coverage, gatesim, crossings, mutants, placement, power,
 grid, parasitics, corners and macros (whose pending row it asks to remove,
-done here); lvs (one VDD-to-VSS short), slack (-111.6 ps setup, -68.5 ps
-hold), electrical (511 pins over slew, from 6,139) and ir (7.71% against
-2%) are open. The rest of that run had not reported at this commit (see
-`runs/dbf_top_run_15.rst`). A second whole run of slice run 14 ended with
+done here); lvs and routing (one VDD-to-VSS short), slack (-111.6 ps setup,
+-68.5 ps hold), electrical (511 pins over slew, from 6,139), ir (7.71%
+against 2%) and clocks (clock slew 88.1 ps at TT against 60 ps on 17 pins)
+are open, the last four not yet analysed. The short lay in the top's grid
+itself: its M7 straps over the slices overlapped at every VDD/VSS pair of
+the slices' M5 pins, which `3ef44b3` corrects (not yet routed). The drc,
+levels, goals and record checks of that run had not reported at this
+commit (see `runs/dbf_top_run_15.rst`).
+A second whole run of slice run 14 ended with
 SIGNOFF OPEN, every miss under a pending row.
 Slice run 15 placed the synthesis that the rtl check passes (`6471783`)
 for the first time: -120.2 ps placed and -155.1 ps at global route, where
