@@ -24,7 +24,7 @@ grid, parasitics, corners and macros (whose pending row it asks to remove,
 done here); lvs and routing (one VDD-to-VSS short), slack (-111.6 ps setup,
 -68.5 ps hold), electrical (511 pins over slew, from 6,139), ir (7.71%
 against 2%) and clocks (clock slew 88.1 ps at TT against 60 ps on 17 pins)
-are open, the last four not yet analysed. The short lay in the top's grid
+are open, electrical, ir and clocks not yet analysed. The short lay in the top's grid
 itself: its M7 straps over the slices overlapped at every VDD/VSS pair of
 the slices' M5 pins, which `3ef44b3` corrects (not yet routed). The drc,
 levels, goals and record checks of that run had not reported at this
@@ -163,16 +163,21 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   made it worse and gain-based buffering did not end (run 14). The static
   drop was 2.21% on VDD in run 11, against the slice's 1% share.
 - Top timing: -55.4 ps setup and -61.1 ps hold at SS after run 11's finish,
-  -181.3 ps and -39.2 ps after run 14's, at the command and write-channel
-  ports. Port budgets count from the mean register arrival, about 1.08 ns
-  down the tree because the top's registers are balanced to the slices'
-  own, and the 5% derates open about 120 ps between that reference and a
-  port register (`runs/dbf_top_run_10.rst`). Only a shorter tree at the top
-  and in the slice would widen the window.
-- Top power: the power check of run 11 could not match the eight reset
-  flops that the floorplan splits per slice, since they were named with
-  unescaped brackets. With the names of `6d30b6a` the power check of top
-  run 14 passes; its ir check had not reported at this commit.
+  -181.3 ps and -39.2 ps after run 14's; top run 15's sign-off run reads
+  -111.6 ps setup (inside `u_merge0`'s chain) and -68.5 ps hold at SS,
+  -67.9 ps at FF, at the command and write-channel ports. Port budgets
+  count from the mean register arrival, about 1.03 ns down the tree
+  because the top's registers are balanced to the slices' own, and an
+  input delay gets no reconvergence credit, so the 5% derates on the
+  clock path that the reference and capture registers share open about
+  116 ps at FF; hold repair adds almost no buffers there
+  (`runs/dbf_top_run_15.rst`). Only a shorter tree at the top and in the
+  slice would widen the window; the slice's stock tree trial clocked it
+  about 120 ps earlier (`runs/slice_run_15.rst`).
+- Top supply: the power check passes (runs 14 and 15). The ir check of
+  top run 15 reads 7.71% against 2%, and its routing and lvs checks a
+  VDD-to-VSS short from the grid's overlapping M7 straps over the slices,
+  corrected in `3ef44b3`, whose layout is not yet routed.
 - Flat timing across the partition boundary (`make flat-timing`, on the
   sign-off results of runs 14) misses setup by 136.4 ps at SS from the pipe
   ports into each slice's line clock gates, and hold by 40.9 ps at FF into
@@ -182,15 +187,9 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   the open items above it fails routing (26 of 30 rule items, on the
   route markers) and clocks (port registers up to 47.3 ps from the mean
   arrival against 42.1 ps, and clock slew up to 119.7 ps at TT against
-  60 ps), both now in `signoff/pending`. The top's first whole run was
-  killed for memory after lock, design, size, structure, rtl, bench,
-  placement and equiv had passed. The second had not ended at this commit.
-  It had found lvs open (one supply short), slack open (-181.3 ps setup,
-  -53.8 ps hold), macros failing (the top was routed on the abstract of the
-  slice's tree, which differs from the routed slice's) and electrical
-  failing (the top's scan-enable branch buffers see up to 2.75 ns of slew),
-  passed power, which failed in run 11, and passed thirteen other checks; the checks still running are not
-  claimed either way.
+  60 ps), both now in `signoff/pending`. The top's sign-off runs of run
+  14 did not end (the first was killed for memory, the second stopped
+  with the machine); top run 15's is described above.
 - `make signoff`, the rebuild of both levels from a clean checkout, has
   not been run end to end, so its run time is not known. In this session
   the pieces took 6 min to synthesise the slice, 2 to floorplan, 43 to
