@@ -59,7 +59,7 @@ flows of `d20eae6` (slice, through global route) and `ff2db6d` (top, to
 GDS, and its whole sign-off run, `runs/dbf_top_run_15.rst`); the
 checkout that ran the top's sign-off had no lock to compare, so its lock
 check was not applicable. `.ci/run` passed on `ce6d567` in a fresh
-checkout with an empty HOME (9 of 9 steps, about 50 minutes). Bench,
+checkout with an empty HOME (9 of 9 steps, in under 55 minutes). Bench,
 mutant and coverage figures are those
 of the whole runs. Runs are listed in `runs/runs.csv` with their records.
 SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
