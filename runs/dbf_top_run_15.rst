@@ -67,3 +67,29 @@ the top needs to match the slices' registers.
 
 The routed layout is ``runs/dbf_top_route_15.png`` (the finish stage's
 picture, scaled down with ImageMagick).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/dbf_top.toml -j 6 --record`` on run 15's finished
+database, with the slice's floorplan abstract, slice run 14's GDS and
+routed timing views, from a checkout of ``ff2db6d`` (2 h 50 min, the drc
+check alone 2 h 50 min of it in parallel with the rest). It ended with
+SIGNOFF FAIL: 19 checks passed (design, size, structure, rtl, bench,
+equiv, coverage, gatesim, crossings, mutants, placement, power, grid,
+parasitics, corners, constrained, sdc, exceptions, goals); failed macros
+(only because its pending row was still listed: the LEF that the layout
+was made with and the slice's LEF agree), routing (one VDD-to-VSS short on
+M7 at 7.812, 132.511 um), drc (M6.S.2 9,126, M7.W.2 641, M7.AUX.3 289,
+M4.S.2 52, M5.S.2 10, M4.AUX.3 2) and clocks (clock slew 88.1 ps at TT on
+17 of 6,173 pins); open lvs, slack, electrical and ir on their pending
+rows, and levels on the slice's OPEN run. Its figures are in
+``runs/signoff.csv``.
+
+The short and most of the drc markers come from the top's grid over the
+slices: an M7 strap 0.544 um wide and an M6 pad over each slice M5 supply
+strap, where VDD and VSS straps stand in pairs 0.192 um apart, so the M7
+straps of a pair overlap (648 overlaps), merge into shapes wider than
+M7's 0.640 um limit, and the pads of a pair stand 0.032 um apart. The grid
+of ``3ef44b3`` gives each net every other pair, with no VDD and VSS M7
+straps closer than 0.064 um on run 15's floorplan.

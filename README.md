@@ -26,9 +26,14 @@ done here); lvs and routing (one VDD-to-VSS short), slack (-111.6 ps setup,
 against 2%) and clocks (clock slew 88.1 ps at TT against 60 ps on 17 pins)
 are open, electrical, ir and clocks not yet analysed. The short lay in the top's grid
 itself: its M7 straps over the slices overlapped at every VDD/VSS pair of
-the slices' M5 pins, which `3ef44b3` corrects (not yet routed). The drc,
-levels, goals and record checks of that run had not reported at this
-commit (see `runs/dbf_top_run_15.rst`).
+the slices' M5 pins, which `3ef44b3` corrects (not yet routed). The run ended
+with SIGNOFF FAIL: macros (on the pending row it asked to remove), routing,
+drc and clocks failed, since the checkout it ran in had the pending list
+of before the run; all four are now handled in `signoff/pending` (drc:
+9,126 M6 spacing markers between the VDD and VSS pads of each pair, and
+930 M7 width and bend markers from the merged straps, the same grid
+fault, plus one M4/M5 cluster at about 394, 167 um), levels is open on
+the slice's OPEN run, and goals passed (`runs/dbf_top_run_15.rst`).
 A second whole run of slice run 14 ended with
 SIGNOFF OPEN, every miss under a pending row.
 Slice run 15 placed the synthesis that the rtl check passes (`6471783`)
