@@ -73,8 +73,8 @@ Whole sign-off run
 
 ``signoff run signoff/dbf_top.toml -j 6 --record`` on run 15's finished
 database, with the slice's floorplan abstract, slice run 14's GDS and
-routed timing views, from a checkout of ``ff2db6d`` (2 h 50 min, the drc
-check alone 2 h 50 min of it in parallel with the rest). It ended with
+routed timing views, from a checkout of ``ff2db6d`` (2 h 56 min; the drc
+check reported last, after 10,230 s). It ended with
 SIGNOFF FAIL: 19 checks passed (design, size, structure, rtl, bench,
 equiv, coverage, gatesim, crossings, mutants, placement, power, grid,
 parasitics, corners, constrained, sdc, exceptions, goals); failed macros
