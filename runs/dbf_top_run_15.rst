@@ -93,3 +93,15 @@ straps of a pair overlap (648 overlaps), merge into shapes wider than
 M7's 0.640 um limit, and the pads of a pair stand 0.032 um apart. The grid
 of ``3ef44b3`` gives each net every other pair, with no VDD and VSS M7
 straps closer than 0.064 um on run 15's floorplan.
+
+Run 16: the corrected grid
+--------------------------
+
+Top run 16 is run 15's flow with the grid of ``3ef44b3``, on the same
+slice views, from synthesis to GDS without an ECO (four threads, detailed
+route at eight; 1 h 20 min). It has 29,808 slice pads against 59,616,
+routes to 0 markers, passes ``make check-tracks``, and its finish stage
+reads the same slack as run 15's (-111.6 ps setup, -68.5 ps hold at SS),
+since only the supply wiring over the slices changed. Its routing, lvs and
+grid checks (``signoff run --only routing,lvs,grid``) were started on its
+final database at the end of the session.

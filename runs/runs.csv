@@ -76,3 +76,4 @@ dbf_slice_groute_15,2026-12-23,d20eae6,dbf_slice,groute,-155.1,-30682.5,3.2,0,,,
 dbf_top_run_15,2026-12-23,ff2db6d,dbf_top,finish (extracted; no ECO),-111.6,-6557.4,-68.5,,0,,
 dbf_slice_place_16,2026-12-23,7306168,dbf_slice,place,-153.9,-5474.4,,,,22557,57.1
 dbf_slice_groute_16,2026-12-23,7306168,dbf_slice,groute,-127.3,-28682.6,1.3,0,,,
+dbf_top_run_16,2026-12-23,3ef44b3,dbf_top,finish (extracted; no ECO),-111.6,-6557.4,-68.5,,0,,
