@@ -103,5 +103,7 @@ route at eight; 1 h 20 min). It has 29,808 slice pads against 59,616,
 routes to 0 markers, passes ``make check-tracks``, and its finish stage
 reads the same slack as run 15's (-111.6 ps setup, -68.5 ps hold at SS),
 since only the supply wiring over the slices changed. Its routing, lvs and
-grid checks (``signoff run --only routing,lvs,grid``) were started on its
-final database at the end of the session.
+grid checks (``signoff run --only routing,lvs,grid``, 32 minutes) pass:
+no short and no marker, every supply pin on its net; lvs failed only on
+its pending row, which asked to be removed and is, with the routing row.
+Its drc, ir and the other checks have not been run.

@@ -26,7 +26,9 @@ done here); lvs and routing (one VDD-to-VSS short), slack (-111.6 ps setup,
 against 2%) and clocks (clock slew 88.1 ps at TT against 60 ps on 17 pins)
 are open, electrical, ir and clocks not yet analysed. The short lay in the top's grid
 itself: its M7 straps over the slices overlapped at every VDD/VSS pair of
-the slices' M5 pins, which `3ef44b3` corrects (not yet routed). The run ended
+the slices' M5 pins, which `3ef44b3` corrects: top run 16, routed with
+it, passes the routing, lvs and grid checks (`--only`; its drc and ir
+have not been run). The run ended
 with SIGNOFF FAIL: macros (on the pending row it asked to remove), routing,
 drc and clocks failed, since the checkout it ran in had the pending list
 of before the run; all four are now handled in `signoff/pending` (drc:
@@ -184,7 +186,8 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
 - Top supply: the power check passes (runs 14 and 15). The ir check of
   top run 15 reads 7.71% against 2%, and its routing and lvs checks a
   VDD-to-VSS short from the grid's overlapping M7 straps over the slices,
-  corrected in `3ef44b3`, whose layout is not yet routed.
+  corrected in `3ef44b3`; top run 16 with that grid passes routing, lvs
+  and grid, and has not been through drc or ir.
 - Flat timing across the partition boundary (`make flat-timing`, on the
   sign-off results of runs 14) misses setup by 136.4 ps at SS from the pipe
   ports into each slice's line clock gates, and hold by 40.9 ps at FF into
