@@ -123,6 +123,7 @@ module dbf_slice
   logic [3:0]   loop_tc_off;
   logic [2:0]   loop_sharp;
   logic [9:0]   t0;
+  logic [11:0]  t0_flat_bias;
   logic [9:0]   t1;
   logic [9:0]   t2;
   logic [9:0]   array_line      [4][16];
@@ -401,7 +402,8 @@ module dbf_slice
     .sharp       (loop_sharp),
     .t0          (t0),
     .t1          (t1),
-    .t2          (t2)
+    .t2          (t2),
+    .t0_flat_bias (t0_flat_bias)
   );
 
   slice_filter #(
@@ -420,6 +422,7 @@ module dbf_slice
     .next_len_p  (loop_next_entry.len_p),
     .next_len_q  (loop_next_entry.len_q),
     .t0          (t0),
+    .t0_flat_bias (t0_flat_bias),
     .t1          (t1),
     .t2          (t2),
     .line        (array_line),

@@ -28,6 +28,7 @@ module slice_filter #(
   input  logic [2:0] next_len_p,
   input  logic [2:0] next_len_q,
   input  logic [9:0] t0,
+  input  logic [11:0] t0_flat_bias,
   input  logic [9:0] t1,
   input  logic [9:0] t2,
   input  logic [9:0] line [4][16],
@@ -438,9 +439,9 @@ module slice_filter #(
   assign tc_row = ~14'(t1);
   assign tc_four_row = ~(14'(t1) << 2);
 
-  // 1 - ((3 * beta) >> 4), formed beside the flatness trees, which take it at
-  // their last level
-  assign flat_bias = ~12'($signed(13'(t0) + (13'(t0) << 1) - 13'd32) >>> 4);
+  // 1 - ((3 * beta) >> 4), registered by slice_thresh beside t0, which the
+  // flatness trees take at their last level
+  assign flat_bias = t0_flat_bias;
 
   function automatic logic [11:0] row_sum(input logic [11:0] x, input logic [11:0] y, input logic [11:0] z);
     return x ^ y ^ z;

@@ -14,7 +14,8 @@ module slice_thresh (
   input  logic [2:0]           sharp,
   output logic [9:0]           t0,
   output logic [9:0]           t1,
-  output logic [9:0]           t2
+  output logic [9:0]           t2,
+  output logic [11:0]          t0_flat_bias
 );
 
   // H.264 alpha', ITU-T H.264 table 8-16
@@ -387,10 +388,18 @@ module slice_thresh (
   assign next_t2 = ({10{is_h264}} & {3'b000, tc0, 2'b00})
     | ({10{is_vpx}} & {6'd0, thresh, 2'b00});
 
+  // 1 - ((3 * t0) >> 4), the bias of the filter's large-block flatness
+  // compare (slice_filter, edge 3), registered here beside t0 so that its
+  // adder lies in this stage and not ahead of the compare
+  logic [11:0] next_t0_flat_bias;
+
+  assign next_t0_flat_bias = ~12'($signed(13'(next_t0) + (13'(next_t0) << 1) - 13'd32) >>> 4);
+
   always_ff @(posedge clk) begin
     t0 <= next_t0;
     t1 <= next_t1;
     t2 <= next_t2;
+    t0_flat_bias <= next_t0_flat_bias;
   end
 
   // The edge 1 registers read the configuration a cycle before the entry
