@@ -62,6 +62,10 @@ set m6_offset [ord::microns_to_dbu 0.016]
 set pad_step [expr {3 * 28}]
 set strap_half [ord::microns_to_dbu 0.272]
 set cut_offset [ord::microns_to_dbu 0.033]
+# The V6 cuts stand 0.078 um apart, as the M6-M7 connections of the logic
+# grid: at 0.066 um (0.033 either side) top run 16's drc found 4,563 V6
+# spacing markers (0.034 um between cuts against 0.045 um)
+set cut_offset_v6 [ord::microns_to_dbu 0.039]
 set pads 0
 foreach name $slices {
     set inst [$block findInst $name]
@@ -102,9 +106,8 @@ foreach name $slices {
                 odb::dbSBox_create $swire $m6 [expr {$left - 20}] [expr {$y - $m6_offset}] \
                     [expr {$right + 20}] [expr {$y + $m6_offset}] STRIPE
                 foreach side {-1 1} {
-                    set x [expr {$center + $side * $cut_offset}]
-                    odb::dbSBox_create $swire $via56 $x $y STRIPE
-                    odb::dbSBox_create $swire $via67 $x $y STRIPE
+                    odb::dbSBox_create $swire $via56 [expr {$center + $side * $cut_offset}] $y STRIPE
+                    odb::dbSBox_create $swire $via67 [expr {$center + $side * $cut_offset_v6}] $y STRIPE
                 }
                 incr pads
             }

@@ -1,0 +1,87 @@
+dbf_top run 16: whole sign-off run on the corrected grid, and the hold legs ECO
+================================================================================
+
+Run 16 is described in ``runs/dbf_top_run_15.rst`` (run 15's flow with the
+grid of ``3ef44b3``, finished without an ECO). This record holds its whole
+sign-off run, a reading of why hold at the ports does not repair, and the
+ECO of ``5ec529d`` on its routed database.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/dbf_top.toml -j 6 --record`` on run 16's finished
+database, with slice run 14's GDS and routed timing views and the slice's
+floorplan abstract, from a checkout of ``ecf4aaf`` (started 08:30, drc
+reported after 9,601 s). It ended with SIGNOFF FAIL, on levels alone:
+
+- passed (22): design, size, structure, equiv, rtl, bench, gatesim,
+  coverage, mutants, lvs, placement, crossings, power, grid, macros,
+  parasitics, corners, exceptions, constrained, sdc, routing, goals;
+- open on their pending rows: ir (13.54% on VDD at u_slice0, 13.32% on
+  VSS at u_slice7, against 2%), drc (V6.S.1-2-3 4,563, and the cluster at
+  about 394, 167 um: M4.S.2 52, M5.S.2 10, V4.S.1-2-3 8, M4.AUX.3 2,
+  V5.S.1-2-3 2), slack (setup -111.6 ps at SS, 293 endpoints; hold
+  -68.5 ps at SS and -67.9 ps at FF, 1,855 endpoints at FF), clocks (17 of
+  6,173 clock pins at up to 88.1 ps of slew at TT) and electrical (511
+  pins over 0.32 ns at SS);
+- failed: levels, since the slice's report (whole run of slice run 14) is
+  OPEN and its RTL has changed since (``rtl/slice_out.sv``, 7306168). No
+  pending row listed that, so the run failed; the row ``dbf_top:levels``
+  now does, with its reason.
+
+The grid of ``3ef44b3`` removed the short, M6.S.2 (9,126), M7.W.2 (641)
+and M7.AUX.3 (289) of run 15. What remains of the grid in drc is V6
+spacing: each slice supply pad has two V6 cuts 0.033 um either side of the
+strap's centre, 0.034 um apart against 0.045 um. The drop doubled against
+run 15's shorted grid (7.71% to 13.54%): each slice net now enters through
+every other M5 pin pair, one V5/V6 pad every 84th M6 track. Neither has
+been changed in a run yet.
+
+Hold at the ports
+-----------------
+
+Read on run 16's final database with its SPEF at SS and FF and the flow's
+SDC (``exp`` scripts, not part of the flow; changed nets on placement
+estimates):
+
+- ``repair_timing -hold -hold_margin 5`` spent 6,000 iterations on
+  ``u_fbw1.fbw_data[122]`` (hold -67.4 ps at FF, setup +7.9 ps at SS) and
+  inserted 10 buffers. It works from the worst endpoint, and that one
+  cannot take a delay.
+- A delay cell costs 2.4 to 3 times at SS what it gains at FF: HB1xp67,
+  BUFx2, HB2xp67 and HB3xp67 gave 31/13, 52/19, 71/26 and 90/31 ps on a
+  command input (SS/FF), and HB3xp67 gave 286 ps at SS on a falling edge
+  behind a weak driver. An input is mendable only where its setup slack
+  at SS is about three times its hold miss at FF.
+- The clock branch of the port registers (behind ``clk_gates_3``, 100 ps
+  of wire at SS, and a 14-cell delay chain) has more wire than the mean
+  register's: ``u_fbw1.fbw_data[122]`` is clocked 50 ps before the
+  reference at SS and 50 ps after it at FF, which costs setup at SS and
+  hold at FF at once.
+
+The ECO stage of ``5ec529d`` adds hold legs after ``repair_timing
+-hold``: a delay cell ahead of each remaining miss, chosen from one timing,
+then stepped down or taken out where its input's setup at SS falls under
+5 ps.
+
+Run 16 with the ECO
+-------------------
+
+The ECO stage on run 16's routed database, then the finish stage (build
+``t16e``, checkout ``5ec529d``, four threads, ECO route at eight):
+
+=====================================  ===============  ===============
+figure                                 before the ECO   after
+=====================================  ===============  ===============
+setup WNS / TNS (ECO stage, SS)        -111.6 / -6.56   -119.6 / -5.23 ns
+hold WNS / TNS (ECO stage, SS and FF)  -69.1 / -41.9    -66.9 / -21.2 ns
+cells added / resized                                   1,756 / 199
+hold legs kept                                          1,496
+route markers                                           0
+finish stage setup / hold (SS)         -111.6 / -68.5   -119.3 / -58.1 ps
+=====================================  ===============  ===============
+
+The worst setup path got 8 ps worse, on the estimates that the repair
+used for changed nets. Hold TNS halved; the worst hold endpoints, which
+cannot take a delay, stay. A whole sign-off run on this database was
+started from ``10e23dd``; its result is added below when it has ended.
