@@ -50,8 +50,8 @@ estimates):
   cannot take a delay.
 - A delay cell costs 2.4 to 3 times at SS what it gains at FF: HB1xp67,
   BUFx2, HB2xp67 and HB3xp67 gave 31/13, 52/19, 71/26 and 90/31 ps on a
-  command input (SS/FF), and HB3xp67 gave 286 ps at SS on a falling edge
-  behind a weak driver. An input is mendable only where its setup slack
+  command input (SS/FF), and HB3xp67 once gave 286 ps at SS on a falling
+  edge (cause not read). An input is mendable only where its setup slack
   at SS is about three times its hold miss at FF.
 - The clock branch of the port registers (behind ``clk_gates_3``, 100 ps
   of wire at SS, and a 14-cell delay chain) has more wire than the mean
@@ -70,16 +70,16 @@ Run 16 with the ECO
 The ECO stage on run 16's routed database, then the finish stage (build
 ``t16e``, checkout ``5ec529d``, four threads, ECO route at eight):
 
-=====================================  ===============  ===============
-figure                                 before the ECO   after
-=====================================  ===============  ===============
-setup WNS / TNS (ECO stage, SS)        -111.6 / -6.56   -119.6 / -5.23 ns
-hold WNS / TNS (ECO stage, SS and FF)  -69.1 / -41.9    -66.9 / -21.2 ns
-cells added / resized                                   1,756 / 199
-hold legs kept                                          1,496
-route markers                                           0
-finish stage setup / hold (SS)         -111.6 / -68.5   -119.3 / -58.1 ps
-=====================================  ===============  ===============
+===================================  ==============  ==============
+figure (the ECO stage's own timing)  before the ECO  after
+===================================  ==============  ==============
+setup WNS (ps) / TNS (ns), SS        -111.6 / -6.56  -119.6 / -5.23
+hold WNS (ps) / TNS (ns), SS and FF  -69.1 / -41.9   -66.9 / -21.2
+cells added / resized                                1,756 / 199
+hold legs kept                                       1,496
+route markers                                        0
+finish stage setup / hold (ps, SS)   -111.6 / -68.5  -119.3 / -58.1
+===================================  ==============  ==============
 
 The worst setup path got 8 ps worse, on the estimates that the repair
 used for changed nets. Hold TNS halved; the worst hold endpoints, which
