@@ -13,39 +13,36 @@ frame-buffer write channels.
 
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_15)](runs/dbf_top_route_15.png)
 
-The design is not signed off. In the session of 2026-12-23 the top was
-placed and routed again (top run 15) on an abstract of the slice that is
-drawn from the slice's floorplan and so no longer changes when the slice
-is routed again (`3f834d2`), with hold repaired at FF as well and the scan
-enable trees repaired for slew. Its whole sign-off run, on slice run 14's
-GDS and timing views, passed design, size, structure, rtl,
-bench, equiv, coverage, gatesim, crossings, mutants, placement, power,
-grid, parasitics, corners and macros (whose pending row it asks to remove,
-done here); lvs and routing (one VDD-to-VSS short), slack (-111.6 ps setup,
--68.5 ps hold), electrical (511 pins over slew, from 6,139), ir (7.71%
-against 2%) and clocks (clock slew 88.1 ps at TT against 60 ps on 17 pins)
-are open, electrical, ir and clocks not yet analysed. The short lay in the top's grid
-itself: its M7 straps over the slices overlapped at every VDD/VSS pair of
-the slices' M5 pins, which `3ef44b3` corrects: top run 16, routed with
-it, passes the routing, lvs and grid checks (`--only`; its drc and ir
-have not been run). The run ended
-with SIGNOFF FAIL: macros (on the pending row it asked to remove), routing,
-drc and clocks failed, since the checkout it ran in had the pending list
-of before the run; all four are now handled in `signoff/pending` (drc:
-9,126 M6 spacing markers between the VDD and VSS pads of each pair, and
-930 M7 width and bend markers from the merged straps, the same grid
-fault, plus one M4/M5 cluster at about 394, 167 um), levels is open on
-the slice's OPEN run, and goals passed (`runs/dbf_top_run_15.rst`).
-A second whole run of slice run 14 ended with
-SIGNOFF OPEN, every miss under a pending row.
-Slice run 15 placed the synthesis that the rtl check passes (`6471783`)
-for the first time: -120.2 ps placed and -155.1 ps at global route, where
-it stopped (`runs/slice_run_15.rst`). Its worst route paths, the pipe's
-`line_ready` into `u_out`'s line clock gates, led to the RTL change of
-`7306168` (after freeze, with that report as its reason): slice run 16 has
-no such path left, and its global route reads -127.3 ps, worst in the
-filter's long-filter allow paths, which placement puts anywhere between
--47 and -154 ps.
+The design is not signed off. State at `745407b` and after (the second
+session of 2026-12-23):
+
+- Top run 16 (the corrected grid of `3ef44b3`) had its whole sign-off run
+  (`runs/dbf_top_run_16.rst`): 22 checks passed, among them routing, lvs,
+  grid, macros and power; ir (13.54% against 2%), drc (4,563 V6 spacing
+  markers in the slice supply pads and one M4/M5 cluster at about 394,
+  167 um), slack (-111.6 ps setup, -68.5 ps hold), clocks and electrical
+  are open on their pending rows; levels failed, since the slice's
+  sign-off report is of RTL that has changed since, and now stands under
+  a pending row. So the run's verdict was SIGNOFF FAIL. `de851af` spaces
+  the pad's V6 cuts to 0.078 um (checked on the pdn stage alone, not yet
+  routed).
+- Hold at the top's ports cannot be repaired by delay where it fails
+  worst: a delay cell costs 2.4 to 3 times at SS what it gains at FF, and
+  the port registers' clock branch runs 50 ps ahead of the reference at SS
+  and 50 ps behind it at FF. The ECO stage's hold legs (`5ec529d`) halved
+  hold TNS on top run 16 (-41.9 to -21.2 ns in the stage's timing; hold
+  -58.1 ps and setup -119.3 ps at the finish stage); a whole sign-off run
+  of that database was started from `10e23dd`.
+- The slice's RTL took one more change after freeze (`e1de9b4`, below).
+  Slice run 17 placed at -119.5 ps (from -153.9 ps), every endpoint but
+  the nine long-filter allow registers above -27 ps; those nine lose their
+  time in 200 um of wire between the large-block term registers, which the
+  placer keeps beside the transpose array, and the lanes
+  (`runs/slice_run_17.rst`). Issue 2's placed bound of -42 ps is therefore
+  met by the top (+4.3 ps, run 15) and not by the slice.
+- The slice's last whole sign-off run (slice run 14, SIGNOFF OPEN) is of
+  RTL before `7306168` and `e1de9b4`; no layout of the current slice RTL
+  has been routed.
 
 Targets and results
 -------------------
@@ -63,7 +60,11 @@ session's runs of the flows of `9f794c0` (slice) and `f97f5a5` (top); the
 slice's sign-off figures of run 14 are from its whole run, recorded at
 `42e1baa`. Figures named run 15 come from the 2026-12-23 runs of the
 flows of `d20eae6` (slice, through global route) and `ff2db6d` (top, to
-GDS, and its whole sign-off run, `runs/dbf_top_run_15.rst`); the
+GDS, and its whole sign-off run, `runs/dbf_top_run_15.rst`). Figures
+named run 16 (top) come from the flow of `3ef44b3` and its whole sign-off
+run from a checkout of `ecf4aaf`, and its ECO from `5ec529d`
+(`runs/dbf_top_run_16.rst`); slice run 17 from the flow of `e1de9b4`
+(`runs/slice_run_17.rst`); the
 checkout that ran the top's sign-off had no lock to compare, so its lock
 check was not applicable. `.ci/run` passed on `ce6d567` in a fresh
 checkout with an empty HOME (9 of 9 steps, in under 55 minutes). Bench,
@@ -73,10 +74,10 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS | sign-off, run 14: setup -131.6 ps in func at SS, 2,405 of 43,835 endpoints, TNS -69.5 ns, worst the transpose array's writes into bank 1 (run 11: -105.4 ps, the long-filter allow registers) | open |
+| clock, slice | 841.7 ps at SS | placed, run 17: -119.5 ps (TNS -1.9 ns, nine allow registers below -27 ps); sign-off, run 14: setup -131.6 ps in func at SS, 2,405 of 43,835 endpoints, TNS -69.5 ns, worst the transpose array's writes into bank 1 (run 11: -105.4 ps, the long-filter allow registers) | open |
 | hold, slice | no violation at SS or FF | sign-off, run 14: -27.9 ps at FF (245 endpoints, `u_in.fill_data` into `u_tile.in_data`), -1.4 ps at SS (run 11: -2.7 ps at FF) | open |
 | clock, top | as above | sign-off, run 15: setup -111.6 ps in func at SS, 293 of 14,639 endpoints, TNS -6.6 ns, in `u_merge0`'s chain, on the views of routed slice run 14 (run 11: -55.4 ps; run 14: -181.3 ps) | open |
-| hold, top | no violation at SS or FF | sign-off, run 15: -68.5 ps at SS (437 endpoints), -67.9 ps at FF (1,855 endpoints), both modes, from `cmd_data` and `fbw1_ready`: the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`) | open |
+| hold, top | no violation at SS or FF | sign-off, run 16: as run 15; run 16 with the hold-leg ECO at its finish stage: -58.1 ps at SS; sign-off, run 15: -68.5 ps at SS (437 endpoints), -67.9 ps at FF (1,855 endpoints), both modes, from `cmd_data` and `fbw1_ready`: the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 1,955 x 2 = 3,910; top with eight slices busy 2,143 x 2 = 4,286 | met |
 | seven-cycle loop | at most 7 cycles | assertion on every segment in every bench run, never fired | met |
 | slice bench | every run passes | 15 of 15; on both netlists from four starts each 24 of 24 (gatesim rerun at `91f4915`) | met |
@@ -96,7 +97,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps; top run 15 after finish: 3.2 ps and 1.0 ps | met |
 | routing | no DRC, no open or short | slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
 | slew | Liberty's and the SDC's limits | slice run 14: 400 pins over 0.32 ns at SS, worst a clock gate's scan enable (0.407 ns), and clock slew up to 119.7 ps at TT against 60 ps (run 11: 253 pins) | open |
-| IR drop | 1% in the slice, 2% at the top | slice 1.043% (7.3 mV) on VDD at 141.1 mW, SRAMs at full rate (whole run of slice run 14, M5 straps every 2.7 um; 2.21% in run 11) | open |
+| IR drop | 1% in the slice, 2% at the top | top 13.54% on VDD (whole run of top run 16, bump sources; 7.71% on run 15's shorted grid); slice 1.043% (7.3 mV) on VDD at 141.1 mW, SRAMs at full rate (whole run of slice run 14, M5 straps every 2.7 um; 2.21% in run 11) | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
 
 Open items are listed in `signoff/pending` with their figures and causes.
@@ -182,12 +183,20 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   116 ps at FF; hold repair adds almost no buffers there
   (`runs/dbf_top_run_15.rst`). Only a shorter tree at the top and in the
   slice would widen the window; the slice's stock tree trial clocked it
-  about 120 ps earlier (`runs/slice_run_15.rst`).
+  about 120 ps earlier (`runs/slice_run_15.rst`). On top run 16 a delay cell
+  cost 2.4 to 3 times at SS what it gained at FF, and the port registers'
+  branch has more wire than the mean register's, so the worst port inputs
+  cannot take a delay at all; the ECO's hold legs halved hold TNS
+  (`runs/dbf_top_run_16.rst`).
 - Top supply: the power check passes (runs 14 and 15). The ir check of
   top run 15 reads 7.71% against 2%, and its routing and lvs checks a
   VDD-to-VSS short from the grid's overlapping M7 straps over the slices,
   corrected in `3ef44b3`; top run 16 with that grid passes routing, lvs
-  and grid, and has not been through drc or ir.
+  and grid, and reads 13.54% in ir, since each slice net now enters through
+  every other M5 pin pair with one pad every 84th M6 track: more pads a
+  pair are the next step. Its drc keeps 4,563 V6 spacing markers in those
+  pads (spaced apart in `de851af`, not yet routed) and one M4/M5 cluster
+  at about 394, 167 um, not yet located.
 - Flat timing across the partition boundary (`make flat-timing`, on the
   sign-off results of runs 14) misses setup by 136.4 ps at SS from the pipe
   ports into each slice's line clock gates, and hold by 40.9 ps at FF into
@@ -236,6 +245,12 @@ Changes after freeze:
   timing's worst (-136.4 ps). The slice bench (15 of 15), coverage, equiv
   and mutants and the top bench (8 of 8) and coverage pass on it
   (`signoff run --only`); slice run 16 is its first layout.
+- `e1de9b4`, `slice_thresh` and `slice_filter`: the flatness bias
+  1 - ((3 * t0) >> 4) is registered in `slice_thresh` beside `t0` instead
+  of being added ahead of the filter's flatness compare. Reason: slice run
+  16's placement report, whose nine worst endpoints (to -153.9 ps) spent
+  390 ps in that adder. The slice bench (15 of 15), coverage and the top
+  bench (8 of 8) pass on it; slice run 17 is its first layout.
 
 At the specification's starting utilization of 54% (cells and macros over
 the core, before the clock tree), the die of run 11 is 952.128 x 558.544
