@@ -60,4 +60,13 @@ the decision between their fan-in and the lanes (a region or a moved
 start), and moving the last carry-save level of the flatness sums ahead of
 the term registers, which their +77 ps of input slack could carry.
 
+A second trial (uncommitted script, on run 17's ``4_1_global.odb``) moved
+the 252 term registers and the 881 gates between them and the allow
+registers as one cluster, from (197.1, 11.9) um to halfway between the
+transpose array's line registers and the allow registers (103.9, 77.3)
+um, held it during an incremental global placement, then ran the place
+stage's repairs: the allow paths read -331.5 ps after repair (-754.5 ps
+before), worse than run 17's -119.5 ps, so the move broke the cluster's
+own wiring or its fan-in; not pursued further in this session.
+
 Run 17 continues to the tree and global route from the same checkout.
