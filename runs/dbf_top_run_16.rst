@@ -83,5 +83,22 @@ finish stage setup / hold (ps, SS)   -111.6 / -68.5  -119.3 / -58.1
 
 The worst setup path got 8 ps worse, on the estimates that the repair
 used for changed nets. Hold TNS halved; the worst hold endpoints, which
-cannot take a delay, stay. A whole sign-off run on this database was
-started from ``10e23dd``; its result is added below when it has ended.
+cannot take a delay, stay.
+
+Sign-off run of the ECO'd database
+----------------------------------
+
+``signoff run signoff/dbf_top.toml -j 6 --record`` from a checkout of
+``10e23dd`` on the ECO'd database was stopped after 4,495 s, before drc,
+once its routing check had failed: 45 of 36,541 signal nets are open, all
+of them hold-leg nets (``hold_leg_net_38223951``: the leg's output on M1
+does not reach ``u_cmd.spare_word[11]``'s D pin), so lvs and parasitics
+fail on the same nets. The router's report read 0 markers, so the ECO
+stage leaves some hold-leg nets without a complete route; the cause is
+not yet found, and the hold legs are not usable until it is. What it
+measured before it was stopped, with those 45 nets unextracted: setup
+-119.3 ps at SS (524 endpoints), hold -58.1 ps at SS (393 endpoints, from
+437), -64.1 ps at TT (412, from 631) and -67.3 ps at FF (1,129, from
+1,855); clock slew 82.2 ps at TT on 21 pins; mutants, equiv, rtl and the
+bench passed on the RTL of ``e1de9b4``. Its figures were not copied to
+``runs/signoff.csv``.

@@ -31,8 +31,10 @@ session of 2026-12-23):
   the port registers' clock branch runs 50 ps ahead of the reference at SS
   and 50 ps behind it at FF. The ECO stage's hold legs (`5ec529d`) halved
   hold TNS on top run 16 (-41.9 to -21.2 ns in the stage's timing; hold
-  -58.1 ps and setup -119.3 ps at the finish stage); a whole sign-off run
-  of that database was started from `10e23dd`.
+  -58.1 ps and setup -119.3 ps at the finish stage), but the sign-off run
+  of that database found 45 hold-leg nets open (routing, lvs and
+  parasitics fail) and was stopped: the ECO stage's legs are not usable
+  until that is found.
 - The slice's RTL took one more change after freeze (`e1de9b4`, below).
   Slice run 17 placed at -119.5 ps (from -153.9 ps), every endpoint but
   the nine long-filter allow registers above -27 ps; those nine lose their
