@@ -79,3 +79,5 @@ dbf_slice_groute_16,2026-12-23,7306168,dbf_slice,groute,-127.3,-28682.6,1.3,0,,,
 dbf_top_run_16,2026-12-23,3ef44b3,dbf_top,finish (extracted; no ECO),-111.6,-6557.4,-68.5,,0,,
 dbf_slice_place_17,2026-12-23,e1de9b4,dbf_slice,place,-119.5,-1879.3,,,,22464,56.9
 dbf_top_run_16_eco,2026-12-23,5ec529d,dbf_top,finish (extracted; ECO with hold legs),-119.3,-5116.5,-58.1,,0,,
+dbf_slice_cts_17,2026-12-23,e1de9b4,dbf_slice,cts,-190.6,-65097.0,-7.0,,,,
+dbf_slice_groute_17,2026-12-23,e1de9b4,dbf_slice,groute,-169.4,-43425.9,3.1,0,,,

@@ -69,4 +69,14 @@ stage's repairs: the allow paths read -331.5 ps after repair (-754.5 ps
 before), worse than run 17's -119.5 ps, so the move broke the cluster's
 own wiring or its fan-in; not pursued further in this session.
 
-Run 17 continues to the tree and global route from the same checkout.
+Tree and global route
+---------------------
+
+Run 17 went on to the tree and global route from the same checkout
+(eight threads): -190.6 ps after the tree (TNS -65.1 ns, hold -7.0 ps),
+-169.4 ps at global route (TNS -43.4 ns, hold +3.1 ps, no overflow),
+against run 16's -150.8 and -127.3 ps. The worst route path is again the
+large-block terms into the allow registers
+(``u_filter.flat_long_q_base[3][2]`` into ``u_filter.second_allowed``), so
+the better placement did not carry to the route; the tree's latency on
+either end of that path has not been read. The run stops here.
