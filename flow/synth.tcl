@@ -49,6 +49,12 @@ foreach pattern $::env(UNITS) {
     }
   }
 }
+# Modules that ABC maps on their own, to a tighter delay target than the
+# rest (see the mapping below)
+set fast_modules [dict get {dbf_slice {slice_filter_gradient*} dbf_top {}} $design]
+foreach pattern $fast_modules {
+  setattr -mod -set keep_hierarchy 1 $pattern
+}
 flatten
 hierarchy -top $design
 
@@ -116,7 +122,22 @@ foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*} {
   lappend abc_dont_use -dont_use $cell
 }
 setundef -zero
-abc -D $abc_target -constr $constraints {*}$abc_libs {*}$abc_dont_use
+# ABC maps a module to the delay of its own worst path and recovers area on
+# every shorter one. Inside slice_filter the lanes set that delay, so the
+# gradients, whose large-block terms cross about 200 um towards the lanes in
+# the next cycle (slice run 17), were built as ripple adders reaching the
+# term registers at 743 ps without wires. Mapped apart at 350 ps they reach
+# them at 530 ps, for about 2,400 more cells, and the placer may spend that
+# time on the wire.
+set fast_target 350
+set rest *
+foreach pattern $fast_modules {
+  lappend rest $pattern %d
+}
+abc -D $abc_target -constr $constraints {*}$abc_libs {*}$abc_dont_use {*}$rest
+foreach pattern $fast_modules {
+  abc -D $fast_target -constr $constraints {*}$abc_libs {*}$abc_dont_use $pattern
+}
 opt_clean -purge
 
 # Ties and pass-through wires as cells
