@@ -129,10 +129,26 @@ setundef -zero
 # term registers at 743 ps without wires. Mapped apart at 350 ps they reach
 # them at 530 ps, for about 2,400 more cells, and the placer may spend that
 # time on the wire.
+#
+# The same holds for the long-filter decision inside slice_filter: from the
+# large-block term registers to long_core it was 728 ps without wires, ahead
+# of the 200 um to the allow registers in the lanes. Its input cone, up to
+# the registers, is mapped apart at the same target (570 ps, a few more
+# cells). A cone whose wire is not found stops synthesis.
 set fast_target 350
+set fast_cones [dict get {dbf_slice {slice_filter$dbf_slice.u_filter/w:long_core} dbf_top {}} $design]
 set rest *
 foreach pattern $fast_modules {
   lappend rest $pattern %d
+}
+foreach wire $fast_cones {
+  select -set cone $wire
+  if {[llength [tee -q -s result.string select -list @cone]] != 1} {
+    error "synth: the cone's wire $wire is not in the netlist"
+  }
+  select -set cone @cone %ci*:-DFFHQNx1_ASAP7_75t_L
+  log "fast cone of $wire: [llength [tee -q -s result.string select -list @cone]] objects"
+  abc -D $fast_target -constr $constraints {*}$abc_libs {*}$abc_dont_use @cone
 }
 abc -D $abc_target -constr $constraints {*}$abc_libs {*}$abc_dont_use {*}$rest
 foreach pattern $fast_modules {
