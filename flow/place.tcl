@@ -33,6 +33,12 @@ repair_design
 # four passes on a fifth of them with the worst slack still improving and
 # 2,339 endpoints failing; the tree stage repairs again with clocks built.
 repair_timing -setup -repair_tns 50 -max_passes 8
+
+# A second repair over every failing endpoint. In slice run 18 the scan
+# enable pins of u_out came out of global placement at -574.7 ps and took
+# the first repair's effort, which stopped at -49.4 ps with 546 endpoints
+# failing; a second repair on that database reached -45.0 ps with 29.
+repair_timing -setup -repair_tns 100 -max_passes 8
 global_connect
 
 detailed_placement
