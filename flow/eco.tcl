@@ -105,86 +105,10 @@ foreach net [$block getNets] {
   set net_before([$net getName]) [net_key $net]
 }
 
-# Hold legs: a delay cell straight ahead of each register or slice input that
-# still misses hold, sized to the miss, wherever that input's setup slack at
-# SS can carry it. repair_timing -hold works from the worst endpoint and, on
-# top run 16, spent 6,000 iterations on u_fbw1.fbw_data[122] (hold -67.4 ps
-# at FF, setup +7.9 ps at SS), which no delay can mend, and left the 1,845
-# other misses as they were. A delay cell costs 2.4 to 3 times at SS what it
-# gains at FF (HB1xp67 to HB3xp67 and BUFx2 on top run 16's command inputs),
-# so each cell is judged after insertion: a leg that leaves its input short
-# of setup goes one size down, and the smallest one goes.
-set ::hold_leg_cells {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
-# FF delay in ps that each cell is taken to add, for the first choice only
-set ::hold_leg_gain {13 19 26 31}
-
-proc hold_leg_setup {pin} {
-  return [expr {[get_property $pin slack_max] * 1e12}]
-}
-
-proc hold_legs {margin setup_floor rounds} {
-  set serial 0
-  set total 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set misses {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
-      lappend misses [get_full_name [get_property $path endpoint]] [expr {[get_property $path slack] * 1e12}]
-    }
-    # Choose every leg from one timing of the unchanged netlist
-    set chosen {}
-    foreach {name hold} $misses {
-      set pin [get_pins -quiet $name]
-      if {$pin eq "" || [get_property $pin is_port] || [hold_leg_setup $pin] < $setup_floor + 20} {
-        continue
-      }
-      set need [expr {$margin - $hold}]
-      set size 0
-      while {$size < [llength $::hold_leg_cells] - 1 && [lindex $::hold_leg_gain $size] < $need} {
-        incr size
-      }
-      lappend chosen $name $size
-    }
-    set legs {}
-    foreach {name size} $chosen {
-      set pin [sta::sta_to_db_pin [get_pins $name]]
-      set xy [$pin getAvgXY]
-      set x [ord::dbu_to_microns [lindex $xy 1]]
-      set y [ord::dbu_to_microns [lindex $xy 2]]
-      insert_buffer -buffer_cell [lindex [get_lib_cells [lindex $::hold_leg_cells $size]] 0] -load_pins [get_pins $name] \
-        -location [list $x $y] -buffer_name hold_leg_$serial -net_name hold_leg_net_$serial
-      set leg [[[[$pin getNet] getFirstOutput] getInst] getName]
-      lappend legs $name $leg $size
-      incr serial
-    }
-    # Judge each new leg at SS and step it down until its input keeps the floor
-    set removed 0
-    for {set pass 0} {$pass < 4} {incr pass} {
-      set kept {}
-      set changed 0
-      foreach {name leg size} $legs {
-        if {[hold_leg_setup [get_pins $name]] >= $setup_floor} {
-          lappend kept $name $leg $size
-          continue
-        }
-        incr changed
-        if {$size == 0} {
-          remove_buffers [list [get_cells $leg]]
-          incr removed
-        } else {
-          incr size -1
-          replace_cell [get_cells $leg] [lindex [get_lib_cells [lindex $::hold_leg_cells $size]] 0]
-          lappend kept $name $leg $size
-        }
-      }
-      set legs $kept
-      if {$changed == 0} break
-    }
-    incr total [expr {[llength $legs] / 3}]
-    puts "hold legs round $round: [expr {[llength $misses] / 2}] misses, [expr {[llength $legs] / 3}] delay cells kept, $removed taken out again"
-    if {[llength $legs] == 0} break
-  }
-  puts "hold legs: $total delay cells"
-}
+# The hold legs of 5ec529d (a delay cell ahead of each failing input, judged
+# at SS after insertion) left 45 of their 1,496 nets without guides or wire
+# on top run 16 (its ECO'd database), so they are not used until the cause
+# is found (runs/dbf_top_run_16.rst).
 
 # Setup repair keeps every buffer, as at the tree and global-route stages;
 # hold last, with the delay cells free. The saved guides did not fit the
@@ -202,7 +126,6 @@ repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5
-hold_legs 5 5 3
 
 # Legalise only new and resized cells: the others are locked meanwhile
 set locked 0
@@ -311,6 +234,21 @@ foreach inst $changed {
 puts "eco: $touched nets to route again, and $neighbour_nets nets beside [llength $changed] changed cells"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 global_connect
+
+# Every signal net with two pins or more must have guides now, since the
+# router leaves a net without guides open and reports no marker for it
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "eco: [llength $unrouted] nets have no global route: [lrange $unrouted 0 9]"
+}
 
 # The last markers of run 11's route sat in one dense corner, where each
 # pass took longer and removed less (passes 11 to 15 took 8 to 17 minutes

@@ -102,3 +102,17 @@ measured before it was stopped, with those 45 nets unextracted: setup
 1,855); clock slew 82.2 ps at TT on 21 pins; mutants, equiv, rtl and the
 bench passed on the RTL of ``e1de9b4``. Its figures were not copied to
 ``runs/signoff.csv``.
+
+A reading of the ECO'd database (``6_3_eco.odb`` of that build, 2026-12-23,
+third session) shows what the routing check saw: of the 34,712 signal nets
+with two pins or more, the same 45 have neither global-route guides nor
+wire, so the detailed router never took them up and had no marker to
+report. All 45 join one delay cell (30 BUFx2, 15 HB2xp67) to one register
+input; most carry first-round leg numbers (``hold_leg_net_16...``,
+``_25...``, ``_27...``), and the second and third rounds inserted and took
+out again 1,156 and 1,208 legs, so the incremental global route most likely
+lost these nets while legs were inserted and removed on them; that was not
+traced further. ``4b04c10``'s successor takes the hold legs out of the ECO
+stage and stops the stage when any such net has no guides; that guard
+fails on this database (45 nets named) and passes on run 16's routed
+database (``6_route.odb``).
