@@ -37,6 +37,25 @@ run 15's shorted grid (7.71% to 13.54%): each slice net now enters through
 every other M5 pin pair, one V5/V6 pad every 84th M6 track. Neither has
 been changed in a run yet.
 
+Second whole sign-off run
+-------------------------
+
+``signoff run signoff/dbf_top.toml -j 6 --record`` on the same finished
+database from a checkout of ``201a95b`` (2026-12-23, 15:10 to 18:11, drc
+reported after 10,834 s), with the pending row ``dbf_top:levels`` in place,
+ended with **SIGNOFF OPEN**: 22 checks passed (the same as the first run,
+mutants, bench, coverage, gatesim, equiv and rtl now on the RTL of
+``e1de9b4``), and ir, drc, slack, clocks, electrical and levels are open,
+each on its pending row. Every figure is as in the first run: setup
+-111.6 ps at SS (293 of 14,639 endpoints, TNS -6.557 ns), hold -68.5 ps at
+SS (437), -65.2 ps at TT (631) and -67.9 ps at FF (1,855) in both modes;
+511 pins over the slew limit at SS; 17 clock pins at 88.1 ps at TT; IR
+13.54% on VDD and 13.32% on VSS; drc V6.S.1-2-3 4,563, M4.S.2 52, M5.S.2
+10, V4.S.1-2-3 8, V5.S.1-2-3 2, M4.AUX.3 2. levels reads the slice report
+of slice run 14, whose RTL has changed since (``slice_thresh``,
+``slice_filter``, ``slice_out``, ``dbf_slice``). The figures it wrote to
+``runs/signoff.csv`` are those already committed.
+
 Hold at the ports
 -----------------
 
