@@ -81,3 +81,5 @@ dbf_slice_place_17,2026-12-23,e1de9b4,dbf_slice,place,-119.5,-1879.3,,,,22464,56
 dbf_top_run_16_eco,2026-12-23,5ec529d,dbf_top,finish (extracted; ECO with hold legs),-119.3,-5116.5,-58.1,,0,,
 dbf_slice_cts_17,2026-12-23,e1de9b4,dbf_slice,cts,-190.6,-65097.0,-7.0,,,,
 dbf_slice_groute_17,2026-12-23,e1de9b4,dbf_slice,groute,-169.4,-43425.9,3.1,0,,,
+dbf_slice_place_18a,2026-12-23,0b6327a,dbf_slice,place (first repair only),-51.1,-9879.0,,,,22386,56.7
+dbf_slice_place_18,2026-12-23,4b04c10,dbf_slice,place,-46.0,-655.8,,,,22395,56.7
