@@ -13,38 +13,36 @@ frame-buffer write channels.
 
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_15)](runs/dbf_top_route_15.png)
 
-The design is not signed off. State at `745407b` and after (the second
+The design is not signed off. State at `52903b6` and after (the third
 session of 2026-12-23):
 
-- Top run 16 (the corrected grid of `3ef44b3`) had its whole sign-off run
-  (`runs/dbf_top_run_16.rst`): 22 checks passed, among them routing, lvs,
-  grid, macros and power; ir (13.54% against 2%), drc (4,563 V6 spacing
-  markers in the slice supply pads and one M4/M5 cluster at about 394,
-  167 um), slack (-111.6 ps setup, -68.5 ps hold), clocks and electrical
-  are open on their pending rows; levels failed, since the slice's
-  sign-off report is of RTL that has changed since, and now stands under
-  a pending row. So the run's verdict was SIGNOFF FAIL. `de851af` spaces
-  the pad's V6 cuts to 0.078 um (checked on the pdn stage alone, not yet
-  routed).
+- Top run 16 (the corrected grid of `3ef44b3`) had a second whole sign-off
+  run, from a checkout of `201a95b`, which ended **SIGNOFF OPEN**: 22 checks
+  passed, among them routing, lvs, grid, macros and power, and ir (13.54%
+  against 2%), drc (4,563 V6 spacing markers in the slice supply pads and
+  one M4/M5 cluster at about 394, 167 um), slack (-111.6 ps setup,
+  -68.5 ps hold), clocks, electrical and levels (the slice's report is of
+  RTL that has changed since) are open, each on its pending row
+  (`runs/dbf_top_run_16.rst`). `de851af` spaces the pad's V6 cuts to
+  0.078 um (checked on the pdn stage alone, not yet routed).
 - Hold at the top's ports cannot be repaired by delay where it fails
   worst: a delay cell costs 2.4 to 3 times at SS what it gains at FF, and
   the port registers' clock branch runs 50 ps ahead of the reference at SS
-  and 50 ps behind it at FF. The ECO stage's hold legs (`5ec529d`) halved
-  hold TNS on top run 16 (-41.9 to -21.2 ns in the stage's timing; hold
-  -58.1 ps and setup -119.3 ps at the finish stage), but the sign-off run
-  of that database found 45 hold-leg nets open (routing, lvs and
-  parasitics fail) and was stopped: the ECO stage's legs are not usable
-  until that is found.
-- The slice's RTL took one more change after freeze (`e1de9b4`, below).
-  Slice run 17 placed at -119.5 ps (from -153.9 ps), every endpoint but
-  the nine long-filter allow registers above -27 ps; those nine lose their
-  time in 200 um of wire between the large-block term registers, which the
-  placer keeps beside the transpose array, and the lanes
-  (`runs/slice_run_17.rst`). Issue 2's placed bound of -42 ps is therefore
-  met by the top (+4.3 ps, run 15) and not by the slice.
+  and 50 ps behind it at FF. The ECO stage's hold legs (`5ec529d`) left 45
+  nets with neither guides nor wire, which the router never took up; they
+  are out of the ECO stage again, and the stage now stops on any signal net
+  without a global route (`b1650b5`).
+- Slice run 18 placed at -46.0 ps (TNS -0.66 ns; run 17: -119.5 ps): the
+  gradients and the long decision are mapped apart from the lanes at a
+  tighter target (`2c678d5`, `0b6327a`), and the place stage repairs setup
+  twice (`4b04c10`). Only five copies of the VVC chroma long decision in
+  lane 1 stay below issue 2's bound of -42 ps; the next endpoint is at
+  -40.5 ps (`runs/slice_run_18.rst`). `005e9f0` (RTL after freeze) gives
+  that decision a last gate per lane; slice run 19 places it. The bound is
+  met by the top (+4.3 ps, run 15) and not yet by the slice.
 - The slice's last whole sign-off run (slice run 14, SIGNOFF OPEN) is of
-  RTL before `7306168` and `e1de9b4`; no layout of the current slice RTL
-  has been routed.
+  RTL before `7306168`, `e1de9b4` and `005e9f0`; no layout of the current
+  slice RTL has been routed.
 
 Targets and results
 -------------------
@@ -64,10 +62,11 @@ slice's sign-off figures of run 14 are from its whole run, recorded at
 flows of `d20eae6` (slice, through global route) and `ff2db6d` (top, to
 GDS, and its whole sign-off run, `runs/dbf_top_run_15.rst`). Figures
 named run 16 (top) come from the flow of `3ef44b3` and its whole sign-off
-run from a checkout of `ecf4aaf`, and its ECO from `5ec529d`
-(`runs/dbf_top_run_16.rst`); slice run 17 from the flow of `e1de9b4`
-(`runs/slice_run_17.rst`); the
-checkout that ran the top's sign-off had no lock to compare, so its lock
+run from a checkout of `ecf4aaf` (its second whole run from `201a95b`),
+and its ECO from `5ec529d` (`runs/dbf_top_run_16.rst`); slice run 17 from
+the flow of `e1de9b4` (`runs/slice_run_17.rst`); slice run 18 from the
+flows of `0b6327a` and `4b04c10` (`runs/slice_run_18.rst`); the
+checkouts that ran the top's sign-off had no lock to compare, so their lock
 check was not applicable. `.ci/run` passed on `ce6d567` in a fresh
 checkout with an empty HOME (9 of 9 steps, in under 55 minutes). Bench,
 mutant and coverage figures are those
@@ -76,7 +75,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS | placed, run 17: -119.5 ps (TNS -1.9 ns, nine allow registers below -27 ps); sign-off, run 14: setup -131.6 ps in func at SS, 2,405 of 43,835 endpoints, TNS -69.5 ns, worst the transpose array's writes into bank 1 (run 11: -105.4 ps, the long-filter allow registers) | open |
+| clock, slice | 841.7 ps at SS | placed, run 18: -46.0 ps (TNS -0.66 ns, five chroma long copies of lane 1 below -42 ps; run 17: -119.5 ps); sign-off, run 14: setup -131.6 ps in func at SS, 2,405 of 43,835 endpoints, TNS -69.5 ns, worst the transpose array's writes into bank 1 (run 11: -105.4 ps, the long-filter allow registers) | open |
 | hold, slice | no violation at SS or FF | sign-off, run 14: -27.9 ps at FF (245 endpoints, `u_in.fill_data` into `u_tile.in_data`), -1.4 ps at SS (run 11: -2.7 ps at FF) | open |
 | clock, top | as above | sign-off, run 15: setup -111.6 ps in func at SS, 293 of 14,639 endpoints, TNS -6.6 ns, in `u_merge0`'s chain, on the views of routed slice run 14 (run 11: -55.4 ps; run 14: -181.3 ps) | open |
 | hold, top | no violation at SS or FF | sign-off, run 16: as run 15; run 16 with the hold-leg ECO at its finish stage: -58.1 ps at SS; sign-off, run 15: -68.5 ps at SS (437 endpoints), -67.9 ps at FF (1,855 endpoints), both modes, from `cmd_data` and `fbw1_ready`: the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`) | open |
@@ -253,6 +252,13 @@ Changes after freeze:
   16's placement report, whose nine worst endpoints (to -153.9 ps) spent
   390 ps in that adder. The slice bench (15 of 15), coverage and the top
   bench (8 of 8) pass on it; slice run 17 is its first layout.
+- `005e9f0`, `slice_filter`: the VVC chroma long decision gets a qualifier
+  register and a last gate for each lane and for the second pair, as the
+  strong decision has. Reason: slice run 18's placement report, whose only
+  endpoints below -42 ps were lane 1's copies of that decision (-46.0 ps),
+  reached through the gate that also drives lane 0's copies. The slice
+  bench (15 of 15) and coverage pass on it; slice run 19 is its first
+  layout.
 
 At the specification's starting utilization of 54% (cells and macros over
 the core, before the clock tree), the die of run 11 is 952.128 x 558.544
