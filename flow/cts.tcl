@@ -174,8 +174,16 @@ foreach iterm $gate_loads {
 set tree_nets [concat [list [$gate_root getName] [$reg_root getName] [$mem_root getName]] $gated_nets]
 detailed_placement
 
+# Not obstruction-aware: in slice run 17's tree, the register tree's branch
+# to the south-east ran through levels 3 to 7 all at x 92 um on the west
+# edge of banks 4 and 5 (the builder moves a branch point off a macro) and
+# then through 200 um of wire, clocking the large-block terms there 103 ps
+# after lane 1's allow registers. Built without it on slice run 18's
+# placement, the tree's skew fell from 145.1 to 111.9 ps and global-route
+# setup went from -97.4 to -62.9 ps (TNS -20.8 to -12.7 ns), and the
+# detailed placement below left the trial's tree legal (check_placement).
 clock_tree_synthesis -root_buf $root_cell -buf_list $tree_buffers \
-  -clk_nets [join $tree_nets] -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -clk_nets [join $tree_nets] -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_obstruction_aware
 
 write_db $build/5_0_tree.odb
 source [file join [file dirname [info script]] clock_balance.tcl]
