@@ -83,3 +83,7 @@ dbf_slice_cts_17,2026-12-23,e1de9b4,dbf_slice,cts,-190.6,-65097.0,-7.0,,,,
 dbf_slice_groute_17,2026-12-23,e1de9b4,dbf_slice,groute,-169.4,-43425.9,3.1,0,,,
 dbf_slice_place_18a,2026-12-23,0b6327a,dbf_slice,place (first repair only),-51.1,-9879.0,,,,22386,56.7
 dbf_slice_place_18,2026-12-23,4b04c10,dbf_slice,place,-46.0,-655.8,,,,22395,56.7
+dbf_slice_cts_18,2026-12-23,2edfa9b,dbf_slice,cts,-78.5,-17197.8,4.7,,,,
+dbf_slice_groute_18,2026-12-23,2edfa9b,dbf_slice,groute,-97.4,-20835.4,5.0,0,,,
+dbf_slice_cts_18c,2026-12-23,f2f71f5,dbf_slice,cts (not obstruction-aware),-66.6,-13939.7,4.3,,,,
+dbf_slice_groute_18c,2026-12-23,f2f71f5,dbf_slice,groute (not obstruction-aware),-62.9,-12658.4,5.1,0,,,

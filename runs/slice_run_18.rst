@@ -83,7 +83,28 @@ levels 3 to 7 all at x 92 um (y 95 to 112 um), on the west edge of banks 4
 and 5, and then through a long-wire buffer at (152, 47) um to its leaf
 buffer at (213, 10) um. The builder is obstruction-aware by default and
 the banks stand where the south-east quadrant's branch points would be, so
-they were most likely moved to the banks' edge. Run 18's tree is built
-twice from its placed database, as the flow has it and with
-``-no_obstruction_aware`` (an uncommitted trial), to see which tree is
-better; the results follow when they are in.
+they were most likely moved to the banks' edge. Run 18's tree was built
+twice from its placed database, as the flow of ``2edfa9b`` has it and with
+``-no_obstruction_aware`` (a trial in its own build), each followed by the
+global-route stage:
+
+===============================  =====================  ======================
+figure                           obstruction-aware      not obstruction-aware
+===============================  =====================  ======================
+register tree latency, skew      416.9 to 562.0 ps,     418.7 to 530.6 ps,
+                                 145.1 ps               111.9 ps
+tree setup WNS, TNS              -78.5 ps, -17.2 ns     -66.6 ps, -13.9 ns
+tree hold                        +4.7 ps                +4.3 ps
+global route setup WNS, TNS      -97.4 ps, -20.8 ns     -62.9 ps, -12.7 ns
+global route hold, overflow      +5.0 ps, 0             +5.1 ps, 0
+===============================  =====================  ======================
+
+Both are far better than run 17 (-190.6 ps at the tree, -169.4 ps at global
+route). ``f2f71f5`` builds the tree without obstruction awareness; the
+trial's tree is legal after the stage's detailed placement
+(``check_placement`` on its ``5_cts.odb``). The worst global-route paths
+of the trial are the array line and the pair select into lane 1's tap sums
+(``u_xpose.array_line[402]`` into ``lane[1].u_lane.sum_p_2[11]``,
+-62.9 ps); at the tree, lane 1's chroma long copies again (-66.6 ps, the
+threshold register clocked 57 ps after them). Run 18 stops at global
+route: its timing there is not near enough to route in detail.
