@@ -39,7 +39,10 @@ session of 2026-12-23):
   lane 1 stay below issue 2's bound of -42 ps; the next endpoint is at
   -40.5 ps (`runs/slice_run_18.rst`). `005e9f0` (RTL after freeze) gives
   that decision a last gate per lane; slice run 19 places it. The bound is
-  met by the top (+4.3 ps, run 15) and not yet by the slice.
+  met by the top (+4.3 ps, run 15) and not yet by the slice. Built on run
+  18's placement, a clock tree without obstruction awareness (`f2f71f5`)
+  took global-route setup to -62.9 ps (-97.4 ps with the old tree; run 17:
+  -169.4 ps), with no overflow.
 - The slice's last whole sign-off run (slice run 14, SIGNOFF OPEN) is of
   RTL before `7306168`, `e1de9b4` and `005e9f0`; no layout of the current
   slice RTL has been routed.
