@@ -87,3 +87,4 @@ dbf_slice_cts_18,2026-12-23,2edfa9b,dbf_slice,cts,-78.5,-17197.8,4.7,,,,
 dbf_slice_groute_18,2026-12-23,2edfa9b,dbf_slice,groute,-97.4,-20835.4,5.0,0,,,
 dbf_slice_cts_18c,2026-12-23,f2f71f5,dbf_slice,cts (not obstruction-aware),-66.6,-13939.7,4.3,,,,
 dbf_slice_groute_18c,2026-12-23,f2f71f5,dbf_slice,groute (not obstruction-aware),-62.9,-12658.4,5.1,0,,,
+dbf_slice_place_19,2026-12-23,005e9f0,dbf_slice,place,-59.9,-1728.7,,,,22626,57.1
