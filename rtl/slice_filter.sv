@@ -283,6 +283,7 @@ module slice_filter #(
   logic qualify_second;
   logic qualify_hevc_style;
   logic qualify_vvc_chroma;
+  logic qualify_vvc_chroma_long;
   logic [2:0] qualify_long_p;
   logic [2:0] qualify_long_q;
 
@@ -302,6 +303,7 @@ module slice_filter #(
     qualify_second <= (hevc && !chroma) || (vvc && !chroma && len_p > 3'd1 && len_q > 3'd1);
     qualify_hevc_style <= hevc && chroma && bs == 3'd2;
     qualify_vvc_chroma <= vvc && chroma && filtered_edge;
+    qualify_vvc_chroma_long <= vvc && chroma && filtered_edge && len_q >= 3'd3;
     qualify_long_p <= {3{vvc && !chroma && filtered_edge && long_edge}} & flags.length_p;
     qualify_long_q <= {3{vvc && !chroma && filtered_edge && long_edge}} & flags.length_q;
   end
@@ -309,15 +311,11 @@ module slice_filter #(
   // The strong qualifier has one copy for each place that takes the
   // decision (every lane's first pair and the second pair register), so that
   // the last gate of each decision is a gate of its own and drives only that
-  // copy's registers. The chroma long qualifier has the same copies, since
-  // with one gate for both lanes the second lane's copies of the decision
-  // were reached through the first lane's driver (-46.0 ps, slice run 18).
-  // The long qualifier goes further and has one copy for every allow
-  // register, four in each lane and one for the second pair.
+  // copy's registers. The long qualifier goes further and has one copy for
+  // every allow register, four in each lane and one for the second pair.
   localparam int TAKERS = LANES + 1;
 
   logic qualify_strong [TAKERS];
-  logic qualify_chroma_long [TAKERS];
   logic qualify_allow_p [LANES][2];
   logic qualify_allow_q [LANES][2];
   logic qualify_allow_second;
@@ -327,14 +325,11 @@ module slice_filter #(
     logic hevc_luma;
     logic vvc_strong;
     logic vvc_long;
-    logic vvc_chroma_long;
     hevc_luma = in_valid && std == dbf_pkg::STD_HEVC && !chroma && bs != 3'd0;
     vvc_strong = in_valid && std == dbf_pkg::STD_VVC && !chroma && bs != 3'd0 && len_p >= 3'd3 && len_q >= 3'd3;
     vvc_long = in_valid && std == dbf_pkg::STD_VVC && !chroma && bs != 3'd0 && (len_p > 3'd3 || len_q > 3'd3);
-    vvc_chroma_long = in_valid && std == dbf_pkg::STD_VVC && chroma && bs != 3'd0 && len_q >= 3'd3;
     for (int j = 0; j < TAKERS; j++) begin
       qualify_strong[j] <= hevc_luma || vvc_strong;
-      qualify_chroma_long[j] <= vvc_chroma_long;
     end
     for (int k = 0; k < LANES; k++) begin
       for (int i = 0; i < 2; i++) begin
@@ -536,8 +531,8 @@ module slice_filter #(
   logic       normal_next;
   logic       second_p_next;
   logic       second_q_next;
-  logic       chroma_long_next [TAKERS];
-  logic       chroma_style_next [TAKERS];
+  logic [1:0] chroma_long_next;
+  logic [1:0] chroma_style_next;
   logic       outer_on;
 
   assign outer_on = sample_on[0] && sample_on[3];
@@ -550,12 +545,8 @@ module slice_filter #(
   assign second_p_next = side_p && qualify_second;
   assign second_q_next = side_q && qualify_second;
 
-  // Chroma decisions of each taker: the lanes take the first line pair, the
-  // second pair register the other
-  for (genvar j = 0; j < TAKERS; j++) begin : chroma_taker
-    localparam int PAIR = j < LANES ? 0 : 1;
-
-    assign chroma_long_next[j] = qualify_chroma_long[j] && pair_on[PAIR] && sample_on[2*PAIR] && sample_on[2*PAIR+1];
+  for (genvar j = 0; j < 2; j++) begin : chroma_pair
+    assign chroma_long_next[j] = qualify_vvc_chroma_long && pair_on[j] && sample_on[2*j] && sample_on[2*j+1];
     assign chroma_style_next[j] = qualify_hevc_style || (qualify_vvc_chroma && !chroma_long_next[j]);
   end
 
@@ -581,13 +572,13 @@ module slice_filter #(
   decision_t second_pair;
 
   for (genvar k = 0; k < LANES; k++) begin : first
-    assign first_pair[k] = '{normal_next, strong_next[k], qualify_long_p, qualify_long_q, chroma_long_next[k],
-                             chroma_style_next[k], second_p_next, second_q_next};
+    assign first_pair[k] = '{normal_next, strong_next[k], qualify_long_p, qualify_long_q, chroma_long_next[0],
+                             chroma_style_next[0], second_p_next, second_q_next};
   end
 
   always_ff @(posedge clk) begin
-    second_pair <= '{normal_next, strong_next[LANES], qualify_long_p, qualify_long_q, chroma_long_next[LANES],
-                     chroma_style_next[LANES], second_p_next, second_q_next};
+    second_pair <= '{normal_next, strong_next[LANES], qualify_long_p, qualify_long_q, chroma_long_next[1],
+                     chroma_style_next[1], second_p_next, second_q_next};
   end
 
   // Long filter allow bits. Each allow register has its own last gate, with
