@@ -13,7 +13,7 @@ frame-buffer write channels.
 
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_15)](runs/dbf_top_route_15.png)
 
-The design is not signed off. State at `52903b6` and after (the third
+The design is not signed off. State at `49a0d3a` and after (the third
 session of 2026-12-23):
 
 - Top run 16 (the corrected grid of `3ef44b3`) had a second whole sign-off
@@ -37,15 +37,17 @@ session of 2026-12-23):
   tighter target (`2c678d5`, `0b6327a`), and the place stage repairs setup
   twice (`4b04c10`). Only five copies of the VVC chroma long decision in
   lane 1 stay below issue 2's bound of -42 ps; the next endpoint is at
-  -40.5 ps (`runs/slice_run_18.rst`). `005e9f0` (RTL after freeze) gives
-  that decision a last gate per lane; slice run 19 places it. The bound is
+  -40.5 ps (`runs/slice_run_18.rst`). `005e9f0` (RTL after freeze) gave
+  that decision a last gate per lane, but slice run 19 placed it at
+  -59.9 ps, both lanes' copies failing (`runs/slice_run_19.rst`), so
+  `49a0d3a` takes it back and the RTL is that of `e1de9b4` again. The bound is
   met by the top (+4.3 ps, run 15) and not yet by the slice. Built on run
   18's placement, a clock tree without obstruction awareness (`f2f71f5`)
   took global-route setup to -62.9 ps (-97.4 ps with the old tree; run 17:
   -169.4 ps), with no overflow.
 - The slice's last whole sign-off run (slice run 14, SIGNOFF OPEN) is of
-  RTL before `7306168`, `e1de9b4` and `005e9f0`; no layout of the current
-  slice RTL has been routed.
+  RTL before `7306168` and `e1de9b4`; no layout of the current slice RTL
+  has been routed.
 
 Targets and results
 -------------------
@@ -68,7 +70,8 @@ named run 16 (top) come from the flow of `3ef44b3` and its whole sign-off
 run from a checkout of `ecf4aaf` (its second whole run from `201a95b`),
 and its ECO from `5ec529d` (`runs/dbf_top_run_16.rst`); slice run 17 from
 the flow of `e1de9b4` (`runs/slice_run_17.rst`); slice run 18 from the
-flows of `0b6327a` and `4b04c10` (`runs/slice_run_18.rst`); the
+flows of `0b6327a` and `4b04c10` (`runs/slice_run_18.rst`); slice run
+19 from that of `005e9f0` (`runs/slice_run_19.rst`); the
 checkouts that ran the top's sign-off had no lock to compare, so their lock
 check was not applicable. `.ci/run` passed on `ce6d567` in a fresh
 checkout with an empty HOME (9 of 9 steps, in under 55 minutes). Bench,
@@ -260,8 +263,11 @@ Changes after freeze:
   strong decision has. Reason: slice run 18's placement report, whose only
   endpoints below -42 ps were lane 1's copies of that decision (-46.0 ps),
   reached through the gate that also drives lane 0's copies. The slice
-  bench (15 of 15) and coverage pass on it; slice run 19 is its first
-  layout.
+  bench (15 of 15), coverage and mutants and the top bench (8 of 8),
+  coverage and mutants pass on it; slice run 19 is its only layout.
+- `49a0d3a` takes `005e9f0` back. Reason: slice run 19's placement report,
+  -59.9 ps at both lanes' chroma long copies against -46.0 ps without the
+  change (run 18). The RTL is that of `e1de9b4` again.
 
 At the specification's starting utilization of 54% (cells and macros over
 the core, before the clock tree), the die of run 11 is 952.128 x 558.544
