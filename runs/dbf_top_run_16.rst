@@ -131,7 +131,7 @@ input; most carry first-round leg numbers (``hold_leg_net_16...``,
 ``_25...``, ``_27...``), and the second and third rounds inserted and took
 out again 1,156 and 1,208 legs, so the incremental global route most likely
 lost these nets while legs were inserted and removed on them; that was not
-traced further. ``4b04c10``'s successor takes the hold legs out of the ECO
+traced further. ``b1650b5`` takes the hold legs out of the ECO
 stage and stops the stage when any such net has no guides; that guard
 fails on this database (45 nets named) and passes on run 16's routed
 database (``6_route.odb``).
