@@ -39,6 +39,33 @@ repair_timing -setup -repair_tns 50 -max_passes 8
 # the first repair's effort, which stopped at -49.4 ps with 546 endpoints
 # failing; a second repair on that database reached -45.0 ps with 29.
 repair_timing -setup -repair_tns 100 -max_passes 8
+
+# A third repair over what is left. On slice run 20's placed database (the
+# same as run 18's) it took the worst slack from -46.0 ps to -42.8 ps and the
+# failing endpoints from 113 to 29, all in lane 1's copies of the chroma
+# long and strong decisions (trial with up to 30 passes, on the legalized
+# placement; here it runs before legalization).
+repair_timing -setup -repair_tns 100 -max_passes 30
+
+# The repair swaps the threshold voltage of gates on a path, not of the
+# register that ends it. Each register that still ends a failing path takes
+# the super-low threshold version of its own cell, with the same footprint
+# and pins and a setup time about 3.5 ps shorter at SS: on the same trial
+# database 27 registers took -42.8 ps to -39.5 ps.
+proc swap_failing_registers {} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set inst [[get_property $path endpoint] instance]
+    set cell [[$inst liberty_cell] name]
+    if {![regexp {^(S?DF\w+)_ASAP7_75t_(L|R)$} $cell -> base vt]} continue
+    if {[$db findMaster ${base}_ASAP7_75t_SL] eq "NULL"} continue
+    replace_cell [get_full_name $inst] ${base}_ASAP7_75t_SL
+    incr swapped
+  }
+  puts "registers on failing paths swapped to super-low threshold: $swapped"
+}
+swap_failing_registers
 global_connect
 
 detailed_placement
