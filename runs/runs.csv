@@ -88,3 +88,7 @@ dbf_slice_groute_18,2026-12-23,2edfa9b,dbf_slice,groute,-97.4,-20835.4,5.0,0,,,
 dbf_slice_cts_18c,2026-12-23,f2f71f5,dbf_slice,cts (not obstruction-aware),-66.6,-13939.7,4.3,,,,
 dbf_slice_groute_18c,2026-12-23,f2f71f5,dbf_slice,groute (not obstruction-aware),-62.9,-12658.4,5.1,0,,,
 dbf_slice_place_19,2026-12-23,005e9f0,dbf_slice,place,-59.9,-1728.7,,,,22626,57.1
+dbf_slice_place_20,2026-12-23,2ba03b1,dbf_slice,place,-46.0,-655.8,,,,22395,56.7
+dbf_slice_cts_20,2026-12-23,2ba03b1,dbf_slice,cts,-66.6,-13939.7,4.3,,,,
+dbf_slice_groute_20,2026-12-23,2ba03b1,dbf_slice,groute,-62.9,-12658.4,5.1,0,,,
+dbf_slice_place_21,2026-12-24,79aaa40,dbf_slice,place,-40.1,-504.0,,,,22398,56.7

@@ -1,0 +1,66 @@
+dbf_slice run 21: a third setup repair and faster end registers
+===============================================================
+
+Run 21 is the slice flow of ``79aaa40`` at eight threads, on the RTL of
+``e1de9b4``, from the synthesis, floorplan and grid of run 20 (their
+inputs are unchanged, so their stamps hold). Run 20 (the flow of
+``2ba03b1``) placed the slice exactly as run 18 did, at -46.0 ps, with
+five of lane 1's copies of the VVC chroma long decision below issue 2's
+bound of -42 ps (``runs/slice_run_18.rst``).
+
+The path
+--------
+
+The worst path of run 20's placement, read with OpenSTA on placement
+parasitics at SS, runs from the threshold register ``u_thresh.t1[2]`` at
+the south-east through the sample decisions (about 620 ps of gates, all
+SLVT) to a ``BUFx10`` at (168.8, 10.5) um, then over about 110 um of wire
+(35.6 ps) to the last gate shared by both lanes, a ``NAND2x2`` at
+(77.1, 28.9) um beside lane 0, whose ``BUFx12f`` drives about 130 um of
+wire north (53.5 ps, 161 ps of slew) to lane 1's copies at
+(68.2, 157.9) um. The end registers were LVT flip-flops with 29.5 ps of
+setup time.
+
+What changed
+------------
+
+Two steps, tried first on a copy of run 20's placed database
+(``4_place.odb``) and then put into the place stage by ``79aaa40``:
+
+===========================================  =========  ===========
+step, on run 20's placed database            WNS        failing
+===========================================  =========  ===========
+run 20 as placed                             -46.0 ps   113
+a third ``repair_timing`` (up to 30 passes)  -42.8 ps   29
+end registers of failing paths to SLVT (27)  -39.5 ps   --
+===========================================  =========  ===========
+
+The repair swaps the threshold voltage of gates on a path but not of the
+register that ends it; the SLVT flip-flop has the same footprint and pins
+and about 3.5 ps less setup time at SS. In the place stage the third
+repair runs before legalization, as the others do.
+
+Figures
+-------
+
+===============================  =====================  =====================
+figure                           run 20 (``2ba03b1``)   run 21 (``79aaa40``)
+===============================  =====================  =====================
+placed setup WNS                 -46.0 ps               -40.1 ps
+placed setup TNS                 -0.66 ns               -0.50 ns
+failing endpoints (placed)       113                    97
+registers swapped to SLVT        --                     12
+cells, utilization               152,499, 56.7%         152,524, 56.7%
+SLVT share of cells              13.9%                  13.9%
+===============================  =====================  =====================
+
+Run 21 meets issue 2's bound for the slice: worst slack -40.1 ps at SS
+with scan flops, clock gates, OCV and uncertainty in. The worst endpoints
+are still lane 1's chroma long copies (-40.1 to -36.8 ps), then the
+transpose array's line registers (-18.2 ps). The swap ran on 12 registers,
+those that still failed before legalization (14 endpoints); legalization
+then moved the worst slack from -41.8 ps to -40.1 ps and left 97 endpoints
+failing, most of them by under 10 ps.
+
+.. image:: dbf_slice_place_21.png
+    :alt: dbf_slice run 21 placed
