@@ -32,6 +32,12 @@ session of 2026-12-23):
   nets with neither guides nor wire, which the router never took up; they
   are out of the ECO stage again, and the stage now stops on any signal net
   without a global route (`b1650b5`).
+- Slice run 21 (flow of `79aaa40`: a third setup repair in the place
+  stage, and SLVT cells for the registers that still end failing paths)
+  placed the slice at -40.1 ps (TNS -0.50 ns), within issue 2's bound of
+  -42 ps (`runs/slice_run_21.rst`). Run 20, the flow of `2ba03b1` rebuilt
+  on a new machine, placed exactly as run 18 (-46.0 ps) and reached
+  -62.9 ps at global route with no overflow.
 - Slice run 18 placed at -46.0 ps (TNS -0.66 ns; run 17: -119.5 ps): the
   gradients and the long decision are mapped apart from the lanes at a
   tighter target (`2c678d5`, `0b6327a`), and the place stage repairs setup
@@ -81,7 +87,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS | placed, run 18: -46.0 ps (TNS -0.66 ns, five chroma long copies of lane 1 below -42 ps; run 17: -119.5 ps); sign-off, run 14: setup -131.6 ps in func at SS, 2,405 of 43,835 endpoints, TNS -69.5 ns, worst the transpose array's writes into bank 1 (run 11: -105.4 ps, the long-filter allow registers) | open |
+| clock, slice | 841.7 ps at SS | placed, run 21: -40.1 ps (TNS -0.50 ns, 97 endpoints; run 18 and run 20: -46.0 ps; run 17: -119.5 ps); sign-off, run 14: setup -131.6 ps in func at SS, 2,405 of 43,835 endpoints, TNS -69.5 ns, worst the transpose array's writes into bank 1 (run 11: -105.4 ps, the long-filter allow registers) | open |
 | hold, slice | no violation at SS or FF | sign-off, run 14: -27.9 ps at FF (245 endpoints, `u_in.fill_data` into `u_tile.in_data`), -1.4 ps at SS (run 11: -2.7 ps at FF) | open |
 | clock, top | as above | sign-off, run 15: setup -111.6 ps in func at SS, 293 of 14,639 endpoints, TNS -6.6 ns, in `u_merge0`'s chain, on the views of routed slice run 14 (run 11: -55.4 ps; run 14: -181.3 ps) | open |
 | hold, top | no violation at SS or FF | sign-off, run 16: as run 15; run 16 with the hold-leg ECO at its finish stage: -58.1 ps at SS; sign-off, run 15: -68.5 ps at SS (437 endpoints), -67.9 ps at FF (1,855 endpoints), both modes, from `cmd_data` and `fbw1_ready`: the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`) | open |
