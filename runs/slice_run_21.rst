@@ -64,3 +64,27 @@ failing, most of them by under 10 ps.
 
 .. image:: dbf_slice_place_21.png
     :alt: dbf_slice run 21 placed
+
+Tree and global route
+---------------------
+
+Run 21 went on through the tree and global-route stages of the same flow,
+beside run 20's detailed route:
+
+===============================  =====================  =====================
+figure                           run 20                 run 21
+===============================  =====================  =====================
+tree setup WNS, TNS              -66.6 ps, -13.9 ns     -64.4 ps, -13.7 ns
+tree hold                        +4.3 ps                +4.3 ps
+global route setup WNS, TNS      -62.9 ps, -12.7 ns     -71.9 ps, -14.8 ns
+global route hold, overflow      +5.1 ps, 0             +3.0 ps, 0
+===============================  =====================  =====================
+
+The six picoseconds gained at placement do not survive the tree and the
+global route: both runs end at lane 1's tap sums. Run 21's worst path at
+global route starts at the pair select ``u_filter.lane_slot[1][6]``
+(clocked at 501.3 ps), whose select net passes a ``BUFx3`` at 97.6 ps on
+its way to lane 1's adders (``sum_p_2[11]``, -71.9 ps); run 20's starts at
+the transpose array's line ``u_xpose.array_line[402]`` and ends at the
+same sum. Run 20, not run 21, is taken on to detailed routing, since its
+global-route timing is the better one and its route had already started.
