@@ -180,3 +180,60 @@ proc remove_dead_driver {net} {
   }
   odb::dbNet_destroy $net
 }
+
+# A balanced buffer tree for a high-fanout test net, built from its loads'
+# placed locations. The loads are split in two along the wider side of
+# their bounding box until each group holds at most the level's fanout; a
+# buffer of the level's cell at each group's centre then drives the group,
+# and the next level groups those buffers' inputs the same way. levels is a
+# list of fanout and cell pairs, from the leaves up. Left to itself, the
+# timing-driven placement's repair chains about 50 buffers along the scan
+# enable's Steiner tree (2.9 ns to its far loads, slews up to 0.32 ns at SS
+# by placement estimate and over it after routing, slice run 14).
+proc test_net_tree {port levels} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set level 0
+  foreach {fanout cell} $levels {
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                          [expr {([$box yMin] + [$box yMax]) / 2}] [$iterm getName]]
+    }
+    if {[llength $items] <= $fanout} break
+    set groups [test_net_bisect $items $fanout]
+    set count 0
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      foreach item $group {
+        incr sx [lindex $item 0]
+        incr sy [lindex $item 1]
+      }
+      set x [ord::dbu_to_microns [expr {$sx / [llength $group]}]]
+      set y [ord::dbu_to_microns [expr {$sy / [llength $group]}]]
+      set pins [lmap item $group {get_pins [lindex $item 2]}]
+      insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins \
+        -location [list $x $y] -buffer_name ${port}_tree_${level}_$count
+      incr count
+    }
+    puts "scan: $port tree level $level, [llength $items] loads in $count groups of at most $fanout ($cell)"
+    incr level
+  }
+}
+
+proc test_net_bisect {items fanout} {
+  if {[llength $items] <= $fanout} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [test_net_bisect [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+                 [test_net_bisect [lrange $sorted $half end] $fanout]]
+}
