@@ -94,3 +94,5 @@ dbf_slice_groute_20,2026-12-23,2ba03b1,dbf_slice,groute,-62.9,-12658.4,5.1,0,,,
 dbf_slice_place_21,2026-12-24,79aaa40,dbf_slice,place,-40.1,-504.0,,,,22398,56.7
 dbf_slice_cts_21,2026-12-24,79aaa40,dbf_slice,cts,-64.4,-13700.4,4.3,,,,
 dbf_slice_groute_21,2026-12-24,79aaa40,dbf_slice,groute,-71.9,-14787.1,3.0,0,,,
+dbf_slice_route_20,2026-12-24,2ba03b1,dbf_slice,route (11 passes),,,,,4518,,
+dbf_slice_finish_20,2026-12-24,2ba03b1,dbf_slice,finish (no ECO),-115.8,-53733.2,-6.5,,4518,24103,
