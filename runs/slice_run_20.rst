@@ -58,5 +58,4 @@ latency 406.2 to 587.3 ps (181.1 ps of skew).
 .. image:: dbf_slice_route_20.png
     :alt: dbf_slice run 20 after detailed routing
 
-The picture shows the routing of the east half (M5 in blue) much denser
-than that of the west.
+In the picture the east half's wiring is visibly denser than the west's.
