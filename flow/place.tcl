@@ -7,13 +7,7 @@ set sdc_mode flow
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M6 -clock M2-M6
 
-# The test nets stay untouched through global placement, whose
-# timing-driven repair would chain buffers along them; scan_en gets a tree
-# of its own below
-set test_nets [get_nets {scan_en test_mode}]
-set_dont_touch $test_nets
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
-unset_dont_touch $test_nets
 
 # Chains follow the placement, then every port gets its own buffer
 set lengths [stitch_scan_chains 4]
@@ -30,13 +24,6 @@ write_db $build/4_1_global.odb
 if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
   exit
 }
-
-# On a trial from slice run 21's grid database (four threads), the tree
-# took the worst scan enable slew by placement estimate from 319 ps to
-# 168 ps and the far loads' arrival from 3.87 ns to 1.01 ns (22,123 loads,
-# 1,024 + 64 + 8 buffers)
-test_net_tree scan_en {24 BUFx4f_ASAP7_75t_R 16 BUFx8_ASAP7_75t_R 8 BUFx12f_ASAP7_75t_R}
-global_connect
 
 estimate_parasitics -placement
 buffer_ports
