@@ -88,3 +88,29 @@ its way to lane 1's adders (``sum_p_2[11]``, -71.9 ps); run 20's starts at
 the transpose array's line ``u_xpose.array_line[402]`` and ends at the
 same sum. Run 20, not run 21, is taken on to detailed routing, since its
 global-route timing is the better one and its route had already started.
+
+Scan enable tree (trial, taken back)
+------------------------------------
+
+The scan enable's slew misses (``dbf_slice:electrical``) come from the
+chain of buffers that the timing-driven global placement's own repair
+builds along the net: the flow's ``4_1_global.odb`` already holds 872
+buffers on it. A trial from run 21's grid database at four threads kept
+``scan_en`` and ``test_mode`` untouched through global placement and then
+built a three-level tree by recursive bisection of the loads' locations
+(22,123 loads; 1,024 ``BUFx4f``, 64 ``BUFx8`` and 8 ``BUFx12f``): the worst
+scan enable slew by placement estimate, after ``buffer_ports`` and
+``repair_design``, went from 319 ps to 168 ps, and the far loads' arrival
+from 3.87 ns to 1.01 ns. ``366be91`` put this into the place stage, and
+slice run 22 placed with it, but
+
+- with the scan enable unbuffered, the timing-driven placement saw a worst
+  slack of -107.9 ns (run 20: -0.37 ns), so its net weights no longer
+  follow the real critical paths, and
+- the tree's 1,096 ``insert_buffer`` calls, inside the place stage's
+  timing context, had not ended after 20 minutes, when run 22 was stopped.
+
+``00e1b24`` takes the change back. The next form to try removes the
+placement's own scan enable buffers after global placement and builds the
+tree then; a first attempt at that removed every buffer of the design
+(``remove_buffers`` given the instances as objects), so it has no figure.
