@@ -13,8 +13,29 @@ frame-buffer write channels.
 
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_15)](runs/dbf_top_route_15.png)
 
-The design is not signed off. State at `49a0d3a` and after (the third
-session of 2026-12-23):
+The design is not signed off. State at the commit that last changed this
+section (the session of 2026-12-24, on a new machine whose build folder
+started empty):
+
+- Slice run 20 (the flow of `2ba03b1`, rebuilt from the committed files)
+  is the first layout of the current slice RTL (`e1de9b4`) routed in
+  detail: global route -62.9 ps with no overflow, then 11 router passes
+  leaving 4,518 markers in the east-centre region (run 11's hotspot of the
+  transpose array's select logic, now larger), finished without the ECO
+  stage at -115.8 ps setup and -6.5 ps hold (`runs/slice_run_20.rst`).
+  Its whole sign-off run (from a checkout of `2ba03b1`, eight jobs) had,
+  at this section's commit, passed design, bench, structure, coverage,
+  equiv, gatesim, mutants, placement, crossings, power, parasitics,
+  corners and grid; the netlist-against-RTL check (rtl) now passes on the
+  slice, so its pending row is gone; size, drc (sampled windows around
+  x 134 to 181, y 168 to 178 um), lvs (229 shorts, VDD to VSS among them,
+  where the router left its markers), electrical (434 pins over the slew
+  limit at SS) and slack (-115.8 ps setup at SS, -6.5 ps hold at FF) are
+  open on their pending rows; the rest of its checks had not yet reported.
+- A scan enable tree built at placement took the scan enable's worst slew
+  by estimate from 319 ps to 168 ps in a trial, but in the place stage it
+  blinded the timing-driven placement and ran too slowly, so `00e1b24`
+  took it back (`runs/slice_run_21.rst`).
 
 - Top run 16 (the corrected grid of `3ef44b3`) had a second whole sign-off
   run, from a checkout of `201a95b`, which ended **SIGNOFF OPEN**: 22 checks
@@ -77,7 +98,7 @@ run from a checkout of `ecf4aaf` (its second whole run from `201a95b`),
 and its ECO from `5ec529d` (`runs/dbf_top_run_16.rst`); slice run 17 from
 the flow of `e1de9b4` (`runs/slice_run_17.rst`); slice run 18 from the
 flows of `0b6327a` and `4b04c10` (`runs/slice_run_18.rst`); slice run
-19 from that of `005e9f0` (`runs/slice_run_19.rst`); the
+19 from that of `005e9f0` (`runs/slice_run_19.rst`); slice run 20 from that of `2ba03b1` (`runs/slice_run_20.rst`), slice run 21 from that of `79aaa40` (`runs/slice_run_21.rst`); the
 checkouts that ran the top's sign-off had no lock to compare, so their lock
 check was not applicable. `.ci/run` passed on `ce6d567` in a fresh
 checkout with an empty HOME (9 of 9 steps, in under 55 minutes). Bench,
@@ -87,8 +108,8 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS | placed, run 21: -40.1 ps (TNS -0.50 ns, 97 endpoints; run 18 and run 20: -46.0 ps; run 17: -119.5 ps); sign-off, run 14: setup -131.6 ps in func at SS, 2,405 of 43,835 endpoints, TNS -69.5 ns, worst the transpose array's writes into bank 1 (run 11: -105.4 ps, the long-filter allow registers) | open |
-| hold, slice | no violation at SS or FF | sign-off, run 14: -27.9 ps at FF (245 endpoints, `u_in.fill_data` into `u_tile.in_data`), -1.4 ps at SS (run 11: -2.7 ps at FF) | open |
+| clock, slice | 841.7 ps at SS | placed, run 21: -40.1 ps (TNS -0.50 ns, 97 endpoints; run 18 and run 20: -46.0 ps; run 17: -119.5 ps); routed, run 20 at its finish stage (no ECO): -115.8 ps, TNS -53.7 ns, worst `u_out.sel_first` into `u_out.out_data`; sign-off, run 14: setup -131.6 ps in func at SS, 2,405 of 43,835 endpoints, TNS -69.5 ns, worst the transpose array's writes into bank 1 (run 11: -105.4 ps, the long-filter allow registers) | open |
+| hold, slice | no violation at SS or FF | run 20 at its finish stage: -6.5 ps at FF (TNS -9.0 ps); sign-off, run 14: -27.9 ps at FF (245 endpoints, `u_in.fill_data` into `u_tile.in_data`), -1.4 ps at SS (run 11: -2.7 ps at FF) | open |
 | clock, top | as above | sign-off, run 15: setup -111.6 ps in func at SS, 293 of 14,639 endpoints, TNS -6.6 ns, in `u_merge0`'s chain, on the views of routed slice run 14 (run 11: -55.4 ps; run 14: -181.3 ps) | open |
 | hold, top | no violation at SS or FF | sign-off, run 16: as run 15; run 16 with the hold-leg ECO at its finish stage: -58.1 ps at SS; sign-off, run 15: -68.5 ps at SS (437 endpoints), -67.9 ps at FF (1,855 endpoints), both modes, from `cmd_data` and `fbw1_ready`: the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 1,955 x 2 = 3,910; top with eight slices busy 2,143 x 2 = 4,286 | met |
@@ -97,7 +118,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (gatesim rerun at `dc7b603`) | met |
 | mutants | 26 of 30 and 14 of 20 | slice and top both pass (whole runs) | met |
 | coverage | 90% of lines and branches | both levels pass (whole runs; 99.2% and 98.6% at the slice, 96.5% and 93.9% at the top on `7ade41e`) | met |
-| netlist against RTL | proved or matched | top passes; slice fails in run 14's whole run (4,407 of 21,687 registers, 794 of 1,309 SRAM inputs), synthesised before the fix of `6471783`, with which the check passes on the synthesised slice (`runs/slice_rtl_check.rst`) | open |
+| netlist against RTL | proved or matched | top passes; slice passes in run 20's whole run (390 of 68,042 compare points by 20,000 random cycles); slice failed in run 14's whole run (4,407 of 21,687 registers, 794 of 1,309 SRAM inputs), synthesised before the fix of `6471783`, with which the check passes on the synthesised slice (`runs/slice_rtl_check.rst`) | open |
 | cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 127,320 logic cells (sign-off size check) | open |
 | cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes | met |
 | starting utilization | 54% | 54.0% at the start of slice placement, 56.8% after (run 11) | met |
@@ -108,7 +129,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | top routing over slices | no top M5, and M6 only on owned tracks | none (`make check-tracks` on top run 14's and top run 15's routed databases; run 11 had 42 M5 shapes) | met |
 | stage 2 slack for the late change | at least 150 ps at SS | +286.2 ps into the threshold registers (`make check-stage2` on run 10) | met |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps; top run 15 after finish: 3.2 ps and 1.0 ps | met |
-| routing | no DRC, no open or short | slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
+| routing | no DRC, no open or short | slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
 | slew | Liberty's and the SDC's limits | slice run 14: 400 pins over 0.32 ns at SS, worst a clock gate's scan enable (0.407 ns), and clock slew up to 119.7 ps at TT against 60 ps (run 11: 253 pins) | open |
 | IR drop | 1% in the slice, 2% at the top | top 13.54% on VDD (whole run of top run 16, bump sources; 7.71% on run 15's shorted grid); slice 1.043% (7.3 mV) on VDD at 141.1 mW, SRAMs at full rate (whole run of slice run 14, M5 straps every 2.7 um; 2.21% in run 11) | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
