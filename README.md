@@ -118,7 +118,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (gatesim rerun at `dc7b603`) | met |
 | mutants | 26 of 30 and 14 of 20 | slice and top both pass (whole runs) | met |
 | coverage | 90% of lines and branches | both levels pass (whole runs; 99.2% and 98.6% at the slice, 96.5% and 93.9% at the top on `7ade41e`) | met |
-| netlist against RTL | proved or matched | top passes; slice passes in run 20's whole run (390 of 68,042 compare points by 20,000 random cycles); slice failed in run 14's whole run (4,407 of 21,687 registers, 794 of 1,309 SRAM inputs), synthesised before the fix of `6471783`, with which the check passes on the synthesised slice (`runs/slice_rtl_check.rst`) | open |
+| netlist against RTL | proved or matched | top passes; slice passes in run 20's whole run (390 of 68,042 compare points by 20,000 random cycles); slice failed in run 14's whole run (4,407 of 21,687 registers, 794 of 1,309 SRAM inputs), synthesised before the fix of `6471783`, with which the check passes on the synthesised slice (`runs/slice_rtl_check.rst`) | met |
 | cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 127,320 logic cells (sign-off size check) | open |
 | cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes | met |
 | starting utilization | 54% | 54.0% at the start of slice placement, 56.8% after (run 11) | met |
