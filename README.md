@@ -31,7 +31,10 @@ started empty):
   x 134 to 181, y 168 to 178 um), lvs (229 shorts, VDD to VSS among them,
   where the router left its markers), electrical (434 pins over the slew
   limit at SS) and slack (-115.8 ps setup at SS, -6.5 ps hold at FF) are
-  open on their pending rows; the rest of its checks had not yet reported.
+  open on their pending rows, and so are clocks (162.5 ps of clock slew at
+  one pin at TT) and ir (2.01% on VDD against 1%); exceptions,
+  constrained, sdc and macros passed. See the run's record for the checks
+  that had not reported when this section was last written.
 - A scan enable tree built at placement took the scan enable's worst slew
   by estimate from 319 ps to 168 ps in a trial, but in the place stage it
   blinded the timing-driven placement and ran too slowly, so `00e1b24`
