@@ -59,3 +59,37 @@ latency 406.2 to 587.3 ps (181.1 ps of skew).
     :alt: dbf_slice run 20 after detailed routing
 
 In the picture the east half's wiring is visibly denser than the west's.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/dbf_slice.toml -j 8`` from a checkout of
+``2ba03b1`` on this layout (2026-12-24, 2 h 2 min) ended with **SIGNOFF
+FAIL**: 18 checks passed (design, bench, structure, coverage, equiv,
+gatesim, mutants, placement, crossings, power, parasitics, corners, grid,
+exceptions, constrained, sdc, macros, goals); open on their pending rows:
+size (130,530 cells), routing (29 of 33 items fail on the router's
+markers, cut shorts on V2 and V3 among them), ir (2.01%, 14.1 mV on VDD
+at a register-tree clock buffer at 119.0, 40.8 um), drc, lvs (229
+shorts, VDD to VSS among them), slack (setup -115.8 ps at SS, 1,876 of
+45,557 endpoints, TNS -53.7 ns; hold -6.5 ps at FF, 6 endpoints), clocks
+(162.5 ps of clock slew at TT at ``u_xpose.wr_hlong``) and electrical
+(434 pins over 0.32 ns at SS); not applicable: lock, frozen, antenna,
+rebuilt, levels, faults. Two checks failed:
+
+- rtl: the netlist-against-RTL check now passes on the slice (7 of 7 of
+  its own items; 390 of 68,042 compare points rest on 20,000 random
+  cycles), so the pending row ``dbf_slice:rtl`` had nothing under it; the
+  row is removed (``70c442d``).
+- record: the run's figures differ from those in ``runs/signoff.csv``,
+  which are slice run 14's (cell area 24,103 against 23,551 um2, power
+  144.3 against 141.1 mW, hold -6.5 against -27.9 ps, 143,280 against
+  139,470 cells after synthesis, and core, die and timed endpoints). This
+  run was not started with ``--record``, so the file still holds run 14's;
+  the next whole run on this or a later layout should record.
+
+Its figures line: setup -0.11582 ns, hold -0.006503 ns, power 144.29 mW,
+wire 1,706,200 um, die 57,126 um2, core 56,022 um2, unit cycles x lines
+3,910. The run's reports are in the build folder only
+(``build/signoff/dbf_slice_run20``); the views for the top were written
+from this layout (``make views``) but no top run has used them yet.

@@ -23,18 +23,19 @@ started empty):
   leaving 4,518 markers in the east-centre region (run 11's hotspot of the
   transpose array's select logic, now larger), finished without the ECO
   stage at -115.8 ps setup and -6.5 ps hold (`runs/slice_run_20.rst`).
-  Its whole sign-off run (from a checkout of `2ba03b1`, eight jobs) had,
-  at this section's commit, passed design, bench, structure, coverage,
+  Its whole sign-off run (from a checkout of `2ba03b1`, eight jobs) passed design, bench, structure, coverage,
   equiv, gatesim, mutants, placement, crossings, power, parasitics,
   corners and grid; the netlist-against-RTL check (rtl) now passes on the
   slice, so its pending row is gone; size, drc (sampled windows around
   x 134 to 181, y 168 to 178 um), lvs (229 shorts, VDD to VSS among them,
   where the router left its markers), electrical (434 pins over the slew
   limit at SS) and slack (-115.8 ps setup at SS, -6.5 ps hold at FF) are
-  open on their pending rows, and so are clocks (162.5 ps of clock slew at
-  one pin at TT) and ir (2.01% on VDD against 1%); exceptions,
-  constrained, sdc and macros passed. See the run's record for the checks
-  that had not reported when this section was last written.
+  open on their pending rows, and so are routing (29 of 33 items), clocks
+  (162.5 ps of clock slew at one pin at TT) and ir (2.01% on VDD against
+  1%); 18 checks passed. The run ended **SIGNOFF FAIL** on two checks: rtl,
+  whose pending row had nothing left under it (removed since), and record,
+  since `runs/signoff.csv` still holds run 14's figures and this run did
+  not record its own.
 - A scan enable tree built at placement took the scan enable's worst slew
   by estimate from 319 ps to 168 ps in a trial, but in the place stage it
   blinded the timing-driven placement and ran too slowly, so `00e1b24`
