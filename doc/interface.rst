@@ -209,8 +209,12 @@ bits       field
 Block order
 -----------
 
-Blocks come on the block channel in this order, and the side words of step 4
-above follow the body part of it:
+Blocks come on the block channel in the order below, and the side words of
+step 4 above follow the body part of it. The slice takes at most two blocks of
+a unit before it has taken that unit's header side word, and then holds
+``blk_ready`` low, so the pipe offers a unit's header without waiting for the
+unit's blocks to be taken. The other side words can come before, among or
+after the blocks.
 
 1. body: luma rows 0 to 15 in raster order, then Cb rows 0 to 7, then Cr rows
    0 to 7;
@@ -239,6 +243,10 @@ channel in two parts. With ``C`` block columns in the plane:
    Cb rows 6 and 7 alike, then Cr;
 2. the corner: luma (14, ``C-2``), (14, ``C-1``), (15, ``C-2``),
    (15, ``C-1``), then Cb and Cr alike.
+
+With ``C`` of 2 or less the main part is empty, and with ``C`` = 1 the corner
+is column 0 alone. A unit 8 samples wide thus sends four luma corner words and
+two of each chroma plane.
 
 Line words carry no address, so the pipe tells them apart by their order.
 The slice drains its units one after another in the unit order, after each
