@@ -14,18 +14,39 @@ valid and ready are both high. Valid never waits for ready, and data holds
 while valid is high and ready is low. Every input is captured in a register of
 the level that receives it, and every output leaves from a register.
 
-``rst_n`` at the top pin is asynchronous and active low. The top synchronises
-it with two flops and hands each slice a registered synchronous reset on the
-slice port ``rst_n``. Like every other input, the slice captures ``rst_n`` in
-a register at its port and resets its units from that register, so a slice
-enters and leaves reset one edge after its port shows it. All eight slices
-leave reset on the same cycle, four cycles after the top pin rises. There is
+``rst_n`` at the top pin is asynchronous and active low, and a pulse that one
+rising edge of ``clk`` samples low resets the whole cluster. The top
+synchronises it with two flops and hands its own logic and each slice a
+registered synchronous reset, the slices on the slice port ``rst_n``. Like
+every other input, the slice captures ``rst_n`` in a register at its port and
+resets its units from that register, so a slice enters and leaves reset one
+edge after its port shows it. All eight slices enter and leave reset on the
+same cycle, one cycle after the top logic. There is
 one clock domain and one reset domain. While a level is in reset every valid
 and ready output of that level is low, so no port accepts or offers a
 transfer. At a slice port that holds from the second edge at which ``rst_n``
 is sampled low through the second edge at which it is sampled high. In the
 cycle after the first low edge a slice can still complete a transfer, which
-the reset then cuts like any other. State after reset:
+the reset then cuts like any other.
+
+Counted in rising edges of ``clk`` from the pin, edge 1 being the first that
+samples the pin at its new level, reset reaches the levels as follows, alike
+as the pin falls and as it rises:
+
+====  ======================================================================
+edge  after the edge
+====  ======================================================================
+3     the top logic enters or leaves reset
+4     the slices enter or leave reset, ``cmd_ready`` follows the pin, and
+      ``fbw{k}_valid`` is low
+5     every slice's ``blk_ready``, ``side_ready`` and ``line_valid`` are
+      low, and its ``cfg_ready`` follows the pin
+====  ======================================================================
+
+A word that a pipe or the host offers before the cluster has left reset can
+be taken before the reset reaches that port and is then cut by it, so a
+restarted pipe or host waits until the cluster has left reset. State after
+reset:
 
 =================================  ==========================================
 item                               after reset
