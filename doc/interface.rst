@@ -378,10 +378,15 @@ address    name         fields
                         sharpness
 0x0F       COMMIT       any write: the set is valid for units with its tag
 0x40-0x7F  PROGRAM      decision program word ``address - 0x40``, 27:0
+others                  writes are ignored (0x07 to 0x0E, 0x10 to 0x3F,
+                        0x80 and up)
 =========  ===========  ==================================================
 
 A unit starts filling only when a committed set carries its picture tag, and
 it keeps that set until its last block and band have left.
+While a unit waits for its set, the slice takes at most two of its blocks and
+two of its side words (the header among them). Before the first commit after
+reset it takes none.
 
 A set whose STD register pairs H.264 or VP9 with unit order 1 or 2 is
 refused. The slice treats it as not committed, so no unit with its tag
@@ -393,7 +398,8 @@ The host must send the set of a picture only after the picture that last used
 that set has finished, and must not write a committed set that a unit still
 uses; ``cfg_ready`` otherwise stalls the channel until the set frees.
 
-Program writes are taken while the decision stage holds no unit: it has
+A header whose address is 0x40 or above selects no set and never waits for
+one. Program writes are taken while the decision stage holds no unit: it has
 decided every unit that it has received and has taken no side word of the next
 unit beyond its header. At other times ``cfg_ready`` stays low until this
 holds. The host sends a program only after the pipe has sent the last unit of
