@@ -32,7 +32,8 @@ bit    name            holds when
 7      coded           P or Q is coded
 8      motion          reference indices differ, or a motion vector component
                        differs by 4 quarter samples or more
-9      level           the edge's filter level (below) is nonzero
+9      level           the edge's filter level (below) is nonzero, meant for
+                       VP9 and AV1 programs
 10     unit edge       the edge is the unit's left or top edge
 =====  ==============  =======================================================
 

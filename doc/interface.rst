@@ -162,9 +162,10 @@ Orders 1 and 2 are used only with HEVC, VVC and AV1. H.264 macroblocks and
 VP9 superblocks always come in raster order, and the slice refuses a set
 that pairs either standard with order 1 or 2 (see Registers).
 
-Picture width and height are multiples of 8. A unit at the right or bottom
-edge of the picture holds only the blocks inside the picture (a 1,080-wide
-picture ends with a unit 56 samples wide).
+Picture width and height are multiples of 8, and H.264 pictures, which hold
+whole macroblocks, are multiples of 16 in both directions. A unit at the right
+or bottom edge of the picture holds only the blocks inside the picture (a
+1,080-wide picture ends with a unit 56 samples wide).
 
 Within a unit, blocks are numbered per plane in raster order: luma block
 (``r``, ``c``) with ``r``, ``c`` in 0 to 15, and chroma blocks in 0 to 7.
@@ -210,7 +211,10 @@ bits       field
 63         0: block word
 62         intra: the block is intra coded
 61         coded: the block's transform block has nonzero coefficients
-           (for chroma, of that plane)
+           (for chroma, of that plane). In VP9 and AV1 it is the not-skip
+           flag of the block's coding block, the same in each of its
+           transform blocks, which with the VP9 and AV1 program gives the
+           standards' result.
 60         the block's left edge is a transform edge
 59         the block's top edge is a transform edge
 58         the block's left edge is a prediction edge
@@ -223,7 +227,8 @@ bits       field
 44:41      reference picture index
 40:27      horizontal motion vector, quarter samples, two's complement
 26:13      vertical motion vector
-12:7       filter level for horizontal edges (AV1; VP9 repeats bits 50:45)
+12:7       filter level for horizontal edges (AV1; VP9 repeats bits 50:45),
+           zero for H.264, HEVC and VVC
 6:0        zero
 =========  ================================================================
 
@@ -439,7 +444,8 @@ bits       field (within the rule)
 =========  ================================================================
 
 For each segment the rules are tried in order from rule 0 up to the one
-marked last, and the first whose conditions all hold gives the bS. If none
+marked last, or all sixteen when none is marked last, and the first whose
+conditions all hold gives the bS. If none
 holds the bS is 0, and so it is on an edge that is not a transform or
 prediction edge of either side (its flags in the side word of the Q block).
 "Motion differs" holds when the reference indices differ or either motion
