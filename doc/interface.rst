@@ -131,7 +131,10 @@ port                       dir    width  meaning
 ``scan_in``                in     34     chains 0 and 1 are the top's own,
                                          chain ``2 + 4s + c`` is chain ``c``
                                          of slice ``s``
-``scan_out``               out    34     as ``scan_in``
+``scan_out``               out    34     as ``scan_in``, every bit low in
+                                         the RTL (bits 33:2 from the second
+                                         edge of ``clk``), since the chains
+                                         exist only in the netlists
 =========================  =====  =====  ===================================
 
 Write channel 0 carries the blocks of slices 0 to 3, and channel 1 those of
