@@ -14,18 +14,39 @@ valid and ready are both high. Valid never waits for ready, and data holds
 while valid is high and ready is low. Every input is captured in a register of
 the level that receives it, and every output leaves from a register.
 
-``rst_n`` at the top pin is asynchronous and active low. The top synchronises
-it with two flops and hands each slice a registered synchronous reset on the
-slice port ``rst_n``. Like every other input, the slice captures ``rst_n`` in
-a register at its port and resets its units from that register, so a slice
-enters and leaves reset one edge after its port shows it. All eight slices
-leave reset on the same cycle, four cycles after the top pin rises. There is
+``rst_n`` at the top pin is asynchronous and active low, and a pulse that one
+rising edge of ``clk`` samples low resets the whole cluster. The top
+synchronises it with two flops and hands its own logic and each slice a
+registered synchronous reset, the slices on the slice port ``rst_n``. Like
+every other input, the slice captures ``rst_n`` in a register at its port and
+resets its units from that register, so a slice enters and leaves reset one
+edge after its port shows it. All eight slices enter and leave reset on the
+same cycle, one cycle after the top logic. There is
 one clock domain and one reset domain. While a level is in reset every valid
 and ready output of that level is low, so no port accepts or offers a
 transfer. At a slice port that holds from the second edge at which ``rst_n``
 is sampled low through the second edge at which it is sampled high. In the
 cycle after the first low edge a slice can still complete a transfer, which
-the reset then cuts like any other. State after reset:
+the reset then cuts like any other.
+
+Counted in rising edges of ``clk`` from the pin, edge 1 being the first that
+samples the pin at its new level, reset reaches the levels as follows, alike
+as the pin falls and as it rises:
+
+====  ======================================================================
+edge  after the edge
+====  ======================================================================
+3     the top logic enters or leaves reset
+4     the slices enter or leave reset, ``cmd_ready`` follows the pin, and
+      ``fbw{k}_valid`` is low
+5     every slice's ``blk_ready``, ``side_ready`` and ``line_valid`` are
+      low, and its ``cfg_ready`` follows the pin
+====  ======================================================================
+
+A word that a pipe or the host offers before the cluster has left reset can
+be taken before the reset reaches that port and is then cut by it, so a
+restarted pipe or host waits until the cluster has left reset. State after
+reset:
 
 =================================  ==========================================
 item                               after reset
@@ -110,7 +131,10 @@ port                       dir    width  meaning
 ``scan_in``                in     34     chains 0 and 1 are the top's own,
                                          chain ``2 + 4s + c`` is chain ``c``
                                          of slice ``s``
-``scan_out``               out    34     as ``scan_in``
+``scan_out``               out    34     as ``scan_in``, every bit low in
+                                         the RTL (bits 33:2 from the second
+                                         edge of ``clk``), since the chains
+                                         exist only in the netlists
 =========================  =====  =====  ===================================
 
 Write channel 0 carries the blocks of slices 0 to 3, and channel 1 those of
@@ -141,9 +165,10 @@ Orders 1 and 2 are used only with HEVC, VVC and AV1. H.264 macroblocks and
 VP9 superblocks always come in raster order, and the slice refuses a set
 that pairs either standard with order 1 or 2 (see Registers).
 
-Picture width and height are multiples of 8. A unit at the right or bottom
-edge of the picture holds only the blocks inside the picture (a 1,080-wide
-picture ends with a unit 56 samples wide).
+Picture width and height are multiples of 8, and H.264 pictures, which hold
+whole macroblocks, are multiples of 16 in both directions. A unit at the right
+or bottom edge of the picture holds only the blocks inside the picture (a
+1,080-wide picture ends with a unit 56 samples wide).
 
 Within a unit, blocks are numbered per plane in raster order: luma block
 (``r``, ``c``) with ``r``, ``c`` in 0 to 15, and chroma blocks in 0 to 7.
@@ -189,7 +214,10 @@ bits       field
 63         0: block word
 62         intra: the block is intra coded
 61         coded: the block's transform block has nonzero coefficients
-           (for chroma, of that plane)
+           (for chroma, of that plane). In VP9 and AV1 it is the not-skip
+           flag of the block's coding block, the same in each of its
+           transform blocks, which with the VP9 and AV1 program gives the
+           standards' result.
 60         the block's left edge is a transform edge
 59         the block's top edge is a transform edge
 58         the block's left edge is a prediction edge
@@ -202,15 +230,20 @@ bits       field
 44:41      reference picture index
 40:27      horizontal motion vector, quarter samples, two's complement
 26:13      vertical motion vector
-12:7       filter level for horizontal edges (AV1; VP9 repeats bits 50:45)
+12:7       filter level for horizontal edges (AV1; VP9 repeats bits 50:45),
+           zero for H.264, HEVC and VVC
 6:0        zero
 =========  ================================================================
 
 Block order
 -----------
 
-Blocks come on the block channel in this order, and the side words of step 4
-above follow the body part of it:
+Blocks come on the block channel in the order below, and the side words of
+step 4 above follow the body part of it. The slice takes at most two blocks of
+a unit before it has taken that unit's header side word, and then holds
+``blk_ready`` low, so the pipe offers a unit's header without waiting for the
+unit's blocks to be taken. The other side words can come before, among or
+after the blocks.
 
 1. body: luma rows 0 to 15 in raster order, then Cb rows 0 to 7, then Cr rows
    0 to 7;
@@ -239,6 +272,10 @@ channel in two parts. With ``C`` block columns in the plane:
    Cb rows 6 and 7 alike, then Cr;
 2. the corner: luma (14, ``C-2``), (14, ``C-1``), (15, ``C-2``),
    (15, ``C-1``), then Cb and Cr alike.
+
+With ``C`` of 2 or less the main part is empty, and with ``C`` = 1 the corner
+is column 0 alone. A unit 8 samples wide thus sends four luma corner words and
+two of each chroma plane.
 
 Line words carry no address, so the pipe tells them apart by their order.
 The slice drains its units one after another in the unit order, after each
@@ -349,10 +386,15 @@ address    name         fields
                         sharpness
 0x0F       COMMIT       any write: the set is valid for units with its tag
 0x40-0x7F  PROGRAM      decision program word ``address - 0x40``, 27:0
+others                  writes are ignored (0x07 to 0x0E, 0x10 to 0x3F,
+                        0x80 and up)
 =========  ===========  ==================================================
 
 A unit starts filling only when a committed set carries its picture tag, and
 it keeps that set until its last block and band have left.
+While a unit waits for its set, the slice takes at most two of its blocks and
+two of its side words (the header among them). Before the first commit after
+reset it takes none.
 
 A set whose STD register pairs H.264 or VP9 with unit order 1 or 2 is
 refused. The slice treats it as not committed, so no unit with its tag
@@ -364,7 +406,8 @@ The host must send the set of a picture only after the picture that last used
 that set has finished, and must not write a committed set that a unit still
 uses; ``cfg_ready`` otherwise stalls the channel until the set frees.
 
-Program writes are taken while the decision stage holds no unit: it has
+A header whose address is 0x40 or above selects no set and never waits for
+one. Program writes are taken while the decision stage holds no unit: it has
 decided every unit that it has received and has taken no side word of the next
 unit beyond its header. At other times ``cfg_ready`` stays low until this
 holds. The host sends a program only after the pipe has sent the last unit of
@@ -404,7 +447,8 @@ bits       field (within the rule)
 =========  ================================================================
 
 For each segment the rules are tried in order from rule 0 up to the one
-marked last, and the first whose conditions all hold gives the bS. If none
+marked last, or all sixteen when none is marked last, and the first whose
+conditions all hold gives the bS. If none
 holds the bS is 0, and so it is on an edge that is not a transform or
 prediction edge of either side (its flags in the side word of the Q block).
 "Motion differs" holds when the reference indices differ or either motion
