@@ -113,29 +113,29 @@ Each pipe ``p`` (0 to 7) has the slice's pipe-side ports under the prefix
 ``pipe{p}_`` (``pipe3_blk_valid``, ``pipe3_line_data`` and so on). Pipe ``p``
 feeds slice ``u_slice{p}``.
 
-=========================  =====  =====  ===================================
-port                       dir    width  meaning
-=========================  =====  =====  ===================================
-``clk``, ``rst_n``         in     1      clock, asynchronous reset
-``pipe{p}_blk_*``          as slice      block channel of pipe ``p``
-``pipe{p}_side_*``         as slice      side channel of pipe ``p``
-``pipe{p}_line_*``         as slice      line-store channel of pipe ``p``
-``cmd_valid``              in     1      command channel
-``cmd_ready``              out    1
-``cmd_data``               in     64
-``fbw{k}_valid``           out    1      frame-buffer write channel ``k``
-``fbw{k}_ready``           in     1
-``fbw{k}_addr``            out    36     byte address of a 32-byte word
-``fbw{k}_data``            out    256    one block in 16-bit containers
-``scan_en``, ``test_mode`` in     1
-``scan_in``                in     34     chains 0 and 1 are the top's own,
-                                         chain ``2 + 4s + c`` is chain ``c``
-                                         of slice ``s``
-``scan_out``               out    34     as ``scan_in``, every bit low in
-                                         the RTL (bits 33:2 from the second
-                                         edge of ``clk``), since the chains
-                                         exist only in the netlists
-=========================  =====  =====  ===================================
+===========================  =====  =====  ===================================
+port                         dir    width  meaning
+===========================  =====  =====  ===================================
+``clk``, ``rst_n``           in     1      clock, asynchronous reset
+``pipe{p}_blk_*``                          block channel of pipe ``p``, ports as the slice's
+``pipe{p}_side_*``                         side channel of pipe ``p``, ports as the slice's
+``pipe{p}_line_*``                         line-store channel of pipe ``p``, ports as the slice's
+``cmd_valid``                in     1      command channel
+``cmd_ready``                out    1
+``cmd_data``                 in     64
+``fbw{k}_valid``             out    1      frame-buffer write channel ``k``
+``fbw{k}_ready``             in     1
+``fbw{k}_addr``              out    36     byte address of a 32-byte word
+``fbw{k}_data``              out    256    one block in 16-bit containers
+``scan_en``, ``test_mode``   in     1
+``scan_in``                  in     34     chains 0 and 1 are the top's own,
+                                           chain ``2 + 4s + c`` is chain ``c``
+                                           of slice ``s``
+``scan_out``                 out    34     as ``scan_in``, every bit low in
+                                           the RTL (bits 33:2 from the second
+                                           edge of ``clk``), since the chains
+                                           exist only in the netlists
+===========================  =====  =====  ===================================
 
 Write channel 0 carries the blocks of slices 0 to 3, and channel 1 those of
 slices 4 to 7. A beat holds one block: sample ``n = 4*i + j`` is in bits
@@ -454,4 +454,4 @@ prediction edge of either side (its flags in the side word of the Q block).
 "Motion differs" holds when the reference indices differ or either motion
 vector component differs by 4 or more quarter samples.
 
-The programs for the five standards are given in the specification.
+The programs for the five standards are given in the decision document.

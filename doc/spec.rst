@@ -10,10 +10,10 @@ top. The top (``dbf_top``) routes configuration packets from one command
 channel to the slices and merges the slice outputs into two frame-buffer
 write channels. The process is ASAP7 and the clock is 1.188 GHz.
 
-Everything seen at the ports and registers is in doc/interface.rst, the
-decision programs of the five standards in doc/decision.rst, the tile store
-and loop in doc/loop.rst, and the findings of the plan's review with their
-tests in doc/design_review.rst.
+Everything seen at the ports and registers is in the interface document,
+the decision programs of the five standards in the decision document, the
+tile store and loop in the loop document, and the findings of the plan's
+review with their tests in the design review document.
 
 Levels, clock and modes
 -----------------------
@@ -496,23 +496,23 @@ comes from registers or from a pipe port through at most a few gates.
 Timing exceptions
 -----------------
 
-==================================  ========  ==================================
-exception                           where     reason
-==================================  ========  ==================================
-``scan_en``, ``test_mode`` held 0   ``func``  mode definition (case analysis)
-``scan_en``, ``test_mode`` held 1   ``shift`` mode definition (case analysis)
-false path from ``scan_in*``        top       with ``scan_en`` held 0 the scan
-                                    ``func``  input reaches only the unselected
-                                              SI input of a chain's first flop
-maximum delay of one period and     top, both ``rst_n`` is asynchronous at the pin
-no hold from ``rst_n``              modes     and reaches only the two-flop
-                                              synchroniser
-multicycle 4 (hold 3) from          slice     the flow's own mode only, where
-``scan_en`` and ``test_mode``       flow      both pins are left free so that
-                                    mode      shift paths get hold repair; the
-                                              tester changes them with idle
-                                              cycles around the change
-==================================  ========  ==================================
+==================================  ==========  ==================================
+exception                           where       reason
+==================================  ==========  ==================================
+``scan_en``, ``test_mode`` held 0   ``func``    mode definition (case analysis)
+``scan_en``, ``test_mode`` held 1   ``shift``   mode definition (case analysis)
+false path from ``scan_in*``        top         with ``scan_en`` held 0 the scan
+                                    ``func``    input reaches only the unselected
+                                                SI input of a chain's first flop
+maximum delay of one period and     top, both   ``rst_n`` is asynchronous at the pin
+no hold from ``rst_n``              modes       and reaches only the two-flop
+                                                synchroniser
+multicycle 4 (hold 3) from          slice       the flow's own mode only, where
+``scan_en`` and ``test_mode``       flow        both pins are left free so that
+                                    mode        shift paths get hold repair; the
+                                                tester changes them with idle
+                                                cycles around the change
+==================================  ==========  ==================================
 
 The last exception is not in a signed-off mode. The tester protocol it relies
 on is not yet asserted by a simulation; the scan-shift simulation will carry
