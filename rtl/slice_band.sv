@@ -125,6 +125,13 @@ module slice_band
   logic       walk_pending;
   logic       ready;
 
+  // Cut stream
+  logic       out_passed;     // a walk started as the direct band went out
+  logic       restart;        // the first unit of a stream started its walk
+  logic       flush_wait;
+  logic       flush;
+  logic       jobs_open;
+
   // Pair engine jobs, one at a time: the direct band's chroma first, since
   // the next walk waits for it, then the corner, then bands into and out of
   // the park. A corner always finds its band parked, because the unit that
@@ -146,16 +153,27 @@ module slice_band
   logic       start_park;
   logic       start_job;
 
+  // A restart leaves bands of units that never come. A direct band is
+  // dropped once a unit without a left band waits or has started in the
+  // cycle that sent the band out; such a unit cannot be the band's right
+  // neighbour. Parked bands, bands waiting for the park and corners are
+  // dropped after the first unit of a new stream has started its walk, once
+  // the pair engine's job has ended, since only that walk's end can add work
+  // again. The start is registered to keep walk_start out of the job starts.
+  assign flush = (restart || flush_wait) && !eng_on;
+  assign jobs_open = !restart && !flush_wait;
+
   assign start_out = !band_on && walk_direct && walk_done;
-  assign start_in = band_on && !dst_known && next_valid && next_info.has_left;
-  assign drop = band_on && !dst_known && next_valid && !next_info.has_left;
+  assign start_in = band_on && !dst_known && !direct_taken && next_valid && next_info.has_left;
+  assign drop = band_on && !dst_known && ((next_valid && !next_info.has_left) || out_passed);
   assign all_done = band_on && lo_idle && !li_active && (direct_done || (eng_end && job_direct));
 
-  assign start_direct = !eng_on && band_on && dst_known && !direct_taken;
-  assign start_corner = !eng_on && !(band_on && !direct_taken) && corner_todo && park_in && park_corner;
-  assign start_unpark = !eng_on && !start_direct && !start_corner && park_in && !park_corner && !delivered
-                        && next_valid && next_info.has_left && next_parked;
-  assign start_park = !eng_on && !start_direct && !start_corner && !start_unpark && park_todo && !park_full;
+  assign start_direct = !eng_on && jobs_open && band_on && dst_known && !direct_taken;
+  assign start_corner = !eng_on && jobs_open && !(band_on && !direct_taken) && corner_todo && park_in && park_corner;
+  assign start_unpark = !eng_on && jobs_open && !start_direct && !start_corner && park_in && !park_corner
+                        && !delivered && next_valid && next_info.has_left && next_parked;
+  assign start_park = !eng_on && jobs_open && !start_direct && !start_corner && !start_unpark && park_todo
+                      && !park_full;
   assign start_job = start_direct | start_corner | start_unpark | start_park;
 
   always_ff @(posedge clk) begin
@@ -172,6 +190,9 @@ module slice_band
       delivered <= 1'b0;
       walk_pending <= 1'b0;
       ready <= 1'b0;
+      out_passed <= 1'b0;
+      restart <= 1'b0;
+      flush_wait <= 1'b0;
       eng_on <= 1'b0;
       job_direct <= 1'b0;
       job_park <= 1'b0;
@@ -244,6 +265,18 @@ module slice_band
         park_corner <= 1'b0;
       end
 
+      // Cut stream
+      out_passed <= start_out && walk_start;
+      restart <= walk_start && next_info.stream_start;
+      flush_wait <= (restart || flush_wait) && eng_on;
+      if (flush) begin
+        park_todo <= 1'b0;
+        park_full <= 1'b0;
+        park_in <= 1'b0;
+        park_corner <= 1'b0;
+        corner_todo <= 1'b0;
+      end
+
       // A unit without a left band may start in the cycle that ends the walk
       // before it
       if (walk_done) begin
@@ -314,6 +347,12 @@ module slice_band
         if (eng_end && job_corner && job_src_region == r[0]) begin
           keep_corner[r] <= 1'b0;
         end
+        if (flush && park_todo && park_todo_region == r[0]) begin
+          keep_right[r] <= 1'b0;
+        end
+        if (flush && corner_todo && corner_region == r[0]) begin
+          keep_corner[r] <= 1'b0;
+        end
         if (walk_done && walk_region == r[0]) begin
           keep_right[r] <= walk_info.has_right;
           keep_corner[r] <= walk_corner;
@@ -343,6 +382,8 @@ module slice_band
         else $error("slice_band: a second corner waits to be handed on");
       assert (!(walk_done && walk_direct && band_on))
         else $error("slice_band: a right band is still being moved at the end of the next walk");
+      assert (!(walk_done && (restart || flush_wait)))
+        else $error("slice_band: bands of a cut stream are still held at the end of the next walk");
     end
   end
 
