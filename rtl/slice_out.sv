@@ -972,6 +972,7 @@ module slice_out
   // ---------------------------------------------------------------------
 
   logic list_done;
+  logic picture_open;     // the last unit drained did not end its picture
 
   assign list_done = list_phase == LIST_END && !pr_valid && !run_valid;
   assign job_end = job_state == JOB_FLUSH && !out_valid && !line_valid;
@@ -980,6 +981,7 @@ module slice_out
     if (!rst_n) begin
       job_state <= JOB_IDLE;
       set_done_valid <= 1'b0;
+      picture_open <= 1'b0;
     end
     else begin
       set_done_valid <= 1'b0;
@@ -987,6 +989,12 @@ module slice_out
         JOB_IDLE: begin
           if (job_start) begin
             job_state <= JOB_MULTIPLY;
+            // A stream start behind an unfinished picture: the pipe cut that
+            // picture, whose bottom-right unit never comes, so its set (still
+            // in set_done_set) goes free here, unless the new stream's unit
+            // came under the same set
+            set_done_valid <= picture_open && job_info[job_rd].stream_start
+                              && job_info[job_rd].set != set_done_set;
           end
         end
         JOB_MULTIPLY: begin
@@ -1004,6 +1012,7 @@ module slice_out
             job_state <= JOB_IDLE;
             // The bottom-right unit of a picture was the last user of its set
             set_done_valid <= !cur_info.has_right && !cur_info.has_below;
+            picture_open <= cur_info.has_right || cur_info.has_below;
           end
         end
       endcase
