@@ -46,6 +46,44 @@ A packet or a unit that a reset cuts is lost. The pipe restarts with a unit
 that carries a stream start, and the host resends every register that the
 stream needs.
 
+A pipe can also abandon a picture without a reset and go on at once with the
+first unit of a new stream, which carries a stream start (see Block order).
+The slice then walks and drains every unit of the cut picture that it has
+taken (whose header word and first block it has received), the cut unit
+included, and drops the bands that those units hold for later units of the
+picture. It writes a block at the cut picture's addresses only when the unit
+that writes that block in a whole picture (see Output addresses) has been
+taken, and never twice. The blocks that the cut unit writes, with its left and
+top bands, can hold any samples. The cut picture's set goes free when the new
+stream's first unit starts to drain, unless that unit carries the same tag and
+so uses the same set.
+
+Every unit taken sends its line parts as if it were whole, in the line store
+order, and all of them come before the first line word of the new stream. A
+corner whose right neighbour was not taken is never sent. A line store that
+counts the parts of the units that the pipe has begun, the cut one included,
+can therefore drop exactly the words of the cut picture. The cut unit itself
+sends at most 76 words (its left neighbour's corner, its main part and, in
+the last unit column, its own corner). The slice's figures for some cuts,
+each after 41 blocks and the first three own side words of the cut unit:
+
+==========================  ==============  ============  ================
+picture, order, cut unit    blocks written  line words    of these after
+                            (of the cut     of the cut    the new stream's
+                            picture)        picture       first block
+==========================  ==============  ============  ================
+HEVC 192x64, 0, second      704 of 1,152    0             0
+HEVC 192x128, 0, second     588 of 2,304    116           116
+VVC 256x128, 1, fourth      1,408 of 3,072  116           0
+VVC 256x128, 2, second      640 of 3,072    52            52
+VVC 256x128, 2, third       960 of 3,072    116           64
+==========================  ==============  ============  ================
+
+AV1 gives the same figures as VVC. In the second row the 116 words are the
+first unit's main part (52), its corner (12) and the cut unit's main part
+(52). In order 1 the second unit's corner waits for the fifth unit, which is
+not taken, and here the other words have all left before the restart.
+
 Block format
 ------------
 
@@ -222,12 +260,17 @@ above follow the body part of it:
    the unit above is the last of its unit row. The slice then supplies those
    blocks itself from the right band that it holds.
 
-``blk_start`` is set on the first body block. After a reset, or when a block
-arrives with ``blk_start`` where the slice expects another block of the unit,
-the slice drops blocks up to the next ``blk_start``. The side channel is
-resynchronised in the same way on header words. Each channel is dropped
-separately, so a pipe that is not reset with the cluster loses exactly the
-units that were cut.
+``blk_start`` is set on the first body block. After a reset the slice drops
+blocks up to the next ``blk_start``. A block that arrives with ``blk_start``
+where the slice expects another block of the unit cuts that unit, and is taken
+as the first block of the next unit. So the rest of the cut unit is lost, and
+the next unit is not. The side channel is resynchronised in the same way:
+after a reset it drops words up to the next header word, and a header word
+where the slice expects a block word cuts the unit and opens the next one.
+Each channel is handled separately, so a pipe that is not reset with the
+cluster loses exactly the units that were cut, provided that it has sent the
+header word and the first block of each unit that it cuts. What the slice
+still sends for a cut picture is given under Transfers and reset.
 
 Line store
 ----------
