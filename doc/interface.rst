@@ -55,8 +55,9 @@ picture. It writes a block at the cut picture's addresses only when the unit
 that writes that block in a whole picture (see Output addresses) has been
 taken, and never twice. The blocks that the cut unit writes, with its left and
 top bands, can hold any samples. The cut picture's set goes free when the new
-stream's first unit starts to drain, unless that unit carries the same tag and
-so uses the same set.
+stream's first unit starts to drain. Until then that set stays committed, so
+the new stream must open with a tag other than the cut picture's. A header
+with that tag would start its unit at once under the cut picture's set.
 
 Every unit taken sends its line parts as if it were whole, in the line store
 order, and all of them come before the first line word of the new stream. A
