@@ -15,7 +15,8 @@ from model.decision import (CHROMA, CODED, GRID8, GRID16, INTRA, LEVEL, LUMA,
 from model.filters import (AV1, H264, HEVC, VP9, VVC, Line, long_filter,
                            vvc_luma)
 from model.picture import Config, Offsets
-from model.stream import Case, config_packets, packet, write_expect, write_hex
+from model.stream import (Case, config_packets, packet, unit_order,
+                          write_expect, write_hex)
 from model.thresholds import thresholds
 
 SIZE_STYLES = {
@@ -65,7 +66,8 @@ def config(std, width, height, order=0, pipe=0, picture=0, offsets=None,
 def stream(case, std, width, height, seed, tag=1, order=0, pipe=0, picture=0,
            start=True, mask=1, with_program=True, draw=None, expect=True,
            offsets=None, pad=8, commands=True, base=None, program=None,
-           image=None, refused_order=None, measure=False):
+           image=None, refused_order=None, measure=False, cut=None,
+           same_program=False):
     """One picture: its configuration packets and its units. With measure,
     the bench prints the picture's longest unit interval."""
     settings = config(std, width, height, order, pipe, picture, offsets, pad,
@@ -76,7 +78,7 @@ def stream(case, std, width, height, seed, tag=1, order=0, pipe=0, picture=0,
     if image is None:
         image = make_picture(draw or style(std), width, height, seed)
     first = len(case.units)
-    case.add_picture(image, settings, tag, start, expect)
+    case.add_picture(image, settings, tag, start, expect, cut, same_program)
     if measure:
         case.measured.append(order << 24 | first << 12
                              | len(case.units) - first)
@@ -326,7 +328,36 @@ def pictures():
                    picture=n, start=n == 0, with_program=n == 0, pad=pad,
                    offsets=offsets[n], base=MIXED_BASES[n], program=program)
         return case
-    return search(build, 310, **NEEDS[VVC])
+    case = search(build, 310, **NEEDS[VVC])
+    tag_reuse(case, program)
+    set_write(case, program)
+    return case
+
+
+def tag_reuse(case, program):
+    """Pictures A and B under tags 4 and 9, then C under tag 4 again right
+    after B, with C's set and commit sent once A is out."""
+    vvc = dict(with_program=False, start=False, program=program)
+    first = len(case.pictures)
+    stream(case, VVC, 48, 64, seed=380, tag=4, picture=3, **vvc)
+    stream(case, VVC, 16, 56, seed=381, tag=9, picture=4, order=1, **vvc)
+    settings = stream(case, VVC, 128, 16, seed=382, tag=4, picture=5,
+                      order=1, commands=False, **vvc)
+    case.wait_picture(len(case.cmd), first)
+    case.cmd += config_packets(1, 4, settings, with_program=False)
+
+
+def set_write(case, program):
+    """New bases written to the set of a picture once the 11th block of its
+    second unit has been sent, then a commit and a picture that uses them."""
+    vvc = dict(with_program=False, start=False, program=program)
+    stream(case, VVC, 192, 64, seed=383, tag=5, picture=6, **vvc)
+    case.wait_blocks(len(case.cmd), case.pictures[-1][1] + 1, 11)
+    moved = config(VVC, 192, 64, picture=7)
+    case.cmd += packet(1, 0x02, 5, list(moved.bases))
+    case.cmd += packet(1, 0x0F, 5, [0])
+    stream(case, VVC, 192, 64, seed=384, tag=5, picture=7, commands=False,
+           **vvc)
 
 
 def busy_program():
@@ -388,10 +419,37 @@ def av1_zcol():
     return case
 
 
+# Pipe restarts in mid-picture: (standard, order, cut picture size, unit
+# of the cut, new picture size). The pipe stops after 41 blocks and the
+# cut unit's header, neighbour words and three own side words, and the
+# next block and side word open a new stream, which keeps the program.
+RESTARTS = ((HEVC, 0, (192, 64), 1, (128, 64)),
+            (HEVC, 0, (192, 128), 1, (128, 128)),
+            (VVC, 1, (256, 128), 3, (256, 128)),
+            (VVC, 2, (256, 128), 1, (256, 128)),
+            (AV1, 2, (256, 128), 2, (256, 128)))
+
+
+def restarts(case):
+    program = None
+    for n, (std, order, size, unit, new_size) in enumerate(RESTARTS):
+        width, height = size
+        unit_x, unit_y = unit_order(width // 64, height // 64, order)[unit]
+        neighbours = 32 * (unit_x > 0) + 32 * (unit_y > 0)
+        stream(case, std, width, height, seed=390 + n, tag=2 * n + 2,
+               picture=2 * n + 1, order=order, with_program=std != program,
+               same_program=std == program, cut=(unit, 41, 1 + neighbours + 3))
+        stream(case, std, *new_size, seed=400 + n, tag=2 * n + 3,
+               picture=2 * n + 2, order=order, with_program=False,
+               same_program=True)
+        program = std
+    return case
+
+
 def reset():
     before = Case()
     stream(before, AV1, 128, 64, seed=340, expect=False)
-    return single(H264, 341, 128, 128)(), before
+    return restarts(single(H264, 341, 128, 128)()), before
 
 
 SLICE_CASES = {

@@ -10,6 +10,16 @@ package dbf_bench_pkg;
   localparam int MAX_TOP    = 1 << 14;
   localparam int MAX_LINE   = 1 << 14;
   localparam int MAX_CMD    = 1 << 14;
+  localparam int MAX_CUTS   = 16;
+  localparam int MAX_WAITS  = 16;
+
+  // Flags in bits 2:0 of a unit's entry in units.hex
+  localparam int UNIT_CUT        = 0;
+  localparam int UNIT_SAME_PROGRAM = 1;
+  localparam int UNIT_RIGHT      = 2;
+
+  // Bound in cut.hex where the interface gives none
+  localparam logic [15:0] CUT_UNKNOWN = 16'hffff;
 
   // Stall duty in percent, so a stalled run still ends well inside its budget
   localparam int OFFER_PERCENT = 70;
@@ -96,6 +106,7 @@ module dbf_bench_pipe #(
   input  logic         line_valid,
   output logic         line_ready,
   input  logic [159:0] line_data,
+  input  int           cuts_over,
   output logic         all_sent,
   output logic         lines_done,
   output logic [15:0]  released,
@@ -126,6 +137,7 @@ module dbf_bench_pipe #(
   int unit_column [0:MAX_UNITS-1];
   int unit_row    [0:MAX_UNITS-1];
   bit unit_first  [0:MAX_UNITS-1];
+  bit unit_cut    [0:MAX_UNITS-1];
   longint start_cycle [0:MAX_UNITS-1];
 
   // Line words in the order the slice sends them
@@ -133,6 +145,13 @@ module dbf_bench_pipe #(
   int part_first [0:2*MAX_UNITS-1];
   int part_count [0:2*MAX_UNITS-1];
   int part_total;
+
+  // Line words that follow the regular parts of a cut picture, up to the
+  // first block of the next picture, are counted and dropped
+  int cut_part  [0:MAX_CUTS-1];
+  int cut_lines [0:MAX_CUTS-1];
+  int cut_total;
+  int cut_next;
 
   int stream_unit [0:MAX_UNITS-1];
   int stream_total;
@@ -166,6 +185,8 @@ module dbf_bench_pipe #(
     top_total = 0;
     line_total = 0;
     part_total = 0;
+    cut_total = 0;
+    cut_next = 0;
     stream_total = 0;
     block_unit = 0;
     block_item = 0;
@@ -215,6 +236,8 @@ module dbf_bench_pipe #(
   // Unit v with the same tag and row one column to the right of unit u,
   // before that tag starts a new picture at unit (0, 0)
   function automatic bit has_right_neighbour(int u);
+    if (unit_words[u][UNIT_RIGHT])
+      return 1'b1;
     for (int v = u + 1; v < unit_total; v++) begin
       if (unit_tag[v] == unit_tag[u] && unit_column[v] == 0 && unit_row[v] == 0)
         return 1'b0;
@@ -287,6 +310,7 @@ module dbf_bench_pipe #(
       unit_body[u] = int'(unit_words[u][63:48]);
       unit_top[u] = int'(unit_words[u][31:24]);
       unit_lines[u] = int'(unit_words[u][23:16]);
+      unit_cut[u] = unit_words[u][UNIT_CUT];
       if (side_sum < side_total) begin
         header = side_words[side_sum];
         if (!header[63])
@@ -301,7 +325,7 @@ module dbf_bench_pipe #(
         unit_column[u] = -1;
         unit_row[u] = -1;
       end
-      if (unit_first[u] || u == 0) begin
+      if ((unit_first[u] && !unit_words[u][UNIT_SAME_PROGRAM]) || u == 0) begin
         stream_unit[stream_total] = u;
         stream_total++;
       end
@@ -359,6 +383,19 @@ module dbf_bench_pipe #(
       corner_left[u] = 0;
     for (int v = 0; v < unit_total; v++) begin
       int w;
+
+      // Corners still held for a cut picture never come as parts
+      if (unit_cut[v]) begin
+        if (cut_total >= MAX_CUTS)
+          fail($sformatf("%s: more cut units than the bench holds", folder));
+        for (int k = 0; k < v; k++)
+          if (unit_tag[k] == unit_tag[v])
+            corner_left[k] = 0;
+        cut_part[cut_total] = part_total;
+        cut_lines[cut_total] = 0;
+        cut_total++;
+        continue;
+      end
       w = left_neighbour(v);
       if (w >= 0 && corner_left[w] > 0) begin
         add_part(w, unit_lines[w] - corner_left[w], corner_left[w]);
@@ -423,6 +460,12 @@ module dbf_bench_pipe #(
   function automatic void take_line(logic [159:0] data);
     int slot;
     lines_received++;
+    while (cut_next < cut_total && cuts_over > cut_next)
+      cut_next++;
+    if (current_phase == 2 && cut_next < cut_total && part_next >= cut_part[cut_next]) begin
+      cut_lines[cut_next]++;
+      return;
+    end
     if (part_next >= part_total) begin
       if (current_phase == 2)
         fail($sformatf("line word %0d arrived, the case lists %0d", lines_received, line_total));
@@ -578,7 +621,8 @@ endmodule
 // H.264 or VP9 with order 1 or 2 raises refusing, and the STD write that
 // lifts the refusal waits while lift_hold is high. A commit to a slice that
 // has taken a commit before waits while commit_hold is high, and
-// pending_commit names the slices that it is for.
+// pending_commit names the slices that it is for. A word named in waits.hex
+// waits for its bit of waits_met.
 module dbf_bench_host #(
   parameter bit IN_TOP = 1'b0
 ) (
@@ -590,6 +634,7 @@ module dbf_bench_host #(
   input  logic [7:0][15:0] released,
   input  logic             lift_hold,
   input  logic             commit_hold,
+  input  logic [MAX_WAITS-1:0] waits_met,
   output logic             valid,
   input  logic             ready,
   output logic [63:0]      data,
@@ -612,6 +657,8 @@ module dbf_bench_host #(
   bit               refuse_at   [0:MAX_CMD-1];
   bit               lift_at     [0:MAX_CMD-1];
   logic [3:0]       word_tag    [0:MAX_CMD-1];
+  int               word_wait   [0:MAX_CMD-1];
+  logic [63:0]      wait_words  [0:MAX_WAITS-1];
   int word_total;
   int next_word;
   int current_phase;
@@ -665,6 +712,18 @@ module dbf_bench_host #(
       fail($sformatf("%scmd.hex is larger than the bench array", folder));
     if (word_total > 0)
       $readmemh({folder, "cmd.hex"}, words);
+
+    // A word named in waits.hex is held until the bench reports its wait met
+    for (int i = 0; i < MAX_CMD; i++)
+      word_wait[i] = -1;
+    if (file_exists({folder, "waits.hex"})) begin
+      for (int w = 0; w < MAX_WAITS; w++)
+        wait_words[w] = '0;
+      $readmemh({folder, "waits.hex"}, wait_words);
+      for (int w = 0; w < MAX_WAITS; w++)
+        if (wait_words[w][63:60] != 0)
+          word_wait[int'(wait_words[w][59:40])] = w;
+    end
 
     // Packet framing as top_cmd sees it
     open_mask = '0;
@@ -812,6 +871,7 @@ module dbf_bench_host #(
       end else if (!(valid && !ready)) begin
         if (next_word < word_total && word_free(next_word) && !(lift_at[next_word] && lift_hold)
             && !(recommit && commit_hold)
+            && !(word_wait[next_word] >= 0 && !waits_met[word_wait[next_word]])
             && (!stall || random_valid % 100 < OFFER_PERCENT)) begin
           valid <= 1'b1;
           data <= words[next_word];

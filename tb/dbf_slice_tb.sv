@@ -105,6 +105,8 @@ module dbf_slice_tb;
   logic [3:0]  refused_tag;
   logic        lift_hold;
   logic        host_progress;
+  int          cuts_over;
+  logic [MAX_WAITS-1:0] waits_met;
 
   dbf_bench_pipe #(.INDEX(0), .IN_TOP(1'b0)) u_pipe (
     .clk         (clk),
@@ -122,6 +124,7 @@ module dbf_slice_tb;
     .line_valid  (line_valid),
     .line_ready  (line_ready),
     .line_data   (line_data),
+    .cuts_over   (cuts_over),
     .all_sent    (pipe_all_sent),
     .lines_done  (pipe_lines_done),
     .released    (pipe_released),
@@ -138,6 +141,7 @@ module dbf_slice_tb;
     .released       ({{7{16'hffff}}, pipe_released}),
     .lift_hold      (lift_hold),
     .commit_hold    (1'b0),
+    .waits_met      (waits_met),
     .valid          (cfg_valid),
     .ready          (cfg_ready),
     .data           (cfg_data),
@@ -244,11 +248,67 @@ module dbf_slice_tb;
       fail_at = cycle + 2000;
   endfunction
 
+  // Cut pictures. Writes at a cut picture's addresses that the case does not
+  // expect, and line words after its regular parts, are counted until the
+  // first block of the picture that follows.
+  logic [159:0] cut_words [0:MAX_CUTS-1];
+  int           cut_total;
+  int           cut_blocks [0:MAX_CUTS-1];
+
+  initial begin
+    cut_total = 0;
+    cuts_over = 0;
+  end
+
+  function automatic int cut_of(logic [35:0] address);
+    for (int c = 0; c < cut_total; c++)
+      if (address >= cut_words[c][71:36] && address < cut_words[c][35:0])
+        return c;
+    return -1;
+  endfunction
+
+  // Host waits: kind 1 holds a command word until the expected blocks
+  // from a to a + b have been written, kind 2 until the pipe has sent b
+  // blocks of its unit a
+  logic [63:0] wait_words [0:MAX_WAITS-1];
+  int          wait_seen  [0:MAX_WAITS-1];
+
+  initial begin
+    for (int w = 0; w < MAX_WAITS; w++) begin
+      wait_words[w] = '0;
+      wait_seen[w] = 0;
+    end
+    waits_met = '0;
+  end
+
+  always @(posedge clk) begin
+    for (int w = 0; w < MAX_WAITS; w++)
+      case (wait_words[w][63:60])
+        4'd1: waits_met[w] <= wait_seen[w] >= int'(wait_words[w][19:0]);
+        4'd2: waits_met[w] <= phase == 2 && (u_pipe.block_unit > int'(wait_words[w][39:20])
+                                             || (u_pipe.block_unit == int'(wait_words[w][39:20])
+                                                 && u_pipe.block_item >= int'(wait_words[w][19:0])));
+        default: waits_met[w] <= 1'b0;
+      endcase
+  end
+
   always @(posedge clk) begin
     int i;
+    int c;
     if (phase == 2 && out_valid && out_ready) begin
       i = u_expect.find(out_addr);
-      if (i < 0)
+      c = cut_of(out_addr);
+      if (i >= 0 && !u_expect.seen[i]) begin
+        for (int w = 0; w < MAX_WAITS; w++)
+          if (wait_words[w][63:60] == 4'd1 && i >= int'(wait_words[w][39:20])
+              && i < int'(wait_words[w][39:20] + wait_words[w][19:0]))
+            wait_seen[w]++;
+        while (cuts_over < cut_total && i >= int'(cut_words[cuts_over][87:72]))
+          cuts_over++;
+      end
+      if (i < 0 && c >= 0)
+        cut_blocks[c]++;
+      else if (i < 0)
         mismatch($sformatf("address %h: no block expected, got %h", out_addr, out_data));
       else if (u_expect.seen[i])
         mismatch($sformatf("address %h: written a second time, got %h", out_addr, out_data));
@@ -395,6 +455,17 @@ module dbf_slice_tb;
     if (reason != "")
       fail_now(reason);
     cycle_limit = 100000 + 12000 * longint'(counts[3]);
+    if (file_exists({case_folder(2), "cut.hex"})) begin
+      for (int c = 0; c < MAX_CUTS; c++) begin
+        cut_words[c] = '0;
+        cut_blocks[c] = 0;
+      end
+      $readmemh({case_folder(2), "cut.hex"}, cut_words);
+      while (cut_total < MAX_CUTS && cut_words[cut_total][35:0] != 0)
+        cut_total++;
+    end
+    if (file_exists({case_folder(2), "waits.hex"}))
+      $readmemh({case_folder(2), "waits.hex"}, wait_words);
 
     // Cut stream, then a reset in mid-unit and mid-packet
     has_before = file_exists({case_folder(1), "counts.hex"});
@@ -427,6 +498,16 @@ module dbf_slice_tb;
       fail_now("cfg_ready is low with every unit out and no command pending");
     if (ready_miss != "")
       fail_now(ready_miss);
+    for (int c = 0; c < cut_total; c++) begin
+      $display("cut picture %0d: %0d blocks and %0d line words besides its own", c, cut_blocks[c],
+               u_pipe.cut_lines[c]);
+      if (cut_words[c][143:128] != CUT_UNKNOWN && cut_blocks[c] > int'(cut_words[c][143:128]))
+        fail_now($sformatf("cut picture %0d: %0d blocks at its addresses beyond those expected, the bound is %0d", c,
+                           cut_blocks[c], cut_words[c][143:128]));
+      if (cut_words[c][159:144] != CUT_UNKNOWN && u_pipe.cut_lines[c] > int'(cut_words[c][159:144]))
+        fail_now($sformatf("cut picture %0d: %0d line words beyond its own, the bound is %0d", c,
+                           u_pipe.cut_lines[c], cut_words[c][159:144]));
+    end
     if (test == "workload" && counts[3] < 4)
       fail_now("the workload has fewer than four units, so there is no unit interval to measure");
     if (!finished) begin
