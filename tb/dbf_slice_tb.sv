@@ -272,6 +272,7 @@ module dbf_slice_tb;
   // blocks of its unit a
   logic [63:0] wait_words [0:MAX_WAITS-1];
   int          wait_seen  [0:MAX_WAITS-1];
+  logic [MAX_WAITS-1:0] last_met;
 
   initial begin
     for (int w = 0; w < MAX_WAITS; w++) begin
@@ -279,9 +280,14 @@ module dbf_slice_tb;
       wait_seen[w] = 0;
     end
     waits_met = '0;
+    last_met = '0;
   end
 
   always @(posedge clk) begin
+    for (int w = 0; w < MAX_WAITS; w++)
+      if (waits_met[w] && !last_met[w])
+        $display("command word %0d released at cycle %0d", wait_words[w][59:40], cycle);
+    last_met <= waits_met;
     for (int w = 0; w < MAX_WAITS; w++)
       case (wait_words[w][63:60])
         4'd1: waits_met[w] <= wait_seen[w] >= int'(wait_words[w][19:0]);
