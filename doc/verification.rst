@@ -31,7 +31,10 @@ file             digits a line   content
 ``body.hex``     40              body blocks of every unit, in order
 ``units.hex``    16              one word a unit: 63:48 body blocks, 47:32
                                  side words, 31:24 top-band blocks, 23:16
-                                 line words that the unit sends, 15:0 zero
+                                 line words that the unit sends, 15:3 zero,
+                                 2 the unit has a right neighbour in a cut
+                                 picture, 1 the unit opens a stream that
+                                 keeps the program, 0 the pipe cuts the unit
 ``top.hex``      8               one word a top-band block, in the block
                                  order: 23:8 the unit (its index in the
                                  case) whose line words hold the block, 7:0
@@ -44,6 +47,21 @@ file             digits a line   content
                                  intervals the bench prints: 31:24 the unit
                                  order, 23:12 the picture's first unit (its
                                  index in the case), 11:0 its number of units
+``cut.hex``      40              optional, one word a cut picture: 159:144
+                                 and 143:128 the most line words and blocks
+                                 that the slice may still send for it
+                                 (``ffff`` where the interface gives no
+                                 bound), 87:72 the index in ``expect.hex`` of
+                                 the next picture's first block, 71:36 and
+                                 35:0 the picture's lowest address and the
+                                 address after its highest
+``waits.hex``    16              optional, one word a held command word:
+                                 63:60 the kind, 59:40 the word's index in
+                                 ``cmd.hex``, then 39:20 and 19:0 ``a`` and
+                                 ``b``. Kind 1 holds it until the expected
+                                 blocks ``a`` to ``a + b - 1`` are all out,
+                                 kind 2 until the pipe has sent ``b`` blocks
+                                 of unit ``a``
 ===============  ==============  ============================================
 
 The reset cases hold a second stream in ``before/``, in the same formats. The
@@ -149,6 +167,52 @@ both sets committed from reset         fails on the readiness check, since
 
 Without ``+hold=1`` the first change ends only at the watchdog with blocks of
 pipe 4 missing, and the second passes.
+
+Restarts in mid-picture
+-----------------------
+
+After its H.264 picture, ``test=reset`` goes on with five pictures that the
+pipe abandons in the middle of a unit, each followed by a new stream under
+its own tag and set with the same program:
+
+==============  =====  =========  ============  ==========================
+standard        order  cut        cut unit      new picture
+==============  =====  =========  ============  ==========================
+HEVC            0      192x64     second        128x64
+HEVC            0      192x128    second        128x128
+VVC             1      256x128    fourth        256x128, order 1
+VVC             2      256x128    second        256x128, order 2
+AV1             2      256x128    third         256x128, order 2
+==============  =====  =========  ============  ==========================
+
+The pipe sends 41 blocks of the cut unit and its side words up to three of
+the unit's own. Its next block is the new stream's first, with
+``blk_start``, and its next side word the new header. Every block of the new
+picture is checked. Of the cut picture we expect only the blocks that no unit
+from the cut on can reach, which leaves out every block within two block
+rows or columns above or left of such a unit. The slice may write the other
+blocks of the cut picture, and it may send line words of the cut units and
+their neighbours' corners. The bench counts both and prints the counts at the
+end of the run. A write at an address of the cut picture that is not
+expected is counted, and a line word that arrives after the regular parts of
+the units before the cut is counted and dropped until the first block of the
+next picture is out. Since the slice drains its units in order and a unit's
+bottom band follows its other rows, no line word of the new picture comes
+earlier. Where ``cut.hex`` gives a bound, the run fails above it.
+
+Sets that come back
+-------------------
+
+``test=pictures`` continues with three VVC pictures: A (tag 4, 48x64), B
+(tag 9, 16x56, order 1) and C (tag 4 again, 128x16, order 1), which the pipe
+sends right after B. A and B are configured and committed at once, and the
+host sends C's set and commit as soon as every block of A is out. C must be
+filtered under its own set, so its units must wait for C's commit.
+
+Then comes a 192x64 picture under tag 5. When the pipe has sent the 11th
+block of its second unit, the host writes new bases to tag 5 and commits,
+and a second 192x64 picture follows at the new bases. The first picture must
+keep its bases to the end, so the write must wait until its set is free.
 
 Mutants
 -------
