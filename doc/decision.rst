@@ -269,7 +269,7 @@ partial           642    14646     8484       0  1460, 0
 pictures          188     2256     1684     120  650, 88
 switch           4055     7871     1302     148  211, 109
 stalls             89      535      784     192  460, 76
-reset            4766    12837     5895    1614  2855, 1175
+reset            2489     7486     1185       0  258, 0
 top_workload    55857    86479        0       0  0, 0
 top_broadcast    2436     5083     2755     490  253, 112
 top_malformed    4800     9984     2347     117  257, 14

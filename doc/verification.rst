@@ -47,14 +47,16 @@ file             digits a line   content
                                  intervals the bench prints: 31:24 the unit
                                  order, 23:12 the picture's first unit (its
                                  index in the case), 11:0 its number of units
-``cut.hex``      40              optional, one word a cut picture: 159:144
+``cut.hex``      80              optional, one word a cut picture: 319:160
+                                 the next picture's first line word, 159:144
                                  and 143:128 the most line words and blocks
                                  that the slice may still send for it
-                                 (``ffff`` where the interface gives no
-                                 bound), 87:72 the index in ``expect.hex`` of
-                                 the next picture's first block, 71:36 and
-                                 35:0 the picture's lowest address and the
-                                 address after its highest
+                                 besides those expected, 88 set when the
+                                 next picture sends line words, 87:72 the
+                                 index in ``expect.hex`` of the next
+                                 picture's first block, 71:36 and 35:0 the
+                                 picture's lowest address and the address
+                                 after its highest
 ``waits.hex``    16              optional, one word a held command word:
                                  63:60 the kind, 59:40 the word's index in
                                  ``cmd.hex``, then 39:20 and 19:0 ``a`` and
@@ -171,9 +173,11 @@ pipe 4 missing, and the second passes.
 Restarts in mid-picture
 -----------------------
 
-After its H.264 picture, ``test=reset`` goes on with five pictures that the
-pipe abandons in the middle of a unit, each followed by a new stream under
-its own tag and set with the same program:
+After its H.264 picture, ``test=reset`` goes on with a picture that the
+pipe abandons in the middle of a unit, followed by a new stream under its
+own tag and set with the same program. Four more such pairs follow, each in
+a folder ``partN/`` of the case that the bench runs after a reset of its
+own, so that every pair starts with both sets free:
 
 ==============  =====  =========  ============  ==========================
 standard        order  cut        cut unit      new picture
@@ -191,14 +195,15 @@ the unit's own. Its next block is the new stream's first, with
 picture is checked. Of the cut picture we expect only the blocks that no unit
 from the cut on can reach, which leaves out every block within two block
 rows or columns above or left of such a unit. The slice may write the other
-blocks of the cut picture, and it may send line words of the cut units and
-their neighbours' corners. The bench counts both and prints the counts at the
-end of the run. A write at an address of the cut picture that is not
-expected is counted, and a line word that arrives after the regular parts of
-the units before the cut is counted and dropped until the first block of the
-next picture is out. Since the slice drains its units in order and a unit's
-bottom band follows its other rows, no line word of the new picture comes
-earlier. Where ``cut.hex`` gives a bound, the run fails above it.
+blocks of the cut picture that the interface allows, each once, and it sends
+the line parts of the cut unit (see Transfers and reset in the interface).
+A write at an address of the cut picture that is not expected is counted,
+and so is a line word that arrives after the regular parts of the units
+before the cut, which the pipe drops. The first line word of the new
+picture ends the dropping. The model gives that word as luma block (14, 0)
+of the new picture filtered over its top unit row alone. The bench prints
+both counts, and the run fails when either exceeds the interface's figure
+for the cut, which ``cut.hex`` holds.
 
 Sets that come back
 -------------------

@@ -14,9 +14,9 @@ from model.decision import (CHROMA, CODED, GRID8, GRID16, INTRA, LEVEL, LUMA,
                             program_words, rule)
 from model.filters import (AV1, H264, HEVC, VP9, VVC, Line, long_filter,
                            vvc_luma)
-from model.picture import Config, Offsets
-from model.stream import (Case, config_packets, packet, unit_order,
-                          write_expect, write_hex)
+from model.picture import Config, Offsets, Picture, deblock
+from model.stream import (Case, block_of, config_packets, pack_block, packet,
+                          unit_order, write_expect, write_hex)
 from model.thresholds import thresholds
 
 SIZE_STYLES = {
@@ -349,12 +349,15 @@ def tag_reuse(case, program):
 
 def set_write(case, program):
     """New bases written to the set of a picture once the 11th block of its
-    second unit has been sent, then a commit and a picture that uses them."""
+    second unit has been sent, then the rest of the set, a commit and a
+    picture that uses them."""
     vvc = dict(with_program=False, start=False, program=program)
     stream(case, VVC, 192, 64, seed=383, tag=5, picture=6, **vvc)
     case.wait_blocks(len(case.cmd), case.pictures[-1][1] + 1, 11)
-    moved = config(VVC, 192, 64, picture=7)
-    case.cmd += packet(1, 0x02, 5, list(moved.bases))
+    moved = config(VVC, 192, 64, picture=7).registers()
+    case.cmd += packet(1, 0x02, 5, [moved[a] for a in (2, 3, 4)])
+    case.cmd += packet(1, 0x00, 5, [moved[a] for a in (0, 1)])
+    case.cmd += packet(1, 0x05, 5, [moved[a] for a in (5, 6)])
     case.cmd += packet(1, 0x0F, 5, [0])
     stream(case, VVC, 192, 64, seed=384, tag=5, picture=7, commands=False,
            **vvc)
@@ -423,6 +426,8 @@ def av1_zcol():
 # of the cut, new picture size). The pipe stops after 41 blocks and the
 # cut unit's header, neighbour words and three own side words, and the
 # next block and side word open a new stream, which keeps the program.
+# A cut picture keeps its set until a reset, so each restart after the
+# first goes into a part of its own after a reset.
 RESTARTS = ((HEVC, 0, (192, 64), 1, (128, 64)),
             (HEVC, 0, (192, 128), 1, (128, 128)),
             (VVC, 1, (256, 128), 3, (256, 128)),
@@ -430,18 +435,33 @@ RESTARTS = ((HEVC, 0, (192, 64), 1, (128, 64)),
             (AV1, 2, (256, 128), 2, (256, 128)))
 
 
-def restarts(case):
+def first_line_word(image, settings):
+    """Luma block (14, 0) of the picture's first unit as it leaves on the
+    line channel: filtered over the top unit row alone."""
+    top = Picture(image.width, 64)
+    for plane in range(3):
+        rows = len(top.samples[plane])
+        top.samples[plane] = [row[:] for row in image.samples[plane][:rows]]
+        top.side[plane] = [row[:] for row in image.side[plane][:rows // 4]]
+    return pack_block(block_of(deblock(top, settings).samples[0], 14, 0))
+
+
+def restarts(case, first, count=1):
     program = None
-    for n, (std, order, size, unit, new_size) in enumerate(RESTARTS):
+    for n in range(first, first + count):
+        std, order, size, unit, new_size = RESTARTS[n]
         width, height = size
         unit_x, unit_y = unit_order(width // 64, height // 64, order)[unit]
         neighbours = 32 * (unit_x > 0) + 32 * (unit_y > 0)
         stream(case, std, width, height, seed=390 + n, tag=2 * n + 2,
                picture=2 * n + 1, order=order, with_program=std != program,
                same_program=std == program, cut=(unit, 41, 1 + neighbours + 3))
-        stream(case, std, *new_size, seed=400 + n, tag=2 * n + 3,
-               picture=2 * n + 2, order=order, with_program=False,
-               same_program=True)
+        image = make_picture(style(std), *new_size, 400 + n)
+        settings = stream(case, std, *new_size, seed=400 + n, tag=2 * n + 3,
+                          picture=2 * n + 2, order=order, with_program=False,
+                          same_program=True, image=image)
+        if new_size[1] > 64:
+            case.cuts[-1] += (first_line_word(image, settings),)
         program = std
     return case
 
@@ -449,7 +469,8 @@ def restarts(case):
 def reset():
     before = Case()
     stream(before, AV1, 128, 64, seed=340, expect=False)
-    return restarts(single(H264, 341, 128, 128)()), before
+    parts = [restarts(Case(), n) for n in range(1, len(RESTARTS))]
+    return restarts(single(H264, 341, 128, 128)(), 0), before, parts
 
 
 SLICE_CASES = {
@@ -678,11 +699,13 @@ def main():
         case.write(out / name)
         rows.append(kinds_row(name, case))
 
-    case, before = reset()
+    case, before, parts = reset()
     if (out / "reset").exists():
         shutil.rmtree(out / "reset")
     case.write(out / "reset")
     before.write(out / "reset" / "before")
+    for n, part in enumerate(parts):
+        part.write(out / "reset" / ("part%d" % (n + 1)))
     rows.append(kinds_row("reset", case))
 
     for name, build in TOP_CASES.items():

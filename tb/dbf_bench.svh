@@ -18,9 +18,6 @@ package dbf_bench_pkg;
   localparam int UNIT_SAME_PROGRAM = 1;
   localparam int UNIT_RIGHT      = 2;
 
-  // Bound in cut.hex where the interface gives none
-  localparam logic [15:0] CUT_UNKNOWN = 16'hffff;
-
   // Stall duty in percent, so a stalled run still ends well inside its budget
   localparam int OFFER_PERCENT = 70;
   localparam int READY_PERCENT = 75;
@@ -71,6 +68,8 @@ package dbf_bench_pkg;
       test = "workload";
     if (phase == 1)
       return {"tests/cases/", test, "/before/"};
+    if (phase > 2)
+      return {"tests/cases/", test, $sformatf("/part%0d/", phase - 2)};
     return {"tests/cases/", test, "/"};
   endfunction
 
@@ -146,8 +145,10 @@ module dbf_bench_pipe #(
   int part_count [0:2*MAX_UNITS-1];
   int part_total;
 
-  // Line words that follow the regular parts of a cut picture, up to the
-  // first block of the next picture, are counted and dropped
+  // Line words that follow the regular parts of a cut picture are counted
+  // and dropped, up to the first line word of the next picture (as cut.hex
+  // gives it) or, if that picture sends none, up to its first block
+  logic [319:0] cut_entries [0:MAX_CUTS-1];
   int cut_part  [0:MAX_CUTS-1];
   int cut_lines [0:MAX_CUTS-1];
   int cut_total;
@@ -299,6 +300,10 @@ module dbf_bench_pipe #(
     read_file("body.hex", body_total);
     read_file("units.hex", unit_total);
     read_file("top.hex", top_total);
+    for (int c = 0; c < MAX_CUTS; c++)
+      cut_entries[c] = '0;
+    if (which >= 2 && file_exists({folder, "cut.hex"}))
+      $readmemh({folder, "cut.hex"}, cut_entries);
 
     // Unit tables. A cut stream in before/ is clamped to the words present.
     body_sum = 0;
@@ -344,7 +349,7 @@ module dbf_bench_pipe #(
       top_sum += unit_top[u];
       line_sum += unit_lines[u];
     end
-    if (which == 2 && (body_sum != body_total || side_sum != side_total || top_sum != top_total
+    if (which >= 2 && (body_sum != body_total || side_sum != side_total || top_sum != top_total
                        || line_sum != line_total))
       fail($sformatf("%s: units.hex adds up to %0d body, %0d side, %0d top, %0d line words, counts.hex says %0d, %0d, %0d, %0d",
                      folder, body_sum, side_sum, top_sum, line_sum, body_total, side_total, top_total, line_total));
@@ -369,10 +374,13 @@ module dbf_bench_pipe #(
       for (int k = 0; k < unit_top[u]; k++) begin
         entry = top_entries[top_base[u] + k];
         source = int'(entry[23:8]);
-        if (which == 2 && (source >= u || int'(entry[7:0]) >= unit_lines[source]))
+        if (which >= 2 && (source >= u || int'(entry[7:0]) >= unit_lines[source]))
           fail($sformatf("%s: top.hex entry %0d of unit %0d names line word %0d of unit %0d", folder, k, u,
                          entry[7:0], source));
       end
+
+    cut_total = 0;
+    cut_next = 0;
 
     // Order of line words on the channel. A unit with a right neighbour sends
     // its main part when its walk ends and its corner when that neighbour's
@@ -460,14 +468,18 @@ module dbf_bench_pipe #(
   function automatic void take_line(logic [159:0] data);
     int slot;
     lines_received++;
-    while (cut_next < cut_total && cuts_over > cut_next)
+    while (cut_next < cut_total && !cut_entries[cut_next][88] && cuts_over > cut_next)
       cut_next++;
-    if (current_phase == 2 && cut_next < cut_total && part_next >= cut_part[cut_next]) begin
-      cut_lines[cut_next]++;
-      return;
+    if (current_phase >= 2 && cut_next < cut_total && part_next >= cut_part[cut_next]) begin
+      if (cut_entries[cut_next][88] && data == cut_entries[cut_next][319:160]) begin
+        cut_next++;
+      end else begin
+        cut_lines[cut_next]++;
+        return;
+      end
     end
     if (part_next >= part_total) begin
-      if (current_phase == 2)
+      if (current_phase >= 2)
         fail($sformatf("line word %0d arrived, the case lists %0d", lines_received, line_total));
       return;
     end
@@ -514,7 +526,7 @@ module dbf_bench_pipe #(
       // Transfers at this edge
       if (blk_valid && blk_ready) begin
         moved = 1'b1;
-        if (blk_start && current_phase == 2 && block_item == 0) begin
+        if (blk_start && current_phase >= 2 && block_item == 0) begin
           start_cycle[block_unit] = cycle;
           if (block_unit >= 3 && int'(cycle - start_cycle[block_unit - 1]) > unit_cycles)
             unit_cycles <= int'(cycle - start_cycle[block_unit - 1]);
@@ -608,6 +620,8 @@ module dbf_bench_pipe #(
       if (!line_have[wait_slot])
         waiting = $sformatf(", waiting for line word %0d of unit %0d", entry[7:0], entry[23:8]);
     end
+    if (cut_next < cut_total && part_next >= cut_part[cut_next])
+      waiting = {waiting, $sformatf(", %0d line words dropped for cut picture %0d", cut_lines[cut_next], cut_next)};
     return $sformatf("unit %0d of %0d (item %0d), side %0d of %0d, line words %0d of %0d%s",
                      block_unit, unit_total, block_item, side_next, side_total, lines_received, line_total, waiting);
   endfunction

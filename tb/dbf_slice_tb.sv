@@ -249,11 +249,11 @@ module dbf_slice_tb;
   endfunction
 
   // Cut pictures. Writes at a cut picture's addresses that the case does not
-  // expect, and line words after its regular parts, are counted until the
-  // first block of the picture that follows.
-  logic [159:0] cut_words [0:MAX_CUTS-1];
+  // expect are counted, and so are line words after its regular parts.
+  logic [319:0] cut_words [0:MAX_CUTS-1];
   int           cut_total;
   int           cut_blocks [0:MAX_CUTS-1];
+  bit           cut_seen [logic [35:0]];
 
   initial begin
     cut_total = 0;
@@ -291,7 +291,7 @@ module dbf_slice_tb;
     for (int w = 0; w < MAX_WAITS; w++)
       case (wait_words[w][63:60])
         4'd1: waits_met[w] <= wait_seen[w] >= int'(wait_words[w][19:0]);
-        4'd2: waits_met[w] <= phase == 2 && (u_pipe.block_unit > int'(wait_words[w][39:20])
+        4'd2: waits_met[w] <= phase >= 2 && (u_pipe.block_unit > int'(wait_words[w][39:20])
                                              || (u_pipe.block_unit == int'(wait_words[w][39:20])
                                                  && u_pipe.block_item >= int'(wait_words[w][19:0])));
         default: waits_met[w] <= 1'b0;
@@ -301,7 +301,7 @@ module dbf_slice_tb;
   always @(posedge clk) begin
     int i;
     int c;
-    if (phase == 2 && out_valid && out_ready) begin
+    if (phase >= 2 && out_valid && out_ready) begin
       i = u_expect.find(out_addr);
       c = cut_of(out_addr);
       if (i >= 0 && !u_expect.seen[i]) begin
@@ -312,8 +312,12 @@ module dbf_slice_tb;
         while (cuts_over < cut_total && i >= int'(cut_words[cuts_over][87:72]))
           cuts_over++;
       end
-      if (i < 0 && c >= 0)
+      if (i < 0 && c >= 0 && cut_seen.exists(out_addr))
+        mismatch($sformatf("address %h of a cut picture: written a second time, got %h", out_addr, out_data));
+      else if (i < 0 && c >= 0) begin
         cut_blocks[c]++;
+        cut_seen[out_addr] = 1'b1;
+      end
       else if (i < 0)
         mismatch($sformatf("address %h: no block expected, got %h", out_addr, out_data));
       else if (u_expect.seen[i])
@@ -434,44 +438,61 @@ module dbf_slice_tb;
     rst_n = 1'b1;
   endtask
 
+  // Files of one checked stream: the case's own, or a part after a reset
+  logic [31:0] counts [0:15];
+  logic [31:0] measured [0:15];
+
+  task automatic load_stream(int which);
+    string reason;
+    string folder;
+    folder = case_folder(which);
+    for (int i = 0; i < 16; i++) begin
+      counts[i] = '0;
+      measured[i] = '0;
+    end
+    if (!file_exists({folder, "counts.hex"}))
+      fail_now($sformatf("missing case file %scounts.hex", folder));
+    $readmemh({folder, "counts.hex"}, counts);
+    if (file_exists({folder, "measure.hex"}))
+      $readmemh({folder, "measure.hex"}, measured);
+    if (counts[7] != 1)
+      fail_now($sformatf("counts.hex gives %0d pipes, a slice case has one", counts[7]));
+    reason = u_expect.load({folder, "expect.hex"}, int'(counts[5]));
+    if (reason != "")
+      fail_now(reason);
+    cycle_limit = cycle + 100000 + 12000 * longint'(counts[3]);
+
+    cut_total = 0;
+    cuts_over = 0;
+    cut_seen.delete();
+    for (int c = 0; c < MAX_CUTS; c++) begin
+      cut_words[c] = '0;
+      cut_blocks[c] = 0;
+    end
+    if (file_exists({folder, "cut.hex"})) begin
+      $readmemh({folder, "cut.hex"}, cut_words);
+      while (cut_total < MAX_CUTS && cut_words[cut_total][35:0] != 0)
+        cut_total++;
+    end
+    for (int w = 0; w < MAX_WAITS; w++) begin
+      wait_words[w] = '0;
+      wait_seen[w] = 0;
+    end
+    if (file_exists({folder, "waits.hex"}))
+      $readmemh({folder, "waits.hex"}, wait_words);
+  endtask
+
   initial begin
-    string  reason;
     bit     has_before;
     longint settle;
-    logic [31:0] counts [0:15];
-    logic [31:0] measured [0:15];
+    int     which;
 
     rst_n = 1'b0;
     phase = 0;
     enable = 1'b0;
     repeat (4) @(posedge clk);
-
-    for (int i = 0; i < 16; i++)
-      counts[i] = '0;
-    if (!file_exists({case_folder(2), "counts.hex"}))
-      fail_now($sformatf("missing case file %scounts.hex", case_folder(2)));
-    $readmemh({case_folder(2), "counts.hex"}, counts);
-    for (int i = 0; i < 16; i++)
-      measured[i] = '0;
-    if (file_exists({case_folder(2), "measure.hex"}))
-      $readmemh({case_folder(2), "measure.hex"}, measured);
-    if (counts[7] != 1)
-      fail_now($sformatf("counts.hex gives %0d pipes, a slice case has one", counts[7]));
-    reason = u_expect.load({case_folder(2), "expect.hex"}, int'(counts[5]));
-    if (reason != "")
-      fail_now(reason);
-    cycle_limit = 100000 + 12000 * longint'(counts[3]);
-    if (file_exists({case_folder(2), "cut.hex"})) begin
-      for (int c = 0; c < MAX_CUTS; c++) begin
-        cut_words[c] = '0;
-        cut_blocks[c] = 0;
-      end
-      $readmemh({case_folder(2), "cut.hex"}, cut_words);
-      while (cut_total < MAX_CUTS && cut_words[cut_total][35:0] != 0)
-        cut_total++;
-    end
-    if (file_exists({case_folder(2), "waits.hex"}))
-      $readmemh({case_folder(2), "waits.hex"}, wait_words);
+    which = 2;
+    load_stream(which);
 
     // Cut stream, then a reset in mid-unit and mid-packet
     has_before = file_exists({case_folder(1), "counts.hex"});
@@ -488,32 +509,44 @@ module dbf_slice_tb;
       repeat (4) @(posedge clk);
     end
 
-    leave_reset(2);
+    // The case's stream, then each part in a folder of its own after a reset
     forever begin
-      @(posedge clk);
-      if (pipe_all_sent && host_all_sent && pipe_lines_done && u_expect.seen_total == u_expect.total)
+      leave_reset(which);
+      forever begin
+        @(posedge clk);
+        if (pipe_all_sent && host_all_sent && pipe_lines_done && u_expect.seen_total == u_expect.total)
+          break;
+      end
+
+      // No extra beat may follow
+      repeat (DRAIN_CYCLES) @(posedge clk);
+      @(negedge clk);
+      if (fail_at != 0)
+        fail_now("output blocks differ from the expected picture");
+      if (!cfg_ready)
+        fail_now("cfg_ready is low with every unit out and no command pending");
+      if (ready_miss != "")
+        fail_now(ready_miss);
+      for (int c = 0; c < cut_total; c++) begin
+        $display("cut picture %0d: %0d blocks and %0d line words besides its own", c, cut_blocks[c],
+                 u_pipe.cut_lines[c]);
+        if (cut_blocks[c] > int'(cut_words[c][143:128]))
+          fail_now($sformatf("cut picture %0d: %0d blocks at its addresses beyond those expected, the bound is %0d", c,
+                             cut_blocks[c], cut_words[c][143:128]));
+        if (u_pipe.cut_lines[c] > int'(cut_words[c][159:144]))
+          fail_now($sformatf("cut picture %0d: %0d line words beyond its own, the bound is %0d", c,
+                             u_pipe.cut_lines[c], cut_words[c][159:144]));
+      end
+      if (!file_exists({case_folder(which + 1), "counts.hex"}))
         break;
+      $display("%s: %0d blocks checked, %0d units, reset at cycle %0d", case_folder(which), u_expect.total,
+               counts[3], cycle);
+      enter_reset();
+      repeat (4) @(posedge clk);
+      which++;
+      load_stream(which);
     end
 
-    // No extra beat may follow
-    repeat (DRAIN_CYCLES) @(posedge clk);
-    @(negedge clk);
-    if (fail_at != 0)
-      fail_now("output blocks differ from the expected picture");
-    if (!cfg_ready)
-      fail_now("cfg_ready is low with every unit out and no command pending");
-    if (ready_miss != "")
-      fail_now(ready_miss);
-    for (int c = 0; c < cut_total; c++) begin
-      $display("cut picture %0d: %0d blocks and %0d line words besides its own", c, cut_blocks[c],
-               u_pipe.cut_lines[c]);
-      if (cut_words[c][143:128] != CUT_UNKNOWN && cut_blocks[c] > int'(cut_words[c][143:128]))
-        fail_now($sformatf("cut picture %0d: %0d blocks at its addresses beyond those expected, the bound is %0d", c,
-                           cut_blocks[c], cut_words[c][143:128]));
-      if (cut_words[c][159:144] != CUT_UNKNOWN && u_pipe.cut_lines[c] > int'(cut_words[c][159:144]))
-        fail_now($sformatf("cut picture %0d: %0d line words beyond its own, the bound is %0d", c,
-                           u_pipe.cut_lines[c], cut_words[c][159:144]));
-    end
     if (test == "workload" && counts[3] < 4)
       fail_now("the workload has fewer than four units, so there is no unit interval to measure");
     if (!finished) begin
