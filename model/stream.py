@@ -107,8 +107,16 @@ class Case:
         self.limits = Counter()
         self.filtered = []
         self.measured = []
+        self.pictures = []
+        self.cuts = []
+        self.waits = []
 
-    def add_picture(self, picture, config, tag, stream_start, expect=True):
+    def add_picture(self, picture, config, tag, stream_start, expect=True,
+                    cut=None, same_program=False):
+        """With cut (n, blocks, side words), the pipe abandons the picture
+        in its n-th unit after that many blocks and side words. Only the
+        blocks that no later unit reaches are then expected, and any write
+        at the picture's other addresses is allowed."""
         deblocker = deblock(picture, config)
         filtered = deblocker.samples
         self.filtered.append(filtered)
@@ -124,6 +132,9 @@ class Case:
         index = {unit: first + n for n, unit in enumerate(order)}
         shapes = {unit: UnitShape(picture, *unit) for unit in order}
 
+        self.pictures.append((len(self.expect), first))
+        if cut is not None:
+            order = order[:cut[0] + 1]
         for n, (unit_x, unit_y) in enumerate(order):
             shape = shapes[(unit_x, unit_y)]
             side = [header_word(int(stream_start and n == 0), tag, unit_x,
@@ -167,22 +178,48 @@ class Case:
                 assert source < len(self.units)
                 assert entry & 0xFF < self.units[source] >> 16 & 0xFF
 
+            flags = int(same_program and stream_start and n == 0) << 1
+            if cut is not None and n == cut[0]:
+                body, side, top, lines = body[:cut[1]], side[:cut[2]], [], 0
+                flags |= 1
+            elif cut is not None and (unit_x + 1, unit_y) in shapes:
+                flags |= 4
             self.side += side
             self.body += body
             self.top += top
             self.line_total += lines
             self.units.append(len(body) << 48 | len(side) << 32
-                              | len(top) << 24 | lines << 16)
+                              | len(top) << 24 | lines << 16 | flags)
 
         if expect:
+            reached = set()
+            if cut is not None:
+                for unit in unit_order(units_x, units_y, config.order)[cut[0]:]:
+                    shape = shapes[unit]
+                    for plane in range(3):
+                        row0, col0 = shape.origin[plane]
+                        reached |= {(plane, row, col)
+                                    for row in range(row0 - 2, row0 + shape.rows[plane])
+                                    for col in range(col0 - 2, col0 + shape.cols[plane])}
             for plane in range(3):
                 width, height = picture.plane_size(plane)
                 pitch = config.pitches[0 if plane == 0 else 1]
                 for row in range(height // 4):
                     for col in range(width // 4):
+                        if (plane, row, col) in reached:
+                            continue
                         address = config.bases[plane] + ((row * pitch + col) << 5)
                         self.expect.append((address, pack_block(
                             block_of(filtered[plane], row, col))))
+            if cut is not None:
+                width, height = picture.plane_size(2)
+                end = config.bases[2] + (((height // 4 - 1) * config.pitches[1]
+                                          + width // 4) << 5)
+                exact = len(self.expect) - self.pictures[-1][0]
+                blocks = cut_writes(shapes, order) - exact
+                words = cut_lines(shapes, order[-1])
+                self.cuts.append((len(self.expect), config.bases[0], end,
+                                  blocks, words))
 
     def counts(self, pipes=1):
         return [len(self.cmd), len(self.side), len(self.body), len(self.units),
@@ -207,6 +244,61 @@ class Case:
         write_expect(folder / "expect.hex", self.expect)
         if self.measured:
             write_hex(folder / "measure.hex", self.measured, 8)
+        if self.cuts:
+            write_hex(folder / "cut.hex", [
+                words << 144 | blocks << 128 | (len(rest) > 0) << 88
+                | following << 72 | low << 36 | high
+                | (rest[0] if rest else 0) << 160
+                for following, low, high, blocks, words, *rest in self.cuts],
+                80)
+        if self.waits:
+            write_hex(folder / "waits.hex", [
+                kind << 60 | word << 40 | a << 20 | b
+                for kind, word, a, b in self.waits], 16)
+
+    def wait_picture(self, word, picture):
+        """Command word waits until every expected block of the picture
+        has been written."""
+        first = self.pictures[picture][0]
+        following = (self.pictures[picture + 1][0]
+                     if picture + 1 < len(self.pictures) else len(self.expect))
+        self.waits.append((1, word, first, following - first))
+
+    def wait_blocks(self, word, unit, blocks):
+        """Command word waits until the pipe has sent that many blocks of
+        the unit (counted over the whole case)."""
+        self.waits.append((2, word, unit, blocks))
+
+
+def cut_writes(shapes, taken):
+    """Blocks of a cut picture whose writer has been taken. The right band
+    is written by the right neighbour, the bottom band by the unit below
+    and the corner by the unit below and to the right."""
+    total = 0
+    for (unit_x, unit_y), shape in shapes.items():
+        for plane in range(3):
+            rows, cols = shape.rows[plane], shape.cols[plane]
+            for row in range(rows):
+                for col in range(cols):
+                    right = col >= cols - 2 and (unit_x + 1, unit_y) in shapes
+                    below = row >= rows - 2 and (unit_x, unit_y + 1) in shapes
+                    total += (unit_x + right, unit_y + below) in taken
+    return total
+
+
+def cut_lines(shapes, unit):
+    """Line words of the cut unit's drain: its left neighbour's corner, its
+    main part and, in the last unit column, its own corner."""
+    unit_x, unit_y = unit
+    if (unit_x, unit_y + 1) not in shapes:
+        return 0
+    corner = 12
+    words = shapes[unit].line_words() - corner
+    if unit_x > 0:
+        words += corner
+    if (unit_x + 1, unit_y) not in shapes:
+        words += corner
+    return words
 
 
 def write_hex(path, words, digits, comments=()):
