@@ -10,11 +10,11 @@ from pathlib import Path
 from model import top, vectors
 from model.content import Style, make_picture, make_profile_picture
 from model.decision import (CHROMA, CODED, GRID8, GRID16, INTRA, LEVEL, LUMA,
-                            MOTION, PREDICTION, TRANSFORM, UNIT_EDGE,
+                            MOTION, PREDICTION, TRANSFORM, UNIT_EDGE, Side,
                             program_words, rule)
 from model.filters import (AV1, H264, HEVC, VP9, VVC, Line, long_filter,
                            vvc_luma)
-from model.picture import Config, Offsets
+from model.picture import Config, Offsets, Picture
 from model.stream import Case, config_packets, packet, write_expect, write_hex
 from model.thresholds import thresholds
 
@@ -242,12 +242,81 @@ def edge_picture(seed):
     return make_profile_picture(draw, 128, 128, seed, EDGE_STRIPS, choose)
 
 
+def drawn_picture(width, height, luma, chroma, side):
+    """A picture of samples luma(x, y) and chroma(plane, x, y), and of side
+    words side(plane, x, y) at each 4x4 block's first sample."""
+    picture = Picture(width, height)
+    for plane in range(3):
+        plane_width, plane_height = picture.plane_size(plane)
+        for y in range(plane_height):
+            for x in range(plane_width):
+                picture.samples[plane][y][x] = (
+                    luma(x, y) if plane == 0 else chroma(plane, x, y))
+        for row in range(plane_height // 4):
+            for col in range(plane_width // 4):
+                picture.side[plane][row][col] = side(plane, 4 * col,
+                                                     4 * row).word()
+    return picture
+
+
+def chroma_bs1_picture():
+    """8x8 inter coding units with coefficients in every plane, 8x8 luma and
+    4x4 chroma transforms and equal motion. Chroma edges on the 8-sample
+    grid get bS 1 with lengths 1, which leaves them unfiltered, across an
+    8x8 chessboard of 300 and 310."""
+    def luma(x, y):
+        return 500 + 20 * ((x // 8 + y // 8) % 2)
+
+    def chroma(plane, x, y):
+        return 300 + 10 * ((x // 8 + y // 8 + plane - 1) % 2)
+
+    def side(plane, x, y):
+        scale = 1 if plane == 0 else 2
+        size = 8 if plane == 0 else 4
+        return Side(coded=1, tx_left=int(x % size == 0),
+                    tx_top=int(y % size == 0),
+                    pred_left=int(x * scale % 8 == 0),
+                    pred_top=int(y * scale % 8 == 0),
+                    tx_width=size, tx_height=size, qp=40)
+
+    return drawn_picture(64, 64, luma, chroma, side)
+
+
+def chroma_qp_picture():
+    """Intra 16x16 coding units with 16x16 luma and 8x8 chroma transforms,
+    QpY 38 left of luma x 32 and 46 from there, and a chroma step of 100 at
+    chroma x 16. The two sides' chroma QPs are 37 and 43, so the edge takes
+    qP 40 where the mapped mean QpY would give 39."""
+    def luma(x, y):
+        return 480 if x < 32 else 520
+
+    def chroma(plane, x, y):
+        return 300 if x < 16 else 400
+
+    def side(plane, x, y):
+        scale = 1 if plane == 0 else 2
+        size = 16 // scale
+        return Side(intra=1, coded=1, tx_left=int(x % size == 0),
+                    tx_top=int(y % size == 0),
+                    pred_left=int(x % size == 0),
+                    pred_top=int(y % size == 0),
+                    tx_width=size, tx_height=size,
+                    qp=38 if x * scale < 32 else 46)
+
+    return drawn_picture(64, 64, luma, chroma, side)
+
+
 def vvc():
     """A mixed picture, a smooth one under the other set, then the edge
-    profiles under a third tag that waits for the first set to free."""
+    profiles under a third tag that waits for the first set to free, and
+    two small pictures for the chroma rules of bS and qP."""
     case = single(VVC, 203, second=dict(qp=44, step=30))()
     stream(case, VVC, 128, 128, seed=350, tag=3, picture=2, start=False,
            with_program=False, offsets=EDGE_OFFSETS, image=edge_picture(350))
+    for n, image in enumerate((chroma_bs1_picture(), chroma_qp_picture())):
+        stream(case, VVC, 64, 64, seed=0, tag=n + 4, picture=n + 3,
+               start=False, with_program=False, offsets=Offsets(),
+               image=image)
     return case
 
 

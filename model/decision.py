@@ -203,6 +203,10 @@ def entry_qp(std, plane, p, q, vertical, program, offsets):
         qpc_p = mapping[clip3(0, 63, p.qp + offset)]
         qpc_q = mapping[clip3(0, 63, q.qp + offset)]
         return (qpc_p + qpc_q + 1) >> 1
+    if std == VVC:
+        qpc_p = clip3(0, 63, mapping[p.qp] + offset)
+        qpc_q = clip3(0, 63, mapping[q.qp] + offset)
+        return (qpc_p + qpc_q + 1) >> 1
     return mapping[clip3(0, 63, ((p.qp + q.qp + 1) >> 1) + offset)]
 
 

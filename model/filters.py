@@ -300,7 +300,7 @@ def strong_chroma(line, tc):
 def vvc_chroma(lines, bs, length_p, length_q, beta, tc):
     """4:2:0 chroma decides on each pair of lines, because one luma segment
     of four lines covers two chroma lines."""
-    if bs == 0:
+    if bs == 0 or bs == 1 and not (length_p == 3 and length_q == 3):
         return ["none"] * 4
     kinds = []
     for first, second in (lines[0:2], lines[2:4]):

@@ -87,6 +87,16 @@ def checks():
         long_filter(line, 21, length_p, length_q)
     check("H.266 8.8.3.6 long filter keeps a flat line, every length pair",
           [[512] * 16] * len(flat), [line.samples for line in lines])
+    line, kind = filtered(VVC, 1, 1, 1, 1, 160, 25, 0, step_line(300, 310))
+    check("H.266 8.8.3.6 chroma bS 1 of lengths 1/1 unfiltered",
+          ([300, 300, 310, 310], "none"), (around_edge(line, 2), kind))
+    line, kind = filtered(VVC, 1, 1, 3, 3, 160, 25, 0, step_line(300, 310))
+    check("H.266 8.8.3.6 chroma bS 1 of lengths 3/3 strong",
+          ([301, 303, 304, 306, 308, 309], "strong"),
+          (around_edge(line, 3), kind))
+    line, kind = filtered(VVC, 1, 2, 1, 1, 160, 25, 0, step_line(300, 310))
+    check("H.266 8.8.3.6 chroma bS 2 of lengths 1/1",
+          ([300, 304, 306, 310], "normal"), (around_edge(line, 2), kind))
     line, kind = filtered(VP9, 0, 1, 2, 2, 400, 128, 8, step_line(500, 503))
     check("VP9 8.8 filter8", ([500, 501, 501, 502, 502, 503], "strong"),
           (around_edge(line, 3), kind))
@@ -137,6 +147,15 @@ def checks():
         (entry.bs, entry.len_p, entry.len_q),
         (decide(VVC, 0, wide, tiny, True, 32, program, offsets).len_p,
          decide(VVC, 0, wide, tiny, True, 32, program, offsets).len_q)])
+    check("H.266 8.7.1 chroma QP (QpC(38) + QpC(46) + 1) >> 1"
+          " = (37 + 43 + 1) >> 1, offsets after the table",
+          [40, (38 + 44 + 1) >> 1],
+          [decide(VVC, 1, Side(intra=1, tx_left=1, qp=38).word(),
+                  Side(intra=1, tx_left=1, qp=46).word(), True, 16, program,
+                  offsets).qp,
+           decide(VVC, 2, Side(intra=1, tx_left=1, qp=38).word(),
+                  Side(intra=1, tx_left=1, qp=46).word(), True, 16, program,
+                  Offsets(cr=1)).qp])
     program = Program.from_words(program_words(AV1))
     silent = Side(tx_left=1, pred_left=1, qp=0, tx_width=16).word()
     loud = Side(tx_left=1, pred_left=1, qp=20, tx_width=8).word()
