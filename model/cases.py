@@ -78,7 +78,7 @@ def stream(case, std, width, height, seed, tag=1, order=0, pipe=0, picture=0,
     first = len(case.units)
     case.add_picture(image, settings, tag, start, expect)
     if measure:
-        case.measured.append(order << 24 | first << 12
+        case.measured.append(std << 28 | order << 24 | first << 12
                              | len(case.units) - first)
     return settings
 
@@ -117,11 +117,50 @@ EVERY_EDGE = Style(AV1, fixed_block=8, fixed_tx=4, intra=0.2, coded=1.0,
                    zero_level=0.0, level=30, step=150)
 EVERY_EDGE_SEGMENTS = (2 * 64 * 32 - 64 - 32) + 2 * (2 * 32 * 16 - 32 - 16)
 
+# Every 4x4 edge filtered in each standard: 4x4 transforms throughout, and
+# every block intra or coded with nonzero levels. HEVC filters only the
+# 8-sample grid and VVC chroma too, so these two take a program whose one
+# rule gives every intra edge bS 2. VVC takes QpY 25 to 31, where its
+# chroma table has a slope of one, so that the workload's figures do not
+# hang on the chroma qP rule, which the vvc case tests.
+EVERY_EDGE_STYLES = {
+    H264: Style(H264, fixed_block=16, fixed_tx=4, intra=1.0, qp=38, step=60),
+    HEVC: Style(HEVC, fixed_block=8, fixed_tx=4, intra=1.0, qp=37, step=60),
+    VVC: Style(VVC, fixed_block=8, fixed_tx=4, intra=1.0, qp=28, step=40),
+    VP9: Style(VP9, fixed_block=8, fixed_tx=4, coded=1.0, zero_level=0.0,
+               level=30, step=150),
+    AV1: EVERY_EDGE,
+}
+WORKLOAD_SIZE = (256, 192)
+
+
+def every_edge_program(std):
+    words = program_words(std)
+    if std in (HEVC, VVC):
+        words = [word & 0xFFF for word in words]
+        words[0] |= rule(INTRA, 2, last=True) << 12
+    return words
+
+
+def every_edge_stream(case, std, seed, width, height, tag=1, pipe=0,
+                      picture=0, commands=True):
+    filtered = case.segments["bs"]
+    total = case.segments["all"]
+    settings = stream(case, std, width, height, seed=seed, tag=tag,
+                      pipe=pipe, picture=picture, commands=commands,
+                      draw=EVERY_EDGE_STYLES[std],
+                      program=every_edge_program(std), measure=True)
+    assert case.segments["bs"] - filtered == case.segments["all"] - total
+    return settings
+
 
 def workload():
+    """One stream a standard, each with every 4x4 edge filtered. The bench
+    measures each picture's unit intervals on its own."""
     case = Case()
-    stream(case, AV1, 256, 128, seed=101, draw=EVERY_EDGE)
-    assert case.segments["bs"] == case.segments["all"] == EVERY_EDGE_SEGMENTS
+    for n, std in enumerate((H264, HEVC, VVC, VP9, AV1)):
+        every_edge_stream(case, std, 101 + n, *WORKLOAD_SIZE, tag=n + 1,
+                          picture=n)
     return case
 
 
@@ -501,6 +540,7 @@ class TopCase:
         self.cmd = []
         self.pipes = [Case() for _ in range(top.SLICES)]
         self.intended = [[] for _ in range(top.SLICES)]
+        self.rounds = [[] for _ in range(top.SLICES)]
 
     def pipe_stream(self, pipe, std, seed, tag=1, commands=True, expect=True,
                     size=None, picture=0, start=True, **changes):
@@ -539,6 +579,9 @@ class TopCase:
         counts = [len(self.cmd)] + [0] * 6 + [top.SLICES]
         for pipe, case in enumerate(self.pipes):
             case.write(folder / ("pipe%d" % pipe), with_cmd=False)
+            if self.rounds[pipe]:
+                write_hex(folder / ("pipe%d" % pipe) / "rounds.hex",
+                          self.rounds[pipe], 16)
             pipe_counts = case.counts()
             for k in range(1, 7):
                 counts[k] += pipe_counts[k]
@@ -548,18 +591,37 @@ class TopCase:
         write_expect(folder / "expect.hex", expect)
 
 
+# Rounds of the top workload: the step between pipes' starts, and the
+# standards of pipes 0 to 7
+TOP_WORKLOAD_ROUNDS = (
+    (0, PIPE_STANDARDS),
+    (301, PIPE_STANDARDS[3:] + PIPE_STANDARDS[:3]),
+)
+TOP_WORKLOAD_SIZE = (192, 128)
+
+
 def top_workload(seed=400):
-    """Every pipe at once with the slice workload's drawing (every 4x4 edge
-    filtered) on 192x128, six units a pipe, so that each slice's interval
-    between units is measured three times after its first two, each into a
-    unit of the second row with its top band. Eight units a pipe gave the
-    same figure in a quarter more run time."""
+    """Rounds of one stream a pipe with every 4x4 edge filtered, each
+    round starting when the last has left and its sets are committed, pipe
+    p then starting its round step * p cycles after pipe 0. Each picture
+    has six units, so that the slice's interval is measured three times
+    after its first two, each into a unit of the second row with its top
+    band."""
     case = TopCase()
-    for pipe in range(top.SLICES):
-        settings = stream(case.pipes[pipe], AV1, 192, 128, seed + pipe,
-                          pipe=pipe, commands=False, draw=EVERY_EDGE)
-        case.cmd += config_packets(1 << pipe, 1, settings)
-        case.intended[pipe].append((1, settings))
+    for turn, (step, standards) in enumerate(TOP_WORKLOAD_ROUNDS):
+        starts = []
+        for pipe, std in enumerate(standards):
+            pipe_case = case.pipes[pipe]
+            starts.append((len(pipe_case.units), len(pipe_case.expect)))
+            settings = every_edge_stream(pipe_case, std, seed + 16 * turn + pipe,
+                                         *TOP_WORKLOAD_SIZE, tag=turn + 1,
+                                         pipe=pipe, picture=turn,
+                                         commands=False)
+            case.cmd += config_packets(1 << pipe, turn + 1, settings)
+            case.intended[pipe].append((turn + 1, settings))
+        for pipe, (first, blocks) in enumerate(starts):
+            case.rounds[pipe].append(len(case.cmd) << 48 | step * pipe << 32
+                                     | first << 20 | blocks)
     return case
 
 

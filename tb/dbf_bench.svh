@@ -26,6 +26,8 @@ package dbf_bench_pkg;
     endcase
   endfunction
 
+  localparam string STANDARD_NAMES [0:7] = '{"H.264", "HEVC", "VVC", "VP9", "AV1", "?", "?", "?"};
+
   // Main part of a full-width bottom band: luma 2 x 14 blocks, chroma 2 x 6 a plane
   localparam int MAIN_LINE_WORDS = 52;
 
@@ -76,7 +78,8 @@ endpackage
 
 
 // One reconstruction pipe with its line store. Phase 1 plays the files of
-// before/, phase 2 the main files of the case.
+// before/, phase 2 the main files of the case. The pipe offers blocks and
+// side words of units below open_units only.
 module dbf_bench_pipe #(
   parameter int INDEX = 0,
   parameter bit IN_TOP = 1'b0
@@ -86,6 +89,7 @@ module dbf_bench_pipe #(
   input  logic         enable,
   input  logic         stall,
   input  int unsigned  seed,
+  input  int           open_units,
   output logic         blk_valid,
   input  logic         blk_ready,
   output logic         blk_start,
@@ -99,7 +103,6 @@ module dbf_bench_pipe #(
   output logic         all_sent,
   output logic         lines_done,
   output logic [15:0]  released,
-  output int           unit_cycles,
   output logic         progress
 );
   timeunit 1ns;
@@ -113,6 +116,7 @@ module dbf_bench_pipe #(
   logic [31:0]  top_entries [0:MAX_TOP-1];
   logic [159:0] line_store  [0:MAX_LINE-1];
   bit           line_have   [0:MAX_LINE-1];
+  logic [31:0]  measured    [0:15];
 
   // Unit tables
   int unit_body   [0:MAX_UNITS-1];
@@ -181,7 +185,6 @@ module dbf_bench_pipe #(
     side_valid = 1'b0;
     side_data = '0;
     line_ready = 1'b0;
-    unit_cycles = 0;
     progress = 1'b0;
     random_block = 32'h1;
     random_side = 32'h1;
@@ -276,6 +279,10 @@ module dbf_bench_pipe #(
     read_file("body.hex", body_total);
     read_file("units.hex", unit_total);
     read_file("top.hex", top_total);
+    for (int i = 0; i < 16; i++)
+      measured[i] = '0;
+    if (which == 2 && file_exists({folder, "measure.hex"}))
+      $readmemh({folder, "measure.hex"}, measured);
 
     // Unit tables. A cut stream in before/ is clamped to the words present.
     body_sum = 0;
@@ -384,7 +391,6 @@ module dbf_bench_pipe #(
     part_next = 0;
     part_offset = 0;
     lines_received = 0;
-    unit_cycles = 0;
     random_block = seed_random(seed, 3 * INDEX);
     random_side = seed_random(seed, 3 * INDEX + 1);
     random_line = seed_random(seed, 3 * INDEX + 2);
@@ -471,11 +477,8 @@ module dbf_bench_pipe #(
       // Transfers at this edge
       if (blk_valid && blk_ready) begin
         moved = 1'b1;
-        if (blk_start && current_phase == 2 && block_item == 0) begin
+        if (blk_start && current_phase == 2 && block_item == 0)
           start_cycle[block_unit] = cycle;
-          if (block_unit >= 3 && int'(cycle - start_cycle[block_unit - 1]) > unit_cycles)
-            unit_cycles <= int'(cycle - start_cycle[block_unit - 1]);
-        end
         advance_block();
       end
       if (side_valid && side_ready) begin
@@ -499,7 +502,7 @@ module dbf_bench_pipe #(
         line_ready <= 1'b0;
       end else begin
         if (!(blk_valid && !blk_ready)) begin
-          if (next_block(data, start) && (!stall || random_block % 100 < stall_duty(cycle, OFFER_PERCENT))) begin
+          if (block_unit < open_units && next_block(data, start) && (!stall || random_block % 100 < stall_duty(cycle, OFFER_PERCENT))) begin
             blk_valid <= 1'b1;
             blk_data <= data;
             blk_start <= start;
@@ -508,7 +511,7 @@ module dbf_bench_pipe #(
           end
         end
         if (!(side_valid && !side_ready)) begin
-          if (side_next < side_total && (!stall || random_side % 100 < stall_duty(cycle + 300, OFFER_PERCENT))) begin
+          if (side_next < side_total && side_unit < open_units && (!stall || random_side % 100 < stall_duty(cycle + 300, OFFER_PERCENT))) begin
             side_valid <= 1'b1;
             side_data <= side_words[side_next];
           end else begin
@@ -535,8 +538,7 @@ module dbf_bench_pipe #(
   endfunction
 
   // Longest interval between blk_start transfers of consecutive units of a
-  // picture, leaving out the intervals into its first three units as the
-  // workload run does
+  // picture, leaving out the intervals into its first three units
   function automatic int longest_interval(int first, int count);
     int longest;
     longest = 0;

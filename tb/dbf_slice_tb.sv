@@ -97,7 +97,6 @@ module dbf_slice_tb;
   logic        pipe_all_sent;
   logic        pipe_lines_done;
   logic [15:0] pipe_released;
-  int          unit_cycles;
   logic        pipe_progress;
   logic        host_all_sent;
   logic [7:0]  committed;
@@ -112,6 +111,7 @@ module dbf_slice_tb;
     .enable      (enable),
     .stall       (stall),
     .seed        (seed),
+    .open_units  (MAX_UNITS),
     .blk_valid   (blk_valid),
     .blk_ready   (blk_ready),
     .blk_start   (blk_start),
@@ -125,7 +125,6 @@ module dbf_slice_tb;
     .all_sent    (pipe_all_sent),
     .lines_done  (pipe_lines_done),
     .released    (pipe_released),
-    .unit_cycles (unit_cycles),
     .progress    (pipe_progress)
   );
 
@@ -374,6 +373,8 @@ module dbf_slice_tb;
     longint settle;
     logic [31:0] counts [0:15];
     logic [31:0] measured [0:15];
+    int     longest;
+    int     worst;
 
     rst_n = 1'b0;
     phase = 0;
@@ -427,21 +428,34 @@ module dbf_slice_tb;
       fail_now("cfg_ready is low with every unit out and no command pending");
     if (ready_miss != "")
       fail_now(ready_miss);
-    if (test == "workload" && counts[3] < 4)
-      fail_now("the workload has fewer than four units, so there is no unit interval to measure");
-    if (!finished) begin
-      if (test == "workload") begin
-        $display("FIGURE unit_cycles %0d", unit_cycles);
-        $display("FIGURE array_lines %0d", ARRAY_LINES);
+    // Each measured picture gives its longest interval, and the workload's
+    // figure is the worst of them
+    worst = 0;
+    for (int i = 0; i < 16; i++)
+      if (measured[i][11:0] != 0) begin
+        if (measured[i][11:0] < 4)
+          fail_now($sformatf("measured picture %0d has fewer than four units, so there is no unit interval to measure", i));
+        longest = u_pipe.longest_interval(int'(measured[i][23:12]), int'(measured[i][11:0]));
+        if (longest > worst)
+          worst = longest;
       end
+    if (test == "workload" && worst == 0)
+      fail_now("the workload measures no picture");
+    if (!finished) begin
       for (int i = 0; i < 16; i++)
         if (measured[i][11:0] != 0) begin
-          $display("order %0d picture, units %0d to %0d, intervals%s", measured[i][31:24], measured[i][23:12],
+          longest = u_pipe.longest_interval(int'(measured[i][23:12]), int'(measured[i][11:0]));
+          $display("%s order %0d picture, units %0d to %0d, intervals%s, longest %0d",
+                   STANDARD_NAMES[measured[i][30:28]], measured[i][27:24], measured[i][23:12],
                    measured[i][23:12] + measured[i][11:0] - 1,
-                   u_pipe.intervals(int'(measured[i][23:12]), int'(measured[i][11:0])));
-          $display("FIGURE order%0d_unit_cycles %0d", measured[i][31:24],
-                   u_pipe.longest_interval(int'(measured[i][23:12]), int'(measured[i][11:0])));
+                   u_pipe.intervals(int'(measured[i][23:12]), int'(measured[i][11:0])), longest);
+          if (test != "workload")
+            $display("FIGURE order%0d_unit_cycles %0d", measured[i][27:24], longest);
         end
+      if (test == "workload") begin
+        $display("FIGURE unit_cycles %0d", worst);
+        $display("FIGURE array_lines %0d", ARRAY_LINES);
+      end
       $display("%0d blocks checked, %0d units, %0d cycles", u_expect.total, counts[3], cycle);
       finished = 1'b1;
       $display("BENCH PASS");

@@ -173,7 +173,6 @@ module dbf_top_tb;
   logic [7:0]       pipe_all_sent;
   logic [7:0]       pipe_lines_done;
   logic [7:0][15:0] pipe_released;
-  int               unit_cycles [0:7];
   logic [7:0]       pipe_progress;
   logic             host_all_sent;
   logic [7:0]       committed;
@@ -181,6 +180,7 @@ module dbf_top_tb;
   logic [3:0]       pending_tag;
   logic             commit_hold;
   logic             host_progress;
+  int               open_units [0:7];
 
   for (genvar p = 0; p < 8; p++) begin : gen_pipe
     dbf_bench_pipe #(.INDEX(p), .IN_TOP(1'b1)) u_pipe (
@@ -189,6 +189,7 @@ module dbf_top_tb;
       .enable      (enable),
       .stall       (stall),
       .seed        (seed),
+      .open_units  (open_units[p]),
       .blk_valid   (blk_valid[p]),
       .blk_ready   (blk_ready[p]),
       .blk_start   (blk_start[p]),
@@ -202,7 +203,6 @@ module dbf_top_tb;
       .all_sent    (pipe_all_sent[p]),
       .lines_done  (pipe_lines_done[p]),
       .released    (pipe_released[p]),
-      .unit_cycles (unit_cycles[p]),
       .progress    (pipe_progress[p])
     );
   end
@@ -311,6 +311,7 @@ module dbf_top_tb;
   // Which pipe each expected address belongs to
   logic [207:0] pipe_blocks [0:MAX_BODY-1];
   int           pipe_of [logic [35:0]];
+  int           pipe_seen [0:7];
 
   function automatic string load_pipes(int which);
     logic [31:0] counts [0:15];
@@ -384,6 +385,8 @@ module dbf_top_tb;
                          pipe_of.exists(address) ? pipe_of[address] : -1));
     else if (expected != data)
       mismatch($sformatf("fbw%0d address %h: expected %h, got %h", channel, address, expected, data));
+    if (!u_expect.seen[i] && pipe_of.exists(address))
+      pipe_seen[pipe_of[address]]++;
     u_expect.mark(i);
   endfunction
 
@@ -411,6 +414,129 @@ module dbf_top_tb;
         random_fbw[k] <= next_random(random_fbw[k]);
       fbw_ready[k] <= (phase != 0) && (!stall || random_fbw[k] % 100 < stall_duty(cycle + 1100 + 400 * k, READY_PERCENT));
     end
+
+  // Rounds. A pipe's rounds.hex gives, for each round, the command words
+  // that must have been sent and the blocks of that pipe that must be out
+  // before the round starts (bits 63:48 and 19:0), the pipe's delay after
+  // the start (47:32) and its first unit in the round (31:20). A case
+  // without rounds.hex opens every unit at once.
+  logic [63:0] round_words [0:7][0:15];
+  int          round_total;
+  int          round_next;
+  longint      round_start;
+
+  initial begin
+    round_total = 0;
+    round_next = 0;
+    round_start = -1;
+    for (int p = 0; p < 8; p++) begin
+      open_units[p] = MAX_UNITS;
+      pipe_seen[p] = 0;
+    end
+  end
+
+  function automatic string load_rounds();
+    logic [63:0] words [0:15];
+    string path;
+    int count;
+    round_total = 0;
+    for (int p = 0; p < 8; p++) begin
+      path = {case_folder(2), $sformatf("pipe%0d/rounds.hex", p)};
+      if (!file_exists(path)) begin
+        if (round_total != 0)
+          return $sformatf("%s is missing, other pipes have rounds", path);
+        continue;
+      end
+      for (int k = 0; k < 16; k++)
+        words[k] = '0;
+      $readmemh(path, words);
+      count = 0;
+      for (int k = 0; k < 16; k++)
+        if (words[k] != 0 || k == 0)
+          count = k + 1;
+      if (p > 0 && count != round_total)
+        return $sformatf("%s lists %0d rounds, pipe 0 lists %0d", path, count, round_total);
+      round_total = count;
+      for (int k = 0; k < 16; k++)
+        round_words[p][k] = words[k];
+    end
+    if (round_total > 0 && file_exists({case_folder(1), "counts.hex"}))
+      return "a case with rounds has no stream before a reset";
+    for (int p = 0; p < 8; p++)
+      open_units[p] = (round_total > 0) ? int'(round_words[p][0][31:20]) : MAX_UNITS;
+    return "";
+  endfunction
+
+  function automatic bit round_may_start(int k);
+    for (int p = 0; p < 8; p++)
+      if (u_host.next_word < int'(round_words[p][k][63:48]) || pipe_seen[p] < int'(round_words[p][k][19:0]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    bit all_open;
+    if (phase == 2 && round_next < round_total) begin
+      if (round_start < 0) begin
+        if (round_may_start(round_next))
+          round_start <= cycle;
+      end else begin
+        all_open = 1'b1;
+        for (int p = 0; p < 8; p++)
+          if (cycle >= round_start + longint'(round_words[p][round_next][47:32]))
+            open_units[p] <= (round_next + 1 < round_total) ? int'(round_words[p][round_next + 1][31:20]) : MAX_UNITS;
+          else
+            all_open = 1'b0;
+        if (all_open) begin
+          round_next <= round_next + 1;
+          round_start <= -1;
+        end
+      end
+    end
+  end
+
+  // Longest unit interval of measured picture k of a pipe, and a line of
+  // its intervals
+  function automatic int pipe_longest(int p, int k, output string text);
+    logic [31:0] word;
+    int longest;
+    case (p)
+      0: word = gen_pipe[0].u_pipe.measured[k];
+      1: word = gen_pipe[1].u_pipe.measured[k];
+      2: word = gen_pipe[2].u_pipe.measured[k];
+      3: word = gen_pipe[3].u_pipe.measured[k];
+      4: word = gen_pipe[4].u_pipe.measured[k];
+      5: word = gen_pipe[5].u_pipe.measured[k];
+      6: word = gen_pipe[6].u_pipe.measured[k];
+      default: word = gen_pipe[7].u_pipe.measured[k];
+    endcase
+    text = "";
+    if (word[11:0] == 0)
+      return -1;
+    case (p)
+      0: longest = gen_pipe[0].u_pipe.longest_interval(int'(word[23:12]), int'(word[11:0]));
+      1: longest = gen_pipe[1].u_pipe.longest_interval(int'(word[23:12]), int'(word[11:0]));
+      2: longest = gen_pipe[2].u_pipe.longest_interval(int'(word[23:12]), int'(word[11:0]));
+      3: longest = gen_pipe[3].u_pipe.longest_interval(int'(word[23:12]), int'(word[11:0]));
+      4: longest = gen_pipe[4].u_pipe.longest_interval(int'(word[23:12]), int'(word[11:0]));
+      5: longest = gen_pipe[5].u_pipe.longest_interval(int'(word[23:12]), int'(word[11:0]));
+      6: longest = gen_pipe[6].u_pipe.longest_interval(int'(word[23:12]), int'(word[11:0]));
+      default: longest = gen_pipe[7].u_pipe.longest_interval(int'(word[23:12]), int'(word[11:0]));
+    endcase
+    case (p)
+      0: text = gen_pipe[0].u_pipe.intervals(int'(word[23:12]), int'(word[11:0]));
+      1: text = gen_pipe[1].u_pipe.intervals(int'(word[23:12]), int'(word[11:0]));
+      2: text = gen_pipe[2].u_pipe.intervals(int'(word[23:12]), int'(word[11:0]));
+      3: text = gen_pipe[3].u_pipe.intervals(int'(word[23:12]), int'(word[11:0]));
+      4: text = gen_pipe[4].u_pipe.intervals(int'(word[23:12]), int'(word[11:0]));
+      5: text = gen_pipe[5].u_pipe.intervals(int'(word[23:12]), int'(word[11:0]));
+      6: text = gen_pipe[6].u_pipe.intervals(int'(word[23:12]), int'(word[11:0]));
+      default: text = gen_pipe[7].u_pipe.intervals(int'(word[23:12]), int'(word[11:0]));
+    endcase
+    text = $sformatf("pipe %0d %s, units %0d to %0d, intervals%s, longest %0d", p, STANDARD_NAMES[word[30:28]],
+                     word[23:12], word[23:12] + word[11:0] - 1, text, longest);
+    return longest;
+  endfunction
 
   // Watchdog
   longint idle;
@@ -500,6 +626,9 @@ module dbf_top_tb;
     bit     has_before;
     longint settle;
     int     worst;
+    int     round_worst;
+    int     longest;
+    string  text;
     logic [31:0] counts [0:15];
 
     rst_n = 1'b0;
@@ -518,6 +647,9 @@ module dbf_top_tb;
     if (reason != "")
       fail_now(reason);
     reason = load_pipes(2);
+    if (reason != "")
+      fail_now(reason);
+    reason = load_rounds();
     if (reason != "")
       fail_now(reason);
     for (int i = 0; i < u_expect.total; i++)
@@ -555,12 +687,31 @@ module dbf_top_tb;
       fail_now("write beats differ from the expected picture");
     if (!cmd_ready)
       fail_now("cmd_ready is low with every unit out and no command pending");
+    // Each measured picture gives its longest interval, and the workload's
+    // figure is the worst of them
     worst = 0;
-    for (int p = 0; p < 8; p++)
-      if (unit_cycles[p] > worst)
-        worst = unit_cycles[p];
+    for (int k = 0; k < 16; k++) begin
+      round_worst = -1;
+      for (int p = 0; p < 8; p++) begin
+        longest = pipe_longest(p, k, text);
+        if (longest < 0)
+          continue;
+        if (longest == 0)
+          fail_now($sformatf("measured picture %0d of pipe %0d has fewer than four units", k, p));
+        $display("measured picture %0d: %s", k, text);
+        if (longest > round_worst)
+          round_worst = longest;
+      end
+      if (round_worst > 0) begin
+        if (k < round_total)
+          $display("round %0d, pipe p starting %0d p cycles after pipe 0: longest %0d", k,
+                   round_words[1][k][47:32], round_worst);
+        if (round_worst > worst)
+          worst = round_worst;
+      end
+    end
     if (test == "top_workload" && worst == 0)
-      fail_now("no pipe has four units, so there is no unit interval to measure");
+      fail_now("the workload measures no picture");
     if (!finished) begin
       if (test == "top_workload") begin
         $display("FIGURE unit_cycles %0d", worst);
