@@ -257,29 +257,32 @@ document describes under Mutants.
 ==============  =====  =======  =======  ======  ==========================
 case            none   normal   strong   long    strong, long on unit edges
 ==============  =====  =======  =======  ======  ==========================
-workload         9425    14383        0       0  0, 0
+workload        37812   129271    12757       0  1231, 0
 h264             3441     8062      929       0  160, 0
 hevc              222     2182      492       0  92, 0
-vvc                40     1916     1400     388  526, 148
+vvc               424     1980     3000     388  526, 148
 vp9              3081     4497      966     328  231, 170
 av1              1751      777      870      98  322, 31
-vvc_zrow          188     1596     1340     588  996, 448
+vvc_zrow          188     1640     1296     588  978, 448
 av1_zcol        21780    29781     1738     653  883, 437
 partial           642    14646     8484       0  1460, 0
-pictures          188     1404     1024      40  524, 32
+pictures          188     1378     1050      40  528, 32
 switch           4055     7871     1302     148  211, 109
-stalls             89      535      784     192  460, 76
+stalls             89      551      768     192  444, 76
 reset            2441     6326      525       0  114, 0
-top_workload    55857    86479        0       0  0, 0
+top_workload    58879   209341    16452       0  1641, 0
 top_broadcast    2436     5083     2755     490  253, 112
 top_malformed    4800     9984     2347     117  257, 14
-top_stalls       5910    24061     8377     944  1704, 438
+top_stalls       7494    22473     8381     944  1708, 438
 top_reset        4003     8271     1117     169  231, 66
 ==============  =====  =======  =======  ======  ==========================
 
-The workload is AV1 with 8x8 blocks, 4x4 transforms, every block coded and
-every level nonzero, so all 5,952 segments of its picture get bS 1 and take
-the 4-tap filter or none.
+The workload has one picture of each standard with 4x4 transforms
+throughout, every block intra (H.264, HEVC, VVC) or coded with nonzero levels
+(VP9, AV1), so every segment of its pictures gets a nonzero bS. HEVC and VVC
+take a program of one rule, intra edges at bS 2, since their own programs
+filter chroma, and HEVC luma as well, only on the 8-sample grid. The top
+workload draws its pictures the same way.
 
 ``tests/cases/filter/vectors.txt`` holds 2,848 segments for the filter's own
 testbench: every standard, plane, bS and length pair that the decision stage

@@ -246,8 +246,8 @@ after the drain.
 Bank accesses
 -------------
 
-Counts a unit from the workload run (eight units, every 4x4 edge filtered),
-against the 14,400 bank cycles of 2,400 cycles:
+Counts a unit of a 256x128 AV1 picture with every 4x4 edge filtered (eight
+units, raster order), against the 14,400 bank cycles of 2,400 cycles:
 
 ==================  ==============  =====================================
 user                word accesses   note
@@ -264,7 +264,7 @@ A parked band costs 228 more word accesses than a direct copy and its corner 36,
 ``test=av1_zcol``, where every band is parked, takes 7,176 a unit (50%), and
 ``test=vvc_zrow`` 6,964 (48%).
 
-The workload run measures 1,955 cycles a unit. The walk takes about 1,530
+That picture takes 1,955 cycles a unit. The walk takes about 1,530
 cycles (768 segments in 1,536 cycles less the missing edges, and a few held
 slots) and the band copy about 100 more. The drain runs beside the next walk
 and takes 560 to 740 cycles, because the walk leaves it about three banks a

@@ -339,12 +339,20 @@ of ``slice_cfg``, slice 2 starts the fill of its third unit
 
 The workload runs measure:
 
-================================  =============  ================
-run                               cycles a unit  times ``LINES``
-================================  =============  ================
-slice testbench                   1,955          3,910
-top testbench, eight slices busy  2,143          4,286
-================================  =============  ================
+====================================  =============  ================
+run and picture                       cycles a unit  times ``LINES``
+====================================  =============  ================
+slice, H.264                          2,572          5,144
+slice, HEVC                           2,061          4,122
+slice, VVC                            2,061          4,122
+slice, VP9                            1,973          3,946
+slice, AV1                            2,080          4,160
+top, eight slices started together    3,219          6,438
+top, slice p started 301 p later      2,585          5,170
+====================================  =============  ================
+
+The slice's figure is then 2,572 cycles and the top's 3,219, both above the
+bound of 2,400.
 
 The figure is measured by the workload run of the testbench, as the
 verification document says (Throughput figure).

@@ -41,9 +41,17 @@ file             digits a line   content
                                  zero, 195:160 the byte address, 159:0 the
                                  block
 ``measure.hex``  8               optional, one word a picture whose unit
-                                 intervals the bench prints: 31:24 the unit
-                                 order, 23:12 the picture's first unit (its
-                                 index in the case), 11:0 its number of units
+                                 intervals the bench prints: 30:28 the
+                                 standard (STD), 27:24 the unit order, 23:12
+                                 the picture's first unit (its index in the
+                                 case), 11:0 its number of units
+``rounds.hex``   16              optional, top cases only, in each pipe
+                                 folder: one word a round, 63:48 the command
+                                 words sent before the round starts, 47:32
+                                 the pipe's delay after the start in cycles,
+                                 31:20 the pipe's first unit of the round,
+                                 19:0 the pipe's expected blocks that must be
+                                 out before the round starts
 ===============  ==============  ============================================
 
 The reset cases hold a second stream in ``before/``, in the same formats. The
@@ -58,29 +66,56 @@ At the top level a case has the same files in ``pipe0/`` to ``pipe7/`` (no
 The pipe sends each unit's body blocks, with ``blk_start`` on the first, then
 its top band, built from the line words that the slice returned, as
 ``top.hex`` lists. It waits for a line word that has not arrived yet. Side
-words go on their own channel, with no tie to the blocks.
+words go on their own channel, with no tie to the blocks. In a top case with
+``rounds.hex`` a pipe offers nothing of a round's units until the round has
+started and the pipe's delay has passed. A round starts in the first cycle in
+which the host has sent the round's command words and every pipe has its
+expected blocks out.
 
 Throughput figure
 -----------------
 
-The workload run sends a back-to-back stream of units with every 4x4 edge
-filtered, with the pipe always valid and every output always ready. It prints
-``FIGURE unit_cycles N``, where ``N`` is the longest interval in cycles
-between two consecutive units' ``blk_start`` transfers after the first two
+The workload runs measure the time that a slice takes for a unit with every
+4x4 edge filtered, with the pipe always valid, every output always ready and
+each line word handed back as soon as it arrives. The figure of a picture is
+the longest interval in cycles between two consecutive units'
+``blk_start`` transfers, leaving out the intervals into its first three
 units. In such a stream the slice takes a unit's first block only as the fill
-of the unit before it ends, so this interval is the time that the slice takes
-for a unit. It also prints ``FIGURE array_lines N`` with the number of array
-lines.
+of the unit before it ends, so this interval is the time of one unit.
+
+``test=workload`` sends five streams, one for each standard and each with
+its own program, of one 256x192 picture in raster order (twelve units in
+three rows). Every picture has 4x4 transforms throughout: H.264 has intra
+macroblocks, HEVC and VVC intra 8x8 blocks, and VP9 and AV1 8x8 blocks with
+every block coded and every level nonzero. HEVC and VVC filter chroma, and
+HEVC also luma, only on the 8-sample grid, so these two take a program whose
+one rule gives every intra edge bS 2. The generator checks that every segment
+of every picture gets a nonzero bS. VVC is drawn with QpY 25 to 31, where the
+program's chroma table has a slope of one, so that its chroma qP is the same
+whether the table is applied to each side or to the mean. The run prints each
+picture's standard, intervals and longest interval on a line of its own,
+then ``FIGURE unit_cycles N`` with the longest of the five and ``FIGURE
+array_lines N`` with the number of array lines.
+
+``top_workload`` runs in rounds of one stream a pipe, each a 192x128 picture
+(six units in two rows) drawn as above. Round 0 starts every pipe together,
+once the host has sent every set and commit of the round. Round 1 starts when
+every block of round 0 is out and its own sets and commits are sent, and pipe
+``p`` starts 301 ``p`` cycles after pipe 0. The pipes carry H.264, HEVC, VVC,
+VP9, AV1, H.264, VVC and AV1 in round 0 and the same list rotated by three
+places in round 1, so that every standard runs in both rounds. The run
+prints each picture's intervals, the longest interval of each round, and then
+``FIGURE unit_cycles N`` with the longest of all rounds.
+
+Neither run fails on the bound of 2,400 cycles. The limits hold the figure
+times the array lines to 4,800.
 
 The 128x128 orders are measured by ``test=av1_zcol``. After its mixed
-256x256 picture in order 2 come two 256x128 pictures drawn like the
-workload, with every 4x4 edge filtered, first in order 2 and then in order 1.
-For each picture that ``measure.hex`` lists, the run prints ``FIGURE
-orderK_unit_cycles N`` (``order2_unit_cycles``, ``order1_unit_cycles``), with
-``N`` the longest interval between consecutive units of that picture, again
-leaving out the intervals into its first three units, and it logs every
-interval of the picture. The bench's line store hands each line word back as
-soon as it arrives, so these figures contain no pipe turnaround. Note that in
+256x256 picture in order 2 come two 256x128 AV1 pictures with every 4x4 edge
+filtered, first in order 2 and then in order 1. For each picture that
+``measure.hex`` lists, the run prints ``FIGURE orderK_unit_cycles N``
+(``order2_unit_cycles``, ``order1_unit_cycles``), with ``N`` the picture's
+figure as above, and it logs every interval of the picture. Note that in
 order 2 the units fill in pairs, so a short interval alternates with a long
 one and the longest interval lies well above the mean.
 
