@@ -613,10 +613,9 @@ def top_workload(seed=400):
         for pipe, std in enumerate(standards):
             pipe_case = case.pipes[pipe]
             starts.append((len(pipe_case.units), len(pipe_case.expect)))
-            settings = every_edge_stream(pipe_case, std, seed + 16 * turn + pipe,
-                                         *TOP_WORKLOAD_SIZE, tag=turn + 1,
-                                         pipe=pipe, picture=turn,
-                                         commands=False)
+            settings = every_edge_stream(
+                pipe_case, std, seed + 16 * turn + pipe, *TOP_WORKLOAD_SIZE,
+                tag=turn + 1, pipe=pipe, picture=turn, commands=False)
             case.cmd += config_packets(1 << pipe, turn + 1, settings)
             case.intended[pipe].append((turn + 1, settings))
         for pipe, (first, blocks) in enumerate(starts):
