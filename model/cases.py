@@ -10,7 +10,7 @@ from pathlib import Path
 from model import top, vectors
 from model.content import Style, make_picture, make_profile_picture
 from model.decision import (CHROMA, CODED, GRID8, GRID16, INTRA, LEVEL, LUMA,
-                            MOTION, PREDICTION, TRANSFORM, UNIT_EDGE,
+                            MOTION, PREDICTION, TRANSFORM, UNIT_EDGE, Side,
                             program_words, rule)
 from model.filters import (AV1, H264, HEVC, VP9, VVC, Line, long_filter,
                            vvc_luma)
@@ -80,7 +80,7 @@ def stream(case, std, width, height, seed, tag=1, order=0, pipe=0, picture=0,
     first = len(case.units)
     case.add_picture(image, settings, tag, start, expect, cut, same_program)
     if measure:
-        case.measured.append(order << 24 | first << 12
+        case.measured.append(std << 28 | order << 24 | first << 12
                              | len(case.units) - first)
     return settings
 
@@ -119,11 +119,50 @@ EVERY_EDGE = Style(AV1, fixed_block=8, fixed_tx=4, intra=0.2, coded=1.0,
                    zero_level=0.0, level=30, step=150)
 EVERY_EDGE_SEGMENTS = (2 * 64 * 32 - 64 - 32) + 2 * (2 * 32 * 16 - 32 - 16)
 
+# Every 4x4 edge filtered in each standard: 4x4 transforms throughout, and
+# every block intra or coded with nonzero levels. HEVC filters only the
+# 8-sample grid and VVC chroma too, so these two take a program whose one
+# rule gives every intra edge bS 2. VVC takes QpY 25 to 31, where its
+# chroma table has a slope of one, so that the workload's figures do not
+# hang on the chroma qP rule, which the vvc case tests.
+EVERY_EDGE_STYLES = {
+    H264: Style(H264, fixed_block=16, fixed_tx=4, intra=1.0, qp=38, step=60),
+    HEVC: Style(HEVC, fixed_block=8, fixed_tx=4, intra=1.0, qp=37, step=60),
+    VVC: Style(VVC, fixed_block=8, fixed_tx=4, intra=1.0, qp=28, step=40),
+    VP9: Style(VP9, fixed_block=8, fixed_tx=4, coded=1.0, zero_level=0.0,
+               level=30, step=150),
+    AV1: EVERY_EDGE,
+}
+WORKLOAD_SIZE = (256, 192)
+
+
+def every_edge_program(std):
+    words = program_words(std)
+    if std in (HEVC, VVC):
+        words = [word & 0xFFF for word in words]
+        words[0] |= rule(INTRA, 2, last=True) << 12
+    return words
+
+
+def every_edge_stream(case, std, seed, width, height, tag=1, pipe=0,
+                      picture=0, commands=True):
+    filtered = case.segments["bs"]
+    total = case.segments["all"]
+    settings = stream(case, std, width, height, seed=seed, tag=tag,
+                      pipe=pipe, picture=picture, commands=commands,
+                      draw=EVERY_EDGE_STYLES[std],
+                      program=every_edge_program(std), measure=True)
+    assert case.segments["bs"] - filtered == case.segments["all"] - total
+    return settings
+
 
 def workload():
+    """One stream a standard, each with every 4x4 edge filtered. The bench
+    measures each picture's unit intervals on its own."""
     case = Case()
-    stream(case, AV1, 256, 128, seed=101, draw=EVERY_EDGE)
-    assert case.segments["bs"] == case.segments["all"] == EVERY_EDGE_SEGMENTS
+    for n, std in enumerate((H264, HEVC, VVC, VP9, AV1)):
+        every_edge_stream(case, std, 101 + n, *WORKLOAD_SIZE, tag=n + 1,
+                          picture=n)
     return case
 
 
@@ -244,12 +283,81 @@ def edge_picture(seed):
     return make_profile_picture(draw, 128, 128, seed, EDGE_STRIPS, choose)
 
 
+def drawn_picture(width, height, luma, chroma, side):
+    """A picture of samples luma(x, y) and chroma(plane, x, y), and of side
+    words side(plane, x, y) at each 4x4 block's first sample."""
+    picture = Picture(width, height)
+    for plane in range(3):
+        plane_width, plane_height = picture.plane_size(plane)
+        for y in range(plane_height):
+            for x in range(plane_width):
+                picture.samples[plane][y][x] = (
+                    luma(x, y) if plane == 0 else chroma(plane, x, y))
+        for row in range(plane_height // 4):
+            for col in range(plane_width // 4):
+                picture.side[plane][row][col] = side(plane, 4 * col,
+                                                     4 * row).word()
+    return picture
+
+
+def chroma_bs1_picture():
+    """8x8 inter coding units with coefficients in every plane, 8x8 luma and
+    4x4 chroma transforms and equal motion. Chroma edges on the 8-sample
+    grid get bS 1 with lengths 1, which leaves them unfiltered, across an
+    8x8 chessboard of 300 and 310."""
+    def luma(x, y):
+        return 500 + 20 * ((x // 8 + y // 8) % 2)
+
+    def chroma(plane, x, y):
+        return 300 + 10 * ((x // 8 + y // 8 + plane - 1) % 2)
+
+    def side(plane, x, y):
+        scale = 1 if plane == 0 else 2
+        size = 8 if plane == 0 else 4
+        return Side(coded=1, tx_left=int(x % size == 0),
+                    tx_top=int(y % size == 0),
+                    pred_left=int(x * scale % 8 == 0),
+                    pred_top=int(y * scale % 8 == 0),
+                    tx_width=size, tx_height=size, qp=40)
+
+    return drawn_picture(64, 64, luma, chroma, side)
+
+
+def chroma_qp_picture():
+    """Intra 16x16 coding units with 16x16 luma and 8x8 chroma transforms,
+    QpY 38 left of luma x 32 and 46 from there, and a chroma step of 100 at
+    chroma x 16. The two sides' chroma QPs are 37 and 43, so the edge takes
+    qP 40 where the mapped mean QpY would give 39."""
+    def luma(x, y):
+        return 480 if x < 32 else 520
+
+    def chroma(plane, x, y):
+        return 300 if x < 16 else 400
+
+    def side(plane, x, y):
+        scale = 1 if plane == 0 else 2
+        size = 16 // scale
+        return Side(intra=1, coded=1, tx_left=int(x % size == 0),
+                    tx_top=int(y % size == 0),
+                    pred_left=int(x % size == 0),
+                    pred_top=int(y % size == 0),
+                    tx_width=size, tx_height=size,
+                    qp=38 if x * scale < 32 else 46)
+
+    return drawn_picture(64, 64, luma, chroma, side)
+
+
 def vvc():
     """A mixed picture, a smooth one under the other set, then the edge
-    profiles under a third tag that waits for the first set to free."""
+    profiles under a third tag that waits for the first set to free, and
+    two small pictures for the chroma rules of bS and qP."""
     case = single(VVC, 203, second=dict(qp=44, step=30))()
     stream(case, VVC, 128, 128, seed=350, tag=3, picture=2, start=False,
            with_program=False, offsets=EDGE_OFFSETS, image=edge_picture(350))
+    for n, image in enumerate((chroma_bs1_picture(), chroma_qp_picture())):
+        stream(case, VVC, 64, 64, seed=0, tag=n + 4, picture=n + 3,
+               start=False, with_program=False, offsets=Offsets(),
+               image=image)
     return case
 
 
@@ -511,6 +619,7 @@ class TopCase:
         self.cmd = []
         self.pipes = [Case() for _ in range(top.SLICES)]
         self.intended = [[] for _ in range(top.SLICES)]
+        self.rounds = [[] for _ in range(top.SLICES)]
 
     def pipe_stream(self, pipe, std, seed, tag=1, commands=True, expect=True,
                     size=None, picture=0, start=True, **changes):
@@ -549,6 +658,9 @@ class TopCase:
         counts = [len(self.cmd)] + [0] * 6 + [top.SLICES]
         for pipe, case in enumerate(self.pipes):
             case.write(folder / ("pipe%d" % pipe), with_cmd=False)
+            if self.rounds[pipe]:
+                write_hex(folder / ("pipe%d" % pipe) / "rounds.hex",
+                          self.rounds[pipe], 16)
             pipe_counts = case.counts()
             for k in range(1, 7):
                 counts[k] += pipe_counts[k]
@@ -558,18 +670,36 @@ class TopCase:
         write_expect(folder / "expect.hex", expect)
 
 
+# Rounds of the top workload: the step between pipes' starts, and the
+# standards of pipes 0 to 7
+TOP_WORKLOAD_ROUNDS = (
+    (0, PIPE_STANDARDS),
+    (301, PIPE_STANDARDS[3:] + PIPE_STANDARDS[:3]),
+)
+TOP_WORKLOAD_SIZE = (192, 128)
+
+
 def top_workload(seed=400):
-    """Every pipe at once with the slice workload's drawing (every 4x4 edge
-    filtered) on 192x128, six units a pipe, so that each slice's interval
-    between units is measured three times after its first two, each into a
-    unit of the second row with its top band. Eight units a pipe gave the
-    same figure in a quarter more run time."""
+    """Rounds of one stream a pipe with every 4x4 edge filtered, each
+    round starting when the last has left and its sets are committed, pipe
+    p then starting its round step * p cycles after pipe 0. Each picture
+    has six units, so that the slice's interval is measured three times
+    after its first two, each into a unit of the second row with its top
+    band."""
     case = TopCase()
-    for pipe in range(top.SLICES):
-        settings = stream(case.pipes[pipe], AV1, 192, 128, seed + pipe,
-                          pipe=pipe, commands=False, draw=EVERY_EDGE)
-        case.cmd += config_packets(1 << pipe, 1, settings)
-        case.intended[pipe].append((1, settings))
+    for turn, (step, standards) in enumerate(TOP_WORKLOAD_ROUNDS):
+        starts = []
+        for pipe, std in enumerate(standards):
+            pipe_case = case.pipes[pipe]
+            starts.append((len(pipe_case.units), len(pipe_case.expect)))
+            settings = every_edge_stream(
+                pipe_case, std, seed + 16 * turn + pipe, *TOP_WORKLOAD_SIZE,
+                tag=turn + 1, pipe=pipe, picture=turn, commands=False)
+            case.cmd += config_packets(1 << pipe, turn + 1, settings)
+            case.intended[pipe].append((turn + 1, settings))
+        for pipe, (first, blocks) in enumerate(starts):
+            case.rounds[pipe].append(len(case.cmd) << 48 | step * pipe << 32
+                                     | first << 20 | blocks)
     return case
 
 

@@ -33,6 +33,8 @@ package dbf_bench_pkg;
     endcase
   endfunction
 
+  localparam string STANDARD_NAMES [0:7] = '{"H.264", "HEVC", "VVC", "VP9", "AV1", "?", "?", "?"};
+
   // Main part of a full-width bottom band: luma 2 x 14 blocks, chroma 2 x 6 a plane
   localparam int MAIN_LINE_WORDS = 52;
 
@@ -85,7 +87,8 @@ endpackage
 
 
 // One reconstruction pipe with its line store. Phase 1 plays the files of
-// before/, phase 2 the main files of the case.
+// before/, phase 2 the main files of the case. The pipe offers blocks and
+// side words of units below open_units only.
 module dbf_bench_pipe #(
   parameter int INDEX = 0,
   parameter bit IN_TOP = 1'b0
@@ -95,6 +98,7 @@ module dbf_bench_pipe #(
   input  logic         enable,
   input  logic         stall,
   input  int unsigned  seed,
+  input  int           open_units,
   output logic         blk_valid,
   input  logic         blk_ready,
   output logic         blk_start,
@@ -109,7 +113,6 @@ module dbf_bench_pipe #(
   output logic         all_sent,
   output logic         lines_done,
   output logic [15:0]  released,
-  output int           unit_cycles,
   output logic         progress
 );
   timeunit 1ns;
@@ -123,6 +126,7 @@ module dbf_bench_pipe #(
   logic [31:0]  top_entries [0:MAX_TOP-1];
   logic [159:0] line_store  [0:MAX_LINE-1];
   bit           line_have   [0:MAX_LINE-1];
+  logic [31:0]  measured    [0:15];
 
   // Unit tables
   int unit_body   [0:MAX_UNITS-1];
@@ -203,7 +207,6 @@ module dbf_bench_pipe #(
     side_valid = 1'b0;
     side_data = '0;
     line_ready = 1'b0;
-    unit_cycles = 0;
     progress = 1'b0;
     random_block = 32'h1;
     random_side = 32'h1;
@@ -304,6 +307,10 @@ module dbf_bench_pipe #(
       cut_entries[c] = '0;
     if (which >= 2 && file_exists({folder, "cut.hex"}))
       $readmemh({folder, "cut.hex"}, cut_entries);
+    for (int i = 0; i < 16; i++)
+      measured[i] = '0;
+    if (which == 2 && file_exists({folder, "measure.hex"}))
+      $readmemh({folder, "measure.hex"}, measured);
 
     // Unit tables. A cut stream in before/ is clamped to the words present.
     body_sum = 0;
@@ -429,7 +436,6 @@ module dbf_bench_pipe #(
     part_next = 0;
     part_offset = 0;
     lines_received = 0;
-    unit_cycles = 0;
     random_block = seed_random(seed, 3 * INDEX);
     random_side = seed_random(seed, 3 * INDEX + 1);
     random_line = seed_random(seed, 3 * INDEX + 2);
@@ -526,11 +532,8 @@ module dbf_bench_pipe #(
       // Transfers at this edge
       if (blk_valid && blk_ready) begin
         moved = 1'b1;
-        if (blk_start && current_phase >= 2 && block_item == 0) begin
+        if (blk_start && current_phase == 2 && block_item == 0)
           start_cycle[block_unit] = cycle;
-          if (block_unit >= 3 && int'(cycle - start_cycle[block_unit - 1]) > unit_cycles)
-            unit_cycles <= int'(cycle - start_cycle[block_unit - 1]);
-        end
         advance_block();
       end
       if (side_valid && side_ready) begin
@@ -554,7 +557,7 @@ module dbf_bench_pipe #(
         line_ready <= 1'b0;
       end else begin
         if (!(blk_valid && !blk_ready)) begin
-          if (next_block(data, start) && (!stall || random_block % 100 < stall_duty(cycle, OFFER_PERCENT))) begin
+          if (block_unit < open_units && next_block(data, start) && (!stall || random_block % 100 < stall_duty(cycle, OFFER_PERCENT))) begin
             blk_valid <= 1'b1;
             blk_data <= data;
             blk_start <= start;
@@ -563,7 +566,7 @@ module dbf_bench_pipe #(
           end
         end
         if (!(side_valid && !side_ready)) begin
-          if (side_next < side_total && (!stall || random_side % 100 < stall_duty(cycle + 300, OFFER_PERCENT))) begin
+          if (side_next < side_total && side_unit < open_units && (!stall || random_side % 100 < stall_duty(cycle + 300, OFFER_PERCENT))) begin
             side_valid <= 1'b1;
             side_data <= side_words[side_next];
           end else begin
@@ -590,8 +593,7 @@ module dbf_bench_pipe #(
   endfunction
 
   // Longest interval between blk_start transfers of consecutive units of a
-  // picture, leaving out the intervals into its first three units as the
-  // workload run does
+  // picture, leaving out the intervals into its first three units
   function automatic int longest_interval(int first, int count);
     int longest;
     longest = 0;
