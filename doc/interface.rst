@@ -327,10 +327,10 @@ Registers
 ---------
 
 Set registers are kept in two configuration sets, each with its picture tag.
-A header's tag selects the set that already holds that tag, else a free set,
-which then takes the tag. A set is free after reset and after the last block
-and band of the last unit that uses it have left the slice. While no set
-matches and none is free, ``cfg_ready`` stays low.
+The tag of a packet whose address is below 0x40 selects the set that holds
+that tag, else a free set, which then takes the tag. While no set holds the
+tag and none is free, ``cfg_ready`` stays low. Program packets (address 0x40
+and above) select no set and never wait for one.
 
 =========  ===========  ==================================================
 address    name         fields
@@ -347,22 +347,36 @@ address    name         fields
                         two's complement); 12:8 Cb qp offset; 17:13 Cr qp
                         offset (two's complement); 20:18 VP9 and AV1
                         sharpness
-0x0F       COMMIT       any write: the set is valid for units with its tag
+0x0F       COMMIT       any write: the set admits the units of the next
+                        picture with its tag
 0x40-0x7F  PROGRAM      decision program word ``address - 0x40``, 27:0
 =========  ===========  ==================================================
 
-A unit starts filling only when a committed set carries its picture tag, and
-it keeps that set until its last block and band have left.
+A commit admits the units of one picture. A unit starts filling only when a
+set with its picture tag is committed and that commit has not ended, and the
+unit keeps the set until its last block and band have left. The commit ends
+once the picture's last unit (the bottom-right unit, in every unit order) has
+been admitted, so a later header with that tag waits for the next commit of a
+set with that tag. Once the commit has ended, the set is released when every
+unit admitted under it has left the slice. A released set is no longer
+committed and holds no tag. A reset releases both sets. A picture that a pipe
+restart cuts before its last unit never ends its commit, so its set stays
+committed, with its tag, until a reset.
+
+A packet whose tag selects a set that is committed, or that still holds a
+unit, is not taken. ``cfg_ready`` stays low, and so the command channel
+stalls, until that set is released. The packet then goes to a free set as to
+any fresh set, so a picture always runs with the registers of its own commit.
+The host can therefore send the next set with a tag while an earlier picture
+with that tag is still in the slice. A fresh set still holds the values of
+its last use, so the host writes every register of a set before its commit.
 
 A set whose STD register pairs H.264 or VP9 with unit order 1 or 2 is
 refused. The slice treats it as not committed, so no unit with its tag
 starts, and the pipe's block and side channels stall at that picture's first
 unit. Writing STD with an allowed pairing lifts the refusal at once, without
-another commit. A reset also clears it. Writes to a set
-that is in use by a unit take effect for units that start after the write.
-The host must send the set of a picture only after the picture that last used
-that set has finished, and must not write a committed set that a unit still
-uses; ``cfg_ready`` otherwise stalls the channel until the set frees.
+another commit. A reset also clears it. Since a refused set counts as not
+committed and holds no unit, a packet to it is taken at once.
 
 Program writes are taken while the decision stage holds no unit: it has
 decided every unit that it has received and has taken no side word of the next
@@ -372,9 +386,6 @@ the previous stream, and before the configuration set of the new stream's first
 picture. A unit is decided only with a committed set, so the first unit of a
 stream always uses the new program, while units of the old stream may still be
 in the filter.
-
-A set is in use from the first unit with its tag until the last unit of its
-picture (the bottom-right unit, in every unit order) has left the slice.
 
 Decision program
 ----------------

@@ -211,8 +211,9 @@ output registers, and blocks are emitted only on registered state, so
 
 Addresses come from the unit's configuration set: the row term ``unit_y * 16
 * pitch`` is formed by shift and add when the job starts, and the block term
-from the run's row and column. ``set_done`` follows the drain of a unit with
-neither a right nor a lower neighbour.
+from the run's row and column. ``unit_done`` follows the drain of every unit,
+and ``slice_cfg`` releases a set whose commit has ended once its count of
+admitted units is back at zero.
 
 Fill behind the drain
 ~~~~~~~~~~~~~~~~~~~~~

@@ -33,7 +33,8 @@ class Offsets:
 
 @dataclass
 class Config:
-    """One configuration set and the program in effect for its pictures."""
+    """One commit of a configuration set and the program in effect for its
+    picture."""
     std: int
     order: int
     width: int

@@ -1,6 +1,7 @@
 """Top routing: command broadcast by slice mask, write-channel widening, and
 the registers that a slice ends up with."""
 
+from model.filters import H264, VP9
 from model.picture import Config
 
 SLICES = 8
@@ -35,13 +36,32 @@ def route(words):
     return delivered
 
 
+def refused(registers):
+    """H.264 and VP9 with a 128x128 unit order."""
+    std, order = registers.get(0, 0) & 7, registers.get(0, 0) >> 3 & 3
+    return order != 0 and std in (H264, VP9)
+
+
 def slice_commits(words):
-    """Configurations that a slice commits, in order: (tag, Config) at each
-    COMMIT write, with the program loaded at that time."""
+    """Configurations that a slice commits, in order: (tag, Config) as each
+    commit takes effect, with the program loaded at that time. A commit
+    admits the units of one picture. Once it is made, the next packet with
+    its tag waits for the set's release and then writes a fresh set, so a
+    commit keeps no register from an earlier one. A refused commit takes
+    effect when STD is rewritten with an allowed pairing."""
     program = [0] * 64
     sets = {}
+    refusing = set()
     commits = []
     address = tag = remaining = 0
+
+    def commit(tag):
+        registers = sets.pop(tag, {})
+        missing = [a for a in range(7) if a not in registers]
+        assert not missing, "tag %d commits a fresh set with registers %s unwritten" % (
+            tag, missing)
+        commits.append((tag, Config.from_registers(registers, program)))
+
     for word in words:
         if word >> 63:
             fields = header_fields(word)
@@ -55,9 +75,15 @@ def slice_commits(words):
         if 0x40 <= address <= 0x7F:
             program[address - 0x40] = value & ((1 << 28) - 1)
         elif address == 0x0F:
-            commits.append((tag, Config.from_registers(sets[tag], program)))
+            if refused(sets.get(tag, {})):
+                refusing.add(tag)
+            else:
+                commit(tag)
         elif address <= 0x06:
             sets.setdefault(tag, {})[address] = value
+            if address == 0 and tag in refusing and not refused(sets[tag]):
+                refusing.discard(tag)
+                commit(tag)
         address += 1
     return commits
 

@@ -71,8 +71,11 @@ module dbf_slice
   logic [1:0]   set_valid;
   logic [3:0]   set_tag      [2];
   logic         any_commit;
-  logic         set_done_valid;
-  logic         set_done_set;
+  logic         admit_valid;
+  logic         admit_set;
+  logic         admit_last;
+  logic         unit_done_valid;
+  logic         unit_done_set;
 
   // Program writes
   logic         prog_wr_valid;
@@ -191,8 +194,11 @@ module dbf_slice
     .cfg_cb_off     (cfg_cb_off),
     .cfg_cr_off     (cfg_cr_off),
     .cfg_sharp      (cfg_sharp),
-    .set_done_valid (set_done_valid),
-    .set_done_set   (set_done_set),
+    .admit_valid    (admit_valid),
+    .admit_set      (admit_set),
+    .admit_last     (admit_last),
+    .unit_done_valid (unit_done_valid),
+    .unit_done_set  (unit_done_set),
     .set_valid      (set_valid),
     .set_tag        (set_tag),
     .any_commit     (any_commit),
@@ -217,6 +223,9 @@ module dbf_slice
     .set_tag        (set_tag),
     .any_commit     (any_commit),
     .cfg_order      (cfg_order),
+    .admit_valid    (admit_valid),
+    .admit_set      (admit_set),
+    .admit_last     (admit_last),
     .cfg_width      (cfg_width),
     .cfg_height     (cfg_height),
     .dec_valid      (dec_valid),
@@ -461,8 +470,8 @@ module dbf_slice
     .line_valid      (line_valid),
     .line_ready      (line_ready),
     .line_data       (line_data),
-    .set_done_valid  (set_done_valid),
-    .set_done_set    (set_done_set)
+    .unit_done_valid (unit_done_valid),
+    .unit_done_set   (unit_done_set)
   );
 
 endmodule

@@ -1,8 +1,11 @@
 // Configuration sets of the slice and the program loader.
 // Command words pass a two-entry skid buffer and are decoded from its head.
 // A header whose first register is a set register picks the set that holds
-// its tag, or else a free set, and stalls while there is neither. Program
-// words go to slice_dec, which takes them only while it holds no unit.
+// its tag, or else a free set. It stalls while there is neither, and while
+// the set with its tag is committed or still holds a unit. A commit admits
+// the units of one picture, and the set is released once every unit that it
+// admitted has left. Program words go to slice_dec, which takes them only
+// while it holds no unit.
 module slice_cfg
   import dbf_pkg::*;
 (
@@ -31,8 +34,12 @@ module slice_cfg
   output logic [4:0]  cfg_cr_off   [2],
   output logic [2:0]  cfg_sharp    [2],
 
-  input  logic        set_done_valid,
-  input  logic        set_done_set,
+  // Units admitted (slice_in) and units gone (slice_out)
+  input  logic        admit_valid,
+  input  logic        admit_set,
+  input  logic        admit_last,
+  input  logic        unit_done_valid,
+  input  logic        unit_done_set,
 
   output logic [1:0]  set_valid,
   output logic [3:0]  set_tag      [2],
@@ -145,8 +152,10 @@ module slice_cfg
 
   // Set state
   logic [1:0] set_taken;
+  logic [1:0] set_busy;
   logic [1:0] tag_match;
   logic       match_any;
+  logic       match_busy;
   logic       match_set;
   logic       free_any;
   logic       free_set;
@@ -158,6 +167,7 @@ module slice_cfg
   end
 
   assign match_any = |tag_match;
+  assign match_busy = |(tag_match & set_busy);
   assign match_set = tag_match[1] & !tag_match[0];
   assign free_any = !(&set_taken);
   assign free_set = set_taken[0];
@@ -175,16 +185,19 @@ module slice_cfg
 
   assign payload_is_program = packet_addr[8:6] == ADDR_PROGRAM[8:6];
 
+  // A set that is committed or holds a unit is never written. Its header
+  // waits for the release and then takes a free set. A refused set counts as
+  // not committed, so its STD can still be rewritten.
   always_comb begin
     header_take = 1'b0;
     header_allocates = 1'b0;
     payload_take = 1'b0;
     prog_wr_valid = 1'b0;
     if (head_valid && head_is_header) begin
-      if (!header_needs_set || match_any) begin
+      if (!header_needs_set || (match_any && !match_busy)) begin
         header_take = 1'b1;
       end
-      else if (free_any) begin
+      else if (!match_any && free_any) begin
         header_take = 1'b1;
         header_allocates = 1'b1;
       end
@@ -235,28 +248,51 @@ module slice_cfg
   logic       commit_write;
   logic [1:0] set_committed;
   logic [1:0] set_refused;
+  logic [1:0] set_accepted;
+  logic [1:0] set_ended;
+  logic [3:0] set_units [2];
+  logic [1:0] set_release;
 
   assign set_write = payload_take & !payload_is_program;
   assign commit_write = set_write & (packet_addr == ADDR_COMMIT);
+
+  // A commit ends when its picture's bottom-right unit is admitted, and the
+  // set is released when the last unit that it admitted has left. The count
+  // rises as the header is admitted, so a set can only end with units held.
+  for (genvar s = 0; s < 2; s++) begin : g_use
+    assign set_busy[s] = set_accepted[s] | (set_units[s] != 4'd0);
+    assign set_release[s] = set_ended[s] & (set_units[s] == 4'd0);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_taken <= 2'b00;
       set_committed <= 2'b00;
+      set_ended <= 2'b00;
+      set_units[0] <= 4'd0;
+      set_units[1] <= 4'd0;
       any_commit <= 1'b0;
     end
     else begin
       for (int s = 0; s < 2; s++) begin
-        if (set_done_valid && set_done_set == s[0]) begin
+        if (set_release[s]) begin
           set_taken[s] <= 1'b0;
           set_committed[s] <= 1'b0;
+          set_ended[s] <= 1'b0;
         end
-        else if (header_allocates && free_set == s[0]) begin
-          set_taken[s] <= 1'b1;
+        else begin
+          if (header_allocates && free_set == s[0]) begin
+            set_taken[s] <= 1'b1;
+          end
+          else if (commit_write && packet_set == s[0]) begin
+            set_committed[s] <= 1'b1;
+          end
+          if (admit_valid && admit_last && admit_set == s[0]) begin
+            set_ended[s] <= 1'b1;
+          end
         end
-        else if (commit_write && packet_set == s[0]) begin
-          set_committed[s] <= 1'b1;
-        end
+        set_units[s] <= set_units[s] + {3'd0, admit_valid && admit_set == s[0]}
+                        - {3'd0, unit_done_valid && unit_done_set == s[0]};
       end
       // A refused set is not a commit, so readiness waits for an accepted one
       if (|set_valid) begin
@@ -276,7 +312,27 @@ module slice_cfg
   // H.264 and VP9 are walked only in raster order, so a set that pairs them
   // with a 128x128 order starts no unit until STD is rewritten. The pipe
   // stalls at that picture rather than the slice writing wrong samples.
-  assign set_valid = set_committed & ~set_refused;
+  assign set_accepted = set_committed & ~set_refused;
+  assign set_valid = set_accepted & ~set_ended;
+
+  // Assertions judge nothing until the module has seen reset. Nothing but
+  // the assertions reads this flag, so synthesis drops it.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && assert_armed) begin
+      assert (!(unit_done_valid && set_units[unit_done_set] == 4'd0))
+        else $error("slice_cfg: a unit leaves a set that holds no unit");
+      assert (!(admit_valid && (!set_valid[admit_set] || set_units[admit_set] == 4'd15)))
+        else $error("slice_cfg: a unit is admitted under a set that is not open or is full");
+    end
+  end
 
   // Set registers, one clock gate for each register of a set
   logic [REGS-1:0] reg_write [2];

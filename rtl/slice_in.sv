@@ -1,11 +1,11 @@
 // Input side of the slice: block and side channels, unit fill and descriptor.
 // Each channel has a two-entry skid buffer and drops words after reset until
-// its own start mark. A header waits for a committed set with its tag, and
-// its unit information then goes to a small queue for the fill and, with the
-// header, on to slice_dec. The fill writes body and top band into a free
-// region, row by row behind the drain of the region's last unit, and hands
-// the descriptor to slice_seq once the unit is complete and the region is
-// drained.
+// its own start mark. A header waits for an open commit of its tag, one that
+// has not yet admitted its picture's bottom-right unit. Its unit information
+// then goes to a small queue for the fill and, with the header, on to
+// slice_dec. The fill writes body and top band into a free region, row by
+// row behind the drain of the region's last unit, and hands the descriptor
+// to slice_seq once the unit is complete and the region is drained.
 module slice_in
   import dbf_pkg::*;
 (
@@ -30,6 +30,10 @@ module slice_in
   input  logic [1:0]   cfg_order  [2],
   input  logic [15:0]  cfg_width  [2],
   input  logic [15:0]  cfg_height [2],
+
+  output logic         admit_valid,
+  output logic         admit_set,
+  output logic         admit_last,
 
   output logic         dec_valid,
   input  logic         dec_ready,
@@ -261,6 +265,12 @@ module slice_in
       endcase
     end
   end
+
+  // Admission to the set's count, and the end of its commit with the
+  // picture's bottom-right unit
+  assign admit_valid = header_state == HEADER_SIZE;
+  assign admit_set = header_set;
+  assign admit_last = last_column & last_row;
 
   logic header_clock;
 

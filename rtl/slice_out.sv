@@ -55,9 +55,9 @@ module slice_out
   input  logic         line_ready,
   output logic [159:0] line_data,
 
-  // Configuration set free again (slice_cfg)
-  output logic         set_done_valid,
-  output logic         set_done_set
+  // Unit gone, for its set's unit count (slice_cfg)
+  output logic         unit_done_valid,
+  output logic         unit_done_set
 );
 
   // ---------------------------------------------------------------------
@@ -979,10 +979,10 @@ module slice_out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_state <= JOB_IDLE;
-      set_done_valid <= 1'b0;
+      unit_done_valid <= 1'b0;
     end
     else begin
-      set_done_valid <= 1'b0;
+      unit_done_valid <= 1'b0;
       case (job_state)
         JOB_IDLE: begin
           if (job_start) begin
@@ -1002,8 +1002,7 @@ module slice_out
         default: begin
           if (job_end) begin
             job_state <= JOB_IDLE;
-            // The bottom-right unit of a picture was the last user of its set
-            set_done_valid <= !cur_info.has_right && !cur_info.has_below;
+            unit_done_valid <= 1'b1;
           end
         end
       endcase
@@ -1012,7 +1011,7 @@ module slice_out
 
   always_ff @(posedge clk) begin
     if (job_end) begin
-      set_done_set <= cur_info.set;
+      unit_done_set <= cur_info.set;
     end
   end
 
