@@ -365,11 +365,15 @@ committed, with its tag, until a reset.
 
 A packet whose tag selects a set that is committed, or that still holds a
 unit, is not taken. ``cfg_ready`` stays low, and so the command channel
-stalls, until that set is released. The packet then goes to a free set as to
-any fresh set, so a picture always runs with the registers of its own commit.
-The host can therefore send the next set with a tag while an earlier picture
-with that tag is still in the slice. A fresh set still holds the values of
-its last use, so the host writes every register of a set before its commit.
+stalls, until that set is released. The packet then takes that set again in
+the cycle of its release, as a fresh set with the same tag that is not
+committed. Its registers keep the values of the last picture until they are
+written, so the host can send only the registers that change. A picture
+therefore always runs with the registers of its own commit, and the host can
+send the next set of a tag while an earlier picture with that tag is still in
+the slice. A packet whose tag no set holds takes a free set, which also keeps
+the values of its last use, so the host writes every register of such a set
+before its commit.
 
 A set whose STD register pairs H.264 or VP9 with unit order 1 or 2 is
 refused. The slice treats it as not committed, so no unit with its tag

@@ -45,10 +45,12 @@ def refused(registers):
 def slice_commits(words):
     """Configurations that a slice commits, in order: (tag, Config) as each
     commit takes effect, with the program loaded at that time. A commit
-    admits the units of one picture. Once it is made, the next packet with
-    its tag waits for the set's release and then writes a fresh set, so a
-    commit keeps no register from an earlier one. A refused commit takes
-    effect when STD is rewritten with an allowed pairing."""
+    admits the units of one picture. The next packet with its tag waits for
+    the set's release and takes that set again, uncommitted, with the
+    registers of the commit before, so registers carry over within a tag.
+    That holds when the packet comes while the set is in use, which the
+    model assumes. A tag's first set must be written whole. A refused commit
+    takes effect when STD is rewritten with an allowed pairing."""
     program = [0] * 64
     sets = {}
     refusing = set()
@@ -56,9 +58,9 @@ def slice_commits(words):
     address = tag = remaining = 0
 
     def commit(tag):
-        registers = sets.pop(tag, {})
+        registers = sets.setdefault(tag, {})
         missing = [a for a in range(7) if a not in registers]
-        assert not missing, "tag %d commits a fresh set with registers %s unwritten" % (
+        assert not missing, "tag %d commits its first set with registers %s unwritten" % (
             tag, missing)
         commits.append((tag, Config.from_registers(registers, program)))
 

@@ -2,10 +2,10 @@
 // Command words pass a two-entry skid buffer and are decoded from its head.
 // A header whose first register is a set register picks the set that holds
 // its tag, or else a free set. It stalls while there is neither, and while
-// the set with its tag is committed or still holds a unit. A commit admits
-// the units of one picture, and the set is released once every unit that it
-// admitted has left. Program words go to slice_dec, which takes them only
-// while it holds no unit.
+// the set with its tag is committed or still holds a unit, and then takes
+// that set as it is released. A commit admits the units of one picture, and
+// the set is released once every unit that it admitted has left. Program
+// words go to slice_dec, which takes them only while it holds no unit.
 module slice_cfg
   import dbf_pkg::*;
 (
@@ -153,6 +153,7 @@ module slice_cfg
   // Set state
   logic [1:0] set_taken;
   logic [1:0] set_busy;
+  logic [1:0] set_release;
   logic [1:0] tag_match;
   logic       match_any;
   logic       match_busy;
@@ -167,7 +168,7 @@ module slice_cfg
   end
 
   assign match_any = |tag_match;
-  assign match_busy = |(tag_match & set_busy);
+  assign match_busy = |(tag_match & set_busy & ~set_release);
   assign match_set = tag_match[1] & !tag_match[0];
   assign free_any = !(&set_taken);
   assign free_set = set_taken[0];
@@ -186,8 +187,8 @@ module slice_cfg
   assign payload_is_program = packet_addr[8:6] == ADDR_PROGRAM[8:6];
 
   // A set that is committed or holds a unit is never written. Its header
-  // waits for the release and then takes a free set. A refused set counts as
-  // not committed, so its STD can still be rewritten.
+  // waits, and takes the set again, uncommitted, in the cycle of its release.
+  // A refused set counts as not committed, so its STD can still be rewritten.
   always_comb begin
     header_take = 1'b0;
     header_allocates = 1'b0;
@@ -251,7 +252,6 @@ module slice_cfg
   logic [1:0] set_accepted;
   logic [1:0] set_ended;
   logic [3:0] set_units [2];
-  logic [1:0] set_release;
 
   assign set_write = payload_take & !payload_is_program;
   assign commit_write = set_write & (packet_addr == ADDR_COMMIT);
@@ -276,7 +276,7 @@ module slice_cfg
     else begin
       for (int s = 0; s < 2; s++) begin
         if (set_release[s]) begin
-          set_taken[s] <= 1'b0;
+          set_taken[s] <= header_take & header_needs_set & tag_match[s];
           set_committed[s] <= 1'b0;
           set_ended[s] <= 1'b0;
         end
