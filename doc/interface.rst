@@ -360,8 +360,10 @@ been admitted, so a later header with that tag waits for the next commit of a
 set with that tag. Once the commit has ended, the set is released when every
 unit admitted under it has left the slice. A released set is no longer
 committed and holds no tag. A reset releases both sets. A picture that a pipe
-restart cuts before its last unit never ends its commit, so its set stays
-committed, with its tag, until a reset.
+restart cuts never admits its last unit. Its commit ends instead when the new
+stream's first unit (the header with the stream start) is admitted under the
+other set, so the new stream must open with another tag, and the set is
+released once the cut picture's units have left.
 
 A packet whose tag selects a set that is committed, or that still holds a
 unit, is not taken. ``cfg_ready`` stays low, and so the command channel

@@ -74,6 +74,7 @@ module dbf_slice
   logic         admit_valid;
   logic         admit_set;
   logic         admit_last;
+  logic         admit_start;
   logic         unit_done_valid;
   logic         unit_done_set;
 
@@ -197,6 +198,7 @@ module dbf_slice
     .admit_valid    (admit_valid),
     .admit_set      (admit_set),
     .admit_last     (admit_last),
+    .admit_start    (admit_start),
     .unit_done_valid (unit_done_valid),
     .unit_done_set  (unit_done_set),
     .set_valid      (set_valid),
@@ -226,6 +228,7 @@ module dbf_slice
     .admit_valid    (admit_valid),
     .admit_set      (admit_set),
     .admit_last     (admit_last),
+    .admit_start    (admit_start),
     .cfg_width      (cfg_width),
     .cfg_height     (cfg_height),
     .dec_valid      (dec_valid),

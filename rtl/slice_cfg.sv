@@ -38,6 +38,7 @@ module slice_cfg
   input  logic        admit_valid,
   input  logic        admit_set,
   input  logic        admit_last,
+  input  logic        admit_start,
   input  logic        unit_done_valid,
   input  logic        unit_done_set,
 
@@ -250,6 +251,7 @@ module slice_cfg
   logic [1:0] set_committed;
   logic [1:0] set_refused;
   logic [1:0] set_accepted;
+  logic [1:0] set_started;
   logic [1:0] set_ended;
   logic [3:0] set_units [2];
 
@@ -257,8 +259,9 @@ module slice_cfg
   assign commit_write = set_write & (packet_addr == ADDR_COMMIT);
 
   // A commit ends when its picture's bottom-right unit is admitted, and the
-  // set is released when the last unit that it admitted has left. The count
-  // rises as the header is admitted, so a set can only end with units held.
+  // set is released when the last unit that it admitted has left. A stream
+  // start under one set also ends a commit that the other set has begun,
+  // since the pipe has cut that picture and its last unit never comes.
   for (genvar s = 0; s < 2; s++) begin : g_use
     assign set_busy[s] = set_accepted[s] | (set_units[s] != 4'd0);
     assign set_release[s] = set_ended[s] & (set_units[s] == 4'd0);
@@ -268,6 +271,7 @@ module slice_cfg
     if (!rst_n) begin
       set_taken <= 2'b00;
       set_committed <= 2'b00;
+      set_started <= 2'b00;
       set_ended <= 2'b00;
       set_units[0] <= 4'd0;
       set_units[1] <= 4'd0;
@@ -278,6 +282,7 @@ module slice_cfg
         if (set_release[s]) begin
           set_taken[s] <= header_take & header_needs_set & tag_match[s];
           set_committed[s] <= 1'b0;
+          set_started[s] <= 1'b0;
           set_ended[s] <= 1'b0;
         end
         else begin
@@ -287,7 +292,13 @@ module slice_cfg
           else if (commit_write && packet_set == s[0]) begin
             set_committed[s] <= 1'b1;
           end
-          if (admit_valid && admit_last && admit_set == s[0]) begin
+          if (admit_valid && admit_set == s[0]) begin
+            set_started[s] <= 1'b1;
+          end
+          if (admit_valid && admit_set == s[0] && admit_last) begin
+            set_ended[s] <= 1'b1;
+          end
+          if (admit_valid && admit_set != s[0] && admit_start && set_started[s]) begin
             set_ended[s] <= 1'b1;
           end
         end

@@ -34,6 +34,7 @@ module slice_in
   output logic         admit_valid,
   output logic         admit_set,
   output logic         admit_last,
+  output logic         admit_start,
 
   output logic         dec_valid,
   input  logic         dec_ready,
@@ -271,6 +272,7 @@ module slice_in
   assign admit_valid = header_state == HEADER_SIZE;
   assign admit_set = header_set;
   assign admit_last = last_column & last_row;
+  assign admit_start = head_stream_start;
 
   logic header_clock;
 
