@@ -183,8 +183,10 @@ of the standards that the filter must share with the model:
   A side of length 1 never changes its second sample.
 * VVC chroma decides on each pair of lines of a segment (lines 0 and 1, then
   2 and 3), because in 4:2:0 one luma segment of four lines covers two chroma
-  lines. The strong chroma filter needs lengths of 3; otherwise the one-sample
-  chroma filter applies whenever the bS is nonzero.
+  lines. A chroma edge is filtered at bS 2, and at bS 1 only when both
+  lengths are 3 (both chroma transforms 8 or more), as in H.266 clause
+  8.8.3.6. The strong chroma filter needs lengths of 3, and the one-sample
+  chroma filter serves every other filtered line.
 * VP9 and AV1 compare with the 10-bit limits and use a flatness limit of 4.
   The AV1 6-tap filter serves chroma only.
 

@@ -291,10 +291,13 @@ module slice_filter #(
     logic hevc;
     logic vvc;
     logic filtered_edge;
+    logic chroma_edge;
     logic long_edge;
     hevc = in_valid && std == dbf_pkg::STD_HEVC;
     vvc = in_valid && std == dbf_pkg::STD_VVC;
     filtered_edge = bs != 3'd0;
+    // VVC chroma filters bS 1 only between chroma transforms of 8 or more
+    chroma_edge = bs > 3'd1 || (bs == 3'd1 && len_p >= 3'd3 && len_q >= 3'd3);
     long_edge = len_p > 3'd3 || len_q > 3'd3;
     // Normal filter qualifiers for segments whose outer lines pass the
     // sample decision (flat) and for the rest (busy)
@@ -302,8 +305,8 @@ module slice_filter #(
     qualify_normal_busy <= (hevc || vvc) && !chroma && filtered_edge;
     qualify_second <= (hevc && !chroma) || (vvc && !chroma && len_p > 3'd1 && len_q > 3'd1);
     qualify_hevc_style <= hevc && chroma && bs == 3'd2;
-    qualify_vvc_chroma <= vvc && chroma && filtered_edge;
-    qualify_vvc_chroma_long <= vvc && chroma && filtered_edge && len_q >= 3'd3;
+    qualify_vvc_chroma <= vvc && chroma && chroma_edge;
+    qualify_vvc_chroma_long <= vvc && chroma && chroma_edge && len_q >= 3'd3;
     qualify_long_p <= {3{vvc && !chroma && filtered_edge && long_edge}} & flags.length_p;
     qualify_long_q <= {3{vvc && !chroma && filtered_edge && long_edge}} & flags.length_q;
   end
