@@ -122,10 +122,10 @@ H.264     luma: (QpP + QpQ + 1) >> 1; chroma:   0, 0
           map(QpQ + offset)
 HEVC      luma: (QpP + QpQ + 1) >> 1; chroma:   0, 0
           map(((QpP + QpQ + 1) >> 1) + offset)
-VVC       as HEVC                               luma: 1, 1 when either size is 4,
-                                                else 7 for a size of 32 or more
-                                                and 3 below, per side; chroma:
-                                                3, 3 when both sizes are 8 or
+VVC       luma: (QpP + QpQ + 1) >> 1; chroma:   luma: 1, 1 when either size is 4,
+          the mean, rounded the same way, of    else 7 for a size of 32 or more
+          clip(map(QpP) + offset) and           and 3 below, per side; chroma:
+          clip(map(QpQ) + offset)               3, 3 when both sizes are 8 or
                                                 more, else 1, 1
 VP9       the level                             Q's size 4, 8, 16 or more: 1, 2,
                                                 3 on both sides
@@ -134,7 +134,8 @@ AV1       the level                             smaller size 4, 8, 16 or more:
 ========  ====================================  ================================
 
 ``map`` is the program's Cb or Cr mapping, ``offset`` is the plane's qp offset
-from OFFSETS, and the index is clipped to 0 to 63 before the lookup. The level
+from OFFSETS, and the index is clipped to 0 to 63 before the lookup. VVC adds
+the offset after the lookup, and ``clip`` keeps the sum within 0 to 63. The level
 of an edge is Q's level for the edge direction (bits 50:45 for a vertical
 edge, 12:7 for a horizontal one). In AV1 it is P's level when Q's is zero, as
 in its section 7.14. In VP9 only Q's level counts, so a block with level zero
@@ -218,7 +219,8 @@ all        A chroma segment takes its bS from the chroma blocks' own side
            from the luma edge for every two chroma lines.
 all        The qp field holds 0 to 63, so a QpY below 0 (possible at 10 bits
            in H.264, HEVC and VVC) is sent as 0, and a chroma qPI below 0 is
-           taken as 0 before the mapping. Edges with such QPs can filter
+           taken as 0 before the mapping (VVC clips its chroma QP at 0, not
+           at the negative bit-depth offset). Edges with such QPs can filter
            where the standard does not.
 H.264      bS 2 on a chroma edge looks at the chroma block's own coded flag,
            not at the luma coefficients. No MBAFF, field coding, SP or SI

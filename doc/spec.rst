@@ -118,8 +118,9 @@ bits   field       meaning
 5:3    len_p       filter length on the P side, coded per standard (below)
 8:6    len_q       filter length on the Q side
 14:9   qp          qP of the edge: the rounded mean of P and Q for H.264,
-                   HEVC and VVC (for chroma after the mapping of the
-                   program), the filter level for VP9 and AV1
+                   HEVC and VVC (chroma QPs mapped as each standard's
+                   decision program gives), the filter level for VP9 and
+                   AV1
 15     spare       zero
 =====  ==========  ===========================================================
 

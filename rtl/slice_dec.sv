@@ -588,7 +588,8 @@ module slice_dec
     return (from_p && level_q == 6'd0) ? level_p : level_q;
   endfunction
 
-  // Mapping index: qP plus the plane's offset, clipped to the table
+  // qP plus the plane's offset, clipped to 0 to 63. H.264 and HEVC add the
+  // offset to the mapping index, VVC to the mapped value.
   function automatic logic [5:0] map_index(logic [5:0] qp, logic [4:0] offset);
     logic signed [7:0] sum;
     sum = $signed({2'b00, qp}) + $signed({{3{offset[4]}}, offset});
@@ -612,6 +613,7 @@ module slice_dec
   logic [5:0]  s2_qp_h;
   logic [2:0][5:0] s2_index;
   logic [1:0]  s2_mode;
+  logic [4:0]  s2_after;
   logic        s2_cr;
   logic        s2_absent_v;
   logic        s2_absent_h;
@@ -627,6 +629,7 @@ module slice_dec
   logic [5:0]  level_h;
   logic        mapped;
   logic [4:0]  chroma_offset;
+  logic [4:0]  index_offset;
   logic [5:0]  mean_v;
   logic [5:0]  mean_h;
   logic        motion_v;
@@ -643,6 +646,7 @@ module slice_dec
   assign level_h = level(level_from_p, s1_word[12:7], s1_top.qp);
   assign mapped = s1_chroma && !unit_vpx;
   assign chroma_offset = s1_plane == PLANE_CB ? cfg_cb_off[unit_set] : cfg_cr_off[unit_set];
+  assign index_offset = unit_std == STD_VVC ? 5'd0 : chroma_offset;
   assign mean_v = mean(q_left.qp, s1_left.qp);
   assign motion_v = motion_differs(q_left.ref_index, q_left.mv_x, q_left.mv_y,
                                    s1_left.ref_index, s1_left.mv_x, s1_left.mv_y);
@@ -723,25 +727,27 @@ module slice_dec
     s2_held_v <= deferred & unit_y_odd;
     s2_last <= s1_last;
     s2_row_index <= s1_row_index;
-    // H.264 maps each side's QpY and then takes the mean
+    // H.264 and VVC map each side's QpY and then take the mean, HEVC maps
+    // the mean. VVC adds the offset after the mapping (s2_after).
     if (!mapped) begin
       s2_mode <= MODE_NONE;
     end
-    else if (unit_std == STD_H264) begin
+    else if (unit_std == STD_H264 || unit_std == STD_VVC) begin
       s2_mode <= MODE_EACH;
     end
     else begin
       s2_mode <= MODE_MEAN;
     end
-    if (unit_std == STD_H264) begin
-      s2_index[0] <= map_index(q_left.qp, chroma_offset);
-      s2_index[1] <= map_index(s1_left.qp, chroma_offset);
+    s2_after <= unit_std == STD_VVC ? chroma_offset : 5'd0;
+    if (unit_std == STD_H264 || unit_std == STD_VVC) begin
+      s2_index[0] <= map_index(q_left.qp, index_offset);
+      s2_index[1] <= map_index(s1_left.qp, index_offset);
     end
     else begin
       s2_index[0] <= map_index(mean_v, chroma_offset);
       s2_index[1] <= map_index(mean_h, chroma_offset);
     end
-    s2_index[2] <= map_index(s1_top.qp, chroma_offset);
+    s2_index[2] <= map_index(s1_top.qp, index_offset);
   end
 
   // ---------------------------------------------------------------------
@@ -776,6 +782,7 @@ module slice_dec
   logic [5:0]  s3_qp_h;
   logic [2:0][5:0] s3_index;
   logic [1:0]  s3_mode;
+  logic [4:0]  s3_after;
   logic        s3_cr;
   logic        s3_absent_v;
   logic        s3_absent_h;
@@ -802,12 +809,14 @@ module slice_dec
   logic [27:0] ucode_rdata;
   // verilator lint_on UNUSEDSIGNAL
   logic [5:0]  mapped_qp;
+  logic [5:0]  mapped_side;
 
   assign mapped_qp = s3_cr ? ucode_rdata[11:6] : ucode_rdata[5:0];
+  assign mapped_side = map_index(mapped_qp, s3_after);
 
   // Mapping reads are made only for edges that filter, since the filter
   // ignores the qP of a bS 0 edge. Slots hold the indices of the mean
-  // (vertical, horizontal) or, for H.264, of Q, left P and upper P.
+  // (vertical, horizontal) or, for H.264 and VVC, of Q, left P and upper P.
   function automatic logic [2:0] reads(logic [1:0] mode, logic need_v, logic need_h);
     case (mode)
       MODE_MEAN: return {1'b0, need_h, need_v};
@@ -888,7 +897,7 @@ module slice_dec
     end
     s3_pending_slot <= s3_slot;
     if (s3_pending) begin
-      s3_map[s3_pending_slot] <= mapped_qp;
+      s3_map[s3_pending_slot] <= mapped_side;
     end
   end
 
@@ -910,6 +919,7 @@ module slice_dec
     s3_qp_h <= s2_qp_h;
     s3_index <= s2_index;
     s3_mode <= s2_mode;
+    s3_after <= s2_after;
     s3_cr <= s2_cr;
     s3_absent_v <= s2_absent_v;
     s3_absent_h <= s2_absent_h;
@@ -932,6 +942,7 @@ module slice_dec
   logic [5:0]  s4_qp_v;
   logic [5:0]  s4_qp_h;
   logic [1:0]  s4_mode;
+  logic [4:0]  s4_after;
   logic        s4_need_v;
   logic        s4_need_h;
   logic [2:0][5:0] s4_map;
@@ -974,10 +985,11 @@ module slice_dec
     s4_qp_v <= s3_qp_v;
     s4_qp_h <= s3_qp_h;
     s4_mode <= s3_mode;
+    s4_after <= s3_after;
     s4_need_v <= s3_need_v;
     s4_need_h <= s3_need_h;
     for (int k = 0; k < 3; k++) begin
-      s4_map[k] <= (s3_pending && s3_pending_slot == k[1:0]) ? mapped_qp : s3_map[k];
+      s4_map[k] <= (s3_pending && s3_pending_slot == k[1:0]) ? mapped_side : s3_map[k];
     end
     s4_live <= s3_read;
     s4_live_slot <= s3_slot;
@@ -991,17 +1003,47 @@ module slice_dec
     s4_row_index <= s3_row_index;
   end
 
-  logic [2:0][5:0] final_map;
+  logic [1:0][5:0] final_map;
   logic [5:0]  final_qp_v;
   logic [5:0]  final_qp_h;
   logic [5:0]  last_mapped;
+  logic [5:0]  live_mean;
   edge_entry_t entry_v;
   edge_entry_t entry_h;
 
   assign last_mapped = s4_cr ? ucode_rdata[11:6] : ucode_rdata[5:0];
 
+  // Mean of Q's chroma QP and the P side read last, which comes straight
+  // from the memory. Q is always read first, so it is a register here. The
+  // offset and rounding are added to Q ahead of the read data, so that
+  // after the memory there is one adder and the clip is a select.
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
+    logic signed [7:0] side;
+    logic signed [7:0] base;
+    logic signed [7:0] total;
+    side = $signed({2'b00, last_mapped}) + $signed({{3{s4_after[4]}}, s4_after});
+    base = $signed({2'b00, s4_map[0]}) + $signed({{3{s4_after[4]}}, s4_after}) + 8'sd1;
+    total = $signed({2'b00, last_mapped}) + base;
+    if (side < 8'sd0) begin
+      live_mean = mean(6'd0, s4_map[0]);
+    end
+    else if (side > 8'sd63) begin
+      live_mean = mean(6'd63, s4_map[0]);
+    end
+    else begin
+      live_mean = total[6:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && assert_armed && s4_valid && s4_mode == MODE_EACH && s4_live) begin
+      assert (s4_live_slot != 2'd0)
+        else $error("slice_dec: Q's mapping read last");
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
       final_map[k] = (s4_live && s4_live_slot == k[1:0]) ? last_mapped : s4_map[k];
     end
     case (s4_mode)
@@ -1010,8 +1052,10 @@ module slice_dec
         final_qp_h = s4_need_h ? final_map[1] : 6'd0;
       end
       MODE_EACH: begin
-        final_qp_v = s4_need_v ? mean(final_map[0], final_map[1]) : 6'd0;
-        final_qp_h = s4_need_h ? mean(final_map[0], final_map[2]) : 6'd0;
+        final_qp_v = !s4_need_v ? 6'd0
+          : (s4_live && s4_live_slot == 2'd1) ? live_mean : mean(s4_map[0], s4_map[1]);
+        final_qp_h = !s4_need_h ? 6'd0
+          : (s4_live && s4_live_slot == 2'd2) ? live_mean : mean(s4_map[0], s4_map[2]);
       end
       default: begin
         final_qp_v = s4_qp_v;

@@ -68,6 +68,8 @@ module front_tb;
   logic [63:0]  hedge_rd_data;
   logic         dec_done;
   logic [5:0]   rows_read;
+  logic [5:0]   rows_read_next;
+  logic         walk_begin;
 
   slice_cfg u_cfg (
     .clk            (clk),
@@ -130,33 +132,43 @@ module front_tb;
     .unit_ready  (unit_ready),
     .unit_region (unit_region),
     .unit_info   (unit_info),
-    .region_free (region_free)
+    .region_free (region_free),
+    .region_drained (region_free),
+    .drain_rows  (6'd0)
   );
 
   slice_dec u_dec (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_en       (1'b0),
-    .side_valid    (dec_valid),
-    .side_ready    (dec_ready),
-    .side_data     (dec_data),
-    .side_info     (dec_info),
-    .cfg_std       (cfg_std),
-    .cfg_cb_off    (cfg_cb_off),
-    .cfg_cr_off    (cfg_cr_off),
-    .prog_wr_valid (prog_wr_valid),
-    .prog_wr_ready (prog_wr_ready),
-    .prog_wr_addr  (prog_wr_addr),
-    .prog_wr_data  (prog_wr_data),
-    .vedge_rd_en   (vedge_rd_en),
-    .vedge_rd_addr (vedge_rd_addr),
-    .vedge_rd_data (vedge_rd_data),
-    .hedge_rd_en   (hedge_rd_en),
-    .hedge_rd_addr (hedge_rd_addr),
-    .hedge_rd_data (hedge_rd_data),
-    .dec_done      (dec_done),
-    .rows_read     (rows_read)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_en        (1'b0),
+    .side_valid     (dec_valid),
+    .side_ready     (dec_ready),
+    .side_data      (dec_data),
+    .side_info      (dec_info),
+    .cfg_std        (cfg_std),
+    .cfg_cb_off     (cfg_cb_off),
+    .cfg_cr_off     (cfg_cr_off),
+    .prog_wr_valid  (prog_wr_valid),
+    .prog_wr_ready  (prog_wr_ready),
+    .prog_wr_addr   (prog_wr_addr),
+    .prog_wr_data   (prog_wr_data),
+    .vedge_rd_en    (vedge_rd_en),
+    .vedge_rd_addr  (vedge_rd_addr),
+    .vedge_rd_data  (vedge_rd_data),
+    .hedge_rd_en    (hedge_rd_en),
+    .hedge_rd_addr  (hedge_rd_addr),
+    .hedge_rd_data  (hedge_rd_data),
+    .dec_done       (dec_done),
+    .rows_read      (rows_read),
+    .rows_read_next (rows_read_next),
+    .walk_begin     (walk_begin)
   );
+
+  // The loop's row count is a register, as in slice_seq, and a walk start
+  // clears it
+  always_ff @(posedge clk) begin
+    rows_read <= walk_begin ? 6'd0 : rows_read_next;
+  end
 
   int errors = 0;
   int cycle = 0;
@@ -295,6 +307,9 @@ module front_tb;
     end else if (standard == 0) begin
       qp = (mapped(program_words, clip_index(qp_q + offset), plane)
             + mapped(program_words, clip_index(qp_p + offset), plane) + 1) >> 1;
+    end else if (standard == 2) begin
+      qp = (clip_index(mapped(program_words, qp_q, plane) + offset)
+            + clip_index(mapped(program_words, qp_p, plane) + offset) + 1) >> 1;
     end else begin
       qp = mapped(program_words, clip_index(((qp_q + qp_p + 1) >> 1) + offset), plane);
     end
@@ -765,7 +780,10 @@ module front_tb;
 
     // Rows in the loop's order; a row is reported once its entries are read
     @(negedge clk);
-    rows_read = 6'd0;
+    walk_begin = 1'b1;
+    @(negedge clk);
+    walk_begin = 1'b0;
+    rows_read_next = 6'd0;
     for (int k = 0; k < 32; k++) begin
       int pl;
       int r;
@@ -788,16 +806,17 @@ module front_tb;
           for (int j = 0; j < 2; j++) begin
             int index;
             index = (pl == 0 ? 0 : (pl == 1 ? 32 : 48)) + 2 * r + j;
+            // Units of odd rows keep their slots in u_vedge
             if (units[u - 1].held[index])
-              check_entry(u, 1'b1, 384 + 64 * int'(units[u - 1].info.unit_x[0]) + index,
+              check_entry(u, !units[u - 1].info.unit_y[0], 384 + 64 * int'(units[u - 1].info.unit_x[0]) + index,
                           units[u - 1].held_entry[index]);
           end
         end
       end
       repeat (random_below(4)) @(negedge clk);
-      rows_read = 6'(k + 1);
+      rows_read_next = 6'(k + 1);
     end
-    rows_read = 6'd32;
+    rows_read_next = 6'd32;
     region_hold[region] = 5 + random_below(20);
     if (units[u].last_of_picture) begin
       set_done_set = info.set;
@@ -828,7 +847,8 @@ module front_tb;
     region_free = 2'b11;
     region_hold[0] = 0;
     region_hold[1] = 0;
-    rows_read = 6'd32;
+    rows_read_next = 6'd32;
+    walk_begin = 1'b0;
     unit_ready = 1'b0;
     set_done_valid = 1'b0;
     set_done_set = 1'b0;
