@@ -30,6 +30,7 @@ module filter_tb;
   logic [2:0] len_p_d;
   logic [2:0] len_q_d;
   logic [9:0] t0_d;
+  logic [11:0] t0_flat_bias_d;
   logic [9:0] t1_d;
   logic [9:0] t2_d;
   logic [9:0] line_d [4][16];
@@ -41,6 +42,8 @@ module filter_tb;
     len_p_d <= len_p;
     len_q_d <= len_q;
     t0_d <= t0;
+    // Flatness bias as slice_thresh registers it beside t0
+    t0_flat_bias_d <= ~12'($signed(13'(t0) + (13'(t0) << 1) - 13'd32) >>> 4);
     t1_d <= t1;
     t2_d <= t2;
     line_d <= line;
@@ -59,6 +62,7 @@ module filter_tb;
     .next_len_p  (len_p),
     .next_len_q  (len_q),
     .t0        (t0_d),
+    .t0_flat_bias (t0_flat_bias_d),
     .t1        (t1_d),
     .t2        (t2_d),
     .line      (line_d),
