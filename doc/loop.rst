@@ -96,9 +96,14 @@ long horizontal        0           -1           7             8
 =====================  ==========  ===========  ============  =============
 
 Reads are on even edges and writes on odd ones, apart from the long
-horizontal segment. ``slice_xpose`` asserts, for every segment, that its P
-and Q write is presented seven edges after their read and that the filtered
-segment is there in the cycle before; a late filter stops the testbench.
+horizontal segment. Every block is written seven edges after its read except
+P2 and Q2 of a long horizontal segment, which take nine (edge -1 to edge 8),
+two more than the loop's bound of seven. ``slice_xpose`` checks every block
+written back at its port to the tile: both words of the block must be
+presented with their read addresses two cycles before the write edge of the
+table, so a block written late or not at all stops the testbench. It also
+asserts that the filtered segment is there in the cycle before the P and Q
+write.
 The array takes the segment at edge 1 and the filter takes all four lines in
 the cycle after it, so the array can be loaded again at edge 2 by the early
 read of a long horizontal segment.

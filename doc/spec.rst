@@ -59,7 +59,10 @@ decides every segment of the unit as the side words arrive and writes the
 entries into the two edge memories. The sequencer then walks the unit's
 segments in the standard's order. Each segment is read from the tile banks,
 transposed into lines in the register array, filtered by the tap-and-clip
-array two lines a cycle, and written back, seven cycles after its read.
+array two lines a cycle, and written back seven cycles after its read. P2
+and Q2 of a long horizontal segment are the exception: they are read a cycle
+early and written a cycle late, nine cycles from read to write, so the loop
+misses its bound of seven cycles for these two blocks.
 Finished blocks leave for the top with their frame-buffer address, the bottom
 band leaves for the line store, and the right band is held for the next
 unit's left edge.
@@ -221,8 +224,9 @@ with every decision of the standard made inside it.
 Loop schedule
 ~~~~~~~~~~~~~
 
-Edges are counted from the clock edge that presents a segment's first read to
-the tile banks (edge 0).
+Edges are counted from the clock edge at which the tile banks take a
+segment's P and Q read (edge 0). A long horizontal segment reads P2 and Q2 at
+edge -1 and writes them at edge 8.
 
 =====  ===================================================================
 edge   stage
@@ -236,7 +240,9 @@ edge   stage
 4      tap sums, lines 0 and 1; decisions, lines 2 and 3
 5      rounding and clip, lines 0 and 1; tap sums, lines 2 and 3
 6      rounding and clip, lines 2 and 3
-7      merge, transpose back, write of P and Q (and P2, Q2) presented to the
+7      merge, transpose back, write of P and Q (and of P2 and Q2 of every
+       other segment) presented to the banks
+8      write of P2 and Q2 of a long horizontal segment presented to the
        banks
 =====  ===================================================================
 

@@ -6,8 +6,9 @@
 // The banks have no write mask, so the write-back rebuilds whole words from
 // the filtered blocks and the other blocks' bits, kept from the segment's own
 // read or taken from the write of the segment just before. P and Q are
-// written seven edges after their read, P2 and Q2 of a long horizontal
-// segment one edge later. The selects of both directions are decoded a
+// written seven edges after their read. P2 and Q2 of a long horizontal
+// segment are read an edge earlier and written an edge later, nine edges
+// after their read. The selects of both directions are decoded a
 // cycle ahead into one-hot registers, so bank data meets only AND-OR logic.
 module slice_xpose #(
   parameter int LINES = 2
@@ -391,14 +392,12 @@ module slice_xpose #(
   logic       outer_addr_valid;
   desc_t      outer_addr_desc;
   logic       main_data_valid;
-  logic [1:0] main_data_index;
 
   assign main_addr_valid = stage_valid[2];
   assign main_addr_desc = ring_desc[stage_index[2]];
   assign outer_addr_valid = stage_valid[3] & ring_desc[stage_index[3]].hlong;
   assign outer_addr_desc = ring_desc[stage_index[3]];
   assign main_data_valid = stage_valid[4];
-  assign main_data_index = stage_index[4];
 
   // Blocks written at e + 7 (all but the early pair of a long horizontal
   // segment) and at e + 8
@@ -775,11 +774,15 @@ module slice_xpose #(
   // Loop bound
   // ---------------------------------------------------------------------
 
-  // Edge count at each P and Q read, carried with the segment. The write
-  // must be presented seven edges after the read, and the filtered segment
-  // must be there in the cycle before.
+  // Every block written back is checked at the tile port against its own
+  // read edge. P and Q, and every block of other segments, are read at edge
+  // e and written at e + 7. P2 and Q2 of a long horizontal segment are read
+  // at e - 1 and written at e + 8, nine edges. A block's words must leave
+  // with their read addresses two cycles before its write edge, so a block
+  // that is written late or not at all fires the check.
   logic [7:0] edge_count;
   logic [7:0] read_edge [3];
+  logic [3:0] write_due [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -790,7 +793,7 @@ module slice_xpose #(
     end
   end
 
-  // d1_valid is high in the cycle after the read edge
+  // d1_valid is high in cycle e + 1, after the array has taken P and Q
   always_ff @(posedge clk) begin
     for (int e = 0; e < 3; e++) begin
       if (ring_load[e]) begin
@@ -798,6 +801,30 @@ module slice_xpose #(
       end
     end
   end
+
+  function automatic logic [7:0] own_read(input logic [7:0] pair_read, input logic hlong, input int i);
+    own_read = (hlong && outer_pair(i)) ? pair_read - 8'd1 : pair_read;
+  endfunction
+
+  function automatic logic [7:0] loop_edges(input logic hlong, input int i);
+    loop_edges = (hlong && outer_pair(i)) ? 8'd9 : 8'd7;
+  endfunction
+
+  // Both words of block i of a segment presented to the tile in this cycle
+  function automatic logic presented(input desc_t d, input int i, input logic [5:0] en,
+                                     input logic [7:0] addr [6]);
+    presented = 1'b1;
+    for (int w = 0; w < 2; w++) begin
+      if ((en & d.hot[2 * i + w]) == 6'd0) begin
+        presented = 1'b0;
+      end
+      for (int b = 0; b < 6; b++) begin
+        if (d.hot[2 * i + w][b] && addr[b] != d.addr[2 * i + w]) begin
+          presented = 1'b0;
+        end
+      end
+    end
+  endfunction
 
   // Assertions judge nothing until the module has seen reset, since a
   // simulation may start from any state (the gate-level runs start from
@@ -812,15 +839,43 @@ module slice_xpose #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 3; e++) begin
+        write_due[e] <= '0;
+      end
+    end
+    else begin
+      for (int e = 0; e < 3; e++) begin
+        for (int i = 0; i < 4; i++) begin
+          logic [7:0] read_at;
+          read_at = own_read(read_edge[e], ring_desc[e].hlong, i);
+          if (write_due[e][i] && 8'(edge_count + 8'd2) == 8'(read_at + loop_edges(ring_desc[e].hlong, i))) begin
+            write_due[e][i] <= 1'b0;
+            if (assert_armed) begin
+              assert (presented(ring_desc[e], i, loop_wr_en, loop_wr_addr))
+                else $error("slice_xpose: loop bound missed, block %0d read at edge %0d not written at edge %0d",
+                            i, read_at, 8'(read_at + loop_edges(ring_desc[e].hlong, i)));
+            end
+          end
+        end
+        if (ring_load[e]) begin
+          write_due[e] <= d1.valid;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst_n && assert_armed) begin
       assert (LINES == 2)
         else $error("slice_xpose: LINES = %0d is not supported, only 2", LINES);
       if (main_data_valid) begin
         assert (filter_out_valid)
           else $error("slice_xpose: filtered segment missing at its write-back");
-        assert (8'(edge_count + 8'd1 - read_edge[main_data_index]) == 8'd7)
-          else $error("slice_xpose: loop bound missed, write %0d edges after the read",
-                      8'(edge_count + 8'd1 - read_edge[main_data_index]));
+      end
+      for (int e = 0; e < 3; e++) begin
+        assert (!(ring_load[e] && write_due[e] != 4'd0))
+          else $error("slice_xpose: ring entry %0d reloaded before its blocks were written", e);
       end
     end
   end
