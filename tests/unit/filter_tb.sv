@@ -22,7 +22,8 @@ module filter_tb;
 
   always #5 clk = ~clk;
 
-  // Segment fields one cycle after the next_* ports, as the loop gives them
+  // Segment fields one cycle after the next_* ports, as the loop gives them.
+  // In the slice, slice_thresh registers the flatness bias beside t0.
   logic       in_valid_d = 1'b0;
   logic [2:0] std_d;
   logic       chroma_d;
@@ -30,6 +31,7 @@ module filter_tb;
   logic [2:0] len_p_d;
   logic [2:0] len_q_d;
   logic [9:0] t0_d;
+  logic [11:0] t0_flat_bias_d;
   logic [9:0] t1_d;
   logic [9:0] t2_d;
   logic [9:0] line_d [4][16];
@@ -41,6 +43,7 @@ module filter_tb;
     len_p_d <= len_p;
     len_q_d <= len_q;
     t0_d <= t0;
+    t0_flat_bias_d <= 12'(1 - ((3 * int'(t0)) >> 4));
     t1_d <= t1;
     t2_d <= t2;
     line_d <= line;
@@ -59,6 +62,7 @@ module filter_tb;
     .next_len_p  (len_p),
     .next_len_q  (len_q),
     .t0        (t0_d),
+    .t0_flat_bias (t0_flat_bias_d),
     .t1        (t1_d),
     .t2        (t2_d),
     .line      (line_d),

@@ -11,7 +11,8 @@ fi
 mkdir -p "$build"
 cd "$root" || exit 1
 
-flags="--binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2"
+# An unconnected port would float silently, so PINMISSING stops the build
+flags="--binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Werror-PINMISSING -j 2"
 filter_sources="rtl/dbf_pkg.sv rtl/slice_filter.sv rtl/slice_filter_gradient.sv rtl/slice_filter_sums.sv
   rtl/slice_filter_decide.sv rtl/slice_filter_taps.sv rtl/slice_filter_clip.sv rtl/slice_filter_lane.sv"
 failed=0
