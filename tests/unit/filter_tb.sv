@@ -22,7 +22,8 @@ module filter_tb;
 
   always #5 clk = ~clk;
 
-  // Segment fields one cycle after the next_* ports, as the loop gives them
+  // Segment fields one cycle after the next_* ports, as the loop gives them.
+  // In the slice, slice_thresh registers the flatness bias beside t0.
   logic       in_valid_d = 1'b0;
   logic [2:0] std_d;
   logic       chroma_d;
@@ -43,7 +44,7 @@ module filter_tb;
     len_q_d <= len_q;
     t0_d <= t0;
     // Flatness bias as slice_thresh registers it beside t0
-    t0_flat_bias_d <= ~12'($signed(13'(t0) + (13'(t0) << 1) - 13'd32) >>> 4);
+    t0_flat_bias_d <= 12'(1 - ((3 * int'(t0)) >> 4));
     t1_d <= t1;
     t2_d <= t2;
     line_d <= line;
