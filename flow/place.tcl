@@ -7,6 +7,30 @@ set sdc_mode flow
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M6 -clock M2-M6
 
+# Partial blockage over the transpose array's select logic, north-east of the
+# middle bank pair and west of the east bank stack. Run 20's detailed route
+# left 3,981 of its 4,518 markers in x 120 to 200, y 120 to 200 um, where the
+# global route showed no overflow but the cells' pins and the wires through
+# the region take all of M2 and M3. At 75% the placer fills the region to
+# 45% of its area instead of 60% and moves the rest west, where there is room.
+proc macro_box {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  error "no SRAM matches $pattern"
+}
+set middle [macro_box *u_bank5*]
+set east [macro_box *u_bank2*]
+set band [macro_box *u_rband*]
+set select_region [list [expr {[lindex $middle 2] - 8.0}] [expr {[lindex $middle 3] - 5.0}] \
+  [expr {[lindex $east 0] - 4.0}] [expr {[lindex $band 1] - 20.0}]]
+create_blockage -region $select_region -max_density 75
+puts "select logic region $select_region at 75%"
+
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # Chains follow the placement, then every port gets its own buffer
