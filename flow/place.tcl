@@ -33,6 +33,14 @@ puts "select logic region $select_region at 75%"
 
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# The legaliser treats a partial blockage as a full one and would empty the
+# region, so it goes once the global placement has spread the cells.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Chains follow the placement, then every port gets its own buffer
 set lengths [stitch_scan_chains 4]
 file mkdir $build/reports
