@@ -116,8 +116,8 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | hold, slice | no violation at SS or FF | run 20 at its finish stage: -6.5 ps at FF (TNS -9.0 ps); sign-off, run 14: -27.9 ps at FF (245 endpoints, `u_in.fill_data` into `u_tile.in_data`), -1.4 ps at SS (run 11: -2.7 ps at FF) | open |
 | clock, top | as above | sign-off, run 15: setup -111.6 ps in func at SS, 293 of 14,639 endpoints, TNS -6.6 ns, in `u_merge0`'s chain, on the views of routed slice run 14 (run 11: -55.4 ps; run 14: -181.3 ps) | open |
 | hold, top | no violation at SS or FF | sign-off, run 16: as run 15; run 16 with the hold-leg ECO at its finish stage: -58.1 ps at SS; sign-off, run 15: -68.5 ps at SS (437 endpoints), -67.9 ps at FF (1,855 endpoints), both modes, from `cmd_data` and `fbw1_ready`: the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`) | open |
-| unit time x array lines | at most 4,800 | slice 1,955 x 2 = 3,910; top with eight slices busy 2,143 x 2 = 4,286 | met |
-| seven-cycle loop | at most 7 cycles | assertion on every segment in every bench run, never fired | met |
+| unit time x array lines | at most 4,800 | slice 2,572 x 2 = 5,144 (H.264, the worst of the five standards with every 4x4 edge filtered; order 2: 2,589); top 3,095 x 2 = 6,190 (eight slices started together; 2,654 with pipe p started 301 x p cycles later); bench runs of 2026-12-24 on the RTL of this README's commit | missed, listed |
+| seven-cycle loop | at most 7 cycles | P and Q of every segment 7 cycles; P2 and Q2 of a long horizontal segment 9 cycles (read at edge -1, written at edge 8); the assertion in `slice_xpose` checks every block written back against that schedule | missed, listed |
 | slice bench | every run passes | 15 of 15; on both netlists from four starts each 24 of 24 (gatesim rerun at `91f4915`) | met |
 | top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (gatesim rerun at `dc7b603`) | met |
 | mutants | 26 of 30 and 14 of 20 | slice and top both pass (whole runs) | met |
@@ -127,11 +127,11 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes | met |
 | starting utilization | 54% | 54.0% at the start of slice placement, 56.8% after (run 11) | met |
 | die | about 1.7:1 | 952.1 x 558.5 um, 531,805 um2 (1.70:1); slice 221.2 x 253.3 um (run 11) | met |
-| channels | at most 12 um | 11.66 um between slices | met |
-| SLVT share | at most 35% | slice 13.1% (run 11), top 5.1% | met |
+| channels | at most 12 um | 11.66 um between slices (top run 11, by hand; not yet a step of `make signoff`) | open |
+| SLVT share | at most 35% | no check of the current layouts yet (run 11: slice 13.1%, top 5.1%, by hand) | open |
 | M6 ownership | no slice M6 shape on a top-owned track | none on the routed slice (`make check-m6` on run 11's `6_route.odb`) | met |
 | top routing over slices | no top M5, and M6 only on owned tracks | none (`make check-tracks` on top run 14's and top run 15's routed databases; run 11 had 42 M5 shapes) | met |
-| stage 2 slack for the late change | at least 150 ps at SS | +286.2 ps into the threshold registers (`make check-stage2` on run 10) | met |
+| stage 2 slack for the late change | at least 150 ps at SS | not measured since `e1de9b4` moved the flatness-bias adder into that stage (run 10's +286.2 ps is of the RTL before it) | open |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps; top run 15 after finish: 3.2 ps and 1.0 ps | met |
 | routing | no DRC, no open or short | slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
 | slew | Liberty's and the SDC's limits | slice run 14: 400 pins over 0.32 ns at SS, worst a clock gate's scan enable (0.407 ns), and clock slew up to 119.7 ps at TT against 60 ps (run 11: 253 pins) | open |
