@@ -91,10 +91,18 @@ signoff/dbf_top.bumps.toml: build/dbf_top/3_pdn.odb scripts/top_bumps.tcl
 
 
 # Flat timing of the top with its eight slices from both levels' sign-off
-# results: setup at SS and hold at FF, one corner a session
+# results: setup at SS and hold at SS and FF, in both modes, one mode and
+# corner a session. Every session runs, and the target fails if any failed.
+FLAT_TOP_OUT   ?= build/signoff/dbf_top
+FLAT_SLICE_OUT ?= build/signoff/dbf_slice
+FLAT_REPORTS   ?= $(FLAT_TOP_OUT)
+
 .PHONY: flat-timing
 flat-timing:
-	@for corner in SS FF; do \
-	  TOP_OUT=build/signoff/dbf_top SLICE_OUT=build/signoff/dbf_slice CORNER=$$corner THREADS=$(THREADS) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) timeout 1800 sta -no_splash -exit scripts/flat_timing.tcl || exit 1; \
-	done
+	@failed=0; \
+	for session in func:SS func:FF shift:SS shift:FF; do \
+	  TOP_OUT=$(FLAT_TOP_OUT) SLICE_OUT=$(FLAT_SLICE_OUT) REPORT_DIR=$(FLAT_REPORTS) \
+	    MODE=$${session%:*} CORNER=$${session#*:} THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    timeout 1800 sta -no_splash -exit scripts/flat_timing.tcl || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "flat timing: $$failed of 4 sessions failed"; exit 1; }

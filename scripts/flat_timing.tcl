@@ -1,25 +1,31 @@
-# Flat timing of dbf_top with its eight slices, from both levels' sign-off results, one corner a session.
-# Usage: TOP_OUT=build/signoff/dbf_top SLICE_OUT=build/signoff/dbf_slice CORNER=SS|FF [REPORT=FILE] sta -exit scripts/flat_timing.tcl
-# SS gives setup and FF hold. The run fails when a file is missing, a slice is left unlinked
-# or a net goes without parasitics.
+# Flat timing of dbf_top with its eight slices, from both levels' sign-off results, one mode and corner a session.
+# Usage: TOP_OUT=build/signoff/dbf_top SLICE_OUT=build/signoff/dbf_slice MODE=func|shift CORNER=SS|FF [REPORT_DIR=DIR]
+#        sta -exit scripts/flat_timing.tcl
+# SS gives setup and hold, FF hold. The run fails on negative slack, and when a file is missing, a slice is
+# left unlinked, a net goes without parasitics or a check finds no path.
 proc fail {message} {
   puts "Error: $message"
   exit 1
 }
 
-foreach name {TOP_OUT SLICE_OUT CORNER} {
+foreach name {TOP_OUT SLICE_OUT MODE CORNER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
+set mode $::env(MODE)
+if {$mode ni {func shift}} {
+  fail "MODE must be func or shift, not $mode"
+}
 set corner $::env(CORNER)
 if {$corner ni {SS FF}} {
-  fail "CORNER must be SS (setup) or FF (hold), not $corner"
+  fail "CORNER must be SS or FF, not $corner"
 }
-set check [dict get {SS max FF min} $corner]
+set checks [dict get {SS {max min} FF min} $corner]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set root [file dirname [file dirname [file normalize [info script]]]]
-set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$::env(TOP_OUT)/flat_timing_$corner.rpt"}]
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : $::env(TOP_OUT)}]
+set report $report_dir/flat_timing_${mode}_$corner.rpt
 if {[info exists ::env(THREADS)]} {
   sta::set_thread_count $::env(THREADS)
 }
@@ -29,7 +35,7 @@ set top_netlist $::env(TOP_OUT)/layout/final.v
 set slice_netlist $::env(SLICE_OUT)/layout/final.v
 set top_spef $::env(TOP_OUT)/parasitics/$corner.spef
 set slice_spef $::env(SLICE_OUT)/parasitics/$corner.spef
-set sdc $root/flow/dbf_top.func.sdc
+set sdc $root/flow/dbf_top.$mode.sdc
 set libs {}
 foreach vt {LVT RVT SLVT} {
   foreach family {AO INVBUF OA SIMPLE SEQ} {
@@ -69,56 +75,109 @@ foreach slice $slices {
   }
 }
 
-# Parasitics: the top's, then one copy of the slice's under each instance,
-# with the divider that each file declares. Each network is reduced to its
-# pi and Elmore model as it is read, which is what the default delay
-# calculator uses anyway; eight full copies of the slice's did not fit in
-# the machine's memory beside other runs.
+# Parasitics: the top's whole, then one copy of the slice's under each
+# instance, with the divider that each file declares. The slice's networks
+# are reduced to their pi and Elmore models as they are read, since eight
+# full copies do not fit in the machine's memory beside other runs. The
+# top's stays whole because a reduced network ends at the slice pin and
+# would drop the top's wire of every net that crosses the boundary, the
+# clock's among them.
+file mkdir $report_dir
 proc read_parasitics {file args} {
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
   sta::set_path_divider $divider
-  read_spef -reduce {*}$args $file
+  read_spef {*}$args $file
   sta::set_path_divider /
 }
 read_parasitics $top_spef
-foreach slice $slices {
-  read_parasitics $slice_spef -path $slice
+
+# The annotation report as {unannotated {DRIVER ...} partial {DRIVER {LOAD ...}}}
+proc annotation {file} {
+  report_parasitic_annotation -report_unannotated > $file
+  set handle [open $file]
+  set lines [split [string trimright [read $handle]] "\n"]
+  close $handle
+  set found {unannotated {} partial {}}
+  set counts {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      set section [lindex $kind 0]
+      dict set counts $section $count
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+      dict lappend found unannotated $name
+    } elseif {$section eq "partially" && [regexp {^ (\S+)$} $line -> name]} {
+      dict set found partial $name {}
+    } elseif {$section eq "partially" && [regexp {^  (\S+)$} $line -> load]} {
+      dict set found partial $name [concat [dict get $found partial $name] [list $load]]
+    } else {
+      fail "unread line in the parasitic annotation report $file: '$line'"
+    }
+  }
+  if {[dict size $counts] != 2 || [dict get $counts unannotated] != [llength [dict get $found unannotated]]
+      || [dict get $counts partially] != [dict size [dict get $found partial]]} {
+    fail "unread parasitic annotation report $file"
+  }
+  return $found
 }
 
-# A driver without parasitics fails the run unless its pin drives nothing:
-# the tree's dummy loads (clkload*) and unused SRAM outputs have no net
-# to extract.
-set annotation $report.annotation
-report_parasitic_annotation -report_unannotated > $annotation
-set handle [open $annotation]
-set lines [split [read $handle] "\n"]
-close $handle
-if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0] -> listed]} {
-  fail "unread parasitic annotation report $annotation"
-}
-set missing 0
-set unloaded 0
-foreach line [lrange $lines 1 $listed] {
-  set pin [get_pins -quiet [string trim $line]]
-  if {$pin eq ""} {
-    fail "unannotated driver '[string trim $line]' not found in the netlist"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
-    incr missing
+# Whether a driver reaches a load: an input pin or an output port
+proc loaded {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # A port's net carries the port's name
+    set net [get_nets -quiet $name]
   } else {
-    incr unloaded
+    fail "unannotated driver '$name' not found in the netlist"
+  }
+  expr {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0}
+}
+
+proc in_slice {name} {
+  regexp {^u_slice\d+/} $name
+}
+
+# The top's part first: every top driver with a load is annotated, and only
+# loads inside the slices are left. A slice's SPEF read later would annotate
+# a crossing net alone, so a net missing from the top's would go unseen.
+set found [annotation $report_dir/flat_timing_${mode}_${corner}_top.annotation]
+set missing {}
+foreach name [dict get $found unannotated] {
+  if {![in_slice $name] && [loaded $name]} {
+    lappend missing $name
   }
 }
-puts "parasitics: $listed drivers unannotated, $unloaded of them drive no load"
-if {$missing > 0} {
-  fail "$missing drivers without parasitics"
+dict for {name loads} [dict get $found partial] {
+  if {![in_slice $name] && [llength [lmap load $loads {expr {[in_slice $load] ? [continue] : $load}}]]} {
+    lappend missing $name
+  }
+}
+if {[llength $missing]} {
+  fail "[llength $missing] top drivers without parasitics in the top's SPEF: [lrange $missing 0 4]"
 }
 
+foreach slice $slices {
+  read_parasitics $slice_spef -reduce -path $slice
+}
 
-# The top's constraints with the tree built. The slice's SRAMs have a typical
-# view only, so they keep the slice's 10% derate.
+# Then the whole: a driver without parasitics fails the run unless it drives
+# nothing (the tree's dummy loads clkload* and unused SRAM outputs have no
+# net to extract), and a driver with some loads unannotated fails it too
+set found [annotation $report_dir/flat_timing_${mode}_$corner.annotation]
+set drivers [dict get $found unannotated]
+set missing [lmap name $drivers {expr {[loaded $name] ? $name : [continue]}}]
+set partial [dict keys [dict get $found partial]]
+puts "parasitics: [llength $drivers] drivers unannotated, [expr {[llength $drivers] - [llength $missing]}] of them\
+  drive no load; [llength $partial] partly annotated"
+if {[llength $missing] || [llength $partial]} {
+  fail "drivers without parasitics on some load: [lrange [concat $missing $partial] 0 4]"
+}
+
+# The mode's constraints of the top with the tree built. The slice's SRAMs
+# have a typical view only, so they keep the slice's 10% derate.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -133,25 +192,45 @@ if {![llength $inputs] || ![llength $outputs]} {
   fail "no slice boundary pins found"
 }
 
-proc worst {args} {
-  global check
+# Worst slack of one check, or none when it finds no path. One path a
+# group comes back, the groups in no order of slack.
+proc worst {check args} {
   set ends [find_timing_paths -path_delay $check -group_path_count 1 {*}$args]
   if {![llength $ends]} {
-    return "none"
+    return none
   }
-  # One path a group comes back, the groups in no order of slack
   set slacks [lmap end $ends {get_property $end slack}]
   return [format %.1f [tcl::mathfunc::min {*}$slacks]]
 }
 
+# Each check's table goes to the report and the log
 set handle [open $report w]
-puts $handle "flat timing, corner $corner, [dict get {max setup min hold} $check]"
-puts $handle [format "%-28s %10s" "paths" "slack (ps)"]
-puts $handle [format "%-28s %10s" "top into slices" [worst -through $inputs]]
-puts $handle [format "%-28s %10s" "slices into top" [worst -through $outputs]]
-puts $handle [format "%-28s %10s" "all" [worst]]
+set failed {}
+foreach check $checks {
+  set name [dict get {max setup min hold} $check]
+  set lines [list "flat timing, mode $mode, corner $corner, $name" [format "%-28s %10s" "paths" "slack (ps)"]]
+  foreach {label through} [list "top into slices" $inputs "slices into top" $outputs "all" {}] {
+    set slack [worst $check {*}[expr {[llength $through] ? [list -through $through] : {}}]]
+    lappend lines [format "%-28s %10s" $label $slack]
+    if {$slack eq "none"} {
+      lappend failed "no $name path ($label)"
+    } elseif {$slack < 0} {
+      lappend failed "$name $slack ps ($label)"
+    }
+  }
+  foreach line $lines {
+    puts $line
+    puts $handle $line
+  }
+  puts $handle ""
+}
 close $handle
-report_checks -path_delay $check -through $inputs -group_path_count 10 -digits 1 >> $report
-report_checks -path_delay $check -through $outputs -group_path_count 10 -digits 1 >> $report
-report_tns -digits 1 >> $report
-puts [exec head -6 $report]
+foreach check $checks {
+  report_checks -path_delay $check -through $inputs -group_path_count 10 -digits 1 >> $report
+  report_checks -path_delay $check -through $outputs -group_path_count 10 -digits 1 >> $report
+  report_tns -$check -digits 1 >> $report
+}
+if {[llength $failed]} {
+  fail "mode $mode, corner $corner: [join $failed {; }]"
+}
+puts "PASS: flat timing, mode $mode, corner $corner"
