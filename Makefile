@@ -15,6 +15,11 @@
 #   make LEVEL=dbf_slice views       abstract LEF, Liberty at SS, TT and FF, GDS and netlist for the top
 #   make LEVEL=dbf_slice check-m6    fails if a slice M6 shape lies on a top-owned M6 track
 #   make LEVEL=dbf_slice check-stage2 fails if stage 2's threshold paths keep under 150 ps at SS
+#   make LEVEL=dbf_slice check-floorplan  fails on a floorplan or scan target missed (either level)
+#   make check-clock                 fails on skew at the top's slice clock pins or on the top's balance
+#   make check-tracks                fails on top routing on a slice's M5 or off its top-owned M6 tracks
+#   make flat-timing                 fails on negative setup (SS) or hold (SS, FF) slack of the flat
+#                                    top in mode func or shift, from both levels' sign-off results
 #   make LEVEL=dbf_slice clean       removes build/LEVEL
 #   make signoff                     both levels from RTL to GDS, the sign-off runs and the project's own checks
 #
@@ -88,7 +93,8 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn global place report cts groute route eco finish views check-m6 check-stage2 clean signoff
+.PHONY: synth floorplan pdn global place report cts groute route eco finish views check-m6 check-stage2 \
+  check-floorplan clean signoff
 
 synth:
 	$(call run_stage,$(BUILD)/1_synth.v,$($(LEVEL)_RTL) flow/synth.tcl $(wildcard flow/cells/*.v),\
@@ -195,14 +201,32 @@ view-%:
 	  timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_VIEWS) > $(LOGS)/views_$*.log 2>&1 \
 	  || { tail -20 $(LOGS)/views_$*.log; exit 1; })
 
-# The newest database of the level: routed once routing exists, else placed
+# Checks on the newest database of a level, in flow order from the stage that
+# a check needs: $(call newest_odb,DIR,FIRST) with FIRST counted in ODB_ORDER.
+# A routed database is timed on the SPEF that its stage wrote.
+ODB_ORDER := 4_1_global 4_place 5_cts 6_1_global 6_route 6_3_eco 7_final
+newest_odb = $(lastword $(foreach stage,$(wordlist $(2),7,$(ODB_ORDER)),$(wildcard $(1)/$(stage).odb)))
+spef_of = $(firstword $(wildcard $(basename $(1)).spef $(basename $(1))_after.spef))
+define need_odb
+	@test -n "$(1)" || { echo "error: no database for this check under $(BUILD)"; exit 1; }
+endef
+
 check-m6: place
-	CHECK_ODB=$(lastword $(sort $(wildcard $(BUILD)/[4-9]_*.odb))) timeout 600 $(OPENROAD) -no_init -no_splash -exit flow/check_m6.tcl
+	$(call need_odb,$(call newest_odb,$(BUILD),1))
+	CHECK_ODB=$(call newest_odb,$(BUILD),1) timeout 600 $(OPENROAD) -no_init -no_splash -exit flow/check_m6.tcl
 
 # Stage 2 slack at SS for the late change, on the newest slice database
 check-stage2: place
-	CHECK_ODB=$(lastword $(sort $(wildcard $(BUILD)/[4-9]_*.odb))) SDC_FILE=$($(LEVEL)_SDC) \
-	  timeout 900 $(OPENROAD) -no_init -no_splash -exit flow/check_stage2.tcl
+	$(call need_odb,$(call newest_odb,$(BUILD),1))
+	CHECK_ODB=$(call newest_odb,$(BUILD),1) CHECK_SPEF=$(call spef_of,$(call newest_odb,$(BUILD),1)) \
+	  SDC_FILE=$($(LEVEL)_SDC) timeout 900 $(OPENROAD) -no_init -no_splash -exit flow/check_stage2.tcl
+
+# Floorplan and scan targets of either level, on its newest database from
+# placement on, with utilization from the grid stage's
+check-floorplan:
+	$(call need_odb,$(call newest_odb,$(BUILD),1))
+	CHECK_ODB=$(call newest_odb,$(BUILD),1) CHECK_START_ODB=$(BUILD)/3_pdn.odb \
+	  timeout 900 $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD)
@@ -213,12 +237,16 @@ clean:
 # and build/signoff_time.txt keeps the run time.
 SIGNOFF_STEPS = \
   "$(MAKE) LEVEL=dbf_slice synth floorplan pdn place report cts route eco finish views" \
+  "$(MAKE) LEVEL=dbf_slice check-floorplan" \
   "$(MAKE) LEVEL=dbf_slice check-m6" \
   "$(MAKE) LEVEL=dbf_slice check-stage2" \
   "signoff run signoff/dbf_slice.toml --out build/signoff/dbf_slice" \
   "python3 scripts/scan_shift.py --level dbf_slice --odb build/dbf_slice/7_final.odb" \
   "python3 scripts/four_state.py --level dbf_slice --odb build/dbf_slice/7_final.odb" \
   "$(MAKE) LEVEL=dbf_top synth floorplan pdn place report cts route eco finish" \
+  "$(MAKE) LEVEL=dbf_top check-floorplan" \
+  "$(MAKE) LEVEL=dbf_top check-clock" \
+  "$(MAKE) LEVEL=dbf_top check-tracks" \
   "signoff run signoff/dbf_top.toml --out build/signoff/dbf_top" \
   "python3 scripts/scan_shift.py --level dbf_top --odb build/dbf_top/7_final.odb --slice-odb build/dbf_slice/7_final.odb" \
   "python3 scripts/four_state.py --level dbf_top --odb build/dbf_top/7_final.odb --slice-odb build/dbf_slice/7_final.odb" \

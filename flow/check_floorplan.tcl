@@ -3,6 +3,10 @@
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set level [$block getName]
+if {$level ni {dbf_slice dbf_top}} {
+    puts "MISS level                 $::env(CHECK_ODB) holds $level, not dbf_slice or dbf_top"
+    exit 1
+}
 set misses 0
 
 proc um {dbu} { ord::dbu_to_microns $dbu }
@@ -183,6 +187,10 @@ if {$level eq "dbf_slice"} {
     }
     judge slice_orientation [expr {[llength $slices] == 8 && [llength $wrong] == 0}] \
         "[llength $slices] slices, south row R0, north row MX [lrange $wrong 0 3]"
+    if {[llength $slices] != 8} {
+        puts "$level: the rest needs the eight slices u_slice0 to u_slice7"
+        exit 1
+    }
 
     # Plain channels of at most 12 um between the slices of a row, 6 um margins
     set widest 0

@@ -3,20 +3,25 @@
 # The late change puts a luma level compare and a qP offset in front of the
 # threshold lookup, so the paths into u_thresh.t0 to t2 must keep the room.
 # The gradient registers, also stage 2, sit beside the lookup and are reported
-# only. A routed database is timed on its SPEF, an earlier one on placement
-# estimates.
+# only. A routed database is timed on its SPEF (CHECK_SPEF), an earlier one
+# on placement estimates.
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef eq "" && [regexp {^(6_route|6_3_eco|7_final)} [file tail $::env(CHECK_ODB)]]} {
+  puts "FAIL: no SPEF for the routed database $::env(CHECK_ODB)"
+  exit 1
+}
 source [file join [file dirname [info script]] platform.tcl]
 read_db $::env(CHECK_ODB)
 platform_setup
 set ::clock_tree_built [string match {[5-9]_*} [file tail $::env(CHECK_ODB)]]
 set sdc_mode flow
 read_sdc $::env(SDC_FILE)
-set spef [file rootname $::env(CHECK_ODB)].spef
-if {[file exists $spef]} {
+if {$spef ne ""} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
 }
+puts "timed [file tail $::env(CHECK_ODB)] on [expr {$spef ne "" ? $spef : "placement estimates"}]"
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

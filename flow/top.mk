@@ -73,14 +73,19 @@ slice-views:
 	done
 
 # Skew at the eight slice clock pins and the balance of the top's registers
-# against the slices', on the newest database from the tree on
+# against the slices', on the newest database from the tree on (a routed one
+# on its SPEF)
+TOP_CLOCK_ODB = $(call newest_odb,build/dbf_top,3)
 check-clock:
-	CHECK_ODB=$(lastword $(sort $(wildcard build/dbf_top/[5-9]_*.odb))) SDC_FILE=$(dbf_top_SDC) BUILD_DIR=build/dbf_top \
+	@test -n "$(TOP_CLOCK_ODB)" || { echo "error: no dbf_top database from the tree on"; exit 1; }
+	CHECK_ODB=$(TOP_CLOCK_ODB) CHECK_SPEF=$(call spef_of,$(TOP_CLOCK_ODB)) SDC_FILE=$(dbf_top_SDC) BUILD_DIR=build/dbf_top \
 	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) timeout 900 $(OPENROAD) -no_init -no_splash -exit flow/top_clock_check.tcl
 
 # No top routing on a slice's M5 or on its M6 tracks, on the newest routed database
+TOP_TRACKS_ODB = $(call newest_odb,build/dbf_top,5)
 check-tracks:
-	CHECK_ODB=$(lastword $(sort $(wildcard build/dbf_top/[6-9]_*.odb))) BUILD_DIR=build/dbf_top \
+	@test -n "$(TOP_TRACKS_ODB)" || { echo "error: no routed dbf_top database"; exit 1; }
+	CHECK_ODB=$(TOP_TRACKS_ODB) BUILD_DIR=build/dbf_top \
 	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) timeout 900 $(OPENROAD) -no_init -no_splash -exit flow/top_check_tracks.tcl
 
 # Bump source points for the IR check, from the supply grid

@@ -17,6 +17,10 @@ foreach inst [$block getInsts] {
     lappend slices $inst
   }
 }
+if {[llength $slices] != 8} {
+  puts "FAIL: [llength $slices] slice instances in $::env(CHECK_ODB), expected 8"
+  exit 1
+}
 
 # A horizontal M6 shape is on an owned track if its centre line is one,
 # counted in the slice's own frame

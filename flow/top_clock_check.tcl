@@ -1,4 +1,9 @@
 # Clock at the slice pins: skew between the eight and balance against the top's registers
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef eq "" && [regexp {^(6_route|6_3_eco|7_final)} [file tail $::env(CHECK_ODB)]]} {
+  puts "FAIL: no SPEF for the routed database $::env(CHECK_ODB)"
+  exit 1
+}
 source [file join [file dirname [info script]] top_setup.tcl]
 source [file join [file dirname [info script]] top_clock.tcl]
 read_db $::env(CHECK_ODB)
@@ -6,8 +11,8 @@ platform_setup
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
+if {$spef ne ""} {
+  read_spef $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

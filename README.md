@@ -348,7 +348,15 @@ one at a time with
     make LEVEL=dbf_top synth floorplan pdn place report cts route finish
 
 and `make signoff` rebuilds both levels to GDS and runs the sign-off command
-and the project's own checks (hours; not part of CI). The gate-level checks
-run on their own as `python3 scripts/scan_shift.py --level LEVEL` and
+and the project's own checks (hours; not part of CI). The layout checks run
+on their own on a level's newest database:
+
+    make LEVEL=dbf_slice check-floorplan check-m6 check-stage2
+    make LEVEL=dbf_top check-floorplan check-clock check-tracks
+    make flat-timing
+
+The last one times the top with its slices flat from both levels' sign-off
+results. The gate-level checks run on their own as
+`python3 scripts/scan_shift.py --level LEVEL` and
 `python3 scripts/four_state.py --level LEVEL`, and
 `python3 -m model.cases --out tests/cases` regenerates every test case.
