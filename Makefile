@@ -16,6 +16,7 @@
 #   make LEVEL=dbf_slice check-m6    fails if a slice M6 shape lies on a top-owned M6 track
 #   make LEVEL=dbf_slice check-stage2 fails if stage 2's threshold paths keep under 150 ps at SS
 #   make LEVEL=dbf_slice check-floorplan  fails on a floorplan or scan target missed (either level)
+#   make LEVEL=dbf_slice check-vt    fails if SLVT cells are over 35% of the level's cells (either level)
 #   make check-clock                 fails on skew at the top's slice clock pins or on the top's balance
 #   make check-tracks                fails on top routing on a slice's M5 or off its top-owned M6 tracks
 #   make flat-timing                 fails on negative setup (SS) or hold (SS, FF) slack of the flat
@@ -94,7 +95,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan pdn global place report cts groute route eco finish views check-m6 check-stage2 \
-  check-floorplan clean signoff
+  check-floorplan check-vt clean signoff
 
 synth:
 	$(call run_stage,$(BUILD)/1_synth.v,$($(LEVEL)_RTL) flow/synth.tcl $(wildcard flow/cells/*.v),\
@@ -228,6 +229,11 @@ check-floorplan:
 	CHECK_ODB=$(call newest_odb,$(BUILD),1) CHECK_START_ODB=$(BUILD)/3_pdn.odb \
 	  timeout 900 $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
+# SLVT share of the level's standard cells, on its newest database
+check-vt:
+	$(call need_odb,$(call newest_odb,$(BUILD),1))
+	CHECK_ODB=$(call newest_odb,$(BUILD),1) timeout 600 $(OPENROAD) -no_init -no_splash -exit flow/check_vt.tcl
+
 clean:
 	rm -rf $(BUILD)
 
@@ -240,6 +246,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) LEVEL=dbf_slice check-floorplan" \
   "$(MAKE) LEVEL=dbf_slice check-m6" \
   "$(MAKE) LEVEL=dbf_slice check-stage2" \
+  "$(MAKE) LEVEL=dbf_slice check-vt" \
   "signoff run signoff/dbf_slice.toml --out build/signoff/dbf_slice" \
   "python3 scripts/scan_shift.py --level dbf_slice --odb build/dbf_slice/7_final.odb" \
   "python3 scripts/four_state.py --level dbf_slice --odb build/dbf_slice/7_final.odb" \
@@ -247,6 +254,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) LEVEL=dbf_top check-floorplan" \
   "$(MAKE) LEVEL=dbf_top check-clock" \
   "$(MAKE) LEVEL=dbf_top check-tracks" \
+  "$(MAKE) LEVEL=dbf_top check-vt" \
   "signoff run signoff/dbf_top.toml --out build/signoff/dbf_top" \
   "python3 scripts/scan_shift.py --level dbf_top --odb build/dbf_top/7_final.odb --slice-odb build/dbf_slice/7_final.odb" \
   "python3 scripts/four_state.py --level dbf_top --odb build/dbf_top/7_final.odb --slice-odb build/dbf_slice/7_final.odb" \

@@ -351,8 +351,8 @@ and `make signoff` rebuilds both levels to GDS and runs the sign-off command
 and the project's own checks (hours; not part of CI). The layout checks run
 on their own on a level's newest database:
 
-    make LEVEL=dbf_slice check-floorplan check-m6 check-stage2
-    make LEVEL=dbf_top check-floorplan check-clock check-tracks
+    make LEVEL=dbf_slice check-floorplan check-vt check-m6 check-stage2
+    make LEVEL=dbf_top check-floorplan check-vt check-clock check-tracks
     make flat-timing
 
 The last one times the top with its slices flat from both levels' sign-off
