@@ -73,14 +73,19 @@ slice-views:
 	done
 
 # Skew at the eight slice clock pins and the balance of the top's registers
-# against the slices', on the newest database from the tree on
+# against the slices', on the newest database from the tree on (a routed one
+# on its SPEF)
+TOP_CLOCK_ODB = $(call newest_odb,build/dbf_top,3)
 check-clock:
-	CHECK_ODB=$(lastword $(sort $(wildcard build/dbf_top/[5-9]_*.odb))) SDC_FILE=$(dbf_top_SDC) BUILD_DIR=build/dbf_top \
+	@test -n "$(TOP_CLOCK_ODB)" || { echo "error: no dbf_top database from the tree on"; exit 1; }
+	CHECK_ODB=$(TOP_CLOCK_ODB) CHECK_SPEF=$(call spef_of,$(TOP_CLOCK_ODB)) SDC_FILE=$(dbf_top_SDC) BUILD_DIR=build/dbf_top \
 	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) timeout 900 $(OPENROAD) -no_init -no_splash -exit flow/top_clock_check.tcl
 
 # No top routing on a slice's M5 or on its M6 tracks, on the newest routed database
+TOP_TRACKS_ODB = $(call newest_odb,build/dbf_top,5)
 check-tracks:
-	CHECK_ODB=$(lastword $(sort $(wildcard build/dbf_top/[6-9]_*.odb))) BUILD_DIR=build/dbf_top \
+	@test -n "$(TOP_TRACKS_ODB)" || { echo "error: no routed dbf_top database"; exit 1; }
+	CHECK_ODB=$(TOP_TRACKS_ODB) BUILD_DIR=build/dbf_top \
 	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) timeout 900 $(OPENROAD) -no_init -no_splash -exit flow/top_check_tracks.tcl
 
 # Bump source points for the IR check, from the supply grid
@@ -91,10 +96,18 @@ signoff/dbf_top.bumps.toml: build/dbf_top/3_pdn.odb scripts/top_bumps.tcl
 
 
 # Flat timing of the top with its eight slices from both levels' sign-off
-# results: setup at SS and hold at FF, one corner a session
+# results: setup at SS and hold at SS and FF, in both modes, one mode and
+# corner a session. Every session runs, and the target fails if any failed.
+FLAT_TOP_OUT   ?= build/signoff/dbf_top
+FLAT_SLICE_OUT ?= build/signoff/dbf_slice
+FLAT_REPORTS   ?= $(FLAT_TOP_OUT)
+
 .PHONY: flat-timing
 flat-timing:
-	@for corner in SS FF; do \
-	  TOP_OUT=build/signoff/dbf_top SLICE_OUT=build/signoff/dbf_slice CORNER=$$corner THREADS=$(THREADS) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) timeout 1800 sta -no_splash -exit scripts/flat_timing.tcl || exit 1; \
-	done
+	@failed=0; \
+	for session in func:SS func:FF shift:SS shift:FF; do \
+	  TOP_OUT=$(FLAT_TOP_OUT) SLICE_OUT=$(FLAT_SLICE_OUT) REPORT_DIR=$(FLAT_REPORTS) \
+	    MODE=$${session%:*} CORNER=$${session#*:} THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    timeout 1800 sta -no_splash -exit scripts/flat_timing.tcl || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "flat timing: $$failed of 4 sessions failed"; exit 1; }
