@@ -131,7 +131,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | SLVT share | at most 35% | no check of the current layouts yet (run 11: slice 13.1%, top 5.1%, by hand) | open |
 | M6 ownership | no slice M6 shape on a top-owned track | none on the routed slice (`make check-m6` on run 11's `6_route.odb`) | met |
 | top routing over slices | no top M5, and M6 only on owned tracks | none (`make check-tracks` on top run 14's and top run 15's routed databases; run 11 had 42 M5 shapes) | met |
-| stage 2 slack for the late change | at least 150 ps at SS | not measured since `e1de9b4` moved the flatness-bias adder into that stage (run 10's +286.2 ps is of the RTL before it) | open |
+| stage 2 slack for the late change | at least 150 ps at SS | +59.4 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 23's placement, estimates; the flatness-bias adder of `e1de9b4` sits in that stage; run 10's +286.2 ps is of the RTL before it) | missed, listed |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps; top run 15 after finish: 3.2 ps and 1.0 ps | met |
 | routing | no DRC, no open or short | slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
 | slew | Liberty's and the SDC's limits | slice run 14: 400 pins over 0.32 ns at SS, worst a clock gate's scan enable (0.407 ns), and clock slew up to 119.7 ps at TT against 60 ps (run 11: 253 pins) | open |
