@@ -14,71 +14,40 @@ frame-buffer write channels.
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_15)](runs/dbf_top_route_15.png)
 
 The design is not signed off. State at the commit that last changed this
-section (the session of 2026-12-24, on a new machine whose build folder
-started empty):
+section (the second session of 2026-12-24, on a new machine whose build
+folder started empty):
 
-- Slice run 20 (the flow of `2ba03b1`, rebuilt from the committed files)
-  is the first layout of the current slice RTL (`e1de9b4`) routed in
-  detail: global route -62.9 ps with no overflow, then 11 router passes
-  leaving 4,518 markers in the east-centre region (run 11's hotspot of the
-  transpose array's select logic, now larger), finished without the ECO
-  stage at -115.8 ps setup and -6.5 ps hold (`runs/slice_run_20.rst`).
-  Its whole sign-off run (from a checkout of `2ba03b1`, eight jobs) passed design, bench, structure, coverage,
-  equiv, gatesim, mutants, placement, crossings, power, parasitics,
-  corners and grid; the netlist-against-RTL check (rtl) now passes on the
-  slice, so its pending row is gone; size, drc (sampled windows around
-  x 134 to 181, y 168 to 178 um), lvs (229 shorts, VDD to VSS among them,
-  where the router left its markers), electrical (434 pins over the slew
-  limit at SS) and slack (-115.8 ps setup at SS, -6.5 ps hold at FF) are
-  open on their pending rows, and so are routing (29 of 33 items), clocks
-  (162.5 ps of clock slew at one pin at TT) and ir (2.01% on VDD against
-  1%); 18 checks passed. The run ended **SIGNOFF FAIL** on two checks: rtl,
-  whose pending row had nothing left under it (removed since), and record,
-  since `runs/signoff.csv` still holds run 14's figures and this run did
-  not record its own.
-- A scan enable tree built at placement took the scan enable's worst slew
-  by estimate from 319 ps to 168 ps in a trial, but in the place stage it
-  blinded the timing-driven placement and ran too slowly, so `00e1b24`
-  took it back (`runs/slice_run_21.rst`).
-
-- Top run 16 (the corrected grid of `3ef44b3`) had a second whole sign-off
-  run, from a checkout of `201a95b`, which ended **SIGNOFF OPEN**: 22 checks
-  passed, among them routing, lvs, grid, macros and power, and ir (13.54%
-  against 2%), drc (4,563 V6 spacing markers in the slice supply pads and
-  one M4/M5 cluster at about 394, 167 um), slack (-111.6 ps setup,
-  -68.5 ps hold), clocks, electrical and levels (the slice's report is of
-  RTL that has changed since) are open, each on its pending row
-  (`runs/dbf_top_run_16.rst`). `de851af` spaces the pad's V6 cuts to
-  0.078 um (checked on the pdn stage alone, not yet routed).
-- Hold at the top's ports cannot be repaired by delay where it fails
-  worst: a delay cell costs 2.4 to 3 times at SS what it gains at FF, and
-  the port registers' clock branch runs 50 ps ahead of the reference at SS
-  and 50 ps behind it at FF. The ECO stage's hold legs (`5ec529d`) left 45
-  nets with neither guides nor wire, which the router never took up; they
-  are out of the ECO stage again, and the stage now stops on any signal net
-  without a global route (`b1650b5`).
-- Slice run 21 (flow of `79aaa40`: a third setup repair in the place
-  stage, and SLVT cells for the registers that still end failing paths)
-  placed the slice at -40.1 ps (TNS -0.50 ns), within issue 2's bound of
-  -42 ps (`runs/slice_run_21.rst`). Run 20, the flow of `2ba03b1` rebuilt
-  on a new machine, placed exactly as run 18 (-46.0 ps) and reached
-  -62.9 ps at global route with no overflow.
-- Slice run 18 placed at -46.0 ps (TNS -0.66 ns; run 17: -119.5 ps): the
-  gradients and the long decision are mapped apart from the lanes at a
-  tighter target (`2c678d5`, `0b6327a`), and the place stage repairs setup
-  twice (`4b04c10`). Only five copies of the VVC chroma long decision in
-  lane 1 stay below issue 2's bound of -42 ps; the next endpoint is at
-  -40.5 ps (`runs/slice_run_18.rst`). `005e9f0` (RTL after freeze) gave
-  that decision a last gate per lane, but slice run 19 placed it at
-  -59.9 ps, both lanes' copies failing (`runs/slice_run_19.rst`), so
-  `49a0d3a` takes it back and the RTL is that of `e1de9b4` again. The bound is
-  met by the top (+4.3 ps, run 15) and not yet by the slice. Built on run
-  18's placement, a clock tree without obstruction awareness (`f2f71f5`)
-  took global-route setup to -62.9 ps (-97.4 ps with the old tree; run 17:
-  -169.4 ps), with no overflow.
-- The slice's last whole sign-off run (slice run 14, SIGNOFF OPEN) is of
-  RTL before `7306168` and `e1de9b4`; no layout of the current slice RTL
-  has been routed.
+- The slice RTL carries five mends made after freeze, each with a bench
+  case that failed before it and passes after it (see RTL freeze below): a
+  pipe that restarts in mid-picture no longer hangs the slice, a commit
+  admits one picture and a set is released only when its last unit has
+  left, a packet to a set in use waits for it, and VVC chroma edges follow
+  ITU-T H.266, 8.7.1 and 8.8.3.6 (bS 1 only between chroma transforms of 8
+  or more, chroma qP the mean of each side's mapped QP). The reference
+  model and the interface and decision documents changed with them.
+- On this RTL the slice bench (15 of 15), the top bench (8 of 8), the
+  mutants and coverage of both levels pass (`signoff run --only
+  lock,design,bench,mutants,coverage`, 2026-12-24), and the unit tests
+  pass (`tests/unit/run.sh`). No netlist of it has been laid out, so the
+  gate-level, equivalence and layout checks have not run on it.
+- Unit time and the seven-cycle loop are now measured on checks that can
+  show a miss, and both miss: with every 4x4 edge filtered, an H.264
+  picture takes up to 2,572 cycles a unit on one slice and 3,095 with all
+  eight slices started together (2,654 when started 301 cycles apart),
+  against 2,400; P2 and Q2 of a long horizontal segment take nine cycles
+  from read to write, against seven. Stage 2's slack for the late change
+  reads +59.4 ps on a placement, against 150 ps.
+- Slice run 23 (the current flow on the RTL of `e1de9b4`) spreads the
+  transpose array's select logic with a partial placement blockage, where
+  run 20's route left 3,981 of its 4,518 markers: placed -39.2 ps, global
+  route -55.5 ps with no overflow (`runs/slice_run_23.rst`). Slice run 24
+  is the same flow on the mended RTL.
+- The top has not been rerun on a slice of the current RTL; its levels row
+  stays open until a slice layout of it is routed and signed off.
+- `make signoff` now also runs the top's clock, track and floorplan checks,
+  the slice's floorplan check and the SLVT share check of both levels, and
+  flat timing fails on any negative slack in both modes at SS and FF. None
+  of these has run on a layout of the current RTL.
 
 Targets and results
 -------------------
@@ -174,8 +143,9 @@ on designed floorplans, from synthesis to GDS and the slice's views
 (`make ... route eco finish views`); the floorplan check, the flow gates,
 the M6 ownership check, the top's clock check, the stage-2 check, the
 top's track check, the scan-shift simulation and the four-state
-simulation, each seen to fail once on a bad input; coverage and mutants in
-CI; and the throughput goal with all eight slices busy.
+simulation, each seen to fail once on a bad input; and coverage and
+mutants in CI. The netlists of both levels were last simulated before the
+mends of 2026-12-24.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
@@ -256,8 +226,14 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   sign-off runs of over two hours each the whole target exceeds a working
   session.
 - The slice is over five times its planned size (`runs/slice_synth_1.rst`).
-- In unit orders 1 and 2 the longest unit interval is 2,513 and 2,589
-  cycles with every edge filtered, against 2,400 (`order2_workload`).
+- Unit time: with every 4x4 edge filtered the longest unit interval is
+  2,572 cycles in H.264 on one slice (`dbf_slice:goals`), 3,095 at the top
+  with all eight slices started together (`dbf_top:goals`), and 2,513 and
+  2,589 in unit orders 1 and 2 (`order2_workload`), against 2,400.
+- The seven-cycle loop: P2 and Q2 of a long horizontal segment take nine
+  cycles (`seven_cycle_loop`).
+- Stage 2's slack for the late change: +59.4 ps against 150 ps on slice run
+  23's placement (`stage2_slack`).
 - The decision stage's deviations from the standards are listed in
   doc/decision.rst.
 - CI took 4,685 s in its last run (at `80c8366`), against its aim of 20
@@ -299,6 +275,35 @@ Changes after freeze:
 - `49a0d3a` takes `005e9f0` back. Reason: slice run 19's placement report,
   -59.9 ps at both lanes' chroma long copies against -46.0 ps without the
   change (run 18). The RTL is that of `e1de9b4` again.
+- `8600d9f`, `slice_band`: the bands, parked bands and corners that a cut
+  stream leaves are dropped once the new stream's first unit has begun its
+  walk. Reason: the bench case `reset` with pipe restarts in mid-picture
+  stopped on a `slice_band` assertion in raster and unit order 2 and hung
+  in unit order 1.
+- `03bb933`, `55cec50` and `e074584`, `slice_in`, `slice_cfg`,
+  `slice_out` and `dbf_slice`: a commit admits the units of one picture, a
+  set is released when every unit admitted under it has left, a stream
+  start ends a cut picture's commit, and a packet to a set that is
+  committed or held waits until the set is released and then takes it
+  again. Reason: the bench case `pictures` (a tag that comes back two
+  pictures later, and new bases written while a picture runs) wrote blocks
+  with the wrong set's samples and bases. `b8df1f0` freed a cut picture's
+  set in `slice_out` and was replaced by `e074584` at the merge.
+- `d34b359`, `slice_filter`, and `5efcfa2`, `slice_dec`: a VVC chroma edge
+  of bS 1 is filtered only when both chroma transforms across it are 8 or
+  more, and the VVC chroma qP is the rounded mean of each side's chroma QP,
+  the plane's offset added after the table. Reason: the bench case `vvc`
+  with the model corrected to ITU-T H.266, 8.7.1 and 8.8.3.6 (a chroma
+  sample moved from 300 to 304 where it must stay, and a chroma qP of 39
+  where 40 is due).
+- `bdb953c`, `slice_xpose`: the loop assertion checks every block written
+  back, P2 and Q2 included, against its own edge. Reason: the assertion
+  measured only the P and Q write, so the nine cycles of P2 and Q2 of a
+  long horizontal segment went unseen. It changes no logic.
+
+The slice bench (15 of 15), mutants and coverage and the top bench (8 of
+8), mutants and coverage pass on the RTL with all of these (`signoff run
+--only`, 2026-12-24); slice run 24 is its first layout.
 
 At the specification's starting utilization of 54% (cells and macros over
 the core, before the clock tree), the die of run 11 is 952.128 x 558.544
