@@ -96,3 +96,7 @@ dbf_slice_cts_21,2026-12-24,79aaa40,dbf_slice,cts,-64.4,-13700.4,4.3,,,,
 dbf_slice_groute_21,2026-12-24,79aaa40,dbf_slice,groute,-71.9,-14787.1,3.0,0,,,
 dbf_slice_route_20,2026-12-24,2ba03b1,dbf_slice,route (11 passes),,,,,4518,,
 dbf_slice_finish_20,2026-12-24,2ba03b1,dbf_slice,finish (no ECO),-115.8,-53733.2,-6.5,,4518,24103,
+dbf_slice_place_23,2026-12-24,1e2eb5a,dbf_slice,place,-39.2,-716.3,14.2,,,22440,56.8
+dbf_slice_cts_23,2026-12-24,1e2eb5a,dbf_slice,cts,-57.7,-12435.6,-1.2,,,,
+dbf_slice_groute_23,2026-12-24,1e2eb5a,dbf_slice,groute,-55.5,-13388.7,5.0,0,,,
+dbf_slice_place_24,2026-12-24,1e2eb5a,dbf_slice,place,-28.8,-906.3,12.4,,,,

@@ -36,7 +36,7 @@ folder started empty):
   eight slices started together (2,654 when started 301 cycles apart),
   against 2,400; P2 and Q2 of a long horizontal segment take nine cycles
   from read to write, against seven. Stage 2's slack for the late change
-  reads +59.4 ps on a placement, against 150 ps.
+  reads +19.3 ps on slice run 24's placement, against 150 ps.
 - Slice run 23 (the current flow on the RTL of `e1de9b4`) spreads the
   transpose array's select logic with a partial placement blockage, where
   run 20's route left 3,981 of its 4,518 markers: placed -39.2 ps, global
@@ -100,7 +100,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | SLVT share | at most 35% | no check of the current layouts yet (run 11: slice 13.1%, top 5.1%, by hand) | open |
 | M6 ownership | no slice M6 shape on a top-owned track | none on the routed slice (`make check-m6` on run 11's `6_route.odb`) | met |
 | top routing over slices | no top M5, and M6 only on owned tracks | none (`make check-tracks` on top run 14's and top run 15's routed databases; run 11 had 42 M5 shapes) | met |
-| stage 2 slack for the late change | at least 150 ps at SS | +59.4 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 23's placement, estimates; the flatness-bias adder of `e1de9b4` sits in that stage; run 10's +286.2 ps is of the RTL before it) | missed, listed |
+| stage 2 slack for the late change | at least 150 ps at SS | +19.3 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 24's placement, estimates; +59.4 ps on run 23's; the flatness-bias adder of `e1de9b4` sits in that stage; run 10's +286.2 ps is of the RTL before it) | missed, listed |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps; top run 15 after finish: 3.2 ps and 1.0 ps | met |
 | routing | no DRC, no open or short | slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
 | slew | Liberty's and the SDC's limits | slice run 14: 400 pins over 0.32 ns at SS, worst a clock gate's scan enable (0.407 ns), and clock slew up to 119.7 ps at TT against 60 ps (run 11: 253 pins) | open |
@@ -232,8 +232,8 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   2,589 in unit orders 1 and 2 (`order2_workload`), against 2,400.
 - The seven-cycle loop: P2 and Q2 of a long horizontal segment take nine
   cycles (`seven_cycle_loop`).
-- Stage 2's slack for the late change: +59.4 ps against 150 ps on slice run
-  23's placement (`stage2_slack`).
+- Stage 2's slack for the late change: +19.3 ps against 150 ps on slice run
+  24's placement (`stage2_slack`).
 - The decision stage's deviations from the standards are listed in
   doc/decision.rst.
 - CI took 4,685 s in its last run (at `80c8366`), against its aim of 20
