@@ -40,8 +40,11 @@ folder started empty):
 - Slice run 23 (the current flow on the RTL of `e1de9b4`) spreads the
   transpose array's select logic with a partial placement blockage, where
   run 20's route left 3,981 of its 4,518 markers: placed -39.2 ps, global
-  route -55.5 ps with no overflow (`runs/slice_run_23.rst`). Slice run 24
-  is the same flow on the mended RTL.
+  route -55.5 ps with no overflow (`runs/slice_run_23.rst`). Slice run 24,
+  the same flow on the mended RTL, placed at -28.8 ps and reached -85.4 ps
+  at global route with no overflow, where lane 1's capture registers are
+  clocked about 76 ps before the registers that launch into them
+  (`runs/slice_run_24.rst`); it has not been routed in detail.
 - The top has not been rerun on a slice of the current RTL; its levels row
   stays open until a slice layout of it is routed and signed off.
 - `make signoff` now also runs the top's clock, track and floorplan checks,
