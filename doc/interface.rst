@@ -470,8 +470,7 @@ unit. Writing STD with an allowed pairing lifts the refusal at once, without
 another commit. A reset also clears it. Since a refused set counts as not
 committed and holds no unit, a packet to it is taken at once.
 
-A header whose address is 0x40 or above selects no set and never waits for
-one. Program writes are taken while the decision stage holds no unit: it has
+Program writes are taken while the decision stage holds no unit: it has
 decided every unit that it has received and has taken no side word of the next
 unit beyond its header. At other times ``cfg_ready`` stays low until this
 holds. The host sends a program only after the pipe has sent the last unit of
