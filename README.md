@@ -100,11 +100,11 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | starting utilization | 54% | 54.0% at the start of slice placement, 56.8% after (run 11) | met |
 | die | about 1.7:1 | 952.1 x 558.5 um, 531,805 um2 (1.70:1); slice 221.2 x 253.3 um (run 11) | met |
 | channels | at most 12 um | 11.66 um between slices (top run 11, by hand; not yet a step of `make signoff`) | open |
-| SLVT share | at most 35% | no check of the current layouts yet (run 11: slice 13.1%, top 5.1%, by hand) | open |
+| SLVT share | at most 35% of cells | slice 13.4% of 154,710 cells (`flow/check_vt.tcl` on slice run 24's placement; before the tree and its repairs); top not measured on a layout of the current RTL | open |
 | M6 ownership | no slice M6 shape on a top-owned track | none on the routed slice (`make check-m6` on run 11's `6_route.odb`) | met |
-| top routing over slices | no top M5, and M6 only on owned tracks | none (`make check-tracks` on top run 14's and top run 15's routed databases; run 11 had 42 M5 shapes) | met |
+| top routing over slices | no top M5, and M6 only on owned tracks | none on top runs 14 and 15 (`make check-tracks` by hand); now a step of `make signoff`, not yet run on a top of the current slice | open |
 | stage 2 slack for the late change | at least 150 ps at SS | +19.3 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 24's placement, estimates; +59.4 ps on run 23's; the flatness-bias adder of `e1de9b4` sits in that stage; run 10's +286.2 ps is of the RTL before it) | missed, listed |
-| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps; top run 15 after finish: 3.2 ps and 1.0 ps | met |
+| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps; top run 15 after finish: 3.2 ps and 1.0 ps (by hand; `make check-clock` is now a step of `make signoff`, not yet run on a top of the current slice) | open |
 | routing | no DRC, no open or short | slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
 | slew | Liberty's and the SDC's limits | slice run 14: 400 pins over 0.32 ns at SS, worst a clock gate's scan enable (0.407 ns), and clock slew up to 119.7 ps at TT against 60 ps (run 11: 253 pins) | open |
 | IR drop | 1% in the slice, 2% at the top | top 13.54% on VDD (whole run of top run 16, bump sources; 7.71% on run 15's shorted grid); slice 1.043% (7.3 mV) on VDD at 141.1 mW, SRAMs at full rate (whole run of slice run 14, M5 straps every 2.7 um; 2.21% in run 11) | open |
