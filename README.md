@@ -74,7 +74,7 @@ run from a checkout of `ecf4aaf` (its second whole run from `201a95b`),
 and its ECO from `5ec529d` (`runs/dbf_top_run_16.rst`); slice run 17 from
 the flow of `e1de9b4` (`runs/slice_run_17.rst`); slice run 18 from the
 flows of `0b6327a` and `4b04c10` (`runs/slice_run_18.rst`); slice run
-19 from that of `005e9f0` (`runs/slice_run_19.rst`); slice run 20 from that of `2ba03b1` (`runs/slice_run_20.rst`), slice run 21 from that of `79aaa40` (`runs/slice_run_21.rst`); slice runs 23 and 24 from the flow of `1e2eb5a`, run 23 on the RTL of `e1de9b4` and run 24 on that of `ed2f932`, the mended RTL (`runs/slice_run_23.rst`, `runs/slice_run_24.rst`); bench, mutant and coverage figures of 2026-12-24 from `signoff run --only` on the RTL of `ed2f932`; the
+19 from that of `005e9f0` (`runs/slice_run_19.rst`); slice run 20 from that of `2ba03b1` (`runs/slice_run_20.rst`), slice run 21 from that of `79aaa40` (`runs/slice_run_21.rst`); slice runs 23 and 24 from the flow of `1e2eb5a`, run 23 on the RTL of `e1de9b4` and run 24 on that of `5f1fa43`, the mended RTL (`runs/slice_run_23.rst`, `runs/slice_run_24.rst`); bench, mutant and coverage figures of 2026-12-24 from `signoff run --only` on the RTL of `5f1fa43`; the
 checkouts that ran the top's sign-off had no lock to compare, so their lock
 check was not applicable. `.ci/run` passed on `ce6d567` in a fresh
 checkout with an empty HOME (9 of 9 steps, in under 55 minutes). Bench,
