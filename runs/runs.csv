@@ -102,3 +102,4 @@ dbf_slice_groute_23,2026-12-24,1e2eb5a,dbf_slice,groute,-55.5,-13388.7,5.0,0,,,
 dbf_slice_place_24,2026-12-24,1e2eb5a,dbf_slice,place,-28.8,-906.3,12.4,,,,
 dbf_slice_cts_24,2026-12-24,1e2eb5a,dbf_slice,cts,-51.8,-11725.8,4.9,,,,
 dbf_slice_groute_24,2026-12-24,1e2eb5a,dbf_slice,groute,-85.4,-14774.7,1.3,0,,,
+dbf_slice_route_23,2026-12-24,1e2eb5a,dbf_slice,route (11 passes),,,,,1398,,

@@ -62,8 +62,45 @@ into ``u_filter.lane[1].u_lane.delta_p_4[35]``. Before the global-route
 stage's repair the worst slack was -400.3 ps, on the scan enable's buffer
 chain into ``u_out.slot_data``, which the repair then took back.
 
+Detailed route
+--------------
+
+The detailed route (ten threads, 2 h 15 min, peak 28.3 GB) left 1,398
+markers after its 11 passes, against 4,518 in run 20. The passes left
+113,701, 52,129, 47,581, 12,000, 4,687, 3,824, 3,051, 2,686 and 2,269 markers
+before the last two (run 20: 134,478, 62,046 and 57,872 after its first
+three, 8,201 after its eighth). Of the 1,398, 588 are end-of-line
+keep-outs, 317 shorts, 271 metal spacings, 144 end-of-line spacings, 62 cut
+spacings and 16 cut shorts, 561 on M2 and 446 on M3.
+
+===========================  ==========  ==========
+40 um square (x, y from)     run 20      run 23
+===========================  ==========  ==========
+160, 160                     1,680       2
+120, 160                     1,501       1
+120, 120                     800         18
+160, 200                     --          711
+160, 40                      --          405
+120, 40                      --          259
+===========================  ==========  ==========
+
+The blockage region itself is nearly clean, but two new clusters stand at
+its edges. The northern one (711 markers, x 170 to 185, y 201 to 222 um)
+fills the strip between the region's north edge and the band memory, which
+the region left out by 20 um: the cells pushed out of the region gathered
+there, in front of the band memory's and bank 3's pins. The southern one
+(664 markers, x 147 to 182, y 45 to 73 um) lies in front of bank 5's pins
+and the line-store pins on the south edge. The next run extends the region
+up to the band memory and adds a milder cap over the south-east, so that
+the cells leave the east half instead of gathering beside the region.
+
+.. image:: dbf_slice_route_23.png
+    :alt: dbf_slice run 23 after detailed routing
+
 Not run
 -------
 
-The stage-2 check on this placement (placement estimates, ideal clock)
+The ECO stage, finish, views and the sign-off run: the layout is of the
+RTL before the mends of 2026-12-24, so it served only to judge the
+blockage. The stage-2 check on this placement (placement estimates, ideal clock)
 reads +59.4 ps into ``u_thresh.t0_flat_bias``, against 150 ps.
