@@ -40,7 +40,9 @@ folder started empty):
 - Slice run 23 (the current flow on the RTL of `e1de9b4`) spreads the
   transpose array's select logic with a partial placement blockage, where
   run 20's route left 3,981 of its 4,518 markers: placed -39.2 ps, global
-  route -55.5 ps with no overflow (`runs/slice_run_23.rst`). Slice run 24,
+  route -55.5 ps with no overflow, and 1,398 markers after the detailed
+  route's 11 passes, the region itself nearly clean and two clusters at its
+  north and south edges (`runs/slice_run_23.rst`). Slice run 24,
   the same flow on the mended RTL, placed at -28.8 ps and reached -85.4 ps
   at global route with no overflow, where lane 1's capture registers are
   clocked about 76 ps before the registers that launch into them
@@ -105,7 +107,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | top routing over slices | no top M5, and M6 only on owned tracks | none on top runs 14 and 15 (`make check-tracks` by hand); now a step of `make signoff`, not yet run on a top of the current slice | open |
 | stage 2 slack for the late change | at least 150 ps at SS | +19.3 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 24's placement, estimates; +59.4 ps on run 23's; the flatness-bias adder of `e1de9b4` sits in that stage; run 10's +286.2 ps is of the RTL before it) | missed, listed |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps; top run 15 after finish: 3.2 ps and 1.0 ps (by hand; `make check-clock` is now a step of `make signoff`, not yet run on a top of the current slice) | open |
-| routing | no DRC, no open or short | slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
+| routing | no DRC, no open or short | slice run 23 (partial blockage over the transpose select region): 1,398 router markers left after 11 passes, at the region's north and south edges; slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
 | slew | Liberty's and the SDC's limits | slice run 14: 400 pins over 0.32 ns at SS, worst a clock gate's scan enable (0.407 ns), and clock slew up to 119.7 ps at TT against 60 ps (run 11: 253 pins) | open |
 | IR drop | 1% in the slice, 2% at the top | top 13.54% on VDD (whole run of top run 16, bump sources; 7.71% on run 15's shorted grid); slice 1.043% (7.3 mV) on VDD at 141.1 mW, SRAMs at full rate (whole run of slice run 14, M5 straps every 2.7 um; 2.21% in run 11) | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
