@@ -241,6 +241,21 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   24's placement (`stage2_slack`).
 - The decision stage's deviations from the standards are listed in
   doc/decision.rst.
+- Weaknesses found in 2026-12-24's work and not yet mended: a new stream
+  that reuses a cut picture's tag is admitted under the cut commit (the
+  interface forbids it, the slice does not enforce it); a header of a unit
+  outside its picture counts as the bottom-right unit and ends the commit;
+  VVC luma filters of length 5 are reached only by the filter unit test,
+  since the decision programs give lengths 1, 3 and 7; the unit tests take
+  the flatness bias from the same formula that they check in
+  `slice_thresh`, and `thresh_tb` never changes the configuration while
+  valid is high; `front_tb` leaves `cfg_order` unconnected and
+  `tests/unit/front_run.sh` and `top_run.sh` do not stop on a missing pin;
+  nothing asserts that a loop read and a loop write never meet in one bank
+  in one cycle in `slice_tile`; no bench applies a reset pulse of one edge;
+  the top's workload mixes the standards across pipes, with no all-H.264
+  round and no offsets other than 0 and 301 cycles; flat timing with the
+  top's parasitics read whole has not run at full size.
 - CI took 4,685 s in its last run (at `80c8366`), against its aim of 20
   minutes, mostly in the slice's global placement at full size and the two
   levels' mutants, which run beside it.
