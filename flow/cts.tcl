@@ -212,6 +212,7 @@ report_worst_slack -min -digits 1
 # count.
 repair_design
 repair_timing -setup -repair_tns 20 -max_passes 4 -skip_buffer_removal
+source [file join [file dirname [info script]] useful_skew.tcl]
 repair_design
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10

@@ -7,12 +7,24 @@ set sdc_mode flow
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M6 -clock M2-M6
 
-# Partial blockage over the transpose array's select logic, north-east of the
-# middle bank pair and west of the east bank stack. Run 20's detailed route
-# left 3,981 of its 4,518 markers in x 120 to 200, y 120 to 200 um, where the
-# global route showed no overflow but the cells' pins and the wires through
-# the region take all of M2 and M3. At 75% the placer fills the region to
-# 45% of its area instead of 60% and moves the rest west, where there is room.
+# Partial blockages, found from the SRAMs' boxes.
+#
+# The transpose array's select logic lies north-east of the middle bank pair
+# and west of the east bank stack. Run 20's detailed route left 3,981 of its
+# 4,518 markers in x 120 to 200, y 120 to 200 um, where the global route
+# showed no overflow but the cells' pins and the wires through the region
+# take all of M2 and M3. At 75% the placer fills the region to 45% of its
+# area instead of 60% and moves the rest west, where there is room. With the
+# region ending 20 um below the band memory (run 23), the router left the
+# region nearly clean and 711 markers in the strip between its north edge
+# and the band memory (x 170 to 185, y 201 to 222 um), so it now reaches the
+# band memory's south edge.
+#
+# Run 23's other cluster, 664 markers at x 147 to 182, y 45 to 73 um, lies
+# south-east of the middle banks, between their south end and the east bank
+# stack, where the cells that the first region moved out had gathered. That
+# area gets a milder cap of 85%, so that they go west of the middle banks
+# rather than south.
 proc macro_box {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
@@ -27,9 +39,13 @@ set middle [macro_box *u_bank5*]
 set east [macro_box *u_bank2*]
 set band [macro_box *u_rband*]
 set select_region [list [expr {[lindex $middle 2] - 8.0}] [expr {[lindex $middle 3] - 5.0}] \
-  [expr {[lindex $east 0] - 4.0}] [expr {[lindex $band 1] - 20.0}]]
+  [expr {[lindex $east 0] - 4.0}] [lindex $band 1]]
 create_blockage -region $select_region -max_density 75
 puts "select logic region $select_region at 75%"
+set south_east_region [list [expr {[lindex $middle 2] - 8.0}] [lindex $middle 1] \
+  [expr {[lindex $east 0] - 4.0}] [lindex $east 1]]
+create_blockage -region $south_east_region -max_density 85
+puts "south-east region $south_east_region at 85%"
 
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
