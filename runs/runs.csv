@@ -103,3 +103,7 @@ dbf_slice_place_24,2026-12-24,1e2eb5a,dbf_slice,place,-28.8,-906.3,12.4,,,,
 dbf_slice_cts_24,2026-12-24,1e2eb5a,dbf_slice,cts,-51.8,-11725.8,4.9,,,,
 dbf_slice_groute_24,2026-12-24,1e2eb5a,dbf_slice,groute,-85.4,-14774.7,1.3,0,,,
 dbf_slice_route_23,2026-12-24,1e2eb5a,dbf_slice,route (11 passes),,,,,1398,,
+dbf_slice_route_24,2026-12-25,1e2eb5a,dbf_slice,route (11 passes),,,,,1236,,
+dbf_slice_place_25,2026-12-25,a04a23c,dbf_slice,place,-41.1,-1022.7,12.3,,,22612,57.0
+dbf_slice_cts_25,2026-12-25,a04a23c,dbf_slice,cts,-64.3,-4349.6,6.5,,,,
+dbf_slice_groute_25,2026-12-25,a04a23c,dbf_slice,groute,-80.7,-6667.0,3.4,0,,,

@@ -1,0 +1,57 @@
+dbf_slice run 25: blockages at both marker clusters and useful skew at the tree
+===============================================================================
+
+Run 25 is the slice flow of ``a04a23c`` at eight threads on the mended RTL
+(that of ``5f1fa43``, as slice run 24). Synthesis, floorplan and grid are
+run 24's, copied with their stamps (same inputs, same hashes). Two changes
+against run 24, both from run 23's and run 24's results:
+
+- Placement (``flow/place.tcl``): the select region's partial blockage
+  (75%) now reaches the band memory's south edge (x 120.3 to 201.4, y 120.0
+  to 221.0 um), since run 23's route left 711 markers in the strip between
+  the region's old north edge and that memory; the area south-east of the
+  middle banks (x 120.3 to 201.4, y 41.0 to 86.6 um), where run 23 left
+  664 markers, gets a cap of 85%. Both are found from the SRAMs' boxes and
+  removed after global placement.
+- Tree (``flow/useful_skew.tcl``, sourced by ``flow/cts.tcl`` after the
+  bounded setup repair): each register that ends a failing setup path and
+  whose own launched paths keep at least 35 ps gets a delay buffer ahead
+  of its clock pin, up to four, since run 24's worst paths failed by 76 to
+  85 ps of skew between lane 1's slot registers and the registers they
+  feed.
+
+Figures
+-------
+
+==============================  ====================  ====================
+stage                           run 24                run 25
+==============================  ====================  ====================
+placed setup WNS, TNS (flow     -28.8 ps, -0.91 ns    -41.1 ps, -1.02 ns
+mode)
+tree setup WNS, TNS, hold       -51.8 ps, -11.7 ns,   -64.3 ps, -4.35 ns,
+                                +4.9 ps               +6.5 ps
+useful-skew buffers             none                  1,039 on 768
+                                                      registers
+global route setup, TNS, hold   -85.4 ps, -14.8 ns,   -80.7 ps, -6.67 ns,
+                                +1.3 ps               +3.4 ps
+global route overflow           none                  none
+cells, SLVT share (placed)      154,710, 13.4%        154,920, 13.2%
+stage 2 slack (placement)       +19.3 ps              +30.8 ps
+==============================  ====================  ====================
+
+The SLVT share is ``make check-vt`` and the stage-2 figure ``make
+check-stage2`` (which fails, against 150 ps), both on ``4_place.odb``.
+
+.. image:: dbf_slice_place_25.png
+    :alt: dbf_slice run 25 cell density after placement
+
+The density picture shows both blockage areas filled more thinly than
+the rest of the east half.
+
+Useful skew halves the total negative slack at the tree and at global
+route. The worst paths are now the long-filter allow registers of both
+lanes (``u_filter.lane[*].u_lane.seg_long_allowed_*``) from
+``u_filter.dp_long_bits[0][1]``: a data path of 810 ps, launched at
+535.5 ps and captured at 442.0 ps. Those capture registers launch paths
+with too little slack to take a delay, so the skew stays. The next worst
+endpoint reads -46.6 ps.
