@@ -107,3 +107,5 @@ dbf_slice_route_24,2026-12-25,1e2eb5a,dbf_slice,route (11 passes),,,,,1236,,
 dbf_slice_place_25,2026-12-25,a04a23c,dbf_slice,place,-41.1,-1022.7,12.3,,,22612,57.0
 dbf_slice_cts_25,2026-12-25,a04a23c,dbf_slice,cts,-64.3,-4349.6,6.5,,,,
 dbf_slice_groute_25,2026-12-25,a04a23c,dbf_slice,groute,-80.7,-6667.0,3.4,0,,,
+dbf_slice_route_25,2026-12-25,a04a23c,dbf_slice,route (11 passes),,,,,839,,
+dbf_slice_final_24,2026-12-25,1e2eb5a,dbf_slice,finish (no ECO),-143.2,-62371.4,-10.5,,1236,24345,

@@ -55,3 +55,28 @@ lanes (``u_filter.lane[*].u_lane.seg_long_allowed_*``) from
 535.5 ps and captured at 442.0 ps. Those capture registers launch paths
 with too little slack to take a delay, so the skew stays. The next worst
 endpoint reads -46.6 ps.
+
+Detailed route
+--------------
+
+Routed in detail from 02:47 to 05:17 on 2026-12-25 (``make route
+ROUTE_THREADS=8 dbf_slice_ECO=``, 11 passes, 2 h 20 min elapsed, peak 27.7
+GB), beside run 24's sign-off run. Violations after each pass: 127,988,
+53,087, 48,060, 9,513, 3,990, 2,612, 1,861, 1,539, 1,289, 1,117 and 839
+(run 23: 127,621 to 1,398; run 24: 133,238 to 1,236). The 839 markers are
+315 end-of-line keep-outs, 234 shorts, 153 metal spacing, 70 end-of-line
+spacing, 61 cut spacing and 6 rechecks.
+
+Both clusters that the blockages were aimed at are gone: 1 marker is left
+at x 140 to 200, y 200 to 220 um (run 24: 904) and none at x 140 to 180,
+y 40 to 80 um (run 24: 221). A new cluster stands west of the select
+region and north of the middle banks: 647 markers at x 100 to 140, y 160
+to 180 um and 146 at x 120 to 140, y 120 to 140 um (20 um bins), where
+the cells that the blockages moved out have gathered. Its cause, and a
+cap there that leaves the cells room further west, are the next step;
+neither is built.
+
+The router's log of this route was overwritten by a second route stage,
+started by mistake as the first wrote its database and stopped during pin
+access before it wrote anything; the figures above were read from the
+first log while it ran and from ``reports/route_drc.rpt``.

@@ -14,8 +14,8 @@ frame-buffer write channels.
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_15)](runs/dbf_top_route_15.png)
 
 The design is not signed off. State at the commit that last changed this
-section (the second session of 2026-12-24, on a new machine whose build
-folder started empty):
+section (2026-12-25, on the machine of the second session of 2026-12-24,
+whose build folder survived):
 
 - The slice RTL carries five mends made after freeze, each with a bench
   case that failed before it and passes after it (see RTL freeze below): a
@@ -25,91 +25,86 @@ folder started empty):
   ITU-T H.266, 8.7.1 and 8.8.3.6 (bS 1 only between chroma transforms of 8
   or more, chroma qP the mean of each side's mapped QP). The reference
   model and the interface and decision documents changed with them.
-- On this RTL the slice bench (15 of 15), the top bench (8 of 8), the
-  mutants and coverage of both levels pass (`signoff run --only
-  lock,design,bench,mutants,coverage`, 2026-12-24), and the unit tests
-  pass (`tests/unit/run.sh`). No netlist of it has been laid out, so the
-  gate-level, equivalence and layout checks have not run on it.
-- Unit time and the seven-cycle loop are now measured on checks that can
-  show a miss, and both miss: with every 4x4 edge filtered, an H.264
-  picture takes up to 2,572 cycles a unit on one slice and 3,095 with all
-  eight slices started together (2,654 when started 301 cycles apart),
-  against 2,400; P2 and Q2 of a long horizontal segment take nine cycles
-  from read to write, against seven. Stage 2's slack for the late change
-  reads +19.3 ps on slice run 24's placement, against 150 ps.
-- Slice run 23 (the current flow on the RTL of `e1de9b4`) spreads the
-  transpose array's select logic with a partial placement blockage, where
-  run 20's route left 3,981 of its 4,518 markers: placed -39.2 ps, global
-  route -55.5 ps with no overflow, and 1,398 markers after the detailed
-  route's 11 passes, the region itself nearly clean and two clusters at its
-  north and south edges (`runs/slice_run_23.rst`). Slice run 24,
-  the same flow on the mended RTL, placed at -28.8 ps and reached -85.4 ps
-  at global route with no overflow, where lane 1's capture registers are
-  clocked about 76 ps before the registers that launch into them
-  (`runs/slice_run_24.rst`); it has not been routed in detail.
-- The top has not been rerun on a slice of the current RTL; its levels row
-  stays open until a slice layout of it is routed and signed off.
-- `make signoff` now also runs the top's clock, track and floorplan checks,
-  the slice's floorplan check and the SLVT share check of both levels, and
-  flat timing fails on any negative slack in both modes at SS and FF. None
-  of these has run on a layout of the current RTL.
+- Slice run 24 is the first layout of this RTL routed and finished (no
+  ECO). Its whole sign-off run (`signoff run signoff/dbf_slice.toml -j 6
+  --record`, checkout of `238b73c`) ended with SIGNOFF OPEN: 18 checks pass (bench, equiv, rtl,
+  gatesim, mutants, coverage and the timing set-up among them) and every
+  failing one is a pending row: size, routing (1,236 router markers), ir
+  (1.61%), drc, lvs (101 shorts), slack (setup -143.2 ps at SS, hold
+  -10.5 ps at FF), clocks, electrical and goals (`runs/slice_run_24.rst`). On its final netlist the project's scan-shift
+  and four-state simulations pass.
+- Slice run 25 (flow of `a04a23c`) moves the placement blockages onto both
+  of run 23's and run 24's marker clusters and adds useful skew at the
+  tree: at global route -80.7 ps and TNS -6.67 ns with no overflow, against
+  run 24's -85.4 ps and -14.8 ns (`runs/slice_run_25.rst`). Routed in detail, it leaves 839 markers after 11 passes (run 24:
+  1,236): both old clusters are gone, and a new one of 793 stands west of
+  the select region and north of the middle banks, where the cells that
+  the blockages moved out gathered. It is finishing at this commit and has
+  no sign-off run.
+- Unit time, the seven-cycle loop and stage 2's slack miss their targets
+  and are listed: 2,572 cycles a unit on one slice in H.264 and 3,095 with
+  eight slices started together, against 2,400; nine cycles for P2 and Q2
+  of a long horizontal segment, against seven; +30.8 ps in stage 2 on run
+  25's placement and +19.0 ps on run 24's routed database (its SPEF),
+  against 150 ps.
+- On run 24's finished database `make signoff`'s own slice checks give:
+  SLVT 17.7% of 169,917 cells (limit 35%), no slice M6 shape on a
+  top-owned track, stage 2 +19.0 ps (missed, listed); the floorplan check
+  does not run there: its scan-chain item finds none of the 22,158 scan
+  flops on a chain and its routing-layer item stops on
+  `odb::dbWireShapeItr`, so that step of `make signoff` fails on a
+  finished slice (a weakness of the project's check, not yet mended).
+- The top has not been rerun on a slice of the current RTL: the views of
+  slice run 24 exist in the build folder but no top run has used them, so
+  the top's figures below are of slices before the mends, and the top's
+  layout checks in `make signoff` (clock, tracks, floorplan, SLVT share)
+  and flat timing have not run on a layout of the current RTL.
 
 Targets and results
 -------------------
 
-The RTL is frozen at `dc7b603` (see RTL freeze below); its logic is that of
-`fef5986`, which both routed runs implement; one change after freeze
-(`7306168`) has only been placed and globally routed (slice run 16). Slice figures are from run
-`dbf_slice_run_11` (`runs/slice_run_11.rst`), top figures from
-`dbf_top_run_11` (`runs/dbf_top_run_11.rst`, placed and routed on the views
-of slice run 11's global route, signed off on those of the routed slice).
-Sign-off figures are from the whole runs of the sign-off command on those
-layouts at `07670a3` (slice) and `97bdcc6` (top), and from the reruns of
-single checks named in a row. Figures named run 14 come from this
-session's runs of the flows of `9f794c0` (slice) and `f97f5a5` (top); the
-slice's sign-off figures of run 14 are from its whole run, recorded at
-`42e1baa`. Figures named run 15 come from the 2026-12-23 runs of the
-flows of `d20eae6` (slice, through global route) and `ff2db6d` (top, to
-GDS, and its whole sign-off run, `runs/dbf_top_run_15.rst`). Figures
-named run 16 (top) come from the flow of `3ef44b3` and its whole sign-off
-run from a checkout of `ecf4aaf` (its second whole run from `201a95b`),
-and its ECO from `5ec529d` (`runs/dbf_top_run_16.rst`); slice run 17 from
-the flow of `e1de9b4` (`runs/slice_run_17.rst`); slice run 18 from the
-flows of `0b6327a` and `4b04c10` (`runs/slice_run_18.rst`); slice run
-19 from that of `005e9f0` (`runs/slice_run_19.rst`); slice run 20 from that of `2ba03b1` (`runs/slice_run_20.rst`), slice run 21 from that of `79aaa40` (`runs/slice_run_21.rst`); slice runs 23 and 24 from the flow of `1e2eb5a`, run 23 on the RTL of `e1de9b4` and run 24 on that of `5f1fa43`, the mended RTL (`runs/slice_run_23.rst`, `runs/slice_run_24.rst`); bench, mutant and coverage figures of 2026-12-24 from `signoff run --only` on the RTL of `5f1fa43`; the
-checkouts that ran the top's sign-off had no lock to compare, so their lock
-check was not applicable. `.ci/run` passed on `ce6d567` in a fresh
-checkout with an empty HOME (9 of 9 steps, in under 55 minutes). Bench,
-mutant and coverage figures are those
-of the whole runs. Runs are listed in `runs/runs.csv` with their records.
-SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
+Each figure names its run; the run records under `runs/` name the commit
+of each flow, and `runs/runs.csv` lists every run. Slice figures of the
+current RTL (the mended RTL of `5f1fa43`) come from slice run 24 (flow of
+`1e2eb5a`, routed and finished without ECO, and its whole sign-off run from
+a checkout of `238b73c`, `runs/slice_run_24.rst`) and slice run 25 (flow
+of `a04a23c`, `runs/slice_run_25.rst`); bench, mutant and coverage figures
+are from that sign-off run. Top figures are from top runs 15 and 16 (flows
+of `ff2db6d` and `3ef44b3`, on the views of slice run 14, whose RTL is
+that of `dc7b603` with neither `7306168`, `e1de9b4` nor the mends), and
+older figures from the runs that they name. The lock is compared by the
+sign-off runs made in the project's own checkout; the checkouts that ran
+slice run 24's and the top's sign-off had no lock to compare, so their
+lock check was not applicable. CI (`.ci/run`) last passed at `ccec475`,
+in 3,378 s. SS is
+0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS | placed, run 21: -40.1 ps (TNS -0.50 ns, 97 endpoints; run 18 and run 20: -46.0 ps; run 17: -119.5 ps); routed, run 20 at its finish stage (no ECO): -115.8 ps, TNS -53.7 ns, worst `u_out.sel_first` into `u_out.out_data`; sign-off, run 14: setup -131.6 ps in func at SS, 2,405 of 43,835 endpoints, TNS -69.5 ns, worst the transpose array's writes into bank 1 (run 11: -105.4 ps, the long-filter allow registers) | open |
-| hold, slice | no violation at SS or FF | run 20 at its finish stage: -6.5 ps at FF (TNS -9.0 ps); sign-off, run 14: -27.9 ps at FF (245 endpoints, `u_in.fill_data` into `u_tile.in_data`), -1.4 ps at SS (run 11: -2.7 ps at FF) | open |
+| clock, slice | 841.7 ps at SS | sign-off, run 24 (mended RTL, no ECO): setup -143.2 ps in func at SS, 2,211 of 45,629 endpoints, TNS -62.4 ns, worst the transpose array's writes into bank 0, then lane 1's slot registers into its sum registers (-120.6 ps, about 80 ps of it clock skew); global route, run 25 (useful skew at the tree): -80.7 ps, TNS -6.67 ns (run 24: -85.4 ps, -14.8 ns) | open |
+| hold, slice | no violation at SS or FF | sign-off, run 24: -10.5 ps at FF in both modes (19 endpoints, `u_xpose.stage_index` into `u_xpose.wr_hlong`), met at SS | open |
 | clock, top | as above | sign-off, run 15: setup -111.6 ps in func at SS, 293 of 14,639 endpoints, TNS -6.6 ns, in `u_merge0`'s chain, on the views of routed slice run 14 (run 11: -55.4 ps; run 14: -181.3 ps) | open |
 | hold, top | no violation at SS or FF | sign-off, run 16: as run 15; run 16 with the hold-leg ECO at its finish stage: -58.1 ps at SS; sign-off, run 15: -68.5 ps at SS (437 endpoints), -67.9 ps at FF (1,855 endpoints), both modes, from `cmd_data` and `fbw1_ready`: the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 2,572 x 2 = 5,144 (H.264, the worst of the five standards with every 4x4 edge filtered; order 2: 2,589); top 3,095 x 2 = 6,190 (eight slices started together; 2,654 with pipe p started 301 x p cycles later); bench runs of 2026-12-24 on the RTL of this README's commit | missed, listed |
 | seven-cycle loop | at most 7 cycles | P and Q of every segment 7 cycles; P2 and Q2 of a long horizontal segment 9 cycles (read at edge -1, written at edge 8); the assertion in `slice_xpose` checks every block written back against that schedule | missed, listed |
-| slice bench | every run passes | 15 of 15; on both netlists from four starts each 24 of 24 (gatesim rerun at `91f4915`) | met |
+| slice bench | every run passes | 15 of 15; gate-level 24 of 24 on run 24's netlists (sign-off run) | met |
 | top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (gatesim rerun at `dc7b603`) | met |
-| mutants | 26 of 30 and 14 of 20 | slice and top both pass (whole runs) | met |
-| coverage | 90% of lines and branches | both levels pass (whole runs; 99.2% and 98.6% at the slice, 96.5% and 93.9% at the top on `7ade41e`) | met |
-| netlist against RTL | proved or matched | top passes; slice passes in run 20's whole run (390 of 68,042 compare points by 20,000 random cycles); slice failed in run 14's whole run (4,407 of 21,687 registers, 794 of 1,309 SRAM inputs), synthesised before the fix of `6471783`, with which the check passes on the synthesised slice (`runs/slice_rtl_check.rst`) | met |
-| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 127,320 logic cells (sign-off size check) | open |
+| mutants | 26 of 30 and 14 of 20 | slice passes on the mended RTL (run 24's sign-off run); top passes (`signoff run --only`, 2026-12-24) | met |
+| coverage | 90% of lines and branches | slice passes (run 24's sign-off run); top passes (`signoff run --only`, 2026-12-24) | met |
+| netlist against RTL | proved or matched | slice passes on run 24 (equiv 6 of 6; rtl 7 of 7, 390 of 68,150 compare points by 20,000 random cycles); top passes (top run 16, RTL before the mends) | met |
+| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 130,530 logic cells (run 24's sign-off size check) | open |
 | cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes | met |
 | starting utilization | 54% | 54.0% at the start of slice placement, 56.8% after (run 11) | met |
 | die | about 1.7:1 | 952.1 x 558.5 um, 531,805 um2 (1.70:1); slice 221.2 x 253.3 um (run 11) | met |
 | channels | at most 12 um | 11.66 um between slices (top run 11, by hand; not yet a step of `make signoff`) | open |
-| SLVT share | at most 35% of cells | slice 13.4% of 154,710 cells (`flow/check_vt.tcl` on slice run 24's placement; before the tree and its repairs); top not measured on a layout of the current RTL | open |
-| M6 ownership | no slice M6 shape on a top-owned track | none on the routed slice (`make check-m6` on run 11's `6_route.odb`) | met |
+| SLVT share | at most 35% of cells | slice 17.7% of 169,917 cells (`flow/check_vt.tcl` on slice run 24's `7_final.odb`; 13.2% on run 25's placement); top not measured on a layout of the current RTL | open |
+| M6 ownership | no slice M6 shape on a top-owned track | none on the finished slice of run 24 (`flow/check_m6.tcl` on its `7_final.odb`) | met |
 | top routing over slices | no top M5, and M6 only on owned tracks | none on top runs 14 and 15 (`make check-tracks` by hand); now a step of `make signoff`, not yet run on a top of the current slice | open |
-| stage 2 slack for the late change | at least 150 ps at SS | +19.3 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 24's placement, estimates; +59.4 ps on run 23's; the flatness-bias adder of `e1de9b4` sits in that stage; run 10's +286.2 ps is of the RTL before it) | missed, listed |
+| stage 2 slack for the late change | at least 150 ps at SS | +19.0 ps into `u_thresh.t0_flat_bias` (`flow/check_stage2.tcl` on slice run 24's `7_final.odb` with its SPEF; +30.8 ps on run 25's placement, estimates); the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps; top run 15 after finish: 3.2 ps and 1.0 ps (by hand; `make check-clock` is now a step of `make signoff`, not yet run on a top of the current slice) | open |
-| routing | no DRC, no open or short | slice run 23 (partial blockage over the transpose select region): 1,398 router markers left after 11 passes, at the region's north and south edges; slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
-| slew | Liberty's and the SDC's limits | slice run 14: 400 pins over 0.32 ns at SS, worst a clock gate's scan enable (0.407 ns), and clock slew up to 119.7 ps at TT against 60 ps (run 11: 253 pins) | open |
-| IR drop | 1% in the slice, 2% at the top | top 13.54% on VDD (whole run of top run 16, bump sources; 7.71% on run 15's shorted grid); slice 1.043% (7.3 mV) on VDD at 141.1 mW, SRAMs at full rate (whole run of slice run 14, M5 straps every 2.7 um; 2.21% in run 11) | open |
+| routing | no DRC, no open or short | slice run 25 (blockages at run 23's and 24's clusters): 839 router markers after 11 passes, 793 of them west of the select region; slice run 24: 1,236, and its sign-off routing fails 28 of 32 items, drc 5 rules in its sampled windows and lvs 101 shorts; slice run 23 (partial blockage over the transpose select region): 1,398 router markers left after 11 passes, at the region's north and south edges; slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
+| slew | Liberty's and the SDC's limits | sign-off, run 24: 330 pins over 0.32 ns at SS, worst the transpose array's scan enables (0.411 ns), and clock slew 128.3 ps at TT at one pin (`u_xpose.wr_hlong`) against 60 ps | open |
+| IR drop | 1% in the slice, 2% at the top | slice 1.61% (11.3 mV) on VDD (sign-off, run 24); top 13.54% on VDD (whole run of top run 16, bump sources) | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
 
 Open items are listed in `signoff/pending` with their figures and causes.
@@ -149,42 +144,27 @@ on designed floorplans, from synthesis to GDS and the slice's views
 the M6 ownership check, the top's clock check, the stage-2 check, the
 top's track check, the scan-shift simulation and the four-state
 simulation, each seen to fail once on a bad input; and coverage and
-mutants in CI. The netlists of both levels were last simulated before the
-mends of 2026-12-24.
+mutants in CI. The slice's netlists were simulated on the mended RTL in run 24's sign-off
+run; the top's netlists were last simulated before the mends.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
-- Slice timing: setup -105.4 ps at SS on run 11's sign-off run and
-  -131.6 ps at run 14's finish, worst in the long-filter decision at
-  placement (-47.0 ps, `u_thresh.t1` 130 um from the lanes' allow
-  registers) and in the transpose array's writes into banks 0 and 1 after
-  the route; hold -2.7 ps at FF in run 11 and -27.9 ps at run 14's finish.
-  Both levels' placed slack thus stays outside the 5% bound (-42 ps) of
-  the trial netlist. The ECO stage stopped on `RSZ-0074` in runs 11 and 14,
-  even with every net routed globally again first. With placement
-  estimates for the changed nets (`a8f0fc6`), a copy of it on run 14's
-  routed slice passed its repairs (estimated setup -92.6 ps, hold met) but
-  was stopped for memory before its incremental route
-  (`runs/slice_run_14.rst`).
-- Slice routing: run 11's bounded route left 410 markers, run 14's 1,132,
-  in the east half, which run 13's congestion map shows congested as a
-  whole while the west half is free. Neither the placer's routability mode
-  nor less M2 and M3 room there helped (run 14), since the demand is pin
-  access on M2 and M3. A lower cell density in the east half, and the M5
-  strap pitch against routing, remain to be tried. The slice's sign-off
-  drc and lvs fail on those markers.
-- Slice netlist against RTL: the sign-off `rtl` check failed on 4,412 of
-  21,691 registers. The causes lay in synthesis (unpacked arrays flattened
-  in reverse order or under other names, FSM recoding of a machine without
-  reset, unreset constant and merged flops), and the synthesis of
-  `6471783` passes the check on the synthesised slice and top, for 859
-  more slice flops (`runs/slice_rtl_check.rst`). Runs 14 were synthesised
-  before it, so no layout of the new synthesis has been checked.
-- Slice slew and IR drop: the scan enable reaches its 21,000 loads through
-  a chain of about 50 buffers that `repair_design` builds (2.9 ns), whose
-  far end broke the 0.32 ns slew limit at 253 pins in run 11; a fanout limit
-  made it worse and gain-based buffering did not end (run 14). The static
-  drop was 2.21% on VDD in run 11, against the slice's 1% share.
+- Slice timing: on run 24's sign-off run, setup -143.2 ps at SS (2,211
+  endpoints, TNS -62.4 ns), worst the transpose array's writes into bank 0
+  and lane 1's slot registers into its sum registers, the latter losing
+  about 80 ps to clock skew inside the register tree; hold -10.5 ps at FF.
+  Run 25's useful skew halves TNS at global route (-6.67 ns against
+  -14.8 ns); its worst paths, the long-filter allow registers of both
+  lanes, are captured 93 ps before they are launched and cannot take a
+  delay. The ECO stage has not run to its end on any slice layout.
+- Slice routing: run 24 leaves 1,236 router markers, run 25 839, each in
+  one or two clusters of pin access on M2 and M3 in the east half and its
+  edge; the slice's sign-off routing, drc and lvs fail on them (run 24).
+- Slice slew and IR drop: the scan enable reaches its 22,000 loads through
+  a chain of buffers that `repair_design` builds, whose far end breaks the
+  0.32 ns slew limit (330 pins at SS in run 24); the static drop is 1.61%
+  on VDD in run 24, against the slice's 1% share, south of the middle
+  banks.
 - Top timing: -55.4 ps setup and -61.1 ps hold at SS after run 11's finish,
   -181.3 ps and -39.2 ps after run 14's; top run 15's sign-off run reads
   -111.6 ps setup (inside `u_merge0`'s chain) and -68.5 ps hold at SS,
@@ -255,7 +235,11 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   in one cycle in `slice_tile`; no bench applies a reset pulse of one edge;
   the top's workload mixes the standards across pipes, with no all-H.264
   round and no offsets other than 0 and 301 cycles; flat timing with the
-  top's parasitics read whole has not run at full size.
+  top's parasitics read whole has not run at full size; the floorplan
+  check (`flow/check_floorplan.tcl`) finds no scan flop on a chain and
+  stops on `odb::dbWireShapeItr` when given a finished slice database
+  (run 24's `7_final.odb`), so `make signoff`'s floorplan step of the
+  slice fails there.
 - CI took 4,685 s in its last run (at `80c8366`), against its aim of 20
   minutes, mostly in the slice's global placement at full size and the two
   levels' mutants, which run beside it.
