@@ -305,7 +305,8 @@ proc chain_next {net} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             set cell [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $cell] && $pin eq "A"} {
+            # Buffers, inverters and the hold repair's delay cells pass the chain on
+            if {[regexp {^(BUF|INV|HB\d)} $cell] && $pin eq "A"} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
                 }
@@ -395,11 +396,17 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} { incr above }
+    # The wire's paths and their shapes, by the path iterator that this
+    # OpenROAD's Tcl interface provides (it has no shape iterator)
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set layer [odb::dbWirePathShape_layer_get $shape]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} { incr above }
+        }
     }
 }
 judge routing_layers [expr {$setting eq $top_layer && $above == 0}] \

@@ -36,3 +36,19 @@ While the scan trace was written it also failed once on a good database, with
 ``chain 1 splits or ends after 1024 flops at _02594_ (2 ways)``: the trace
 followed ``u_cmd.cmd_ready`` through its output inverter to the port
 ``cmd_ready``. It now counts only ``scan_out`` ports as chain ends.
+
+Finished databases
+------------------
+
+On slice run 24's ``7_final.odb`` (2026-12-25) the check found none of the
+22,158 scan flops on a chain, since the hold repair had put a delay cell
+(``HB4xp67``) on each ``scan_in`` net and the chain walk passed only
+buffers and inverters, and its routing-layer item stopped on
+``odb::dbWireShapeItr``, which this OpenROAD's Tcl interface does not
+have. With delay cells passed on and the wires read by
+``odb::dbWirePathItr``, every item passed on that database (``scan_chains
+4 chains, 22158 of 22158 scan flops on them``; ``routing_layers ... 0 pin
+or wire shapes above it``; 0 misses). A scratch copy with the slice's top
+routing layer set to M5 reported ``MISS routing_layers flow/place.tcl
+routes signals up to M6 (target M5), 69417 pin or wire shapes above it``
+and exited with status 1 on the same database.

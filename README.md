@@ -49,11 +49,10 @@ whose build folder survived):
   against 150 ps.
 - On run 24's finished database `make signoff`'s own slice checks give:
   SLVT 17.7% of 169,917 cells (limit 35%), no slice M6 shape on a
-  top-owned track, stage 2 +19.0 ps (missed, listed); the floorplan check
-  does not run there: its scan-chain item finds none of the 22,158 scan
-  flops on a chain and its routing-layer item stops on
-  `odb::dbWireShapeItr`, so that step of `make signoff` fails on a
-  finished slice (a weakness of the project's check, not yet mended).
+  top-owned track, stage 2 +19.0 ps (missed, listed), and the floorplan
+  check passes (0 misses, all 22,158 scan flops on the four chains) once
+  it passes the hold repair's delay cells along a chain and reads wires
+  by the path iterator (`runs/check_floorplan_bad_pin.rst`).
 - The top has not been rerun on a slice of the current RTL: the views of
   slice run 24 exist in the build folder but no top run has used them, so
   the top's figures below are of slices before the mends, and the top's
@@ -235,11 +234,7 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   in one cycle in `slice_tile`; no bench applies a reset pulse of one edge;
   the top's workload mixes the standards across pipes, with no all-H.264
   round and no offsets other than 0 and 301 cycles; flat timing with the
-  top's parasitics read whole has not run at full size; the floorplan
-  check (`flow/check_floorplan.tcl`) finds no scan flop on a chain and
-  stops on `odb::dbWireShapeItr` when given a finished slice database
-  (run 24's `7_final.odb`), so `make signoff`'s floorplan step of the
-  slice fails there.
+  top's parasitics read whole has not run at full size.
 - CI took 4,685 s in its last run (at `80c8366`), against its aim of 20
   minutes, mostly in the slice's global placement at full size and the two
   levels' mutants, which run beside it.
