@@ -109,3 +109,4 @@ dbf_slice_cts_25,2026-12-25,a04a23c,dbf_slice,cts,-64.3,-4349.6,6.5,,,,
 dbf_slice_groute_25,2026-12-25,a04a23c,dbf_slice,groute,-80.7,-6667.0,3.4,0,,,
 dbf_slice_route_25,2026-12-25,a04a23c,dbf_slice,route (11 passes),,,,,839,,
 dbf_slice_final_24,2026-12-25,1e2eb5a,dbf_slice,finish (no ECO),-143.2,-62371.4,-10.5,,1236,24345,
+dbf_slice_final_25,2026-12-25,a04a23c,dbf_slice,finish (no ECO),-114.9,-46971.5,-8.5,,839,24407,

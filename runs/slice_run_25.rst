@@ -76,6 +76,20 @@ the cells that the blockages moved out have gathered. Its cause, and a
 cap there that leaves the cells room further west, are the next step;
 neither is built.
 
+Finished without ECO (``make finish ROUTE_THREADS=8 dbf_slice_ECO=``):
+setup -114.9 ps at SS (TNS -47.0 ns), hold -8.5 ps at FF (TNS -47.4 ps),
+cell area 24,407 um2; run 24 at the same stage: -143.2 ps, -62.4 ns and
+-10.5 ps. The worst paths are the writes into banks 0 and 1 on the west
+edge, from the transpose array (``u_xpose.wr_columns[14]``), the band unit
+and the filter's line output: the bank's clock pin is reached at 424.9 ps
+and the launching register at 507.7 ps, so these paths too lose about 80
+ps to the tree, here between an SRAM's own balancing chain and the
+register tree at finish. Register latency spans 397.6 to 571.0 ps. No
+sign-off run has been made on this layout.
+
+.. image:: dbf_slice_route_25.png
+    :alt: dbf_slice run 25 after detailed routing
+
 The router's log of this route was overwritten by a second route stage,
 started by mistake as the first wrote its database and stopped during pin
 access before it wrote anything; the figures above were read from the

@@ -39,8 +39,9 @@ whose build folder survived):
   run 24's -85.4 ps and -14.8 ns (`runs/slice_run_25.rst`). Routed in detail, it leaves 839 markers after 11 passes (run 24:
   1,236): both old clusters are gone, and a new one of 793 stands west of
   the select region and north of the middle banks, where the cells that
-  the blockages moved out gathered. It is finishing at this commit and has
-  no sign-off run.
+  the blockages moved out gathered. Finished without ECO it reads -114.9 ps
+  setup at SS (TNS -47.0 ns) and -8.5 ps hold at FF, against run 24's
+  -143.2 ps and -10.5 ps; it has no sign-off run.
 - Unit time, the seven-cycle loop and stage 2's slack miss their targets
   and are listed: 2,572 cycles a unit on one slice in H.264 and 3,095 with
   eight slices started together, against 2,400; nine cycles for P2 and Q2
