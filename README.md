@@ -81,8 +81,8 @@ in 3,378 s. SS is
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS | sign-off, run 24 (mended RTL, no ECO): setup -143.2 ps in func at SS, 2,211 of 45,629 endpoints, TNS -62.4 ns, worst the transpose array's writes into bank 0, then lane 1's slot registers into its sum registers (-120.6 ps, about 80 ps of it clock skew); global route, run 25 (useful skew at the tree): -80.7 ps, TNS -6.67 ns (run 24: -85.4 ps, -14.8 ns) | open |
-| hold, slice | no violation at SS or FF | sign-off, run 24: -10.5 ps at FF in both modes (19 endpoints, `u_xpose.stage_index` into `u_xpose.wr_hlong`), met at SS | open |
+| clock, slice | 841.7 ps at SS | sign-off, run 24 (mended RTL, no ECO): setup -143.2 ps in func at SS, 2,211 of 45,629 endpoints, TNS -62.4 ns, worst the transpose array's writes into bank 0, then lane 1's slot registers into its sum registers (-120.6 ps, about 80 ps of it clock skew); global route, run 25 (useful skew at the tree): -80.7 ps, TNS -6.67 ns (run 24: -85.4 ps, -14.8 ns); run 25 at its finish stage (no ECO): -114.9 ps, TNS -47.0 ns, worst the writes into banks 0 and 1 | open |
+| hold, slice | no violation at SS or FF | sign-off, run 24: -10.5 ps at FF in both modes (19 endpoints, `u_xpose.stage_index` into `u_xpose.wr_hlong`), met at SS; run 25 at its finish stage: -8.5 ps at FF | open |
 | clock, top | as above | sign-off, run 15: setup -111.6 ps in func at SS, 293 of 14,639 endpoints, TNS -6.6 ns, in `u_merge0`'s chain, on the views of routed slice run 14 (run 11: -55.4 ps; run 14: -181.3 ps) | open |
 | hold, top | no violation at SS or FF | sign-off, run 16: as run 15; run 16 with the hold-leg ECO at its finish stage: -58.1 ps at SS; sign-off, run 15: -68.5 ps at SS (437 endpoints), -67.9 ps at FF (1,855 endpoints), both modes, from `cmd_data` and `fbw1_ready`: the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 2,572 x 2 = 5,144 (H.264, the worst of the five standards with every 4x4 edge filtered; order 2: 2,589); top 3,095 x 2 = 6,190 (eight slices started together; 2,654 with pipe p started 301 x p cycles later); bench runs of 2026-12-24 on the RTL of this README's commit | missed, listed |
