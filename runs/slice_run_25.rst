@@ -84,8 +84,8 @@ edge, from the transpose array (``u_xpose.wr_columns[14]``), the band unit
 and the filter's line output: the bank's clock pin is reached at 424.9 ps
 and the launching register at 507.7 ps, so these paths too lose about 80
 ps to the tree, here between an SRAM's own balancing chain and the
-register tree at finish. Register latency spans 397.6 to 571.0 ps. No
-sign-off run has been made on this layout.
+register tree at finish. Register latency spans 397.6 to 571.0 ps. The
+whole sign-off run follows below.
 
 .. image:: dbf_slice_route_25.png
     :alt: dbf_slice run 25 after detailed routing
@@ -94,3 +94,36 @@ The router's log of this route was overwritten by a second route stage,
 started by mistake as the first wrote its database and stopped during pin
 access before it wrote anything; the figures above were read from the
 first log while it ran and from ``reports/route_drc.rpt``.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/dbf_slice.toml -j 6 --record`` on run 25's finished
+database, from a checkout of ``2ecfdd8`` with the lock in place
+(2026-12-25, 07:29 to 09:24, 1 h 55 min), beside the views and the top
+run that read them. It ended with **SIGNOFF OPEN**: 19 checks pass (lock,
+design, bench 15 of 15, coverage, structure, equiv, gatesim 24 of 24, rtl,
+mutants, crossings, placement, grid, power, parasitics, corners,
+exceptions, constrained, sdc, macros), and nine are open, each on its
+pending row:
+
+- size: 130,530 logic cells against 78,000 (the RTL's, as in run 24);
+- slack: setup -114.9 ps in func at SS (1,830 of 45,629 endpoints, TNS
+  -47.0 ns), ``u_xpose.wr_columns[14]`` into bank 0's write data; hold
+  -8.5 ps at FF in both modes (20 endpoints, ``u_xpose.stage_index[7]``
+  into ``u_xpose.wr_hlong``); the flow's finish figures, to the tenth;
+- routing: 27 of 31 items fail on the router's markers (239 shorts on M2
+  to M6, 315 end-of-line keep-outs, 153 metal spacing, 70 end-of-line
+  spacing, 53 cut spacing, 8 cut shorts); lvs: 51 shorts (run 24: 101),
+  VDD to signal nets among them; drc: nine rules, 55 markers in its 120
+  sampled windows, all at x 117 to 126, y 171 to 175 um, in the new
+  cluster;
+- ir: 2.21% (15.5 mV) on VDD at a register-tree clock buffer at (112.4,
+  40.8) um (run 24: 1.61%), in the region south of the middle banks that
+  every run has named;
+- clocks: 131.9 ps of slew at TT at ``u_xpose.wr_hlong/CLK``, one pin;
+  electrical: 321 pins over 0.32 ns at SS;
+- goals: unit time 5,144 against 4,800 (the RTL's, as in run 24).
+
+levels, frozen, antenna, rebuilt, faults and record are not applicable;
+the run wrote its 17 figures to ``runs/signoff.csv``.

@@ -41,7 +41,10 @@ whose build folder survived):
   the select region and north of the middle banks, where the cells that
   the blockages moved out gathered. Finished without ECO it reads -114.9 ps
   setup at SS (TNS -47.0 ns) and -8.5 ps hold at FF, against run 24's
-  -143.2 ps and -10.5 ps; it has no sign-off run.
+  -143.2 ps and -10.5 ps. Its whole sign-off run (checkout of `2ecfdd8`,
+  lock compared) ended with SIGNOFF OPEN: 19 checks pass, the same as run
+  24's and lock, and size, routing, ir (2.21%), drc, lvs (51 shorts),
+  slack, clocks, electrical and goals are open on their pending rows.
 - Unit time, the seven-cycle loop and stage 2's slack miss their targets
   and are listed: 2,572 cycles a unit on one slice in H.264 and 3,095 with
   eight slices started together, against 2,400; nine cycles for P2 and Q2
