@@ -195,7 +195,6 @@ foreach inst [$block getInsts] {
   }
 }
 set bin [dbu 10.0]
-set margin [dbu 1.0]
 array set bins {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -205,32 +204,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set neighbour_nets 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      if {![info exists bins($bx,$by)]} continue
-      foreach other $bins($bx,$by) {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-          set wire [$net getWire]
-          if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr neighbour_nets
+# Takes off the wires of every signal net on a cell within margin (um) of
+# one of the given cells, and returns how many it took off
+proc clear_beside {insts margin} {
+  global bin bins
+  set margin [dbu $margin]
+  set cleared 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![info exists bins($bx,$by)]} continue
+        foreach other $bins($bx,$by) {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+              odb::dbWire_destroy $wire
+              incr cleared
+            }
           }
         }
       }
     }
   }
+  return $cleared
 }
+set neighbour_nets [clear_beside $changed 1.0]
 puts "eco: $touched nets to route again, and $neighbour_nets nets beside [llength $changed] changed cells"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 global_connect
@@ -254,7 +261,31 @@ if {[llength $unrouted] > 0} {
 # pass took longer and removed less (passes 11 to 15 took 8 to 17 minutes
 # each on one worker). The router stops after eight passes so that the stage
 # ends with a database; what is left shows in the route report.
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter 8 -verbose 1
+#
+# The router can still stop in pin access on a pin that the wires kept
+# around it leave without an access point (DRT-1231; top run 17's ECO, on
+# the D pin of a register in u_fbw0 that it had not touched). The pin's
+# cell and those within 2 um then lose their nets' wires, and the route
+# starts again, at most four times; the error names the pin only in the
+# log, which is read back through a tee.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter 8 -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    error "eco: detailed route stopped ($message), attempt $attempt"
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: detailed route stopped on $pin, whose cell is not in the database"
+  }
+  puts "eco: $pin has no access point; [clear_beside [list $inst] 2.0] nets within 2 um of its cell cleared, routing again"
+}
 check_antennas -report_file $reports/antennas_eco.rpt
 write_db $build/6_3_eco.odb
 
