@@ -257,8 +257,9 @@ def main():
     else:
         own = read_report(args.report or os.path.join("build", level, "reports", "scan_chains.rpt"))
         if level == "dbf_top":
+            # Each slice chain leaves the top through its exit and end registers
             inner = read_report(args.slice_report)
-            own.update({2 + 4 * s + c: inner[c] for s in range(8) for c in inner})
+            own.update({2 + 4 * s + c: inner[c] + 2 for s in range(8) for c in inner})
         missing = [chain for chain in range(chains) if chain not in own]
         if missing:
             raise RuntimeError("chains %s have no length in the reports" % missing)
