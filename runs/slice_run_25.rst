@@ -127,3 +127,37 @@ pending row:
 
 levels, frozen, antenna, rebuilt, faults and record are not applicable;
 the run wrote its 17 figures to ``runs/signoff.csv``.
+
+The slice steps of ``make signoff`` on the finished database (run one by
+one, 2026-12-25):
+
+- ``make check-floorplan``: 0 misses (all 22,158 scan flops on the four
+  chains, no shape above M6, no slice M6 on a top-owned track);
+- ``make check-m6``: no M6 shape outside the abstract's bands or on a
+  top-owned track;
+- ``make check-vt``: SLVT 17.0% of 170,930 cells, limit 35%;
+- ``make check-stage2``: **fails**, -8.8 ps into
+  ``u_thresh.t0_flat_bias`` from ``u_thresh.index_a`` on the finish
+  stage's SPEF, against 150 ps (run 24: +19.0 ps);
+- ``scripts/scan_shift.py``: passes (four chains, 6,052 shift cycles);
+  ``scripts/four_state.py``: passes (no unknown control output after
+  reset, no unknown scan output after each chain's length).
+
+ECO trial
+---------
+
+The ECO stage (``flow/eco.tcl`` of ``2ecfdd8``) was started on a copy of
+run 25's routed database, to learn whether the slice's ECO can end. Its
+repair, timed on placement estimates, took its own setup figure from
+-114.9 to -96.0 ps and its endpoint total from -47.3 to -0.96 ns (36
+endpoints left), adding 240 cells and resizing 1,735 (1,422 of them Vt swaps). It
+then took the wires off 5,671 changed nets and 46,774 nets of cells
+within a micron of the 1,975 changed cells, a third of the slice's nets,
+and the incremental global route spent 2 h 20 min in its maze router
+(``grt::FastRouteCore::mazeRouteMSMD`` under ``endIncremental``, one
+thread) without ending, so it was stopped. The slice's ECO has therefore
+still not ended on any layout. The neighbour clearing, made for the top's
+pin access, is too wide for the slice's density; rerouting only the
+changed nets, with the route's retry on a pin without access point
+(``ef4e2db``), is the next trial.
+

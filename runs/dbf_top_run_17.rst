@@ -1,0 +1,78 @@
+dbf_top run 17: the top on slice run 25, the first slice of the mended RTL
+==========================================================================
+
+Run 17 is the top flow of ``2ecfdd8`` at eight threads, from synthesis to
+GDS, on the views of slice run 25 (the mended RTL of ``5f1fa43``, routed
+and finished without ECO; ``runs/slice_run_25.rst``): its floorplan
+abstract, which is byte-identical to run 24's and to the abstract that top
+runs 15 and 16 were made on, its routed timing views at SS, TT and FF, each
+written in a session of its own from the finish stage's SPEF and from the
+slice's SDC without its input drivers, and its GDS. The top flow is that of
+top run 16 with the V6 cut pitch of ``de851af`` and the ECO stage of
+``b1650b5``. Started at 07:40 on 2026-12-25, beside the slice's sign-off
+run; placement, tree and detailed route took 1 h 19 min.
+
+Figures
+-------
+
+=============================  ====================  ====================
+figure                         run 15                run 17
+=============================  ====================  ====================
+placement setup                +4.3 ps               +6.1 ps
+tree setup / hold              -80.6 / -96.8 ps      -105.3 / -86.8 ps
+global route setup / hold      -134.1 / -46.2 ps     -229.5 / -130.5 ps
+route markers                  0                     0
+finish setup / hold            -111.6 / -68.5 ps     -266.5 / -128.3 ps
+                               (SS)                  (TNS -49.2 ns)
+slice pin skew, balance        3.2 ps, +1.0 ps       35.9 ps, +22.4 ps
+=============================  ====================  ====================
+
+Placement reads 85.7% of the core (slices and top cells), the top's
+23,480 cells 5.0% of what the slices leave; cell area 4,075.8 um2. The
+slice view's insertion delay is 460.8 ps, so the tree stage brings the
+slice clock pins to about 600 ps and the top's registers to the slices'
+registers' mean of 1,060 ps (2.0 ps of skew at the slice pins and 0.4 ps
+between the two means in the tree stage's estimate).
+
+The ECO stage stopped in its detailed route on DRT-1231 (the D pin of
+``u_fbw0.u_stage3.g_skid.spare_word[66]`` without an access point), as
+top run 15's did, after its repair had added 994 cells and resized 724.
+Run 17 was finished from its routed database (``dbf_top_ECO=``), and that
+database is the one signed off. ``ef4e2db`` makes the ECO stage clear the
+nets around such a pin and route again.
+
+.. image:: dbf_top_route_17.png
+    :alt: dbf_top run 17 after detailed routing
+
+The layout checks of ``make signoff`` on the finished database:
+
+- ``make check-floorplan``: 0 misses (channels 11.664 um, margins 6.0 um,
+  both slice rows in their orientations, 34 chains with all 6,173 top
+  scan flops, no top shape above M7, 30,832 top M6 shapes over the slices
+  all on top-owned tracks);
+- ``make check-tracks``: passes, no top M5 or M6 shape over a slice off
+  the owned tracks;
+- ``make check-vt``: SLVT 10.7% of 31,292 cells, limit 35%;
+- ``make check-clock``: **fails**. Skew at the slice clock pins is 35.9 ps
+  against 10 ps (u_slice2, 3, 6 and 7 at 616.6 to 625.5 ps, the others at
+  589.6 to 592.4 ps), and the top's registers span 1,041.3 to 1,158.0 ps
+  about a mean 22.4 ps after the slices' registers.
+
+Why the tree came apart in routing
+----------------------------------
+
+The four late slices are the east half. The tree stage balanced the
+H-tree on estimates (2.0 ps at the slice pins); routed, the east branch's
+nets are longer than the west's: ``clk_h1_e`` 140.7 um against
+``clk_h1_w``'s 121.9 um, and ``clk_h2_taps_e`` 309.7 um against
+``clk_h2_taps_w``'s 250.7 um for the same pin spans (248.7 and 248.5 um),
+with 31 um of M5 and 13 um of M7 in the east net where the west net has
+none. The router detoured the east branch, and nothing after the tree
+stage measures the trunk again. The worst setup paths follow from that
+spread and from the 5% derates on a tree 1.06 ns deep: ``u_reset.top_rst_n``
+launched at 1,097.8 ps into ``u_cmd.g_tap[4].u_fifo.credit`` captured at
+930.6 ps (-266.5 ps, with a 226 ps HB4 hold cell on the path), and the
+``u_merge1`` stage-1 words (-199.7 ps, 178 ps between launch and capture
+clocks). Routing the trunk nets before the signal nets, or balancing the
+trunk again on the routed database, is the next step; neither is built.
+(Read by ``exp`` scripts on the finished database, not part of the flow.)
