@@ -62,13 +62,14 @@ Why the tree came apart in routing
 ----------------------------------
 
 The four late slices are the east half. The tree stage balanced the
-H-tree on estimates (2.0 ps at the slice pins); routed, the east branch's
-nets are longer than the west's: ``clk_h1_e`` 140.7 um against
-``clk_h1_w``'s 121.9 um, and ``clk_h2_taps_e`` 309.7 um against
+H-tree on estimates (2.0 ps at the slice pins); routed, two of the east
+branch's nets are longer than their west twins: ``clk_h1_e`` 140.7 um
+against ``clk_h1_w``'s 121.9 um, and ``clk_h2_taps_e`` 309.7 um against
 ``clk_h2_taps_w``'s 250.7 um for the same pin spans (248.7 and 248.5 um),
 with 31 um of M5 and 13 um of M7 in the east net where the west net has
-none. The router detoured the east branch, and nothing after the tree
-stage measures the trunk again. The worst setup paths follow from that
+none (``clk_h2_e`` is 10.8 um shorter than ``clk_h2_w``). The router
+detoured the east branch, and nothing after the tree stage measures the
+trunk again. The worst setup paths follow from that
 spread and from the 5% derates on a tree 1.06 ns deep: ``u_reset.top_rst_n``
 launched at 1,097.8 ps into ``u_cmd.g_tap[4].u_fifo.credit`` captured at
 930.6 ps (-266.5 ps, with a 226 ps HB4 hold cell on the path), and the
@@ -76,3 +77,38 @@ launched at 1,097.8 ps into ``u_cmd.g_tap[4].u_fifo.credit`` captured at
 clocks). Routing the trunk nets before the signal nets, or balancing the
 trunk again on the routed database, is the next step; neither is built.
 (Read by ``exp`` scripts on the finished database, not part of the flow.)
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/dbf_top.toml -j 6 --record``, started at 09:55 on
+2026-12-25 from a checkout of ``ef4e2db`` (the flow of ``2ecfdd8`` with
+only the ECO stage changed, which this layout did not use), on run 17's
+finished database and slice run 25's views, GDS and sign-off run. Checks
+reported before this record was first written:
+
+- passed: lock, design, size, structure, equiv (6 of 6), rtl (6 of 6),
+  bench (8 of 8), coverage, gatesim (10 of 10), placement, crossings,
+  parasitics, mutants, corners, grid, exceptions, constrained, macros,
+  power, lvs (7 of 7);
+- open on their pending rows: slack (setup -266.5 ps at SS, 1,004 of
+  14,639 endpoints, TNS -49.2 ns, and -12.2 ps at TT; hold -128.3 ps at
+  SS, -105.8 ps at TT, -94.9 ps at FF, in both modes), electrical (553
+  pins over 0.32 ns at SS), clocks (17 pins at 88.1 ps of slew at TT, and
+  port registers up to 65.7 ps from the mean arrival against 42.1 ps).
+
+Flat timing
+-----------
+
+``make flat-timing THREADS=4`` on the sign-off results of slice run 25 and
+this run (both netlists, the top's SPEF whole and the slice's under each
+instance), one session a mode and corner, about 35 minutes a session.
+Mode func at SS:
+
+=====================  ===========  ===========
+paths                  setup        hold
+=====================  ===========  ===========
+top into slices        -91.4 ps     -4.0 ps
+slices into top        +8.5 ps      -24.7 ps
+all                    -266.5 ps    -128.8 ps
+=====================  ===========  ===========

@@ -110,3 +110,8 @@ dbf_slice_groute_25,2026-12-25,a04a23c,dbf_slice,groute,-80.7,-6667.0,3.4,0,,,
 dbf_slice_route_25,2026-12-25,a04a23c,dbf_slice,route (11 passes),,,,,839,,
 dbf_slice_final_24,2026-12-25,1e2eb5a,dbf_slice,finish (no ECO),-143.2,-62371.4,-10.5,,1236,24345,
 dbf_slice_final_25,2026-12-25,a04a23c,dbf_slice,finish (no ECO),-114.9,-46971.5,-8.5,,839,24407,
+dbf_top_run_17,2026-12-25,2ecfdd8,dbf_top,place,6.1,0.0,,,,4075.8,85.7
+dbf_top_run_17,2026-12-25,2ecfdd8,dbf_top,cts,-105.3,-21137.0,-86.8,,,,
+dbf_top_run_17,2026-12-25,2ecfdd8,dbf_top,global_route,-229.5,-28379.9,-130.5,0,,,
+dbf_top_run_17,2026-12-25,2ecfdd8,dbf_top,detailed_route (extracted),-266.5,-43401.4,-159.8,,0,,
+dbf_top_run_17,2026-12-25,2ecfdd8,dbf_top,finish (extracted; no ECO),-266.5,-49183.3,-128.3,,0,,

@@ -11,11 +11,11 @@ sends finished blocks to the top (`dbf_top`), which routes configuration
 packets from one command channel and merges the slices into two 256-bit
 frame-buffer write channels.
 
-![dbf_top routed, slices in two rows about the spine (run dbf_top_run_15)](runs/dbf_top_route_15.png)
+![dbf_top routed, slices in two rows about the spine (run dbf_top_run_17)](runs/dbf_top_route_17.png)
 
 The design is not signed off. State at the commit that last changed this
-section (2026-12-25, on the machine of the second session of 2026-12-24,
-whose build folder survived):
+section (2026-12-25, second session of the day, on the same machine and
+build folder):
 
 - The slice RTL carries five mends made after freeze, each with a bench
   case that failed before it and passes after it (see RTL freeze below): a
@@ -48,65 +48,74 @@ whose build folder survived):
 - Unit time, the seven-cycle loop and stage 2's slack miss their targets
   and are listed: 2,572 cycles a unit on one slice in H.264 and 3,095 with
   eight slices started together, against 2,400; nine cycles for P2 and Q2
-  of a long horizontal segment, against seven; +30.8 ps in stage 2 on run
-  25's placement and +19.0 ps on run 24's routed database (its SPEF),
+  of a long horizontal segment, against seven; -8.8 ps in stage 2 on run
+  25's finished database (its SPEF) and +19.0 ps on run 24's,
   against 150 ps.
-- On run 24's finished database `make signoff`'s own slice checks give:
-  SLVT 17.7% of 169,917 cells (limit 35%), no slice M6 shape on a
-  top-owned track, stage 2 +19.0 ps (missed, listed), and the floorplan
-  check passes (0 misses, all 22,158 scan flops on the four chains) once
-  it passes the hold repair's delay cells along a chain and reads wires
-  by the path iterator (`runs/check_floorplan_bad_pin.rst`).
-- The top has not been rerun on a slice of the current RTL: the views of
-  slice run 24 exist in the build folder but no top run has used them, so
-  the top's figures below are of slices before the mends, and the top's
-  layout checks in `make signoff` (clock, tracks, floorplan, SLVT share)
-  and flat timing have not run on a layout of the current RTL.
+- On run 25's finished database `make signoff`'s own slice checks give:
+  SLVT 17.0% of 170,930 cells (limit 35%), no slice M6 shape on a
+  top-owned track, stage 2 -8.8 ps (missed, listed), 0 floorplan misses
+  (all 22,158 scan flops on the four chains), and the scan-shift and
+  four-state simulations pass. The slice's ECO stage, tried on a copy of
+  run 25's routed database, was stopped after 2 h 20 min in its
+  incremental global route (a third of the slice's nets to reroute); it
+  has not ended on any slice layout.
+- Top run 17 (flow of `2ecfdd8`) is the first top on a slice of the
+  current RTL: the views, GDS and sign-off run of slice run 25. Placed at
+  +6.1 ps, it routes to 0 markers, but routing pulled its clock tree apart
+  (35.9 ps of skew at the slice clock pins, where the tree stage had 2.0
+  ps), and it finishes at -266.5 ps setup and -128.3 ps hold at SS; its
+  ECO stopped on a pin without access point, so it is finished from its
+  routed database (`runs/dbf_top_run_17.rst`). On it `make signoff`'s top
+  checks give: floorplan 0 misses, tracks pass, SLVT 10.7% of 31,292
+  cells, and the clock check fails (listed, `top_clock_balance`); the
+  scan-shift and four-state simulations pass (the latter once it counts
+  the top's two registers on each chain through a slice, `0339f99`).
+  Flat timing on both levels' sign-off results, in func at SS, misses
+  setup by 91.4 ps from the top into the slices and hold by 24.7 ps out of
+  them.
+  Its whole sign-off run had not ended at this commit.
 
 Targets and results
 -------------------
 
 Each figure names its run; the run records under `runs/` name the commit
 of each flow, and `runs/runs.csv` lists every run. Slice figures of the
-current RTL (the mended RTL of `5f1fa43`) come from slice run 24 (flow of
-`1e2eb5a`, routed and finished without ECO, and its whole sign-off run from
-a checkout of `238b73c`, `runs/slice_run_24.rst`) and slice run 25 (flow
-of `a04a23c`, `runs/slice_run_25.rst`); bench, mutant and coverage figures
-are from that sign-off run. Top figures are from top runs 15 and 16 (flows
-of `ff2db6d` and `3ef44b3`, on the views of slice run 14, whose RTL is
-that of `dc7b603` with neither `7306168`, `e1de9b4` nor the mends), and
-older figures from the runs that they name. The lock is compared by the
-sign-off runs made in the project's own checkout; the checkouts that ran
-slice run 24's and the top's sign-off had no lock to compare, so their
-lock check was not applicable. CI (`.ci/run`) last passed at `ccec475`,
-in 3,378 s. SS is
-0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
+current RTL (the mended RTL of `5f1fa43`) come from slice run 25 (flow of
+`a04a23c`, routed and finished without ECO, and its whole sign-off run
+from a checkout of `2ecfdd8`, `runs/slice_run_25.rst`) and slice run 24
+(flow of `1e2eb5a`, `runs/slice_run_24.rst`); top figures from top run 17
+(flow of `2ecfdd8` on slice run 25's views, finished without ECO, and its
+whole sign-off run started from a checkout of `ef4e2db`, `runs/dbf_top_run_17.rst`);
+bench, mutant and coverage figures from those sign-off runs, both made in
+the project's own checkout with the lock compared; older figures from the
+runs that they name. CI (`.ci/run`) last passed at `ccec475`, in 3,378 s.
+SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS | sign-off, run 24 (mended RTL, no ECO): setup -143.2 ps in func at SS, 2,211 of 45,629 endpoints, TNS -62.4 ns, worst the transpose array's writes into bank 0, then lane 1's slot registers into its sum registers (-120.6 ps, about 80 ps of it clock skew); global route, run 25 (useful skew at the tree): -80.7 ps, TNS -6.67 ns (run 24: -85.4 ps, -14.8 ns); run 25 at its finish stage (no ECO): -114.9 ps, TNS -47.0 ns, worst the writes into banks 0 and 1 | open |
-| hold, slice | no violation at SS or FF | sign-off, run 24: -10.5 ps at FF in both modes (19 endpoints, `u_xpose.stage_index` into `u_xpose.wr_hlong`), met at SS; run 25 at its finish stage: -8.5 ps at FF | open |
-| clock, top | as above | sign-off, run 15: setup -111.6 ps in func at SS, 293 of 14,639 endpoints, TNS -6.6 ns, in `u_merge0`'s chain, on the views of routed slice run 14 (run 11: -55.4 ps; run 14: -181.3 ps) | open |
-| hold, top | no violation at SS or FF | sign-off, run 16: as run 15; run 16 with the hold-leg ECO at its finish stage: -58.1 ps at SS; sign-off, run 15: -68.5 ps at SS (437 endpoints), -67.9 ps at FF (1,855 endpoints), both modes, from `cmd_data` and `fbw1_ready`: the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`) | open |
+| clock, slice | 841.7 ps at SS | sign-off, run 25 (mended RTL, no ECO): setup -114.9 ps in func at SS, 1,830 of 45,629 endpoints, TNS -47.0 ns, worst the transpose array's writes into bank 0 (clock pin reached about 80 ps before the launching register); run 24: -143.2 ps, TNS -62.4 ns; global route, run 25 (useful skew at the tree): -80.7 ps, TNS -6.67 ns (run 24: -85.4 ps, -14.8 ns) | open |
+| hold, slice | no violation at SS or FF | sign-off, run 25: -8.5 ps at FF in both modes (20 endpoints, `u_xpose.stage_index` into `u_xpose.wr_hlong`), met at SS; run 24: -10.5 ps at FF | open |
+| clock, top | as above | sign-off, run 17 (on slice run 25): setup -266.5 ps in func at SS, 1,004 of 14,639 endpoints, TNS -49.2 ns, `u_reset.top_rst_n` into the command FIFOs' credit registers, -12.2 ps at TT; run 15 (on slice run 14): -111.6 ps, in `u_merge0`'s chain | open |
+| hold, top | no violation at SS or FF | sign-off, run 17: -128.3 ps at SS (396 endpoints), -105.8 ps at TT, -94.9 ps at FF (1,717 endpoints), both modes, from `cmd_data` into the command registers; run 15: -68.5 ps at SS, -67.9 ps at FF; the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`), and in run 17 routing spread the top's register latencies over 117 ps (`runs/dbf_top_run_17.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 2,572 x 2 = 5,144 (H.264, the worst of the five standards with every 4x4 edge filtered; order 2: 2,589); top 3,095 x 2 = 6,190 (eight slices started together; 2,654 with pipe p started 301 x p cycles later); bench runs of 2026-12-24 on the RTL of this README's commit | missed, listed |
 | seven-cycle loop | at most 7 cycles | P and Q of every segment 7 cycles; P2 and Q2 of a long horizontal segment 9 cycles (read at edge -1, written at edge 8); the assertion in `slice_xpose` checks every block written back against that schedule | missed, listed |
-| slice bench | every run passes | 15 of 15; gate-level 24 of 24 on run 24's netlists (sign-off run) | met |
-| top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (gatesim rerun at `dc7b603`) | met |
-| mutants | 26 of 30 and 14 of 20 | slice passes on the mended RTL (run 24's sign-off run); top passes (`signoff run --only`, 2026-12-24) | met |
-| coverage | 90% of lines and branches | slice passes (run 24's sign-off run); top passes (`signoff run --only`, 2026-12-24) | met |
-| netlist against RTL | proved or matched | slice passes on run 24 (equiv 6 of 6; rtl 7 of 7, 390 of 68,150 compare points by 20,000 random cycles); top passes (top run 16, RTL before the mends) | met |
-| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 130,530 logic cells (run 24's sign-off size check) | open |
-| cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes | met |
+| slice bench | every run passes | 15 of 15; gate-level 24 of 24 on run 25's netlists (sign-off run) | met |
+| top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (top run 17's sign-off run, with slice run 25) | met |
+| mutants | 26 of 30 and 14 of 20 | slice passes (run 25's sign-off run); top passes (run 17's sign-off run) | met |
+| coverage | 90% of lines and branches | slice passes (run 25's sign-off run); top passes (run 17's sign-off run) | met |
+| netlist against RTL | proved or matched | slice passes on run 25 (equiv 6 of 6; rtl 7 of 7); top passes on run 17 (equiv 6 of 6; rtl 6 of 6) | met |
+| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 130,530 logic cells (run 25's sign-off size check) | open |
+| cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes (run 17) | met |
 | starting utilization | 54% | 54.0% at the start of slice placement, 56.8% after (run 11) | met |
 | die | about 1.7:1 | 952.1 x 558.5 um, 531,805 um2 (1.70:1); slice 221.2 x 253.3 um (run 11) | met |
-| channels | at most 12 um | 11.66 um between slices (top run 11, by hand; not yet a step of `make signoff`) | open |
-| SLVT share | at most 35% of cells | slice 17.7% of 169,917 cells (`flow/check_vt.tcl` on slice run 24's `7_final.odb`; 13.2% on run 25's placement); top not measured on a layout of the current RTL | open |
-| M6 ownership | no slice M6 shape on a top-owned track | none on the finished slice of run 24 (`flow/check_m6.tcl` on its `7_final.odb`) | met |
-| top routing over slices | no top M5, and M6 only on owned tracks | none on top runs 14 and 15 (`make check-tracks` by hand); now a step of `make signoff`, not yet run on a top of the current slice | open |
-| stage 2 slack for the late change | at least 150 ps at SS | +19.0 ps into `u_thresh.t0_flat_bias` (`flow/check_stage2.tcl` on slice run 24's `7_final.odb` with its SPEF; +30.8 ps on run 25's placement, estimates); the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
-| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 11 after finish: 6.7 ps at the slice pins, top registers 8.3 ps from the slices'; top run 14 after route: 6.6 ps and 2.7 ps; top run 15 after finish: 3.2 ps and 1.0 ps (by hand; `make check-clock` is now a step of `make signoff`, not yet run on a top of the current slice) | open |
+| channels | at most 12 um | 11.664 um between slices (`make check-floorplan` on top run 17's `7_final.odb`) | met |
+| SLVT share | at most 35% of cells | slice 17.0% of 170,930 cells (`make check-vt` on slice run 25's `7_final.odb`); top 10.7% of 31,292 cells (top run 17) | met |
+| M6 ownership | no slice M6 shape on a top-owned track | none on the finished slice of run 25 (`make check-m6`) | met |
+| top routing over slices | no top M5, and M6 only on owned tracks | none on top run 17 (`make check-tracks` on its `7_final.odb`), 30,832 top M6 shapes over the slices all on owned tracks (`make check-floorplan`) | met |
+| stage 2 slack for the late change | at least 150 ps at SS | -8.8 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 25's `7_final.odb` with its SPEF; run 24: +19.0 ps); the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
+| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 17 after finish: 35.9 ps at the slice pins, top registers 22.4 ps after the slices' (`make check-clock`, fails; `top_clock_balance`); top run 15 after finish: 3.2 ps and 1.0 ps | missed, listed |
 | routing | no DRC, no open or short | slice run 25 (blockages at run 23's and 24's clusters): 839 router markers after 11 passes, 793 of them west of the select region; slice run 24: 1,236, and its sign-off routing fails 28 of 32 items, drc 5 rules in its sampled windows and lvs 101 shorts; slice run 23 (partial blockage over the transpose select region): 1,398 router markers left after 11 passes, at the region's north and south edges; slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
-| slew | Liberty's and the SDC's limits | sign-off, run 24: 330 pins over 0.32 ns at SS, worst the transpose array's scan enables (0.411 ns), and clock slew 128.3 ps at TT at one pin (`u_xpose.wr_hlong`) against 60 ps | open |
+| slew | Liberty's and the SDC's limits | sign-off, slice run 25: 321 pins over 0.32 ns at SS (worst 0.450 ns), clock slew 131.9 ps at TT at one pin (`u_xpose.wr_hlong`) against 60 ps; sign-off, top run 17: 553 pins over at SS (worst 0.570 ns), clock slew 88.1 ps at TT at 17 pins | open |
 | IR drop | 1% in the slice, 2% at the top | slice 1.61% (11.3 mV) on VDD (sign-off, run 24); top 13.54% on VDD (whole run of top run 16, bump sources) | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
 
@@ -147,28 +156,38 @@ on designed floorplans, from synthesis to GDS and the slice's views
 the M6 ownership check, the top's clock check, the stage-2 check, the
 top's track check, the scan-shift simulation and the four-state
 simulation, each seen to fail once on a bad input; and coverage and
-mutants in CI. The slice's netlists were simulated on the mended RTL in run 24's sign-off
-run; the top's netlists were last simulated before the mends.
+mutants in CI. Both levels' netlists were simulated on the mended RTL in
+the sign-off runs of slice run 25 and top run 17.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
-- Slice timing: on run 24's sign-off run, setup -143.2 ps at SS (2,211
-  endpoints, TNS -62.4 ns), worst the transpose array's writes into bank 0
-  and lane 1's slot registers into its sum registers, the latter losing
-  about 80 ps to clock skew inside the register tree; hold -10.5 ps at FF.
-  Run 25's useful skew halves TNS at global route (-6.67 ns against
-  -14.8 ns); its worst paths, the long-filter allow registers of both
-  lanes, are captured 93 ps before they are launched and cannot take a
-  delay. The ECO stage has not run to its end on any slice layout.
+- Slice timing: on run 25's sign-off run, setup -114.9 ps at SS (1,830
+  endpoints, TNS -47.0 ns), worst the writes into banks 0 and 1 on the
+  west edge, whose clock pins are reached about 80 ps before the
+  launching registers, over a data path of about 800 ps; hold -8.5 ps at
+  FF (run 24: -143.2 ps and -10.5 ps). Run 25's useful skew halves TNS at
+  global route (-6.67 ns against -14.8 ns); its worst paths there, the
+  long-filter allow registers of both lanes, are captured 93 ps before
+  they are launched and cannot take a delay. The ECO stage has not run to
+  its end on any slice layout: its incremental global route did not end
+  in 2 h 20 min on run 25 (`runs/slice_run_25.rst`).
 - Slice routing: run 24 leaves 1,236 router markers, run 25 839, each in
   one or two clusters of pin access on M2 and M3 in the east half and its
-  edge; the slice's sign-off routing, drc and lvs fail on them (run 24).
+  edge; the slice's sign-off routing, drc and lvs fail on them (run 25:
+  27 of 31 routing items, 55 drc markers in the sampled windows, 51
+  shorts).
 - Slice slew and IR drop: the scan enable reaches its 22,000 loads through
   a chain of buffers that `repair_design` builds, whose far end breaks the
-  0.32 ns slew limit (330 pins at SS in run 24); the static drop is 1.61%
-  on VDD in run 24, against the slice's 1% share, south of the middle
-  banks.
-- Top timing: -55.4 ps setup and -61.1 ps hold at SS after run 11's finish,
+  0.32 ns slew limit (321 pins at SS in run 25); the static drop is 2.21%
+  on VDD in run 25 (1.61% in run 24), against the slice's 1% share, south
+  of the middle banks.
+- Top timing: top run 17, on slice run 25, finishes at -266.5 ps setup
+  and -128.3 ps hold at SS (-94.9 ps at FF), worse than run 15 on the old
+  slice, since routing pulled the top's tree apart: the east branch of the
+  H-tree came out longer than the west's, the slice clock pins 35.9 ps
+  apart and the top's registers spread over 117 ps, and nothing after the
+  tree stage balances the trunk again (`runs/dbf_top_run_17.rst`).
+  Earlier: -55.4 ps setup and -61.1 ps hold at SS after run 11's finish,
   -181.3 ps and -39.2 ps after run 14's; top run 15's sign-off run reads
   -111.6 ps setup (inside `u_merge0`'s chain) and -68.5 ps hold at SS,
   -67.9 ps at FF, at the command and write-channel ports. Port budgets
@@ -193,10 +212,13 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   pair are the next step. Its drc keeps 4,563 V6 spacing markers in those
   pads (spaced apart in `de851af`, not yet routed) and one M4/M5 cluster
   at about 394, 167 um, not yet located.
-- Flat timing across the partition boundary (`make flat-timing`, on the
-  sign-off results of runs 14) misses setup by 136.4 ps at SS from the pipe
-  ports into each slice's line clock gates, and hold by 40.9 ps at FF into
-  the slices' input skids and 45.0 ps over all (`runs/flat_timing_14.rst`).
+- Flat timing across the partition boundary (`make flat-timing` on the
+  sign-off results of slice run 25 and top run 17): in func at SS,
+  setup misses by 91.4 ps from the top into the slices (+8.5 ps out of
+  them) and hold by 4.0 ps into them and 24.7 ps out of them; the FF and
+  shift sessions had not ended at this commit.
+  On runs 14 it missed setup by 136.4 ps at SS and hold by 45.0 ps at FF
+  (`runs/flat_timing_14.rst`).
 - The first whole sign-off run of slice run 14 ended with SIGNOFF FAIL (the
   second, on the same layout, with SIGNOFF OPEN). Besides
   the open items above it fails routing (26 of 30 rule items, on the
@@ -220,8 +242,8 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   2,589 in unit orders 1 and 2 (`order2_workload`), against 2,400.
 - The seven-cycle loop: P2 and Q2 of a long horizontal segment take nine
   cycles (`seven_cycle_loop`).
-- Stage 2's slack for the late change: +19.3 ps against 150 ps on slice run
-  24's placement (`stage2_slack`).
+- Stage 2's slack for the late change: -8.8 ps against 150 ps on slice run
+  25's finished database (`stage2_slack`).
 - The decision stage's deviations from the standards are listed in
   doc/decision.rst.
 - Weaknesses found in 2026-12-24's work and not yet mended: a new stream
