@@ -41,6 +41,18 @@ Run 17 was finished from its routed database (``dbf_top_ECO=``), and that
 database is the one signed off. ``ef4e2db`` makes the ECO stage clear the
 nets around such a pin and route again.
 
+ECO trial: the ECO stage of ``ef4e2db`` on a copy of run 17's routed
+database (09:51 to 11:30 beside the sign-off run, eight threads). Its
+repair added 994 cells and resized 724; the route stopped on the same pin
+without access point, cleared 164 nets within 2 um of its cell and routed
+again, and ended its eight passes at 384 markers (139 end-of-line
+keep-outs, 88 shorts, 83 metal spacing; 384 for the last five passes),
+most along the spine at x 280, 520 to 600 and 920 to 960 um. On its own
+extraction setup reads -182.4 ps (TNS -13.4 ns, against -266.5 ps and
+-48.9 ns before it) and hold -122.5 ps; the slice pins stay 34.6 ps apart
+(``flow/top_clock_check.tcl`` on its database). With 384 markers the trial
+database is not usable, and it has not been finished or signed off.
+
 .. image:: dbf_top_route_17.png
     :alt: dbf_top run 17 after detailed routing
 
@@ -74,9 +86,31 @@ spread and from the 5% derates on a tree 1.06 ns deep: ``u_reset.top_rst_n``
 launched at 1,097.8 ps into ``u_cmd.g_tap[4].u_fifo.credit`` captured at
 930.6 ps (-266.5 ps, with a 226 ps HB4 hold cell on the path), and the
 ``u_merge1`` stage-1 words (-199.7 ps, 178 ps between launch and capture
-clocks). Routing the trunk nets before the signal nets, or balancing the
-trunk again on the routed database, is the next step; neither is built.
-(Read by ``exp`` scripts on the finished database, not part of the flow.)
+clocks). The top's own registers show the same split. Their clock arrival at SS
+on the finish stage's SPEF, by 100 um of x (the die is 952 um wide, four
+slice columns):
+
+===============  =========  ==============  ==============
+x (um)           registers  mean (ps)       range (ps)
+===============  =========  ==============  ==============
+0 to 100         422        1,057           1,043 to 1,067
+100 to 200       322        1,061           1,046 to 1,075
+200 to 300       515        1,060           1,042 to 1,073
+300 to 400       672        1,057           1,041 to 1,070
+400 to 500       329        1,059           1,050 to 1,110
+500 to 600       1,212      1,096           1,052 to 1,148
+600 to 700       1,068      1,100           1,074 to 1,158
+700 to 800       324        1,108           1,080 to 1,153
+800 to 900       472        1,119           1,104 to 1,150
+900 to 952       837        1,123           1,104 to 1,134
+===============  =========  ==============  ==============
+
+The west half sits within 30 ps; the east half is 40 to 65 ps later and
+spreads over 100 ps. Routing the trunk nets before the signal nets, or
+balancing the two halves again on the routed database (a delay at the
+root of the west branch, then the east half's own leaves), is the next
+step; neither is built. (Read by ``exp`` scripts on the finished
+database, not part of the flow.)
 
 Whole sign-off run
 ------------------

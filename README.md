@@ -88,7 +88,7 @@ from a checkout of `2ecfdd8`, `runs/slice_run_25.rst`) and slice run 24
 whole sign-off run started from a checkout of `ef4e2db`, `runs/dbf_top_run_17.rst`);
 bench, mutant and coverage figures from those sign-off runs, both made in
 the project's own checkout with the lock compared; older figures from the
-runs that they name. CI (`.ci/run`) last passed at `ccec475`, in 3,378 s.
+runs that they name. CI (`.ci/run`) last passed at `2ecfdd8`, in 3,669 s.
 SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
@@ -261,7 +261,7 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   the top's workload mixes the standards across pipes, with no all-H.264
   round and no offsets other than 0 and 301 cycles; flat timing with the
   top's parasitics read whole has not run at full size.
-- CI took 4,685 s in its last run (at `80c8366`), against its aim of 20
+- CI took 3,669 s in its last run (at `2ecfdd8`), against its aim of 20
   minutes, mostly in the slice's global placement at full size and the two
   levels' mutants, which run beside it.
 
