@@ -106,10 +106,26 @@ x (um)           registers  mean (ps)       range (ps)
 ===============  =========  ==============  ==============
 
 The west half sits within 30 ps; the east half is 40 to 65 ps later and
-spreads over 100 ps. Routing the trunk nets before the signal nets, or
-balancing the two halves again on the routed database (a delay at the
-root of the west branch, then the east half's own leaves), is the next
-step; neither is built. (Read by ``exp`` scripts on the finished
+spreads over 100 ps. By the tree group that each register hangs from
+(the tree stage brings each group's mean to one target on estimates):
+
+======================  =========  ==========  ====================
+group                   registers  mean (ps)   range (ps)
+======================  =========  ==========  ====================
+``clk_gates_0``         512        1,057.4     1,042.9 to 1,066.9
+``clk_gates_1``         1,688      1,058.3     1,041.3 to 1,074.8
+``clk_gates_2``         2,196      1,095.5     1,074.2 to 1,132.6
+``clk_gates_3``         1,500      1,124.7     1,103.7 to 1,158.0
+``clk_tap_0`` to ``3``  277        1,048.6 to  (group means)
+                                   1,116.3
+======================  =========  ==========  ====================
+
+Groups 2 and 3 come out 37 and 67 ps after groups 0 and 1 (their
+registers' places were not read). Routing the trunk nets before the
+signal nets, or balancing the groups again on the routed database (the
+tree stage's group balance measured on the routed database's extraction,
+with an incremental route of the clock nets that it changes), is the next
+step. Neither is built. (Read by ``exp`` scripts on the finished
 database, not part of the flow.)
 
 Whole sign-off run
