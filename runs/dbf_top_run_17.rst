@@ -152,13 +152,25 @@ Flat timing
 
 ``make flat-timing THREADS=4`` on the sign-off results of slice run 25 and
 this run (both netlists, the top's SPEF whole and the slice's under each
-instance), one session a mode and corner, about 35 minutes a session.
-Mode func at SS:
+instance), one session a mode and corner, beside the sign-off run
+(10:26 to 12:14 on 2026-12-25, about 30 minutes a session). Worst slack in ps:
 
-=====================  ===========  ===========
-paths                  setup        hold
-=====================  ===========  ===========
-top into slices        -91.4 ps     -4.0 ps
-slices into top        +8.5 ps      -24.7 ps
-all                    -266.5 ps    -128.8 ps
-=====================  ===========  ===========
+=====================  ========  ========  ========  ========  ========
+paths                  func SS   func SS   func FF   shift SS  shift FF
+                       setup     hold      hold      hold      hold
+=====================  ========  ========  ========  ========  ========
+top into slices        -91.4     -4.0      -35.8     -7.4      -36.4
+slices into top        +8.5      -24.7     -17.2     -23.6     -11.0
+all                    -266.5    -128.8    -67.5     -93.2     -53.3
+=====================  ========  ========  ========  ========  ========
+
+Shift at SS meets setup everywhere (+758.8 ps over all). The func SS
+session printed its tables and then reached the target's 30-minute
+time-out while it wrote its path reports (30 of its 40 paths written), so
+it ended without its own verdict; the target counts it as failed, as it
+does the other three, which fail on negative hold. The worst setup path
+across the boundary runs from the port ``pipe5_blk_valid`` into the
+enable of a copy of ``u_slice5``'s block head clock gate (-91.4 ps; on
+runs 14 the line head gate's, -136.4 ps, ``runs/flat_timing_14.rst``);
+the worst hold into the slices from ``pipe6_side_valid`` into
+``u_slice6``'s side skid (-35.8 ps at FF).

@@ -116,3 +116,4 @@ dbf_top_run_17,2026-12-25,2ecfdd8,dbf_top,global_route,-229.5,-28379.9,-130.5,0,
 dbf_top_run_17,2026-12-25,2ecfdd8,dbf_top,detailed_route (extracted),-266.5,-43401.4,-159.8,,0,,
 dbf_top_run_17,2026-12-25,2ecfdd8,dbf_top,finish (extracted; no ECO),-266.5,-49183.3,-128.3,,0,,
 dbf_top_run_17_eco_trial,2026-12-25,ef4e2db,dbf_top,eco (extracted; 384 router markers; not finished),-182.4,-13361.5,-122.5,,384,,
+flat_timing_17,2026-12-25,ef4e2db,dbf_top+dbf_slice,flat timing (SS setup; SS and FF hold; func and shift),-91.4,,-36.4,,,,

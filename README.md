@@ -70,9 +70,9 @@ build folder):
   cells, and the clock check fails (listed, `top_clock_balance`); the
   scan-shift and four-state simulations pass (the latter once it counts
   the top's two registers on each chain through a slice, `0339f99`).
-  Flat timing on both levels' sign-off results, in func at SS, misses
-  setup by 91.4 ps from the top into the slices and hold by 24.7 ps out of
-  them.
+  Flat timing on both levels' sign-off results misses setup by 91.4 ps
+  from the top into the slices and hold by up to 36.4 ps across the
+  boundary.
   Its whole sign-off run had not ended at this commit.
 
 Targets and results
@@ -213,10 +213,12 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   pads (spaced apart in `de851af`, not yet routed) and one M4/M5 cluster
   at about 394, 167 um, not yet located.
 - Flat timing across the partition boundary (`make flat-timing` on the
-  sign-off results of slice run 25 and top run 17): in func at SS,
-  setup misses by 91.4 ps from the top into the slices (+8.5 ps out of
-  them) and hold by 4.0 ps into them and 24.7 ps out of them; the FF and
-  shift sessions had not ended at this commit.
+  sign-off results of slice run 25 and top run 17) fails all four
+  sessions: setup misses by 91.4 ps at SS from the pipe ports into the
+  slices' block head clock gates (+8.5 ps out of the slices), and hold by
+  up to 36.4 ps into the slices and 24.7 ps out of them (func and shift,
+  SS and FF); the func SS session also reached its 30-minute time-out
+  while writing its path reports (`runs/dbf_top_run_17.rst`).
   On runs 14 it missed setup by 136.4 ps at SS and hold by 45.0 ps at FF
   (`runs/flat_timing_14.rst`).
 - The first whole sign-off run of slice run 14 ended with SIGNOFF FAIL (the
@@ -259,8 +261,8 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   nothing asserts that a loop read and a loop write never meet in one bank
   in one cycle in `slice_tile`; no bench applies a reset pulse of one edge;
   the top's workload mixes the standards across pipes, with no all-H.264
-  round and no offsets other than 0 and 301 cycles; flat timing with the
-  top's parasitics read whole has not run at full size.
+  round and no offsets other than 0 and 301 cycles; a flat timing session
+  at full size takes about 30 minutes at four threads, at its time-out.
 - CI took 3,669 s in its last run (at `2ecfdd8`), against its aim of 20
   minutes, mostly in the slice's global placement at full size and the two
   levels' mutants, which run beside it.
