@@ -147,6 +147,12 @@ reported before this record was first written:
   pins over 0.32 ns at SS), clocks (17 pins at 88.1 ps of slew at TT, and
   port registers up to 65.7 ps from the mean arrival against 42.1 ps).
 
+Reported later in the same run: routing passes (6 of 6) and ir is open on
+its pending row (13.54% on VDD at ``u_slice0`` and 13.18% on VSS at
+``u_slice7``, against 2%, as on run 16's grid). drc, levels and the
+verdict had not been reported when this record was last changed (13:05,
+3 h 10 min into the run, drc still running).
+
 Flat timing
 -----------
 

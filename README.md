@@ -73,7 +73,12 @@ build folder):
   Flat timing on both levels' sign-off results misses setup by 91.4 ps
   from the top into the slices and hold by up to 36.4 ps across the
   boundary.
-  Its whole sign-off run had not ended at this commit.
+  Its whole sign-off run (from a checkout of `ef4e2db`) had not ended at
+  this commit, its drc still running: 22 checks had passed (lock, bench 8
+  of 8, gatesim 10 of 10, equiv, rtl, mutants, coverage, routing 6 of 6,
+  lvs 7 of 7, grid, power, macros among them), and slack, electrical,
+  clocks and ir were open on their pending rows (ir 13.54% on VDD, as run
+  16's grid).
 
 Targets and results
 -------------------
@@ -114,9 +119,9 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | top routing over slices | no top M5, and M6 only on owned tracks | none on top run 17 (`make check-tracks` on its `7_final.odb`), 30,832 top M6 shapes over the slices all on owned tracks (`make check-floorplan`) | met |
 | stage 2 slack for the late change | at least 150 ps at SS | -8.8 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 25's `7_final.odb` with its SPEF; run 24: +19.0 ps); the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 17 after finish: 35.9 ps at the slice pins, top registers 22.4 ps after the slices' (`make check-clock`, fails; `top_clock_balance`); top run 15 after finish: 3.2 ps and 1.0 ps | missed, listed |
-| routing | no DRC, no open or short | slice run 25 (blockages at run 23's and 24's clusters): 839 router markers after 11 passes, 793 of them west of the select region; slice run 24: 1,236, and its sign-off routing fails 28 of 32 items, drc 5 rules in its sampled windows and lvs 101 shorts; slice run 23 (partial blockage over the transpose select region): 1,398 router markers left after 11 passes, at the region's north and south edges; slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
+| routing | no DRC, no open or short | slice run 25's sign-off: routing 27 of 31 items fail on the router's 839 markers, drc 55 markers in its sampled windows, lvs 51 shorts; top run 17's sign-off: routing 6 of 6 and lvs 7 of 7 pass (0 router markers); slice run 25 (blockages at run 23's and 24's clusters): 839 router markers after 11 passes, 793 of them west of the select region; slice run 24: 1,236, and its sign-off routing fails 28 of 32 items, drc 5 rules in its sampled windows and lvs 101 shorts; slice run 23 (partial blockage over the transpose select region): 1,398 router markers left after 11 passes, at the region's north and south edges; slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
 | slew | Liberty's and the SDC's limits | sign-off, slice run 25: 321 pins over 0.32 ns at SS (worst 0.450 ns), clock slew 131.9 ps at TT at one pin (`u_xpose.wr_hlong`) against 60 ps; sign-off, top run 17: 553 pins over at SS (worst 0.570 ns), clock slew 88.1 ps at TT at 17 pins | open |
-| IR drop | 1% in the slice, 2% at the top | slice 1.61% (11.3 mV) on VDD (sign-off, run 24); top 13.54% on VDD (whole run of top run 16, bump sources) | open |
+| IR drop | 1% in the slice, 2% at the top | slice 2.21% (15.5 mV) on VDD (sign-off, run 25; run 24: 1.61%); top 13.54% on VDD and 13.18% on VSS (sign-off, run 17, bump sources), as run 16 on the same grid | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
 
 Open items are listed in `signoff/pending` with their figures and causes.
@@ -207,7 +212,8 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   top run 15 reads 7.71% against 2%, and its routing and lvs checks a
   VDD-to-VSS short from the grid's overlapping M7 straps over the slices,
   corrected in `3ef44b3`; top run 16 with that grid passes routing, lvs
-  and grid, and reads 13.54% in ir, since each slice net now enters through
+  and grid, and reads 13.54% in ir (top run 17 the same, with 13.18% on
+  VSS), since each slice net now enters through
   every other M5 pin pair with one pad every 84th M6 track: more pads a
   pair are the next step. Its drc keeps 4,563 V6 spacing markers in those
   pads (spaced apart in `de851af`, not yet routed) and one M4/M5 cluster
