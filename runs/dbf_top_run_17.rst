@@ -4,8 +4,8 @@ dbf_top run 17: the top on slice run 25, the first slice of the mended RTL
 Run 17 is the top flow of ``2ecfdd8`` at eight threads, from synthesis to
 GDS, on the views of slice run 25 (the mended RTL of ``5f1fa43``, routed
 and finished without ECO; ``runs/slice_run_25.rst``): its floorplan
-abstract, which is byte-identical to run 24's and to the abstract that top
-runs 15 and 16 were made on, its routed timing views at SS, TT and FF, each
+abstract, which is byte-identical to slice run 24's (compared with
+``cmp``), its routed timing views at SS, TT and FF, each
 written in a session of its own from the finish stage's SPEF and from the
 slice's SDC without its input drivers, and its GDS. The top flow is that of
 top run 16 with the V6 cut pitch of ``de851af`` and the ECO stage of
