@@ -135,7 +135,7 @@ Whole sign-off run
 2026-12-25 from a checkout of ``ef4e2db`` (the flow of ``2ecfdd8`` with
 only the ECO stage changed, which this layout did not use), on run 17's
 finished database and slice run 25's views, GDS and sign-off run. Checks
-reported before this record was first written:
+reported in its first 76 minutes:
 
 - passed: lock, design, size, structure, equiv (6 of 6), rtl (6 of 6),
   bench (8 of 8), coverage, gatesim (10 of 10), placement, crossings,
@@ -147,11 +147,18 @@ reported before this record was first written:
   pins over 0.32 ns at SS), clocks (17 pins at 88.1 ps of slew at TT, and
   port registers up to 65.7 ps from the mean arrival against 42.1 ps).
 
-Reported later in the same run: routing passes (6 of 6) and ir is open on
+Reported later in the same run: routing passes (6 of 6); ir is open on
 its pending row (13.54% on VDD at ``u_slice0`` and 13.18% on VSS at
-``u_slice7``, against 2%, as on run 16's grid). drc, levels and the
-verdict had not been reported when this record was last changed (13:05,
-3 h 10 min into the run, drc still running).
+``u_slice7``, against 2%, as on run 16's grid); drc is open (3 of 10
+items pass; M4.S.2 20, M4.S.1 6, M5.S.2 6, M6.S.2 6, V4.S.1-2-3 6,
+M4.AUX.3 4 and V5.S.1-2-3 4 in its sampled windows, at points inside the
+slices' outlines, where slice run 25 leaves its router markers; run 16's
+4,563 V6 spacing markers are gone with ``de851af``); levels is open, since
+the slice's run says OPEN; goals is open (unit time 3,095 x 2 = 6,190
+against 4,800). The run ended at 13:57 (4 h 2 min, drc last after 14,499
+s) with **SIGNOFF OPEN**: 22 checks pass; ir, drc, slack, clocks,
+electrical, levels and goals are open, each on its pending row. It wrote
+its 16 figures to ``runs/signoff.csv``.
 
 Flat timing
 -----------

@@ -73,12 +73,13 @@ build folder):
   Flat timing on both levels' sign-off results misses setup by 91.4 ps
   from the top into the slices and hold by up to 36.4 ps across the
   boundary.
-  Its whole sign-off run (from a checkout of `ef4e2db`) had not ended at
-  this commit, its drc still running: 22 checks had passed (lock, bench 8
-  of 8, gatesim 10 of 10, equiv, rtl, mutants, coverage, routing 6 of 6,
-  lvs 7 of 7, grid, power, macros among them), and slack, electrical,
-  clocks and ir were open on their pending rows (ir 13.54% on VDD, as run
-  16's grid).
+  Its whole sign-off run (from a checkout of `ef4e2db`, 4 h 2 min) ended
+  with SIGNOFF OPEN: 22 checks pass (lock, bench 8 of 8, gatesim 10 of
+  10, equiv, rtl, mutants, coverage, routing 6 of 6, lvs 7 of 7, grid,
+  power, macros among them), and ir (13.54% on VDD), drc (7 rules in its
+  sampled windows, at points inside the slices' outlines; run 16's V6
+  markers are gone), slack, clocks, electrical, levels (the slice's run
+  is OPEN) and goals are open, each on its pending row.
 
 Targets and results
 -------------------
@@ -112,7 +113,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 130,530 logic cells (run 25's sign-off size check) | open |
 | cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes (run 17) | met |
 | starting utilization | 54% | 54.0% at the start of slice placement, 56.8% after (run 11) | met |
-| die | about 1.7:1 | 952.1 x 558.5 um, 531,805 um2 (1.70:1); slice 221.2 x 253.3 um (run 11) | met |
+| die | about 1.7:1 | top run 17: 960.8 x 563.5 um, 541,427 um2 (1.70:1; `7_final.def` and the sign-off figure); run 11: 952.1 x 558.5 um; slice 221.2 x 253.3 um (run 11) | met |
 | channels | at most 12 um | 11.664 um between slices (`make check-floorplan` on top run 17's `7_final.odb`) | met |
 | SLVT share | at most 35% of cells | slice 17.0% of 170,930 cells (`make check-vt` on slice run 25's `7_final.odb`); top 10.7% of 31,292 cells (top run 17) | met |
 | M6 ownership | no slice M6 shape on a top-owned track | none on the finished slice of run 25 (`make check-m6`) | met |
