@@ -240,6 +240,21 @@ of the new picture filtered over its top unit row alone. The bench prints
 both counts, and the run fails when either exceeds the interface's figure
 for the cut, which ``cut.hex`` holds.
 
+Fifteen more parts of ``test=reset`` follow, each after a reset of its own,
+with the same cut and the same checks. In eight of them the host commits a
+set for the stream's next picture (tag 1) right after the first picture's
+(tag 0), the pipe cuts the first picture and opens a new stream under tag 2,
+and the new stream's set and commit come last, so the picture of tag 1 never
+comes (H.264, HEVC, VVC and AV1 in raster, VVC in order 1 with the fourth unit
+cut, HEVC in order 2). Two of these send the first picture whole and follow
+the new stream's first picture with one that takes tag 1 again at its own size
+and bases (HEVC in raster, VVC in order 2), and no block may be written at the
+bases of the picture that never comes. The other seven cut a picture of tag 10
+and open a stream of another standard under tag 11, whose program the host
+sends once the pipe has sent the cut unit, then its set and commit (each
+standard cut in raster, HEVC in order 1 with the fourth unit cut, AV1 in order
+2). A hang in any of them ends the run at the bench's watchdog.
+
 Sets that come back
 -------------------
 

@@ -534,8 +534,8 @@ def av1_zcol():
 # of the cut, new picture size). The pipe stops after 41 blocks and the
 # cut unit's header, neighbour words and three own side words, and the
 # next block and side word open a new stream, which keeps the program.
-# A cut picture keeps its set until a reset, so each restart after the
-# first goes into a part of its own after a reset.
+# Each restart after the first goes into a part of its own after a reset,
+# so that every pair starts with both sets free.
 RESTARTS = ((HEVC, 0, (192, 64), 1, (128, 64)),
             (HEVC, 0, (192, 128), 1, (128, 128)),
             (VVC, 1, (256, 128), 3, (256, 128)),
@@ -574,10 +574,125 @@ def restarts(case, first, count=1):
     return case
 
 
+
+
+def cut_side_words(width, height, order, unit):
+    """Side words up to a cut after the cut unit's third own word."""
+    unit_x, unit_y = unit_order(width // 64, height // 64, order)[unit]
+    return 1 + 32 * (unit_x > 0) + 32 * (unit_y > 0) + 3
+
+
+def follow_cut(case, std, size, seed, tag, picture, order=0, **changes):
+    """The new stream's first picture after a cut. With a unit row below,
+    its first line word ends the cut picture's line words."""
+    image = make_picture(style(std), *size, seed)
+    settings = stream(case, std, *size, seed=seed, tag=tag, picture=picture,
+                      order=order, image=image, **changes)
+    if size[1] > 64:
+        case.cuts[-1] += (first_line_word(image, settings),)
+    return settings
+
+
+def check_commits(case, intended):
+    """The slice's commits, in order, against the intended settings of
+    every commit, those of a picture that never comes among them."""
+    assert [config for _, config in top.slice_commits(case.cmd)] == intended
+
+
+# Cuts with a commit made ahead for the stream's next picture, which the pipe
+# never sends: (standard, order, size of A and B, unit of the cut, size of C).
+# Each goes into a part of its own after a reset.
+CUT_AHEAD = ((H264, 0, (192, 64), 1, (64, 16)),
+             (HEVC, 0, (192, 64), 1, (64, 16)),
+             (VVC, 0, (192, 64), 1, (64, 16)),
+             (AV1, 0, (192, 64), 1, (64, 16)),
+             (VVC, 1, (256, 128), 3, (128, 128)),
+             (HEVC, 2, (256, 128), 1, (128, 128)))
+
+# Whole pictures with a commit made ahead, then a new stream whose second
+# picture takes the tag of that commit: (standard, order, size of A and B,
+# size of C, size of D)
+ENDED_AHEAD = ((HEVC, 0, (192, 64), (64, 16), (128, 64)),
+               (VVC, 2, (256, 128), (64, 64), (128, 128)))
+
+
+def cut_ahead(n):
+    """Set A (tag 0) and B (tag 1) committed up front. The pipe cuts A and
+    opens a new stream with C (tag 2), whose set and commit the host sends
+    after B's. B never comes."""
+    std, order, size, unit, new_size = CUT_AHEAD[n]
+    case = Case()
+    seed = 500 + 4 * n
+    first = stream(case, std, *size, seed=seed, tag=0, order=order,
+                   cut=(unit, 41, cut_side_words(*size, order, unit)))
+    ahead = config(std, *size, order, picture=1)
+    case.cmd += config_packets(1, 1, ahead, with_program=False)
+    new = follow_cut(case, std, new_size, seed + 1, 2, 2, order,
+                     with_program=False, same_program=True)
+    check_commits(case, [first, ahead, new])
+    return case
+
+
+def ended_ahead(n):
+    """As cut_ahead, but A comes whole, and the new stream's second
+    picture D takes tag 1 again with its own size and bases."""
+    std, order, size, new_size, last_size = ENDED_AHEAD[n]
+    case = Case()
+    seed = 540 + 4 * n
+    first = stream(case, std, *size, seed=seed, tag=0, order=order)
+    ahead = config(std, *size, order, picture=1)
+    case.cmd += config_packets(1, 1, ahead, with_program=False)
+    new = stream(case, std, *new_size, seed=seed + 1, tag=2, picture=2,
+                 order=order, with_program=False, same_program=True)
+    last = stream(case, std, *last_size, seed=seed + 2, tag=1, picture=3,
+                  order=order, start=False, with_program=False)
+    check_commits(case, [first, ahead, new, last])
+    return case
+
+
+def restart_commits():
+    parts = [cut_ahead(n) for n in range(len(CUT_AHEAD))]
+    parts += [ended_ahead(n) for n in range(len(ENDED_AHEAD))]
+    return parts
+
+
+# Cuts followed by a stream of another standard with its own program:
+# (cut standard, order, cut picture size, unit of the cut, new standard,
+# its order and size)
+CUT_PROGRAM = ((VP9, 0, (192, 64), 1, VVC, 0, (128, 64)),
+               (H264, 0, (192, 64), 1, HEVC, 0, (128, 64)),
+               (HEVC, 0, (192, 64), 1, AV1, 0, (128, 64)),
+               (VVC, 0, (192, 64), 1, VP9, 0, (128, 64)),
+               (AV1, 0, (192, 64), 1, H264, 0, (128, 64)),
+               (HEVC, 1, (256, 128), 3, VVC, 1, (128, 128)),
+               (AV1, 2, (256, 128), 1, H264, 0, (128, 128)))
+
+
+def cut_program(n):
+    """The pipe cuts a picture (tag 10) in its unit and opens a stream of
+    another standard (tag 11), whose program, set and commit the host
+    sends after the cut."""
+    std, order, size, unit, new_std, new_order, new_size = CUT_PROGRAM[n]
+    case = Case()
+    seed = 560 + 4 * n
+    stream(case, std, *size, seed=seed, tag=10, order=order,
+           cut=(unit, 41, cut_side_words(*size, order, unit)))
+    follow_cut(case, new_std, new_size, seed + 1, 11, 1, new_order)
+    return case
+
+
+def restart_program():
+    return [cut_program(n) for n in range(len(CUT_PROGRAM))]
+
+
 def reset():
+    """A cut stream and a reset, then the restarts in mid-picture, the cuts
+    with commits made ahead and the cuts followed by a new program, each
+    after a reset of its own."""
     before = Case()
     stream(before, AV1, 128, 64, seed=340, expect=False)
     parts = [restarts(Case(), n) for n in range(1, len(RESTARTS))]
+    parts += restart_commits() + restart_program()
     return restarts(single(H264, 341, 128, 128)(), 0), before, parts
 
 

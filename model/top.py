@@ -45,12 +45,15 @@ def refused(registers):
 def slice_commits(words):
     """Configurations that a slice commits, in order: (tag, Config) as each
     commit takes effect, with the program loaded at that time. A commit
-    admits the units of one picture. The next packet with its tag waits for
-    the set's release and takes that set again, uncommitted, with the
-    registers of the commit before, so registers carry over within a tag.
-    That holds when the packet comes while the set is in use, which the
-    model assumes. A tag's first set must be written whole. A refused commit
-    takes effect when STD is rewritten with an allowed pairing."""
+    admits the units of at most one picture, since a stream start ends the
+    commits of the stream before it, including one whose picture never came.
+    The next packet with its tag waits for the set's release and takes that
+    set again, uncommitted, with the registers of the commit before, so
+    registers carry over within a tag. That holds when the packet comes
+    while the set is in use, which the model assumes. A set that has been
+    released holds no tag, so a later packet with the tag takes a free set
+    and must write every register, as must a tag's first set. A refused
+    commit takes effect when STD is rewritten with an allowed pairing."""
     program = [0] * 64
     sets = {}
     refusing = set()
