@@ -74,7 +74,8 @@ module dbf_slice
   logic         admit_valid;
   logic         admit_set;
   logic         admit_last;
-  logic         admit_start;
+  logic         stream_head_valid;
+  logic [3:0]   stream_head_tag;
   logic         unit_done_valid;
   logic         unit_done_set;
 
@@ -89,6 +90,7 @@ module dbf_slice
   logic         dec_ready;
   logic [63:7]  dec_data;
   unit_info_t   dec_info;
+  logic         dec_cut;
 
   // Fill and unit descriptor
   logic         fill_valid;
@@ -198,7 +200,8 @@ module dbf_slice
     .admit_valid    (admit_valid),
     .admit_set      (admit_set),
     .admit_last     (admit_last),
-    .admit_start    (admit_start),
+    .stream_head_valid (stream_head_valid),
+    .stream_head_tag (stream_head_tag),
     .unit_done_valid (unit_done_valid),
     .unit_done_set  (unit_done_set),
     .set_valid      (set_valid),
@@ -228,13 +231,15 @@ module dbf_slice
     .admit_valid    (admit_valid),
     .admit_set      (admit_set),
     .admit_last     (admit_last),
-    .admit_start    (admit_start),
+    .stream_head_valid (stream_head_valid),
+    .stream_head_tag (stream_head_tag),
     .cfg_width      (cfg_width),
     .cfg_height     (cfg_height),
     .dec_valid      (dec_valid),
     .dec_ready      (dec_ready),
     .dec_data       (dec_data),
     .dec_info       (dec_info),
+    .dec_cut        (dec_cut),
     .fill_valid     (fill_valid),
     .fill_ready     (fill_ready),
     .fill_region    (fill_region),
@@ -257,6 +262,7 @@ module dbf_slice
     .side_ready    (dec_ready),
     .side_data     (dec_data),
     .side_info     (dec_info),
+    .side_cut      (dec_cut),
     .cfg_std       (cfg_std),
     .cfg_cb_off    (cfg_cb_off),
     .cfg_cr_off    (cfg_cr_off),

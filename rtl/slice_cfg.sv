@@ -4,8 +4,9 @@
 // its tag, or else a free set. It stalls while there is neither, and while
 // the set with its tag is committed or still holds a unit, and then takes
 // that set as it is released. A commit admits the units of one picture, and
-// the set is released once every unit that it admitted has left. Program
-// words go to slice_dec, which takes them only while it holds no unit.
+// the set is released once every unit that it admitted has left. A stream
+// start ends every commit of the stream before it. Program words go to
+// slice_dec, which takes them only while it holds no unit.
 module slice_cfg
   import dbf_pkg::*;
 (
@@ -38,7 +39,8 @@ module slice_cfg
   input  logic        admit_valid,
   input  logic        admit_set,
   input  logic        admit_last,
-  input  logic        admit_start,
+  input  logic        stream_head_valid,
+  input  logic [3:0]  stream_head_tag,
   input  logic        unit_done_valid,
   input  logic        unit_done_set,
 
@@ -251,28 +253,38 @@ module slice_cfg
   logic [1:0] set_committed;
   logic [1:0] set_refused;
   logic [1:0] set_accepted;
-  logic [1:0] set_started;
   logic [1:0] set_ended;
+  logic       commit_last;
+  logic [1:0] stream_first;
+  logic [1:0] stream_old;
   logic [3:0] set_units [2];
 
   assign set_write = payload_take & !payload_is_program;
   assign commit_write = set_write & (packet_addr == ADDR_COMMIT);
 
   // A commit ends when its picture's bottom-right unit is admitted, and the
-  // set is released when the last unit that it admitted has left. A stream
-  // start under one set also ends a commit that the other set has begun,
-  // since the pipe has cut that picture and its last unit never comes.
+  // set is released when the last unit that it admitted has left.
   for (genvar s = 0; s < 2; s++) begin : g_use
     assign set_busy[s] = set_accepted[s] | (set_units[s] != 4'd0);
     assign set_release[s] = set_ended[s] & (set_units[s] == 4'd0);
+  end
+
+  // While a header with the stream start waits in slice_in, every commit
+  // ends but the one with its tag and any made after that one. The pictures
+  // of the ended commits never come: the one that the pipe cut, and those
+  // that the host committed ahead for the stream before.
+  for (genvar s = 0; s < 2; s++) begin : g_stream
+    assign stream_first[s] = set_committed[s] & (set_tag[s] == stream_head_tag);
+    assign stream_old[s] = stream_head_valid & set_committed[s] & !stream_first[s]
+                           & !(stream_first[1-s] & (commit_last == 1'(s)));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_taken <= 2'b00;
       set_committed <= 2'b00;
-      set_started <= 2'b00;
       set_ended <= 2'b00;
+      commit_last <= 1'b0;
       set_units[0] <= 4'd0;
       set_units[1] <= 4'd0;
       any_commit <= 1'b0;
@@ -282,7 +294,6 @@ module slice_cfg
         if (set_release[s]) begin
           set_taken[s] <= header_take & header_needs_set & tag_match[s];
           set_committed[s] <= 1'b0;
-          set_started[s] <= 1'b0;
           set_ended[s] <= 1'b0;
         end
         else begin
@@ -292,18 +303,18 @@ module slice_cfg
           else if (commit_write && packet_set == s[0]) begin
             set_committed[s] <= 1'b1;
           end
-          if (admit_valid && admit_set == s[0]) begin
-            set_started[s] <= 1'b1;
-          end
           if (admit_valid && admit_set == s[0] && admit_last) begin
             set_ended[s] <= 1'b1;
           end
-          if (admit_valid && admit_set != s[0] && admit_start && set_started[s]) begin
+          if (stream_old[s]) begin
             set_ended[s] <= 1'b1;
           end
         end
         set_units[s] <= set_units[s] + {3'd0, admit_valid && admit_set == s[0]}
                         - {3'd0, unit_done_valid && unit_done_set == s[0]};
+      end
+      if (commit_write) begin
+        commit_last <= packet_set;
       end
       // A refused set is not a commit, so readiness waits for an accepted one
       if (|set_valid) begin

@@ -19,6 +19,7 @@ module slice_dec
   // verilator lint_off UNUSEDSIGNAL
   input  unit_info_t  side_info,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic        side_cut,
 
   input  logic [2:0]  cfg_std    [2],
   input  logic [4:0]  cfg_cb_off [2],
@@ -109,6 +110,7 @@ module slice_dec
   logic        walk_start;
   logic        advance;
   logic        filler;
+  logic        side_there;
   logic        step;
   logic        body_take;
   logic        header_take;
@@ -178,10 +180,12 @@ module slice_dec
     end
   end
 
-  // A header met inside a unit cuts it. The rest of the unit is decided
-  // from zero words, so every header still yields one dec_done.
+  // A header met inside a unit cuts it, and so does side_cut, which comes
+  // only with no word offered. The rest of the unit is decided from zero
+  // words, so every header still yields one dec_done.
   assign filler = side_data[63];
-  assign word = filler ? '0 : side_data[62:7];
+  assign word = filler | side_cut ? '0 : side_data[62:7];
+  assign side_there = side_valid | side_cut;
 
   // The row compare with rows_read is the last term of every step, take
   // and ready below, since they drive clock gates here and in slice_in.
@@ -205,9 +209,9 @@ module slice_dec
                        | (in_above & !pad & advance & !filler)
                        | (in_left & left_real & advance & !filler);
   assign ready_body = in_body & !pad & advance & !filler;
-  assign step_early = ((in_above | in_body) & pad) | (in_left & !left_real) | ((in_above | in_left) & side_valid & advance);
-  assign step_body = in_body & side_valid & advance;
-  assign take_body = in_body & !pad & side_valid & advance;
+  assign step_early = ((in_above | in_body) & pad) | (in_left & !left_real) | ((in_above | in_left) & side_there & advance);
+  assign step_body = in_body & side_there & advance;
+  assign take_body = in_body & !pad & side_there & advance;
 
   assign side_ready = ready_early | (ready_body & body_open);
   assign step = step_early | (step_body & body_open);
@@ -390,7 +394,7 @@ module slice_dec
   for (genvar k = 0; k < 3; k++) begin : g_above
     logic chain_shift;
 
-    assign chain_shift = plane == k && (((in_above | in_body) & pad) | (in_above & side_valid & advance)
+    assign chain_shift = plane == k && (((in_above | in_body) & pad) | (in_above & side_there & advance)
                                         | (step_body & body_open));
 
     slice_dec_chain #(
@@ -409,7 +413,7 @@ module slice_dec
 
   // Left column: loaded in its word order and padded to the chain length,
   // then moved on at the start of each body row
-  assign left_shift = (in_left & (!left_real | (side_valid & advance))) | (take_body & col_zero & unit_has_left & body_open);
+  assign left_shift = (in_left & (!left_real | (side_there & advance))) | (take_body & col_zero & unit_has_left & body_open);
 
   slice_dec_chain #(
     .WIDTH (REC_BITS),

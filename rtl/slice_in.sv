@@ -34,12 +34,14 @@ module slice_in
   output logic         admit_valid,
   output logic         admit_set,
   output logic         admit_last,
-  output logic         admit_start,
+  output logic         stream_head_valid,
+  output logic [3:0]   stream_head_tag,
 
   output logic         dec_valid,
   input  logic         dec_ready,
   output logic [63:7]  dec_data,
   output unit_info_t   dec_info,
+  output logic         dec_cut,
 
   output logic         fill_valid,
   input  logic         fill_ready,
@@ -272,7 +274,13 @@ module slice_in
   assign admit_valid = header_state == HEADER_SIZE;
   assign admit_set = header_set;
   assign admit_last = last_column & last_row;
-  assign admit_start = head_stream_start;
+
+  // A stream start ends the commits of the stream before it in slice_cfg,
+  // from the cycle it reaches the head, since its own set may only come
+  // once the host learns of the new stream
+  assign stream_head_valid = side_head_valid & head_is_header & head_stream_start
+                             & header_state == HEADER_IDLE;
+  assign stream_head_tag = head_tag;
 
   logic header_clock;
 
@@ -304,7 +312,12 @@ module slice_in
     header_info.rows_y <= rows_y;
   end
 
-  // Words to slice_dec
+  // Words to slice_dec. A header at the head with nothing in the output
+  // register means the unit in slice_dec is cut. It is told at once, so that
+  // the cut unit never waits for the new stream's set, which the host may
+  // send only after a program that slice_dec takes once it is idle.
+  assign dec_cut = side_head_valid & head_is_header & !dec_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
