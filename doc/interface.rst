@@ -75,11 +75,10 @@ included, and drops the bands that those units hold for later units of the
 picture. It writes a block at the cut picture's addresses only when the unit
 that writes that block in a whole picture (see Output addresses) has been
 taken, and never twice. The blocks that the cut unit writes, with its left and
-top bands, can hold any samples. The cut picture's commit ends when the new
-stream's first unit is admitted, and its set is released once the cut units
-have left (see Registers). The new stream must open with a tag other than the
-cut picture's, since a header with that tag would start its unit at once
-under the cut picture's set.
+top bands, can hold any samples. The cut unit is decided to its end as soon
+as the new stream's first header reaches the slice, without waiting for that
+stream's set or program. The cut picture's commit ends at the stream start,
+and its set is released once the cut units have left (see Registers).
 
 Every unit taken sends its line parts as if it were whole, in the line store
 order, and all of them come before the first line word of the new stream. A
@@ -443,13 +442,23 @@ once the picture's last unit (the bottom-right unit, in every unit order) has
 been admitted, so a later header with that tag waits for the next commit of a
 set with that tag. Once the commit has ended, the set is released when every
 unit admitted under it has left the slice. A released set is no longer
-committed and holds no tag. A reset releases both sets. A picture that a pipe
-restart cuts never admits its last unit. Its commit ends instead when the new
-stream's first unit (the header with the stream start) is admitted under the
-other set, so the new stream must open with another tag, and the set is
-released once the cut picture's units have left. While a unit waits for its
-set, the slice takes at most two of its blocks and two of its side words (the
-header among them). Before the first commit after reset it takes none.
+committed and holds no tag. A reset releases both sets. While a unit waits for
+its set, the slice takes at most two of its blocks and two of its side words
+(the header among them). Before the first commit after reset it takes none.
+
+A stream start also ends commits. From the cycle in which a header with the
+stream start reaches the slice until its unit is admitted, every commit ends
+except the one with that header's tag and any commit made after that one.
+The commits that end are those of the stream before, whose pictures never
+come: the picture that the pipe cut, which never admits its last unit, and
+any picture that the host committed ahead of the pipe. For example, with
+pictures A (tag 0) and B (tag 1) committed and A cut in its second unit, a
+new stream that opens with picture C (tag 2) ends both commits. B's set is
+released at once and takes C's packet, and A's set follows once A's units
+have left. The host therefore opens a new stream with a tag that no commit
+of the stream before holds, and commits the new stream's pictures in their
+order. Commits that it makes for the new stream stay in effect whether they
+are made before or after the stream start reaches the slice.
 
 A packet whose tag selects a set that is committed, or that still holds a
 unit, is not taken. ``cfg_ready`` stays low, and so the command channel
@@ -473,7 +482,9 @@ committed and holds no unit, a packet to it is taken at once.
 Program writes are taken while the decision stage holds no unit: it has
 decided every unit that it has received and has taken no side word of the next
 unit beyond its header. At other times ``cfg_ready`` stays low until this
-holds. The host sends a program only after the pipe has sent the last unit of
+holds. A unit that the pipe cuts holds the decision stage only until the new
+stream's first header reaches the slice, so a program sent after a cut is
+taken before that stream's set exists. The host sends a program only after the pipe has sent the last unit of
 the previous stream, and before the configuration set of the new stream's first
 picture. A unit is decided only with a committed set, so the first unit of a
 stream always uses the new program, while units of the old stream may still be
