@@ -11,6 +11,7 @@ if {$::env(LEVEL) eq "dbf_top"} {
     top_routing_settings
   }
   set congestion_iterations 3
+  set neighbour_margin 1.0
 } else {
   source [file join [file dirname [info script]] platform.tcl]
   proc routing_settings {} {
@@ -20,6 +21,7 @@ if {$::env(LEVEL) eq "dbf_top"} {
     }
   }
   set congestion_iterations 50
+  set neighbour_margin 0
 }
 read_db $build/6_route.odb
 platform_setup
@@ -185,8 +187,11 @@ foreach net [$block getNets] {
 
 # A cell that is new, resized or moved can take the access points of the
 # pins beside it. Top run 15's ECO route stopped on DRT-1231 (a flop's D
-# pin without access point) on a net that it had not touched. The nets of
-# every cell within a micron of a changed cell are routed again as well.
+# pin without access point) on a net that it had not touched. At the top,
+# the nets of every cell within a micron of a changed cell are routed again
+# as well. In the slice that took a third of its nets (run 25's trial), and
+# the incremental global route had not ended after 2 h 20 min, so the slice
+# routes only the touched nets and relies on the retry on DRT-1231 below.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -237,7 +242,7 @@ proc clear_beside {insts margin} {
   }
   return $cleared
 }
-set neighbour_nets [clear_beside $changed 1.0]
+set neighbour_nets [expr {$neighbour_margin > 0 ? [clear_beside $changed $neighbour_margin] : 0}]
 puts "eco: $touched nets to route again, and $neighbour_nets nets beside [llength $changed] changed cells"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 global_connect

@@ -1,4 +1,4 @@
-# Useful skew: later clocks for the capture registers of failing setup paths
+# Useful skew: later clocks for the capture registers and SRAMs of failing setup paths
 #
 # Sourced by the tree stage after its bounded setup repair and ahead of hold
 # repair, with delay_cell set and the clock propagated. The register tree
@@ -16,17 +16,23 @@
 # and took setup TNS from -11.7 to -4.1 ns; the worst path, an SRAM's write
 # data, stayed at -51.8 ps.
 #
-# Registers only: an SRAM's clock pin already has its own chain, and an SRAM
-# launches read paths whose slack this does not weigh.
+# SRAMs take the same step on the clock pin of the failing input, weighed
+# against the read data that the pin launches (none for a register file's
+# write clock). In slice run 25 the writes into banks 0 and 1 failed by the
+# 80 ps between the bank's clock pin (424.9 ps at finish) and the registers
+# that launch its write data (507.7 ps).
 
 # Slack (ps) that the paths a register launches must keep after a step
 set skew_margin 15.0
 # Delay buffers at most ahead of one register
 set skew_max_steps 4
 
-proc launch_slack {inst_name} {
+proc launch_slack {inst_name {outputs Q*}} {
   set worst 1e9
-  foreach pin [get_pins -quiet $inst_name/Q*] {
+  if {$outputs eq ""} {
+    return $worst
+  }
+  foreach pin [get_pins -quiet $inst_name/$outputs] {
     set slack [get_property $pin slack_max]
     if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
       set worst $slack
@@ -52,25 +58,46 @@ for {set pass 1} {$pass <= $skew_max_steps} {incr pass} {
     }
     # Database names carry their brackets escaped, as the STA patterns want them
     set db_inst [sta::sta_to_db_inst $inst]
-    if {$db_inst ne "NULL" && [is_register [[$db_inst getMaster] getName]]} {
-      lappend candidates [$db_inst getName] [get_property $path slack]
+    if {$db_inst eq "NULL"} {
+      continue
+    }
+    set master [[$db_inst getMaster] getName]
+    if {[is_register $master]} {
+      lappend candidates [$db_inst getName] CLK Q* [get_property $path slack]
+    } elseif {$master in $sram_masters} {
+      # Clock pin of the failing input, and the outputs that it launches
+      set port [get_property [get_property $path endpoint] lib_pin_name]
+      if {[string match w* $port] && [get_pins -quiet [$db_inst getName]/wclk] ne ""} {
+        lappend candidates [$db_inst getName] wclk "" [get_property $path slack]
+      } elseif {[get_pins -quiet [$db_inst getName]/rclk] ne ""} {
+        lappend candidates [$db_inst getName] rclk rdata_out* [get_property $path slack]
+      } else {
+        lappend candidates [$db_inst getName] clk rd_out* [get_property $path slack]
+      }
     }
   }
-  foreach {inst_name end_slack} $candidates {
-    set steps [expr {[dict exists $skew_steps $inst_name] ? [dict get $skew_steps $inst_name] : 0}]
+  # One step a pass for each clock pin, however many of its inputs fail
+  set stepped [dict create]
+  foreach {inst_name clock outputs end_slack} $candidates {
+    set key $inst_name/$clock
+    if {[dict exists $stepped $key]} {
+      continue
+    }
+    dict set stepped $key 1
+    set steps [expr {[dict exists $skew_steps $key] ? [dict get $skew_steps $key] : 0}]
     if {$steps >= $skew_max_steps} {
       continue
     }
-    set own [launch_slack $inst_name]
+    set own [launch_slack $inst_name $outputs]
     # A step costs about 20 ps at SS: the launched paths must still hold the margin
     if {$own < 20.0 + $skew_margin} {
       continue
     }
-    set clk_pin [get_pins $inst_name/CLK]
+    set clk_pin [get_pins $key]
     insert_buffer -buffer_cell $delay_cell -load_pins $clk_pin -buffer_name cts_skew_[incr skew_added]
-    dict set skew_steps $inst_name [incr steps]
+    dict set skew_steps $key [incr steps]
     incr taken
-    puts $out [format "  pass %d %-60s end %7.1f launch %7.1f step %d" $pass $inst_name $end_slack $own $steps]
+    puts $out [format "  pass %d %-60s end %7.1f launch %7.1f step %d" $pass $key $end_slack $own $steps]
   }
   puts $out "pass $pass: $taken delay buffers"
   if {$taken == 0} {
@@ -78,6 +105,6 @@ for {set pass 1} {$pass <= $skew_max_steps} {incr pass} {
   }
 }
 estimate_parasitics -placement
-puts $out "delay buffers: $skew_added on [dict size $skew_steps] registers"
+puts $out "delay buffers: $skew_added on [dict size $skew_steps] clock pins"
 close $out
-puts "useful skew: $skew_added delay buffers on [dict size $skew_steps] registers"
+puts "useful skew: $skew_added delay buffers on [dict size $skew_steps] clock pins"
