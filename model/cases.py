@@ -135,6 +135,11 @@ EVERY_EDGE_STYLES = {
 }
 WORKLOAD_SIZE = (256, 192)
 
+# The workload's second H.264 picture, with QpY drawn per macroblock from 30
+# to 45
+WIDE_QP_H264 = Style(H264, fixed_block=16, fixed_tx=4, intra=1.0,
+                     qp_range=(30, 45), step=60)
+
 
 def every_edge_program(std):
     words = program_words(std)
@@ -145,24 +150,27 @@ def every_edge_program(std):
 
 
 def every_edge_stream(case, std, seed, width, height, tag=1, pipe=0,
-                      picture=0, commands=True):
+                      picture=0, commands=True, draw=None):
     filtered = case.segments["bs"]
     total = case.segments["all"]
     settings = stream(case, std, width, height, seed=seed, tag=tag,
                       pipe=pipe, picture=picture, commands=commands,
-                      draw=EVERY_EDGE_STYLES[std],
+                      draw=draw or EVERY_EDGE_STYLES[std],
                       program=every_edge_program(std), measure=True)
     assert case.segments["bs"] - filtered == case.segments["all"] - total
     return settings
 
 
 def workload():
-    """One stream a standard, each with every 4x4 edge filtered. The bench
-    measures each picture's unit intervals on its own."""
+    """One stream a standard, then a second H.264 stream with a wide QpY
+    range, each with every 4x4 edge filtered. The bench measures each
+    picture's unit intervals on its own."""
     case = Case()
     for n, std in enumerate((H264, HEVC, VVC, VP9, AV1)):
         every_edge_stream(case, std, 101 + n, *WORKLOAD_SIZE, tag=n + 1,
                           picture=n)
+    every_edge_stream(case, H264, 106, *WORKLOAD_SIZE, tag=6, picture=5,
+                      draw=WIDE_QP_H264)
     return case
 
 

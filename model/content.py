@@ -15,6 +15,7 @@ class Style:
     """How a test picture is drawn."""
     std: int
     qp: int = 36
+    qp_range: tuple = ()        # (low, high): QpY drawn from it, not qp +-3
     level: int = 36
     split: float = 0.5          # chance to split a block larger than 16
     tx_split: float = 0.3
@@ -117,7 +118,10 @@ class Generator:
         rng = self.rng
         block = CodingBlock(x, y, w, h)
         block.intra = int(rng.random() < style.intra)
-        block.qp = clip3(0, 51, style.qp + rng.randint(-3, 3))
+        if style.qp_range:
+            block.qp = rng.randint(*style.qp_range)
+        else:
+            block.qp = clip3(0, 51, style.qp + rng.randint(-3, 3))
         if style.std in (VP9, AV1):
             levels = [clip3(1, 63, style.level + rng.randint(-6, 6))
                       for _ in range(3)]
