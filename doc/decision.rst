@@ -262,7 +262,7 @@ document describes under Mutants.
 ==============  =====  =======  =======  ======  ==========================
 case            none   normal   strong   long    strong, long on unit edges
 ==============  =====  =======  =======  ======  ==========================
-workload        37812   129271    12757       0  1231, 0
+workload        42156   156729    16923       0  2027, 0
 h264             3441     8062      929       0  160, 0
 hevc              222     2182      492       0  92, 0
 vvc               424     1980     3000     388  526, 148
@@ -284,7 +284,9 @@ top_reset        4003     8271     1117     169  231, 66
 
 The workload has one picture of each standard with 4x4 transforms
 throughout, every block intra (H.264, HEVC, VVC) or coded with nonzero levels
-(VP9, AV1), so every segment of its pictures gets a nonzero bS. HEVC and VVC
+(VP9, AV1), so every segment of its pictures gets a nonzero bS. A second
+H.264 picture, drawn the same way, takes QpY from 30 to 45 instead of 35 to
+41. HEVC and VVC
 take a program of one rule, intra edges at bS 2, since their own programs
 filter chroma, and HEVC luma as well, only on the 8-sample grid. The top
 workload draws its pictures the same way.

@@ -103,19 +103,22 @@ the longest interval in cycles between two consecutive units'
 units. In such a stream the slice takes a unit's first block only as the fill
 of the unit before it ends, so this interval is the time of one unit.
 
-``test=workload`` sends five streams, one for each standard and each with
-its own program, of one 256x192 picture in raster order (twelve units in
-three rows). Every picture has 4x4 transforms throughout: H.264 has intra
-macroblocks, HEVC and VVC intra 8x8 blocks, and VP9 and AV1 8x8 blocks with
-every block coded and every level nonzero. HEVC and VVC filter chroma, and
+``test=workload`` sends six streams, each with its own program, of one
+256x192 picture in raster order (twelve units in three rows). The first five
+take one standard each, and the sixth is a second H.264 picture. Every
+picture has 4x4 transforms throughout: H.264 has intra macroblocks, HEVC and
+VVC intra 8x8 blocks, and VP9 and AV1 8x8 blocks with every block coded and
+every level nonzero. HEVC and VVC filter chroma, and
 HEVC also luma, only on the 8-sample grid, so these two take a program whose
 one rule gives every intra edge bS 2. The generator checks that every segment
 of every picture gets a nonzero bS. VVC is drawn with QpY 25 to 31, where the
 program's chroma table has a slope of one, so that its chroma qP is the same
-whether the table is applied to each side or to the mean. The run prints each
-picture's standard, intervals and longest interval on a line of its own,
-then ``FIGURE unit_cycles N`` with the longest of the five and ``FIGURE
-array_lines N`` with the number of array lines.
+whether the table is applied to each side or to the mean. Each H.264
+macroblock draws its QpY, from 35 to 41 in the first picture and from 30 to
+45 in the second. The run prints each picture's standard, intervals and longest
+interval on a line of its own, then ``FIGURE unit_cycles N`` with the
+longest of the six and ``FIGURE array_lines N`` with the number of array
+lines.
 
 ``top_workload`` runs in rounds of one stream a pipe, each a 192x128 picture
 (six units in two rows) drawn as above. Round 0 starts every pipe together,
