@@ -344,25 +344,10 @@ of ``slice_cfg``, slice 2 starts the fill of its third unit
 113 cycles after the drain of its first unit has started. That drain takes
 1,024 cycles, and the filled unit is handed over 41 cycles after it ends.
 
-The workload runs measure:
-
-====================================  =============  ================
-run and picture                       cycles a unit  times ``LINES``
-====================================  =============  ================
-slice, H.264                          2,572          5,144
-slice, HEVC                           2,061          4,122
-slice, VVC                            2,061          4,122
-slice, VP9                            1,973          3,946
-slice, AV1                            2,080          4,160
-top, eight slices started together    3,219          6,438
-top, slice p started 301 p later      2,585          5,170
-====================================  =============  ================
-
-The slice's figure is then 2,572 cycles and the top's 3,219, both above the
-bound of 2,400.
-
-The figure is measured by the workload run of the testbench, as the
-verification document says (Throughput figure).
+The figure is measured by the workload runs of the testbenches, as the
+verification document says (Throughput figure). With every 4x4 edge filtered
+it lies above the bound on the slice and at the top, and the miss is listed.
+The measured figures are in the README (Targets and results).
 
 Port budgets
 ------------

@@ -46,8 +46,8 @@ build folder):
   24's and lock, and size, routing, ir (2.21%), drc, lvs (51 shorts),
   slack, clocks, electrical and goals are open on their pending rows.
 - Unit time, the seven-cycle loop and stage 2's slack miss their targets
-  and are listed: 2,572 cycles a unit on one slice in H.264 and 3,095 with
-  eight slices started together, against 2,400; nine cycles for P2 and Q2
+  and are listed: the unit time lies above 2,400 cycles on one slice and
+  at the top (targets table below); nine cycles for P2 and Q2
   of a long horizontal segment, against seven; -8.8 ps in stage 2 on run
   25's finished database (its SPEF) and +19.0 ps on run 24's,
   against 150 ps.
@@ -103,7 +103,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | hold, slice | no violation at SS or FF | sign-off, run 25: -8.5 ps at FF in both modes (20 endpoints, `u_xpose.stage_index` into `u_xpose.wr_hlong`), met at SS; run 24: -10.5 ps at FF | open |
 | clock, top | as above | sign-off, run 17 (on slice run 25): setup -266.5 ps in func at SS, 1,004 of 14,639 endpoints, TNS -49.2 ns, `u_reset.top_rst_n` into the command FIFOs' credit registers, -12.2 ps at TT; run 15 (on slice run 14): -111.6 ps, in `u_merge0`'s chain | open |
 | hold, top | no violation at SS or FF | sign-off, run 17: -128.3 ps at SS (396 endpoints), -105.8 ps at TT, -94.9 ps at FF (1,717 endpoints), both modes, from `cmd_data` into the command registers; run 15: -68.5 ps at SS, -67.9 ps at FF; the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`), and in run 17 routing spread the top's register latencies over 117 ps (`runs/dbf_top_run_17.rst`) | open |
-| unit time x array lines | at most 4,800 | slice 2,572 x 2 = 5,144 (H.264, the worst of the five standards with every 4x4 edge filtered; order 2: 2,589); top 3,095 x 2 = 6,190 (eight slices started together; 2,654 with pipe p started 301 x p cycles later); bench runs of 2026-12-24 on the RTL of this README's commit | missed, listed |
+| unit time x array lines | at most 4,800 | slice 2,572 x 2 = 5,144, the worst of `test=workload`'s pictures with every 4x4 edge filtered: H.264 2,572 (both pictures, QpY 35 to 41 and 30 to 45), HEVC 2,061, VVC 2,070, VP9 1,973, AV1 2,080; `test=av1_zcol` 2,589 in unit order 2 and 2,513 in order 1; top 3,095 x 2 = 6,190 with eight slices started together (H.264 on pipe 0), 2,654 with pipe p started 301 x p cycles later (H.264 on pipe 5); bench runs of 2026-12-25 on the RTL of this README's commit and on that with the restart mends of `0aa5e84`, which give the same figures | missed, listed |
 | seven-cycle loop | at most 7 cycles | P and Q of every segment 7 cycles; P2 and Q2 of a long horizontal segment 9 cycles (read at edge -1, written at edge 8); the assertion in `slice_xpose` checks every block written back against that schedule | missed, listed |
 | slice bench | every run passes | 15 of 15; gate-level 24 of 24 on run 25's netlists (sign-off run) | met |
 | top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (top run 17's sign-off run, with slice run 25) | met |
@@ -246,9 +246,9 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   session.
 - The slice is over five times its planned size (`runs/slice_synth_1.rst`).
 - Unit time: with every 4x4 edge filtered the longest unit interval is
-  2,572 cycles in H.264 on one slice (`dbf_slice:goals`), 3,095 at the top
-  with all eight slices started together (`dbf_top:goals`), and 2,513 and
-  2,589 in unit orders 1 and 2 (`order2_workload`), against 2,400.
+  above 2,400 cycles on one slice (`dbf_slice:goals`), at the top
+  (`dbf_top:goals`) and in unit orders 1 and 2 (`order2_workload`); the
+  targets table gives the figures.
 - The seven-cycle loop: P2 and Q2 of a long horizontal segment take nine
   cycles (`seven_cycle_loop`).
 - Stage 2's slack for the late change: -8.8 ps against 150 ps on slice run
