@@ -103,7 +103,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | hold, slice | no violation at SS or FF | sign-off, run 25: -8.5 ps at FF in both modes (20 endpoints, `u_xpose.stage_index` into `u_xpose.wr_hlong`), met at SS; run 24: -10.5 ps at FF | open |
 | clock, top | as above | sign-off, run 17 (on slice run 25): setup -266.5 ps in func at SS, 1,004 of 14,639 endpoints, TNS -49.2 ns, `u_reset.top_rst_n` into the command FIFOs' credit registers, -12.2 ps at TT; run 15 (on slice run 14): -111.6 ps, in `u_merge0`'s chain | open |
 | hold, top | no violation at SS or FF | sign-off, run 17: -128.3 ps at SS (396 endpoints), -105.8 ps at TT, -94.9 ps at FF (1,717 endpoints), both modes, from `cmd_data` into the command registers; run 15: -68.5 ps at SS, -67.9 ps at FF; the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`), and in run 17 routing spread the top's register latencies over 117 ps (`runs/dbf_top_run_17.rst`) | open |
-| unit time x array lines | at most 4,800 | slice 2,572 x 2 = 5,144, the worst of `test=workload`'s pictures with every 4x4 edge filtered: H.264 2,572 (both pictures, QpY 35 to 41 and 30 to 45), HEVC 2,061, VVC 2,070, VP9 1,973, AV1 2,080; `test=av1_zcol` 2,589 in unit order 2 and 2,513 in order 1; top 3,095 x 2 = 6,190 with eight slices started together (H.264 on pipe 0), 2,654 with pipe p started 301 x p cycles later (H.264 on pipe 5); bench runs of 2026-12-25 on the RTL of this README's commit and on that with the restart mends of `0aa5e84`, which give the same figures | missed, listed |
+| unit time x array lines | at most 4,800 | slice 2,681 x 2 = 5,362, the worst known: an H.264 256x192 raster picture with every macroblock intra in 4x4 transforms and QpY from 30 to 45 gave 2,681 cycles into its unit 10 on a testbench outside this repository, which `test=workload` does not reproduce on such pictures (the cause is not found); the bench's `test=workload` gives 2,572 x 2 = 5,144 (H.264 2,572 on both of its pictures, QpY 35 to 41 and 30 to 45, HEVC 2,061, VVC 2,070, VP9 1,973, AV1 2,080, all with every 4x4 edge filtered), and `test=av1_zcol` 2,589 in unit order 2 and 2,513 in order 1; top 3,095 x 2 = 6,190 with eight slices started together (H.264 on pipe 0), 2,654 with pipe p started 301 x p cycles later (H.264 on pipe 5); bench runs of 2026-12-25 on the RTL before and after the restart mends of `a6fd3d1`, which give the same figures | missed, listed |
 | seven-cycle loop | at most 7 cycles | P and Q of every segment 7 cycles; P2 and Q2 of a long horizontal segment 9 cycles (read at edge -1, written at edge 8); the assertion in `slice_xpose` checks every block written back against that schedule | missed, listed |
 | slice bench | every run passes | 15 of 15; gate-level 24 of 24 on run 25's netlists (sign-off run) | met |
 | top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (top run 17's sign-off run, with slice run 25) | met |
