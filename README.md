@@ -334,6 +334,16 @@ Changes after freeze:
   back, P2 and Q2 included, against its own edge. Reason: the assertion
   measured only the P and Q write, so the nine cycles of P2 and Q2 of a
   long horizontal segment went unseen. It changes no logic.
+- `a6fd3d1`, `slice_cfg`, `slice_in`, `slice_dec` and `dbf_slice`: while
+  a header with the stream start waits at the head of the side channel,
+  every commit ends except the one with its tag and any made after that
+  one, and a unit that the pipe cuts is decided on zero words as soon as
+  the next header waits, without its set. Reason: parts 5 to 19 of the
+  bench case `reset` (`d034dd0`) hung: a commit made ahead for a picture
+  that the pipe never sent kept its set for good, so the new stream's set
+  packet stalled the command channel, and a later picture with that tag
+  ran under it; a program sent after a cut in mid-unit stalled, since the
+  cut unit waited for the new stream's set.
 
 The slice bench (15 of 15), mutants and coverage and the top bench (8 of
 8), mutants and coverage pass on the RTL with all of these (`signoff run
