@@ -328,21 +328,22 @@ At the top each write channel carries the blocks of four slices, one block a
 cycle, and a slice's tap takes at most one block every second cycle. A unit
 sends 384 blocks, so four busy slices need 1,536 channel cycles in each unit
 interval, and slices that drain at the same time share the channel. In the
-top's workload run the four slices of a row end their first walks within 280
-cycles of each other, and their drains then move about 1,170 blocks through
-a channel that is busy in nearly every cycle. A drain that takes 560 to 740
-cycles in a slice alone takes 1,000 to 1,850 cycles at the top, and no
-arbitration of the merge can shorten the last drain of a row.
+first round of the top's workload run, where every pipe starts at once, the
+four slices of a row end their first walks within about 500 cycles of each
+other. Their first drains then move 1,072 blocks through the row's channel in
+about 1,250 cycles, and the channel carries a block in 85% of them. A drain
+takes 510 to 850 cycles in the slice's workload run and 670 to 1,680 cycles
+in the top's, and no arbitration of the merge can shorten the last drain of a
+row.
 
 The fill of the next unit into a region therefore does not wait for the end
 of the region's drain. It starts once the drain has started and the band copy
 is done, and writes each body row only after the drain has read that row.
 Only the top band and the hand-over of the unit to the walk wait for the
 drain to end (see the tile store and loop document, Bands and drain). For
-example, in the top's workload run on the RTL just before the readiness fix
-of ``slice_cfg``, slice 2 starts the fill of its third unit
-113 cycles after the drain of its first unit has started. That drain takes
-1,024 cycles, and the filled unit is handed over 41 cycles after it ends.
+example, in the top's workload run slice 2 starts the fill of its third unit
+160 cycles after the drain of its first unit has started. That drain takes
+994 cycles, and the filled unit is handed over 25 cycles after it ends.
 
 The figure is measured by the workload runs of the testbenches, as the
 verification document says (Throughput figure). With every 4x4 edge filtered
