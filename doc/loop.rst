@@ -270,16 +270,26 @@ A parked band costs 228 more word accesses than a direct copy and its corner 36,
 ``test=av1_zcol``, where every band is parked, takes 7,176 a unit (50%), and
 ``test=vvc_zrow`` 6,964 (48%).
 
-That picture takes 1,955 cycles a unit. The walk takes about 1,530
-cycles (768 segments in 1,536 cycles less the missing edges, and a few held
-slots) and the band copy about 100 more. The drain runs beside the next walk
-and takes 560 to 740 cycles, because the walk leaves it about three banks a
-cycle, and the next fill into the same region runs beside the drain. The
-figure is the longest interval between unit starts, so the spread of drain
-and fill times adds to the walk. The longest interval follows the drain of a
-unit at the right edge of the picture with a unit below, which frees only
-luma rows 0 to 13 before it ends, so that the fill behind it ends about 270
-cycles after the drain.
+Unit time
+---------
+
+The workload's AV1 picture (twelve units in three rows, raster order, every
+4x4 edge filtered) shows where the time of a unit goes. A unit inside the
+picture has 768 segments and its walk takes 1,556 cycles, two a segment and
+20 more. A unit at the top or left edge of the picture has fewer segments,
+and one at the right edge has 832, since it keeps no right band and walks
+the horizontal edges of its last two columns itself, so the walks take 1,424
+to 1,684 cycles. After a unit with a right neighbour the next walk starts
+112 cycles later, once the band copy is done. The drain runs beside the next
+walk and takes 550 to 840 cycles, because the walk leaves it about three banks
+a cycle, and the next fill into the same region runs beside the drain.
+
+The figure is the longest interval between unit starts, so the spread of
+drain and fill times adds to the walk. The longest interval, into unit 10,
+follows the drain of unit 7, which lies at the right edge of the picture with
+a unit below. That drain frees only luma rows 0 to 13 before it ends, so the
+fill of unit 9 behind it ends about 270 cycles after the drain. The figure
+itself is in the README (Targets and results).
 
 Size and timing
 ---------------
@@ -313,9 +323,9 @@ Limits
 Only ``LINES`` = 2 is supported: the start slot, the array and the ring
 assume a segment every second cycle, and ``slice_seq`` and ``slice_xpose``
 assert it. In unit order 2 the unit below is the next one filled, so each
-lower unit is filled only after the drain of the unit just walked, and
-``test=av1_zcol`` takes about 1,880 cycles a unit against 1,710 in raster
-(``test=vvc_zrow`` 1,771 against 1,722 for ``test=vvc``). The 128x128 orders
+lower unit is filled only after the drain of the unit just walked, and the
+figure of ``test=av1_zcol`` in order 2 lies above that of the workload's AV1
+picture in raster order (README, Targets and results). The 128x128 orders
 are refused with H.264 and VP9 (their right band edges of the first
 macroblock row, or of every row in VP9, are filtered with the unit itself,
 which is right only when the right neighbour is walked before the unit
