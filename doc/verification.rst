@@ -187,8 +187,8 @@ word of its first unit with the commit's tag. A few words of that unit may
 sit in the slice's input buffers. After the commit the stream must finish
 with every block correct. The first commit after reset is not held, because
 until a commit reaches a slice its ``blk_ready`` and ``side_ready`` must stay
-low, which every top run checks. The holds and the two added pictures take
-the run from about 6,200 to 19,300 cycles.
+low, which every top run checks. With the holds the run takes about 19,300
+cycles, against 10,700 without them.
 
 The check was seen to fail on a copy of the RTL in which slice 4 alone had a
 changed ``slice_cfg``, built with the testbench in Verilator outside the
@@ -363,8 +363,8 @@ Survivors of the top draw, with the slice instance in parentheses:
 - 103, the luma-in engine of ``slice_band`` kept from reading ``u_rband``
   one pair ahead of its write pair (slice 0, control). The engine then
   waits for the three tile writes of each pair before it reads the next,
-  which only slows the band copy. The slice workload takes 1,983 cycles a
-  unit instead of 1,955, with the same blocks.
+  which only slows the band copy. The figure of the slice's workload run
+  grows by 15 cycles, with the same blocks.
 - 106, enable of ``top_c`` inverted in ``slice_out`` (slice 7, control). The
   register then loads in every cycle but the first of the runs, from
   ``cur_info`` and ``row0_c``, which hold from the end of the multiply to
