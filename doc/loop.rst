@@ -252,18 +252,19 @@ after the drain.
 Bank accesses
 -------------
 
-Counts a unit of a 256x128 AV1 picture with every 4x4 edge filtered (eight
-units, raster order), against the 14,400 bank cycles of 2,400 cycles:
+The table gives the word accesses of a unit of the workload's AV1 picture
+(twelve units in three rows, raster order, every 4x4 edge filtered), the mean
+over its units, against the 14,400 bank cycles of 2,400 cycles:
 
 ==================  ==============  =====================================
 user                word accesses   note
 ==================  ==============  =====================================
-loop reads          2,688           3 or 4 words a segment
-loop writes         2,688
-fill                520             five words for four blocks
-drain               547
-band copies         171
-total               6,614           46% of 14,400
+loop reads          2,709           3 or 4 words a segment
+loop writes         2,709
+fill                533             five words for four blocks
+drain               561
+band copies         171             228 for a unit with a right neighbour
+total               6,684           46% of 14,400
 ==================  ==============  =====================================
 
 A parked band costs 228 more word accesses than a direct copy and its corner 36, so
@@ -273,8 +274,7 @@ A parked band costs 228 more word accesses than a direct copy and its corner 36,
 Unit time
 ---------
 
-The workload's AV1 picture (twelve units in three rows, raster order, every
-4x4 edge filtered) shows where the time of a unit goes. A unit inside the
+The same picture shows where the time of a unit goes. A unit inside the
 picture has 768 segments and its walk takes 1,556 cycles, two a segment and
 20 more. A unit at the top or left edge of the picture has fewer segments,
 and one at the right edge has 832, since it keeps no right band and walks
