@@ -30,7 +30,7 @@ top testbench. A run that does not pass yet is listed in ``tb/pending`` or
        different banks so P and Q come in one cycle; merge folded into the
        write path (write at edge 7); segments interleaved over four block
        rows or columns so a revisit comes at edge 8; long segments read over
-       two cycles under an interlock (doc/loop.rst).
+       two cycles under an interlock (Tile store and loop).
      - Loop-bound assertion in ``slice_seq``, active in every bench run;
        long filters in ``test=vvc``, ``test=vp9``, ``test=av1``.
    * - R2

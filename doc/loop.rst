@@ -7,7 +7,7 @@ are ``slice_seq`` (walk, interlock, start), ``slice_tile`` (banks,
 arbitration, fill), ``slice_xpose`` (bank-to-array select, lines, write-back
 merge), ``slice_band`` (held right band) and ``slice_out`` (drain).
 
-The walk is the one of doc/spec.rst, with one change of order that gives the
+The walk is the one of the specification (Walk of a unit), with one change of order that gives the
 same result: the left band's deferred horizontal edges are taken as columns
 -2 and -1 at the start of each row of the horizontal pass, not as a pass of
 their own. They touch only the band, which the body's horizontal edges never
@@ -87,13 +87,13 @@ quarter of the bank word, so the data meets one AND-OR level before the bank
 pins. The line selects of the read are kept once for each line, each copy
 behind its own clock gate so that synthesis does not merge them.
 
-=====================  ==========  ===========  ============  =============
-segment                P, Q read   P2, Q2 read  P, Q write    P2, Q2 write
-=====================  ==========  ===========  ============  =============
-vertical or horizontal 0           --           7             --
-long vertical          0           0            7             7
-long horizontal        0           -1           7             8
-=====================  ==========  ===========  ============  =============
+======================  ==========  ===========  ============  =============
+segment                 P, Q read   P2, Q2 read  P, Q write    P2, Q2 write
+======================  ==========  ===========  ============  =============
+vertical or horizontal  0           --           7             --
+long vertical           0           0            7             7
+long horizontal         0           -1           7             8
+======================  ==========  ===========  ============  =============
 
 Reads are on even edges and writes on odd ones, apart from the long
 horizontal segment. Every block is written seven edges after its read except
@@ -165,7 +165,7 @@ writes its P and Q. That write is the normal case in the horizontal pass,
 where (r, c) follows (r, c - 1), so the array keeps it for two cycles and,
 per bank, takes the other bits from it when the address matches. Every other
 write that would change a saved word holds the segment (rule 5). In the walk
-orders of doc/spec.rst this happens in H.264, whose macroblocks take four
+orders of the specification (Walk of a unit) this happens in H.264, whose macroblocks take four
 columns of one word group in turn, and next to long horizontal segments.
 
 The fill writes blocks in raster order and keeps the second word of the last
