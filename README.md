@@ -347,7 +347,8 @@ Changes after freeze:
 
 The slice bench (15 of 15), mutants and coverage and the top bench (8 of
 8), mutants and coverage pass on the RTL with all of these (`signoff run
---only`, 2026-12-24); slice run 24 is its first layout.
+--only design,bench,coverage,mutants` at both levels on `97fdca9`,
+2026-12-25); slice run 26 is its first layout.
 
 At the specification's starting utilization of 54% (cells and macros over
 the core, before the clock tree), the die of run 11 is 952.128 x 558.544
