@@ -117,3 +117,6 @@ dbf_top_run_17,2026-12-25,2ecfdd8,dbf_top,detailed_route (extracted),-266.5,-434
 dbf_top_run_17,2026-12-25,2ecfdd8,dbf_top,finish (extracted; no ECO),-266.5,-49183.3,-128.3,,0,,
 dbf_top_run_17_eco_trial,2026-12-25,ef4e2db,dbf_top,eco (extracted; 384 router markers; not finished),-182.4,-13361.5,-122.5,,384,,
 flat_timing_17,2026-12-25,ef4e2db,dbf_top+dbf_slice,flat timing (SS setup; SS and FF hold; func and shift),-91.4,,-36.4,,,,
+dbf_slice_place_26,2026-12-25,a6fd3d1,dbf_slice,place,-43.4,-682.1,12.3,,,22567,57.0
+dbf_slice_cts_26,2026-12-25,7d08f86,dbf_slice,cts,-46.5,-3182.9,5.1,,,,
+dbf_slice_groute_26,2026-12-25,7d08f86,dbf_slice,groute,-43.3,-2990.8,3.1,0,,,
