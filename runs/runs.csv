@@ -120,3 +120,5 @@ flat_timing_17,2026-12-25,ef4e2db,dbf_top+dbf_slice,flat timing (SS setup; SS an
 dbf_slice_place_26,2026-12-25,a6fd3d1,dbf_slice,place,-43.4,-682.1,12.3,,,22567,57.0
 dbf_slice_cts_26,2026-12-25,7d08f86,dbf_slice,cts,-46.5,-3182.9,5.1,,,,
 dbf_slice_groute_26,2026-12-25,7d08f86,dbf_slice,groute,-43.3,-2990.8,3.1,0,,,
+dbf_slice_route_26,2026-12-25,7d08f86,dbf_slice,route (11 passes),,,,,623,,
+dbf_slice_final_26,2026-12-25,7d08f86,dbf_slice,finish (no ECO),-118.5,-38983.9,-3.8,,623,24345,

@@ -50,3 +50,46 @@ gates in ``slice_cfg``, ``slice_in`` and ``slice_dec``, and the worst paths
 lie elsewhere (the filter lanes), so most of the gain is the spread of a
 new synthesis and placement rather than anything the change did; it is
 not a result to count on in later runs.
+
+Detailed route and finish
+-------------------------
+
+Routed in detail from 17:23 to 19:30 on 2026-12-25 (``make route
+THREADS=8 ROUTE_THREADS=10``, 11 passes, 1 h 58 min elapsed, peak 28.9
+GB), beside two top trials at four threads. Violations after each pass:
+127,262, 53,262, 48,298, 10,467, 4,606, 3,111, 2,275, 1,768, 1,224, 1,021
+and 623 (run 25: 127,988 to 839). The 623 markers are 267 end-of-line
+keep-outs, 144 metal spacing, 114 shorts, 63 end-of-line spacing, 31 cut
+spacing and 4 cut shorts, and 570 of them stand in run 25's cluster west
+of the select region and north of the middle banks (x 100 to 140, y 160
+to 200 um, in 20 um bins); 27 more lie at x 160 to 180, y 60 to 80 um.
+
+Finished without ECO (``make finish ... dbf_slice_ECO=``, 19:39 to 19:44):
+setup -118.5 ps at SS (TNS -39.0 ns), hold -3.8 ps at FF (TNS -8.5 ps),
+cell area 24,345 um2; run 25 at the same stage: -114.9 ps, -47.0 ns and
+-8.5 ps.
+
+========================  ======================  ======================
+finish, SS / FF           run 25                  run 26
+========================  ======================  ======================
+setup WNS, TNS            -114.9 ps, -47.0 ns     -118.5 ps, -39.0 ns
+hold WNS, TNS             -8.5 ps, -47.4 ps       -3.8 ps, -8.5 ps
+router markers            839                     623
+register latency (SS)     397.6 to 571.0 ps       415.2 to 597.3 ps
+========================  ======================  ======================
+
+The 75 ps lost between global route and finish are again the writes into
+the banks on the west edge (banks 0 and 1, and bank 3): the transpose
+array's write registers (``u_xpose.wr_other``, ``wr_rows``,
+``wr_columns``) launch at 535.8 ps, and bank 1's clock pin is reached at
+418.6 ps, so the 735 ps data path fails by 118.5 ps. At the tree stage
+that path read -45.7 ps, below the 2,000 worst endpoints that the useful
+skew weighs, so bank 1 took no step; only bank 2 did. The SRAM clock
+group is balanced to the mean register, while the registers that write
+the banks sit at the late end of the register tree. Balancing the banks'
+clock pins to their write registers rather than to the mean is the next
+step for the slice, not built. The hold misses are two registers inside
+the transpose array (``u_xpose.wr_addr_1`` into ``last_addr``).
+
+.. image:: dbf_slice_route_26.png
+    :alt: dbf_slice run 26 after detailed routing
