@@ -278,7 +278,7 @@ reset            2489     7486     1185       0  258, 0
 top_workload    58879   209341    16452       0  1641, 0
 top_broadcast    2436     5083     2755     490  253, 112
 top_malformed    4800     9984     2347     117  257, 14
-top_stalls       7494    22473     8381     944  1708, 438
+top_stalls       7494    23089     8721     916  1642, 374
 top_reset        4003     8271     1117     169  231, 66
 ==============  =====  =======  =======  ======  ==========================
 

@@ -745,14 +745,16 @@ class TopCase:
         self.rounds = [[] for _ in range(top.SLICES)]
 
     def pipe_stream(self, pipe, std, seed, tag=1, commands=True, expect=True,
-                    size=None, picture=0, start=True, **changes):
+                    size=None, picture=0, start=True, offsets=None, image=None,
+                    **changes):
         width, height = size or ((128, 64) if pipe % 2 == 0 else (64, 128))
         # H.264 takes the sixteen-rule program, so that its words cross the spine
         program = busy_program() if std == H264 else None
         settings = stream(self.pipes[pipe], std, width, height, seed, tag=tag,
                           pipe=pipe, picture=picture, start=start,
                           expect=expect, commands=False, program=program,
-                          draw=style(std, **changes))
+                          draw=style(std, **changes), offsets=offsets,
+                          image=image)
         if commands:
             self.cmd += config_packets(1 << pipe, tag, settings, start)
         self.intended[pipe].append((tag, settings))
@@ -837,7 +839,9 @@ def top_mixed(seed=480):
     ones, all configured at once, so that the third picture's set waits in
     the slice until the first picture has left. The slice then holds
     cfg_ready low, its tap FIFO fills and the command channel stalls for
-    every slice. The second stream loads another program."""
+    every slice. The second stream loads another program. Pipe 0's 128x128
+    picture is the edge picture of the slice's vvc case, so that slice 0
+    meets the VVC decision thresholds exactly at the top as well."""
     case = TopCase()
     first = (((128, 128), 1), ((64, 64), 3), ((64, 64), 4))
     # Small blocks in the 64x64 pictures, so that a set written wrongly
@@ -845,9 +849,12 @@ def top_mixed(seed=480):
     small = dict(whole_unit=0.0, edge_min=8, split=0.8)
     for n, (size, tag) in enumerate(first):
         for pipe in range(top.SLICES):
+            profiles = {}
+            if n == 0 and pipe == 0:
+                profiles = dict(offsets=EDGE_OFFSETS, image=edge_picture(seed))
             case.pipe_stream(pipe, pipe_standard(pipe, 2), seed + 16 * n + pipe,
                              tag=tag, size=size, picture=n, start=n == 0,
-                             **(small if n else {}))
+                             **(small if n else profiles))
     for pipe in range(top.SLICES):
         case.pipe_stream(pipe, pipe_standard(pipe, 3), seed + 64 + pipe,
                          tag=2, size=shape(pipe, 0), picture=3)
