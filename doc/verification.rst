@@ -281,19 +281,24 @@ covers every module of the cluster under the same bars. The commit flag of
 ``slice_cfg`` stuck at 1 in slice 4 is caught there by the readiness check of
 ``top_malformed``, because ``blk_ready`` then rises before any commit.
 
-On the RTL of ``5d44f75`` the slice runs catch 26 and 19, and the top runs 26
-and 16. Every survivor was read against the RTL and then applied as a source
-edit to a copy of ``rtl/``, with the bench built in Verilator as sign-off
-builds it. The bench checks every block by its address and the line words
-by their order, not the cycle in which they leave, so a mutant that only
-moves work in time survives. Only the write-back select of ``slice_xpose``
-changes a checked output. The vp9 case ends with three small pictures that
-reach it, and its run fails on the edited copy and on sign-off's own
-mutated netlist (``+signoff_mutant=35``), so the slice now catches 27 of 30.
-Every other edited copy passes all runs of the slice bench, the top's
-survivors applied to the slice's only instance.
+Sign-off's mutant check of 2026-12-25 on the RTL of ``97fdca9`` catches 27
+of 30 and 19 of 20 at the slice, and 26 of 30 and 16 of 20 at the top. Every
+survivor was read against the RTL and then applied as a source edit to a copy
+of ``rtl/``, with the bench built in Verilator as sign-off builds it. The
+bench checks every block by its address and the line words by their order,
+not the cycle in which they leave, so a mutant that only moves work in time
+survives. Every edited copy passes all runs of the slice bench, the top's
+survivors applied to the slice's only instance, except top survivor 9, which
+the slice's vvc, pictures and reset runs catch. At the top that survivor is
+caught by ``test=top_stalls`` as described below, a case that the check of
+2026-12-25 did not have yet.
 
-Survivors of the slice draw:
+The write-back select of ``slice_xpose`` (35 of the slice draw) changes a
+checked output too. The vp9 case ends with three small pictures that reach
+it, and its run fails on sign-off's own mutated netlist
+(``+signoff_mutant=35``).
+
+Survivors of the slice draw, and 35:
 
 - 4, ``length5[5]`` stuck at 0 in the Q-side taps of lane 1. The decision
   stage gives VVC luma lengths 1, 3 and 7 and chroma lengths 1 and 3, and
@@ -332,18 +337,29 @@ in a walk, after the fill of the next unit has ended.
 
 Survivors of the top draw, with the slice instance in parentheses:
 
-- 9, ``run_col >= 0`` made ``run_col >= 1`` in ``step_two`` of
+- 9, bit 10 of ``3 * t0 - 32`` stuck at 1 in the flatness bias of
+  ``slice_thresh`` (slice 0). For every VVC beta from 12 to 348 (10-bit
+  scale) that bit is 0, so the bias falls by 64 and the large-block
+  flatness compare of ``slice_filter`` bounds sp + sq by 32 more than
+  (3 * beta) >> 5. An edge just over the true bound then takes the long
+  filter instead of a strong or normal one. With random pictures alone the
+  top runs pass. Pipe 0's 128x128 picture in ``test=top_stalls`` is
+  therefore the edge picture of the vvc case, under its offsets, whose luma
+  profiles sit at each decision threshold or one step inside it. The run
+  fails on the edited copy (slice 0 alone) and on sign-off's mutated
+  netlist (``+signoff_mutant=9``), and passes on the RTL in 24,114 cycles,
+  the same as with the random picture.
+- 10, ``run_col >= 0`` made ``run_col >= 1`` in ``step_two`` of
   ``slice_out`` (slice 6). The compare differs only at column 0, where the
   other term, ``run_col[1:0] == 3``, is false.
-- 12, bit 9 of ``next_t1`` stuck at 0 in ``slice_thresh`` (slice 3). Every
-  term of the pick pads bit 9 with zero, and the largest t1 is VVC's tC' of
-  395.
 - 19, test enable of block-select gate 1 in ``slice_xpose`` held at 1
-  (slice 0). The registers behind the gate reach the bank data only through
-  the own-block selects, which are nonzero only in the cycle after a write
-  decode, and the late register loads from them only in such a cycle. The
-  gate is open in every write decode, so the registers hold the same value
-  whenever they are used.
+  (slice 0). Sign-off names the net after the first gate of ``slice_cfg``,
+  since every gate of the slice shares it, but the change is in this gate's
+  latch alone. The registers behind the gate reach the bank data only
+  through the own-block selects, which are nonzero only in the cycle after
+  a write decode, and the late register loads from them only in such a
+  cycle. The gate is open in every write decode, so the registers hold the
+  same value whenever they are used.
 - 26, chip enable of tile bank 2 stuck at 1 (slice 0), as 22 above.
 - 90, the guard of ``start_corner`` against a direct band not yet started
   removed in ``slice_band`` (slice 6, control). A corner job can then run
@@ -365,7 +381,7 @@ Survivors of the top draw, with the slice instance in parentheses:
   waits for the three tile writes of each pair before it reads the next,
   which only slows the band copy. The figure of the slice's workload run
   grows by 15 cycles, with the same blocks.
-- 106, enable of ``top_c`` inverted in ``slice_out`` (slice 7, control). The
+- 107, enable of ``top_c`` inverted in ``slice_out`` (slice 7, control). The
   register then loads in every cycle but the first of the runs, from
   ``cur_info`` and ``row0_c``, which hold from the end of the multiply to
   the next job. It is first read when the list leaves the luma plane of
