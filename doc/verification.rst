@@ -282,21 +282,21 @@ covers every module of the cluster under the same bars. The commit flag of
 ``top_malformed``, because ``blk_ready`` then rises before any commit.
 
 Sign-off's mutant check of 2026-12-25 on the RTL of ``97fdca9`` catches 27
-of 30 and 19 of 20 at the slice, and 26 of 30 and 16 of 20 at the top. Every
+of 30 and 19 of 20 at the slice, and 27 of 30 and 16 of 20 at the top. Every
 survivor was read against the RTL and then applied as a source edit to a copy
 of ``rtl/``, with the bench built in Verilator as sign-off builds it. The
 bench checks every block by its address and the line words by their order,
 not the cycle in which they leave, so a mutant that only moves work in time
 survives. Every edited copy passes all runs of the slice bench, the top's
-survivors applied to the slice's only instance, except top survivor 9, which
-the slice's vvc, pictures and reset runs catch. At the top that survivor is
-caught by ``test=top_stalls`` as described below, a case that the check of
-2026-12-25 did not have yet.
+survivors applied to the slice's only instance.
 
-The write-back select of ``slice_xpose`` (35 of the slice draw) changes a
-checked output too. The vp9 case ends with three small pictures that reach
-it, and its run fails on sign-off's own mutated netlist
-(``+signoff_mutant=35``).
+Two drawn mutants change a checked output only on pictures made for them.
+The write-back select of ``slice_xpose`` (35 of the slice draw) is reached
+by three small pictures at the end of the vp9 case, and its run fails on
+sign-off's own mutated netlist (``+signoff_mutant=35``). The flatness bias
+of ``slice_thresh`` (9 of the top draw) is caught by the slice's vvc,
+pictures and reset runs, and at the top by ``test=top_stalls``, as
+described below.
 
 Survivors of the slice draw, and 35:
 
@@ -335,7 +335,7 @@ pipe's pace into the region of the 32x16 unit, and both gaps of the narrow
 walk fall inside that fill. Elsewhere in the VP9 runs such gaps come late
 in a walk, after the fill of the next unit has ended.
 
-Survivors of the top draw, with the slice instance in parentheses:
+Survivors of the top draw, and 9, with the slice instance in parentheses:
 
 - 9, bit 10 of ``3 * t0 - 32`` stuck at 1 in the flatness bias of
   ``slice_thresh`` (slice 0). For every VVC beta from 12 to 348 (10-bit
