@@ -282,7 +282,9 @@ covers every module of the cluster under the same bars. The commit flag of
 ``top_malformed``, because ``blk_ready`` then rises before any commit.
 
 Sign-off's mutant check of 2026-12-25 on the RTL of ``97fdca9`` catches 27
-of 30 and 19 of 20 at the slice, and 27 of 30 and 16 of 20 at the top. Every
+of 30 and 19 of 20 at the slice, and at the top 27 of 30 and 16 of 20 with
+the ``top_stalls`` case of ``d0ecb50`` (26 of 30 with the case before it,
+which mutant 9 survived). Every
 survivor was read against the RTL and then applied as a source edit to a copy
 of ``rtl/``, with the bench built in Verilator as sign-off builds it. The
 bench checks every block by its address and the line words by their order,

@@ -93,3 +93,37 @@ the transpose array (``u_xpose.wr_addr_1`` into ``last_addr``).
 
 .. image:: dbf_slice_route_26.png
     :alt: dbf_slice run 26 after detailed routing
+
+Checks
+------
+
+The slice steps of ``make signoff`` on the finished database (2026-12-25,
+19:48 to 20:00):
+
+- ``make check-floorplan``: 0 misses (all 22,157 scan flops on the four
+  chains, no shape above M6, no slice M6 on a top-owned track);
+- ``make check-m6``: no M6 shape outside the abstract's bands or on a
+  top-owned track;
+- ``make check-vt``: SLVT 17.6% of 170,407 cells, limit 35%;
+- ``make check-stage2``: **fails**, +61.0 ps into ``u_thresh.t0_flat_bias``
+  from ``u_thresh.index_b`` on the finish stage's SPEF, against 150 ps
+  (run 25: -8.8 ps);
+- ``scripts/scan_shift.py``: passes (four chains, 6,052 shift cycles);
+  ``scripts/four_state.py``: passes (no unknown control output after
+  reset, no unknown scan output past each chain's length).
+
+``make views`` wrote the abstract, the Liberty views at SS, TT and FF (one
+session a corner), the GDS and the netlist. The abstract differs from run
+25's in 198 pin shapes on the north edge (``out_addr`` among them), each
+0.072 um from its place in run 25; the top has not yet been run on these
+views.
+
+Of the sign-off command, only ``signoff run signoff/dbf_slice.toml --only
+equiv,rtl,slack -j 3`` has run on this layout, from a checkout without the
+lock: equiv passes (6 of 6, with scan_en at 0) and rtl passes (7 of 7).
+slack is open: setup -118.5 ps in func at SS (1,580 of 45,627 endpoints,
+TNS -39.0 ns, ``u_xpose.wr_other[183]`` into bank 1's write data), hold
+-3.8 ps at FF in both modes (5 endpoints, ``u_xpose.wr_addr_1[44]`` into
+``u_xpose.last_addr[44]``), the finish stage's figures.
+The whole sign-off run, the top run on these views and its sign-off are
+the next steps; none has run.

@@ -14,79 +14,67 @@ frame-buffer write channels.
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_17)](runs/dbf_top_route_17.png)
 
 The design is not signed off. State at the commit that last changed this
-section (2026-12-25, second session of the day, on the same machine and
+section (2026-12-25, third session of the day, on the same machine and
 build folder):
 
-- The slice RTL carries five mends made after freeze, each with a bench
+- The slice RTL carries six mends made after freeze, each with a bench
   case that failed before it and passes after it (see RTL freeze below): a
   pipe that restarts in mid-picture no longer hangs the slice, a commit
   admits one picture and a set is released only when its last unit has
-  left, a packet to a set in use waits for it, and VVC chroma edges follow
-  ITU-T H.266, 8.7.1 and 8.8.3.6 (bS 1 only between chroma transforms of 8
-  or more, chroma qP the mean of each side's mapped QP). The reference
-  model and the interface and decision documents changed with them.
-- Slice run 24 is the first layout of this RTL routed and finished (no
-  ECO). Its whole sign-off run (`signoff run signoff/dbf_slice.toml -j 6
-  --record`, checkout of `238b73c`) ended with SIGNOFF OPEN: 18 checks pass (bench, equiv, rtl,
-  gatesim, mutants, coverage and the timing set-up among them) and every
-  failing one is a pending row: size, routing (1,236 router markers), ir
-  (1.61%), drc, lvs (101 shorts), slack (setup -143.2 ps at SS, hold
-  -10.5 ps at FF), clocks, electrical and goals (`runs/slice_run_24.rst`). On its final netlist the project's scan-shift
-  and four-state simulations pass.
-- Slice run 25 (flow of `a04a23c`) moves the placement blockages onto both
-  of run 23's and run 24's marker clusters and adds useful skew at the
-  tree: at global route -80.7 ps and TNS -6.67 ns with no overflow, against
-  run 24's -85.4 ps and -14.8 ns (`runs/slice_run_25.rst`). Routed in detail, it leaves 839 markers after 11 passes (run 24:
-  1,236): both old clusters are gone, and a new one of 793 stands west of
-  the select region and north of the middle banks, where the cells that
-  the blockages moved out gathered. Finished without ECO it reads -114.9 ps
-  setup at SS (TNS -47.0 ns) and -8.5 ps hold at FF, against run 24's
-  -143.2 ps and -10.5 ps. Its whole sign-off run (checkout of `2ecfdd8`,
-  lock compared) ended with SIGNOFF OPEN: 19 checks pass, the same as run
-  24's and lock, and size, routing, ir (2.21%), drc, lvs (51 shorts),
-  slack, clocks, electrical and goals are open on their pending rows.
+  left, a packet to a set in use waits for it, VVC chroma edges follow
+  ITU-T H.266, 8.7.1 and 8.8.3.6, and now (`a6fd3d1`) a stream start ends
+  the commits of the stream before it, so that a commit made ahead for a
+  picture that never comes no longer holds its set, and a cut unit no
+  longer waits for the new stream's set, so that a program sent after a
+  cut is taken. The reference model, the bench (parts 5 to 19 of
+  `test=reset`) and the interface document changed with them. Bench,
+  coverage and mutants pass at both levels on this RTL.
+- Slice run 26 is the first layout of this RTL (`runs/slice_run_26.rst`):
+  placed at -43.4 ps, at global route -43.3 ps with no overflow (run 25:
+  -80.7 ps), routed to 623 markers (run 25: 839, the same cluster west of
+  the select region) and finished without ECO at -118.5 ps setup at SS and
+  -3.8 ps hold at FF (run 25: -114.9 and -8.5 ps). The writes into banks 0,
+  1 and 3 lose 117 ps between their write registers and the bank clock
+  pins, which the tree balances to the mean register. On it `make
+  signoff`'s slice checks give: floorplan 0 misses, no slice M6 on a
+  top-owned track, SLVT 17.6% of 170,407 cells, stage 2 +61.0 ps (missed,
+  listed); the scan-shift and four-state simulations pass. Its views are
+  written (198 north-edge pin shapes sit 0.072 um from run 25's), but no
+  top run has used them, and neither level has had a whole sign-off run
+  on this RTL. Of the sign-off command only equiv, rtl and slack have run
+  on it: equiv (6 of 6) and rtl (7 of 7) pass, and slack is open with the
+  finish stage's figures. Next, not built: its whole sign-off run, a top
+  run on its views, the bank clock pins balanced to their write registers,
+  and the top's clock nets routed before the others.
+- The newest signed-off layouts are of the RTL before `a6fd3d1`: slice run
+  25 (SIGNOFF OPEN: 19 checks pass; size, routing, ir 2.21%, drc, lvs 51
+  shorts, slack -114.9 ps setup and -8.5 ps hold, clocks, electrical and
+  goals open, `runs/slice_run_25.rst`) and top run 17 on it (SIGNOFF OPEN:
+  22 checks pass; ir 13.54%, drc, slack -266.5 ps setup and -128.3 ps
+  hold, clocks, electrical, levels and goals open, `runs/dbf_top_run_17.rst`).
+  Neither level has been laid out and signed off on the current RTL, so
+  every pending row still gives those runs' figures.
+- Top run 17's tree came apart in routing (35.9 ps between the slice clock
+  pins, `top_clock_balance`). Two trials on its databases balanced the
+  tree again after routing (`runs/dbf_top_clock_trials_17.rst`): on the
+  global route the balance did not survive the next global route (77.7 ps
+  between the slice pins after it), so the route stage does not use it;
+  on the ECO's extraction it narrowed the top's registers from 117 to 51
+  ps but ended at 543 router markers, so neither is in the flow. Routing
+  the clock nets before the others is the next step, not built.
 - Unit time, the seven-cycle loop and stage 2's slack miss their targets
   and are listed: the unit time lies above 2,400 cycles on one slice and
-  at the top (targets table below); nine cycles for P2 and Q2
-  of a long horizontal segment, against seven; -8.8 ps in stage 2 on run
-  25's finished database (its SPEF) and +19.0 ps on run 24's,
-  against 150 ps.
-- On run 25's finished database `make signoff`'s own slice checks give:
-  SLVT 17.0% of 170,930 cells (limit 35%), no slice M6 shape on a
-  top-owned track, stage 2 -8.8 ps (missed, listed), 0 floorplan misses
-  (all 22,158 scan flops on the four chains), and the scan-shift and
-  four-state simulations pass. The slice's ECO stage, tried on a copy of
-  run 25's routed database, was stopped after 2 h 20 min in its
-  incremental global route (a third of the slice's nets to reroute); it
-  has not ended on any slice layout.
-- Top run 17 (flow of `2ecfdd8`) is the first top on a slice of the
-  current RTL: the views, GDS and sign-off run of slice run 25. Placed at
-  +6.1 ps, it routes to 0 markers, but routing pulled its clock tree apart
-  (35.9 ps of skew at the slice clock pins, where the tree stage had 2.0
-  ps), and it finishes at -266.5 ps setup and -128.3 ps hold at SS; its
-  ECO stopped on a pin without access point, so it is finished from its
-  routed database (`runs/dbf_top_run_17.rst`). On it `make signoff`'s top
-  checks give: floorplan 0 misses, tracks pass, SLVT 10.7% of 31,292
-  cells, and the clock check fails (listed, `top_clock_balance`); the
-  scan-shift and four-state simulations pass (the latter once it counts
-  the top's two registers on each chain through a slice, `0339f99`).
-  Flat timing on both levels' sign-off results misses setup by 91.4 ps
-  from the top into the slices and hold by up to 36.4 ps across the
-  boundary.
-  Its whole sign-off run (from a checkout of `ef4e2db`, 4 h 2 min) ended
-  with SIGNOFF OPEN: 22 checks pass (lock, bench 8 of 8, gatesim 10 of
-  10, equiv, rtl, mutants, coverage, routing 6 of 6, lvs 7 of 7, grid,
-  power, macros among them), and ir (13.54% on VDD), drc (7 rules in its
-  sampled windows, at points inside the slices' outlines; run 16's V6
-  markers are gone), slack, clocks, electrical, levels (the slice's run
-  is OPEN) and goals are open, each on its pending row.
+  at the top (targets table below); nine cycles for P2 and Q2 of a long
+  horizontal segment, against seven; stage 2 keeps +61.0 ps on run 26's
+  finished database (its SPEF) and -8.8 ps on run 25's, against 150 ps.
 
 Targets and results
 -------------------
 
 Each figure names its run; the run records under `runs/` name the commit
-of each flow, and `runs/runs.csv` lists every run. Slice figures of the
-current RTL (the mended RTL of `5f1fa43`) come from slice run 25 (flow of
+of each flow, and `runs/runs.csv` lists every run. Slice layout and
+sign-off figures are of the RTL of `5f1fa43`, before the restart mends of
+`a6fd3d1`, and come from slice run 25 (flow of
 `a04a23c`, routed and finished without ECO, and its whole sign-off run
 from a checkout of `2ecfdd8`, `runs/slice_run_25.rst`) and slice run 24
 (flow of `1e2eb5a`, `runs/slice_run_24.rst`); top figures from top run 17
@@ -94,13 +82,15 @@ from a checkout of `2ecfdd8`, `runs/slice_run_25.rst`) and slice run 24
 whole sign-off run started from a checkout of `ef4e2db`, `runs/dbf_top_run_17.rst`);
 bench, mutant and coverage figures from those sign-off runs, both made in
 the project's own checkout with the lock compared; older figures from the
-runs that they name. CI (`.ci/run`) last passed at `2ecfdd8`, in 3,669 s.
+runs that they name; slice run 26 (`runs/slice_run_26.rst`) is the first
+layout of the current RTL and has no sign-off run yet. CI (`.ci/run`)
+last passed at `331753d`, in 3,401 s.
 SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS | sign-off, run 25 (mended RTL, no ECO): setup -114.9 ps in func at SS, 1,830 of 45,629 endpoints, TNS -47.0 ns, worst the transpose array's writes into bank 0 (clock pin reached about 80 ps before the launching register); run 24: -143.2 ps, TNS -62.4 ns; global route, run 25 (useful skew at the tree): -80.7 ps, TNS -6.67 ns (run 24: -85.4 ps, -14.8 ns) | open |
-| hold, slice | no violation at SS or FF | sign-off, run 25: -8.5 ps at FF in both modes (20 endpoints, `u_xpose.stage_index` into `u_xpose.wr_hlong`), met at SS; run 24: -10.5 ps at FF | open |
+| clock, slice | 841.7 ps at SS | run 26 (RTL of `a6fd3d1`, finish stage without ECO, no sign-off run): -118.5 ps, TNS -39.0 ns, the writes into banks 0, 1 and 3; sign-off, run 25 (RTL of `5f1fa43`, no ECO): setup -114.9 ps in func at SS, 1,830 of 45,629 endpoints, TNS -47.0 ns, worst the transpose array's writes into bank 0 (clock pin reached about 80 ps before the launching register); run 24: -143.2 ps, TNS -62.4 ns; global route, run 25 (useful skew at the tree): -80.7 ps, TNS -6.67 ns (run 24: -85.4 ps, -14.8 ns) | open |
+| hold, slice | no violation at SS or FF | run 26 (finish stage): -3.8 ps at FF, TNS -8.5 ps, inside `u_xpose`; sign-off, run 25: -8.5 ps at FF in both modes (20 endpoints, `u_xpose.stage_index` into `u_xpose.wr_hlong`), met at SS; run 24: -10.5 ps at FF | open |
 | clock, top | as above | sign-off, run 17 (on slice run 25): setup -266.5 ps in func at SS, 1,004 of 14,639 endpoints, TNS -49.2 ns, `u_reset.top_rst_n` into the command FIFOs' credit registers, -12.2 ps at TT; run 15 (on slice run 14): -111.6 ps, in `u_merge0`'s chain | open |
 | hold, top | no violation at SS or FF | sign-off, run 17: -128.3 ps at SS (396 endpoints), -105.8 ps at TT, -94.9 ps at FF (1,717 endpoints), both modes, from `cmd_data` into the command registers; run 15: -68.5 ps at SS, -67.9 ps at FF; the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`), and in run 17 routing spread the top's register latencies over 117 ps (`runs/dbf_top_run_17.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 2,681 x 2 = 5,362, the worst known: an H.264 256x192 raster picture with every macroblock intra in 4x4 transforms and QpY from 30 to 45 gave 2,681 cycles into its unit 10 on a testbench outside this repository, which `test=workload` does not reproduce on such pictures (the cause is not found); the bench's `test=workload` gives 2,572 x 2 = 5,144 (H.264 2,572 on both of its pictures, QpY 35 to 41 and 30 to 45, HEVC 2,061, VVC 2,070, VP9 1,973, AV1 2,080, all with every 4x4 edge filtered), and `test=av1_zcol` 2,589 in unit order 2 and 2,513 in order 1; top 3,095 x 2 = 6,190 with eight slices started together (H.264 on pipe 0), 2,654 with pipe p started 301 x p cycles later (H.264 on pipe 5); bench runs of 2026-12-25 on the RTL before and after the restart mends of `a6fd3d1`, which give the same figures | missed, listed |
@@ -118,7 +108,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | SLVT share | at most 35% of cells | slice 17.0% of 170,930 cells (`make check-vt` on slice run 25's `7_final.odb`); top 10.7% of 31,292 cells (top run 17) | met |
 | M6 ownership | no slice M6 shape on a top-owned track | none on the finished slice of run 25 (`make check-m6`) | met |
 | top routing over slices | no top M5, and M6 only on owned tracks | none on top run 17 (`make check-tracks` on its `7_final.odb`), 30,832 top M6 shapes over the slices all on owned tracks (`make check-floorplan`) | met |
-| stage 2 slack for the late change | at least 150 ps at SS | -8.8 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 25's `7_final.odb` with its SPEF; run 24: +19.0 ps); the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
+| stage 2 slack for the late change | at least 150 ps at SS | +61.0 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 26's `7_final.odb` with its SPEF); run 25: -8.8 ps, run 24: +19.0 ps; the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 17 after finish: 35.9 ps at the slice pins, top registers 22.4 ps after the slices' (`make check-clock`, fails; `top_clock_balance`); top run 15 after finish: 3.2 ps and 1.0 ps | missed, listed |
 | routing | no DRC, no open or short | slice run 25's sign-off: routing 27 of 31 items fail on the router's 839 markers, drc 55 markers in its sampled windows, lvs 51 shorts; top run 17's sign-off: routing 6 of 6 and lvs 7 of 7 pass (0 router markers); slice run 25 (blockages at run 23's and 24's clusters): 839 router markers after 11 passes, 793 of them west of the select region; slice run 24: 1,236, and its sign-off routing fails 28 of 32 items, drc 5 rules in its sampled windows and lvs 101 shorts; slice run 23 (partial blockage over the transpose select region): 1,398 router markers left after 11 passes, at the region's north and south edges; slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
 | slew | Liberty's and the SDC's limits | sign-off, slice run 25: 321 pins over 0.32 ns at SS (worst 0.450 ns), clock slew 131.9 ps at TT at one pin (`u_xpose.wr_hlong`) against 60 ps; sign-off, top run 17: 553 pins over at SS (worst 0.570 ns), clock slew 88.1 ps at TT at 17 pins | open |
@@ -174,12 +164,15 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   FF (run 24: -143.2 ps and -10.5 ps). Run 25's useful skew halves TNS at
   global route (-6.67 ns against -14.8 ns); its worst paths there, the
   long-filter allow registers of both lanes, are captured 93 ps before
-  they are launched and cannot take a delay. The ECO stage has not run to
+  they are launched and cannot take a delay. Run 26 (RTL of `a6fd3d1`)
+  finishes at -118.5 ps, again on the bank writes (117 ps between the
+  write registers and the bank clock pins). The ECO stage has not run to
   its end on any slice layout: its incremental global route did not end
-  in 2 h 20 min on run 25 (`runs/slice_run_25.rst`).
-- Slice routing: run 24 leaves 1,236 router markers, run 25 839, each in
-  one or two clusters of pin access on M2 and M3 in the east half and its
-  edge; the slice's sign-off routing, drc and lvs fail on them (run 25:
+  in 2 h 20 min on run 25 (`runs/slice_run_25.rst`); since `458afac` it
+  routes only the changed nets, which no run has tried yet.
+- Slice routing: run 24 leaves 1,236 router markers, run 25 839 and run
+  26 623, each in one or two clusters of pin access on M2 and M3 (runs 25
+  and 26: west of the select region, x 100 to 140, y 160 to 200 um); the slice's sign-off routing, drc and lvs fail on them (run 25:
   27 of 31 routing items, 55 drc markers in the sampled windows, 51
   shorts).
 - Slice slew and IR drop: the scan enable reaches its 22,000 loads through
@@ -192,7 +185,8 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   slice, since routing pulled the top's tree apart: the east branch of the
   H-tree came out longer than the west's, the slice clock pins 35.9 ps
   apart and the top's registers spread over 117 ps, and nothing after the
-  tree stage balances the trunk again (`runs/dbf_top_run_17.rst`).
+  tree stage balances the trunk again (`runs/dbf_top_run_17.rst`; two
+  trials of such a balance in `runs/dbf_top_clock_trials_17.rst`).
   Earlier: -55.4 ps setup and -61.1 ps hold at SS after run 11's finish,
   -181.3 ps and -39.2 ps after run 14's; top run 15's sign-off run reads
   -111.6 ps setup (inside `u_merge0`'s chain) and -68.5 ps hold at SS,
@@ -251,8 +245,8 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   targets table gives the figures.
 - The seven-cycle loop: P2 and Q2 of a long horizontal segment take nine
   cycles (`seven_cycle_loop`).
-- Stage 2's slack for the late change: -8.8 ps against 150 ps on slice run
-  25's finished database (`stage2_slack`).
+- Stage 2's slack for the late change: +61.0 ps against 150 ps on slice
+  run 26's finished database (`stage2_slack`).
 - The decision stage's deviations from the standards are listed in
   doc/decision.rst.
 - Weaknesses found in 2026-12-24's work and not yet mended: a new stream
@@ -270,7 +264,19 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   the top's workload mixes the standards across pipes, with no all-H.264
   round and no offsets other than 0 and 301 cycles; a flat timing session
   at full size takes about 30 minutes at four threads, at its time-out.
-- CI took 3,669 s in its last run (at `2ecfdd8`), against its aim of 20
+- Weaknesses found in 2026-12-25's work and not yet mended: a new stream
+  that opens with the tag of a commit made ahead for the stream before runs
+  under that commit (the interface forbids it, the slice does not enforce
+  it, and no test drives it); the bench's cut checks bound a cut picture's
+  extra blocks and line words from above only, so a slice that skipped the
+  cut unit's walk and went on would pass them (a hang is caught by the
+  watchdog); the bench gives the H.264 all-intra picture 2,572 cycles where
+  a testbench outside this repository gave 2,681, and the cause is not
+  found; the example and unit-time figures of the specification's
+  Throughput section and of the loop document are not checked by any run,
+  and the loop document's word-access counts of `test=av1_zcol` (7,176)
+  and `test=vvc_zrow` (6,964) have not been recounted on the current RTL.
+- CI took 3,401 s in its last run (at `331753d`), against its aim of 20
   minutes, mostly in the slice's global placement at full size and the two
   levels' mutants, which run beside it.
 
@@ -348,7 +354,8 @@ Changes after freeze:
 The slice bench (15 of 15), mutants and coverage and the top bench (8 of
 8), mutants and coverage pass on the RTL with all of these (`signoff run
 --only design,bench,coverage,mutants` at both levels on `97fdca9`,
-2026-12-25); slice run 26 is its first layout.
+2026-12-25; the top's mutants again with the `top_stalls` case of
+`d0ecb50`, which kills mutant 9); slice run 26 is its first layout.
 
 At the specification's starting utilization of 54% (cells and macros over
 the core, before the clock tree), the die of run 11 is 952.128 x 558.544
