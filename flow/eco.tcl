@@ -124,6 +124,64 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion -co
 global_route -start_incremental
 # Pin swaps on carry chains made setup worse on a test block.
 est::set_parasitics_src placement
+
+# SRAM clock pins behind the registers that write them. In slice run 26 the
+# writes into banks 0, 1 and 3 failed by up to 118.5 ps on the finish
+# stage's extraction: the transpose array's write registers launch at
+# 535.8 ps, bank 1's clock pin is reached at 418.6 ps, and no repair of the
+# data path makes up that skew. Each SRAM clock pin whose inputs fail setup
+# gets delay buffers right ahead of it, one at a time, while the read data
+# that the pin launches keeps the margin over a step (the useful skew of the
+# tree stage, there on placement estimates and limited to its worst 2,000
+# endpoints). The top has no SRAMs of its own.
+set delay_cell BUFx2_ASAP7_75t_L
+set sram_step_margin 35.0
+set sram_max_steps 8
+set sram_pins {
+  fakeram_256x128    {clk  {addr_in* wd_in* we_in* ce_in*}               rd_out*}
+  fakeram7_64x28     {clk  {addr_in* wd_in* we_in* ce_in*}               rd_out*}
+  fakeregfile_128x64 {wclk {wdata_in* waddr_in* wmask_in* wen_in*}       {}
+                      rclk {raddr_in* ren_in*}                           rdata_out*}
+}
+proc worst_pin_slack {inst_name patterns} {
+  set worst 1e9
+  foreach pattern $patterns {
+    foreach pin [get_pins -quiet $inst_name/$pattern] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+set sram_steps 0
+if {$::env(LEVEL) eq "dbf_slice"} {
+  # insert_buffer legalises through the detailed placer, which must have run
+  # in the session
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $sram_pins $master]} {
+      continue
+    }
+    set name [$inst getName]
+    foreach {clock inputs outputs} [dict get $sram_pins $master] {
+      for {set step 0} {$step < $sram_max_steps} {incr step} {
+        set in_slack [worst_pin_slack $name $inputs]
+        set out_slack [worst_pin_slack $name $outputs]
+        if {$in_slack >= 0 || $out_slack < $sram_step_margin} {
+          break
+        }
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/$clock] -buffer_name eco_sram_skew_[incr sram_steps]
+      }
+      puts [format "eco: %s/%s %d delay buffers, inputs %.1f ps, read data %.1f ps" $name $clock $step \
+        [worst_pin_slack $name $inputs] [worst_pin_slack $name $outputs]]
+    }
+  }
+}
+puts "eco: $sram_steps delay buffers ahead of SRAM clock pins"
+
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
