@@ -12,6 +12,7 @@ if {$::env(LEVEL) eq "dbf_top"} {
   }
   set congestion_iterations 3
   set neighbour_margin 1.0
+  set setup_moves {}
 } else {
   source [file join [file dirname [info script]] platform.tcl]
   proc routing_settings {} {
@@ -22,6 +23,12 @@ if {$::env(LEVEL) eq "dbf_top"} {
   }
   set congestion_iterations 50
   set neighbour_margin 0
+  # Threshold-voltage swaps only: in slice run 26's first ECO trial every
+  # move was allowed, the repair resized 1,666 cells (1,371 of them swaps)
+  # and added 180 buffers, 5,276 nets were routed again, and the router
+  # stood at 8,259 markers after five of its eight passes (623 before it).
+  # A swap keeps the cell's footprint, so its nets keep their wires.
+  set setup_moves vt_swap
 }
 read_db $build/6_route.odb
 platform_setup
@@ -75,10 +82,17 @@ set_propagated_clock [all_clocks]
 timing_summary before
 
 # What each instance is and where it stands, and which pins each net joins,
-# before repair
+# before repair. A cell is known by its footprint: the kit's LVT, RVT and
+# SLVT cells of one name (suffixes _ASAP7_75t_L, _R and _SL) have the same
+# outline and pins and differ only in their implant layers (compared in the
+# kit's three cell LEFs), so a threshold-voltage swap changes no wire.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
 proc inst_key {inst} {
   set location [$inst getLocation]
-  return "[[$inst getMaster] getName] [lindex $location 0] [lindex $location 1] [$inst getOrient]"
+  return "[footprint [[$inst getMaster] getName]] [lindex $location 0] [lindex $location 1] [$inst getOrient]"
 }
 proc net_key {net} {
   set pins {}
@@ -183,7 +197,11 @@ if {$::env(LEVEL) eq "dbf_slice"} {
 puts "eco: $sram_steps delay buffers ahead of SRAM clock pins"
 
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap
+if {$setup_moves eq ""} {
+  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap
+} else {
+  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap -sequence $setup_moves
+}
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5
 
@@ -191,7 +209,7 @@ repair_timing -hold -hold_margin 5
 set locked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists inst_before($name)] && $inst_before($name) eq [[$inst getMaster] getName]
+  if {[info exists inst_before($name)] && [footprint $inst_before($name)] eq [footprint [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     incr locked
@@ -215,15 +233,18 @@ if {!$placed} {
 }
 set added 0
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists inst_before($name)]} {
     incr added
-  } elseif {$inst_before($name) ne [[$inst getMaster] getName]} {
+  } elseif {[footprint $inst_before($name)] ne [footprint [[$inst getMaster] getName]]} {
     incr resized
+  } elseif {$inst_before($name) ne [[$inst getMaster] getName]} {
+    incr swapped
   }
 }
-puts "eco: $added cells added, $resized resized, $locked held in place"
+puts "eco: $added cells added, $resized resized, $swapped swapped in threshold voltage, $locked held in place"
 
 # Wires of every net whose pins changed, or whose cells moved or changed,
 # are taken off, so that the incremental routes join them anew
