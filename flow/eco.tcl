@@ -26,8 +26,11 @@ if {$::env(LEVEL) eq "dbf_top"} {
   # Threshold-voltage swaps only: in slice run 26's first ECO trial every
   # move was allowed, the repair resized 1,666 cells (1,371 of them swaps)
   # and added 180 buffers, 5,276 nets were routed again, and the router
-  # stood at 8,259 markers after five of its eight passes (623 before it).
-  # A swap keeps the cell's footprint, so its nets keep their wires.
+  # stood at 8,259 markers after five of its eight passes (623 before it);
+  # with swaps alone but slew repair and an SRAM clock step still there,
+  # 822 nets were routed again and its first pass left 56,691 markers and
+  # the second 13,053. A swap keeps the cell's footprint, so its nets keep
+  # their wires, and with no net changed the stage routes nothing.
   set setup_moves vt_swap
 }
 read_db $build/6_route.odb
@@ -139,68 +142,20 @@ global_route -start_incremental
 # Pin swaps on carry chains made setup worse on a test block.
 est::set_parasitics_src placement
 
-# SRAM clock pins behind the registers that write them. In slice run 26 the
-# writes into banks 0, 1 and 3 failed by up to 118.5 ps on the finish
-# stage's extraction: the transpose array's write registers launch at
-# 535.8 ps, bank 1's clock pin is reached at 418.6 ps, and no repair of the
-# data path makes up that skew. Each SRAM clock pin whose inputs fail setup
-# gets delay buffers right ahead of it, one at a time, while the read data
-# that the pin launches keeps the margin over a step (the useful skew of the
-# tree stage, there on placement estimates and limited to its worst 2,000
-# endpoints). The top has no SRAMs of its own.
-set delay_cell BUFx2_ASAP7_75t_L
-set sram_step_margin 35.0
-set sram_max_steps 8
-set sram_pins {
-  fakeram_256x128    {clk  {addr_in* wd_in* we_in* ce_in*}               rd_out*}
-  fakeram7_64x28     {clk  {addr_in* wd_in* we_in* ce_in*}               rd_out*}
-  fakeregfile_128x64 {wclk {wdata_in* waddr_in* wmask_in* wen_in*}       {}
-                      rclk {raddr_in* ren_in*}                           rdata_out*}
-}
-proc worst_pin_slack {inst_name patterns} {
-  set worst 1e9
-  foreach pattern $patterns {
-    foreach pin [get_pins -quiet $inst_name/$pattern] {
-      set slack [get_property $pin slack_max]
-      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-set sram_steps 0
-if {$::env(LEVEL) eq "dbf_slice"} {
-  # insert_buffer legalises through the detailed placer, which must have run
-  # in the session
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $sram_pins $master]} {
-      continue
-    }
-    set name [$inst getName]
-    foreach {clock inputs outputs} [dict get $sram_pins $master] {
-      for {set step 0} {$step < $sram_max_steps} {incr step} {
-        set in_slack [worst_pin_slack $name $inputs]
-        set out_slack [worst_pin_slack $name $outputs]
-        if {$in_slack >= 0 || $out_slack < $sram_step_margin} {
-          break
-        }
-        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/$clock] -buffer_name eco_sram_skew_[incr sram_steps]
-      }
-      puts [format "eco: %s/%s %d delay buffers, inputs %.1f ps, read data %.1f ps" $name $clock $step \
-        [worst_pin_slack $name $inputs] [worst_pin_slack $name $outputs]]
-    }
-  }
-}
-puts "eco: $sram_steps delay buffers ahead of SRAM clock pins"
 
-repair_design
 if {$setup_moves eq ""} {
+  repair_design
   repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap
 } else {
-  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap -sequence $setup_moves
+  # Swaps alone: no slew repair, which adds buffers, and the hold cells kept
+  # as they are, since the swap takes an HB4 delay cell for an SLVT BUFx4
+  # (106 of them in a trial on run 26's finished database, hold then -24.4
+  # ps at FF)
+  set hold_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+  set_dont_touch $hold_cells
+  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap -skip_last_gasp \
+    -sequence $setup_moves
+  unset_dont_touch $hold_cells
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5
@@ -323,52 +278,58 @@ proc clear_beside {insts margin} {
 }
 set neighbour_nets [expr {$neighbour_margin > 0 ? [clear_beside $changed $neighbour_margin] : 0}]
 puts "eco: $touched nets to route again, and $neighbour_nets nets beside [llength $changed] changed cells"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-global_connect
+# With no net changed (swaps alone), the routed wires stand as they are and
+# neither router runs
+if {$touched + $neighbour_nets > 0} {
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  global_connect
 
-# Every signal net with two pins or more must have guides now, since the
-# router leaves a net without guides open and reports no marker for it
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
+  # Every signal net with two pins or more must have guides now, since the
+  # router leaves a net without guides open and reports no marker for it
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend unrouted [$net getName]
+    }
   }
-  if {[llength [$net getGuides]] == 0} {
-    lappend unrouted [$net getName]
+  if {[llength $unrouted] > 0} {
+    error "eco: [llength $unrouted] nets have no global route: [lrange $unrouted 0 9]"
   }
-}
-if {[llength $unrouted] > 0} {
-  error "eco: [llength $unrouted] nets have no global route: [lrange $unrouted 0 9]"
-}
 
-# The last markers of run 11's route sat in one dense corner, where each
-# pass took longer and removed less (passes 11 to 15 took 8 to 17 minutes
-# each on one worker). The router stops after eight passes so that the stage
-# ends with a database; what is left shows in the route report.
-#
-# The router can still stop in pin access on a pin that the wires kept
-# around it leave without an access point (DRT-1231; top run 17's ECO, on
-# the D pin of a register in u_fbw0 that it had not touched). The pin's
-# cell and those within 2 um then lose their nets' wires, and the route
-# starts again, at most four times; the error names the pin only in the
-# log, which is read back through a tee.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter 8 -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
+  # The last markers of run 11's route sat in one dense corner, where each
+  # pass took longer and removed less (passes 11 to 15 took 8 to 17 minutes
+  # each on one worker). The router stops after eight passes so that the stage
+  # ends with a database; what is left shows in the route report.
+  #
+  # The router can still stop in pin access on a pin that the wires kept
+  # around it leave without an access point (DRT-1231; top run 17's ECO, on
+  # the D pin of a register in u_fbw0 that it had not touched). The pin's
+  # cell and those within 2 um then lose their nets' wires, and the route
+  # starts again, at most four times; the error names the pin only in the
+  # log, which is read back through a tee.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter 8 -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error "eco: detailed route stopped ($message), attempt $attempt"
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: detailed route stopped on $pin, whose cell is not in the database"
+    }
+    puts "eco: $pin has no access point; [clear_beside [list $inst] 2.0] nets within 2 um of its cell cleared, routing again"
   }
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-    error "eco: detailed route stopped ($message), attempt $attempt"
-  }
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco: detailed route stopped on $pin, whose cell is not in the database"
-  }
-  puts "eco: $pin has no access point; [clear_beside [list $inst] 2.0] nets within 2 um of its cell cleared, routing again"
+} else {
+  puts "eco: no net changed, nothing routed again"
 }
 check_antennas -report_file $reports/antennas_eco.rpt
 write_db $build/6_3_eco.odb
