@@ -122,3 +122,11 @@ dbf_slice_cts_26,2026-12-25,7d08f86,dbf_slice,cts,-46.5,-3182.9,5.1,,,,
 dbf_slice_groute_26,2026-12-25,7d08f86,dbf_slice,groute,-43.3,-2990.8,3.1,0,,,
 dbf_slice_route_26,2026-12-25,7d08f86,dbf_slice,route (11 passes),,,,,623,,
 dbf_slice_final_26,2026-12-25,7d08f86,dbf_slice,finish (no ECO),-118.5,-38983.9,-3.8,,623,24345,
+dbf_top_run_18,2026-12-25,1037ca2,dbf_top,place,4.4,0.0,,,,4056.5,85.7
+dbf_top_run_18,2026-12-25,1037ca2,dbf_top,cts,-73.6,-4183.3,-100.6,,,,
+dbf_top_run_18,2026-12-25,1037ca2,dbf_top,global_route,-165.8,-91576.7,-168.3,0,,,
+dbf_top_run_18,2026-12-25,1037ca2,dbf_top,detailed_route (extracted),-136.1,-39067.5,-131.8,,0,,
+dbf_top_run_18,2026-12-25,1037ca2,dbf_top,finish (extracted; no ECO),-134.3,-37558.1,-124.7,,0,,
+dbf_slice_eco_26_trial1,2026-12-25,aae18a5,dbf_slice,ECO repair (estimates; stopped in detailed route),-48.2,-1369.3,,,8259,,
+dbf_slice_eco_26_trial2,2026-12-25,dfbc065,dbf_slice,ECO repair (estimates; stopped in detailed route),-39.5,-1121.2,,,13053,,
+dbf_slice_eco_26_trial3,2026-12-26,4690557,dbf_slice,ECO repair (estimates; stopped in detailed route),-45.2,-2057.9,,,,,

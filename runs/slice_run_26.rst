@@ -118,12 +118,97 @@ session a corner), the GDS and the netlist. The abstract differs from run
 0.072 um from its place in run 25; the top has not yet been run on these
 views.
 
-Of the sign-off command, only ``signoff run signoff/dbf_slice.toml --only
-equiv,rtl,slack -j 3`` has run on this layout, from a checkout without the
-lock: equiv passes (6 of 6, with scan_en at 0) and rtl passes (7 of 7).
-slack is open: setup -118.5 ps in func at SS (1,580 of 45,627 endpoints,
-TNS -39.0 ns, ``u_xpose.wr_other[183]`` into bank 1's write data), hold
--3.8 ps at FF in both modes (5 endpoints, ``u_xpose.wr_addr_1[44]`` into
-``u_xpose.last_addr[44]``), the finish stage's figures.
-The whole sign-off run, the top run on these views and its sign-off are
-the next steps; none has run.
+Of the sign-off command, ``signoff run signoff/dbf_slice.toml --only
+equiv,rtl,slack -j 3`` ran first on this layout, from a checkout without
+the lock: equiv passed (6 of 6, with scan_en at 0), rtl passed (7 of 7) and
+slack was open with the finish stage's figures.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/dbf_slice.toml -j 6 --record``, from a checkout of
+``1037ca2`` with the lock compared, on run 26's finished database,
+2026-12-25 22:22 to 2026-12-26 00:05 (1 h 42 min, beside the top's flow
+and the ECO trials below). **SIGNOFF FAIL**: 19 checks pass (lock,
+design, bench 15 of 15, structure, coverage, equiv 6 of 6, crossings,
+placement, grid, gatesim 24 of 24, rtl 7 of 7, mutants, power 144.9 mW,
+macros, parasitics, corners, exceptions, constrained, sdc). Open on their
+pending rows:
+
+- size: 1.3047e5 cells, buffers and ties aside, against 78,000;
+- slack: setup -118.5 ps in func at SS (1,580 of 45,627 endpoints, TNS
+  -39.0 ns, ``u_xpose.wr_other[183]`` into bank 1's write data); hold -3.8
+  ps at FF in both modes (5 endpoints, ``u_xpose.wr_addr_1[44]`` into
+  ``u_xpose.last_addr[44]``);
+- electrical: 515 pins over 0.32 ns at SS (342 at TT, 437 at FF), worst
+  the scan enable of ``u_xpose.last_data[130]`` at 0.423 ns;
+- clocks: 173.1 ps of clock slew at TT at ``u_xpose.wr_hlong`` (2 of
+  22,157 pins) against 60 ps;
+- routing: 26 of 30 items fail on the router's markers (cut shorts on V2
+  and V4, cut spacing on V3 and V4 among them, at x 110 to 146, y 168 to
+  182 um);
+- drc: M4.S.2 14, M5.S.2 6, M4.S.1 2, V4.S.1-2-3 2, V5.S.1-2-3 1 in its
+  120 sampled windows, at x 115 to 130, y 172 to 180 um, the router's
+  cluster;
+- lvs: 67 shorts, VDD to signal nets among them, at the router's markers;
+- goals: 2,572 x 2 = 5,144 against 4,800.
+
+It **fails** ir: the check passes (0.55%, 3.86 mV, on VDD and 0.54% on
+VSS, static, fed over the 82 M5 pin shapes of each net), and a pending row
+that no longer covers a failure fails the run. Run 25 read 2.21% on the
+same grid at 146.4 mW against this run's 144.9 mW; why the drop fell to a
+quarter has not been examined. The row ``dbf_slice:ir`` is removed from
+``signoff/pending`` after this run; ``signoff run signoff/dbf_slice.toml
+--only ir`` on the same database, with its own output folder, then
+passes ir (2 of 2 items, 1,410 s, beside the top's sign-off run).
+
+Levels, faults and record are not applicable to the slice; the run wrote
+its 17 figures to ``runs/signoff.csv``.
+
+ECO trials
+----------
+
+Three trials of the ECO stage on run 26's routed database, each from a
+copy of the build folder (the flow of the commit named, ``make
+LEVEL=dbf_slice THREADS=8 ROUTE_THREADS=10 eco``, every earlier stage up
+to date). None is finished or signed off, and none is in the signed-off
+layout above.
+
+1. ``aae18a5`` (every repair move, and delay buffers ahead of SRAM clock
+   pins whose inputs fail): before it, the banks whose writes fail also
+   miss on the read data that their clock launches (banks 0, 1 and 3 at
+   -20.2, -34.8 and -45.6 ps), so only the band memory's write clock took
+   a step (six buffers). The repair took setup on its estimates from -117.7
+   to -48.2 ps (1,666 cells resized, 1,371 of them threshold-voltage
+   swaps; 180 buffers) and added 150 hold buffers; 5,276 nets were routed
+   again, and the detailed router's passes left 71,862, 20,161, 15,825,
+   10,722, 9,336, 8,632 and 8,259 markers (623 before the stage). Stopped
+   in its last pass, 2026-12-25 21:12 to 22:22.
+2. ``dfbc065`` (setup repair by swaps alone, a swapped cell keeping its
+   nets' wires, since the kit's LVT, RVT and SLVT cells of one name share
+   outline and pins): setup -39.5 ps on its estimates (1,572 swaps; slew
+   repair still added 57 buffers, and the SRAM step its six), 146 hold
+   buffers, 822 nets routed again. The router stopped on DRT-1231 at
+   ``u_xpose.last_data[537]/SE``, cleared 142 nets within 2 um and
+   started again; its first two passes left 56,691 and 13,053 markers.
+   Stopped, 22:25 to 23:18.
+3. ``4690557`` (swaps alone, no slew repair, hold cells kept, no SRAM
+   step): setup -45.2 ps on its estimates (2,956 swaps, no other change
+   before hold repair), 76 hold buffers, 152 nets routed again; the
+   router stopped on DRT-1231 at the same pin, which no change had
+   touched, and cleared 121 nets. Stopped in its first pass at
+   2026-12-26 00:11, so that the top's sign-off run had the machine's
+   memory (the first top sign-off run was ended by the kernel's
+   out-of-memory killer beside trial 2).
+
+A swap-only trial outside the flow, on run 26's finished database with
+its SPEF at SS and FF (``repair_timing -setup -sequence vt_swap``, no
+cell moved and no wire changed), took setup from -118.5 to -45.2 ps (TNS
+-40.0 to -2.0 ns) with 2,779 swaps, but also swapped 106 HB4 hold cells
+for SLVT BUFx4 cells, and hold fell to -24.4 ps at FF; trial 3 keeps the
+hold cells for that reason. The swaps alone change no wire, while the
+router's restart on this routed database stopped at the same pin without
+access point in trials 2 and 3 and its first pass left tens of thousands
+of markers, so the next slice layout takes the swaps in a stage that
+routes nothing when no net changes, and needs hold met without new
+buffers (or a route that restarts cleanly) to use them.

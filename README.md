@@ -11,10 +11,10 @@ sends finished blocks to the top (`dbf_top`), which routes configuration
 packets from one command channel and merges the slices into two 256-bit
 frame-buffer write channels.
 
-![dbf_top routed, slices in two rows about the spine (run dbf_top_run_17)](runs/dbf_top_route_17.png)
+![dbf_top routed, slices in two rows about the spine (run dbf_top_run_18)](runs/dbf_top_route_18.png)
 
 The design is not signed off. State at the commit that last changed this
-section (2026-12-25, third session of the day, on the same machine and
+section (2026-12-26, first session of the day, on the same machine and
 build folder):
 
 - The slice RTL carries six mends made after freeze, each with a bench
@@ -22,97 +22,92 @@ build folder):
   pipe that restarts in mid-picture no longer hangs the slice, a commit
   admits one picture and a set is released only when its last unit has
   left, a packet to a set in use waits for it, VVC chroma edges follow
-  ITU-T H.266, 8.7.1 and 8.8.3.6, and now (`a6fd3d1`) a stream start ends
+  ITU-T H.266, 8.7.1 and 8.8.3.6, and (`a6fd3d1`) a stream start ends
   the commits of the stream before it, so that a commit made ahead for a
   picture that never comes no longer holds its set, and a cut unit no
   longer waits for the new stream's set, so that a program sent after a
   cut is taken. The reference model, the bench (parts 5 to 19 of
   `test=reset`) and the interface document changed with them. Bench,
   coverage and mutants pass at both levels on this RTL.
-- Slice run 26 is the first layout of this RTL (`runs/slice_run_26.rst`):
-  placed at -43.4 ps, at global route -43.3 ps with no overflow (run 25:
-  -80.7 ps), routed to 623 markers (run 25: 839, the same cluster west of
-  the select region) and finished without ECO at -118.5 ps setup at SS and
-  -3.8 ps hold at FF (run 25: -114.9 and -8.5 ps). The writes into banks 0,
-  1 and 3 lose 117 ps between their write registers and the bank clock
-  pins, which the tree balances to the mean register. On it `make
-  signoff`'s slice checks give: floorplan 0 misses, no slice M6 on a
-  top-owned track, SLVT 17.6% of 170,407 cells, stage 2 +61.0 ps (missed,
-  listed); the scan-shift and four-state simulations pass. Its views are
-  written (198 north-edge pin shapes sit 0.072 um from run 25's), but no
-  top run has used them, and neither level has had a whole sign-off run
-  on this RTL. Of the sign-off command only equiv, rtl and slack have run
-  on it: equiv (6 of 6) and rtl (7 of 7) pass, and slack is open with the
-  finish stage's figures. Next, not built: its whole sign-off run, a top
-  run on its views, the bank clock pins balanced to their write registers,
-  and the top's clock nets routed before the others.
-- The newest signed-off layouts are of the RTL before `a6fd3d1`: slice run
-  25 (SIGNOFF OPEN: 19 checks pass; size, routing, ir 2.21%, drc, lvs 51
-  shorts, slack -114.9 ps setup and -8.5 ps hold, clocks, electrical and
-  goals open, `runs/slice_run_25.rst`) and top run 17 on it (SIGNOFF OPEN:
-  22 checks pass; ir 13.54%, drc, slack -266.5 ps setup and -128.3 ps
-  hold, clocks, electrical, levels and goals open, `runs/dbf_top_run_17.rst`).
-  Neither level has been laid out and signed off on the current RTL, so
-  every pending row still gives those runs' figures.
-- Top run 17's tree came apart in routing (35.9 ps between the slice clock
-  pins, `top_clock_balance`). Two trials on its databases balanced the
-  tree again after routing (`runs/dbf_top_clock_trials_17.rst`): on the
-  global route the balance did not survive the next global route (77.7 ps
-  between the slice pins after it), so the route stage does not use it;
-  on the ECO's extraction it narrowed the top's registers from 117 to 51
-  ps but ended at 543 router markers, so neither is in the flow. Routing
-  the clock nets before the others is the next step, not built.
+- Slice run 26 is the layout of this RTL (`runs/slice_run_26.rst`): global
+  route -43.3 ps with no overflow, routed to 623 markers (the cluster west
+  of the select region), finished without ECO at -118.5 ps setup at SS and
+  -3.8 ps hold at FF; the writes into banks 0, 1 and 3 fail by up to 117
+  ps of clock skew, and the same banks also miss on their read data. Its
+  whole sign-off run says **SIGNOFF FAIL**: 19 checks pass; size,
+  routing, drc, lvs (67 shorts), slack, clocks, electrical and goals are
+  open on their pending rows, and ir fails because it now passes (0.55%
+  on VDD, against 2.21% on run 25) under a pending row that no longer
+  covers a failure; that row is removed after the run. `make signoff`'s
+  slice checks pass on it except stage 2 (+61.0 ps, listed).
+- Top run 18 is the top on slice run 26's views (`runs/dbf_top_run_18.rst`):
+  routed with no marker and finished without ECO at -134.3 ps setup and
+  -124.7 ps hold at SS (top run 17 on the RTL before: -266.5 and -128.3
+  ps). `make signoff`'s top checks pass on it except `make check-clock`:
+  routing pulled the tree apart again, 60.5 ps between the slice clock
+  pins (`top_clock_balance`). Its whole sign-off run has not ended at this
+  commit; the first one was ended by the kernel's out-of-memory killer
+  beside a slice ECO trial, and the second runs alone with the flat
+  timing beside it.
+- Three trials of the slice's ECO stage on run 26 (in
+  `runs/slice_run_26.rst`) show that threshold-voltage swaps alone take
+  setup from -118.5 to about -45 ps without moving a cell, but each
+  restart of the detailed router on the routed database left tens of
+  thousands of markers in its first pass, so no trial was finished. The
+  ECO stage now repairs the slice by swaps alone and routes nothing when
+  no net changes (`4690557`); no layout has used it to the end. The swap
+  trial outside the flow is kept in `flow/trials/slice_vt_swap.tcl`,
+  outside the flow and CI.
 - Unit time, the seven-cycle loop and stage 2's slack miss their targets
   and are listed: the unit time lies above 2,400 cycles on one slice and
   at the top (targets table below); nine cycles for P2 and Q2 of a long
   horizontal segment, against seven; stage 2 keeps +61.0 ps on run 26's
-  finished database (its SPEF) and -8.8 ps on run 25's, against 150 ps.
+  finished database (its SPEF), against 150 ps.
 
 Targets and results
 -------------------
 
 Each figure names its run; the run records under `runs/` name the commit
 of each flow, and `runs/runs.csv` lists every run. Slice layout and
-sign-off figures are of the RTL of `5f1fa43`, before the restart mends of
-`a6fd3d1`, and come from slice run 25 (flow of
-`a04a23c`, routed and finished without ECO, and its whole sign-off run
-from a checkout of `2ecfdd8`, `runs/slice_run_25.rst`) and slice run 24
-(flow of `1e2eb5a`, `runs/slice_run_24.rst`); top figures from top run 17
-(flow of `2ecfdd8` on slice run 25's views, finished without ECO, and its
-whole sign-off run started from a checkout of `ef4e2db`, `runs/dbf_top_run_17.rst`);
-bench, mutant and coverage figures from those sign-off runs, both made in
-the project's own checkout with the lock compared; older figures from the
-runs that they name; slice run 26 (`runs/slice_run_26.rst`) is the first
-layout of the current RTL and has no sign-off run yet. CI (`.ci/run`)
-last passed at `331753d`, in 3,401 s.
+sign-off figures are of the current RTL (`a6fd3d1`) and come from slice
+run 26 (flow of `7d08f86`, routed and finished without ECO, and its whole
+sign-off run from a checkout of `1037ca2` with the lock compared,
+`runs/slice_run_26.rst`); top layout figures from top run 18 (flow of
+`1037ca2` on slice run 26's views, finished without ECO,
+`runs/dbf_top_run_18.rst`), whose whole sign-off run has not ended at this
+commit, so the top's sign-off figures are still those of top run 17 (flow
+of `2ecfdd8` on slice run 25's views, the RTL of `5f1fa43` before the
+restart mends, `runs/dbf_top_run_17.rst`); bench, mutant and coverage
+figures from those sign-off runs; older figures from the runs that they
+name. CI (`.ci/run`) last passed at `1037ca2`, in 2,624 s.
 SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS | run 26 (RTL of `a6fd3d1`, finish stage without ECO, no sign-off run): -118.5 ps, TNS -39.0 ns, the writes into banks 0, 1 and 3; sign-off, run 25 (RTL of `5f1fa43`, no ECO): setup -114.9 ps in func at SS, 1,830 of 45,629 endpoints, TNS -47.0 ns, worst the transpose array's writes into bank 0 (clock pin reached about 80 ps before the launching register); run 24: -143.2 ps, TNS -62.4 ns; global route, run 25 (useful skew at the tree): -80.7 ps, TNS -6.67 ns (run 24: -85.4 ps, -14.8 ns) | open |
-| hold, slice | no violation at SS or FF | run 26 (finish stage): -3.8 ps at FF, TNS -8.5 ps, inside `u_xpose`; sign-off, run 25: -8.5 ps at FF in both modes (20 endpoints, `u_xpose.stage_index` into `u_xpose.wr_hlong`), met at SS; run 24: -10.5 ps at FF | open |
+| clock, slice | 841.7 ps at SS | sign-off, run 26 (RTL of `a6fd3d1`, no ECO): setup -118.5 ps in func at SS, 1,580 of 45,627 endpoints, TNS -39.0 ns, the transpose array's writes into bank 1 (the write register clocked 117 ps after the bank's clock pin); run 25 (RTL of `5f1fa43`): -114.9 ps, TNS -47.0 ns; global route, run 26: -43.3 ps, TNS -2.99 ns; ECO trials on run 26 (threshold-voltage swaps, on their estimates, none finished): -39.5 to -48.2 ps | open |
+| hold, slice | no violation at SS or FF | sign-off, run 26: -3.8 ps at FF in both modes (5 endpoints, `u_xpose.wr_addr_1` into `u_xpose.last_addr`), met at SS; run 25: -8.5 ps at FF | open |
 | clock, top | as above | sign-off, run 17 (on slice run 25): setup -266.5 ps in func at SS, 1,004 of 14,639 endpoints, TNS -49.2 ns, `u_reset.top_rst_n` into the command FIFOs' credit registers, -12.2 ps at TT; run 15 (on slice run 14): -111.6 ps, in `u_merge0`'s chain | open |
 | hold, top | no violation at SS or FF | sign-off, run 17: -128.3 ps at SS (396 endpoints), -105.8 ps at TT, -94.9 ps at FF (1,717 endpoints), both modes, from `cmd_data` into the command registers; run 15: -68.5 ps at SS, -67.9 ps at FF; the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`), and in run 17 routing spread the top's register latencies over 117 ps (`runs/dbf_top_run_17.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 2,681 x 2 = 5,362, the worst known: an H.264 256x192 raster picture with every macroblock intra in 4x4 transforms and QpY from 30 to 45 gave 2,681 cycles into its unit 10 on a testbench outside this repository, which `test=workload` does not reproduce on such pictures (the cause is not found); the bench's `test=workload` gives 2,572 x 2 = 5,144 (H.264 2,572 on both of its pictures, QpY 35 to 41 and 30 to 45, HEVC 2,061, VVC 2,070, VP9 1,973, AV1 2,080, all with every 4x4 edge filtered), and `test=av1_zcol` 2,589 in unit order 2 and 2,513 in order 1; top 3,095 x 2 = 6,190 with eight slices started together (H.264 on pipe 0), 2,654 with pipe p started 301 x p cycles later (H.264 on pipe 5); bench runs of 2026-12-25 on the RTL before and after the restart mends of `a6fd3d1`, which give the same figures | missed, listed |
 | seven-cycle loop | at most 7 cycles | P and Q of every segment 7 cycles; P2 and Q2 of a long horizontal segment 9 cycles (read at edge -1, written at edge 8); the assertion in `slice_xpose` checks every block written back against that schedule | missed, listed |
-| slice bench | every run passes | 15 of 15; gate-level 24 of 24 on run 25's netlists (sign-off run) | met |
+| slice bench | every run passes | 15 of 15; gate-level 24 of 24 on run 26's netlists (sign-off run) | met |
 | top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (top run 17's sign-off run, with slice run 25) | met |
 | mutants | 26 of 30 and 14 of 20 | slice passes (run 25's sign-off run); top passes (run 17's sign-off run) | met |
 | coverage | 90% of lines and branches | slice passes (run 25's sign-off run); top passes (run 17's sign-off run) | met |
 | netlist against RTL | proved or matched | slice passes on run 25 (equiv 6 of 6; rtl 7 of 7); top passes on run 17 (equiv 6 of 6; rtl 6 of 6) | met |
-| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 130,530 logic cells (run 25's sign-off size check) | open |
+| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 1.3047e5 logic cells, buffers and ties aside (run 26's sign-off size check) | open |
 | cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes (run 17) | met |
 | starting utilization | 54% | 54.0% at the start of slice placement, 56.8% after (run 11) | met |
-| die | about 1.7:1 | top run 17: 960.8 x 563.5 um, 541,427 um2 (1.70:1; `7_final.def` and the sign-off figure); run 11: 952.1 x 558.5 um; slice 221.2 x 253.3 um (run 11) | met |
-| channels | at most 12 um | 11.664 um between slices (`make check-floorplan` on top run 17's `7_final.odb`) | met |
-| SLVT share | at most 35% of cells | slice 17.0% of 170,930 cells (`make check-vt` on slice run 25's `7_final.odb`); top 10.7% of 31,292 cells (top run 17) | met |
-| M6 ownership | no slice M6 shape on a top-owned track | none on the finished slice of run 25 (`make check-m6`) | met |
-| top routing over slices | no top M5, and M6 only on owned tracks | none on top run 17 (`make check-tracks` on its `7_final.odb`), 30,832 top M6 shapes over the slices all on owned tracks (`make check-floorplan`) | met |
+| die | about 1.7:1 | top run 18: 960.8 x 563.5 um, 541,427 um2 (1.70:1; `7_final.def`), as run 17; run 11: 952.1 x 558.5 um; slice 221.2 x 253.3 um (run 11) | met |
+| channels | at most 12 um | 11.664 um between slices (`make check-floorplan` on top run 18's `7_final.odb`) | met |
+| SLVT share | at most 35% of cells | slice 17.6% of 170,407 cells (`make check-vt` on slice run 26's `7_final.odb`); top 13.8% of 30,419 cells (top run 18) | met |
+| M6 ownership | no slice M6 shape on a top-owned track | none on the finished slice of run 26 (`make check-m6`) | met |
+| top routing over slices | no top M5, and M6 only on owned tracks | none on top run 18 (`make check-tracks` on its `7_final.odb`), 30,832 top M6 shapes over the slices all on owned tracks (`make check-floorplan`) | met |
 | stage 2 slack for the late change | at least 150 ps at SS | +61.0 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 26's `7_final.odb` with its SPEF); run 25: -8.8 ps, run 24: +19.0 ps; the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
-| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 17 after finish: 35.9 ps at the slice pins, top registers 22.4 ps after the slices' (`make check-clock`, fails; `top_clock_balance`); top run 15 after finish: 3.2 ps and 1.0 ps | missed, listed |
-| routing | no DRC, no open or short | slice run 25's sign-off: routing 27 of 31 items fail on the router's 839 markers, drc 55 markers in its sampled windows, lvs 51 shorts; top run 17's sign-off: routing 6 of 6 and lvs 7 of 7 pass (0 router markers); slice run 25 (blockages at run 23's and 24's clusters): 839 router markers after 11 passes, 793 of them west of the select region; slice run 24: 1,236, and its sign-off routing fails 28 of 32 items, drc 5 rules in its sampled windows and lvs 101 shorts; slice run 23 (partial blockage over the transpose select region): 1,398 router markers left after 11 passes, at the region's north and south edges; slice run 20: 4,518 router markers left after 11 passes, in the east-centre region (`runs/slice_run_20.rst`); slice run 14: 1,132 router markers left, in the east half; sign-off routing fails 26 of 30 items, drc finds 14 markers in its sampled windows and lvs 95 shorts. Top run 14: no router marker, and lvs one short of VDD, VSS and two slice input nets (the slice offset of run 11 is gone) | open |
-| slew | Liberty's and the SDC's limits | sign-off, slice run 25: 321 pins over 0.32 ns at SS (worst 0.450 ns), clock slew 131.9 ps at TT at one pin (`u_xpose.wr_hlong`) against 60 ps; sign-off, top run 17: 553 pins over at SS (worst 0.570 ns), clock slew 88.1 ps at TT at 17 pins | open |
-| IR drop | 1% in the slice, 2% at the top | slice 2.21% (15.5 mV) on VDD (sign-off, run 25; run 24: 1.61%); top 13.54% on VDD and 13.18% on VSS (sign-off, run 17, bump sources), as run 16 on the same grid | open |
+| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 18 after finish: 60.5 ps at the slice pins, top registers 26.1 ps after the slices' (`make check-clock`, fails; `top_clock_balance`); top run 17: 35.9 ps and 22.4 ps; top run 15: 3.2 ps and 1.0 ps | missed, listed |
+| routing | no DRC, no open or short | slice run 26's sign-off: routing 26 of 30 items fail on the router's 623 markers (11 passes, 570 of them west of the select region, x 100 to 140, y 160 to 200 um), drc 25 markers in its sampled windows there, lvs 67 shorts; top run 18: 0 router markers; top run 17's sign-off: routing 6 of 6 and lvs 7 of 7 pass; slice run 25: 839 markers, and its sign-off routing fails 27 of 31 items, drc 55 markers, lvs 51 shorts; slice run 24: 1,236 markers, lvs 101 shorts; slice runs 23, 20 and 14: 1,398, 4,518 and 1,132 markers, each in another cluster (`runs/slice_run_23.rst`, `runs/slice_run_20.rst`, `runs/slice_run_14.rst`) | open |
+| slew | Liberty's and the SDC's limits | sign-off, slice run 26: 515 pins over 0.32 ns at SS (worst 0.423 ns, the scan enable of `u_xpose.last_data[130]`), clock slew 173.1 ps at TT at 2 pins (`u_xpose.wr_hlong`) against 60 ps; slice run 25: 321 pins, 131.9 ps; sign-off, top run 17: 553 pins over at SS (worst 0.570 ns), clock slew 88.1 ps at TT at 17 pins | open |
+| IR drop | 1% in the slice, 2% at the top | slice 0.55% (3.86 mV) on VDD and 0.54% on VSS (sign-off, run 26; run 25 read 2.21% on the same grid, and the cause of the difference has not been examined); top 13.54% on VDD and 13.18% on VSS (sign-off, run 17, bump sources), as run 16 on the same grid | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
 
 Open items are listed in `signoff/pending` with their figures and causes.
@@ -152,41 +147,48 @@ on designed floorplans, from synthesis to GDS and the slice's views
 the M6 ownership check, the top's clock check, the stage-2 check, the
 top's track check, the scan-shift simulation and the four-state
 simulation, each seen to fail once on a bad input; and coverage and
-mutants in CI. Both levels' netlists were simulated on the mended RTL in
-the sign-off runs of slice run 25 and top run 17.
+mutants in CI. The slice's netlist was simulated on the current RTL in
+slice run 26's sign-off run, and the top's on the RTL before the restart
+mends in top run 17's.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
-- Slice timing: on run 25's sign-off run, setup -114.9 ps at SS (1,830
-  endpoints, TNS -47.0 ns), worst the writes into banks 0 and 1 on the
-  west edge, whose clock pins are reached about 80 ps before the
-  launching registers, over a data path of about 800 ps; hold -8.5 ps at
-  FF (run 24: -143.2 ps and -10.5 ps). Run 25's useful skew halves TNS at
-  global route (-6.67 ns against -14.8 ns); its worst paths there, the
-  long-filter allow registers of both lanes, are captured 93 ps before
-  they are launched and cannot take a delay. Run 26 (RTL of `a6fd3d1`)
-  finishes at -118.5 ps, again on the bank writes (117 ps between the
-  write registers and the bank clock pins). The ECO stage has not run to
-  its end on any slice layout: its incremental global route did not end
-  in 2 h 20 min on run 25 (`runs/slice_run_25.rst`); since `458afac` it
-  routes only the changed nets, which no run has tried yet.
+- Slice timing: on run 26's sign-off run, setup -118.5 ps at SS (1,580
+  endpoints, TNS -39.0 ns), worst the writes into banks 0, 1 and 3, whose
+  write registers are clocked up to 117 ps after the bank clock pins over
+  a data path of about 775 ps; those banks also miss on the read data that
+  their clock launches (-20 to -46 ps), so a later bank clock cannot mend
+  them; hold -3.8 ps at FF (run 25: -114.9 and -8.5 ps). The ECO stage has
+  not run to its end on any slice layout: on run 25 its incremental global
+  route did not end in 2 h 20 min; on run 26 threshold-voltage swaps alone
+  reached about -45 ps on estimates, but each restart of the detailed
+  router left tens of thousands of markers in its first pass
+  (`runs/slice_run_26.rst`).
 - Slice routing: run 24 leaves 1,236 router markers, run 25 839 and run
-  26 623, each in one or two clusters of pin access on M2 and M3 (runs 25
-  and 26: west of the select region, x 100 to 140, y 160 to 200 um); the slice's sign-off routing, drc and lvs fail on them (run 25:
-  27 of 31 routing items, 55 drc markers in the sampled windows, 51
-  shorts).
-- Slice slew and IR drop: the scan enable reaches its 22,000 loads through
-  a chain of buffers that `repair_design` builds, whose far end breaks the
-  0.32 ns slew limit (321 pins at SS in run 25); the static drop is 2.21%
-  on VDD in run 25 (1.61% in run 24), against the slice's 1% share, south
-  of the middle banks.
-- Top timing: top run 17, on slice run 25, finishes at -266.5 ps setup
+  26 623, each in one or two clusters (runs 25 and 26: west of the select
+  region, x 100 to 140, y 160 to 200 um, north of the middle banks and
+  clear of their pin edges); the slice's sign-off routing, drc and lvs
+  fail on them (run 26: 26 of 30 routing items, 25 drc markers in the
+  sampled windows, 67 shorts).
+- Slice slew: the scan enable reaches its 22,000 loads through a chain of
+  buffers that `repair_design` builds, whose far end breaks the 0.32 ns
+  slew limit (515 pins at SS in run 26), and one transpose register's
+  clock pin has 173.1 ps of slew at TT. The slice's static drop, 2.21% on
+  run 25, reads 0.55% on run 26 on the same grid at nearly the same power;
+  why is not examined.
+- Top timing: top run 18, on slice run 26, finishes at -134.3 ps setup
+  and -124.7 ps hold at SS, worst the command channel's inputs, and routing
+  pulled its tree apart further (60.5 ps between the slice clock pins,
+  top registers from 1,095.5 to 1,269.1 ps; `runs/dbf_top_run_18.rst`).
+  Top run 17, on slice run 25, finished at -266.5 ps setup
   and -128.3 ps hold at SS (-94.9 ps at FF), worse than run 15 on the old
   slice, since routing pulled the top's tree apart: the east branch of the
   H-tree came out longer than the west's, the slice clock pins 35.9 ps
   apart and the top's registers spread over 117 ps, and nothing after the
   tree stage balances the trunk again (`runs/dbf_top_run_17.rst`; two
-  trials of such a balance in `runs/dbf_top_clock_trials_17.rst`).
+  trials of such a balance in `runs/dbf_top_clock_trials_17.rst`, whose
+  procedures are kept in `flow/trials/balance_tree.tcl` as they ran at
+  `cfafa1d`, outside the flow and CI).
   Earlier: -55.4 ps setup and -61.1 ps hold at SS after run 11's finish,
   -181.3 ps and -39.2 ps after run 14's; top run 15's sign-off run reads
   -111.6 ps setup (inside `u_merge0`'s chain) and -68.5 ps hold at SS,
@@ -276,7 +278,7 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   Throughput section and of the loop document are not checked by any run,
   and the loop document's word-access counts of `test=av1_zcol` (7,176)
   and `test=vvc_zrow` (6,964) have not been recounted on the current RTL.
-- CI took 3,401 s in its last run (at `331753d`), against its aim of 20
+- CI took 2,624 s in its last run (at `1037ca2`), against its aim of 20
   minutes, mostly in the slice's global placement at full size and the two
   levels' mutants, which run beside it.
 
