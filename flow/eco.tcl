@@ -124,6 +124,21 @@ foreach net [$block getNets] {
   set net_before([$net getName]) [net_key $net]
 }
 
+# A copy of each net's wire before repair. The resizer's swaps take the
+# wires off the swapped cell's nets (trial 4 on slice run 26: 7,226 signal
+# nets without wire after 3,032 swaps and no other change, while a plain
+# swapMaster keeps them and the pins' ids), so nets whose pins did not
+# change get their wire back from this copy below.
+array set wire_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  set wire_before([$net getName]) $copy
+}
+
 # The hold legs of 5ec529d (a delay cell ahead of each failing input, judged
 # at SS after insertion) left 45 of their 1,496 nets without guides or wire
 # on top run 16 (its ECO'd database), so they are not used until the cause
@@ -269,12 +284,18 @@ puts "eco: $added cells added, $resized resized, $swapped swapped in threshold v
 # Wires of every net whose pins changed, or whose cells moved or changed,
 # are taken off, so that the incremental routes join them anew
 set touched 0
+set restored 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
   if {[info exists net_before($name)] && $net_before($name) eq [net_key $net]} {
+    if {[$net getWire] eq "NULL" && [info exists wire_before($name)]} {
+      $wire_before($name) attach $net
+      unset wire_before($name)
+      incr restored
+    }
     continue
   }
   incr touched
@@ -283,6 +304,12 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
+foreach name [array names wire_before] {
+  odb::dbWire_destroy $wire_before($name)
+}
+array unset wire_before
+puts "eco: wires of $restored unchanged nets put back"
+
 
 # A cell that is new, resized or moved can take the access points of the
 # pins beside it. Top run 15's ECO route stopped on DRT-1231 (a flop's D
