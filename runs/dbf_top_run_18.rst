@@ -84,6 +84,71 @@ Whole sign-off run
 the slice's sign-off run and a slice ECO trial, was ended about ten
 minutes in by the kernel's out-of-memory killer (its Python process at
 13.6 GB); it had passed lock, design, size, structure, rtl (6 of 6),
-equiv (6 of 6), bench (8 of 8), coverage and crossings. A second run
-(``-j 14``, the same checkout) started at 00:12 on 2026-12-26 with only
-the flat timing beside it, and has not ended at this commit.
+equiv (6 of 6), bench (8 of 8), coverage and crossings.
+
+The second run, ``signoff run signoff/dbf_top.toml -j 14 --record`` from
+the same checkout, on run 18's finished database and slice run 26's
+views, GDS and whole sign-off run, ran from 00:12 to 02:35 on
+2026-12-26, with the flat timing and, later, slice ECO trials beside it.
+It ended with **SIGNOFF OPEN**: 22 checks pass; ir, drc, slack, clocks,
+electrical, levels and goals are open, each on its pending row. It wrote
+its 16 figures to ``runs/signoff.csv``.
+
+
+- passed: lock, design, size, structure, equiv (6 of 6), rtl (6 of 6),
+  bench (8 of 8), placement, gatesim (10 of 10), coverage, grid,
+  mutants, lvs (7 of 7), parasitics, corners, crossings, exceptions,
+  constrained, sdc, macros, power (1,174.8 mW) and routing (6 of 6);
+- slack, open: setup -134.3 ps in func at SS (1,286 of 14,639 endpoints,
+  TNS -37.6 ns), ``cmd_data[2]`` into ``u_cmd.head_word[2]``; hold -124.7
+  ps at SS (456 endpoints), -136.5 ps at TT and -142.7 ps at FF (1,438
+  endpoints), in both modes, ``fbw1_ready`` into
+  ``u_fbw1.u_stage3.g_skid.spare_valid``;
+- electrical, open: 563 pins over 0.32 ns at SS (152 at TT, 157 at FF),
+  worst ``_19924_/A1`` at 0.435 ns;
+- ir, open: 13.40% (93.8 mV) on VDD at ``u_slice0`` (117.3, 133.9) um and
+  13.05% (91.3 mV) on VSS at ``u_slice7`` (822.1, 429.7) um, at the bump
+  source points, as on runs 16 and 17 (same grid);
+- clocks, open: port registers up to 109.5 ps from the mean arrival at
+  SS against 42.1 ps (190 of 560; 403 at TT, 417 at FF), worst
+  ``u_fbw1.fbw_valid``, and clock slew 193.5 ps at TT at 19 pins, the
+  same register the worst;
+- drc, open: M4.S.2 16, M4.AUX.3 4, M5.S.2 6, M6.S.2 6, V4.S.1-2-3 3 and
+  V5.S.1-2-3 6 in its sampled windows (3 of 9 items pass), at points such
+  as (352.1, 176.0) um inside ``u_slice1`` and (829.7, 188.5) and (594.7,
+  188.5) um inside ``u_slice3`` and ``u_slice2``, that is about (116, 173)
+  and (124, 188) um in slice coordinates, in or near the slice's router
+  cluster; not mapped marker by marker;
+- levels, open: slice run 26's sign-off report says FAIL (on its stale ir
+  row alone beside its open items);
+- goals, open: 3,095 x 2 = 6,190 against 4,800.
+
+Flat timing
+-----------
+
+``make flat-timing THREADS=4 FLAT_REPORTS=build/flat_timing_18`` on the
+sign-off results of slice run 26 and this run (both netlists, the top's
+SPEF whole and the slice's under each instance), one session a mode and
+corner, beside the sign-off run (00:24 to 02:35 on 2026-12-26). Worst
+slack in ps:
+
+=====================  ========  ========  ========  ========  ========
+paths                  func SS   func SS   func FF   shift SS  shift FF
+                       setup     hold      hold      hold      hold
+=====================  ========  ========  ========  ========  ========
+top into slices        -122.3    -9.9      -40.5     +0.3      -37.7
+slices into top        +29.8     -21.5     -8.6      -13.0     +9.6
+all                    -129.5    -139.5    -121.3    -141.1    -122.0
+=====================  ========  ========  ========  ========  ========
+
+Shift at SS meets setup everywhere (+777.1 ps over all). Each session
+printed its tables first; the target's 30-minute time-out then ended
+three of them while they wrote their path reports (func SS with 30 of its
+40 paths written, func FF and shift SS with none), and only shift FF
+ended on its own, with its 20 paths. The target counts all four as failed
+(``flat timing: 4 of 4 sessions failed``), and each also misses on
+negative slack. The setup miss across the boundary is the pipes' inputs into
+the slices (-122.3 ps).
+Each session also printed about 33,700 warnings that a net ``NULL`` was
+not found at line 1 of ``scripts/flat_timing.tcl``; their cause has not
+been examined.

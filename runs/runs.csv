@@ -130,3 +130,6 @@ dbf_top_run_18,2026-12-25,1037ca2,dbf_top,finish (extracted; no ECO),-134.3,-375
 dbf_slice_eco_26_trial1,2026-12-25,aae18a5,dbf_slice,ECO repair (estimates; stopped in detailed route),-48.2,-1369.3,,,8259,,
 dbf_slice_eco_26_trial2,2026-12-25,dfbc065,dbf_slice,ECO repair (estimates; stopped in detailed route),-39.5,-1121.2,,,13053,,
 dbf_slice_eco_26_trial3,2026-12-26,4690557,dbf_slice,ECO repair (estimates; stopped in detailed route),-45.2,-2057.9,,,,,
+dbf_slice_eco_26_trial4,2026-12-26,9572578,dbf_slice,ECO (extracted; 7226 nets lost their wires),-40.1,-1296.8,-20.8,,,,
+dbf_slice_eco_26_trial5,2026-12-26,994118b,dbf_slice,ECO (extracted; swaps only; no net routed),-45.2,-2057.4,0.6,,623,,
+dbf_slice_final_26e,2026-12-26,994118b,dbf_slice,finish (after the ECO of trial 5),-45.2,-2057.4,0.6,,623,,

@@ -203,12 +203,44 @@ layout above.
 
 A swap-only trial outside the flow, on run 26's finished database with
 its SPEF at SS and FF (``repair_timing -setup -sequence vt_swap``, no
-cell moved and no wire changed), took setup from -118.5 to -45.2 ps (TNS
--40.0 to -2.0 ns) with 2,779 swaps, but also swapped 106 HB4 hold cells
-for SLVT BUFx4 cells, and hold fell to -24.4 ps at FF; trial 3 keeps the
-hold cells for that reason. The swaps alone change no wire, while the
-router's restart on this routed database stopped at the same pin without
-access point in trials 2 and 3 and its first pass left tens of thousands
-of markers, so the next slice layout takes the swaps in a stage that
-routes nothing when no net changes, and needs hold met without new
-buffers (or a route that restarts cleanly) to use them.
+cell moved), took setup from -118.5 to -45.2 ps (TNS -40.0 to -2.0 ns)
+with 2,779 swaps, but also swapped 106 HB4 hold cells for SLVT BUFx4
+cells, and hold fell to -24.4 ps at FF; trial 3 keeps the hold cells for
+that reason.
+
+4. ``9572578`` (hold first by swaps to a slower flavor, each kept only
+   while the paths through the cell keep 10 ps of setup, then buffers
+   below 0 ps): 2,956 swaps for setup (-45.2 ps), 87 cells made slower
+   for hold (+0.6 ps), no cell added and no net changed, so nothing was
+   routed. On the stage's own extraction afterwards hold read -20.8 ps,
+   worst a scan path inside the transpose array with no wire delay: the
+   database that it wrote had 7,226 of its 169,670 signal nets without
+   wire (none in its routed input; counted by a script on both). The
+   resizer's swaps had dropped the wires of the swapped cells' nets, while
+   a plain ``swapMaster`` on the same database keeps them and the pins'
+   ids. The same loss explains why each earlier trial's router restart
+   began with tens of thousands of markers. 2026-12-26 00:41 to 01:07.
+5. ``994118b`` (nets whose pins did not change get their wire back from a
+   copy taken before the repair): the same 3,032 swaps, the wires of the
+   7,226 nets put back, no net routed again; on the stage's own
+   extraction setup -45.2 ps (TNS -2.06 ns) and hold +0.6 ps at FF, the
+   extraction the same size as the routed database's. 01:13 to 01:50.
+
+Run 26 with the ECO of trial 5
+------------------------------
+
+Trial 5's database was finished and its views written (``make finish
+views``, 01:51 to 02:12 on 2026-12-26, from the same copy of the build
+folder): on the finish stage's extraction setup -45.2 ps at SS (TNS -2.06
+ns) and hold +0.6 ps at FF. ``make check-floorplan`` on it: 0 misses;
+the scripts of ``make check-m6``, ``check-vt`` and ``check-stage2``, run
+directly (the targets would have placed the slice again at another thread
+count): no M6 shape outside the abstract's bands or on a top-owned track,
+SLVT 19.3% of 170,407 cells, stage 2 +61.0 ps (fails, as run 26).
+Of the sign-off command, ``--only slack,equiv,rtl`` with its own output
+folder: equiv passes (6 of 6) and rtl passes (7 of 7); slack is open on
+setup alone, -45.2 ps in func at SS (159 of 45,627 endpoints, TNS -2.06
+ns, ``u_filter.lane_slot[1][4]`` into lane 1's ``sum_q_2[10]``), and
+every hold item passes (35 of 36 items pass). It is
+not the layout signed off above, and no top run has used its views; a
+top run on them and both levels' sign-off runs are the next steps.

@@ -45,19 +45,28 @@ build folder):
   -124.7 ps hold at SS (top run 17 on the RTL before: -266.5 and -128.3
   ps). `make signoff`'s top checks pass on it except `make check-clock`:
   routing pulled the tree apart again, 60.5 ps between the slice clock
-  pins (`top_clock_balance`). Its whole sign-off run has not ended at this
-  commit; the first one was ended by the kernel's out-of-memory killer
-  beside a slice ECO trial, and the second runs alone with the flat
-  timing beside it.
-- Three trials of the slice's ECO stage on run 26 (in
-  `runs/slice_run_26.rst`) show that threshold-voltage swaps alone take
-  setup from -118.5 to about -45 ps without moving a cell, but each
-  restart of the detailed router on the routed database left tens of
-  thousands of markers in its first pass, so no trial was finished. The
-  ECO stage now repairs the slice by swaps alone and routes nothing when
-  no net changes (`4690557`); no layout has used it to the end. The swap
-  trial outside the flow is kept in `flow/trials/slice_vt_swap.tcl`,
-  outside the flow and CI.
+  pins (`top_clock_balance`). Its whole sign-off run says **SIGNOFF
+  OPEN**: 22 checks pass (bench, gate-level simulation, equiv, rtl,
+  mutants, coverage, lvs and routing among them); ir (13.40%), drc, slack
+  (setup -134.3 ps, hold -142.7 ps at FF), clocks, electrical, levels (the
+  slice's run says FAIL) and goals are open on their pending rows. Flat
+  timing on both sign-off runs fails all four sessions (setup -122.3 ps
+  from the pipes into the slices).
+- Five trials of the slice's ECO stage on run 26 (`runs/slice_run_26.rst`).
+  The first three routed again the nets of every cell that the repair
+  touched and never got through the detailed router's restart; the fourth
+  showed why: the resizer's threshold-voltage swaps drop the wires of the
+  swapped cells' nets (7,226 nets without wire). Since `994118b` the ECO
+  stage puts those wires back, repairs the slice's setup by swaps alone
+  and its hold first by swaps to slower flavors, and routes nothing when
+  no net changes. Its fifth trial changed 3,032 cells' flavor and no wire:
+  setup -45.2 ps and hold +0.6 ps on its own extraction, finished and its
+  views written (run 26 with that ECO), checks as run 26's (stage 2 +61.0
+  ps, SLVT 19.3%); the sign-off command's slack alone on it reads setup
+  -45.2 ps (159 endpoints) with every hold item met. No top run and no
+  whole sign-off run has used it yet; those are the next steps. The swap trial outside the flow is kept in
+  `flow/trials/slice_vt_swap.tcl` as of `aef3c9e`, outside the flow and
+  CI.
 - Unit time, the seven-cycle loop and stage 2's slack miss their targets
   and are listed: the unit time lies above 2,400 cycles on one slice and
   at the top (targets table below); nine cycles for P2 and Q2 of a long
@@ -74,29 +83,28 @@ run 26 (flow of `7d08f86`, routed and finished without ECO, and its whole
 sign-off run from a checkout of `1037ca2` with the lock compared,
 `runs/slice_run_26.rst`); top layout figures from top run 18 (flow of
 `1037ca2` on slice run 26's views, finished without ECO,
-`runs/dbf_top_run_18.rst`), whose whole sign-off run has not ended at this
-commit, so the top's sign-off figures are still those of top run 17 (flow
-of `2ecfdd8` on slice run 25's views, the RTL of `5f1fa43` before the
-restart mends, `runs/dbf_top_run_17.rst`); bench, mutant and coverage
-figures from those sign-off runs; older figures from the runs that they
-name. CI (`.ci/run`) last passed at `1037ca2`, in 2,624 s.
+`runs/dbf_top_run_18.rst`) and its whole sign-off run from a checkout of
+`1037ca2` with the lock compared; bench, mutant and coverage figures from
+those sign-off runs; older figures from the runs that they name, top run
+17 being the top on the RTL before the restart mends
+(`runs/dbf_top_run_17.rst`). CI (`.ci/run`) last passed at `1037ca2`, in 2,624 s.
 SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | clock, slice | 841.7 ps at SS | sign-off, run 26 (RTL of `a6fd3d1`, no ECO): setup -118.5 ps in func at SS, 1,580 of 45,627 endpoints, TNS -39.0 ns, the transpose array's writes into bank 1 (the write register clocked 117 ps after the bank's clock pin); run 25 (RTL of `5f1fa43`): -114.9 ps, TNS -47.0 ns; global route, run 26: -43.3 ps, TNS -2.99 ns; ECO trials on run 26 (threshold-voltage swaps, on their estimates, none finished): -39.5 to -48.2 ps | open |
 | hold, slice | no violation at SS or FF | sign-off, run 26: -3.8 ps at FF in both modes (5 endpoints, `u_xpose.wr_addr_1` into `u_xpose.last_addr`), met at SS; run 25: -8.5 ps at FF | open |
-| clock, top | as above | sign-off, run 17 (on slice run 25): setup -266.5 ps in func at SS, 1,004 of 14,639 endpoints, TNS -49.2 ns, `u_reset.top_rst_n` into the command FIFOs' credit registers, -12.2 ps at TT; run 15 (on slice run 14): -111.6 ps, in `u_merge0`'s chain | open |
-| hold, top | no violation at SS or FF | sign-off, run 17: -128.3 ps at SS (396 endpoints), -105.8 ps at TT, -94.9 ps at FF (1,717 endpoints), both modes, from `cmd_data` into the command registers; run 15: -68.5 ps at SS, -67.9 ps at FF; the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`), and in run 17 routing spread the top's register latencies over 117 ps (`runs/dbf_top_run_17.rst`) | open |
+| clock, top | as above | sign-off, run 18 (on slice run 26): setup -134.3 ps in func at SS, 1,286 of 14,639 endpoints, TNS -37.6 ns, `cmd_data[2]` into `u_cmd.head_word[2]`; run 17 (on slice run 25): -266.5 ps, TNS -49.2 ns; run 15 (on slice run 14): -111.6 ps, in `u_merge0`'s chain | open |
+| hold, top | no violation at SS or FF | sign-off, run 18: -124.7 ps at SS (456 endpoints), -136.5 ps at TT, -142.7 ps at FF (1,438 endpoints), both modes, `fbw1_ready` into `u_fbw1`'s skid; run 17: -128.3 ps at SS, -94.9 ps at FF; run 15: -68.5 ps at SS, -67.9 ps at FF; the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`), and routing spread the top's register latencies over 174 ps in run 18 (`runs/dbf_top_run_18.rst`) | open |
 | unit time x array lines | at most 4,800 | slice 2,681 x 2 = 5,362, the worst known: an H.264 256x192 raster picture with every macroblock intra in 4x4 transforms and QpY from 30 to 45 gave 2,681 cycles into its unit 10 on a testbench outside this repository, which `test=workload` does not reproduce on such pictures (the cause is not found); the bench's `test=workload` gives 2,572 x 2 = 5,144 (H.264 2,572 on both of its pictures, QpY 35 to 41 and 30 to 45, HEVC 2,061, VVC 2,070, VP9 1,973, AV1 2,080, all with every 4x4 edge filtered), and `test=av1_zcol` 2,589 in unit order 2 and 2,513 in order 1; top 3,095 x 2 = 6,190 with eight slices started together (H.264 on pipe 0), 2,654 with pipe p started 301 x p cycles later (H.264 on pipe 5); bench runs of 2026-12-25 on the RTL before and after the restart mends of `a6fd3d1`, which give the same figures | missed, listed |
 | seven-cycle loop | at most 7 cycles | P and Q of every segment 7 cycles; P2 and Q2 of a long horizontal segment 9 cycles (read at edge -1, written at edge 8); the assertion in `slice_xpose` checks every block written back against that schedule | missed, listed |
 | slice bench | every run passes | 15 of 15; gate-level 24 of 24 on run 26's netlists (sign-off run) | met |
-| top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (top run 17's sign-off run, with slice run 25) | met |
-| mutants | 26 of 30 and 14 of 20 | slice passes (run 25's sign-off run); top passes (run 17's sign-off run) | met |
-| coverage | 90% of lines and branches | slice passes (run 25's sign-off run); top passes (run 17's sign-off run) | met |
-| netlist against RTL | proved or matched | slice passes on run 25 (equiv 6 of 6; rtl 7 of 7); top passes on run 17 (equiv 6 of 6; rtl 6 of 6) | met |
+| top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (top run 18's sign-off run, with slice run 26) | met |
+| mutants | 26 of 30 and 14 of 20 | slice passes (run 26's sign-off run); top passes (run 18's sign-off run) | met |
+| coverage | 90% of lines and branches | slice passes (run 26's sign-off run); top passes (run 18's sign-off run) | met |
+| netlist against RTL | proved or matched | slice passes on run 26 (equiv 6 of 6; rtl 7 of 7); top passes on run 18 (equiv 6 of 6; rtl 6 of 6) | met |
 | cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 1.3047e5 logic cells, buffers and ties aside (run 26's sign-off size check) | open |
-| cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes (run 17) | met |
+| cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes (run 18) | met |
 | starting utilization | 54% | 54.0% at the start of slice placement, 56.8% after (run 11) | met |
 | die | about 1.7:1 | top run 18: 960.8 x 563.5 um, 541,427 um2 (1.70:1; `7_final.def`), as run 17; run 11: 952.1 x 558.5 um; slice 221.2 x 253.3 um (run 11) | met |
 | channels | at most 12 um | 11.664 um between slices (`make check-floorplan` on top run 18's `7_final.odb`) | met |
@@ -105,9 +113,9 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | top routing over slices | no top M5, and M6 only on owned tracks | none on top run 18 (`make check-tracks` on its `7_final.odb`), 30,832 top M6 shapes over the slices all on owned tracks (`make check-floorplan`) | met |
 | stage 2 slack for the late change | at least 150 ps at SS | +61.0 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 26's `7_final.odb` with its SPEF); run 25: -8.8 ps, run 24: +19.0 ps; the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 18 after finish: 60.5 ps at the slice pins, top registers 26.1 ps after the slices' (`make check-clock`, fails; `top_clock_balance`); top run 17: 35.9 ps and 22.4 ps; top run 15: 3.2 ps and 1.0 ps | missed, listed |
-| routing | no DRC, no open or short | slice run 26's sign-off: routing 26 of 30 items fail on the router's 623 markers (11 passes, 570 of them west of the select region, x 100 to 140, y 160 to 200 um), drc 25 markers in its sampled windows there, lvs 67 shorts; top run 18: 0 router markers; top run 17's sign-off: routing 6 of 6 and lvs 7 of 7 pass; slice run 25: 839 markers, and its sign-off routing fails 27 of 31 items, drc 55 markers, lvs 51 shorts; slice run 24: 1,236 markers, lvs 101 shorts; slice runs 23, 20 and 14: 1,398, 4,518 and 1,132 markers, each in another cluster (`runs/slice_run_23.rst`, `runs/slice_run_20.rst`, `runs/slice_run_14.rst`) | open |
-| slew | Liberty's and the SDC's limits | sign-off, slice run 26: 515 pins over 0.32 ns at SS (worst 0.423 ns, the scan enable of `u_xpose.last_data[130]`), clock slew 173.1 ps at TT at 2 pins (`u_xpose.wr_hlong`) against 60 ps; slice run 25: 321 pins, 131.9 ps; sign-off, top run 17: 553 pins over at SS (worst 0.570 ns), clock slew 88.1 ps at TT at 17 pins | open |
-| IR drop | 1% in the slice, 2% at the top | slice 0.55% (3.86 mV) on VDD and 0.54% on VSS (sign-off, run 26; run 25 read 2.21% on the same grid, and the cause of the difference has not been examined); top 13.54% on VDD and 13.18% on VSS (sign-off, run 17, bump sources), as run 16 on the same grid | open |
+| routing | no DRC, no open or short | slice run 26's sign-off: routing 26 of 30 items fail on the router's 623 markers (11 passes, 570 of them west of the select region, x 100 to 140, y 160 to 200 um), drc 25 markers in its sampled windows there, lvs 67 shorts; top run 18's sign-off: routing 6 of 6 and lvs 7 of 7 pass (0 router markers), drc 41 markers in its sampled windows inside the slices' outlines; slice run 25: 839 markers, and its sign-off routing fails 27 of 31 items, drc 55 markers, lvs 51 shorts; slice run 24: 1,236 markers, lvs 101 shorts; slice runs 23, 20 and 14: 1,398, 4,518 and 1,132 markers, each in another cluster (`runs/slice_run_23.rst`, `runs/slice_run_20.rst`, `runs/slice_run_14.rst`) | open |
+| slew | Liberty's and the SDC's limits | sign-off, slice run 26: 515 pins over 0.32 ns at SS (worst 0.423 ns, the scan enable of `u_xpose.last_data[130]`), clock slew 173.1 ps at TT at 2 pins (`u_xpose.wr_hlong`) against 60 ps; slice run 25: 321 pins, 131.9 ps; sign-off, top run 18: 563 pins over at SS (worst 0.435 ns), clock slew 193.5 ps at TT at 19 pins (`u_fbw1.fbw_valid` the worst); top run 17: 553 pins, 88.1 ps | open |
+| IR drop | 1% in the slice, 2% at the top | slice 0.55% (3.86 mV) on VDD and 0.54% on VSS (sign-off, run 26; run 25 read 2.21% on the same grid, and the cause of the difference has not been examined); top 13.40% on VDD and 13.05% on VSS (sign-off, run 18, bump sources; run 17: 13.54% and 13.18%, the same grid) | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
 
 Open items are listed in `signoff/pending` with their figures and causes.
@@ -147,9 +155,8 @@ on designed floorplans, from synthesis to GDS and the slice's views
 the M6 ownership check, the top's clock check, the stage-2 check, the
 top's track check, the scan-shift simulation and the four-state
 simulation, each seen to fail once on a bad input; and coverage and
-mutants in CI. The slice's netlist was simulated on the current RTL in
-slice run 26's sign-off run, and the top's on the RTL before the restart
-mends in top run 17's.
+mutants in CI. Both levels' netlists were simulated on the current RTL
+in the sign-off runs of slice run 26 and top run 18.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
@@ -158,11 +165,10 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   write registers are clocked up to 117 ps after the bank clock pins over
   a data path of about 775 ps; those banks also miss on the read data that
   their clock launches (-20 to -46 ps), so a later bank clock cannot mend
-  them; hold -3.8 ps at FF (run 25: -114.9 and -8.5 ps). The ECO stage has
-  not run to its end on any slice layout: on run 25 its incremental global
-  route did not end in 2 h 20 min; on run 26 threshold-voltage swaps alone
-  reached about -45 ps on estimates, but each restart of the detailed
-  router left tens of thousands of markers in its first pass
+  them; hold -3.8 ps at FF (run 25: -114.9 and -8.5 ps). With the ECO
+  stage of `994118b` (threshold-voltage swaps, no wire changed) run 26
+  reads -45.2 ps setup (TNS -2.06 ns) and +0.6 ps hold on its finish
+  stage's extraction, not yet through the sign-off command's whole run
   (`runs/slice_run_26.rst`).
 - Slice routing: run 24 leaves 1,236 router markers, run 25 839 and run
   26 623, each in one or two clusters (runs 25 and 26: west of the select
@@ -216,14 +222,14 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   pads (spaced apart in `de851af`, not yet routed) and one M4/M5 cluster
   at about 394, 167 um, not yet located.
 - Flat timing across the partition boundary (`make flat-timing` on the
-  sign-off results of slice run 25 and top run 17) fails all four
-  sessions: setup misses by 91.4 ps at SS from the pipe ports into the
-  slices' block head clock gates (+8.5 ps out of the slices), and hold by
-  up to 36.4 ps into the slices and 24.7 ps out of them (func and shift,
-  SS and FF); the func SS session also reached its 30-minute time-out
-  while writing its path reports (`runs/dbf_top_run_17.rst`).
-  On runs 14 it missed setup by 136.4 ps at SS and hold by 45.0 ps at FF
-  (`runs/flat_timing_14.rst`).
+  sign-off results of slice run 26 and top run 18) fails all four
+  sessions: setup misses by 122.3 ps at SS from the pipe ports into the
+  slices (+29.8 ps out of them), and hold by up to 40.5 ps into the slices
+  and 21.5 ps out of them (func and shift, SS and FF); three sessions also
+  reached the target's 30-minute time-out while writing their path
+  reports (`runs/dbf_top_run_18.rst`). On slice run 25 and top run 17 it
+  missed setup by 91.4 ps (`runs/dbf_top_run_17.rst`), on runs 14 by
+  136.4 ps (`runs/flat_timing_14.rst`).
 - The first whole sign-off run of slice run 14 ended with SIGNOFF FAIL (the
   second, on the same layout, with SIGNOFF OPEN). Besides
   the open items above it fails routing (26 of 30 rule items, on the
@@ -278,6 +284,17 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   Throughput section and of the loop document are not checked by any run,
   and the loop document's word-access counts of `test=av1_zcol` (7,176)
   and `test=vvc_zrow` (6,964) have not been recounted on the current RTL.
+- Weaknesses found in 2026-12-26's work and not yet mended: `make
+  check-m6` and `check-stage2` depend on the place stage, whose stamp holds
+  THREADS, so running them at another thread count than the flow's starts
+  the placement again (seen once and stopped; the checks were then run by
+  their scripts); each flat timing session prints about 33,700 warnings
+  that a net `NULL` is not found, not examined; the ECO stage's hold by
+  swaps leaves +0.6 ps where its margin is 5 ps, and flat timing reads
+  hold inside a block a few ps worse than the block alone; putting the
+  wires back leaves the unused copies to be destroyed, which prints a
+  warning for each (ODB-0062); the slice's IR drop fell from 2.21% to
+  0.55% between runs 25 and 26 on the same grid, not examined.
 - CI took 2,624 s in its last run (at `1037ca2`), against its aim of 20
   minutes, mostly in the slice's global placement at full size and the two
   levels' mutants, which run beside it.
