@@ -30,8 +30,8 @@ cells, utilization             154,824, 57.1%        154,061, 56.9%
 
 The placed worst paths are still the nine allow registers (-106.7 to
 -119.5 ps); the next endpoint is at -26.4 ps (``u_filter.lane[1]``'s tap
-sums), so the rest of the slice is within issue 2's bound of -42 ps and
-these nine are not.
+sums), so the rest of the slice is within the placement bound of -42 ps (placed
+setup at SS no worse than about 5% of the period) and these nine are not.
 
 Where the allow path loses
 --------------------------

@@ -1,5 +1,5 @@
 dbf_slice run 18: the long decision and the gradients mapped apart
-=================================================================
+==================================================================
 
 Run 18 is the slice flow from synthesis, at eight threads, on the RTL of
 ``e1de9b4`` (unchanged since run 17). It answers run 17's finding
@@ -62,8 +62,8 @@ that database, reached -45.0 ps with 29; ``4b04c10`` puts it in the place
 stage, and the place stage run again with it gives the right-hand column
 (the global placement is the same to the last digit).
 
-The allow registers no longer fail. What remains below issue 2's bound of
--42 ps is five of lane 1's copies of the VVC chroma long decision
+The allow registers no longer fail. What remains below the placement bound
+of -42 ps (placed setup at SS no worse than about 5% of the period) is five of lane 1's copies of the VVC chroma long decision
 (``u_filter.lane[1].u_lane.seg_chroma_long_p[5]`` at -46.0 ps, then -46.0,
 -45.0, -42.9, -42.6); the next endpoint is at -40.5 ps and the rest of the
 slice above -18.2 ps. That decision is formed at the south-east by the

@@ -5,8 +5,9 @@ Run 21 is the slice flow of ``79aaa40`` at eight threads, on the RTL of
 ``e1de9b4``, from the synthesis, floorplan and grid of run 20 (their
 inputs are unchanged, so their stamps hold). Run 20 (the flow of
 ``2ba03b1``) placed the slice exactly as run 18 did, at -46.0 ps, with
-five of lane 1's copies of the VVC chroma long decision below issue 2's
-bound of -42 ps (``runs/slice_run_18.rst``).
+five of lane 1's copies of the VVC chroma long decision below the
+placement bound of -42 ps (placed setup at SS no worse than about 5% of
+the period) (``runs/slice_run_18.rst``).
 
 The path
 --------
@@ -54,7 +55,7 @@ cells, utilization               152,499, 56.7%         152,524, 56.7%
 SLVT share of cells              13.9%                  13.9%
 ===============================  =====================  =====================
 
-Run 21 meets issue 2's bound for the slice: worst slack -40.1 ps at SS
+Run 21 meets the placement bound of -42 ps for the slice: worst slack -40.1 ps at SS
 with scan flops, clock gates, OCV and uncertainty in. The worst endpoints
 are still lane 1's chroma long copies (-40.1 to -36.8 ps), then the
 transpose array's line registers (-18.2 ps). The swap ran on 12 registers,
