@@ -1,5 +1,5 @@
 dbf_top placement: write-channel regions against the legaliser
-=============================================================
+==============================================================
 
 The top keeps each write channel's last merge stage and output registers in
 the east strip beside its row by an inclusive region per channel (``fbw0``,

@@ -65,40 +65,40 @@ check on the shared buffer and net names (see above), the second was killed
 by the machine's memory with both levels' runs side by side (a 16 GB swap
 file was added for the third); the third gave:
 
-==============  =======  ==================================================
-check           result   figure or cause
-==============  =======  ==================================================
-design, size,   pass
+================  =======  ==================================================
+check             result   figure or cause
+================  =======  ==================================================
+design, size,     pass
 structure,
 equiv, rtl,
 bench,
 coverage,
 placement,
 mutants, corners
-gatesim         fail     0 of 10: slice assertions fired at the first edge,
-                         because the slices run as RTL from random states
-                         before the top's reset reaches them. From
-                         ``dc7b603`` the assertions arm once their module has
-                         seen reset, and the rerun passes 10 of 10
-crossings       fail     32 unlisted crossings from ``scan_in`` into the
-                         slices' scan pins and an unused shift-mode reset
-                         entry; listed and removed at ``4ff61b2``, and the
-                         rerun passes 4 of 4
-lvs             fail     the north row's four mirrored slices were a slice
-                         height off in the GDS: the GDS stage had not found
-                         the slice LEF (relative path) and placed them
-                         without its size. Fixed at ``d255b3d``; the GDS
-                         written by that stage has every slice in place
-grid            fail     4,654 supply pins of do-not-touch tree cells on no
-                         net. Fixed in the finish stage at ``5765b0c``; the
-                         grid check passes on the refinished top
-power, ir       error    the parasitics name the eight
-                         ``u_reset.slice_rst_n[N]`` flops, which the power
-                         check's netlist reader did not find; not analysed
-slack           fail     setup -55.4 ps at SS (666 endpoints), hold -61.1 ps
-                         at SS and -58.9 ps at FF, at the command and
-                         write-channel ports
-==============  =======  ==================================================
+gatesim           fail     0 of 10: slice assertions fired at the first edge,
+                           because the slices run as RTL from random states
+                           before the top's reset reaches them. From
+                           ``dc7b603`` the assertions arm once their module has
+                           seen reset, and the rerun passes 10 of 10
+crossings         fail     32 unlisted crossings from ``scan_in`` into the
+                           slices' scan pins and an unused shift-mode reset
+                           entry; listed and removed at ``4ff61b2``, and the
+                           rerun passes 4 of 4
+lvs               fail     the north row's four mirrored slices were a slice
+                           height off in the GDS: the GDS stage had not found
+                           the slice LEF (relative path) and placed them
+                           without its size. Fixed at ``d255b3d``; the GDS
+                           written by that stage has every slice in place
+grid              fail     4,654 supply pins of do-not-touch tree cells on no
+                           net. Fixed in the finish stage at ``5765b0c``; the
+                           grid check passes on the refinished top
+power, ir         error    the parasitics name the eight
+                           ``u_reset.slice_rst_n[N]`` flops, which the power
+                           check's netlist reader did not find; not analysed
+slack             fail     setup -55.4 ps at SS (666 endpoints), hold -61.1 ps
+                           at SS and -58.9 ps at FF, at the command and
+                           write-channel ports
+================  =======  ==================================================
 
 The refinished top (``5765b0c``: nets renamed apart from instances, supply
 pins connected) was written by running the finish and GDS stage scripts by

@@ -24,17 +24,17 @@ ECO stage (``flow/eco.tcl``, shared with the slice).
 Figures
 -------
 
-=============================  ====================  ====================
-figure                         run 14                run 15
-=============================  ====================  ====================
-placement setup                -47.7 ps (tree views) +4.3 ps (routed views)
-tree setup / hold              -125.2 / -84.7 ps     -80.6 / -96.8 ps (FF)
-global route setup / hold      -137.7 / -122.3 ps    -134.1 / -46.2 ps
-route markers                  0                     0
-finish setup / hold (SS)       -181.3 / -39.2 ps     -111.6 / -68.5 ps
-slice pin skew, balance        6.6 ps, +2.7 ps       3.2 ps, +1.0 ps
-check-tracks                   pass                  pass (no top M5 or M6 over a slice)
-=============================  ====================  ====================
+=============================  ======================  ====================
+figure                         run 14                  run 15
+=============================  ======================  ====================
+placement setup                -47.7 ps (tree views)   +4.3 ps (routed views)
+tree setup / hold              -125.2 / -84.7 ps       -80.6 / -96.8 ps (FF)
+global route setup / hold      -137.7 / -122.3 ps      -134.1 / -46.2 ps
+route markers                  0                       0
+finish setup / hold (SS)       -181.3 / -39.2 ps       -111.6 / -68.5 ps
+slice pin skew, balance        6.6 ps, +2.7 ps         3.2 ps, +1.0 ps
+check-tracks                   pass                    pass (no top M5 or M6 over a slice)
+=============================  ======================  ====================
 
 Stage times: placement 8 minutes, tree 6, global route with repair 12,
 detailed route 47, finish 10 (about 1 h 25 min).

@@ -1,5 +1,5 @@
 Netlist against RTL: why the slice failed the rtl check
-======================================================
+=======================================================
 
 The sign-off ``rtl`` check pairs every register of the netlist with one of
 the RTL by name and proves their next states equal. On the slice it failed

@@ -61,14 +61,14 @@ global route hold        -6.8 ps         -6.8 ps
 overflow                 0               0
 =======================  ==============  ==============
 
-=======================  ==============  ==============
-after the route          run 11          run 14
-=======================  ==============  ==============
-route markers, 10 passes 410             1,132
-finish setup (SS)        -105.4 ps       -131.6 ps
-finish TNS               -43.9 ns        -69.5 ns
-finish hold (FF)         -2.7 ps         -27.9 ps
-=======================  ==============  ==============
+=========================  ==============  ==============
+after the route            run 11          run 14
+=========================  ==============  ==============
+route markers, 10 passes   410             1,132
+finish setup (SS)          -105.4 ps       -131.6 ps
+finish TNS                 -43.9 ns        -69.5 ns
+finish hold (FF)           -2.7 ps         -27.9 ps
+=========================  ==============  ==============
 
 Run 11's finish figures are from its sign-off run, run 14's from the
 finish stage's own extraction. The detailed route took 1 h 29 min on ten

@@ -44,13 +44,13 @@ builder over the whole clock (``-balance_levels``, sink clustering), with
 the ten SRAMs' clock pins taken off before and hung after on the nearest
 leaf net. It was not adopted:
 
-=========================  ==================  ==================
-after the tree stage       flow (groups)       stock builder
-=========================  ==================  ==================
-setup, TNS                 -110.3 ps, -22.1 ns -110.3 ps, -30.0 ns
-hold at FF                 +6.9 ps             +9.5 ps
-latency at SS              422.6 to 534.6 ps   304.1 to 473.6 ps
-=========================  ==================  ==================
+=========================  ====================  ==================
+after the tree stage       flow (groups)         stock builder
+=========================  ====================  ==================
+setup, TNS                 -110.3 ps, -22.1 ns   -110.3 ps, -30.0 ns
+hold at FF                 +6.9 ps               +9.5 ps
+latency at SS              422.6 to 534.6 ps     304.1 to 473.6 ps
+=========================  ====================  ==================
 
 It clocks the slice about 120 ps earlier, which would shorten the top's
 tree by as much, but the trial's script chose the nearest leaf net of any

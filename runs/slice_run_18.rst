@@ -17,13 +17,13 @@ to the delay of its own worst path and recovers area on every shorter one;
 inside ``slice_filter`` the lanes set that delay, so paths that are short
 without wires but cross the slice once placed came out as ripple adders:
 
-=========================================  ==========  ==========
-path, no wires, SS                         run 17      run 18
-=========================================  ==========  ==========
-array line into the large-block terms      742.7 ps    530.0 ps
-large-block terms into the allow registers 728.3 ps    569.7 ps
-cells after synthesis                      143,281     145,507
-=========================================  ==========  ==========
+===========================================  ==========  ==========
+path, no wires, SS                           run 17      run 18
+===========================================  ==========  ==========
+array line into the large-block terms        742.7 ps    530.0 ps
+large-block terms into the allow registers   728.3 ps    569.7 ps
+cells after synthesis                        143,281     145,507
+===========================================  ==========  ==========
 
 - ``2c678d5``: the four ``slice_filter_gradient`` instances are kept as
   modules through mapping and mapped on their own at a 350 ps target.
