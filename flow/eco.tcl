@@ -370,9 +370,19 @@ proc clear_beside {insts margin} {
 }
 set neighbour_nets [expr {$neighbour_margin > 0 ? [clear_beside $changed $neighbour_margin] : 0}]
 puts "eco: $touched nets to route again, and $neighbour_nets nets beside [llength $changed] changed cells"
-# With no net changed (swaps alone), the routed wires stand as they are and
-# neither router runs
-if {$touched + $neighbour_nets > 0} {
+
+# The route stage stops after its tenth pass and leaves its last markers to
+# this stage's router, which takes the routed wires as they stand. With no
+# net changed and no marker left, neither router runs.
+set route_report $reports/route_drc.rpt
+if {![file readable $route_report]} {
+  error "eco: no route marker report $route_report"
+}
+set handle [open $route_report]
+set route_markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+puts "eco: $route_markers markers left by the route stage"
+if {$touched + $neighbour_nets > 0 || $route_markers > 0} {
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
   global_connect
 
@@ -421,7 +431,7 @@ if {$touched + $neighbour_nets > 0} {
     puts "eco: $pin has no access point; [clear_beside [list $inst] 2.0] nets within 2 um of its cell cleared, routing again"
   }
 } else {
-  puts "eco: no net changed, nothing routed again"
+  puts "eco: no net changed and no marker left, nothing routed again"
 }
 check_antennas -report_file $reports/antennas_eco.rpt
 write_db $build/6_3_eco.odb
