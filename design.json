@@ -64,6 +64,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=top_workload",
+      "+test=top_alone",
       "+test=top_broadcast +hold=1",
       "+test=top_malformed",
       "+test=top_reset",

@@ -276,6 +276,7 @@ switch           4055     7871     1302     148  211, 109
 stalls             89      551      768     192  444, 76
 reset            2489     7486     1185       0  258, 0
 top_workload    58879   209341    16452       0  1641, 0
+top_alone        4344    27458     4166       0  796, 0
 top_broadcast    2436     5083     2755     490  253, 112
 top_malformed    4800     9984     2347     117  257, 14
 top_stalls       7494    23089     8721     916  1642, 374

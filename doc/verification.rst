@@ -130,8 +130,20 @@ places in round 1, so that every standard runs in both rounds. The run
 prints each picture's intervals, the longest interval of each round, and then
 ``FIGURE unit_cycles N`` with the longest of all rounds.
 
-Neither run fails on the bound of 2,400 cycles. The limits hold the figure
-times the array lines to 4,800.
+``top_alone`` sends the second H.264 picture of ``test=workload`` (QpY 30 to
+45) to pipe 0 alone, with the same blocks and side words but for the tag, and
+configures it through the command channel. The other seven pipes stay idle,
+and both write channels are always ready. The run prints the picture's
+intervals and its longest interval, but no figure line. Because the slice's
+tap takes at most one block every second cycle, a drain of a unit's 384
+blocks takes at least 768 cycles here, while the slice's own workload run
+drains a unit in 510 to 850 cycles. The longest interval is 2,681 cycles,
+into unit 10, against 2,572 for the same picture on the slice bench. The
+intervals into units 3 to 11 range from 1,612 to 2,681, and every pipe gives
+the same ones.
+
+None of these runs fails on the bound of 2,400 cycles. The limits hold the
+figure times the array lines to 4,800.
 
 The 128x128 orders are measured by ``test=av1_zcol``. After its mixed
 256x256 picture in order 2 come two 256x128 AV1 pictures with every 4x4 edge

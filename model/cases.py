@@ -828,6 +828,18 @@ def top_workload(seed=400):
     return case
 
 
+def top_alone(pipe=0):
+    """The slice workload's wide-QP H.264 picture on one pipe, every other
+    pipe idle, so that its unit intervals are those of a slice whose tap has
+    the write channel to itself."""
+    case = TopCase()
+    settings = every_edge_stream(case.pipes[pipe], H264, 106, *WORKLOAD_SIZE,
+                                 pipe=pipe, commands=False, draw=WIDE_QP_H264)
+    case.cmd += config_packets(1 << pipe, 1, settings)
+    case.intended[pipe].append((1, settings))
+    return case
+
+
 def shape(pipe, turn):
     """Two units side by side or stacked, so that every slice meets a left
     and a top neighbour over the cases."""
@@ -931,6 +943,7 @@ def top_reset():
 
 TOP_CASES = {
     "top_workload": top_workload,
+    "top_alone": top_alone,
     "top_broadcast": top_broadcast,
     "top_malformed": top_malformed,
     "top_stalls": top_mixed,
