@@ -96,7 +96,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | hold, slice | no violation at SS or FF | sign-off, run 26: -3.8 ps at FF in both modes (5 endpoints, `u_xpose.wr_addr_1` into `u_xpose.last_addr`), met at SS; run 25: -8.5 ps at FF | open |
 | clock, top | as above | sign-off, run 18 (on slice run 26): setup -134.3 ps in func at SS, 1,286 of 14,639 endpoints, TNS -37.6 ns, `cmd_data[2]` into `u_cmd.head_word[2]`; run 17 (on slice run 25): -266.5 ps, TNS -49.2 ns; run 15 (on slice run 14): -111.6 ps, in `u_merge0`'s chain | open |
 | hold, top | no violation at SS or FF | sign-off, run 18: -124.7 ps at SS (456 endpoints), -136.5 ps at TT, -142.7 ps at FF (1,438 endpoints), both modes, `fbw1_ready` into `u_fbw1`'s skid; run 17: -128.3 ps at SS, -94.9 ps at FF; run 15: -68.5 ps at SS, -67.9 ps at FF; the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`), and routing spread the top's register latencies over 174 ps in run 18 (`runs/dbf_top_run_18.rst`) | open |
-| unit time x array lines | at most 4,800 | slice 2,681 x 2 = 5,362, the worst known: an H.264 256x192 raster picture with every macroblock intra in 4x4 transforms and QpY from 30 to 45 gave 2,681 cycles into its unit 10 on a testbench outside this repository, which `test=workload` does not reproduce on such pictures (the cause is not found); the bench's `test=workload` gives 2,572 x 2 = 5,144 (H.264 2,572 on both of its pictures, QpY 35 to 41 and 30 to 45, HEVC 2,061, VVC 2,070, VP9 1,973, AV1 2,080, all with every 4x4 edge filtered), and `test=av1_zcol` 2,589 in unit order 2 and 2,513 in order 1; top 3,095 x 2 = 6,190 with eight slices started together (H.264 on pipe 0), 2,654 with pipe p started 301 x p cycles later (H.264 on pipe 5); bench runs of 2026-12-25 on the RTL before and after the restart mends of `a6fd3d1`, which give the same figures | missed, listed |
+| unit time x array lines | at most 4,800 | slice alone 2,572 x 2 = 5,144 (the slice bench's `test=workload`: H.264 2,572 on both of its pictures, QpY 35 to 41 and 30 to 45, HEVC 2,061, VVC 2,070, VP9 1,973, AV1 2,080, all with every 4x4 edge filtered; `test=av1_zcol` 2,589 in unit order 2 and 2,513 in order 1); a slice inside the cluster with only its pipe busy 2,681 x 2 = 5,362 (the top bench's `test=top_alone`: the same H.264 picture with QpY 30 to 45 on one pipe, both write channels always ready, intervals of 1,612 to 2,681 cycles into units 3 to 11, the longest into unit 10, and the same intervals when the case was moved to each of the other seven pipes), since the slice's tap takes at most one block every second cycle, so a unit's 384 blocks drain in at least 768 cycles where the slice bench's always-ready output drains them in 510 to 850; top 3,095 x 2 = 6,190 with eight slices started together (H.264 on pipe 0), 2,654 with pipe p started 301 x p cycles later (H.264 on pipe 5); bench runs of 2026-12-25 on the RTL before and after the restart mends of `a6fd3d1`, which give the same figures, and `test=top_alone` on `a6fd3d1`'s RTL (2026-12-26) | missed, listed |
 | seven-cycle loop | at most 7 cycles | P and Q of every segment 7 cycles; P2 and Q2 of a long horizontal segment 9 cycles (read at edge -1, written at edge 8); the assertion in `slice_xpose` checks every block written back against that schedule | missed, listed |
 | slice bench | every run passes | 15 of 15; gate-level 24 of 24 on run 26's netlists (sign-off run) | met |
 | top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (top run 18's sign-off run, with slice run 26) | met |
@@ -278,9 +278,7 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   it, and no test drives it); the bench's cut checks bound a cut picture's
   extra blocks and line words from above only, so a slice that skipped the
   cut unit's walk and went on would pass them (a hang is caught by the
-  watchdog); the bench gives the H.264 all-intra picture 2,572 cycles where
-  a testbench outside this repository gave 2,681, and the cause is not
-  found; the example and unit-time figures of the specification's
+  watchdog); the example and unit-time figures of the specification's
   Throughput section and of the loop document are not checked by any run,
   and the loop document's word-access counts of `test=av1_zcol` (7,176)
   and `test=vvc_zrow` (6,964) have not been recounted on the current RTL.
