@@ -132,7 +132,11 @@ proc loaded {name} {
   } else {
     fail "unannotated driver '$name' not found in the netlist"
   }
-  expr {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  # An unconnected pin gives the net NULL
+  if {$net eq "" || $net eq "NULL"} {
+    return 0
+  }
+  expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0}
 }
 
@@ -192,44 +196,60 @@ if {![llength $inputs] || ![llength $outputs]} {
   fail "no slice boundary pins found"
 }
 
-# Worst slack of one check, or none when it finds no path. One path a
-# group comes back, the groups in no order of slack.
-proc worst {check args} {
-  set ends [find_timing_paths -path_delay $check -group_path_count 1 {*}$args]
-  if {![llength $ends]} {
-    return none
-  }
-  set slacks [lmap end $ends {get_property $end slack}]
-  return [format %.1f [tcl::mathfunc::min {*}$slacks]]
-}
-
-# Each check's table goes to the report and the log
-set handle [open $report w]
+# Each search's paths give the table's slack and go to the report, so that
+# no search runs twice: ten paths a group through the slice pins each way,
+# and the worst path of each group over the whole design. A search's paths
+# are freed by the next search, so each is written out at once.
+set report_options {-digits 1}
+sta::parse_report_path_options flat_timing report_options full 0
+set paths_file $report.paths
+file delete $paths_file
 set failed {}
+set tables {}
 foreach check $checks {
   set name [dict get {max setup min hold} $check]
   set lines [list "flat timing, mode $mode, corner $corner, $name" [format "%-28s %10s" "paths" "slack (ps)"]]
-  foreach {label through} [list "top into slices" $inputs "slices into top" $outputs "all" {}] {
-    set slack [worst $check {*}[expr {[llength $through] ? [list -through $through] : {}}]]
+  foreach {label count through} [list "top into slices" 10 $inputs "slices into top" 10 $outputs "all" 1 {}] {
+    set ends [find_timing_paths -path_delay $check -group_path_count $count \
+      {*}[expr {[llength $through] ? [list -through $through] : {}}]]
+    if {[llength $ends]} {
+      set slack [format %.1f [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]]
+    } else {
+      set slack none
+    }
     lappend lines [format "%-28s %10s" $label $slack]
     if {$slack eq "none"} {
       lappend failed "no $name path ($label)"
     } elseif {$slack < 0} {
       lappend failed "$name $slack ps ($label)"
     }
+    if {$count > 1 && [llength $ends]} {
+      sta::redirect_file_append_begin $paths_file
+      sta::report_path_ends $ends
+      sta::redirect_file_end
+    }
   }
   foreach line $lines {
     puts $line
-    puts $handle $line
   }
-  puts $handle ""
+  lappend tables [join $lines "\n"]
 }
-close $handle
+sta::redirect_file_append_begin $paths_file
 foreach check $checks {
-  report_checks -path_delay $check -through $inputs -group_path_count 10 -digits 1 >> $report
-  report_checks -path_delay $check -through $outputs -group_path_count 10 -digits 1 >> $report
-  report_tns -$check -digits 1 >> $report
+  report_tns -$check -digits 1
 }
+sta::redirect_file_end
+
+# Tables first, then the paths
+set handle [open $report w]
+foreach table $tables {
+  puts $handle "$table\n"
+}
+set paths [open $paths_file]
+fcopy $paths $handle
+close $paths
+close $handle
+file delete $paths_file
 if {[llength $failed]} {
   fail "mode $mode, corner $corner: [join $failed {; }]"
 }
