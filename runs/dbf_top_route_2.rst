@@ -113,27 +113,26 @@ reads -45.7 ps, since placement buffered it with BUFx3 and BUFx6f only.
 Results
 -------
 
-=======================  ================  ==============
-figure                   run 1 floorplan   run 2
-=======================  ================  ==============
-spine                    24 um             40 um
-die                      951.6 x 541.0     951.6 x 557.0
-WNS at SS, placement     +9.9 ps           +7.0 ps
-(ideal clocks)
-top cells, placement     21,877            23,707
-cell area, placement     3,806.4 um2       4,091.7 um2
-utilization              87.9%             85.5%
-SLVT share               3.0%              5.2%
-skew at slice pins       4.2 ps            3.5 ps
-slice pin latency        685 ps            599 ps
-WNS at SS, tree          -96.3 ps          -57.9 ps
-TNS at SS, tree          -14,887 ps        -3,260 ps
-hold at SS, tree         -60.6 ps          -66.9 ps
-WNS at SS, global route  -163.5 ps         -214.8 ps
-TNS at SS, global route  -52,929 ps        -35,388 ps
-hold, global route       -156.7 ps         -72.7 ps
-overflow                 18,890            0
-=======================  ================  ==============
+=====================================  ================  ==============
+figure                                 run 1 floorplan   run 2
+=====================================  ================  ==============
+spine                                  24 um             40 um
+die                                    951.6 x 541.0     951.6 x 557.0
+WNS at SS, placement (ideal clocks)    +9.9 ps           +7.0 ps
+top cells, placement                   21,877            23,707
+cell area, placement                   3,806.4 um2       4,091.7 um2
+utilization                            87.9%             85.5%
+SLVT share                             3.0%              5.2%
+skew at slice pins                     4.2 ps            3.5 ps
+slice pin latency                      685 ps            599 ps
+WNS at SS, tree                        -96.3 ps          -57.9 ps
+TNS at SS, tree                        -14,887 ps        -3,260 ps
+hold at SS, tree                       -60.6 ps          -66.9 ps
+WNS at SS, global route                -163.5 ps         -214.8 ps
+TNS at SS, global route                -52,929 ps        -35,388 ps
+hold, global route                     -156.7 ps         -72.7 ps
+overflow                               18,890            0
+=====================================  ================  ==============
 
 Both runs skipped repair at global routing (``ROUTE_REPAIR=0``). The worst
 setup classes after global routing on run 2 are the merge chains' stage 2,

@@ -68,13 +68,8 @@ file was added for the third); the third gave:
 ================  =======  ==================================================
 check             result   figure or cause
 ================  =======  ==================================================
-design, size,     pass
-structure,
-equiv, rtl,
-bench,
-coverage,
-placement,
-mutants, corners
+the others        pass     design, size, structure, equiv, rtl, bench,
+                           coverage, placement, mutants and corners
 gatesim           fail     0 of 10: slice assertions fired at the first edge,
                            because the slices run as RTL from random states
                            before the top's reset reaches them. From
