@@ -133,3 +133,10 @@ dbf_slice_eco_26_trial3,2026-12-26,4690557,dbf_slice,ECO repair (estimates; stop
 dbf_slice_eco_26_trial4,2026-12-26,9572578,dbf_slice,ECO (extracted; 7226 nets lost their wires),-40.1,-1296.8,-20.8,,,,
 dbf_slice_eco_26_trial5,2026-12-26,994118b,dbf_slice,ECO (extracted; swaps only; no net routed),-45.2,-2057.4,0.6,,623,,
 dbf_slice_final_26e,2026-12-26,994118b,dbf_slice,finish (after the ECO of trial 5),-45.2,-2057.4,0.6,,623,,
+dbf_slice_eco_27,2026-12-26,db9f79f,dbf_slice,ECO (extracted; swaps only; route stage's markers routed again),-45.2,-2074.7,0.6,,325,,
+dbf_slice_final_27,2026-12-26,db9f79f,dbf_slice,finish (after the ECO),-45.2,-2074.7,0.6,,325,24345,
+dbf_top_run_19,2026-12-26,af8d03f,dbf_top,place,-14.1,-23.5,,,,,
+dbf_top_run_19,2026-12-26,af8d03f,dbf_top,cts,-63.5,-1556.3,-74.8,,,,
+dbf_top_run_19,2026-12-26,af8d03f,dbf_top,global_route,-117.6,-58938.9,-54.2,0,,,
+dbf_top_run_19,2026-12-26,af8d03f,dbf_top,detailed_route (extracted),-184.2,-24046.0,-47.4,,0,,
+dbf_top_run_19,2026-12-26,af8d03f,dbf_top,finish (extracted; no ECO),-184.2,-11832.1,-61.6,,0,,

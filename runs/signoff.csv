@@ -8,14 +8,14 @@ dbf_slice,core_area_um2,56035.7
 dbf_slice,die_area_um2,57126
 dbf_slice,excepted_endpoints,0
 dbf_slice,exceptions,2
-dbf_slice,hold_slack_ns,-0.003764
+dbf_slice,hold_slack_ns,0.000645
 dbf_slice,period_ns,0.8417
-dbf_slice,power_mw,144.924
-dbf_slice,setup_slack_ns,-0.118481
+dbf_slice,power_mw,145.15
+dbf_slice,setup_slack_ns,-0.04524
 dbf_slice,synth_cells,143156
 dbf_slice,timed_endpoints,91984
 dbf_slice,unit_cycles_times_lines,5144
-dbf_slice,wire_length_um,1.74578e+06
+dbf_slice,wire_length_um,1.7458e+06
 dbf_top,bench_array_lines,2
 dbf_top,bench_unit_cycles,3095
 dbf_top,cell_area_um2,5015.24

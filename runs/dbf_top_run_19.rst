@@ -1,0 +1,108 @@
+dbf_top run 19: the top on slice run 26 with its swap ECO
+==========================================================
+
+Run 19 is the top flow of ``af8d03f`` at eight threads, from synthesis to
+GDS (``make LEVEL=dbf_top THREADS=8 synth floorplan pdn place report cts
+route``, then ``make LEVEL=dbf_top THREADS=8 dbf_top_ECO= finish``, as top
+run 18 did; 2026-12-26, 04:16 to 05:50). It was placed and routed on the
+views of slice run 26 with the ECO of ``994118b`` (threshold-voltage swaps
+only, 623 router markers; ``runs/slice_run_26.rst``). Slice run 27, the
+same slice after the ECO stage of ``db9f79f`` had routed its markers down
+to 325 (``runs/slice_run_27.rst``), was finished before the top's finish
+stage, so the top's GDS holds slice run 27's layout. Its timing views were
+written after the top's finish, and the top's sign-off run reads them. The
+abstract is the same for both, since it is drawn from the slice's
+floorplan. The top's scripts are those of run 18.
+
+Figures
+-------
+
+=============================  ====================  ====================
+figure                         run 18 (slice 26)     run 19 (slice 26e)
+=============================  ====================  ====================
+placement setup                +4.4 ps               -14.1 ps
+tree setup / hold              -73.6 / -100.6 ps     -63.5 / -74.8 ps
+global route setup / hold      -145.2 / -155.3 ps    -198.2 / -67.2 ps
+(before its repair)
+global route setup / hold      -165.8 / -168.3 ps    -117.6 / -54.2 ps
+(after its repair)             (TNS -91.6 ns)        (TNS -58.9 ns)
+route markers                  0 (7 passes)          0 (8 passes)
+finish setup / hold (SS)       -134.3 / -124.7 ps    -184.2 / -61.6 ps
+                               (TNS -37.6 ns)        (TNS -11.8 ns)
+slice pin skew, balance        60.5 ps, +26.1 ps     34.6 ps, +14.4 ps
+top register latency (SS)      1,095.5 to 1,269.1    1,040.6 to 1,122.4 ps
+=============================  ====================  ====================
+
+The global route's repair resized 3,247 cells (938 of them
+threshold-voltage swaps) and added 112 buffers and 30 hold buffers.
+Detailed routing passes left 8,989, 1,157, 531, 26, 4, 1, 1 and 0
+markers.
+
+The worst setup path at finish lies inside the top, in ``u_merge0``'s
+chain: ``u_merge0.u_stage2.g_skid.spare_valid`` launches at 1,053.2 ps
+and ``chain_word[55]`` captures at 934.4 ps, both at SS with the 5% late
+and early derates, of which the clock reconvergence credit gives back 52.4
+ps. The data path carries two HB4 hold cells (326 ps of 904 ps). The worst
+hold path is the command channel's ``cmd_data[50]`` into
+``u_cmd.spare_word[50]`` (-61.6 ps at SS).
+
+Routing again spread the tree, less than in run 18 and the other way: the
+west columns' slice pins are the late ones this time (u_slice0 and 4 at
+601.4 and 601.8 ps, 2 and 6 at 568.7 and 567.1 ps). In run 18 the east
+half of the top's registers was about 70 ps later than the west half, and
+the routed H-tree net from the root to the east half
+(``clk_h1_e_net``) had 2.5 times the resistance of its west twin over the
+same length, so the router's layer choice for those few nets sets the
+skew. The top routes clock nets on M2 to M7 and takes the tree's
+non-default rules off before global routing.
+
+.. image:: dbf_top_route_19.png
+    :alt: dbf_top run 19 after detailed routing
+
+Checks
+------
+
+The layout checks of ``make signoff`` on the finished database
+(2026-12-26, 05:53 to 06:10):
+
+- ``make check-floorplan``: 0 misses (channels 11.664 um, margins 6.0 um,
+  34 chains with all 6,173 top scan flops, 30,832 top M6 shapes over the
+  slices all on top-owned tracks);
+- ``make check-tracks``: passes, no top M5 or M6 shape over a slice off
+  the owned tracks;
+- ``make check-vt``: SLVT 12.0% of 31,112 cells, limit 35%;
+- ``make check-clock``: **fails**, 34.6 ps of skew at the slice clock pins
+  against 10 ps; the top's registers lie 14.4 ps after the slices' on
+  average (within 30 ps).
+
+Trial: clock nets on M5 to M7
+-----------------------------
+
+To learn whether the layers that the router gives the tree's nets set the
+skew, run 19's tree database was routed again by ``flow/top_route.tcl`` of
+``af8d03f`` with one line added after the routing settings,
+``set_routing_layers -signal M2-M7 -clock M5-M7`` (six threads, 05:41 to
+07:02, beside the slice's ECO and sign-off runs). The script is not kept.
+
+=============================  ====================  ====================
+route stage, SS                run 19                trial
+=============================  ====================  ====================
+global route after repair      -117.6 / -54.2 ps     -72.5 / -54.9 ps
+detailed route markers         0 (8 passes)          0 (8 passes)
+extracted setup / hold         -184.2 / -47.4 ps     -138.3 / -89.6 ps
+slice pin skew, balance        34.6 ps, +14.4 ps     30.4 ps, +4.6 ps
+top register latency           1,040.6 to 1,122.4    1,012.5 to 1,104.5 ps
+=============================  ====================  ====================
+
+Run 19's clock figures are from its finished database and the trial's
+from its routed one, each on its own extraction, and the trial's check
+read the slice views of run 27. Skew and spread stay about where they
+were, only the late side moves (the east columns are the late ones in the
+trial), so the layers are not the cause, and the change does not go into
+the flow. What both runs share is that routing leaves the tree's
+symmetric branches unequal by 30 ps or more while the tree stage's
+estimate has them within a few ps. A balance step after detailed routing,
+on the extracted latencies (delay cells ahead of the early columns'
+buffers and tap groups, then an incremental route of the nets that
+changed), is the next step for the top; ``runs/dbf_top_clock_trials_17.rst``
+records two earlier attempts at such a step.
