@@ -106,3 +106,31 @@ on the extracted latencies (delay cells ahead of the early columns'
 buffers and tap groups, then an incremental route of the nets that
 changed), is the next step for the top; ``runs/dbf_top_clock_trials_17.rst``
 records two earlier attempts at such a step.
+
+Flat timing
+-----------
+
+``make flat-timing THREADS=4`` with ``FLAT_TOP_OUT``, ``FLAT_SLICE_OUT``
+and ``FLAT_REPORTS`` set to the sign-off results of top run 19 and slice
+run 27 in their build folder, from a checkout of ``dc813f8`` (2026-12-26,
+07:18 to 08:40, beside both sign-off runs). Every session ended with its
+report, in 18 to 23 minutes, and each fails:
+
+=================  ==================  ==================  ============
+session, check     top into slices     slices into top     all paths
+=================  ==================  ==================  ============
+func SS, setup     -69.0 ps            +38.1 ps            -184.2 ps
+func SS, hold      +12.3 ps            -69.7 ps            -69.7 ps
+func FF, hold      -27.0 ps            -10.1 ps            -27.0 ps
+shift SS, hold     +18.2 ps            -1.0 ps             -51.7 ps
+shift FF, hold     -25.8 ps            +18.2 ps            -25.8 ps
+=================  ==================  ==================  ============
+
+Shift at SS meets setup on every path (+742.6 ps). The worst setup path
+into the slices runs from ``pipe6_blk_valid`` into the clock gate of
+``u_slice6``'s block skid. The worst hold path out of them runs from
+``u_slice2/u_out.out_addr[3]``, clocked at 928.3 ps with the early
+derate, into ``u_merge0.g_tap[2].u_tap.out_word[163]``: slice 2 sits on
+the branch that routing left earliest. On slice run 26 and top run 18 the
+same target read -122.3 ps setup into the slices, and three of its four
+sessions ran into the 30-minute time-out while writing their reports.
