@@ -134,3 +134,48 @@ derate, into ``u_merge0.g_tap[2].u_tap.out_word[163]``: slice 2 sits on
 the branch that routing left earliest. On slice run 26 and top run 18 the
 same target read -122.3 ps setup into the slices, and three of its four
 sessions ran into the 30-minute time-out while writing their reports.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/dbf_top.toml -j 8 --record``, from a checkout of
+``dc813f8`` with the lock compared, on run 19's finished database with
+slice run 27's views and GDS, 2026-12-26 06:02 to 09:10 (3 h 8 min,
+beside the slice's sign-off run, flat timing and the clock trial).
+**SIGNOFF FAIL**: 22 checks pass (lock, design, size, structure, equiv 6
+of 6, rtl 6 of 6, bench 9 of 9, coverage, gatesim 12 of 12, grid,
+mutants, lvs 7 of 7, macros, crossings, placement, parasitics, corners,
+exceptions, constrained, sdc, power and routing 6 of 6). Open on their
+pending rows:
+
+- slack: setup -184.2 ps in func at SS (437 of 14,639 endpoints, TNS
+  -11.83 ns) in ``u_merge0``'s chain; hold -61.6 ps at SS (530 endpoints,
+  ``cmd_data[50]`` into ``u_cmd.spare_word[50]``), -48.1 ps at TT and
+  -47.6 ps at FF (1,228 endpoints, ``fbw1_ready`` into
+  ``u_fbw1.fbw_data[63]``), in both modes (run 18: -134.3 ps setup, -142.7
+  ps hold at FF);
+- clocks: clock slew 98.8 ps at TT at ``u_merge0.g_tap[3].u_tap.in_ready``
+  and 10 more of 6,173 clock pins against 60 ps; the port register items
+  pass (run 18: 193.5 ps at 19 pins, and port skew 109.5 ps);
+- electrical: 324 pins over 0.32 ns at SS (142 at TT, 179 at FF), worst
+  ``_12245_/Y`` at 0.473 ns;
+- drc: M4.AUX.3 6, M4.S.2 4 and M5.S.2 4 in 1,106 sampled windows, all
+  inside the slices' outlines (u_slice1, 2, 3, 5 and 7) at the slice's own
+  marker cluster west of its select region;
+- levels: the check finds no slice run that judged this GDS; the slice's
+  whole run, which says OPEN, was rewriting its folder while this run
+  started;
+- goals: 3,095 x 2 = 6,190 against 4,800.
+
+It **fails** ir, and its ir and power figures do not stand. Each slice
+counts with the power of its own sign-off run, which was rewriting its
+results when this run's power check ran, so the check took the slices
+with no power (its note says so, and ``runs/signoff.csv`` has 14.8 mW for
+the top from this run) and ir read 1.63% on VDD and 1.85% on VSS, under
+a pending row that then covered no failure. ``signoff run
+signoff/dbf_top.toml --only ir,power -j 2`` with its own output folder,
+after the slice's run had ended, counts each slice at 145.1 mW (1,176 mW
+in all) and reads 13.42% (94.0 mV at ``u_slice0``) on VDD and 13.07% on
+VSS, open on the row as in run 18. A top run must therefore start after
+the slice's run has ended. The run wrote its 16 figures to
+``runs/signoff.csv``.

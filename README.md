@@ -11,10 +11,10 @@ sends finished blocks to the top (`dbf_top`), which routes configuration
 packets from one command channel and merges the slices into two 256-bit
 frame-buffer write channels.
 
-![dbf_top routed, slices in two rows about the spine (run dbf_top_run_18)](runs/dbf_top_route_18.png)
+![dbf_top routed, slices in two rows about the spine (run dbf_top_run_19)](runs/dbf_top_route_19.png)
 
 The design is not signed off. State at the commit that last changed this
-section (2026-12-26, first session of the day, on the same machine and
+section (2026-12-26, second session of the day, on the same machine and
 build folder):
 
 - The slice RTL carries six mends made after freeze, each with a bench
@@ -29,48 +29,50 @@ build folder):
   cut is taken. The reference model, the bench (parts 5 to 19 of
   `test=reset`) and the interface document changed with them. Bench,
   coverage and mutants pass at both levels on this RTL.
-- Slice run 26 is the layout of this RTL (`runs/slice_run_26.rst`): global
-  route -43.3 ps with no overflow, routed to 623 markers (the cluster west
-  of the select region), finished without ECO at -118.5 ps setup at SS and
-  -3.8 ps hold at FF; the writes into banks 0, 1 and 3 fail by up to 117
-  ps of clock skew, and the same banks also miss on their read data. Its
-  whole sign-off run says **SIGNOFF FAIL**: 19 checks pass; size,
-  routing, drc, lvs (67 shorts), slack, clocks, electrical and goals are
-  open on their pending rows, and ir fails because it now passes (0.55%
-  on VDD, against 2.21% on run 25) under a pending row that no longer
-  covers a failure; that row is removed after the run. `make signoff`'s
-  slice checks pass on it except stage 2 (+61.0 ps, listed).
-- Top run 18 is the top on slice run 26's views (`runs/dbf_top_run_18.rst`):
-  routed with no marker and finished without ECO at -134.3 ps setup and
-  -124.7 ps hold at SS (top run 17 on the RTL before: -266.5 and -128.3
-  ps). `make signoff`'s top checks pass on it except `make check-clock`:
-  routing pulled the tree apart again, 60.5 ps between the slice clock
-  pins (`top_clock_balance`). Its whole sign-off run says **SIGNOFF
-  OPEN**: 22 checks pass (bench, gate-level simulation, equiv, rtl,
-  mutants, coverage, lvs and routing among them); ir (13.40%), drc, slack
-  (setup -134.3 ps, hold -142.7 ps at FF), clocks, electrical, levels (the
-  slice's run says FAIL) and goals are open on their pending rows. Flat
-  timing on both sign-off runs fails all four sessions (setup -122.3 ps
-  from the pipes into the slices).
-- Five trials of the slice's ECO stage on run 26 (`runs/slice_run_26.rst`).
-  The first three routed again the nets of every cell that the repair
-  touched and never got through the detailed router's restart; the fourth
-  showed why: the resizer's threshold-voltage swaps drop the wires of the
-  swapped cells' nets (7,226 nets without wire). Since `994118b` the ECO
-  stage puts those wires back, repairs the slice's setup by swaps alone
-  and its hold first by swaps to slower flavors, and routes nothing when
-  no net changes. Its fifth trial changed 3,032 cells' flavor and no wire:
-  setup -45.2 ps and hold +0.6 ps on its own extraction, finished and its
-  views written (run 26 with that ECO), checks as run 26's (stage 2 +61.0
-  ps, SLVT 19.3%); the sign-off command's slack alone on it reads setup
-  -45.2 ps (159 endpoints) with every hold item met. No top run and no
-  whole sign-off run has used it yet; those are the next steps. The swap trial outside the flow is kept in
-  `flow/trials/slice_vt_swap.tcl` as of `aef3c9e`, outside the flow and
-  CI.
+- Slice run 27 is the layout of this RTL (`runs/slice_run_27.rst`): slice
+  run 26's routed database (global route -43.3 ps with no overflow, routed
+  to 623 markers, `runs/slice_run_26.rst`) taken through the ECO stage of
+  `db9f79f` and finished. The stage swaps 3,032 cells' threshold voltage
+  for setup and 87 to a slower flavor for hold, changes no net's pins, and
+  routes on from the route stage's markers, which it had skipped since `994118b`:
+  325 markers are left (284 in the cluster west of the select region, x
+  100 to 140, y 160 to 180 um), setup -45.2 ps at SS (TNS -2.07 ns) and
+  hold +0.6 ps at FF on the finish stage's extraction. Its whole sign-off
+  run says **SIGNOFF OPEN** (run 26's said FAIL): 20 checks pass, ir (0.55%)
+  and every hold item among them; size, routing (24 of 28 items), drc, lvs
+  (50 shorts, against 67), slack (setup only), clocks, electrical and goals
+  are open on their pending rows. `make signoff`'s slice checks pass on it
+  except stage 2 (+61.0 ps, listed).
+- Top run 19 is the top on the views of run 26 with the same swaps, before
+  the ECO stage routed on (`runs/dbf_top_run_19.rst`); its GDS holds
+  slice run 27's layout, and its sign-off run reads run 27's views. Routed with no marker and
+  finished at -184.2 ps setup (TNS -11.8 ns) and -61.6 ps hold at SS (run
+  18: -134.3 and -124.7 ps), the worst setup inside `u_merge0`'s chain,
+  whose capture register the tree clocks 119 ps before the launching one
+  at SS. `make check-clock` fails at 34.6 ps between the slice clock pins
+  (run 18: 60.5 ps); the top's registers span 1,040.6 to 1,122.4 ps. A
+  trial that routed the top's clock nets on M5 to M7 only left 30.4 ps and
+  a span of 92 ps, so the layers are not the cure, and it is not taken
+  into the flow. The other top checks pass. Its whole sign-off run says
+  **SIGNOFF FAIL**: 22 checks pass (bench 9 of 9, gate-level simulation,
+  equiv, rtl, mutants, coverage, lvs and routing among them); drc (14
+  markers, inside the slices at their own cluster), slack, clocks (clock
+  slew only; the port register items now pass), electrical, levels and
+  goals are open on their rows. It fails ir only because it overlapped the
+  slice's sign-off run and so counted the slices with no power (1.63%);
+  ir and power run alone afterwards read 13.42%, open on the row as
+  before (`runs/dbf_top_run_19.rst`).
+- Flat timing (`make flat-timing`, with the script of `dc813f8`, whose
+  path searches run once each) on the sign-off results of slice run 27
+  and top run 19 fails all four sessions, each ending with its report in
+  18 to 23 minutes: setup -69.0 ps at SS from the pipe ports into the
+  slices (run 26 with top run 18: -122.3 ps), -184.2 ps over all (the
+  top's own chain), hold -69.7 ps at SS from slice 2's output registers
+  into `u_merge0`'s taps and -27.0 ps at FF into the slices.
 - Unit time, the seven-cycle loop and stage 2's slack miss their targets
   and are listed: the unit time lies above 2,400 cycles on one slice and
   at the top (targets table below); nine cycles for P2 and Q2 of a long
-  horizontal segment, against seven; stage 2 keeps +61.0 ps on run 26's
+  horizontal segment, against seven; stage 2 keeps +61.0 ps on run 27's
   finished database (its SPEF), against 150 ps.
 
 Targets and results
@@ -79,43 +81,44 @@ Targets and results
 Each figure names its run; the run records under `runs/` name the commit
 of each flow, and `runs/runs.csv` lists every run. Slice layout and
 sign-off figures are of the current RTL (`a6fd3d1`) and come from slice
-run 26 (flow of `7d08f86`, routed and finished without ECO, and its whole
-sign-off run from a checkout of `1037ca2` with the lock compared,
-`runs/slice_run_26.rst`); top layout figures from top run 18 (flow of
-`1037ca2` on slice run 26's views, finished without ECO,
-`runs/dbf_top_run_18.rst`) and its whole sign-off run from a checkout of
-`1037ca2` with the lock compared; bench, mutant and coverage figures from
-those sign-off runs; older figures from the runs that they name, top run
-17 being the top on the RTL before the restart mends
-(`runs/dbf_top_run_17.rst`). CI (`.ci/run`) last passed at `1037ca2`, in 2,624 s.
+run 27 (run 26's routed database, flow of `7d08f86` up to the route,
+through the ECO stage of `db9f79f` and finished, and its whole sign-off
+run from a checkout of `dc813f8` with the lock compared,
+`runs/slice_run_27.rst`); top layout figures from top run 19 (flow of
+`af8d03f` on the views of slice run 26 with its swaps, finished without
+ECO, `runs/dbf_top_run_19.rst`) and its whole sign-off run from a
+checkout of `dc813f8` with the lock compared, its power and ir from a run
+of those two checks alone; bench, mutant and coverage figures from those
+sign-off runs; older figures from the runs that they name. CI (`.ci/run`)
+last passed at `af8d03f`, in 3,361 s.
 SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, slice | 841.7 ps at SS | sign-off, run 26 (RTL of `a6fd3d1`, no ECO): setup -118.5 ps in func at SS, 1,580 of 45,627 endpoints, TNS -39.0 ns, the transpose array's writes into bank 1 (the write register clocked 117 ps after the bank's clock pin); run 25 (RTL of `5f1fa43`): -114.9 ps, TNS -47.0 ns; global route, run 26: -43.3 ps, TNS -2.99 ns; ECO trials on run 26 (threshold-voltage swaps, on their estimates, none finished): -39.5 to -48.2 ps | open |
-| hold, slice | no violation at SS or FF | sign-off, run 26: -3.8 ps at FF in both modes (5 endpoints, `u_xpose.wr_addr_1` into `u_xpose.last_addr`), met at SS; run 25: -8.5 ps at FF | open |
-| clock, top | as above | sign-off, run 18 (on slice run 26): setup -134.3 ps in func at SS, 1,286 of 14,639 endpoints, TNS -37.6 ns, `cmd_data[2]` into `u_cmd.head_word[2]`; run 17 (on slice run 25): -266.5 ps, TNS -49.2 ns; run 15 (on slice run 14): -111.6 ps, in `u_merge0`'s chain | open |
-| hold, top | no violation at SS or FF | sign-off, run 18: -124.7 ps at SS (456 endpoints), -136.5 ps at TT, -142.7 ps at FF (1,438 endpoints), both modes, `fbw1_ready` into `u_fbw1`'s skid; run 17: -128.3 ps at SS, -94.9 ps at FF; run 15: -68.5 ps at SS, -67.9 ps at FF; the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`), and routing spread the top's register latencies over 174 ps in run 18 (`runs/dbf_top_run_18.rst`) | open |
+| clock, slice | 841.7 ps at SS | sign-off, run 27 (RTL of `a6fd3d1`, run 26 with the ECO stage of `db9f79f`): setup -45.2 ps in func at SS, 166 of 45,627 endpoints, TNS -2.075 ns, `u_filter.lane_slot[1][4]` into lane 1's `sum_q_2[10]`; run 26 (no ECO): -118.5 ps, TNS -39.0 ns, the transpose array's writes into bank 1 (the write register clocked 117 ps after the bank's clock pin), which the ECO's threshold-voltage swaps mend; run 25: -114.9 ps; global route, run 26: -43.3 ps | open |
+| hold, slice | no violation at SS or FF | sign-off, run 27: every hold item passes (+0.6 ps at FF on the finish stage's extraction); run 26: -3.8 ps at FF (`u_xpose.wr_addr_1` into `u_xpose.last_addr`); run 25: -8.5 ps | met on run 27 |
+| clock, top | as above | sign-off, run 19 (on slice run 26 with its swaps): setup -184.2 ps in func at SS, 437 of 14,639 endpoints, TNS -11.83 ns, inside `u_merge0`'s chain, whose capture register routing left 119 ps earlier than the launching one at SS with the derates; run 18 (on slice run 26): -134.3 ps, TNS -37.6 ns, `cmd_data[2]` into `u_cmd.head_word[2]`; run 17: -266.5 ps; run 15: -111.6 ps | open |
+| hold, top | no violation at SS or FF | sign-off, run 19: -61.6 ps at SS (530 endpoints, `cmd_data[50]` into `u_cmd.spare_word[50]`), -48.1 ps at TT, -47.6 ps at FF (1,228 endpoints, `fbw1_ready` into `u_fbw1.fbw_data[63]`), both modes; run 18: -124.7 ps at SS, -142.7 ps at FF; run 15: -68.5 ps at SS, -67.9 ps at FF; the derates on the clock path shared by a port's reference and capture registers get no reconvergence credit (`runs/dbf_top_run_15.rst`) | open |
 | unit time x array lines | at most 4,800 | slice alone 2,572 x 2 = 5,144 (the slice bench's `test=workload`: H.264 2,572 on both of its pictures, QpY 35 to 41 and 30 to 45, HEVC 2,061, VVC 2,070, VP9 1,973, AV1 2,080, all with every 4x4 edge filtered; `test=av1_zcol` 2,589 in unit order 2 and 2,513 in order 1); a slice inside the cluster with only its pipe busy 2,681 x 2 = 5,362 (the top bench's `test=top_alone`: the same H.264 picture with QpY 30 to 45 on one pipe, both write channels always ready, intervals of 1,612 to 2,681 cycles into units 3 to 11, the longest into unit 10, and the same intervals when the case was moved to each of the other seven pipes), since the slice's tap takes at most one block every second cycle, so a unit's 384 blocks drain in at least 768 cycles where the slice bench's always-ready output drains them in 510 to 850; top 3,095 x 2 = 6,190 with eight slices started together (H.264 on pipe 0), 2,654 with pipe p started 301 x p cycles later (H.264 on pipe 5); bench runs of 2026-12-25 on the RTL before and after the restart mends of `a6fd3d1`, which give the same figures, and `test=top_alone` on `a6fd3d1`'s RTL (2026-12-26) | missed, listed |
 | seven-cycle loop | at most 7 cycles | P and Q of every segment 7 cycles; P2 and Q2 of a long horizontal segment 9 cycles (read at edge -1, written at edge 8); the assertion in `slice_xpose` checks every block written back against that schedule | missed, listed |
-| slice bench | every run passes | 15 of 15; gate-level 24 of 24 on run 26's netlists (sign-off run) | met |
-| top bench | every run passes, both levels under 40 s | 8 of 8; on both netlists 10 of 10 (top run 18's sign-off run, with slice run 26) | met |
-| mutants | 26 of 30 and 14 of 20 | slice passes (run 26's sign-off run); top passes (run 18's sign-off run) | met |
-| coverage | 90% of lines and branches | slice passes (run 26's sign-off run); top passes (run 18's sign-off run) | met |
-| netlist against RTL | proved or matched | slice passes on run 26 (equiv 6 of 6; rtl 7 of 7); top passes on run 18 (equiv 6 of 6; rtl 6 of 6) | met |
-| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 1.3047e5 logic cells, buffers and ties aside (run 26's sign-off size check) | open |
-| cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes (run 18) | met |
+| slice bench | every run passes | 15 of 15; gate-level 24 of 24 on run 27's netlists (sign-off run) | met |
+| top bench | every run passes, both levels under 40 s | 9 of 9 with `test=top_alone`; on both netlists 12 of 12 (top run 19's sign-off run, with slice run 27's netlist) | met |
+| mutants | 26 of 30 and 14 of 20 | slice passes (run 27's sign-off run); top passes (run 19's sign-off run) | met |
+| coverage | 90% of lines and branches | slice passes (run 27's sign-off run); top passes (run 19's sign-off run) | met |
+| netlist against RTL | proved or matched | slice passes on run 27 (equiv 6 of 6; rtl 7 of 7); top passes on run 19 (equiv 6 of 6; rtl 6 of 6) | met |
+| cells a slice | 26,000 planned, 52,000 in the limits, check bar 78,000 logic cells | 1.3047e5 logic cells, buffers and ties aside (run 27's sign-off size check) | open |
+| cells at the top | 15,000 planned, 30,000 in the limits | sign-off size check passes (run 19) | met |
 | starting utilization | 54% | 54.0% at the start of slice placement, 56.8% after (run 11) | met |
-| die | about 1.7:1 | top run 18: 960.8 x 563.5 um, 541,427 um2 (1.70:1; `7_final.def`), as run 17; run 11: 952.1 x 558.5 um; slice 221.2 x 253.3 um (run 11) | met |
-| channels | at most 12 um | 11.664 um between slices (`make check-floorplan` on top run 18's `7_final.odb`) | met |
-| SLVT share | at most 35% of cells | slice 17.6% of 170,407 cells (`make check-vt` on slice run 26's `7_final.odb`); top 13.8% of 30,419 cells (top run 18) | met |
-| M6 ownership | no slice M6 shape on a top-owned track | none on the finished slice of run 26 (`make check-m6`) | met |
-| top routing over slices | no top M5, and M6 only on owned tracks | none on top run 18 (`make check-tracks` on its `7_final.odb`), 30,832 top M6 shapes over the slices all on owned tracks (`make check-floorplan`) | met |
-| stage 2 slack for the late change | at least 150 ps at SS | +61.0 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 26's `7_final.odb` with its SPEF); run 25: -8.8 ps, run 24: +19.0 ps; the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
-| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 18 after finish: 60.5 ps at the slice pins, top registers 26.1 ps after the slices' (`make check-clock`, fails; `top_clock_balance`); top run 17: 35.9 ps and 22.4 ps; top run 15: 3.2 ps and 1.0 ps | missed, listed |
-| routing | no DRC, no open or short | slice run 26's sign-off: routing 26 of 30 items fail on the router's 623 markers (11 passes, 570 of them west of the select region, x 100 to 140, y 160 to 200 um), drc 25 markers in its sampled windows there, lvs 67 shorts; top run 18's sign-off: routing 6 of 6 and lvs 7 of 7 pass (0 router markers), drc 41 markers in its sampled windows inside the slices' outlines; slice run 25: 839 markers, and its sign-off routing fails 27 of 31 items, drc 55 markers, lvs 51 shorts; slice run 24: 1,236 markers, lvs 101 shorts; slice runs 23, 20 and 14: 1,398, 4,518 and 1,132 markers, each in another cluster (`runs/slice_run_23.rst`, `runs/slice_run_20.rst`, `runs/slice_run_14.rst`) | open |
-| slew | Liberty's and the SDC's limits | sign-off, slice run 26: 515 pins over 0.32 ns at SS (worst 0.423 ns, the scan enable of `u_xpose.last_data[130]`), clock slew 173.1 ps at TT at 2 pins (`u_xpose.wr_hlong`) against 60 ps; slice run 25: 321 pins, 131.9 ps; sign-off, top run 18: 563 pins over at SS (worst 0.435 ns), clock slew 193.5 ps at TT at 19 pins (`u_fbw1.fbw_valid` the worst); top run 17: 553 pins, 88.1 ps | open |
-| IR drop | 1% in the slice, 2% at the top | slice 0.55% (3.86 mV) on VDD and 0.54% on VSS (sign-off, run 26; run 25 read 2.21% on the same grid, and the cause of the difference has not been examined); top 13.40% on VDD and 13.05% on VSS (sign-off, run 18, bump sources; run 17: 13.54% and 13.18%, the same grid) | open |
+| die | about 1.7:1 | top run 19: 960.8 x 563.5 um, 541,427 um2 (1.70:1; `7_final.def`), as runs 17 and 18; run 11: 952.1 x 558.5 um; slice 221.2 x 253.3 um (run 11) | met |
+| channels | at most 12 um | 11.664 um between slices (`make check-floorplan` on top run 19's `7_final.odb`) | met |
+| SLVT share | at most 35% of cells | slice 19.3% of 170,407 cells (`make check-vt` on slice run 27's `7_final.odb`); top 12.0% of 31,112 cells (top run 19) | met |
+| M6 ownership | no slice M6 shape on a top-owned track | none on the finished slice of run 27 (`make check-m6`) | met |
+| top routing over slices | no top M5, and M6 only on owned tracks | none on top run 19 (`make check-tracks` on its `7_final.odb`), 30,832 top M6 shapes over the slices all on owned tracks (`make check-floorplan`) | met |
+| stage 2 slack for the late change | at least 150 ps at SS | +61.0 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 27's `7_final.odb` with its SPEF, as run 26); run 25: -8.8 ps, run 24: +19.0 ps; the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
+| clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 19 after finish: 34.6 ps at the slice pins, top registers 14.4 ps after the slices' (`make check-clock`, fails; `top_clock_balance`); its trial with clock nets on M5 to M7: 30.4 ps and 4.6 ps; top run 18: 60.5 ps and 26.1 ps; top run 15: 3.2 ps and 1.0 ps | missed, listed |
+| routing | no DRC, no open or short | slice run 27's sign-off: routing 24 of 28 items fail on the router's 325 markers (run 26's route and the ECO stage's nine passes, 284 of them west of the select region, x 100 to 140, y 160 to 180 um), drc 13 markers in its sampled windows there, lvs 50 shorts; top run 19's sign-off: routing 6 of 6 and lvs 7 of 7 pass (0 router markers), drc 14 markers in its sampled windows, all inside the slices' outlines at the slice's own cluster; slice run 26: 623 markers, routing fails 26 of 30 items, drc 25 markers, lvs 67 shorts; top run 18: drc 41 markers in its sampled windows inside the slices' outlines; slice runs 25, 24, 23, 20 and 14: 839, 1,236, 1,398, 4,518 and 1,132 markers, in clusters that moved with each placement change (`runs/slice_run_25.rst` and the records before it) | open |
+| slew | Liberty's and the SDC's limits | sign-off, slice run 27: 503 pins over 0.32 ns at SS (worst 0.408 ns, the scan enable of `u_xpose.last_data[214]`), clock slew 173.1 ps at TT at 2 pins (`u_xpose.wr_hlong`) against 60 ps; slice run 26: 515 pins; sign-off, top run 19: 324 pins over at SS (worst 0.473 ns), clock slew 98.8 ps at TT at 11 pins (`u_merge0.g_tap[3].u_tap.in_ready` the worst); top run 18: 563 pins, 193.5 ps | open |
+| IR drop | 1% in the slice, 2% at the top | slice 0.55% on VDD and 0.54% on VSS (sign-off, runs 26 and 27; run 25 read 2.21% on the same grid, and the cause of the difference has not been examined); top 13.42% on VDD and 13.07% on VSS (run 19, ir and power run alone after the slice's sign-off run; its whole run counted the slices with no power and read 1.63%); run 18: 13.40% and 13.05% | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
 
 Open items are listed in `signoff/pending` with their figures and causes.
@@ -156,36 +159,45 @@ the M6 ownership check, the top's clock check, the stage-2 check, the
 top's track check, the scan-shift simulation and the four-state
 simulation, each seen to fail once on a bad input; and coverage and
 mutants in CI. Both levels' netlists were simulated on the current RTL
-in the sign-off runs of slice run 26 and top run 18.
+in the sign-off runs of slice run 27 and top run 19.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
 
-- Slice timing: on run 26's sign-off run, setup -118.5 ps at SS (1,580
-  endpoints, TNS -39.0 ns), worst the writes into banks 0, 1 and 3, whose
-  write registers are clocked up to 117 ps after the bank clock pins over
-  a data path of about 775 ps; those banks also miss on the read data that
-  their clock launches (-20 to -46 ps), so a later bank clock cannot mend
-  them; hold -3.8 ps at FF (run 25: -114.9 and -8.5 ps). With the ECO
-  stage of `994118b` (threshold-voltage swaps, no wire changed) run 26
-  reads -45.2 ps setup (TNS -2.06 ns) and +0.6 ps hold on its finish
-  stage's extraction, not yet through the sign-off command's whole run
-  (`runs/slice_run_26.rst`).
-- Slice routing: run 24 leaves 1,236 router markers, run 25 839 and run
-  26 623, each in one or two clusters (runs 25 and 26: west of the select
-  region, x 100 to 140, y 160 to 200 um, north of the middle banks and
-  clear of their pin edges); the slice's sign-off routing, drc and lvs
-  fail on them (run 26: 26 of 30 routing items, 25 drc markers in the
-  sampled windows, 67 shorts).
+- Slice timing: on run 27's sign-off run, setup -45.2 ps at SS (166
+  endpoints, TNS -2.075 ns) in the filter lanes, after the ECO stage's
+  threshold-voltage swaps; every hold item passes. Without the swaps (run
+  26) the writes into banks 0, 1 and 3 failed by up to 118.5 ps, their
+  write registers clocked up to 117 ps after the bank clock pins, and the
+  same banks also missed on the read data that their clock launches, so a
+  later bank clock could not mend them (`runs/slice_run_26.rst`).
+- Slice routing: run 24 left 1,236 router markers, run 25 839, run 26 623,
+  and run 27, whose ECO stage routed on from run 26's, 325, each in one or
+  two clusters (runs 25 to 27: west of the select region, x 100 to 140, y
+  160 to 200 um, north of the middle banks and clear of their pin edges).
+  The router's last pass there removed 5% of them, so the cells in that
+  area need more room (a placement density cap there), which no run has
+  tried yet. The slice's sign-off routing, drc and lvs fail on them (run
+  27: 24 of 28 routing items, 13 drc markers in the sampled windows, 50
+  shorts).
 - Slice slew: the scan enable reaches its 22,000 loads through a chain of
   buffers that `repair_design` builds, whose far end breaks the 0.32 ns
-  slew limit (515 pins at SS in run 26), and one transpose register's
+  slew limit (503 pins at SS in run 27), and one transpose register's
   clock pin has 173.1 ps of slew at TT. The slice's static drop, 2.21% on
-  run 25, reads 0.55% on run 26 on the same grid at nearly the same power;
-  why is not examined.
-- Top timing: top run 18, on slice run 26, finishes at -134.3 ps setup
-  and -124.7 ps hold at SS, worst the command channel's inputs, and routing
-  pulled its tree apart further (60.5 ps between the slice clock pins,
-  top registers from 1,095.5 to 1,269.1 ps; `runs/dbf_top_run_18.rst`).
+  run 25, reads 0.55% on runs 26 and 27 on the same grid at nearly the
+  same power; why is not examined.
+- Top timing: top run 19 reads -184.2 ps setup at SS (437 endpoints, TNS
+  -11.83 ns) inside `u_merge0`'s chain and -61.6 ps hold at SS, -47.6 ps
+  at FF, at the command channel and write-channel ports, in its sign-off
+  run. Routing leaves the H-tree's symmetric branches 30 to 60 ps apart in
+  every run while the tree stage's estimate has them within a few ps
+  (run 19: slice pins 34.6 ps apart, top registers from 1,040.6 to 1,122.4
+  ps); with the derates, a chain register on a late branch launches 119 ps
+  after its capture register on an early one. Routing the clock nets on M5
+  to M7 only did not change that (`runs/dbf_top_run_19.rst`); a balance
+  step after detailed routing is the next step. Top run 18, on slice run
+  26, finished at -134.3 ps setup and -124.7 ps hold at SS, worst the
+  command channel's inputs, with 60.5 ps between the slice clock pins and
+  the top registers from 1,095.5 to 1,269.1 ps (`runs/dbf_top_run_18.rst`).
   Top run 17, on slice run 25, finished at -266.5 ps setup
   and -128.3 ps hold at SS (-94.9 ps at FF), worse than run 15 on the old
   slice, since routing pulled the top's tree apart: the east branch of the
@@ -220,16 +232,21 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   every other M5 pin pair with one pad every 84th M6 track: more pads a
   pair are the next step. Its drc keeps 4,563 V6 spacing markers in those
   pads (spaced apart in `de851af`, not yet routed) and one M4/M5 cluster
-  at about 394, 167 um, not yet located.
+  at about 394, 167 um, not yet located. Top run 18 read 13.40% on VDD.
+  Top run 19's whole sign-off run read 1.63%, but only because it counted
+  the slices with no power: the slice's own sign-off run, whose power the
+  top's check takes for each slice, was rewriting its results at the time
+  (its ir and power checks run again alone after the slice's run had ended
+  read 13.42% on VDD and 13.07% on VSS, each slice at 145.1 mW).
 - Flat timing across the partition boundary (`make flat-timing` on the
-  sign-off results of slice run 26 and top run 18) fails all four
-  sessions: setup misses by 122.3 ps at SS from the pipe ports into the
-  slices (+29.8 ps out of them), and hold by up to 40.5 ps into the slices
-  and 21.5 ps out of them (func and shift, SS and FF); three sessions also
-  reached the target's 30-minute time-out while writing their path
-  reports (`runs/dbf_top_run_18.rst`). On slice run 25 and top run 17 it
-  missed setup by 91.4 ps (`runs/dbf_top_run_17.rst`), on runs 14 by
-  136.4 ps (`runs/flat_timing_14.rst`).
+  sign-off results of slice run 27 and top run 19) fails all four
+  sessions: setup misses by 69.0 ps at SS from the pipe ports into the
+  slices (+38.1 ps out of them), and hold by up to 27.0 ps into the slices
+  and 69.7 ps out of them (func and shift, SS and FF;
+  `runs/dbf_top_run_19.rst`). On slice run 26 and top run 18 it missed
+  setup by 122.3 ps (`runs/dbf_top_run_18.rst`), on slice run 25 and top
+  run 17 by 91.4 ps (`runs/dbf_top_run_17.rst`), on runs 14 by 136.4 ps
+  (`runs/flat_timing_14.rst`).
 - The first whole sign-off run of slice run 14 ended with SIGNOFF FAIL (the
   second, on the same layout, with SIGNOFF OPEN). Besides
   the open items above it fails routing (26 of 30 rule items, on the
@@ -254,7 +271,7 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
 - The seven-cycle loop: P2 and Q2 of a long horizontal segment take nine
   cycles (`seven_cycle_loop`).
 - Stage 2's slack for the late change: +61.0 ps against 150 ps on slice
-  run 26's finished database (`stage2_slack`).
+  run 27's finished database (`stage2_slack`).
 - The decision stage's deviations from the standards are listed in
   doc/decision.rst.
 - Weaknesses found in 2026-12-24's work and not yet mended: a new stream
@@ -270,8 +287,7 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   nothing asserts that a loop read and a loop write never meet in one bank
   in one cycle in `slice_tile`; no bench applies a reset pulse of one edge;
   the top's workload mixes the standards across pipes, with no all-H.264
-  round and no offsets other than 0 and 301 cycles; a flat timing session
-  at full size takes about 30 minutes at four threads, at its time-out.
+  round and no offsets other than 0 and 301 cycles.
 - Weaknesses found in 2026-12-25's work and not yet mended: a new stream
   that opens with the tag of a commit made ahead for the stream before runs
   under that commit (the interface forbids it, the slice does not enforce
@@ -286,14 +302,32 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   check-m6` and `check-stage2` depend on the place stage, whose stamp holds
   THREADS, so running them at another thread count than the flow's starts
   the placement again (seen once and stopped; the checks were then run by
-  their scripts); each flat timing session prints about 33,700 warnings
-  that a net `NULL` is not found, not examined; the ECO stage's hold by
+  their scripts); the ECO stage's hold by
   swaps leaves +0.6 ps where its margin is 5 ps, and flat timing reads
   hold inside a block a few ps worse than the block alone; putting the
   wires back leaves the unused copies to be destroyed, which prints a
   warning for each (ODB-0062); the slice's IR drop fell from 2.21% to
   0.55% between runs 25 and 26 on the same grid, not examined.
-- CI took 2,624 s in its last run (at `1037ca2`), against its aim of 20
+- Weaknesses found in the second session of 2026-12-26 and not yet
+  mended: `test=top_alone` prints its unit intervals but no figure line,
+  so no check judges its 2,681 cycles, only its draw of seed 106 was run,
+  and no run traced that the slice's blocks never leave in consecutive
+  cycles there; on slice run 26's routed database the ECO stage's router
+  stops first on DRT-1231 at the scan enable of `u_xpose.last_data[537]`,
+  which no repair touched, and goes on only after clearing the 179 nets
+  around it, and why that pin loses its access point is not examined; the
+  ECO stage's router cut the markers by 5% in its last pass, so the
+  cluster needs a placement change, not more passes; `make LEVEL=dbf_top
+  finish` runs the top's ECO stage, which top runs 18 and 19 skipped by
+  hand (`dbf_top_ECO=` on the command line; in run 19 the stage was
+  started by the full target and stopped), so no signed-off top has used
+  it; a top sign-off run that overlaps the slice's takes the slices'
+  power as zero (so the two must run one after the other); top run 19
+  was placed and routed on views of the slice before the ECO stage routed
+  it again, and its sign-off run read run 27's views, which differ in
+  timing only; flat timing sessions run one after another, about 20
+  minutes each at four threads.
+- CI took 3,361 s in its last run (at `af8d03f`), against its aim of 20
   minutes, mostly in the slice's global placement at full size and the two
   levels' mutants, which run beside it.
 
@@ -372,7 +406,8 @@ The slice bench (15 of 15), mutants and coverage and the top bench (8 of
 8), mutants and coverage pass on the RTL with all of these (`signoff run
 --only design,bench,coverage,mutants` at both levels on `97fdca9`,
 2026-12-25; the top's mutants again with the `top_stalls` case of
-`d0ecb50`, which kills mutant 9); slice run 26 is its first layout.
+`d0ecb50`, which kills mutant 9); slice run 26 is its first layout, and
+slice run 27 is run 26 after the ECO stage.
 
 At the specification's starting utilization of 54% (cells and macros over
 the core, before the clock tree), the die of run 11 is 952.128 x 558.544
