@@ -17,6 +17,8 @@
 #   make LEVEL=dbf_slice check-stage2 fails if stage 2's threshold paths keep under 150 ps at SS
 #   make LEVEL=dbf_slice check-floorplan  fails on a floorplan or scan target missed (either level)
 #   make LEVEL=dbf_slice check-vt    fails if SLVT cells are over 35% of the level's cells (either level)
+#   make LEVEL=dbf_slice check-drc   fails on a design-rule marker over the whole die of the level's GDS
+#                                    (own deck: M1 to M3 gaps under 18 nm; kit deck: M2 to M9, V1 to V9)
 #   make check-clock                 fails on skew at the top's slice clock pins or on the top's balance
 #   make check-tracks                fails on top routing on a slice's M5 or off its top-owned M6 tracks
 #   make flat-timing                 fails on negative setup (SS) or hold (SS, FF) slack of the flat
@@ -95,7 +97,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan pdn global place report cts groute route eco finish views check-m6 check-stage2 \
-  check-floorplan check-vt clean signoff
+  check-floorplan check-vt check-drc clean signoff
 
 synth:
 	$(call run_stage,$(BUILD)/1_synth.v,$($(LEVEL)_RTL) flow/synth.tcl $(wildcard flow/cells/*.v),\
@@ -234,6 +236,12 @@ check-vt:
 	$(call need_odb,$(call newest_odb,$(BUILD),1))
 	CHECK_ODB=$(call newest_odb,$(BUILD),1) timeout 600 $(OPENROAD) -no_init -no_splash -exit flow/check_vt.tcl
 
+# Design rules over the whole die of the level's GDS, where the sign-off
+# command's drc check reads sampled windows (flow/check_drc.py)
+check-drc:
+	@test -f $(BUILD)/$(LEVEL).gds || { echo "error: no GDS $(BUILD)/$(LEVEL).gds"; exit 1; }
+	timeout 14400 python3 flow/check_drc.py $(BUILD)/$(LEVEL).gds $(LEVEL) $(BUILD)/reports/drc
+
 clean:
 	rm -rf $(BUILD)
 
@@ -247,6 +255,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) LEVEL=dbf_slice check-m6" \
   "$(MAKE) LEVEL=dbf_slice check-stage2" \
   "$(MAKE) LEVEL=dbf_slice check-vt" \
+  "$(MAKE) LEVEL=dbf_slice check-drc" \
   "signoff run signoff/dbf_slice.toml --out build/signoff/dbf_slice" \
   "python3 scripts/scan_shift.py --level dbf_slice --odb build/dbf_slice/7_final.odb" \
   "python3 scripts/four_state.py --level dbf_slice --odb build/dbf_slice/7_final.odb" \
@@ -255,6 +264,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) LEVEL=dbf_top check-clock" \
   "$(MAKE) LEVEL=dbf_top check-tracks" \
   "$(MAKE) LEVEL=dbf_top check-vt" \
+  "$(MAKE) LEVEL=dbf_top check-drc" \
   "signoff run signoff/dbf_top.toml --out build/signoff/dbf_top" \
   "python3 scripts/scan_shift.py --level dbf_top --odb build/dbf_top/7_final.odb --slice-odb build/dbf_slice/7_final.odb" \
   "python3 scripts/four_state.py --level dbf_top --odb build/dbf_top/7_final.odb --slice-odb build/dbf_slice/7_final.odb" \

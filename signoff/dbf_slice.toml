@@ -10,6 +10,12 @@ synth = "build/dbf_slice/1_synth.v"
 odb = "build/dbf_slice/7_final.odb"
 gds = "build/dbf_slice/dbf_slice.gds"
 
+# The project's own rule deck beside the kit's: gaps under 18 nm on M1 to M3
+# at edges of any length, which the kit's deck passes where a short edge
+# touches the gap (flow/metal_gaps.drc; items own/metal_gaps/RULE)
+[decks]
+own = ["flow/metal_gaps.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/dbf_slice.sdc"]

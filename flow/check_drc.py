@@ -1,0 +1,136 @@
+"""Design rules over a level's whole die: check_drc.py GDS TOP_CELL REPORT_DIR
+
+The sign-off command's drc check reads the kit's flow deck in sampled
+windows of a large die (36 windows of 10 um on the slice). This check runs
+two decks over the whole die with KLayout and fails on any marker that it
+judges:
+
+- the project's own deck, flow/metal_gaps.drc: gaps under 18 nm on M1, M2
+  and M3 at edges of any length, which the kit's deck does not measure;
+- the kit's flow deck ($PLATFORM_DIR/drc/asap7.lydrc), as installed,
+  judged on the rules of M2 to M9 and V1 to V9, the layers that the router
+  and the power grid draw.
+
+The kit deck's other rules (front-end layers, V0 and M1) are counted and
+printed, not judged: the kit's own cells break some of them as laid (a row
+of every cell of the kit's four libraries, abutted, gives front-end, V0 and
+M1.S.2 markers), and the sign-off command's drc check judges them in its
+windows. M1 gaps under 18 nm are judged by the own deck.
+
+Each judged rule prints a PASS or MISS line with its count and up to five
+places (um, in the cell named); the check exits with 1 on a miss, and with
+2 when a deck cannot run or its report cannot be read.
+"""
+import collections
+import os
+import re
+import subprocess
+import sys
+import xml.etree.ElementTree as ET
+
+JUDGED_KIT_RULE = re.compile(r"^(M[2-9]|V[1-9])\.")
+TIMEOUT_S = 7200
+
+
+def fail(message):
+    print(f"error: {message}")
+    sys.exit(2)
+
+
+def run_deck(command, log_path):
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            fail(f"{' '.join(command)} did not end in {TIMEOUT_S} s (log {log_path})")
+        except OSError as error:
+            fail(f"cannot run {command[0]}: {error}")
+    if result.returncode != 0:
+        fail(f"{' '.join(command)} ended with status {result.returncode} (log {log_path})")
+
+
+def read_markers(report_path):
+    """Categories with their markers (cell, first point) from a KLayout report database."""
+    if not os.path.isfile(report_path):
+        fail(f"no report {report_path}")
+    try:
+        root = ET.parse(report_path).getroot()
+    except ET.ParseError as error:
+        fail(f"cannot read {report_path}: {error}")
+    categories = [c.findtext("name") or "" for c in root.findall("categories/category")]
+    if not categories:
+        fail(f"{report_path} names no rule")
+    markers = collections.defaultdict(list)
+    for item in root.iter("item"):
+        category = (item.findtext("category") or "").strip("'")
+        cell = (item.findtext("cell") or "").strip("'")
+        value = item.find("values/value")
+        if value is None or value.text is None:
+            fail(f"{report_path}: a marker of {category} has no shape")
+        numbers = re.findall(r"-?\d+(?:\.\d+)?", value.text.split(":", 1)[-1])
+        if len(numbers) < 2:
+            fail(f"{report_path}: cannot read the place of a marker of {category}: {value.text}")
+        markers[category].append((cell, float(numbers[0]), float(numbers[1])))
+    return [c.strip("'") for c in categories], markers
+
+
+def places(found):
+    return "; ".join(f"{cell} ({x:.3f}, {y:.3f})" for cell, x, y in found[:5])
+
+
+def main():
+    if len(sys.argv) != 4:
+        fail("usage: check_drc.py GDS TOP_CELL REPORT_DIR")
+    gds, top, report_dir = sys.argv[1:]
+    if not os.path.isfile(gds):
+        fail(f"no GDS {gds}")
+    platform = os.environ.get("PLATFORM_DIR")
+    if not platform:
+        fail("PLATFORM_DIR is not set")
+    kit_deck = os.path.join(platform, "drc", "asap7.lydrc")
+    if not os.path.isfile(kit_deck):
+        fail(f"no kit deck {kit_deck}")
+    own_deck = os.path.join(os.path.dirname(os.path.abspath(__file__)), "metal_gaps.drc")
+    os.makedirs(report_dir, exist_ok=True)
+    own_report = os.path.join(report_dir, "drc_own.lyrdb")
+    kit_report = os.path.join(report_dir, "drc_kit.lyrdb")
+    for path in (own_report, kit_report):
+        if os.path.exists(path):
+            os.remove(path)
+
+    run_deck(["klayout", "-b", "-r", own_deck, "-rd", f"input={gds}", "-rd", f"top_cell={top}",
+              "-rd", f"report={own_report}"], os.path.join(report_dir, "drc_own.log"))
+    run_deck(["klayout", "-b", "-r", kit_deck, "-rd", f"in_gds={gds}", "-rd", f"report_file={kit_report}"],
+             os.path.join(report_dir, "drc_kit.log"))
+
+    misses = 0
+    own_rules, own_markers = read_markers(own_report)
+    for rule in own_rules:
+        found = own_markers.get(rule, [])
+        state = "MISS" if found else "PASS"
+        misses += bool(found)
+        print(f"{state} own/{rule:<18} {len(found):7d} markers {places(found)}")
+    kit_rules, kit_markers = read_markers(kit_report)
+    for rule in sorted(set(kit_rules) | set(kit_markers)):
+        found = kit_markers.get(rule, [])
+        name = rule.strip() or "(unnamed)"
+        if JUDGED_KIT_RULE.match(name):
+            if found:
+                misses += 1
+                print(f"MISS kit/{name:<18} {len(found):7d} markers {places(found)}")
+        elif found:
+            print(f"INFO kit/{name:<18} {len(found):7d} markers, not judged here {places(found[:1])}")
+    judged = [r for r in kit_rules if JUDGED_KIT_RULE.match(r.strip())]
+    print(f"kit deck: {len(judged)} rules of M2 to M9 and V1 to V9 judged, "
+          f"{sum(1 for r in judged if not kit_markers.get(r))} without a marker")
+    print(f"{top}: {misses} rules missed over the whole die")
+    sys.exit(1 if misses else 0)
+
+
+try:
+    main()
+except SystemExit:
+    raise
+except Exception as error:  # a crash is never a pass or a miss
+    print(f"error: check_drc.py stopped: {error!r}")
+    sys.exit(2)

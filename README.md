@@ -438,8 +438,9 @@ Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also needs Yosys (with `read_slang`),
-OpenROAD and OpenSTA, Verilator 5, Icarus Verilog (four-state run), KLayout's
-Python module (`$PYTHON_EXE`, for the GDS), Python 3.11 and the ASAP7
+OpenROAD and OpenSTA, Verilator 5, Icarus Verilog (four-state run), KLayout
+(its Python module, `$PYTHON_EXE`, for the GDS, and `klayout` for the
+whole-die design-rule check), Python 3.11 and the ASAP7
 platform files of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 `build/` is a working folder and is not committed.
 
@@ -450,7 +451,9 @@ Test command
 
 It runs the lock, design, bench, mutant and coverage checks of both levels,
 the slice's flow through global placement with its flow gates, the
-floorplan check, and the early sign-off of both levels. The flow stages run
+floorplan check, the whole-die design-rule check on its two test layouts
+(`tests/cases/drc/run.sh`: it must pass the good one and find each of the
+bad one's four faults), and the early sign-off of both levels. The flow stages run
 one at a time with
 
     make LEVEL=dbf_slice synth floorplan pdn place report cts groute route eco finish views
@@ -460,12 +463,18 @@ and `make signoff` rebuilds both levels to GDS and runs the sign-off command
 and the project's own checks (hours; not part of CI). The layout checks run
 on their own on a level's newest database:
 
-    make LEVEL=dbf_slice check-floorplan check-vt check-m6 check-stage2
-    make LEVEL=dbf_top check-floorplan check-vt check-clock check-tracks
+    make LEVEL=dbf_slice check-floorplan check-vt check-m6 check-stage2 check-drc
+    make LEVEL=dbf_top check-floorplan check-vt check-clock check-tracks check-drc
     make flat-timing
 
-The last one times the top with its slices flat from both levels' sign-off
-results. The gate-level checks run on their own as
+`check-drc` runs the project's own deck (`flow/metal_gaps.drc`: gaps under
+18 nm on M1 to M3 at edges of any length, which the kit's deck passes
+where a short edge touches the gap) and the kit's deck over the whole die
+of the level's GDS, since the sign-off command's drc check reads sampled
+windows of a large die; it judges the kit deck's rules of M2 to M9 and V1
+to V9 and prints the others (`flow/check_drc.py`). The sign-off command
+also runs the own deck in its drc check (`[decks] own`). `make flat-timing`
+times the top with its slices flat from both levels' sign-off results. The gate-level checks run on their own as
 `python3 scripts/scan_shift.py --level LEVEL` and
 `python3 scripts/four_state.py --level LEVEL`, and
 `python3 -m model.cases --out tests/cases` regenerates every test case.
