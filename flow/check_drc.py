@@ -7,15 +7,18 @@ judges:
 
 - the project's own deck, flow/metal_gaps.drc: gaps under 18 nm on M1, M2
   and M3 at edges of any length, which the kit's deck does not measure;
-- the kit's flow deck ($PLATFORM_DIR/drc/asap7.lydrc), as installed,
-  judged on the rules of M2 to M9 and V1 to V9, the layers that the router
-  and the power grid draw.
+- the kit's flow deck ($PLATFORM_DIR/drc/asap7.lydrc) from M2 up, from a
+  copy written at run time into REPORT_DIR without its sections of the
+  front-end layers, V0 and M1, judged on every rule of M2 to M9 and V1 to
+  V9, the layers that the router and the power grid draw.
 
-The kit deck's other rules (front-end layers, V0 and M1) are counted and
-printed, not judged: the kit's own cells break some of them as laid (a row
-of every cell of the kit's four libraries, abutted, gives front-end, V0 and
-M1.S.2 markers), and the sign-off command's drc check judges them in its
-windows. M1 gaps under 18 nm are judged by the own deck.
+The front-end, V0 and M1 rules stay out, since they fall inside the kit's
+own cells, which break some of them as laid (a row of every cell of the
+kit's four libraries, abutted, gives front-end, V0 and M1.S.2 markers),
+and the sign-off command's drc check judges them in its windows; over the
+whole slice the front-end sections ran for over 15 minutes and the first
+M1 rule, hierarchical over 170,000 cells, for over 17 before they were
+stopped. M1 gaps under 18 nm are judged by the own deck.
 
 Each judged rule prints a PASS or MISS line with its count and up to five
 places (um, in the cell named); the check exits with 1 on a miss, and with
@@ -24,6 +27,7 @@ places (um, in the cell named); the check exits with 1 on a miss, and with
 import collections
 import os
 import re
+import signal
 import subprocess
 import sys
 import xml.etree.ElementTree as ET
@@ -38,15 +42,35 @@ def fail(message):
 
 
 def run_deck(command, log_path):
+    # klayout starts klayout.bin beneath it, so a time-out stops the whole
+    # process group, not the first process alone
     with open(log_path, "w") as log:
         try:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
-        except subprocess.TimeoutExpired:
-            fail(f"{' '.join(command)} did not end in {TIMEOUT_S} s (log {log_path})")
+            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
         except OSError as error:
             fail(f"cannot run {command[0]}: {error}")
-    if result.returncode != 0:
-        fail(f"{' '.join(command)} ended with status {result.returncode} (log {log_path})")
+        try:
+            status = process.wait(timeout=TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            fail(f"{' '.join(command)} did not end in {TIMEOUT_S} s (log {log_path})")
+    if status != 0:
+        fail(f"{' '.join(command)} ended with status {status} (log {log_path})")
+
+
+def back_end_deck(kit_deck, copy_path):
+    """The kit deck without the rule sections from its first front-end layer up to M2."""
+    with open(kit_deck) as handle:
+        lines = handle.read().split("\n")
+    starts = [i for i, line in enumerate(lines) if re.match(r"^###\s+WELL\s*$", line)]
+    ends = [i for i, line in enumerate(lines) if re.match(r"^###\s+M2\s*$", line)]
+    if len(starts) != 1 or len(ends) != 1 or starts[0] >= ends[0]:
+        fail(f"{kit_deck}: cannot find its sections WELL and M2 once each, in that order")
+    kept = lines[:starts[0]] + lines[ends[0]:]
+    with open(copy_path, "w") as handle:
+        handle.write("\n".join(kept))
+    return ends[0] - starts[0]
 
 
 def read_markers(report_path):
@@ -100,7 +124,10 @@ def main():
 
     run_deck(["klayout", "-b", "-r", own_deck, "-rd", f"input={gds}", "-rd", f"top_cell={top}",
               "-rd", f"report={own_report}"], os.path.join(report_dir, "drc_own.log"))
-    run_deck(["klayout", "-b", "-r", kit_deck, "-rd", f"in_gds={gds}", "-rd", f"report_file={kit_report}"],
+    kit_copy = os.path.join(report_dir, "asap7_back_end.lydrc")
+    dropped = back_end_deck(kit_deck, kit_copy)
+    print(f"kit deck: {dropped} lines of front-end, V0 and M1 rules left out ({kit_copy})")
+    run_deck(["klayout", "-b", "-r", kit_copy, "-rd", f"in_gds={gds}", "-rd", f"report_file={kit_report}"],
              os.path.join(report_dir, "drc_kit.log"))
 
     misses = 0

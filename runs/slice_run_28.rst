@@ -1,0 +1,76 @@
+dbf_slice run 28: a density cap west of the select region
+=========================================================
+
+Run 28 rebuilds the slice from the RTL of ``a6fd3d1`` on a new machine,
+whose build folder began empty, with the placement of ``1fe5b0a``: a
+partial blockage of 80% over a strip 26 um wide west of the select region
+(x 94.3 to 120.3 um, y 120.0 to 221.0 um), as tall as the region, beside
+the region's own 75% and the south-east region's 85%. Slice runs 25 to 27
+left their router markers in one cluster at the select region's west edge
+(run 27: 284 of 325 at x 100 to 140, y 160 to 180 um), and run 27's GDS
+also holds gaps under 18 nm on M1 to M3 and M4 bends there, which its
+sign-off run did not show (``signoff/pending``, ``dbf_slice:drc``). Every
+other setting is that of runs 26 and 27 (``make LEVEL=dbf_slice THREADS=8
+ROUTE_THREADS=14``; the route stage at 14 threads, against 10 in run 26).
+
+Placement
+---------
+
+Synthesis (8 min), floorplan and grid ran by ``make`` from 08:42 on
+2026-12-27. The place stage started at 08:52 beside a second placement of
+the same netlist without the strip's cap (a reference for the congestion
+comparison below, in a worktree of ``ab13076``), and both reached the
+stage's two-hour time-out in their second setup repair: with the two
+sharing the machine, global placement and scan stitching alone took 88
+minutes. The stage was started again at 11:10 from its own checkpoint
+after global placement (``4_1_global.odb``, written by the first session)
+with ``PLACE_FROM_GLOBAL=1`` and the same script, and ended at 12:03 (its
+first setup repair read the same -66.820 ps as in the first session); the
+stage's stamp was then written for that database, so ``make`` took it as
+up to date. The placed database therefore comes from two sessions of the
+place script, not from one ``make place``.
+
+Congestion on the global placement, each database routed globally again
+with the global-route stage's layers and adjustments (``M2 0.15, M3 0.10,
+M4 0, M5 0.10, M6 0``) and the router's heat map read in 0.57 um gcells;
+counts are gcells at 95% or more of their capacity in 20 um bins (over the
+SRAMs the map reads full by their obstructions):
+
+==============================  ===================  ===================
+20 um bin (x, y from)           without the cap      run 28
+==============================  ===================  ===================
+100, 160                        172                  95
+120, 160                        225                  198
+140, 160                        103                  115
+100, 180                        52                   60
+120, 180                        65                   60
+140, 180                        61                   72
+160, 180                        14                   82
+==============================  ===================  ===================
+
+Over the cluster's box (x 100 to 140, y 150 to 190 um) the mean use falls
+from 82.3% to 81.2% and the gcells at 90% or more from 1,114 to 949; over
+the strip from 885 to 723; over the select region they rise from 1,937 to
+2,141. The cap moves some of the load east into the select region rather
+than removing it, so it is not expected to clear the cluster alone.
+
+Placed (``4_place.odb``): setup -55.8 ps at SS in the flow's mode, TNS
+-1.13 ns (run 26: -43.4 ps, -0.68 ns), 40 registers on failing paths swapped
+to SLVT.
+
+Design rules on the placed slice
+--------------------------------
+
+``flow/check_drc.py``'s own deck on a GDS of the placed database (cells
+and supply grid, no signal wire; streamed by ``flow/gds.py`` from a DEF of
+``4_place.odb``) found no gap under 18 nm on M1, M2 or M3, so the kit's
+cells abutted in rows, with the grid's M1 rails over them, give the deck no
+false marker. The kit deck's whole-die run on that GDS is slow where a rule
+reads M1: hierarchically, its first M1 rule had not ended after 17 minutes
+and its first V1 rule that reads M1 after 10, so ``make check-drc`` leaves
+out the deck's front-end, V0 and M1 sections.
+
+Tree, global and detailed route
+-------------------------------
+
+Not ended at this record's commit.

@@ -14,8 +14,29 @@ frame-buffer write channels.
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_19)](runs/dbf_top_route_19.png)
 
 The design is not signed off. State at the commit that last changed this
-section (2026-12-26, second session of the day, on the same machine and
-build folder):
+section (2026-12-27, on a new machine, whose build folder began empty):
+
+- Slice run 27's GDS, and so top run 19's, whose slices hold it, breaks
+  design rules that its sign-off runs did not show: gaps under 18 nm on
+  M1, M2 and M3 where a wire's end or another short edge touches the gap
+  (M1.S.1 to M3.S.1), at x 109 to 126, y 170 to 182 um, which the kit's
+  deck does not measure, and M4 bends (M4.AUX.3) at (120.1, 183.0) um,
+  outside the sampled windows of the drc check; all lie in the router's
+  marker cluster west of the select region (`signoff/pending`,
+  `dbf_slice:drc`). The project now measures both over the whole die:
+  its own deck `flow/metal_gaps.drc` (every gap under 18 nm on M1 to M3),
+  which the sign-off command's drc check also runs, and `make check-drc`,
+  which runs that deck and the kit's deck from M2 up over a level's whole
+  GDS; both are seen to fail on a bad test layout (`tests/cases/drc`, in
+  CI) where the kit's deck alone finds only the bend. Run 27's and top run
+  19's databases did not survive the change of machine, so the check has
+  not run on them, and those layouts stay open with these faults.
+- Slice run 28 (`runs/slice_run_28.rst`) rebuilds the slice from the RTL
+  with a placement density cap of 80% over a 26 um strip west of the
+  select region, aimed at that cluster. On the placed slice (cells and
+  grid, no signal wires) the own deck finds no gap under 18 nm on M1 to M3.
+  Its routing has not ended at this commit, so the cluster's faults are
+  not yet mended in any layout.
 
 - The slice RTL carries six mends made after freeze, each with a bench
   case that failed before it and passes after it (see RTL freeze below): a
@@ -116,7 +137,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | top routing over slices | no top M5, and M6 only on owned tracks | none on top run 19 (`make check-tracks` on its `7_final.odb`), 30,832 top M6 shapes over the slices all on owned tracks (`make check-floorplan`) | met |
 | stage 2 slack for the late change | at least 150 ps at SS | +61.0 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 27's `7_final.odb` with its SPEF, as run 26); run 25: -8.8 ps, run 24: +19.0 ps; the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 19 after finish: 34.6 ps at the slice pins, top registers 14.4 ps after the slices' (`make check-clock`, fails; `top_clock_balance`); its trial with clock nets on M5 to M7: 30.4 ps and 4.6 ps; top run 18: 60.5 ps and 26.1 ps; top run 15: 3.2 ps and 1.0 ps | missed, listed |
-| routing | no DRC, no open or short | slice run 27's sign-off: routing 24 of 28 items fail on the router's 325 markers (run 26's route and the ECO stage's nine passes, 284 of them west of the select region, x 100 to 140, y 160 to 180 um), drc 13 markers in its sampled windows there, lvs 50 shorts; top run 19's sign-off: routing 6 of 6 and lvs 7 of 7 pass (0 router markers), drc 14 markers in its sampled windows, all inside the slices' outlines at the slice's own cluster; slice run 26: 623 markers, routing fails 26 of 30 items, drc 25 markers, lvs 67 shorts; top run 18: drc 41 markers in its sampled windows inside the slices' outlines; slice runs 25, 24, 23, 20 and 14: 839, 1,236, 1,398, 4,518 and 1,132 markers, in clusters that moved with each placement change (`runs/slice_run_25.rst` and the records before it) | open |
+| routing | no DRC, no open or short | slice run 27's GDS: gaps under 18 nm on M1 to M3 at short edges and M4 bends in the router's cluster (x 109 to 126, y 170 to 184 um), outside the sampled windows or unmeasured by the kit's deck, count not known (`dbf_slice:drc`); slice run 27's sign-off: routing 24 of 28 items fail on the router's 325 markers (run 26's route and the ECO stage's nine passes, 284 of them west of the select region, x 100 to 140, y 160 to 180 um), drc 13 markers in its sampled windows there, lvs 50 shorts; top run 19's sign-off: routing 6 of 6 and lvs 7 of 7 pass (0 router markers), drc 14 markers in its sampled windows, all inside the slices' outlines at the slice's own cluster; slice run 26: 623 markers, routing fails 26 of 30 items, drc 25 markers, lvs 67 shorts; top run 18: drc 41 markers in its sampled windows inside the slices' outlines; slice runs 25, 24, 23, 20 and 14: 839, 1,236, 1,398, 4,518 and 1,132 markers, in clusters that moved with each placement change (`runs/slice_run_25.rst` and the records before it) | open |
 | slew | Liberty's and the SDC's limits | sign-off, slice run 27: 503 pins over 0.32 ns at SS (worst 0.408 ns, the scan enable of `u_xpose.last_data[214]`), clock slew 173.1 ps at TT at 2 pins (`u_xpose.wr_hlong`) against 60 ps; slice run 26: 515 pins; sign-off, top run 19: 324 pins over at SS (worst 0.473 ns), clock slew 98.8 ps at TT at 11 pins (`u_merge0.g_tap[3].u_tap.in_ready` the worst); top run 18: 563 pins, 193.5 ps | open |
 | IR drop | 1% in the slice, 2% at the top | slice 0.55% on VDD and 0.54% on VSS (sign-off, runs 26 and 27; run 25 read 2.21% on the same grid, and the cause of the difference has not been examined); top 13.42% on VDD and 13.07% on VSS (run 19, ir and power run alone after the slice's sign-off run; its whole run counted the slices with no power and read 1.63%); run 18: 13.40% and 13.05% | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
@@ -157,8 +178,8 @@ on designed floorplans, from synthesis to GDS and the slice's views
 (`make ... route eco finish views`); the floorplan check, the flow gates,
 the M6 ownership check, the top's clock check, the stage-2 check, the
 top's track check, the scan-shift simulation and the four-state
-simulation, each seen to fail once on a bad input; and coverage and
-mutants in CI. Both levels' netlists were simulated on the current RTL
+simulation and the whole-die design-rule check (`make check-drc`), each
+seen to fail once on a bad input; and coverage and mutants in CI. Both levels' netlists were simulated on the current RTL
 in the sign-off runs of slice run 27 and top run 19.
 
 Open, each with its figure and cause in `signoff/pending` or `runs/`:
@@ -175,10 +196,16 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   two clusters (runs 25 to 27: west of the select region, x 100 to 140, y
   160 to 200 um, north of the middle banks and clear of their pin edges).
   The router's last pass there removed 5% of them, so the cells in that
-  area need more room (a placement density cap there), which no run has
-  tried yet. The slice's sign-off routing, drc and lvs fail on them (run
+  area need more room: slice run 28 caps the placement density of a strip
+  west of the select region at 80%, which on its global placement cut the
+  global router's full gcells in the cluster's two worst 20 um bins from
+  172 and 225 to 95 and 198 and raised them in the select region east of
+  it (`runs/slice_run_28.rst`); its detailed route has not ended at this
+  commit. The slice's sign-off routing, drc and lvs fail on them (run
   27: 24 of 28 routing items, 13 drc markers in the sampled windows, 50
-  shorts).
+  shorts), and run 27's GDS also holds gaps under 18 nm on M1 to M3 and
+  M4 bends there that its sign-off run did not show (see the first item
+  of the state above).
 - Slice slew: the scan enable reaches its 22,000 loads through a chain of
   buffers that `repair_design` builds, whose far end breaks the 0.32 ns
   slew limit (503 pins at SS in run 27), and one transpose register's
@@ -327,6 +354,17 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   it again, and its sign-off run read run 27's views, which differ in
   timing only; flat timing sessions run one after another, about 20
   minutes each at four threads.
+- Weaknesses found on 2026-12-27 and not yet mended: the own deck
+  measures only the 18 nm floor, not the larger gaps that rules S.2 to
+  S.5 ask at short edges (25, 27 and 31 nm), and `make check-drc` leaves
+  the kit deck's front-end, V0 and M1 rules to the sign-off command's
+  windows, since the kit's own cells break some of them as laid; the
+  whole-die check has run on no routed layout yet; slice run 28's place
+  stage reached its two-hour time-out in repair while a second placement
+  ran beside it on this machine, and was started again from its own
+  global-placement checkpoint (`PLACE_FROM_GLOBAL`), so its database comes
+  from two sessions of the same script, not from one `make place`; the
+  top has not been rebuilt on this machine.
 - CI took 3,361 s in its last run (at `af8d03f`), against its aim of 20
   minutes, mostly in the slice's global placement at full size and the two
   levels' mutants, which run beside it.
