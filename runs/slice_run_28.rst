@@ -70,7 +70,32 @@ reads M1: hierarchically, its first M1 rule had not ended after 17 minutes
 and its first V1 rule that reads M1 after 10, so ``make check-drc`` leaves
 out the deck's front-end, V0 and M1 sections.
 
-Tree, global and detailed route
--------------------------------
+Tree and global route
+---------------------
 
-Not ended at this record's commit.
+``make ... cts groute`` from 12:03 to 13:49.
+
+==============================  ======================  ======================
+stage                           run 26                  run 28
+==============================  ======================  ======================
+placed setup WNS, TNS           -43.4 ps, -0.68 ns      -55.8 ps, -1.13 ns
+tree setup WNS, TNS, hold       -46.5 ps, -3.18 ns,     -38.6 ps, -3.39 ns,
+                                +5.1 ps                 +5.0 ps
+useful-skew buffers             812 on 613 clock pins   1,121 on 816 clock
+                                                        pins
+global route setup, TNS, hold   -43.3 ps, -2.99 ns,     -32.6 ps, -3.84 ns,
+                                +3.1 ps                 +5.1 ps
+global route overflow           none                    none
+==============================  ======================  ======================
+
+Before its repair the global route read -374.7 ps, on the scan enable
+port's paths (``scan_en`` into ``u_out.slot_data[515]``), which the flow's
+mode times and the repair buffers. The global router needed its extra
+iterations to end without overflow; it uses 49.7% of M2, 59.5% of M3,
+34.3% of M4, 34.0% of M5 and 11.6% of M6.
+
+Detailed route
+--------------
+
+Started at 13:49 (``make ... route``, 14 threads); not ended at this
+record's commit.
