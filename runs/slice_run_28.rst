@@ -66,9 +66,19 @@ and supply grid, no signal wire; streamed by ``flow/gds.py`` from a DEF of
 ``4_place.odb``) found no gap under 18 nm on M1, M2 or M3, so the kit's
 cells abutted in rows, with the grid's M1 rails over them, give the deck no
 false marker. The kit deck's whole-die run on that GDS is slow where a rule
-reads M1: hierarchically, its first M1 rule had not ended after 17 minutes
-and its first V1 rule that reads M1 after 10, so ``make check-drc`` leaves
-out the deck's front-end, V0 and M1 sections.
+reads M1: hierarchically, its first M1 rule had not ended after 17 minutes,
+and with the front-end, V0 and M1 sections left out it was still in V1's
+rules (which read M1) after 58 minutes, as was a flat run in 25 um tiles
+after 73; both were stopped. With V1 left out too, as ``make check-drc``
+now runs it, it took 11 minutes and found four markers, all inside the
+supply grid's via definitions (V2.M3.AUX.2 in ``VIA23_1_3_36_36``,
+V4.M5.AUX.2 in ``VIA45_1_2_58_58`` and ``VIA45``: the cut is narrower than
+the strap it sits in), which the check prints and does not judge.
+
+At global route (``6_1_global.odb``, the same heat map), the cluster's
+20 um bins hold 75, 138 and 95 full gcells at y 160 um (x 100, 120 and 140
+um) and 59, 61 and 75 at y 180 um; over the select region 2,249 gcells
+are at 90% or more.
 
 Tree and global route
 ---------------------

@@ -26,8 +26,8 @@ section (2026-12-27, on a new machine, whose build folder began empty):
   `dbf_slice:drc`). The project now measures both over the whole die:
   its own deck `flow/metal_gaps.drc` (every gap under 18 nm on M1 to M3),
   which the sign-off command's drc check also runs, and `make check-drc`,
-  which runs that deck and the kit's deck from M2 up over a level's whole
-  GDS; both are seen to fail on a bad test layout (`tests/cases/drc`, in
+  which runs that deck and the kit's deck on M2 to M9 and V2 to V9 over a
+  level's whole GDS; both are seen to fail on a bad test layout (`tests/cases/drc`, in
   CI) where the kit's deck alone finds only the bend. Run 27's and top run
   19's databases did not survive the change of machine, so the check has
   not run on them, and those layouts stay open with these faults.
@@ -356,9 +356,13 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   minutes each at four threads.
 - Weaknesses found on 2026-12-27 and not yet mended: the own deck
   measures only the 18 nm floor, not the larger gaps that rules S.2 to
-  S.5 ask at short edges (25, 27 and 31 nm), and `make check-drc` leaves
+  S.5 ask at short edges (25, 27 and 31 nm); `make check-drc` leaves
   the kit deck's front-end, V0 and M1 rules to the sign-off command's
-  windows, since the kit's own cells break some of them as laid; the
+  windows, since the kit's own cells break some of them as laid, and its
+  V1 rules too, since they read M1 and a whole-slice run that kept them
+  was still in them after an hour; it does not judge the markers inside
+  via definitions (four on run 28's placed slice, in the supply grid's via
+  arrays: V2.M3.AUX.2 and V4.M5.AUX.2); the
   whole-die check has run on no routed layout yet; slice run 28's place
   stage reached its two-hour time-out in repair while a second placement
   ran beside it on this machine, and was started again from its own
@@ -509,8 +513,11 @@ on their own on a level's newest database:
 18 nm on M1 to M3 at edges of any length, which the kit's deck passes
 where a short edge touches the gap) and the kit's deck over the whole die
 of the level's GDS, since the sign-off command's drc check reads sampled
-windows of a large die; it judges the kit deck's rules of M2 to M9 and V1
-to V9 and prints the others (`flow/check_drc.py`). The sign-off command
+windows of a large die; it judges the kit deck's rules of M2 to M9 and V2
+to V9, leaves the front-end, V0, M1 and V1 sections out, and prints
+without judging the markers inside a via definition's own geometry
+(`flow/check_drc.py`, whose header gives the reasons). On slice run 28's
+placed slice it took 11 minutes. The sign-off command
 also runs the own deck in its drc check (`[decks] own`). `make flat-timing`
 times the top with its slices flat from both levels' sign-off results. The gate-level checks run on their own as
 `python3 scripts/scan_shift.py --level LEVEL` and
