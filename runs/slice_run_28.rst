@@ -107,5 +107,15 @@ iterations to end without overflow; it uses 49.7% of M2, 59.5% of M3,
 Detailed route
 --------------
 
-Started at 13:49 (``make ... route``, 14 threads); not ended at this
-record's commit.
+Started at 13:49 (``make ... route``, 14 threads, peak 29.2 GB so far);
+not ended at this record's commit. Its passes so far left:
+
+==============================  ====================  ====================
+pass                            run 26                run 28
+==============================  ====================  ====================
+0 (ended about 14:38)           127,262               125,955
+1 (ended about 15:09)           53,262                51,867
+==============================  ====================  ====================
+
+Each pass took about half an hour, so the route stage's ten passes are
+not expected to end before this session does.

@@ -35,8 +35,9 @@ section (2026-12-27, on a new machine, whose build folder began empty):
   with a placement density cap of 80% over a 26 um strip west of the
   select region, aimed at that cluster. On the placed slice (cells and
   grid, no signal wires) the own deck finds no gap under 18 nm on M1 to M3.
-  Its routing has not ended at this commit, so the cluster's faults are
-  not yet mended in any layout.
+  Its detailed route had not ended at this commit (its first two passes
+  left 125,955 and 51,867 router markers, against run 26's 127,262 and
+  53,262), so the cluster's faults are not yet mended in any layout.
 
 - The slice RTL carries six mends made after freeze, each with a bench
   case that failed before it and passes after it (see RTL freeze below): a
@@ -111,7 +112,9 @@ ECO, `runs/dbf_top_run_19.rst`) and its whole sign-off run from a
 checkout of `dc813f8` with the lock compared, its power and ir from a run
 of those two checks alone; bench, mutant and coverage figures from those
 sign-off runs; older figures from the runs that they name. CI (`.ci/run`)
-last passed at `af8d03f`, in 3,361 s.
+last passed at `96a7dee`, in 3,444 s; it has not yet run with the
+design-rule check's test layouts of `ab13076`, which pass when
+`tests/cases/drc/run.sh` runs alone.
 SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
@@ -200,7 +203,7 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   west of the select region at 80%, which on its global placement cut the
   global router's full gcells in the cluster's two worst 20 um bins from
   172 and 225 to 95 and 198 and raised them in the select region east of
-  it (`runs/slice_run_28.rst`); its detailed route has not ended at this
+  it (`runs/slice_run_28.rst`); its detailed route had not ended at this
   commit. The slice's sign-off routing, drc and lvs fail on them (run
   27: 24 of 28 routing items, 13 drc markers in the sampled windows, 50
   shorts), and run 27's GDS also holds gaps under 18 nm on M1 to M3 and
@@ -369,7 +372,7 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   global-placement checkpoint (`PLACE_FROM_GLOBAL`), so its database comes
   from two sessions of the same script, not from one `make place`; the
   top has not been rebuilt on this machine.
-- CI took 3,361 s in its last run (at `af8d03f`), against its aim of 20
+- CI took 3,444 s in its last run (at `96a7dee`), against its aim of 20
   minutes, mostly in the slice's global placement at full size and the two
   levels' mutants, which run beside it.
 
