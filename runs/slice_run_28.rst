@@ -75,6 +75,15 @@ supply grid's via definitions (V2.M3.AUX.2 in ``VIA23_1_3_36_36``,
 V4.M5.AUX.2 in ``VIA45_1_2_58_58`` and ``VIA45``: the cut is narrower than
 the strap it sits in), which the check prints and does not judge.
 
+The sign-off command's drc check, run alone (``--only drc``, 15:18 to
+15:44, 1,557 s) on a scratch copy of ``signoff/dbf_slice.toml`` outside
+the repository whose files named ``4_place.odb`` and that GDS, passed its
+4 items: ``own/metal_gaps`` (3 rules ran; its command line gives the deck
+the whole GDS, not a window), the GDS against the database, and the kit's
+deck in 120 of the die's 598 windows (0 judged markers; 59,518 in the 8
+rules that stock blocks break, not judged). So the sign-off run measures
+the own deck's gaps over the whole die.
+
 At global route (``6_1_global.odb``, the same heat map), the cluster's
 20 um bins hold 75, 138 and 95 full gcells at y 160 um (x 100, 120 and 140
 um) and 59, 61 and 75 at y 180 um; over the select region 2,249 gcells
@@ -115,6 +124,7 @@ pass                            run 26                run 28
 ==============================  ====================  ====================
 0 (ended about 14:38)           127,262               125,955
 1 (ended about 15:09)           53,262                51,867
+2 (ended about 15:40)           48,298                46,960
 ==============================  ====================  ====================
 
 Each pass took about half an hour, so the route stage's ten passes are

@@ -521,7 +521,8 @@ to V9, leaves the front-end, V0, M1 and V1 sections out, and prints
 without judging the markers inside a via definition's own geometry
 (`flow/check_drc.py`, whose header gives the reasons). On slice run 28's
 placed slice it took 11 minutes. The sign-off command
-also runs the own deck in its drc check (`[decks] own`). `make flat-timing`
+also runs the own deck in its drc check (`[decks] own`), over the whole
+GDS (run 28's placed slice: `own/metal_gaps` passes, `runs/slice_run_28.rst`). `make flat-timing`
 times the top with its slices flat from both levels' sign-off results. The gate-level checks run on their own as
 `python3 scripts/scan_shift.py --level LEVEL` and
 `python3 scripts/four_state.py --level LEVEL`, and
