@@ -125,7 +125,9 @@ pass                            run 26                run 28
 0 (ended about 14:38)           127,262               125,955
 1 (ended about 15:09)           53,262                51,867
 2 (ended about 15:40)           48,298                46,960
+3                               10,467                8,321
+4 (ended about 15:55)           4,606                 3,261
 ==============================  ====================  ====================
 
-Each pass took about half an hour, so the route stage's ten passes are
-not expected to end before this session does.
+The first three passes took about half an hour each and the next two
+about fifteen minutes together.
