@@ -144,3 +144,4 @@ dbf_top_run_19_clock_layers_trial,2026-12-26,af8d03f,dbf_top,detailed_route (ext
 dbf_slice_run_28,2026-12-27,1fe5b0a,dbf_slice,place (restarted from its global checkpoint after the stage's time-out),-55.8,-1125.1,,,,,
 dbf_slice_run_28,2026-12-27,1fe5b0a,dbf_slice,clock tree,-38.6,-3393.1,5.0,,,,
 dbf_slice_run_28,2026-12-27,1fe5b0a,dbf_slice,global route (after repair),-32.6,-3841.4,5.1,0,,,
+dbf_slice_run_28,2026-12-27,1fe5b0a,dbf_slice,detailed_route (11 passes),,,,,268,,

@@ -117,7 +117,7 @@ Detailed route
 --------------
 
 Started at 13:49 (``make ... route``, 14 threads, peak 29.2 GB so far);
-not ended at this record's commit. Its passes so far left:
+ended at 16:13 after eleven passes (0 to 10), which left:
 
 ==============================  ====================  ====================
 pass                            run 26                run 28
@@ -127,7 +127,17 @@ pass                            run 26                run 28
 2 (ended about 15:40)           48,298                46,960
 3                               10,467                8,321
 4 (ended about 15:55)           4,606                 3,261
+5 to 10                         3,111 to 623          1,674, 954, 715, 512,
+                                                      433, 268
 ==============================  ====================  ====================
 
 The first three passes took about half an hour each and the next two
 about fifteen minutes together.
+
+The 268 markers are 91 end-of-line keep-outs, 70 shorts, 63 metal spacing,
+19 end-of-line spacing, 12 cut spacing, 8 rechecks and 5 cut shorts; 175 of
+them still stand in the cluster's bin at x 120 to 140, y 160 to 180 um, 30
+at x 160 to 180, y 40 to 60 um and 26 at x 120 to 140, y 120 to 140 um. The
+cap cut the route stage's markers from 623 to 268 but did not clear the
+cluster; finish, the whole-die check and sign-off on this layout have not
+run at this record's commit.

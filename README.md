@@ -35,10 +35,10 @@ section (2026-12-27, on a new machine, whose build folder began empty):
   with a placement density cap of 80% over a 26 um strip west of the
   select region, aimed at that cluster. On the placed slice (cells and
   grid, no signal wires) the own deck finds no gap under 18 nm on M1 to M3.
-  Its detailed route had not ended at this commit (its first five passes
-  left 125,955, 51,867, 46,960, 8,321 and 3,261 router markers, against
-  run 26's 127,262, 53,262, 48,298, 10,467 and 4,606), so the cluster's
-  faults are not yet mended in any layout.
+  Its detailed route ended after eleven passes with 268 router markers
+  (run 26: 623), 175 of them still in the cluster at x 120 to 140, y 160
+  to 180 um, so the cluster's faults are not mended in any layout; run 28
+  has not been finished or checked at this commit.
 
 - The slice RTL carries six mends made after freeze, each with a bench
   case that failed before it and passes after it (see RTL freeze below): a
