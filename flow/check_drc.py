@@ -124,7 +124,11 @@ def places(found):
 def main():
     if len(sys.argv) != 4:
         fail("usage: check_drc.py GDS TOP_CELL REPORT_DIR")
+    # KLayout reads a deck's relative paths from the layout's folder, not the
+    # working folder, so every path given to it is absolute
     gds, top, report_dir = sys.argv[1:]
+    gds = os.path.abspath(gds)
+    report_dir = os.path.abspath(report_dir)
     if not os.path.isfile(gds):
         fail(f"no GDS {gds}")
     platform = os.environ.get("PLATFORM_DIR")
