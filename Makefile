@@ -45,8 +45,6 @@
 #                       then reads 6_route.odb)
 #   $(LEVEL)_GROUTE     global-route stage script (may be empty: the route
 #                       script then routes both ways in one stage)
-#   $(LEVEL)_ROUTING    global-routing settings that the global-route and ECO
-#                       stages read (may be empty)
 #   $(LEVEL)_CTS_INPUTS further files of the tree stage (may be empty)
 #   $(LEVEL)_FINISH_INPUTS  further files of the finish stage; the GDS and LEF
 #                       files among them go into the level's GDS (macros' layouts)
@@ -142,7 +140,7 @@ cts: place
 # A level without a global-route script of its own routes in one stage
 ifneq ($($(LEVEL)_GROUTE),)
 groute: cts
-	$(call run_stage,$(BUILD)/6_1_global.odb,$(BUILD)/5_cts.odb $($(LEVEL)_INPUTS) $($(LEVEL)_GROUTE) $($(LEVEL)_ROUTING) $($(LEVEL)_SDC),\
+	$(call run_stage,$(BUILD)/6_1_global.odb,$(BUILD)/5_cts.odb $($(LEVEL)_INPUTS) $($(LEVEL)_GROUTE) $($(LEVEL)_SDC),\
 	  SDC_FILE=$($(LEVEL)_SDC) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_GROUTE) > $(LOGS)/6_1_global.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_1_global.log; exit 1; })
 
@@ -168,7 +166,7 @@ PYTHON_EXE ?= python3
 ifneq ($($(LEVEL)_ECO),)
 FINISH_FROM := $(BUILD)/6_3_eco.odb
 eco: route
-	$(call run_stage,$(BUILD)/6_3_eco.odb,$(BUILD)/6_route.odb $($(LEVEL)_INPUTS) $($(LEVEL)_ECO) $($(LEVEL)_ROUTING) $($(LEVEL)_SDC),\
+	$(call run_stage,$(BUILD)/6_3_eco.odb,$(BUILD)/6_route.odb $($(LEVEL)_INPUTS) $($(LEVEL)_ECO) $($(LEVEL)_SDC),\
 	  THREADS=$(ROUTE_THREADS) SDC_FILE=$($(LEVEL)_SDC) timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ECO) > $(LOGS)/6_3_eco.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_3_eco.log; exit 1; },ROUTE_THREADS=$(ROUTE_THREADS))
 finish: eco

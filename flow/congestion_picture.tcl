@@ -5,8 +5,10 @@ if {[catch {
 
   # The saved guides are not read back, so the nets are routed again with
   # the global-route stage's layers and adjustments
-  source [file join [file dirname [info script]] slice_routing.tcl]
-  slice_routing_settings
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  foreach {layer adjustment} {M2 0.15 M3 0.10 M4 0 M5 0.10 M6 0} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -congestion_iterations 50 -allow_congestion
 
   set die [[ord::get_db_block] getDieArea]

@@ -15,9 +15,11 @@ if {$::env(LEVEL) eq "dbf_top"} {
   set setup_moves {}
 } else {
   source [file join [file dirname [info script]] platform.tcl]
-  source [file join [file dirname [info script]] slice_routing.tcl]
   proc routing_settings {} {
-    slice_routing_settings
+    set_routing_layers -signal M2-M6 -clock M4-M6
+    foreach {layer adjustment} {M2 0.15 M3 0.10 M4 0 M5 0.10 M6 0} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
   }
   set congestion_iterations 50
   set neighbour_margin 0

@@ -10,10 +10,13 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
-# Layers and capacity: flow/slice_routing.tcl
-source [file join [file dirname [info script]] slice_routing.tcl]
-slice_routing_settings
-puts "seam band [slice_seam_band] with less capacity on M2 to M5"
+# The overflow lies over the middle column of memories, which only M6 crosses
+# horizontally, so M4 and M6 keep their full capacity. M2 keeps some room
+# for pin access.
+set_routing_layers -signal M2-M6 -clock M4-M6
+foreach {layer adjustment} {M2 0.15 M3 0.10 M4 0 M5 0.10 M6 0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

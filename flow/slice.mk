@@ -14,7 +14,6 @@ dbf_slice_REPORT    := flow/report.tcl
 dbf_slice_CTS       := flow/cts.tcl
 dbf_slice_CTS_INPUTS := flow/clock_balance.tcl flow/useful_skew.tcl
 dbf_slice_GROUTE    := flow/global_route.tcl
-dbf_slice_ROUTING   := flow/slice_routing.tcl
 dbf_slice_ROUTE     := flow/route.tcl
 dbf_slice_ECO       := flow/eco.tcl
 dbf_slice_FINISH    := flow/finish.tcl
