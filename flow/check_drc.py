@@ -6,7 +6,10 @@ two decks over the whole die with KLayout and fails on any marker that it
 judges:
 
 - the project's own deck, flow/metal_gaps.drc: gaps under 18 nm on M1, M2
-  and M3 at edges of any length, which the kit's deck does not measure;
+  and M3 at edges of any length, and on M2 and M3 the larger gaps that the
+  design rule manual asks at short edges (M2.S.2 to S.5, M3.S.3 to S.5),
+  which the kit's deck does not measure (the deck's header gives what it
+  leaves out, and why);
 - the kit's flow deck ($PLATFORM_DIR/drc/asap7.lydrc) from M2 up, from a
   copy written at run time into REPORT_DIR without its sections of the
   front-end layers, V0, M1 and V1, judged on every rule of M2 to M9 and

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The design-rule check (flow/check_drc.py) on its two test layouts: it must
-# pass the good one and fail the bad one on each of its four faults.
+# pass the good one and fail the bad one on each of its seven faults.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 out=${1:-build/tests/drc}
@@ -25,7 +25,7 @@ if [ $status -ne 1 ]; then
   echo "drc cases: FAILED: the bad layout gave status $status, not 1"
   failed=1
 fi
-for rule in own/M1.S.1 own/M2.S.1 own/M3.S.1 kit/M4.AUX.3; do
+for rule in own/M1.S.1 own/M2.S.1 own/M3.S.1 own/M2.S.2 own/M2.S.4-5 own/M3.S.3 kit/M4.AUX.3; do
   if ! grep -q "^MISS $rule " "$out/bad.txt"; then
     echo "drc cases: FAILED: the bad layout's $rule fault was not found"
     failed=1
