@@ -13,7 +13,6 @@ if {$::env(LEVEL) eq "dbf_top"} {
   set congestion_iterations 3
   set neighbour_margin 1.0
   set setup_moves {}
-  set router_last_pass 8
 } else {
   source [file join [file dirname [info script]] platform.tcl]
   proc routing_settings {} {
@@ -33,13 +32,6 @@ if {$::env(LEVEL) eq "dbf_top"} {
   # the second 13,053. A swap keeps the cell's footprint, so its nets keep
   # their wires, and with no net changed the stage routes nothing.
   set setup_moves vt_swap
-  # The slice's route stage ends after its eleventh pass (0 to 10). On run
-  # 28 that pass alone took the markers from 433 to 268 (38%), in 3 minutes
-  # at 14 threads, where the four passes before it had taken off 15 to 28%
-  # each: the router raises its costs of markers and shapes in steps, and
-  # its later passes still gain. The ECO's router, which starts again from
-  # its first pass, therefore goes on to pass 20 here.
-  set router_last_pass 20
 }
 read_db $build/6_route.odb
 platform_setup
@@ -409,10 +401,10 @@ if {$touched + $neighbour_nets > 0 || $route_markers > 0} {
     error "eco: [llength $unrouted] nets have no global route: [lrange $unrouted 0 9]"
   }
 
-  # The router stops after router_last_pass (8 at the top, where each pass
-  # over its dense corners took 8 to 17 minutes on one worker, 20 in the
-  # slice) so that the stage ends with a database; what is left shows in the
-  # route report.
+  # The last markers of run 11's route sat in one dense corner, where each
+  # pass took longer and removed less (passes 11 to 15 took 8 to 17 minutes
+  # each on one worker). The router stops after eight passes so that the stage
+  # ends with a database; what is left shows in the route report.
   #
   # The router can still stop in pin access on a pin that the wires kept
   # around it leave without an access point (DRT-1231; top run 17's ECO, on
@@ -423,7 +415,7 @@ if {$touched + $neighbour_nets > 0 || $route_markers > 0} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter $router_last_pass -verbose 1
+      detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter 8 -verbose 1
     } message]
     set output [utl::teeStringEnd]
     if {!$failed} {
