@@ -14,7 +14,8 @@ gds = "build/dbf_top/dbf_top.gds"
 
 # The project's own rule deck beside the kit's: gaps under 18 nm on M1 to M3
 # at edges of any length, which the kit's deck passes where a short edge
-# touches the gap (flow/metal_gaps.drc; items own/metal_gaps/RULE)
+# touches the gap, and on M2 and M3 the larger gaps at short edges
+# (flow/metal_gaps.drc; items own/metal_gaps/RULE)
 [decks]
 own = ["flow/metal_gaps.drc"]
 
