@@ -1,7 +1,7 @@
 """Design rules over a level's whole die: check_drc.py GDS TOP_CELL REPORT_DIR
 
 The sign-off command's drc check reads the kit's flow deck in sampled
-windows of a large die (36 windows of 10 um on the slice). This check runs
+windows of a large die (120 of the slice's 598 windows of 10 um). This check runs
 two decks over the whole die with KLayout and fails on any marker that it
 judges:
 
@@ -20,18 +20,28 @@ own cells, which break some of them as laid (a row of every cell of the
 kit's four libraries, abutted, gives front-end, V0 and M1.S.2 markers);
 V1 stays out since its rules read M1, which over a whole slice of 170,000
 cells is slow (on slice run 28's placed slice a run that kept V1 was still
-in V1's rules after an hour). The sign-off command's drc check judges all
-of them in its windows, and the routing check the router's rules for V1
-over the whole die. M1 gaps under 18 nm are judged by the own deck.
+in V1's rules after an hour). The sign-off command's drc check runs all
+of them in its windows and judges those that stock blocks do not break,
+and its routing check judges the router's rules for V1 over the whole
+die. M1 gaps under 18 nm are judged by the own deck.
+
+Of M2 to M9 and V2 to V9 it judges every rule, those that the sign-off
+command counts as broken by stock blocks too, so it fails on every routed
+slice of this flow: slice run 28 breaks M4.S.3 to M4.S.5 and M5.S.5 over
+the whole die (tip-to-tip and parallel-run rules on adjacent tracks,
+which the router's technology LEF does not carry) and V4.M5.AUX.2 in the
+grid's via arrays along bank 5's east edge.
 
 The kit deck runs hierarchically, so a marker that lies within one via
 definition's own cuts and plates (a cell named VIA_*, the same in every
 copy) is reported once, in that cell; such markers are printed and not
 judged here. On slice run 28's placed slice these were four, all in the
 supply grid's via arrays (V2.M3.AUX.2 in VIA23_1_3_36_36, V4.M5.AUX.2 in
-VIA45_1_2_58_58 and VIA45), which the sign-off command's drc check judges
-in its windows. Markers between shapes, in the top cell or in a hardened
-block's cell, are judged.
+VIA45_1_2_58_58 and VIA45), and on its routed slice four (V2.M3.AUX.2 in
+VIA23_1_3_36_36, V4.M5.AUX.2 twice in VIA45_1_2_58_58, V5.M6.AUX.2 in
+VIA56); the sign-off command's drc check counts these rules as broken by
+stock blocks' grids and does not judge them. Markers between shapes, in
+the top cell or in a hardened block's cell, are judged.
 
 Each judged rule prints a PASS or MISS line with its count and up to five
 places (um, in the cell named); the check exits with 1 on a miss, and with

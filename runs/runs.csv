@@ -145,3 +145,6 @@ dbf_slice_run_28,2026-12-27,1fe5b0a,dbf_slice,place (restarted from its global c
 dbf_slice_run_28,2026-12-27,1fe5b0a,dbf_slice,clock tree,-38.6,-3393.1,5.0,,,,
 dbf_slice_run_28,2026-12-27,1fe5b0a,dbf_slice,global route (after repair),-32.6,-3841.4,5.1,0,,,
 dbf_slice_run_28,2026-12-27,1fe5b0a,dbf_slice,detailed_route (11 passes),,,,,268,,
+dbf_slice_run_28,2026-12-27,1fe5b0a,dbf_slice,finish (no ECO; extracted),-122.4,-37435.9,-1.8,,268,,
+dbf_slice_run_28_band_trial,2026-12-27,ffe7546,dbf_slice,global route before repair (trial: less capacity over the seam band; stopped),-1737.1,-1121659.9,-249.3,0,,,
+dbf_slice_run_28_eco_trial,2026-12-27,b43382d,dbf_slice,ECO stage (trial: router to pass 20; stopped in pass 13),,,,,1035,,

@@ -14,31 +14,53 @@ frame-buffer write channels.
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_19)](runs/dbf_top_route_19.png)
 
 The design is not signed off. State at the commit that last changed this
-section (2026-12-27, on a new machine, whose build folder began empty):
+section (2026-12-27; the slice figures of run 28 below are of `fd8d580`'s
+checkout, the flow of `1fe5b0a`):
 
-- Slice run 27's GDS, and so top run 19's, whose slices hold it, breaks
-  design rules that its sign-off runs did not show: gaps under 18 nm on
-  M1, M2 and M3 where a wire's end or another short edge touches the gap
-  (M1.S.1 to M3.S.1), at x 109 to 126, y 170 to 182 um, which the kit's
-  deck does not measure, and M4 bends (M4.AUX.3) at (120.1, 183.0) um,
-  outside the sampled windows of the drc check; all lie in the router's
-  marker cluster west of the select region (`signoff/pending`,
-  `dbf_slice:drc`). The project now measures both over the whole die:
-  its own deck `flow/metal_gaps.drc` (every gap under 18 nm on M1 to M3),
-  which the sign-off command's drc check also runs, and `make check-drc`,
-  which runs that deck and the kit's deck on M2 to M9 and V2 to V9 over a
-  level's whole GDS; both are seen to fail on a bad test layout (`tests/cases/drc`, in
-  CI) where the kit's deck alone finds only the bend. Run 27's and top run
-  19's databases did not survive the change of machine, so the check has
-  not run on them, and those layouts stay open with these faults.
-- Slice run 28 (`runs/slice_run_28.rst`) rebuilds the slice from the RTL
-  with a placement density cap of 80% over a 26 um strip west of the
-  select region, aimed at that cluster. On the placed slice (cells and
-  grid, no signal wires) the own deck finds no gap under 18 nm on M1 to M3.
-  Its detailed route ended after eleven passes with 268 router markers
-  (run 26: 623), 175 of them still in the cluster at x 120 to 140, y 160
-  to 180 um, so the cluster's faults are not mended in any layout; run 28
-  has not been finished or checked at this commit.
+- The slice's layout of record is run 28 (`runs/slice_run_28.rst`): the
+  RTL of `a6fd3d1`, placed with a density cap over a strip west of the
+  select region, routed by the route stage's eleven passes and finished
+  without the ECO stage (`make ... finish dbf_slice_ECO=`), at -122.4 ps
+  setup and -1.8 ps hold on the finish stage's extraction. The router left
+  268 markers, 175 of them in one cluster west of the select region (x
+  120 to 140, y 160 to 180 um), and the GDS breaks design rules at those
+  markers; none is mended. Over the whole die the project's own deck
+  finds gaps under 18 nm on M1, M2 and M3 (M1.S.1 7, M2.S.1 7, M3.S.1 84)
+  and gaps between short edges on M2 and M3 (M2.S.3 15, M2.S.4-5 15,
+  M3.S.3 6, M3.S.4-5 6), and the kit's deck M4 bends (M4.AUX.3 2), M4, M5
+  and V4 spacing (M4.S.1 2, M4.S.2 4, M5.S.2 2, V4.S.1-2-3 3) and
+  V2.M3.AUX.2 6, each within 0.5 um of a router marker. Its sign-off
+  drc, routing and lvs checks, run alone, are open: drc 4 of 15 items
+  pass, routing 4 of 25, lvs 6 of 7 (35 shorts). The kit's deck also finds,
+  over the whole die, rules that the router's technology LEF does not
+  carry (M4.S.5 25,728, M5.S.5 3,732, M4.S.3 284, M4.S.4 216) and
+  V4.M5.AUX.2 110 in the grid's via arrays along bank 5's east edge, which
+  the sign-off command counts as broken by stock blocks and does not
+  judge. All are listed with their places in `signoff/pending`
+  (`dbf_slice:drc`, `dbf_slice:routing`, `dbf_slice:lvs`). The cluster
+  lies in a band where the global route fills 86 to 91% of the capacity
+  with the transpose array's own traffic, while the cells there take only
+  35 to 45% of the area; cutting the band's capacity made the global
+  router detour that traffic and lose 1.7 ns, and the ECO stage's router
+  stops on a pin without an access point there and, after clearing the
+  nets around it, levels off near 1,035 markers, so neither is taken. A
+  floorplan or placement that takes that traffic apart is the next step.
+- The top's layout of record, top run 19 (`runs/dbf_top_run_19.rst`),
+  holds slice run 27's layout in each slice, whose GDS broke M1.S.1,
+  M2.S.1, M3.S.1 and M4.AUX.3 in the same cluster (`dbf_top:drc`). Run
+  27's and top run 19's databases are gone, so neither GDS has been
+  measured over the whole die, and the top has not been rebuilt on slice
+  run 28.
+- Design-rule checks: the sign-off command's drc check runs the kit's deck
+  in sampled windows and the project's own deck (`flow/metal_gaps.drc`)
+  over the whole GDS, and `make check-drc` runs the own deck and the kit's
+  deck on M2 to M9 and V2 to V9 over a level's whole GDS. The own deck
+  measures every gap under 18 nm on M1, M2 and M3 whatever the edges'
+  lengths, and the design rule manual's larger gaps at short edges on M2
+  (S.2 to S.5) and M3 (S.3 to S.5), which the kit's deck passes. Both fail
+  on a bad test layout (`tests/cases/drc`, in CI) where the kit's deck
+  alone finds only an M4 bend. What they leave out is listed under the
+  weaknesses below.
 
 - The slice RTL carries six mends made after freeze, each with a bench
   case that failed before it and passes after it (see RTL freeze below): a
@@ -52,7 +74,8 @@ section (2026-12-27, on a new machine, whose build folder began empty):
   cut is taken. The reference model, the bench (parts 5 to 19 of
   `test=reset`) and the interface document changed with them. Bench,
   coverage and mutants pass at both levels on this RTL.
-- Slice run 27 is the layout of this RTL (`runs/slice_run_27.rst`): slice
+- Slice run 27, the slice's layout before run 28 (`runs/slice_run_27.rst`),
+  gives the slice's whole sign-off figures in the table below: slice
   run 26's routed database (global route -43.3 ps with no overflow, routed
   to 623 markers, `runs/slice_run_26.rst`) taken through the ECO stage of
   `db9f79f` and finished. The stage swaps 3,032 cells' threshold voltage
@@ -103,8 +126,11 @@ Targets and results
 
 Each figure names its run; the run records under `runs/` name the commit
 of each flow, and `runs/runs.csv` lists every run. Slice layout and
-sign-off figures are of the current RTL (`a6fd3d1`) and come from slice
-run 27 (run 26's routed database, flow of `7d08f86` up to the route,
+sign-off figures are of the current RTL (`a6fd3d1`): routing, design
+rules and lvs from slice run 28 (flow of `1fe5b0a`, finished without the
+ECO stage; `make check-drc`'s decks and the sign-off drc, routing and lvs
+checks run alone at `fd8d580`, `runs/slice_run_28.rst`), the rest from
+slice run 27 (run 26's routed database, flow of `7d08f86` up to the route,
 through the ECO stage of `db9f79f` and finished, and its whole sign-off
 run from a checkout of `dc813f8` with the lock compared,
 `runs/slice_run_27.rst`); top layout figures from top run 19 (flow of
@@ -113,9 +139,11 @@ ECO, `runs/dbf_top_run_19.rst`) and its whole sign-off run from a
 checkout of `dc813f8` with the lock compared, its power and ir from a run
 of those two checks alone; bench, mutant and coverage figures from those
 sign-off runs; older figures from the runs that they name. CI (`.ci/run`)
-last passed at `96a7dee`, in 3,444 s; it has not yet run with the
-design-rule check's test layouts of `ab13076`, which pass when
-`tests/cases/drc/run.sh` runs alone.
+last passed at `96a7dee`, in 3,444 s. Its run at `f5e5322` failed after
+5,230 s in the design-rule check's test layouts alone, whose report
+folder it names relatively, which KLayout reads from the layout's folder;
+`272b677` gives KLayout absolute paths, and `tests/cases/drc/run.sh`
+with a relative folder now passes when run alone. CI has not run since.
 SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
@@ -141,7 +169,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | top routing over slices | no top M5, and M6 only on owned tracks | none on top run 19 (`make check-tracks` on its `7_final.odb`), 30,832 top M6 shapes over the slices all on owned tracks (`make check-floorplan`) | met |
 | stage 2 slack for the late change | at least 150 ps at SS | +61.0 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 27's `7_final.odb` with its SPEF, as run 26); run 25: -8.8 ps, run 24: +19.0 ps; the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 19 after finish: 34.6 ps at the slice pins, top registers 14.4 ps after the slices' (`make check-clock`, fails; `top_clock_balance`); its trial with clock nets on M5 to M7: 30.4 ps and 4.6 ps; top run 18: 60.5 ps and 26.1 ps; top run 15: 3.2 ps and 1.0 ps | missed, listed |
-| routing | no DRC, no open or short | slice run 27's GDS: gaps under 18 nm on M1 to M3 at short edges and M4 bends in the router's cluster (x 109 to 126, y 170 to 184 um), outside the sampled windows or unmeasured by the kit's deck, count not known (`dbf_slice:drc`); slice run 27's sign-off: routing 24 of 28 items fail on the router's 325 markers (run 26's route and the ECO stage's nine passes, 284 of them west of the select region, x 100 to 140, y 160 to 180 um), drc 13 markers in its sampled windows there, lvs 50 shorts; top run 19's sign-off: routing 6 of 6 and lvs 7 of 7 pass (0 router markers), drc 14 markers in its sampled windows, all inside the slices' outlines at the slice's own cluster; slice run 26: 623 markers, routing fails 26 of 30 items, drc 25 markers, lvs 67 shorts; top run 18: drc 41 markers in its sampled windows inside the slices' outlines; slice runs 25, 24, 23, 20 and 14: 839, 1,236, 1,398, 4,518 and 1,132 markers, in clusters that moved with each placement change (`runs/slice_run_25.rst` and the records before it) | open |
+| routing | no DRC, no open or short | slice run 28 (finished without ECO): 268 router markers, 175 at x 120 to 140, y 160 to 180 um; sign-off routing 4 of 25 items pass, drc 4 of 15 (own deck over the whole GDS: M3.S.1 84, M1.S.1 7, M2.S.1 7, M2.S.3 15, M2.S.4-5 15, M3.S.3 6, M3.S.4-5 6; kit deck in 120 of 598 windows: M4.AUX.3 2, M4.S.1 2, M4.S.2 2, V4.S.1-2-3 1), lvs 6 of 7 (35 shorts); `make check-drc`'s kit deck over the whole die also M4.S.2 4, M5.S.2 2, V4.S.1-2-3 3, V2.M3.AUX.2 6 at the markers, and M4.S.5 25,728, M5.S.5 3,732, M4.S.3 284, M4.S.4 216 and V4.M5.AUX.2 110 over the die, rules that the sign-off command does not judge (`dbf_slice:drc`); top run 19: sign-off routing 6 of 6 and lvs 7 of 7 pass, drc M4.AUX.3 6, M4.S.2 4, M5.S.2 4 in its windows inside the slices, whose layout (slice run 27) also held gaps under 18 nm on M1 to M3 there, not counted over the whole die (`dbf_top:drc`) | open |
 | slew | Liberty's and the SDC's limits | sign-off, slice run 27: 503 pins over 0.32 ns at SS (worst 0.408 ns, the scan enable of `u_xpose.last_data[214]`), clock slew 173.1 ps at TT at 2 pins (`u_xpose.wr_hlong`) against 60 ps; slice run 26: 515 pins; sign-off, top run 19: 324 pins over at SS (worst 0.473 ns), clock slew 98.8 ps at TT at 11 pins (`u_merge0.g_tap[3].u_tap.in_ready` the worst); top run 18: 563 pins, 193.5 ps | open |
 | IR drop | 1% in the slice, 2% at the top | slice 0.55% on VDD and 0.54% on VSS (sign-off, runs 26 and 27; run 25 read 2.21% on the same grid, and the cause of the difference has not been examined); top 13.42% on VDD and 13.07% on VSS (run 19, ir and power run alone after the slice's sign-off run; its whole run counted the slices with no power and read 1.63%); run 18: 13.40% and 13.05% | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
@@ -195,21 +223,16 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   write registers clocked up to 117 ps after the bank clock pins, and the
   same banks also missed on the read data that their clock launches, so a
   later bank clock could not mend them (`runs/slice_run_26.rst`).
-- Slice routing: run 24 left 1,236 router markers, run 25 839, run 26 623,
-  and run 27, whose ECO stage routed on from run 26's, 325, each in one or
-  two clusters (runs 25 to 27: west of the select region, x 100 to 140, y
-  160 to 200 um, north of the middle banks and clear of their pin edges).
-  The router's last pass there removed 5% of them, so the cells in that
-  area need more room: slice run 28 caps the placement density of a strip
-  west of the select region at 80%, which on its global placement cut the
-  global router's full gcells in the cluster's two worst 20 um bins from
-  172 and 225 to 95 and 198 and raised them in the select region east of
-  it (`runs/slice_run_28.rst`); its detailed route had not ended at this
-  commit. The slice's sign-off routing, drc and lvs fail on them (run
-  27: 24 of 28 routing items, 13 drc markers in the sampled windows, 50
-  shorts), and run 27's GDS also holds gaps under 18 nm on M1 to M3 and
-  M4 bends there that its sign-off run did not show (see the first item
-  of the state above).
+- Slice routing: run 28, the layout of record, keeps 268 router markers,
+  175 of them in the cluster west of the select region (x 120 to 140, y
+  160 to 180 um), and the design-rule faults at them listed in the state
+  above; its sign-off routing, drc and lvs checks are open on them. The
+  cells there take only 35 to 45% of the area; the global route fills a
+  band at y 170 to 190 um to 86 to 91% with the transpose array's own
+  traffic (`runs/slice_run_28.rst`). The ECO stage's router, and the
+  router started again alone, stop in their first pass on a scan enable
+  without an access point in that area (DRT-1231), and the ECO's passes
+  after clearing the nets around it level off near 1,035 markers.
 - Slice slew: the scan enable reaches its 22,000 loads through a chain of
   buffers that `repair_design` builds, whose far end breaks the 0.32 ns
   slew limit (503 pins at SS in run 27), and one transpose register's
@@ -358,21 +381,34 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   it again, and its sign-off run read run 27's views, which differ in
   timing only; flat timing sessions run one after another, about 20
   minutes each at four threads.
-- Weaknesses found on 2026-12-27 and not yet mended: the own deck
-  measures only the 18 nm floor, not the larger gaps that rules S.2 to
-  S.5 ask at short edges (25, 27 and 31 nm); `make check-drc` leaves
-  the kit deck's front-end, V0 and M1 rules to the sign-off command's
-  windows, since the kit's own cells break some of them as laid, and its
-  V1 rules too, since they read M1 and a whole-slice run that kept them
-  was still in them after an hour; it does not judge the markers inside
-  via definitions (four on run 28's placed slice, in the supply grid's via
-  arrays: V2.M3.AUX.2 and V4.M5.AUX.2); the
-  whole-die check has run on no routed layout yet; slice run 28's place
+- Weaknesses found on 2026-12-27 and not yet mended: the own deck does
+  not judge M1.S.2 to M1.S.5 or M3.S.2, since, read as the manual's short-
+  edge rules, the kit's cells break the M1 rules by the ten thousand and
+  the grid's M2 to M5 via stacks break M3.S.2 beside signal wires (a
+  trial on slice run 28: 23,876 M1.S.2, 17,404 M1.S.4-5 and 18,320 M3.S.2
+  markers, `runs/slice_run_28.rst`); the own deck holds the pair of one
+  M2 or M3 edge under 24 nm and one of 24 to 36 nm, which the manual does
+  not name, to 27 nm; `make check-drc` leaves the kit deck's front-end,
+  V0 and M1 rules to the sign-off command's windows, since the kit's own
+  cells break some of them as laid, and its V1 rules too, since they read
+  M1 and a whole-slice run that kept them was still in them after an
+  hour; it does not judge the markers inside via definitions (on run 28's
+  GDS one V2.M3.AUX.2, two V4.M5.AUX.2 and one V5.M6.AUX.2, in the
+  supply grid's via arrays); it judges every other kit rule of M2 to M9 and V2 to V9, so it
+  fails on every routed slice of this flow on M4.S.3 to S.5 and M5.S.5,
+  which the router's technology LEF does not carry, and on V4.M5.AUX.2 at
+  bank 5's grid; on the routed slice it took 1 h 55 min; the ECO stage
+  has no result on run 28 (its router stopped on DRT-1231 and levelled
+  off near 1,035 markers), so run 28 was finished without it and its
+  setup stands at -122.4 ps; the router stops on DRT-1231 when started
+  again on run 28's routed database, whatever the repair, and why that
+  pin loses its access point is not examined; slice run 28's place
   stage reached its two-hour time-out in repair while a second placement
   ran beside it on this machine, and was started again from its own
   global-placement checkpoint (`PLACE_FROM_GLOBAL`), so its database comes
-  from two sessions of the same script, not from one `make place`; the
-  top has not been rebuilt on this machine.
+  from two sessions of the same script, not from one `make place`; run
+  28 has had no whole sign-off run; the top has not been rebuilt on this
+  machine.
 - CI took 3,444 s in its last run (at `96a7dee`), against its aim of 20
   minutes, mostly in the slice's global placement at full size and the two
   levels' mutants, which run beside it.
@@ -499,7 +535,7 @@ It runs the lock, design, bench, mutant and coverage checks of both levels,
 the slice's flow through global placement with its flow gates, the
 floorplan check, the whole-die design-rule check on its two test layouts
 (`tests/cases/drc/run.sh`: it must pass the good one and find each of the
-bad one's four faults), and the early sign-off of both levels. The flow stages run
+bad one's seven faults), and the early sign-off of both levels. The flow stages run
 one at a time with
 
     make LEVEL=dbf_slice synth floorplan pdn place report cts groute route eco finish views
@@ -515,15 +551,16 @@ on their own on a level's newest database:
 
 `check-drc` runs the project's own deck (`flow/metal_gaps.drc`: gaps under
 18 nm on M1 to M3 at edges of any length, which the kit's deck passes
-where a short edge touches the gap) and the kit's deck over the whole die
+where a short edge touches the gap, and the larger gaps at short edges on
+M2 and M3) and the kit's deck over the whole die
 of the level's GDS, since the sign-off command's drc check reads sampled
 windows of a large die; it judges the kit deck's rules of M2 to M9 and V2
 to V9, leaves the front-end, V0, M1 and V1 sections out, and prints
 without judging the markers inside a via definition's own geometry
 (`flow/check_drc.py`, whose header gives the reasons). On slice run 28's
-placed slice it took 11 minutes. The sign-off command
-also runs the own deck in its drc check (`[decks] own`), over the whole
-GDS (run 28's placed slice: `own/metal_gaps` passes, `runs/slice_run_28.rst`). `make flat-timing`
+placed slice it took 11 minutes, on its routed slice 1 h 55 min. The
+sign-off command also runs the own deck in its drc check (`[decks] own`),
+over the whole GDS (`runs/slice_run_28.rst`). `make flat-timing`
 times the top with its slices flat from both levels' sign-off results. The gate-level checks run on their own as
 `python3 scripts/scan_shift.py --level LEVEL` and
 `python3 scripts/four_state.py --level LEVEL`, and
