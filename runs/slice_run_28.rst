@@ -31,6 +31,7 @@ up to date. The placed database therefore comes from two sessions of the
 place script, not from one ``make place``.
 
 Congestion on the global placement, each database routed globally again
+(``flow/trials/congestion_map.tcl``, binned by ``flow/trials/map_bins.py``)
 with the global-route stage's layers and adjustments (``M2 0.15, M3 0.10,
 M4 0, M5 0.10, M6 0``) and the router's heat map read in 0.57 um gcells;
 counts are gcells at 95% or more of their capacity in 20 um bins (over the
@@ -157,13 +158,14 @@ picture is ``dbf_slice_route_28.png``.
 Why the cluster stays
 ---------------------
 
-In the cluster's 5 um bins the cells take only 35 to 45% of the area and
-the pins number about 12 a square micron, as elsewhere in the slice; the
-cells are not crowded there. The global route's heat map (the trial helper
-of the placement section, on ``6_1_global.odb``) shows a band from x 100
-to 170 um and y 170 to 190 um used to 86 to 91% on average in 10 um bins,
-against 66 to 82% north and south of it, the transpose array's own
-traffic.
+In the cluster's 5 um bins the cells of ``5_cts.odb`` take only 35 to
+45% of the area and the pins number about 12 a square micron, as
+elsewhere in the slice; the cells are not crowded there
+(``flow/trials/cell_list.tcl``, ``map_bins.py cells``). The global route's
+heat map on ``6_1_global.odb`` (``flow/trials/congestion_map.tcl``,
+``map_bins.py heat``) shows a band from x 100 to 170 um and y 170 to 190
+um used to 86 to 91% on average in 10 um bins, against 66 to 82% north and
+south of it, the transpose array's own traffic.
 
 Trials after the route
 ----------------------
