@@ -22,14 +22,15 @@
 #   two edges of 24 nm or less (S.4-5), such as two wire ends facing each
 #   other, measured in projection.
 # It does not judge M1.S.2 to M1.S.5 or M3.S.2: read as above, the kit's own
-# cells and the supply grid's via stacks break them across the whole die. On
-# slice run 28's finished GDS a trial deck that measured them found 23,876
-# M1.S.2, 17,404 M1.S.4-5 and 5,945 gaps under 27 nm between an M1 edge
-# under 24 nm and one of 24 to 36 nm, all but 60 of them away from any
-# router marker, inside the kit's cells, and 18,320 M3.S.2 markers
-# spread evenly over the die, where a signal wire on M3 passes 21 nm from
-# the 34 nm edge of an M3 plate in the grid's M2 to M5 via stacks (all but
-# 92 away from any router marker). The same trial found no M2.S.2 marker.
+# cells and the supply grid's via stacks break them across the whole die.
+# On slice run 28's finished GDS a trial deck that measured them
+# (flow/trials/short_edges_all.drc) found 23,876 M1.S.2, 17,404 M1.S.4-5
+# and 5,945 gaps under 27 nm between an M1 edge under 24 nm and one of 24
+# to 36 nm, all but 60 of them away from any router marker, inside the
+# kit's cells, and 18,320 M3.S.2 markers spread evenly over the die, where
+# a signal wire on M3 passes 21 nm from the 34 nm edge of an M3 plate in
+# the grid's M2 to M5 via stacks (all but 92 away from any router marker).
+# The same trial found no M2.S.2 marker.
 #
 # The sign-off command runs it in its drc check ([decks] own in
 # signoff/LEVEL.toml, items own/metal_gaps/RULE), and flow/check_drc.py runs
@@ -38,7 +39,7 @@
 #   klayout -b -r flow/metal_gaps.drc -rd input=X.gds -rd top_cell=NAME -rd report=X.lyrdb
 
 source($input, $top_cell)
-report("Kumamoto-DBF metal gaps under 18 nm", $report)
+report("Kumamoto-DBF metal gaps at short edges", $report)
 
 # Flat, in tiles, so that every marker is placed in the top cell's
 # coordinates; a gap across a tile's edge is seen in both tiles' borders.
