@@ -202,7 +202,8 @@ On the finished GDS (``dbf_slice.gds`` of 16:24): the kit's deck as
 ``make check-drc`` runs it (``flow/check_drc.py`` of ``272b677``, 18:06 to
 19:54, 1 h 55 min, one KLayout session), and the own deck of ``13f4313``
 alone (2 min 45 s at four threads), which ``make check-drc`` now runs
-first:
+first; "near" is within 0.5 um of a router marker
+(``flow/trials/near_markers.py``):
 
 =====================  ========  ==========================================
 rule                   markers   where
