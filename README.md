@@ -14,8 +14,9 @@ frame-buffer write channels.
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_19)](runs/dbf_top_route_19.png)
 
 The design is not signed off. State at the commit that last changed this
-section (2026-12-27; the slice figures of run 28 below are of `fd8d580`'s
-checkout, the flow of `1fe5b0a`):
+section (2026-12-27; slice run 28 is the flow of `1fe5b0a`, its whole-die
+design-rule figures come from `make check-drc`'s kit deck at `272b677` and
+its own deck at `13f4313`, and its sign-off figures from `fd8d580`):
 
 - The slice's layout of record is run 28 (`runs/slice_run_28.rst`): the
   RTL of `a6fd3d1`, placed with a density cap over a strip west of the
@@ -57,10 +58,10 @@ checkout, the flow of `1fe5b0a`):
   deck on M2 to M9 and V2 to V9 over a level's whole GDS. The own deck
   measures every gap under 18 nm on M1, M2 and M3 whatever the edges'
   lengths, and the design rule manual's larger gaps at short edges on M2
-  (S.2 to S.5) and M3 (S.3 to S.5), which the kit's deck passes. Both fail
-  on a bad test layout (`tests/cases/drc`, in CI) where the kit's deck
-  alone finds only an M4 bend. What they leave out is listed under the
-  weaknesses below.
+  (S.2 to S.5) and M3 (S.3 to S.5), which the kit's deck passes.
+  `make check-drc` fails on a bad test layout (`tests/cases/drc`, in CI)
+  on all seven of its faults, where the kit's deck alone finds only the M4
+  bend. What the checks leave out is listed under the weaknesses below.
 
 - The slice RTL carries six mends made after freeze, each with a bench
   case that failed before it and passes after it (see RTL freeze below): a
