@@ -143,8 +143,10 @@ sign-off runs; older figures from the runs that they name. CI (`.ci/run`)
 last passed at `96a7dee`, in 3,444 s. Its run at `f5e5322` failed after
 5,230 s in the design-rule check's test layouts alone, whose report
 folder it names relatively, which KLayout reads from the layout's folder;
-`272b677` gives KLayout absolute paths, and `tests/cases/drc/run.sh`
-with a relative folder now passes when run alone. CI has not run since.
+`272b677` gives KLayout absolute paths. `.ci/run` at `08065a1`, run on
+this machine from a clean worktree with an empty build folder and an
+empty HOME, passed all 10 of its steps in 4,950 s (2026-12-27); the CI
+service has not run since.
 SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 
 | target | specification | measured | state |
@@ -410,8 +412,9 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   from two sessions of the same script, not from one `make place`; run
   28 has had no whole sign-off run; the top has not been rebuilt on this
   machine.
-- CI took 3,444 s in its last run (at `96a7dee`), against its aim of 20
-  minutes, mostly in the slice's global placement at full size and the two
+- CI took 3,444 s in its last passing run (at `96a7dee`), 5,230 s in its
+  failed run at `f5e5322` and 4,950 s in a local run at `08065a1`, against
+  its aim of 20 minutes, mostly in the slice's global placement at full size and the two
   levels' mutants, which run beside it.
 
 RTL freeze
