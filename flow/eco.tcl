@@ -13,6 +13,10 @@ if {$::env(LEVEL) eq "dbf_top"} {
   set congestion_iterations 3
   set neighbour_margin 1.0
   set setup_moves {}
+  # On DRT-1231 (below), the nets of every cell within this margin (um) of
+  # the pin's cell lose their wires; 0 takes off the pin's own net alone
+  set access_margin 2.0
+  set router_last_pass 8
 } else {
   source [file join [file dirname [info script]] platform.tcl]
   proc routing_settings {} {
@@ -32,6 +36,17 @@ if {$::env(LEVEL) eq "dbf_top"} {
   # the second 13,053. A swap keeps the cell's footprint, so its nets keep
   # their wires, and with no net changed the stage routes nothing.
   set setup_moves vt_swap
+  # The slice's router, started again on the routed database, stops on
+  # scan enable pins without an access point in the cluster west of the
+  # select region (DRT-1231). With each such pin's own net alone taken off,
+  # a trial router on run 28's routed database went on from the route
+  # stage's 268 markers to 297, 261, 149 after pass 9, 18 after pass 13
+  # and 4 after pass 16, most passes in one to four minutes at 14 threads
+  # (runs/slice_run_29.rst). With every net within 2 um of the cell taken
+  # off (357 nets on run 28), it had left 1,035 after pass 12. The router
+  # ends by itself once no marker is left; pass 40 bounds the stage.
+  set access_margin 0
+  set router_last_pass 40
 }
 read_db $build/6_route.odb
 platform_setup
@@ -401,34 +416,48 @@ if {$touched + $neighbour_nets > 0 || $route_markers > 0} {
     error "eco: [llength $unrouted] nets have no global route: [lrange $unrouted 0 9]"
   }
 
-  # The last markers of run 11's route sat in one dense corner, where each
-  # pass took longer and removed less (passes 11 to 15 took 8 to 17 minutes
-  # each on one worker). The router stops after eight passes so that the stage
-  # ends with a database; what is left shows in the route report.
+  # The router stops after router_last_pass so that the stage ends with a
+  # database; what is left shows in the route report. In slice run 11's
+  # ECO, passes 11 to 15 over one dense corner took 8 to 17 minutes each on
+  # one worker.
   #
-  # The router can still stop in pin access on a pin that the wires kept
+  # The router can stop in its first pass on a pin that the wires kept
   # around it leave without an access point (DRT-1231; top run 17's ECO, on
-  # the D pin of a register in u_fbw0 that it had not touched). The pin's
-  # cell and those within 2 um then lose their nets' wires, and the route
-  # starts again, at most four times; the error names the pin only in the
-  # log, which is read back through a tee.
+  # the D pin of a register in u_fbw0 that it had not touched). The nets
+  # given by access_margin then lose their wires, and the route starts
+  # again, at most six times; the error names the pin only in the log,
+  # which is read back through a tee.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter 8 -verbose 1
+      detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter $router_last_pass -verbose 1
     } message]
     set output [utl::teeStringEnd]
     if {!$failed} {
       break
     }
-    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
       error "eco: detailed route stopped ($message), attempt $attempt"
     }
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
       error "eco: detailed route stopped on $pin, whose cell is not in the database"
     }
-    puts "eco: $pin has no access point; [clear_beside [list $inst] 2.0] nets within 2 um of its cell cleared, routing again"
+    if {$access_margin > 0} {
+      set cleared "[clear_beside [list $inst] $access_margin] nets within $access_margin um of its cell"
+    } else {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: detailed route stopped on $pin, which has no net in the database"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set cleared "its net [$net getName] ([llength [$net getITerms]] pins)"
+    }
+    puts "eco: $pin has no access point; $cleared cleared, routing again"
   }
 } else {
   puts "eco: no net changed and no marker left, nothing routed again"
