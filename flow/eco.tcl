@@ -17,6 +17,7 @@ if {$::env(LEVEL) eq "dbf_top"} {
   # the pin's cell lose their wires; 0 takes off the pin's own net alone
   set access_margin 2.0
   set router_last_pass 8
+  set keep_guides 0
 } else {
   source [file join [file dirname [info script]] platform.tcl]
   proc routing_settings {} {
@@ -47,6 +48,13 @@ if {$::env(LEVEL) eq "dbf_top"} {
   # ends by itself once no marker is left; pass 40 bounds the stage.
   set access_margin 0
   set router_last_pass 40
+  # The swaps change no net, so the router keeps the route stage's guides,
+  # saved with its wires. Routed globally again, every net got new guides
+  # that its wires no longer followed: on run 28, with the same swaps and
+  # the same two nets cleared, the router's passes 0 to 7 left 680 down to
+  # 547 markers, about 380 more in each pass than the trial router on the
+  # saved guides (297 down to 164; runs/slice_run_29.rst).
+  set keep_guides 1
 }
 read_db $build/6_route.odb
 platform_setup
@@ -165,10 +173,13 @@ foreach net [$block getNets] {
 # global-route stage's layers and adjustments. The changed nets are then
 # estimated from placement, since trees built from the global route stopped
 # repair_design on a route that reached 1 of a net's 18 pins (RSZ-0074,
-# runs 11 and 14).
-routing_settings
-global_route -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $reports/congestion_eco_guides.rpt
-global_route -start_incremental
+# runs 11 and 14). A level that keeps its guides (keep_guides) changes no
+# net and routes nothing globally.
+if {!$keep_guides} {
+  routing_settings
+  global_route -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $reports/congestion_eco_guides.rpt
+  global_route -start_incremental
+}
 # Pin swaps on carry chains made setup worse on a test block.
 est::set_parasitics_src placement
 
@@ -398,7 +409,11 @@ set route_markers [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 puts "eco: $route_markers markers left by the route stage"
 if {$touched + $neighbour_nets > 0 || $route_markers > 0} {
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  if {!$keep_guides} {
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  } elseif {$touched + $neighbour_nets > 0} {
+    error "eco: $touched nets changed, and the route stage's guides, which this level keeps, have none for them"
+  }
   global_connect
 
   # Every signal net with two pins or more must have guides now, since the
