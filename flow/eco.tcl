@@ -48,12 +48,13 @@ if {$::env(LEVEL) eq "dbf_top"} {
   # ends by itself once no marker is left; pass 40 bounds the stage.
   set access_margin 0
   set router_last_pass 40
-  # The swaps change no net, so the router keeps the route stage's guides,
-  # saved with its wires. Routed globally again, every net got new guides
-  # that its wires no longer followed: on run 28, with the same swaps and
-  # the same two nets cleared, the router's passes 0 to 7 left 680 down to
-  # 547 markers, about 380 more in each pass than the trial router on the
-  # saved guides (297 down to 164; runs/slice_run_29.rst).
+  # Each net that keeps its pins gets back the route stage's guides, saved
+  # with its wires, after the global route that the repair needs (without
+  # it, repair_timing stopped with a segmentation fault). With the new
+  # guides, which the kept wires no longer followed, run 28 through this
+  # stage with the same swaps and the same two nets cleared left 680 down
+  # to 547 markers after passes 0 to 7, about 380 more each pass than the
+  # trial router on the saved guides (297 down to 164; runs/slice_run_29.rst).
   set keep_guides 1
 }
 read_db $build/6_route.odb
@@ -173,13 +174,24 @@ foreach net [$block getNets] {
 # global-route stage's layers and adjustments. The changed nets are then
 # estimated from placement, since trees built from the global route stopped
 # repair_design on a route that reached 1 of a net's 18 pins (RSZ-0074,
-# runs 11 and 14). A level that keeps its guides (keep_guides) changes no
-# net and routes nothing globally.
-if {!$keep_guides} {
-  routing_settings
-  global_route -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $reports/congestion_eco_guides.rpt
-  global_route -start_incremental
+# runs 11 and 14). A level that keeps its guides (keep_guides) saves them
+# first, with each one's layers and flags.
+array set guides_before {}
+if {$keep_guides} {
+  foreach net [$block getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $guides] > 0} {
+      set guides_before([$net getName]) $guides
+    }
+  }
 }
+routing_settings
+global_route -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $reports/congestion_eco_guides.rpt
+global_route -start_incremental
 # Pin swaps on carry chains made setup worse on a test block.
 est::set_parasitics_src placement
 
@@ -409,10 +421,26 @@ set route_markers [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 puts "eco: $route_markers markers left by the route stage"
 if {$touched + $neighbour_nets > 0 || $route_markers > 0} {
-  if {!$keep_guides} {
-    global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-  } elseif {$touched + $neighbour_nets > 0} {
-    error "eco: $touched nets changed, and the route stage's guides, which this level keeps, have none for them"
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  if {$keep_guides} {
+    # Nets that keep their pins and their wire take back their own guides
+    set kept 0
+    foreach name [array names guides_before] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || ![info exists net_before($name)] || $net_before($name) ne [net_key $net]
+          || [$net getWire] eq "NULL"} {
+        continue
+      }
+      $net clearGuides
+      foreach guide $guides_before($name) {
+        lassign $guide layer via_layer box congested to_term jumper
+        set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $copy setIsConnectedToTerm $to_term
+        $copy setIsJumper $jumper
+      }
+      incr kept
+    }
+    puts "eco: the route stage's guides put back on $kept nets"
   }
   global_connect
 
