@@ -17,7 +17,7 @@ if {$::env(LEVEL) eq "dbf_top"} {
   # the pin's cell lose their wires; 0 takes off the pin's own net alone
   set access_margin 2.0
   set router_last_pass 8
-  set keep_guides 0
+  set route_first 0
 } else {
   source [file join [file dirname [info script]] platform.tcl]
   proc routing_settings {} {
@@ -44,24 +44,89 @@ if {$::env(LEVEL) eq "dbf_top"} {
   # stage's 268 markers to 297, 261, 149 after pass 9, 18 after pass 13
   # and 4 after pass 16, most passes in one to four minutes at 14 threads
   # (runs/slice_run_29.rst). With every net within 2 um of the cell taken
-  # off (357 nets on run 28), it had left 1,035 after pass 12. The router
-  # ends by itself once no marker is left; pass 40 bounds the stage.
+  # off (357 nets on run 28), it had left 1,035 after pass 12. The trial's
+  # count stood at 4 from pass 16 to 20 (two of them at SRAM corners, there
+  # since the route stage), so the router stops after pass 24; it ends by
+  # itself once no marker is left.
   set access_margin 0
-  set router_last_pass 40
-  # Each net that keeps its pins gets back the route stage's guides, saved
-  # with its wires, after the global route that the repair needs (without
-  # it, repair_timing stopped with a segmentation fault). With the new
-  # guides, which the kept wires no longer followed, run 28 through this
-  # stage with the same swaps and the same two nets cleared left 680 down
-  # to 547 markers after passes 0 to 7, about 380 more each pass than the
-  # trial router on the saved guides (297 down to 164; runs/slice_run_29.rst).
-  set keep_guides 1
+  set router_last_pass 24
+  # The router runs first, on the route stage's database as it was read,
+  # and the swaps come after it: a swap keeps each cell's footprint and
+  # pins, so the routed wires stand as they are. With the swaps and the
+  # extraction ahead of it, the same router on run 28 started from 680
+  # markers after its first pass, not 297, whether the guides were routed
+  # globally again (passes 0 to 7: 680 down to 547) or the route stage's
+  # were put back (683); the trial router, with neither, is the one that
+  # went on to 4 (runs/slice_run_29.rst).
+  set route_first 1
 }
 read_db $build/6_route.odb
 platform_setup
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
+
+# The detailed router on the wires as they stand
+proc route_on {} {
+  global block reports router_last_pass access_margin
+  # The router stops after router_last_pass so that the stage ends with a
+  # database; what is left shows in the route report. In slice run 11's
+  # ECO, passes 11 to 15 over one dense corner took 8 to 17 minutes each on
+  # one worker.
+  #
+  # The router can stop in its first pass on a pin that the wires kept
+  # around it leave without an access point (DRT-1231; top run 17's ECO, on
+  # the D pin of a register in u_fbw0 that it had not touched). The nets
+  # given by access_margin then lose their wires, and the route starts
+  # again, at most six times; the error names the pin only in the log,
+  # which is read back through a tee.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter $router_last_pass -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error "eco: detailed route stopped ($message), attempt $attempt"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: detailed route stopped on $pin, whose cell is not in the database"
+    }
+    if {$access_margin > 0} {
+      set cleared "[clear_beside [list $inst] $access_margin] nets within $access_margin um of its cell"
+    } else {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: detailed route stopped on $pin, which has no net in the database"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set cleared "its net [$net getName] ([llength [$net getITerms]] pins)"
+    }
+    puts "eco: $pin has no access point; $cleared cleared, routing again"
+  }
+}
+
+# The route stage stops after its tenth pass and leaves its last markers to
+# this stage's router, which takes the routed wires as they stand.
+set route_report $reports/route_drc.rpt
+if {![file readable $route_report]} {
+  error "eco: no route marker report $route_report"
+}
+set handle [open $route_report]
+set route_markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+puts "eco: $route_markers markers left by the route stage"
+if {$route_first && $route_markers > 0} {
+  route_on
+}
 
 # Extracted parasitics of the routed wires, read for each corner ahead of the
 # SDC, whose port budgets measure the tree
@@ -174,21 +239,7 @@ foreach net [$block getNets] {
 # global-route stage's layers and adjustments. The changed nets are then
 # estimated from placement, since trees built from the global route stopped
 # repair_design on a route that reached 1 of a net's 18 pins (RSZ-0074,
-# runs 11 and 14). A level that keeps its guides (keep_guides) saves them
-# first, with each one's layers and flags.
-array set guides_before {}
-if {$keep_guides} {
-  foreach net [$block getNets] {
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-        [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    if {[llength $guides] > 0} {
-      set guides_before([$net getName]) $guides
-    }
-  }
-}
+# runs 11 and 14).
 routing_settings
 global_route -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $reports/congestion_eco_guides.rpt
 global_route -start_incremental
@@ -409,39 +460,17 @@ proc clear_beside {insts margin} {
 set neighbour_nets [expr {$neighbour_margin > 0 ? [clear_beside $changed $neighbour_margin] : 0}]
 puts "eco: $touched nets to route again, and $neighbour_nets nets beside [llength $changed] changed cells"
 
-# The route stage stops after its tenth pass and leaves its last markers to
-# this stage's router, which takes the routed wires as they stand. With no
-# net changed and no marker left, neither router runs.
-set route_report $reports/route_drc.rpt
-if {![file readable $route_report]} {
-  error "eco: no route marker report $route_report"
+# A level whose router ran first changes no net here. Otherwise, with no net
+# changed and no marker left by the route stage, neither router runs.
+if {$route_first} {
+  if {$touched + $neighbour_nets > 0} {
+    error "eco: $touched nets changed after the router ran"
+  }
+  puts "eco: no net changed by the repair, and the router ran ahead of it"
+  set route_markers 0
 }
-set handle [open $route_report]
-set route_markers [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-puts "eco: $route_markers markers left by the route stage"
 if {$touched + $neighbour_nets > 0 || $route_markers > 0} {
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-  if {$keep_guides} {
-    # Nets that keep their pins and their wire take back their own guides
-    set kept 0
-    foreach name [array names guides_before] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || ![info exists net_before($name)] || $net_before($name) ne [net_key $net]
-          || [$net getWire] eq "NULL"} {
-        continue
-      }
-      $net clearGuides
-      foreach guide $guides_before($name) {
-        lassign $guide layer via_layer box congested to_term jumper
-        set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
-        $copy setIsConnectedToTerm $to_term
-        $copy setIsJumper $jumper
-      }
-      incr kept
-    }
-    puts "eco: the route stage's guides put back on $kept nets"
-  }
   global_connect
 
   # Every signal net with two pins or more must have guides now, since the
@@ -459,50 +488,8 @@ if {$touched + $neighbour_nets > 0 || $route_markers > 0} {
     error "eco: [llength $unrouted] nets have no global route: [lrange $unrouted 0 9]"
   }
 
-  # The router stops after router_last_pass so that the stage ends with a
-  # database; what is left shows in the route report. In slice run 11's
-  # ECO, passes 11 to 15 over one dense corner took 8 to 17 minutes each on
-  # one worker.
-  #
-  # The router can stop in its first pass on a pin that the wires kept
-  # around it leave without an access point (DRT-1231; top run 17's ECO, on
-  # the D pin of a register in u_fbw0 that it had not touched). The nets
-  # given by access_margin then lose their wires, and the route starts
-  # again, at most six times; the error names the pin only in the log,
-  # which is read back through a tee.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter $router_last_pass -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-      error "eco: detailed route stopped ($message), attempt $attempt"
-    }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: detailed route stopped on $pin, whose cell is not in the database"
-    }
-    if {$access_margin > 0} {
-      set cleared "[clear_beside [list $inst] $access_margin] nets within $access_margin um of its cell"
-    } else {
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: detailed route stopped on $pin, which has no net in the database"
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      set cleared "its net [$net getName] ([llength [$net getITerms]] pins)"
-    }
-    puts "eco: $pin has no access point; $cleared cleared, routing again"
-  }
-} else {
+  route_on
+} elseif {!$route_first} {
   puts "eco: no net changed and no marker left, nothing routed again"
 }
 check_antennas -report_file $reports/antennas_eco.rpt
