@@ -43,6 +43,8 @@
 #   $(LEVEL)_CTS  $(LEVEL)_ROUTE  $(LEVEL)_FINISH   back-end stage scripts
 #   $(LEVEL)_ECO        repair of the routed database (may be empty: finish
 #                       then reads 6_route.odb)
+#   $(LEVEL)_ROUTE_ON   router run on from the route stage's markers ahead of
+#                       the ECO stage (may be empty: the ECO reads 6_route.odb)
 #   $(LEVEL)_GROUTE     global-route stage script (may be empty: the route
 #                       script then routes both ways in one stage)
 #   $(LEVEL)_CTS_INPUTS further files of the tree stage (may be empty)
@@ -96,7 +98,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn global place report cts groute route eco finish views check-m6 check-stage2 \
+.PHONY: synth floorplan pdn global place report cts groute route route_on eco finish views check-m6 check-stage2 \
   check-floorplan check-vt check-drc clean signoff
 
 synth:
@@ -161,13 +163,28 @@ GDS_MERGE := $(filter %.gds %.gds.gz,$($(LEVEL)_FINISH_INPUTS))
 GDS_LEFS  := $(filter %.lef,$($(LEVEL)_FINISH_INPUTS))
 PYTHON_EXE ?= python3
 
+# A level with a route-on script routes on from the route stage's markers
+# in sessions of its own (6_2_route_on.odb, flow/route_on.sh), and its ECO
+# stage repairs that database
+ifneq ($($(LEVEL)_ROUTE_ON),)
+ECO_FROM := $(BUILD)/6_2_route_on.odb
+route_on: route
+	$(call run_stage,$(BUILD)/6_2_route_on.odb,$(BUILD)/6_route.odb $($(LEVEL)_INPUTS) $($(LEVEL)_ROUTE_ON) flow/route_on.sh,\
+	  THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) timeout $(ROUTE_TIMEOUT) bash flow/route_on.sh $($(LEVEL)_ROUTE_ON) > $(LOGS)/6_2_route_on.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_2_route_on.log; exit 1; },ROUTE_THREADS=$(ROUTE_THREADS))
+eco: route_on
+else
+ECO_FROM := $(BUILD)/6_route.odb
+eco: route
+endif
+
 # A level with an ECO script repairs the routed database and routes the
 # touched nets again (6_3_eco.odb), and its finish stage reads that
 ifneq ($($(LEVEL)_ECO),)
 FINISH_FROM := $(BUILD)/6_3_eco.odb
-eco: route
-	$(call run_stage,$(BUILD)/6_3_eco.odb,$(BUILD)/6_route.odb $($(LEVEL)_INPUTS) $($(LEVEL)_ECO) $($(LEVEL)_SDC),\
-	  THREADS=$(ROUTE_THREADS) SDC_FILE=$($(LEVEL)_SDC) timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ECO) > $(LOGS)/6_3_eco.log 2>&1 \
+eco:
+	$(call run_stage,$(BUILD)/6_3_eco.odb,$(ECO_FROM) $($(LEVEL)_INPUTS) $($(LEVEL)_ECO) $($(LEVEL)_SDC),\
+	  ECO_ODB=$(ECO_FROM) THREADS=$(ROUTE_THREADS) SDC_FILE=$($(LEVEL)_SDC) timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit $($(LEVEL)_ECO) > $(LOGS)/6_3_eco.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_3_eco.log; exit 1; },ROUTE_THREADS=$(ROUTE_THREADS))
 finish: eco
 else

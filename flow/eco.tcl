@@ -17,7 +17,7 @@ if {$::env(LEVEL) eq "dbf_top"} {
   # the pin's cell lose their wires; 0 takes off the pin's own net alone
   set access_margin 2.0
   set router_last_pass 8
-  set route_first 0
+  set routed_ahead 0
 } else {
   source [file join [file dirname [info script]] platform.tcl]
   proc routing_settings {} {
@@ -37,30 +37,17 @@ if {$::env(LEVEL) eq "dbf_top"} {
   # the second 13,053. A swap keeps the cell's footprint, so its nets keep
   # their wires, and with no net changed the stage routes nothing.
   set setup_moves vt_swap
-  # The slice's router, started again on the routed database, stops on
-  # scan enable pins without an access point in the cluster west of the
-  # select region (DRT-1231). With each such pin's own net alone taken off,
-  # a trial router on run 28's routed database went on from the route
-  # stage's 268 markers to 297, 261, 149 after pass 9, 18 after pass 13
-  # and 4 after pass 16, most passes in one to four minutes at 14 threads
-  # (runs/slice_run_29.rst). With every net within 2 um of the cell taken
-  # off (357 nets on run 28), it had left 1,035 after pass 12. The trial's
-  # count stood at 4 from pass 16 to 20 (two of them at SRAM corners, there
-  # since the route stage), so the router stops after pass 24; it ends by
-  # itself once no marker is left.
-  set access_margin 0
-  set router_last_pass 24
-  # The router runs first, on the route stage's database as it was read,
-  # and the swaps come after it: a swap keeps each cell's footprint and
-  # pins, so the routed wires stand as they are. With the swaps and the
-  # extraction ahead of it, the same router on run 28 started from 680
-  # markers after its first pass, not 297, whether the guides were routed
-  # globally again (passes 0 to 7: 680 down to 547) or the route stage's
-  # were put back (683); the trial router, with neither, is the one that
-  # went on to 4 (runs/slice_run_29.rst).
-  set route_first 1
+  # The slice's router runs on from the route stage's markers in a stage
+  # of its own ahead of this one (flow/route_on.tcl), one session a try.
+  # With each pin that stops it on DRT-1231 taken off in a new session, a
+  # trial on run 28 went from 268 markers to 4; retried inside this stage's
+  # session, with or without the repair ahead of it, the router left about
+  # 680 after its first pass (runs/slice_run_29.rst). The swaps that follow
+  # keep each cell's footprint and pins, so the wires stand as they are.
+  set routed_ahead 1
 }
-read_db $build/6_route.odb
+# make names the database (ECO_ODB): 6_route.odb, or the route-on stage's
+read_db [expr {[info exists ::env(ECO_ODB)] ? $::env(ECO_ODB) : "$build/6_route.odb"}]
 platform_setup
 set block [ord::get_db_block]
 set reports $build/reports
@@ -124,9 +111,6 @@ set handle [open $route_report]
 set route_markers [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 puts "eco: $route_markers markers left by the route stage"
-if {$route_first && $route_markers > 0} {
-  route_on
-}
 
 # Extracted parasitics of the routed wires, read for each corner ahead of the
 # SDC, whose port budgets measure the tree
@@ -460,13 +444,14 @@ proc clear_beside {insts margin} {
 set neighbour_nets [expr {$neighbour_margin > 0 ? [clear_beside $changed $neighbour_margin] : 0}]
 puts "eco: $touched nets to route again, and $neighbour_nets nets beside [llength $changed] changed cells"
 
-# A level whose router ran first changes no net here. Otherwise, with no net
-# changed and no marker left by the route stage, neither router runs.
-if {$route_first} {
+# A level whose router ran ahead (routed_ahead) changes no net here.
+# Otherwise, with no net changed and no marker left by the route stage,
+# neither router runs.
+if {$routed_ahead} {
   if {$touched + $neighbour_nets > 0} {
-    error "eco: $touched nets changed after the router ran"
+    error "eco: $touched nets changed, and this level's router ran ahead of the stage"
   }
-  puts "eco: no net changed by the repair, and the router ran ahead of it"
+  puts "eco: no net changed by the repair; the router ran ahead of it"
   set route_markers 0
 }
 if {$touched + $neighbour_nets > 0 || $route_markers > 0} {
@@ -489,7 +474,7 @@ if {$touched + $neighbour_nets > 0 || $route_markers > 0} {
   }
 
   route_on
-} elseif {!$route_first} {
+} elseif {!$routed_ahead} {
   puts "eco: no net changed and no marker left, nothing routed again"
 }
 check_antennas -report_file $reports/antennas_eco.rpt

@@ -15,6 +15,7 @@ dbf_slice_CTS       := flow/cts.tcl
 dbf_slice_CTS_INPUTS := flow/clock_balance.tcl flow/useful_skew.tcl
 dbf_slice_GROUTE    := flow/global_route.tcl
 dbf_slice_ROUTE     := flow/route.tcl
+dbf_slice_ROUTE_ON  := flow/route_on.tcl
 dbf_slice_ECO       := flow/eco.tcl
 dbf_slice_FINISH    := flow/finish.tcl
 dbf_slice_VIEWS     := flow/slice_views.tcl
