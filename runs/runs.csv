@@ -148,3 +148,7 @@ dbf_slice_run_28,2026-12-27,1fe5b0a,dbf_slice,detailed_route (11 passes),,,,,268
 dbf_slice_run_28,2026-12-27,1fe5b0a,dbf_slice,finish (no ECO; extracted),-122.4,-37435.9,-1.8,,268,,
 dbf_slice_run_28_band_trial,2026-12-27,ffe7546,dbf_slice,global route before repair (trial: less capacity over the seam band; stopped),-1737.1,-1121659.9,-249.3,0,,,
 dbf_slice_run_28_eco_trial,2026-12-27,b43382d,dbf_slice,ECO stage (trial: router to pass 20; stopped in pass 13),,,,,1035,,
+dbf_slice_run_28_router_trial,2026-12-28,0173413,dbf_slice,detailed route again on run 28's routed database (trial: two nets cleared; passes 0 to 20),,,,,4,,
+dbf_slice_run_29_eco_b62e312,2026-12-28,b62e312,dbf_slice,ECO stage (router after repair and a new global route; stopped in pass 8),,,,,547,,
+dbf_slice_run_29_eco_127fefb,2026-12-28,127fefb,dbf_slice,ECO stage (route stage's guides put back; stopped in pass 1),,,,,683,,
+dbf_slice_run_29_eco_0de06b2,2026-12-28,0de06b2,dbf_slice,ECO stage (router ahead of the repair; stopped in pass 1),,,,,680,,

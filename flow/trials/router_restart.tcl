@@ -2,8 +2,9 @@
 # routed slice database, with no repair. Before it starts, the net of each
 # pin listed in CLEAR_PINS (one pin a line, as DRT-1231 names it, for
 # example u_xpose.d1\[92\]$_DFF_P_/SE) loses its wire. The router's figures
-# in flow/eco.tcl and in the slice run 29 record come from it, on run 28's
-# 6_route.odb with the two scan-enable pins of that record, at 14 threads:
+# in flow/route_on.tcl, flow/eco.tcl and the slice run 29 record come from
+# it, on run 28's 6_route.odb with the two scan-enable pins of that record,
+# at 14 threads:
 #
 #   ROUTED_ODB=build/dbf_slice/6_route.odb CLEAR_PINS=pins.txt END_ITER=20 OUT=restart \
 #   BUILD_DIR=build/dbf_slice PLATFORM_DIR=$FLOW_HOME/platforms/asap7 THREADS=14 LEVEL=dbf_slice \

@@ -14,7 +14,7 @@ frame-buffer write channels.
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_19)](runs/dbf_top_route_19.png)
 
 The design is not signed off. State at the commit that last changed this
-section (2026-12-27; slice run 28 is the flow of `1fe5b0a`, its whole-die
+section (2026-12-28; slice run 28 is the flow of `1fe5b0a`, its whole-die
 design-rule figures come from `make check-drc`'s kit deck at `272b677` and
 its own deck at `13f4313`, and its sign-off figures from `fd8d580`):
 
@@ -42,10 +42,24 @@ its own deck at `13f4313`, and its sign-off figures from `fd8d580`):
   lies in a band where the global route fills 86 to 91% of the capacity
   with the transpose array's own traffic, while the cells there take only
   35 to 45% of the area; cutting the band's capacity made the global
-  router detour that traffic and lose 1.7 ns, and the ECO stage's router
-  stops on a pin without an access point there and, after clearing the
-  nets around it, levels off near 1,035 markers, so neither is taken. A
-  floorplan or placement that takes that traffic apart is the next step.
+  router detour that traffic and lose 1.7 ns, so it is not taken.
+- The router can clear nearly all of run 28's markers where they stand
+  (`runs/slice_run_29.rst`): started again on run 28's routed database in
+  a session of its own, with the nets of the two scan-enable pins that
+  stop it on DRT-1231 (no access point) cleared first, a trial router left
+  297 markers after its first pass and 4 after pass 16 to 20: two in the
+  cluster (an M3 short to VDD and an M3 gap to VSS, which the own deck
+  finds as M3.S.1 2 on a GDS of that database) and two where a read-data
+  wire passes an SRAM's top corner on M4, which the route stage had left as
+  well. Inside one session the same router, retried on DRT-1231, left
+  about 680 after its first pass, with or without the ECO's repair ahead
+  of it. The flow now has a route-on stage (`flow/route_on.tcl`,
+  `6_2_route_on.odb`, one session a try, to pass 24) between the route and
+  ECO stages, and the ECO stage's swaps follow it without routing. Slice
+  run 29, run 28's routed database through those two stages of
+  `70c8940`, had not ended at this commit, so no layout of the committed
+  flow holds the trial's result yet, and every run 28 figure above still
+  stands.
 - The top's layout of record, top run 19 (`runs/dbf_top_run_19.rst`),
   holds slice run 27's layout in each slice, whose GDS broke M1.S.1,
   M2.S.1, M3.S.1 and M4.AUX.3 in the same cluster (`dbf_top:drc`). Run
@@ -210,7 +224,7 @@ slices, 80 SRAMs), with all three unit orders, now frozen; the testbenches,
 which pass every run on the RTL and on both netlists of both levels; the
 constraints of both modes at both levels; the whole flow of both levels
 on designed floorplans, from synthesis to GDS and the slice's views
-(`make ... route eco finish views`); the floorplan check, the flow gates,
+(`make ... route route_on eco finish views`); the floorplan check, the flow gates,
 the M6 ownership check, the top's clock check, the stage-2 check, the
 top's track check, the scan-shift simulation and the four-state
 simulation and the whole-die design-rule check (`make check-drc`), each
@@ -232,10 +246,11 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   above; its sign-off routing, drc and lvs checks are open on them. The
   cells there take only 35 to 45% of the area; the global route fills a
   band at y 170 to 190 um to 86 to 91% with the transpose array's own
-  traffic (`runs/slice_run_28.rst`). The ECO stage's router, and the
-  router started again alone, stop in their first pass on a scan enable
-  without an access point in that area (DRT-1231), and the ECO's passes
-  after clearing the nets around it level off near 1,035 markers.
+  traffic (`runs/slice_run_28.rst`). The router started again stops in
+  its first pass on two scan enables without an access point there
+  (DRT-1231); in a session of its own with those two nets cleared a trial
+  took the markers to 4 (`runs/slice_run_29.rst`), and the route-on stage
+  that does so in the flow has not yet given a layout.
 - Slice slew: the scan enable reaches its 22,000 loads through a chain of
   buffers that `repair_design` builds, whose far end breaks the 0.32 ns
   slew limit (503 pins at SS in run 27), and one transpose register's
@@ -372,9 +387,10 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   cycles there; on slice run 26's routed database the ECO stage's router
   stops first on DRT-1231 at the scan enable of `u_xpose.last_data[537]`,
   which no repair touched, and goes on only after clearing the 179 nets
-  around it, and why that pin loses its access point is not examined; the
-  ECO stage's router cut the markers by 5% in its last pass, so the
-  cluster needs a placement change, not more passes; `make LEVEL=dbf_top
+  around it, and why that pin loses its access point is not examined; in
+  that run the ECO stage's router, retried inside its own session, cut
+  the markers by 5% in its last pass, while a router in a session of its
+  own took run 28's markers to 4 (`runs/slice_run_29.rst`); `make LEVEL=dbf_top
   finish` runs the top's ECO stage, which top runs 18 and 19 skipped by
   hand (`dbf_top_ECO=` on the command line; in run 19 the stage was
   started by the full target and stopped), so no signed-off top has used
@@ -405,7 +421,11 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   off near 1,035 markers), so run 28 was finished without it and its
   setup stands at -122.4 ps; the router stops on DRT-1231 when started
   again on run 28's routed database, whatever the repair, and why that
-  pin loses its access point is not examined; slice run 28's place
+  pin loses its access point is not examined; why the router retried
+  inside one session leaves about 380 markers more after its first pass
+  than one in a new session is not examined either (the route-on stage
+  avoids it by starting a session a try, each try paying the router's
+  seven minutes of pin access again); slice run 28's place
   stage reached its two-hour time-out in repair while a second placement
   ran beside it on this machine, and was started again from its own
   global-placement checkpoint (`PLACE_FROM_GLOBAL`), so its database comes
@@ -542,7 +562,7 @@ floorplan check, the whole-die design-rule check on its two test layouts
 bad one's seven faults), and the early sign-off of both levels. The flow stages run
 one at a time with
 
-    make LEVEL=dbf_slice synth floorplan pdn place report cts groute route eco finish views
+    make LEVEL=dbf_slice synth floorplan pdn place report cts groute route route_on eco finish views
     make LEVEL=dbf_top synth floorplan pdn place report cts route finish
 
 and `make signoff` rebuilds both levels to GDS and runs the sign-off command
