@@ -152,3 +152,6 @@ dbf_slice_run_28_router_trial,2026-12-28,0173413,dbf_slice,detailed route again 
 dbf_slice_run_29_eco_b62e312,2026-12-28,b62e312,dbf_slice,ECO stage (router after repair and a new global route; stopped in pass 8),,,,,547,,
 dbf_slice_run_29_eco_127fefb,2026-12-28,127fefb,dbf_slice,ECO stage (route stage's guides put back; stopped in pass 1),,,,,683,,
 dbf_slice_run_29_eco_0de06b2,2026-12-28,0de06b2,dbf_slice,ECO stage (router ahead of the repair; stopped in pass 1),,,,,680,,
+dbf_slice_run_29,2026-12-28,70c8940,dbf_slice,route-on (three tries; passes 0 to 24 of the third),,,,,2,,
+dbf_slice_run_29,2026-12-28,70c8940,dbf_slice,ECO (swaps only; extracted),-41.3,-1931.0,0.3,,2,,
+dbf_slice_run_29,2026-12-28,70c8940,dbf_slice,finish (extracted),-41.3,-1931.0,0.3,,2,24414,

@@ -84,5 +84,54 @@ routes nothing, and stops if a net changes.
 Run 29's stages
 ---------------
 
-The route-on stage started at 05:14. Its result had not come in at the
-commit that added this record.
+The route-on stage (05:14 to about 06:45, 14 threads) made three tries.
+The first two stopped in their first pass on DRT-1231 at the scan enables
+of ``u_filter.lane[1].u_lane.line_2[113]`` and ``u_xpose.d1[92]``, about
+twelve minutes each with pin access; the third cleared their two nets and
+routed on, to the marker the same as the trial up to pass 20, and its
+passes 0 to 24 left 297, 261, 261, 230, 215, 193, 169, 164, 157, 149, 90,
+60, 60, 18, 18, 18, 4, 4, 4, 4, 4, 2, 2, 2 and 2 markers (49 min 46 s of
+routing, peak 31.5 GB). Pass 21 cleared the two in the cluster. The 2
+left are the M4 spacing markers at the SRAM corners, ``bank_rdata[512]``
+beside ``u_tile.u_bank0.u_macro`` at (17.776, 170.592) um and
+``bank_rdata[256]`` beside ``u_tile.u_bank2.u_macro`` at (205.382,
+170.592) um; the cluster west of the select region holds none.
+``check_antennas`` found no violation.
+
+The ECO stage then read that database (setup -122.2 ps at SS, TNS -37.8
+ns, hold -1.6 ps at FF on its extraction), swapped 2,975 cells' threshold
+voltage for setup (2,944 by repair_timing) and 37 to a slower flavor for
+hold, changed no net and routed nothing: setup -41.3 ps, TNS -1.93 ns,
+hold +0.3 ps after it. The finish stage (to 07:04) read the same on its
+own extraction: setup -41.3 ps at SS (TNS -1.93 ns), hold +0.3 ps at FF,
+cell area 24,414 um2. This is the slice's layout of record
+(``dbf_slice.gds``); the picture is ``dbf_slice_route_29.png``.
+
+.. image:: dbf_slice_route_29.png
+    :alt: dbf_slice run 29, routed on, swapped and finished
+
+==============================  ====================  ====================
+figure                          run 28 (no ECO)       run 29
+==============================  ====================  ====================
+router markers                  268 (175 in the       2 (at SRAM corners)
+                                cluster)
+finish setup WNS, TNS (SS)      -122.4 ps, -37.4 ns   -41.3 ps, -1.93 ns
+finish hold WNS (FF)            -1.8 ps               +0.3 ps
+own deck, whole GDS             M3.S.1 84, M1.S.1 7,  none in its 8 rules
+                                M2.S.1 7, M2.S.3 15,
+                                M2.S.4-5 15, M3.S.3
+                                6, M3.S.4-5 6
+==============================  ====================  ====================
+
+Design rules and sign-off checks
+--------------------------------
+
+``make LEVEL=dbf_slice THREADS=4 check-drc`` started at 07:04 on the
+finished GDS: its own deck (``flow/metal_gaps.drc``: gaps under 18 nm on
+M1 to M3 and the short-edge gaps on M2 and M3) found no marker in any of
+its 8 rules over the whole die. The kit's deck over the whole die, which
+took 1 h 55 min on run 28, had not ended at the commit that added these
+figures, and the sign-off command's drc, routing and lvs checks (``signoff
+run signoff/dbf_slice.toml --only drc,routing,lvs -j 4 --out
+build/so29``, started beside it) had not ended either; neither has a
+result in this record.

@@ -14,58 +14,54 @@ frame-buffer write channels.
 ![dbf_top routed, slices in two rows about the spine (run dbf_top_run_19)](runs/dbf_top_route_19.png)
 
 The design is not signed off. State at the commit that last changed this
-section (2026-12-28; slice run 28 is the flow of `1fe5b0a`, its whole-die
-design-rule figures come from `make check-drc`'s kit deck at `272b677` and
-its own deck at `13f4313`, and its sign-off figures from `fd8d580`):
+section (2026-12-28; slice run 29 is run 28's routed database through the
+route-on and ECO stages of `70c8940`, and its own-deck figures come from
+`make check-drc` at that flow; slice run 28 is the flow of `1fe5b0a`, its
+whole-die design-rule figures come from `make check-drc`'s kit deck at
+`272b677` and its own deck at `13f4313`, and its sign-off figures from
+`fd8d580`):
 
-- The slice's layout of record is run 28 (`runs/slice_run_28.rst`): the
-  RTL of `a6fd3d1`, placed with a density cap over a strip west of the
-  select region, routed by the route stage's eleven passes and finished
-  without the ECO stage (`make ... finish dbf_slice_ECO=`), at -122.4 ps
-  setup and -1.8 ps hold on the finish stage's extraction. The router left
-  268 markers, 175 of them in one cluster west of the select region (x
-  120 to 140, y 160 to 180 um), and the GDS breaks design rules at those
-  markers; none is mended. Over the whole die the project's own deck
-  finds gaps under 18 nm on M1, M2 and M3 (M1.S.1 7, M2.S.1 7, M3.S.1 84)
-  and gaps between short edges on M2 and M3 (M2.S.3 15, M2.S.4-5 15,
-  M3.S.3 6, M3.S.4-5 6), and the kit's deck M4 bends (M4.AUX.3 2), M4, M5
-  and V4 spacing (M4.S.1 2, M4.S.2 4, M5.S.2 2, V4.S.1-2-3 3) and
-  V2.M3.AUX.2 6, each within 0.5 um of a router marker. Its sign-off
-  drc, routing and lvs checks, run alone, are open: drc 4 of 15 items
-  pass, routing 4 of 25, lvs 6 of 7 (35 shorts). The kit's deck also finds,
-  over the whole die, rules that the router's technology LEF does not
-  carry (M4.S.5 25,728, M5.S.5 3,732, M4.S.3 284, M4.S.4 216) and
-  V4.M5.AUX.2 110 in the grid's via arrays along bank 5's east edge, which
-  the sign-off command counts as broken by stock blocks and does not
-  judge. All are listed with their places in `signoff/pending`
-  (`dbf_slice:drc`, `dbf_slice:routing`, `dbf_slice:lvs`). The cluster
-  lies in a band where the global route fills 86 to 91% of the capacity
-  with the transpose array's own traffic, while the cells there take only
-  35 to 45% of the area; cutting the band's capacity made the global
-  router detour that traffic and lose 1.7 ns, so it is not taken.
-- The router can clear nearly all of run 28's markers where they stand
-  (`runs/slice_run_29.rst`): started again on run 28's routed database in
-  a session of its own, with the nets of the two scan-enable pins that
-  stop it on DRT-1231 (no access point) cleared first, a trial router left
-  297 markers after its first pass and 4 after pass 16 to 20: two in the
-  cluster (an M3 short to VDD and an M3 gap to VSS, which the own deck
-  finds as M3.S.1 2 on a GDS of that database) and two where a read-data
-  wire passes an SRAM's top corner on M4, which the route stage had left as
-  well. Inside one session the same router, retried on DRT-1231, left
-  about 680 after its first pass, with or without the ECO's repair ahead
-  of it. The flow now has a route-on stage (`flow/route_on.tcl`,
-  `6_2_route_on.odb`, one session a try, to pass 24) between the route and
-  ECO stages, and the ECO stage's swaps follow it without routing. Slice
-  run 29, run 28's routed database through those two stages of
-  `70c8940`, had not ended at this commit, so no layout of the committed
-  flow holds the trial's result yet, and every run 28 figure above still
-  stands.
+- The slice's layout of record is run 29 (`runs/slice_run_29.rst`): slice
+  run 28's routed database (the RTL of `a6fd3d1`, placed with a density
+  cap over a strip west of the select region, 268 router markers after
+  the route stage's eleven passes, 175 of them in one cluster west of the
+  select region at x 120 to 140, y 160 to 180 um) routed on by the new
+  route-on stage (`flow/route_on.tcl`, one OpenROAD session a try, to
+  pass 24), then through the ECO stage's threshold-voltage swaps, which
+  route nothing, and finished at -41.3 ps setup (TNS -1.93 ns) and +0.3
+  ps hold on the finish stage's extraction. The route-on stage's first two
+  tries stopped on scan enables without an access point (DRT-1231), and
+  the third cleared those two nets and left 2 router markers: M4 spacing
+  where a read-data wire passes the top corner of SRAM banks 0 and 2
+  (`bank_rdata[512]` at (17.776, 170.592) um, `bank_rdata[256]` at
+  (205.382, 170.592) um), which the route stage had left as well; the
+  cluster holds none. The project's own deck finds no marker on its GDS
+  over the whole die (gaps under 18 nm on M1 to M3 and the short-edge gaps
+  on M2 and M3). The kit's deck over the whole die and the sign-off
+  command's drc, routing and lvs checks had not ended on run 29 at this
+  commit, so their figures below and in `signoff/pending` are still run
+  28's.
+- Run 28's GDS, the layout before, broke the rules at its markers: the own
+  deck found M1.S.1 7, M2.S.1 7, M3.S.1 84, M2.S.3 15, M2.S.4-5 15, M3.S.3
+  6 and M3.S.4-5 6, the kit's deck M4.AUX.3 2, M4.S.1 2, M4.S.2 4, M5.S.2
+  2, V4.S.1-2-3 3 and V2.M3.AUX.2 6, each within 0.5 um of a router
+  marker, and its sign-off drc, routing and lvs checks, run alone, passed
+  4 of 15, 4 of 25 and 6 of 7 items (35 shorts) (`runs/slice_run_28.rst`).
+  The kit's deck also found there, over the whole die, rules that the
+  router's technology LEF does not carry (M4.S.5 25,728, M5.S.5 3,732,
+  M4.S.3 284, M4.S.4 216) and V4.M5.AUX.2 110 in the grid's via arrays
+  along bank 5's east edge, which the sign-off command counts as broken by
+  stock blocks and does not judge; the same wires and grid stand in run
+  29 away from the cluster. Run 28 was finished without the ECO stage,
+  whose router, retried on DRT-1231 inside the stage's own session, left
+  about 680 markers after its first pass where a router in a session of
+  its own left 297; why is not examined.
 - The top's layout of record, top run 19 (`runs/dbf_top_run_19.rst`),
   holds slice run 27's layout in each slice, whose GDS broke M1.S.1,
   M2.S.1, M3.S.1 and M4.AUX.3 in the same cluster (`dbf_top:drc`). Run
   27's and top run 19's databases are gone, so neither GDS has been
   measured over the whole die, and the top has not been rebuilt on slice
-  run 28.
+  run 28 or 29.
 - Design-rule checks: the sign-off command's drc check runs the kit's deck
   in sampled windows and the project's own deck (`flow/metal_gaps.drc`)
   over the whole GDS, and `make check-drc` runs the own deck and the kit's
@@ -141,10 +137,14 @@ Targets and results
 
 Each figure names its run; the run records under `runs/` name the commit
 of each flow, and `runs/runs.csv` lists every run. Slice layout and
-sign-off figures are of the current RTL (`a6fd3d1`): routing, design
-rules and lvs from slice run 28 (flow of `1fe5b0a`, finished without the
-ECO stage; `make check-drc`'s decks and the sign-off drc, routing and lvs
-checks run alone at `fd8d580`, `runs/slice_run_28.rst`), the rest from
+sign-off figures are of the current RTL (`a6fd3d1`): the router's markers,
+the own deck's figures and the finish stage's timing of slice run 29, the
+layout of record (run 28's routed database through the route-on and ECO
+stages of `70c8940`, `runs/slice_run_29.rst`); the kit deck's and the
+sign-off drc, routing and lvs figures from slice run 28 (flow of
+`1fe5b0a`, finished without the ECO stage; `make check-drc`'s decks and
+the sign-off drc, routing and lvs checks run alone at `fd8d580`,
+`runs/slice_run_28.rst`), since they had not ended on run 29; the rest from
 slice run 27 (run 26's routed database, flow of `7d08f86` up to the route,
 through the ECO stage of `db9f79f` and finished, and its whole sign-off
 run from a checkout of `dc813f8` with the lock compared,
@@ -186,7 +186,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | top routing over slices | no top M5, and M6 only on owned tracks | none on top run 19 (`make check-tracks` on its `7_final.odb`), 30,832 top M6 shapes over the slices all on owned tracks (`make check-floorplan`) | met |
 | stage 2 slack for the late change | at least 150 ps at SS | +61.0 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 27's `7_final.odb` with its SPEF, as run 26); run 25: -8.8 ps, run 24: +19.0 ps; the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 19 after finish: 34.6 ps at the slice pins, top registers 14.4 ps after the slices' (`make check-clock`, fails; `top_clock_balance`); its trial with clock nets on M5 to M7: 30.4 ps and 4.6 ps; top run 18: 60.5 ps and 26.1 ps; top run 15: 3.2 ps and 1.0 ps | missed, listed |
-| routing | no DRC, no open or short | slice run 28 (finished without ECO): 268 router markers, 175 at x 120 to 140, y 160 to 180 um; sign-off routing 4 of 25 items pass, drc 4 of 15 (own deck over the whole GDS: M3.S.1 84, M1.S.1 7, M2.S.1 7, M2.S.3 15, M2.S.4-5 15, M3.S.3 6, M3.S.4-5 6; kit deck in 120 of 598 windows: M4.AUX.3 2, M4.S.1 2, M4.S.2 2, V4.S.1-2-3 1), lvs 6 of 7 (35 shorts); `make check-drc`'s kit deck over the whole die also M4.S.2 4, M5.S.2 2, V4.S.1-2-3 3, V2.M3.AUX.2 6 at the markers, and M4.S.5 25,728, M5.S.5 3,732, M4.S.3 284, M4.S.4 216 and V4.M5.AUX.2 110 over the die, rules that the sign-off command does not judge (`dbf_slice:drc`); top run 19: sign-off routing 6 of 6 and lvs 7 of 7 pass, drc M4.AUX.3 6, M4.S.2 4, M5.S.2 4 in its windows inside the slices, whose layout (slice run 27) also held gaps under 18 nm on M1 to M3 there, not counted over the whole die (`dbf_top:drc`) | open |
+| routing | no DRC, no open or short | slice run 29 (the layout of record): 2 router markers, M4 spacing between a read-data wire and the top corner of SRAM banks 0 and 2 at y 170.592 um; own deck over the whole GDS: none; kit deck and sign-off drc, routing and lvs not yet run on it. Slice run 28 (finished without ECO): 268 router markers, 175 at x 120 to 140, y 160 to 180 um; sign-off routing 4 of 25 items pass, drc 4 of 15 (own deck over the whole GDS: M3.S.1 84, M1.S.1 7, M2.S.1 7, M2.S.3 15, M2.S.4-5 15, M3.S.3 6, M3.S.4-5 6; kit deck in 120 of 598 windows: M4.AUX.3 2, M4.S.1 2, M4.S.2 2, V4.S.1-2-3 1), lvs 6 of 7 (35 shorts); `make check-drc`'s kit deck over the whole die also M4.S.2 4, M5.S.2 2, V4.S.1-2-3 3, V2.M3.AUX.2 6 at the markers, and M4.S.5 25,728, M5.S.5 3,732, M4.S.3 284, M4.S.4 216 and V4.M5.AUX.2 110 over the die, rules that the sign-off command does not judge (`dbf_slice:drc`); top run 19: sign-off routing 6 of 6 and lvs 7 of 7 pass, drc M4.AUX.3 6, M4.S.2 4, M5.S.2 4 in its windows inside the slices, whose layout (slice run 27) also held gaps under 18 nm on M1 to M3 there, not counted over the whole die (`dbf_top:drc`) | open |
 | slew | Liberty's and the SDC's limits | sign-off, slice run 27: 503 pins over 0.32 ns at SS (worst 0.408 ns, the scan enable of `u_xpose.last_data[214]`), clock slew 173.1 ps at TT at 2 pins (`u_xpose.wr_hlong`) against 60 ps; slice run 26: 515 pins; sign-off, top run 19: 324 pins over at SS (worst 0.473 ns), clock slew 98.8 ps at TT at 11 pins (`u_merge0.g_tap[3].u_tap.in_ready` the worst); top run 18: 563 pins, 193.5 ps | open |
 | IR drop | 1% in the slice, 2% at the top | slice 0.55% on VDD and 0.54% on VSS (sign-off, runs 26 and 27; run 25 read 2.21% on the same grid, and the cause of the difference has not been examined); top 13.42% on VDD and 13.07% on VSS (run 19, ir and power run alone after the slice's sign-off run; its whole run counted the slices with no power and read 1.63%); run 18: 13.40% and 13.05% | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
@@ -240,17 +240,18 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   write registers clocked up to 117 ps after the bank clock pins, and the
   same banks also missed on the read data that their clock launches, so a
   later bank clock could not mend them (`runs/slice_run_26.rst`).
-- Slice routing: run 28, the layout of record, keeps 268 router markers,
-  175 of them in the cluster west of the select region (x 120 to 140, y
-  160 to 180 um), and the design-rule faults at them listed in the state
-  above; its sign-off routing, drc and lvs checks are open on them. The
-  cells there take only 35 to 45% of the area; the global route fills a
-  band at y 170 to 190 um to 86 to 91% with the transpose array's own
-  traffic (`runs/slice_run_28.rst`). The router started again stops in
-  its first pass on two scan enables without an access point there
-  (DRT-1231); in a session of its own with those two nets cleared a trial
-  took the markers to 4 (`runs/slice_run_29.rst`), and the route-on stage
-  that does so in the flow has not yet given a layout.
+- Slice routing: run 29, the layout of record, keeps 2 router markers,
+  M4 spacing where `bank_rdata[512]` and `bank_rdata[256]` pass the top
+  corner of SRAM banks 0 and 2 (`runs/slice_run_29.rst`), left since the
+  route stage; the fakerams have no layout, so no deck sees them in the
+  GDS. The kit's deck over the whole die and the sign-off drc, routing and
+  lvs checks have not ended on run 29. The route stage alone leaves a
+  cluster of markers west of the select region (268 in all on run 28,
+  175 there), where the global route fills a band at y 170 to 190 um to
+  86 to 91% with the transpose array's own traffic while the cells take
+  35 to 45% of the area (`runs/slice_run_28.rst`); the route-on stage
+  clears it, in three tries of which the first two stop on scan enables
+  without an access point (DRT-1231), about twelve minutes each.
 - Slice slew: the scan enable reaches its 22,000 loads through a chain of
   buffers that `repair_design` builds, whose far end breaks the 0.32 ns
   slew limit (503 pins at SS in run 27), and one transpose register's
@@ -389,8 +390,8 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   which no repair touched, and goes on only after clearing the 179 nets
   around it, and why that pin loses its access point is not examined; in
   that run the ECO stage's router, retried inside its own session, cut
-  the markers by 5% in its last pass, while a router in a session of its
-  own took run 28's markers to 4 (`runs/slice_run_29.rst`); `make LEVEL=dbf_top
+  the markers by 5% in its last pass, while the route-on stage, a session
+  a try, took run 28's markers to 2 (`runs/slice_run_29.rst`); `make LEVEL=dbf_top
   finish` runs the top's ECO stage, which top runs 18 and 19 skipped by
   hand (`dbf_top_ECO=` on the command line; in run 19 the stage was
   started by the full target and stopped), so no signed-off top has used
@@ -416,12 +417,10 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   supply grid's via arrays); it judges every other kit rule of M2 to M9 and V2 to V9, so it
   fails on every routed slice of this flow on M4.S.3 to S.5 and M5.S.5,
   which the router's technology LEF does not carry, and on V4.M5.AUX.2 at
-  bank 5's grid; on the routed slice it took 1 h 55 min; the ECO stage
-  has no result on run 28 (its router stopped on DRT-1231 and levelled
-  off near 1,035 markers), so run 28 was finished without it and its
-  setup stands at -122.4 ps; the router stops on DRT-1231 when started
-  again on run 28's routed database, whatever the repair, and why that
-  pin loses its access point is not examined; why the router retried
+  bank 5's grid; on the routed slice it took 1 h 55 min; the router
+  stops on DRT-1231 when started again on run 28's routed database,
+  whatever the repair, and why those pins lose their access point is not
+  examined; why the router retried
   inside one session leaves about 380 markers more after its first pass
   than one in a new session is not examined either (the route-on stage
   avoids it by starting a session a try, each try paying the router's
@@ -429,9 +428,11 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   stage reached its two-hour time-out in repair while a second placement
   ran beside it on this machine, and was started again from its own
   global-placement checkpoint (`PLACE_FROM_GLOBAL`), so its database comes
-  from two sessions of the same script, not from one `make place`; run
-  28 has had no whole sign-off run; the top has not been rebuilt on this
-  machine.
+  from two sessions of the same script, not from one `make place`, and run
+  29 is built on it; runs 28 and 29 have had no whole sign-off run; run 29
+  was routed on from run 28's routed database, not from a `make` run from
+  the RTL; the top's ECO stage still retries its router inside one
+  session; the top has not been rebuilt on this machine.
 - CI took 3,444 s in its last passing run (at `96a7dee`), 5,230 s in its
   failed run at `f5e5322` and 4,950 s in a local run at `08065a1`, against
   its aim of 20 minutes, mostly in the slice's global placement at full size and the two
