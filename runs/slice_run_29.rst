@@ -131,7 +131,18 @@ finished GDS: its own deck (``flow/metal_gaps.drc``: gaps under 18 nm on
 M1 to M3 and the short-edge gaps on M2 and M3) found no marker in any of
 its 8 rules over the whole die. The kit's deck over the whole die, which
 took 1 h 55 min on run 28, had not ended at the commit that added these
-figures, and the sign-off command's drc, routing and lvs checks (``signoff
-run signoff/dbf_slice.toml --only drc,routing,lvs -j 4 --out
-build/so29``, started beside it) had not ended either; neither has a
-result in this record.
+figures.
+
+``signoff run signoff/dbf_slice.toml --only drc,routing,lvs -j 4 --out
+build/so29`` (from 07:04 beside it, in the checkout at ``879167c``, whose
+flow is that of ``70c8940``; the lock check not in the run):
+
+- lvs (526 s): 7 of 8 items pass, no short and no open; the eighth failed
+  because the pending row ``dbf_slice:lvs`` (run 28's 35 shorts) held
+  nothing any more, and the row is removed;
+- routing (3,061 s): 5 of 6 items pass; ``rules/Metal_Spacing/M4`` fails
+  on the 2 markers at the SRAM corners, ``bank_rdata[256]`` beside
+  ``u_tile.u_bank2.u_macro`` at (205.394, 170.616) um and
+  ``bank_rdata[512]`` beside ``u_tile.u_bank0.u_macro`` at (17.788,
+  170.616) um;
+- drc had not ended at the commit that added these figures.
