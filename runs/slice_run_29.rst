@@ -145,4 +145,9 @@ flow is that of ``70c8940``; the lock check not in the run):
   ``u_tile.u_bank2.u_macro`` at (205.394, 170.616) um and
   ``bank_rdata[512]`` beside ``u_tile.u_bank0.u_macro`` at (17.788,
   170.616) um;
-- drc had not ended at the commit that added these figures.
+- drc (3,527 s): 4 of 5 items pass: the own deck's 8 rules over the
+  whole GDS, the GDS against the database, and the kit's deck in 120 of
+  the die's 598 windows (79,186 markers in 15 rules that stock blocks
+  break, not judged); the fifth failed because the pending row
+  ``dbf_slice:drc`` (run 28's faults) held nothing any more, and the row
+  is removed.

@@ -42,9 +42,13 @@ whole-die design-rule figures come from `make check-drc`'s kit deck at
   because the `dbf_slice:lvs` row had nothing left to hold, and the row
   is gone), routing
   passes 5 of 6 items and fails M4 metal spacing on the 2 markers at the
-  SRAM corners (`dbf_slice:routing`). Its drc check and the kit's deck
-  over the whole die had not ended at this commit, so their figures below
-  and in `dbf_slice:drc` are still run 28's.
+  SRAM corners (`dbf_slice:routing`), and drc passes 4 of 5 items (the
+  own deck over the whole GDS, the kit's deck in 120 of the die's 598
+  windows, the GDS against the database; the fifth failed only because
+  the `dbf_slice:drc` row had nothing left to hold, and the row is gone).
+  `make check-drc`'s kit deck over the whole die had not ended on run 29
+  at this commit; the die-wide markers that it found on run 28 in rules
+  that the sign-off command does not judge are listed below.
 - Run 28's GDS, the layout before, broke the rules at its markers: the own
   deck found M1.S.1 7, M2.S.1 7, M3.S.1 84, M2.S.3 15, M2.S.4-5 15, M3.S.3
   6 and M3.S.4-5 6, the kit's deck M4.AUX.3 2, M4.S.1 2, M4.S.2 4, M5.S.2
@@ -143,13 +147,12 @@ Each figure names its run; the run records under `runs/` name the commit
 of each flow, and `runs/runs.csv` lists every run. Slice layout and
 sign-off figures are of the current RTL (`a6fd3d1`): the router's markers,
 the own deck's figures, the finish stage's timing and the sign-off
-routing and lvs checks (run alone with drc from a checkout of `879167c`)
+routing, lvs and drc checks (run alone from a checkout of `879167c`)
 of slice run 29, the layout of record (run 28's routed database through
 the route-on and ECO stages of `70c8940`, `runs/slice_run_29.rst`); the
-kit deck's and the sign-off drc figures from slice run 28 (flow of
-`1fe5b0a`, finished without the ECO stage; `make check-drc`'s decks and
-the sign-off drc check run alone at `fd8d580`, `runs/slice_run_28.rst`),
-since they had not ended on run 29; the rest from
+whole-die kit deck figures from slice run 28 (flow of `1fe5b0a`, finished
+without the ECO stage; `make check-drc` at `272b677`,
+`runs/slice_run_28.rst`), since it had not ended on run 29; the rest from
 slice run 27 (run 26's routed database, flow of `7d08f86` up to the route,
 through the ECO stage of `db9f79f` and finished, and its whole sign-off
 run from a checkout of `dc813f8` with the lock compared,
@@ -191,7 +194,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 25 ps setup uncertainty.
 | top routing over slices | no top M5, and M6 only on owned tracks | none on top run 19 (`make check-tracks` on its `7_final.odb`), 30,832 top M6 shapes over the slices all on owned tracks (`make check-floorplan`) | met |
 | stage 2 slack for the late change | at least 150 ps at SS | +61.0 ps into `u_thresh.t0_flat_bias` (`make check-stage2` on slice run 27's `7_final.odb` with its SPEF, as run 26); run 25: -8.8 ps, run 24: +19.0 ps; the flatness-bias adder of `e1de9b4` sits in that stage | missed, listed |
 | clock tree | slice pins within 10 ps, top registers within 30 ps of the slices' | top run 19 after finish: 34.6 ps at the slice pins, top registers 14.4 ps after the slices' (`make check-clock`, fails; `top_clock_balance`); its trial with clock nets on M5 to M7: 30.4 ps and 4.6 ps; top run 18: 60.5 ps and 26.1 ps; top run 15: 3.2 ps and 1.0 ps | missed, listed |
-| routing | no DRC, no open or short | slice run 29 (the layout of record): 2 router markers, M4 spacing between a read-data wire and the top corner of SRAM banks 0 and 2 at y 170.592 um; sign-off routing 5 of 6 items pass (Metal_Spacing/M4 2 fails), lvs 7 of 8 with no short or open (the eighth asked for the `dbf_slice:lvs` row to go, and it is gone); own deck over the whole GDS: none; kit deck over the whole die and sign-off drc had not ended on it. Slice run 28 (finished without ECO): 268 router markers, 175 at x 120 to 140, y 160 to 180 um; sign-off routing 4 of 25 items pass, drc 4 of 15 (own deck over the whole GDS: M3.S.1 84, M1.S.1 7, M2.S.1 7, M2.S.3 15, M2.S.4-5 15, M3.S.3 6, M3.S.4-5 6; kit deck in 120 of 598 windows: M4.AUX.3 2, M4.S.1 2, M4.S.2 2, V4.S.1-2-3 1), lvs 6 of 7 (35 shorts); `make check-drc`'s kit deck over the whole die also M4.S.2 4, M5.S.2 2, V4.S.1-2-3 3, V2.M3.AUX.2 6 at the markers, and M4.S.5 25,728, M5.S.5 3,732, M4.S.3 284, M4.S.4 216 and V4.M5.AUX.2 110 over the die, rules that the sign-off command does not judge (`dbf_slice:drc`); top run 19: sign-off routing 6 of 6 and lvs 7 of 7 pass, drc M4.AUX.3 6, M4.S.2 4, M5.S.2 4 in its windows inside the slices, whose layout (slice run 27) also held gaps under 18 nm on M1 to M3 there, not counted over the whole die (`dbf_top:drc`) | open |
+| routing | no DRC, no open or short | slice run 29 (the layout of record): 2 router markers, M4 spacing between a read-data wire and the top corner of SRAM banks 0 and 2 at y 170.592 um; sign-off routing 5 of 6 items pass (Metal_Spacing/M4 2 fails), lvs 7 of 8 with no short or open (the eighth asked for the `dbf_slice:lvs` row to go, and it is gone); sign-off drc 4 of 5 (the fifth asked for the `dbf_slice:drc` row to go, and it is gone); own deck over the whole GDS: none; kit deck over the whole die (`make check-drc`) had not ended on it. Slice run 28 (finished without ECO): 268 router markers, 175 at x 120 to 140, y 160 to 180 um; sign-off routing 4 of 25 items pass, drc 4 of 15 (own deck over the whole GDS: M3.S.1 84, M1.S.1 7, M2.S.1 7, M2.S.3 15, M2.S.4-5 15, M3.S.3 6, M3.S.4-5 6; kit deck in 120 of 598 windows: M4.AUX.3 2, M4.S.1 2, M4.S.2 2, V4.S.1-2-3 1), lvs 6 of 7 (35 shorts); `make check-drc`'s kit deck over the whole die also M4.S.2 4, M5.S.2 2, V4.S.1-2-3 3, V2.M3.AUX.2 6 at the markers, and M4.S.5 25,728, M5.S.5 3,732, M4.S.3 284, M4.S.4 216 and V4.M5.AUX.2 110 over the die, rules that the sign-off command does not judge (`runs/slice_run_28.rst`); top run 19: sign-off routing 6 of 6 and lvs 7 of 7 pass, drc M4.AUX.3 6, M4.S.2 4, M5.S.2 4 in its windows inside the slices, whose layout (slice run 27) also held gaps under 18 nm on M1 to M3 there, not counted over the whole die (`dbf_top:drc`) | open |
 | slew | Liberty's and the SDC's limits | sign-off, slice run 27: 503 pins over 0.32 ns at SS (worst 0.408 ns, the scan enable of `u_xpose.last_data[214]`), clock slew 173.1 ps at TT at 2 pins (`u_xpose.wr_hlong`) against 60 ps; slice run 26: 515 pins; sign-off, top run 19: 324 pins over at SS (worst 0.473 ns), clock slew 98.8 ps at TT at 11 pins (`u_merge0.g_tap[3].u_tap.in_ready` the worst); top run 18: 563 pins, 193.5 ps | open |
 | IR drop | 1% in the slice, 2% at the top | slice 0.55% on VDD and 0.54% on VSS (sign-off, runs 26 and 27; run 25 read 2.21% on the same grid, and the cause of the difference has not been examined); top 13.42% on VDD and 13.07% on VSS (run 19, ir and power run alone after the slice's sign-off run; its whole run counted the slices with no power and read 1.63%); run 18: 13.40% and 13.05% | open |
 | supply connection | every supply pin on its net | top: the whole run found 4,654 pins of do-not-touch tree cells on no net; with the finish stage of `5765b0c` the grid check passes (rerun on the refinished top) | met |
@@ -250,8 +253,9 @@ Open, each with its figure and cause in `signoff/pending` or `runs/`:
   corner of SRAM banks 0 and 2 (`runs/slice_run_29.rst`), left since the
   route stage; the fakerams have no layout, so no deck sees them in the
   GDS, and its sign-off routing check fails on them alone (5 of 6 items
-  pass); its lvs check finds no short or open. The kit's deck over the whole die and the
-  sign-off drc check had not ended on run 29. The route stage alone leaves a
+  pass); its lvs check finds no short or open, and its drc check finds
+  no marker. `make check-drc`'s kit deck over the whole die had not ended
+  on run 29. The route stage alone leaves a
   cluster of markers west of the select region (268 in all on run 28,
   175 there), where the global route fills a band at y 170 to 190 um to
   86 to 91% with the transpose array's own traffic while the cells take
